@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading only the requirements and
+the plan, working concrete cases through it and recomputing its budgets. Each
+finding below has its failing case, its severity, the fix now in the
+specification, and the bench run, assertion or flow check that would fail on the
+fault. Bench runs are named by their plusargs (``test=...``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - At 0.37 mm2 of cells a 190 um middle band holds 94% of the area, so it
+       overfills while the outer bands sit near 4% and 13%.
+     - serious
+     - Band heights from the units' areas; phasor RAMs flush with the outer row
+       edges; per-band density reported.
+     - floorplan check (band density) at placement
+   * - DR-02
+     - About 165 nets plus 52 side-pin wires cross the south row through five
+       gaps: 66% of the vertical tracks at the estimate, 96% at 10% less area.
+     - serious
+     - 16-bit frequency words, own address counters in the outer bands, gap
+       widths from each gap's net count, AHB region at the widest gap.
+     - global route of the placed design, worst cut at most 70% of gap tracks
+   * - DR-03
+     - SRAM address and mask pins allow 40 ps of transition; a band driver 130
+       to 185 um away cannot meet it.
+     - serious
+     - An inverter of drive 12 or 16 within about 10 um of each pin, hold delay
+       ahead of it.
+     - sign-off slew check at ss on the routed design
+   * - DR-04
+     - With a synchronizer on ``hresetn`` a write in the first cycle after
+       reset completes OKAY and is lost.
+     - serious
+     - ``hresetn`` resets the fabric domain directly and is timed as an input.
+     - ``test=resets``: write in the first ``hclk`` cycle after ``hresetn``
+   * - DR-05
+     - A 2,048-pixel frame followed 16 cycles later by a 1,024-pixel frame
+       overwrites the last row before it is read.
+     - serious
+     - Vertical blanking of at least two line periods; an early ``sof`` is a
+       stream error.
+     - ``test=stream``: size change at the minimum blanking, and one below it
+   * - DR-06
+     - Bypass written mid-frame switches while the old frame's last rows leave.
+     - serious
+     - With DR-05's blanking the old frame has left before the next ``sof``,
+       where all settings switch.
+     - ``test=flicker``: bypass frame checked bit for bit against the model
+   * - DR-07
+     - After the walk every level is 0, so the first pair divides by zero; a
+       dark zone swings by 50% and dominates the tracker.
+     - serious
+     - The first pair after the walk loads the level only; dark zones add a zero
+       phasor and get unit gain; the tracker ignores the first frame.
+     - ``test=dark``: flat field unchanged after reset, dark zones among lit ones
+   * - DR-08
+     - 1,920-pixel lines with 64-pixel zones leave zones 30 and 31 empty.
+     - serious
+     - 32 zones must fit in the line; pixels beyond the 32nd zone use zone 31.
+     - ``test=zones``: 60- and 58-pixel zones at 1,920 pixels
+   * - DR-09
+     - ``hresetn`` inside the capture window loads a mix of old and reset bits.
+     - serious
+     - The held word has no reset and changes only while request and
+       acknowledge are low; settings are resent after either reset.
+     - ``test=reset_min``: ``hresetn`` in each cycle of a transfer
+   * - DR-10
+     - After ``pix_rst_n`` a ``sof`` arrives before the resent configuration.
+     - serious
+     - Pixels dropped and ``sof`` ignored until the configuration is held.
+     - ``test=resets``: ``sof`` in the first cycle after the pixel reset
+   * - DR-11
+     - ``INIT_FREQ``, restart and ``LOOP_GAIN`` written within one frame: the
+       restart is lost or repeats every frame.
+     - serious
+     - Settings committed by ``CTRL.update``; restart carried as a toggle.
+     - ``test=restart``
+   * - DR-12
+     - With no flicker the loop integrates noise to a clamp.
+     - serious
+     - The word moves only while the fundamental exceeds a threshold; lock
+       clears otherwise.
+     - ``test=dark`` (no flicker, word holds) and the model's full-size run
+   * - DR-13
+     - At 1,024 pixels, 32-pixel zones and 16 cycles of blanking, zone 31's node
+       is written after the next pair's ``sol``.
+     - serious
+     - The NCO holds each pair's sines, cosines and node set until zone 31's
+       node is written.
+     - ``test=flicker``: that timing, bit for bit against the model
+   * - DR-14
+     - A 1.6 core with fixed margins gives a 1.585 die.
+     - minor
+     - The die is exactly 1.6:1 with the margins inside.
+     - floorplan check
+   * - DR-15
+     - The half-cycle read budget left out uncertainty, skew, OCV and setup.
+     - minor
+     - Stated in full, about 4.5 ns left.
+     - timing report of the capture paths
+   * - DR-16
+     - Back-to-back setting writes straddle a ``sof``.
+     - minor
+     - ``CTRL.update`` commits the group.
+     - ``test=restart``
+   * - DR-17
+     - 1080p60 at 148.5 Mpixel/s alternates 1,111 and 1,112-cycle lines.
+     - minor
+     - The period may move by two cycles; the write lags the read by four.
+     - ``test=workload`` and ``test=zones``
+   * - DR-18
+     - Pair 0 interpolated with the previous frame's last pair.
+     - minor
+     - Pair 0 uses its own nodes as the previous pair's.
+     - ``test=phase_step``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - A bounded max delay with false hold on both reset inputs removes the
+       removal check that the directly used ``hresetn`` needs.
+     - serious
+     - The exception covers only the reset inputs into the reset
+       synchronizers; ``hresetn`` keeps recovery and removal at every ``hclk``
+       flop with the 0 and 11 ns budgets.
+     - sign-off timing (recovery and removal) in both modes
+   * - R2-2
+     - After a reset of one domain, loading ``INIT_FREQ`` depends on whether
+       the number of earlier restarts was odd or even.
+     - serious
+     - The first word after either domain's reset always restarts, whatever
+       its toggle.
+     - ``test=resets`` after one and after two restarts
+   * - R2-3
+     - With the line period moving by two cycles, the end-of-frame row must
+       start before the block knows that no line follows.
+     - serious
+     - Reads start four cycles after ``sol`` and writes eight; the last rows
+       start at the same nominal cycle, decided when a later ``sol`` would
+       break the period rule.
+     - ``test=workload`` latency check with alternating periods
+   * - R2-4
+     - Two restarts requested within one frame flip the toggle twice and cancel.
+     - serious
+     - The pixel domain compares each word with the previous received word and
+       keeps a restart pending until ``sof``.
+     - ``test=restart``

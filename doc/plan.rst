@@ -1,0 +1,467 @@
+Petrel-FLC specification
+========================
+
+The flicker corrector sits in the camera ISP between defect correction and HDR
+merge. It takes the Bayer RAW stream two 12-bit pixels a cycle at 75 MHz, holds
+two lines, measures the green level of each row pair in 32 column zones, tracks
+the banding that a rolling shutter records under a flickering light, and
+multiplies every pixel by a gain interpolated from per-zone gain nodes. The
+block is one flat level, ``flc``, in sky130hd with eight OpenRAM macros from the
+kit's SRAM library. Ports and registers are in the interface document
+(``doc/interface.rst``); this document gives the behaviour, the arithmetic and
+the physical plan.
+
+Clocks, resets and modes
+------------------------
+
+=============  ===========================================================  =====================
+name           kind                                                         figure
+=============  ===========================================================  =====================
+``pix_clk``    pixel clock                                                  13.333 ns in ``func``
+``hclk``       AHB-Lite fabric clock, asynchronous to ``pix_clk``           20.0 ns in ``func``
+``pix_rst_n``  pixel domain reset, active low, asynchronous assertion,      at least 60 ns low
+               release through a reset synchronizer
+``hresetn``    fabric domain reset, active low, released in step with       at least 60 ns low
+               ``hclk``; resets the ``hclk`` flops directly
+``func``       functional mode: ``scan_en`` = 0, ``test_mode`` = 0
+``shift``      scan shift: ``scan_en`` = 1, ``test_mode`` = 1, both clocks
+               40 ns from the tester
+=============  ===========================================================  =====================
+
+Setup uncertainty is 3% of each period (0.40, 0.60 and 1.20 ns). Hold
+uncertainty is 40 ps at rev A and 60 ps at rev B. Setup is judged at
+ss_100C_1v60, hold at ss_100C_1v60 and ff_n40C_1v95.
+
+``hresetn`` is not synchronized again inside the block. The AHB slave must leave
+reset in the same ``hclk`` cycle as the bus, so that a transfer in the first
+cycle after reset is answered by logic that is out of reset. Its release is
+therefore timed as an AHB input (recovery and removal at every ``hclk`` flop).
+Each reset is also carried into the other domain through a reset synchronizer
+(asynchronous assertion, two-stage release).
+
+In ``test_mode`` the reset synchronizers are bypassed, so the tester drives the
+resets of both domains from the pins, and every clock gate passes the clock
+while ``scan_en`` is high.
+
+What each reset does
+~~~~~~~~~~~~~~~~~~~~
+
+``pix_rst_n`` alone
+  Clears the pixel domain: stream state, line slots, tracker, NCO and node
+  store (every node to unit gain). The pixel outputs are low while it is
+  asserted. After the release the raw and smoothed phasor RAMs are cleared by a
+  walk of 256 cycles. The fabric sees the pixel reset through its synchronizer,
+  clears its half of both handshakes and its copies of the status (lock flag and
+  tracked frequency read 0, with no interrupt), and sends the configuration
+  again once the reset has ended. The pixel domain drops every pixel and ignores
+  every ``sof`` until it holds that configuration and the walk is done. AHB
+  transfers during a pixel reset complete normally.
+
+``hresetn`` alone
+  Clears the fabric domain: registers to their reset values, interrupt low,
+  both handshakes' fabric halves. ``hreadyout`` is 1 and ``hrdata`` 0 while it
+  is asserted. The pixel domain sees it through its synchronizer, clears its
+  half of both handshakes and keeps running on the settings in use. After the
+  release the fabric sends its (reset value) configuration, which the pixel
+  domain applies at the next accepted ``sof`` with a tracker restart, and the
+  pixel domain sends its status again.
+
+Both together
+  Both domains start from reset, as after power-up.
+
+Minimum length
+  Each reset must stay low for at least 60 ns, which is three ``hclk`` cycles
+  and four ``pix_clk`` cycles in ``func``. Both synchronizers assert
+  asynchronously, so this covers the two synchronizer stages of the slower
+  clock and the one-cycle handshake states on both sides. The bench applies
+  each reset at exactly this length.
+
+Stream
+------
+
+Each ``pix_clk`` cycle with ``pix_in_valid`` high carries one pixel pair:
+``pix_in_data[11:0]`` is the even column and ``[23:12]`` the odd one. ``sol``
+marks the first pair of every line and ``sof`` the first pair of a frame,
+together with ``sol``. ``sof`` and ``sol`` are read only when ``valid`` is high.
+The stream has no ready.
+
+The stream contract:
+
+- A line is ``P`` consecutive valid pairs starting with ``sol``. ``2P`` (the
+  line length) is even, 1,024 to 2,048 pixels, and constant within a frame.
+- The line period ``T`` (``sol`` to ``sol`` within a frame) is at least ``P +
+  16`` cycles and differs from the previous line's period by at most two cycles.
+- A frame has an even number of lines, at least two.
+- The next ``sof`` comes at least ``3T`` cycles after the last ``sol`` of the
+  ending frame, with ``T`` that frame's last measured period (vertical blanking
+  of two line periods or more).
+- 32 zones fit in the line: ``32 W <= 2P``, with ``W`` the zone width.
+
+A 1080p60 stream at 148.5 Mpixel/s gives lines of 1,111 and 1,112 cycles, which
+the contract allows.
+
+Frames
+~~~~~~
+
+An accepted ``sof`` starts a frame. A ``sof`` is accepted when the pixel domain
+holds a configuration, no walk is running, and it breaks no rule below. At an
+accepted ``sof`` the newest received configuration becomes the frame's settings,
+so a frame never mixes settings. Pixels outside accepted frames are dropped.
+
+The block checks the contract and sets the stream error on:
+
+============  ================================================================
+rule          error when
+============  ================================================================
+line start    ``sol`` arrives while a line is still in progress, or a valid
+              pair without ``sol`` arrives outside a line
+line length   the first line's ``2P`` lies outside 1,024 to 2,048, or ``32 W >
+              2P``; a later line's count differs from ``P``
+blanking      ``T < P + 16``
+period        ``T`` differs from the previous period by more than two
+frame end     ``sof`` after an odd number of lines, or less than ``3T`` after
+              the last ``sol``; ``sol`` without ``sof`` after the frame has ended
+============  ================================================================
+
+After an error the current frame ends at once. The output row in progress is
+completed, no further output row starts, the tracker makes no update for that
+frame, and the block waits for the next ``sof``. That ``sof`` is accepted
+without the frame-end rules, which need a frame that ended normally. The error
+is reported to the fabric as a sticky flag and an interrupt source.
+
+A frame ends normally when no ``sol`` has come ``T + 2`` cycles after the last
+``sol`` (the contract allows no later one).
+
+Row-pair timing
+~~~~~~~~~~~~~~~
+
+Rows are numbered ``r = 0 .. H-1`` within a frame and pair ``n`` holds rows
+``2n`` and ``2n+1``. Let ``s(r)`` be the cycle at which row ``r``'s ``sol`` is
+presented at the input.
+
+- Row ``r`` is written into line slot A or B. The slot toggles at every accepted
+  ``sol``, across frames too, so row ``r+2`` always overwrites row ``r``.
+- Output row ``r`` is read from its slot starting at ``s(r+2) + 4``, one address
+  a cycle, and row ``r+2`` is written from ``s(r+2) + 8``, so that every
+  address is read before it is overwritten.
+- The last two rows of a frame have no row ``r+2``. Row ``H-2`` starts at
+  ``s(H-1) + T + 4`` and row ``H-1`` one ``T`` later, with ``T = s(H-1) -
+  s(H-2)``. The decision is taken at ``s(H-1) + T + 3``, the first cycle at
+  which a later ``sol`` would break the period rule, so a row never starts
+  twice.
+- Every output row starts before the next accepted ``sof``, and the output row
+  uses the settings of its own frame.
+- Output rows are ``P`` consecutive valid pairs, ``pix_out_sol`` on the first
+  and ``pix_out_sof`` on row 0's first.
+
+Latency is ``s(r+2) - s(r) + D`` cycles from input port to output port for every
+pixel, with ``D`` the fixed pipeline (read start, read capture and correction),
+the same in bypass. ``D`` is at most 16. For the last two rows the nominal start
+replaces ``s(r+2)``.
+
+Zone ``z`` of pair ``n`` is complete at the end of zone ``z`` in row ``2n+1``.
+The demodulator, smoother and gain run zone by zone behind it, one row ahead of
+the output, so every node of pair ``n`` is written before output row ``2n``
+needs it. With the least blanking the last zones of pair ``n`` are processed
+after row ``2n+2`` has started, so the NCO holds pair ``n``'s sines, cosines and
+node set until pair ``n``'s zone 31 node is written.
+
+Arithmetic
+----------
+
+Numbers are two's complement where signed. ``>>>`` is an arithmetic shift right
+(floor), ``>>`` a logical one, and ``floor`` rounds toward minus infinity. The
+reference model (``model/flc_model.py``) implements exactly this and the bench
+compares against it bit for bit.
+
+Settings
+~~~~~~~~
+
+A frame's settings are ``W`` (zone width, even, 32 to 64 pixels), ``A`` (the
+averaging shift, 0 to 15), ``KP`` and ``KI`` (loop gains), ``bypass``,
+``green_phase`` and the restart request, as the registers give them.
+
+Zone statistics
+~~~~~~~~~~~~~~~
+
+In row ``r`` the green pixel of each pair is the odd column when ``green_phase
+XOR (r & 1)`` is 1 and the even column otherwise. Pair ``c`` of a line (``c = 0
+.. P-1``) belongs to zone ``z = floor(c / (W/2))``; pairs of zones 32 and above
+are not counted. The zone sum of pair ``n`` is
+
+``S(z, n)`` = the sum of the green pixels of zone ``z`` in rows ``2n`` and
+``2n+1`` (``W`` pixels, 18 bits unsigned).
+
+NCO and row phase
+~~~~~~~~~~~~~~~~~
+
+The NCO is a 32-bit phase accumulator ``acc`` that adds the 16-bit word ``F``
+(zero extended) every ``pix_clk`` cycle. ``F`` changes only at an accepted
+``sof``: to the tracker's newest word, or to ``INIT_FREQ`` on a restart, which
+also sets ``acc`` to 0 in that cycle. With ``t`` counting input cycles,
+``acc(t_sof) = 0`` at a restart and ``acc(t + 1) = acc(t) + F`` mod 2^32 in
+every cycle, also between frames.
+
+The row phase of pair ``n`` is ``psi(n) = acc(s(2n))``. For harmonic ``k`` (1 to
+``HARMONICS``) the table index is ``p = ((k * psi) mod 2^32) >> 22`` (10 bits),
+and
+
+- ``sin_k = SIN[p]`` and ``cos_k = SIN[(p + 256) mod 1024]``,
+- ``SIN[i] = Q[i]`` for ``i <= 256``, ``Q[512 - i]`` for ``256 < i <= 512``,
+  ``-Q[i - 512]`` for ``512 < i <= 768``, ``-Q[1024 - i]`` above,
+- ``Q[i] = floor(16384 sin(2 pi i / 1024) + 0.5)`` for ``i = 0 .. 256``.
+
+Demodulator
+~~~~~~~~~~~
+
+Each zone keeps a level word and ``2 HARMONICS`` phasor words in the raw phasor
+RAM, at address ``{z[4:0], word[2:0]}``. Words 0 to 5 are ``I1, Q1, I2, Q2, I3,
+Q3`` (signed 32 bits, scale 2^28), word 6 the level, word 7 is unused. The level
+word holds ``EMPTY`` in bit 31 and the level ``L`` (unsigned Q18.8) in bits
+25:0. The walk writes every phasor to 0 and every level word to ``EMPTY = 1, L =
+0``. For each zone event ``(z, n, S)``:
+
+1. ``EMPTY = 1``: write ``L = S << 8`` and ``EMPTY = 0``; keep the phasors. The
+   zone is *unit*.
+2. Otherwise, with ``N = (S << 8) - L`` (signed 27 bits):
+
+   - The zone is *dark*, and *unit*, when ``L < W << 12`` (a mean green below
+     16). Then ``e = 0``.
+   - Otherwise ``|e| = 32767`` when ``|N| >= 2L``, else ``floor(|N| * 2^14 /
+     L)``, with the sign of ``N`` (signed Q1.14).
+   - ``L' = L + (N >>> A)``.
+   - For each harmonic: ``x = e * cos_k``, ``y = e * sin_k`` (32 bits), ``I' =
+     I + ((x - I) >>> A)``, ``Q' = Q + ((y - Q) >>> A)``.
+
+The zone's phasors after this step (updated or kept) go to the smoother with
+its unit flag. Over the 32 zones of each pair the demodulator sums ``I1`` and
+``Q1`` (after the step) and counts the zones that are not unit. The tracker uses
+these sums from the last pair of each frame.
+
+Smoother
+~~~~~~~~
+
+For every phasor word, ``s(z) = (r(z-1) + 2 r(z) + r(z+1)) >>> 2`` in 34 bits,
+with ``r(-1) = r(1)`` and ``r(32) = r(30)``, written to the smoothed phasor RAM at
+the raw RAM's addresses. The unit flag is not smoothed.
+
+Gain node
+~~~~~~~~~
+
+For zone ``z`` of pair ``n``, from the smoothed phasors and pair ``n``'s sines
+and cosines:
+
+- ``B = sum over k of ((sI_k >>> 12) * cos_k + (sQ_k >>> 12) * sin_k)``
+  (signed, 40 bits), ``b = B >>> 13`` (banding, scale 2^16), ``D = 65536 + b``.
+- ``g = 32767`` if ``D <= 32768``, ``8192`` if ``D >= 131072``, else
+  ``floor(2^30 / D)`` limited to 8192 .. 32767.
+- The node is 16384 for a unit zone, else ``g`` (unsigned Q2.14, gain 0.5 to
+  2.0).
+
+Nodes are kept in three sets. Pair ``n`` writes set ``n mod 3``, with ``n``
+counted from 0 in each frame.
+
+Correction
+~~~~~~~~~~
+
+Row ``r = 2n + j`` uses the nodes of pair ``n`` (``cur``) and pair ``n - 1``
+(``prev``); pair 0 uses its own nodes as ``prev``. The row's node for zone ``i``
+is
+
+``h(i) = (prev(i) + 3 cur(i) + 2) >> 2`` for ``j = 0``, ``h(i) = cur(i)`` for
+``j = 1``.
+
+For the pixel in column ``x`` (0 to ``2P - 1``), with ``q = 2x + 1 - W``:
+
+- ``q < 0``: ``G = h(0)``.
+- Otherwise ``i = floor(q / 2W)`` and ``rho = q - 2W i``. ``i >= 31``: ``G =
+  h(31)``. Else ``w = (rho * R) >> 8`` and ``G = h(i) + (((h(i+1) - h(i)) *
+  w) >>> 16)``, with ``R = floor((2^24 + W) / 2W)``.
+- ``out = min(4095, (p * G + 8192) >> 14)``, or ``out = p`` in bypass.
+
+The interpolation is linear between zone centres and clamped outside the
+outer centres, so pixels beyond the 32nd zone take zone 31's node.
+
+Frequency tracker
+~~~~~~~~~~~~~~~~~
+
+The tracker runs once a frame, after a frame that ended normally, when the
+demodulator has finished the frame's last pair. Its inputs are that pair's sums
+``SI``, ``SQ`` and the count ``C`` of zones that are not unit.
+
+1. The fundamental is *present* when ``C >= 1`` and ``|SI| + |SQ| >= C << 21``
+   (an amplitude of about 1.6% in every lit zone).
+2. ``theta`` is the angle of ``(SI, SQ)`` as a 16-bit fraction of a turn, from
+   the CORDIC below.
+3. The first frame after a walk is ignored: ``valid`` is cleared and nothing
+   else changes.
+4. If not present: ``valid = 0``, ``count = 0``, ``lock = 0``; the word holds.
+5. If present and not ``valid``: ``theta_prev = theta``, ``valid = 1``.
+6. If present and ``valid``: ``err = -(theta - theta_prev)`` as a signed 16-bit
+   number, ``theta_prev = theta``, then
+
+   - ``integ = clamp(integ + err * KI, 5154 << 8, 57266 << 8)``,
+   - ``F_next = clamp((integ + err * KP) >>> 8, 5154, 57266)``,
+   - ``count = min(count + 1, 4)`` if ``|err| < 1024``, else 0; ``lock =
+     (count == 4)``.
+
+``F_next`` becomes the NCO word at the next accepted ``sof``. A restart sets
+``integ = INIT_FREQ << 8``, ``F = INIT_FREQ``, ``valid = 0``, ``count = 0`` and
+``lock = 0``. 5,154 and 57,266 are the words of 90 and 1,000 Hz (``f 2^32 / 75
+MHz``).
+
+The CORDIC takes ``x = SI >>> 8`` and ``y = SQ >>> 8`` (29 bits each, in 32-bit
+registers). If ``x < 0`` it negates both and starts from ``a = 32768`` (half a
+turn), else from ``a = 0``. For ``i = 0 .. 13``: if ``y >= 0`` then ``x, y, a =
+x + (y >>> i), y - (x >>> i), a + T[i]``, else ``x, y, a = x - (y >>> i), y +
+(x >>> i), a - T[i]``, all at once, with ``T[i] = floor(65536 atan(2^-i) / (2
+pi) + 0.5)``. ``theta = a mod 65536``.
+
+Static scene content in a zone demodulates to a phasor that turns by ``2 pi f
+T_frame`` from frame to frame, so averages that span several frames cancel it
+(``A`` of 10 or more at 1080p60). Near a multiple of the frame rate the banding
+itself stands still on the image. The tracker then still locks, but vertical
+scene structure at that spatial frequency is indistinguishable from banding and
+is partly corrected.
+
+Configuration and status transfer
+---------------------------------
+
+Both crossings are four-phase handshakes with data held by the sender. The held
+word has no reset and is loaded only while request and acknowledge are both low
+at the sender, so a reset on either side can never be captured as a mix of old
+and reset bits. Request and acknowledge cross through two-stage synchronizers.
+
+Configuration (``hclk`` to ``pix_clk``)
+  Setting ``CTRL.update`` commits the registers ``CTRL`` (bypass, green phase),
+  ``ZONE_WIDTH``, ``INIT_FREQ``, ``LOOP_GAIN`` and ``AVG_GAIN`` as one word. If
+  a transfer is in flight the commit waits and then sends the registers as they
+  are. ``CTRL.restart`` requests a tracker restart: the next word sent flips the
+  restart toggle, once per word. The fabric also sends a word after its own
+  reset and after a pixel reset ends.
+
+  The pixel domain keeps the newest received word. It sets a restart-pending
+  flag when a word's toggle differs from the previous received word's, and for
+  the first word after either domain's reset, whatever its toggle. The next
+  accepted ``sof`` applies the newest word, and a pending restart with it (NCO
+  and tracker from ``INIT_FREQ``, clear walk). A change of zone width also runs
+  the clear walk, because the levels are sums over ``W`` pixels. A word captured
+  in the cycle of a ``sof`` or later waits for the next one.
+
+Status (``pix_clk`` to ``hclk``)
+  The pixel domain sends ``{error, lock, F}`` after every tracker run, when a
+  stream error is detected, and after a fabric reset ends. A newer word waits
+  while a transfer is in flight; the error flag is held until it has been sent.
+  The fabric updates ``STATUS.lock`` and ``TRACK_FREQ`` from the same word in
+  the same cycle.
+
+Units
+-----
+
+===================  ====================================================================
+module               job
+===================  ====================================================================
+``flc``              top level, ports, wiring
+``flc_pkg``          ``HARMONICS`` and shared constants
+``flc_pixel_in``     input registers, line and frame counters, row parity, line period,
+                     contract checks, frame settings
+``flc_line_delay``   six 1024x8 macros in two slots, addresses, half-cycle read capture,
+                     output line timing and the end-of-frame rows
+``flc_zone_stats``   green sums of each zone over the pair, first-row sums in flops
+``flc_nco``          phase accumulator, row phase of each pair, sine and cosine of each
+                     harmonic, held per pair
+``flc_demod``        level, normalized mean, one lane per harmonic, raw phasor RAM, walk
+``flc_smoother``     [1 2 1]/4 across zones, smoothed phasor RAM
+``flc_gain``         banding at the row phase, gain node, node store
+``flc_correct``      two lanes: interpolation, multiply, round, clip
+``flc_freq_tracker`` CORDIC, phase drift, PI loop on the NCO word, lock flag
+``flc_ahb_regs``     AHB-Lite slave, registers, interrupt
+``flc_cdc_config``   configuration handshake
+``flc_cdc_status``   status handshake
+wrappers             ``flc_sram_1024x8``, ``flc_sram_256x32``, ``flc_clock_gate``
+                     (sky130_fd_sc_hd__sdlclkp), ``flc_sync``, ``flc_reset_sync``
+===================  ====================================================================
+
+``HARMONICS`` in ``flc_pkg`` sizes the demodulator lanes and the reconstruction
+products (1 to 3). Each harmonic has its own mixer and its own product pair, so
+throughput does not depend on it.
+
+Memories
+~~~~~~~~
+
+===================  ================================  ==============================
+instance             macro                             use
+===================  ================================  ==============================
+``u_line_a_b0..b2``  sky130_sram_1kbyte_1rw1r_8x1024_8  slot A, bytes 0 to 2 of the pair
+``u_line_b_b0..b2``  sky130_sram_1kbyte_1rw1r_8x1024_8  slot B
+``u_raw_ram``        sky130_sram_1kbyte_1rw1r_32x256_8  raw phasors and levels, port 0
+``u_smooth_ram``     sky130_sram_1kbyte_1rw1r_32x256_8  smoothed phasors, port 0
+===================  ================================  ==============================
+
+Port 0 of a line macro writes and port 1 reads. The OpenRAM read data appears
+after the falling edge, so it is captured by the next rising edge in a flop
+beside the ``dout`` pins. A zone takes at most 7 reads and 7 writes of the raw
+RAM and 12 accesses of the smoothed RAM, which fits in the 16 cycles of the
+narrowest zone.
+
+Floorplan
+---------
+
+The floorplan figures are derived from the first synthesis; the values below
+come from the run named in ``runs/``.
+
+The die is sized from the data. The starting utilization is the synthesized
+standard-cell area over the core area less the macros, 48%. The macros hold
+1.601 mm2 (six of 455.3 x 446.46 um, two of 479.78 x 397.5 um). The die is
+exactly 1.6 times as wide as tall, and the core sits inside it with a pin margin
+of 15 um north and south and 24 um west and east.
+
+The macros form four columns and two rows. The west column holds ``u_raw_ram``
+(north, R0) and ``u_smooth_ram`` (south, MX), so port 0 of both faces the middle
+band. Columns 2 to 4 hold bytes 0 to 2 of the pair, slot A in the north row (MX)
+and slot B in the south row (R0), so the read data of all six faces the middle
+band. The phasor RAMs sit flush with the outer edges of their rows.
+
+The logic sits in three bands. The middle band holds the pixel input at the west
+edge, the estimation units around the phasor RAMs, then read capture, the
+correction lanes and the output registers towards the east edge. The north band
+holds slot A's write registers and address counter, the south band slot B's,
+the AHB slave, the registers and the fabric halves of the crossings. Band
+heights follow the area of the units that each holds, so each band starts near
+65% and stays under 75% after repair.
+
+The macros block met1 to met4, so every net between bands crosses one of the
+five vertical gaps. The gaps are placement blockages except for short windows
+beside each group of side pins, which hold the pin drivers. The worst cut
+through a macro row may use at most 70% of the gaps' vertical tracks at global
+route.
+
+The SRAM address and mask pins allow 40 ps of transition in the kit's Liberty.
+Each is driven by an inverter of drive 12 or 16 placed within about 10 um of it,
+with any hold delay ahead of that inverter; the other SRAM inputs keep the
+Liberty's 0.5 ns.
+
+The power grid uses met1 followpins, met4 straps in the bands and met5 straps
+across the core, which cross the macros and meet their met4 rings. The supply
+pins are the met5 straps, fed by the parent at their west and east ends. Signals
+stay on met1 to met4. The ``pix_clk`` tree starts at the west pin and serves
+about 5,000 flops and the 14 used SRAM clock pins; ``hclk`` serves the south
+band.
+
+Budgets
+-------
+
+- Setup: at ss a full adder or a mux4 takes about 1.2 ns, so every multiplier
+  wider than 12 bits has a register between its partial products and its final
+  adder.
+- Half-cycle SRAM reads: 6.67 ns less 0.56 ns clock to data (typical view, 10%
+  derate), 0.40 ns uncertainty, up to 0.7 ns skew, 5% OCV and about 0.35 ns of
+  scan-flop setup leave about 4.5 ns for the wire to the capture flop.
+- Hold: flop-to-SRAM input paths and the scan shift paths take the hold buffers,
+  under 6% of cell area at rev A and 8% at rev B.
+- Clock tree: skew within a domain at most 0.7 ns, insertion at most 3.5 ns.
+- Ports: pixel inputs 4.7 ns, pixel outputs 5.3 ns, AHB inputs and the release
+  of ``hresetn`` 11 ns, AHB outputs and ``irq`` 10 ns, from the mean clock
+  arrival at the registers, with ``-min`` 0.
+- Power: each 1024x8 macro counts 4 mW and each 256x32 macro 3 mW, as estimates
+  (the SRAM models are typical only). Static IR drop at most 2% on each rail.
