@@ -96,7 +96,7 @@ offset  register        bits     reset   meaning
                                          write is limited to 5154 .. 57266 (90 to 1,000 Hz)
 0x0C    ``LOOP_GAIN``   15:0     8       ``KP``, proportional gain
                         31:16    6       ``KI``, integral gain
-0x10    ``AVG_GAIN``    3:0      10      averaging shift ``A``
+0x10    ``AVG_GAIN``    3:0      12      averaging shift ``A``
 0x14    ``STATUS``      0        0       ``LOCK``, read only
                         1        0       ``STREAM_ERROR``, sticky, write 1 to clear
 0x18    ``TRACK_FREQ``  15:0     0       tracked NCO word, read only

@@ -71,10 +71,12 @@ Both together
 
 Minimum length
   Each reset must stay low for at least 60 ns, which is three ``hclk`` cycles
-  and four ``pix_clk`` cycles in ``func``. Both synchronizers assert
-  asynchronously, so this covers the two synchronizer stages of the slower
-  clock and the one-cycle handshake states on both sides. The bench applies
-  each reset at exactly this length.
+  and four ``pix_clk`` cycles in ``func``. Every flop that a reset clears is
+  cleared asynchronously, and each synchronized copy stays low until two edges
+  of its own clock after the pin rises, however short the pulse. The bound is
+  therefore the minimum reset pulse width of the flops (4.2 ns at ss with a
+  2.5 ns slew), and 60 ns leaves a wide margin for the pin's slew and the
+  tester. The bench applies each reset at exactly this length.
 
 Stream
 ------
@@ -199,8 +201,9 @@ The NCO is a 32-bit phase accumulator ``acc`` that adds the 16-bit word ``F``
 (zero extended) every ``pix_clk`` cycle. ``F`` changes only at an accepted
 ``sof``: to the tracker's newest word, or to ``INIT_FREQ`` on a restart, which
 also sets ``acc`` to 0 in that cycle. With ``t`` counting input cycles,
-``acc(t_sof) = 0`` at a restart and ``acc(t + 1) = acc(t) + F`` mod 2^32 in
-every cycle, also between frames.
+``acc(t + 1) = acc(t) + F(t)`` mod 2^32 in every cycle, also between frames,
+where ``F(t)`` is the new word from ``t_sof`` on. So ``acc(t_sof)`` still holds
+the old word's sum, unless a restart sets it to 0.
 
 The row phase of pair ``n`` is ``psi(n) = acc(s(2n))``. For harmonic ``k`` (1 to
 ``HARMONICS``) the table index is ``p = ((k * psi) mod 2^32) >> 22`` (10 bits),
@@ -319,7 +322,9 @@ pi) + 0.5)``. ``theta = a mod 65536``.
 
 Static scene content in a zone demodulates to a phasor that turns by ``2 pi f
 T_frame`` from frame to frame, so averages that span several frames cancel it
-(``A`` of 10 or more at 1080p60). Near a multiple of the frame rate the banding
+(``A`` of 12, the reset value, at 1080p60: the model's full-size run on a
+textured scene did not lock at 90 and 100 Hz with ``A`` of 10, and locked on
+scene content alone with no flicker). Near a multiple of the frame rate the banding
 itself stands still on the image. The tracker then still locks, but vertical
 scene structure at that spatial frequency is indistinguishable from banding and
 is partly corrected.
