@@ -1,7 +1,7 @@
 // Shared sizes and word formats of the flicker corrector.
 package flc_pkg;
 
-  parameter int HARMONICS = 2;  // 1 to 3
+  parameter int HARMONICS = 1;  // 1 to 3
 
   parameter int ZONES = 32;
 

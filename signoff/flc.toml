@@ -1,0 +1,31 @@
+include = "signoff/flc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flc/synth.v"
+odb = "build/flc/final.odb"
+gds = "build/flc/final.gds"
+
+# MACROS
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/flc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/flc_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
