@@ -8,11 +8,15 @@ odb = "build/flc/final.odb"
 gds = "build/flc/final.gds"
 
 # MACROS
+# The kit's models print every access, which makes a bench log of over 100 MB,
+# so simulation uses quiet models with the same ports and read timing.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # MODES
 [[mode]]

@@ -478,7 +478,7 @@ module flc_tb;
     int     row;
     bit     green;
     bit     differ;                            // gains are known not to be unit
-    bit     unchecked;                         // data depends on a choice the spec leaves open
+    bit     unchecked;                         // data not compared
   } expected_row_t;
 
   expected_row_t expected_rows[$];
