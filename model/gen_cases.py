@@ -6,8 +6,8 @@ from pathlib import Path
 import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from flc_model import (PIX_CLK_HZ, FlcModel, Settings, freq_word, pixels_to_pairs,  # noqa: E402
-                       word_hertz)
+from flc_model import (FREQ_MAX, FREQ_MIN, PIX_CLK_HZ, FlcModel, Settings, freq_word,  # noqa: E402
+                       pixels_to_pairs, word_hertz)
 
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
@@ -147,8 +147,12 @@ def case_track():
 
 
 def case_restart():
-    case = Case("restart", "two restarts in frame 0, restart then LOOP_GAIN in frame 1")
+    # KP is above 2,048 and KI is small, so the proportional term moves the word by
+    # thousands without reaching a clamp.
+    case = Case("restart", "two restarts in frame 0, restart then LOOP_GAIN in frame 1, "
+                "dark frame, two 1,032-pixel frames with one lit zone")
     base = dict(width=32, avg=3)
+    gains = dict(kp=2090, ki=90)
     case.commit(0, init_freq=freq_word(600), restart=1, **base)
     scene = make_scene(14, 12, 1024, level=1500, gradient=0.03, vertical=0.003)
     for index in range(5):
@@ -159,7 +163,25 @@ def case_restart():
             case.commit(sols[3] + 40, init_freq=freq_word(700), restart=1, **base)
         if index == 1:
             case.commit(sols[3], init_freq=freq_word(750), restart=1, **base)
-            case.commit(sols[7], init_freq=freq_word(750), kp=1176, ki=882, **base)
+            case.commit(sols[7], init_freq=freq_word(750), **gains, **base)
+
+    # At A = 1 the levels fall below 16 within 16 rows while the phasors keep half
+    # their size each pair, so the last pair has no lit zone but large sums.
+    case.commit(sols[-1] + info["period"], width=32, avg=1, init_freq=freq_word(750), **gains)
+    rng = np.random.default_rng(19)
+    dark = rng.integers(0, 8, (16, 1024))
+    info = case.frame(512, 16, [528], lambda c: dark)
+
+    # At A = 0 every dark zone's phasor drops to 0, and zone 15 alone is lit, 1% up
+    # in its second pair. Its phasor lies just above the presence threshold, where
+    # the low bits of the angle matter. The eight pixels beyond zone 31 are bright
+    # and must not be counted.
+    case.commit(info["sols"][-1] + info["period"], width=32, avg=0, init_freq=freq_word(750), **gains)
+    for _ in range(2):
+        image = rng.integers(0, 8, (4, 1032))
+        image[:, 15 * 32:16 * 32] = [[1000], [1000], [1010], [1010]]
+        image[:, 1024:] = 3000
+        case.frame(516, 4, [548], lambda c: image)
     return case
 
 
@@ -256,8 +278,17 @@ def check_case(case, model):
         words = [model.frames[index].nco_word for index in restarts]
         if restarts != [0, 1, 2] or words != [freq_word(600), freq_word(700), freq_word(750)]:
             problems.append(f"restarts {restarts} words {words}")
-        if model.runs[-1].err is None or model.statuses[-1].freq == freq_word(750):
-            problems.append("no loop update after the last restart")
+        update, dark, first, second = model.runs[4:]
+        if update.err is None or not FREQ_MIN < update.freq < FREQ_MAX \
+                or not model.frames[4].settings.kp & 0x800:
+            problems.append("no unclamped loop update with KP bit 11 set after the last restart")
+        if dark.count != 0 or dark.present or abs(dark.sum_i) + abs(dark.sum_q) < 32 << 21 \
+                or dark.freq != update.freq:
+            problems.append(f"dark frame: count {dark.count}, sums {dark.sum_i} {dark.sum_q}, word {dark.freq}")
+        if (first.count, second.count) != (1, 1) or not (first.present and second.present) \
+                or first.err is not None or first.freq != update.freq or second.err is None \
+                or not FREQ_MIN < second.freq < FREQ_MAX:
+            problems.append("one lit zone: the phase is not set and then used")
     return problems
 
 

@@ -1301,6 +1301,20 @@ module flc_tb;
     ahb_run('{rd(REG_STATUS), rd(REG_IRQ_STATUS)}, got);
     if (got[0] !== 32'h2 || got[1] !== 32'h4)
       fail($sformatf("zones wider than the line: STATUS 0x%0h IRQ_STATUS 0x%0h, expected 0x2 and 0x4", got[0], got[1]));
+
+    // writes elsewhere leave the pending error alone
+    begin
+      beat_t elsewhere[$];
+      read_reg(REG_TRACK_FREQ, value);
+      elsewhere.push_back(wr(REG_STATUS, 32'hFFFF_FFFD));
+      elsewhere.push_back(wr(REG_TRACK_FREQ, 32'hFFFF_FFFF));
+      foreach (unmapped[i]) elsewhere.push_back(wr(unmapped[i], 32'hFFFF_FFFF));
+      ahb_run(elsewhere, got);
+      ahb_run('{rd(REG_STATUS), rd(REG_TRACK_FREQ), rd(REG_IRQ_STATUS), rd(REG_IRQ_ENABLE)}, got);
+      if (got[0] !== 32'h2 || got[1] !== value || got[2] !== 32'h4 || got[3] !== 32'h0)
+        fail($sformatf("read-only and unmapped writes: STATUS 0x%0h TRACK_FREQ %0d IRQ_STATUS 0x%0h IRQ_ENABLE 0x%0h, expected 0x2 %0d 0x4 0",
+                       got[0], got[1], got[2], got[3], value));
+    end
     @(negedge hclk);
     if (irq !== 1'b0) fail("irq is high with IRQ_ENABLE 0");
     write_reg(REG_IRQ_ENABLE, 32'h3);
