@@ -58,9 +58,9 @@ specification under Stream. For verification:
 
 - Every output row is ``P`` consecutive valid pairs, in the input's order, with
   ``pix_out_sol`` on its first pair and ``pix_out_sof`` on row 0's first pair.
-- A pair leaves ``s(r+2) - s(r) + D`` cycles after it entered, with ``D``
-  constant and at most 16 (the nominal start replaces ``s(r+2)`` for the last two
-  rows). The output rate within a row is two pixels a cycle, 150 Mpixel/s.
+- A pair leaves ``s(r+2) - s(r) + D`` cycles after it entered, with ``D = 9``
+  (at most 16 by the specification; the nominal start replaces ``s(r+2)`` for
+  the last two rows). The output rate within a row is two pixels a cycle, 150 Mpixel/s.
 - In bypass, ``pix_out_data`` equals the input pair.
 - Otherwise each pixel is ``min(4095, (p G + 8192) >> 14)``, with ``G`` from
   the specification's Correction.
@@ -79,7 +79,9 @@ answers a transfer in the first ``hclk`` cycle after ``hresetn`` rises.
 Registers
 ---------
 
-Offsets not listed read 0 and ignore writes.
+Offsets not listed read 0 and ignore writes, as do writes to read-only bits.
+The write limits act on the whole 32-bit value, so writing 128 to
+``ZONE_WIDTH`` gives 64 and an odd width loses bit 0.
 
 ======  ==============  =======  ======  =====================================================
 offset  register        bits     reset   meaning
@@ -113,6 +115,11 @@ lost are edges of the received lock flag. A pixel reset clears ``LOCK`` and
 The reset gains suit 1080p60 (about 1.25 million cycles a frame). The integral
 gain that removes a frequency error in one frame is about ``2^24 / N`` for
 frames of ``N`` cycles; half of it gives a well damped loop.
+
+``CTRL.UPDATE`` reads 1 after reset until the word that the fabric sends after
+its reset has been taken. ``TRACK_FREQ`` reads 0 until the first tracker run.
+After ``hresetn`` alone, the first status word sets lock gained if the pixel
+domain is locked.
 
 Software writes the settings and then sets ``CTRL.update`` (with
 ``CTRL.restart`` when the tracker should start again from ``INIT_FREQ``). When

@@ -132,7 +132,11 @@ without the frame-end rules, which need a frame that ended normally. The error
 is reported to the fabric as a sticky flag and an interrupt source.
 
 A frame ends normally when no ``sol`` has come ``T + 2`` cycles after the last
-``sol`` (the contract allows no later one).
+``sol`` (the contract allows no later one). A ``sol`` at ``T + 3`` or later
+therefore finds the frame ended and is a frame-end error, while the frame's last
+two rows and its tracker run still happen. A ``sof`` that breaks a frame-end rule
+is not accepted itself. The line period counter has 12 bits, so a period above
+4,095 cycles breaks the period rule. A ``sof`` is taken as a ``sol`` too.
 
 Row-pair timing
 ~~~~~~~~~~~~~~~
@@ -158,7 +162,9 @@ presented at the input.
 
 Latency is ``s(r+2) - s(r) + D`` cycles from input port to output port for every
 pixel, with ``D`` the fixed pipeline (read start, read capture and correction),
-the same in bypass. ``D`` is at most 16. For the last two rows the nominal start
+the same in bypass. ``D`` must be at most 16 and is 9: the read address is on
+the macro at ``+4``, the data is captured at ``+6`` and the slot selected at
+``+7``, and the multiply takes two stages to the output register at ``+9``. For the last two rows the nominal start
 replaces ``s(r+2)``.
 
 Zone ``z`` of pair ``n`` is complete at the end of zone ``z`` in row ``2n+1``.
@@ -282,6 +288,9 @@ For the pixel in column ``x`` (0 to ``2P - 1``), with ``q = 2x + 1 - W``:
   w) >>> 16)``, with ``R = floor((2^24 + W) / 2W)``.
 - ``out = min(4095, (p * G + 8192) >> 14)``, or ``out = p`` in bypass.
 
+Estimation runs in bypass as well, so a frame after a bypass frame is corrected
+with estimates that never stopped.
+
 The interpolation is linear between zone centres and clamped outside the
 outer centres, so pixels beyond the 32nd zone take zone 31's node.
 
@@ -349,13 +358,20 @@ Configuration (``hclk`` to ``pix_clk``)
   flag when a word's toggle differs from the previous received word's, and for
   the first word after either domain's reset, whatever its toggle. The next
   accepted ``sof`` applies the newest word, and a pending restart with it (NCO
-  and tracker from ``INIT_FREQ``, clear walk). A change of zone width also runs
+  and tracker from ``INIT_FREQ``, clear walk). A restart request written in the
+  cycle a word is loaded goes with the next word, and one written without a
+  commit waits for the next commit. A change of zone width also runs
   the clear walk, because the levels are sums over ``W`` pixels. A word captured
   in the cycle of a ``sof`` or later waits for the next one.
 
 Status (``pix_clk`` to ``hclk``)
   The pixel domain sends ``{error, lock, F}`` after every tracker run, when a
-  stream error is detected, and after a fabric reset ends. A newer word waits
+  stream error is detected, and after a fabric reset ends. The run on the first
+  frame after a walk only clears the phase measurement, but it sends its status
+  too, so ``TRACK_FREQ`` reads ``INIT_FREQ`` one frame after a restart. Nothing
+  is sent at the restart itself, so ``LOCK`` keeps its old value until that run.
+  A stream error that is not yet loaded survives a fabric reset and is reported
+  after it. A newer word waits
   while a transfer is in flight; the error flag is held until it has been sent.
   The fabric updates ``STATUS.lock`` and ``TRACK_FREQ`` from the same word in
   the same cycle.
