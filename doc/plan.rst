@@ -483,6 +483,8 @@ Budgets
 - Clock tree: skew within a domain at most 0.7 ns, insertion at most 3.5 ns.
 - Ports: pixel inputs 4.7 ns, pixel outputs 5.3 ns, AHB inputs and the release
   of ``hresetn`` 11 ns, AHB outputs and ``irq`` 10 ns, from the mean clock
-  arrival at the registers, with ``-min`` 0.
+  arrival at the registers, with ``-min`` 0. The scan ports have 4 ns in and
+  out in both modes. In ``shift`` the reset synchronizers are bypassed, so
+  ``pix_rst_n`` is timed like ``hresetn`` with 11 ns.
 - Power: each 1024x8 macro counts 4 mW and each 256x32 macro 3 mW, as estimates
   (the SRAM models are typical only). Static IR drop at most 2% on each rail.

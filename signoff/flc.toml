@@ -33,3 +33,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# SCAN AND TEST PORT BUDGETS
+# The specification's budgets for ports that the locked limits leave open
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["pix_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 11.0]

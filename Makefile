@@ -1,0 +1,123 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+TOP ?= flc
+NUM_THREADS ?= 8
+BUILD_DIR ?= build/$(TOP)
+export TOP NUM_THREADS BUILD_DIR
+export TMPDIR ?= /tmp
+
+B := $(BUILD_DIR)
+OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := flow/flc_func.sdc flow/flc_shift.sdc
+SCAN := $(wildcard flow/scan_replace.tcl flow/scan_stitch.tcl)
+
+# STAGE INPUTS
+# A stage runs again when the content of these files changes. Each list is
+# hashed into a stamp that is only rewritten when the hash differs, so dates
+# alone never trigger a rerun.
+INPUTS_synth := $(RTL) flow/synth.tcl flow/link.tcl flow/setup.tcl
+INPUTS_floorplan := $(B)/synth.odb $(B)/synth_units.rpt flow/floorplan.tcl flow/setup.tcl
+INPUTS_pdn := $(B)/floorplan.odb $(B)/bands.tcl flow/pdn.tcl flow/setup.tcl
+INPUTS_place := $(B)/pdn.odb $(B)/bands.tcl flow/place.tcl flow/setup.tcl $(SDC) $(SCAN)
+INPUTS_groute := $(B)/place.odb $(B)/bands.tcl flow/groute.tcl flow/setup.tcl $(SDC)
+
+STAGES := synth floorplan pdn place groute
+
+.PHONY: all ci clean $(STAGES) FORCE model cases bench function early check-floorplan check-scan
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+all: groute
+
+synth: $(B)/synth.odb
+floorplan: $(B)/floorplan.odb
+pdn: $(B)/pdn.odb
+place: $(B)/place.odb
+groute: $(B)/groute.odb
+
+$(B)/%.sha: FORCE
+	@mkdir -p $(B)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+$(B)/floorplan.sha: $(B)/synth.odb
+$(B)/pdn.sha: $(B)/floorplan.odb
+$(B)/place.sha: $(B)/pdn.odb
+$(B)/groute.sha: $(B)/place.odb
+
+# STAGES
+$(B)/synth.odb: $(B)/synth.sha
+	yosys -c flow/synth.tcl 2>&1 | tee $(B)/synth.log | (grep -E '^SYNTH|ERROR' || true)
+	$(OPENROAD) flow/link.tcl > $(B)/link.log 2>&1 || (tail -20 $(B)/link.log; false)
+
+$(B)/floorplan.odb: $(B)/floorplan.sha
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(B)/floorplan.log | (grep -E '^FLOORPLAN|ERROR|Error' || true)
+
+$(B)/pdn.odb: $(B)/pdn.sha
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(B)/pdn.log | (grep -E '^PDN|PSM-|ERROR|Error' || true)
+
+# Each constraint must match something: OpenSTA only warns about a name that
+# matches nothing, so the log is searched for those warnings
+$(B)/place.odb: $(B)/place.sha
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(B)/place.log | (grep -E '^PLACE|ERROR|Error' || true)
+	@! grep -E 'STA-[0-9]+\].*not found' $(B)/place.log
+
+$(B)/groute.odb: $(B)/groute.sha
+	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(B)/groute.log | (grep -E '^GROUTE|ERROR|Error' || true)
+	@! grep -E 'STA-[0-9]+\].*not found' $(B)/groute.log
+
+include flow/backend.mk
+
+# MODEL AND VECTORS
+PYTHON ?= python3
+SIGNOFF := signoff run signoff/flc.toml -j $(NUM_THREADS)
+
+# The full-size run takes many minutes, so it stays out of CI
+model:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/demo.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# FUNCTION
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# PLACED DESIGN
+early: $(B)/place.odb
+	$(SIGNOFF) --early $(B)/place.odb --out build/signoff/early
+
+# The bad-input case must be caught (exit 1); exit 2 means the break went unseen
+check-floorplan: $(B)/place.odb
+	$(PYTHON) scripts/check_floorplan.py $(B)/place.odb --synth $(B)/synth.v --chains $(B)/scan_chains.txt
+	for target in macros pins scan outline layers; do \
+	  status=0; \
+	  $(PYTHON) scripts/check_floorplan.py $(B)/place.odb --synth $(B)/synth.v --chains $(B)/scan_chains.txt \
+	    --perturb $$target --work $(B)/perturb > $(B)/perturb_$$target.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "check_floorplan missed a broken $$target (exit $$status)"; exit 1; fi; \
+	  echo "check_floorplan fails on a broken $$target, as it must"; \
+	done
+
+check-scan: $(B)/place.odb
+	$(PYTHON) scripts/scan_shift_check.py $(B)/place.v $(B)/scan_chains.txt --work $(B)/scan_shift
+
+# CI
+# Function checks beside the flow through placement. Each stage stops on its own
+# checks: unconstrained endpoints, unmatched SDC names, illegal macros and
+# floating supplies.
+ci: function early check-floorplan
+
+# SIGN-OFF
+# Every stage to GDS, the views, the whole sign-off and the project's own checks
+signoff: finish views check-floorplan check-scan
+	signoff run signoff/flc.toml -j $(NUM_THREADS)
+
+clean:
+	rm -rf $(B)

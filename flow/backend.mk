@@ -1,0 +1,40 @@
+# STAGE INPUTS AFTER PLACEMENT
+INPUTS_cts := $(B)/place.odb flow/cts.tcl flow/setup.tcl flow/flc_func.sdc
+INPUTS_route := $(B)/cts.odb flow/route.tcl flow/setup.tcl flow/flc_func.sdc
+INPUTS_finish := $(B)/route.odb flow/finish.tcl flow/def2gds.py flow/setup.tcl flow/flc_func.sdc
+INPUTS_views := $(B)/final.odb flow/views.tcl flow/flc_func.sdc
+
+VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
+
+.PHONY: cts route finish views
+
+cts: $(B)/cts.odb
+route: $(B)/route.odb
+finish: $(B)/final.odb
+views: $(foreach corner,$(VIEW_CORNERS),$(B)/$(TOP)_$(corner).lib)
+
+$(B)/cts.sha: $(B)/place.odb
+$(B)/route.sha: $(B)/cts.odb
+$(B)/finish.sha: $(B)/route.odb
+$(B)/views.sha: $(B)/final.odb
+
+# STAGES
+$(B)/cts.odb: $(B)/cts.sha
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/cts.log | (grep -E '^CTS|ERROR|Error' || true)
+	@! grep -E 'STA-[0-9]+\].*not found' $(B)/cts.log
+
+# Routing stops before detailed route on global overflow or on a setup miss
+# of more than 0.7 ns, keeping route_global.odb or route_failed.odb
+$(B)/route.odb: $(B)/route.sha
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/route.log | (grep -E '^ROUTE|ERROR|Error' || true)
+	@! grep -E 'STA-[0-9]+\].*not found' $(B)/route.log
+
+# Writes final.def, final.v, final.gds, $(TOP).lef, final.sdc and one SPEF
+# per corner beside final.odb
+$(B)/final.odb: $(B)/finish.sha
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/finish.log | (grep -E '^FINISH|^def2gds|ERROR|Error' || true)
+	@! grep -E 'STA-[0-9]+\].*not found' $(B)/finish.log
+
+# One session per corner, so that no view mixes the corners
+$(B)/$(TOP)_%.lib: $(B)/views.sha
+	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/views_$*.log | (grep -E '^VIEWS|ERROR|Error' || true)

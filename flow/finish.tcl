@@ -1,0 +1,100 @@
+source flow/setup.tcl
+read_stage $build/route.odb
+set block [ord::get_db_block]
+set design [$block getName]
+
+global_connect
+
+# DATABASE, DEF AND NETLIST
+# extract_parasitics drops the router's patches, so all layout views are
+# written before it.
+write_db $build/final.odb
+write_def $build/final.def
+
+set physical_only [list]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signal_pins 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} { incr signal_pins }
+    }
+    if {$signal_pins == 0} { lappend physical_only [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical_only $build/final.v
+
+write_abstract_lef -bloat_occupied_layers $build/$design.lef
+
+# GDS
+# KLayout finds the LEFs named in the .lyt relative to the DEF, and a DEF
+# read without the right technology LEF loses its vias with a warning only.
+# The LEFs are written from this database beside the DEF for that reason.
+set stream_dir $build/stream
+file mkdir $stream_dir
+odb::write_tech_lef [ord::get_db_tech] $stream_dir/tech.lef
+set lef_files [list stream/tech.lef]
+foreach lib [[ord::get_db] getLibs] {
+  odb::write_lef $lib $stream_dir/[$lib getName].lef
+  lappend lef_files stream/[$lib getName].lef
+}
+
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+file copy -force $platform/sky130hd.lyp $build/sky130hd.lyp
+set source [open $platform/sky130hd.lyt]
+set tech [read $source]
+close $source
+regsub {<base-path>[^<]*</base-path>} $tech "<base-path>[file normalize $build]</base-path>" tech
+regsub {<read-lef-with-def>[^<]*</read-lef-with-def>} $tech {<read-lef-with-def>false</read-lef-with-def>} tech
+regsub {<lef-files>[^<]*</lef-files>} $tech "<lef-files>[join $lef_files {</lef-files><lef-files>}]</lef-files>" tech
+set target [open $build/sky130hd.lyt w]
+puts -nonewline $target $tech
+close $target
+
+set gds_files [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds]
+set macros [list]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros [[$inst getMaster] getName] }
+}
+foreach name [lsort -unique $macros] {
+  lappend gds_files $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$name.gds
+}
+exec klayout -zz \
+  -rd tech_file=$build/sky130hd.lyt \
+  -rd def_file=$build/final.def \
+  -rd gds_files=[join $gds_files " "] \
+  -rd out_file=$build/final.gds \
+  -rd design=$design \
+  -r [file dirname [info script]]/def2gds.py >@ stdout 2>@ stderr
+
+# PARASITICS
+# The calibre rules carry no via resistance. Use the kit's figures per cut.
+set tech [ord::get_db_tech]
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [$tech findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+foreach {scene corner rules} {ss ss_100C_1v60 max ff ff_n40C_1v95 min} {
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+  write_spef $build/final_$corner.spef
+}
+foreach {scene corner} {ss ss_100C_1v60 ff ff_n40C_1v95} {
+  read_spef -corner $scene $build/final_$corner.spef
+}
+
+# CONSTRAINTS AS USED
+set ::flow_scan_en_free 1
+set ::clock_tree_built 1
+source flow/flc_func.sdc
+write_sdc $build/final.sdc
+
+# REPORTS
+foreach corner {ss ff} {
+  set scene [sta::find_scene $corner]
+  puts "FINISH $corner: setup WNS [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]] ns, TNS [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]] ns, worst hold [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]] ns"
+  report_clock_latency -scenes $corner -digits 3
+  report_clock_skew -setup -scenes $corner -digits 3
+}
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area

@@ -1,0 +1,590 @@
+source flow/setup.tcl
+read_stage $build/synth.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# AREAS
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# MACROS BY NAME
+foreach name {u_line_a_b0 u_line_a_b1 u_line_a_b2 u_line_b_b0 u_line_b_b1 u_line_b_b2 u_raw_ram u_smooth_ram} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp "(^|\[./\])${name}\[./\]u_macro\$" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] macros match $name"
+  }
+  set macro($name) [lindex $found 0]
+}
+
+set line_master [$macro(u_line_a_b0) getMaster]
+set phasor_master [$macro(u_raw_ram) getMaster]
+set line_width [um [$line_master getWidth]]
+set line_height [um [$line_master getHeight]]
+set phasor_width [um [$phasor_master getWidth]]
+set phasor_height [um [$phasor_master getHeight]]
+
+# DIE
+# The core is sized for 48% standard cells outside the macros. IFP snaps the
+# core edges inward to the site and row grid, so the die height is searched in
+# 25 nm steps, which keeps the width, 1.6 times the height, on the 5 nm grid,
+# and the die whose snapped core comes nearest 48% is taken.
+set row_height 2.72
+set site_width 0.46
+set core_x0 [expr {ceil(24.0 / $site_width) * $site_width}]
+set core_y0 [expr {ceil(15.0 / $row_height) * $row_height}]
+set start [expr {round(sqrt(($macro_area + $cell_area / 0.48) / 1.6) / 0.025) * 25 - 1000}]
+set best_error 1.0
+for {set height $start} {$height < $start + 80000} {incr height 25} {
+  set die_height [expr {$height / 1000.0}]
+  set die_width [expr {1.6 * $die_height}]
+  set rows [expr {int(floor(($die_height - 15.0 - $core_y0) / $row_height + 1e-9))}]
+  set sites [expr {int(floor(($die_width - 24.0 - $core_x0) / $site_width + 1e-9))}]
+  set free [expr {$rows * $row_height * $sites * $site_width - $macro_area}]
+  set error [expr {abs($cell_area / $free - 0.48)}]
+  if {$error < $best_error} {
+    set best_error $error
+    set best_height $height
+  }
+}
+set die_height [expr {$best_height / 1000.0}]
+set die_width [expr {$best_height * 8 / 5 / 1000.0}]
+
+initialize_floorplan -site unithd \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 24 15 [expr {$die_width - 24}] [expr {$die_height - 15}]]
+
+make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
+make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
+make_tracks met2 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.23 -y_pitch 0.46
+make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
+make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
+make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
+
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+
+# BAND HEIGHTS
+# Unit areas come from the hierarchical map in synthesis. The line delay's
+# write registers are split between the outer bands by their share of its flops.
+set units_report [open $build/synth_units.rpt]
+set unit_area {}
+foreach {-> module area} [regexp -all -inline {Chip area for module '\\([^']+)': ([\d.]+)} [read $units_report]] {
+  if {[regexp {^(flc_\w+)\$} $module -> unit]} {
+    set known [expr {[dict exists $unit_area $unit] ? [dict get $unit_area $unit] : 0.0}]
+    dict set unit_area $unit [expr {$known + $area}]
+  }
+}
+close $units_report
+
+set line_flops 0
+set slot_a_flops 0
+set slot_b_flops 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match *_reg $name] || ![regexp {(^|\.)u_line_delay\.} $name]} continue
+  incr line_flops
+  if {[regexp {\.(wr_\w+_a|u_line_a_b\d\.\w+0)(\\?\[\d+\\?\])?_reg$} $name]} { incr slot_a_flops }
+  if {[regexp {\.(wr_\w+_b|u_line_b_b\d\.\w+0)(\\?\[\d+\\?\])?_reg$} $name]} { incr slot_b_flops }
+}
+
+set line_area [expr {[dict exists $unit_area flc_line_delay] ? [dict get $unit_area flc_line_delay] : 0.0}]
+set slot_share_a [expr {$line_flops ? double($slot_a_flops) / $line_flops : 0.0}]
+set slot_share_b [expr {$line_flops ? double($slot_b_flops) / $line_flops : 0.0}]
+set north_area [expr {$line_area * $slot_share_a}]
+set south_area [expr {$line_area * $slot_share_b}]
+foreach {unit share} {flc_ahb_regs 1.0 flc_cdc_config 0.5 flc_cdc_status 0.5} {
+  if {[dict exists $unit_area $unit]} {
+    set south_area [expr {$south_area + $share * [dict get $unit_area $unit]}]
+  }
+}
+set units_total [tcl::mathop::+ 0.0 {*}[dict values $unit_area]]
+if {$units_total <= 0} {
+  error "floorplan: no unit areas in $build/synth_units.rpt"
+}
+set middle_area [expr {$units_total - $north_area - $south_area}]
+
+# The outer bands only hold the write side of their line macros, far less
+# than 65% of any band that routes, so they keep a floor of eight rows. The
+# middle band takes the rest of the height.
+set outer_width [expr {$core_width - $phasor_height}]
+set min_band [expr {8 * $row_height}]
+set north_height [expr {max($min_band, ceil($north_area / 0.65 / $outer_width / $row_height) * $row_height)}]
+set south_height [expr {max($min_band, ceil($south_area / 0.65 / $outer_width / $row_height) * $row_height)}]
+
+# The closing notes found SRAM rows routed when their top edge sat 0.8 um above
+# a multiple of 6.9 um (the global route cell), so the row may shift by a few
+# rows to land there.
+proc best_bottom {bottom height low high} {
+  global core_y0 row_height
+  set bottom [expr {$core_y0 + round(($bottom - $core_y0) / $row_height) * $row_height}]
+  set best $bottom
+  set best_error 1e9
+  foreach shift {0 -1 1 -2 2 -3 3} {
+    set candidate [expr {$bottom + $shift * $row_height}]
+    if {$candidate < $low - 0.01 || $candidate + $height > $high + 0.01} continue
+    set top [expr {$candidate + $height}]
+    set error [expr {abs(fmod($top - 0.8 + 6.9 * 1000, 6.9))}]
+    set error [expr {min($error, 6.9 - $error)}]
+    if {$error < $best_error - 0.01} {
+      set best $candidate
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+set south_row_y [best_bottom [expr {$core_y0 + $south_height}] $line_height [expr {$core_y0 + $min_band}] [expr {$core_y1 - $line_height}]]
+set north_row_y [best_bottom [expr {$core_y1 - $north_height - $line_height}] $line_height $south_row_y [expr {$core_y1 - $min_band}]]
+set south_height [expr {$south_row_y - $core_y0}]
+set north_height [expr {$core_y1 - $north_row_y - $line_height}]
+set middle_height [expr {$north_row_y - $south_row_y - $line_height}]
+if {$middle_height < $min_band} {
+  error "floorplan: middle band of $middle_height um"
+}
+
+# PHASOR COLUMN
+# The phasor RAMs stand turned by 90 degrees, 397.5 um wide, one against the
+# north and one against the south core edge, and the opening between them
+# meets the middle band. Their port 0 then lies along the west edge, in the
+# half nearer the opening. u_raw_ram is MXR90 and u_smooth_ram R270.
+set phasor_column_width $phasor_height
+set smooth_y $core_y0
+set raw_y [expr {$core_y0 + floor(($core_height - $phasor_width) / $row_height + 1e-6) * $row_height}]
+set opening_low [expr {$smooth_y + $phasor_width}]
+set opening_high $raw_y
+
+# GAPS
+# Five vertical gaps: west edge, between the four columns, east edge. Each is
+# sized for the nets expected to cross its worst cut at 70% of its met2 and
+# met4 tracks, less those under its met4 strap pair. Gap 0 carries port 0 of
+# one phasor RAM, counted from the netlist. The others carry the side pins of
+# the line macros and the nets between bands, taken from the worst cuts of the
+# last global route, whose line columns were the same.
+set ram_nets 0
+foreach iterm [$macro(u_raw_ram) getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+  if {[[[$iterm getMTerm] getBBox] yMin] > [dbu 1.0]} continue
+  set tied 0
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match *conb* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+  }
+  if {!$tied} { incr ram_nets }
+}
+set gap_nets [list $ram_nets 47 38 33 33]
+
+# A gap with side pins on both flanks keeps a tapped window row of 14.72 um
+# (two drive-16 inverters) between the halos, an edge gap one flank's worth.
+set halo_x 2.0
+set halo_y 2.72
+set tracks_per_um [expr {1 / 0.46 + 1 / 0.92}]
+set strap_tracks [expr {4.8 / 0.92}]
+set min_gaps [list [expr {14.72 + $halo_x}] [expr {14.72 + 2 * $halo_x}] [expr {14.72 + 2 * $halo_x}] \
+  [expr {14.72 + 2 * $halo_x}] [expr {14.72 + $halo_x}]]
+set gap_total [expr {$core_width - $phasor_column_width - 3 * $line_width}]
+set needs {}
+foreach nets $gap_nets low $min_gaps {
+  lappend needs [expr {max($low, ($nets / 0.7 + $strap_tracks) / $tracks_per_um)}]
+}
+set need_total [tcl::mathop::+ {*}$needs]
+set min_total [tcl::mathop::+ {*}$min_gaps]
+if {$gap_total < $min_total} {
+  error "floorplan: $gap_total um of gaps cannot hold the window rows, $min_total um"
+}
+# Spare width goes by net count. A shortfall is shared by what each gap needs
+# above its window row. Gaps 1 to 4 are whole sites and gap 0 takes the rest.
+set gaps {}
+foreach nets $gap_nets low $min_gaps need $needs {
+  if {$need_total <= $gap_total} {
+    set width [expr {$need + ($gap_total - $need_total) * $nets / double([tcl::mathop::+ {*}$gap_nets])}]
+  } else {
+    set width [expr {$low + ($need - $low) * ($gap_total - $min_total) / ($need_total - $min_total)}]
+  }
+  lappend gaps [expr {max(ceil($low / $site_width - 1e-6), floor($width / $site_width)) * $site_width}]
+}
+lset gaps 0 [format %.2f [expr {$gap_total - [tcl::mathop::+ {*}[lrange $gaps 1 end]]}]]
+set gaps [lmap width $gaps {format %.2f $width}]
+puts [format "FLOORPLAN gaps need %s um for %s nets, %.1f um available" \
+  [join [lmap need $needs {format %.1f $need}] { }] [join $gap_nets { }] $gap_total]
+
+# MACRO PLACEMENT
+# Line bytes 0 to 2 in columns 2 to 4, slot A north (MX) and slot B south
+# (R0), read data to the middle band
+proc place_macro_at {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+proc on_sites {x} {
+  global core_x0 site_width
+  return [expr {$core_x0 + floor(($x - $core_x0) / $site_width + 1e-6) * $site_width}]
+}
+
+set column_x [list [on_sites [expr {$core_x0 + [lindex $gaps 0]}]]]
+lappend column_x [on_sites [expr {[lindex $column_x 0] + $phasor_column_width + [lindex $gaps 1]}]]
+lappend column_x [on_sites [expr {[lindex $column_x 1] + $line_width + [lindex $gaps 2]}]]
+lappend column_x [on_sites [expr {[lindex $column_x 2] + $line_width + [lindex $gaps 3]}]]
+
+place_macro_at $macro(u_raw_ram) [lindex $column_x 0] $raw_y MXR90
+place_macro_at $macro(u_smooth_ram) [lindex $column_x 0] $smooth_y R270
+foreach byte {0 1 2} {
+  set x [lindex $column_x [expr {$byte + 1}]]
+  place_macro_at $macro(u_line_a_b$byte) $x $north_row_y MX
+  place_macro_at $macro(u_line_b_b$byte) $x $south_row_y R0
+}
+
+# PIN SIDES
+# Port 0 data of the phasor RAMs must face gap 0 in the half nearer the
+# opening, and their port 0 controls and the line macros' dout1 the middle band
+proc pin_box {inst pattern} {
+  set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+  foreach iterm [$inst getITerms] {
+    if {![string match $pattern [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+set facing_errors 0
+foreach {name pattern row wanted} {
+  u_raw_ram din0* north west u_raw_ram dout0* north west u_raw_ram csb0 north south u_raw_ram web0 north south
+  u_smooth_ram din0* south west u_smooth_ram dout0* south west u_smooth_ram csb0 south north u_smooth_ram web0 south north
+  u_line_a_b0 dout1* north south u_line_a_b1 dout1* north south u_line_a_b2 dout1* north south
+  u_line_b_b0 dout1* south north u_line_b_b1 dout1* south north u_line_b_b2 dout1* south north
+} {
+  set inst $macro($name)
+  set box [$inst getBBox]
+  lassign [pin_box $inst $pattern] x0 y0 x1 y1
+  set distance [dict create west [expr {$x0 - [$box xMin]}] east [expr {[$box xMax] - $x1}] \
+    south [expr {$y0 - [$box yMin]}] north [expr {[$box yMax] - $y1}]]
+  set edge [lindex [lsort -real -stride 2 -index 1 $distance] 0]
+  set middle [expr {($y0 + $y1) / 2.0 > ([$box yMin] + [$box yMax]) / 2.0 ? "north" : "south"}]
+  if {$edge ne $wanted} {
+    set verdict "faces away"
+    incr facing_errors
+  } elseif {$edge in {west east} && $middle eq $row} {
+    set verdict "sits in the outer half"
+    incr facing_errors
+  } else {
+    set verdict [expr {$edge in {west east} ? "faces gap 0, inner half" : "faces the middle band"}]
+  }
+  puts [format "FLOORPLAN %-13s %-7s on its %s edge (%s), %s" $name $pattern $edge [$inst getOrient] $verdict]
+}
+if {$facing_errors} {
+  error "floorplan: $facing_errors pin groups face the wrong way"
+}
+
+# Windows: the y span of each group of side pins (pins closer than 20 um form
+# one group), widened by 10 um, on the side of the macro that has them. The
+# phasor RAM data pins get none, because gap 0 is their routing channel, and
+# unconnected pins need none.
+set windows {}
+foreach name [array names macro] {
+  set inst $macro($name)
+  set box [$inst getBBox]
+  foreach side {west east} {
+    set spans {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+      if {[regexp {^d(in|out)0\[} [[$iterm getMTerm] getName]]} continue
+      set pin [$iterm getBBox]
+      if {$side eq "west" && [$pin xMin] - [$box xMin] > [dbu 1.0]} continue
+      if {$side eq "east" && [$box xMax] - [$pin xMax] > [dbu 1.0]} continue
+      lappend spans [list [um [$pin yMin]] [um [$pin yMax]]]
+    }
+    set groups {}
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span low high
+      if {[llength $groups] && $low - [lindex $groups end 1] < 20.0} {
+        lset groups end 1 [expr {max($high, [lindex $groups end 1])}]
+      } else {
+        lappend groups [list $low $high]
+      }
+    }
+    foreach group $groups {
+      lassign $group low high
+      set x [um [expr {$side eq "west" ? [$box xMin] : [$box xMax]}]]
+      lappend windows [list $x [expr {$low - 10.0}] [expr {$high + 10.0}]]
+      puts [format "FLOORPLAN window %-13s %s side, y %.1f to %.1f" $name $side [expr {$low - 10}] [expr {$high + 10}]]
+    }
+  }
+}
+
+# GAP BLOCKAGES
+# Each gap is blocked over the height that both neighbours share, except for
+# the windows of the pins on either side. The outer gaps have one neighbour.
+set columns [list \
+  [list $macro(u_raw_ram) $macro(u_smooth_ram)] \
+  [list $macro(u_line_a_b0) $macro(u_line_b_b0)] \
+  [list $macro(u_line_a_b1) $macro(u_line_b_b1)] \
+  [list $macro(u_line_a_b2) $macro(u_line_b_b2)]]
+
+set blocked_um2 0.0
+set blocked {}
+foreach gap {0 1 2 3 4} {
+  set west_column [expr {$gap > 0 ? [lindex $columns [expr {$gap - 1}]] : {}}]
+  set east_column [expr {$gap < 4 ? [lindex $columns $gap] : {}}]
+  foreach row {0 1} {
+    set neighbours {}
+    if {[llength $west_column]} { lappend neighbours [lindex $west_column $row] }
+    if {[llength $east_column]} { lappend neighbours [lindex $east_column $row] }
+    set x0 [expr {$gap > 0 ? [um [[[lindex $west_column $row] getBBox] xMax]] : $core_x0}]
+    set x1 [expr {$gap < 4 ? [um [[[lindex $east_column $row] getBBox] xMin]] : $core_x1}]
+    set y0 -1e9
+    set y1 1e9
+    foreach inst $neighbours {
+      set y0 [expr {max($y0, [um [[$inst getBBox] yMin]])}]
+      set y1 [expr {min($y1, [um [[$inst getBBox] yMax]])}]
+    }
+    set open {}
+    foreach window $windows {
+      lassign $window x low high
+      if {abs($x - $x0) >= 0.01 && abs($x - $x1) >= 0.01} continue
+      if {min($high, $y1) > max($low, $y0)} {
+        lappend open [list [expr {max($low, $y0)}] [expr {min($high, $y1)}]]
+      }
+    }
+    set y $y0
+    foreach span [concat [lsort -real -index 0 $open] [list [list $y1 $y1]]] {
+      lassign $span low high
+      if {$low - $y > 0.01} {
+        odb::dbBlockage_create $block [dbu $x0] [dbu $y] [dbu $x1] [dbu $low]
+        lappend blocked [list [dbu $x0] [dbu $y] [dbu $x1] [dbu $low]]
+        set blocked_um2 [expr {$blocked_um2 + ($x1 - $x0) * ($low - $y)}]
+      }
+      set y [expr {max($y, $high)}]
+    }
+  }
+}
+
+# PINS
+# West and east edges run north to south in the order of the interface, the
+# south edge west to east. Clock and reset lead each group.
+proc bits {port width} {
+  if {$width == 1} { return [list $port] }
+  set names {}
+  for {set bit [expr {$width - 1}]} {$bit >= 0} {incr bit -1} {
+    lappend names "$port\[$bit\]"
+  }
+  return $names
+}
+
+set west_pins [concat pix_clk pix_rst_n pix_in_valid pix_in_sof pix_in_sol [bits pix_in_data 24]]
+set east_pins [concat pix_out_valid pix_out_sof pix_out_sol [bits pix_out_data 24]]
+set south_pins [concat hclk hresetn hsel [bits haddr 12] [bits htrans 2] hwrite [bits hsize 3] hready \
+  [bits hwdata 32] [bits hrdata 32] hreadyout hresp irq scan_en test_mode [bits scan_in 8] [bits scan_out 8]]
+
+set all_pins [concat $west_pins $east_pins $south_pins]
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] ni $all_pins} {
+    error "floorplan: port [$bterm getName] has no side"
+  }
+}
+
+set middle_y [expr {($opening_low + $opening_high) / 2}]
+set pitch 2.72
+set y [expr {$middle_y + $pitch * ([llength $west_pins] - 1) / 2.0}]
+foreach pin $west_pins {
+  place_pin -pin_name $pin -layer met3 -location [list 0 $y] -pin_size {1.0 0.3}
+  set y [expr {$y - $pitch}]
+}
+set middle_y [expr {$south_row_y + $line_height + $middle_height / 2}]
+set y [expr {$middle_y + $pitch * ([llength $east_pins] - 1) / 2.0}]
+foreach pin $east_pins {
+  place_pin -pin_name $pin -layer met3 -location [list $die_width $y] -pin_size {1.0 0.3}
+  set y [expr {$y - $pitch}]
+}
+
+# The AHB pins start at gap 1 and run east under the south band, because
+# u_smooth_ram stands on the south core edge
+set pitch 1.84
+set x [expr {[lindex $column_x 0] + $phasor_column_width + 2.0}]
+foreach pin $south_pins {
+  place_pin -pin_name $pin -layer met2 -location [list $x 0] -pin_size {0.3 1.0}
+  set x [expr {$x + $pitch}]
+}
+
+# ROWS UNDER THE GAP BLOCKAGES
+# tapcell and the tap rule ignore placement blockages, so the rows under them
+# are cut away as well. Only the windows keep rows, and their taps.
+set site_dbu [dbu $site_width]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set spans [list [list [$box xMin] [$box xMax]]]
+  foreach area $blocked {
+    lassign $area x0 y0 x1 y1
+    if {$y0 >= [$box yMax] || $y1 <= [$box yMin]} continue
+    set remaining {}
+    foreach span $spans {
+      lassign $span low high
+      if {$x1 <= $low || $x0 >= $high} {
+        lappend remaining $span
+        continue
+      }
+      if {$x0 > $low} { lappend remaining [list $low [expr {$low + (($x0 - $low) / $site_dbu) * $site_dbu}]] }
+      if {$x1 < $high} { lappend remaining [list [expr {$high - (($high - $x1) / $site_dbu) * $site_dbu}] $high] }
+    }
+    set spans $remaining
+  }
+  if {[llength $spans] == 1 && [lindex $spans 0] eq [list [$box xMin] [$box xMax]]} continue
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach span $spans {
+    lassign $span low high
+    set sites [expr {($high - $low) / $site_dbu}]
+    if {$sites < 1} continue
+    odb::dbRow_create $block ${name}_$index $site $low $y $orient HORIZONTAL $sites $site_dbu
+    incr index
+  }
+}
+
+# TAPS
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+# MACRO CHECKS
+# Inside the core, on the site grid and the 5 nm grid, apart by the halo
+set errors {}
+set macro_names [lsort [array names macro]]
+foreach name $macro_names {
+  set box [$macro($name) getBBox]
+  set x [um [$box xMin]]
+  set y [um [$box yMin]]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend errors "$name lies outside the core"
+  }
+  if {abs(fmod($x - $core_x0 + 1e-6, $site_width)) > 1e-3 || abs(fmod($y - $core_y0 + 1e-6, $row_height)) > 1e-3} {
+    lappend errors "$name at $x $y is off the placement grid"
+  }
+  if {[$box xMin] % 5 || [$box yMin] % 5} {
+    lappend errors "$name is off the manufacturing grid"
+  }
+  foreach other $macro_names {
+    if {$other <= $name} continue
+    set second [$macro($other) getBBox]
+    if {[$box xMin] < [$second xMax] + [dbu $halo_x] && [$second xMin] < [$box xMax] + [dbu $halo_x] &&
+        [$box yMin] < [$second yMax] + [dbu $halo_y] && [$second yMin] < [$box yMax] + [dbu $halo_y]} {
+      lappend errors "$name and $other overlap or touch within the halo"
+    }
+  }
+}
+if {[llength $errors]} {
+  foreach line $errors { puts "FLOORPLAN ERROR $line" }
+  error "floorplan: illegal macro placement"
+}
+
+# REPORT
+set rows_area 0.0
+puts [format "FLOORPLAN die %.2f x %.2f um (ratio %.4f), core %.2f x %.2f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height]
+puts [format "FLOORPLAN macros %.0f um2, synthesized cells %.0f um2, utilization outside macros %.1f%%" \
+  $macro_area $cell_area [expr {100 * $cell_area / ($core_width * $core_height - $macro_area)}]]
+puts [format "FLOORPLAN unit areas: north %.0f, middle %.0f, south %.0f um2 (line delay slot flops %d and %d of %d)" \
+  $north_area $middle_area $south_area $slot_a_flops $slot_b_flops $line_flops]
+puts [format "FLOORPLAN bands: north %.2f, middle %.2f, south %.2f um; rows at y %.2f and %.2f" \
+  $north_height $middle_height $south_height $south_row_y $north_row_y]
+puts [format "FLOORPLAN phasor column opening y %.2f to %.2f, %.2f um" $opening_low $opening_high [expr {$opening_high - $opening_low}]]
+puts "FLOORPLAN gaps [join $gaps { }] um, [format %.0f $blocked_um2] um2 blocked"
+
+# Free rows per band, outside the macros and their halos, against the unit
+# areas scaled to the cell area of the netlist
+set free [dict create north 0.0 middle 0.0 south 0.0 rows 0.0]
+set macro_boxes {}
+foreach name $macro_names {
+  set box [$macro($name) getBBox]
+  lappend macro_boxes [list [expr {[um [$box xMin]] - $halo_x}] [expr {[um [$box yMin]] - $halo_y}] \
+    [expr {[um [$box xMax]] + $halo_x}] [expr {[um [$box yMax]] + $halo_y}]]
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x0 [um [$box xMin]]
+  set x1 [um [$box xMax]]
+  set y0 [um [$box yMin]]
+  set y1 [um [$box yMax]]
+  set length [expr {$x1 - $x0}]
+  foreach area $macro_boxes {
+    lassign $area mx0 my0 mx1 my1
+    if {$my0 >= $y1 - 1e-6 || $my1 <= $y0 + 1e-6} continue
+    set length [expr {$length - max(0.0, min($x1, $mx1) - max($x0, $mx0))}]
+  }
+  if {$y0 < $south_row_y - 1e-6} {
+    set band south
+  } elseif {$y0 >= $north_row_y + $line_height - 1e-6} {
+    set band north
+  } elseif {$y0 >= $south_row_y + $line_height - 1e-6 && $y1 <= $north_row_y + 1e-6} {
+    set band middle
+  } else {
+    set band rows
+  }
+  dict set free $band [expr {[dict get $free $band] + $length * $row_height}]
+}
+set scale [expr {$cell_area / $units_total}]
+foreach band {north middle south rows} unit [list $north_area $middle_area $south_area 0.0] {
+  set rows [dict get $free $band]
+  puts [format "FLOORPLAN band %-6s %8.0f um2 of free rows, %7.0f um2 of units scaled, %.1f%%" $band $rows \
+    [expr {$unit * $scale}] [expr {$rows > 0 ? 100 * $unit * $scale / $rows : 0}]]
+}
+foreach name $macro_names {
+  set box [$macro($name) getBBox]
+  puts [format "FLOORPLAN %-13s %-6s %s at %.2f %.2f" $name [$macro($name) getOrient] [[$macro($name) getMaster] getName] [um [$box xMin]] [um [$box yMin]]]
+}
+
+set bands [open $build/bands.tcl w]
+puts $bands "set band_y {$core_y0 $south_row_y [expr {$south_row_y + $line_height}] $north_row_y [expr {$north_row_y + $line_height}] $core_y1}"
+set column_widths [list $phasor_column_width $line_width $line_width $line_width]
+set gap_starts [list $core_x0]
+set gap_ends {}
+foreach x $column_x width $column_widths {
+  lappend gap_ends $x
+  lappend gap_starts [expr {$x + $width}]
+}
+lappend gap_ends $core_x1
+set gap_widths {}
+foreach start $gap_starts end $gap_ends {
+  lappend gap_widths [format %.2f [expr {$end - $start}]]
+}
+puts $bands "set column_x {$column_x}"
+puts $bands "set column_extent {$column_widths}"
+puts $bands "set gap_x {$gap_starts}"
+puts $bands "set gap_width {$gap_widths}"
+close $bands
+
+write_db $build/floorplan.odb

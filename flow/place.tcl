@@ -1,0 +1,298 @@
+source flow/setup.tcl
+read_stage $build/pdn.odb
+source $build/bands.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# SCAN REPLACEMENT
+# Flops are swapped by rebuilding them, so the constraints are read afterwards
+if {[file exists flow/scan_replace.tcl]} {
+  source flow/scan_replace.tcl
+}
+
+# CONSTRAINTS
+set ::flow_scan_en_free 1
+read_sdc flow/flc_func.sdc
+
+proc unconstrained_count {} {
+  set count 0
+  foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+    incr count [expr {[llength $finding] - 1}]
+  }
+  return $count
+}
+
+set count [unconstrained_count]
+if {$count} {
+  check_setup -verbose -unconstrained_endpoints
+  error "place: $count unconstrained endpoints"
+}
+
+# SRAM ADDRESS AND MASK DRIVERS
+# These pins allow 40 ps of transition, which no driver in a band meets, so
+# each gets its own inverter of drive 16 beside the pin and an inverter ahead
+# of it that keeps the polarity. Hold delay goes ahead of the last inverter,
+# which is why it and its net are untouchable.
+set driver_cell [[ord::get_db] findMaster sky130_fd_sc_hd__inv_16]
+set predriver_cell [[ord::get_db] findMaster sky130_fd_sc_hd__inv_2]
+# Each inverter takes the nearest free sites on a row beside its pin, stepping
+# away from the macro edge along the row (side pins) or along the edge (edge
+# pins), so that it is legal where it stands and stays fixed.
+set halo [expr {3 * $dbu}]
+set taken {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    set box [$inst getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc free_spot {x y width height side} {
+  global taken rows
+  set site 460
+  set row_height 2720
+  foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+    foreach step {0 1 2 3 4 5 6 7 8} {
+      switch $side {
+        west {
+          set candidate_x [expr {$x - $step * $site}]
+          set candidate_y [expr {$y + $shift * $row_height}]
+        }
+        east {
+          set candidate_x [expr {$x + $step * $site}]
+          set candidate_y [expr {$y + $shift * $row_height}]
+        }
+        south {
+          set candidate_x [expr {$x + $shift * $width}]
+          set candidate_y [expr {$y - $step * $row_height}]
+        }
+        north {
+          set candidate_x [expr {$x + $shift * $width}]
+          set candidate_y [expr {$y + $step * $row_height}]
+        }
+      }
+      foreach row $rows {
+        lassign $row x0 y0 x1 y1
+        if {$candidate_y + $height / 2 < $y0 || $candidate_y + $height / 2 >= $y1} continue
+        if {$side eq "west"} {
+          set snapped_x [expr {$x0 + int(floor(($candidate_x - $x0) / double($site))) * $site}]
+        } else {
+          set snapped_x [expr {$x0 + int(ceil(($candidate_x - $x0) / double($site))) * $site}]
+        }
+        if {$snapped_x < $x0 || $snapped_x + $width > $x1} continue
+        set clear 1
+        foreach box $taken {
+          lassign $box bx0 by0 bx1 by1
+          if {$snapped_x < $bx1 && $snapped_x + $width > $bx0 && $y0 < $by1 && $y0 + $height > $by0} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} { return [list $snapped_x $y0] }
+      }
+    }
+  }
+  return ""
+}
+
+set drivers {}
+set count 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![regexp {^(addr[01]|wmask0)\[} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set source NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set source $candidate }
+    }
+    if {$source eq "NULL" || [string match *conb* [[[$source getInst] getMaster] getName]]} continue
+
+    set pin [$iterm getBBox]
+    set width [$driver_cell getWidth]
+    set height [$driver_cell getHeight]
+    if {[$pin xMin] - [$box xMin] < $dbu} {
+      set side west
+      set x [expr {[$box xMin] - $halo - $width}]
+      set y [expr {([$pin yMin] + [$pin yMax] - $height) / 2}]
+    } elseif {[$box xMax] - [$pin xMax] < $dbu} {
+      set side east
+      set x [expr {[$box xMax] + $halo}]
+      set y [expr {([$pin yMin] + [$pin yMax] - $height) / 2}]
+    } elseif {[$pin yMin] - [$box yMin] < $dbu} {
+      set side south
+      set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+      set y [expr {[$box yMin] - $halo - $height}]
+    } else {
+      set side north
+      set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+      set y [expr {[$box yMax] + $halo}]
+    }
+    set spot [free_spot $x $y $width $height $side]
+    if {$spot eq ""} {
+      error "place: no free site beside [$macro getName]/[[$iterm getMTerm] getName]"
+    }
+    lassign $spot x y
+
+    set middle_net [odb::dbNet_create $block sram_pin_predriver_net_$count]
+    set pin_net [odb::dbNet_create $block sram_pin_driver_net_$count]
+    set predriver [odb::dbInst_create $block $predriver_cell sram_pin_predriver_$count]
+    set driver [odb::dbInst_create $block $driver_cell sram_pin_driver_$count]
+    $iterm disconnect
+    [$predriver findITerm A] connect $net
+    [$predriver findITerm Y] connect $middle_net
+    [$driver findITerm A] connect $middle_net
+    [$driver findITerm Y] connect $pin_net
+    $iterm connect $pin_net
+    foreach inst [list $predriver $driver] {
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      $inst setPlacementStatus PLACED
+    }
+    $driver setPlacementStatus FIRM
+    lappend taken [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    foreach {pin net} {VPWR vccd1 VPB vccd1 VGND vssd1 VNB vssd1} {
+      [$driver findITerm $pin] connect [$block findNet $net]
+    }
+    set_dont_touch [get_cells sram_pin_driver_$count]
+    set_dont_touch [get_nets sram_pin_driver_net_$count]
+    lappend drivers [list $driver $iterm]
+    incr count
+  }
+}
+puts "PLACE $count SRAM address and mask pins get their own inverter of drive 16"
+
+# PORT BUFFERS
+# buffer_ports skips inputs under case analysis, so test_mode gets its own
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets test_mode] -buffer_name test_mode_input_buffer
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density 0.60
+
+# SCAN STITCH
+if {[file exists flow/scan_stitch.tcl]} {
+  source flow/scan_stitch.tcl
+}
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# CHECKS
+set count [unconstrained_count]
+if {$count} {
+  check_setup -verbose -unconstrained_endpoints
+  error "place: $count unconstrained endpoints after repair"
+}
+
+set distances {}
+foreach pair $drivers {
+  lassign $pair driver iterm
+  set cell [$driver getBBox]
+  set pin [$iterm getBBox]
+  set dx [expr {max(0, max([$cell xMin] - [$pin xMax], [$pin xMin] - [$cell xMax]))}]
+  set dy [expr {max(0, max([$cell yMin] - [$pin yMax], [$pin yMin] - [$cell yMax]))}]
+  lappend distances [list [expr {hypot($dx, $dy) / $dbu}] [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+    [expr {[$cell xMin] / double($dbu)}] [expr {[$cell yMin] / double($dbu)}]]
+}
+set distances [lsort -real -decreasing -index 0 $distances]
+set beyond 0
+foreach entry $distances {
+  if {[lindex $entry 0] > 10.0} { incr beyond }
+}
+puts [format "PLACE SRAM pin inverters: %d of %d more than 10 um from their pin, farthest %.1f um (%s)" \
+  $beyond [llength $distances] [lindex $distances 0 0] [lindex $distances 0 1]]
+foreach entry [lrange $distances 0 4] {
+  puts [format "PLACE   %.1f um %s, inverter at %.2f %.2f" {*}$entry]
+}
+
+write_db $build/place.odb
+write_verilog $build/place.v
+
+# REPORTS
+estimate_parasitics -placement
+set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "PLACE setup at ss: WNS %.3f ns, TNS %.2f ns" [expr {min(0.0, $wns)}] $tns]
+puts [format "PLACE worst setup slack %.3f ns" $wns]
+puts [format "PLACE worst hold slack %.3f ns over ss and ff, ideal clocks, before hold repair" $hold]
+
+report_checks -path_delay max -group_path_count 20 -corner ss -fields {fanout slew cap} -digits 3 > $build/place_paths.rpt
+report_check_types -max_slew -max_capacitance -violators > $build/place_electrical.rpt
+report_design_area
+
+sta::redirect_string_begin
+report_checks -path_delay max -group_path_count 20 -corner ss -format end
+set endpoints [sta::redirect_string_end]
+puts $endpoints
+
+# Logic depth of the worst paths: cells between start and end point
+foreach path_end [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack -corner ss] {
+  set instances {}
+  foreach pin [[$path_end path] pins] {
+    set name [get_full_name [$pin instance]]
+    if {[lsearch -exact $instances $name] < 0} { lappend instances $name }
+  }
+  puts [format "PLACE path %s -> %s slack %.3f ns, %d logic levels" \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]] \
+    [sta::time_sta_ui [$path_end slack]] [expr {max(0, [llength $instances] - 2)}]]
+}
+
+# Density of each band over the rows it holds. Rows within a macro row belong
+# to the middle band in the phasor column (its recesses) and to the gaps
+# elsewhere.
+proc band_of {x y} {
+  global band_y column_x column_extent
+  if {$y < [lindex $band_y 1]} { return south }
+  if {$y >= [lindex $band_y 4]} { return north }
+  if {$y >= [lindex $band_y 2] && $y < [lindex $band_y 3]} { return middle }
+  if {$x >= [lindex $column_x 0] && $x < [lindex $column_x 0] + [lindex $column_extent 0]} { return middle }
+  return gaps
+}
+
+set capacity [dict create north 0.0 middle 0.0 south 0.0 gaps 0.0]
+set used [dict create north 0.0 middle 0.0 south 0.0 gaps 0.0]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set band [band_of [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu)}]]
+  dict set capacity $band [expr {[dict get $capacity $band] + ([$box dx] / double($dbu)) * ([$box dy] / double($dbu))}]
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set box [$inst getBBox]
+  set band [band_of [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu)}]]
+  dict set used $band [expr {[dict get $used $band] + [$box getDX] / double($dbu) * [$box getDY] / double($dbu)}]
+}
+foreach band {north middle south gaps} {
+  set rows [dict get $capacity $band]
+  puts [format "PLACE band %-6s %8.0f um2 of cells in %8.0f um2 of rows, %.1f%%" $band [dict get $used $band] $rows \
+    [expr {$rows > 0 ? 100 * [dict get $used $band] / $rows : 0}]]
+}
+
