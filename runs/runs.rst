@@ -1,0 +1,55 @@
+Runs
+====
+
+One row per run of the flow or of a sign-off group that decided something.
+Timing is at ss_100C_1v60; "ideal" means before the clock tree. A record of
+each run follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - R01 trial synthesis, HARMONICS 1 / 2 / 3
+     - 20c2757
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 40,041 / 48,967 / 57,585 cells; 274,231 / 319,847 / 364,740 um2
+   * - R02 first placement, 4 x 2 array
+     - b92d3dd
+     - global route
+     - 0.000 placed (worst 1.53, ideal); -1.159 at global route
+     - 0.00 placed; -140.66 at global route
+     - -0.078 (ideal, before repair)
+     - 0
+     - not run
+     - 274,231 um2 synthesized; utilization 34.7% (target 48%)
+   * - R03 mutants, first draw
+     - 20c2757
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24 of 30 caught, 18 of 20 in control
+   * - R04 mutants after better tests
+     - 91b80c4
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29 of 30 caught, 18 of 20 in control
