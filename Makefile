@@ -26,7 +26,7 @@ INPUTS_groute := $(B)/place.odb $(B)/bands.tcl flow/groute.tcl flow/setup.tcl $(
 
 STAGES := synth floorplan pdn place groute
 
-.PHONY: all ci clean $(STAGES) FORCE model cases bench function early check-floorplan check-scan
+.PHONY: all ci clean $(STAGES) FORCE model cases bench function early check-floorplan check-scan picture
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -107,6 +107,14 @@ check-floorplan: $(B)/place.odb
 
 check-scan: $(B)/place.odb
 	$(PYTHON) scripts/scan_shift_check.py $(B)/place.v $(B)/scan_chains.txt --work $(B)/scan_shift
+
+# LAYOUT PICTURE
+# The committed picture is made from the newest checkpoint given here
+PICTURE_STAGE ?= place
+picture: $(B)/$(PICTURE_STAGE).odb
+	echo "read_db $(B)/$(PICTURE_STAGE).odb; write_def $(B)/$(PICTURE_STAGE).def" > $(B)/picture.tcl
+	$(OPENROAD) $(B)/picture.tcl > $(B)/picture.log 2>&1
+	$$PYTHON_EXE scripts/layout_picture.py $(B)/$(PICTURE_STAGE).def doc/flc_layout.png
 
 # CI
 # Function checks beside the flow through placement. Each stage stops on its own

@@ -53,3 +53,12 @@ each run follows the table.
      - n/a
      - n/a
      - 29 of 30 caught, 18 of 20 in control
+   * - R05 clock tree trial on the R02 placement
+     - b92d3dd
+     - clock tree
+     - 0.992
+     - 0.00
+     - 0.025 (ff)
+     - n/a
+     - not run
+     - 334,805 um2 after repair; pix_clk skew 1.07 ns, insertion 3.76 ns

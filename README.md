@@ -1,0 +1,75 @@
+# Petrel-FLC
+
+Petrel-FLC is the zone-adaptive flicker corrector of a surround-view camera ISP,
+between defect correction and HDR merge. It takes two 12-bit Bayer pixels a cycle
+at 75 MHz, holds two lines in six SRAM macros, measures the green level of each
+row pair in 32 column zones, tracks the banding that a rolling shutter records
+under a flickering light (90 to 1,000 Hz), and multiplies every pixel by a gain
+interpolated from per-zone gain nodes. Configuration and status go through a
+32-bit AHB-Lite slave on a 50 MHz fabric clock. The block is one flat level,
+`flc`, in sky130hd with eight OpenRAM macros, about 40,000 cells.
+
+![placed layout](doc/flc_layout.png)
+
+The picture is the placed design (`make picture`, from `scripts/layout_picture.py`):
+macros in grey, standard cells in blue, gap blockages hatched.
+
+**Status: not signed off.** The design is placed at its target; clock tree,
+routing and the whole sign-off run are open (see below).
+
+## Targets and results
+
+Figures name the run (records in `runs/`) and the commit that made them.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s | signoff bench run, 91b80c4 |
+| latency | 2 lines + 16 cycles | 2 lines + 9 cycles | bench, every run, 91b80c4 |
+| bench against the model | bit for bit | 11 of 11 runs pass | signoff bench run, 91b80c4 |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | R04, 91b80c4 |
+| coverage (lines, branches) | 90% | pass | signoff coverage run, 20c2757 |
+| cells (HARMONICS = 1) | nearest 37,000 | 40,041 | R01, 20c2757 |
+| starting utilization | 48% | see runs table | R06 |
+| die aspect | 1.6 | 1.6000 | R02, R06 |
+| placed setup at ss, 13.333 ns | within 5% (-0.67 ns) | worst slack +1.53 ns (ideal clocks) | R02, b92d3dd |
+| global route gap usage | at most 70% | 37.1% | R02, b92d3dd |
+| clock skew per domain | 0.7 ns | pix_clk 1.07 to 1.09 ns, hclk 0.17 ns (trial tree) | R05 (tree on the R02 placement), b92d3dd |
+| insertion delay | 3.5 ns | pix_clk 3.76 ns (trial tree) | R05, b92d3dd |
+| hold buffers | under 6% | 0.24% (trial tree) | R05, b92d3dd |
+| setup, hold after routing, both modes | WNS and TNS 0 | not run yet | |
+| max transition | 1.5 ns data, 0.5 ns clock | not run yet | |
+| static IR drop | 2% per rail | not run yet | |
+| DRC, LVS | clean | not run yet | |
+| rev B (hold 60 ps, 1.0 ns data slew) | | not started | |
+
+## Using it
+
+Tools come with the machine: `signoff` (the project's sign-off command, required),
+Verilator, Icarus Verilog, Yosys with read_slang, OpenROAD, KLayout, Python 3
+with NumPy, and the sky130A kit under `$PDK_ROOT`.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: the function checks (lock, design, bench, coverage, mutants), the flow through placement, the early sign-off run on the placed database, and the floorplan and scan check with its bad-input cases |
+| `make bench` | the bench on RTL through signoff |
+| `make model` | the reference model's own checks and the full-size 1080p60 run (many minutes) |
+| `make cases` | regenerates the vector cases in `tests/cases` from the model |
+| `make place`, `make groute` | flow stages; each writes `build/flc/<stage>.odb` and reruns only when its inputs' content changes |
+| `make cts route finish views` | later stages: clock tree, routing, GDS and hand-off views |
+| `make signoff` | every stage to GDS, the views, the whole sign-off run and the own checks |
+
+`build/` may be a link to a cache folder; it is never committed.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, `flc` on top |
+| `tb/` | the self-checking testbench, quiet SRAM simulation models, `tb/pending` |
+| `model/` | the bit-exact reference model, its checks, the vector generator and the full-size run |
+| `tests/cases/` | vector cases written by `model/gen_cases.py` |
+| `flow/` | constraints by mode and one Tcl script per flow stage |
+| `scripts/` | own checks: floorplan and scan targets, scan shift simulation, layout picture |
+| `signoff/` | sign-off configuration, the locked limits, `signoff/pending` |
+| `doc/` | specification, interface, design review |
+| `runs/` | table of runs and a record of each run that decided something |
