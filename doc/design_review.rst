@@ -52,31 +52,31 @@ First review
      - serious
      - Vertical blanking of at least two line periods; an early ``sof`` is a
        stream error.
-     - ``test=stream``: size change at the minimum blanking, and one below it
+     - ``test=errors``: size change at exactly ``3T``, and one at ``3T - 1``
    * - DR-06
      - Bypass written mid-frame switches while the old frame's last rows leave.
      - serious
      - With DR-05's blanking the old frame has left before the next ``sof``,
        where all settings switch.
-     - ``test=flicker``: bypass frame checked bit for bit against the model
+     - ``test=cases`` (``flicker_1024``): bypass frame checked bit for bit against the model
    * - DR-07
      - After the walk every level is 0, so the first pair divides by zero; a
        dark zone swings by 50% and dominates the tracker.
      - serious
      - The first pair after the walk loads the level only; dark zones add a zero
        phasor and get unit gain; the tracker ignores the first frame.
-     - ``test=dark``: flat field unchanged after reset, dark zones among lit ones
+     - ``test=cases`` (``dark``): flat field unchanged after reset, dark zones among lit ones
    * - DR-08
      - 1,920-pixel lines with 64-pixel zones leave zones 30 and 31 empty.
      - serious
      - 32 zones must fit in the line; pixels beyond the 32nd zone use zone 31.
-     - ``test=zones``: 60- and 58-pixel zones at 1,920 pixels
+     - ``test=cases`` (``zones_1920``): 60- and 58-pixel zones at 1,920 pixels
    * - DR-09
      - ``hresetn`` inside the capture window loads a mix of old and reset bits.
      - serious
      - The held word has no reset and changes only while request and
        acknowledge are low; settings are resent after either reset.
-     - ``test=reset_min``: ``hresetn`` in each cycle of a transfer
+     - ``test=handshake``: each reset in each cycle of a transfer; ``test=minreset``
    * - DR-10
      - After ``pix_rst_n`` a ``sof`` arrives before the resent configuration.
      - serious
@@ -87,20 +87,20 @@ First review
        restart is lost or repeats every frame.
      - serious
      - Settings committed by ``CTRL.update``; restart carried as a toggle.
-     - ``test=restart``
+     - ``test=cases`` (``restart``) and ``test=restarts``
    * - DR-12
      - With no flicker the loop integrates noise to a clamp.
      - serious
      - The word moves only while the fundamental exceeds a threshold; lock
        clears otherwise.
-     - ``test=dark`` (no flicker, word holds) and the model's full-size run
+     - ``test=cases`` (``restart``: an all-dark frame holds the word and clears lock) and the model's full-size run
    * - DR-13
      - At 1,024 pixels, 32-pixel zones and 16 cycles of blanking, zone 31's node
        is written after the next pair's ``sol``.
      - serious
      - The NCO holds each pair's sines, cosines and node set until zone 31's
        node is written.
-     - ``test=flicker``: that timing, bit for bit against the model
+     - ``test=cases`` (``flicker_1024``): that timing, bit for bit against the model
    * - DR-14
      - A 1.6 core with fixed margins gives a 1.585 die.
      - minor
@@ -115,17 +115,17 @@ First review
      - Back-to-back setting writes straddle a ``sof``.
      - minor
      - ``CTRL.update`` commits the group.
-     - ``test=restart``
+     - ``test=cases`` (``restart``)
    * - DR-17
      - 1080p60 at 148.5 Mpixel/s alternates 1,111 and 1,112-cycle lines.
      - minor
      - The period may move by two cycles; the write lags the read by four.
-     - ``test=workload`` and ``test=zones``
+     - ``test=workload`` and ``test=cases`` (``zones_1920``)
    * - DR-18
      - Pair 0 interpolated with the previous frame's last pair.
      - minor
      - Pair 0 uses its own nodes as the previous pair's.
-     - ``test=phase_step``
+     - ``test=cases`` (``phase_step``)
 
 Second review
 -------------
@@ -153,7 +153,7 @@ Second review
      - serious
      - The first word after either domain's reset always restarts, whatever
        its toggle.
-     - ``test=resets`` after one and after two restarts
+     - ``test=restarts``: first word after a pixel reset and after ``hresetn``, with an odd and an even restart count
    * - R2-3
      - With the line period moving by two cycles, the end-of-frame row must
        start before the block knows that no line follows.
@@ -161,10 +161,10 @@ Second review
      - Reads start four cycles after ``sol`` and writes eight; the last rows
        start at the same nominal cycle, decided when a later ``sol`` would
        break the period rule.
-     - ``test=workload`` latency check with alternating periods
+     - ``test=workload`` latency check with alternating periods; ``test=errors`` for a ``sol`` beyond ``T + 2``
    * - R2-4
      - Two restarts requested within one frame flip the toggle twice and cancel.
      - serious
      - The pixel domain compares each word with the previous received word and
        keeps a restart pending until ``sof``.
-     - ``test=restart``
+     - ``test=restarts`` (two restarts before one ``sof``)
