@@ -220,7 +220,7 @@ if {$gap_total < $min_total} {
   error "floorplan: $gap_total um of gaps cannot hold the window rows, $min_total um"
 }
 # Spare width goes by net count. A shortfall is shared by what each gap needs
-# above its window row. Gaps 1 to 4 are whole sites and gap 0 takes the rest.
+# above its window row.
 set gaps {}
 foreach nets $gap_nets low $min_gaps need $needs {
   if {$need_total <= $gap_total} {
@@ -230,7 +230,6 @@ foreach nets $gap_nets low $min_gaps need $needs {
   }
   lappend gaps [expr {max(ceil($low / $site_width - 1e-6), floor($width / $site_width)) * $site_width}]
 }
-lset gaps 0 [format %.2f [expr {$gap_total - [tcl::mathop::+ {*}[lrange $gaps 1 end]]}]]
 set gaps [lmap width $gaps {format %.2f $width}]
 puts [format "FLOORPLAN gaps need %s um for %s nets, %.1f um available" \
   [join [lmap need $needs {format %.1f $need}] { }] [join $gap_nets { }] $gap_total]
@@ -238,21 +237,40 @@ puts [format "FLOORPLAN gaps need %s um for %s nets, %.1f um available" \
 # MACRO PLACEMENT
 # Line bytes 0 to 2 in columns 2 to 4, slot A north (MX) and slot B south
 # (R0), read data to the middle band
+# The halo is kept on the instance, so that later stages and the floorplan
+# check see the same keep-out
 proc place_macro_at {inst x y orient} {
+  global halo_x halo_y
   $inst setOrient $orient
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus FIRM
+  odb::dbBox_create $inst [dbu $halo_x] [dbu $halo_y] [dbu $halo_x] [dbu $halo_y]
 }
 
+# Columns are laid out from the east edge and snap west onto the site grid,
+# so gaps 1 to 4 keep at least their width and gap 0 takes what is left
 proc on_sites {x} {
   global core_x0 site_width
   return [expr {$core_x0 + floor(($x - $core_x0) / $site_width + 1e-6) * $site_width}]
 }
 
-set column_x [list [on_sites [expr {$core_x0 + [lindex $gaps 0]}]]]
-lappend column_x [on_sites [expr {[lindex $column_x 0] + $phasor_column_width + [lindex $gaps 1]}]]
-lappend column_x [on_sites [expr {[lindex $column_x 1] + $line_width + [lindex $gaps 2]}]]
-lappend column_x [on_sites [expr {[lindex $column_x 2] + $line_width + [lindex $gaps 3]}]]
+set column_x [list [on_sites [expr {$core_x1 - [lindex $gaps 4] - $line_width}]]]
+set column_x [linsert $column_x 0 [on_sites [expr {[lindex $column_x 0] - [lindex $gaps 3] - $line_width}]]]
+set column_x [linsert $column_x 0 [on_sites [expr {[lindex $column_x 0] - [lindex $gaps 2] - $line_width}]]]
+set column_x [linsert $column_x 0 [on_sites [expr {[lindex $column_x 0] - [lindex $gaps 1] - $phasor_column_width}]]]
+
+set column_widths [list $phasor_column_width $line_width $line_width $line_width]
+set gap_starts [list $core_x0]
+set gap_ends {}
+foreach x $column_x width $column_widths {
+  lappend gap_ends $x
+  lappend gap_starts [expr {$x + $width}]
+}
+lappend gap_ends $core_x1
+set gap_widths {}
+foreach start $gap_starts end $gap_ends {
+  lappend gap_widths [format %.2f [expr {$end - $start}]]
+}
 
 place_macro_at $macro(u_raw_ram) [lindex $column_x 0] $raw_y MXR90
 place_macro_at $macro(u_smooth_ram) [lindex $column_x 0] $smooth_y R270
@@ -522,11 +540,12 @@ puts [format "FLOORPLAN unit areas: north %.0f, middle %.0f, south %.0f um2 (lin
 puts [format "FLOORPLAN bands: north %.2f, middle %.2f, south %.2f um; rows at y %.2f and %.2f" \
   $north_height $middle_height $south_height $south_row_y $north_row_y]
 puts [format "FLOORPLAN phasor column opening y %.2f to %.2f, %.2f um" $opening_low $opening_high [expr {$opening_high - $opening_low}]]
-puts "FLOORPLAN gaps [join $gaps { }] um, [format %.0f $blocked_um2] um2 blocked"
+puts "FLOORPLAN gaps [join $gap_widths { }] um, [format %.0f $blocked_um2] um2 blocked"
 
 # Free rows per band, outside the macros and their halos, against the unit
-# areas scaled to the cell area of the netlist
-set free [dict create north 0.0 middle 0.0 south 0.0 rows 0.0]
+# areas scaled to the cell area of the netlist. Rows level with a macro row
+# count as gaps.
+set free [dict create north 0.0 middle 0.0 south 0.0 gaps 0.0]
 set macro_boxes {}
 foreach name $macro_names {
   set box [$macro($name) getBBox]
@@ -552,15 +571,15 @@ foreach row [$block getRows] {
   } elseif {$y0 >= $south_row_y + $line_height - 1e-6 && $y1 <= $north_row_y + 1e-6} {
     set band middle
   } else {
-    set band rows
+    set band gaps
   }
   dict set free $band [expr {[dict get $free $band] + $length * $row_height}]
 }
 set scale [expr {$cell_area / $units_total}]
-foreach band {north middle south rows} unit [list $north_area $middle_area $south_area 0.0] {
-  set rows [dict get $free $band]
-  puts [format "FLOORPLAN band %-6s %8.0f um2 of free rows, %7.0f um2 of units scaled, %.1f%%" $band $rows \
-    [expr {$unit * $scale}] [expr {$rows > 0 ? 100 * $unit * $scale / $rows : 0}]]
+foreach band {north middle south gaps} unit [list $north_area $middle_area $south_area 0.0] {
+  set room [dict get $free $band]
+  puts [format "FLOORPLAN band %-6s %8.0f um2 of free rows, %7.0f um2 of units scaled, %.1f%%" $band $room \
+    [expr {$unit * $scale}] [expr {$room > 0 ? 100 * $unit * $scale / $room : 0}]]
 }
 foreach name $macro_names {
   set box [$macro($name) getBBox]
@@ -569,18 +588,6 @@ foreach name $macro_names {
 
 set bands [open $build/bands.tcl w]
 puts $bands "set band_y {$core_y0 $south_row_y [expr {$south_row_y + $line_height}] $north_row_y [expr {$north_row_y + $line_height}] $core_y1}"
-set column_widths [list $phasor_column_width $line_width $line_width $line_width]
-set gap_starts [list $core_x0]
-set gap_ends {}
-foreach x $column_x width $column_widths {
-  lappend gap_ends $x
-  lappend gap_starts [expr {$x + $width}]
-}
-lappend gap_ends $core_x1
-set gap_widths {}
-foreach start $gap_starts end $gap_ends {
-  lappend gap_widths [format %.2f [expr {$end - $start}]]
-}
 puts $bands "set column_x {$column_x}"
 puts $bands "set column_extent {$column_widths}"
 puts $bands "set gap_x {$gap_starts}"

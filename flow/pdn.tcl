@@ -50,6 +50,10 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {sky130_sram_1kby
   -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}
 
+# The turned phasor RAMs have their met4 rings parallel to the met5 straps, so
+# they are joined through their met3 ring segments instead
+add_pdn_connect -grid sram -layers {met3 met5}
+
 pdngen
 
 # SUPPLY CHECKS

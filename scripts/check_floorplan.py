@@ -36,9 +36,11 @@ WEST_PINS = ["pix_clk", "pix_rst_n", "pix_in_valid", "pix_in_sof", "pix_in_sol"]
 EAST_PINS = ["pix_out_valid", "pix_out_sof", "pix_out_sol"] + \
     [f"pix_out_data[{bit}]" for bit in range(23, -1, -1)]
 
+# The phasor RAMs stand turned, port 0 along their west edge and nearer the
+# middle band, and they rest on the north and south core edges
 MACROS = {
-    "u_raw_ram": ("north", "R0"),
-    "u_smooth_ram": ("south", "MX"),
+    "u_raw_ram": ("north", "MXR90"),
+    "u_smooth_ram": ("south", "R270"),
     "u_line_a_b0": ("north", "MX"),
     "u_line_a_b1": ("north", "MX"),
     "u_line_a_b2": ("north", "MX"),
@@ -159,16 +161,20 @@ class Checker:
         order = ["u_raw_ram", "u_line_a_b0", "u_line_a_b1", "u_line_a_b2"]
         if sorted(order, key=centre) != order:
             self.fail("macros", "columns are not phasor RAMs, byte 0, 1, 2 from west to east")
-        if placed["u_raw_ram"].getBBox().yMax() != max(i.getBBox().yMax() for i in north):
-            self.fail("macros", "u_raw_ram is not flush with the north edge of its row")
-        if placed["u_smooth_ram"].getBBox().yMin() != min(i.getBBox().yMin() for i in south):
-            self.fail("macros", "u_smooth_ram is not flush with the south edge of its row")
+        # flush within one row, because the RAM height is no whole number of rows
+        row = round(SITE_UM["north"] * self.dbu)
+        if not 0 <= self.core.yMax() - placed["u_raw_ram"].getBBox().yMax() < row:
+            self.fail("macros", "u_raw_ram is not flush with the north core edge")
+        if not 0 <= placed["u_smooth_ram"].getBBox().yMin() - self.core.yMin() < row:
+            self.fail("macros", "u_smooth_ram is not flush with the south core edge")
 
     # KEEP-OUTS
-    def blocked_area(self, x0, y0, x1, y1):
+    def blocked_area(self, x0, y0, x1, y1, macros=False):
         boxes = []
-        for blockage in self.block.getBlockages():
-            box = blockage.getBBox()
+        sources = [blockage.getBBox() for blockage in self.block.getBlockages()]
+        if macros:
+            sources += [inst.getBBox() for inst in self.macros]
+        for box in sources:
             bx0, by0 = max(x0, box.xMin()), max(y0, box.yMin())
             bx1, by1 = min(x1, box.xMax()), min(y1, box.yMax())
             if bx0 < bx1 and by0 < by1:
@@ -279,7 +285,11 @@ class Checker:
 
     # BANDS
     def check_bands(self):
+        # The line macros set the bands, and the phasor RAMs reach into the
+        # outer ones, so their area is left out of each band's free rows.
         north, south = self.rows()
+        north = [inst for inst in north if "u_line_" in plain(inst.getName())]
+        south = [inst for inst in south if "u_line_" in plain(inst.getName())]
         if not north or not south:
             self.fail("bands", "macro rows not found")
             return
@@ -307,7 +317,7 @@ class Checker:
                 self.fail("bands", f"{name} band has no height")
                 continue
             x0, x1 = self.core.xMin(), self.core.xMax()
-            free = (x1 - x0) * (high - low) - self.blocked_area(x0, low, x1, high)
+            free = (x1 - x0) * (high - low) - self.blocked_area(x0, low, x1, high, macros=True)
             density = cell_area[name] / free
             self.densities[name] = density
             if not BAND_DENSITY[0] <= density <= BAND_DENSITY[1]:
@@ -492,7 +502,7 @@ def perturb(block, kind):
     if kind == "macros":
         inst = next(i for i in block.getInsts() if i.getMaster().isBlock() and "u_raw_ram" in i.getName())
         inst.setPlacementStatus("PLACED")
-        inst.setOrient("MX" if inst.getOrient() == "R0" else "R0")
+        inst.setOrient("R90" if inst.getOrient() == "MXR90" else "MXR90")
         inst.setPlacementStatus("FIRM")
     elif kind == "pins":
         first, second = block.findBTerm("pix_in_data[3]"), block.findBTerm("pix_in_data[4]")
