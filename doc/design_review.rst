@@ -168,3 +168,45 @@ Second review
      - The pixel domain compares each word with the previous received word and
        keeps a restart pending until ``sof``.
      - ``test=restarts`` (two restarts before one ``sof``)
+
+Floorplan after the first synthesis
+-----------------------------------
+
+The first synthesis came out 26% below the plan's area estimate, which changed
+the floorplan, so the new arrangement was reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - With 274,231 um2 of cells the 48% rule gives a core 1,864 um wide, but
+       the 4 x 2 array in R0 and MX with five gaps needs 1,939 um.
+     - serious
+     - The phasor RAMs are turned by 90 degrees in the west column, which leaves
+       102.8 um for the gaps.
+     - floorplan check (utilization, aspect, orientations); runs R02 and R06
+   * - R3-2
+     - The turned phasor RAMs have their met4 rings parallel to the met5
+       straps, so the grid cannot join them (PDN-0233).
+     - serious
+     - The macro grid also joins met3 ring segments to met5.
+     - power grid stage, ``check_power_grid`` on both rails
+   * - R3-3
+     - Port-0 data of both phasor RAMs (66 nets) now runs along one gap.
+     - serious
+     - That gap carries nothing else and is the widest (26.22 um).
+     - global route gap report, worst cut at most 70%
+   * - R3-4
+     - The outer bands need about 1% of the logic. At eight rows the placer
+       spills other logic into them, and the nets back to the middle band
+       overflow at global route over the macro rows.
+     - serious
+     - Open: keep foreign logic out of the outer bands and size the gaps from
+       the real crossing nets.
+     - global route overflow (22,112 in R06)

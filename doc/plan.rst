@@ -428,46 +428,61 @@ narrowest zone.
 Floorplan
 ---------
 
-The floorplan figures are derived from the first synthesis; the values below
-come from the run named in ``runs/``.
-
 The die is sized from the data. The starting utilization is the synthesized
 standard-cell area over the core area less the macros, 48%. The macros hold
-1.601 mm2 (six of 455.3 x 446.46 um, two of 479.78 x 397.5 um). The die is
-exactly 1.6 times as wide as tall, and the core sits inside it with a pin margin
-of 15 um north and south and 24 um west and east.
+1,601,065 um2 (six of 455.3 x 446.46 um, two of 479.78 x 397.5 um) and the first
+synthesis gave 274,231 um2 of cells (``HARMONICS`` = 1), so the core is
+1,601,065 + 274,231 / 0.48 = 2,172,380 um2, or 1,864.4 x 1,165.2 um at 1.6:1.
+The core edges snap inward to the site and row grid, so the die height moves in
+25 nm steps to the die whose snapped core comes nearest 48%: a die of 1,914.60
+x 1,196.625 um (exactly 1.6:1) and a core of 1,866.22 x 1,164.16 um at 48.0%.
+The pin margins are 24 um west and east and 15 um north and south, plus the
+rounding.
 
-The macros form four columns and two rows. The west column holds ``u_raw_ram``
-(north, R0) and ``u_smooth_ram`` (south, MX), so port 0 of both faces the middle
-band. Columns 2 to 4 hold bytes 0 to 2 of the pair, slot A in the north row (MX)
-and slot B in the south row (R0), so the read data of all six faces the middle
-band. The phasor RAMs sit flush with the outer edges of their rows.
+The plan's array of four columns of macros in R0 and MX needs 1,845.7 um of
+macro width and five gaps of at least 18.7 um, 1,939 um in all, which only a
+die at 34.7% holds (runs R02 and R06). The west column therefore holds the two
+phasor RAMs turned by 90 degrees, 397.5 um wide and 479.78 um tall:
+``u_raw_ram`` in MXR90 at the north core edge and ``u_smooth_ram`` in R270 at
+the south edge. The opening between them (203 um) lines up with the middle
+band. Their port-0 data pins (``din0``, ``dout0``, ``clk0``, ``addr0[0]``) run
+along the west gap, which carries nothing else, and ``addr0[7:1]``, ``csb0`` and
+``web0`` face the opening. Columns 2 to 4 hold bytes 0 to 2 of the pair, slot A
+in the north row (MX) and slot B in the south row (R0), so the read data
+(``dout1``) of all six faces the middle band and the write data (``din0``) the
+outer bands.
 
-The logic sits in three bands. The middle band holds the pixel input at the west
-edge, the estimation units around the phasor RAMs, then read capture, the
+The logic sits in three bands. The middle band holds the pixel input at the
+west edge, the estimation units beside the phasor RAMs, then read capture, the
 correction lanes and the output registers towards the east edge. The north band
-holds slot A's write registers and address counter, the south band slot B's,
-the AHB slave, the registers and the fabric halves of the crossings. Band
-heights follow the area of the units that each holds, so each band starts near
-65% and stays under 75% after repair.
+holds slot A's write registers and address counter, the south band slot B's, the
+AHB slave, the registers and the fabric halves of the crossings. By unit area
+the outer bands need only 1,087 and 6,839 um2, so they take a floor of 8 rows
+and then move by up to two rows so that the macro rows' top edges sit 0.8 um
+above a multiple of the 6.9 um global-route cell: north 26.82 um, middle 217.22
+um, south 27.20 um.
 
 The macros block met1 to met4, so every net between bands crosses one of the
-five vertical gaps. The gaps are placement blockages except for short windows
-beside each group of side pins, which hold the pin drivers. The worst cut
-through a macro row may use at most 70% of the gaps' vertical tracks at global
-route.
+five vertical gaps. The width left for gaps is 1,866.22 - 397.5 - 3 x 455.3 =
+102.8 um. Each gap is sized for its crossing nets at 70% of its tracks plus the
+met4 tracks under its strap pair, at 3.26 tracks per um, with a minimum of 18.72
+um between two macros and 16.72 um at the core edge: 26.22, 21.56, 18.96, 18.96
+and 17.12 um from west to east. The west gap carries the 66 port-0 nets of the
+phasor RAMs. The gaps are placement blockages except for windows beside each
+group of side pins, which hold the pin drivers. The worst cut through a macro
+row may use at most 70% of the gaps' vertical tracks at global route.
 
 The SRAM address and mask pins allow 40 ps of transition in the kit's Liberty.
-Each is driven by an inverter of drive 12 or 16 placed within about 10 um of it,
-with any hold delay ahead of that inverter; the other SRAM inputs keep the
-Liberty's 0.5 ns.
+Each is driven by an inverter of drive 16 placed within about 10 um of it, with
+a small inverter ahead of it to keep the polarity and any hold delay ahead of
+that; the other SRAM inputs keep the Liberty's 0.5 ns.
 
 The power grid uses met1 followpins, met4 straps in the bands and met5 straps
-across the core, which cross the macros and meet their met4 rings. The supply
-pins are the met5 straps, fed by the parent at their west and east ends. Signals
-stay on met1 to met4. The ``pix_clk`` tree starts at the west pin and serves
-about 5,000 flops and the 14 used SRAM clock pins; ``hclk`` serves the south
-band.
+across the core, which cross the macros and meet their rings (met4 on the line
+macros, met3 segments on the turned phasor RAMs). The supply pins are the met5
+straps, fed by the parent at their west and east ends. Signals stay on met1 to
+met4. The ``pix_clk`` tree starts at the west pin and serves about 4,600 flops
+and the 14 used SRAM clock pins; ``hclk`` serves the south band.
 
 Budgets
 -------
