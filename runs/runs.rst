@@ -62,3 +62,12 @@ each run follows the table.
      - n/a
      - not run
      - 334,805 um2 after repair; pix_clk skew 1.07 ns, insertion 3.76 ns
+   * - R06 floorplan at 48%, phasor RAMs turned
+     - 2f96e42
+     - placement; global route without halos
+     - 0.000 placed (worst 0.80, ideal); -5.726 at global route
+     - 0.00 placed; -2072.80 at global route
+     - -0.191 (ideal, before repair)
+     - 22,112
+     - not run
+     - utilization 47.98%, die 1914.60 x 1196.625 um

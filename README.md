@@ -11,7 +11,7 @@ interpolated from per-zone gain nodes. Configuration and status go through a
 
 ![placed layout](doc/flc_layout.png)
 
-The picture is the placed design (`make picture`, from `scripts/layout_picture.py`):
+The picture is the placed design of run R06 (`make picture`, from `scripts/layout_picture.py`):
 macros in grey, standard cells in blue, gap blockages hatched.
 
 **Status: not signed off.** The design is placed at its target; clock tree,
@@ -29,10 +29,11 @@ Figures name the run (records in `runs/`) and the commit that made them.
 | mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | R04, 91b80c4 |
 | coverage (lines, branches) | 90% | pass | signoff coverage run, 20c2757 |
 | cells (HARMONICS = 1) | nearest 37,000 | 40,041 | R01, 20c2757 |
-| starting utilization | 48% | see runs table | R06 |
+| starting utilization | 48% | 47.98% | R06, 2f96e42 |
 | die aspect | 1.6 | 1.6000 | R02, R06 |
-| placed setup at ss, 13.333 ns | within 5% (-0.67 ns) | worst slack +1.53 ns (ideal clocks) | R02, b92d3dd |
-| global route gap usage | at most 70% | 37.1% | R02, b92d3dd |
+| placed setup at ss, 13.333 ns | within 5% (-0.67 ns) | worst slack +0.80 ns (ideal clocks) | R06, 2f96e42 |
+| global route gap usage | at most 70% | 55.2% at the worst cut | R06, 2f96e42 |
+| global route overflow | 0 | 22,112 (open) | R06, 2f96e42 |
 | clock skew per domain | 0.7 ns | pix_clk 1.07 to 1.09 ns, hclk 0.17 ns (trial tree) | R05 (tree on the R02 placement), b92d3dd |
 | insertion delay | 3.5 ns | pix_clk 3.76 ns (trial tree) | R05, b92d3dd |
 | hold buffers | under 6% | 0.24% (trial tree) | R05, b92d3dd |
