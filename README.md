@@ -66,11 +66,11 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, `flc` on top |
-| `tb/` | the self-checking testbench, quiet SRAM simulation models, `tb/pending` |
+| `tb/` | the self-checking testbench and quiet SRAM simulation models |
 | `model/` | the bit-exact reference model, its checks, the vector generator and the full-size run |
 | `tests/cases/` | vector cases written by `model/gen_cases.py` |
 | `flow/` | constraints by mode and one Tcl script per flow stage |
 | `scripts/` | own checks: floorplan and scan targets, scan shift simulation, layout picture |
-| `signoff/` | sign-off configuration, the locked limits, `signoff/pending` |
+| `signoff/` | sign-off configuration, the locked limits, and `signoff/pending`, the one list of open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and a record of each run that decided something |
