@@ -1,6 +1,7 @@
 import argparse
 import os
 import re
+import tempfile
 
 import klayout.db as db
 import klayout.lay as lay
@@ -72,7 +73,7 @@ for box in (db.Box(die.left, die.bottom, die.right, die.bottom + 2000),
             db.Box(die.right - 2000, die.bottom, die.right, die.top)):
     canvas.shapes(edge).insert(box)
 
-scratch = os.path.splitext(arguments.png)[0] + "_picture.gds"
+scratch = os.path.join(tempfile.mkdtemp(), "picture.gds")
 picture.write(scratch)
 
 # VIEW

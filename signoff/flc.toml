@@ -12,11 +12,11 @@ gds = "build/flc/final.gds"
 # so simulation uses quiet models with the same ports and read timing.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v", "tb/models/openram_1rw1r_model.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v", "tb/models/openram_1rw1r_model.v"]
 
 # MODES
 [[mode]]

@@ -1,65 +1,39 @@
-// Quiet simulation model of the kit's sky130_sram_1kbyte_1rw1r_8x1024_8 macro, with its read timing.
+// Simulation stand-in for the kit's sky130_sram_1kbyte_1rw1r_8x1024_8 macro.
 `timescale 1ns/1ps
 module sky130_sram_1kbyte_1rw1r_8x1024_8 (
 `ifdef USE_POWER_PINS
-  inout             vccd1,
-  inout             vssd1,
+  inout              vccd1,
+  inout              vssd1,
 `endif
-  input             clk0,
-  input             csb0,
-  input             web0,
-  input  [0:0]      wmask0,
-  input  [9:0]      addr0,
-  input  [7:0]     din0,
-  output reg [7:0] dout0,
-  input             clk1,
-  input             csb1,
-  input  [9:0]      addr1,
-  output reg [7:0] dout1
+  input              clk0,
+  input              csb0,
+  input              web0,
+  input  [0:0]       wmask0,
+  input  [9:0]       addr0,
+  input  [7:0]      din0,
+  output [7:0]      dout0,
+  input              clk1,
+  input              csb1,
+  input  [9:0]       addr1,
+  output [7:0]      dout1
 );
 
-  reg [7:0] memory [0:1023];
-
-  reg           port0_select;
-  reg           port0_write;
-  reg [0:0]     port0_mask;
-  reg [9:0]     port0_address;
-  reg [7:0]    port0_data;
-  reg           port1_select;
-  reg [9:0]     port1_address;
-
-  integer lane;
-
-  // INPUT REGISTERS
-  // Read data is unknown from 1 ns after every rising edge until 3 ns after
-  // the falling edge of a read, as in the macro, so an early capture fails.
-  always @(posedge clk0) begin
-    port0_select = !csb0;
-    port0_write = !web0;
-    port0_mask = wmask0;
-    port0_address = addr0;
-    port0_data = din0;
-    dout0 <= #1 {8{1'bx}};
-  end
-
-  always @(posedge clk1) begin
-    port1_select = !csb1;
-    port1_address = addr1;
-    dout1 <= #1 {8{1'bx}};
-  end
-
-  // WRITE AND READ ON THE FALLING EDGE
-  always @(negedge clk0) begin
-    if (port0_select && port0_write) begin
-      for (lane = 0; lane < 1; lane = lane + 1) begin
-        if (port0_mask[lane]) memory[port0_address][lane*8 +: 8] = port0_data[lane*8 +: 8];
-      end
-    end
-    if (port0_select && !port0_write) dout0 <= #3 memory[port0_address];
-  end
-
-  always @(negedge clk1) begin
-    if (port1_select) dout1 <= #3 memory[port1_address];
-  end
+  openram_1rw1r_model #(
+    .ADDRESS_BITS (10),
+    .DATA_BITS    (8),
+    .MASK_BITS    (1)
+  ) u_model (
+    .clk0   (clk0),
+    .csb0   (csb0),
+    .web0   (web0),
+    .wmask0 (wmask0),
+    .addr0  (addr0),
+    .din0   (din0),
+    .dout0  (dout0),
+    .clk1   (clk1),
+    .csb1   (csb1),
+    .addr1  (addr1),
+    .dout1  (dout1)
+  );
 
 endmodule
