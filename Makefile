@@ -26,7 +26,7 @@ INPUTS_groute := $(B)/place.odb $(B)/bands.tcl flow/groute.tcl flow/setup.tcl $(
 
 STAGES := synth floorplan pdn place groute
 
-.PHONY: all ci clean $(STAGES) FORCE model cases bench function early check-floorplan check-scan picture
+.PHONY: all ci clean $(STAGES) FORCE model cases bench function early check-floorplan check-scan picture four-state
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -105,6 +105,13 @@ check-floorplan: $(B)/place.odb
 	  echo "check_floorplan fails on a broken $$target, as it must"; \
 	done
 
+# The copy whose irq register lost its reset must fail (exit 1)
+four-state: $(B)/synth.odb
+	$(PYTHON) scripts/four_state_check.py $(B)/synth.v --work $(B)/four_state
+	status=0; $(PYTHON) scripts/four_state_check.py $(B)/synth.v --work $(B)/four_state --break-irq > $(B)/four_state_broken.log || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "four_state_check missed an irq register without reset (exit $$status)"; exit 1; fi; \
+	echo "four_state_check fails on an irq register without reset, as it must"
+
 check-scan: $(B)/place.odb
 	$(PYTHON) scripts/scan_shift_check.py $(B)/place.v $(B)/scan_chains.txt --work $(B)/scan_shift
 
@@ -120,11 +127,11 @@ picture: $(B)/$(PICTURE_STAGE).odb
 # Function checks beside the flow through placement. Each stage stops on its own
 # checks: unconstrained endpoints, unmatched SDC names, illegal macros and
 # floating supplies.
-ci: function early check-floorplan
+ci: function early check-floorplan four-state
 
 # SIGN-OFF
 # Every stage to GDS, the views, the whole sign-off and the project's own checks
-signoff: finish views check-floorplan check-scan
+signoff: finish views check-floorplan check-scan four-state
 	signoff run signoff/flc.toml -j $(NUM_THREADS)
 
 clean:

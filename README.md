@@ -51,12 +51,13 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the function checks (lock, design, bench, coverage, mutants), the flow through placement, the early sign-off run on the placed database, and the floorplan and scan check with its bad-input cases |
+| `make ci` | the test command: the function checks (lock, design, bench, coverage, mutants), the flow through placement, the early sign-off run on the placed database, the floorplan and scan check and the four-state run, each with its bad-input cases |
 | `make bench` | the bench on RTL through signoff |
 | `make model` | the reference model's own checks and the full-size 1080p60 run (many minutes) |
 | `make cases` | regenerates the vector cases in `tests/cases` from the model |
 | `make place`, `make groute` | flow stages; each writes `build/flc/<stage>.odb` and reruns only when its inputs' content changes |
 | `make cts route finish views` | later stages: clock tree, routing, GDS and hand-off views |
+| `make four-state` | a four-state Icarus run of the synthesized netlist in which no control output may be unknown after reset, and its bad-input case (Icarus 13 cannot read the NCO's table parameter, so the run uses the netlist rather than the RTL) |
 | `make signoff` | every stage to GDS, the views, the whole sign-off run and the own checks |
 
 `build/` may be a link to a cache folder; it is never committed.
