@@ -71,3 +71,12 @@ each run follows the table.
      - 22,112
      - not run
      - utilization 47.98%, die 1914.60 x 1196.625 um
+   * - R07 clock tree on the 48% placement
+     - 2f96e42
+     - clock tree
+     - -0.255
+     - -0.339
+     - -0.036 (ff)
+     - n/a
+     - not run
+     - 338,331 um2 after repair; pix_clk skew 1.36 ns, insertion 4.15 ns

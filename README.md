@@ -34,9 +34,10 @@ Figures name the run (records in `runs/`) and the commit that made them.
 | placed setup at ss, 13.333 ns | within 5% (-0.67 ns) | worst slack +0.80 ns (ideal clocks) | R06, 2f96e42 |
 | global route gap usage | at most 70% | 55.2% at the worst cut | R06, 2f96e42 |
 | global route overflow | 0 | 22,112 (open) | R06, 2f96e42 |
-| clock skew per domain | 0.7 ns | pix_clk 1.07 to 1.09 ns, hclk 0.17 ns (trial tree) | R05 (tree on the R02 placement), b92d3dd |
-| insertion delay | 3.5 ns | pix_clk 3.76 ns (trial tree) | R05, b92d3dd |
-| hold buffers | under 6% | 0.24% (trial tree) | R05, b92d3dd |
+| clock skew per domain | 0.7 ns | pix_clk 1.36 ns, hclk 0.20 ns | R07 (tree on the R06 placement), 2f96e42 |
+| insertion delay | 3.5 ns | pix_clk 4.15 ns | R07, 2f96e42 |
+| hold buffers | under 6% | 0.31% | R07, 2f96e42 |
+| setup / hold after the tree | 0 / 0 | -0.255 ns at ss / -0.036 ns at ff | R07, 2f96e42 |
 | setup, hold after routing, both modes | WNS and TNS 0 | not run yet | |
 | max transition | 1.5 ns data, 0.5 ns clock | not run yet | |
 | static IR drop | 2% per rail | not run yet | |
