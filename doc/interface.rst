@@ -158,6 +158,9 @@ Scan
 
 Scan shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 25
 MHz. ``scan_in[6:0]`` and ``scan_out[6:0]`` are the seven ``pix_clk`` chains and
-bit 7 the ``hclk`` chain. Every flop is on a chain. In ``test_mode`` the reset
+bit 7 the ``hclk`` chain. Every flop is on a chain. In the placed design of run
+R06 the ``pix_clk`` chains hold 640 flops each (one 639) and the ``hclk``
+chain 163; the stitcher writes the order to ``scan_chains.txt`` beside the
+database. In ``test_mode`` the reset
 synchronizers pass the pins straight through and every clock gate is enabled
 while ``scan_en`` is high.

@@ -26,8 +26,8 @@ Figures name the run (records in `runs/`) and the commit that made them.
 | pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s | signoff bench run, 91b80c4 |
 | latency | 2 lines + 16 cycles | 2 lines + 9 cycles | bench, every run, 91b80c4 |
 | bench against the model | bit for bit | 11 of 11 runs pass | signoff bench run, 91b80c4 |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | R04, 91b80c4 |
-| coverage (lines, branches) | 90% | pass | signoff coverage run, 20c2757 |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | R04, 91b80c4; same in the CI run on 2f96e42 |
+| coverage (lines, branches) | 90% | 99.9% lines, 99.5% branches | CI run on 2f96e42 |
 | cells (HARMONICS = 1) | nearest 37,000 | 40,041 | R01, 20c2757 |
 | starting utilization | 48% | 47.98% | R06, 2f96e42 |
 | die aspect | 1.6 | 1.6000 | R02, R06 |
