@@ -131,13 +131,18 @@ if {$units_total <= 0} {
 }
 set middle_area [expr {$units_total - $north_area - $south_area}]
 
-# The outer bands only hold the write side of their line macros, far less
-# than 65% of any band that routes, so they keep a floor of eight rows. The
-# middle band takes the rest of the height.
+# The outer bands hold only the write side of their line macros and, in the
+# south, the AHB slave. Any spare row there fills with datapath logic whose
+# nets then cross the macro rows, so each band gets the halo row and the rows
+# its units need at 65%, rounded. The north band keeps at least two, because
+# the inverters of the address and mask pins on the top edge of the line
+# macros need them and its met4 straps are too short to reach one row.
 set outer_width [expr {$core_width - $phasor_height}]
-set min_band [expr {8 * $row_height}]
-set north_height [expr {max($min_band, ceil($north_area / 0.65 / $outer_width / $row_height) * $row_height)}]
-set south_height [expr {max($min_band, ceil($south_area / 0.65 / $outer_width / $row_height) * $row_height)}]
+set halo_rows 1
+set north_rows [expr {$halo_rows + max(2, round($north_area / 0.65 / $outer_width / $row_height))}]
+set south_rows [expr {$halo_rows + round($south_area / 0.65 / $outer_width / $row_height)}]
+set north_height [expr {$north_rows * $row_height}]
+set south_height [expr {$south_rows * $row_height}]
 
 # The closing notes found SRAM rows routed when their top edge sat 0.8 um above
 # a multiple of 6.9 um (the global route cell), so the row may shift by a few
@@ -161,12 +166,12 @@ proc best_bottom {bottom height low high} {
   return $best
 }
 
-set south_row_y [best_bottom [expr {$core_y0 + $south_height}] $line_height [expr {$core_y0 + $min_band}] [expr {$core_y1 - $line_height}]]
-set north_row_y [best_bottom [expr {$core_y1 - $north_height - $line_height}] $line_height $south_row_y [expr {$core_y1 - $min_band}]]
+set south_row_y [best_bottom [expr {$core_y0 + $south_height}] $line_height [expr {$core_y0 + $south_height}] [expr {$core_y1 - $line_height}]]
+set north_row_y [best_bottom [expr {$core_y1 - $north_height - $line_height}] $line_height $south_row_y [expr {$core_y1 - $north_height}]]
 set south_height [expr {$south_row_y - $core_y0}]
 set north_height [expr {$core_y1 - $north_row_y - $line_height}]
 set middle_height [expr {$north_row_y - $south_row_y - $line_height}]
-if {$middle_height < $min_band} {
+if {$middle_height < 8 * $row_height} {
   error "floorplan: middle band of $middle_height um"
 }
 
@@ -406,6 +411,43 @@ foreach gap {0 1 2 3 4} {
       set y [expr {max($y, $high)}]
     }
   }
+}
+
+# NORTH BAND
+# The north band is blocked except from the gap west of each line macro to
+# 10 um past the connected pins on its top edge, where their inverters of
+# drive 16 and slot A's write side can go. Any other row there fills with
+# datapath logic. The opening starts in the gap, because only the met4 pair
+# there reaches a met5 strap from rows this close to the core edge.
+set north_y0 [expr {$north_row_y + $line_height}]
+set openings {}
+foreach byte {0 1 2} {
+  set inst $macro(u_line_a_b$byte)
+  set box [$inst getBBox]
+  set x0 1e12
+  set x1 -1e12
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+    set pin [$iterm getBBox]
+    if {[$box yMax] - [$pin yMax] > [dbu 1.0]} continue
+    set x0 [expr {min($x0, [um [$pin xMin]])}]
+    set x1 [expr {max($x1, [um [$pin xMax]])}]
+  }
+  if {$x1 > $x0} {
+    set gap_start [lindex $gap_starts [expr {$byte + 1}]]
+    lappend openings [list $gap_start [expr {$x1 + 10.0}]]
+    puts [format "FLOORPLAN window u_line_a_b%d  north side, x %.1f to %.1f" $byte $gap_start [expr {$x1 + 10}]]
+  }
+}
+set x $core_x0
+foreach span [concat [lsort -real -index 0 $openings] [list [list $core_x1 $core_x1]]] {
+  lassign $span low high
+  if {$low - $x > 0.01} {
+    odb::dbBlockage_create $block [dbu $x] [dbu $north_y0] [dbu $low] [dbu $core_y1]
+    lappend blocked [list [dbu $x] [dbu $north_y0] [dbu $low] [dbu $core_y1]]
+    set blocked_um2 [expr {$blocked_um2 + ($low - $x) * ($core_y1 - $north_y0)}]
+  }
+  set x [expr {max($x, $high)}]
 }
 
 # PINS

@@ -318,11 +318,21 @@ class Checker:
                 continue
             x0, x1 = self.core.xMin(), self.core.xMax()
             free = (x1 - x0) * (high - low) - self.blocked_area(x0, low, x1, high, macros=True)
+            if free <= 0:
+                if cell_area[name]:
+                    self.fail("bands", f"{name} band is blocked but holds cells")
+                self.densities[name] = 0.0
+                continue
             density = cell_area[name] / free
             self.densities[name] = density
-            if not BAND_DENSITY[0] <= density <= BAND_DENSITY[1]:
+            # The outer bands hold only the write side of the line macros and
+            # the AHB slave, so they have no lower limit. Filling them up to
+            # the middle band's density spreads datapath logic across the
+            # macro rows.
+            low_limit = BAND_DENSITY[0] if name == "middle" else 0.0
+            if not low_limit <= density <= BAND_DENSITY[1]:
                 self.fail("bands", f"{name} band at {100 * density:.1f}%, expected "
-                          f"{100 * BAND_DENSITY[0]:.0f} to {100 * BAND_DENSITY[1]:.0f}%")
+                          f"{100 * low_limit:.0f} to {100 * BAND_DENSITY[1]:.0f}%")
 
     # SCAN
     def check_scan(self):
