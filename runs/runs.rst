@@ -80,3 +80,12 @@ each run follows the table.
      - n/a
      - not run
      - 338,331 um2 after repair; pix_clk skew 1.36 ns, insertion 4.15 ns
+   * - R08 outer bands with their own units only
+     - 4c1f0e0
+     - global route
+     - 0.000 placed (worst 0.45, ideal); -5.409 at global route
+     - 0.00 placed; -1751.98 at global route
+     - +0.082 (ideal, before repair)
+     - 8,848
+     - not run
+     - utilization 47.98%; bands 32.6 / 70.6 / 64.7%
