@@ -11,7 +11,7 @@ interpolated from per-zone gain nodes. Configuration and status go through a
 
 ![placed layout](doc/flc_layout.png)
 
-The picture is the placed design of run R06 (`make picture`, from `scripts/layout_picture.py`):
+The picture is the placed design of run R08 (`make picture`, from `scripts/layout_picture.py`):
 macros in grey, standard cells in blue, gap blockages hatched.
 
 **Status: not signed off.** The design is placed at its target; clock tree,
