@@ -457,10 +457,14 @@ west edge, the estimation units beside the phasor RAMs, then read capture, the
 correction lanes and the output registers towards the east edge. The north band
 holds slot A's write registers and address counter, the south band slot B's, the
 AHB slave, the registers and the fabric halves of the crossings. By unit area
-the outer bands need only 1,087 and 6,839 um2, so they take a floor of 8 rows
-and then move by up to two rows so that the macro rows' top edges sit 0.8 um
-above a multiple of the 6.9 um global-route cell: north 26.82 um, middle 217.22
-um, south 27.20 um.
+the outer bands need only 1,087 and 6,839 um2. Each gets the halo row plus the
+rows its own units need at 65%, and the north band keeps two rows beyond the
+halo for the drive-16 inverters of the line macros' top-edge pins. The macro
+rows then move so that their top edges sit near 0.8 um above a multiple of the
+6.9 um global-route cell: north 13.22 um, middle 244.42 um, south 13.60 um. The
+north band is blocked except an opening beside each line macro's top-edge pins,
+because the placer otherwise fills the outer bands with middle-band logic whose
+nets cross the macro rows (run R08).
 
 The macros block met1 to met4, so every net between bands crosses one of the
 five vertical gaps. The width left for gaps is 1,866.22 - 397.5 - 3 x 455.3 =
