@@ -189,22 +189,10 @@ set opening_high $raw_y
 # GAPS
 # Five vertical gaps: west edge, between the four columns, east edge. Each is
 # sized for the nets expected to cross its worst cut at 70% of its met2 and
-# met4 tracks, less those under its met4 strap pair. Gap 0 carries port 0 of
-# one phasor RAM, counted from the netlist. The others carry the side pins of
-# the line macros and the nets between bands, taken from the worst cuts of the
-# last global route, whose line columns were the same.
-set ram_nets 0
-foreach iterm [$macro(u_raw_ram) getITerms] {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-  if {[[[$iterm getMTerm] getBBox] yMin] > [dbu 1.0]} continue
-  set tied 0
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal] && [string match *conb* [[[$other getInst] getMaster] getName]]} { set tied 1 }
-  }
-  if {!$tied} { incr ram_nets }
-}
-set gap_nets [list $ram_nets 47 38 33 33]
+# met4 tracks, less those under its met4 strap pair. The counts are the worst
+# cuts of each gap in the global route before the south band and the gap
+# windows were blocked, whose columns were the same.
+set gap_nets {51 44 33 34 31}
 
 # A gap with side pins on both flanks keeps a tapped window row of 14.72 um
 # (two drive-16 inverters) between the halos, an edge gap one flank's worth.
@@ -496,6 +484,77 @@ set x [expr {[lindex $column_x 0] + $phasor_column_width + 2.0}]
 foreach pin $south_pins {
   place_pin -pin_name $pin -layer met2 -location [list $x 0] -pin_size {0.3 1.0}
   set x [expr {$x + $pitch}]
+}
+
+# SOUTH BAND
+# Blocked like the north band, except beside the connected pins on the bottom
+# edge of each slot B macro and over the AHB, interrupt and scan pins. The
+# pin opening grows east until the band's units and the slot B inverters fit
+# at 65%, which keeps the AHB slave and the fabric halves of the crossings
+# next to their pins.
+set south_openings {}
+set south_inverters 0
+foreach byte {0 1 2} {
+  set inst $macro(u_line_b_b$byte)
+  set box [$inst getBBox]
+  set x0 1e12
+  set x1 -1e12
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+    set pin [$iterm getBBox]
+    if {[$pin yMin] - [$box yMin] > [dbu 1.0]} continue
+    set x0 [expr {min($x0, [um [$pin xMin]])}]
+    set x1 [expr {max($x1, [um [$pin xMax]])}]
+    if {[regexp {^(addr0|wmask0)\[} [[$iterm getMTerm] getName]]} { incr south_inverters }
+  }
+  if {$x1 > $x0} {
+    lappend south_openings [list [lindex $gap_starts [expr {$byte + 1}]] [expr {$x1 + 10.0}]]
+  }
+}
+
+set driver_area [expr {7.36 * $row_height + 1.38 * $row_height}]
+set south_need [expr {($south_area * $cell_area / $units_total + $south_inverters * $driver_area) / 0.65}]
+set south_rows_height [expr {$south_height - $halo_y}]
+set pins_x0 [expr {[lindex $column_x 0] + $phasor_column_width + 2.0 - 10.0}]
+set pins_x1 [expr {$pins_x0 + 20.0 + 1.84 * ([llength $south_pins] - 1)}]
+
+proc merged {spans} {
+  set result {}
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span low high
+    if {[llength $result] && $low <= [lindex $result end 1]} {
+      lset result end 1 [expr {max($high, [lindex $result end 1])}]
+    } else {
+      lappend result [list $low $high]
+    }
+  }
+  return $result
+}
+
+while {1} {
+  set spans [merged [concat $south_openings [list [list $pins_x0 $pins_x1]]]]
+  set room 0.0
+  foreach span $spans {
+    set room [expr {$room + ([lindex $span 1] - [lindex $span 0]) * $south_rows_height}]
+  }
+  if {$room >= $south_need || $pins_x1 >= $core_x1} break
+  set pins_x1 [expr {min($core_x1, $pins_x1 + $site_width)}]
+}
+foreach span $spans {
+  puts [format "FLOORPLAN window south band, x %.1f to %.1f" {*}$span]
+}
+puts [format "FLOORPLAN south band opens %.0f um2 of rows for %.0f um2 at 65%% (%d slot B inverters)" \
+  $room $south_need $south_inverters]
+
+set x $core_x0
+foreach span [concat $spans [list [list $core_x1 $core_x1]]] {
+  lassign $span low high
+  if {$low - $x > 0.01} {
+    odb::dbBlockage_create $block [dbu $x] [dbu $core_y0] [dbu $low] [dbu $south_row_y]
+    lappend blocked [list [dbu $x] [dbu $core_y0] [dbu $low] [dbu $south_row_y]]
+    set blocked_um2 [expr {$blocked_um2 + ($low - $x) * ($south_row_y - $core_y0)}]
+  }
+  set x [expr {max($x, $high)}]
 }
 
 # ROWS UNDER THE GAP BLOCKAGES

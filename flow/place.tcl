@@ -174,6 +174,54 @@ foreach macro [$block getInsts] {
 }
 puts "PLACE $count SRAM address and mask pins get their own inverter of drive 16"
 
+# GAP WINDOWS
+# The window rows in the gaps keep only the inverters of drive 16 and the
+# taps. Any other cell placed there ran its nets over the macros. Fixed cells
+# are cut out of the blockages, so that none of them sits inside one.
+set keep {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP" || [string match sram_pin_driver_* [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend keep [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set window_blocked 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  set middle [expr {($y0 + $y1) / 2.0 / $dbu}]
+  if {!($middle > [lindex $band_y 1] && $middle < [lindex $band_y 2]) &&
+      !($middle > [lindex $band_y 3] && $middle < [lindex $band_y 4])} continue
+  foreach start $gap_x width $gap_width {
+    set x0 [expr {max([$box xMin], round($start * $dbu))}]
+    set x1 [expr {min([$box xMax], round(($start + $width) * $dbu))}]
+    if {$x1 <= $x0} continue
+    set spans [list [list $x0 $x1]]
+    foreach cell $keep {
+      lassign $cell cx0 cy0 cx1 cy1
+      if {$cy0 >= $y1 || $cy1 <= $y0} continue
+      set remaining {}
+      foreach span $spans {
+        lassign $span low high
+        if {$cx1 <= $low || $cx0 >= $high} {
+          lappend remaining $span
+          continue
+        }
+        if {$cx0 > $low} { lappend remaining [list $low $cx0] }
+        if {$cx1 < $high} { lappend remaining [list $cx1 $high] }
+      }
+      set spans $remaining
+    }
+    foreach span $spans {
+      lassign $span low high
+      odb::dbBlockage_create $block $low $y0 $high $y1
+      set window_blocked [expr {$window_blocked + ($high - $low) * ($y1 - $y0) / double($dbu) / $dbu}]
+    }
+  }
+}
+puts [format "PLACE gap windows: %.0f um2 blocked around the SRAM pin inverters" $window_blocked]
+
 # PORT BUFFERS
 # buffer_ports skips inputs under case analysis, so test_mode gets its own
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
@@ -193,12 +241,14 @@ repair_design
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 
+# Tie cells of the pins in a blocked gap window have no free row within the
+# default reach of 100 rows, so the reach is widened to the middle band.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement {600 600}
 
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-detailed_placement
+detailed_placement -max_displacement {600 600}
 optimize_mirroring
 check_placement -verbose
 global_connect
