@@ -207,7 +207,7 @@ the floorplan, so the new arrangement was reviewed the same way.
        spills other logic into them, and the nets back to the middle band
        overflow at global route over the macro rows.
      - serious
-     - Outer bands sized from their own units and the north band blocked
-       except beside its pins (overflow 8,848 in R08); the south band and the
-       gap windows are still open.
-     - global route overflow (22,112 in R06, 8,848 in R08)
+     - Outer bands sized from their own units and blocked except beside their
+       pins; gap windows blocked around the pin drivers. Overflow 8,848 in R08
+       and 4,279 in R09, still open.
+     - global route overflow (22,112 in R06, 4,279 in R09)

@@ -463,17 +463,21 @@ halo for the drive-16 inverters of the line macros' top-edge pins. The macro
 rows then move so that their top edges sit near 0.8 um above a multiple of the
 6.9 um global-route cell: north 13.22 um, middle 244.42 um, south 13.60 um. The
 north band is blocked except an opening beside each line macro's top-edge pins,
-because the placer otherwise fills the outer bands with middle-band logic whose
-nets cross the macro rows (run R08).
+and the south band except beside slot B's bottom-edge pins and the AHB,
+interrupt and scan pins, because the placer otherwise fills the outer bands
+with middle-band logic whose nets cross the macro rows (runs R08 and R09).
 
 The macros block met1 to met4, so every net between bands crosses one of the
 five vertical gaps. The width left for gaps is 1,866.22 - 397.5 - 3 x 455.3 =
 102.8 um. Each gap is sized for its crossing nets at 70% of its tracks plus the
 met4 tracks under its strap pair, at 3.26 tracks per um, with a minimum of 18.72
 um between two macros and 16.72 um at the core edge: 26.22, 21.56, 18.96, 18.96
-and 17.12 um from west to east. The west gap carries the 66 port-0 nets of the
-phasor RAMs. The gaps are placement blockages except for windows beside each
-group of side pins, which hold the pin drivers. The worst cut through a macro
+and 17.12 um from west to east at first; run R09 resized them from the
+measured worst-cut counts (51, 44, 33, 34 and 31 nets) to 24.84, 22.02, 19.42,
+19.42 and 17.12 um. The west gap carries the port-0 nets of the phasor RAMs.
+The gaps are placement blockages except for windows beside each group of side
+pins, which hold the pin drivers, and once those are placed the windows are
+blocked around them. The worst cut through a macro
 row may use at most 70% of the gaps' vertical tracks at global route.
 
 The SRAM address and mask pins allow 40 ps of transition in the kit's Liberty.

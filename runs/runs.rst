@@ -89,3 +89,12 @@ each run follows the table.
      - 8,848
      - not run
      - utilization 47.98%; bands 32.6 / 70.6 / 64.7%
+   * - R09 south band and gap windows blocked
+     - d006d60
+     - global route
+     - 0.000 placed (worst 0.17, ideal); -9.478 at global route
+     - 0.00 placed; -378.76 at global route
+     - -0.015 (ideal, before repair)
+     - 4,279
+     - not run
+     - utilization 47.98%; bands 27.1 / 73.0 / 47.3%

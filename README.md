@@ -11,7 +11,7 @@ interpolated from per-zone gain nodes. Configuration and status go through a
 
 ![placed layout](doc/flc_layout.png)
 
-The picture is the placed design of run R08 (`make picture`, from `scripts/layout_picture.py`):
+The picture is the placed design of run R09 (`make picture`, from `scripts/layout_picture.py`):
 macros in grey, standard cells in blue, gap blockages hatched.
 
 **Status: not signed off.** The design is placed at its target; clock tree,
@@ -31,9 +31,9 @@ Figures name the run (records in `runs/`) and the commit that made them.
 | cells (HARMONICS = 1) | nearest 37,000 | 40,041 | R01, 20c2757 |
 | starting utilization | 48% | 47.98% | R06, 2f96e42 |
 | die aspect | 1.6 | 1.6000 | R02, R06 |
-| placed setup at ss, 13.333 ns | within 5% (-0.67 ns) | worst slack +0.45 ns (ideal clocks) | R08, 4c1f0e0 |
-| global route gap usage | at most 70% | 47.0% at the worst cut | R08, 4c1f0e0 |
-| global route overflow | 0 | 8,848 (open) | R08, 4c1f0e0 |
+| placed setup at ss, 13.333 ns | within 5% (-0.67 ns) | worst slack +0.17 ns (ideal clocks) | R09, d006d60 |
+| global route gap usage | at most 70% | 38.6% at the worst cut | R09, d006d60 |
+| global route overflow | 0 | 4,279 (open) | R09, d006d60 |
 | clock skew per domain | 0.7 ns | pix_clk 1.36 ns, hclk 0.20 ns | R07 (tree on the R06 placement), 2f96e42 |
 | insertion delay | 3.5 ns | pix_clk 4.15 ns | R07, 2f96e42 |
 | hold buffers | under 6% | 0.31% | R07, 2f96e42 |
