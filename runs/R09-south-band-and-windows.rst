@@ -55,3 +55,8 @@ buffer drives 0.775 pF (4.16 ns); the configuration word's paths into the
 pixel domain miss their 10 ns bound by up to 0.628 ns. Both are long nets that
 no repair has yet buffered on global-route parasitics. The nets over the macros
 were not recounted. Overflow stays open, now mostly over the south macro row.
+
+The CI run on a clean clone of d006d60 with an empty HOME (648 s, exit 0)
+repeated the placement exactly (worst setup slack +0.168 ns, hold -0.015 ns
+before repair) and passed the floorplan check, its five bad inputs, the
+four-state run and the early sign-off run.
