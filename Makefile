@@ -112,8 +112,18 @@ four-state: $(B)/synth.odb
 	if [ $$status -ne 1 ]; then echo "four_state_check missed an irq register without reset (exit $$status)"; exit 1; fi; \
 	echo "four_state_check fails on an irq register without reset, as it must"
 
+# A chain file with two neighbours swapped must fail (exit 1)
 check-scan: $(B)/place.odb
 	$(PYTHON) scripts/scan_shift_check.py $(B)/place.v $(B)/scan_chains.txt --work $(B)/scan_shift
+	awk '$$1 == 2 && $$2 == 10 { first = $$3 } $$1 == 2 && $$2 == 11 { second = $$3 } { line[NR] = $$0 } \
+	  END { for (i = 1; i <= NR; i++) { split(line[i], field, " "); \
+	  if (field[1] == 2 && field[2] == 10) print "2 10 " second; \
+	  else if (field[1] == 2 && field[2] == 11) print "2 11 " first; else print line[i] } }' \
+	  $(B)/scan_chains.txt > $(B)/scan_chains_swapped.txt
+	status=0; $(PYTHON) scripts/scan_shift_check.py $(B)/place.v $(B)/scan_chains_swapped.txt --work $(B)/scan_shift_swapped \
+	  > $(B)/scan_shift_swapped.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "scan_shift_check missed two swapped flops (exit $$status)"; exit 1; fi; \
+	echo "scan_shift_check fails on two swapped flops, as it must"
 
 # LAYOUT PICTURE
 # The committed picture is made from the newest checkpoint given here
@@ -127,7 +137,7 @@ picture: $(B)/$(PICTURE_STAGE).odb
 # Function checks beside the flow through placement. Each stage stops on its own
 # checks: unconstrained endpoints, unmatched SDC names, illegal macros and
 # floating supplies.
-ci: function early check-floorplan four-state
+ci: function early check-floorplan four-state check-scan
 
 # SIGN-OFF
 # Every stage to GDS, the views, the whole sign-off and the project's own checks

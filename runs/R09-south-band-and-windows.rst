@@ -60,3 +60,8 @@ The CI run on a clean clone of d006d60 with an empty HOME (648 s, exit 0)
 repeated the placement exactly (worst setup slack +0.168 ns, hold -0.015 ns
 before repair) and passed the floorplan check, its five bad inputs, the
 four-state run and the early sign-off run.
+
+The scan shift simulation (``scripts/scan_shift_check.py``, Icarus, both clocks
+at 40 ns) passed on the placed netlist of this run, 8 chains of 640, 640, 640,
+640, 640, 640, 639 and 163 flops in 1,313 edges, and failed with 36 mismatches
+on a chain file with two neighbours of chain 2 swapped.

@@ -52,7 +52,7 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the function checks (lock, design, bench, coverage, mutants), the flow through placement, the early sign-off run on the placed database, the floorplan and scan check and the four-state run, each with its bad-input cases |
+| `make ci` | the test command: the function checks (lock, design, bench, coverage, mutants), the flow through placement, the early sign-off run on the placed database, the floorplan and scan check, the four-state run and the scan shift simulation through all eight chains, each with its bad-input cases |
 | `make bench` | the bench on RTL through signoff |
 | `make model` | the reference model's own checks and the full-size 1080p60 run (many minutes) |
 | `make cases` | regenerates the vector cases in `tests/cases` from the model |
