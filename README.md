@@ -61,7 +61,7 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make four-state` | a four-state Icarus run of the synthesized netlist in which no control output may be unknown after reset, and its bad-input case (Icarus 13 cannot read the NCO's table parameter, so the run uses the netlist rather than the RTL) |
 | `make signoff` | every stage to GDS, the views, the whole sign-off run and the own checks |
 
-`make ci` took 648 s on a clean clone with an empty HOME at commit d006d60.
+`make ci` took 662 s on a clean clone with an empty HOME at commit 3434d8c.
 `build/` may be a link to a cache folder; it is never committed.
 
 ## Layout of the repository
