@@ -98,3 +98,21 @@ each run follows the table.
      - 4,279
      - not run
      - utilization 47.98%; bands 27.1 / 73.0 / 47.3%
+   * - early sign-off on the R02 placement, before and after the scan port budgets
+     - b92d3dd
+     - placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - sdc 19 of 23, then 23 of 23
+   * - CI on clean clones with an empty HOME
+     - b75d83f, d006d60, 3434d8c
+     - placement
+     - 0.000 placed (worst 0.80, then 0.17 twice)
+     - 0.00
+     - n/a
+     - n/a
+     - n/a
+     - all passed; 648 s at d006d60, 662 s at 3434d8c
