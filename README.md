@@ -14,8 +14,11 @@ interpolated from per-zone gain nodes. Configuration and status go through a
 The picture is the placed design of run R09 (`make picture`, from `scripts/layout_picture.py`):
 macros in grey, standard cells in blue, gap blockages hatched.
 
-**Status: not signed off.** The design is placed at its target; clock tree,
-routing and the whole sign-off run are open (see below).
+**Status: not signed off.** Closed: the specification, model, RTL, bench
+(bit for bit, coverage, mutants), and placement at 13.333 ns on a 48% die.
+Open: global-route overflow, the clock tree's skew and insertion, routing, GDS
+and the whole sign-off run, and rev B. The open items with their figures are in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -23,14 +26,14 @@ Figures name the run (records in `runs/`) and the commit that made them.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s | signoff bench run, 91b80c4 |
+| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s | signoff bench run, 91b80c4; CI run on 3434d8c |
 | latency | 2 lines + 16 cycles | 2 lines + 9 cycles | bench, every run, 91b80c4 |
 | bench against the model | bit for bit | 11 of 11 runs pass | signoff bench run, 91b80c4 |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | R04, 91b80c4; same in the CI run on 2f96e42 |
-| coverage (lines, branches) | 90% | 99.9% lines, 99.5% branches | CI run on 2f96e42 |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | R04, 91b80c4; same in the CI run on 3434d8c |
+| coverage (lines, branches) | 90% | 99.9% lines, 99.5% branches | CI run on 3434d8c |
 | cells (HARMONICS = 1) | nearest 37,000 | 40,041 | R01, 20c2757 |
-| starting utilization | 48% | 47.98% | R06, 2f96e42 |
-| die aspect | 1.6 | 1.6000 | R02, R06 |
+| starting utilization | 48% | 47.98% | R06, 2f96e42; R09, d006d60 |
+| die aspect | 1.6 | 1.6000 (1914.60 x 1196.625 um) | R06, 2f96e42; R09, d006d60 |
 | placed setup at ss, 13.333 ns | within 5% (-0.67 ns) | worst slack +0.17 ns (ideal clocks) | R09, d006d60 |
 | global route gap usage | at most 70% | 38.6% at the worst cut | R09, d006d60 |
 | global route overflow | 0 | 4,279 (open) | R09, d006d60 |
