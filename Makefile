@@ -112,15 +112,17 @@ four-state: $(B)/synth.odb
 	if [ $$status -ne 1 ]; then echo "four_state_check missed an irq register without reset (exit $$status)"; exit 1; fi; \
 	echo "four_state_check fails on an irq register without reset, as it must"
 
-# A chain file with two neighbours swapped must fail (exit 1)
+# A chain file with two neighbours swapped must fail (exit 1). CI shifts
+# through the placed netlist and sign-off through the final one.
+SCAN_NETLIST ?= $(B)/place.v
 check-scan: $(B)/place.odb
-	$(PYTHON) scripts/scan_shift_check.py $(B)/place.v $(B)/scan_chains.txt --work $(B)/scan_shift
+	$(PYTHON) scripts/scan_shift_check.py $(SCAN_NETLIST) $(B)/scan_chains.txt --work $(B)/scan_shift
 	awk '$$1 == 2 && $$2 == 10 { first = $$3 } $$1 == 2 && $$2 == 11 { second = $$3 } { line[NR] = $$0 } \
 	  END { for (i = 1; i <= NR; i++) { split(line[i], field, " "); \
 	  if (field[1] == 2 && field[2] == 10) print "2 10 " second; \
 	  else if (field[1] == 2 && field[2] == 11) print "2 11 " first; else print line[i] } }' \
 	  $(B)/scan_chains.txt > $(B)/scan_chains_swapped.txt
-	status=0; $(PYTHON) scripts/scan_shift_check.py $(B)/place.v $(B)/scan_chains_swapped.txt --work $(B)/scan_shift_swapped \
+	status=0; $(PYTHON) scripts/scan_shift_check.py $(SCAN_NETLIST) $(B)/scan_chains_swapped.txt --work $(B)/scan_shift_swapped \
 	  > $(B)/scan_shift_swapped.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "scan_shift_check missed two swapped flops (exit $$status)"; exit 1; fi; \
 	echo "scan_shift_check fails on two swapped flops, as it must"
@@ -141,8 +143,30 @@ ci: function early check-floorplan four-state check-scan
 
 # SIGN-OFF
 # Every stage to GDS, the views, the whole sign-off and the project's own checks
-signoff: finish views check-floorplan check-scan four-state
-	signoff run signoff/flc.toml -j $(NUM_THREADS)
+# Every check runs, whatever the one before it found
+signoff: finish views
+	status=0; \
+	for target in check-floorplan four-state check-clocks; do $(MAKE) $$target || status=1; done; \
+	$(MAKE) check-scan SCAN_NETLIST=$(B)/final.v || status=1; \
+	signoff run signoff/flc.toml -j $(NUM_THREADS) --out build/signoff/full || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(B)
+
+# CLOCK TREES AND HOLD BUFFERS
+# The extracted parasitics are used where finish has written both. The broken
+# copies must fail (exit 1), and exit 2 means the break went unseen.
+CLOCK_SPEF = $(if $(and $(wildcard $(B)/final_ss_100C_1v60.spef),$(wildcard $(B)/final_ff_n40C_1v95.spef)),\
+  --spef ss=$(B)/final_ss_100C_1v60.spef --spef ff=$(B)/final_ff_n40C_1v95.spef)
+
+.PHONY: check-clocks
+check-clocks: $(B)/final.odb
+	$(PYTHON) scripts/check_clocks.py $(B)/final.odb $(CLOCK_SPEF)
+	for target in skew hold; do \
+	  status=0; \
+	  $(PYTHON) scripts/check_clocks.py $(B)/final.odb --perturb $$target --work $(B)/check_clocks \
+	    > $(B)/check_clocks_$$target.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "check_clocks missed a broken $$target (exit $$status)"; exit 1; fi; \
+	  echo "check_clocks fails on a broken $$target, as it must"; \
+	done

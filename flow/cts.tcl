@@ -56,17 +56,18 @@ foreach inst [$block getInsts] {
 puts "CTS $gates clock gates sized to sdlclkp_4"
 
 # CLOCK TREE
-# The clock gates go on a tree of their own, which the tree builder balances
-# against the register tree with delay buffers. At full weight these clocked
-# the registers 1.3 ns after the gated flops, so they are derated to zero.
+# Only the port nets get a tree. Each clock gate drives its 16 or 17 flops
+# itself, and the gates are leaves beside the flops. Left to the tree
+# builder, every gate got two buffer levels of its own, and the gated flops
+# were the latest sinks by 1.1 ns (run R07).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 clock_tree_synthesis \
+  -clk_nets {pix_clk hclk} \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -sink_clustering_enable \
   -repair_clock_nets \
-  -delay_buffer_derate 0 \
   -apply_ndr none
 
 # CLOCK PORT BUFFERS
@@ -145,7 +146,8 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
 
 # LEGALIZE
-detailed_placement
+# The reach is widened as in placement, for the crowded pin end of the south band
+detailed_placement -max_displacement {600 600}
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -120,11 +120,22 @@ set slot_share_a [expr {$line_flops ? double($slot_a_flops) / $line_flops : 0.0}
 set slot_share_b [expr {$line_flops ? double($slot_b_flops) / $line_flops : 0.0}]
 set north_area [expr {$line_area * $slot_share_a}]
 set south_area [expr {$line_area * $slot_share_b}]
-foreach {unit share} {flc_ahb_regs 1.0 flc_cdc_config 0.5 flc_cdc_status 0.5} {
+# The held configuration word and its handshake are all on hclk, and the
+# AHB port buffers stand beside their pins. With half of the configuration
+# crossing counted, the fenced south cells filled the band to 97% after
+# repair (run R10).
+foreach {unit share} {flc_ahb_regs 1.0 flc_cdc_config 1.0 flc_cdc_status 0.5} {
   if {[dict exists $unit_area $unit]} {
     set south_area [expr {$south_area + $share * [dict get $unit_area $unit]}]
   }
 }
+set ahb_ports 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(hsel|haddr|htrans|hwrite|hsize|hready|hwdata|hrdata|hreadyout|hresp|irq)(\[|$)} [$bterm getName]]} {
+    incr ahb_ports
+  }
+}
+set south_area [expr {$south_area + $ahb_ports * 7.51}]  ;# one buf_4 a port
 set units_total [tcl::mathop::+ 0.0 {*}[dict values $unit_area]]
 if {$units_total <= 0} {
   error "floorplan: no unit areas in $build/synth_units.rpt"
@@ -139,8 +150,10 @@ set middle_area [expr {$units_total - $north_area - $south_area}]
 # macros need them and its met4 straps are too short to reach one row.
 set outer_width [expr {$core_width - $phasor_height}]
 set halo_rows 1
-set north_rows [expr {$halo_rows + max(2, round($north_area / 0.65 / $outer_width / $row_height))}]
-set south_rows [expr {$halo_rows + round($south_area / 0.65 / $outer_width / $row_height)}]
+set north_rows [expr {$halo_rows + max(2, int(ceil($north_area / 0.65 / $outer_width / $row_height)))}]
+# The south band is sized at 50%, because repair buffers and the placer's
+# own fill took it from 61% to 97% (run R10)
+set south_rows [expr {$halo_rows + int(ceil($south_area / 0.5 / $outer_width / $row_height))}]
 set north_height [expr {$north_rows * $row_height}]
 set south_height [expr {$south_rows * $row_height}]
 

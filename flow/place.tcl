@@ -227,8 +227,195 @@ puts [format "PLACE gap windows: %.0f um2 blocked around the SRAM pin inverters"
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets test_mode] -buffer_name test_mode_input_buffer
 
+# BAND FENCES
+# Left free, the placer put the AHB slave in the middle band, and 180 nets,
+# the AHB pins' among them, crossed the south macro row over the macros
+# (run R09). The south band therefore holds the hclk registers, the AHB port
+# buffers and slot B's write registers, and the north band slot A's write
+# registers, each with the combinational cells between them and other
+# registers or ports. Scan, clock and asynchronous reset pins are not
+# followed, and nor are drivers of more than 32 loads, so no shared tree
+# joins a band.
+proc fanin_cone {seeds} {
+  set members [dict create]
+  set stack $seeds
+  foreach inst $seeds { dict set members [$inst getName] $inst }
+  while {[llength $stack]} {
+    set inst [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] in {SCD SCE RESET_B SET_B GATE CLK}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[llength [$net getITerms]] > 33} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[$master isBlock] || [$master isSequential] || [dict exists $members [$source getName]]} continue
+        if {[string match *conb* [$master getName]] || [$source isFixed]} continue
+        dict set members [$source getName] $source
+        lappend stack $source
+      }
+    }
+  }
+  return [dict values $members]
+}
+
+# Free row spans of a band: its rows less the placement blockages
+proc band_rows {y0 y1} {
+  global block
+  set spans {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y0 || [$box yMax] > $y1} continue
+    set row_spans [list [list [$box xMin] [$box xMax]]]
+    set obstacles [lmap blockage [$block getBlockages] {
+      set b [$blockage getBBox]
+      list [$b xMin] [$b yMin] [$b xMax] [$b yMax]
+    }]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set b [$inst getBBox]
+      lappend obstacles [list [expr {[$b xMin] - 2000}] [expr {[$b yMin] - 2720}] \
+        [expr {[$b xMax] + 2000}] [expr {[$b yMax] + 2720}]]
+    }
+    foreach obstacle $obstacles {
+      lassign $obstacle bx0 by0 bx1 by1
+      if {$by0 >= [$box yMax] || $by1 <= [$box yMin]} continue
+      set remaining {}
+      foreach span $row_spans {
+        lassign $span low high
+        if {$bx1 <= $low || $bx0 >= $high} { lappend remaining $span; continue }
+        if {$bx0 > $low} { lappend remaining [list $low $bx0] }
+        if {$bx1 < $high} { lappend remaining [list $bx1 $high] }
+      }
+      set row_spans $remaining
+    }
+    foreach span $row_spans { lappend spans [concat $span [$box yMin] [$box yMax]] }
+  }
+  return $spans
+}
+
+set fences {}
+proc fence_cells {name y0 y1 seeds} {
+  global block dbu fences
+  set cells [fanin_cone $seeds]
+  set spans [band_rows [expr {round($y0 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  if {![llength $spans]} { error "place: band $name has no free rows" }
+  set room 0.0
+  foreach span $spans {
+    lassign $span low high
+    set room [expr {$room + ($high - $low) * 2.72 / $dbu}]
+  }
+  set area 0.0
+  set flops 0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    if {[$master isSequential]} { incr flops }
+  }
+  puts [format "PLACE fence %s: %d cells (%d registers), %.0f um2 in %.0f um2 of free rows (%.1f%%)" \
+    $name [llength $cells] $flops $area $room [expr {100.0 * $area / $room}]]
+  if {$area > 0.8 * $room} { error "place: fence $name is over 80% full" }
+  lappend fences [list $name [lmap inst $seeds {$inst getName}] $spans]
+}
+
+set south_seeds {}
+foreach cell [all_registers -clock hclk -cells] {
+  lappend south_seeds [sta::sta_to_db_inst $cell]
+}
+set ahb_ports {hsel haddr* htrans* hwrite hsize* hready hwdata* hrdata* hreadyout hresp irq}
+foreach bterm [$block getBTerms] {
+  set match 0
+  foreach pattern $ahb_ports { if {[string match $pattern [$bterm getName]]} { set match 1 } }
+  if {!$match} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[regexp {^(input|output)\d+$} [[$iterm getInst] getName]]} {
+      lappend south_seeds [$iterm getInst]
+    }
+  }
+}
+set north_seeds {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_line_delay\.u_line_(a|b)_b\d\.(din0|addr0|csb0)(\\?\[\d+\\?\])?_reg$} [$inst getName] -> slot]} {
+    if {$slot eq "a"} { lappend north_seeds $inst } else { lappend south_seeds $inst }
+  }
+}
+fence_cells south_band [lindex $band_y 0] [lindex $band_y 1] $south_seeds
+fence_cells north_band [lindex $band_y 4] [lindex $band_y 5] $north_seeds
+
 # GLOBAL PLACEMENT
+# The placer's own regions gave the bands a negative target density, so the
+# fenced cells are placed with the rest first, then moved into their band in
+# x order and held there while the rest is placed again around them.
 global_placement -timing_driven -density 0.60
+
+# The timing-driven placer resizes and buffers, so the cones are traced
+# again. A cell in both cones stays free: one that fed the write data of
+# both slots, fenced south, ran 20 nets across both macro rows (run R10).
+set fenced [dict create]
+set count [dict create]
+foreach fence $fences {
+  lassign $fence name seeds spans
+  set cells [fanin_cone [lsearch -all -inline -not [lmap seed $seeds {$block findInst $seed}] NULL]]
+  dict set fenced $name $cells
+  foreach inst $cells { dict incr count [$inst getName] }
+}
+foreach fence $fences {
+  lassign $fence name seeds spans
+  set cells [lmap inst [dict get $fenced $name] {
+    if {[dict get $count [$inst getName]] > 1} continue
+    set inst
+  }]
+  dict set fenced $name $cells
+  set rows [dict create]
+  foreach span [lsort -integer -index 0 $spans] {
+    dict lappend rows [lindex $span 2] [lrange $span 0 1]
+  }
+  # Each cell, in x order, goes to the row where it lands nearest its
+  # placed spot, to the right of the cells already put there. Stretching
+  # the whole group evenly over the band instead spread a 10-bit counter
+  # over 500 um (run R10).
+  set fill [dict create]
+  dict for {row_y row_spans} $rows { dict set fill $row_y [list 0 [lindex $row_spans 0 0]] }
+  set order [lsort -integer -index 1 [lmap inst $cells {list $inst {*}[$inst getLocation]}]]
+  foreach entry $order {
+    lassign $entry inst x y
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    dict for {row_y row_spans} $rows {
+      lassign [dict get $fill $row_y] span_index pointer
+      set start [expr {max($x, $pointer)}]
+      while {$span_index < [llength $row_spans]} {
+        lassign [lindex $row_spans $span_index] low high
+        set start [expr {max($start, $low)}]
+        if {$start + $width <= $high} break
+        incr span_index
+      }
+      if {$span_index >= [llength $row_spans]} continue
+      set cost [expr {abs($start - $x) + abs($row_y - $y) / 100.0}]
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost $row_y $span_index $start]
+      }
+    }
+    if {![llength $best]} { error "place: fence $name is full" }
+    lassign $best cost row_y span_index start
+    set low [lindex [dict get $rows $row_y] $span_index 0]
+    set start [expr {$start + (460 - ($start - $low) % 460) % 460}]
+    $inst setLocation $start $row_y
+    $inst setPlacementStatus FIRM
+    dict set fill $row_y [list $span_index [expr {$start + $width}]]
+  }
+}
+global_placement -incremental -density 0.60
+
+# The detailed placer's own regions crashed here, so the fenced cells are
+# simply freed again and legalized where they stand
+dict for {name cells} $fenced {
+  foreach inst $cells { $inst setPlacementStatus PLACED }
+}
 
 # SCAN STITCH
 if {[file exists flow/scan_stitch.tcl]} {

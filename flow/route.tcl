@@ -18,8 +18,14 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# A first pass may be taken to the end with overflow and a setup miss, when
+# ROUTE_DIRTY is set. Detailed routing then stops after a few rounds.
+set dirty [expr {[info exists ::env(ROUTE_DIRTY)] && $::env(ROUTE_DIRTY)}]
+
 pin_access
-if {[catch {global_route -congestion_iterations 100 -congestion_report_file $build/route_congestion.rpt -verbose} message]} {
+set route_args [list -congestion_iterations 100 -congestion_report_file $build/route_congestion.rpt -verbose]
+if {$dirty} { lappend route_args -allow_congestion }
+if {[catch {global_route {*}$route_args} message]} {
   write_db $build/route_failed.odb
   error "route: global route did not converge ($message), see $build/route_congestion.rpt"
 }
@@ -33,7 +39,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-detailed_placement
+detailed_placement -max_displacement {600 600}
 global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
 
 estimate_parasitics -global_routing
@@ -43,7 +49,7 @@ report_tns -max -digits 3
 
 # Detailed routing takes most of the run time, so a design that still misses
 # setup by more than 0.7 ns stops here with its global route saved.
-if {$setup_wns < -0.7} {
+if {$setup_wns < -0.7 && !$dirty} {
   write_db $build/route_global.odb
   error "route: setup WNS [format %.3f $setup_wns] ns misses by more than 0.7 ns, detailed route not started"
 }
@@ -72,10 +78,11 @@ set route_args [list \
   -output_drc $build/route_drc.rpt \
   -output_maze $build/route_maze.log \
   -verbose 1]
+if {$dirty} { lappend route_args -droute_end_iter 8 }
 detailed_route {*}$route_args
 
 # Diodes need free sites, so the fill comes out for each repair round.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+for {set round 1} {$round <= ($dirty ? 1 : 3) && [check_antennas]} {incr round} {
   remove_fillers
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30

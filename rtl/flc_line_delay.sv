@@ -101,8 +101,13 @@ module flc_line_delay (
       wr_addr_a <= write_last_sol ? 10'd0 : wr_addr_a + 10'd1;
     if (write_last_valid & write_last_slot)
       wr_addr_b <= write_last_sol ? 10'd0 : wr_addr_b + 10'd1;
-    wr_din_a <= write_last_data;
-    wr_din_b <= write_last_data;
+    // Each slot loads its write data only for its own writes. Loaded on
+    // every cycle, the two registers were equal and synthesis merged them,
+    // so one set drove both outer bands across the middle band.
+    if (write_last_valid & ~write_last_slot)
+      wr_din_a <= write_last_data;
+    if (write_last_valid & write_last_slot)
+      wr_din_b <= write_last_data;
   end
 
   // ROW STARTS

@@ -50,3 +50,11 @@ output_ns = [0.0, 4.0]
 name = ["pix_rst_n"]
 modes = ["shift"]
 input_ns = [0.0, 11.0]
+
+# SRAM PINS
+# The macros' address and mask pins allow 40 ps of transition, which no cell
+# meets at ss. Each is driven by its own inverter of drive 16 beside the pin
+# and held to the SDC's limit.
+[[timing.macro_pin]]
+name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
+reason = "the SRAM views allow 40 ps of transition on address and mask pins, which no sky130hd cell meets at ss"
