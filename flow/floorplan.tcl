@@ -151,9 +151,9 @@ set middle_area [expr {$units_total - $north_area - $south_area}]
 set outer_width [expr {$core_width - $phasor_height}]
 set halo_rows 1
 set north_rows [expr {$halo_rows + max(2, int(ceil($north_area / 0.65 / $outer_width / $row_height)))}]
-# The south band is sized at 50%, because repair buffers and the placer's
+# The south band is sized at 55%, because repair buffers and the placer's
 # own fill took it from 61% to 97% (run R10)
-set south_rows [expr {$halo_rows + int(ceil($south_area / 0.5 / $outer_width / $row_height))}]
+set south_rows [expr {$halo_rows + int(ceil($south_area / 0.55 / $outer_width / $row_height))}]
 set north_height [expr {$north_rows * $row_height}]
 set south_height [expr {$south_rows * $row_height}]
 
@@ -491,9 +491,13 @@ foreach pin $east_pins {
 }
 
 # The AHB pins start at gap 1 and run east under the south band, because
-# u_smooth_ram stands on the south core edge
-set pitch 1.84
+# u_smooth_ram stands on the south core edge. They spread over the whole
+# band, so that the AHB slave spreads too and its nets into the middle band
+# use gaps 1 to 4. Packed at gap 1, they sent 199 nets through gaps 1 and 2
+# (run R11).
 set x [expr {[lindex $column_x 0] + $phasor_column_width + 2.0}]
+set pitch [expr {0.46 * floor(($core_x1 - 20.0 - $x) / ([llength $south_pins] - 1) / 0.46)}]
+set south_pitch $pitch
 foreach pin $south_pins {
   place_pin -pin_name $pin -layer met2 -location [list $x 0] -pin_size {0.3 1.0}
   set x [expr {$x + $pitch}]
@@ -529,7 +533,7 @@ set driver_area [expr {7.36 * $row_height + 1.38 * $row_height}]
 set south_need [expr {($south_area * $cell_area / $units_total + $south_inverters * $driver_area) / 0.65}]
 set south_rows_height [expr {$south_height - $halo_y}]
 set pins_x0 [expr {[lindex $column_x 0] + $phasor_column_width + 2.0 - 10.0}]
-set pins_x1 [expr {$pins_x0 + 20.0 + 1.84 * ([llength $south_pins] - 1)}]
+set pins_x1 [expr {$pins_x0 + 20.0 + $south_pitch * ([llength $south_pins] - 1)}]
 
 proc merged {spans} {
   set result {}

@@ -9,13 +9,14 @@ estimate_parasitics -placement
 source flow/flc_func.sdc
 
 # GLOBAL ROUTE
-# The lower layers are derated hard for the router alone. The same figures
-# seen by the placer inflate cells and overfill the bands.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+# The south band has three route-cell rows, and with 45% of met1 held back
+# the router ran some 50 nets straight over the macros instead of along it
+# to a gap (run R12). met3 and met4 are held back not at all.
+set_global_routing_layer_adjustment met1 0.20
+set_global_routing_layer_adjustment met2 0.20
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # A first pass may be taken to the end with overflow and a setup miss, when
@@ -78,7 +79,7 @@ set route_args [list \
   -output_drc $build/route_drc.rpt \
   -output_maze $build/route_maze.log \
   -verbose 1]
-if {$dirty} { lappend route_args -droute_end_iter 8 }
+if {$dirty} { lappend route_args -droute_end_iter 30 }
 detailed_route {*}$route_args
 
 # Diodes need free sites, so the fill comes out for each repair round.
