@@ -85,6 +85,31 @@ foreach port {pix_clk hclk} {
 }
 repair_clock_nets
 
+# ROOT STAGES
+# Each branch at a port buffer starts with a buffer that drives one buffer
+# only: the register tree's root, and the first stage of the delay chain
+# that matches the clock gates' branch to it. One stage comes out of each,
+# which takes about 0.35 ns off every sink at ss (run R12).
+foreach port {pix_clk hclk} {
+  set port_buffer [[lindex [lmap load [[$block findNet $port] getITerms] {
+    if {[$load isInputSignal]} { set load } else { continue } }] 0] getInst]
+  set trunk [[$port_buffer findITerm X] getNet]
+  foreach iterm [$trunk getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set stage [$iterm getInst]
+    if {![regexp {__clkbuf_} [[$stage getMaster] getName]]} { continue }
+    set next [[$stage findITerm X] getNet]
+    set loads [lmap load [$next getITerms] { if {[$load isInputSignal]} { set load } else { continue } }]
+    if {[llength $loads] != 1 || ![regexp {__clkbuf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} { continue }
+    set load [lindex $loads 0]
+    $load disconnect
+    $load connect $trunk
+    puts "CTS [$stage getName] taken out of the $port trunk"
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $next
+  }
+}
+
 # SRAM PINS ONTO REGISTER LEAVES
 # A leaf is a net driven by a clock buffer that reaches flop clock pins and
 # has the pin's clock net at the root of its chain, so it is never behind a

@@ -77,15 +77,17 @@ foreach {scene corner rules} {ss ss_100C_1v60 max ff ff_n40C_1v95 min} {
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
   write_spef $build/final_$corner.spef
 }
-foreach {scene corner} {ss ss_100C_1v60 ff ff_n40C_1v95} {
-  read_spef -corner $scene $build/final_$corner.spef
-}
-
 # CONSTRAINTS AS USED
+# Read ahead of the parasitics, because a port load set after read_spef is
+# timed wrongly until the SPEF is read again
 set ::flow_scan_en_free 1
 set ::clock_tree_built 1
 source flow/flc_func.sdc
 write_sdc $build/final.sdc
+
+foreach {scene corner} {ss ss_100C_1v60 ff ff_n40C_1v95} {
+  read_spef -corner $scene $build/final_$corner.spef
+}
 
 # REPORTS
 foreach corner {ss ff} {

@@ -20,7 +20,8 @@ set_global_routing_layer_adjustment met4 0.0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # A first pass may be taken to the end with overflow and a setup miss, when
-# ROUTE_DIRTY is set. Detailed routing then stops after a few rounds.
+# ROUTE_DIRTY is set. It skips the repair at global route, and detailed
+# routing stops after 30 rounds.
 set dirty [expr {[info exists ::env(ROUTE_DIRTY)] && $::env(ROUTE_DIRTY)}]
 
 pin_access
@@ -36,12 +37,16 @@ set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max
 puts "ROUTE global route: setup WNS at ss [format %.3f $setup_wns] ns"
 
 # REPAIR AT GLOBAL ROUTE
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-detailed_placement -max_displacement {600 600}
-global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
+# On the R12 tree repair_design had not finished its first pass over the
+# 41,651 nets after 45 minutes, so a first pass skips this repair.
+if {!$dirty} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+  detailed_placement -max_displacement {600 600}
+  global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
+}
 
 estimate_parasitics -global_routing
 set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]

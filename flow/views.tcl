@@ -11,7 +11,6 @@ foreach lib [lsort [glob $build/views/*.lib]] {
 }
 read_db $build/final.odb
 set design [[ord::get_db_block] getName]
-read_spef $build/final_$corner.spef
 
 # CONSTRAINTS WITHOUT DRIVING CELLS
 # write_timing_model counts an input's driving cell into every arc, so the
@@ -23,6 +22,7 @@ source flow/flc_func.sdc
 rename set_driving_cell {}
 rename set_driving_cell_in_sdc set_driving_cell
 write_sdc $build/${design}_$corner.sdc
+read_spef $build/final_$corner.spef
 
 # TIMING MODEL
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
