@@ -1,6 +1,6 @@
 # STAGE INPUTS AFTER PLACEMENT
 INPUTS_cts := $(B)/place.odb flow/cts.tcl flow/setup.tcl flow/flc_func.sdc
-INPUTS_route := $(B)/cts.odb flow/route.tcl flow/setup.tcl flow/flc_func.sdc
+INPUTS_route := $(B)/cts.odb flow/route.tcl flow/droute.tcl flow/setup.tcl flow/flc_func.sdc
 INPUTS_finish := $(B)/route.odb flow/finish.tcl flow/def2gds.py flow/setup.tcl flow/flc_func.sdc
 INPUTS_views := $(B)/final.odb flow/views.tcl flow/flc_func.sdc
 

@@ -20,8 +20,8 @@ set_global_routing_layer_adjustment met4 0.0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # A first pass may be taken to the end with overflow and a setup miss, when
-# ROUTE_DIRTY is set. It skips the repair at global route, and detailed
-# routing stops after 30 rounds.
+# ROUTE_DIRTY is set. It skips the repair at global route and antenna
+# repair, and detailed routing stops after 30 rounds.
 set dirty [expr {[info exists ::env(ROUTE_DIRTY)] && $::env(ROUTE_DIRTY)}]
 
 pin_access
@@ -61,7 +61,11 @@ if {$setup_wns < -0.7 && !$dirty} {
 }
 
 # ANTENNAS
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# On the R13 tree the incremental route after the first 1,777 diodes had not
+# ended in 15 minutes, so a first pass leaves antennas to sign-off.
+if {!$dirty} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+}
 check_placement -verbose
 
 # DECAP AND FILL
@@ -79,62 +83,4 @@ check_placement
 
 write_db $build/route_global.odb
 
-# DETAILED ROUTE
-set route_args [list \
-  -output_drc $build/route_drc.rpt \
-  -output_maze $build/route_maze.log \
-  -verbose 1]
-if {$dirty} { lappend route_args -droute_end_iter 30 }
-detailed_route {*}$route_args
-
-# Diodes need free sites, so the fill comes out for each repair round.
-for {set round 1} {$round <= ($dirty ? 1 : 3) && [check_antennas]} {incr round} {
-  remove_fillers
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-  filler_placement $fill_masters
-  global_connect
-  detailed_route {*}$route_args
-}
-
-# CHECKS
-check_antennas -report_file $build/route_antennas.rpt
-set markers 0
-if {[file exists $build/route_drc.rpt]} {
-  set report [open $build/route_drc.rpt]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} { incr markers }
-  }
-  close $report
-}
-puts "ROUTE $markers DRC markers after detailed route"
-report_design_area
-
-# extract_parasitics drops the router's patches, so the database is written
-# before it.
-write_db $build/route.odb
-
-# EXTRACTED TIMING
-# The calibre rules carry no via resistance. Use the kit's figures per cut.
-set tech [ord::get_db_tech]
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-  [$tech findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-foreach {corner rules} {ss max ff min} {
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-  write_spef $build/route_$corner.spef
-}
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/route_$corner.spef
-}
-
-foreach corner {ss ff} {
-  set scene [sta::find_scene $corner]
-  puts "ROUTE $corner extracted: setup WNS [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]] ns, TNS [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]] ns, worst hold [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]] ns"
-  report_clock_skew -setup -scenes $corner -digits 3
-}
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+source flow/droute.tcl
