@@ -58,3 +58,46 @@ input_ns = [0.0, 11.0]
 [[timing.macro_pin]]
 name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
 reason = "the SRAM views allow 40 ps of transition on address and mask pins, which no sky130hd cell meets at ss"
+
+# INTERFACE TIES
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "the AHB-Lite slave always answers with zero wait states and an OKAY response"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]"]
+reason = "every access acts on a whole 32-bit register, so hsize and haddr[1:0] are not decoded, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_config.ack_reg", "u_cdc_config.request_reg", "u_cdc_status.ack_reg", "u_cdc_status.request_reg"]
+reason = "request and acknowledge of the two four-phase handshakes, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n"]
+to = ["u_pix_rst.stages[*]_reg", "u_prst_h.stages[*]_reg"]
+modes = ["func"]
+reason = "the pixel reset is asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_hrst_pix.stages[*]_reg"]
+modes = ["func"]
+reason = "the fabric reset is released in the pixel domain through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_config.held[*]_reg"]
+to = ["cfg_word[*]_reg"]
+reason = "the held configuration word changes only while request and acknowledge are both low, and the pixel side loads it on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["st_word[*]_reg"]
+to = ["irq_reg", "u_ahb_regs.irq_status[*]_reg", "u_ahb_regs.lock_reg", "u_ahb_regs.stream_error_reg", "u_ahb_regs.track_freq[*]_reg"]
+reason = "the status word is held by the pixel side during its handshake, and the fabric side loads it on its synchronized request"
