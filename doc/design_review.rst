@@ -211,3 +211,35 @@ the floorplan, so the new arrangement was reviewed the same way.
        pins; gap windows blocked around the pin drivers. Overflow 8,848 in R08
        and 4,279 in R09, still open.
      - global route overflow (22,112 in R06, 4,279 in R09)
+
+Status on the routed design
+---------------------------
+
+The first full pass (run R13) settles four findings of the first review as
+follows. Each miss stands in ``signoff/pending`` with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 42
+
+   * - ID
+     - result on the routed design
+     - verdict
+   * - DR-01
+     - Band density after placement 49.9% north, 72.6% middle and 62.8% south
+       (run R12), measured by the floorplan check.
+     - met: every band under 75%
+   * - DR-02
+     - 145 nets on 340 vertical gap tracks at the worst cut of the south row
+       (42.6%), but global route still overflows by 551 at placement and
+       1,565 after the tree, mostly over the south macro row.
+     - gap usage met; overflow open
+   * - DR-03
+     - The SRAM address pins see up to 0.775 ns of transition at ss
+       (``u_line_b_b2`` ``addr0[4]``): the inverters beside the pins are
+       driven by predrivers whose inputs were left unrepaired (11.0 ns).
+     - miss, repair on routed parasitics open
+   * - DR-15
+     - The half-cycle capture paths were not read out of this run's reports,
+       whose worst setup paths are in the logic (-6.137 ns at ss).
+     - not judged

@@ -98,6 +98,42 @@ each run follows the table.
      - 4,279
      - not run
      - utilization 47.98%; bands 27.1 / 73.0 / 47.3%
+   * - R10 outer bands fenced, tree on the port nets
+     - ed5cc26 (without the shared-cone rule)
+     - clock tree; routing stopped at global route
+     - 0.000 placed (worst 1.34, ideal); +0.985 after the tree
+     - 0.00
+     - +0.043 (ff)
+     - 6,759 placed; 16,883 after the tree
+     - not run
+     - 275,970 um2 synthesized; bands 48.7 / 74.9 / 67.6%; pix_clk skew 0.437 ns, insertion 3.461 ns
+   * - R11 shared cones stay free
+     - ed5cc26
+     - global route
+     - 0.000 placed (worst 1.35, ideal)
+     - 0.00
+     - -0.072 (ideal, before repair)
+     - 5,363
+     - not run
+     - 199 nets cross the south row
+   * - R12 AHB pins spread, router adjustments
+     - 0ffaf0d
+     - clock tree; global route after the tree
+     - 0.000 placed (worst 1.16, ideal); +0.860 after the tree
+     - 0.00
+     - +0.051 (ff)
+     - 6,068 at the old adjustments; 551 at 0.2 / 0.2 / 0 / 0; 1,258 after the tree
+     - not run
+     - bands 49.9 / 72.6 / 62.8%; pix_clk skew 0.696 ns, insertion 3.500 ns
+   * - R13 first full pass, routed and signed off dirty
+     - 4d7c40d, 3f5d508
+     - GDS and the whole sign-off run
+     - -6.137 at ss, extracted (no repair on routed parasitics)
+     - -384.6
+     - +0.008 (ff, func); -0.587 removal in shift
+     - 1,565 after the tree; 6,063 router violations
+     - 2,912
+     - 325,873 um2 placed; pix_clk skew 1.192 ns, insertion 3.983 ns routed; 259 LVS shorts
    * - early sign-off on the R02 placement, before and after the scan port budgets
      - b92d3dd
      - placement

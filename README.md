@@ -9,16 +9,33 @@ interpolated from per-zone gain nodes. Configuration and status go through a
 32-bit AHB-Lite slave on a 50 MHz fabric clock. The block is one flat level,
 `flc`, in sky130hd with eight OpenRAM macros, about 40,000 cells.
 
-![placed layout](doc/flc_layout.png)
+![layout](doc/flc_layout.png)
 
-The picture is the placed design of run R09 (`make picture`, from `scripts/layout_picture.py`):
-macros in grey, standard cells in blue, gap blockages hatched.
+The picture is the routed design of run R13 (`scripts/layout_picture.py` on
+its final DEF): macros in grey, standard cells in blue, gap blockages
+hatched. Wires are not drawn.
 
-**Status: not signed off.** Closed: the specification, model, RTL, bench
-(bit for bit, coverage, mutants), and placement at 13.333 ns on a 48% die.
-Open: global-route overflow, the clock tree's skew and insertion, routing, GDS
-and the whole sign-off run, and rev B. The open items with their figures are in
-`signoff/pending`.
+**Status: not signed off.** The first full pass (run R13) took the design
+through placement, the clock tree, routing and GDS, and ran the whole
+sign-off on it. Closed: the specification, model, RTL, bench (bit for bit,
+coverage, mutants), the floorplan at 48%, placement at 13.333 ns and the
+clock tree's skew and insertion before routing. Open: global-route overflow,
+detailed-route violations, repair on routed parasitics, antennas, and rev B.
+Every open item with its figure is in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit ed5cc26 (the same RTL stands at every later
+commit). After freeze an RTL change needs a reason from a report, a review
+finding or a failing test. The outline that joins the limits follows from
+the synthesized standard-cell area of that RTL (run R10):
+
+| figure | value |
+|---|---|
+| synthesized standard-cell area | 275,970 um2 (40,279 cells, HARMONICS = 1) |
+| macro area | 1,601,065 um2 (eight macros) |
+| core | 1868.52 x 1164.16 um (48% utilization outside the macros) |
+| die | 1916.92 x 1198.08 um (aspect 1.6000) |
 
 ## Targets and results
 
@@ -26,25 +43,29 @@ Figures name the run (records in `runs/`) and the commit that made them.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s | signoff bench run, 91b80c4; CI run on 3434d8c |
-| latency | 2 lines + 16 cycles | 2 lines + 9 cycles | bench, every run, 91b80c4 |
-| bench against the model | bit for bit | 11 of 11 runs pass | signoff bench run, 91b80c4 |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | R04, 91b80c4; same in the CI run on 3434d8c |
-| coverage (lines, branches) | 90% | 99.9% lines, 99.5% branches | CI run on 3434d8c |
-| cells (HARMONICS = 1) | nearest 37,000 | 40,041 | R01, 20c2757 |
-| starting utilization | 48% | 47.98% | R06, 2f96e42; R09, d006d60 |
-| die aspect | 1.6 | 1.6000 (1914.60 x 1196.625 um) | R06, 2f96e42; R09, d006d60 |
-| placed setup at ss, 13.333 ns | within 5% (-0.67 ns) | worst slack +0.17 ns (ideal clocks) | R09, d006d60 |
-| global route gap usage | at most 70% | 38.6% at the worst cut | R09, d006d60 |
-| global route overflow | 0 | 4,279 (open) | R09, d006d60 |
-| clock skew per domain | 0.7 ns | pix_clk 1.36 ns, hclk 0.20 ns | R07 (tree on the R06 placement), 2f96e42 |
-| insertion delay | 3.5 ns | pix_clk 4.15 ns | R07, 2f96e42 |
-| hold buffers | under 6% | 0.31% | R07, 2f96e42 |
-| setup / hold after the tree | 0 / 0 | -0.255 ns at ss / -0.036 ns at ff | R07, 2f96e42 |
-| setup, hold after routing, both modes | WNS and TNS 0 | not run yet | |
-| max transition | 1.5 ns data, 0.5 ns clock | not run yet | |
-| static IR drop | 2% per rail | not run yet | |
-| DRC, LVS | clean | not run yet | |
+| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s | bench, CI run on ed5cc26 |
+| latency | 2 lines + 16 cycles | 2 lines + 9 cycles | bench, every run |
+| bench against the model | bit for bit | 11 of 11 runs pass | bench, CI run on ed5cc26 |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | R04, 91b80c4; CI run on ed5cc26 |
+| coverage (lines, branches) | 90% | 99.9% lines, 99.5% branches | CI run on ed5cc26 |
+| cells (HARMONICS = 1) | nearest 37,000 | 40,279 | R10, ed5cc26 |
+| starting utilization | 48% | 48.06% | R12, 0ffaf0d |
+| die aspect | 1.6 | 1.6000 (1916.92 x 1198.08 um) | R10, ed5cc26 |
+| band density after placement (north / middle / south) | under 75% | 49.9 / 72.6 / 62.8% | R12, 0ffaf0d |
+| placed setup at ss, 13.333 ns | within 5% (-0.67 ns) | worst slack +1.16 ns (ideal clocks) | R12, 0ffaf0d |
+| global route gap usage | at most 70% | 42.6% at the worst cut | R12, 0ffaf0d |
+| global route overflow | 0 | 551 placed, 1,565 after the tree | R12, 0ffaf0d; R13, 4d7c40d |
+| clock skew per domain (no derates) | 0.7 ns | pix_clk 0.696 ns after the tree, 1.192 ns routed; hclk 0.226 ns routed | R13, 4d7c40d, `scripts/check_clocks.py` |
+| insertion delay | 3.5 ns | pix_clk 3.296 ns after the tree, 3.983 ns routed | R13, 4d7c40d |
+| hold buffers | under 6% | 0.16% | R13, 4d7c40d |
+| setup after routing, func, ss | WNS and TNS 0 | -6.137 ns, 365 endpoints (no repair on routed parasitics yet) | R13, sign-off run |
+| hold after routing, func, ff | 0 | +0.008 ns | R13, sign-off run |
+| shift mode after routing | 0 | setup +0.687 ns; hresetn removal -0.587 ns, hold -0.086 ns | R13, sign-off run |
+| max transition | 1.5 ns data, 150 ps clock at tt | 962 data pins over (worst 11.0 ns), clock 460 ps | R13, sign-off run |
+| static IR drop | 2% per rail | not measured: the SRAM pin inverters are off the rails | R13, sign-off run |
+| DRC, LVS | clean | 2,912 DRC violations, 259 LVS shorts | R13, sign-off run |
+| antennas | none | 367 nets | R13, sign-off run |
+| scan chains | 8, flush through every chain | 8 chains pass on the final netlist | R13, `scripts/scan_shift_check.py` |
 | rev B (hold 60 ps, 1.0 ns data slew) | | not started | |
 
 ## Using it
@@ -60,11 +81,12 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make model` | the reference model's own checks and the full-size 1080p60 run (many minutes) |
 | `make cases` | regenerates the vector cases in `tests/cases` from the model |
 | `make place`, `make groute` | flow stages; each writes `build/flc/<stage>.odb` and reruns only when its inputs' content changes |
-| `make cts route finish views` | later stages: clock tree, routing, GDS and hand-off views |
+| `make cts route finish views` | later stages: clock tree, routing, GDS and hand-off views; `ROUTE_DIRTY=1` takes a first pass to the end despite overflow |
+| `make check-clocks` | skew and insertion of each clock and the hold-buffer share on the final database, with two broken copies that must fail |
 | `make four-state` | a four-state Icarus run of the synthesized netlist in which no control output may be unknown after reset, and its bad-input case (Icarus 13 cannot read the NCO's table parameter, so the run uses the netlist rather than the RTL) |
-| `make signoff` | every stage to GDS, the views, the whole sign-off run and the own checks |
+| `make signoff` | every stage to GDS, the views, the own checks (floorplan, four-state, clock tree, scan shift through the final netlist) and the whole sign-off run into `build/signoff/full`; every check runs whatever the one before it found |
 
-`make ci` took 662 s on a clean clone with an empty HOME at commit 3434d8c.
+`make ci` took 655 s on a clean clone with an empty HOME at commit ed5cc26.
 `build/` may be a link to a cache folder; it is never committed.
 
 ## Layout of the repository
@@ -76,7 +98,7 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `model/` | the bit-exact reference model, its checks, the vector generator and the full-size run |
 | `tests/cases/` | vector cases written by `model/gen_cases.py` |
 | `flow/` | constraints by mode and one Tcl script per flow stage |
-| `scripts/` | own checks: floorplan and scan targets, scan shift simulation, layout picture |
+| `scripts/` | own checks: floorplan and scan targets, clock tree and hold buffers, scan shift simulation, four-state run, layout picture |
 | `signoff/` | sign-off configuration, the locked limits, and `signoff/pending`, the one list of open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and a record of each run that decided something |
