@@ -39,6 +39,16 @@ Sign-off verdicts (``build/signoff/full``)::
     N/A   rebuilt frozen levels faults
     SIGNOFF FAIL flc (not signed off): 17 passed
 
+After the interface ties, the crossings and the hresetn reset type were
+entered (commits 7559cad and 1725b20), the whole run was repeated on the same
+design with ``--record`` (``build/signoff/full2``), which wrote the figures
+to ``runs/signoff.csv``::
+
+    SIGNOFF FAIL flc (not signed off): 19 passed; failed: routing, ir, drc,
+    lvs; open: rtl, grid, antenna, slack, clocks, electrical
+
+The four failed groups have since joined ``signoff/pending``.
+
 .. list-table::
    :header-rows: 1
 
@@ -69,13 +79,13 @@ Sign-off verdicts (``build/signoff/full``)::
    * - antennas
      - 367 nets
    * - power grid
-     - the 138 SRAM pin inverters are cut off from both rails, so the IR drop analysis could not run
+     - 138 pins cut off from each rail, among them the SRAM pin inverters, so the IR drop analysis could not run
    * - power (typical)
      - 73.6 mW, of which macros 49.9 mW and clock 11.5 mW
    * - structure, crossings
      - failed on unlisted interface ties and crossings; both pass (7 of 7 each) after the entries of commit 7559cad
    * - rtl
-     - hresetn was marked synchronous in ``design.json``; 16 of 4,664 registers' next states differ from the RTL (``u_gain.node_kind``, ``node_data``), because synthesis recodes four state registers as FSMs
+     - hresetn was marked synchronous in ``design.json`` (fixed in 1725b20); 16 of 4,664 registers' next states differ from the RTL (``u_gain.node_kind``, ``node_data``), because synthesis recodes four state registers as FSMs
    * - wire length, vias
      - 1,727,608 um, 333,209
 
@@ -86,10 +96,12 @@ final netlist (1,321 edges, chains of 644, 644, 643, 643, 643, 643, 643 and
 163 flops) and the four-state run (no unknown control output in 2,000
 cycles after reset).
 
-The SRAM pin inverters are placed by script with the row's site but not its
-orientation, so in every other row their supply pins lie on the wrong rails.
-That one fault accounts for the grid failure, the supply shorts and pieces in
-LVS, and the IR drop that could not run. The clock gates drive their flops
+The grid check finds 138 pins cut off from each rail, among them the SRAM pin
+inverters in the gap windows, and the smallest piece of vccd1 in LVS holds one
+of them. The cause was not found in this run. The inverters are placed by
+script with the row's site but not its orientation, and the window rows' rails
+reach the grid only through the met4 pair in the middle of each gap; both are
+to be checked. The broken rails also stopped the IR drop analysis. The clock gates drive their flops
 without a buffer since R10, which breaks the 150 ps clock slew at typical.
 The routed clock tree detours through the gaps to the south band (one leaf
 driver of the south-east branch loads 0.57 pF), which puts the south band's

@@ -62,7 +62,7 @@ Figures name the run (records in `runs/`) and the commit that made them.
 | hold after routing, func, ff | 0 | +0.008 ns | R13, sign-off run |
 | shift mode after routing | 0 | setup +0.687 ns; hresetn removal -0.587 ns, hold -0.086 ns | R13, sign-off run |
 | max transition | 1.5 ns data, 150 ps clock at tt | 962 data pins over (worst 11.0 ns), clock 460 ps | R13, sign-off run |
-| static IR drop | 2% per rail | not measured: the SRAM pin inverters are off the rails | R13, sign-off run |
+| static IR drop | 2% per rail | not measured: 138 pins, among them the SRAM pin inverters, are off the rails | R13, sign-off run |
 | DRC, LVS | clean | 2,912 DRC violations, 259 LVS shorts | R13, sign-off run |
 | antennas | none | 367 nets | R13, sign-off run |
 | scan chains | 8, flush through every chain | 8 chains pass on the final netlist | R13, `scripts/scan_shift_check.py` |
