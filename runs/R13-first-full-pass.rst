@@ -14,7 +14,10 @@ ran on the result. Placement, tree and routing ran on 5 and 14 threads.
 Repair at global route was skipped because ``repair_design`` on the R12
 tree had not finished its first pass over 41,651 nets after 45 minutes, and
 antenna repair because the incremental route after its first 1,777 diodes
-had not ended in 15 minutes. Both are the first things to mend.
+had not ended in 15 minutes. A repair in a session of its own, from the
+placed-stage global route with its guides read back, stopped at once with
+RSZ-0074 (no tree from the global routes of one net). These are the first
+things to mend.
 
 .. list-table::
    :header-rows: 1

@@ -144,11 +144,11 @@ each run follows the table.
      - n/a
      - sdc 19 of 23, then 23 of 23
    * - CI on clean clones with an empty HOME
-     - b75d83f, d006d60, 3434d8c
+     - b75d83f, d006d60, 3434d8c, ed5cc26, 1725b20
      - placement
      - 0.000 placed (worst 0.80, then 0.17 twice)
      - 0.00
      - n/a
      - n/a
      - n/a
-     - all passed; 648 s at d006d60, 662 s at 3434d8c
+     - all passed; 648 s at d006d60, 662 s at 3434d8c, 655 s at ed5cc26, 800 s at 1725b20 (beside a sign-off run)

@@ -20,7 +20,11 @@ through placement, the clock tree, routing and GDS, and ran the whole
 sign-off on it. Closed: the specification, model, RTL, bench (bit for bit,
 coverage, mutants), the floorplan at 48%, placement at 13.333 ns and the
 clock tree's skew and insertion before routing. Open: global-route overflow,
-detailed-route violations, repair on routed parasitics, antennas, and rev B.
+detailed-route violations with the DRC and LVS errors they leave, repair on
+routed parasitics (setup, slew, capacitance), antennas, the 138 pins cut off
+from the rails and the IR drop behind them, clock slew behind the clock gates
+and the routed tree's skew and insertion, the synthesis state recoding that
+the RTL comparison finds, and rev B.
 Every open item with its figure is in `signoff/pending`.
 
 ## RTL freeze
@@ -58,14 +62,14 @@ Figures name the run (records in `runs/`) and the commit that made them.
 | clock skew per domain (no derates) | 0.7 ns | pix_clk 0.696 ns after the tree, 1.192 ns routed; hclk 0.226 ns routed | R13, 4d7c40d, `scripts/check_clocks.py` |
 | insertion delay | 3.5 ns | pix_clk 3.296 ns after the tree, 3.983 ns routed | R13, 4d7c40d |
 | hold buffers | under 6% | 0.16% | R13, 4d7c40d |
-| setup after routing, func, ss | WNS and TNS 0 | -6.137 ns, 365 endpoints (no repair on routed parasitics yet) | R13, sign-off run |
-| hold after routing, func, ff | 0 | +0.008 ns | R13, sign-off run |
-| shift mode after routing | 0 | setup +0.687 ns; hresetn removal -0.587 ns, hold -0.086 ns | R13, sign-off run |
-| max transition | 1.5 ns data, 150 ps clock at tt | 962 data pins over (worst 11.0 ns), clock 460 ps | R13, sign-off run |
-| static IR drop | 2% per rail | not measured: 138 pins, among them the SRAM pin inverters, are off the rails | R13, sign-off run |
-| DRC, LVS | clean | 2,912 DRC violations, 259 LVS shorts | R13, sign-off run |
-| antennas | none | 367 nets | R13, sign-off run |
-| scan chains | 8, flush through every chain | 8 chains pass on the final netlist | R13, `scripts/scan_shift_check.py` |
+| setup after routing, func, ss | WNS and TNS 0 | -6.137 ns, 365 endpoints (no repair on routed parasitics yet) | R13, design 3f5d508, sign-off configuration 1725b20 |
+| hold after routing, func, ff | 0 | +0.008 ns | R13, design 3f5d508, sign-off configuration 1725b20 |
+| shift mode after routing | 0 | setup +0.687 ns; hresetn removal -0.587 ns, hold -0.086 ns | R13, design 3f5d508, sign-off configuration 1725b20 |
+| max transition | 1.5 ns data, 150 ps clock at tt | 962 data pins over (worst 11.0 ns), clock 460 ps | R13, design 3f5d508, sign-off configuration 1725b20 |
+| static IR drop | 2% per rail | not measured: 138 pins, among them the SRAM pin inverters, are off the rails | R13, design 3f5d508, sign-off configuration 1725b20 |
+| DRC, LVS | clean | 2,912 DRC violations, 259 LVS shorts | R13, design 3f5d508, sign-off configuration 1725b20 |
+| antennas | none | 367 nets | R13, design 3f5d508, sign-off configuration 1725b20 |
+| scan chains | 8, flush through every chain | 8 chains pass on the final netlist | R13, 3f5d508, `scripts/scan_shift_check.py` |
 | rev B (hold 60 ps, 1.0 ns data slew) | | not started | |
 
 ## Using it
@@ -86,7 +90,7 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make four-state` | a four-state Icarus run of the synthesized netlist in which no control output may be unknown after reset, and its bad-input case (Icarus 13 cannot read the NCO's table parameter, so the run uses the netlist rather than the RTL) |
 | `make signoff` | every stage to GDS, the views, the own checks (floorplan, four-state, clock tree, scan shift through the final netlist) and the whole sign-off run into `build/signoff/full`; every check runs whatever the one before it found |
 
-`make ci` took 655 s on a clean clone with an empty HOME at commit ed5cc26.
+`make ci` took 655 s on a clean clone with an empty HOME at commit ed5cc26, and 800 s at 1725b20 beside a sign-off run.
 `build/` may be a link to a cache folder; it is never committed.
 
 ## Layout of the repository
