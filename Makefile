@@ -143,12 +143,14 @@ ci: function early check-floorplan four-state check-scan
 
 # SIGN-OFF
 # Every stage to GDS, the views, the whole sign-off and the project's own checks
-# Every check runs, whatever the one before it found
+# Every check runs, whatever the one before it found. SIGNOFF_FLAGS=--record
+# writes the figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: finish views
 	status=0; \
 	for target in check-floorplan four-state check-clocks; do $(MAKE) $$target || status=1; done; \
 	$(MAKE) check-scan SCAN_NETLIST=$(B)/final.v || status=1; \
-	signoff run signoff/flc.toml -j $(NUM_THREADS) --out build/signoff/full || status=1; \
+	signoff run signoff/flc.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	exit $$status
 
 clean:

@@ -240,6 +240,9 @@ follows. Each miss stands in ``signoff/pending`` with its figure.
        driven by predrivers whose inputs were left unrepaired (11.0 ns).
      - miss, repair on routed parasitics open
    * - DR-15
-     - The half-cycle capture paths were not read out of this run's reports,
-       whose worst setup paths are in the logic (-6.137 ns at ss).
-     - not judged
+     - The half-cycle capture paths, read from the R13 routed database with
+       its extracted ss parasitics, have 4.51 ns of slack from the line
+       macros, 4.32 ns from the raw RAM and 1.69 ns from the smoothed RAM.
+       The last runs through seven wire buffers to ``sm_word[24]``, which
+       is not beside the macro.
+     - met

@@ -69,6 +69,12 @@ for {set height $start} {$height < $start + 80000} {incr height 25} {
     set best_height $height
   }
 }
+puts [format "FLOORPLAN the 48%% rule gives a die height of %.3f um for %.0f um2" [expr {$best_height / 1000.0}] $cell_area]
+
+# OUTLINE AT RTL FREEZE
+# The outline was set at RTL freeze (ed5cc26, 275,970 um2 of synthesized
+# cells) and stays fixed, so later synthesis changes move the utilization only.
+set best_height 1198075
 set die_height [expr {$best_height / 1000.0}]
 set die_width [expr {$best_height * 8 / 5 / 1000.0}]
 

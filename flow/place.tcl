@@ -55,7 +55,7 @@ foreach blockage [$block getBlockages] {
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient]]
 }
 
 proc free_spot {x y width height side} {
@@ -83,7 +83,7 @@ proc free_spot {x y width height side} {
         }
       }
       foreach row $rows {
-        lassign $row x0 y0 x1 y1
+        lassign $row x0 y0 x1 y1 orient
         if {$candidate_y + $height / 2 < $y0 || $candidate_y + $height / 2 >= $y1} continue
         if {$side eq "west"} {
           set snapped_x [expr {$x0 + int(floor(($candidate_x - $x0) / double($site))) * $site}]
@@ -99,7 +99,7 @@ proc free_spot {x y width height side} {
             break
           }
         }
-        if {$clear} { return [list $snapped_x $y0] }
+        if {$clear} { return [list $snapped_x $y0 $orient] }
       }
     }
   }
@@ -145,7 +145,9 @@ foreach macro [$block getInsts] {
     if {$spot eq ""} {
       error "place: no free site beside [$macro getName]/[[$iterm getMTerm] getName]"
     }
-    lassign $spot x y
+    # The cell takes its row's orientation, or its supply pins miss the
+    # rails (R13: all 136 inverters were cut off from both rails)
+    lassign $spot x y orient
 
     set middle_net [odb::dbNet_create $block sram_pin_predriver_net_$count]
     set pin_net [odb::dbNet_create $block sram_pin_driver_net_$count]
@@ -158,6 +160,7 @@ foreach macro [$block getInsts] {
     [$driver findITerm Y] connect $pin_net
     $iterm connect $pin_net
     foreach inst [list $predriver $driver] {
+      $inst setOrient $orient
       $inst setLocation [expr {int($x)}] [expr {int($y)}]
       $inst setPlacementStatus PLACED
     }

@@ -31,7 +31,10 @@ set sources [lsort [glob rtl/*.sv]]
 set sources [concat rtl/flc_pkg.sv [lsearch -all -inline -not -exact $sources rtl/flc_pkg.sv]]
 read_slang --best-effort-hierarchy --threads $::env(NUM_THREADS) --top $top {*}$sources
 hierarchy -check -top $top
-synth -top $top -run :fine
+
+# No FSM recoding: recoded state registers no longer match the RTL's next
+# states in the sign-off equivalence of registers (run R13, four registers)
+synth -top $top -nofsm -run :fine
 select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr
 design -save coarse
 

@@ -2,10 +2,14 @@ include = "signoff/flc.limits.toml"
 design = "design.json"
 patience = 4
 
+# A trial build folder is judged with -D build=NAME
+[vars]
+build = "flc"
+
 [files]
-synth = "build/flc/synth.v"
-odb = "build/flc/final.odb"
-gds = "build/flc/final.gds"
+synth = "build/$build/synth.v"
+odb = "build/$build/final.odb"
+gds = "build/$build/final.gds"
 
 # MACROS
 # The kit's models print every access, which makes a bench log of over 100 MB,
