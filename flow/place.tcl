@@ -412,7 +412,21 @@ foreach fence $fences {
     dict set fill $row_y [list $span_index [expr {$start + $width}]]
   }
 }
-global_placement -incremental -density 0.60
+
+# The rest is placed again from where it stands, with the outer bands closed
+# to it. An incremental placement found every cell placed and did nothing
+# (GPL-0156, every run up to R13), so free cells stayed under the fenced ones
+# and legalization moved them up to 600 um. The open south band also held
+# 8,000 um2 of other logic, whose nets crossed the macro row and crowded the
+# band's few horizontal tracks.
+set core [$block getCoreArea]
+set band_blockages {}
+foreach {low high} [list [lindex $band_y 0] [lindex $band_y 1] [lindex $band_y 4] [lindex $band_y 5]] {
+  lappend band_blockages [odb::dbBlockage_create $block [$core xMin] [expr {round($low * $dbu)}] \
+    [$core xMax] [expr {round($high * $dbu)}]]
+}
+global_placement -timing_driven -skip_initial_place -density 0.60
+foreach blockage $band_blockages { odb::dbBlockage_destroy $blockage }
 
 # The detailed placer's own regions crashed here, so the fenced cells are
 # simply freed again and legalized where they stand
