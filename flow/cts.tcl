@@ -26,7 +26,8 @@ proc leaf_root {net} {
 # SRAM CLOCK PINS
 # The tree builder gives macro clock pins a shallow tree of their own, which
 # clocks the SRAMs well ahead of the flops that feed them. Take the pins off
-# the net here and hang each on the nearest register leaf once the tree is in.
+# the net here and clock each at the depth of the register leaves once the
+# tree is in.
 # The 256x32 macros tie their unused port's clock low, which stays as it is.
 set sram_pins [list]
 foreach inst [$block getInsts] {
@@ -55,11 +56,33 @@ foreach inst [$block getInsts] {
 }
 puts "CTS $gates clock gates sized to sdlclkp_4"
 
+# Each gate is moved to the centroid of its flops before the tree. Left
+# beside its enable logic, a zone statistics gate was 190 um from one of its
+# branch buffers, and those flops were the latest sinks by 0.3 ns on
+# global-route parasitics.
+foreach inst [$block getInsts] {
+  if {![regexp {__sdlclkp_} [[$inst getMaster] getName]]} { continue }
+  set branch [[$inst findITerm GCLK] getNet]
+  if {$branch eq "NULL"} { continue }
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$branch getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+  }
+  if {$sinks == 0} { continue }
+  $inst setLocation [expr {$sum_x / $sinks - [[$inst getMaster] getWidth]}] [expr {$sum_y / $sinks}]
+}
+
 # CLOCK TREE
-# Only the port nets get a tree. Each clock gate drives its 16 or 17 flops
-# itself, and the gates are leaves beside the flops. Left to the tree
-# builder, every gate got two buffer levels of its own, and the gated flops
-# were the latest sinks by 1.1 ns (run R07).
+# Only the port nets get a tree, with the clock gates as its leaves. Each
+# gated branch gets one or two buffers below. Left to the tree builder, every
+# gate got two buffer levels of its own, and the gated flops were the latest
+# sinks by 1.1 ns (run R07).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 clock_tree_synthesis \
@@ -70,11 +93,68 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 
+# GATED BRANCH BUFFERS
+# Driving its 16 or 17 flops itself, a gate left 1,985 clock pins over 150 ps
+# of slew at tt on estimated parasitics (run R13). A clkbuf_16 at the centroid
+# of the flops takes the branch instead. The gate then drives one or two pins
+# and gets faster by about what the buffer adds, so the tree's balance holds.
+# A clkbuf_8 left 545 pins over. The zone statistics branches spread over some
+# 300 um, and on global-route parasitics one buffer left 12 of them over the
+# limit, so a branch wider than 200 um is split at its median into two.
+set dbu [$block getDbUnitsPerMicron]
+set branch_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![regexp {__sdlclkp_} [[$inst getMaster] getName]]} { continue }
+  set branch [[$inst findITerm GCLK] getNet]
+  if {$branch eq "NULL"} { continue }
+  set loads [list]
+  foreach iterm [$branch getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+    }
+  }
+  if {[llength $loads] == 0} { continue }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set groups [list $loads]
+  if {$width + $height > 200 * $dbu && [llength $loads] > 1} {
+    set loads [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $loads] / 2}]
+    set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+  }
+
+  set index 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    set buffer [odb::dbInst_create $block $branch_master [$inst getName]_buffer$index]
+    $buffer setLocation [expr {$sum_x / [llength $group] - [$branch_master getWidth] / 2}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block [$branch getName]_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm X] connect $net
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $net
+    }
+    incr index
+    incr gate_buffers
+  }
+}
+puts "CTS $gate_buffers clkbuf_16 behind the clock gates"
+
 # CLOCK PORT BUFFERS
 # The tree's root buffers sit at the middle of their sinks, so each clock port
 # would drive the whole trunk. A buffer at the pin takes the trunk instead,
 # and repair_clock_nets splits it.
-set dbu [$block getDbUnitsPerMicron]
 foreach port {pix_clk hclk} {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set core [$block getCoreArea]
@@ -110,29 +190,133 @@ foreach port {pix_clk hclk} {
   }
 }
 
-# SRAM PINS ONTO REGISTER LEAVES
-# A leaf is a net driven by a clock buffer that reaches flop clock pins and
-# has the pin's clock net at the root of its chain, so it is never behind a
-# clock gate. Each is kept with the places of its driver and flops, and a pin
-# joins the leaf with the nearest of these, which adds the least wire.
+# SOUTH BAND BRANCHES
+# The drivers of the south band's leaves sit in the middle band, and the tree
+# builder ran their nets straight across the lower macro row. Routed, these
+# went round through the gaps, and one loaded 0.5 pF (run R13). Each gap now
+# gets a clkbuf_16 at its upper end for the leaves nearest to it. On
+# global-route parasitics the band was then still the latest by 0.3 ns, so the
+# branch starts one stage higher up. A second clkbuf_16 beside the buffer two
+# levels above the old driver feeds the gap buffer over a net of its own,
+# which keeps the long wire off the tree's shared nets.
+set core [$block getCoreArea]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set lower_row [list]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  if {[$box yMin] < $core_middle} {
+    lappend lower_row [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+}
+set lower_row [lsort -integer -index 0 $lower_row]
+set row_top [tcl::mathfunc::min {*}[lmap macro $lower_row { lindex $macro 2 }]]
+set gap_centers [list]
+foreach left [lrange $lower_row 0 end-1] right [lrange $lower_row 1 end] {
+  lappend gap_centers [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
+}
+
+set south_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} { continue }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL"} { continue }
+  lassign [$inst getLocation] x y
+  if {$y >= $row_top} { continue }
+  set flops 0
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {__s?e?df} [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$flops == 0 || $driver eq "NULL"} { continue }
+  if {![regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]} { continue }
+  if {[lindex [$driver getAvgXY] 2] < $row_top} { continue }
+  set distances [lmap center $gap_centers { expr {abs($center - $x)} }]
+  set gap [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+  dict lappend south_leaves $gap [list [$inst findITerm A] [$driver getInst]]
+}
+
+set gap_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+dict for {gap members} $south_leaves {
+  set center [lindex $gap_centers $gap]
+  set nearest ""
+  set nearest_distance 1e12
+  foreach member $members {
+    set driver [lindex $member 1]
+    set distance [expr {abs([lindex [[$driver findITerm X] getAvgXY] 1] - $center)}]
+    if {$distance < $nearest_distance} {
+      set nearest $driver
+      set nearest_distance $distance
+    }
+  }
+  set level_above [[[[$nearest findITerm A] getNet] getFirstOutput] getInst]
+  set upper_driver [[[[$level_above findITerm A] getNet] getFirstOutput] getInst]
+  set source [[$upper_driver findITerm A] getNet]
+  set driver [odb::dbInst_create $block $gap_master south_gap${gap}_driver]
+  lassign [$upper_driver getLocation] upper_x upper_y
+  $driver setLocation [expr {$upper_x + [$gap_master getWidth]}] $upper_y
+  $driver setPlacementStatus PLACED
+  set feed [odb::dbNet_create $block south_gap${gap}_feed]
+  $feed setSigType CLOCK
+  [$driver findITerm A] connect $source
+  [$driver findITerm X] connect $feed
+
+  set name south_gap${gap}_buffer
+  set buffer [odb::dbInst_create $block $gap_master $name]
+  set y [expr {[$core yMin] + (($row_top - [$core yMin]) / $row_height + 1) * $row_height}]
+  $buffer setLocation [expr {$center - [$gap_master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block south_gap${gap}_clock]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $branch
+  foreach member $members {
+    set load [lindex $member 0]
+    $load disconnect
+    $load connect $branch
+  }
+  puts "CTS $name at x [format %.1f [expr {$center / double($dbu)}]] um drives [llength $members] south band leaves, fed beside [$upper_driver getName]"
+}
+
+# REGISTER LEAVES
+# A leaf is a net driven by a clock buffer that reaches flop clock pins and no
+# further clock buffer. Each is kept with its root and the places of its
+# driver and flops. A flop that the tree builder put on a net of the level
+# above (u_demod.raw_dout[25] in run R13) was clocked 0.2 ns ahead of every
+# other sink, so it is moved onto the leaf with the nearest pin.
 set leaves [list]
+set strays [list]
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]} { continue }
   set points [list [lrange [$driver getAvgXY] 1 2]]
+  set flops [list]
+  set inner 0
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {__s?e?df} [[[$iterm getInst] getMaster] getName]]} {
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {[$iterm isInputSignal] && [regexp {__clkbuf_} $master] && [[$load findITerm X] getNet] ne "NULL"} {
+      set inner 1
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {__s?e?df} $master]} {
+      lappend flops $iterm
       lappend points [lrange [$iterm getAvgXY] 1 2]
     }
   }
-  if {[llength $points] > 1} {
+  if {[llength $flops] == 0} { continue }
+  if {$inner} {
+    foreach iterm $flops {
+      lappend strays [list $iterm [leaf_root $net]]
+    }
+  } else {
     lappend leaves [list $net [leaf_root $net] $points]
   }
 }
 
-foreach pin $sram_pins {
-  lassign $pin iterm root
-  lassign [$iterm getAvgXY] found x y
+proc nearest_leaf {leaves root x y} {
   set best ""
   set best_distance 1e12
   foreach leaf $leaves {
@@ -146,11 +330,48 @@ foreach pin $sram_pins {
       }
     }
   }
+  return [list $best $best_distance]
+}
+
+foreach stray $strays {
+  lassign $stray iterm root
+  lassign [$iterm getAvgXY] found x y
+  lassign [nearest_leaf $leaves $root $x $y] best distance
+  if {$best eq ""} {
+    error "cts: no register leaf of $root for [[$iterm getInst] getName]/CLK"
+  }
+  set old [[$iterm getNet] getName]
+  $iterm disconnect
+  $iterm connect $best
+  puts "CTS [[$iterm getInst] getName]/CLK moved from $old to [$best getName], [format %.0f [expr {$distance / double($dbu)}]] um from its nearest pin"
+}
+
+# SRAM CLOCK BUFFERS
+# Each SRAM clock pin gets a clkbuf_8 of its own beside the driver of the
+# nearest leaf, and on the same net, so the macro is clocked at the depth of
+# the flops. Hung on a leaf directly, a pin in a gap between the upper macros
+# was 185 um from the nearest flop and over 150 ps of slew at tt.
+set sram_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+foreach pin $sram_pins {
+  lassign $pin iterm root
+  lassign [$iterm getAvgXY] found x y
+  lassign [nearest_leaf $leaves $root $x $y] best distance
   if {$best eq ""} {
     error "cts: no register leaf of $root for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  $iterm connect $best
-  puts "CTS [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.0f [expr {$best_distance / 1000.0}]] um from its nearest pin"
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set feed [[$leaf_driver findITerm A] getNet]
+  lassign [$leaf_driver getLocation] leaf_x leaf_y
+  set name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]
+  set buffer [odb::dbInst_create $block $sram_master ${name}_buffer]
+  $buffer setLocation [expr {$leaf_x - [$sram_master getWidth]}] $leaf_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  puts "CTS [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on a buffer beside [$leaf_driver getName], [format %.0f [expr {$distance / double($dbu)}]] um from its nearest pin"
 }
 
 # CONSTRAINTS AFTER THE TREE
