@@ -1,21 +1,24 @@
 # STAGE INPUTS AFTER PLACEMENT
 INPUTS_cts := $(B)/place.odb flow/cts.tcl flow/setup.tcl flow/flc_func.sdc
 INPUTS_route := $(B)/cts.odb flow/route.tcl flow/droute.tcl flow/setup.tcl flow/flc_func.sdc
-INPUTS_finish := $(B)/route.odb flow/finish.tcl flow/def2gds.py flow/setup.tcl flow/flc_func.sdc
+INPUTS_eco := $(B)/route.odb $(B)/route_ss.spef $(B)/route_ff.spef flow/eco.tcl flow/setup.tcl flow/flc_func.sdc
+INPUTS_finish := $(B)/eco.odb flow/finish.tcl flow/def2gds.py flow/setup.tcl flow/flc_func.sdc
 INPUTS_views := $(B)/final.odb flow/views.tcl flow/flc_func.sdc
 
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
-.PHONY: cts route finish views
+.PHONY: cts route eco finish views
 
 cts: $(B)/cts.odb
 route: $(B)/route.odb
+eco: $(B)/eco.odb
 finish: $(B)/final.odb
 views: $(foreach corner,$(VIEW_CORNERS),$(B)/$(TOP)_$(corner).lib)
 
 $(B)/cts.sha: $(B)/place.odb
 $(B)/route.sha: $(B)/cts.odb
-$(B)/finish.sha: $(B)/route.odb
+$(B)/eco.sha: $(B)/route.odb
+$(B)/finish.sha: $(B)/eco.odb
 $(B)/views.sha: $(B)/final.odb
 
 # STAGES
@@ -28,6 +31,13 @@ $(B)/cts.odb: $(B)/cts.sha
 $(B)/route.odb: $(B)/route.sha
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/route.log | (grep -E '^ROUTE|ERROR|Error' || true)
 	@! grep -E 'STA-[0-9]+\].*not found' $(B)/route.log
+
+# Repairs slew, capacitance, setup and hold on the routed database, routes the
+# changed nets and writes eco.odb with one SPEF per corner. ECO_ROUTE_ITERATIONS
+# bounds the detailed route, and ECO_RESUME=1 restarts it from eco_global.odb.
+$(B)/eco.odb: $(B)/eco.sha
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/eco.log | (grep -E '^ECO|ERROR|Error' || true)
+	@! grep -E 'STA-[0-9]+\].*not found' $(B)/eco.log
 
 # Writes final.def, final.v, final.gds, $(TOP).lef, final.sdc and one SPEF
 # per corner beside final.odb

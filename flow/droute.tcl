@@ -8,6 +8,7 @@ if {![info exists block]} {
   set ::clock_tree_built 1
   source flow/flc_func.sdc
   set dirty [expr {[info exists ::env(ROUTE_DIRTY)] && $::env(ROUTE_DIRTY)}]
+  set allow_overflow [expr {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $::env(ROUTE_ALLOW_OVERFLOW)}]
   set fill_masters {
     sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
@@ -20,17 +21,32 @@ set route_args [list \
   -output_drc $build/route_drc.rpt \
   -output_maze $build/route_maze.log \
   -verbose 1]
-if {$dirty} { lappend route_args -droute_end_iter [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 30}] }
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+  lappend route_args -droute_end_iter $::env(ROUTE_ITERATIONS)
+} elseif {$dirty} {
+  lappend route_args -droute_end_iter 30
+}
 detailed_route {*}$route_args
 
-# Diodes need free sites, so the fill comes out for each repair round.
-for {set round 1} {!$dirty && $round <= 3 && [check_antennas]} {incr round} {
+# Diodes need free sites, so the fill comes out for each repair round. The
+# tie nets held at global route are passed by again, and since they keep
+# their violations, a round that adds no diode ends the repair. Each round
+# is a whole detailed route, and so is the ECO stage after a pass with
+# overflow, so such a pass leaves the rounds out.
+for {set round 1} {!$dirty && !$allow_overflow && $round <= 3 && [check_antennas]} {incr round} {
   remove_fillers
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set masters [lmap inst [$block getInsts] {[$inst getMaster] getName}]
+  set diodes [llength [lsearch -all -exact $masters sky130_fd_sc_hd__diode_2]]
+  set held [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+  foreach net $held { $net setSpecial }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+  foreach net $held { $net clearSpecial }
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   filler_placement $fill_masters
   global_connect
+  set masters [lmap inst [$block getInsts] {[$inst getMaster] getName}]
+  if {[llength [lsearch -all -exact $masters sky130_fd_sc_hd__diode_2]] == $diodes} break
   detailed_route {*}$route_args
 }
 

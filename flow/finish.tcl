@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_stage $build/route.odb
+read_stage $build/eco.odb
 set block [ord::get_db_block]
 set design [$block getName]
 

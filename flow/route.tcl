@@ -9,7 +9,9 @@ estimate_parasitics -placement
 source flow/flc_func.sdc
 
 # GLOBAL ROUTE
-set_routing_layers -signal met1-met4 -clock met3-met4
+# Clocks may use met2, because the south band's branches cross the lower
+# macro row in the gaps, where met4 alone left them overflowing (run R14).
+set_routing_layers -signal met1-met4 -clock met2-met4
 # The south band has three route-cell rows, and with 45% of met1 held back
 # the router ran some 50 nets straight over the macros instead of along it
 # to a gap (run R12). met3 and met4 are held back not at all.
@@ -24,28 +26,57 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # repair, and detailed routing stops after 30 rounds.
 set dirty [expr {[info exists ::env(ROUTE_DIRTY)] && $::env(ROUTE_DIRTY)}]
 
+# ROUTE_ALLOW_OVERFLOW=1 keeps every repair but lets a route with overflow or
+# a setup miss go on to detailed routing, for a full pass whose overflow is
+# still open. The ECO stage then repairs on extracted parasitics.
+set allow_overflow [expr {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $::env(ROUTE_ALLOW_OVERFLOW)}]
+
+# The first route may overflow on every pass. The repaired netlist is routed
+# again below, and that route decides overflow.
 pin_access
-set route_args [list -congestion_iterations 100 -congestion_report_file $build/route_congestion.rpt -verbose]
-if {$dirty} { lappend route_args -allow_congestion }
-if {[catch {global_route {*}$route_args} message]} {
-  write_db $build/route_failed.odb
-  error "route: global route did not converge ($message), see $build/route_congestion.rpt"
-}
+global_route -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file $build/route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
 puts "ROUTE global route: setup WNS at ss [format %.3f $setup_wns] ns"
 
 # REPAIR AT GLOBAL ROUTE
-# On the R12 tree repair_design had not finished its first pass over the
-# 41,651 nets after 45 minutes, so a first pass skips this repair.
+# The resizer reroutes each net it changes. A bare -start_incremental resets
+# the router to 50 congestion rounds with -allow_congestion off, and with
+# overflow present the first pass of repair_design then had not ended after
+# 45 minutes. With five rounds and congestion allowed, both rounds took
+# 7 minutes on the R13 tree. Legalization moved some of the new buffers off
+# the macros by up to 443 um, which cost 6 ns, and the second round mends it.
+# The SRAM pin drivers are freed for the repair because repair_design must
+# buffer the long nets into them (RSZ-3006 otherwise).
 if {!$dirty} {
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-  detailed_placement -max_displacement {600 600}
-  global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
+  set sram_drivers [get_cells sram_pin_driver_*]
+  unset_dont_touch $sram_drivers
+  foreach round {1 2} {
+    global_route -start_incremental -allow_congestion -congestion_iterations 5
+    if {$round == 1} { repair_design }
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+    detailed_placement -max_displacement {600 600}
+    global_route -end_incremental -allow_congestion -congestion_iterations 5
+    estimate_parasitics -global_routing
+    set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+    puts "ROUTE repair round $round: setup WNS at ss [format %.3f $setup_wns] ns"
+  }
+  set_dont_touch $sram_drivers
+  foreach cell $sram_drivers {
+    if {[get_property $cell ref_name] ne "sky130_fd_sc_hd__inv_16"} {
+      error "route: repair resized the SRAM pin driver [get_full_name $cell]"
+    }
+  }
+
+  set route_args [list -congestion_iterations 100 -congestion_report_file $build/route_congestion_repair.rpt -verbose]
+  if {$allow_overflow} { lappend route_args -allow_congestion }
+  if {[catch {global_route {*}$route_args} message]} {
+    write_db $build/route_failed.odb
+    error "route: global route did not converge ($message), see $build/route_congestion_repair.rpt"
+  }
 }
 
 estimate_parasitics -global_routing
@@ -53,18 +84,43 @@ set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max
 puts "ROUTE repaired: setup WNS at ss [format %.3f $setup_wns] ns"
 report_tns -max -digits 3
 
-# Detailed routing takes most of the run time, so a design that still misses
-# setup by more than 0.7 ns stops here with its global route saved.
-if {$setup_wns < -0.7 && !$dirty} {
-  write_db $build/route_global.odb
-  error "route: setup WNS [format %.3f $setup_wns] ns misses by more than 0.7 ns, detailed route not started"
+# ANTENNAS
+# The tie cells of the SRAMs' unused inputs stand up to 465 um from their
+# pins, which lie on the core edge or between placement blockages. Diodes at
+# those pins cannot be legalized (DPL-0036), so the tie nets are set
+# dont_touch, and every dont_touch net is made special while the diodes go
+# in. The tie nets are left for a placement fix and show in check_antennas.
+if {!$dirty} {
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match *conb* [[[$driver getInst] getMaster] getName]]} {
+          $net setDoNotTouch 1
+        }
+      }
+    }
+  }
+  set held [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+  foreach net $held { $net setSpecial }
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+  foreach net $held { $net clearSpecial }
+  check_antennas
+
+  estimate_parasitics -global_routing
+  set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+  puts "ROUTE antennas repaired: setup WNS at ss [format %.3f $setup_wns] ns"
 }
 
-# ANTENNAS
-# On the R13 tree the incremental route after the first 1,777 diodes had not
-# ended in 15 minutes, so a first pass leaves antennas to sign-off.
-if {!$dirty} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# Detailed routing takes most of the run time, so a design that still misses
+# setup by more than 0.7 ns stops here with its global route saved. This is
+# judged after antenna repair, whose diodes and reroutes took the R13 tree
+# from -0.42 to -2.70 ns.
+if {$setup_wns < -0.7 && !$dirty && !$allow_overflow} {
+  write_db $build/route_global.odb
+  error "route: setup WNS [format %.3f $setup_wns] ns misses by more than 0.7 ns, detailed route not started"
 }
 check_placement -verbose
 

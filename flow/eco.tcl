@@ -1,0 +1,229 @@
+source flow/setup.tcl
+
+set dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+set step_start [clock milliseconds]
+proc step_done {name} {
+  set now [clock milliseconds]
+  puts "ECO step $name: [format %.1f [expr {($now - $::step_start) / 1000.0}]] s"
+  set ::step_start $now
+}
+
+proc report_figures {label} {
+  foreach {corner check} {ss max ff min} {
+    set scene [sta::find_scene $corner]
+    set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $check]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $check]]
+    set kind [expr {$check eq "max" ? "setup" : "hold"}]
+    puts "ECO $label: $kind at $corner WNS [format %.3f $worst] ns, TNS [format %.3f $total] ns"
+  }
+
+  # sta::max_fanout_violation_count crashes in this build, so the violators
+  # are counted from the report instead.
+  set file $::build/eco_electrical_[string map {" " _ - ""} $label].rpt
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set report [open $file]
+  set counts [dict create slew 0 capacitance 0]
+  set section ""
+  foreach line [split [read $report] "\n"] {
+    switch -glob -- $line {
+      "max slew*" { set section slew }
+      "max capacitance*" { set section capacitance }
+      "*(VIOLATED)*" { if {$section ne ""} { dict incr counts $section } }
+    }
+  }
+  close $report
+  puts "ECO $label: [dict get $counts slew] slew and [dict get $counts capacitance] capacitance violators"
+}
+
+proc net_pins {net} {
+  set pins [list]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+# A restart from the database written ahead of detailed routing
+set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)}]
+
+if {!$resume} {
+  read_stage $build/route.odb
+  set block [ord::get_db_block]
+  set_dont_use $dont_use
+
+  # CONSTRAINTS AND PARASITICS
+  # The SDC is read ahead of the SPEF, because a port load set after
+  # read_spef is timed wrongly until the SPEF is read again.
+  set ::flow_scan_en_free 1
+  set ::clock_tree_built 1
+  source flow/flc_func.sdc
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build/route_$corner.spef
+  }
+  step_done read
+  report_figures "routed"
+
+  # CELLS AND NETS BEFORE REPAIR
+  set old_masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set old_masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set old_pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+    dict set old_pins [$net getName] [net_pins $net]
+  }
+  step_done snapshot
+
+  # REPAIR
+  set_routing_layers -signal met1-met4 -clock met2-met4
+  set_global_routing_layer_adjustment met1 0.20
+  set_global_routing_layer_adjustment met2 0.20
+  set_global_routing_layer_adjustment met3 0.0
+  set_global_routing_layer_adjustment met4 0.0
+  remove_fillers
+
+  # Nets that repair changes are estimated from placement, and the others
+  # keep their SPEF parasitics. With global-route estimates every repair move
+  # reroutes the changed nets through all congestion rounds, which the R13
+  # layout always uses up. Some R13 guides also miss a pin, and building a
+  # buffer tree from them stops repair_design with RSZ-0074. Without any
+  # source the changed nets are timed with no wire at all (EST-0027).
+  est::set_parasitics_src placement
+  set iterations [expr {[info exists ::env(ECO_CONGESTION_ITERATIONS)] ? $::env(ECO_CONGESTION_ITERATIONS) : 5}]
+  global_route -start_incremental -congestion_iterations $iterations -allow_congestion
+  step_done start_incremental
+
+  repair_design
+  step_done repair_design
+  report_figures "repair_design"
+
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  step_done repair_setup
+  report_figures "repair_timing -setup"
+
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+  step_done repair_hold
+  report_figures "repair_timing -hold"
+
+  # LEGALIZATION
+  # Cells that kept their master are locked, so that only new and resized
+  # cells move.
+  set locked [list]
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $old_masters $name]} {
+      incr added
+    } elseif {[dict get $old_masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "ECO $added cells added, $resized resized, [llength $locked] locked"
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement -max_displacement {600 600}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  step_done detailed_placement
+
+  # STALE WIRES
+  # detailed_route in this build routes every net again from its guides
+  # (track assignment handles as many wires as a first route), so the stage
+  # costs a full detailed route however small the change.
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} { continue }
+    set name [$net getName]
+    if {[dict exists $old_pins $name] && [dict get $old_pins $name] eq [net_pins $net]} { continue }
+    odb::dbWire_destroy $wire
+    incr changed
+  }
+  puts "ECO wires removed from $changed changed nets"
+
+  global_route -end_incremental -congestion_iterations $iterations -allow_congestion \
+    -congestion_report_file $build/eco_congestion.rpt
+  step_done end_incremental
+
+  # FILL
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  filler_placement {
+    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+    sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+  }
+  global_connect
+  check_placement
+  step_done fill
+
+  write_db $build/eco_global.odb
+  step_done write_global
+} else {
+  read_stage $build/eco_global.odb
+  set block [ord::get_db_block]
+  set_dont_use $dont_use
+  set ::flow_scan_en_free 1
+  set ::clock_tree_built 1
+  source flow/flc_func.sdc
+  step_done read
+}
+
+# DETAILED ROUTE
+set route_args [list \
+  -output_drc $build/eco_drc.rpt \
+  -output_maze $build/eco_maze.log \
+  -verbose 1]
+if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
+  lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+}
+detailed_route {*}$route_args
+step_done detailed_route
+
+# CHECKS
+check_antennas -report_file $build/eco_antennas.rpt
+set markers 0
+if {[file exists $build/eco_drc.rpt]} {
+  set report [open $build/eco_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} { incr markers }
+  }
+  close $report
+}
+puts "ECO $markers DRC markers after detailed route"
+report_design_area
+
+# extract_parasitics drops the router's patches, so the database is written
+# before it.
+write_db $build/eco.odb
+step_done checks
+
+# EXTRACTED TIMING
+# The calibre rules carry no via resistance. Use the kit's figures per cut.
+set tech [ord::get_db_tech]
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [$tech findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+foreach {corner rules} {ss max ff min} {
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+  write_spef $build/eco_$corner.spef
+}
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/eco_$corner.spef
+}
+step_done extraction
+
+report_figures "extracted"
+foreach corner {ss ff} {
+  report_clock_skew -setup -scenes $corner -digits 3
+}
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
