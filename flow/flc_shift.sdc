@@ -19,6 +19,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 set_case_analysis 1 [get_ports scan_en]
 # Test mode bypasses the reset synchronizers and enables every clock gate while shifting
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets released while it shifts. Timed as inputs,
+# hresetn reached the pixel flops through the bypass against the hclk budget
+# and missed removal by 0.59 ns at ss (run R13).
+set_case_analysis 1 [get_ports {hresetn pix_rst_n}]
 
 # PORTS
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
