@@ -61,27 +61,11 @@ set_output_delay {*}$pixel -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out
 set_output_delay {*}$fabric -max 4.0 [get_ports scan_out[7]]
 set_output_delay {*}$fabric -min 0.0 [get_ports scan_out[7]]
 
-# Pixel reset, which the tester drives straight to both domains in this mode
+# Pixel reset, held released while shifting, with the budget of the fabric
 set_input_delay {*}$pixel -max 4.7 [get_ports pix_rst_n]
 set_input_delay {*}$pixel -min 0.0 [get_ports pix_rst_n]
 set_input_delay {*}$fabric -max 11.0 [get_ports pix_rst_n] -add_delay
 set_input_delay {*}$fabric -min 0.0 [get_ports pix_rst_n] -add_delay
-
-# RESET SYNCHRONIZERS
-# The resets assert asynchronously and release through two stages, so the
-# inputs of the synchronizers are bounded instead of timed against a clock.
-# The bound of 15 ns includes the port's input delay. Only these flops are
-# covered: hresetn keeps recovery and removal at every hclk flop that it resets
-# directly, as an AHB input.
-set_max_delay 15.0 -ignore_clock_latency -from [get_ports pix_rst_n] \
-  -to [get_pins {u_pix_rst.stages*_reg/RESET_B u_prst_h.stages*_reg/RESET_B}]
-# Hold has no meaning on an asynchronous release into a synchronizer
-set_false_path -hold -from [get_ports pix_rst_n] \
-  -to [get_pins {u_pix_rst.stages*_reg/RESET_B u_prst_h.stages*_reg/RESET_B}]
-# The fabric reset enters the pixel domain through its own synchronizer
-set_max_delay 15.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_pins u_hrst_pix.stages*_reg/RESET_B]
-# Hold has no meaning on an asynchronous release into a synchronizer
-set_false_path -hold -from [get_ports hresetn] -to [get_pins u_hrst_pix.stages*_reg/RESET_B]
 
 # CONFIGURATION HANDSHAKE, HCLK TO PIX_CLK
 # The held word is stable from before the request until after the acknowledge,
