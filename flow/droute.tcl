@@ -40,7 +40,10 @@ for {set round 1} {!$dirty && !$allow_overflow && $round <= 3 && [check_antennas
   set diodes [llength [lsearch -all -exact $masters sky130_fd_sc_hd__diode_2]]
   set held [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
   foreach net $held { $net setSpecial }
+  set locked [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
+  foreach inst $locked { $inst setPlacementStatus LOCKED }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+  foreach inst $locked { $inst setPlacementStatus PLACED }
   foreach net $held { $net clearSpecial }
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   filler_placement $fill_masters

@@ -105,7 +105,13 @@ if {!$dirty} {
   }
   set held [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
   foreach net $held { $net setSpecial }
+  # Legalizing the diodes moved logic of the north band across the upper
+  # macro row (setup -0.82 -> -33.07 ns, run R15), so every placed cell is
+  # locked while the diodes go in.
+  set locked [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
+  foreach inst $locked { $inst setPlacementStatus LOCKED }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+  foreach inst $locked { $inst setPlacementStatus PLACED }
   foreach net $held { $net clearSpecial }
   check_antennas
 
