@@ -177,13 +177,161 @@ foreach macro [$block getInsts] {
 }
 puts "PLACE $count SRAM address and mask pins get their own inverter of drive 16"
 
+# SRAM TIE CELLS
+# Every SRAM input held constant gets its own conb_1 beside the pin, placed
+# like the inverters above. Left to repair_tie_fanout and legalization, these
+# tie cells stood up to 420 um from their pins, and the long tie nets broke
+# the antenna rules. The cells and nets are dont_touch, so repair_tie_fanout
+# leaves them alone. The spot searched for is one site wider on each side,
+# because conb_1 needs that padding (npc.2).
+set tie_cell [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+set tie_width [expr {[$tie_cell getWidth] + 2 * 460}]
+set tie_height [$tie_cell getHeight]
+
+# Nearest clear site of any row, for pins on the core edge with no row
+# beyond them
+proc nearest_spot {x y width height reach} {
+  global taken rows
+  set site 460
+  set nearby {}
+  foreach box $taken {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx1 < $x - $reach || $bx0 > $x + $width + $reach || $by1 < $y - $reach || $by0 > $y + $height + $reach} continue
+    lappend nearby $box
+  }
+  set best {}
+  foreach row $rows {
+    lassign $row x0 y0 x1 y1 orient
+    if {abs($y0 - $y) > $reach || $x1 - $x0 < $width} continue
+    set start [expr {$x0 + int(round(($x - $x0) / double($site))) * $site}]
+    set start [expr {min(max($start, $x0), $x1 - $width)}]
+    foreach direction {-1 1} {
+      for {set candidate $start} {$candidate >= $x0 && $candidate + $width <= $x1} {incr candidate [expr {$direction * $site}]} {
+        set distance [expr {hypot($candidate - $x, $y0 - $y)}]
+        if {$distance > $reach || ([llength $best] && $distance >= [lindex $best 0])} break
+        set clear 1
+        foreach box $nearby {
+          lassign $box bx0 by0 bx1 by1
+          if {$candidate < $bx1 && $candidate + $width > $bx0 && $y0 < $by1 && $y0 + $height > $by0} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set best [list $distance $candidate $y0 $orient]
+          break
+        }
+      }
+    }
+  }
+  return [lrange $best 1 end]
+}
+
+# Pins with a row beside them go first, so that the pins on the core edge
+# take what is left nearby
+set tied {}
+set edge_pins {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set source NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set source $candidate }
+    }
+    if {$source eq "NULL" || ![string match *conb* [[[$source getInst] getMaster] getName]]} continue
+
+    set pin [$iterm getBBox]
+    if {[$pin xMin] - [$box xMin] < $dbu} {
+      set side west
+      set x [expr {[$box xMin] - $halo - $tie_width}]
+      set y [expr {([$pin yMin] + [$pin yMax] - $tie_height) / 2}]
+    } elseif {[$box xMax] - [$pin xMax] < $dbu} {
+      set side east
+      set x [expr {[$box xMax] + $halo}]
+      set y [expr {([$pin yMin] + [$pin yMax] - $tie_height) / 2}]
+    } elseif {[$pin yMin] - [$box yMin] < $dbu} {
+      set side south
+      set x [expr {([$pin xMin] + [$pin xMax] - $tie_width) / 2}]
+      set y [expr {[$box yMin] - $halo - $tie_height}]
+    } else {
+      set side north
+      set x [expr {([$pin xMin] + [$pin xMax] - $tie_width) / 2}]
+      set y [expr {[$box yMax] + $halo}]
+    }
+    set spot [free_spot $x $y $tie_width $tie_height $side]
+    if {$spot eq ""} {
+      lappend edge_pins [list $iterm $source $x $y]
+      continue
+    }
+    lappend tied [list $iterm $source $spot]
+    lassign $spot x y
+    lappend taken [list $x $y [expr {$x + $tie_width}] [expr {$y + $tie_height}]]
+  }
+}
+
+# The phasor RAMs' pins on the core edge have no row beyond them, and their
+# nearest free rows are in the gap window beside the macro, up to 106 um
+# away. The reach is 120 um.
+set tie_reach [expr {120 * $dbu}]
+foreach entry $edge_pins {
+  lassign $entry iterm source x y
+  set spot [nearest_spot $x $y $tie_width $tie_height $tie_reach]
+  if {$spot eq ""} {
+    error "place: no free site for a tie cell beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  lappend tied [list $iterm $source $spot]
+  lassign $spot x y
+  lappend taken [list $x $y [expr {$x + $tie_width}] [expr {$y + $tie_height}]]
+}
+
+set ties {}
+set count 0
+foreach entry $tied {
+  lassign $entry iterm source spot
+  lassign $spot x y orient
+  set old_net [$iterm getNet]
+  set tie [odb::dbInst_create $block $tie_cell sram_pin_tie_$count]
+  set tie_net [odb::dbNet_create $block sram_pin_tie_net_$count]
+  $iterm disconnect
+  [$tie findITerm [[$source getMTerm] getName]] connect $tie_net
+  $iterm connect $tie_net
+  foreach {pin net} {VPWR vccd1 VPB vccd1 VGND vssd1 VNB vssd1} {
+    [$tie findITerm $pin] connect [$block findNet $net]
+  }
+  $tie setOrient $orient
+  $tie setLocation [expr {int($x) + 460}] [expr {int($y)}]
+  $tie setPlacementStatus FIRM
+  set_dont_touch [get_cells sram_pin_tie_$count]
+  set_dont_touch [get_nets sram_pin_tie_net_$count]
+  lappend ties $tie
+
+  # The tie cell from synthesis goes once nothing else hangs on it
+  set old_tie [$source getInst]
+  set unused 1
+  foreach output [$old_tie getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    if {[llength [[$output getNet] getITerms]] > 1 || [llength [[$output getNet] getBTerms]]} { set unused 0 }
+  }
+  if {$unused} {
+    odb::dbInst_destroy $old_tie
+    odb::dbNet_destroy $old_net
+  }
+  incr count
+}
+puts "PLACE $count tied SRAM pins get their own tie cell, [llength $edge_pins] of them on the core edge"
+
 # GAP WINDOWS
-# The window rows in the gaps keep only the inverters of drive 16 and the
-# taps. Any other cell placed there ran its nets over the macros. Fixed cells
-# are cut out of the blockages, so that none of them sits inside one.
+# The window rows in the gaps keep only the inverters of drive 16, the SRAM
+# tie cells and the taps. Any other cell placed there ran its nets over the
+# macros. Fixed cells are cut out of the blockages, so that none of them sits
+# inside one.
 set keep {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_WELLTAP" || [string match sram_pin_driver_* [$inst getName]]} {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP" || [regexp {^sram_pin_(driver|tie)_\d+$} [$inst getName]]} {
     set box [$inst getBBox]
     lappend keep [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
@@ -223,7 +371,7 @@ foreach row [$block getRows] {
     }
   }
 }
-puts [format "PLACE gap windows: %.0f um2 blocked around the SRAM pin inverters" $window_blocked]
+puts [format "PLACE gap windows: %.0f um2 blocked around the SRAM pin inverters and tie cells" $window_blocked]
 
 # PORT BUFFERS
 # buffer_ports skips inputs under case analysis, so test_mode gets its own
@@ -445,8 +593,9 @@ repair_design
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 
-# Tie cells of the pins in a blocked gap window have no free row within the
-# default reach of 100 rows, so the reach is widened to the middle band.
+# Global placement leaves some predrivers, wire buffers and reset
+# synchronizers over the macros or in blocked gap windows. Legalization moves
+# them up to 390 um with this reach and up to 480 um with the default one.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {600 600}
 
@@ -483,6 +632,42 @@ puts [format "PLACE SRAM pin inverters: %d of %d more than 10 um from their pin,
   $beyond [llength $distances] [lindex $distances 0 0] [lindex $distances 0 1]]
 foreach entry [lrange $distances 0 4] {
   puts [format "PLACE   %.1f um %s, inverter at %.2f %.2f" {*}$entry]
+}
+
+# Tied SRAM pins, followed from the pin to whatever drives it now
+set distances {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    foreach source [$net getITerms] {
+      if {![$source isOutputSignal] || ![string match *conb* [[[$source getInst] getMaster] getName]]} continue
+      set name [$macro getName]/[[$iterm getMTerm] getName]
+      if {![regexp {^sram_pin_tie_\d+$} [[$source getInst] getName]]} {
+        error "place: $name is tied by [[$source getInst] getName], not by its own tie cell"
+      }
+      set cell [[$source getInst] getBBox]
+      set pin [$iterm getBBox]
+      set dx [expr {max(0, max([$cell xMin] - [$pin xMax], [$pin xMin] - [$cell xMax]))}]
+      set dy [expr {max(0, max([$cell yMin] - [$pin yMax], [$pin yMin] - [$cell yMax]))}]
+      lappend distances [list [expr {hypot($dx, $dy) / $dbu}] $name \
+        [expr {[$cell xMin] / double($dbu)}] [expr {[$cell yMin] / double($dbu)}]]
+    }
+  }
+}
+if {[llength $distances] != [llength $ties]} {
+  error "place: [llength $distances] tied SRAM pins after repair, [llength $ties] tie cells placed"
+}
+set distances [lsort -real -decreasing -index 0 $distances]
+set beyond 0
+foreach entry $distances {
+  if {[lindex $entry 0] > 10.0} { incr beyond }
+}
+puts [format "PLACE SRAM tie cells: %d of %d more than 10 um from their pin, farthest %.1f um (%s)" \
+  $beyond [llength $distances] [lindex $distances 0 0] [lindex $distances 0 1]]
+foreach entry [lrange $distances 0 [expr {max(4, $beyond - 1)}]] {
+  puts [format "PLACE   %.1f um %s, tie cell at %.2f %.2f" {*}$entry]
 }
 
 write_db $build/place.odb

@@ -85,13 +85,19 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make model` | the reference model's own checks and the full-size 1080p60 run (many minutes) |
 | `make cases` | regenerates the vector cases in `tests/cases` from the model |
 | `make place`, `make groute` | flow stages; each writes `build/flc/<stage>.odb` and reruns only when its inputs' content changes |
-| `make cts route finish views` | later stages: clock tree, routing, GDS and hand-off views; `ROUTE_DIRTY=1` takes a first pass to the end despite overflow |
+| `make cts route eco finish views` | later stages: clock tree, routing, the ECO round on extracted parasitics, GDS and hand-off views |
+| `ROUTE_ALLOW_OVERFLOW=1` | lets routing go on to detailed routing with global-route overflow or a setup miss, keeping every repair; the pass that R15 took |
+| `ROUTE_ITERATIONS=N`, `ECO_ROUTE_ITERATIONS=N` | bound the detailed-route rounds of routing and of the ECO round |
+| `ROUTE_DIRTY=1` | a quick pass that skips the repairs at global route and antenna repair |
 | `make check-clocks` | skew and insertion of each clock and the hold-buffer share on the final database, with two broken copies that must fail |
 | `make four-state` | a four-state Icarus run of the synthesized netlist in which no control output may be unknown after reset, and its bad-input case (Icarus 13 cannot read the NCO's table parameter, so the run uses the netlist rather than the RTL) |
-| `make signoff` | every stage to GDS, the views, the own checks (floorplan, four-state, clock tree, scan shift through the final netlist) and the whole sign-off run into `build/signoff/full`; every check runs whatever the one before it found |
+| `make signoff` | every stage to GDS, the views, the own checks (floorplan, four-state, clock tree, scan shift through the final netlist) and the whole sign-off run into `build/signoff/full`; every check runs whatever the one before it found, and `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `signoff run signoff/flc.toml -D build=NAME --out build/signoff/NAME` | sign-off on another build folder |
 
 `make ci` took 655 s on a clean clone with an empty HOME at commit ed5cc26, and 800 s at 1725b20 beside a sign-off run.
-`build/` may be a link to a cache folder; it is never committed.
+`build/` may be a link to a cache folder; it is never committed. The routing
+variables above do not enter the stage stamps, so changing one alone does not
+run a stage again.
 
 ## Layout of the repository
 
