@@ -226,13 +226,13 @@ follows. Each miss stands in ``signoff/pending`` with its figure.
      - result on the routed design
      - verdict
    * - DR-01
-     - Band density after placement 49.9% north, 72.6% middle and 62.8% south
-       (run R12), measured by the floorplan check.
+     - Band density after placement 48.6% north, 74.0% middle and 47.2% south
+       (run R15, with the outer bands closed to free cells).
      - met: every band under 75%
    * - DR-02
-     - 145 nets on 340 vertical gap tracks at the worst cut of the south row
-       (42.6%), but global route still overflows by 551 at placement and
-       1,565 after the tree, mostly over the south macro row.
+     - 154 nets on 340 vertical gap tracks at the worst cut of the south row
+       (45.3%, run R14). Global route overflows by 21 at placement (R14) and
+       by 226 after the tree (R15), mostly over ``u_line_b_b1``.
      - gap usage met; overflow open
    * - DR-03
      - The SRAM address pins see up to 0.775 ns of transition at ss

@@ -134,6 +134,24 @@ each run follows the table.
      - 1,565 after the tree; 6,063 router violations
      - 2,912
      - 325,873 um2 placed; pix_clk skew 1.192 ns, insertion 3.983 ns routed; 259 LVS shorts
+   * - R14 placement trials: bands closed, re-placement no longer skipped
+     - 19d4350
+     - global route at placement
+     - -7.343 at global route (was -11.706)
+     - -104.55
+     - -0.162 (ideal, before repair)
+     - 21 (was 1,094)
+     - not run
+     - bands 48.6 / 74.0 / 47.2%; 277,285 um2 synthesized without FSM recoding
+   * - R15 clean pass from a fresh clone, stopped in detailed routing
+     - 4900229
+     - detailed route, round 14
+     - +0.740 after the tree; -0.823 after repair at global route; -4.954 after antennas
+     - n/a
+     - +0.040 (ff, after the tree)
+     - 226 after the tree; 259 after repair; 3,004 router violations at round 14
+     - not run
+     - 41 hold buffers (0.13%)
    * - early sign-off on the R02 placement, before and after the scan port budgets
      - b92d3dd
      - placement
@@ -144,11 +162,11 @@ each run follows the table.
      - n/a
      - sdc 19 of 23, then 23 of 23
    * - CI on clean clones with an empty HOME
-     - b75d83f, d006d60, 3434d8c, ed5cc26, 1725b20
+     - b75d83f, d006d60, 3434d8c, ed5cc26, 1725b20, 4900229
      - placement
      - 0.000 placed (worst 0.80, then 0.17 twice)
      - 0.00
      - n/a
      - n/a
      - n/a
-     - all passed; 648 s at d006d60, 662 s at 3434d8c, 655 s at ed5cc26, 800 s at 1725b20 (beside a sign-off run)
+     - all passed; 648 s at d006d60, 662 s at 3434d8c, 655 s at ed5cc26, 800 s at 1725b20 (beside a sign-off run), 618 s at 4900229; 475930f failed the early exceptions check (four shift-mode exceptions matched no path), mended in dcf77c6

@@ -17,14 +17,14 @@ hatched. Wires are not drawn.
 
 **Status: not signed off.** The first full pass (run R13) took the design
 through placement, the clock tree, routing and GDS, and ran the whole
-sign-off on it. Closed: the specification, model, RTL, bench (bit for bit,
-coverage, mutants), the floorplan at 48%, placement at 13.333 ns and the
-clock tree's skew and insertion before routing. Open: global-route overflow,
-detailed-route violations with the DRC and LVS errors they leave, repair on
-routed parasitics (setup, slew, capacitance), antennas, the 138 pins cut off
-from the rails and the IR drop behind them, clock slew behind the clock gates
-and the routed tree's skew and insertion, the synthesis state recoding that
-the RTL comparison finds, and rev B.
+sign-off on it. Since then the re-placement around the fenced bands, which had
+been skipped since R10, works and brought global-route overflow at placement
+from 1,094 to 21 (R14). Routing repairs at global route, antenna repair and
+an ECO stage on extracted parasitics are in the flow. A clean pass from a fresh
+clone (R15) was stopped in detailed routing at 3,004 router violations, so no
+`make signoff` from a clean checkout has finished yet. Open: overflow after
+the tree, detailed-route convergence, repair on routed parasitics, DRC, LVS,
+antennas, IR drop, the routed clock tree and rev B.
 Every open item with its figure is in `signoff/pending`.
 
 ## RTL freeze
@@ -53,15 +53,15 @@ Figures name the run (records in `runs/`) and the commit that made them.
 | mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | R04, 91b80c4; CI run on ed5cc26 |
 | coverage (lines, branches) | 90% | 99.9% lines, 99.5% branches | CI run on ed5cc26 |
 | cells (HARMONICS = 1) | nearest 37,000 | 40,279 | R10, ed5cc26 |
-| starting utilization | 48% | 48.06% | R12, 0ffaf0d |
+| starting utilization | 48% | 48.06% at freeze; 48.29% without FSM recoding in the frozen outline | R12, 0ffaf0d; R15, 4900229 |
 | die aspect | 1.6 | 1.6000 (1916.92 x 1198.08 um) | R10, ed5cc26 |
-| band density after placement (north / middle / south) | under 75% | 49.9 / 72.6 / 62.8% | R12, 0ffaf0d |
+| band density after placement (north / middle / south) | under 75% | 48.6 / 74.0 / 47.2% | R15, 4900229 |
 | placed setup at ss, 13.333 ns | within 5% (-0.67 ns) | worst slack +1.16 ns (ideal clocks) | R12, 0ffaf0d |
 | global route gap usage | at most 70% | 42.6% at the worst cut | R12, 0ffaf0d |
-| global route overflow | 0 | 551 placed, 1,565 after the tree | R12, 0ffaf0d; R13, 4d7c40d |
-| clock skew per domain (no derates) | 0.7 ns | pix_clk 0.696 ns after the tree, 1.192 ns routed; hclk 0.226 ns routed | R13, 4d7c40d, `scripts/check_clocks.py` |
+| global route overflow | 0 | 21 placed (R14, 19d4350); 226 after the tree, 259 after repair (R15, 4900229) | R14, R15 |
+| clock skew per domain (no derates) | 0.7 ns | pix_clk 0.696 ns after the tree, 1.192 ns routed (R13, 4d7c40d); 0.825 ns after the new tree, estimated (R15, 4900229); hclk 0.226 ns routed | `scripts/check_clocks.py` |
 | insertion delay | 3.5 ns | pix_clk 3.296 ns after the tree, 3.983 ns routed | R13, 4d7c40d |
-| hold buffers | under 6% | 0.16% | R13, 4d7c40d |
+| hold buffers | under 6% | 0.13% after the tree | R15, 4900229 |
 | setup after routing, func, ss | WNS and TNS 0 | -6.137 ns, 365 endpoints (no repair on routed parasitics yet) | R13, design 3f5d508, sign-off configuration 1725b20 |
 | hold after routing, func, ff | 0 | +0.008 ns | R13, design 3f5d508, sign-off configuration 1725b20 |
 | shift mode after routing | 0 | setup +0.687 ns; hresetn removal -0.587 ns, hold -0.086 ns | R13, design 3f5d508, sign-off configuration 1725b20 |
