@@ -6,7 +6,7 @@ threads, ``ROUTE_ALLOW_OVERFLOW=1``, ``ROUTE_ITERATIONS=30`` and
 ``ECO_ROUTE_ITERATIONS=30``. The first attempt (commit 686c1c1) was stopped
 at detailed routing, and the second (commit 4900229) was stopped in its
 14th detailed-route round to land the session. Neither reached the ECO
-stage, GDS or the sign-off run, so issue 3's single clean ``make signoff``
+stage, GDS or the sign-off run, so a single clean ``make signoff``
 is still open.
 
 First attempt

@@ -11,9 +11,10 @@ interpolated from per-zone gain nodes. Configuration and status go through a
 
 ![layout](doc/flc_layout.png)
 
-The picture is the routed design of run R13 (`scripts/layout_picture.py` on
-its final DEF): macros in grey, standard cells in blue, gap blockages
-hatched. Wires are not drawn.
+The picture is the placed design of run R15 after repair and antenna repair at
+global route (`scripts/layout_picture.py` on the DEF of its `route_global.odb`,
+commit 4900229): macros in grey, standard cells in blue, gap blockages
+hatched. Wires are not drawn. The newest routed layout is R13's.
 
 **Status: not signed off.** The first full pass (run R13) took the design
 through placement, the clock tree, routing and GDS, and ran the whole
