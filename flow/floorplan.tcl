@@ -486,13 +486,13 @@ set middle_y [expr {($opening_low + $opening_high) / 2}]
 set pitch 2.72
 set y [expr {$middle_y + $pitch * ([llength $west_pins] - 1) / 2.0}]
 foreach pin $west_pins {
-  place_pin -pin_name $pin -layer met3 -location [list 0 $y] -pin_size {1.0 0.3}
+  place_pin -pin_name $pin -layer met3 -location [list 0 $y] -pin_size {1.0 0.3} -force_to_die_boundary
   set y [expr {$y - $pitch}]
 }
 set middle_y [expr {$south_row_y + $line_height + $middle_height / 2}]
 set y [expr {$middle_y + $pitch * ([llength $east_pins] - 1) / 2.0}]
 foreach pin $east_pins {
-  place_pin -pin_name $pin -layer met3 -location [list $die_width $y] -pin_size {1.0 0.3}
+  place_pin -pin_name $pin -layer met3 -location [list $die_width $y] -pin_size {1.0 0.3} -force_to_die_boundary
   set y [expr {$y - $pitch}]
 }
 
@@ -505,7 +505,7 @@ set x [expr {[lindex $column_x 0] + $phasor_column_width + 2.0}]
 set pitch [expr {0.46 * floor(($core_x1 - 20.0 - $x) / ([llength $south_pins] - 1) / 0.46)}]
 set south_pitch $pitch
 foreach pin $south_pins {
-  place_pin -pin_name $pin -layer met2 -location [list $x 0] -pin_size {0.3 1.0}
+  place_pin -pin_name $pin -layer met2 -location [list $x 0] -pin_size {0.3 1.0} -force_to_die_boundary
   set x [expr {$x + $pitch}]
 }
 
