@@ -379,14 +379,17 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets test_mode] -buffer_name test_mode_input_buffer
 
 # BAND FENCES
-# Left free, the placer put the AHB slave in the middle band, and 180 nets,
-# the AHB pins' among them, crossed the south macro row over the macros
-# (run R09). The south band therefore holds the hclk registers, the AHB port
-# buffers and slot B's write registers, and the north band slot A's write
-# registers, each with the combinational cells between them and other
-# registers or ports. Scan, clock and asynchronous reset pins are not
-# followed, and nor are drivers of more than 32 loads, so no shared tree
-# joins a band.
+# The south band holds the AHB port buffers and slot B's write registers, and
+# the north band slot A's write registers, the registers each with the
+# combinational cells between them and other registers or ports. Scan, clock
+# and asynchronous reset pins are not followed, and nor are drivers of more
+# than 32 loads, so no shared tree joins a band. The port buffers go alone.
+# With the hclk registers and the AHB read mux fenced south as well, the
+# slave's nets ran along the band, 8 rows high: up to 185 nets spanned one
+# point of it, against about 83 horizontal tracks, and the router took some
+# straight over the lower macros (R15, 226 overflows after the tree). Free,
+# the slave goes to the middle band, and the same count after the tree fell
+# to 5 (R17 trial).
 proc fanin_cone {seeds} {
   set members [dict create]
   set stack $seeds
@@ -450,9 +453,9 @@ proc band_rows {y0 y1} {
 }
 
 set fences {}
-proc fence_cells {name y0 y1 seeds} {
+proc fence_cells {name y0 y1 seeds {bare {}}} {
   global block dbu fences
-  set cells [fanin_cone $seeds]
+  set cells [lsort -unique [concat [fanin_cone $seeds] $bare]]
   set spans [band_rows [expr {round($y0 * $dbu)}] [expr {round($y1 * $dbu)}]]
   if {![llength $spans]} { error "place: band $name has no free rows" }
   set room 0.0
@@ -470,13 +473,11 @@ proc fence_cells {name y0 y1 seeds} {
   puts [format "PLACE fence %s: %d cells (%d registers), %.0f um2 in %.0f um2 of free rows (%.1f%%)" \
     $name [llength $cells] $flops $area $room [expr {100.0 * $area / $room}]]
   if {$area > 0.8 * $room} { error "place: fence $name is over 80% full" }
-  lappend fences [list $name [lmap inst $seeds {$inst getName}] $spans]
+  lappend fences [list $name [lmap inst $seeds {$inst getName}] $spans [lmap inst $bare {$inst getName}]]
 }
 
 set south_seeds {}
-foreach cell [all_registers -clock hclk -cells] {
-  lappend south_seeds [sta::sta_to_db_inst $cell]
-}
+set south_bare {}
 set ahb_ports {hsel haddr* htrans* hwrite hsize* hready hwdata* hrdata* hreadyout hresp irq}
 foreach bterm [$block getBTerms] {
   set match 0
@@ -484,7 +485,7 @@ foreach bterm [$block getBTerms] {
   if {!$match} continue
   foreach iterm [[$bterm getNet] getITerms] {
     if {[regexp {^(input|output)\d+$} [[$iterm getInst] getName]]} {
-      lappend south_seeds [$iterm getInst]
+      lappend south_bare [$iterm getInst]
     }
   }
 }
@@ -494,7 +495,7 @@ foreach inst [$block getInsts] {
     if {$slot eq "a"} { lappend north_seeds $inst } else { lappend south_seeds $inst }
   }
 }
-fence_cells south_band [lindex $band_y 0] [lindex $band_y 1] $south_seeds
+fence_cells south_band [lindex $band_y 0] [lindex $band_y 1] $south_seeds $south_bare
 fence_cells north_band [lindex $band_y 4] [lindex $band_y 5] $north_seeds
 
 # GLOBAL PLACEMENT
@@ -509,13 +510,14 @@ global_placement -timing_driven -density 0.60
 set fenced [dict create]
 set count [dict create]
 foreach fence $fences {
-  lassign $fence name seeds spans
-  set cells [fanin_cone [lsearch -all -inline -not [lmap seed $seeds {$block findInst $seed}] NULL]]
+  lassign $fence name seeds spans bare
+  set cells [lsort -unique [concat [fanin_cone [lsearch -all -inline -not [lmap seed $seeds {$block findInst $seed}] NULL]] \
+    [lsearch -all -inline -not [lmap bare_name $bare {$block findInst $bare_name}] NULL]]]
   dict set fenced $name $cells
   foreach inst $cells { dict incr count [$inst getName] }
 }
 foreach fence $fences {
-  lassign $fence name seeds spans
+  lassign $fence name seeds spans bare
   set cells [lmap inst [dict get $fenced $name] {
     if {[dict get $count [$inst getName]] > 1} continue
     set inst

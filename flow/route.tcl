@@ -50,6 +50,14 @@ puts "ROUTE global route: setup WNS at ss [format %.3f $setup_wns] ns"
 # the macros by up to 443 um, which cost 6 ns, and the second round mends it.
 # The SRAM pin drivers are freed for the repair because repair_design must
 # buffer the long nets into them (RSZ-3006 otherwise).
+proc check_sram_drivers {cells} {
+  foreach cell $cells {
+    if {[get_property $cell ref_name] ne "sky130_fd_sc_hd__inv_16"} {
+      error "route: repair resized the SRAM pin driver [get_full_name $cell]"
+    }
+  }
+}
+
 if {!$dirty} {
   set sram_drivers [get_cells sram_pin_driver_*]
   unset_dont_touch $sram_drivers
@@ -65,11 +73,7 @@ if {!$dirty} {
     puts "ROUTE repair round $round: setup WNS at ss [format %.3f $setup_wns] ns"
   }
   set_dont_touch $sram_drivers
-  foreach cell $sram_drivers {
-    if {[get_property $cell ref_name] ne "sky130_fd_sc_hd__inv_16"} {
-      error "route: repair resized the SRAM pin driver [get_full_name $cell]"
-    }
-  }
+  check_sram_drivers $sram_drivers
 
   set route_args [list -congestion_iterations 100 -congestion_report_file $build/route_congestion_repair.rpt -verbose]
   if {$allow_overflow} { lappend route_args -allow_congestion }
@@ -118,6 +122,37 @@ if {!$dirty} {
   estimate_parasitics -global_routing
   set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
   puts "ROUTE antennas repaired: setup WNS at ss [format %.3f $setup_wns] ns"
+
+  # REPAIR AFTER ANTENNAS
+  # The antenna repair reroutes the nets it mends around the congestion. In
+  # run R15 a nor2_1 then drove 0.43 pF with a 12 ns slew, and setup fell from
+  # -0.823 to -4.954 ns. One more repair mends those nets. Only new and
+  # resized cells move: every other placed cell is locked, as for the diodes.
+  set masters [dict create]
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  unset_dont_touch $sram_drivers
+  global_route -start_incremental -allow_congestion -congestion_iterations 5
+  repair_design
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+  set locked [list]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {600 600}
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
+  set_dont_touch $sram_drivers
+  check_sram_drivers $sram_drivers
+  check_antennas
+  estimate_parasitics -global_routing
+  set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+  puts "ROUTE repaired after antennas: setup WNS at ss [format %.3f $setup_wns] ns"
 }
 
 # Detailed routing takes most of the run time, so a design that still misses
