@@ -134,9 +134,8 @@ if {!$resume} {
   step_done detailed_placement
 
   # STALE WIRES
-  # detailed_route in this build routes every net again from its guides
-  # (track assignment handles as many wires as a first route), so the stage
-  # costs a full detailed route however small the change.
+  # Nets whose pins changed lose their wires and are routed again. The rest
+  # keep theirs: in run R16 the router started from the routed state.
   set changed 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
@@ -184,7 +183,41 @@ set route_args [list \
 if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
   lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
 }
-detailed_route {*}$route_args
+
+# On the routed database the router can stop with DRT-1231, a pin with no
+# access point, on a cell that the repair did not touch (run R16, a reset pin
+# beside new cells). The wires of every net on that cell are then removed and
+# the route is run again, up to five times. The router's messages of each
+# attempt are copied to a file of their own to find the pins.
+set attempt 0
+while 1 {
+  incr attempt
+  set attempt_log $build/eco_route_attempt$attempt.log
+  utl::teeFileBegin $attempt_log
+  set failed [catch {detailed_route {*}$route_args} message]
+  utl::teeFileEnd
+  if {!$failed} break
+  set handle [open $attempt_log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  if {![llength $pins] || $attempt >= 5} {
+    error "eco: detailed route failed on attempt $attempt: $message"
+  }
+  set cleared 0
+  foreach {match pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} { error "eco: DRT-1231 names $pin, which is not in the design" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL" || $wire eq ""} continue
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "ECO route attempt $attempt stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins, wires of $cleared nets removed"
+}
 step_done detailed_route
 
 # CHECKS
