@@ -123,36 +123,10 @@ if {!$dirty} {
   set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
   puts "ROUTE antennas repaired: setup WNS at ss [format %.3f $setup_wns] ns"
 
-  # REPAIR AFTER ANTENNAS
-  # The antenna repair reroutes the nets it mends around the congestion. In
-  # run R15 a nor2_1 then drove 0.43 pF with a 12 ns slew, and setup fell from
-  # -0.823 to -4.954 ns. One more repair mends those nets. Only new and
-  # resized cells move: every other placed cell is locked, as for the diodes.
-  set masters [dict create]
-  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-  unset_dont_touch $sram_drivers
-  global_route -start_incremental -allow_congestion -congestion_iterations 5
-  repair_design
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-  set locked [list]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement {600 600}
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  global_route -end_incremental -allow_congestion -congestion_iterations 5
-  set_dont_touch $sram_drivers
-  check_sram_drivers $sram_drivers
-  check_antennas
-  estimate_parasitics -global_routing
-  set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
-  puts "ROUTE repaired after antennas: setup WNS at ss [format %.3f $setup_wns] ns"
+  # The ECO stage repairs what the antenna reroute costs, on extracted
+  # parasitics. A repair round here, between incremental global routes,
+  # stopped with EST-0104 (inconsistent parasitics state) after the diodes
+  # went in (run R17, first attempt).
 }
 
 # Detailed routing takes most of the run time, so a design that still misses
