@@ -152,6 +152,15 @@ each run follows the table.
      - 226 after the tree; 259 after repair; 3,004 router violations at round 14
      - not run
      - 41 hold buffers (0.13%)
+   * - R16 full pass from a fresh clone: routed, ECO, GDS, whole sign-off
+     - a6deffd, eco.tcl of 44df947
+     - sign-off run, both modes, three corners
+     - -2.803 (func, ss, extracted); -0.925 after repair at global route
+     - -245.1
+     - +0.057 (ff)
+     - 223 after the tree; 7,779 router violations; 2,338 DRC; 200 LVS shorts
+     - 2,338
+     - 345,189 um2 of cells; 131 hold buffers (0.38%); 74.22 mW
    * - early sign-off on the R02 placement, before and after the scan port budgets
      - b92d3dd
      - placement

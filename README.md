@@ -11,22 +11,21 @@ interpolated from per-zone gain nodes. Configuration and status go through a
 
 ![layout](doc/flc_layout.png)
 
-The picture is the placed design of run R15 after repair and antenna repair at
-global route (`scripts/layout_picture.py` on the DEF of its `route_global.odb`,
-commit 4900229): macros in grey, standard cells in blue, gap blockages
-hatched. Wires are not drawn. The newest routed layout is R13's.
+The picture is the routed design of run R16 (`scripts/layout_picture.py` on
+its `final.def`, commit a6deffd): macros in grey, standard cells in blue, gap
+blockages hatched. Wires are not drawn.
 
-**Status: not signed off.** The first full pass (run R13) took the design
-through placement, the clock tree, routing and GDS, and ran the whole
-sign-off on it. Since then the re-placement around the fenced bands, which had
-been skipped since R10, works and brought global-route overflow at placement
-from 1,094 to 21 (R14). Routing repairs at global route, antenna repair and
-an ECO stage on extracted parasitics are in the flow. A clean pass from a fresh
-clone (R15) was stopped in detailed routing at 3,004 router violations, so no
-`make signoff` from a clean checkout has finished yet. Open: overflow after
-the tree, detailed-route convergence, repair on routed parasitics, DRC, LVS,
-antennas, IR drop, the routed clock tree and rev B.
-Every open item with its figure is in `signoff/pending`.
+**Status: not signed off.** Run R16 took one `make signoff` from a fresh
+clone through placement, the clock tree, routing, the ECO stage on extracted
+parasitics, GDS, the hand-off views, the own checks and the whole sign-off in
+both modes and all three corners (it stopped once in the ECO route, which was
+mended and resumed in the same clone; see its record). 18 groups pass, among
+them grid, rtl, ir and power. Open: the detailed route does not converge
+(7,779 router violations, 2,338 DRC, 200 LVS shorts, 181 antenna nets), setup
+-2.803 ns at ss, slew and capacitance, clock slew and the own check's pix_clk
+skew (0.842 ns) and insertion (3.818 ns), and rev B. The south band's
+horizontal tracks are the cause found for the routing: run R17 takes the AHB
+slave out of it. Every open item with its figure is in `signoff/pending`.
 
 ## RTL freeze
 
@@ -59,18 +58,19 @@ Figures name the run (records in `runs/`) and the commit that made them.
 | band density after placement (north / middle / south) | under 75% | 48.6 / 74.0 / 47.2% | R15, 4900229 |
 | placed setup at ss, 13.333 ns | within 5% (-0.67 ns) | worst slack +1.16 ns (ideal clocks) | R12, 0ffaf0d |
 | global route gap usage | at most 70% | 42.6% at the worst cut | R12, 0ffaf0d |
-| global route overflow | 0 | 21 placed (R14, 19d4350); 226 after the tree, 259 after repair (R15, 4900229) | R14, R15 |
-| clock skew per domain (no derates) | 0.7 ns | pix_clk 0.696 ns after the tree, 1.192 ns routed (R13, 4d7c40d); 0.825 ns after the new tree, estimated (R15, 4900229); hclk 0.226 ns routed | `scripts/check_clocks.py` |
-| insertion delay | 3.5 ns | pix_clk 3.296 ns after the tree, 3.983 ns routed | R13, 4d7c40d |
-| hold buffers | under 6% | 0.13% after the tree | R15, 4900229 |
-| setup after routing, func, ss | WNS and TNS 0 | -6.137 ns, 365 endpoints (no repair on routed parasitics yet) | R13, design 3f5d508, sign-off configuration 1725b20 |
-| hold after routing, func, ff | 0 | +0.008 ns | R13, design 3f5d508, sign-off configuration 1725b20 |
-| shift mode after routing | 0 | setup +0.687 ns; hresetn removal -0.587 ns, hold -0.086 ns | R13, design 3f5d508, sign-off configuration 1725b20 |
-| max transition | 1.5 ns data, 150 ps clock at tt | 962 data pins over (worst 11.0 ns), clock 460 ps | R13, design 3f5d508, sign-off configuration 1725b20 |
-| static IR drop | 2% per rail | not measured: 138 pins, among them the SRAM pin inverters, are off the rails | R13, design 3f5d508, sign-off configuration 1725b20 |
-| DRC, LVS | clean | 2,912 DRC violations, 259 LVS shorts | R13, design 3f5d508, sign-off configuration 1725b20 |
-| antennas | none | 367 nets | R13, design 3f5d508, sign-off configuration 1725b20 |
-| scan chains | 8, flush through every chain | 8 chains pass on the final netlist | R13, 3f5d508, `scripts/scan_shift_check.py` |
+| global route overflow | 0 | 223 after the tree (R16, a6deffd); 5 regions, 33 overflow after the tree with the AHB slave out of the south band (R17, 5c12f89) | R16, R17 |
+| clock skew per domain (no derates) | 0.7 ns | pix_clk 0.842 ns, hclk 0.135 ns routed at ss | R16, a6deffd, `scripts/check_clocks.py` |
+| insertion delay | 3.5 ns | pix_clk 3.818 ns, hclk 2.118 ns routed at ss | R16, a6deffd, `scripts/check_clocks.py` |
+| hold buffers | under 6% | 0.38% routed (131 buffers) | R16, a6deffd |
+| setup after routing, func, ss | WNS and TNS 0 | -2.803 ns, 251 endpoints, -245.1 ns (ECO repair reached +0.065 ns before its re-route) | R16, a6deffd |
+| hold after routing, func, ff | 0 | +0.057 ns | R16, a6deffd |
+| shift mode after routing | 0 | setup +2.788 ns, hold +0.057 ns | R16, a6deffd |
+| max transition | 1.5 ns data, 150 ps clock at tt | 367 data pins over at ss (worst 5.834 ns); 49 clock pins over at tt (worst 241 ps) | R16, a6deffd |
+| static IR drop | 2% per rail | 0.047% vccd1, 0.155% vssd1 (2.8 mV) | R16, a6deffd |
+| DRC, LVS | clean | 2,338 DRC violations; 200 LVS shorts, vccd1 in 75 pieces | R16, a6deffd |
+| antennas | none | 181 nets | R16, a6deffd |
+| scan chains | 8, flush through every chain | 8 chains pass on the final netlist (1,319 edges) | R16, a6deffd, `scripts/scan_shift_check.py` |
+| power at tt, workload | | 74.22 mW (macros 49.89 mW) | R16, a6deffd |
 | rev B (hold 60 ps, 1.0 ns data slew) | | not started | |
 
 ## Using it
