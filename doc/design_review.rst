@@ -215,8 +215,9 @@ the floorplan, so the new arrangement was reviewed the same way.
 Status on the routed design
 ---------------------------
 
-The first full pass (run R13) settles four findings of the first review as
-follows. Each miss stands in ``signoff/pending`` with its figure.
+The first full pass from a fresh clone (run R16) and the placement trial of
+run R17 settle four findings of the first review as follows. Each miss
+stands in ``signoff/pending`` with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -226,19 +227,24 @@ follows. Each miss stands in ``signoff/pending`` with its figure.
      - result on the routed design
      - verdict
    * - DR-01
-     - Band density after placement 48.6% north, 74.0% middle and 47.2% south
-       (run R15, with the outer bands closed to free cells).
-     - met: every band under 75%
+     - Band density after placement 48.7% north, 73.9% middle and 46.4%
+       south (run R16). With the AHB slave out of the south band (R17
+       trial) the middle band is at 75.9% by the placement report and 73.4%
+       by the floorplan check.
+     - met in R16; at the limit in R17
    * - DR-02
-     - 154 nets on 340 vertical gap tracks at the worst cut of the south row
-       (45.3%, run R14). Global route overflows by 21 at placement (R14) and
-       by 226 after the tree (R15), mostly over ``u_line_b_b1``.
+     - 147 nets on 340 vertical gap tracks at the worst cut of the south row
+       (43.2%, R17 trial). Global route overflows by 223 after the tree in
+       R16, where the south band carried the AHB slave (182 nets across one
+       point against 96 horizontal tracks, ``scripts/band_demand.py`` on the
+       R15 tree); by 33, in 5 regions, in R17 with the slave in the middle
+       band (105 nets at the worst point).
      - gap usage met; overflow open
    * - DR-03
-     - The SRAM address pins see up to 0.775 ns of transition at ss
-       (``u_line_b_b2`` ``addr0[4]``): the inverters beside the pins are
-       driven by predrivers whose inputs were left unrepaired (11.0 ns).
-     - miss, repair on routed parasitics open
+     - The 136 SRAM address and mask pins see up to 0.248 ns of transition at
+       ss (``u_line_a_b2`` ``addr0[7]``, run R16), against the kit's 0.04 ns
+       and the plan's estimate of 31 ps; R13 read 0.775 ns.
+     - miss
    * - DR-15
      - The half-cycle capture paths, read from the R13 routed database with
        its extracted ss parasitics, have 4.51 ns of slack from the line
