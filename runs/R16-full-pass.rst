@@ -121,6 +121,17 @@ Reading
   before adjustment. The router then ran nets straight over the lower macros
   (capacity 0), which the detailed router cannot follow. R17 takes the slave
   out of the band.
+- Where the router's 7,779 violations stand (sign-off's list, binned by
+  place): 6,425 in the middle band, 1,495 and 1,050 of them in the 100 um
+  squares at x 0 to 100 um, y 500 to 700 um (the west opening between the two
+  phasor RAMs, beside the pixel input pins and the RAMs' west-edge pins), and
+  1,135 and 1,084 at x 600 to 700 um; 301 in the south band; 135 NS_Metal
+  markers on met4 along x = 50.2 um, the west edge of the phasor RAMs. The
+  middle band stands at 73.9% after placement; the sign-off tool's notes on
+  closing (``signoff help closing``, "sky130hd at size") report that a final
+  68% on met1 to met4 routed clean and 74% did not. So the
+  non-convergence has a second cause besides the south band: the middle
+  band's density and the pin crowd at the west opening.
 - The worst setup path is again the slot A address counter in the north
   band, fed from the middle band across the upper macro row.
 - The clock-slew misses sit on flops whose clock nets are among the shorts.

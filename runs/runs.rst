@@ -161,6 +161,15 @@ each run follows the table.
      - 223 after the tree; 7,779 router violations; 2,338 DRC; 200 LVS shorts
      - 2,338
      - 345,189 um2 of cells; 131 hold buffers (0.38%); 74.22 mW
+   * - R17 AHB slave out of the south band: trial to global route, then a clean pass
+     - 5c12f89, route stage at 325885e
+     - detailed route (see its record)
+     - -3.788 after the tree (trial); -11.733 at global route, -5.680 after repair, -10.848 after antennas (clean pass)
+     - n/a
+     - +0.031 (ff, after the tree)
+     - 5 regions after the tree (trial); 33 after the tree, 34 after repair (clean pass)
+     - not run
+     - middle band 75.9% after placement; 55 hold buffers (0.17%)
    * - early sign-off on the R02 placement, before and after the scan port budgets
      - b92d3dd
      - placement
@@ -171,11 +180,11 @@ each run follows the table.
      - n/a
      - sdc 19 of 23, then 23 of 23
    * - CI on clean clones with an empty HOME
-     - b75d83f, d006d60, 3434d8c, ed5cc26, 1725b20, 4900229
+     - b75d83f, d006d60, 3434d8c, ed5cc26, 1725b20, 4900229, c23faf9
      - placement
      - 0.000 placed (worst 0.80, then 0.17 twice)
      - 0.00
      - n/a
      - n/a
      - n/a
-     - all passed; 648 s at d006d60, 662 s at 3434d8c, 655 s at ed5cc26, 800 s at 1725b20 (beside a sign-off run), 618 s at 4900229; 475930f failed the early exceptions check (four shift-mode exceptions matched no path), mended in dcf77c6
+     - all passed; 648 s at d006d60, 662 s at 3434d8c, 655 s at ed5cc26, 800 s at 1725b20 (beside a sign-off run), 618 s at 4900229, about 14 minutes at c23faf9 (beside a routing run); 475930f failed the early exceptions check (four shift-mode exceptions matched no path), mended in dcf77c6
