@@ -87,7 +87,7 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make cases` | regenerates the vector cases in `tests/cases` from the model |
 | `make place`, `make groute` | flow stages; each writes `build/flc/<stage>.odb` and reruns only when its inputs' content changes |
 | `make cts route eco finish views` | later stages: clock tree, routing, the ECO round on extracted parasitics, GDS and hand-off views |
-| `ROUTE_ALLOW_OVERFLOW=1` | lets routing go on to detailed routing with global-route overflow or a setup miss, keeping every repair; the pass that R15 took |
+| `ROUTE_ALLOW_OVERFLOW=1` | lets routing go on to detailed routing with global-route overflow or a setup miss, keeping every repair; the passes R15 to R17 took |
 | `ROUTE_ITERATIONS=N`, `ECO_ROUTE_ITERATIONS=N` | bound the detailed-route rounds of routing and of the ECO round |
 | `ROUTE_DIRTY=1` | a quick pass that skips the repairs at global route and antenna repair |
 | `make check-clocks` | skew and insertion of each clock and the hold-buffer share on the final database, with two broken copies that must fail |
@@ -96,6 +96,7 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `signoff run signoff/flc.toml -D build=NAME --out build/signoff/NAME` | sign-off on another build folder |
 
 `make ci` took 655 s on a clean clone with an empty HOME at commit ed5cc26, and 800 s at 1725b20 beside a sign-off run.
+A whole `make signoff` took about two and a half hours of run time at eight threads in run R16, with 6 + 3 detailed-route rounds.
 `build/` may be a link to a cache folder; it is never committed. The routing
 variables above do not enter the stage stamps, so changing one alone does not
 run a stage again.
@@ -109,7 +110,7 @@ run a stage again.
 | `model/` | the bit-exact reference model, its checks, the vector generator and the full-size run |
 | `tests/cases/` | vector cases written by `model/gen_cases.py` |
 | `flow/` | constraints by mode and one Tcl script per flow stage |
-| `scripts/` | own checks: floorplan and scan targets, clock tree and hold buffers, scan shift simulation, four-state run, layout picture |
+| `scripts/` | own checks: floorplan and scan targets, clock tree and hold buffers, scan shift simulation, four-state run; the layout picture and `band_demand.py`, an estimate of the south band's horizontal routing demand (not a check) |
 | `signoff/` | sign-off configuration, the locked limits, and `signoff/pending`, the one list of open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and a record of each run that decided something |
