@@ -1,7 +1,14 @@
 # STAGE INPUTS AFTER PLACEMENT
 INPUTS_cts := $(B)/place.odb flow/cts.tcl flow/setup.tcl flow/flc_func.sdc
-INPUTS_route := $(B)/cts.odb flow/route.tcl flow/droute.tcl flow/setup.tcl flow/flc_func.sdc
-INPUTS_eco := $(B)/route.odb $(B)/route_ss.spef $(B)/route_ff.spef flow/eco.tcl flow/setup.tcl flow/flc_func.sdc
+INPUTS_route := $(B)/cts.odb $(B)/route.settings flow/route.tcl flow/droute.tcl flow/setup.tcl flow/flc_func.sdc
+INPUTS_eco := $(B)/route.odb $(B)/eco.settings $(B)/route_ss.spef $(B)/route_ff.spef flow/eco.tcl flow/setup.tcl flow/flc_func.sdc
+
+# Settings from the environment that change a stage's result. Each stage's
+# file is rewritten only when they change, and its hash enters the stamp, so
+# a changed setting runs the stage again. ECO_RESUME only restarts the ECO
+# route from its saved database and is left out.
+SETTINGS_route := ROUTE_ALLOW_OVERFLOW ROUTE_ITERATIONS ROUTE_DIRTY
+SETTINGS_eco := ECO_ROUTE_ITERATIONS ECO_CONGESTION_ITERATIONS
 INPUTS_finish := $(B)/eco.odb flow/finish.tcl flow/def2gds.py flow/setup.tcl flow/flc_func.sdc
 INPUTS_views := $(B)/final.odb flow/views.tcl flow/flc_func.sdc
 
@@ -16,8 +23,13 @@ finish: $(B)/final.odb
 views: $(foreach corner,$(VIEW_CORNERS),$(B)/$(TOP)_$(corner).lib)
 
 $(B)/cts.sha: $(B)/place.odb
-$(B)/route.sha: $(B)/cts.odb
-$(B)/eco.sha: $(B)/route.odb
+$(B)/route.sha: $(B)/cts.odb $(B)/route.settings
+$(B)/eco.sha: $(B)/route.odb $(B)/eco.settings
+
+$(B)/%.settings: FORCE
+	@mkdir -p $(B)
+	@printf '%s\n' $(foreach name,$(SETTINGS_$*),'$(name)=$($(name))') > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: settings changed"; fi
 $(B)/finish.sha: $(B)/eco.odb
 $(B)/views.sha: $(B)/final.odb
 

@@ -98,8 +98,9 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 `make ci` took 655 s on a clean clone with an empty HOME at commit ed5cc26, and 800 s at 1725b20 beside a sign-off run.
 A whole `make signoff` took about two and a half hours of run time at eight threads in run R16, with 6 + 3 detailed-route rounds.
 `build/` may be a link to a cache folder; it is never committed. The routing
-variables above do not enter the stage stamps, so changing one alone does not
-run a stage again.
+and ECO variables above enter their stage's stamp through
+`build/flc/route.settings` and `eco.settings`, so changing one runs that
+stage again.
 
 ## Layout of the repository
 
