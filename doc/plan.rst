@@ -455,8 +455,13 @@ outer bands.
 The logic sits in three bands. The middle band holds the pixel input at the
 west edge, the estimation units beside the phasor RAMs, then read capture, the
 correction lanes and the output registers towards the east edge. The north band
-holds slot A's write registers and address counter, the south band slot B's, the
-AHB slave, the registers and the fabric halves of the crossings. By unit area
+holds slot A's write registers and address counter, the south band slot B's and
+the AHB port buffers. The AHB slave, its registers and the fabric halves of the
+crossings first stood in the south band too, beside their pins, as the plan
+gives them; but the band is 8 rows high, and their nets along it needed up to
+182 horizontal tracks at one point against 96 (run R15), so since run R17 they
+are placed in the middle band and their port nets cross the lower macro row
+in the gaps. By unit area
 the outer bands need only 1,087 and 6,839 um2. Each gets the halo row plus the
 rows its own units need at 65%, and the north band keeps two rows beyond the
 halo for the drive-16 inverters of the line macros' top-edge pins. The macro
@@ -490,7 +495,8 @@ across the core, which cross the macros and meet their rings (met4 on the line
 macros, met3 segments on the turned phasor RAMs). The supply pins are the met5
 straps, fed by the parent at their west and east ends. Signals stay on met1 to
 met4. The ``pix_clk`` tree starts at the west pin and serves about 4,600 flops
-and the 14 used SRAM clock pins; ``hclk`` serves the south band.
+and the 14 used SRAM clock pins; ``hclk`` serves the AHB slave and the fabric
+halves of the crossings.
 
 Budgets
 -------

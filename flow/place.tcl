@@ -385,11 +385,12 @@ insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets test_mode] -buf
 # and asynchronous reset pins are not followed, and nor are drivers of more
 # than 32 loads, so no shared tree joins a band. The port buffers go alone.
 # With the hclk registers and the AHB read mux fenced south as well, the
-# slave's nets ran along the band, 8 rows high: up to 185 nets spanned one
-# point of it, against about 83 horizontal tracks, and the router took some
-# straight over the lower macros (R15, 226 overflows after the tree). Free,
-# the slave goes to the middle band, and the same count after the tree fell
-# to 5 (R17 trial).
+# slave's nets ran along the band, 8 rows high: up to 182 nets spanned one
+# point of it, against 96 horizontal tracks on met1 and met3 before
+# adjustment (scripts/band_demand.py), and the router took some straight
+# over the lower macros (R15, overflow 226 after the tree). Free, the slave
+# goes to the middle band: 105 nets at the worst point, and overflow 33
+# after the tree (R17).
 proc fanin_cone {seeds} {
   set members [dict create]
   set stack $seeds
