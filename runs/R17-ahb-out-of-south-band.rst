@@ -67,8 +67,8 @@ was started again in the same clone, which rebuilt the route stage.
      - -6.640 and -6.641 ns (each round reached +0.05 ns on estimates, and legalization, with cells moved up to 378 um, undid it on ``u_line_delay.u_line_a_b0.addr0[9]_reg``); fresh route overflow 34, -5.680 ns
    * - antenna repair, cells locked
      - -10.848 ns at ss
-   * - detailed route
-     - see the end of this record
+   * - detailed route, first route and 8 rounds
+     - 50,133, 37,395, 36,617, 18,161, 11,517, 8,324, 6,996, 6,253 and 5,412 violations (R16: 53,777 to 7,382 after 6 rounds); stopped in round 9 to land the session, so the ECO stage, GDS and the sign-off run did not run
 
 Reading
 -------
@@ -79,4 +79,7 @@ Reading
   address counter, fed from the middle band across the upper macro row. Its
   repair buffers stand over the macros and legalization moves them far.
   R16's worst routed path is the same counter.
-- The detailed route does not converge faster for it in its first rounds.
+- The detailed route converges at about the same pace as R16's (6,996
+  against 7,382 after six rounds). Its violations were not located; R16's
+  stand mostly in the middle band (see that record), which this change does
+  not relieve.

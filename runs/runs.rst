@@ -163,11 +163,11 @@ each run follows the table.
      - 345,189 um2 of cells; 131 hold buffers (0.38%); 74.22 mW
    * - R17 AHB slave out of the south band: trial to global route, then a clean pass
      - 5c12f89, route stage at 325885e
-     - detailed route (see its record)
+     - detailed route, round 9 of 10 (stopped)
      - -3.788 after the tree (trial); -11.733 at global route, -5.680 after repair, -10.848 after antennas (clean pass)
      - n/a
      - +0.031 (ff, after the tree)
-     - 5 regions after the tree (trial); 33 after the tree, 34 after repair (clean pass)
+     - 5 regions after the tree (trial); 33 after the tree, 34 after repair, 5,412 router violations after 8 rounds (clean pass)
      - not run
      - middle band 75.9% after placement; 55 hold buffers (0.17%)
    * - early sign-off on the R02 placement, before and after the scan port budgets
