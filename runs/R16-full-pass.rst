@@ -6,7 +6,9 @@ the die edge; otherwise the flow of R15) with eight threads,
 ``ROUTE_ALLOW_OVERFLOW=1``, ``ROUTE_ITERATIONS=6`` and
 ``ECO_ROUTE_ITERATIONS=3``. The detailed-route rounds were bounded so that
 the pass ends within the session: the R15 route had stalled near 3,000
-violations, and its 13th round alone took 22 minutes.
+violations, and its 13th round alone took 22 minutes. A first start at
+commit 3f8d1f2 with 30 rounds was stopped in its global route for that
+reason, and to take the pin change.
 
 The pass stopped once, in the ECO stage's detailed route, with DRT-1231 (a
 pin with no access point: ``u_gain.g_set[2].g_zone[12].value[8]_reg/RESET_B``,

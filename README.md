@@ -23,9 +23,16 @@ mended and resumed in the same clone; see its record). 18 groups pass, among
 them grid, rtl, ir and power. Open: the detailed route does not converge
 (7,779 router violations, 2,338 DRC, 200 LVS shorts, 181 antenna nets), setup
 -2.803 ns at ss, slew and capacitance, clock slew and the own check's pix_clk
-skew (0.842 ns) and insertion (3.818 ns), and rev B. The south band's
-horizontal tracks are the cause found for the routing: run R17 takes the AHB
-slave out of it. Every open item with its figure is in `signoff/pending`.
+skew (0.842 ns) and insertion (3.818 ns), DR-03 (SRAM pin transition) and
+rev B. Closed on the routed design: the rails (grid), the register-by-register
+comparison with the RTL (rtl), IR drop, hold in both modes, shift-mode setup,
+scan flush through all eight chains, the floorplan and four-state checks,
+bench, coverage and mutants. Run R17 took the AHB slave out of the 8-row south
+band, which cut global-route overflow after the tree from 223 to 33, but its
+detailed route converged no faster (5,412 violations after 8 rounds, stopped)
+and its setup at global route is worse; most of R16's router violations stand
+in the middle band (74-76% full) at the west opening between the phasor RAMs.
+Every open item with its figure is in `signoff/pending`.
 
 ## RTL freeze
 
@@ -52,12 +59,12 @@ Figures name the run (records in `runs/`) and the commit that made them.
 | bench against the model | bit for bit | 11 of 11 runs pass | bench, CI run on ed5cc26 |
 | mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | R04, 91b80c4; CI run on ed5cc26 |
 | coverage (lines, branches) | 90% | 99.9% lines, 99.5% branches | CI run on ed5cc26 |
-| cells (HARMONICS = 1) | nearest 37,000 | 40,279 | R10, ed5cc26 |
+| cells (HARMONICS = 1) | nearest 37,000 | 40,279 at freeze; 40,487 without FSM recoding | R10, ed5cc26; R16, a6deffd |
 | starting utilization | 48% | 48.06% at freeze; 48.29% without FSM recoding in the frozen outline | R12, 0ffaf0d; R15, 4900229 |
 | die aspect | 1.6 | 1.6000 (1916.92 x 1198.08 um) | R10, ed5cc26 |
-| band density after placement (north / middle / south) | under 75% | 48.6 / 74.0 / 47.2% | R15, 4900229 |
+| band density after placement (north / middle / south) | under 75% | 48.7 / 73.9 / 46.4% (R16, a6deffd); 48.9 / 75.9 / 16.9% with the AHB slave in the middle band (R17, 5c12f89; 73.4% middle by the floorplan check) | R16, R17 |
 | placed setup at ss, 13.333 ns | within 5% (-0.67 ns) | worst slack +1.16 ns (ideal clocks) | R12, 0ffaf0d |
-| global route gap usage | at most 70% | 42.6% at the worst cut | R12, 0ffaf0d |
+| global route gap usage | at most 70% | 42.6% at the worst cut (R12, 0ffaf0d); 43.2% with the AHB slave in the middle band (R17, 5c12f89) | R12, R17 |
 | global route overflow | 0 | 223 after the tree (R16, a6deffd); 5 regions, 33 overflow after the tree with the AHB slave out of the south band (R17, 5c12f89) | R16, R17 |
 | clock skew per domain (no derates) | 0.7 ns | pix_clk 0.842 ns, hclk 0.135 ns routed at ss | R16, a6deffd, `scripts/check_clocks.py` |
 | insertion delay | 3.5 ns | pix_clk 3.818 ns, hclk 2.118 ns routed at ss | R16, a6deffd, `scripts/check_clocks.py` |
