@@ -50,14 +50,6 @@ puts "ROUTE global route: setup WNS at ss [format %.3f $setup_wns] ns"
 # the macros by up to 443 um, which cost 6 ns, and the second round mends it.
 # The SRAM pin drivers are freed for the repair because repair_design must
 # buffer the long nets into them (RSZ-3006 otherwise).
-proc check_sram_drivers {cells} {
-  foreach cell $cells {
-    if {[get_property $cell ref_name] ne "sky130_fd_sc_hd__inv_16"} {
-      error "route: repair resized the SRAM pin driver [get_full_name $cell]"
-    }
-  }
-}
-
 if {!$dirty} {
   set sram_drivers [get_cells sram_pin_driver_*]
   unset_dont_touch $sram_drivers
@@ -73,7 +65,11 @@ if {!$dirty} {
     puts "ROUTE repair round $round: setup WNS at ss [format %.3f $setup_wns] ns"
   }
   set_dont_touch $sram_drivers
-  check_sram_drivers $sram_drivers
+  foreach cell $sram_drivers {
+    if {[get_property $cell ref_name] ne "sky130_fd_sc_hd__inv_16"} {
+      error "route: repair resized the SRAM pin driver [get_full_name $cell]"
+    }
+  }
 
   set route_args [list -congestion_iterations 100 -congestion_report_file $build/route_congestion_repair.rpt -verbose]
   if {$allow_overflow} { lappend route_args -allow_congestion }
