@@ -62,3 +62,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_pixel_rate_mps"
 min = 150                      # Mpixel/s, two pixels a cycle
+
+[[goal]]
+figure = "die_area_um2"
+max = 2296630                  # 1916.92 x 1198.08 um, 1.6:1 at 48% on the frozen RTL
