@@ -270,6 +270,38 @@ and cosines:
 Nodes are kept in three sets. Pair ``n`` writes set ``n mod 3``, with ``n``
 counted from 0 in each frame.
 
+Node store (changed after RTL freeze, from run R16). The 96 nodes live in
+words 6 and 7 of each zone of the smoothed phasor RAM, which holds only the
+``2 HARMONICS`` phasor words 0 to 5 of each zone, so words 6 and 7 are free at
+every ``HARMONICS`` from 1 to 3. The node of set ``s`` and zone ``z`` is at
+address ``{z[4:0], 2'b11, s[1]}`` in bits 15:0 for ``s[0] = 0`` and bits 31:16
+for ``s[0] = 1``: set 0 in word 6 low, set 1 in word 6 high, set 2 in word 7
+low; word 7 high is unused.
+
+- Write: through port 0, with the byte write mask (``wmask0`` = ``0011`` or
+  ``1100``), in a cycle that the smoother leaves port 0 free. The smoother uses
+  port 0 for at most ``4 HARMONICS`` (12) cycles of each 16-cycle sequence and
+  the gain finishes at most one node per sequence, so a finished node waits in
+  a pending register for a free cycle, and is always written before the next
+  node is finished. A pending node is never lost or overwritten (a bench
+  assertion). ``pair_done`` follows the write of zone 31's node into the RAM,
+  not the end of its division.
+- Read: through port 1 (read only), by the corrector, at most one node a cycle.
+  The read data arrives after the falling edge and is captured at the next
+  rising edge in a flop beside the ``dout1`` pins, as for the line macros. A
+  node therefore arrives one cycle later than from the flop store, and the
+  corrector presents each node address one cycle earlier, so that the pixel
+  latency and the output timing do not change.
+- Reset: nodes read 16384 after a pixel reset, as the flop store did. The walk
+  after a pixel reset writes 16384 into both halves of words 6 and 7 of every
+  zone. A walk for a restart (``CTRL.restart`` or a contract error) leaves words
+  6 and 7 as they are, since a restart did not reset the flop store either.
+- What goes: 1,536 scan flops with reset, 96 clock gates with their clock
+  buffers and the 96-way 16-bit read mux, about 65,000 um2 of the 277,285 um2
+  that run R16's synthesis gave, and the deepest gated branches of the
+  ``pix_clk`` tree. The smoothed RAM's port 1 and its clock pin join the tree.
+  The model and the node values do not change; only where they are kept.
+
 Correction
 ~~~~~~~~~~
 
@@ -392,8 +424,8 @@ module               job
 ``flc_nco``          phase accumulator, row phase of each pair, sine and cosine of each
                      harmonic, held per pair
 ``flc_demod``        level, normalized mean, one lane per harmonic, raw phasor RAM, walk
-``flc_smoother``     [1 2 1]/4 across zones, smoothed phasor RAM
-``flc_gain``         banding at the row phase, gain node, node store
+``flc_smoother``     [1 2 1]/4 across zones, smoothed phasor RAM with the node store
+``flc_gain``         banding at the row phase, gain node, pending node write
 ``flc_correct``      two lanes: interpolation, multiply, round, clip
 ``flc_freq_tracker`` CORDIC, phase drift, PI loop on the NCO word, lock flag
 ``flc_ahb_regs``     AHB-Lite slave, registers, interrupt
@@ -416,7 +448,8 @@ instance             macro                             use
 ``u_line_a_b0..b2``  sky130_sram_1kbyte_1rw1r_8x1024_8  slot A, bytes 0 to 2 of the pair
 ``u_line_b_b0..b2``  sky130_sram_1kbyte_1rw1r_8x1024_8  slot B
 ``u_raw_ram``        sky130_sram_1kbyte_1rw1r_32x256_8  raw phasors and levels, port 0
-``u_smooth_ram``     sky130_sram_1kbyte_1rw1r_32x256_8  smoothed phasors, port 0
+``u_smooth_ram``     sky130_sram_1kbyte_1rw1r_32x256_8  smoothed phasors and gain nodes,
+                                                        port 0; node reads, port 1
 ===================  ================================  ==============================
 
 Port 0 of a line macro writes and port 1 reads. The OpenRAM read data appears
@@ -471,6 +504,15 @@ north band is blocked except an opening beside each line macro's top-edge pins,
 and the south band except beside slot B's bottom-edge pins and the AHB,
 interrupt and scan pins, because the placer otherwise fills the outer bands
 with middle-band logic whose nets cross the macro rows (runs R08 and R09).
+
+Every signal between bands leaves a register on one side and arrives at a
+register on the other, with no logic between (changed after RTL freeze, from
+runs R16 and R17, whose worst setup path ran from the middle band through a
+gap into slot A's address counter). Each slot's write controls are registered
+once more in the slot's own band, and its address counter, write enable and
+write data registers are computed there from those registers alone. A slot's
+writes therefore land one cycle later than before; a row is written at least
+one line before it is read, so the reads do not change.
 
 The macros block met1 to met4, so every net between bands crosses one of the
 five vertical gaps. The width left for gaps is 1,866.22 - 397.5 - 3 x 455.3 =
