@@ -148,8 +148,8 @@ presented at the input.
 - Row ``r`` is written into line slot A or B. The slot toggles at every accepted
   ``sol``, across frames too, so row ``r+2`` always overwrites row ``r``.
 - Output row ``r`` is read from its slot starting at ``s(r+2) + 4``, one address
-  a cycle, and row ``r+2`` is written from ``s(r+2) + 8``, so that every
-  address is read before it is overwritten.
+  a cycle, and row ``r+2`` is written from ``s(r+2) + 9``, so that every
+  address is read five cycles before it is overwritten.
 - The last two rows of a frame have no row ``r+2``. Row ``H-2`` starts at
   ``s(H-1) + T + 4`` and row ``H-1`` one ``T`` later, with ``T = s(H-1) -
   s(H-2)``. The decision is taken at ``s(H-1) + T + 3``, the first cycle at
@@ -271,36 +271,57 @@ Nodes are kept in three sets. Pair ``n`` writes set ``n mod 3``, with ``n``
 counted from 0 in each frame.
 
 Node store (changed after RTL freeze, from run R16). The 96 nodes live in
-words 6 and 7 of each zone of the smoothed phasor RAM, which holds only the
-``2 HARMONICS`` phasor words 0 to 5 of each zone, so words 6 and 7 are free at
-every ``HARMONICS`` from 1 to 3. The node of set ``s`` and zone ``z`` is at
-address ``{z[4:0], 2'b11, s[1]}`` in bits 15:0 for ``s[0] = 0`` and bits 31:16
-for ``s[0] = 1``: set 0 in word 6 low, set 1 in word 6 high, set 2 in word 7
-low; word 7 high is unused.
+the smoothed phasor RAM, in words that the phasors leave free. Every node is
+at most 32767, so it is kept in 15 bits.
 
-- Write: through port 0, with the byte write mask (``wmask0`` = ``0011`` or
-  ``1100``), in a cycle that the smoother leaves port 0 free. The smoother uses
-  port 0 for at most ``4 HARMONICS`` (12) cycles of each 16-cycle sequence and
-  the gain finishes at most one node per sequence, so a finished node waits in
-  a pending register for a free cycle, and is always written before the next
-  node is finished. A pending node is never lost or overwritten (a bench
-  assertion). ``pair_done`` follows the write of zone 31's node into the RAM,
-  not the end of its division.
-- Read: through port 1 (read only), by the corrector, at most one node a cycle.
-  The read data arrives after the falling edge and is captured at the next
-  rising edge in a flop beside the ``dout1`` pins, as for the line macros. A
-  node therefore arrives one cycle later than from the flop store, and the
-  corrector presents each node address one cycle earlier, so that the pixel
-  latency and the output timing do not change.
-- Reset: nodes read 16384 after a pixel reset, as the flop store did. The walk
-  after a pixel reset writes 16384 into both halves of words 6 and 7 of every
-  zone. A walk for a restart (``CTRL.restart`` or a contract error) leaves words
-  6 and 7 as they are, since a restart did not reset the flop store either.
+===========  ================================  ==============================
+HARMONICS    node words of each zone           node of set 0, 1, 2
+===========  ================================  ==============================
+1 or 2       5, 6, 7                           words 5, 6, 7, bits 14:0
+3            6, 7                              word 6 bits 14:0, word 7 bits
+                                               14:0, word 6 bits 30:16
+===========  ================================  ==============================
+
+The address of set ``s``, zone ``z`` is ``{z[4:0], word[2:0]}`` as for the
+phasors. At ``HARMONICS`` = 1 or 2 only ``dout1[14:0]`` are read and the other
+read pins stay unconnected.
+
+- Write: through port 0, with the byte mask (``wmask0`` = ``0011`` for bits
+  14:0, ``1100`` for bits 30:16), in a cycle that the smoother leaves port 0
+  free. The smoother uses port 0 for ``4 HARMONICS`` of its 16 steps, so with
+  the node write at most 13 of 16 cycles are busy. A finished node waits in a
+  pending register, for at most 13 cycles at ``HARMONICS`` = 3, and the next
+  node is finished 16 cycles later at the earliest. A pending node is never
+  lost or overwritten (bench assertion). ``pair_done`` follows the write of
+  zone 31's node into the RAM.
+- Walks: a walk after a pixel reset writes 16384 into every node half. A walk
+  for a restart (``CTRL.restart``) or a change of ``ZONE_WIDTH`` leaves the node
+  words deselected (``csb0`` high in those cycles), because neither cleared the
+  node store before this change. A pending node is written in those free
+  cycles, so it waits at most 8 cycles during a walk, and the divider and the
+  pending register run on through it. Nodes therefore keep exactly the values
+  of the flop store.
+- Read: through port 1 (read only) by the corrector, one node a cycle. The
+  read data arrives after the falling edge and is captured at the next rising
+  edge by 15 flops in a gap 1 window beside the ``dout1`` pins, after a
+  half select at ``HARMONICS`` = 3. The ``dout1`` pins allow 27.6 fF, which
+  rules out a capture in the middle band, 120 to 330 um away. A node thus
+  arrives a cycle later than from the flop store. The corrector holds the next
+  row's zone 0 address on port 1 between rows, with its set taken from a
+  register (0 after a frame start, otherwise the rotation), and issues each
+  fetch in the cycle in which it decides it, so that the pixel latency ``D``
+  and the output timing do not change.
+- The two ports never touch one word in the same cycle. The gain writes
+  zone ``z`` of a set more than ``W + 60`` cycles after the corrector has read
+  that zone of the set that shares its word, and a new frame's first writes
+  come at least ``P`` cycles after the last row of the old frame starts. A
+  bench assertion checks that ``csb0``, ``web0`` and ``csb1`` are never low
+  together with ``addr0 = addr1``.
 - What goes: 1,536 scan flops with reset, 96 clock gates with their clock
   buffers and the 96-way 16-bit read mux, about 65,000 um2 of the 277,285 um2
-  that run R16's synthesis gave, and the deepest gated branches of the
-  ``pix_clk`` tree. The smoothed RAM's port 1 and its clock pin join the tree.
-  The model and the node values do not change; only where they are kept.
+  of run R16's synthesis, and the deepest gated branches of the ``pix_clk``
+  tree. The smoothed RAM's ``clk1`` joins the tree, so 15 SRAM clock pins are
+  used.
 
 Correction
 ~~~~~~~~~~
@@ -455,7 +476,7 @@ instance             macro                             use
 Port 0 of a line macro writes and port 1 reads. The OpenRAM read data appears
 after the falling edge, so it is captured by the next rising edge in a flop
 beside the ``dout`` pins. A zone takes at most 7 reads and 7 writes of the raw
-RAM and 12 accesses of the smoothed RAM, which fits in the 16 cycles of the
+RAM and 13 accesses of the smoothed RAM (12 and a node write), which fits in the 16 cycles of the
 narrowest zone.
 
 Floorplan
@@ -508,11 +529,16 @@ with middle-band logic whose nets cross the macro rows (runs R08 and R09).
 Every signal between bands leaves a register on one side and arrives at a
 register on the other, with no logic between (changed after RTL freeze, from
 runs R16 and R17, whose worst setup path ran from the middle band through a
-gap into slot A's address counter). Each slot's write controls are registered
-once more in the slot's own band, and its address counter, write enable and
-write data registers are computed there from those registers alone. A slot's
-writes therefore land one cycle later than before; a row is written at least
-one line before it is read, so the reads do not change.
+gap into slot A's address counter). Each slot's write controls and write data
+are registered once more in the slot's own band, and its address counter,
+write enable and write data registers are computed there from those
+registers alone. The band copies of the two slots are kept apart in
+synthesis, which otherwise merges registers loaded alike, and a check after
+synthesis finds each crossing net's driver and loads in their bands. A slot's
+writes land one cycle later than before (from ``s(r+2) + 9``), still five
+cycles after the same address was read. The AHB, interrupt and scan ports,
+``scan_en``, ``test_mode``, the resets after the test-mode bypass and the
+clocks are exempt.
 
 The macros block met1 to met4, so every net between bands crosses one of the
 five vertical gaps. The width left for gaps is 1,866.22 - 397.5 - 3 x 455.3 =
@@ -527,6 +553,37 @@ pins, which hold the pin drivers, and once those are placed the windows are
 blocked around them. The worst cut through a macro
 row may use at most 70% of the gaps' vertical tracks at global route.
 
+Global route counts tracks per layer, but part of each layer is taken by
+things that it does not model, so each layer's capacity is reduced by the
+share below before routing (``set_routing_resources`` in the flow). With
+no reduction on met3 and met4, run R17 reported an overflow of 33 while
+detailed route stood at 5,412 violations after eight rounds.
+
+=====  =====  ==========================================================
+layer  held   what takes the tracks
+=====  =====  ==========================================================
+met1   55%    The cells' pins are on li1 and land on met1. Of the eight
+              met1 tracks over a 2.72 um row the rail takes about 1.5,
+              and at 65 to 70% density the pin landings and the short
+              hops between neighbours take about half of the rest.
+met2   40%    Every pin that leaves met1 goes up through met2, and under
+              each met4 strap the via stack to the rails blocks met2 for
+              the strap's width (two 1.6 um straps every 50 to 55 um in
+              the bands).
+met3   25%    The via stacks of the straps put a met3 pad on one of the
+              four met3 tracks of each row at every strap, and the line
+              macros' side pins and the turned phasor RAMs' pins take
+              the tracks at their edges.
+met4   15%    The strap pairs take 4.8 um plus spacing in every 50 to
+              55 um, and the macros' met4 pins along their edges need
+              escape tracks.
+=====  =====  ==========================================================
+
+These shares follow the figures that halved detailed routing on a smaller
+sky130hd block in the tool's closing notes (0.6, 0.45, 0.2 and 0.15), with
+met3 raised for the macro pins. Detailed route starts only at zero
+overflow with setup nearly met.
+
 The SRAM address and mask pins allow 40 ps of transition in the kit's Liberty.
 Each is driven by an inverter of drive 16 placed within about 10 um of it, with
 a small inverter ahead of it to keep the polarity and any hold delay ahead of
@@ -537,7 +594,7 @@ across the core, which cross the macros and meet their rings (met4 on the line
 macros, met3 segments on the turned phasor RAMs). The supply pins are the met5
 straps, fed by the parent at their west and east ends. Signals stay on met1 to
 met4. The ``pix_clk`` tree starts at the west pin and serves about 4,600 flops
-and the 14 used SRAM clock pins; ``hclk`` serves the AHB slave and the fabric
+and the 15 used SRAM clock pins; ``hclk`` serves the AHB slave and the fabric
 halves of the crossings.
 
 Budgets
