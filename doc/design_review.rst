@@ -212,6 +212,88 @@ the floorplan, so the new arrangement was reviewed the same way.
        and 4,279 in R09, still open.
      - global route overflow (22,112 in R06, 4,279 in R09)
 
+Third review: node store and band crossings
+-------------------------------------------
+
+Run R16's route showed that the middle band was too full to route, so the
+gain node store moved into the smoothed phasor RAM, and every signal between
+bands was made register to register. Both change the plan after RTL freeze,
+so the changed plan was reviewed before any RTL was written, by reading the
+requirements, the plan and the existing RTL as a source of facts, without
+simulation. The plan was then corrected as given in the fix column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - The smoothed RAM's port 1 pins land on three sides in R270: ``dout1``,
+       ``clk1`` and ``addr1[0]`` face gap 1, ``addr1[7:4]`` gap 0, and
+       ``addr1[3:1]`` and ``csb1`` the south core edge, where no driver can
+       stand within 10 um. Gap 1 gains 16 to 20 nets.
+     - serious
+     - Both phasor RAMs line up with their rows of line macros, so the outer
+       bands run past them and hold the port 1 drivers and tie cells. Nodes
+       are 15 bits, read from ``dout1[14:0]`` alone at ``HARMONICS`` up to
+       2, and captured by 15 flops in a gap 1 window beside the pins.
+     - floorplan check and the pin-side report; global-route worst cut at
+       most 70% in gap 1; sign-off slew on ``addr1``
+   * - R3-2
+     - With about 65,000 um2 gone, utilization in the frozen outline falls
+       to about 38%, and the floorplan check holds 48% within 1%.
+     - serious
+     - The outline stays as frozen; the 48% rule sized it at RTL freeze.
+       The floorplan check holds the frozen outline and reports the
+       utilization, which the plan states.
+     - floorplan check on the new netlist
+   * - R3-3
+     - A restart walk holds port 0 for 256 cycles while a node is pending;
+       the next node overwrites it and ``pair_done`` comes late.
+     - moderate
+     - A restart or zone-width walk leaves the node words deselected, and a
+       pending node is written in those cycles (at most 8 cycles of wait).
+     - bench assertion on the pending node; restart runs against the model
+   * - R3-4
+     - Sets can share a word, and nothing in the plan kept port 0 and port 1
+       off one word in the same cycle.
+     - moderate
+     - The margin (more than ``W + 60`` cycles) is stated, and a bench
+       assertion checks the rule.
+     - bench assertion on ``u_smooth_ram``
+   * - R3-5
+     - The row-start read must reach ``addr1`` a cycle earlier; for row
+       ``H-2`` its decision is combinational from the input register.
+     - moderate
+     - Between rows port 1 holds the next row's zone 0 address, with the set
+       from a register, so ``D`` stays 9.
+     - ``test=cases`` and ``test=workload`` against the model
+   * - R3-6
+     - Synthesis merges the two slots' band copies, which are loaded alike,
+       so one copy would drive both outer bands.
+     - moderate
+     - The copies are kept apart, and a check after synthesis finds each
+       crossing net's driver and loads in their bands.
+     - crossing check on the synthesized netlist
+   * - R3-7
+     - Stale figures: the row write is at ``+9`` with the band stage, the
+       smoothed RAM is busy 13 of 16 cycles, 15 SRAM clock pins are used,
+       and the crossing rule needs its exceptions.
+     - minor
+     - The figures and the exceptions are corrected in the plan.
+     - bench assertion that a slot writes an address after its read
+   * - R3-8
+     - The half-cycle ``dout1`` budget is about 4.3 ns, and the new
+       ``wmask0`` and ``addr1`` paths need hold buffers.
+     - minor
+     - Capture flops beside the pins; hold buffers count in the 6% and 8%
+       budgets.
+     - sign-off hold at ff in both modes; clock check's hold-buffer share
+
 Status on the routed design
 ---------------------------
 
