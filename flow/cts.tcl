@@ -392,8 +392,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
 
 # LEGALIZE
-# The reach is widened as in placement, for the crowded pin end of the south band
-detailed_placement -max_displacement {600 600}
+detailed_placement -max_displacement [list $legal_reach $legal_reach]
 check_placement -verbose
 estimate_parasitics -placement
 

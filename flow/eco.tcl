@@ -77,11 +77,7 @@ if {!$resume} {
   step_done snapshot
 
   # REPAIR
-  set_routing_layers -signal met1-met4 -clock met2-met4
-  set_global_routing_layer_adjustment met1 0.20
-  set_global_routing_layer_adjustment met2 0.20
-  set_global_routing_layer_adjustment met3 0.0
-  set_global_routing_layer_adjustment met4 0.0
+  set_routing_resources
   remove_fillers
 
   # Nets that repair changes are estimated from placement, and the others
@@ -126,7 +122,7 @@ if {!$resume} {
   }
   puts "ECO $added cells added, $resized resized, [llength $locked] locked"
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement -max_displacement {600 600}
+  detailed_placement -max_displacement [list $legal_reach $legal_reach]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

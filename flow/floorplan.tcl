@@ -195,13 +195,15 @@ if {$middle_height < 8 * $row_height} {
 }
 
 # PHASOR COLUMN
-# The phasor RAMs stand turned by 90 degrees, 397.5 um wide, one against the
-# north and one against the south core edge, and the opening between them
-# meets the middle band. Their port 0 then lies along the west edge, in the
-# half nearer the opening. u_raw_ram is MXR90 and u_smooth_ram R270.
+# The phasor RAMs stand turned by 90 degrees, 397.5 um wide, and the opening
+# between them meets the middle band. Their port 0 then lies along the west
+# edge, in the half nearer the opening. u_raw_ram is MXR90 and u_smooth_ram
+# R270. Each lines up with its row of line macros, so that the outer bands
+# run past it: port 1's controls lie on the outer edge, where the node reads
+# of u_smooth_ram and the tie cells of u_raw_ram need rows beside the pins.
 set phasor_column_width $phasor_height
-set smooth_y $core_y0
-set raw_y [expr {$core_y0 + floor(($core_height - $phasor_width) / $row_height + 1e-6) * $row_height}]
+set smooth_y $south_row_y
+set raw_y [expr {$core_y0 + floor(($north_row_y + $line_height - $phasor_width - $core_y0) / $row_height + 1e-6) * $row_height}]
 set opening_low [expr {$smooth_y + $phasor_width}]
 set opening_high $raw_y
 
@@ -349,7 +351,7 @@ foreach name [array names macro] {
     set spans {}
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
-      if {[regexp {^d(in|out)0\[} [[$iterm getMTerm] getName]]} continue
+      if {[regexp {^d(in|out)[01]\[} [[$iterm getMTerm] getName]]} continue
       set pin [$iterm getBBox]
       if {$side eq "west" && [$pin xMin] - [$box xMin] > [dbu 1.0]} continue
       if {$side eq "east" && [$box xMax] - [$pin xMax] > [dbu 1.0]} continue
@@ -420,6 +422,45 @@ foreach gap {0 1 2 3 4} {
   }
 }
 
+# OUTER-EDGE PINS OF THE PHASOR RAMS
+# Connected pins on the outer edge of a phasor RAM, grouped like the windows,
+# each group widened by 10 um. The outer band opens only there.
+proc outer_pin_spans {inst edge} {
+  set box [$inst getBBox]
+  set spans {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+    set pin [$iterm getBBox]
+    if {$edge eq "north" && [$box yMax] - [$pin yMax] > [dbu 1.0]} continue
+    if {$edge eq "south" && [$pin yMin] - [$box yMin] > [dbu 1.0]} continue
+    lappend spans [list [um [$pin xMin]] [um [$pin xMax]]]
+  }
+  set groups {}
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span low high
+    if {[llength $groups] && $low - [lindex $groups end 1] < 20.0} {
+      lset groups end 1 [expr {max($high, [lindex $groups end 1])}]
+    } else {
+      lappend groups [list $low $high]
+    }
+  }
+  # Rows this close to the core edge reach a met5 strap only through the met4
+  # pair of a gap, so each span runs on to the nearer gap
+  global gap_starts gap_ends
+  set x0 [um [$box xMin]]
+  set x1 [um [$box xMax]]
+  set spans {}
+  foreach group $groups {
+    lassign $group low high
+    if {$low - $x0 < $x1 - $high} {
+      lappend spans [list [lindex $gap_starts 0] [expr {$high + 10.0}]]
+    } else {
+      lappend spans [list [expr {$low - 10.0}] [lindex $gap_ends 1]]
+    }
+  }
+  return $spans
+}
+
 # NORTH BAND
 # The north band is blocked except from the gap west of each line macro to
 # 10 um past the connected pins on its top edge, where their inverters of
@@ -445,6 +486,10 @@ foreach byte {0 1 2} {
     lappend openings [list $gap_start [expr {$x1 + 10.0}]]
     puts [format "FLOORPLAN window u_line_a_b%d  north side, x %.1f to %.1f" $byte $gap_start [expr {$x1 + 10}]]
   }
+}
+foreach span [outer_pin_spans $macro(u_raw_ram) north] {
+  lappend openings $span
+  puts [format "FLOORPLAN window u_raw_ram    north side, x %.1f to %.1f" {*}$span]
 }
 set x $core_x0
 foreach span [concat [lsort -real -index 0 $openings] [list [list $core_x1 $core_x1]]] {
@@ -533,6 +578,10 @@ foreach byte {0 1 2} {
   if {$x1 > $x0} {
     lappend south_openings [list [lindex $gap_starts [expr {$byte + 1}]] [expr {$x1 + 10.0}]]
   }
+}
+
+foreach span [outer_pin_spans $macro(u_smooth_ram) south] {
+  lappend south_openings $span
 }
 
 set driver_area [expr {7.36 * $row_height + 1.38 * $row_height}]

@@ -9,15 +9,7 @@ set ::flow_scan_en_free 1
 read_sdc flow/flc_func.sdc
 
 # GLOBAL ROUTE
-# Signals stay on met1 to met4; the clock keeps off the two lowest layers
-set_routing_layers -signal met1-met4 -clock met3-met4
-# The south band has three route-cell rows, and with 45% of met1 held back
-# the router ran some 50 nets straight over the macros instead of along it
-# to a gap (run R12). met3 and met4 are held back not at all.
-set_global_routing_layer_adjustment met1 0.20
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3 0.0
-set_global_routing_layer_adjustment met4 0.0
+set_routing_resources
 global_route -allow_congestion -verbose -congestion_iterations 100 -congestion_report_file $build/groute_congestion.rpt
 
 # GAP USAGE

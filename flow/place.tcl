@@ -597,14 +597,14 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 
 # Global placement leaves some predrivers, wire buffers and reset
-# synchronizers over the macros or in blocked gap windows. Legalization moves
-# them up to 390 um with this reach and up to 480 um with the default one.
+# synchronizers over the macros or in blocked gap windows, which legalization
+# moved up to 390 um in run R15.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement -max_displacement {600 600}
+detailed_placement -max_displacement [list $legal_reach $legal_reach]
 
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-detailed_placement -max_displacement {600 600}
+detailed_placement -max_displacement [list $legal_reach $legal_reach]
 optimize_mirroring
 check_placement -verbose
 global_connect

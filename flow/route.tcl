@@ -11,14 +11,7 @@ source flow/flc_func.sdc
 # GLOBAL ROUTE
 # Clocks may use met2, because the south band's branches cross the lower
 # macro row in the gaps, where met4 alone left them overflowing (run R14).
-set_routing_layers -signal met1-met4 -clock met2-met4
-# The south band has three route-cell rows, and with 45% of met1 held back
-# the router ran some 50 nets straight over the macros instead of along it
-# to a gap (run R12). met3 and met4 are held back not at all.
-set_global_routing_layer_adjustment met1 0.20
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3 0.0
-set_global_routing_layer_adjustment met4 0.0
+set_routing_resources
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # A first pass may be taken to the end with overflow and a setup miss, when
@@ -58,7 +51,7 @@ if {!$dirty} {
     if {$round == 1} { repair_design }
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-    detailed_placement -max_displacement {600 600}
+    detailed_placement -max_displacement [list $legal_reach $legal_reach]
     global_route -end_incremental -allow_congestion -congestion_iterations 5
     estimate_parasitics -global_routing
     set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]

@@ -18,14 +18,16 @@ except ImportError:
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # TARGETS
-UTILIZATION = 0.48
-UTILIZATION_TOLERANCE = 0.01
+# The outline was sized at RTL freeze for 48% and stays; a later netlist may
+# come in under that, never over
+UTILIZATION_MAX = 0.49
+DIE_UM = (1916.92, 1198.075)
 ASPECT = (16, 10)
 MARGIN_UM = {"west": 24.0, "east": 24.0, "north": 15.0, "south": 15.0}
 SITE_UM = {"west": 0.46, "east": 0.46, "north": 2.72, "south": 2.72}
 GAPS = 5
 GAP_BLOCKED = 0.5
-BAND_DENSITY = (0.55, 0.75)
+BAND_DENSITY = (0.55, 0.65)
 TOP_SIGNAL_LAYER = "met4"
 SUPPLY_LAYERS = ("met4", "met5")
 CHAINS = {"pix_clk": 7, "hclk": 1}
@@ -37,7 +39,7 @@ EAST_PINS = ["pix_out_valid", "pix_out_sof", "pix_out_sol"] + \
     [f"pix_out_data[{bit}]" for bit in range(23, -1, -1)]
 
 # The phasor RAMs stand turned, port 0 along their west edge and nearer the
-# middle band, and they rest on the north and south core edges
+# middle band, and they line up with the outer edges of their line macro rows
 MACROS = {
     "u_raw_ram": ("north", "MXR90"),
     "u_smooth_ram": ("south", "R270"),
@@ -71,6 +73,9 @@ class Checker:
     # OUTLINE
     def check_outline(self):
         width, height = self.die.dx(), self.die.dy()
+        if (round(self.um(width), 3), round(self.um(height), 3)) != DIE_UM:
+            self.fail("outline", f"die {self.um(width)} x {self.um(height)} um, frozen at "
+                      f"{DIE_UM[0]} x {DIE_UM[1]} um")
         if width * ASPECT[1] != height * ASPECT[0]:
             self.fail("outline", f"die {self.um(width)} x {self.um(height)} um is "
                       f"{width / height:.6f} wide for tall, not exactly 1.6")
@@ -112,9 +117,9 @@ class Checker:
                          for inst in self.macros)
         utilization = area / (core_area - macro_area)
         self.utilization = utilization
-        if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        if utilization > UTILIZATION_MAX:
             self.fail("utilization", f"starting utilization {100 * utilization:.2f}%, "
-                      f"target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%")
+                      f"over the {100 * UTILIZATION_MAX:.0f}% that the frozen outline holds")
 
     # MACROS
     def find_macro(self, key):
@@ -161,12 +166,12 @@ class Checker:
         order = ["u_raw_ram", "u_line_a_b0", "u_line_a_b1", "u_line_a_b2"]
         if sorted(order, key=centre) != order:
             self.fail("macros", "columns are not phasor RAMs, byte 0, 1, 2 from west to east")
-        # flush within one row, because the RAM height is no whole number of rows
+        # in line within one row, because the RAM height is no whole number of rows
         row = round(SITE_UM["north"] * self.dbu)
-        if not 0 <= self.core.yMax() - placed["u_raw_ram"].getBBox().yMax() < row:
-            self.fail("macros", "u_raw_ram is not flush with the north core edge")
-        if not 0 <= placed["u_smooth_ram"].getBBox().yMin() - self.core.yMin() < row:
-            self.fail("macros", "u_smooth_ram is not flush with the south core edge")
+        if not 0 <= placed["u_line_a_b0"].getBBox().yMax() - placed["u_raw_ram"].getBBox().yMax() < row:
+            self.fail("macros", "u_raw_ram is not in line with the top of slot A")
+        if placed["u_smooth_ram"].getBBox().yMin() != placed["u_line_b_b0"].getBBox().yMin():
+            self.fail("macros", "u_smooth_ram is not in line with the bottom of slot B")
 
     # KEEP-OUTS
     def blocked_area(self, x0, y0, x1, y1, macros=False):
@@ -285,8 +290,9 @@ class Checker:
 
     # BANDS
     def check_bands(self):
-        # The line macros set the bands, and the phasor RAMs reach into the
-        # outer ones, so their area is left out of each band's free rows.
+        # The line macros set the bands. A band's figure is the area of the
+        # cells whose centre lies in it over the area of the placement rows
+        # that it holds, the same figure as the placement report.
         north, south = self.rows()
         north = [inst for inst in north if "u_line_" in plain(inst.getName())]
         south = [inst for inst in south if "u_line_" in plain(inst.getName())]
@@ -316,8 +322,8 @@ class Checker:
             if high - low <= 0:
                 self.fail("bands", f"{name} band has no height")
                 continue
-            x0, x1 = self.core.xMin(), self.core.xMax()
-            free = (x1 - x0) * (high - low) - self.blocked_area(x0, low, x1, high, macros=True)
+            free = sum(row.getBBox().dx() * row.getBBox().dy() for row in self.block.getRows()
+                       if low <= (row.getBBox().yMin() + row.getBBox().yMax()) / 2 < high)
             if free <= 0:
                 if cell_area[name]:
                     self.fail("bands", f"{name} band is blocked but holds cells")
