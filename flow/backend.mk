@@ -59,4 +59,5 @@ $(B)/final.odb: $(B)/finish.sha
 
 # One session per corner, so that no view mixes the corners
 $(B)/$(TOP)_%.lib: $(B)/views.sha
-	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/views_$*.log | (grep -E '^VIEWS|ERROR|Error' || true)
+	VIEW_CORNER=$* VIEW_DIR=$(B) VIEW_SPEF=$(B)/final_$*.spef VIEW_SDC=flow/flc_func.sdc \
+	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/views_$*.log | (grep -E '^VIEWS|ERROR|Error' || true)

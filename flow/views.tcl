@@ -6,8 +6,12 @@ set_thread_count $::env(NUM_THREADS)
 # With both corners loaded, the fast view gets the slow clock-to-output and
 # hides hold misses at the parent.
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-foreach lib [lsort [glob $build/views/*.lib]] {
-  read_liberty $lib
+
+# The SRAMs come with a typical view only, which stands in at every corner.
+# It is read from the kit, so that a build folder written by the ECO serves as
+# well. The run-time copies differ only in the pin transition limit.
+foreach view {sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
+  read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/${view}_TT_1p8V_25C.lib
 }
 read_db $build/final.odb
 set design [[ord::get_db_block] getName]
@@ -18,12 +22,14 @@ set design [[ord::get_db_block] getName]
 rename set_driving_cell set_driving_cell_in_sdc
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-source flow/flc_func.sdc
+foreach sdc $::env(VIEW_SDC) {
+  source $sdc
+}
 rename set_driving_cell {}
 rename set_driving_cell_in_sdc set_driving_cell
-write_sdc $build/${design}_$corner.sdc
-read_spef $build/final_$corner.spef
+write_sdc $::env(VIEW_DIR)/${design}_$corner.sdc
+read_spef $::env(VIEW_SPEF)
 
 # TIMING MODEL
-write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
-puts "VIEWS $build/${design}_$corner.lib written"
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEW_DIR)/${design}_$corner.lib
+puts "VIEWS $::env(VIEW_DIR)/${design}_$corner.lib written"
