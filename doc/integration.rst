@@ -1,0 +1,339 @@
+Petrel-FLC integration notes
+============================
+
+``flc`` is delivered as a hardened block: one flat level in sky130hd, 1,916.92
+x 1,198.075 um, with eight SRAM macros inside. Signals are routed on met1 to
+met4 and the supplies are met5 straps across the whole block. The pixel input
+enters on the west edge, the pixel output leaves on the east edge, and the
+AHB-Lite slave, the interrupt and the scan ports sit on the south edge. The north
+edge has no pins. What each port does is specified in the interface document
+(``doc/interface.rst``) and the behaviour in the specification
+(``doc/plan.rst``).
+
+The block is not signed off. The figures below come from run R16, the routed
+database of ``make signoff`` at commit a6deffd, unless another run is named.
+Open misses are listed at the end and will be updated with the next full run.
+
+Two revisions are delivered with the same footprint. Engineering samples use
+rev A. Rev B is a timing ECO on rev A's routed database for the qualification
+margins (see Rev A and rev B below).
+
+Outline and layers
+------------------
+
+=====================  ==================================================
+item                   value
+=====================  ==================================================
+die                    1,916.92 x 1,198.075 um, origin at the lower left
+core                   1,868.52 x 1,164.16 um from (24.38, 16.32) um
+signal routing         met1 to met4
+supply pins            met5 straps, ``vccd1`` and ``vssd1``
+abstract obstructions  nwell, pwell, li1 and met1 to met5 over the whole
+                       outline
+=====================  ==================================================
+
+The parent must not route over the block on any layer. It reaches the block
+only at the signal pins on the die edge and at the ends of the met5 straps.
+
+Pins
+----
+
+Every signal pin is a 0.3 x 1.0 um shape that touches the die edge. The
+positions are the lower left corners of the pin shapes in the R16 database.
+Pins are frozen for rev B.
+
+=====  =====  =====  ======================  ==================================  =======================================
+edge   pins   layer  order                   first pin                           last pin
+=====  =====  =====  ======================  ==================================  =======================================
+west   29     met3   north to south, 2.72    ``pix_clk`` at y = 635.31 um        ``pix_in_data[0]`` at y = 559.15 um
+                     um pitch
+east   27     met3   north to south, 2.72    ``pix_out_valid`` at y = 638.03 um  ``pix_out_data[0]`` at y = 567.31 um
+                     um pitch
+south  107    met2   west to east, 13.34     ``hclk`` at x = 449.50 um           ``scan_out[0]`` at x = 1,863.54 um
+                     um pitch
+north  0
+=====  =====  =====  ======================  ==================================  =======================================
+
+The west edge runs ``pix_clk``, ``pix_rst_n``, ``pix_in_valid``,
+``pix_in_sof``, ``pix_in_sol``, then ``pix_in_data`` from bit 23 down to bit 0.
+The east edge runs ``pix_out_valid``, ``pix_out_sof``, ``pix_out_sol``, then
+``pix_out_data`` from bit 23 down to bit 0, so that the neighbours on both sides
+abut in the same order. The south edge runs ``hclk``, ``hresetn``, ``hsel``,
+``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hready``,
+``hwdata[31:0]``, ``hrdata[31:0]``, ``hreadyout``, ``hresp``, ``irq``,
+``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]``, each bus from
+its top bit down.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets are the largest delay outside the block, counted from the mean
+clock arrival at the block's registers. Every ``-min`` delay is 0. The budgets
+assume a ``sky130_fd_sc_hd__buf_4`` driving every input and 10 fF on every
+port.
+
+=========================================================  ===  ==========  =======================  ===========
+ports                                                      dir  edge        clock                    budget (ns)
+=========================================================  ===  ==========  =======================  ===========
+``pix_in_valid``, ``pix_in_sof``, ``pix_in_sol``,          in   west        ``pix_clk``              4.7
+``pix_in_data[23:0]``
+``pix_out_valid``, ``pix_out_sof``, ``pix_out_sol``,       out  east        ``pix_clk``              5.3
+``pix_out_data[23:0]``
+``hresetn`` (release), ``hsel``, ``haddr``, ``htrans``,    in   south       ``hclk``                 11.0
+``hwrite``, ``hsize``, ``hready``, ``hwdata``
+``hrdata``, ``hreadyout``, ``hresp``, ``irq``              out  south       ``hclk``                 10.0
+``scan_in[6:0]``                                           in   south       ``pix_clk``              4.0
+``scan_out[6:0]``                                          out  south       ``pix_clk``              4.0
+``scan_in[7]``                                             in   south       ``hclk``                 4.0
+``scan_out[7]``                                            out  south       ``hclk``                 4.0
+``scan_en``                                                in   south       both                     4.0
+``pix_rst_n``                                              in   west        asynchronous             see Resets
+``test_mode``                                              in   south       static                   none
+=========================================================  ===  ==========  =======================  ===========
+
+The hand-off SDC refers each budget to the clock pin of one register near the
+mean arrival, chosen at ss: ``u_gain.band[16]_reg/CLK`` for ``pix_clk`` and
+``cfg_regs[26]_reg/CLK`` for ``hclk`` in the R16 database. At the parent these
+names need the block's instance path. In R16, the registers on port paths lie
+within 0.295 ns (``pix_clk``) and 0.087 ns (``hclk``) of the mean at ss,
+against sign-off limits of 0.5 and 0.6 ns, and the worst output setup slack at
+ss was +0.218 ns (``hrdata[1]``).
+
+Some inputs are heavy. In the ss view of R16 the input capacitance reaches
+0.337 pF (``scan_in[5]``), 0.296 pF (``pix_rst_n``) and 0.227 pF
+(``test_mode``), so their drivers at the parent must be sized for that.
+
+Clocks
+------
+
+=============  ==========  =================  ==============  ======================================  ===========================
+clock          port        ``func``           ``shift``       relation                                insertion at ss, min / max
+=============  ==========  =================  ==============  ======================================  ===========================
+``pix_clk``    west        13.333 ns, 75 MHz  40 ns, 25 MHz   asynchronous to ``hclk`` in ``func``    2.833 / 3.675 ns
+``hclk``       south       20.0 ns, 50 MHz    40 ns, 25 MHz   asynchronous to ``pix_clk`` in          1.795 / 1.929 ns
+                                                              ``func``
+=============  ==========  =================  ==============  ======================================  ===========================
+
+The block needs no phase relation between ``pix_clk`` and ``hclk`` in
+functional operation. Both crossings inside are four-phase handshakes with
+held data and two-stage synchronizers, and each reset enters the other domain
+through its own synchronizer. The constraints bound those paths with
+``set_max_delay -ignore_clock_latency`` (10 ns for the handshakes, 15 ns into
+the reset synchronizers, including the port delay) and no hold check.
+
+In ``shift`` both clocks come from the tester at 25 MHz and are timed as two
+clocks of the same period and phase. Setup uncertainty is 3% of each period
+(0.40, 0.60 and 1.20 ns). Hold uncertainty is 40 ps in rev A and 60 ps in
+rev B.
+
+The insertion figures are the minimum and maximum clock tree paths of R16's
+Liberty views. At tt they are 1.611 / 2.024 ns (``pix_clk``) and 1.038 / 1.130
+ns (``hclk``), and at ff 1.038 / 1.298 ns and 0.682 / 0.748 ns. A parent that
+balances its own registers against the block must take them from the views of
+the revision it builds, since the tree misses its own targets in R16 (see Open
+misses).
+
+Resets
+------
+
+=============  ======  ====================  ==================================  ===========  ==========================================
+reset          active  assertion             release                             minimum low  outputs while low
+=============  ======  ====================  ==================================  ===========  ==========================================
+``pix_rst_n``  low     asynchronous          through a two-stage synchronizer    60 ns        every pixel output 0
+                                             in each domain
+``hresetn``    low     asynchronous          in step with ``hclk``, timed as an  60 ns        ``hreadyout`` 1, ``hresp``, ``hrdata``
+                                             AHB input (11 ns)                                and ``irq`` 0
+=============  ======  ====================  ==================================  ===========  ==========================================
+
+60 ns is three ``hclk`` and four ``pix_clk`` cycles in ``func``. Each reset can be
+applied alone, in any order, or with the other. ``hresetn`` is not
+synchronized again inside the block, so the AHB slave leaves reset in the same
+``hclk`` cycle as the bus and answers a transfer in the first cycle after the
+release. After ``pix_rst_n`` the phasor RAMs are cleared by a walk of 256
+``pix_clk`` cycles, and pixels are dropped until the pixel domain holds a
+configuration and the walk is done. The specification gives what each reset
+clears and how the other domain sees it.
+
+In ``test_mode`` the reset synchronizers are bypassed and the tester drives
+both resets from the pins. In ``shift`` both are held released, and
+``pix_rst_n`` then has the 11 ns budget of ``hresetn``.
+
+Supplies and IR drop
+--------------------
+
+``vccd1`` (power) and ``vssd1`` (ground) are horizontal met5 straps, 3.2 um
+wide, that run the full width of the block. The straps of each net repeat
+every 54.4 um, and a ``vccd1`` strap lies 6.4 um above every ``vssd1`` strap
+but the northmost. The
+abstract has 21 full-width ``vccd1`` straps and 22 full-width ``vssd1``
+straps, and every one of them reaches both the west and the east edge. The
+parent feeds them at their west and east ends. Inside, they meet met4 straps in
+the logic bands, met1 followpins and the SRAM rings. The SRAMs use the same
+two supplies.
+
+The block's share of the IR-drop budget is 2% static on each rail, measured
+from the strap ends. The parent's own drop up to the strap ends adds to it, so
+the chip budget must leave 2% of each rail to the block. R16 measured 0.047% on
+``vccd1`` and 0.155% on ``vssd1`` (2.8 mV), static, fed at the met5 pin
+shapes, at 74.22 mW on the testbench's sustained workload at tt. That is about
+41 mA from 1.8 V. Both figures are estimates, because 49.89 mW of the power is
+in the SRAMs (see below).
+
+Scan
+----
+
+Every flop is a scan flop on one of eight chains, stitched by placement. Chain
+``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
+
+=====  ================  =================  ===========  ==========
+chain  input             output             clock        flops, R16
+=====  ================  =================  ===========  ==========
+0      ``scan_in[0]``    ``scan_out[0]``    ``pix_clk``  643
+1      ``scan_in[1]``    ``scan_out[1]``    ``pix_clk``  643
+2      ``scan_in[2]``    ``scan_out[2]``    ``pix_clk``  642
+3      ``scan_in[3]``    ``scan_out[3]``    ``pix_clk``  642
+4      ``scan_in[4]``    ``scan_out[4]``    ``pix_clk``  642
+5      ``scan_in[5]``    ``scan_out[5]``    ``pix_clk``  642
+6      ``scan_in[6]``    ``scan_out[6]``    ``pix_clk``  642
+7      ``scan_in[7]``    ``scan_out[7]``    ``hclk``     163
+=====  ================  =================  ===========  ==========
+
+The R16 database holds 4,659 flops, and the stitcher writes the order to
+``scan_chains.txt`` beside the database. The gain node store moves into the
+smoothed phasor RAM after R16 (specification, Node store), which removes 1,536
+flops, so these lengths will change with the next run.
+
+Shift runs as follows:
+
+- Hold ``test_mode`` at 1 for the whole test. The reset synchronizers then pass
+  the pins through, and every clock gate passes the clock while ``scan_en`` is
+  high.
+- Hold ``hresetn`` and ``pix_rst_n`` at 1 (released).
+- Set ``scan_en`` to 1 and run both clocks at 25 MHz, in phase.
+- Shift 643 cycles to load or unload every chain, since the longest chains have
+  643 flops. The shorter chains take padding bits at the start of each load.
+- Drive ``scan_in`` and sample ``scan_out`` within the 4 ns budgets above.
+
+Only ``func`` and ``shift`` are constrained and signed off. Capture with
+``scan_en`` at 0 and ``test_mode`` at 1 was not timed. In R16 a shift
+simulation of the final netlist passed through all eight chains
+(``scripts/scan_shift_check.py``).
+
+SRAM figures are estimates
+--------------------------
+
+The kit's SRAM macros come with a typical view only (1.8 V, 25 C). Every figure
+that rests on that view is an estimate:
+
+- the SRAM arcs in all three Liberty views of the block, including the half-cycle
+  line-buffer reads, which use the typical view with a 10% cell-delay derate at
+  ss and ff,
+- the block's power (74.22 mW at tt in R16, 49.89 mW of it in the macros),
+- the IR-drop analysis, which counts 4 mW for each 1024x8 macro and 3 mW for
+  each 256x32 macro, and the IR figures above.
+
+Rev A and rev B
+---------------
+
+Rev B keeps the clock tree, macros, pins, power grid and outline of rev A. It
+adds, resizes or swaps cells and moves at most 3% of the instances. It adds no
+flop, so the chains keep their flops, and it is proved equivalent to rev A's
+netlist. Setup WNS and TNS stay at zero in every mode. The LEF is therefore
+the same for both, and the parent can exchange the netlist, GDS, SPEF and
+Liberty of one revision for the other without touching its floorplan.
+
+===========================  =======  =======
+target                       rev A    rev B
+===========================  =======  =======
+hold uncertainty             40 ps    60 ps
+max transition, data nets    1.5 ns   1.0 ns
+max transition, clock nets   0.5 ns   0.5 ns
+hold buffers, of cell area   < 6%     < 8%
+===========================  =======  =======
+
+Every other target, including the port budgets, is the same for both. At the
+time of writing rev B's routed database has not been built, so none of its
+views exists yet.
+
+Building the views
+------------------
+
+``make handoff`` writes the views of every revision from its routed database
+into ``build/handoff/reva`` and ``build/handoff/revb``. The constraints of each
+mode are the SDC files that the revision's sign-off configuration lists for
+that mode.
+
+=======================  ==========================  ==========================================
+variable                 default                     meaning
+=======================  ==========================  ==========================================
+``REVISIONS``            ``reva revb``               revisions to build
+``HANDOFF_DIR``          ``build/handoff``           output folder
+``HANDOFF_SOURCE_reva``  ``build/flc``               routed build folder of rev A, with
+                                                     ``final.odb``, ``final.gds`` and ``final.v``
+``HANDOFF_SOURCE_revb``  ``build/flc_revb``          the same for rev B
+``HANDOFF_CONFIG_reva``  ``signoff/flc.toml``        sign-off configuration of rev A, whose
+                                                     ``[[mode]]`` tables give the SDC
+``HANDOFF_CONFIG_revb``  ``signoff/flc_revb.toml``   the same for rev B
+=======================  ==========================  ==========================================
+
+=============================  ===============================================================
+file                           content
+=============================  ===============================================================
+``flc.gds``                    layout with the SRAM and cell layouts merged
+``flc.v``                      routed netlist without physical-only cells
+``flc.lef``                    abstract: pins, supply straps, obstructions
+``flc_<corner>.spef``          parasitics at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+``flc_<corner>.lib``           timing model at that corner
+``flc_func.sdc``,              constraints of each mode with the clock tree built, every
+``flc_shift.sdc``              reference resolved
+``flc_<corner>.sdc``           the ``func`` constraints each timing model was written from
+``flc.sha256``                 checksums of the views
+=============================  ===============================================================
+
+Each Liberty view is written in an OpenROAD session with only its corner
+loaded, because with several corners the fast view gets the slow
+clock-to-output. Its constraints leave out ``set_driving_cell``, which
+``write_timing_model`` would count into every arc. The timing models describe
+``func`` only. ``write_timing_model`` lists ``vccd1`` and ``vssd1`` as inputs
+without arcs, and the SDC derates name the SRAM cells under the kit's library
+names.
+
+The target fails when any view is missing or empty. It then reads the LEF back
+and checks the pins of each edge and their order against the interface, the
+supply straps at both ends, and obstructions over the core and every macro on
+li1 to met4, and checks that each Liberty view has exactly the abstract's
+signal pins. A copy with two west pins swapped and a copy without obstructions
+must fail that check on every run.
+
+On the R16 database, rev A's views took 1.5 minutes at four threads. The check
+read 29 pins on the west edge, 27 on the east edge, 107 on the south edge and
+none on the north edge, each in the interface's order. Rev B's rules have so far
+run only on a copy of the R16 database with rev A's configuration.
+
+Open misses
+-----------
+
+These are the open items of ``signoff/pending`` from run R16. They will be
+updated with the next full run.
+
+===============  =====================================================================================
+item             R16 figure
+===============  =====================================================================================
+setup            WNS -2.803 ns at ss in ``func``, 251 of 9,705 endpoints (slot A address counter in the
+                 north band); hold +0.057 ns at ff and ``shift`` mode met
+routing          detailed route stopped after 6 rounds and 3 ECO rounds with 7,779 router violations
+                 and 1,803 shorts, on a global route that overflowed by 223
+DRC              2,338 violations in the GDS (m1.2 1,182, m2.2 448, m4.1 302, m4.2 187)
+LVS              200 shorts, ``vccd1`` in 75 pieces, 331 wires touching the macros' inner metal
+antennas         181 nets (worst ratio 4,504 on met3)
+slew and load    367 pins over the 1.5 ns slew limit at ss (worst 5.834 ns) and 93 over their
+                 capacitance limit
+SRAM pin slew    the 136 SRAM address and mask pins reach 0.248 ns at ss against the 31 ps planned
+clock tree       49 of 4,659 clock pins over 150 ps at tt (worst 241 ps); ``pix_clk`` skew 0.842 ns
+                 and insertion 3.818 ns at ss (limits 0.7 and 3.5 ns)
+rev B            not built
+===============  =====================================================================================
+
+The GDS, LEF and views of R16 serve floorplanning and early timing at the
+parent. They are not fit for tape-out while the routing, DRC and LVS items
+stand.

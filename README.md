@@ -93,10 +93,11 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make model` | the reference model's own checks and the full-size 1080p60 run (many minutes) |
 | `make cases` | regenerates the vector cases in `tests/cases` from the model |
 | `make place`, `make groute` | flow stages; each writes `build/flc/<stage>.odb` and reruns only when its inputs' content changes |
-| `make cts route eco finish views` | later stages: clock tree, routing, the ECO round on extracted parasitics, GDS and hand-off views |
+| `make cts route eco finish views` | later stages: clock tree, routing, the ECO round on extracted parasitics, GDS and the ss and ff timing views in `build/flc` |
 | `ROUTE_ALLOW_OVERFLOW=1` | lets routing go on to detailed routing with global-route overflow or a setup miss, keeping every repair; the passes R15 to R17 took |
 | `ROUTE_ITERATIONS=N`, `ECO_ROUTE_ITERATIONS=N` | bound the detailed-route rounds of routing and of the ECO round |
 | `ROUTE_DIRTY=1` | a quick pass that skips the repairs at global route and antenna repair |
+| `make handoff` | GDS, LEF, netlist, SPEF and Liberty at ss, tt and ff, and the SDC of each mode, for rev A and rev B from their routed databases into `build/handoff/` (`REVISIONS`, `HANDOFF_SOURCE_<rev>` and `HANDOFF_CONFIG_<rev>` choose them); see `doc/integration.rst` |
 | `make check-clocks` | skew and insertion of each clock and the hold-buffer share on the final database, with two broken copies that must fail |
 | `make four-state` | a four-state Icarus run of the synthesized netlist in which no control output may be unknown after reset, and its bad-input case (Icarus 13 cannot read the NCO's table parameter, so the run uses the netlist rather than the RTL) |
 | `make signoff` | every stage to GDS, the views, the own checks (floorplan, four-state, clock tree, scan shift through the final netlist) and the whole sign-off run into `build/signoff/full`; every check runs whatever the one before it found, and `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
@@ -120,5 +121,5 @@ stage again.
 | `flow/` | constraints by mode and one Tcl script per flow stage |
 | `scripts/` | own checks: floorplan and scan targets, clock tree and hold buffers, scan shift simulation, four-state run; the layout picture and `band_demand.py`, an estimate of the south band's horizontal routing demand (not a check) |
 | `signoff/` | sign-off configuration, the locked limits, and `signoff/pending`, the one list of open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
