@@ -13,7 +13,7 @@ set design [[ord::get_db_block] getName]
 
 # CONSTRAINTS AS SIGNED OFF
 # The mode's SDC files with the tree built, written out with every reference
-# resolved, so that they read without the sign-off helpers
+# resolved, so that they read without the sign-off tool's sdc.tcl
 set ::clock_tree_built 1
 foreach sdc $::env(HANDOFF_SDC) {
   source $sdc
