@@ -28,7 +28,7 @@ proc leaf_root {net} {
 # clocks the SRAMs well ahead of the flops that feed them. Take the pins off
 # the net here and clock each at the depth of the register leaves once the
 # tree is in.
-# The 256x32 macros tie their unused port's clock low, which stays as it is.
+# u_raw_ram ties its unused port's clock low, which stays as it is.
 set sram_pins [list]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }

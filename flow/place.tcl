@@ -33,10 +33,14 @@ if {$count} {
 # SRAM ADDRESS AND MASK DRIVERS
 # These pins allow 40 ps of transition, which no driver in a band meets, so
 # each gets its own inverter of drive 16 beside the pin and an inverter ahead
-# of it that keeps the polarity. Hold delay goes ahead of the last inverter,
-# which is why it and its net are untouchable.
+# of it that keeps the polarity. Both stand fixed side by side, because a free
+# predriver moved towards the register and left the long wire on its own
+# output: the drive-16 inverter then saw 0.9 ns at its input and passed
+# 0.23 ns to the pin (run R16). Repair buffers the long net ahead of the
+# predriver, and hold delay goes there too, so both inverters and the nets
+# after the predriver are untouchable.
 set driver_cell [[ord::get_db] findMaster sky130_fd_sc_hd__inv_16]
-set predriver_cell [[ord::get_db] findMaster sky130_fd_sc_hd__inv_2]
+set predriver_cell [[ord::get_db] findMaster sky130_fd_sc_hd__inv_4]
 # Each inverter takes the nearest free sites on a row beside its pin, stepping
 # away from the macro edge along the row (side pins) or along the edge (edge
 # pins), so that it is legal where it stands and stays fixed.
@@ -122,7 +126,7 @@ foreach macro [$block getInsts] {
     if {$source eq "NULL" || [string match *conb* [[[$source getInst] getMaster] getName]]} continue
 
     set pin [$iterm getBBox]
-    set width [$driver_cell getWidth]
+    set width [expr {[$driver_cell getWidth] + [$predriver_cell getWidth]}]
     set height [$driver_cell getHeight]
     if {[$pin xMin] - [$box xMin] < $dbu} {
       set side west
@@ -159,18 +163,20 @@ foreach macro [$block getInsts] {
     [$driver findITerm A] connect $middle_net
     [$driver findITerm Y] connect $pin_net
     $iterm connect $pin_net
-    foreach inst [list $predriver $driver] {
+    # The drive-16 inverter takes the end nearer the pin
+    set driver_x [expr {$side eq "west" ? $x + [$predriver_cell getWidth] : $x}]
+    set predriver_x [expr {$side eq "west" ? $x : $x + [$driver_cell getWidth]}]
+    foreach {inst inst_x} [list $predriver $predriver_x $driver $driver_x] {
       $inst setOrient $orient
-      $inst setLocation [expr {int($x)}] [expr {int($y)}]
-      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {int($inst_x)}] [expr {int($y)}]
+      $inst setPlacementStatus FIRM
+      foreach {pin net} {VPWR vccd1 VPB vccd1 VGND vssd1 VNB vssd1} {
+        [$inst findITerm $pin] connect [$block findNet $net]
+      }
     }
-    $driver setPlacementStatus FIRM
     lappend taken [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
-    foreach {pin net} {VPWR vccd1 VPB vccd1 VGND vssd1 VNB vssd1} {
-      [$driver findITerm $pin] connect [$block findNet $net]
-    }
-    set_dont_touch [get_cells sram_pin_driver_$count]
-    set_dont_touch [get_nets sram_pin_driver_net_$count]
+    set_dont_touch [get_cells [list sram_pin_driver_$count sram_pin_predriver_$count]]
+    set_dont_touch [get_nets [list sram_pin_driver_net_$count sram_pin_predriver_net_$count]]
     lappend drivers [list $driver $iterm]
     incr count
   }
