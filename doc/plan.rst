@@ -497,9 +497,14 @@ The plan's array of four columns of macros in R0 and MX needs 1,845.7 um of
 macro width and five gaps of at least 18.7 um, 1,939 um in all, which only a
 die at 34.7% holds (runs R02 and R06). The west column therefore holds the two
 phasor RAMs turned by 90 degrees, 397.5 um wide and 479.78 um tall:
-``u_raw_ram`` in MXR90 at the north core edge and ``u_smooth_ram`` in R270 at
-the south edge. The opening between them (203 um) lines up with the middle
-band. Their port-0 data pins (``din0``, ``dout0``, ``clk0``, ``addr0[0]``) run
+``u_raw_ram`` in MXR90 with its top in line with slot A's, and
+``u_smooth_ram`` in R270 with its bottom in line with slot B's. The opening
+between them (167.6 um) lies inside the middle band. Until run R17 the two
+stood on the core edges, with a 203 um opening, but then the pins of port 1
+on their outer edges had no row beside them: ``u_raw_ram``'s tie cells stood
+up to 102 um away, and ``u_smooth_ram``'s node reads (``addr1[3:1]``,
+``csb1``) could have no driver near them. In line with the line macros, the
+outer bands run past both RAMs and open beside those pins. Their port-0 data pins (``din0``, ``dout0``, ``clk0``, ``addr0[0]``) run
 along the west gap, which carries nothing else, and ``addr0[7:1]``, ``csb0`` and
 ``web0`` face the opening. Columns 2 to 4 hold bytes 0 to 2 of the pair, slot A
 in the north row (MX) and slot B in the south row (R0), so the read data
@@ -580,14 +585,19 @@ met4   15%    The strap pairs take 4.8 um plus spacing in every 50 to
 =====  =====  ==========================================================
 
 These shares follow the figures that halved detailed routing on a smaller
-sky130hd block in the tool's closing notes (0.6, 0.45, 0.2 and 0.15), with
-met3 raised for the macro pins. Detailed route starts only at zero
+sky130hd block in the sign-off tool's closing notes ("sky130hd at size":
+0.6, 0.45, 0.2 and 0.15), with met3 raised for the macro pins. Detailed route starts only at zero
 overflow with setup nearly met.
 
 The SRAM address and mask pins allow 40 ps of transition in the kit's Liberty.
 Each is driven by an inverter of drive 16 placed within about 10 um of it, with
-a small inverter ahead of it to keep the polarity and any hold delay ahead of
-that; the other SRAM inputs keep the Liberty's 0.5 ns.
+an inverter of drive 4 fixed beside it to keep the polarity. The long wire from
+the register and any hold delay lie ahead of that pair, so the drive-16
+inverter sees a short, fast input. The other SRAM inputs keep the Liberty's
+0.5 ns. The SRAM LEFs carry no antenna figures, so the flow reads run-time
+copies that give every input pin a gate area of 0.06 um2, the value that the
+sign-off tool's closing notes give for these macros, and antenna repair then
+sees the nets into them.
 
 The power grid uses met1 followpins, met4 straps in the bands and met5 straps
 across the core, which cross the macros and meet their rings (met4 on the line
