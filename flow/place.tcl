@@ -37,8 +37,9 @@ if {$count} {
 # predriver moved towards the register and left the long wire on its own
 # output: the drive-16 inverter then saw 0.9 ns at its input and passed
 # 0.23 ns to the pin (run R16). Repair buffers the long net ahead of the
-# predriver, and hold delay goes there too, so both inverters and the nets
-# after the predriver are untouchable.
+# predriver, and hold delay goes there too, so the drive-16 inverter and the
+# nets after the predriver are untouchable. The predriver itself stays free,
+# or repair cannot buffer the net into it (RSZ-3006).
 set driver_cell [[ord::get_db] findMaster sky130_fd_sc_hd__inv_16]
 set predriver_cell [[ord::get_db] findMaster sky130_fd_sc_hd__inv_4]
 # Each inverter takes the nearest free sites on a row beside its pin, stepping
@@ -175,7 +176,7 @@ foreach macro [$block getInsts] {
       }
     }
     lappend taken [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
-    set_dont_touch [get_cells [list sram_pin_driver_$count sram_pin_predriver_$count]]
+    set_dont_touch [get_cells sram_pin_driver_$count]
     set_dont_touch [get_nets [list sram_pin_driver_net_$count sram_pin_predriver_net_$count]]
     lappend drivers [list $driver $iterm]
     incr count

@@ -41,11 +41,10 @@ puts "ROUTE global route: setup WNS at ss [format %.3f $setup_wns] ns"
 # 45 minutes. With five rounds and congestion allowed, both rounds took
 # 7 minutes on the R13 tree. Legalization moved some of the new buffers off
 # the macros by up to 443 um, which cost 6 ns, and the second round mends it.
-# The SRAM pin inverters are freed for the repair because repair_design must
-# buffer the long nets into them (RSZ-3006 otherwise); their own nets stay
-# untouchable.
+# The SRAM pin drivers are freed for the repair because repair_design must
+# buffer the long nets into them (RSZ-3006 otherwise).
 if {!$dirty} {
-  set sram_drivers [get_cells {sram_pin_driver_* sram_pin_predriver_*}]
+  set sram_drivers [get_cells sram_pin_driver_*]
   unset_dont_touch $sram_drivers
   foreach round {1 2} {
     global_route -start_incremental -allow_congestion -congestion_iterations 5
@@ -60,7 +59,7 @@ if {!$dirty} {
   }
   set_dont_touch $sram_drivers
   foreach cell $sram_drivers {
-    if {[get_property $cell ref_name] ni {sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__inv_4}} {
+    if {[get_property $cell ref_name] ne "sky130_fd_sc_hd__inv_16"} {
       error "route: repair resized the SRAM pin driver [get_full_name $cell]"
     }
   }
