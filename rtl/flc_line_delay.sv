@@ -28,7 +28,7 @@ module flc_line_delay (
   output logic [23:0] rd_data
 );
 
-  localparam int WRITE_STAGES = 5;   // st_* to the port 0 registers, so writes start at s+8
+  localparam int WRITE_STAGES = 5;   // middle-band stages, so writes start at s+9
 
   // Slot of the newest row, 0 for A and 1 for B. It toggles at every sol.
   logic slot;
@@ -69,7 +69,6 @@ module flc_line_delay (
       write_data[i] <= write_data[i-1];
   end
 
-  // PORT 0 REGISTERS PER SLOT
   logic        write_last_valid;
   logic        write_last_sol;
   logic        write_last_slot;
@@ -80,6 +79,44 @@ module flc_line_delay (
   assign write_last_slot = write_slot[WRITE_STAGES-1];
   assign write_last_data = write_data[WRITE_STAGES-1];
 
+  // BAND COPIES
+  // Each slot's band takes the last stage straight into registers of its own,
+  // so that no logic sits on a net between bands. Both copies load the same
+  // value, and synthesis merges registers loaded alike unless they are kept.
+  logic        wr_valid_a;
+  logic        wr_valid_b;
+  logic        wr_sol_a;
+  logic        wr_sol_b;
+  logic        wr_slot_a;
+  logic        wr_slot_b;
+  logic [23:0] wr_data_a;
+  logic [23:0] wr_data_b;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      wr_valid_a <= 1'b0;
+      wr_valid_b <= 1'b0;
+      wr_sol_a <= 1'b0;
+      wr_sol_b <= 1'b0;
+      wr_slot_a <= 1'b0;
+      wr_slot_b <= 1'b0;
+    end else begin
+      wr_valid_a <= write_last_valid;
+      wr_valid_b <= write_last_valid;
+      wr_sol_a <= write_last_sol;
+      wr_sol_b <= write_last_sol;
+      wr_slot_a <= write_last_slot;
+      wr_slot_b <= write_last_slot;
+    end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    wr_data_a <= write_last_data;
+    wr_data_b <= write_last_data;
+  end
+
+  // PORT 0 REGISTERS PER SLOT
   logic        wr_csb_a;
   logic        wr_csb_b;
   logic [9:0]  wr_addr_a;
@@ -92,22 +129,19 @@ module flc_line_delay (
       wr_csb_a <= 1'b1;
       wr_csb_b <= 1'b1;
     end else begin
-      wr_csb_a <= ~(write_last_valid & ~write_last_slot);
-      wr_csb_b <= ~(write_last_valid & write_last_slot);
+      wr_csb_a <= ~(wr_valid_a & ~wr_slot_a);
+      wr_csb_b <= ~(wr_valid_b & wr_slot_b);
     end
 
   always_ff @(posedge clk) begin
-    if (write_last_valid & ~write_last_slot)
-      wr_addr_a <= write_last_sol ? 10'd0 : wr_addr_a + 10'd1;
-    if (write_last_valid & write_last_slot)
-      wr_addr_b <= write_last_sol ? 10'd0 : wr_addr_b + 10'd1;
-    // Each slot loads its write data only for its own writes. Loaded on
-    // every cycle, the two registers were equal and synthesis merged them,
-    // so one set drove both outer bands across the middle band.
-    if (write_last_valid & ~write_last_slot)
-      wr_din_a <= write_last_data;
-    if (write_last_valid & write_last_slot)
-      wr_din_b <= write_last_data;
+    if (wr_valid_a & ~wr_slot_a) begin
+      wr_addr_a <= wr_sol_a ? 10'd0 : wr_addr_a + 10'd1;
+      wr_din_a <= wr_data_a;
+    end
+    if (wr_valid_b & wr_slot_b) begin
+      wr_addr_b <= wr_sol_b ? 10'd0 : wr_addr_b + 10'd1;
+      wr_din_b <= wr_data_b;
+    end
   end
 
   // ROW STARTS
