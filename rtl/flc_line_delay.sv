@@ -271,6 +271,23 @@ module flc_line_delay (
     else if (rd_valid)
       rd_addr <= rd_addr + 10'd1;
 
+  // WRITE AFTER READ
+  // A slot's write of address c must come at least one cycle after the read of
+  // c in the row that it overwrites. Both run one address a cycle, so the write
+  // must trail the read while both are on, and must not start while the read of
+  // row H-1 is still waiting.
+  always_ff @(posedge clk)
+    if (rst_n) begin
+      assert (wr_csb_a | rd_csb_a | (wr_addr_a < rd_addr))
+        else $error("slot A address %0d written before its read", wr_addr_a);
+      assert (wr_csb_b | rd_csb_b | (wr_addr_b < rd_addr))
+        else $error("slot B address %0d written before its read", wr_addr_b);
+      assert (wr_csb_a | ~last_pending | last_slot)
+        else $error("slot A written while row H-1 waits to be read");
+      assert (wr_csb_b | ~last_pending | ~last_slot)
+        else $error("slot B written while row H-1 waits to be read");
+    end
+
   // LINE MACROS
   logic [23:0] dout_a;
   logic [23:0] dout_b;
