@@ -83,6 +83,8 @@ module flc_line_delay (
   // Each slot's band takes the last stage straight into registers of its own,
   // so that no logic sits on a net between bands. Both copies load the same
   // value, and synthesis merges registers loaded alike unless they are kept.
+  // The keep goes on the process, because synthesis honours it on register
+  // cells and not on variables.
   logic        wr_valid_a;
   logic        wr_valid_b;
   logic        wr_sol_a;
