@@ -51,10 +51,12 @@ groups = {side: [name for name, where in bands.items() if where == side] for sid
 for side, members in groups.items():
     print(f"CROSSINGS {side} band: {len(members)} registers")
     if not members:
-        sys.exit(f"check_crossings: no register matches the {side} band")
+        print(f"check_crossings: no register matches the {side} band")
+        sys.exit(2)
 
 # BAD INPUT
-# Merged band copies: one register then feeds both outer bands
+# Merged band copies: one register then feeds both outer bands. Exit 2 means
+# that the netlist gave nothing to check or to break.
 if arguments.merge:
     moved = 0
     for name in groups["south"]:
@@ -67,7 +69,8 @@ if arguments.merge:
         moved += 1
     print(f"CROSSINGS merged {moved} slot B band registers into their slot A twins")
     if not moved:
-        sys.exit("check_crossings: no slot B register has a slot A twin to merge into")
+        print("check_crossings: no slot B register has a slot A twin to merge into")
+        sys.exit(2)
 
 # CONES
 def is_logic(name):
