@@ -26,7 +26,7 @@ INPUTS_groute := $(B)/place.odb $(B)/bands.tcl flow/groute.tcl flow/setup.tcl $(
 
 STAGES := synth floorplan pdn place groute
 
-.PHONY: all ci clean $(STAGES) FORCE model cases bench function early check-floorplan check-scan picture four-state
+.PHONY: all ci clean $(STAGES) FORCE model cases bench function early check-floorplan check-crossings check-scan picture four-state
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -106,6 +106,14 @@ check-floorplan: $(B)/place.odb
 	  echo "check_floorplan fails on a broken $$target, as it must"; \
 	done
 
+# Band crossings run register to register. The copy in which slot B's band
+# registers hand their loads to slot A's must fail (exit 1).
+check-crossings: $(B)/synth.odb
+	$(PYTHON) scripts/check_crossings.py $(B)/synth.v
+	status=0; $(PYTHON) scripts/check_crossings.py $(B)/synth.v --merge > $(B)/check_crossings_merged.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "check_crossings missed merged band registers (exit $$status)"; exit 1; fi; \
+	echo "check_crossings fails on merged band registers, as it must"
+
 # The copy whose irq register lost its reset must fail (exit 1)
 four-state: $(B)/synth.odb
 	$(PYTHON) scripts/four_state_check.py $(B)/synth.v --work $(B)/four_state
@@ -140,7 +148,7 @@ picture: $(B)/$(PICTURE_STAGE).odb
 # Function checks beside the flow through placement. Each stage stops on its own
 # checks: unconstrained endpoints, unmatched SDC names, illegal macros and
 # floating supplies.
-ci: function early check-floorplan four-state check-scan
+ci: function early check-floorplan check-crossings four-state check-scan
 
 # SIGN-OFF
 # Every stage to GDS, the views, the whole sign-off and the project's own checks
@@ -149,7 +157,7 @@ ci: function early check-floorplan four-state check-scan
 SIGNOFF_FLAGS ?=
 signoff: finish views
 	status=0; \
-	for target in check-floorplan four-state check-clocks; do $(MAKE) $$target || status=1; done; \
+	for target in check-floorplan check-crossings four-state check-clocks; do $(MAKE) $$target || status=1; done; \
 	$(MAKE) check-scan SCAN_NETLIST=$(B)/final.v || status=1; \
 	signoff run signoff/flc.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	exit $$status

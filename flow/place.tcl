@@ -387,7 +387,7 @@ insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets test_mode] -buf
 
 # BAND FENCES
 # The south band holds the AHB port buffers and slot B's write registers, and
-# the north band slot A's write registers, the registers each with the
+# the north band slot A's, band copies included, the registers each with the
 # combinational cells between them and other registers or ports. Scan, clock
 # and asynchronous reset pins are not followed, and nor are drivers of more
 # than 32 loads, so no shared tree joins a band. The port buffers go alone.
@@ -499,7 +499,8 @@ foreach bterm [$block getBTerms] {
 }
 set north_seeds {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_line_delay\.u_line_(a|b)_b\d\.(din0|addr0|csb0)(\\?\[\d+\\?\])?_reg$} [$inst getName] -> slot]} {
+  if {[regexp {^u_line_delay\.(?:wr_\w+_(a|b)|u_line_(a|b)_b\d\.(?:din0|addr0|csb0))(\\?\[\d+\\?\])?_reg$} [$inst getName] -> copy_slot port_slot]} {
+    set slot [expr {$copy_slot ne "" ? $copy_slot : $port_slot}]
     if {$slot eq "a"} { lappend north_seeds $inst } else { lappend south_seeds $inst }
   }
 }
