@@ -243,8 +243,28 @@ def case_workload():
     return case
 
 
+def case_green_switch():
+    # Only the pixels that are green in each frame's phase carry the scene. The
+    # others are random, so statistics taken in the wrong phase for the rest of a
+    # frame give other gains.
+    case = Case("green_switch", "green phase committed in row 3 of frame 0 and row 5 of frame 1, "
+                "taken at the next sof")
+    base = dict(width=32, avg=2, init_freq=freq_word(800))
+    case.commit(0, green=0, restart=1, **base)
+    scene = make_scene(20, 12, 1024, level=1500, gradient=0.04)
+    rng = np.random.default_rng(21)
+    for index, green in enumerate((0, 1, 0)):
+        other = rng.integers(0, 4096, (12, 1024))
+        mask = (np.arange(1024)[None, :] % 2) == ((np.arange(12)[:, None] + green) % 2)
+        info = case.frame(512, 12, [528],
+                          lambda c: np.where(mask, expose(scene, flicker(c, 0.15, 800, 0.6)), other))
+        if index < 2:
+            case.commit(info["sols"][3 + 2 * index], green=1 - green, **base)
+    return case
+
+
 BUILDERS = [case_flicker_1024, case_zones_1920, case_track, case_restart, case_dark,
-            case_phase_step, case_workload]
+            case_phase_step, case_workload, case_green_switch]
 
 
 # CHECKS PER CASE
@@ -271,6 +291,10 @@ def check_case(case, model):
         walks = [frame.walk for frame in model.frames]
         if walks != [True, False, True, False]:
             problems.append(f"walks {walks}")
+    if case.name == "green_switch":
+        greens = [frame.settings.green for frame in model.frames]
+        if greens != [0, 1, 0]:
+            problems.append(f"green phases {greens}")
     if case.name == "track" and not any(status.lock for status in model.statuses):
         problems.append("no lock")
     if case.name == "restart":
