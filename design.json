@@ -67,7 +67,8 @@
       "+test=minreset",
       "+test=handshake",
       "+test=errors",
-      "+test=restarts"
+      "+test=restarts",
+      "+test=testmode"
     ]
   },
   "spec": "doc/plan.rst",

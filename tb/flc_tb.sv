@@ -2038,6 +2038,145 @@ module flc_tb;
     expect_stream_error(1'b0, "restarts");
   endtask
 
+  // RESET RELEASE IN TEST MODE
+  int out_frames = 0;
+
+  always @(negedge pix_clk)
+    if (pix_rst_n && pix_out_valid && pix_out_sof) out_frames++;
+
+  // One reset of three hclk cycles, released on a falling edge at a fixed place in
+  // the clock pattern, then a read of addr in every hclk cycle from the first one
+  // after the release. Returns the first read whose masked value is nonzero (or
+  // zero with zero set), and that value.
+  task automatic read_after_release(bit pixel, logic [11:0] addr, logic [31:0] mask, bit zero, output int first,
+                                    output logic [31:0] value);
+    beat_t       polls[$];
+    logic [31:0] got[$];
+    for (int i = 0; i < 40; i++) polls.push_back(rd(addr));
+    align_clocks();
+    if (pixel) pix_rst_n = 1'b0;
+    else hresetn = 1'b0;
+    repeat (3) @(negedge hclk);
+    if (pixel) pix_rst_n = 1'b1;
+    else hresetn = 1'b1;
+    ahb_run(polls, got, 1'b1);
+    first = -1;
+    value = 32'h0;
+    foreach (got[i])
+      if (first < 0 && (((got[i] & mask) == 32'h0) == zero)) begin
+        first = i;
+        value = got[i];
+      end
+  endtask
+
+  // A pixel reset, then a two-row frame whose sof comes on the given pix_clk cycle
+  // after the release. The frame leaves only if that sof was accepted.
+  task automatic sof_after_release(int cycles, output bit accepted);
+    frame_t f = frame(FLAT, 512, 2, 528, 1'b0);
+    int     frames_seen = out_frames;
+    f.expect_out = 1'b0;
+    pix_reset_pulse(RESET_NS);
+    idle(cycles - 1);
+    send_frame(f);
+    accepted = out_frames != frames_seen;
+  endtask
+
+  // Bisects between 200 cycles, inside the clear walk, and 400, where the bench
+  // expects every sof to be accepted
+  task automatic first_sof_after_release(output int first);
+    int low = 200;
+    int high = 400;
+    bit accepted;
+    first = -1;
+    sof_after_release(low, accepted);
+    if (accepted) begin
+      fail($sformatf("sof %0d cycles after a pixel reset is accepted during the clear walk", low));
+      return;
+    end
+    sof_after_release(high, accepted);
+    if (!accepted) begin
+      fail($sformatf("sof %0d cycles after a pixel reset is not accepted", high));
+      return;
+    end
+    while (high - low > 1) begin
+      int middle = (low + high) / 2;
+      sof_after_release(middle, accepted);
+      if (accepted) high = middle;
+      else low = middle;
+    end
+    first = high;
+  endtask
+
+  // The synchronizers hold each release for two edges of their own clock, and test
+  // mode passes the pins straight through. Every response to a release must
+  // therefore come later in func than in test mode: two hclk cycles for the pixel
+  // reset seen by the fabric, two pix_clk cycles for the pixel reset in its own
+  // domain, and two pix_clk cycles for hresetn seen by the pixel domain, which
+  // the status returns on the hclk side one or two reads later.
+  task automatic test_mode_release();
+    settings_t   s;
+    logic [31:0] value;
+    int          update[2];
+    int          status[2];
+    int          sof[2];
+
+    start_self(3000.0);
+    s = reset_settings();
+    s.width = 32;
+    s.init_freq = 30000;
+    configure(s, 1'b1);
+    send_frame(frame(FLAT, 512, 4, 560, 1'b0));
+    drain("test mode setup");
+    expect_track(30000, "before the release measurements");
+    check_mode = CHECK_OFF;
+
+    // hresetn alone: the pixel domain sends its status again
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = 1'(mode);
+      read_after_release(1'b0, REG_TRACK_FREQ, 32'hFFFF, 1'b0, status[mode], value);
+      if (status[mode] < 0 || value !== 32'd30000)
+        fail($sformatf("test_mode %0d: TRACK_FREQ after hresetn reads %0d at read %0d, expected 30000", mode, value,
+                       status[mode]));
+      wait_taken("word after hresetn");
+    end
+    configure(s, 1'b0);
+
+    // pixel reset alone: the fabric sends the configuration again
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = 1'(mode);
+      read_after_release(1'b1, REG_CTRL, 32'h4, 1'b1, update[mode], value);
+      if (update[mode] < 0) fail($sformatf("test_mode %0d: CTRL.UPDATE stays 1 after a pixel reset", mode));
+      wait_walk();
+    end
+
+    // pixel reset alone: the first sof after the clear walk
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = 1'(mode);
+      first_sof_after_release(sof[mode]);
+    end
+    test_mode = 1'b0;
+
+    $display("hresetn to TRACK_FREQ: read %0d in func, %0d in test mode", status[0], status[1]);
+    $display("pix_rst_n to CTRL.UPDATE clear: read %0d in func, %0d in test mode", update[0], update[1]);
+    $display("pix_rst_n to the first accepted sof: cycle %0d in func, %0d in test mode", sof[0], sof[1]);
+    if (status[0] - status[1] < 1 || status[0] - status[1] > 2)
+      fail($sformatf("hresetn release seen by the pixel domain: TRACK_FREQ returns at read %0d in func and %0d in test mode, expected 1 or 2 reads later in func",
+                     status[0], status[1]));
+    if (update[0] - update[1] != 2)
+      fail($sformatf("pix_rst_n release seen by the fabric: CTRL.UPDATE clears at read %0d in func and %0d in test mode, expected 2 reads later in func",
+                     update[0], update[1]));
+    if (sof[0] - sof[1] != 2)
+      fail($sformatf("pix_rst_n release in the pixel domain: first sof accepted on cycle %0d in func and %0d in test mode, expected 2 cycles later in func",
+                     sof[0], sof[1]));
+
+    // normal operation again
+    wait_taken("word after the last pixel reset");
+    check_mode = CHECK_SELF;
+    send_frame(frame(FLAT, 960, 4, 1000, 1'b0));
+    drain("test mode");
+    expect_stream_error(1'b0, "test mode run");
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2057,6 +2196,7 @@ module flc_tb;
       "handshake": test_handshake_resets();
       "errors":    test_errors();
       "restarts":  test_restarts();
+      "testmode":  test_mode_release();
       default:     fail($sformatf("unknown test '%s'", test_name));
     endcase
 
