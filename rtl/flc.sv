@@ -279,46 +279,61 @@ module flc
   logic        [4:0]  sm_zone;
   logic               sm_unit;
   logic signed [31:0] sm_word;
+  logic               node_pending;
+  logic        [1:0]  node_set;
+  logic        [4:0]  node_zone;
+  logic        [14:0] node_data;
+  logic               node_taken;
+  logic               nr_en;
+  logic               nr_hold;
+  logic        [1:0]  nr_set;
+  logic        [4:0]  nr_zone;
+  logic        [14:0] nr_node;
 
   flc_smoother u_smoother (
-    .clk       (pix_clk),
-    .rst_n     (pix_rst_sync_n),
-    .rz_valid  (rz_valid),
-    .rz_zone   (rz_zone),
-    .rz_unit   (rz_unit),
-    .rz_i      (rz_i),
-    .rz_q      (rz_q),
-    .walk_busy (walk_busy),
-    .walk_addr (walk_addr),
-    .sm_valid  (sm_valid),
-    .sm_index  (sm_index),
-    .sm_zone   (sm_zone),
-    .sm_unit   (sm_unit),
-    .sm_word   (sm_word)
+    .clk          (pix_clk),
+    .rst_n        (pix_rst_sync_n),
+    .rz_valid     (rz_valid),
+    .rz_zone      (rz_zone),
+    .rz_unit      (rz_unit),
+    .rz_i         (rz_i),
+    .rz_q         (rz_q),
+    .walk_busy    (walk_busy),
+    .walk_addr    (walk_addr),
+    .sm_valid     (sm_valid),
+    .sm_index     (sm_index),
+    .sm_zone      (sm_zone),
+    .sm_unit      (sm_unit),
+    .sm_word      (sm_word),
+    .node_pending (node_pending),
+    .node_set     (node_set),
+    .node_zone    (node_zone),
+    .node_data    (node_data),
+    .node_taken   (node_taken),
+    .nr_en        (nr_en),
+    .nr_hold      (nr_hold),
+    .nr_set       (nr_set),
+    .nr_zone      (nr_zone),
+    .nr_node      (nr_node)
   );
 
-  logic        nr_en;
-  logic [1:0]  nr_set;
-  logic [4:0]  nr_zone;
-  logic [15:0] nr_node;
-
   flc_gain u_gain (
-    .clk       (pix_clk),
-    .rst_n     (pix_rst_sync_n),
-    .scan_en   (scan_en),
-    .sm_valid  (sm_valid),
-    .sm_index  (sm_index),
-    .sm_zone   (sm_zone),
-    .sm_unit   (sm_unit),
-    .sm_word   (sm_word),
-    .nco_sin   (nco_sin),
-    .nco_cos   (nco_cos),
-    .nco_set   (nco_set),
-    .pair_done (pair_done),
-    .nr_en     (nr_en),
-    .nr_set    (nr_set),
-    .nr_zone   (nr_zone),
-    .nr_node   (nr_node)
+    .clk          (pix_clk),
+    .rst_n        (pix_rst_sync_n),
+    .sm_valid     (sm_valid),
+    .sm_index     (sm_index),
+    .sm_zone      (sm_zone),
+    .sm_unit      (sm_unit),
+    .sm_word      (sm_word),
+    .nco_sin      (nco_sin),
+    .nco_cos      (nco_cos),
+    .nco_set      (nco_set),
+    .node_pending (node_pending),
+    .node_set     (node_set),
+    .node_zone    (node_zone),
+    .node_data    (node_data),
+    .node_taken   (node_taken),
+    .pair_done    (pair_done)
   );
 
   flc_freq_tracker u_freq_tracker (
@@ -387,7 +402,10 @@ module flc
     .rd_width      (rd_width),
     .rd_bypass     (rd_bypass),
     .rd_data       (rd_data),
+    .frame_start   (frame_start),
+    .frame_end     (frame_end),
     .nr_en         (nr_en),
+    .nr_hold       (nr_hold),
     .nr_set        (nr_set),
     .nr_zone       (nr_zone),
     .nr_node       (nr_node),

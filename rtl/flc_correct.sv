@@ -10,11 +10,14 @@ module flc_correct (
   input  logic [6:0]  rd_width,
   input  logic        rd_bypass,
   input  logic [23:0] rd_data,    // three cycles behind rd_valid
+  input  logic        frame_start,
+  input  logic        frame_end,
 
   output logic        nr_en,
+  output logic        nr_hold,    // zone 0 read held between rows
   output logic [1:0]  nr_set,
   output logic [4:0]  nr_zone,
-  input  logic [15:0] nr_node,
+  input  logic [14:0] nr_node,    // one cycle after the read
 
   output logic        pix_out_valid,
   output logic        pix_out_sof,
@@ -57,10 +60,48 @@ module flc_correct (
       first_pair <= rd_sof;
     end
 
+  // NEXT ROW SET
+  // The zone 0 read of a row is on port 1 in the cycle before rd_sol, before the
+  // row is known, so its set comes from a register. It is the rotation, or 0
+  // once a frame has started. After a refused sof the last row of the old frame
+  // can still start after the new frame's start, so that row keeps the rotation.
+  logic [1:0] held_set;
+  logic [1:0] following_set;
+  logic       end_row;     // rd_sol next cycle starts row H-2
+  logic       last_due;    // row H-1 is still to start
+  logic       new_frame;   // a frame has started since the last row start
+
+  assign following_set = rd_odd ? ((row_set == 2'd2) ? 2'd0 : row_set + 2'd1) : row_set;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      held_set <= 2'd0;
+      end_row <= 1'b0;
+      last_due <= 1'b0;
+      new_frame <= 1'b0;
+    end else begin
+      end_row <= frame_end;
+
+      if (rd_sol)
+        last_due <= end_row;
+
+      if (frame_start)
+        new_frame <= 1'b1;
+      else if (rd_sol)
+        new_frame <= 1'b0;
+
+      if (rd_sol)
+        held_set <= (last_due & (new_frame | frame_start)) ? 2'd0 : following_set;
+      else if (frame_start & ~last_due)
+        held_set <= 2'd0;
+    end
+
   // NODE FETCH
   // Row nodes are read in zone order, one zone ahead of the odd lane. Zone 0
   // needs a single read at the row start, because its prev node is the zone 0
-  // node that the odd row before read as cur.
+  // node that the odd row before read as cur. Port 1 returns a node one cycle
+  // later than a flop store would, so each read is issued in the cycle that
+  // decides it, and the zone 0 read is held on the port between rows.
   typedef enum logic [1:0] {
     FETCH_IDLE,
     FETCH_PREV,
@@ -71,22 +112,38 @@ module flc_correct (
   fetch_state_t fetch_state;
   logic [4:0]   fetch_zone;
   logic         fetch_more;
+  logic         fetch_start;  // FETCH_PREV next
   logic [14:0]  prev_node;
   logic [14:0]  saved_node;   // zone 0 node of the last odd row
   logic [14:0]  h_next;
   logic         h_next_full;
   logic         h_take;       // odd lane takes h_next
 
-  assign nr_en = rd_sol | ((fetch_state == FETCH_PREV) & ~rd_odd) | (fetch_state == FETCH_CUR);
-  assign nr_set = rd_sol ? row_set : ((fetch_state == FETCH_PREV) ? prev_set : cur_set);
-  assign nr_zone = rd_sol ? 5'd0 : fetch_zone;
+  assign fetch_start = ~rd_sol & (((fetch_state == FETCH_IDLE) & fetch_more & ~h_next_full)
+                                | ((fetch_state == FETCH_LAST) & (fetch_zone == 5'd0)));
+
+  assign nr_hold = (fetch_state == FETCH_IDLE) & ~fetch_more;
+  assign nr_en = nr_hold | (fetch_start & ~rd_odd) | (fetch_state == FETCH_PREV);
+
+  always_comb begin
+    nr_set = prev_set;
+    nr_zone = fetch_zone;
+    if (nr_hold) begin
+      nr_set = held_set;
+      nr_zone = 5'd0;
+    end else if (fetch_state == FETCH_PREV) begin
+      nr_set = cur_set;
+    end else if (fetch_state == FETCH_LAST) begin
+      nr_zone = 5'd1;
+    end
+  end
 
   logic [14:0] cur_node;
   logic [14:0] prev_operand;
   logic [16:0] blend;
   logic [14:0] h_node;
 
-  assign cur_node = nr_node[14:0];
+  assign cur_node = nr_node;
 
   always_comb
     if (fetch_zone != 5'd0)
@@ -138,7 +195,7 @@ module flc_correct (
 
   always_ff @(posedge clk) begin
     if (fetch_state == FETCH_CUR)
-      prev_node <= nr_node[14:0];
+      prev_node <= nr_node;
     if ((fetch_state == FETCH_LAST) & (fetch_zone != 5'd0))
       h_next <= h_node;
     if (h_first_load & rd_odd)

@@ -321,7 +321,11 @@ module flc_demod
     .wmask0  (4'hf),
     .addr0   (ram_addr),
     .din0    (ram_din),
-    .dout0_q (raw_dout)
+    .dout0_q (raw_dout),
+    .csb1    (1'b1),
+    .addr1   (8'd0),
+    .upper1  (1'b0),
+    .dout1_q ()
   );
 
   // SMOOTHER HANDOFF

@@ -1,10 +1,9 @@
-// Banding at the row phase, gain node of each zone and the node store.
+// Banding at the row phase and the gain node of each zone.
 module flc_gain
   import flc_pkg::*;
 (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_en,
   input  logic               sm_valid,
   input  logic [2:0]         sm_index,
   input  logic [4:0]         sm_zone,
@@ -13,15 +12,16 @@ module flc_gain
   input  logic signed [15:0] nco_sin [HARMONICS],
   input  logic signed [15:0] nco_cos [HARMONICS],
   input  logic [1:0]         nco_set,
-  output logic               pair_done,
-  input  logic               nr_en,
-  input  logic [1:0]         nr_set,
-  input  logic [4:0]         nr_zone,
-  output logic [15:0]        nr_node
+  output logic               node_pending,
+  output logic [1:0]         node_set,
+  output logic [4:0]         node_zone,
+  output logic [14:0]        node_data,
+  input  logic               node_taken,
+  output logic               pair_done
 );
 
   localparam int WORDS = 2 * HARMONICS;
-  localparam logic [15:0] UNIT_NODE = 16'd16384;
+  localparam logic [14:0] UNIT_NODE = 15'd16384;
 
   // RECONSTRUCTION PRODUCTS
   logic signed [19:0] scaled;
@@ -154,77 +154,42 @@ module flc_gain
       divide_count <= divide_count - 4'd1;
   end
 
-  // NODE WRITE
-  logic        node_write;
-  logic [1:0]  node_set;
-  logic [4:0]  node_zone;
-  logic [15:0] node_data;
+  // PENDING NODE
+  // A finished node waits here until the smoother finds port 0 of its RAM free.
+  logic finish;
+  logic last_written;   // zone 31 is on port 0
+
+  assign finish = divide_count == 4'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      node_write <= 1'b0;
+      node_pending <= 1'b0;
+      last_written <= 1'b0;
       pair_done <= 1'b0;
     end else begin
-      node_write <= divide_count == 4'd1;
-      pair_done <= node_write && node_zone == 5'd31;
+      if (finish)
+        node_pending <= 1'b1;
+      else if (node_taken)
+        node_pending <= 1'b0;
+      last_written <= node_taken && node_zone == 5'd31;
+      pair_done <= last_written;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (divide_count == 4'd1) begin
+    if (finish) begin
       node_set <= nco_set;
       node_zone <= divide_zone;
       case (node_kind)
         KIND_UNIT: node_data <= UNIT_NODE;
-        KIND_LOW:  node_data <= 16'd32767;
-        KIND_HIGH: node_data <= 16'd8192;
-        default:   node_data <= {1'b0, quotient_next};
+        KIND_LOW:  node_data <= 15'd32767;
+        KIND_HIGH: node_data <= 15'd8192;
+        default:   node_data <= quotient_next;
       endcase
     end
   end
 
-  // NODE STORE
-  // Every node has its own clock gate, because a node is written one zone at a time and
-  // this removes the load enable from each of its flops.
-  logic [15:0] node [3][32];
-
-  for (genvar s = 0; s < 3; s++) begin : g_set
-    for (genvar z = 0; z < 32; z++) begin : g_zone
-      logic        gated_clk;
-      logic [15:0] value;
-
-      flc_clock_gate u_gate (
-        .clk     (clk),
-        .enable  (node_write && node_set == 2'(s) && node_zone == 5'(z)),
-        .scan_en (scan_en),
-        .gclk    (gated_clk)
-      );
-
-      always_ff @(posedge gated_clk or negedge rst_n) begin
-        if (!rst_n)
-          value <= UNIT_NODE;
-        else
-          value <= node_data;
-      end
-
-      assign node[s][z] = value;
-    end
-  end
-
-  // NODE READ PORT
-  logic [15:0] read_value;
-
-  always_comb begin
-    read_value = node[0][nr_zone];
-    if (nr_set == 2'd1)
-      read_value = node[1][nr_zone];
-    if (nr_set == 2'd2)
-      read_value = node[2][nr_zone];
-  end
-
-  always_ff @(posedge clk) begin
-    if (nr_en)
-      nr_node <= read_value;
-  end
+  kept : assert property (@(posedge clk) disable iff (!rst_n) !(finish && node_pending && !node_taken))
+    else $error("node of zone %0d, set %0d is overwritten before its write", node_zone, node_set);
 
 endmodule

@@ -48,6 +48,23 @@ module openram_1rw1r_model #(
     dout1 <= #1 {DATA_BITS{1'bx}};
   end
 
+  // COLLISION
+  // The kit's model warns when both ports take one address at an edge. Here it
+  // is an error, so that a bench run fails on it. Before the first reset the
+  // select registers hold random values, so the check starts once port 0 has
+  // been deselected at four edges in a row, as every reset of the block does.
+  integer idle_edges = 0;
+
+  always @(posedge clk0) begin
+    if (csb0 && idle_edges < 4) idle_edges = idle_edges + 1;
+    else if (!csb0 && idle_edges < 4) idle_edges = 0;
+  end
+
+  always @(posedge clk1) begin
+    if (idle_edges >= 4 && !csb0 && !web0 && !csb1 && addr0 == addr1)
+      $error("%m: port 0 writes and port 1 reads address %0d at one edge", addr0);
+  end
+
   // WRITE AND READ ON THE FALLING EDGE
   always @(negedge clk0) begin
     if (port0_select && port0_write) begin
