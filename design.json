@@ -60,7 +60,7 @@
       "+test=workload",
       "+test=cases +cases=flicker_1024,zones_1920",
       "+test=cases +cases=track",
-      "+test=cases +cases=restart,dark,phase_step",
+      "+test=cases +cases=restart,dark,phase_step,abort_walk",
       "+test=regs",
       "+test=bypass",
       "+test=resets",

@@ -29,7 +29,8 @@ foreach lib [glob $pdk/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_*_TT_1p8V
 # ELABORATION
 set sources [lsort [glob rtl/*.sv]]
 set sources [concat rtl/flc_pkg.sv [lsearch -all -inline -not -exact $sources rtl/flc_pkg.sv]]
-read_slang --best-effort-hierarchy --threads $::env(NUM_THREADS) --top $top {*}$sources
+# The RTL's assertions are bench checks and stay out of the netlist
+read_slang --best-effort-hierarchy --ignore-assertions --threads $::env(NUM_THREADS) --top $top {*}$sources
 hierarchy -check -top $top
 
 # No FSM recoding: recoded state registers no longer match the RTL's next

@@ -65,6 +65,7 @@ class Case:
         self.name = name
         self.note = note
         self.next_sof = FIRST_SOF
+        self.read_status = True
         self.lines = []
         self.settings = []
         self.frames = []
@@ -243,17 +244,59 @@ def case_workload():
     return case
 
 
+def case_abort_walk():
+    # W = 2P/32 at the least blanking, so that the gain is still on a pair when
+    # the next one starts. Each new frame has a restart, and its walk begins
+    # while the last node of the pair before waits for its write. The status is
+    # not read, because the sticky stream error stays set.
+    case = Case("abort_walk", "sof with restart 566 cycles after the last sol of a frame that ended, "
+                "after a refused sof, and after a line cut short in zone 31")
+    base = dict(width=32, avg=3)
+    case.read_status = False
+    case.commit(0, init_freq=freq_word(900), restart=1, **base)
+    scene = make_scene(20, 6, 1024, level=1500, gradient=0.05)
+
+    def picture(cycles):
+        return expose(scene[:len(cycles)], flicker(cycles, 0.12, 900, 0.6, 0.03, 1.4))
+
+    case.frame(512, 6, [528], picture)
+
+    # the frame ends normally, a sof is refused, and the next cycle's sof starts a frame
+    info = case.frame(512, 4, [528], picture)
+    case.commit(info["sols"][1], init_freq=freq_word(920), restart=1, **base)
+    last = info["sols"][-1]
+    case.lines.append((last + 565, case.lines[-1][1][:1], True))
+    case.next_sof = last + 566
+    case.frame(512, 6, [528], picture)
+
+    # row 3 ends after 500 pairs, inside zone 31, and a sof follows one idle cycle later
+    info = case.frame(512, 4, [528], picture)
+    case.commit(info["sols"][1], init_freq=freq_word(940), restart=1, **base)
+    cycle, pairs, first = case.lines[-1]
+    case.lines[-1] = (cycle, pairs[:500], first)
+    case.next_sof = cycle + 501
+    case.frame(512, 6, [528], picture)
+    return case
+
+
 BUILDERS = [case_flicker_1024, case_zones_1920, case_track, case_restart, case_dark,
-            case_phase_step, case_workload]
+            case_phase_step, case_workload, case_abort_walk]
 
 
 # CHECKS PER CASE
 
 def check_case(case, model):
     problems = []
-    if any(frame.end != "normal" for frame in model.frames):
+    if case.name == "abort_walk":
+        ends = [frame.end for frame in model.frames]
+        rules = [rule for _, rule in model.errors]
+        walks = [frame.walk for frame in model.frames]
+        if ends != ["normal", "normal", "normal", "error", "normal"] or rules != ["frame end", "line length"] \
+                or walks != [True, False, True, False, True]:
+            problems.append(f"ends {ends}, errors {rules}, walks {walks}")
+    elif any(frame.end != "normal" for frame in model.frames):
         problems.append("a frame did not end normally")
-    if model.errors:
+    elif model.errors:
         problems.append(f"stream errors {model.errors}")
     if len(model.frames) != len(case.frames):
         problems.append("frame count differs from the layout")
@@ -332,9 +375,12 @@ def generate(case, harmonics, out_dir):
     settings = [(cycle, s.width, s.avg, s.kp, s.ki, s.init_freq, s.bypass, s.green, s.restart)
                 for cycle, s in case.settings]
     write_table(folder / "settings.txt", settings)
-    statuses = status_reads(model, case, length)
+    statuses = status_reads(model, case, length) if case.read_status else []
     write_table(folder / "status.txt", statuses)
     write_table(folder / "rows.txt", model.rows_in)
+    aborted = [(frame.index,) for frame in model.frames if frame.end == "error"]
+    if aborted:
+        write_table(folder / "aborted.txt", aborted)
     meta = [("cycles", length), ("pairs", len(expect)), ("statuses", len(statuses)),
             ("settings", len(settings)), ("harmonics", harmonics)]
     (folder / "meta.txt").write_text(f"# {ORIGIN}\n" + "".join(f"{k} {v}\n" for k, v in meta))

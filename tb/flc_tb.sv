@@ -834,6 +834,7 @@ module flc_tb;
     int     setting_count = -1;
     int     harmonics = -1;
     int     frame_ids[$];
+    int     aborted_ids[$];
     longint sols[$];
     int     rows = 0;
 
@@ -925,6 +926,15 @@ module flc_tb;
       end
     end
 
+    // A frame ended by a stream error has no last two output rows. The file is
+    // written only for cases with such a frame.
+    if (read_lines({folder, "aborted.txt"}, lines)) begin
+      foreach (lines[i]) begin
+        int frame_id;
+        if ($sscanf(lines[i], "%d", frame_id) == 1) aborted_ids.push_back(frame_id);
+      end
+    end
+
     if (vector_stream.size() != cycles || vector_expect.size() != pairs || vector_status.size() != statuses ||
         vector_settings.size() != setting_count) begin
       fail($sformatf("case %s: files hold %0d cycles, %0d pairs, %0d statuses, %0d settings; meta.txt says %0d, %0d, %0d, %0d",
@@ -941,8 +951,12 @@ module flc_tb;
       while (last + 1 < sols.size() && frame_ids[last + 1] == frame_ids[first]) last++;
       height = last - first + 1;
       period = (height >= 2) ? sols[last] - sols[last - 1] : 0;
-      for (int r = 0; r < height; r++)
-        vector_row_start.push_back(r + 2 < height ? sols[first + r + 2] : sols[last] + (r - height + 3) * period);
+      for (int r = 0; r < height; r++) begin
+        if (r + 2 < height)
+          vector_row_start.push_back(sols[first + r + 2]);
+        else if (!(frame_ids[first] inside {aborted_ids}))
+          vector_row_start.push_back(sols[last] + (r - height + 3) * period);
+      end
       vector_last_period = int'(period);
       vector_last_sol = sols[last];
       first = last + 1;
