@@ -593,6 +593,11 @@ dict for {name cells} $fenced {
   foreach inst $cells { $inst setPlacementStatus PLACED }
 }
 
+# Repair may size a predriver up, so it is legalized where it stands from here
+foreach inst [$block getInsts] {
+  if {[string match sram_pin_predriver_* [$inst getName]]} { $inst setPlacementStatus PLACED }
+}
+
 # SCAN STITCH
 if {[file exists flow/scan_stitch.tcl]} {
   source flow/scan_stitch.tcl
