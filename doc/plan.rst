@@ -308,15 +308,20 @@ read pins stay unconnected.
   rules out a capture in the middle band, 120 to 330 um away. A node thus
   arrives a cycle later than from the flop store. The corrector holds the next
   row's zone 0 address on port 1 between rows, with its set taken from a
-  register (0 after a frame start, otherwise the rotation), and issues each
-  fetch in the cycle in which it decides it, so that the pixel latency ``D``
-  and the output timing do not change.
+  register, and issues each fetch in the cycle in which it decides it, so
+  that the pixel latency ``D`` and the output timing do not change. The held
+  set is 0 for a new frame's first row, but the rotation is kept until the old
+  frame's row ``H-1`` has started, which after a refused ``sof`` comes later
+  than the new frame's start.
 - The two ports never touch one word in the same cycle. The gain writes
   zone ``z`` of a set more than ``W + 60`` cycles after the corrector has read
   that zone of the set that shares its word, and a new frame's first writes
-  come at least ``P`` cycles after the last row of the old frame starts. A
-  bench assertion checks that ``csb0``, ``web0`` and ``csb1`` are never low
-  together with ``addr0 = addr1``.
+  come at least ``P`` cycles after the last row of the old frame starts. The
+  zone 0 read that port 1 holds between rows is the one exception: the reset
+  walk and each frame's first node write touch its word, so the held read is
+  dropped in any cycle in which port 0 writes that word, and it is read again
+  in the next idle cycle. A bench assertion checks that ``csb0``, ``web0`` and
+  ``csb1`` are never low together with ``addr0 = addr1``.
 - What goes: 1,536 scan flops with reset, 96 clock gates with their clock
   buffers and the 96-way 16-bit read mux, about 65,000 um2 of the 277,285 um2
   of run R16's synthesis, and the deepest gated branches of the ``pix_clk``
