@@ -170,6 +170,24 @@ each run follows the table.
      - 5 regions after the tree (trial); 33 after the tree, 34 after repair, 5,412 router violations after 8 rounds (clean pass)
      - not run
      - middle band 75.9% after placement; 55 hold buffers (0.17%)
+   * - R18 mutant tests: testmode run and green_switch case
+     - 4831835
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29 of 30 caught, 20 of 20 in control; both survivors of R04 in control killed
+   * - R19 node store and band crossings (synthesis), floorplan trial on the old netlist
+     - 4e14dd0 (synthesis), cae0d52 (trial)
+     - synthesis; trial to global route
+     - n/a
+     - n/a
+     - n/a
+     - 4,121 at placement in the trial (old netlist, middle band 78.7%)
+     - n/a
+     - 36,690 cells, 226,127 um2 (HARMONICS 1)
    * - early sign-off on the R02 placement, before and after the scan port budgets
      - b92d3dd
      - placement
