@@ -42,9 +42,11 @@ if {$count} {
 # or repair cannot buffer the net into it (RSZ-3006).
 set driver_cell [[ord::get_db] findMaster sky130_fd_sc_hd__inv_16]
 set predriver_cell [[ord::get_db] findMaster sky130_fd_sc_hd__inv_4]
-# Each inverter takes the nearest free sites on a row beside its pin, stepping
-# away from the macro edge along the row (side pins) or along the edge (edge
-# pins), so that it is legal where it stands and stays fixed.
+# Each inverter pair takes the nearest free sites on a row beside its pin,
+# stepping away from the macro edge along the row (side pins) or along the
+# edge (edge pins), so that it is legal where it stands and stays fixed. The
+# pair is about 10 um wide, and in a gap window a step of 24 sites clears the
+# taps, which stand every 14 um.
 set halo [expr {3 * $dbu}]
 set taken {}
 foreach inst [$block getInsts] {
@@ -68,7 +70,8 @@ proc free_spot {x y width height side} {
   set site 460
   set row_height 2720
   foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
-    foreach step {0 1 2 3 4 5 6 7 8} {
+    set steps [expr {$side in {west east} ? 24 : 8}]
+    for {set step 0} {$step <= $steps} {incr step} {
       switch $side {
         west {
           set candidate_x [expr {$x - $step * $site}]
