@@ -557,6 +557,11 @@ foreach fence $fences {
         lassign [lindex $row_spans $span_index] low high
         set start [expr {max($start, $low)}]
         if {$start + $width <= $high} break
+        # A cell placed east of the band's last opening takes its east end
+        if {$span_index == [llength $row_spans] - 1 && max($pointer, $low) + $width <= $high} {
+          set start [expr {$high - $width}]
+          break
+        }
         incr span_index
       }
       if {$span_index >= [llength $row_spans]} continue
