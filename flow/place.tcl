@@ -545,7 +545,15 @@ foreach fence $fences {
   # over 500 um (run R10).
   set fill [dict create]
   dict for {row_y row_spans} $rows { dict set fill $row_y [list 0 [lindex $row_spans 0 0]] }
-  set order [lsort -integer -index 1 [lmap inst $cells {list $inst {*}[$inst getLocation]}]]
+  # A cell placed east of the band's last opening counts as 60 um short of its
+  # end, so that those cells line up there
+  set east_end 0
+  dict for {row_y row_spans} $rows { set east_end [expr {max($east_end, [lindex $row_spans end 1])}] }
+  set east_limit [expr {$east_end - 60 * $dbu}]
+  set order [lsort -integer -index 1 [lmap inst $cells {
+    lassign [$inst getLocation] x y
+    list $inst [expr {min($x, $east_limit)}] $y
+  }]]
   foreach entry $order {
     lassign $entry inst x y
     set width [[$inst getMaster] getWidth]
@@ -557,11 +565,6 @@ foreach fence $fences {
         lassign [lindex $row_spans $span_index] low high
         set start [expr {max($start, $low)}]
         if {$start + $width <= $high} break
-        # A cell placed east of the band's last opening takes its east end
-        if {$span_index == [llength $row_spans] - 1 && max($pointer, $low) + $width <= $high} {
-          set start [expr {$high - $width}]
-          break
-        }
         incr span_index
       }
       if {$span_index >= [llength $row_spans]} continue
