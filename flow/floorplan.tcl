@@ -126,15 +126,10 @@ set slot_share_a [expr {$line_flops ? double($slot_a_flops) / $line_flops : 0.0}
 set slot_share_b [expr {$line_flops ? double($slot_b_flops) / $line_flops : 0.0}]
 set north_area [expr {$line_area * $slot_share_a}]
 set south_area [expr {$line_area * $slot_share_b}]
-# The held configuration word and its handshake are all on hclk, and the
-# AHB port buffers stand beside their pins. With half of the configuration
-# crossing counted, the fenced south cells filled the band to 97% after
-# repair (run R10).
-foreach {unit share} {flc_ahb_regs 1.0 flc_cdc_config 1.0 flc_cdc_status 0.5} {
-  if {[dict exists $unit_area $unit]} {
-    set south_area [expr {$south_area + $share * [dict get $unit_area $unit]}]
-  }
-}
+# The AHB port buffers stand beside their pins. The slave and the fabric
+# halves of the crossings are placed in the middle band since run R17, so
+# they no longer size the south band, which R20's first start found 14.8%
+# full while the middle band stood at 66.1%.
 set ahb_ports 0
 foreach bterm [$block getBTerms] {
   if {[regexp {^(hsel|haddr|htrans|hwrite|hsize|hready|hwdata|hrdata|hreadyout|hresp|irq)(\[|$)} [$bterm getName]]} {
@@ -463,10 +458,13 @@ proc outer_pin_spans {inst edge} {
 
 # NORTH BAND
 # The north band is blocked except from the gap west of each line macro to
-# 10 um past the connected pins on its top edge, where their inverters of
-# drive 16 and slot A's write side can go. Any other row there fills with
-# datapath logic. The opening starts in the gap, because only the met4 pair
-# there reaches a met5 strap from rows this close to the core edge.
+# the macro's east edge, where the inverters of its top-edge pins and slot A's
+# write side go. Opened only to 10 um past those pins, it held about a
+# quarter of its rows, and after the tree legalization pushed slot A's cells
+# up to 460 um into the middle band (R20 first start). The rows past the
+# phasor RAMs open only for their port 1 pins. An opening starts in the gap,
+# because only the met4 pair there reaches a met5 strap from rows this close
+# to the core edge.
 set north_y0 [expr {$north_row_y + $line_height}]
 set openings {}
 foreach byte {0 1 2} {
@@ -483,8 +481,9 @@ foreach byte {0 1 2} {
   }
   if {$x1 > $x0} {
     set gap_start [lindex $gap_starts [expr {$byte + 1}]]
-    lappend openings [list $gap_start [expr {$x1 + 10.0}]]
-    puts [format "FLOORPLAN window u_line_a_b%d  north side, x %.1f to %.1f" $byte $gap_start [expr {$x1 + 10}]]
+    set column_end [um [$box xMax]]
+    lappend openings [list $gap_start $column_end]
+    puts [format "FLOORPLAN window u_line_a_b%d  north side, x %.1f to %.1f" $byte $gap_start $column_end]
   }
 }
 foreach span [outer_pin_spans $macro(u_raw_ram) north] {

@@ -335,13 +335,15 @@ foreach entry $tied {
 puts "PLACE $count tied SRAM pins get their own tie cell, [llength $edge_pins] of them on the core edge"
 
 # GAP WINDOWS
-# The window rows in the gaps keep only the inverters of drive 16, the SRAM
-# tie cells and the taps. Any other cell placed there ran its nets over the
-# macros. Fixed cells are cut out of the blockages, so that none of them sits
-# inside one.
+# The window rows in the gaps keep only the SRAM pin inverters, the SRAM tie
+# cells and the taps. Any other cell placed there ran its nets over the
+# macros. So do the outer-band rows past the phasor RAMs, which are open only
+# for their port 1 pins: slot A's fence spread its address counter into them,
+# 1,500 um across the north band (R20 first start). Fixed cells are cut out of
+# the blockages, so that none of them sits inside one.
 set keep {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_WELLTAP" || [regexp {^sram_pin_(driver|tie)_\d+$} [$inst getName]]} {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP" || [regexp {^sram_pin_(driver|predriver|tie)_\d+$} [$inst getName]]} {
     set box [$inst getBBox]
     lappend keep [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
@@ -352,9 +354,15 @@ foreach row [$block getRows] {
   set y0 [$box yMin]
   set y1 [$box yMax]
   set middle [expr {($y0 + $y1) / 2.0 / $dbu}]
-  if {!($middle > [lindex $band_y 1] && $middle < [lindex $band_y 2]) &&
-      !($middle > [lindex $band_y 3] && $middle < [lindex $band_y 4])} continue
-  foreach start $gap_x width $gap_width {
+  if {$middle < [lindex $band_y 1] || $middle > [lindex $band_y 4]} {
+    set areas [list [lindex $gap_x 0] [expr {[lindex $gap_x 1] - [lindex $gap_x 0]}]]
+  } elseif {($middle > [lindex $band_y 1] && $middle < [lindex $band_y 2]) ||
+      ($middle > [lindex $band_y 3] && $middle < [lindex $band_y 4])} {
+    set areas [concat {*}[lmap start $gap_x width $gap_width {list $start $width}]]
+  } else {
+    continue
+  }
+  foreach {start width} $areas {
     set x0 [expr {max([$box xMin], round($start * $dbu))}]
     set x1 [expr {min([$box xMax], round(($start + $width) * $dbu))}]
     if {$x1 <= $x0} continue
@@ -381,7 +389,7 @@ foreach row [$block getRows] {
     }
   }
 }
-puts [format "PLACE gap windows: %.0f um2 blocked around the SRAM pin inverters and tie cells" $window_blocked]
+puts [format "PLACE gap windows and phasor port 1 openings: %.0f um2 blocked around the SRAM pin inverters and tie cells" $window_blocked]
 
 # PORT BUFFERS
 # buffer_ports skips inputs under case analysis, so test_mode gets its own
