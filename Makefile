@@ -70,6 +70,7 @@ $(B)/groute.odb: $(B)/groute.sha
 	@! grep -E 'STA-[0-9]+\].*not found' $(B)/groute.log
 
 include flow/backend.mk
+include eco/revb.mk
 
 # MODEL AND VECTORS
 PYTHON ?= python3

@@ -1,0 +1,80 @@
+# REV B TIMING ECO
+# Rev B is a script on a copy of rev A's routed database, in its own folder.
+# Rev A's database is the input and is never written here.
+R := build/$(TOP)_revb
+REVB_CORNERS := ss_100C_1v60 ff_n40C_1v95
+REVB_SDC := eco/flc_revb_func.sdc eco/flc_revb_shift.sdc
+
+INPUTS_revb_start := $(B)/final.odb $(B)/final.v $(foreach corner,$(REVB_CORNERS),$(B)/final_$(corner).spef)
+INPUTS_revb_eco := $(R)/start.odb $(R)/eco.settings eco/revb.tcl flow/setup.tcl flow/flc_func.sdc $(REVB_SDC)
+INPUTS_revb_finish := $(R)/eco.odb eco/revb_finish.tcl flow/finish.tcl flow/def2gds.py flow/setup.tcl flow/flc_func.sdc $(REVB_SDC)
+
+# REVB_RESUME only restarts the detailed route from eco_global.odb and is
+# left out of the stamp
+SETTINGS_revb_eco := REVB_ROUTE_ITERATIONS
+
+.PHONY: revb check-revb signoff-revb
+
+revb: $(R)/final.odb
+
+$(R)/%.sha: FORCE
+	@mkdir -p $(R)
+	@sha256sum $(INPUTS_revb_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "revb $*: inputs changed"; fi
+
+$(R)/%.settings: FORCE
+	@mkdir -p $(R)
+	@printf '%s\n' $(foreach name,$(SETTINGS_revb_$*),'$(name)=$($(name))') > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "revb $*: settings changed"; fi
+
+$(R)/start.sha: $(B)/final.odb
+$(R)/eco.sha: $(R)/start.odb $(R)/eco.settings
+$(R)/finish.sha: $(R)/eco.odb
+
+# STAGES
+$(R)/start.odb: $(R)/start.sha
+	cp $(B)/final.v $(R)/start.v
+	$(foreach corner,$(REVB_CORNERS),cp $(B)/final_$(corner).spef $(R)/start_$(corner).spef;)
+	cp $(B)/final.odb $@
+
+# Repairs slew, setup and hold under rev B's margins, legalizes only new and
+# resized cells, routes the changed nets and writes eco.odb with one SPEF per
+# corner. REVB_ROUTE_ITERATIONS bounds the detailed route.
+$(R)/eco.odb: $(R)/eco.sha
+	BUILD_DIR=$(R) $(OPENROAD) eco/revb.tcl 2>&1 | tee $(R)/eco.log | (grep -E '^REVB|ERROR|Error' || true)
+	@! grep -E 'STA-[0-9]+\].*not found' $(R)/eco.log
+
+# Rev A's finishing script writes final.def, final.v, final.gds, the LEF and
+# one SPEF per corner beside final.odb, and final.sdc is then rewritten with
+# rev B's margins
+$(R)/final.odb: $(R)/finish.sha
+	BUILD_DIR=$(R) $(OPENROAD) eco/revb_finish.tcl 2>&1 | tee $(R)/finish.log | (grep -E '^FINISH|^REVB|^def2gds|ERROR|Error' || true)
+	@! grep -E 'STA-[0-9]+\].*not found' $(R)/finish.log
+
+# OWN CHECKS
+# Moves, flops, hold buffers, macros and the supply grid against rev A, and the
+# frozen tree's skew and insertion, whose hold item holds rev B to rev A's
+# tighter 6%. Each broken copy must fail (exit 1), and exit 2 means the break
+# went unseen. Every check runs, whatever the one before it found.
+REVB_SPEF := --spef ss=$(R)/final_ss_100C_1v60.spef --spef ff=$(R)/final_ff_n40C_1v95.spef
+
+check-revb: $(R)/final.odb
+	status=0; \
+	$(PYTHON) scripts/eco_sites.py $(R)/start.odb $(R)/final.odb | tee $(R)/eco_sites.txt || status=1; \
+	$(PYTHON) scripts/check_eco.py $(R)/start.odb $(R)/final.odb || status=1; \
+	$(PYTHON) scripts/check_clocks.py $(R)/final.odb $(REVB_SPEF) || status=1; \
+	for target in flops moved hold macros grid; do \
+	  result=0; \
+	  $(PYTHON) scripts/check_eco.py $(R)/start.odb $(R)/final.odb --perturb $$target --work $(R)/check_eco \
+	    > $(R)/check_eco_$$target.log 2>&1 || result=$$?; \
+	  if [ $$result -ne 1 ]; then echo "check_eco missed a broken $$target (exit $$result)"; status=1; \
+	  else echo "check_eco fails on a broken $$target, as it must"; fi; \
+	done; \
+	exit $$status
+
+# SIGN-OFF OF REV B
+signoff-revb: revb
+	status=0; \
+	$(MAKE) check-revb || status=1; \
+	signoff run signoff/flc_revb.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/revb || status=1; \
+	exit $$status

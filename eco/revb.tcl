@@ -1,0 +1,307 @@
+source flow/setup.tcl
+
+set dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+set step_start [clock milliseconds]
+proc step_done {name} {
+  set now [clock milliseconds]
+  puts "REVB step $name: [format %.1f [expr {($now - $::step_start) / 1000.0}]] s"
+  set ::step_start $now
+}
+
+proc report_figures {label} {
+  foreach {corner check} {ss max ss min ff min} {
+    set scene [sta::find_scene $corner]
+    set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $check]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $check]]
+    set kind [expr {$check eq "max" ? "setup" : "hold"}]
+    puts "REVB $label: $kind at $corner WNS [format %.3f $worst] ns, TNS [format %.3f $total] ns"
+  }
+
+  # sta::max_fanout_violation_count crashes in this build, so the violators
+  # are counted from the report instead.
+  set file $::build/revb_electrical_[string map {" " _ - ""} $label].rpt
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set report [open $file]
+  set counts [dict create slew 0 capacitance 0]
+  set section ""
+  foreach line [split [read $report] "\n"] {
+    switch -glob -- $line {
+      "max slew*" { set section slew }
+      "max capacitance*" { set section capacitance }
+      "*(VIOLATED)*" { if {$section ne ""} { dict incr counts $section } }
+    }
+  }
+  close $report
+  puts "REVB $label: [dict get $counts slew] slew and [dict get $counts capacitance] capacitance violators"
+}
+
+proc net_pins {net} {
+  set pins [list]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+# Rev B's margins are read over rev A's constraints, with scan_en free so
+# that hold repair also sees the shift paths into the scan flops
+proc read_constraints {} {
+  set ::flow_scan_en_free 1
+  set ::clock_tree_built 1
+  source flow/flc_func.sdc
+  source eco/flc_revb_func.sdc
+}
+
+# A restart from the database written ahead of detailed routing
+set resume [expr {[info exists ::env(REVB_RESUME)] && $::env(REVB_RESUME)}]
+
+if {!$resume} {
+  read_stage $build/start.odb
+  set block [ord::get_db_block]
+  set_dont_use $dont_use
+
+  # CONSTRAINTS AND PARASITICS
+  # The SDC is read ahead of the SPEF, because a port load set after
+  # read_spef is timed wrongly until the SPEF is read again.
+  read_constraints
+  foreach {corner file} {ss start_ss_100C_1v60.spef ff start_ff_n40C_1v95.spef} {
+    read_spef -corner $corner $build/$file
+  }
+  step_done read
+  report_figures "rev A"
+
+  # FROZEN CLOCK TREE
+  # The tree's nets and its buffers and inverters stay as rev A built them.
+  # The clock gates are left free, because a held cell also holds its data
+  # pins, and repair_design then stops at a gate's scan enable (RSZ-3006).
+  set held_nets [list]
+  set held_insts [list]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+  foreach net $held_nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set clocked 1
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal]} continue
+        if {[$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} { set clocked 0 }
+      }
+      if {$clocked && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_insts $inst
+      }
+    }
+  }
+  puts "REVB clock tree held: [llength $held_nets] nets, [llength $held_insts] driving cells"
+
+  # CELLS AND NETS BEFORE REPAIR
+  # Fill and decap are left out, because they come out for the repair
+  set old_masters [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [regexp {__(fill|decap)_} [$master getName]]} continue
+    dict set old_masters [$inst getName] [$master getName]
+  }
+  set old_pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+    dict set old_pins [$net getName] [net_pins $net]
+  }
+  step_done snapshot
+
+  # REPAIR
+  set_routing_layers -signal met1-met4 -clock met2-met4
+  set_global_routing_layer_adjustment met1 0.20
+  set_global_routing_layer_adjustment met2 0.20
+  set_global_routing_layer_adjustment met3 0.0
+  set_global_routing_layer_adjustment met4 0.0
+  remove_fillers
+
+  # Changed nets are estimated from placement and the others keep rev A's
+  # SPEF, as in the rev A ECO round
+  est::set_parasitics_src placement
+  global_route -start_incremental -congestion_iterations 5 -allow_congestion
+  step_done start_incremental
+
+  # The SRAM pin drivers are freed for the repair, as in routing, because
+  # under the 1.0 ns limit repair_design must buffer the nets into them
+  # (RSZ-3006 otherwise). Their own nets to the pins stay held.
+  set sram_drivers [get_cells sram_pin_driver_*]
+  unset_dont_touch $sram_drivers
+  repair_design
+  step_done repair_design
+  report_figures "repair_design"
+
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  step_done repair_setup
+  report_figures "repair_timing -setup"
+
+  # The 60 ps uncertainty is in the SDC. The margin on top covers the
+  # difference between placement estimates and the extracted wires of the
+  # new buffers, which the rev A round measured at up to 50 ps.
+  repair_timing -hold -hold_margin 0.04 -max_buffer_percent 10
+  step_done repair_hold
+  report_figures "repair_timing -hold"
+
+  set_dont_touch $sram_drivers
+  foreach cell $sram_drivers {
+    if {[get_property $cell ref_name] ne "sky130_fd_sc_hd__inv_16"} {
+      error "revb: repair resized the SRAM pin driver [get_full_name $cell]"
+    }
+  }
+
+  # LEGALIZATION
+  # Cells that kept their master are locked, so that only new and resized
+  # cells move.
+  set locked [list]
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $old_masters $name]} {
+      incr added
+    } elseif {[dict get $old_masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set removed [expr {[dict size $old_masters] - ([llength [$block getInsts]] - $added)}]
+  puts "REVB $added cells added, $resized resized, $removed removed, [llength $locked] locked"
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement -max_displacement {600 600}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  step_done detailed_placement
+
+  # STALE WIRES
+  # Nets whose pins changed lose their wires and are routed again
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} { continue }
+    set name [$net getName]
+    if {[dict exists $old_pins $name] && [dict get $old_pins $name] eq [net_pins $net]} { continue }
+    odb::dbWire_destroy $wire
+    incr changed
+  }
+  puts "REVB wires removed from $changed changed nets"
+
+  global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+    -congestion_report_file $build/revb_congestion.rpt
+  step_done end_incremental
+
+  # FILL
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  filler_placement {
+    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+    sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+  }
+  global_connect
+  check_placement
+  step_done fill
+
+  # The hold on the tree is only for the repair
+  foreach net $held_nets { $net setDoNotTouch 0 }
+  foreach inst $held_insts { $inst setDoNotTouch 0 }
+
+  write_db $build/eco_global.odb
+  step_done write_global
+} else {
+  read_stage $build/eco_global.odb
+  set block [ord::get_db_block]
+  set_dont_use $dont_use
+  read_constraints
+  step_done read
+}
+
+# DETAILED ROUTE
+set route_args [list \
+  -output_drc $build/eco_drc.rpt \
+  -output_maze $build/eco_maze.log \
+  -verbose 1]
+if {[info exists ::env(REVB_ROUTE_ITERATIONS)] && $::env(REVB_ROUTE_ITERATIONS) ne ""} {
+  lappend route_args -droute_end_iter $::env(REVB_ROUTE_ITERATIONS)
+}
+
+# The router can stop with DRT-1231, a pin with no access point, on a cell
+# beside the new ones (rev A's ECO round, run R16). The wires of every net on
+# that cell are then removed and the route runs again, up to five times.
+set attempt 0
+while 1 {
+  incr attempt
+  set attempt_log $build/eco_route_attempt$attempt.log
+  utl::teeFileBegin $attempt_log
+  set failed [catch {detailed_route {*}$route_args} message]
+  utl::teeFileEnd
+  if {!$failed} break
+  set handle [open $attempt_log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  if {![llength $pins] || $attempt >= 5} {
+    error "revb: detailed route failed on attempt $attempt: $message"
+  }
+  set cleared 0
+  foreach {match pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} { error "revb: DRT-1231 names $pin, which is not in the design" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL" || $wire eq ""} continue
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "REVB route attempt $attempt stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins, wires of $cleared nets removed"
+}
+step_done detailed_route
+
+# CHECKS
+check_antennas -report_file $build/eco_antennas.rpt
+set markers 0
+if {[file exists $build/eco_drc.rpt]} {
+  set report [open $build/eco_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} { incr markers }
+  }
+  close $report
+}
+puts "REVB $markers DRC markers after detailed route"
+report_design_area
+
+# extract_parasitics drops the router's patches, so the database is written
+# before it.
+write_db $build/eco.odb
+step_done checks
+
+# EXTRACTED TIMING
+# The calibre rules carry no via resistance. Use the kit's figures per cut.
+set tech [ord::get_db_tech]
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [$tech findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+foreach {corner rules} {ss max ff min} {
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+  write_spef $build/eco_$corner.spef
+}
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/eco_$corner.spef
+}
+step_done extraction
+
+report_figures "extracted"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
