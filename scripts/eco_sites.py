@@ -166,7 +166,8 @@ def main():
     # Fill and decap come out for the ECO, so their sites count as free.
     # Sites under hard placement blockages (the gaps between macros outside
     # their pin windows, and the closed stretches of the outer bands) do not.
-    logic = occupied(start, lambda inst: not is_fill(inst.getMaster())) | blocked(start)
+    cells = occupied(start, lambda inst: not is_fill(inst.getMaster()))
+    logic = cells | blocked(start)
     free = [site for site in all_sites if site not in logic]
 
     # Sites taken by the ECO: under new, resized or moved cells, and free before
@@ -178,7 +179,7 @@ def main():
         changed = occupied(final, lambda inst: not is_fill(inst.getMaster()) and
                            names.get(inst.getName()) != (inst.getMaster().getName(), inst.getLocation()))
         used = changed - logic
-        released = logic - occupied(final, lambda inst: not is_fill(inst.getMaster()))
+        released = cells - occupied(final, lambda inst: not is_fill(inst.getMaster()))
 
     dbu = plan.dbu
     row_height = start.getRows()[0].getSite().getHeight()
