@@ -170,6 +170,15 @@ each run follows the table.
      - 5 regions after the tree (trial); 33 after the tree, 34 after repair, 5,412 router violations after 8 rounds (clean pass)
      - not run
      - middle band 75.9% after placement; 55 hold buffers (0.17%)
+   * - R18 rev B timing ECO, trial on the R16 database
+     - f899ab6
+     - ECO route (3 rounds, then 2 from eco_global.odb), GDS, sign-off timing, logic and layout
+     - -6.684 (func, ss, extracted); +0.094 after repair on rev A's parasitics
+     - -122.2
+     - +0.047 (ff, 60 ps uncertainty)
+     - 16,821 DRC markers after the ECO route
+     - not run
+     - 200 cells added, 598 resized, 461 moved (1.04%); 133 hold buffers (0.38%)
    * - early sign-off on the R02 placement, before and after the scan port budgets
      - b92d3dd
      - placement

@@ -78,7 +78,7 @@ Figures name the run (records in `runs/`) and the commit that made them.
 | antennas | none | 181 nets | R16, a6deffd |
 | scan chains | 8, flush through every chain | 8 chains pass on the final netlist (1,319 edges) | R16, a6deffd, `scripts/scan_shift_check.py` |
 | power at tt, workload | | 74.22 mW (macros 49.89 mW) | R16, a6deffd |
-| rev B (hold 60 ps, 1.0 ns data slew) | | not started | |
+| rev B (hold 60 ps, 1.0 ns data slew) | hold 0, setup 0, 1.0 ns data slew | trial on the R16 database: hold +0.047 ns at ff in both modes, equivalence and frozen pass, 1.04% of cells moved, setup -6.684 ns and 1,461 slew pins at ss after the re-route | R18, f899ab6 |
 
 ## Using it
 
@@ -97,6 +97,9 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `ROUTE_ALLOW_OVERFLOW=1` | lets routing go on to detailed routing with global-route overflow or a setup miss, keeping every repair; the passes R15 to R17 took |
 | `ROUTE_ITERATIONS=N`, `ECO_ROUTE_ITERATIONS=N` | bound the detailed-route rounds of routing and of the ECO round |
 | `ROUTE_DIRTY=1` | a quick pass that skips the repairs at global route and antenna repair |
+| `make revb` | the rev B timing ECO (`eco/revb.tcl`) on a copy of `build/flc/final.odb` in `build/flc_revb/`, with its GDS, DEF, netlist and SPEF; `REVB_ROUTE_ITERATIONS=N` bounds its detailed route, and `REVB_RESUME=1` restarts that route from `eco_global.odb` |
+| `make check-revb` | rev B's own checks against rev A's database (`scripts/check_eco.py`: cells moved, flops added, hold-buffer share, macros, supply grid, each with a broken copy that must fail), the free sites by band (`scripts/eco_sites.py`) and the clock tree check on rev B |
+| `make signoff-revb` | `check-revb` and the whole sign-off of `signoff/flc_revb.toml` into `build/signoff/revb` |
 | `make check-clocks` | skew and insertion of each clock and the hold-buffer share on the final database, with two broken copies that must fail |
 | `make four-state` | a four-state Icarus run of the synthesized netlist in which no control output may be unknown after reset, and its bad-input case (Icarus 13 cannot read the NCO's table parameter, so the run uses the netlist rather than the RTL) |
 | `make signoff` | every stage to GDS, the views, the own checks (floorplan, four-state, clock tree, scan shift through the final netlist) and the whole sign-off run into `build/signoff/full`; every check runs whatever the one before it found, and `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
@@ -119,6 +122,7 @@ stage again.
 | `tests/cases/` | vector cases written by `model/gen_cases.py` |
 | `flow/` | constraints by mode and one Tcl script per flow stage |
 | `scripts/` | own checks: floorplan and scan targets, clock tree and hold buffers, scan shift simulation, four-state run; the layout picture and `band_demand.py`, an estimate of the south band's horizontal routing demand (not a check) |
+| `eco/` | the rev B timing ECO: its script, its margins over each mode's SDC, and its make rules |
 | `signoff/` | sign-off configuration, the locked limits, and `signoff/pending`, the one list of open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and a record of each run that decided something |
