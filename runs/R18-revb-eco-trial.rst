@@ -11,14 +11,14 @@ holds the clock tree's nets and buffers, frees the SRAM pin drivers for
 buffering as routing does, runs ``repair_design``, setup and hold repair on
 rev A's extracted parasitics, legalizes only new and resized cells, and routes
 the nets whose pins changed. Rev A's ``flow/finish.tcl`` then writes the
-views, and ``eco/revb_finish.tcl`` writes ``final.sdc`` again with rev B's
+DEF, netlist, GDS, LEF and SPEF, and ``eco/revb_finish.tcl`` writes ``final.sdc`` again with rev B's
 margins.
 
 Rev A is not signed off yet, so the trial ran on the R16 database (its
 ``final.odb``, ``final.v``, ``final.def``, ``final.gds``, ``final.sdc``,
 both SPEF files, ``flc.lef``, ``scan_chains.txt`` and ``synth.v``, copied into
 ``build/flc/``). Its detailed route ended with 7,779 router violations, so
-every DRC, LVS and routing miss below is also a miss of rev A. The commands
+the DRC, LVS, antenna and routing misses below start from rev A's. The commands
 were run at four threads (three for the sign-off runs beside a one-thread
 check)::
 
@@ -34,7 +34,8 @@ then stopped in its last report, because ``eco/revb.tcl`` had been edited
 while OpenROAD was still reading it. Make deleted the unfinished
 ``eco.odb``, and the second command routed again from ``eco_global.odb``
 (two rounds). The repair figures are from the first run, and everything after
-the route from the second.
+the route from the second. The first run's script differs from commit f899ab6
+only in the count of removed cells that it prints, which took in the fill.
 
 Plan
 ----
@@ -48,11 +49,31 @@ over all bands. Their buffers can go only into the middle band and the
 windows of the outer bands. The north band has 388 free sites over its whole
 length.
 
-Under rev B's margins, rev A's database already met hold at ff with +0.037 ns
-(``eco.log``, before repair), and its worst hold paths were scan shift paths
-into ``SCD`` pins. The line-buffer reads were not among the five worst hold
-paths of any mode. Hold repair therefore needed two buffers, and nearly all
-of the ECO's cells come from the 1.0 ns slew rule.
+Under rev B's margins, rev A's database already met hold in both modes and
+at every corner, with +0.037 ns at ff (sign-off on ``build/flc``, the last
+command above). A one-off OpenSTA session on the same databases, func mode
+at ff, gave these worst hold slacks by group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group at ff, func
+     - rev A
+     - rev B trial
+   * - line-buffer reads (``dout1`` to the capture flops)
+     - +6.804 ns (``u_line_delay.dout_a[16]_reg/D``)
+     - +6.801 ns
+   * - scan shift (``SCD`` pins)
+     - +0.037 ns (``u_zone_stats.first_sum[412]_reg/SCD``)
+     - +0.047 ns
+   * - SRAM inputs
+     - +0.137 ns (``u_line_b_b0`` ``csb1``)
+     - +0.145 ns
+
+The read data is captured half a cycle after the SRAM's launching edge, so its
+hold check is against the edge half a cycle earlier and keeps several
+nanoseconds. The scan shift paths decide hold. Hold repair therefore needed
+two buffers, and nearly all of the ECO's cells come from the 1.0 ns slew rule.
 
 Repair
 ------
@@ -122,6 +143,10 @@ without a placement error.
 Results
 -------
 
+Figures marked R16 are from that run's record. The others were measured
+here, rev A's by the sign-off run on ``build/flc`` and ``check_clocks.py``
+on ``start.odb``.
+
 .. list-table::
    :header-rows: 1
 
@@ -131,27 +156,27 @@ Results
      - rev B trial
    * - setup, func, ss
      - WNS and TNS 0
-     - see below
+     - -2.803 ns, 251 endpoints, TNS -245.1 ns
      - -6.684 ns, 190 of 9,705 endpoints, TNS -122.2 ns (fail)
    * - setup, func, tt / ff
      - 0
-     -
+     - +1.936 / +2.625 ns
      - +1.796 / +2.519 ns
    * - setup, shift, ss / tt / ff
      - 0
-     -
+     - +2.788 / +6.094 / +7.548 ns
      - +2.580 / +6.007 / +7.441 ns
    * - hold, func, ss / tt / ff
      - 0 with 60 ps
-     - +0.037 ns at ff (``eco.log``)
+     - +0.249 / +0.098 / +0.037 ns
      - +0.234 / +0.094 / +0.047 ns
    * - hold, shift, ss / tt / ff
      - 0 with 60 ps
-     -
+     - +0.249 / +0.098 / +0.037 ns
      - +0.234 / +0.094 / +0.047 ns
    * - slew, data 1.0 ns, ss
      - none over
-     - 7,102 pins (``eco.log``)
+     - 7,102 pins, worst 5.834 ns; 284 at tt, 51 at ff
      - 1,461 pins, worst 6.468 ns at ``u_line_a_b0.addr0[7]_reg/D``; 180 at tt, 53 at ff (fail)
    * - capacitance, ss
      - none over
@@ -159,7 +184,7 @@ Results
      - 91 pins (fail)
    * - clock pin slew at tt
      - 150 ps
-     - 49 pins, worst 241 ps (R16)
+     - 49 pins, worst 241 ps
      - 82 of 4,659 pins, worst 339 ps (fail)
    * - pix_clk skew / insertion at ss (``check_clocks.py``)
      - 0.7 / 3.5 ns
@@ -191,22 +216,31 @@ Results
      - pass, 0 changes; macros and whole supply grid unchanged (``check_eco.py``)
    * - IR drop
      - 2% per rail
-     - 0.047 / 0.155%
+     - 0.047 / 0.155% (R16)
      - 0.047 / 0.155% (pass)
    * - antennas
      - none
-     - 181 nets
+     - 181 nets (R16)
      - 193 nets (fail)
    * - routing
      - clean
-     - 7,779 router violations
+     - 7,779 router violations (R16)
      - 16,821 markers after two ECO rounds, 2,464 met1 spacing in sign-off (fail)
+   * - DRC (sign-off decks)
+     - clean
+     - 2,338 (R16)
+     - 10,103, most of them m1.2 (6,097) and m2.2 (1,854) (fail)
+   * - LVS
+     - clean
+     - 200 shorts, vccd1 in 75 pieces (R16)
+     - 397 shorts, vccd1 in 75 pieces; the rest of the netlist compares (fail)
 
 Reading
 -------
 
 - The repair reached the targets on rev A's parasitics (setup +0.094 ns,
-  hold +0.043 ns with 40 ps of margin over the 60 ps, 212 slew violators)
+  hold +0.043 ns against a repair margin of 40 ps over the 60 ps, 212
+  slew violators)
   and lost setup in the re-route, as rev A's own ECO round did in R16
   (+0.065 ns to -2.803 ns). The worst path again ends in slot A's address
   counter (``u_line_delay.write_last_valid_reg`` to
@@ -222,7 +256,12 @@ Reading
 - Hold in both modes and all corners, equivalence, the frozen table, the
   moved share, the flop count and the hold-buffer share pass. Every hold
   item has at least 47 ps of slack over the 60 ps uncertainty.
+- Two ECO route rounds on top of an unconverged route more than quadrupled
+  the DRC count (2,338 to 10,103) and doubled the LVS shorts. The 1,885
+  rerouted nets need the rounds that rev A's own route needs, and the trial
+  cannot show how the ECO's route behaves on a rev A route that is clean.
 
-Not run or not judged: ``decks`` (DRC and LVS) and the function groups on
-the trial, and the views of rev B (``make views``), which ``make revb`` does
-not build.
+The decks ran with ``signoff run signoff/flc_revb.toml --only decks --out
+build/signoff/revb_trial_decks -j 2``. Not run on the trial: the function
+groups (the RTL and bench are rev A's), ``make signoff-revb`` as a whole,
+and rev B's Liberty views, which ``make revb`` does not build.
