@@ -28,6 +28,8 @@ check)::
     signoff run signoff/flc_revb.toml --only timing,logic --out build/signoff/revb_trial -j 3
     signoff run signoff/flc_revb.toml --only layout --out build/signoff/revb_trial_layout -j 3
     signoff run signoff/flc_revb.toml -D build=flc --only timing --out build/signoff/revb_start_timing -j 1
+    python3 scripts/check_clocks.py build/flc_revb/start.odb --threads 1 \
+      --spef ss=build/flc_revb/start_ss_100C_1v60.spef --spef ff=build/flc_revb/start_ff_n40C_1v95.spef
 
 The first ``make revb`` repaired and routed (three rounds), extracted, and
 then stopped in its last report, because ``eco/revb.tcl`` had been edited
@@ -51,8 +53,11 @@ length.
 
 Under rev B's margins, rev A's database already met hold in both modes and
 at every corner, with +0.037 ns at ff (sign-off on ``build/flc``, the last
-command above). A one-off OpenSTA session on the same databases, func mode
-at ff, gave these worst hold slacks by group:
+command above). An OpenSTA session of our own on the start and final
+databases with their SPEF files (``find_timing_paths -path_delay min -corner
+ff`` from the ``dout1`` pins, to the ``SCD`` pins and to the SRAM inputs,
+func mode, not kept in the repository) gave these worst hold slacks by
+group:
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +259,9 @@ Reading
   their detoured routes fail. The rev A route has to converge first, or the
   ECO has to remove the wires of such nets before the repair.
 - Hold in both modes and all corners, equivalence, the frozen table, the
-  moved share, the flop count and the hold-buffer share pass. Every hold
+  moved share, the flop count and the hold-buffer share pass. ``make
+  check-revb`` exits 1 only on ``check_clocks.py``'s skew and insertion, and
+  each of the five broken copies of ``check_eco.py`` fails, as it must. Every hold
   item has at least 47 ps of slack over the 60 ps uncertainty.
 - Two ECO route rounds on top of an unconverged route more than quadrupled
   the DRC count (2,338 to 10,103) and doubled the LVS shorts. The 1,885
