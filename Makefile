@@ -71,6 +71,7 @@ $(B)/groute.odb: $(B)/groute.sha
 
 include flow/backend.mk
 include flow/handoff.mk
+include eco/revb.mk
 
 # MODEL AND VECTORS
 PYTHON ?= python3

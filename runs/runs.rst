@@ -188,6 +188,15 @@ each run follows the table.
      - 4,121 at placement in the trial (old netlist, middle band 78.7%)
      - n/a
      - 36,690 cells, 226,127 um2 (HARMONICS 1)
+   * - R22 rev B timing ECO, trial on the R16 database
+     - f899ab6
+     - ECO route (3 rounds, then 2 from eco_global.odb), GDS, sign-off timing, logic and layout
+     - -6.684 (func, ss, extracted); +0.094 after repair on rev A's parasitics
+     - -122.2
+     - +0.047 (ff, 60 ps uncertainty)
+     - 16,821 DRC markers after the ECO route
+     - not run
+     - 200 cells added, 598 resized, 461 moved (1.04%); 133 hold buffers (0.38%)
    * - early sign-off on the R02 placement, before and after the scan port budgets
      - b92d3dd
      - placement
