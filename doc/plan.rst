@@ -612,6 +612,35 @@ met4. The ``pix_clk`` tree starts at the west pin and serves about 4,600 flops
 and the 15 used SRAM clock pins; ``hclk`` serves the AHB slave and the fabric
 halves of the crossings.
 
+Clock trees
+~~~~~~~~~~~
+
+``pix_clk`` enters at the west edge, in the middle of the pixel pins, and
+``hclk`` at the south edge beside gap 1. Each port drives one clkbuf_16 at its
+pin, which takes the whole trunk, and the tree builder builds the register
+tree on the port net alone, with the clock gates as leaves. The register tree
+spreads along the middle band, which holds nearly every flop, and reaches the
+outer bands through the gaps: each gap gets a clkbuf_16 at its upper end for
+the south band's leaves, fed over a net of its own from two levels higher, so
+that the long wire stays off the shared nets. The first stage below each port
+buffer drives one buffer only, which takes about 0.35 ns off every sink.
+
+Gated branches are balanced against free ones by construction: each clock
+gate stands at the centroid of its flops with a clkbuf_16 behind it, so the
+gate drives one or two pins and its delay replaces that of the leaf buffer of
+a free branch. Since the node store moved into the RAM, 32 gates are left.
+Each used SRAM clock pin (15) gets its
+own clkbuf_8 beside the driver of the nearest register leaf, on the same net,
+so that the macro is clocked at the depth of the flops that feed it, and the
+unused ``clk1`` of ``u_raw_ram`` is tied low.
+
+At the tree (run R21, estimated parasitics, ss, no derates) ``pix_clk``
+reaches 3,133 sinks between 2.686 and 3.295 ns, a skew of 0.610 ns, and
+``hclk`` 163 sinks between 1.585 and 1.788 ns. The targets are 0.7 ns of skew
+and 3.5 ns of insertion in each domain and 150 ps of slew at every clock pin
+at tt. Routing has added up to 0.15 ns of skew before (R13, R16), so the
+routed figures are judged on the final database.
+
 Budgets
 -------
 
