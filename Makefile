@@ -22,7 +22,7 @@ INPUTS_synth := $(RTL) flow/synth.tcl flow/link.tcl flow/setup.tcl
 INPUTS_floorplan := $(B)/synth.odb $(B)/synth_units.rpt flow/floorplan.tcl flow/setup.tcl
 INPUTS_pdn := $(B)/floorplan.odb $(B)/bands.tcl flow/pdn.tcl flow/setup.tcl
 INPUTS_place := $(B)/pdn.odb $(B)/bands.tcl flow/place.tcl flow/setup.tcl $(SDC) $(SCAN)
-INPUTS_groute := $(B)/place.odb $(B)/bands.tcl flow/groute.tcl flow/setup.tcl $(SDC)
+INPUTS_groute := $(B)/place.odb $(B)/bands.tcl flow/groute.tcl flow/routing.tcl flow/setup.tcl $(SDC)
 
 STAGES := synth floorplan pdn place groute
 

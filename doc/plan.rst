@@ -564,35 +564,50 @@ blocked around them. The worst cut through a macro
 row may use at most 70% of the gaps' vertical tracks at global route.
 
 Global route counts tracks per layer, but part of each layer is taken by
-things that it does not model, so each layer's capacity is reduced by the
-share below before routing (``set_routing_resources`` in the flow). With
-no reduction on met3 and met4, run R17 reported an overflow of 33 while
-detailed route stood at 5,412 violations after eight rounds.
+things that it does not model, so each layer's capacity is reduced by a share
+before routing (``flow/routing.tcl``). With no reduction on met3 and met4, run
+R17 reported an overflow of 33 while detailed route stood at 5,412 violations
+after eight rounds.
 
-=====  =====  ==========================================================
-layer  held   what takes the tracks
-=====  =====  ==========================================================
-met1   55%    The cells' pins are on li1 and land on met1. Of the eight
-              met1 tracks over a 2.72 um row the rail takes about 1.5,
-              and at 65 to 70% density the pin landings and the short
-              hops between neighbours take about half of the rest.
-met2   40%    Every pin that leaves met1 goes up through met2, and under
-              each met4 strap the via stack to the rails blocks met2 for
-              the strap's width (two 1.6 um straps every 50 to 55 um in
-              the bands).
-met3   25%    The via stacks of the straps put a met3 pad on one of the
-              four met3 tracks of each row at every strap, and the line
-              macros' side pins and the turned phasor RAMs' pins take
-              the tracks at their edges.
-met4   15%    The strap pairs take 4.8 um plus spacing in every 50 to
-              55 um, and the macros' met4 pins along their edges need
-              escape tracks.
-=====  =====  ==========================================================
+=====  ========  ==========================================================
+layer  derived   what takes the tracks
+=====  ========  ==========================================================
+met1   55%       The cells' pins are on li1 and land on met1. Of the eight
+                 met1 tracks over a 2.72 um row the rail takes about 1.5,
+                 and at 65 to 70% density the pin landings and the short
+                 hops between neighbours take about half of the rest.
+met2   40%       Every pin that leaves met1 goes up through met2, and under
+                 each met4 strap the via stack to the rails blocks met2 for
+                 the strap's width (two 1.6 um straps every 50 to 55 um in
+                 the bands).
+met3   25%       The via stacks of the straps put a met3 pad on one of the
+                 four met3 tracks of each row at every strap, and the line
+                 macros' side pins and the turned phasor RAMs' pins take
+                 the tracks at their edges.
+met4   15%       The strap pairs take 4.8 um plus spacing in every 50 to
+                 55 um, and the macros' met4 pins along their edges need
+                 escape tracks.
+=====  ========  ==========================================================
 
-These shares follow the figures that halved detailed routing on a smaller
-sky130hd block in the sign-off tool's closing notes ("sky130hd at size":
-0.6, 0.45, 0.2 and 0.15), with met3 raised for the macro pins. Detailed route starts only at zero
-overflow with setup nearly met.
+The derived shares follow the figures that halved detailed routing on a
+smaller sky130hd block in the sign-off tool's closing notes ("sky130hd at
+size": 0.6, 0.45, 0.2 and 0.15), with met3 raised for the macro pins. On run
+R21's tree, whose middle band was at 62.1%, global route gave:
+
+=========================  ==================================
+shares met1 to met4        overflow after the tree
+=========================  ==================================
+0.55, 0.40, 0.25, 0.15     5,584 (setup -8.53 ns at ss)
+0.40, 0.30, 0.15, 0.10     282
+0.30, 0.20, 0.05, 0.00     26
+=========================  ==================================
+
+Most of the overflow at the higher shares lay on route cells of zero capacity
+over the macros: nets that found no room along the bands were taken straight
+across a macro row. The flow uses the last set, the highest of the three that
+leaves global route nearly clear; it holds back about half of what the
+derivation gives, so the detailed route decides whether that is enough.
+Detailed route starts only at zero overflow with setup nearly met.
 
 The SRAM address and mask pins allow 40 ps of transition in the kit's Liberty.
 Each is driven by an inverter of drive 16 placed within about 10 um of it, with

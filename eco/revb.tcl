@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/routing.tcl
 
 set dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 set step_start [clock milliseconds]
@@ -115,11 +116,7 @@ if {!$resume} {
   step_done snapshot
 
   # REPAIR
-  set_routing_layers -signal met1-met4 -clock met2-met4
-  set_global_routing_layer_adjustment met1 0.20
-  set_global_routing_layer_adjustment met2 0.20
-  set_global_routing_layer_adjustment met3 0.0
-  set_global_routing_layer_adjustment met4 0.0
+  set_routing_resources
   remove_fillers
 
   # Changed nets are estimated from placement and the others keep rev A's

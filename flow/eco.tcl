@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/routing.tcl
 
 set dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 set step_start [clock milliseconds]

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/routing.tcl
 read_stage $build/place.odb
 source $build/bands.tcl
 

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/routing.tcl
 read_stage $build/cts.odb
 set block [ord::get_db_block]
 

@@ -42,19 +42,6 @@ foreach lib [lsort [glob $build/views/*.lib]] {
   read_liberty -corner ff $lib
 }
 
-# ROUTING RESOURCES
-# Global route holds back what it cannot see on each layer (derived in the
-# specification, Floorplan): pin landings of the li1 pins on met1, via access
-# above the cells and the strap via stacks on met2, and the detailed router's
-# spacing losses near macro edges and strap pads on met3 and met4.
-proc set_routing_resources {} {
-  set_routing_layers -signal met1-met4 -clock met2-met4
-  set_global_routing_layer_adjustment met1 0.55
-  set_global_routing_layer_adjustment met2 0.40
-  set_global_routing_layer_adjustment met3 0.25
-  set_global_routing_layer_adjustment met4 0.15
-}
-
 # LEGALIZATION REACH
 # Repair and the tree drop buffers along a net's route, over a macro as well.
 # The farthest point of a macro from an open row is one line macro height plus
