@@ -153,6 +153,8 @@ ci: function early check-floorplan check-crossings four-state check-scan
 
 # SIGN-OFF
 # Every stage to GDS, the views, the whole sign-off and the project's own checks
+# for rev A, then rev B's ECO on rev A's routed database, its own checks and its
+# sign-off
 # Every check runs, whatever the one before it found. SIGNOFF_FLAGS=--record
 # writes the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -161,6 +163,7 @@ signoff: finish views
 	for target in check-floorplan check-crossings four-state check-clocks; do $(MAKE) $$target || status=1; done; \
 	$(MAKE) check-scan SCAN_NETLIST=$(B)/final.v || status=1; \
 	signoff run signoff/flc.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	$(MAKE) signoff-revb || status=1; \
 	exit $$status
 
 clean:
