@@ -188,6 +188,24 @@ each run follows the table.
      - 4,121 at placement in the trial (old netlist, middle band 78.7%)
      - n/a
      - 36,690 cells, 226,127 um2 (HARMONICS 1)
+   * - R20 first starts on the node-store netlist (placement, tree, global route)
+     - 2d058bf to 1f29468
+     - placement, clock tree, global route after the tree
+     - -3.16 after the tree (slot A counter spread 1,500 um)
+     - n/a
+     - n/a
+     - 12,871 after the tree (shares 0.55/0.40/0.25/0.15)
+     - n/a
+     - middle band 66.1%, south 14.8%
+   * - R21 placement and clock tree, routing shares on its tree
+     - 146a015
+     - clock tree; global route trials; route started at be52339, lost with the machine
+     - 0.000 placed (worst +0.377); +0.076 after the tree
+     - n/a
+     - +0.046 (ff, after the tree)
+     - 5,584 / 282 / 26 at shares 0.55/0.40/0.25/0.15, 0.40/0.30/0.15/0.10, 0.30/0.20/0.05/0.00
+     - n/a
+     - 36,716 cells, 228,310 um2; bands 22.6 / 62.1 / 27.6%; pix_clk skew 0.610, insertion 3.295 ns (cts.odb)
    * - R22 rev B timing ECO, trial on the R16 database
      - f899ab6
      - ECO route (3 rounds, then 2 from eco_global.odb), GDS, sign-off timing, logic and layout
