@@ -193,19 +193,30 @@ if {$middle_height < 8 * $row_height} {
 # The phasor RAMs stand turned by 90 degrees, 397.5 um wide, and the opening
 # between them meets the middle band. Their port 0 then lies along the west
 # edge, in the half nearer the opening. u_raw_ram is MXR90 and u_smooth_ram
-# R270. Each lines up with its row of line macros (u_smooth_ram within one
-# global route cell), so that the outer bands run past it: port 1's controls lie on the outer edge, where the node reads
+# R270. Each lines up with its row of line macros (u_smooth_ram within two
+# rows), so that the outer bands run past it: port 1's controls lie on the outer edge, where the node reads
 # of u_smooth_ram and the tie cells of u_raw_ram need rows beside the pins.
 set phasor_column_width $phasor_height
 # u_smooth_ram's top edge carries addr0[7:1], csb0 and web0, facing the
-# opening. With its bottom in line with slot B, the top stood 6.0 um into a
-# global route cell that it covers, whose vertical capacity is then zero, and
-# those seven nets kept the only overflow after repair (run R23: 14 on met2
-# and met3 at y 503.7 to 510.6). The RAM is lifted by less than one cell, so
-# that its top lands 0.8 um above a multiple of 6.9 um, as the line rows' do.
-set smooth_lift [expr {fmod(0.8 - ($south_row_y + $phasor_width) + 6.9 * 1000, 6.9)}]
-set smooth_lift [expr {round($smooth_lift * 200) / 200.0}]
+# opening. With its bottom in line with slot B, the top covered 6.0 um of its
+# 6.9 um global route cell, whose vertical capacity is then zero, and those
+# seven nets kept the only overflow after repair (run R23: 14 on met2 and met3
+# at y 503.7 to 510.6). Pin edges that covered 0.28 um (slot B's tops), 3.7 um
+# (slot A's bottoms) and 4.56 um (u_raw_ram's bottom) of their cells routed.
+# The RAM is lifted by whole rows, up to two, to the least cover.
+proc top_cover {top} {
+  return [expr {fmod($top + 6.9 * 1000, 6.9)}]
+}
+set smooth_lift 0.0
+foreach rows {0 1 2} {
+  set lift [expr {$rows * $row_height}]
+  if {[top_cover [expr {$south_row_y + $phasor_width + $lift}]] < [top_cover [expr {$south_row_y + $phasor_width + $smooth_lift}]] - 0.01} {
+    set smooth_lift $lift
+  }
+}
 set smooth_y [expr {$south_row_y + $smooth_lift}]
+puts [format "FLOORPLAN u_smooth_ram lifted %.2f um, its top edge covers %.2f um of its route cell" \
+  $smooth_lift [top_cover [expr {$smooth_y + $phasor_width}]]]
 set raw_y [expr {$core_y0 + floor(($north_row_y + $line_height - $phasor_width - $core_y0) / $row_height + 1e-6) * $row_height}]
 set opening_low [expr {$smooth_y + $phasor_width}]
 set opening_high $raw_y

@@ -170,17 +170,15 @@ class Checker:
         row = round(SITE_UM["north"] * self.dbu)
         if not 0 <= placed["u_line_a_b0"].getBBox().yMax() - placed["u_raw_ram"].getBBox().yMax() < row:
             self.fail("macros", "u_raw_ram is not in line with the top of slot A")
-        # u_smooth_ram may stand up to one global route cell (6.9 um) above
-        # slot B's bottom, so that its top edge and its pins there land 0.8 um
-        # above a cell boundary
+        # u_smooth_ram may stand up to two rows above slot B's bottom, so that
+        # its top edge, which carries pins, covers at most half of its global
+        # route cell (6.9 um); R23's 6.0 um left that cell without capacity
         gcell = round(6.9 * self.dbu)
         lift = placed["u_smooth_ram"].getBBox().yMin() - placed["u_line_b_b0"].getBBox().yMin()
-        if not 0 <= lift < gcell:
+        if not 0 <= lift <= 2 * row:
             self.fail("macros", "u_smooth_ram is not in line with the bottom of slot B")
-        top = placed["u_smooth_ram"].getBBox().yMax()
-        if abs((top - round(0.8 * self.dbu)) % gcell) > round(0.01 * self.dbu) and \
-                gcell - (top - round(0.8 * self.dbu)) % gcell > round(0.01 * self.dbu):
-            self.fail("macros", "u_smooth_ram's top edge is not 0.8 um above a global route cell boundary")
+        if placed["u_smooth_ram"].getBBox().yMax() % gcell > gcell / 2:
+            self.fail("macros", "u_smooth_ram's top edge covers more than half of its global route cell")
 
     # KEEP-OUTS
     def blocked_area(self, x0, y0, x1, y1, macros=False):
