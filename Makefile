@@ -199,3 +199,14 @@ check-clocks: $(B)/final.odb
 	  if [ $$status -ne 1 ]; then echo "check_clocks missed a broken $$target (exit $$status)"; exit 1; fi; \
 	  echo "check_clocks fails on a broken $$target, as it must"; \
 	done
+
+# CROSSING PATHS
+# The worst setup slack at ss of the paths across a macro row, at global route
+# on the tree (CROSSING_STAGE=cts) or on the routed design with its extracted
+# ss parasitics (CROSSING_STAGE=final). A report, not a check.
+CROSSING_STAGE ?= cts
+.PHONY: crossing-slack
+crossing-slack: $(B)/$(CROSSING_STAGE).odb
+	CROSSING_DB=$(B)/$(CROSSING_STAGE).odb \
+	  $(if $(filter final,$(CROSSING_STAGE)),CROSSING_SPEF_SS=$(B)/final_ss_100C_1v60.spef) \
+	  $(OPENROAD) scripts/crossing_slack.tcl 2>&1 | tee $(B)/crossing_slack_$(CROSSING_STAGE).log | grep -E '^CROSSING|ERROR|Error'
