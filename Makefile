@@ -151,6 +151,18 @@ picture: $(B)/$(PICTURE_STAGE).odb
 # floating supplies.
 ci: function early check-floorplan check-crossings four-state check-scan drc-bins-cases
 
+# BANDS AFTER THE TREE AND REPAIR
+# The middle band at most 68% on the database written ahead of detailed
+# routing, fill and decap left out. The same database must fail at a limit
+# of 50%.
+.PHONY: check-bands
+check-bands: $(B)/route.odb
+	$(PYTHON) scripts/check_floorplan.py $(B)/route_global.odb --after-tree
+	status=0; $(PYTHON) scripts/check_floorplan.py $(B)/route_global.odb --after-tree --band-limit 0.5 \
+	  > $(B)/check_bands_broken.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "check_floorplan --after-tree passed a 50% limit (exit $$status)"; exit 1; fi; \
+	echo "check_floorplan --after-tree fails at a 50% limit, as it must"
+
 # ROUTER VIOLATIONS BY AREA
 # A report, not a check: the markers of the last detailed route by type, layer
 # and 100 um square. It fails only on a missing or unreadable report, and the
@@ -174,7 +186,7 @@ drc-bins-cases:
 SIGNOFF_FLAGS ?=
 signoff: finish views
 	status=0; \
-	for target in check-floorplan check-crossings four-state check-clocks; do $(MAKE) $$target || status=1; done; \
+	for target in check-floorplan check-bands check-crossings four-state check-clocks drc-bins; do $(MAKE) $$target || status=1; done; \
 	$(MAKE) check-scan SCAN_NETLIST=$(B)/final.v || status=1; \
 	signoff run signoff/flc.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) signoff-revb || status=1; \

@@ -28,6 +28,11 @@ SITE_UM = {"west": 0.46, "east": 0.46, "north": 2.72, "south": 2.72}
 GAPS = 5
 GAP_BLOCKED = 0.5
 BAND_DENSITY = (0.55, 0.65)
+# After the tree and the repairs at global route, before fill, the middle band
+# may hold at most 68% (the closing notes of the sign-off tool, "sky130hd at
+# size": a final 68% routed clean on met1 to met4, 74% did not)
+TREE_BAND_LIMIT = 0.68
+FILL_MASTERS = ("sky130_fd_sc_hd__fill_", "sky130_fd_sc_hd__decap_")
 TOP_SIGNAL_LAYER = "met4"
 SUPPLY_LAYERS = ("met4", "met5")
 CHAINS = {"pix_clk": 7, "hclk": 1}
@@ -63,6 +68,8 @@ class Checker:
         self.core = block.getCoreArea()
         self.macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
         self.failures = []
+        self.band_limits = BAND_DENSITY
+        self.skip_fill = False
 
     def um(self, value):
         return value / self.dbu
@@ -319,6 +326,8 @@ class Checker:
         for inst in self.block.getInsts():
             if inst.getMaster().isBlock() or not inst.isPlaced():
                 continue
+            if self.skip_fill and inst.getMaster().getName().startswith(FILL_MASTERS):
+                continue
             box = inst.getBBox()
             y = (box.yMin() + box.yMax()) / 2
             for name, (low, high) in bands.items():
@@ -342,10 +351,10 @@ class Checker:
             # the AHB slave, so they have no lower limit. Filling them up to
             # the middle band's density spreads datapath logic across the
             # macro rows.
-            low_limit = BAND_DENSITY[0] if name == "middle" else 0.0
-            if not low_limit <= density <= BAND_DENSITY[1]:
+            low_limit = self.band_limits[0] if name == "middle" else 0.0
+            if not low_limit <= density <= self.band_limits[1]:
                 self.fail("bands", f"{name} band at {100 * density:.1f}%, expected "
-                          f"{100 * low_limit:.0f} to {100 * BAND_DENSITY[1]:.0f}%")
+                          f"{100 * low_limit:.0f} to {100 * self.band_limits[1]:.0f}%")
 
     # SCAN
     def check_scan(self):
@@ -431,10 +440,13 @@ class Checker:
         if is_sync_first_stage(names[-1], last, flops, domains):
             self.fail("scan", f"chain {index} ends on synchronizer stage {names[-1]}")
 
-    def run(self):
-        for check in (self.check_outline, self.check_utilization, self.check_macros,
-                      self.check_keepouts, self.check_pins, self.check_layers,
-                      self.check_bands, self.check_scan):
+    def run(self, only=None):
+        checks = (self.check_outline, self.check_utilization, self.check_macros,
+                  self.check_keepouts, self.check_pins, self.check_layers,
+                  self.check_bands, self.check_scan)
+        for check in checks:
+            if only and check.__name__[len("check_"):] not in only:
+                continue
             name = check.__name__[len("check_"):]
             before = len(self.failures)
             try:
@@ -575,6 +587,11 @@ def main():
                         help="break one target in a copy of the database and check that")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "check_floorplan"),
                         help="folder for the perturbed copy")
+    parser.add_argument("--after-tree", action="store_true",
+                        help="only the bands, on a database after the tree and repair: fill and decap "
+                             "left out, no lower limit, at most TREE_BAND_LIMIT")
+    parser.add_argument("--band-limit", type=float,
+                        help="upper band limit in place of the stage's own (the bad-input case)")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -593,7 +610,14 @@ def main():
         print(f"check_floorplan: checking {source}, with the {args.perturb} target broken")
 
     checker = Checker(block, args.synth, args.chains)
-    failures = checker.run()
+    only = None
+    if args.after_tree:
+        only = ("bands",)
+        checker.skip_fill = True
+        checker.band_limits = (0.0, TREE_BAND_LIMIT)
+    if args.band_limit is not None:
+        checker.band_limits = (checker.band_limits[0], args.band_limit)
+    failures = checker.run(only)
     figures = []
     if hasattr(checker, "utilization"):
         figures.append(f"starting utilization {100 * checker.utilization:.2f}%")
