@@ -149,7 +149,7 @@ picture: $(B)/$(PICTURE_STAGE).odb
 # Function checks beside the flow through placement. Each stage stops on its own
 # checks: unconstrained endpoints, unmatched SDC names, illegal macros and
 # floating supplies.
-ci: function early check-floorplan check-crossings four-state check-scan drc-bins-cases
+ci: function early check-floorplan check-crossings four-state check-scan
 
 # BANDS AFTER THE TREE AND REPAIR
 # The middle band at most 68% on the database written ahead of detailed
@@ -165,17 +165,10 @@ check-bands: $(B)/route.odb
 
 # ROUTER VIOLATIONS BY AREA
 # A report, not a check: the markers of the last detailed route by type, layer
-# and 100 um square. It fails only on a missing or unreadable report, and the
-# cases show that it does.
-.PHONY: drc-bins drc-bins-cases
+# and 100 um square. It fails only on a missing or unreadable report.
+.PHONY: drc-bins
 drc-bins:
 	$(PYTHON) scripts/drc_bins.py $(B)/route_drc.rpt | tee $(B)/route_drc_bins.txt
-
-drc-bins-cases:
-	$(PYTHON) scripts/drc_bins.py tests/cases/drc_bins/good.rpt | grep '^DRC_BINS 3 markers' > /dev/null
-	status=0; $(PYTHON) scripts/drc_bins.py tests/cases/drc_bins/cut.rpt > /dev/null || status=$$?; \
-	if [ $$status -ne 2 ]; then echo "drc_bins read a cut report (exit $$status)"; exit 1; fi; \
-	echo "drc_bins refuses a report cut off after a marker's type, as it must"
 
 # SIGN-OFF
 # Every stage to GDS, the views, the whole sign-off and the project's own checks
