@@ -504,12 +504,14 @@ die at 34.7% holds (runs R02 and R06). The west column therefore holds the two
 phasor RAMs turned by 90 degrees, 397.5 um wide and 479.78 um tall:
 ``u_raw_ram`` in MXR90 with its top in line with slot A's, and
 ``u_smooth_ram`` in R270 with its bottom in line with slot B's, lifted by
-one row (2.72 um). Its top edge carries ``addr0[7:1]``, ``csb0`` and ``web0``;
-unlifted, that edge covered 6.0 um of its 6.9 um global route cell, which
-then has no vertical capacity, and those seven nets kept the only overflow
-after repair (run R23: 14, on met2 and met3). Lifted, it covers 1.82 um; the
-pin edges of the line macros (0.28 and 3.7 um) and of ``u_raw_ram`` (4.56 um)
-routed in R23. The opening
+three rows (8.16 um). Its top edge carries ``addr0[7:1]``, ``csb0`` and
+``web0``. Unlifted, that edge covered 6.0 um of its 6.9 um global route cell,
+which then has no vertical capacity, and those seven nets kept the only
+overflow after repair (run R23: 14, on met2 and met3). Lifted one row, it
+covered 1.82 um of the cell above, and the opening's own nets overflowed
+along the whole edge (run R24: 39). Lifted three rows, it covers 0.36 um, as
+slot B's top edges (0.28 um) do, which routed. The rows under the lifted RAM
+are blocked but for the openings beside its port-1 pins. The opening
 between them (167.6 um) lies inside the middle band. Until run R17 the two
 stood on the core edges, with a 203 um opening, but then the pins of port 1
 on their outer edges had no row beside them: ``u_raw_ram``'s tie cells stood

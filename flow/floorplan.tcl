@@ -201,14 +201,15 @@ set phasor_column_width $phasor_height
 # opening. With its bottom in line with slot B, the top covered 6.0 um of its
 # 6.9 um global route cell, whose vertical capacity is then zero, and those
 # seven nets kept the only overflow after repair (run R23: 14 on met2 and met3
-# at y 503.7 to 510.6). Pin edges that covered 0.28 um (slot B's tops), 3.7 um
-# (slot A's bottoms) and 4.56 um (u_raw_ram's bottom) of their cells routed.
-# The RAM is lifted by whole rows, up to two, to the least cover.
+# at y 503.7 to 510.6). Lifted one row, the top covered 1.82 um of the next
+# cell up, and 17 cells along the RAM's top overflowed with the opening's own
+# nets (run R24: 39). Slot B's tops cover 0.28 um and routed, so the RAM is
+# lifted by whole rows, up to three, to the least cover.
 proc top_cover {top} {
   return [expr {fmod($top + 6.9 * 1000, 6.9)}]
 }
 set smooth_lift 0.0
-foreach rows {0 1 2} {
+foreach rows {0 1 2 3} {
   set lift [expr {$rows * $row_height}]
   if {[top_cover [expr {$south_row_y + $phasor_width + $lift}]] < [top_cover [expr {$south_row_y + $phasor_width + $smooth_lift}]] - 0.01} {
     set smooth_lift $lift
@@ -645,6 +646,23 @@ foreach span [concat $spans [list [list $core_x1 $core_x1]]] {
     set blocked_um2 [expr {$blocked_um2 + ($low - $x) * ($south_row_y - $core_y0)}]
   }
   set x [expr {max($x, $high)}]
+}
+
+# The rows between the south band and the lifted u_smooth_ram stay closed
+# but for the openings beside its pins
+if {$smooth_lift > 0} {
+  set x [lindex $column_x 0]
+  set column_end [expr {$x + $phasor_column_width}]
+  foreach span [concat $spans [list [list $column_end $column_end]]] {
+    lassign $span low high
+    set low [expr {min($low, $column_end)}]
+    if {$low - $x > 0.01} {
+      odb::dbBlockage_create $block [dbu $x] [dbu $south_row_y] [dbu $low] [dbu $smooth_y]
+      lappend blocked [list [dbu $x] [dbu $south_row_y] [dbu $low] [dbu $smooth_y]]
+      set blocked_um2 [expr {$blocked_um2 + ($low - $x) * $smooth_lift}]
+    }
+    set x [expr {max($x, $high)}]
+  }
 }
 
 # ROWS UNDER THE GAP BLOCKAGES
