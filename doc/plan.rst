@@ -504,14 +504,16 @@ die at 34.7% holds (runs R02 and R06). The west column therefore holds the two
 phasor RAMs turned by 90 degrees, 397.5 um wide and 479.78 um tall:
 ``u_raw_ram`` in MXR90 with its top in line with slot A's, and
 ``u_smooth_ram`` in R270 with its bottom in line with slot B's, lifted by
-three rows (8.16 um). Its top edge carries ``addr0[7:1]``, ``csb0`` and
-``web0``. Unlifted, that edge covered 6.0 um of its 6.9 um global route cell,
-which then has no vertical capacity, and those seven nets kept the only
-overflow after repair (run R23: 14, on met2 and met3). Lifted one row, it
-covered 1.82 um of the cell above, and the opening's own nets overflowed
-along the whole edge (run R24: 39). Lifted three rows, it covers 0.36 um, as
-slot B's top edges (0.28 um) do, which routed. The rows under the lifted RAM
-are blocked but for the openings beside its port-1 pins. The opening
+two rows (5.44 um). Its top edge carries ``addr0[7:1]``, ``csb0`` and
+``web0`` on met3, 1.06 um deep. Global route gives each pin the 6.9 um
+route cell that it lies in, and a cell that a macro covers even in part has
+no vertical capacity there. The pins' cell must therefore reach above the
+edge far enough to hold a few horizontal tracks, 1.5 um or more, and no
+farther than the 2.72 um halo, or cells stand in it and their nets overflow.
+Runs R23 to R25 left 0.9, 5.08 and -0.36 um, and each overflowed at that
+edge. Lifted two rows, the edge lies 2.36 um below its cell's boundary, like
+``u_raw_ram``'s mirrored bottom edge (2.34 um), which routed. The rows under
+the lifted RAM are blocked but for the openings beside its port-1 pins. The opening
 between them (167.6 um) lies inside the middle band. Until run R17 the two
 stood on the core edges, with a 203 um opening, but then the pins of port 1
 on their outer edges had no row beside them: ``u_raw_ram``'s tie cells stood

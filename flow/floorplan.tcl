@@ -197,27 +197,33 @@ if {$middle_height < 8 * $row_height} {
 # rows), so that the outer bands run past it: port 1's controls lie on the outer edge, where the node reads
 # of u_smooth_ram and the tie cells of u_raw_ram need rows beside the pins.
 set phasor_column_width $phasor_height
-# u_smooth_ram's top edge carries addr0[7:1], csb0 and web0, facing the
-# opening. With its bottom in line with slot B, the top covered 6.0 um of its
-# 6.9 um global route cell, whose vertical capacity is then zero, and those
-# seven nets kept the only overflow after repair (run R23: 14 on met2 and met3
-# at y 503.7 to 510.6). Lifted one row, the top covered 1.82 um of the next
-# cell up, and 17 cells along the RAM's top overflowed with the opening's own
-# nets (run R24: 39). Slot B's tops cover 0.28 um and routed, so the RAM is
-# lifted by whole rows, up to three, to the least cover.
-proc top_cover {top} {
-  return [expr {fmod($top + 6.9 * 1000, 6.9)}]
-}
-set smooth_lift 0.0
-foreach rows {0 1 2 3} {
-  set lift [expr {$rows * $row_height}]
-  if {[top_cover [expr {$south_row_y + $phasor_width + $lift}]] < [top_cover [expr {$south_row_y + $phasor_width + $smooth_lift}]] - 0.01} {
-    set smooth_lift $lift
+set halo_x 2.0
+set halo_y 2.72
+# u_smooth_ram's top edge carries addr0[7:1], csb0 and web0 on met3, each pin
+# 1.06 um deep. Global route gives a pin the route cell it lies in, and a cell
+# that the macro covers even in part has no vertical capacity. The pins' cell
+# must therefore reach above the edge by enough horizontal tracks to lead the
+# nets out, but by no more than the halo, or cells stand in it. Runs R23 to
+# R25 left the top 0.9, 5.08 and -0.36 um below its cell's upper boundary,
+# and all three overflowed there; u_raw_ram's mirrored bottom edge has 2.34 um
+# and routed. The RAM is lifted by whole rows to the first such edge.
+set pin_free_low 1.5
+set smooth_lift -1
+foreach rows {0 1 2 3 4} {
+  set top [expr {$south_row_y + $phasor_width + $rows * $row_height}]
+  set free [expr {6.9 - fmod($top + 6.9 * 1000, 6.9)}]
+  if {$free >= $pin_free_low && $free <= $halo_y} {
+    set smooth_lift [expr {$rows * $row_height}]
+    break
   }
 }
+if {$smooth_lift < 0} {
+  error "floorplan: no lift of u_smooth_ram up to four rows leaves its top pins a route cell with free tracks"
+}
 set smooth_y [expr {$south_row_y + $smooth_lift}]
-puts [format "FLOORPLAN u_smooth_ram lifted %.2f um, its top edge covers %.2f um of its route cell" \
-  $smooth_lift [top_cover [expr {$smooth_y + $phasor_width}]]]
+set smooth_top [expr {$smooth_y + $phasor_width}]
+puts [format "FLOORPLAN u_smooth_ram lifted %.2f um, its top edge %.2f um below its route cell's upper boundary" \
+  $smooth_lift [expr {6.9 - fmod($smooth_top + 6.9 * 1000, 6.9)}]]
 set raw_y [expr {$core_y0 + floor(($north_row_y + $line_height - $phasor_width - $core_y0) / $row_height + 1e-6) * $row_height}]
 set opening_low [expr {$smooth_y + $phasor_width}]
 set opening_high $raw_y
@@ -232,8 +238,6 @@ set gap_nets {51 44 33 34 31}
 
 # A gap with side pins on both flanks keeps a tapped window row of 14.72 um
 # (two drive-16 inverters) between the halos, an edge gap one flank's worth.
-set halo_x 2.0
-set halo_y 2.72
 set tracks_per_um [expr {1 / 0.46 + 1 / 0.92}]
 set strap_tracks [expr {4.8 / 0.92}]
 set min_gaps [list [expr {14.72 + $halo_x}] [expr {14.72 + 2 * $halo_x}] [expr {14.72 + 2 * $halo_x}] \

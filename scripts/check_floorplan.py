@@ -177,15 +177,17 @@ class Checker:
         row = round(SITE_UM["north"] * self.dbu)
         if not 0 <= placed["u_line_a_b0"].getBBox().yMax() - placed["u_raw_ram"].getBBox().yMax() < row:
             self.fail("macros", "u_raw_ram is not in line with the top of slot A")
-        # u_smooth_ram may stand up to three rows above slot B's bottom, so
-        # that its top edge covers at most 0.5 um of its global route cell
-        # (6.9 um); 6.0 um (R23) and 1.82 um (R24) overflowed there
+        # u_smooth_ram may stand up to four rows above slot B's bottom, so that
+        # its top edge's met3 pins lie in a global route cell (6.9 um) that
+        # reaches 1.5 um to one halo (2.72 um) above the edge
         gcell = round(6.9 * self.dbu)
         lift = placed["u_smooth_ram"].getBBox().yMin() - placed["u_line_b_b0"].getBBox().yMin()
-        if not 0 <= lift <= 3 * row:
+        if not 0 <= lift <= 4 * row:
             self.fail("macros", "u_smooth_ram is not in line with the bottom of slot B")
-        if placed["u_smooth_ram"].getBBox().yMax() % gcell > round(0.5 * self.dbu):
-            self.fail("macros", "u_smooth_ram's top edge covers more than 0.5 um of its global route cell")
+        free = gcell - placed["u_smooth_ram"].getBBox().yMax() % gcell
+        if not round(1.5 * self.dbu) <= free <= round(2.72 * self.dbu):
+            self.fail("macros", f"u_smooth_ram's top edge lies {free / self.dbu:.2f} um below its route cell's "
+                      "upper boundary, expected 1.5 to 2.72 um")
 
     # KEEP-OUTS
     def blocked_area(self, x0, y0, x1, y1, macros=False):
