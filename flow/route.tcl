@@ -78,6 +78,26 @@ set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max
 puts "ROUTE repaired: setup WNS at ss [format %.3f $setup_wns] ns"
 report_tns -max -digits 3
 
+# The route above is made afresh and takes other detours than the
+# incremental rounds did (run R26: +0.063 to -0.905 ns at zero overflow). One
+# more repair round runs on it, and its incremental route must clear every
+# overflow again, since congestion is not allowed there.
+if {!$dirty} {
+  unset_dont_touch $sram_drivers
+  global_route -start_incremental -congestion_iterations 30
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+  detailed_placement -max_displacement [list $legal_reach $legal_reach]
+  if {[catch {global_route -end_incremental -congestion_iterations 30} message]} {
+    write_db $build/route_failed.odb
+    error "route: the last repair round left overflow ($message)"
+  }
+  set_dont_touch $sram_drivers
+  estimate_parasitics -global_routing
+  set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+  puts "ROUTE repair round 3: setup WNS at ss [format %.3f $setup_wns] ns"
+}
+
 # ANTENNAS
 # The tie cells of the SRAMs' unused inputs stand up to 465 um from their
 # pins, which lie on the core edge or between placement blockages. Diodes at
