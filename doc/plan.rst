@@ -568,6 +568,10 @@ um between two macros and 16.72 um at the core edge: 26.22, 21.56, 18.96, 18.96
 and 17.12 um from west to east at first; run R09 resized them from the
 measured worst-cut counts (51, 44, 33, 34 and 31 nets) to 24.84, 22.02, 19.42,
 19.42 and 17.12 um. The west gap carries the port-0 nets of the phasor RAMs.
+The turned phasor RAMs have met4 side pins 1.06 um long, so their column
+stands on a multiple of 0.92 um, where a met4 track crosses each pin 0.46 um
+inside the edge. With a track on the edge, the router's wires overlapped the
+pins by 0.15 um and 148 markers of that kind never cleared (run R23).
 The gaps are placement blockages except for windows beside each group of side
 pins, which hold the pin drivers, and once those are placed the windows are
 blocked around them. The worst cut through a macro

@@ -292,6 +292,20 @@ set column_x [linsert $column_x 0 [on_sites [expr {[lindex $column_x 0] - [linde
 set column_x [linsert $column_x 0 [on_sites [expr {[lindex $column_x 0] - [lindex $gaps 2] - $line_width}]]]
 set column_x [linsert $column_x 0 [on_sites [expr {[lindex $column_x 0] - [lindex $gaps 1] - $phasor_column_width}]]]
 
+# The turned phasor RAMs have met4 pins 1.06 um long on their west and east
+# edges. A met4 track on an edge gave a wire that overlapped the pin by 0.15
+# um, and 148 such "NS Metal" markers stayed for 60 rounds of detailed
+# routing (run R23). The column moves west by a site, if needed, so that a
+# track crosses each pin 0.46 um inside its edge.
+set phasor_x [lindex $column_x 0]
+if {abs(fmod($phasor_x + 1e-6, 0.92)) > 1e-3} {
+  set phasor_x [expr {$phasor_x - $site_width}]
+}
+if {abs(fmod($phasor_x + 1e-6, 0.92)) > 1e-3} {
+  error "floorplan: the phasor column at x $phasor_x um is off the met4 track pattern"
+}
+lset column_x 0 $phasor_x
+
 set column_widths [list $phasor_column_width $line_width $line_width $line_width]
 set gap_starts [list $core_x0]
 set gap_ends {}

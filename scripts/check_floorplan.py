@@ -177,6 +177,11 @@ class Checker:
         row = round(SITE_UM["north"] * self.dbu)
         if not 0 <= placed["u_line_a_b0"].getBBox().yMax() - placed["u_raw_ram"].getBBox().yMax() < row:
             self.fail("macros", "u_raw_ram is not in line with the top of slot A")
+        # the turned phasor RAMs' met4 side pins need a met4 track (0.46 um
+        # offset, 0.92 um pitch) 0.46 um inside each edge
+        for key in ("u_raw_ram", "u_smooth_ram"):
+            if placed[key].getBBox().xMin() % round(0.92 * self.dbu):
+                self.fail("macros", f"{key}'s side pins miss the met4 tracks")
         # u_smooth_ram may stand up to four rows above slot B's bottom, so that
         # its top edge's met3 pins lie in a global route cell (6.9 um) that
         # reaches 1.5 um to one halo (2.72 um) above the edge
