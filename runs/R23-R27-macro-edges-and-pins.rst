@@ -1,5 +1,5 @@
 R23 to R27 macro edges, pins and the route
-=========================================
+==========================================
 
 R23 took a fresh clone of 38adf8b through ``make signoff`` on ten threads,
 with the routing shares 0.30/0.20/0.05/0.00 of ``flow/routing.tcl``. Its
