@@ -568,6 +568,10 @@ um between two macros and 16.72 um at the core edge: 26.22, 21.56, 18.96, 18.96
 and 17.12 um from west to east at first; run R09 resized them from the
 measured worst-cut counts (51, 44, 33, 34 and 31 nets) to 24.84, 22.02, 19.42,
 19.42 and 17.12 um. The west gap carries the port-0 nets of the phasor RAMs.
+Slot A's top edge covers 1.16 um of its route cell, which then has no
+vertical capacity, so the north band's first row above the halo, whose cells
+would stand in that cell, is blocked; the band keeps two rows (runs R24 and
+R27 overflowed there, by 42 after the tree in R27).
 The turned phasor RAMs have met4 side pins 1.06 um long, so their column
 stands on a multiple of 0.92 um, where a met4 track crosses each pin 0.46 um
 inside the edge. With a track on the edge, the router's wires overlapped the

@@ -539,6 +539,19 @@ foreach span [concat [lsort -real -index 0 $openings] [list [list $core_x1 $core
   set x [expr {max($x, $high)}]
 }
 
+
+# Slot A's top edge covers 1.16 um of its 6.9 um route cell, so that cell has
+# no vertical capacity, and the cells of the north band's first row above the
+# halo stand in it. Their nets overflowed there (runs R24 and R27, 42 after
+# the tree in R27). The band therefore starts at that cell's upper boundary.
+set slot_a_top [expr {$north_row_y + $line_height}]
+set slot_a_cover [expr {fmod($slot_a_top + 6.9 * 1000, 6.9)}]
+if {$slot_a_cover > 0.5} {
+  set north_start [expr {$slot_a_top - $slot_a_cover + 6.9}]
+  odb::dbBlockage_create $block [dbu $core_x0] [dbu $north_y0] [dbu $core_x1] [dbu $north_start]
+  lappend blocked [list [dbu $core_x0] [dbu $north_y0] [dbu $core_x1] [dbu $north_start]]
+  puts [format "FLOORPLAN north band starts at y %.2f um, above slot A's route cell" $north_start]
+}
 # PINS
 # West and east edges run north to south in the order of the interface, the
 # south edge west to east. Clock and reset lead each group.
