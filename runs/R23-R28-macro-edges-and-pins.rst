@@ -1,4 +1,4 @@
-R23 to R27 macro edges, pins and the route
+R23 to R28 macro edges, pins and the route
 ==========================================
 
 R23 took a fresh clone of 38adf8b through ``make signoff`` on ten threads,
@@ -143,3 +143,16 @@ stage, R26 reached:
 R27 (3d005dc) puts the phasor column on a multiple of 0.92 um, one site
 west (x 49.68 um), so that a met4 track crosses each side pin 0.46 um inside
 its edge. ``check_floorplan`` fails a phasor RAM off that pattern.
+
+R27 placed the middle band at 62.2% and left setup +0.323 ns and hold +0.044
+ns after the tree, but its global route after the tree overflowed by 42, all
+in the north band above slot A's byte 0 (x 500 to 900 um), and read -34.217
+ns at ss. Slot A's top edge covers 1.16 um of its route cell (y 1166.1 to
+1173.0 um), and the band's first row above the halo (y 1170.40 to 1173.12
+um) stands in that cell, which has no vertical capacity. R24 and R26 had one
+congested cell there each; R27's placement put more of the band's nets in
+that row. The run was stopped at that global route.
+
+R28 (e87ce72) blocks the north band below the upper boundary of that cell,
+so the band starts at y 1173.00 um with two rows (8,546 um2 of rows for
+about 3,000 um2 of cells).
