@@ -206,6 +206,42 @@ each run follows the table.
      - 5,584 / 282 / 26 at shares 0.55/0.40/0.25/0.15, 0.40/0.30/0.15/0.10, 0.30/0.20/0.05/0.00
      - n/a
      - 36,716 cells, 228,310 um2; bands 22.6 / 62.1 / 27.6%; pix_clk skew 0.610, insertion 3.295 ns (cts.odb)
+   * - R23 full pass from a fresh clone (stopped at global route); fallback route with overflow allowed
+     - 38adf8b
+     - global route (14 overflow after repair); fallback: detailed route, 64 rounds
+     - +0.055 after repair; -6.993 after the fallback's global route; -7.647 extracted
+     - -36.12 extracted
+     - -0.768 (ss, extracted, before any ECO)
+     - 19 after the tree, 14 after repair (u_smooth_ram top pins)
+     - 157 router markers (148 NS Metal at the phasor RAMs' met4 side pins)
+     - 36,716 cells, 228,310 um2; middle band 62.1% placed, 65.1% after the tree
+   * - R24 u_smooth_ram lifted one row
+     - 2cb7085
+     - global route (stopped)
+     - -1.629 after repair
+     - n/a
+     - +0.066 (ff, after the tree)
+     - 55 after the tree, 39 after repair (along the RAM's top edge)
+     - not run
+     - middle band 62.3%
+   * - R25 u_smooth_ram lifted three rows
+     - 50460a3
+     - global route after the tree (stopped)
+     - -2.830 before repair
+     - n/a
+     - +0.052 (ff, after the tree)
+     - 22 after the tree, all on the RAM's top pins
+     - not run
+     - middle band 62.2%
+   * - R27 phasor column on the met4 track pattern
+     - 3d005dc
+     - global route after the tree (stopped)
+     - -34.217 before repair
+     - n/a
+     - +0.044 (ff, after the tree)
+     - 42 after the tree, in the north band above slot A
+     - not run
+     - middle band 62.2%
    * - R22 rev B timing ECO, trial on the R16 database
      - f899ab6
      - ECO route (3 rounds, then 2 from eco_global.odb), GDS, sign-off timing, logic and layout
