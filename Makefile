@@ -140,10 +140,11 @@ check-scan: $(B)/place.odb
 # LAYOUT PICTURE
 # The committed picture is made from the newest checkpoint given here
 PICTURE_STAGE ?= place
+PICTURE_FLAGS ?=
 picture: $(B)/$(PICTURE_STAGE).odb
 	echo "read_db $(B)/$(PICTURE_STAGE).odb; write_def $(B)/$(PICTURE_STAGE).def" > $(B)/picture.tcl
 	$(OPENROAD) $(B)/picture.tcl > $(B)/picture.log 2>&1
-	$$PYTHON_EXE scripts/layout_picture.py $(B)/$(PICTURE_STAGE).def doc/flc_layout.png
+	$$PYTHON_EXE scripts/layout_picture.py $(B)/$(PICTURE_STAGE).def doc/flc_layout.png $(PICTURE_FLAGS)
 
 # CI
 # Function checks beside the flow through placement. Each stage stops on its own

@@ -10,6 +10,7 @@ parser = argparse.ArgumentParser(description="Render a small PNG of a flc layout
 parser.add_argument("def_file")
 parser.add_argument("png")
 parser.add_argument("--width", type=int, default=800)
+parser.add_argument("--wires", action="store_true", help="draw the signal wires on met1 to met4 as well")
 arguments = parser.parse_args()
 
 # LIBRARIES
@@ -66,6 +67,17 @@ if blockage_index is not None:
     for shape in top.shapes(blockage_index).each():
         canvas.shapes(blockages).insert(shape.bbox())
 
+# Signal wires in light colours by layer, drawn over the cells
+if arguments.wires:
+    for index in source.layer_indexes():
+        info = source.get_info(index)
+        if info.name in ("met1", "met2", "met3", "met4"):
+            target = picture.layer(10 + int(info.name[-1]), 0)
+            iterator = top.begin_shapes_rec(index)
+            while not iterator.at_end():
+                canvas.shapes(target).insert(iterator.shape().bbox().transformed(iterator.trans()))
+                iterator.next()
+
 die = top.bbox()
 for box in (db.Box(die.left, die.bottom, die.right, die.bottom + 2000),
             db.Box(die.left, die.top - 2000, die.right, die.top),
@@ -83,7 +95,8 @@ view.set_config("grid-visible", "false")
 view.load_layout(scratch, True)
 view.max_hier()
 
-colours = {1: (0x4a7bb7, 1), 2: (0x555555, 0), 3: (0xe0a030, 2), 4: (0x000000, 0)}
+colours = {1: (0x4a7bb7, 1), 2: (0x555555, 0), 3: (0xe0a030, 2), 4: (0x000000, 0),
+           11: (0x9ecae1, 0), 12: (0xa1d99b, 0), 13: (0xfdae6b, 0), 14: (0xbcbddc, 0)}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
