@@ -297,8 +297,8 @@ simulation. The plan was then corrected as given in the fix column.
 Status on the routed design
 ---------------------------
 
-The first full pass from a fresh clone (run R16) and the placement trial of
-run R17 settle four findings of the first review as follows. Each miss
+The first full pass (run R16) and the passes since the node store moved
+(R21 to R28) settle four findings of the first review as follows. Each miss
 stands in ``signoff/pending`` with its figure.
 
 .. list-table::
@@ -309,24 +309,28 @@ stands in ``signoff/pending`` with its figure.
      - result on the routed design
      - verdict
    * - DR-01
-     - Band density after placement 48.7% north, 73.9% middle and 46.4%
-       south (run R16). With the AHB slave out of the south band (R17
-       trial) the middle band is at 75.9% by the placement report and 73.4%
-       by the floorplan check.
-     - met in R16; at the limit in R17
+     - Band density after placement 35.1% north, 62.3% middle and 27.8%
+       south by the floorplan check (run R28); the middle band reads 66.9%
+       ahead of detailed routing, after the tree and every repair, with
+       fill left out (R26 and R28). R16 stood at 73.9% after placement.
+     - met: at most 65% after placement and 68% after the tree
    * - DR-02
-     - 147 nets on 340 vertical gap tracks at the worst cut of the south row
-       (43.2%, R17 trial). Global route overflows by 223 after the tree in
-       R16, where the south band carried the AHB slave (182 nets across one
-       point against 96 horizontal tracks, ``scripts/band_demand.py`` on the
-       R15 tree); by 33, in 5 regions, in R17 with the slave in the middle
-       band (105 nets at the worst point).
-     - gap usage met; overflow open
+     - Global route after the tree and repair ends at zero overflow in R26
+       and R28, once the smoothed RAM's top edge and the north band's first
+       row were moved off route cells without vertical capacity (record
+       R23-R28). R28 reads zero overflow already after the tree. The gap
+       cut report of ``make groute`` was not run on these databases.
+     - overflow met; gap usage not measured since R17 (43.2%)
    * - DR-03
-     - The 136 SRAM address and mask pins see up to 0.248 ns of transition at
-       ss (``u_line_a_b2`` ``addr0[7]``, run R16), against the kit's 0.04 ns
-       and the plan's estimate of 31 ps; R13 read 0.775 ns.
-     - miss
+     - The 136 SRAM address and mask pins saw up to 0.248 ns of transition
+       at ss in R16 (``u_line_a_b2`` ``addr0[7]``), against the kit's
+       0.04 ns and the plan's estimate of 31 ps. The cause was the
+       predriver standing beside its register, far from the drive-16
+       inverter (0.909 ns into it). Since d93553d an inverter of drive 4 is
+       fixed beside each drive-16 inverter; R26 places 126 of the 146
+       pairs within 10 um of their pins (farthest 15.9 um). The routed
+       figure has not been measured since.
+     - miss in R16; open until a routed run measures it
    * - DR-15
      - The half-cycle capture paths, read from the R13 routed database with
        its extracted ss parasitics, have 4.51 ns of slack from the line

@@ -5,80 +5,75 @@ between defect correction and HDR merge. It takes two 12-bit Bayer pixels a cycl
 at 75 MHz, holds two lines in six SRAM macros, measures the green level of each
 row pair in 32 column zones, tracks the banding that a rolling shutter records
 under a flickering light (90 to 1,000 Hz), and multiplies every pixel by a gain
-interpolated from per-zone gain nodes. Configuration and status go through a
-32-bit AHB-Lite slave on a 50 MHz fabric clock. The block is one flat level,
-`flc`, in sky130hd with eight OpenRAM macros, about 40,000 cells.
+interpolated from per-zone gain nodes. Raw and smoothed phasors, and the gain
+nodes, live in two more macros. Configuration and status go through a 32-bit
+AHB-Lite slave on a 50 MHz fabric clock. The block is one flat level, `flc`, in
+sky130hd with eight OpenRAM macros and about 36,700 cells.
 
-![layout](doc/flc_layout.png)
+<img src="doc/flc_layout.png" alt="layout" width="480">
 
-The picture is the routed design of run R16 (`scripts/layout_picture.py` on
-its `final.def`, commit a6deffd): macros in grey, standard cells in blue, gap
-blockages hatched. Wires are not drawn.
+The picture is the routed design of the fallback route of run R23 (commit
+38adf8b; `scripts/layout_picture.py --wires --width 640` on the DEF of its
+`route.odb`): macros in grey, signal wires on met1 to met4 in light colours
+(met3 orange, met4 lilac). It shows the floorplan
+before the smoothed RAM was lifted and the phasor column moved onto the met4
+track pattern (R26 to R28).
 
-**Status: not signed off.** Run R16 took one `make signoff` from a fresh
-clone through placement, the clock tree, routing, the ECO stage on extracted
-parasitics, GDS, the hand-off views, the own checks and the whole sign-off in
-both modes and all three corners (it stopped once in the ECO route, which was
-mended and resumed in the same clone; see its record). 18 groups pass, among
-them grid, rtl, ir and power. Open: the detailed route does not converge
-(7,779 router violations, 2,338 DRC, 200 LVS shorts, 181 antenna nets), setup
--2.803 ns at ss, slew and capacitance, clock slew and the own check's pix_clk
-skew (0.842 ns) and insertion (3.818 ns), DR-03 (SRAM pin transition) and
-rev B. Closed on the routed design: the rails (grid), the register-by-register
-comparison with the RTL (rtl), IR drop, hold in both modes, shift-mode setup,
-scan flush through all eight chains, the floorplan and four-state checks,
-bench, coverage and mutants. Run R17 took the AHB slave out of the 8-row south
-band, which cut global-route overflow after the tree from 223 to 33, but its
-detailed route converged no faster (5,412 violations after 8 rounds, stopped)
-and its setup at global route is worse; most of R16's router violations stand
-in the middle band (74-76% full) at the west opening between the phasor RAMs.
-Every open item with its figure is in `signoff/pending`.
-
-## RTL freeze
-
-The RTL is frozen at commit ed5cc26 (the same RTL stands at every later
-commit). After freeze an RTL change needs a reason from a report, a review
-finding or a failing test. The outline that joins the limits follows from
-the synthesized standard-cell area of that RTL (run R10):
-
-| figure | value |
-|---|---|
-| synthesized standard-cell area | 275,970 um2 (40,279 cells, HARMONICS = 1) |
-| macro area | 1,601,065 um2 (eight macros) |
-| core | 1868.52 x 1164.16 um (48% utilization outside the macros) |
-| die | 1916.92 x 1198.08 um (aspect 1.6000) |
+**Status: not signed off.** The last whole `make signoff` is run R16 (a6deffd),
+whose route did not converge; its open items, with their figures, stand in
+`signoff/pending`. Since then the gain node store moved into the smoothed
+phasor RAM and the band crossings became register to register (R19), which
+brought the middle band from 73.9% to 62.3% after placement, and four
+floorplan faults that kept global route from clearing were found and fixed
+at their cause (R23 to R28). R28 (e87ce72) reaches zero overflow after the
+tree and setup +0.021 ns at ss ahead of detailed routing. The detailed routes
+of R23 and R26 converge in four rounds, from about 31,000 markers to a floor
+of 157 and 156 at the turned phasor RAMs' met4 side pins, which R28 moves onto
+the track pattern; R28's route and everything after it (ECO on extracted
+parasitics, GDS, DRC, LVS, the whole sign-off and rev B) have not run on the
+current design. Rev B has run only as a trial on R16's database (R22).
 
 ## Targets and results
 
-Figures name the run (records in `runs/`) and the commit that made them.
+Rev A is the routed design at the specification's rev A margins; rev B is
+the timing ECO on rev A's routed database at the qualification margins (hold
+uncertainty 60 ps, data slew 1.0 ns, hold buffers under 8%). Figures name the
+run (records in `runs/`) and the commit that made them.
 
-| target | limit | measured | run, commit |
+| target | limit (rev A / rev B) | rev A measured | rev B measured |
 |---|---|---|---|
-| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s | bench, CI run on ed5cc26 |
-| latency | 2 lines + 16 cycles | 2 lines + 9 cycles | bench, every run |
-| bench against the model | bit for bit | 11 of 11 runs pass | bench, CI run on ed5cc26 |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | R04, 91b80c4; CI run on ed5cc26 |
-| coverage (lines, branches) | 90% | 99.9% lines, 99.5% branches | CI run on ed5cc26 |
-| cells (HARMONICS = 1) | nearest 37,000 | 40,279 at freeze; 40,487 without FSM recoding | R10, ed5cc26; R16, a6deffd |
-| starting utilization | 48% | 48.06% at freeze; 48.29% without FSM recoding in the frozen outline | R12, 0ffaf0d; R15, 4900229 |
-| die aspect | 1.6 | 1.6000 (1916.92 x 1198.08 um) | R10, ed5cc26 |
-| band density after placement (north / middle / south) | under 75% | 48.7 / 73.9 / 46.4% (R16, a6deffd); 48.9 / 75.9 / 16.9% with the AHB slave in the middle band (R17, 5c12f89; 73.4% middle by the floorplan check) | R16, R17 |
-| placed setup at ss, 13.333 ns | within 5% (-0.67 ns) | worst slack +1.16 ns (ideal clocks) | R12, 0ffaf0d |
-| global route gap usage | at most 70% | 42.6% at the worst cut (R12, 0ffaf0d); 43.2% with the AHB slave in the middle band (R17, 5c12f89) | R12, R17 |
-| global route overflow | 0 | 223 after the tree (R16, a6deffd); 5 regions, 33 overflow after the tree with the AHB slave out of the south band (R17, 5c12f89) | R16, R17 |
-| clock skew per domain (no derates) | 0.7 ns | pix_clk 0.842 ns, hclk 0.135 ns routed at ss | R16, a6deffd, `scripts/check_clocks.py` |
-| insertion delay | 3.5 ns | pix_clk 3.818 ns, hclk 2.118 ns routed at ss | R16, a6deffd, `scripts/check_clocks.py` |
-| hold buffers | under 6% | 0.38% routed (131 buffers) | R16, a6deffd |
-| setup after routing, func, ss | WNS and TNS 0 | -2.803 ns, 251 endpoints, -245.1 ns (ECO repair reached +0.065 ns before its re-route) | R16, a6deffd |
-| hold after routing, func, ff | 0 | +0.057 ns | R16, a6deffd |
-| shift mode after routing | 0 | setup +2.788 ns, hold +0.057 ns | R16, a6deffd |
-| max transition | 1.5 ns data, 150 ps clock at tt | 367 data pins over at ss (worst 5.834 ns); 49 clock pins over at tt (worst 241 ps) | R16, a6deffd |
-| static IR drop | 2% per rail | 0.047% vccd1, 0.155% vssd1 (2.8 mV) | R16, a6deffd |
-| DRC, LVS | clean | 2,338 DRC violations; 200 LVS shorts, vccd1 in 75 pieces | R16, a6deffd |
-| antennas | none | 181 nets | R16, a6deffd |
-| scan chains | 8, flush through every chain | 8 chains pass on the final netlist (1,319 edges) | R16, a6deffd, `scripts/scan_shift_check.py` |
-| power at tt, workload | | 74.22 mW (macros 49.89 mW) | R16, a6deffd |
-| rev B (hold 60 ps, 1.0 ns data slew) | hold 0, setup 0, 1.0 ns data slew | trial on the R16 database: hold +0.047 ns at ff in both modes, equivalence and frozen pass, 1.04% of cells moved, setup -6.684 ns and 1,461 slew pins at ss after the re-route | R22, f899ab6 |
+| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s (bench, CI at 8c92ba7) | same RTL |
+| latency | 2 lines + 16 cycles | 2 lines + 9 cycles (bench, every run) | same RTL |
+| bench against the model | bit for bit | 16 of 16 items pass (CI at 8c92ba7) | same RTL |
+| coverage (lines, branches) | 90% | 99.9%, 99.0% (CI at 8c92ba7) | same RTL |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 control (CI at 8c92ba7) | same RTL |
+| cells (HARMONICS = 1) | nearest 37,000 | 36,716 cells, 228,310 um2 (R23, 38adf8b; the same netlist to R28) | R22 trial: 200 cells added |
+| die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.08 um; 39.76% with the node-store netlist (R28) | frozen |
+| band density, north / middle / south | middle at most 65% placed, 68% after the tree | 35.1 / 62.3 / 27.8% placed; middle 66.9% after the tree and repair (R28, e87ce72) | frozen |
+| global route overflow | 0 | 0 after the tree and after repair (R28, e87ce72) | R22 trial: ECO route on R16 |
+| setup at ss ahead of detailed routing | nearly met | +0.021 ns after antenna repair (R28, e87ce72) | not run |
+| detailed route | no violations | floor of 156 markers, NS Metal at the phasor RAMs' side pins (R26, 4286c60); R28 not finished | R22 trial: 16,821 |
+| setup after routing, func, ss | WNS and TNS 0 | -2.803 ns (R16, a6deffd, unconverged route) | -6.684 ns (R22 trial) |
+| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.057 ns (R16); +0.062 ns after the tree (R28) | +0.047 ns (R22 trial) |
+| max transition, data / clock | 1.5 / 1.0 ns data, 0.5 ns clock | 367 data pins over (R16) | 1,461 pins over (R22 trial) |
+| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.842 / 3.818 ns routed (R16); 0.610 / 3.295 ns on R21's tree, placement parasitics | 0.922 / 3.896 ns (R22 trial) |
+| hold buffers | under 6% / 8% | 0.09% after the tree (R26, R28); 0.38% routed (R16) | 0.38% (R22 trial) |
+| static IR drop | 2% per rail | 0.047% vccd1, 0.155% vssd1 (R16) | same grid (R22 trial) |
+| DRC, LVS, antennas | clean | 2,338 DRC, 200 LVS shorts, 181 antenna nets (R16) | 10,103, 397, 193 (R22 trial) |
+| scan chains | 8, flush through every chain | 8 chains pass on the placed netlist (925 edges, CI at 8c92ba7) | frozen logic |
+| power at tt, workload | estimate | 74.22 mW, 49.89 mW in the macros (R16) | not run |
+
+## RTL freeze
+
+The RTL was frozen at commit ed5cc26, and the outline that joins the limits
+follows from it (run R10): 275,970 um2 of cells, 1,601,065 um2 of macros, a
+core of 1868.52 x 1164.16 um at 48% and a die of 1916.92 x 1198.08 um (1.6:1).
+After freeze an RTL change needs a reason from a report, a review finding or
+a failing test. One change was made, for the routing of R16 and R17: the gain
+node store moved into the smoothed phasor RAM and the band crossings became
+register to register (run R19, merged at 4e14dd0, reviewed in the design
+review's third round). That took the design from 40,487 to 36,716 cells and
+from 277,285 to 228,310 um2, so the frozen outline now starts at 39.8%.
 
 ## Using it
 
@@ -88,30 +83,36 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the function checks (lock, design, bench, coverage, mutants), the flow through placement, the early sign-off run on the placed database, the floorplan and scan check, the four-state run and the scan shift simulation through all eight chains, each with its bad-input cases |
+| `make ci` | the test command: the function checks (lock, design, bench, coverage, mutants), the flow through placement, the early sign-off run on the placed database, the floorplan and scan check, the crossing check, the four-state run and the scan shift simulation through all eight chains, each with its bad-input cases |
 | `make bench` | the bench on RTL through signoff |
 | `make model` | the reference model's own checks and the full-size 1080p60 run (many minutes) |
 | `make cases` | regenerates the vector cases in `tests/cases` from the model |
 | `make place`, `make groute` | flow stages; each writes `build/flc/<stage>.odb` and reruns only when its inputs' content changes |
 | `make cts route eco finish views` | later stages: clock tree, routing, the ECO round on extracted parasitics, GDS and the ss and ff timing views in `build/flc` |
-| `ROUTE_ALLOW_OVERFLOW=1` | lets routing go on to detailed routing with global-route overflow or a setup miss, keeping every repair; the passes R15 to R17 took |
-| `ROUTE_ITERATIONS=N`, `ECO_ROUTE_ITERATIONS=N` | bound the detailed-route rounds of routing and of the ECO round |
-| `ROUTE_DIRTY=1` | a quick pass that skips the repairs at global route and antenna repair |
-| `make handoff` | GDS, LEF, netlist, SPEF and Liberty at ss, tt and ff, and the SDC of each mode, for rev A and rev B from their routed databases into `build/handoff/` (`REVISIONS`, `HANDOFF_SOURCE_<rev>` and `HANDOFF_CONFIG_<rev>` choose them); see `doc/integration.rst` |
-| `make revb` | the rev B timing ECO (`eco/revb.tcl`) on a copy of `build/flc/final.odb` in `build/flc_revb/`, with its GDS, DEF, netlist and SPEF; `REVB_ROUTE_ITERATIONS=N` bounds its detailed route, and `REVB_RESUME=1` restarts that route from `eco_global.odb` |
-| `make check-revb` | rev B's own checks against rev A's database (`scripts/check_eco.py`: cells moved, flops added, hold-buffer share, macros, supply grid, each with a broken copy that must fail), the free sites by band (`scripts/eco_sites.py`) and the clock tree check on rev B |
-| `make signoff-revb` | `check-revb` and the whole sign-off of `signoff/flc_revb.toml` into `build/signoff/revb` |
+| `make signoff` | every stage to GDS, the views, the own checks (floorplan, bands after the tree, crossings, four-state, clock tree, scan shift through the final netlist, router markers by area) and the whole sign-off run into `build/signoff/full`, then rev B: its ECO, its own checks and its sign-off into `build/signoff/revb`; every check runs whatever the one before it found, and `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `make handoff` | the hand-off views of rev A and rev B from their routed databases into `build/handoff/<rev>/`: GDS, LEF, netlist, SPEF and Liberty at ss, tt and ff (one OpenROAD session per corner), and the SDC of each mode; see the integration notes |
+| `make revb` | the rev B timing ECO (`eco/revb.tcl`) on a copy of `build/flc/final.odb` in `build/flc_revb/`, with its GDS, DEF, netlist and SPEF |
+| `make check-revb`, `make signoff-revb` | rev B's own checks against rev A's database (cells moved, flops added, hold-buffer share, macros, supply grid, each with a broken copy that must fail) and its whole sign-off |
+| `make check-floorplan`, `make check-bands` | outline, utilization, macros, keep-outs, pin sides, layers, bands and scan chains on the placed database, and the middle band after the tree and repair (at most 68%) |
 | `make check-clocks` | skew and insertion of each clock and the hold-buffer share on the final database, with two broken copies that must fail |
-| `make four-state` | a four-state Icarus run of the synthesized netlist in which no control output may be unknown after reset, and its bad-input case (Icarus 13 cannot read the NCO's table parameter, so the run uses the netlist rather than the RTL) |
-| `make signoff` | every stage to GDS, the views, the own checks (floorplan, four-state, clock tree, scan shift through the final netlist) and the whole sign-off run into `build/signoff/full`; every check runs whatever the one before it found, and `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
-| `signoff run signoff/flc.toml -D build=NAME --out build/signoff/NAME` | sign-off on another build folder |
+| `make four-state` | a four-state Icarus run of the synthesized netlist in which no control output may be unknown after reset, and its bad-input case |
+| `make drc-bins`, `make crossing-slack` | reports, not checks: the router's markers by type, layer and 100 um square, and the worst setup slack of the paths across a macro row (`CROSSING_STAGE=cts` at global route, `final` on extracted parasitics) |
+| `ROUTE_ALLOW_OVERFLOW=1` | lets routing go on to detailed routing with global-route overflow or a setup miss; R16, R17 and the fallback route of R23 used it |
+| `ROUTE_ITERATIONS=N`, `ECO_ROUTE_ITERATIONS=N` | bound the detailed-route rounds of routing and of the ECO round; unset, the router runs to its own end |
 
-`make ci` took 655 s on a clean clone with an empty HOME at commit ed5cc26, and 800 s at 1725b20 beside a sign-off run.
-A whole `make signoff` took about two and a half hours of run time at eight threads in run R16, with 6 + 3 detailed-route rounds.
 `build/` may be a link to a cache folder; it is never committed. The routing
-and ECO variables above enter their stage's stamp through
-`build/flc/route.settings` and `eco.settings`, so changing one runs that
-stage again.
+and ECO variables enter their stage's stamp, so changing one runs that stage
+again. `make ci` took about 23 minutes on a clean clone with an empty HOME at
+38adf8b, beside a routing run on ten threads.
+
+## Sign-off
+
+The `signoff` command is the sign-off, and only SIGNOFF PASS signs the design
+off. Until then every miss stands in `signoff/pending` with its figure, and
+the project's own scripts cover what `signoff` does not measure (utilization,
+bands, skew and insertion, hold-buffer share, pin order, scan chains and the
+four-state run). `signoff/flc.limits.toml` and `signoff/flc_revb.limits.toml`
+are the locked limits and are never edited here.
 
 ## Layout of the repository
 
@@ -121,9 +122,9 @@ stage again.
 | `tb/` | the self-checking testbench and quiet SRAM simulation models |
 | `model/` | the bit-exact reference model, its checks, the vector generator and the full-size run |
 | `tests/cases/` | vector cases written by `model/gen_cases.py` |
-| `flow/` | constraints by mode and one Tcl script per flow stage |
-| `scripts/` | own checks: floorplan and scan targets, clock tree and hold buffers, scan shift simulation, four-state run; the layout picture and `band_demand.py`, an estimate of the south band's horizontal routing demand (not a check) |
+| `flow/` | constraints by mode and one Tcl script per flow stage, and the hand-off rules |
+| `scripts/` | own checks and reports: floorplan and bands, crossings, clock tree and hold buffers, scan shift, four-state, ECO limits, router markers by area, crossing slack, the layout picture |
 | `eco/` | the rev B timing ECO: its script, its margins over each mode's SDC, and its make rules |
-| `signoff/` | sign-off configuration, the locked limits, and `signoff/pending`, the one list of open items |
+| `signoff/` | sign-off configuration for rev A and rev B, the locked limits, and `signoff/pending`, the one list of open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
