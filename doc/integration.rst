@@ -7,12 +7,15 @@ met4 and the supplies are met5 straps across the whole block. The pixel input
 enters on the west edge, the pixel output leaves on the east edge, and the
 AHB-Lite slave, the interrupt and the scan ports sit on the south edge. The north
 edge has no pins. What each port does is specified in the interface document
-(``doc/interface.rst``) and the behaviour in the specification
-(``doc/plan.rst``).
+and the behaviour in the specification.
 
-The block is not signed off. The figures below come from run R16, the routed
-database of ``make signoff`` at commit a6deffd, unless another run is named.
-Open misses are listed at the end and will be updated with the next full run.
+The block is not signed off. The last whole sign-off is run R16, the routed
+database of ``make signoff`` at commit a6deffd, and the figures below are
+R16's unless another run is named. Since then the gain node store has moved
+into the smoothed phasor RAM (run R19), which changes the cell count, the
+flop count and the scan chains but no port, pin or clock. Runs R23 to R28
+took that netlist through global route at zero overflow and into detailed
+routing; none has yet reached the views. Open misses are listed at the end.
 
 Two revisions are delivered with the same footprint. Engineering samples use
 rev A. Rev B is a timing ECO on rev A's routed database for the qualification
@@ -313,27 +316,28 @@ run only on a copy of the R16 database with rev A's configuration.
 Open misses
 -----------
 
-These are the open items of ``signoff/pending`` from run R16. They will be
-updated with the next full run.
+These are the open items of ``signoff/pending``.
 
 ===============  =====================================================================================
-item             R16 figure
+item             figure
 ===============  =====================================================================================
-setup            WNS -2.803 ns at ss in ``func``, 251 of 9,705 endpoints (slot A address counter in the
-                 north band); hold +0.057 ns at ff and ``shift`` mode met
-routing          detailed route stopped after 6 rounds and 3 ECO rounds with 7,779 router violations
-                 and 1,803 shorts, on a global route that overflowed by 223
-DRC              2,338 violations in the GDS (m1.2 1,182, m2.2 448, m4.1 302, m4.2 187)
-LVS              200 shorts, ``vccd1`` in 75 pieces, 331 wires touching the macros' inner metal
-antennas         181 nets (worst ratio 4,504 on met3)
-slew and load    367 pins over the 1.5 ns slew limit at ss (worst 5.834 ns) and 93 over their
-                 capacitance limit
-SRAM pin slew    the 136 SRAM address and mask pins reach 0.248 ns at ss against the 31 ps planned
-clock tree       49 of 4,659 clock pins over 150 ps at tt (worst 241 ps); ``pix_clk`` skew 0.842 ns
-                 and insertion 3.818 ns at ss (limits 0.7 and 3.5 ns)
-rev B            not built
+setup            R16: WNS -2.803 ns at ss in ``func`` on an unconverged route; R28 (node-store
+                 netlist): +0.021 ns at ss ahead of detailed routing, at zero overflow
+routing          R16: 7,779 router violations; R23 and R26 converge in four rounds to a floor of 157
+                 and 156 markers at the phasor RAMs' met4 side pins, which R28 moves onto the met4
+                 track pattern; R28's route had not finished
+DRC, LVS         R16: 2,338 DRC violations, 200 shorts, ``vccd1`` in 75 pieces; not yet run on the
+                 node-store netlist
+antennas         R16: 181 nets; not yet run on the node-store netlist
+slew and load    R16: 367 pins over the 1.5 ns slew limit at ss and 93 over their capacitance limit
+SRAM pin slew    R16: the 136 SRAM address and mask pins reach 0.248 ns at ss against the 31 ps
+                 planned; the predriver fix since then is not yet measured routed
+clock tree       R16: ``pix_clk`` skew 0.842 ns and insertion 3.818 ns at ss routed; R21's tree on the
+                 node-store netlist reads 0.610 and 3.295 ns on placement parasitics
+rev B            trial on R16's database only (R22)
 ===============  =====================================================================================
 
 The GDS, LEF and views of R16 serve floorplanning and early timing at the
-parent. They are not fit for tape-out while the routing, DRC and LVS items
-stand.
+parent, with the pins, outline, supplies and clocks that stand today. They
+are not fit for tape-out, and their cell, flop and scan figures predate the
+node store's move.
