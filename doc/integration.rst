@@ -323,9 +323,8 @@ item             figure
 ===============  =====================================================================================
 setup            R16: WNS -2.803 ns at ss in ``func`` on an unconverged route; R28 (node-store
                  netlist): +0.021 ns at ss ahead of detailed routing, at zero overflow
-routing          R16: 7,779 router violations; R23 and R26 converge in four rounds to a floor of 157
-                 and 156 markers at the phasor RAMs' met4 side pins, which R28 moves onto the met4
-                 track pattern; R28's route had not finished
+routing          R16: 7,779 router violations; R23, R26 and R28 fall to a floor of 157 to 168 markers,
+                 in R26 150 NS Metal on met4 at the phasor RAMs' side pins; the cause is open
 DRC, LVS         R16: 2,338 DRC violations, 200 shorts, ``vccd1`` in 75 pieces; not yet run on the
                  node-store netlist
 antennas         R16: 181 nets; not yet run on the node-store netlist

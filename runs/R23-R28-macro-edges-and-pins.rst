@@ -33,7 +33,7 @@ after antenna repair. A global route that cannot clear its overflow
 therefore also spoils the timing that the repair reached.
 
 Its detailed route is the first on this netlist and these routing shares,
-and it converged at once, to a floor:
+and it converged in four rounds to a floor:
 
 ========  ==========
 round     violations
@@ -156,3 +156,42 @@ that row. The run was stopped at that global route.
 R28 (e87ce72) blocks the north band below the upper boundary of that cell,
 so the band starts at y 1173.00 um with two rows (8,546 um2 of rows for
 about 3,000 um2 of cells).
+
+Detailed routes of R26 and R28
+------------------------------
+
+R26's route stage, restarted with the third repair round, started detailed
+routing at zero overflow and -0.218 ns. R28 started it at zero overflow and
++0.021 ns, with the middle band at 66.9% after the tree and repair
+(``check_floorplan --after-tree`` on its ``route_global.odb``). Both
+converge like R23's fallback, to a floor:
+
+========  ==========  ==========
+round     R26         R28
+========  ==========  ==========
+0         31,546      32,717
+1         22,857      23,186
+2         21,540      22,121
+3         7,523       8,513
+4         2,101       3,266
+5         892         1,633
+10        170         345
+11        156         241
+19        162         158
+28        168         158
+63        167         not reached
+========  ==========  ==========
+
+``make drc-bins`` on R26's report after 64 rounds gives 167 markers, all on
+met4: 150 NS Metal, 14 shorts and 3 spacing, in gap 0 beside the phasor
+RAMs' west pins and at their east edges, as in R23. R26's first detailed
+route took 1 hour 35 minutes on eight threads. Antenna repair then found
+133 nets and put in 477 diodes, and the router's second pass went from
+10,326 to 829 markers in eight rounds before the session ended.
+
+R28's floor of 158 came in round 19, so moving the phasor column onto the
+met4 track pattern did not remove it. Its markers were not read: the report
+is written only when the route ends, and R28 was stopped in round 29 for
+lack of time. The cause of the floor at the turned RAMs' met4 side pins is
+therefore still open. Neither run reached extraction, the ECO stage, GDS or
+sign-off.

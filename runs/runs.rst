@@ -233,6 +233,15 @@ each run follows the table.
      - 22 after the tree, all on the RAM's top pins
      - not run
      - middle band 62.2%
+   * - R26 u_smooth_ram lifted two rows; route with the third repair round
+     - 3af3188, route at 4286c60
+     - detailed route, 64 rounds, then antenna repair and a second pass (stopped)
+     - +0.513 after the tree; +0.071 after round 3; -0.218 after antennas (global route)
+     - -4.05 before round 3
+     - +0.054 (ff, after the tree)
+     - 12 after the tree, 0 after repair
+     - 167 router markers after 64 rounds (150 NS Metal at the phasor RAMs' side pins)
+     - middle band 62.3% placed, 66.9% ahead of detailed routing
    * - R27 phasor column on the met4 track pattern
      - 3d005dc
      - global route after the tree (stopped)
@@ -242,6 +251,15 @@ each run follows the table.
      - 42 after the tree, in the north band above slot A
      - not run
      - middle band 62.2%
+   * - R28 north band above slot A's route cell (with the R26 and R27 fixes)
+     - e87ce72
+     - detailed route, round 29 (stopped)
+     - +0.041 after the tree; +0.021 after antennas (global route)
+     - 0.00 after antennas
+     - +0.062 (ff, after the tree)
+     - 0 after the tree, 0 after repair
+     - floor of 158 router markers from round 19 (not read)
+     - bands 35.1 / 62.3 / 27.8% placed; middle 66.9% ahead of detailed routing
    * - R22 rev B timing ECO, trial on the R16 database
      - f899ab6
      - ECO route (3 rounds, then 2 from eco_global.odb), GDS, sign-off timing, logic and layout
