@@ -576,8 +576,8 @@ The turned phasor RAMs have met4 side pins 1.06 um long, so their column
 stands on a multiple of 0.92 um, where a met4 track crosses each pin 0.46 um
 inside the edge. With a track on the edge, the router's wires overlapped the
 pins by 0.15 um and 148 markers of that kind never cleared (run R23). With
-the column moved (R28) the route still reached a floor of 158 markers,
-which were not read, so the cause of the floor is open.
+the column moved (R28) the route still ended with 149 such markers at the
+pins' edges, so the track position is not their cause, which is open.
 The gaps are placement blockages except for windows beside each group of side
 pins, which hold the pin drivers, and once those are placed the windows are
 blocked around them. The worst cut through a macro

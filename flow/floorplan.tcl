@@ -296,8 +296,8 @@ set column_x [linsert $column_x 0 [on_sites [expr {[lindex $column_x 0] - [linde
 # edges. A met4 track on an edge gave a wire that overlapped the pin by 0.15
 # um, and 148 such "NS Metal" markers stayed for 60 rounds of detailed
 # routing (run R23). The column moves west by a site, if needed, so that a
-# track crosses each pin 0.46 um inside its edge. R28 still ended on a floor
-# of 158 markers, so this alone does not clear them.
+# track crosses each pin 0.46 um inside its edge. R28 still ended with 149
+# such markers at the pins' edges, so this does not clear them.
 set phasor_x [lindex $column_x 0]
 if {abs(fmod($phasor_x + 1e-6, 0.92)) > 1e-3} {
   set phasor_x [expr {$phasor_x - $site_width}]

@@ -190,8 +190,12 @@ route took 1 hour 35 minutes on eight threads. Antenna repair then found
 10,326 to 829 markers in eight rounds before the session ended.
 
 R28's floor of 158 came in round 19, so moving the phasor column onto the
-met4 track pattern did not remove it. Its markers were not read: the report
-is written only when the route ends, and R28 was stopped in round 29 for
-lack of time. The cause of the floor at the turned RAMs' met4 side pins is
-therefore still open. Neither run reached extraction, the ECO stage, GDS or
-sign-off.
+met4 track pattern did not remove it. After 64 rounds its report holds 167
+markers, all on met4: 149 NS Metal, 15 shorts (two SRAM pin driver nets,
+``sram_pin_driver_net_142`` and ``_143``, and the two tie nets of R23) and 3
+spacing, in the same squares as R26. Each NS Metal marker is again 0.15 um
+wide at the RAM's edge, now x 49.68 to 49.83 um, although a track crosses
+the pins 0.46 um inside it. The track position is therefore not the cause;
+the sliver forms at the pin's edge whatever the track, and the cause of the
+floor is open. Neither run reached extraction, the ECO stage, GDS or
+sign-off; R28 was stopped after its first detailed route.

@@ -253,12 +253,12 @@ each run follows the table.
      - middle band 62.2%
    * - R28 north band above slot A's route cell (with the R26 and R27 fixes)
      - e87ce72
-     - detailed route, round 29 (stopped)
+     - detailed route, 64 rounds (stopped after it)
      - +0.041 after the tree; +0.021 after antennas (global route)
      - 0.00 after antennas
      - +0.062 (ff, after the tree)
      - 0 after the tree, 0 after repair
-     - floor of 158 router markers from round 19 (not read)
+     - 167 router markers after 64 rounds (149 NS Metal at the phasor RAMs' side pins), floor from round 19
      - bands 35.1 / 62.3 / 27.8% placed; middle 66.9% ahead of detailed routing
    * - R22 rev B timing ECO, trial on the R16 database
      - f899ab6

@@ -29,8 +29,9 @@ at their cause (R23 to R28). R28 (e87ce72) reaches zero overflow after the
 tree and setup +0.021 ns at ss ahead of detailed routing. The detailed routes
 of R23, R26 and R28 all fall from about 32,000 markers to a floor of 157 to
 168, which they reach in 4, 11 and 19 rounds. In R23 and R26 the floor is NS
-Metal on met4 at the turned phasor RAMs' side pins; moving the column onto
-the met4 track pattern (R28) did not remove it, and its cause is open.
+Metal on met4 at the turned phasor RAMs' side pins (149 of 167 in R28);
+moving the column onto the met4 track pattern (R28) did not remove it, and
+its cause is open.
 Extraction, the ECO stage, GDS, DRC, LVS, the whole sign-off and rev B have
 not run on the current design. Rev B has run only as a trial on R16's
 database (R22), and no release has been made.
@@ -54,7 +55,7 @@ run (records in `runs/`) and the commit that made them.
 | band density, north / middle / south | middle at most 65% placed, 68% after the tree | 35.1 / 62.3 / 27.8% placed; middle 66.9% after the tree and repair (R28, e87ce72) | frozen |
 | global route overflow | 0 | 0 after the tree and after repair (R28, e87ce72) | R22 trial: ECO route on R16 |
 | setup at ss ahead of detailed routing | nearly met | +0.021 ns after antenna repair (R28, e87ce72) | not run |
-| detailed route | no violations | 167 markers after 64 rounds, 150 NS Metal at the phasor RAMs' side pins (R26, 4286c60); floor of 158 from round 19 (R28, e87ce72, stopped) | R22 trial: 16,821 |
+| detailed route | no violations | 167 markers after 64 rounds, 150 NS Metal at the phasor RAMs' side pins (R26, 4286c60); 167 after 64 rounds, 149 NS Metal, the same pins (R28, e87ce72) | R22 trial: 16,821 |
 | setup after routing, func, ss | WNS and TNS 0 | -2.803 ns (R16, a6deffd, unconverged route) | -6.684 ns (R22 trial) |
 | hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.057 ns (R16); +0.062 ns after the tree (R28) | +0.047 ns (R22 trial) |
 | max transition, data / clock | 1.5 / 1.0 ns data, 0.5 ns clock | 367 data pins over (R16) | 1,461 pins over (R22 trial) |
