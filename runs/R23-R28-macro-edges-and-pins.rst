@@ -199,3 +199,14 @@ the pins 0.46 um inside it. The track position is therefore not the cause;
 the sliver forms at the pin's edge whatever the track, and the cause of the
 floor is open. Neither run reached extraction, the ECO stage, GDS or
 sign-off; R28 was stopped after its first detailed route.
+
+The new rules of ``check_floorplan`` were seen to fail on R23's
+``place.odb``, which has the old floorplan:
+
+.. code-block:: text
+
+   check_floorplan: FAIL macros: u_raw_ram's side pins miss the met4 tracks
+   check_floorplan: FAIL macros: u_smooth_ram's side pins miss the met4 tracks
+   check_floorplan: FAIL macros: u_smooth_ram's top edge lies 0.90 um below its route cell's upper boundary, expected 1.5 to 2.72 um
+
+The north band's start above slot A's route cell has no check of its own.

@@ -36,6 +36,12 @@ Extraction, the ECO stage, GDS, DRC, LVS, the whole sign-off and rev B have
 not run on the current design. Rev B has run only as a trial on R16's
 database (R22), and no release has been made.
 
+Met on the current design: the bench, coverage and mutants, the early
+sign-off and the floorplan, crossing, four-state and scan checks of CI
+(808b504), the band bars after placement and after the tree, and zero
+global-route overflow (R28). Everything in the table with an R16 or R22
+figure is open.
+
 ## Targets and results
 
 Rev A is the routed design at the specification's rev A margins; rev B is
@@ -46,25 +52,25 @@ run (records in `runs/`) and the commit that made them.
 | target | limit (rev A / rev B) | rev A measured | rev B measured |
 |---|---|---|---|
 | pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s (bench, CI at 8c92ba7) | same RTL |
-| latency | 2 lines + 16 cycles | 2 lines + 9 cycles (bench, every run) | same RTL |
+| latency | 2 lines + 16 cycles | 2 lines + 9 cycles (bench, CI at 8c92ba7) | same RTL |
 | bench against the model | bit for bit | 16 of 16 items pass (CI at 8c92ba7) | same RTL |
 | coverage (lines, branches) | 90% | 99.9%, 99.0% (CI at 8c92ba7) | same RTL |
 | mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 control (CI at 8c92ba7) | same RTL |
-| cells (HARMONICS = 1) | nearest 37,000 | 36,716 cells, 228,310 um2 (R23, 38adf8b; the same netlist to R28) | R22 trial: 200 cells added |
-| die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.08 um; 39.76% with the node-store netlist (R28) | frozen |
+| cells (HARMONICS = 1) | nearest 37,000 | 36,716 cells, 228,310 um2 (R23, 38adf8b; the same netlist to R28) | R22 trial: 200 cells added (f899ab6) |
+| die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.08 um; 39.76% with the node-store netlist (R28, e87ce72) | frozen |
 | band density, north / middle / south | middle at most 65% placed, 68% after the tree | 35.1 / 62.3 / 27.8% placed; middle 66.9% after the tree and repair (R28, e87ce72) | frozen |
-| global route overflow | 0 | 0 after the tree and after repair (R28, e87ce72) | R22 trial: ECO route on R16 |
+| global route overflow | 0 | 0 after the tree and after repair (R28, e87ce72) | R22 trial: ECO route on R16 (f899ab6) |
 | setup at ss ahead of detailed routing | nearly met | +0.021 ns after antenna repair (R28, e87ce72) | not run |
-| detailed route | no violations | 167 markers after 64 rounds, 150 NS Metal at the phasor RAMs' side pins (R26, 4286c60); 167 after 64 rounds, 149 NS Metal, the same pins (R28, e87ce72) | R22 trial: 16,821 |
-| setup after routing, func, ss | WNS and TNS 0 | -2.803 ns (R16, a6deffd, unconverged route) | -6.684 ns (R22 trial) |
-| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.057 ns (R16); +0.062 ns after the tree (R28) | +0.047 ns (R22 trial) |
-| max transition, data / clock | 1.5 / 1.0 ns data, 0.5 ns clock | 367 data pins over (R16) | 1,461 pins over (R22 trial) |
-| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.842 / 3.818 ns routed (R16); 0.610 / 3.295 ns on R21's tree, placement parasitics | 0.922 / 3.896 ns (R22 trial) |
-| hold buffers | under 6% / 8% | 0.09% after the tree (R26, R28); 0.38% routed (R16) | 0.38% (R22 trial) |
-| static IR drop | 2% per rail | 0.047% vccd1, 0.155% vssd1 (R16) | same grid (R22 trial) |
-| DRC, LVS, antennas | clean | 2,338 DRC, 200 LVS shorts, 181 antenna nets (R16) | 10,103, 397, 193 (R22 trial) |
+| detailed route | no violations | 167 markers after 64 rounds, 150 NS Metal at the phasor RAMs' side pins (R26, 4286c60); 167 after 64 rounds, 149 NS Metal, the same pins (R28, e87ce72) | R22 trial: 16,821 (f899ab6) |
+| setup after routing, func, ss | WNS and TNS 0 | -2.803 ns (R16, a6deffd, unconverged route) | -6.684 ns (R22 trial, f899ab6) |
+| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.057 ns (R16, a6deffd); +0.062 ns after the tree (R28, e87ce72) | +0.047 ns (R22 trial, f899ab6) |
+| max transition, data / clock | 1.5 / 1.0 ns data, 0.5 ns clock | 367 data pins over (R16, a6deffd) | 1,461 pins over (R22 trial, f899ab6) |
+| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.842 / 3.818 ns routed (R16, a6deffd); 0.610 / 3.295 ns on R21's tree, placement parasitics (146a015) | 0.922 / 3.896 ns (R22 trial, f899ab6) |
+| hold buffers | under 6% / 8% | 0.09% after the tree (R26, 3af3188); 0.38% routed (R16, a6deffd) | 0.38% (R22 trial, f899ab6) |
+| static IR drop | 2% per rail | 0.047% vccd1, 0.155% vssd1 (R16, a6deffd) | same grid (R22 trial, f899ab6) |
+| DRC, LVS, antennas | clean | 2,338 DRC, 200 LVS shorts, 181 antenna nets (R16, a6deffd) | 10,103, 397, 193 (R22 trial, f899ab6) |
 | scan chains | 8, flush through every chain | 8 chains pass on the placed netlist (925 edges, CI at 8c92ba7) | frozen logic |
-| power at tt, workload | estimate | 74.22 mW, 49.89 mW in the macros (R16) | not run |
+| power at tt, workload | estimate | 74.22 mW, 49.89 mW in the macros (R16, a6deffd) | not run |
 
 ## RTL freeze
 
