@@ -217,6 +217,16 @@ while 1 {
 }
 step_done detailed_route
 
+# PIN EDGE PATCHES
+# The router's "NS Metal" markers at the turned phasor RAMs' met4 pins are
+# mended by patches on the routed wires (flow/pin_patch.tcl says why). The
+# router's report below is from before them; the finishing stage checks the
+# patched database afresh.
+source flow/pin_patch.tcl
+lassign [patch_thin_pin_overlaps $block $build/eco_drc.rpt] patched unpatched
+puts "ECO $patched pin edge patches, $unpatched NS Metal markers on met4 left unpatched"
+step_done pin_patches
+
 # CHECKS
 check_antennas -report_file $build/eco_antennas.rpt
 set markers 0

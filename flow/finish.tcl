@@ -5,6 +5,16 @@ set design [$block getName]
 
 global_connect
 
+# ROUTER CHECK
+# The router's checker, run afresh on the database as the ECO stage left it,
+# with its pin edge patches: the detailed route's own report predates them.
+# The bare checker may also mark tile edges, which sign-off leaves out.
+drt::check_drc -output_file $build/final_drc.rpt
+set handle [open $build/final_drc.rpt]
+set markers [llength [regexp -all -inline {violation type:} [read $handle]]]
+close $handle
+puts "FINISH $markers router markers on the final database"
+
 # DATABASE, DEF AND NETLIST
 # extract_parasitics drops the router's patches, so all layout views are
 # written before it.

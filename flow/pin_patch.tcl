@@ -1,0 +1,124 @@
+# PIN EDGE PATCHES
+# The phasor RAMs stand turned by 90 degrees, so their met4 pins are stubs
+# 1.06 um long across met4's preferred direction, on the macros' west and
+# east edges. The router gives such a pin an access point on the pin's
+# boundary at the macro's edge and reaches it with a met4 wire centred on
+# that boundary, so that wire and pin overlap by half a wire width (0.15 um).
+# Its own checker then marks the connection "NS Metal" (an overlap narrower
+# than the layer's width), and further rounds leave it as it is: runs R23 to
+# R28 ended with 148 to 150 of these, and a database cut down to the two RAMs
+# and the cells on their edge pins gave 125 after 8 rounds (record R29).
+#
+# This stage runs on the routed database, after the last detailed route. For
+# each such marker it adds a met4 patch to the net's wire: from the wire's
+# outer side to one width inside the pin, one width tall, flush with the
+# pin's side that the wire enters from. Wire, patch and pin then overlap by a
+# full width in both directions. A wire or via of the same net less than a
+# width outside the patch, over its height, would leave a notch, so the patch
+# reaches to it. The patch stays within the pin's height, and its part
+# outside the macro within the wire's own half width, so it comes no nearer
+# another net than the pin or the wire does.
+
+# Boxes of a net's routed shapes on one layer (vias that touch the layer
+# count with their outline), as a flat list x0 y0 x1 y1 ...
+proc net_layer_boxes {net layer} {
+  set boxes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return $boxes }
+  set itr [odb::new_dbWirePathItr]
+  $itr begin $wire
+  set path [odb::new_dbWirePath]
+  set ps [odb::new_dbWirePathShape]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $ps]} {
+      set s [$ps cget -shape]
+      if {[$s isVia]} {
+        set via [$s getTechVia]
+        if {$via eq "NULL" || ([$via getTopLayer] ne $layer && [$via getBottomLayer] ne $layer)} continue
+      } elseif {[$s getTechLayer] ne $layer} continue
+      lappend boxes [$s xMin] [$s yMin] [$s xMax] [$s yMax]
+    }
+  }
+  odb::delete_dbWirePathItr $itr
+  return $boxes
+}
+
+# Reads the router's report and patches every "NS Metal" marker on met4 that
+# lies on a macro pin's boundary at the macro's west or east edge. Returns
+# the number patched and the number of such markers left unpatched.
+proc patch_thin_pin_overlaps {block report} {
+  set tech [$block getTech]
+  set m4 [$tech findLayer met4]
+  set w [$m4 getWidth]
+  set dbu [$tech getDbUnitsPerMicron]
+  if {![file exists $report]} { error "pin_patch: no router report $report" }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set patched 0
+  set missed 0
+  set pattern {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+  foreach {all type srcs x0 y0 x1 y1 layer} [regexp -all -inline $pattern $text] {
+    if {$type ne "NS Metal" || $layer ne "met4"} continue
+    # The report escapes brackets in net names as the database does
+    if {![regexp {^net:(\S+)} $srcs -> netname]} { incr missed; continue }
+    set net [$block findNet $netname]
+    if {$net eq "NULL"} {
+      puts "PATCH net $netname of the marker at $x0 $y0 is not in the database"
+      incr missed
+      continue
+    }
+    set mx0 [expr {round($x0 * $dbu)}]; set my0 [expr {round($y0 * $dbu)}]
+    set mx1 [expr {round($x1 * $dbu)}]; set my1 [expr {round($y1 * $dbu)}]
+    set done 0
+    foreach it [$net getITerms] {
+      set inst [$it getInst]
+      if {![[$inst getMaster] isBlock]} continue
+      set layers {}
+      foreach mpin [[$it getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] { lappend layers [$box getTechLayer] }
+      }
+      if {[lsearch -exact $layers $m4] < 0} continue
+      set bb [$inst getBBox]
+      set r [$it getBBox]
+      if {[$r xMin] > $mx0 || [$r xMax] < $mx1 || [$r yMin] > $my0 || [$r yMax] < $my1} continue
+      # Across the edge: the wire's outer half outside, one width inside
+      if {[$r xMin] == [$bb xMin]} {
+        set px0 [expr {[$r xMin] - $w / 2}]; set px1 [expr {[$r xMin] + $w}]
+        set reach_x0 [expr {$px0 - $w}]; set reach_x1 $px0
+      } elseif {[$r xMax] == [$bb xMax]} {
+        set px0 [expr {[$r xMax] - $w}]; set px1 [expr {[$r xMax] + $w / 2}]
+        set reach_x0 $px1; set reach_x1 [expr {$px1 + $w}]
+      } else continue
+      # Along the edge: one width, from the side the wire enters
+      if {$my1 >= [$r yMax]} {
+        set py1 [$r yMax]; set py0 [expr {$py1 - $w}]
+      } elseif {$my0 <= [$r yMin]} {
+        set py0 [$r yMin]; set py1 [expr {$py0 + $w}]
+      } else {
+        set py0 [$r yMin]; set py1 [$r yMax]
+      }
+      foreach {sx0 sy0 sx1 sy1} [net_layer_boxes $net $m4] {
+        if {$sy1 <= $py0 || $sy0 >= $py1} continue
+        if {$sx1 > $reach_x0 && $sx1 <= $px0 && $sx0 < $px0} { set px0 [expr {min($px0, $sx0)}] }
+        if {$sx0 < $reach_x1 && $sx0 >= $px1 && $sx1 > $px1} { set px1 [expr {max($px1, $sx1)}] }
+      }
+      set cx [expr {($px0 + $px1) / 2}]
+      set cy [expr {($py0 + $py1) / 2}]
+      set encoder [odb::dbWireEncoder]
+      $encoder append [$net getWire]
+      $encoder newPath $m4 ROUTED
+      $encoder addPoint $cx $cy
+      $encoder addRect [expr {$px0 - $cx}] [expr {$py0 - $cy}] [expr {$px1 - $cx}] [expr {$py1 - $cy}]
+      $encoder end
+      incr patched
+      set done 1
+      break
+    }
+    if {!$done} {
+      puts "PATCH no macro pin edge of $netname under the marker at $x0 $y0"
+      incr missed
+    }
+  }
+  return [list $patched $missed]
+}
