@@ -172,8 +172,9 @@ drc-bins:
 	$(PYTHON) scripts/drc_bins.py $(B)/route_drc.rpt | tee $(B)/route_drc_bins.txt
 
 # The router's pin access to the turned phasor RAMs on a cut-down copy of the
-# global-route database: route, patch, and the checker afresh on both
-# (about five minutes). Prints the marker counts by type.
+# global-route database: route; patch, route and patch as the ECO stage does;
+# the checker afresh on the result (about five minutes). Prints the marker
+# counts by type.
 PROBE_DIR = $(B)/pin_probe
 .PHONY: pin-access-probe
 pin-access-probe: $(B)/route_global.odb
@@ -181,7 +182,7 @@ pin-access-probe: $(B)/route_global.odb
 	PROBE_DIR=$(PROBE_DIR) PROBE_PATCH=1 $(OPENROAD) scripts/pin_access_probe.tcl 2>&1 | tee -a $(PROBE_DIR).log | grep -E '^PROBE|ERROR|Error'
 	PROBE_DIR=$(PROBE_DIR) PROBE_CHECK=$(PROBE_DIR)/probe_patched.odb $(OPENROAD) scripts/pin_access_probe.tcl >> $(PROBE_DIR).log 2>&1
 	@echo "router, after 8 rounds:"; grep -h 'violation type' $(PROBE_DIR)/probe_drc.rpt | sort | uniq -c
-	@echo "checker afresh, patched:"; grep -h 'violation type' $(PROBE_DIR)/probe_check_drc.rpt | sort | uniq -c
+	@echo "checker afresh, patched, routed and patched:"; grep -h 'violation type' $(PROBE_DIR)/probe_check_drc.rpt | sort | uniq -c
 
 # SIGN-OFF
 # Every stage to GDS, the views, the whole sign-off and the project's own checks

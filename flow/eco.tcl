@@ -65,6 +65,15 @@ if {!$resume} {
   step_done read
   report_figures "routed"
 
+  # PIN EDGE PATCHES, FIRST PASS
+  # Patched ahead of this stage's detailed route, which reads them and mends
+  # the spacing that some patches leave to a neighbour's wire (the
+  # pin-access probe on R28's global route: 20 markers left after patching
+  # alone, 9 after patch, route and patch).
+  source flow/pin_patch.tcl
+  lassign [patch_thin_pin_overlaps $block $build/route_drc.rpt] patched unpatched
+  puts "ECO $patched pin edge patches ahead of the route, $unpatched NS Metal markers on met4 left unpatched"
+
   # CELLS AND NETS BEFORE REPAIR
   set old_masters [dict create]
   foreach inst [$block getInsts] {
@@ -222,7 +231,7 @@ step_done detailed_route
 # mended by patches on the routed wires (flow/pin_patch.tcl says why). The
 # router's report below is from before them; the finishing stage checks the
 # patched database afresh.
-source flow/pin_patch.tcl
+if {![llength [info procs patch_thin_pin_overlaps]]} { source flow/pin_patch.tcl }
 lassign [patch_thin_pin_overlaps $block $build/eco_drc.rpt] patched unpatched
 puts "ECO $patched pin edge patches, $unpatched NS Metal markers on met4 left unpatched"
 step_done pin_patches

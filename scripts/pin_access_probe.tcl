@@ -3,19 +3,26 @@
 # the signal nets on their pins within 3 um of their west edges, and the
 # cells on those nets; routes them again for eight rounds, and writes the
 # router's report (PROBE_DIR/probe_drc.rpt) and the routed database
-# (PROBE_DIR/probe.odb). With PROBE_PATCH=1 it reads that database instead,
-# adds the pin edge patches of flow/pin_patch.tcl, and runs the router's
-# checker afresh on the result (PROBE_DIR/probe_patched_drc.rpt). The checker
-# must run in a session of its own: after detailed_route in the same session
-# it reports the router's state, not the database's.
+# (PROBE_DIR/probe.odb). With PROBE_PATCH=1 it reads that database instead
+# and does what the ECO stage does: patches (flow/pin_patch.tcl), routes
+# eight rounds, which reads the patches, and patches what that route left
+# (PROBE_DIR/probe_patched.odb). PROBE_CHECK names a database for the
+# router's checker, which must run in a session of its own: after
+# detailed_route in the same session it reports the router's state, not the
+# database's.
 set dir $::env(PROBE_DIR)
 file mkdir $dir
 if {[info exists ::env(PROBE_PATCH)] && $::env(PROBE_PATCH)} {
   source flow/pin_patch.tcl
+  source flow/routing.tcl
   read_db $dir/probe.odb
+  set_routing_resources
   set block [ord::get_db_block]
   lassign [patch_thin_pin_overlaps $block $dir/probe_drc.rpt] patched unpatched
-  puts "PROBE $patched patches, $unpatched NS Metal markers on met4 left unpatched"
+  puts "PROBE $patched patches ahead of the route, $unpatched NS Metal markers on met4 left unpatched"
+  detailed_route -output_drc $dir/probe_route2_drc.rpt -droute_end_iter 8 -verbose 0
+  lassign [patch_thin_pin_overlaps $block $dir/probe_route2_drc.rpt] patched unpatched
+  puts "PROBE $patched patches after it, $unpatched NS Metal markers on met4 left unpatched"
   write_db $dir/probe_patched.odb
   exit
 }
