@@ -99,7 +99,7 @@ early: $(B)/place.odb
 # The bad-input case must be caught (exit 1); exit 2 means the break went unseen
 check-floorplan: $(B)/place.odb
 	$(PYTHON) scripts/check_floorplan.py $(B)/place.odb --synth $(B)/synth.v --chains $(B)/scan_chains.txt
-	for target in macros pins scan outline layers; do \
+	for target in macros pins scan outline layers keepouts; do \
 	  status=0; \
 	  $(PYTHON) scripts/check_floorplan.py $(B)/place.odb --synth $(B)/synth.v --chains $(B)/scan_chains.txt \
 	    --perturb $$target --work $(B)/perturb > $(B)/perturb_$$target.log 2>&1 || status=$$?; \

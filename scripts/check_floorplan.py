@@ -241,6 +241,20 @@ class Checker:
                 if share < GAP_BLOCKED:
                     self.fail("keepouts", f"{row_name} row gap at x {self.um(left):.1f} um is "
                               f"{100 * share:.0f}% blocked, expected {100 * GAP_BLOCKED:.0f}% or more")
+        # Slot A's top edge covers part of a global route cell (6.9 um), which
+        # then has no vertical capacity: no cell may stand in it, so the north
+        # band starts at its upper boundary (runs R24 and R27 overflowed there)
+        north = self.rows()[0]
+        if north:
+            gcell = round(6.9 * self.dbu)
+            top = max(inst.getBBox().yMax() for inst in north)
+            if top % gcell > round(0.5 * self.dbu):
+                boundary = top - top % gcell + gcell
+                strip = (self.core.xMax() - self.core.xMin()) * (boundary - top)
+                share = self.blocked_area(self.core.xMin(), top, self.core.xMax(), boundary, macros=True) / strip
+                if share < 0.999:
+                    self.fail("keepouts", f"the route cell above slot A's top edge (y {self.um(top):.2f} to "
+                              f"{self.um(boundary):.2f} um) is {100 * share:.1f}% blocked, expected all of it")
 
     # PINS
     def side(self, box):
@@ -565,6 +579,16 @@ def perturb(block, kind):
         scd = inst.findITerm("SCD")
         scd.disconnect()
         scd.connect(inst.findITerm("Q").getNet())
+    elif kind == "keepouts":
+        # the blockage over the route cell above slot A's top edge goes
+        top = max(i.getBBox().yMax() for i in block.getInsts() if i.getMaster().isBlock())
+        width = block.getCoreArea().xMax() - block.getCoreArea().xMin()
+        found = [b for b in block.getBlockages()
+                 if b.getBBox().yMin() == top and b.getBBox().xMax() - b.getBBox().xMin() >= 0.9 * width]
+        if not found:
+            raise SystemExit("check_floorplan: no blockage above slot A to remove")
+        for blockage in found:
+            odb.dbBlockage.destroy(blockage)
     elif kind == "outline":
         die = block.getDieArea()
         block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + 460, die.yMax()))
@@ -590,7 +614,7 @@ def main():
                         help="synthesized netlist, for the starting utilization")
     parser.add_argument("--chains", default=os.path.join(ROOT, "build", "flc", "scan_chains.txt"),
                         help="scan chain file written by the stitcher")
-    parser.add_argument("--perturb", choices=("macros", "pins", "scan", "outline", "layers"),
+    parser.add_argument("--perturb", choices=("macros", "pins", "scan", "outline", "layers", "keepouts"),
                         help="break one target in a copy of the database and check that")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "check_floorplan"),
                         help="folder for the perturbed copy")
