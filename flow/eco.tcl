@@ -66,13 +66,16 @@ if {!$resume} {
   report_figures "routed"
 
   # PIN EDGE PATCHES, FIRST PASS
-  # Patched ahead of this stage's detailed route, which reads them and mends
-  # the spacing that some patches leave to a neighbour's wire (the
-  # pin-access probe on R28's global route: 20 markers left after patching
-  # alone, 9 after patch, route and patch).
+  # Patched ahead of this stage's detailed route, which reads them. The
+  # wires that a patch comes too near (a neighbour's via, or its own net's
+  # shape across a notch) are removed, so that the route takes them round it
+  # (the pin-access probe on R28's global route: 20 markers left after
+  # patching alone, 9 after patch, route and patch, and none at the RAMs
+  # once those wires are removed as well).
   source flow/pin_patch.tcl
   lassign [patch_thin_pin_overlaps $block $build/route_drc.rpt] patched unpatched
-  puts "ECO $patched pin edge patches ahead of the route, $unpatched NS Metal markers on met4 left unpatched"
+  set cleared [clear_patch_neighbours $block]
+  puts "ECO $patched pin edge patches ahead of the route, $unpatched NS Metal markers on met4 left unpatched, wires of $cleared nets near them removed"
 
   # CELLS AND NETS BEFORE REPAIR
   set old_masters [dict create]

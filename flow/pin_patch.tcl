@@ -103,14 +103,37 @@ proc patch_thin_pin_overlaps {block report} {
         if {$sx1 > $reach_x0 && $sx1 <= $px0 && $sx0 < $px0} { set px0 [expr {min($px0, $sx0)}] }
         if {$sx0 < $reach_x1 && $sx0 >= $px1 && $sx1 > $px1} { set px1 [expr {max($px1, $sx1)}] }
       }
-      set cx [expr {($px0 + $px1) / 2}]
-      set cy [expr {($py0 + $py1) / 2}]
-      set encoder [odb::dbWireEncoder]
-      $encoder append [$net getWire]
-      $encoder newPath $m4 ROUTED
-      $encoder addPoint $cx $cy
-      $encoder addRect [expr {$px0 - $cx}] [expr {$py0 - $cy}] [expr {$px1 - $cx}] [expr {$py1 - $cy}]
-      $encoder end
+      set boxes [list [list $px0 $py0 $px1 $py1]]
+      # A shape of the same net outside the macro, above or below the patch
+      # by less than a width, would leave a notch: a second box, outside the
+      # macro only, joins the two. It overlaps the patch by a full width.
+      if {[$r xMin] == [$bb xMin]} { set edge [$r xMin] } else { set edge [$r xMax] }
+      foreach {sx0 sy0 sx1 sy1} [net_layer_boxes $net $m4] {
+        if {$sy1 > $py0 && $sy0 < $py1} continue
+        set gap [expr {max($sy0 - $py1, $py0 - $sy1)}]
+        if {$gap <= 0 || $gap >= $w} continue
+        if {$edge == [$r xMin]} {
+          if {$sx1 > $edge || $sx1 <= $reach_x0 - $w} continue
+          set fx0 [expr {min($sx0, $px0)}]; set fx1 $edge
+        } else {
+          if {$sx0 < $edge || $sx0 >= $reach_x1 + $w} continue
+          set fx0 $edge; set fx1 [expr {max($sx1, $px1)}]
+        }
+        if {$fx1 - $fx0 < $w} continue
+        lappend boxes [list $fx0 [expr {min($sy0, $py0)}] $fx1 [expr {max($sy1, $py1)}]]
+      }
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        set cx [expr {($bx0 + $bx1) / 2}]
+        set cy [expr {($by0 + $by1) / 2}]
+        set encoder [odb::dbWireEncoder]
+        $encoder append [$net getWire]
+        $encoder newPath $m4 ROUTED
+        $encoder addPoint $cx $cy
+        $encoder addRect [expr {$bx0 - $cx}] [expr {$by0 - $cy}] [expr {$bx1 - $cx}] [expr {$by1 - $cy}]
+        $encoder end
+        lappend ::pin_patches [list $net $bx0 $by0 $bx1 $by1]
+      }
       incr patched
       set done 1
       break
@@ -121,4 +144,50 @@ proc patch_thin_pin_overlaps {block report} {
     }
   }
   return [list $patched $missed]
+}
+
+# Removes the wires of other nets whose met4 shapes come nearer than the
+# layer's spacing to a patch of the first pass, and of a patch's own net
+# where one of its shapes leaves a notch, so that the next detailed route
+# takes them round it. Returns the number of nets cleared.
+proc clear_patch_neighbours {block} {
+  set tech [$block getTech]
+  set m4 [$tech findLayer met4]
+  set spacing [$m4 getSpacing]
+  if {![info exists ::pin_patches] || ![llength $::pin_patches]} { return 0 }
+  set x_low [lindex [lindex $::pin_patches 0] 1]; set x_high $x_low
+  foreach patch $::pin_patches {
+    lassign $patch net x0 y0 x1 y1
+    set x_low [expr {min($x_low, $x0)}]; set x_high [expr {max($x_high, $x1)}]
+  }
+  set cleared {}
+  foreach other [$block getNets] {
+    if {[$other isSpecial] || [$other getSigType] in {POWER GROUND}} continue
+    set wire [$other getWire]
+    if {$wire eq "NULL"} continue
+    set boxes {}
+    foreach {sx0 sy0 sx1 sy1} [net_layer_boxes $other $m4] {
+      if {$sx1 > $x_low - $spacing && $sx0 < $x_high + $spacing} { lappend boxes $sx0 $sy0 $sx1 $sy1 }
+    }
+    if {![llength $boxes]} continue
+    set near 0
+    foreach patch $::pin_patches {
+      lassign $patch net x0 y0 x1 y1
+      # the patch's own net counts where its shape neither touches the
+      # patch nor keeps the spacing (a notch)
+      set own [expr {$net eq $other}]
+      foreach {sx0 sy0 sx1 sy1} $boxes {
+        set dx [expr {max(0, max($x0 - $sx1, $sx0 - $x1))}]
+        set dy [expr {max(0, max($y0 - $sy1, $sy0 - $y1))}]
+        set gap [expr {$dx * $dx + $dy * $dy}]
+        if {$gap < $spacing * $spacing && (!$own || $gap > 0)} { set near 1; break }
+      }
+      if {$near} break
+    }
+    if {$near} {
+      odb::dbWire_destroy $wire
+      lappend cleared [$other getName]
+    }
+  }
+  return [llength $cleared]
 }

@@ -4,9 +4,10 @@
 # cells on those nets; routes them again for eight rounds, and writes the
 # router's report (PROBE_DIR/probe_drc.rpt) and the routed database
 # (PROBE_DIR/probe.odb). With PROBE_PATCH=1 it reads that database instead
-# and does what the ECO stage does: patches (flow/pin_patch.tcl), routes
-# eight rounds, which reads the patches, and patches what that route left
-# (PROBE_DIR/probe_patched.odb). PROBE_CHECK names a database for the
+# and does what the ECO stage does: patches (flow/pin_patch.tcl), removes
+# the wires that come too near a patch (not with PROBE_KEEP_NEIGHBOURS=1),
+# routes eight rounds, which reads the patches, and patches what that route
+# left (PROBE_DIR/probe_patched.odb). PROBE_CHECK names a database for the
 # router's checker, which must run in a session of its own: after
 # detailed_route in the same session it reports the router's state, not the
 # database's.
@@ -20,6 +21,9 @@ if {[info exists ::env(PROBE_PATCH)] && $::env(PROBE_PATCH)} {
   set block [ord::get_db_block]
   lassign [patch_thin_pin_overlaps $block $dir/probe_drc.rpt] patched unpatched
   puts "PROBE $patched patches ahead of the route, $unpatched NS Metal markers on met4 left unpatched"
+  if {![info exists ::env(PROBE_KEEP_NEIGHBOURS)] || !$::env(PROBE_KEEP_NEIGHBOURS)} {
+    puts "PROBE wires of [clear_patch_neighbours $block] nets near the patches removed"
+  }
   detailed_route -output_drc $dir/probe_route2_drc.rpt -droute_end_iter 8 -verbose 0
   lassign [patch_thin_pin_overlaps $block $dir/probe_route2_drc.rpt] patched unpatched
   puts "PROBE $patched patches after it, $unpatched NS Metal markers on met4 left unpatched"
