@@ -70,15 +70,26 @@ checked with the router's checker afresh in a session of its own:
      - 127 NS Metal: the checker wants one box of a full width both ways
    * - patch, eight rounds of routing (which read the patches), patch again
      - 1 NS Metal (li1), 8 spacing
+   * - the same, with the wires of nets that a first-pass patch comes nearer
+       than the spacing removed ahead of the route (6 nets)
+     - 1 NS Metal (li1), 1 spacing
+   * - the same, with the patch's own net counted where its shape leaves a
+       notch (8 nets), and a second box outside the macro that joins a
+       patch to its own net's via less than a width above or below it
+     - 1 NS Metal (li1)
 
-The last is what the ECO stage does (first pass ahead of its detailed route,
-second after it), and what ``make pin-access-probe`` prints. The finishing
-stage runs the router's checker afresh on the patched database and prints
-the count. Of the 8 spacing markers left in the probe, four are a patch's
-outer corner 0.29 um from a neighbour's via pad (at 0.145 and 0.255 um), one
-is a patch's corner 0.29 um from its own net's via, and three are the
-router's own, between a stub and the next pin. The li1 marker is 2 nm square
-at x 445.88 um, away from the RAMs.
+Of the 8 spacing markers after patch, route and patch, four were a patch's
+outer corner 0.29 um from a neighbour's via pad (0.145 um across, 0.255 um
+along the edge), one a patch's corner 0.29 um from its own net's via, and
+three the router's own, between a stub and the next pin. Removing the
+neighbours' wires lets the route take them round the patches. The last row
+is what the ECO stage does (first pass and removal ahead of its detailed
+route, second pass after it), and what ``make pin-access-probe`` prints
+(``PROBE_KEEP_NEIGHBOURS=1`` leaves the removal out). The finishing stage
+runs the router's checker afresh on the patched database and prints the
+count. The li1 marker is 2 nm square at x 445.88 um, away from the RAMs, on
+a net of the cut-down design; it is in the router's own report as well, and
+R28's full route had no marker on li1.
 
 Weak points: the patch is drawn from the router's marker and the pin's
 shape, not from a rule deck; only the router's checker and, at sign-off, the
