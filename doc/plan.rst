@@ -577,7 +577,13 @@ stands on a multiple of 0.92 um, where a met4 track crosses each pin 0.46 um
 inside the edge. With a track on the edge, the router's wires overlapped the
 pins by 0.15 um and 148 markers of that kind never cleared (run R23). With
 the column moved (R28) the route still ended with 149 such markers at the
-pins' edges, so the track position is not their cause, which is open.
+pins' edges, so the track position is not their cause. The router puts its
+access point on the pin's boundary at the macro's edge and reaches it with a
+met4 wire centred there, whatever the tracks; its via-in-pin options do not
+move it (record R29). The ECO stage therefore patches each such connection
+on the routed database (``flow/pin_patch.tcl``): a met4 box from the wire's
+outer side to one width inside the pin, one width tall, with the wires that
+a patch comes too near removed ahead of its detailed route and routed again.
 The gaps are placement blockages except for windows beside each group of side
 pins, which hold the pin drivers, and once those are placed the windows are
 blocked around them. The worst cut through a macro
