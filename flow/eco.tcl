@@ -134,6 +134,38 @@ if {!$resume} {
     }
   }
   puts "ECO $added cells added, $resized resized, [llength $locked] locked"
+  # The antenna repair of the route stage puts diodes beside tie cells
+  # regardless of their padding (R29: two diodes abutting one conb_1, placed
+  # FIRM), and the placer's own check then stops on them. A locked or firm
+  # cell within a site of a tie cell is freed to move; its nets are routed
+  # again below.
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_cells [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst [$master getName]]
+  }
+  set freed 0
+  dict for {y cells} $row_cells {
+    set cells [lsort -integer -index 0 $cells]
+    for {set i 0} {$i < [llength $cells]} {incr i} {
+      lassign [lindex $cells $i] x0 x1 inst master
+      if {$master ne "sky130_fd_sc_hd__conb_1"} continue
+      foreach j [list [expr {$i - 1}] [expr {$i + 1}]] {
+        if {$j < 0 || $j >= [llength $cells]} continue
+        lassign [lindex $cells $j] ox0 ox1 other omaster
+        set gap [expr {$j < $i ? $x0 - $ox1 : $ox0 - $x1}]
+        if {$gap < $site_width && [$other getPlacementStatus] in {LOCKED FIRM} && $omaster ne "sky130_fd_sc_hd__conb_1"} {
+          $other setPlacementStatus PLACED
+          set locked [lsearch -all -inline -not -exact $locked $other]
+          incr freed
+        }
+      }
+    }
+  }
+  puts "ECO $freed cells beside tie cells freed to move"
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement -max_displacement [list $legal_reach $legal_reach]
   foreach inst $locked {
