@@ -323,12 +323,16 @@ item             figure
 ===============  =====================================================================================
 setup            R16: WNS -2.803 ns at ss in ``func`` on an unconverged route; R28 (node-store
                  netlist): +0.021 ns at ss ahead of detailed routing, at zero overflow
-routing          R16: 7,779 router violations; R23, R26 and R28 fall to a floor of 157 to 168 markers,
-                 in R26 150 NS Metal on met4 at the phasor RAMs' side pins; the cause is open
+routing          R16: 7,779 router violations; R23, R26, R28 and R29 fall to a floor of 157 to 168
+                 markers, mostly NS Metal on met4 at the phasor RAMs' side pins, where the router's
+                 access point lies on the pin's edge; the ECO stage patches them (R29: ECO route at
+                 107 markers after 14 rounds, not finished)
 DRC, LVS         R16: 2,338 DRC violations, 200 shorts, ``vccd1`` in 75 pieces; not yet run on the
                  node-store netlist
 antennas         R16: 181 nets; not yet run on the node-store netlist
-slew and load    R16: 367 pins over the 1.5 ns slew limit at ss and 93 over their capacitance limit
+slew and load    R16: 367 pins over the 1.5 ns slew limit at ss and 93 over their capacitance limit;
+                 R29: 111 and 11 left after the ECO's repair (scan-enable branches, nets loaded with
+                 antenna diodes), as timed inside the ECO stage
 SRAM pin slew    R16: the 136 SRAM address and mask pins reach 0.248 ns at ss against the 31 ps
                  planned; the predriver fix since then is not yet measured routed
 clock tree       R16: ``pix_clk`` skew 0.842 ns and insertion 3.818 ns at ss routed; R21's tree on the

@@ -94,3 +94,54 @@ R28's full route had no marker on li1.
 Weak points: the patch is drawn from the router's marker and the pin's
 shape, not from a rule deck; only the router's checker and, at sign-off, the
 kit's DRC deck judge it.
+
+Run
+---
+
+R29 is a development run, not a clean pass. It began as ``make signoff
+NUM_THREADS=8 ROUTE_ITERATIONS=24 SIGNOFF_FLAGS=--record`` in a clone of
+455c3ca whose build folder was a copy of R28's, so that the content stamps
+kept synthesis to the tree (the same files as R28). While its route stage
+ran, the ECO and finishing scripts of 64346e6, 78d4582, 3b29924 and then the
+tie-cell fix were taken into the clone ahead of the ECO stage; the clone's
+``flow/floorplan.tcl`` was held at 455c3ca's text (a comment differs), so
+that the stamps did not rebuild the floorplan. The route stage's inputs are
+R28's.
+
+Route stage (eight threads, 24 rounds a detailed route):
+
+- global route as R28: overflow 0 after the tree and after repair; setup
+  -6.977 ns at ss on the fresh route, +0.076 ns after the third repair
+  round, +0.021 ns after antenna repair;
+- first detailed route: 32,000 markers at round 0 to 158 at round 19, still
+  158 at round 24;
+- three antenna rounds after it: 147, 26 and 17 nets; 552, 50 and 37 diodes;
+  each followed by a whole detailed route of 25 rounds;
+- the stage printed 627 markers, but a detailed route run again in the same
+  session repeats the markers of the runs before it (158, 317, 473, 627), so
+  the report holds 192 distinct markers: 163 NS Metal, 12 shorts, 17 spacing,
+  469 of the 473 of the third pass on met4 at the phasor RAMs' edges;
+- extracted: setup -0.400 ns (TNS -1.717 ns) at ss, hold -0.020 ns at ff;
+  622 slew and 132 capacitance violators at ss.
+
+The route stage took 3 h 36 min: global route and its repair 13 min, the
+first detailed route 1 h 29 min, and the antenna rounds with their three
+further detailed routes 1 h 53 min.
+
+ECO stage:
+
+- first attempt: the patches went in (163, with the wires of 15 nets near
+  them removed), repair added 100 cells and resized 64, and detailed
+  placement then stopped on its own padding check (DPL-0033): the route
+  stage's antenna repair had placed two diodes, FIRM, against a ``conb_1``
+  (``_66654__4528`` at x 1590.22, y 21.76 um). The cause is in the route
+  stage: ``repair_antennas`` does not keep the tie cells' padding. The ECO
+  stage now frees a locked or firm cell within a site of a tie cell ahead of
+  detailed placement (2 cells here), and was started again;
+- repair on extracted parasitics: setup +0.053 ns at ss, hold +0.053 ns at
+  ff; 111 slew and 11 capacitance violators left at ss, as timed after
+  repair (placement estimates for the changed nets): scan-enable branch pins
+  (``SCE``), placement buffers and antenna diodes on nets that the three
+  antenna rounds loaded with diodes (up to 11 on one net);
+- wires of 254 changed nets removed; the ECO's detailed route went from
+  3,918 markers at round 0 to 119 at round 13.

@@ -27,14 +27,18 @@ brought the middle band from 73.9% to 62.3% after placement, and four
 floorplan faults that kept global route from clearing were found and fixed
 at their cause (R23 to R28). R28 (e87ce72) reaches zero overflow after the
 tree and setup +0.021 ns at ss ahead of detailed routing. The detailed routes
-of R23, R26 and R28 all fall from about 32,000 markers to a floor of 157 to
-168, which they reach in 4, 11 and 19 rounds. In R23 and R26 the floor is NS
-Metal on met4 at the turned phasor RAMs' side pins (149 of 167 in R28);
-moving the column onto the met4 track pattern (R28) did not remove it, and
-its cause is open.
-Extraction, the ECO stage, GDS, DRC, LVS, the whole sign-off and rev B have
-not run on the current design. Rev B has run only as a trial on R16's
-database (R22), and no release has been made.
+of R23, R26, R28 and R29 all fall from about 32,000 markers to a floor of 157
+to 168. The floor's cause is now known (record R29): the router reaches each
+met4 pin of the turned phasor RAMs at the pin's boundary on the macro's edge,
+with a wire centred there that overlaps the pin by 0.15 um, and none of its
+options moves that access point. The ECO stage patches those connections on
+the routed database (`flow/pin_patch.tcl`); on a cut-down copy of R28's
+route the patches, with the wires nearest them routed again, leave no marker
+at the RAMs (`make pin-access-probe`). R29 took the route stage and the ECO
+stage with the patches on the whole design (ECO route 3,918 to 107 markers
+by round 14); its GDS, DRC, LVS and sign-off had not run when this was
+written. Rev B has run only as a trial on R16's database (R22), and no
+release has been made.
 
 Met on the current design: the bench, coverage and mutants, the early
 sign-off and the floorplan, crossing, four-state and scan checks of CI
@@ -61,7 +65,7 @@ run (records in `runs/`) and the commit that made them.
 | band density, north / middle / south | middle at most 65% placed, 68% after the tree | 35.1 / 62.3 / 27.8% placed; middle 66.9% after the tree and repair (R28, e87ce72) | frozen |
 | global route overflow | 0 | 0 after the tree and after repair (R28, e87ce72) | R22 trial: ECO route on R16 (f899ab6) |
 | setup at ss ahead of detailed routing | nearly met | +0.021 ns after antenna repair (R28, e87ce72) | not run |
-| detailed route | no violations | 167 markers after 64 rounds, 150 NS Metal at the phasor RAMs' side pins (R26, 4286c60); 167 after 64 rounds, 149 NS Metal, the same pins (R28, e87ce72) | R22 trial: 16,821 (f899ab6) |
+| detailed route | no violations | 167 markers after 64 rounds, 150 NS Metal at the phasor RAMs' side pins (R26, 4286c60); 167 after 64 rounds, 149 NS Metal, the same pins (R28, e87ce72); with the pin edge patches, ECO route at 107 markers by round 14, not finished (R29, record R29) | R22 trial: 16,821 (f899ab6) |
 | setup after routing, func, ss | WNS and TNS 0 | -2.803 ns (R16, a6deffd, unconverged route) | -6.684 ns (R22 trial, f899ab6) |
 | hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.057 ns (R16, a6deffd); +0.062 ns after the tree (R28, e87ce72) | +0.047 ns (R22 trial, f899ab6) |
 | max transition, data / clock | 1.5 / 1.0 ns data, 0.5 ns clock | 367 data pins over (R16, a6deffd) | 1,461 pins over (R22 trial, f899ab6) |
@@ -105,6 +109,7 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make check-floorplan`, `make check-bands` | outline, utilization, macros, keep-outs, pin sides, layers, bands and scan chains on the placed database, and the middle band after the tree and repair (at most 68%) |
 | `make check-clocks` | skew and insertion of each clock and the hold-buffer share on the final database, with two broken copies that must fail |
 | `make four-state` | a four-state Icarus run of the synthesized netlist in which no control output may be unknown after reset, and its bad-input case |
+| `make pin-access-probe` | the router's access to the turned phasor RAMs' met4 pins on a cut-down copy of `route_global.odb`: route, patch (`flow/pin_patch.tcl`) as the ECO stage does, and the router's checker afresh; prints the marker counts (about two minutes) |
 | `make drc-bins`, `make crossing-slack` | reports, not checks: the router's markers by type, layer and 100 um square, and the worst setup slack of the paths across a macro row (`CROSSING_STAGE=cts` at global route, `final` on extracted parasitics) |
 | `ROUTE_ALLOW_OVERFLOW=1` | lets routing go on to detailed routing with global-route overflow or a setup miss; R16, R17 and the fallback route of R23 used it |
 | `ROUTE_ITERATIONS=N`, `ECO_ROUTE_ITERATIONS=N` | bound the detailed-route rounds of routing and of the ECO round; unset, the router runs to its own end |
