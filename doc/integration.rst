@@ -326,7 +326,7 @@ setup            R16: WNS -2.803 ns at ss in ``func`` on an unconverged route; R
 routing          R16: 7,779 router violations; R23, R26, R28 and R29 fall to a floor of 157 to 168
                  markers, mostly NS Metal on met4 at the phasor RAMs' side pins, where the router's
                  access point lies on the pin's edge; the ECO stage patches them (R29: ECO route at
-                 107 markers after 14 rounds, not finished)
+                 107 markers at round 15, 165 at round 42, not converging)
 DRC, LVS         R16: 2,338 DRC violations, 200 shorts, ``vccd1`` in 75 pieces; not yet run on the
                  node-store netlist
 antennas         R16: 181 nets; not yet run on the node-store netlist

@@ -143,5 +143,34 @@ ECO stage:
   repair (placement estimates for the changed nets): scan-enable branch pins
   (``SCE``), placement buffers and antenna diodes on nets that the three
   antenna rounds loaded with diodes (up to 11 on one net);
-- wires of 254 changed nets removed; the ECO's detailed route went from
-  3,918 markers at round 0 to 119 at round 13.
+- wires of 254 changed nets removed; the ECO's detailed route (no bound on
+  rounds) went from 3,918 markers at round 0 to 107 at rounds 15 and 16,
+  then rose again: 132 at rounds 19 to 24, 149 to 160 at rounds 27 to 40,
+  165 at round 42. It had stopped converging, and its report, which the
+  router writes only at the end, had not been written when the session had
+  to land. The run was ended there, in its 44th round: no second pass of
+  patches, no extraction, GDS, own checks or sign-off ran on it.
+
+Reading
+-------
+
+- The patches of the route stage's markers took; what the ECO route leaves
+  is not known by type, since its report comes only at its end. The route
+  stage's own reruns for the antenna rounds each rerouted the whole design
+  (11,416 markers at the first round after 552 diodes), and the ECO route
+  started from 3,918 after 100 new cells, 2 freed cells and the 15 cleared
+  nets. A bound on the ECO route's rounds (``ECO_ROUTE_ITERATIONS``) with
+  the second pass of patches after it is the next step; the count that
+  decides is the router's checker afresh in the finishing stage.
+- The antenna rounds cost 1 h 53 min and each adds markers that the next
+  detailed route must clear. Diodes placed against a tie cell stopped the
+  ECO once (DPL-0033).
+- Electrical: 111 slew and 11 capacitance violators stay after the ECO's
+  ``repair_design`` at ss, among them nets loaded with many antenna diodes
+  and the scan-enable branches; not yet traced.
+- Clock tree: ``check_clocks`` on R29's tree (``cts.odb``, placement
+  parasitics) reads pix_clk skew 0.693 ns and insertion 3.278 ns at ss
+  (limits 0.7 and 3.5). Slot A's leaves in the north band are the latest
+  sinks and slot B's in the south band the earliest. That is within 7 ps of
+  the skew limit before routing; R16's routed tree read 0.842 and 3.818 ns,
+  so this tree needs balancing before it is routed again (not done).
