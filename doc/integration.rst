@@ -325,8 +325,8 @@ setup            R16: WNS -2.803 ns at ss in ``func`` on an unconverged route; R
                  netlist): +0.021 ns at ss ahead of detailed routing, at zero overflow
 routing          R16: 7,779 router violations; R23, R26, R28 and R29 fall to a floor of 157 to 168
                  markers, mostly NS Metal on met4 at the phasor RAMs' side pins, where the router's
-                 access point lies on the pin's edge; the ECO stage patches them (R29: ECO route at
-                 107 markers at round 15, 165 at round 42, not converging)
+                 access point lies on the pin's edge; the ECO stage patches them (R29: 84 markers
+                 by the router's checker afresh on the final database)
 DRC, LVS         R16: 2,338 DRC violations, 200 shorts, ``vccd1`` in 75 pieces; not yet run on the
                  node-store netlist
 antennas         R16: 181 nets; not yet run on the node-store netlist

@@ -145,23 +145,33 @@ ECO stage:
   antenna rounds loaded with diodes (up to 11 on one net);
 - wires of 254 changed nets removed; the ECO's detailed route (no bound on
   rounds) went from 3,918 markers at round 0 to 107 at rounds 15 and 16,
-  then rose again: 132 at rounds 19 to 24, 149 to 160 at rounds 27 to 40,
-  165 at round 42. It had stopped converging, and its report, which the
-  router writes only at the end, had not been written when the session had
-  to land. The run was ended there, in its 44th round: no second pass of
-  patches, no extraction, GDS, own checks or sign-off ran on it.
+  then rose again and ended its 64 rounds at 166: 146 NS Metal (the nets it
+  rerouted at the RAMs' pins got the same access again), 16 shorts, 3
+  spacing and 1 recheck, all on met4. The second pass patched all 146;
+- extracted after the ECO: setup -1.957 ns at ss (TNS -2.675 ns; worst
+  ``sm_word[24]_reg/D``, then ``u_demod.g_lane[0].partial_high`` at -0.24 ns),
+  hold +0.051 ns at ff; 170 slew and 75 capacitance violators at ss. The
+  repair had read +0.053 ns with the changed nets on placement estimates;
+- finishing, the router's checker afresh on the patched database: 84
+  markers, 54 spacing, 24 shorts and 6 NS Metal, 49 on met4 (most at x 0 to
+  100 um beside the phasor RAMs) and 35 on li1. The bare checker also marks
+  tile edges, which sign-off leaves out, so this count is an upper bound for
+  sign-off's. The make then went on to the views, the own checks and the
+  sign-off run, which had not ended when the session had to land; their
+  results are not recorded.
 
 Reading
 -------
 
-- The patches of the route stage's markers took; what the ECO route leaves
-  is not known by type, since its report comes only at its end. The route
+- The patches take, but the ECO route reroutes nets at the RAMs' pins and
+  gives them the same edge access again, so the second pass carries most of
+  the load; 84 markers remain by the checker afresh, against 166 from the
+  router, of which 35 on li1 are away from the RAMs and not yet read. The route
   stage's own reruns for the antenna rounds each rerouted the whole design
   (11,416 markers at the first round after 552 diodes), and the ECO route
   started from 3,918 after 100 new cells, 2 freed cells and the 15 cleared
-  nets. A bound on the ECO route's rounds (``ECO_ROUTE_ITERATIONS``) with
-  the second pass of patches after it is the next step; the count that
-  decides is the router's checker afresh in the finishing stage.
+  nets. A bound on the ECO route's rounds (``ECO_ROUTE_ITERATIONS``) would
+  save most of its 64 rounds, since it was at its best at round 15.
 - The antenna rounds cost 1 h 53 min and each adds markers that the next
   detailed route must clear. Diodes placed against a tie cell stopped the
   ECO once (DPL-0033).

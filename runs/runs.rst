@@ -262,12 +262,12 @@ each run follows the table.
      - bands 35.1 / 62.3 / 27.8% placed; middle 66.9% ahead of detailed routing
    * - R29 pin edge patches in the ECO stage (development run, record R29)
      - route stage as R28 (455c3ca); ECO and finishing of 78d4582 to the tie-cell fix
-     - ECO detailed route, round 44 (ended to land; not converging)
-     - +0.021 after antennas (global route); -0.400 extracted after the route stage; +0.053 after the ECO's repair (changed nets on placement estimates)
-     - -1.717 extracted after the route stage
+     - ECO and finishing (router's checker afresh); sign-off run not recorded
+     - +0.021 after antennas (global route); -0.400 extracted after the route stage; +0.053 after the ECO's repair (changed nets on placement estimates); -1.957 extracted after the ECO
+     - -1.717 extracted after the route stage; -2.675 after the ECO
      - -0.020 extracted; +0.053 after the ECO's repair (ff)
      - 0 after the tree, 0 after repair
-     - route stage: 158 after 25 rounds, 192 distinct after three antenna rounds (163 NS Metal); ECO route 3,918 to 107 at round 15, then 132 to 165 to round 42, after 163 patches
+     - route stage: 158 after 25 rounds, 192 distinct after three antenna rounds (163 NS Metal); ECO route 3,918 to 107 at round 15, 166 after 64 rounds (146 NS Metal, patched); 84 by the checker afresh on the final database
      - 147 / 26 / 17 antenna nets, 639 diodes; 111 slew and 11 capacitance violators left after the ECO's repair
    * - R22 rev B timing ECO, trial on the R16 database
      - f899ab6

@@ -36,14 +36,15 @@ the routed database (`flow/pin_patch.tcl`); on a cut-down copy of R28's
 route the patches, with the wires nearest them routed again, leave no marker
 at the RAMs (`make pin-access-probe`). R29 took the route stage and the ECO
 stage with the patches on the whole design: the ECO route fell from 3,918
-markers to 107 at round 15 and then rose to 165 by round 42, so it had
-stopped converging when the run was ended to land; no GDS, DRC, LVS or
-sign-off ran on it. Rev B has run only as a trial on R16's database (R22), and no
+markers to 107 at round 15 and ended its 64 rounds at 166, and the router's
+checker afresh on the patched final database reads 84 (54 spacing, 24
+shorts, 6 NS Metal). Setup after the ECO is -1.957 ns at ss. R29's sign-off
+run had not ended when the session landed and is not recorded. Rev B has run only as a trial on R16's database (R22), and no
 release has been made.
 
 Met on the current design: the bench, coverage and mutants, the early
 sign-off and the floorplan, crossing, four-state and scan checks of CI
-(808b504), the band bars after placement and after the tree, and zero
+(c55dab9), the band bars after placement and after the tree, and zero
 global-route overflow (R28). Everything in the table with an R16 or R22
 figure is open.
 
@@ -66,8 +67,8 @@ run (records in `runs/`) and the commit that made them.
 | band density, north / middle / south | middle at most 65% placed, 68% after the tree | 35.1 / 62.3 / 27.8% placed; middle 66.9% after the tree and repair (R28, e87ce72) | frozen |
 | global route overflow | 0 | 0 after the tree and after repair (R28, e87ce72) | R22 trial: ECO route on R16 (f899ab6) |
 | setup at ss ahead of detailed routing | nearly met | +0.021 ns after antenna repair (R28, e87ce72) | not run |
-| detailed route | no violations | 167 markers after 64 rounds, 150 NS Metal at the phasor RAMs' side pins (R26, 4286c60); 167 after 64 rounds, 149 NS Metal, the same pins (R28, e87ce72); with the pin edge patches, ECO route at 107 markers at round 15 and 165 at round 42, not converging, ended (R29, record R29) | R22 trial: 16,821 (f899ab6) |
-| setup after routing, func, ss | WNS and TNS 0 | -2.803 ns (R16, a6deffd, unconverged route) | -6.684 ns (R22 trial, f899ab6) |
+| detailed route | no violations | 167 markers after 64 rounds, 150 NS Metal at the phasor RAMs' side pins (R26, 4286c60); 167 after 64 rounds, 149 NS Metal, the same pins (R28, e87ce72); with the pin edge patches, 84 by the router's checker afresh on the final database (R29, record R29) | R22 trial: 16,821 (f899ab6) |
+| setup after routing, func, ss | WNS and TNS 0 | -2.803 ns (R16, a6deffd, unconverged route); -1.957 ns after the ECO (R29, record R29) | -6.684 ns (R22 trial, f899ab6) |
 | hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.057 ns (R16, a6deffd); +0.062 ns after the tree (R28, e87ce72) | +0.047 ns (R22 trial, f899ab6) |
 | max transition, data / clock | 1.5 / 1.0 ns data, 0.5 ns clock | 367 data pins over (R16, a6deffd) | 1,461 pins over (R22 trial, f899ab6) |
 | clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.842 / 3.818 ns routed (R16, a6deffd); 0.610 / 3.295 ns on R21's tree, placement parasitics (146a015) | 0.922 / 3.896 ns (R22 trial, f899ab6) |
