@@ -12,12 +12,12 @@ sky130hd with eight OpenRAM macros and about 36,700 cells.
 
 <img src="doc/flc_layout.png" alt="layout" width="480">
 
-The picture is the routed design of the fallback route of run R23 (commit
-38adf8b; `scripts/layout_picture.py --wires --width 640` on the DEF of its
-`route.odb`): macros in grey, signal wires on met1 to met4 in light colours
-(met3 orange, met4 lilac). It shows the floorplan
-before the smoothed RAM was lifted and the phasor column moved onto the met4
-track pattern (R26 to R28).
+The picture is the final database of run R29 (the ECO stage with the pin
+edge patches; `scripts/layout_picture.py --wires --width 640` on its
+`final.def`, route stage as R28 at 455c3ca, ECO and finishing scripts of
+3b29924 to f47b795): macros in grey, signal wires on met1 to met4 in light
+colours (met3 orange, met4 lilac). It still holds 84 router markers (record
+R29).
 
 **Status: not signed off.** The last whole `make signoff` is run R16 (a6deffd),
 whose route did not converge; its open items, with their figures, stand in
