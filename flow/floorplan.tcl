@@ -297,9 +297,7 @@ set column_x [linsert $column_x 0 [on_sites [expr {[lindex $column_x 0] - [linde
 # um, and 148 such "NS Metal" markers stayed for 60 rounds of detailed
 # routing (run R23). The column moves west by a site, if needed, so that a
 # track crosses each pin 0.46 um inside its edge. R28 still ended with 149
-# such markers at the pins' edges, so this does not clear them: the router's
-# access point lies on the pin's boundary at the edge whatever the tracks.
-# The ECO stage patches those connections (flow/pin_patch.tcl).
+# such markers at the pins' edges, so this does not clear them.
 set phasor_x [lindex $column_x 0]
 if {abs(fmod($phasor_x + 1e-6, 0.92)) > 1e-3} {
   set phasor_x [expr {$phasor_x - $site_width}]
