@@ -104,75 +104,134 @@ if {!$resume} {
   global_route -start_incremental -congestion_iterations $iterations -allow_congestion
   step_done start_incremental
 
-  repair_design
-  step_done repair_design
-  report_figures "repair_design"
-
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
-  step_done repair_setup
-  report_figures "repair_timing -setup"
-
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-  step_done repair_hold
-  report_figures "repair_timing -hold"
-
-  # LEGALIZATION
-  # Cells that kept their master are locked, so that only new and resized
-  # cells move.
-  set locked [list]
-  set added 0
-  set resized 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $old_masters $name]} {
-      incr added
-    } elseif {[dict get $old_masters $name] ne [[$inst getMaster] getName]} {
-      incr resized
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  puts "ECO $added cells added, $resized resized, [llength $locked] locked"
-  # The antenna repair of the route stage puts diodes beside tie cells
-  # regardless of their padding (R29: two diodes abutting one conb_1, placed
-  # FIRM), and the placer's own check then stops on them. A locked or firm
-  # cell within a site of a tie cell is freed to move; its nets are routed
-  # again below.
+  # REPAIR AND LEGALIZATION, IN ROUNDS
+  # Repair places its buffers along a net's route, over the macros and in
+  # the blocked gaps too, and legalization then moves them to the nearest
+  # free row. In R29's ECO, buffers on the smoothed RAM's read data nets were
+  # put beside the RAM's east edge and moved up to 431 um, into the middle
+  # band and along the south band: repair had judged them where it put them
+  # (setup +0.053 ns), the routed result was -1.957 ns at ss, with a delay
+  # cell driving the moved wire. So each round repairs, legalizes and
+  # measures how far legalization moved the free cells. Moving a cell marks
+  # its nets' estimates stale, and the next round's repair starts from the
+  # legalized places. Rounds end when no free cell moved more than
+  # ECO_MOVE_LIMIT um (default 20), or after ECO_REPAIR_ROUNDS (default 3).
+  set rounds [expr {[info exists ::env(ECO_REPAIR_ROUNDS)] ? $::env(ECO_REPAIR_ROUNDS) : 3}]
+  set move_limit [expr {[info exists ::env(ECO_MOVE_LIMIT)] ? $::env(ECO_MOVE_LIMIT) : 20}]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  set row_cells [dict create]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isFiller]} continue
-    set box [$inst getBBox]
-    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst [$master getName]]
-  }
-  set freed 0
-  dict for {y cells} $row_cells {
-    set cells [lsort -integer -index 0 $cells]
-    for {set i 0} {$i < [llength $cells]} {incr i} {
-      lassign [lindex $cells $i] x0 x1 inst master
-      if {$master ne "sky130_fd_sc_hd__conb_1"} continue
-      foreach j [list [expr {$i - 1}] [expr {$i + 1}]] {
-        if {$j < 0 || $j >= [llength $cells]} continue
-        lassign [lindex $cells $j] ox0 ox1 other omaster
-        set gap [expr {$j < $i ? $x0 - $ox1 : $ox0 - $x1}]
-        if {$gap < $site_width && [$other getPlacementStatus] in {LOCKED FIRM} && $omaster ne "sky130_fd_sc_hd__conb_1"} {
-          $other setPlacementStatus PLACED
-          set locked [lsearch -all -inline -not -exact $locked $other]
-          incr freed
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    repair_design
+    step_done "repair_design round $round"
+    report_figures "repair_design round $round"
+
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    step_done "repair_setup round $round"
+    report_figures "repair_timing -setup round $round"
+
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+    step_done "repair_hold round $round"
+    report_figures "repair_timing -hold round $round"
+
+    # Cells that kept their master are locked, so that only new and
+    # resized cells move.
+    set locked [list]
+    set added 0
+    set resized 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $old_masters $name]} {
+        incr added
+      } elseif {[dict get $old_masters $name] ne [[$inst getMaster] getName]} {
+        incr resized
+      } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    puts "ECO round $round: $added cells added, $resized resized, [llength $locked] locked"
+    # The antenna repair of the route stage puts diodes beside tie cells
+    # regardless of their padding (R29: two diodes abutting one conb_1,
+    # placed FIRM), and the placer's own check then stops on them. A locked
+    # or firm cell within a site of a tie cell is freed to move; its nets
+    # are routed again below.
+    set row_cells [dict create]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isFiller]} continue
+      set box [$inst getBBox]
+      dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst [$master getName]]
+    }
+    set freed 0
+    dict for {y cells} $row_cells {
+      set cells [lsort -integer -index 0 $cells]
+      for {set i 0} {$i < [llength $cells]} {incr i} {
+        lassign [lindex $cells $i] x0 x1 inst master
+        if {$master ne "sky130_fd_sc_hd__conb_1"} continue
+        foreach j [list [expr {$i - 1}] [expr {$i + 1}]] {
+          if {$j < 0 || $j >= [llength $cells]} continue
+          lassign [lindex $cells $j] ox0 ox1 other omaster
+          set gap [expr {$j < $i ? $x0 - $ox1 : $ox0 - $x1}]
+          if {$gap < $site_width && [$other getPlacementStatus] in {LOCKED FIRM} && $omaster ne "sky130_fd_sc_hd__conb_1"} {
+            $other setPlacementStatus PLACED
+            set locked [lsearch -all -inline -not -exact $locked $other]
+            incr freed
+          }
         }
       }
     }
+    puts "ECO round $round: $freed cells beside tie cells freed to move"
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isFiller]} {
+        dict set before [$inst getName] [$inst getLocation]
+      }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement -max_displacement [list $legal_reach $legal_reach]
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement
+    step_done "detailed_placement round $round"
+    set far 0
+    set farthest {0 none}
+    set moved_cells {}
+    dict for {name location} $before {
+      lassign $location x0 y0
+      lassign [[$block findInst $name] getLocation] x1 y1
+      set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+      if {$moved > 0} { lappend moved_cells $name }
+      if {$moved > $move_limit} { incr far }
+      if {$moved > [lindex $farthest 0]} { set farthest [list $moved $name] }
+    }
+    puts [format "ECO round %d: %d free cells moved more than %s um by legalization, farthest %.1f um (%s)" \
+      $round $far $move_limit {*}$farthest]
+    # The estimates of a moved cell's nets are not renewed by the move (a
+    # trial on R29's route: setup read +0.053 ns at ss before and after the
+    # 431 um move), so they are estimated again here from the new places.
+    set nets [dict create]
+    set unfound 0
+    foreach name $moved_cells {
+      set cell [get_cells -quiet $name]
+      if {![llength $cell]} { incr unfound; continue }
+      foreach net [get_nets -quiet -of_objects [get_pins -of_objects $cell]] {
+        dict set nets [get_full_name $net] $net
+      }
+    }
+    if {$unfound} { error "eco: $unfound moved cells not found by name in the timing graph" }
+    dict for {name net} $nets {
+      set db_net [sta::sta_to_db_net $net]
+      if {$db_net eq "NULL" || [$db_net getSigType] in {POWER GROUND}} continue
+      est::estimate_parasitic_net $net
+    }
+    # New estimates alone left the cached delays in place (the same trial
+    # read +0.053 ns after them), so every delay is computed again.
+    sta::delays_invalid
+    puts "ECO round $round: [dict size $nets] nets of [llength $moved_cells] moved cells estimated again"
+    report_figures "legalized round $round"
+    if {!$far} break
   }
-  puts "ECO $freed cells beside tie cells freed to move"
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement -max_displacement [list $legal_reach $legal_reach]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-  step_done detailed_placement
 
   # STALE WIRES
   # Nets whose pins changed lose their wires and are routed again. The rest
@@ -217,71 +276,95 @@ if {!$resume} {
 }
 
 # DETAILED ROUTE
-set route_args [list \
-  -output_drc $build/eco_drc.rpt \
-  -output_maze $build/eco_maze.log \
-  -verbose 1]
-if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
-  lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
-}
-
 # On the routed database the router can stop with DRT-1231, a pin with no
 # access point, on a cell that the repair did not touch (run R16, a reset pin
 # beside new cells). The wires of every net on that cell are then removed and
 # the route is run again, up to five times. The router's messages of each
 # attempt are copied to a file of their own to find the pins.
-set attempt 0
-while 1 {
-  incr attempt
-  set attempt_log $build/eco_route_attempt$attempt.log
-  utl::teeFileBegin $attempt_log
-  set failed [catch {detailed_route {*}$route_args} message]
-  utl::teeFileEnd
-  if {!$failed} break
-  set handle [open $attempt_log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-  close $handle
-  if {![llength $pins] || $attempt >= 5} {
-    error "eco: detailed route failed on attempt $attempt: $message"
-  }
-  set cleared 0
-  foreach {match pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} { error "eco: DRT-1231 names $pin, which is not in the design" }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire eq "NULL" || $wire eq ""} continue
-      odb::dbWire_destroy $wire
-      incr cleared
+proc route_with_retries {tag route_args} {
+  global build block
+  set attempt 0
+  while 1 {
+    incr attempt
+    set attempt_log $build/${tag}_attempt$attempt.log
+    utl::teeFileBegin $attempt_log
+    set failed [catch {detailed_route {*}$route_args} message]
+    utl::teeFileEnd
+    if {!$failed} return
+    set handle [open $attempt_log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    if {![llength $pins] || $attempt >= 5} {
+      error "eco: detailed route $tag failed on attempt $attempt: $message"
     }
+    set cleared 0
+    foreach {match pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} { error "eco: DRT-1231 names $pin, which is not in the design" }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL" || $wire eq ""} continue
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    puts "ECO route $tag attempt $attempt stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins, wires of $cleared nets removed"
   }
-  puts "ECO route attempt $attempt stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins, wires of $cleared nets removed"
 }
+
+set route_args [list \
+  -output_drc $build/eco_drc.rpt \
+  -output_maze $build/eco_maze.log \
+  -verbose 1]
+if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
+  lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+}
+route_with_retries eco_route $route_args
 step_done detailed_route
 
-# PIN EDGE PATCHES
+# PIN EDGE PATCHES AND TOUCH-UP ROUTES
 # The router's "NS Metal" markers at the turned phasor RAMs' met4 pins are
-# mended by patches on the routed wires (flow/pin_patch.tcl says why). The
-# router's report below is from before them; the finishing stage checks the
-# patched database afresh.
+# mended by patches on the routed wires (flow/pin_patch.tcl says why). In
+# R29's ECO the route gave the rerouted pin nets the same edge access again
+# (146 markers), and the patches drawn after it had no route after them:
+# the router's checker afresh found 20 spacing markers between those patches
+# and the wires of the neighbouring pins. So a pass that patches also
+# removes the wires that come too near its patches, and a short route
+# (ECO_TOUCHUP_ITERATIONS rounds, default 8) takes them round; its markers
+# are patched in turn. After ECO_TOUCHUP_ROUNDS such routes (default 2) the
+# last pass only patches. The reports below are the router's, from before
+# the patches; the finishing stage checks the patched database afresh.
 if {![llength [info procs patch_thin_pin_overlaps]]} { source flow/pin_patch.tcl }
-lassign [patch_thin_pin_overlaps $block $build/eco_drc.rpt] patched unpatched
-puts "ECO $patched pin edge patches, $unpatched NS Metal markers on met4 left unpatched"
-step_done pin_patches
+set touchups [expr {[info exists ::env(ECO_TOUCHUP_ROUNDS)] ? $::env(ECO_TOUCHUP_ROUNDS) : 2}]
+set touchup_iterations [expr {[info exists ::env(ECO_TOUCHUP_ITERATIONS)] ? $::env(ECO_TOUCHUP_ITERATIONS) : 8}]
+set drc_report $build/eco_drc.rpt
+for {set touchup 1} {1} {incr touchup} {
+  set ::pin_patches {}
+  lassign [patch_thin_pin_overlaps $block $drc_report] patched unpatched
+  puts "ECO pass $touchup: $patched pin edge patches, $unpatched NS Metal markers on met4 left unpatched"
+  step_done "pin_patches pass $touchup"
+  if {$touchup > $touchups} break
+  set cleared [clear_patch_neighbours $block]
+  puts "ECO pass $touchup: wires of $cleared nets near the patches removed"
+  if {!$cleared} break
+  set drc_report $build/eco_touchup${touchup}_drc.rpt
+  route_with_retries eco_touchup$touchup [list -output_drc $drc_report -droute_end_iter $touchup_iterations -verbose 1]
+  step_done "touchup route $touchup"
+}
 
 # CHECKS
 check_antennas -report_file $build/eco_antennas.rpt
 set markers 0
-if {[file exists $build/eco_drc.rpt]} {
-  set report [open $build/eco_drc.rpt]
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
   foreach line [split [read $report] "\n"] {
     if {[string match "violation type:*" [string trim $line]]} { incr markers }
   }
   close $report
 }
-puts "ECO $markers DRC markers after detailed route"
+puts "ECO $markers DRC markers in the last route's report ([file tail $drc_report]), before its patches"
 report_design_area
 
 # extract_parasitics drops the router's patches, so the database is written

@@ -60,12 +60,13 @@ proc patch_thin_pin_overlaps {block report} {
   set pattern {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
   # A detailed route run again in the same session reports the markers of
   # the runs before it as well (R29's route stage, after each antenna round:
-  # 158, 317 and 473 markers, 439 of them NS Metal), so each is taken once.
-  set seen [dict create]
+  # 158, 317 and 473 markers, 439 of them NS Metal), so each is taken once,
+  # over every pass of the session.
+  if {![info exists ::pin_patch_seen]} { set ::pin_patch_seen [dict create] }
   foreach {all type srcs x0 y0 x1 y1 layer} [regexp -all -inline $pattern $text] {
     if {$type ne "NS Metal" || $layer ne "met4"} continue
-    if {[dict exists $seen "$srcs $x0 $y0 $x1 $y1"]} continue
-    dict set seen "$srcs $x0 $y0 $x1 $y1" 1
+    if {[dict exists $::pin_patch_seen "$srcs $x0 $y0 $x1 $y1"]} continue
+    dict set ::pin_patch_seen "$srcs $x0 $y0 $x1 $y1" 1
     # The report escapes brackets in net names as the database does
     if {![regexp {^net:(\S+)} $srcs -> netname]} { incr missed; continue }
     set net [$block findNet $netname]

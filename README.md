@@ -115,6 +115,8 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make drc-bins`, `make crossing-slack` | reports, not checks: the router's markers by type, layer and 100 um square, and the worst setup slack of the paths across a macro row (`CROSSING_STAGE=cts` at global route, `final` on extracted parasitics) |
 | `ROUTE_ALLOW_OVERFLOW=1` | lets routing go on to detailed routing with global-route overflow or a setup miss; R16, R17 and the fallback route of R23 used it |
 | `ROUTE_ITERATIONS=N`, `ECO_ROUTE_ITERATIONS=N` | bound the detailed-route rounds of routing and of the ECO round; unset, the router runs to its own end |
+| `ECO_REPAIR_ROUNDS=N`, `ECO_MOVE_LIMIT=UM` | the ECO stage repairs and legalizes in up to N rounds (default 3), ending early when legalization moved no free cell farther than UM (default 20); moved cells' nets are estimated again before the next round |
+| `ECO_TOUCHUP_ROUNDS=N`, `ECO_TOUCHUP_ITERATIONS=N` | after the ECO route, up to N passes (default 2) of pin edge patches each followed by a short detailed route of N rounds (default 8); the last pass only patches |
 
 `build/` may be a link to a cache folder; it is never committed. The routing
 and ECO variables enter their stage's stamp, so changing one runs that stage
