@@ -58,7 +58,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=cases +cases=flicker_1024,zones_1920",
+      "+test=cases +cases=flicker_1024,zones_1920,black_zones",
       "+test=cases +cases=track",
       "+test=cases +cases=restart,dark,phase_step,green_switch,abort_walk",
       "+test=regs",

@@ -66,6 +66,7 @@ class Case:
         self.note = note
         self.next_sof = FIRST_SOF
         self.read_status = True
+        self.trace = False
         self.lines = []
         self.settings = []
         self.frames = []
@@ -299,8 +300,28 @@ def case_abort_walk():
     return case
 
 
+def case_black_zones():
+    # The green pixels of zones 9 to 11 fall to 0 for two pairs of frame 1 and
+    # those of zone 22 for all of frame 2, while red and blue stay lit. A zone
+    # that is lit but not dark then has a sum of 0, and its error is exactly
+    # -16384, the one negative error with bit 14 set.
+    case = Case("black_zones", "green of lit zones at 0 for whole pairs, 20% flicker at 700 Hz, A 2")
+    case.trace = True
+    case.commit(0, width=32, avg=2, init_freq=freq_word(700), restart=1)
+    scene = make_scene(22, 12, 1024, level=1500, gradient=0.05)
+    green = (np.arange(1024)[None, :] % 2) == (np.arange(12)[:, None] % 2)
+    columns = np.arange(1024) // 32
+    black = [np.zeros((12, 1024), dtype=bool) for _ in range(4)]
+    black[1][4:8] = np.isin(columns, [9, 10, 11])[None, :]
+    black[2][:] = (columns == 22)[None, :]
+    for index in range(4):
+        mask = green & black[index]
+        case.frame(512, 12, [528], lambda c: np.where(mask, 0, expose(scene, flicker(c, 0.20, 700, 1.1))))
+    return case
+
+
 BUILDERS = [case_flicker_1024, case_zones_1920, case_track, case_restart, case_dark,
-            case_phase_step, case_workload, case_green_switch, case_abort_walk]
+            case_phase_step, case_workload, case_green_switch, case_abort_walk, case_black_zones]
 
 
 # CHECKS PER CASE
@@ -338,6 +359,10 @@ def check_case(case, model):
         greens = [frame.settings.green for frame in model.frames]
         if greens != [0, 1, 0]:
             problems.append(f"green phases {greens}")
+    if case.name == "black_zones":
+        zero_sums = sum(int(np.sum((pair["error"] == -16384) & ~pair["unit"])) for pair in model.trace)
+        if zero_sums < 8:
+            problems.append(f"{zero_sums} lit zones with a zero sum, expected at least 8")
     if case.name == "track" and not any(status.lock for status in model.statuses):
         problems.append("no lock")
     if case.name == "restart":
@@ -385,7 +410,7 @@ def status_reads(model, case, length):
 
 def generate(case, harmonics, out_dir):
     valid, sof, sol, data = case.build()
-    model = FlcModel(harmonics, case.settings)
+    model = FlcModel(harmonics, case.settings, trace=case.trace)
     model.run_stream(valid, sof, sol, data)
     expect = model.output_pairs()
     length = len(valid)
