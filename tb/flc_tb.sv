@@ -1667,6 +1667,7 @@ module flc_tb;
     // A shift scrambles every chained flop, so nothing is judged until both resets have acted.
     check_mode = CHECK_OFF;
     judge = 1'b0;
+    openram_model_pkg::collision_check = 1'b0;
     @(negedge pix_clk);
     scan_en = 1'b1;
     scan_in = 8'hA5;
@@ -1680,6 +1681,7 @@ module flc_tb;
     repeat (3) @(negedge hclk);
     hresetn = 1'b1;
     pix_rst_n = 1'b1;
+    openram_model_pkg::collision_check = 1'b1;
     test_mode = 1'b0;
     check_mode = CHECK_SELF;
     wait_walk();

@@ -1,5 +1,11 @@
 // Quiet simulation model of a kit OpenRAM 1rw1r macro, with its read timing.
 `timescale 1ns/1ps
+// A scan shift drives every RAM pin from the chains, so a bench turns the
+// collision check off around one.
+package openram_model_pkg;
+  bit collision_check = 1'b1;
+endpackage
+
 module openram_1rw1r_model #(
   parameter ADDRESS_BITS = 8,
   parameter DATA_BITS = 32,
@@ -61,7 +67,7 @@ module openram_1rw1r_model #(
   end
 
   always @(posedge clk1) begin
-    if (idle_edges >= 4 && !csb0 && !web0 && !csb1 && addr0 == addr1)
+    if (openram_model_pkg::collision_check && idle_edges >= 4 && !csb0 && !web0 && !csb1 && addr0 == addr1)
       $error("%m: port 0 writes and port 1 reads address %0d at one edge", addr0);
   end
 
