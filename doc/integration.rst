@@ -217,6 +217,13 @@ Shift runs as follows:
   643 flops. The shorter chains take padding bits at the start of each load.
 - Drive ``scan_in`` and sample ``scan_out`` within the 4 ns budgets above.
 
+The SRAMs stay live during shift. Their select, address and data pins are
+driven from chained flops, so a shift writes random data into them and can
+read and write one address on both ports at once. Their contents are lost, and
+the first read after shift must follow a reset of the block. The testbench
+turns its own collision check off for the shift of its minimum-reset run for
+this reason.
+
 Only ``func`` and ``shift`` are constrained and signed off. Capture with
 ``scan_en`` at 0 and ``test_mode`` at 1 was not timed. In R16 a shift
 simulation of the final netlist passed through all eight chains
