@@ -188,12 +188,17 @@ foreach macro [$block getInsts] {
 puts "PLACE $count SRAM address and mask pins get their own inverter of drive 16"
 
 # SRAM TIE CELLS
-# Every SRAM input held constant gets its own conb_1 beside the pin, placed
+# Every SRAM input held constant is tied by a conb_1 beside its pin, placed
 # like the inverters above. Left to repair_tie_fanout and legalization, these
 # tie cells stood up to 420 um from their pins, and the long tie nets broke
 # the antenna rules. The cells and nets are dont_touch, so repair_tie_fanout
 # leaves them alone. The spot searched for is one site wider on each side,
 # because conb_1 needs that padding (npc.2).
+# Pins on one edge of a macro that take the same constant and lie within
+# 2 um of each other share one tie cell and net. With a net each, the router
+# reached u_raw_ram's addr1[5], addr1[6] and addr1[7], 0.68 um apart, with
+# met4 wires at one height, and shorted the three nets (R29's final
+# database, shorts at y 1099 to 1100 um).
 set tie_cell [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
 set tie_width [expr {[$tie_cell getWidth] + 2 * 460}]
 set tie_height [$tie_cell getHeight]
@@ -237,10 +242,9 @@ proc nearest_spot {x y width height reach} {
   return [lrange $best 1 end]
 }
 
-# Pins with a row beside them go first, so that the pins on the core edge
-# take what is left nearby
-set tied {}
-set edge_pins {}
+# Tied pins by macro, edge and constant
+set tied_pins [dict create]
+set ordinal 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set box [$macro getBBox]
@@ -257,82 +261,145 @@ foreach macro [$block getInsts] {
     set pin [$iterm getBBox]
     if {[$pin xMin] - [$box xMin] < $dbu} {
       set side west
-      set x [expr {[$box xMin] - $halo - $tie_width}]
-      set y [expr {([$pin yMin] + [$pin yMax] - $tie_height) / 2}]
     } elseif {[$box xMax] - [$pin xMax] < $dbu} {
       set side east
-      set x [expr {[$box xMax] + $halo}]
-      set y [expr {([$pin yMin] + [$pin yMax] - $tie_height) / 2}]
     } elseif {[$pin yMin] - [$box yMin] < $dbu} {
       set side south
-      set x [expr {([$pin xMin] + [$pin xMax] - $tie_width) / 2}]
-      set y [expr {[$box yMin] - $halo - $tie_height}]
     } else {
       set side north
-      set x [expr {([$pin xMin] + [$pin xMax] - $tie_width) / 2}]
+    }
+    if {$side in {west east}} {
+      set along [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
+    } else {
+      set along [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+    }
+    dict lappend tied_pins [list [$macro getName] $side [[$source getMTerm] getName]] \
+      [list $along $ordinal $iterm $source]
+    incr ordinal
+  }
+}
+
+# Pins join the group of the pin before them along the edge when their
+# centres are at most 2 um apart. Groups keep the order of their first pin.
+set group_reach [expr {2 * $dbu}]
+set groups {}
+dict for {key pins} $tied_pins {
+  lassign $key macro_name side output
+  set group {}
+  foreach entry [lsort -real -index 0 $pins] {
+    if {[llength $group] && [lindex $entry 0] - [lindex $group end 0] > $group_reach} {
+      lappend groups [list [tcl::mathfunc::min {*}[lmap pin $group {lindex $pin 1}]] $side $output $group]
+      set group {}
+    }
+    lappend group $entry
+  }
+  lappend groups [list [tcl::mathfunc::min {*}[lmap pin $group {lindex $pin 1}]] $side $output $group]
+}
+set groups [lsort -integer -index 0 $groups]
+
+# Each group's cell is placed at the middle of its pins. Groups with a row
+# beside them go first, so that the groups on the core edge take what is
+# left nearby.
+set tied {}
+set edge_groups {}
+foreach group $groups {
+  lassign $group first side output pins
+  set box [[[lindex $pins 0 2] getInst] getBBox]
+  set middle [expr {([lindex $pins 0 0] + [lindex $pins end 0]) / 2.0}]
+  switch $side {
+    west {
+      set x [expr {[$box xMin] - $halo - $tie_width}]
+      set y [expr {int(floor($middle - $tie_height / 2.0))}]
+    }
+    east {
+      set x [expr {[$box xMax] + $halo}]
+      set y [expr {int(floor($middle - $tie_height / 2.0))}]
+    }
+    south {
+      set x [expr {int(floor($middle - $tie_width / 2.0))}]
+      set y [expr {[$box yMin] - $halo - $tie_height}]
+    }
+    north {
+      set x [expr {int(floor($middle - $tie_width / 2.0))}]
       set y [expr {[$box yMax] + $halo}]
     }
-    set spot [free_spot $x $y $tie_width $tie_height $side]
-    if {$spot eq ""} {
-      lappend edge_pins [list $iterm $source $x $y]
-      continue
-    }
-    lappend tied [list $iterm $source $spot]
-    lassign $spot x y
-    lappend taken [list $x $y [expr {$x + $tie_width}] [expr {$y + $tie_height}]]
   }
+  set spot [free_spot $x $y $tie_width $tie_height $side]
+  if {$spot eq ""} {
+    lappend edge_groups [list $pins $output $x $y]
+    continue
+  }
+  lappend tied [list $pins $output $spot]
+  lassign $spot x y
+  lappend taken [list $x $y [expr {$x + $tie_width}] [expr {$y + $tie_height}]]
 }
 
 # The phasor RAMs' pins on the core edge have no row beyond them, and their
 # nearest free rows are in the gap window beside the macro, up to 106 um
 # away. The reach is 120 um.
 set tie_reach [expr {120 * $dbu}]
-foreach entry $edge_pins {
-  lassign $entry iterm source x y
+foreach entry $edge_groups {
+  lassign $entry pins output x y
   set spot [nearest_spot $x $y $tie_width $tie_height $tie_reach]
   if {$spot eq ""} {
+    set iterm [lindex $pins 0 2]
     error "place: no free site for a tie cell beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  lappend tied [list $iterm $source $spot]
+  lappend tied [list $pins $output $spot]
   lassign $spot x y
   lappend taken [list $x $y [expr {$x + $tie_width}] [expr {$y + $tie_height}]]
 }
 
 set ties {}
+set tie_of [dict create]
+set old_ties [dict create]
 set count 0
 foreach entry $tied {
-  lassign $entry iterm source spot
+  lassign $entry pins output spot
   lassign $spot x y orient
-  set old_net [$iterm getNet]
   set tie [odb::dbInst_create $block $tie_cell sram_pin_tie_$count]
   set tie_net [odb::dbNet_create $block sram_pin_tie_net_$count]
-  $iterm disconnect
-  [$tie findITerm [[$source getMTerm] getName]] connect $tie_net
-  $iterm connect $tie_net
+  [$tie findITerm $output] connect $tie_net
   foreach {pin net} {VPWR vccd1 VPB vccd1 VGND vssd1 VNB vssd1} {
     [$tie findITerm $pin] connect [$block findNet $net]
   }
   $tie setOrient $orient
   $tie setLocation [expr {int($x) + 460}] [expr {int($y)}]
   $tie setPlacementStatus FIRM
+
+  set names {}
+  foreach pin $pins {
+    lassign $pin along first iterm source
+    dict set old_ties [[$source getInst] getName] [$source getInst]
+    $iterm disconnect
+    $iterm connect $tie_net
+    dict set tie_of [[$iterm getInst] getName]/[[$iterm getMTerm] getName] sram_pin_tie_$count
+    lappend names [[$iterm getMTerm] getName]
+  }
   set_dont_touch [get_cells sram_pin_tie_$count]
   set_dont_touch [get_nets sram_pin_tie_net_$count]
   lappend ties $tie
-
-  # The tie cell from synthesis goes once nothing else hangs on it
-  set old_tie [$source getInst]
-  set unused 1
-  foreach output [$old_tie getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-    if {[llength [[$output getNet] getITerms]] > 1 || [llength [[$output getNet] getBTerms]]} { set unused 0 }
-  }
-  if {$unused} {
-    odb::dbInst_destroy $old_tie
-    odb::dbNet_destroy $old_net
+  if {[llength $pins] > 1} {
+    puts "PLACE sram_pin_tie_$count ($output) ties [[$iterm getInst] getName] pins [join $names {, }]"
   }
   incr count
 }
-puts "PLACE $count tied SRAM pins get their own tie cell, [llength $edge_pins] of them on the core edge"
+
+# The tie cells from synthesis go once nothing else hangs on them
+dict for {name old_tie} $old_ties {
+  set unused 1
+  set nets {}
+  foreach output [$old_tie getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    if {[llength [[$output getNet] getITerms]] > 1 || [llength [[$output getNet] getBTerms]]} { set unused 0 }
+    lappend nets [$output getNet]
+  }
+  if {$unused} {
+    odb::dbInst_destroy $old_tie
+    foreach net $nets { odb::dbNet_destroy $net }
+  }
+}
+puts "PLACE [dict size $tie_of] tied SRAM pins on [llength $ties] tie cells, [llength $edge_groups] cells on the core edge"
 
 # GAP WINDOWS
 # The window rows in the gaps keep only the SRAM pin inverters, the SRAM tie
@@ -669,8 +736,10 @@ foreach entry [lrange $distances 0 4] {
   puts [format "PLACE   %.1f um %s, inverter at %.2f %.2f" {*}$entry]
 }
 
-# Tied SRAM pins, followed from the pin to whatever drives it now
+# Tied SRAM pins, followed from the pin to whatever drives it now. Each must
+# still hang on the tie cell placed for it, and every placed cell on a pin.
 set distances {}
+set used_ties [dict create]
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   foreach iterm [$macro getITerms] {
@@ -679,30 +748,36 @@ foreach macro [$block getInsts] {
     foreach source [$net getITerms] {
       if {![$source isOutputSignal] || ![string match *conb* [[[$source getInst] getMaster] getName]]} continue
       set name [$macro getName]/[[$iterm getMTerm] getName]
-      if {![regexp {^sram_pin_tie_\d+$} [[$source getInst] getName]]} {
-        error "place: $name is tied by [[$source getInst] getName], not by its own tie cell"
+      set tie_name [[$source getInst] getName]
+      if {![dict exists $tie_of $name]} {
+        error "place: $name is tied by $tie_name, but no SRAM tie cell was placed for it"
       }
+      if {$tie_name ne [dict get $tie_of $name]} {
+        error "place: $name is tied by $tie_name, not by [dict get $tie_of $name]"
+      }
+      dict set used_ties $tie_name 1
       set cell [[$source getInst] getBBox]
       set pin [$iterm getBBox]
       set dx [expr {max(0, max([$cell xMin] - [$pin xMax], [$pin xMin] - [$cell xMax]))}]
       set dy [expr {max(0, max([$cell yMin] - [$pin yMax], [$pin yMin] - [$cell yMax]))}]
-      lappend distances [list [expr {hypot($dx, $dy) / $dbu}] $name \
+      lappend distances [list [expr {hypot($dx, $dy) / $dbu}] $name $tie_name \
         [expr {[$cell xMin] / double($dbu)}] [expr {[$cell yMin] / double($dbu)}]]
     }
   }
 }
-if {[llength $distances] != [llength $ties]} {
-  error "place: [llength $distances] tied SRAM pins after repair, [llength $ties] tie cells placed"
+if {[llength $distances] != [dict size $tie_of] || [dict size $used_ties] != [llength $ties]} {
+  error "place: [llength $distances] tied SRAM pins on [dict size $used_ties] tie cells after repair,\
+    [dict size $tie_of] pins on [llength $ties] cells placed"
 }
 set distances [lsort -real -decreasing -index 0 $distances]
 set beyond 0
 foreach entry $distances {
   if {[lindex $entry 0] > 10.0} { incr beyond }
 }
-puts [format "PLACE SRAM tie cells: %d of %d more than 10 um from their pin, farthest %.1f um (%s)" \
-  $beyond [llength $distances] [lindex $distances 0 0] [lindex $distances 0 1]]
+puts [format "PLACE SRAM tie cells: %d pins on %d cells, %d pins more than 10 um from their cell, farthest %.1f um (%s)" \
+  [llength $distances] [dict size $used_ties] $beyond [lindex $distances 0 0] [lindex $distances 0 1]]
 foreach entry [lrange $distances 0 [expr {max(4, $beyond - 1)}]] {
-  puts [format "PLACE   %.1f um %s, tie cell at %.2f %.2f" {*}$entry]
+  puts [format "PLACE   %.1f um %s, %s at %.2f %.2f" {*}$entry]
 }
 
 write_db $build/place.odb
