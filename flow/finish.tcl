@@ -9,6 +9,21 @@ global_connect
 # The router's checker, run afresh on the database as the ECO stage left it,
 # with its pin edge patches: the detailed route's own report predates them.
 # The bare checker may also mark tile edges, which sign-off leaves out.
+drt::check_drc -output_file $build/final_drc_unpatched.rpt
+set handle [open $build/final_drc_unpatched.rpt]
+set markers [llength [regexp -all -inline {violation type:} [read $handle]]]
+close $handle
+puts "FINISH $markers router markers on the ECO's database"
+
+# The ECO's last patch pass reads a route report that repeats the markers of
+# the routes before it in that session, and passes over places it patched
+# before, so an access that a touch-up route made again at the same place
+# stays thin (R30: 81 NS Metal markers at the RAMs' edges by the checker
+# afresh). Every such marker of the fresh report is patched here, and the
+# checker runs again (on R30's final database, 119 markers fell to 47).
+source flow/pin_patch.tcl
+lassign [patch_thin_pin_overlaps $block $build/final_drc_unpatched.rpt] patched unpatched
+puts "FINISH $patched pin edge patches from the checker's report, $unpatched NS Metal markers on met4 left unpatched"
 drt::check_drc -output_file $build/final_drc.rpt
 set handle [open $build/final_drc.rpt]
 set markers [llength [regexp -all -inline {violation type:} [read $handle]]]
