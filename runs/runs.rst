@@ -269,6 +269,15 @@ each run follows the table.
      - 0 after the tree, 0 after repair
      - route stage: 158 after 25 rounds, 192 distinct after three antenna rounds (163 NS Metal); ECO route 3,918 to 107 at round 15, 166 after 64 rounds (146 NS Metal, patched); 84 by the checker afresh on the final database
      - 147 / 26 / 17 antenna nets, 639 diodes; 111 slew and 11 capacitance violators left after the ECO's repair
+   * - R30 rebuild with the ECO in rounds (record R30)
+     - da5a8f2, ECO of d2242cc, bench of 900b2f0
+     - whole sign-off (SIGNOFF OPEN, 21 groups passed), then rev B
+     - +0.021 after antennas (global route); -0.400 extracted after the route stage; -0.206 extracted after the ECO (func, ss)
+     - -1.717 after the route stage; -0.605 after the ECO
+     - +0.052 (ff)
+     - 0 after the tree, 0 after repair
+     - route stage as R29; ECO route 3,415 to 87 in 16 rounds; 119 by the checker afresh (no short), 47 after patching from that report (experiment); sign-off 84 router violations, 170 DRC, LVS 163 of 165
+     - 36,708 cells synthesized; 284,427 um2 placed; ECO moves at most 206 um (431 in R29); 47 antenna nets
    * - R22 rev B timing ECO, trial on the R16 database
      - f899ab6
      - ECO route (3 rounds, then 2 from eco_global.odb), GDS, sign-off timing, logic and layout
