@@ -12,41 +12,31 @@ sky130hd with eight OpenRAM macros and about 36,700 cells.
 
 <img src="doc/flc_layout.png" alt="layout" width="480">
 
-The picture is the final database of run R29 (the ECO stage with the pin
-edge patches; `scripts/layout_picture.py --wires --width 640` on its
-`final.def`, route stage as R28 at 455c3ca, ECO and finishing scripts of
-3b29924 to f47b795): macros in grey, signal wires on met1 to met4 in light
-colours (met3 orange, met4 lilac). It still holds 84 router markers (record
-R29).
+The picture is the final database of run R30 (`scripts/layout_picture.py
+--wires` on its `final.def`, commit bd07d2c): macros in grey, signal wires on
+met1 to met4 in light colours (met3 orange, met4 lilac).
 
-**Status: not signed off.** The last whole `make signoff` is run R16 (a6deffd),
-whose route did not converge; its open items, with their figures, stand in
-`signoff/pending`. Since then the gain node store moved into the smoothed
-phasor RAM and the band crossings became register to register (R19), which
-brought the middle band from 73.9% to 62.3% after placement, and four
-floorplan faults that kept global route from clearing were found and fixed
-at their cause (R23 to R28). R28 (e87ce72) reaches zero overflow after the
-tree and setup +0.021 ns at ss ahead of detailed routing. The detailed routes
-of R23, R26, R28 and R29 all fall from about 32,000 markers to a floor of 157
-to 168. The floor's cause is now known (record R29): the router reaches each
-met4 pin of the turned phasor RAMs at the pin's boundary on the macro's edge,
-with a wire centred there that overlaps the pin by 0.15 um, and none of its
-options moves that access point. The ECO stage patches those connections on
-the routed database (`flow/pin_patch.tcl`); on a cut-down copy of R28's
-route the patches, with the wires nearest them routed again, leave no marker
-at the RAMs (`make pin-access-probe`). R29 took the route stage and the ECO
-stage with the patches on the whole design: the ECO route fell from 3,918
-markers to 107 at round 15 and ended its 64 rounds at 166, and the router's
-checker afresh on the patched final database reads 84 (54 spacing, 24
-shorts, 6 NS Metal). Setup after the ECO is -1.957 ns at ss. R29's sign-off
-run had not ended when the session landed and is not recorded. Rev B has run only as a trial on R16's database (R22), and no
+**Status: not signed off.** The last whole `make signoff` is run R30, a
+rebuild from a clean build folder on the node-store netlist (record R30). Its
+sign-off is SIGNOFF OPEN with 21 groups passed, gate-level simulation among
+them, and seven open: routing (84 router violations, 81 of them thin met4
+accesses at the phasor RAMs' edge pins), DRC (170), LVS (163 of 165 items),
+setup (-0.206 ns at ss on 4 endpoints), clock-pin slew at tt, electrical
+slew and capacitance, and 47 antenna nets. Each stands in `signoff/pending`
+with its figure. The ECO stage now repairs and legalizes in rounds with the
+gap-window blockages lifted, which took setup after the ECO from R29's
+-1.957 ns to -0.206 ns. Two fixes found in R30 came after its stages ran and
+are not yet in a signed-off run: the finish stage patches the thin accesses
+from the checker's fresh report (119 markers to 47 in an experiment on R30's
+database), and neighbouring tied RAM pins share one tie net. Rev B ran from
+R30's database in the same `make signoff` (see the run table), and no
 release has been made.
 
-Met on the current design: the bench, coverage and mutants, the early
-sign-off and the floorplan, crossing, four-state and scan checks of CI
-(c55dab9), the band bars after placement and after the tree, and zero
-global-route overflow (R28). Everything in the table with an R16 or R22
-figure is open.
+Met on the current design: the bench, coverage and mutants (30 of 30), the
+early sign-off and the floorplan, crossing, four-state and scan checks of CI
+(d4663ce), gate-level simulation of both netlists, equivalence, IR drop and
+power (R30), the band bars after placement and after the tree, and zero
+global-route overflow.
 
 ## Targets and results
 
@@ -61,22 +51,22 @@ run (records in `runs/`) and the commit that made them.
 | latency | 2 lines + 16 cycles | 2 lines + 9 cycles (bench, CI at 8c92ba7) | same RTL |
 | bench against the model | bit for bit | 16 of 16 items pass (CI at 8c92ba7) | same RTL |
 | coverage (lines, branches) | 90% | 99.9%, 99.0% (CI at 8c92ba7) | same RTL |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 control (CI at 8c92ba7) | same RTL |
-| cells (HARMONICS = 1) | nearest 37,000 | 36,716 cells, 228,310 um2 (R23, 38adf8b; the same netlist to R28) | R22 trial: 200 cells added (f899ab6) |
+| mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 control (signoff mutants after 88508e4; CI at d4663ce) | same RTL |
+| cells (HARMONICS = 1) | nearest 37,000 | 36,708 cells synthesized; 284,427 um2 of cells in the final database (R30, record R30) | R22 trial: 200 cells added (f899ab6) |
 | die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.08 um; 39.76% with the node-store netlist (R28, e87ce72) | frozen |
 | band density, north / middle / south | middle at most 65% placed, 68% after the tree | 35.1 / 62.3 / 27.8% placed; middle 66.9% after the tree and repair (R28, e87ce72) | frozen |
 | global route overflow | 0 | 0 after the tree and after repair (R28, e87ce72) | R22 trial: ECO route on R16 (f899ab6) |
 | setup at ss ahead of detailed routing | nearly met | +0.021 ns after antenna repair (R28, e87ce72) | not run |
-| detailed route | no violations | 167 markers after 64 rounds, 150 NS Metal at the phasor RAMs' side pins (R26, 4286c60); 167 after 64 rounds, 149 NS Metal, the same pins (R28, e87ce72); with the pin edge patches, 84 by the router's checker afresh on the final database (R29, record R29) | R22 trial: 16,821 (f899ab6) |
-| setup after routing, func, ss | WNS and TNS 0 | -2.803 ns (R16, a6deffd, unconverged route); -1.957 ns after the ECO (R29, record R29) | -6.684 ns (R22 trial, f899ab6) |
-| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.057 ns (R16, a6deffd); +0.062 ns after the tree (R28, e87ce72) | +0.047 ns (R22 trial, f899ab6) |
-| max transition, data / clock | 1.5 / 1.0 ns data, 0.5 ns clock | 367 data pins over (R16, a6deffd) | 1,461 pins over (R22 trial, f899ab6) |
-| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.842 / 3.818 ns routed (R16, a6deffd); 0.610 / 3.295 ns on R21's tree, placement parasitics (146a015) | 0.922 / 3.896 ns (R22 trial, f899ab6) |
-| hold buffers | under 6% / 8% | 0.09% after the tree (R26, 3af3188); 0.38% routed (R16, a6deffd) | 0.38% (R22 trial, f899ab6) |
-| static IR drop | 2% per rail | 0.047% vccd1, 0.155% vssd1 (R16, a6deffd) | same grid (R22 trial, f899ab6) |
-| DRC, LVS, antennas | clean | 2,338 DRC, 200 LVS shorts, 181 antenna nets (R16, a6deffd) | 10,103, 397, 193 (R22 trial, f899ab6) |
+| detailed route | no violations | 158 markers after the first detailed route (R29 and R30); after the ECO, 119 by the router's checker afresh and 84 router violations by sign-off, no short (R30); 47 after patching from the checker's report (experiment on R30's database) | R22 trial: 16,821 (f899ab6) |
+| setup after routing, func, ss | WNS and TNS 0 | -0.206 ns, TNS -0.605 ns after the ECO (R30); -1.957 ns in R29 | -6.684 ns (R22 trial, f899ab6) |
+| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.052 ns (R30) | +0.047 ns (R22 trial, f899ab6) |
+| max transition, data / clock | 1.5 / 1.0 ns data, 0.5 ns clock | 173 data pins over at ss, worst 2.58 ns at antenna diodes; clock pins 15 of 3,281 over 150 ps at tt, worst 420.73 ps (R30) | 1,461 pins over (R22 trial, f899ab6) |
+| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.798 / 3.624 ns at ss, hclk 0.397 / 2.161 ns (R30, routed, own check) | 0.922 / 3.896 ns (R22 trial, f899ab6) |
+| hold buffers | under 6% / 8% | 0.23% of cell area (R30, own check) | 0.38% (R22 trial, f899ab6) |
+| static IR drop | 2% per rail | 0.047% worst rail, 0.85 mV (R30) | same grid (R22 trial, f899ab6) |
+| DRC, LVS, antennas | clean | 170 DRC, LVS 163 of 165 items (2 supply shorts), 47 antenna nets (R30) | 10,103, 397, 193 (R22 trial, f899ab6) |
 | scan chains | 8, flush through every chain | 8 chains pass on the placed netlist (925 edges, CI at 8c92ba7) | frozen logic |
-| power at tt, workload | estimate | 74.22 mW, 49.89 mW in the macros (R16, a6deffd) | not run |
+| power at tt, workload | estimate | 74.90 mW (R30) | not run |
 
 ## RTL freeze
 
