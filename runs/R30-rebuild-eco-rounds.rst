@@ -137,6 +137,19 @@ four-state and the scan shift through the final netlist passed.
 ``check_clocks`` failed: pix_clk skew 0.798 ns and insertion 3.624 ns at ss
 (limits 0.7 and 3.5), hold buffers 0.23% of the cell area.
 
+Rev B from R30
+--------------
+
+``make signoff`` went on to rev B's ECO (``eco/revb.tcl``) on a copy of
+R30's final database. With 60 ps of hold uncertainty it read -0.206 ns setup
+at ss, +0.032 ns hold at ff and 4,991 slew violators against the 1.0 ns rule
+on rev A. Repair added 96 cells and resized 429, with the clock tree's 461
+nets held, and reached setup +0.054 ns at ss, hold +0.043 ns at ff and 200
+slew and 27 capacitance violators, on placement estimates for the changed
+nets. The wires of 1,305 changed nets were removed and routed again. That
+ECO route stood at 687 markers after 23 rounds when the session had to land,
+so rev B has no routed database, no extraction and no sign-off from R30.
+
 Reading
 -------
 

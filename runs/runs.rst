@@ -278,6 +278,15 @@ each run follows the table.
      - 0 after the tree, 0 after repair
      - route stage as R29; ECO route 3,415 to 87 in 16 rounds; 119 by the checker afresh (no short), 47 after patching from that report (experiment); sign-off 84 router violations, 170 DRC, LVS 163 of 165
      - 36,708 cells synthesized; 284,427 um2 placed; ECO moves at most 206 um (431 in R29); 47 antenna nets
+   * - R30 rev B timing ECO on R30's database (record R30)
+     - as R30
+     - ECO route, 23 rounds (session ended)
+     - +0.054 after repair (placement estimates for changed nets); rev A's -0.206 at the start
+     - 0.00 after repair
+     - +0.043 (ff, 60 ps uncertainty) after repair
+     - n/a
+     - 687 markers at round 23
+     - 96 cells added, 429 resized; 200 slew and 27 capacitance violators after repair
    * - R22 rev B timing ECO, trial on the R16 database
      - f899ab6
      - ECO route (3 rounds, then 2 from eco_global.odb), GDS, sign-off timing, logic and layout

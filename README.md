@@ -28,9 +28,9 @@ gap-window blockages lifted, which took setup after the ECO from R29's
 -1.957 ns to -0.206 ns. Two fixes found in R30 came after its stages ran and
 are not yet in a signed-off run: the finish stage patches the thin accesses
 from the checker's fresh report (119 markers to 47 in an experiment on R30's
-database), and neighbouring tied RAM pins share one tie net. Rev B ran from
-R30's database in the same `make signoff` (see the run table), and no
-release has been made.
+database), and neighbouring tied RAM pins share one tie net. Rev B's ECO
+started from R30's database in the same `make signoff`, and its route had
+not ended when the session landed (record R30). No release has been made.
 
 Met on the current design: the bench, coverage and mutants (30 of 30), the
 early sign-off and the floorplan, crossing, four-state and scan checks of CI
