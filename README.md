@@ -52,21 +52,28 @@ run (records in `runs/`) and the commit that made them.
 | bench against the model | bit for bit | 16 of 16 items pass (CI at 8c92ba7) | same RTL |
 | coverage (lines, branches) | 90% | 99.9%, 99.0% (CI at 8c92ba7) | same RTL |
 | mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 control (signoff mutants after 88508e4; CI at d4663ce) | same RTL |
-| cells (HARMONICS = 1) | nearest 37,000 | 36,708 cells synthesized; 284,427 um2 of cells in the final database (R30, record R30) | R22 trial: 200 cells added (f899ab6) |
+| cells (HARMONICS = 1) | nearest 37,000 | 36,708 cells synthesized; 284,427 um2 of cells in the final database (R30, d2242cc) | R22 trial: 200 cells added (f899ab6) |
 | die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.08 um; 39.76% with the node-store netlist (R28, e87ce72) | frozen |
 | band density, north / middle / south | middle at most 65% placed, 68% after the tree | 35.1 / 62.3 / 27.8% placed; middle 66.9% after the tree and repair (R28, e87ce72) | frozen |
 | global route overflow | 0 | 0 after the tree and after repair (R28, e87ce72) | R22 trial: ECO route on R16 (f899ab6) |
 | setup at ss ahead of detailed routing | nearly met | +0.021 ns after antenna repair (R28, e87ce72) | not run |
-| detailed route | no violations | 158 markers after the first detailed route (R29 and R30); after the ECO, 119 by the router's checker afresh and 84 router violations by sign-off, no short (R30); 47 after patching from the checker's report (experiment on R30's database) | R22 trial: 16,821 (f899ab6) |
-| setup after routing, func, ss | WNS and TNS 0 | -0.206 ns, TNS -0.605 ns after the ECO (R30); -1.957 ns in R29 | -6.684 ns (R22 trial, f899ab6) |
-| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.052 ns (R30) | +0.047 ns (R22 trial, f899ab6) |
-| max transition, data / clock | 1.5 / 1.0 ns data, 0.5 ns clock | 173 data pins over at ss, worst 2.58 ns at antenna diodes; clock pins 15 of 3,281 over 150 ps at tt, worst 420.73 ps (R30) | 1,461 pins over (R22 trial, f899ab6) |
-| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.798 / 3.624 ns at ss, hclk 0.397 / 2.161 ns (R30, routed, own check) | 0.922 / 3.896 ns (R22 trial, f899ab6) |
-| hold buffers | under 6% / 8% | 0.23% of cell area (R30, own check) | 0.38% (R22 trial, f899ab6) |
-| static IR drop | 2% per rail | 0.047% worst rail, 0.85 mV (R30) | same grid (R22 trial, f899ab6) |
-| DRC, LVS, antennas | clean | 170 DRC, LVS 163 of 165 items (2 supply shorts), 47 antenna nets (R30) | 10,103, 397, 193 (R22 trial, f899ab6) |
+| detailed route | no violations | 158 markers after the first detailed route (R29, 455c3ca; R30, d2242cc); after the ECO, 119 by the router's checker afresh and 84 router violations by sign-off, no short (R30, d2242cc); 47 after patching from the checker's report (experiment on R30's database, 0cf7790) | R22 trial: 16,821 (f899ab6) |
+| setup after routing, func, ss | WNS and TNS 0 | -0.206 ns, TNS -0.605 ns after the ECO (R30, d2242cc); -1.957 ns in R29 | +0.054 ns after repair, before its route (R30 rev B, d2242cc; not routed); -6.684 ns routed (R22 trial, f899ab6) |
+| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.052 ns (R30, d2242cc) | +0.043 ns after repair, before its route (R30 rev B, d2242cc); +0.047 ns routed (R22 trial, f899ab6) |
+| max transition, data / clock | 1.5 / 1.0 ns data, 0.5 ns clock | 173 data pins over at ss, worst 2.58 ns at antenna diodes; clock pins 15 of 3,281 over 150 ps at tt, worst 420.73 ps (R30, d2242cc) | 1,461 pins over (R22 trial, f899ab6) |
+| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.798 / 3.624 ns at ss, hclk 0.397 / 2.161 ns (R30, d2242cc, routed, own check) | 0.922 / 3.896 ns (R22 trial, f899ab6) |
+| hold buffers | under 6% / 8% | 0.23% of cell area (R30, d2242cc, own check) | 0.38% (R22 trial, f899ab6) |
+| static IR drop | 2% per rail | 0.047% worst rail, 0.85 mV (R30, d2242cc) | same grid (R22 trial, f899ab6) |
+| DRC, LVS, antennas | clean | 170 DRC, LVS 163 of 165 items (2 supply shorts), 47 antenna nets (R30, d2242cc) | 10,103, 397, 193 (R22 trial, f899ab6) |
 | scan chains | 8, flush through every chain | 8 chains pass on the placed netlist (925 edges, CI at 8c92ba7) | frozen logic |
-| power at tt, workload | estimate | 74.90 mW (R30) | not run |
+| power at tt, workload | estimate | 74.90 mW (R30, d2242cc) | not run |
+
+Rev A meets the function targets (pixel rate, latency, bench, coverage,
+mutants), the cell count, the outline, the band bars, global-route
+overflow, hold, the hold-buffer share, IR drop and the scan chains. It
+misses the detailed route, setup, transition, clock skew and insertion, DRC,
+LVS and antennas. Every rev B figure is open, since rev B has not yet been
+routed from a converged rev A database.
 
 ## RTL freeze
 
