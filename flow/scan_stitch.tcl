@@ -174,9 +174,29 @@ foreach clock $clock_ports count $chains_per_clock {
 
 # CONNECT
 set buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
+set input_buffer_master [$db findMaster sky130_fd_sc_hd__buf_4]
+set input_buffers 0
 set index 0
 foreach chain $chains {
   set previous [scan_port_net $block "scan_in\[$index\]"]
+  # buffer_ports found no load on scan_in before stitching, so the port would
+  # reach its first flop with no buffer (signoff electrical, R30). A buf_4 at
+  # the pin takes the port net, as buffer_ports gives every other input.
+  set scan_in_bterm [$block findBTerm "scan_in\[$index\]"]
+  if {$previous eq [$scan_in_bterm getNet]} {
+    set pin_box [[lindex [$scan_in_bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set pin_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$input_buffer_master getWidth])}]
+    set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$input_buffer_master getHeight])}]
+    set buffer [odb::dbInst_create $block $input_buffer_master "scan_in_buffer_$index"]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block "scan_in_buffered_$index"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $buffered
+    set previous $buffered
+    incr input_buffers
+  }
   foreach name $chain {
     set inst [lindex [dict get $flops $name] 0]
     set scd [$inst findITerm SCD]
@@ -272,4 +292,5 @@ close $out
 
 set lengths [list]
 foreach chain $chains { lappend lengths [llength $chain] }
+puts "scan_stitch: $input_buffers scan_in ports buffered at their pins"
 puts "scan_stitch: [dict size $flops] flops in chains of $lengths, [dict size $protected] synchronizer stages kept off chain ends, order in $chain_file"
