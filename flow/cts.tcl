@@ -83,13 +83,17 @@ foreach inst [$block getInsts] {
 # gated branch gets one or two buffers below. Left to the tree builder, every
 # gate got two buffer levels of its own, and the gated flops were the latest
 # sinks by 1.1 ns (run R07).
+# Leaf clusters of up to 24 flops within 80 um: the tree builder's own choice
+# (20 flops, 50 um) gave 251 leaves and six buffer levels, and 3.624 ns of
+# insertion at ss on R30's final parasitics; with these, 159 leaves take one
+# level less (trial on R31's placement).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 clock_tree_synthesis \
   -clk_nets {pix_clk hclk} \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -sink_clustering_enable \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 80 \
   -repair_clock_nets \
   -apply_ndr none
 
@@ -346,12 +350,85 @@ foreach stray $strays {
   puts "CTS [[$iterm getInst] getName]/CLK moved from $old to [$best getName], [format %.0f [expr {$distance / double($dbu)}]] um from its nearest pin"
 }
 
+# FAR SINKS AND LEAF DRIVERS
+# The hclk tree put u_ahb_regs.data_index[2]_reg on a leaf whose other flops
+# sit some 540 um away in the south band, and drove that leaf from the middle
+# band across the lower macro row: 295 fF and 513 ps of slew at ss at its
+# clock pin, 420 ps at tt (R30 final). A flop more than 150 um from the median
+# of its leaf's flops moves to the leaf of the same root with the nearest
+# flop, where one lies within 150 um, and a leaf driver more than 100 um from
+# the median of its flops moves to that median.
+proc leaf_flops {net} {
+  set flops [list]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {__s?e?df} [[[$iterm getInst] getMaster] getName]]} {
+      lappend flops $iterm
+    }
+  }
+  return $flops
+}
+proc flop_median {flops} {
+  set xs [lsort -integer [lmap iterm $flops { lindex [$iterm getAvgXY] 1 }]]
+  set ys [lsort -integer [lmap iterm $flops { lindex [$iterm getAvgXY] 2 }]]
+  set middle [expr {[llength $flops] / 2}]
+  return [list [lindex $xs $middle] [lindex $ys $middle]]
+}
+set far_limit [expr {150 * $dbu}]
+set moved_sinks 0
+foreach leaf $leaves {
+  lassign $leaf net root
+  set flops [leaf_flops $net]
+  if {[llength $flops] < 2} { continue }
+  lassign [flop_median $flops] median_x median_y
+  foreach iterm $flops {
+    lassign [$iterm getAvgXY] found x y
+    set own [expr {abs($x - $median_x) + abs($y - $median_y)}]
+    if {$own <= $far_limit} { continue }
+    set best ""
+    set best_distance $far_limit
+    foreach other $leaves {
+      lassign $other other_net other_root
+      if {$other_root ne $root || $other_net eq $net} { continue }
+      foreach load [leaf_flops $other_net] {
+        lassign [$load getAvgXY] found load_x load_y
+        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$distance < $best_distance} {
+          set best $other_net
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} { continue }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_sinks
+    puts "CTS [[$iterm getInst] getName]/CLK moved from [$net getName] to [$best getName]: [format %.0f [expr {$own / double($dbu)}]] um from its leaf's median, [format %.0f [expr {$best_distance / double($dbu)}]] um from the nearest flop of the new leaf"
+  }
+}
+set moved_drivers 0
+foreach leaf $leaves {
+  lassign $leaf net
+  set flops [leaf_flops $net]
+  if {[llength $flops] == 0} { continue }
+  lassign [flop_median $flops] median_x median_y
+  set driver [[$net getFirstOutput] getInst]
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  set distance [expr {abs($x - $median_x) + abs($y - $median_y)}]
+  if {$distance <= 100 * $dbu} { continue }
+  $driver setLocation [expr {$median_x - [[$driver getMaster] getWidth] / 2}] $median_y
+  $driver setPlacementStatus PLACED
+  incr moved_drivers
+  puts "CTS [$driver getName] moved [format %.0f [expr {$distance / double($dbu)}]] um to the median of its [llength $flops] flops"
+}
+puts "CTS $moved_sinks far flops moved to a nearer leaf, $moved_drivers leaf drivers moved to their flops"
+
 # SRAM CLOCK BUFFERS
 # Each SRAM clock pin gets a clkbuf_8 of its own beside the driver of the
 # nearest leaf, and on the same net, so the macro is clocked at the depth of
 # the flops. Hung on a leaf directly, a pin in a gap between the upper macros
 # was 185 um from the nearest flop and over 150 ps of slew at tt.
 set sram_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set sram_buffers [list]
 foreach pin $sram_pins {
   lassign $pin iterm root
   lassign [$iterm getAvgXY] found x y
@@ -371,6 +448,7 @@ foreach pin $sram_pins {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm X] connect $net
   $iterm connect $net
+  lappend sram_buffers [list $buffer $best [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   puts "CTS [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on a buffer beside [$leaf_driver getName], [format %.0f [expr {$distance / double($dbu)}]] um from its nearest pin"
 }
 
@@ -385,6 +463,220 @@ puts "CTS after tree: setup WNS [format %.3f [sta::worst_slack -max]] ns, hold [
 foreach corner {ss ff} {
   report_clock_latency -scenes $corner -digits 3
 }
+
+# GATED BRANCH BALANCE
+# The tree builder balances the clock gates' CLK pins against the flops, so
+# the gate and its branch buffer come on top of the flops' depth. In R30 the
+# gated flops were the latest sinks at ss on the final parasitics (median
+# 3.435 ns against 3.181 ns for the other flops, latest 3.624 ns against the
+# specification's 3.5 ns), and they gained 0.11 ns more than the others from
+# the tree's estimate to the final parasitics. Stages of the delay chain at
+# the head of the gates' tree come out while the skew that the estimate
+# predicts, with those 0.11 ns added to the gated flops, shrinks, or stays
+# within 0.02 ns while the latest arrival falls. Arrivals
+# are the late rising arrivals at ss without the SDC's derates, as
+# scripts/check_clocks.py measures them.
+proc clock_root_port {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} { set input [[$driver getInst] findITerm CLK] }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+proc behind_gate {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {__s?dlclkp_} $master]} { return 1 }
+    if {![regexp {__(clk)?buf_} $master]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+proc late_arrival {pin_name} {
+  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival < -1e6} { return "" }
+  return $arrival
+}
+# free and gated late arrivals of each clock port's sinks
+proc clock_sink_arrivals {block} {
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set pins [lmap iterm [$inst getITerms] {
+        if {[regexp {^clk\d$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { set iterm } else { continue } }]
+    } elseif {[regexp {__s?e?df} [$master getName]]} {
+      set pins [list [$inst findITerm CLK]]
+    } else {
+      continue
+    }
+    foreach iterm $pins {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { continue }
+      set arrival [late_arrival [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$arrival eq ""} { continue }
+      set port [clock_root_port $net]
+      if {$port eq ""} { continue }
+      dict lappend groups "$port [expr {[behind_gate $net] ? {gated} : {free}}]" $arrival
+    }
+  }
+  return $groups
+}
+proc delay_chain {block port} {
+  # the single-fanout buffers at the head of the tree that reaches the gates
+  set chains [list]
+  foreach inst [$block getInsts] {
+    if {![regexp {__s?dlclkp_} [[$inst getMaster] getName]]} { continue }
+    set net [[$inst findITerm CLK] getNet]
+    set path [list]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]} { break }
+      set path [linsert $path 0 [$driver getInst]]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$net eq "NULL" || [clock_root_port $net] ne $port} { continue }
+    # drop the port buffer, then keep the leading stages that drive one buffer
+    set chain [list]
+    foreach stage [lrange $path 1 end] {
+      set loads [lmap load [[[$stage findITerm X] getNet] getITerms] { if {[$load isInputSignal]} { set load } else { continue } }]
+      if {[llength $loads] != 1} { break }
+      lappend chain $stage
+    }
+    return $chain
+  }
+  return [list]
+}
+
+# SRAM CLOCK BALANCE
+# Beside a leaf driver, a macro's clock buffer clocks it one leaf stage ahead
+# of the flops: the SRAM pins were the earliest sinks at ss in R30 (2.828 ns
+# against a median of 3.181 ns). Each buffer moves onto the leaf net itself
+# where that brings its pin nearer the free flops' median arrival.
+unset_timing_derate
+estimate_parasitics -placement
+set groups [clock_sink_arrivals $block]
+set median [lindex [lsort -real [dict get $groups "pix_clk free"]] [expr {[llength [dict get $groups "pix_clk free"]] / 2}]]
+set moved_sram 0
+foreach entry $sram_buffers {
+  lassign $entry buffer leaf pin
+  set arrival [late_arrival $pin]
+  set leaf_driver [[$leaf getFirstOutput] getInst]
+  set stage [expr {[late_arrival [$leaf_driver getName]/X] - [late_arrival [$leaf_driver getName]/A]}]
+  if {$arrival eq "" || abs($arrival + $stage - $median) >= abs($arrival - $median)} { continue }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $leaf
+  incr moved_sram
+  puts [format "CTS %s: buffer moved onto leaf %s, %.3f ns + %.3f ns against a median of %.3f ns" $pin [$leaf getName] $arrival $stage $median]
+}
+puts "CTS $moved_sram SRAM clock buffers moved onto their leaf"
+
+# EARLY LEAVES
+# A register leaf whose latest flop comes more than 0.3 ns ahead of its
+# clock's free flops' median gets a clkbuf_4 ahead of its driver, where the
+# stage that this adds brings the leaf nearer the median: the south band's
+# leaves behind the gap buffers were up to 0.9 ns early on the shallower tree.
+# A second pass, on the arrivals after the first, may add one more.
+set early_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+set early_stage 0.3
+set delayed_leaves 0
+foreach pass {1 2} {
+  set medians [dict create]
+  dict for {key arrivals} [clock_sink_arrivals $block] {
+    lassign $key port kind
+    if {$kind ne "free"} { continue }
+    dict set medians $port [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+  }
+  foreach leaf $leaves {
+    lassign $leaf net
+    set flops [leaf_flops $net]
+    if {[llength $flops] == 0} { continue }
+    set port [clock_root_port $net]
+    if {![dict exists $medians $port]} { continue }
+    set clock_median [dict get $medians $port]
+    set arrivals [lmap iterm $flops {
+      set arrival [late_arrival [[$iterm getInst] getName]/CLK]
+      if {$arrival eq ""} { continue } else { set arrival } }]
+    if {[llength $arrivals] == 0} { continue }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    if {$latest >= $clock_median - $early_stage || abs($latest + $early_stage - $clock_median) >= abs($latest - $clock_median)} { continue }
+    set driver [[$net getFirstOutput] getInst]
+    set input [$driver findITerm A]
+    set feed [$input getNet]
+    lassign [$driver getLocation] x y
+    set buffer [odb::dbInst_create $block $early_master [$driver getName]_delay$pass]
+    $buffer setLocation [expr {$x - $pass * [$early_master getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block [$net getName]_delayed$pass]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $delayed
+    $input disconnect
+    $input connect $delayed
+    incr delayed_leaves
+    puts [format "CTS pass %d: %s gets a clkbuf_4 ahead of %s, latest flop %.3f ns against a median of %.3f ns" $pass [$net getName] [$driver getName] $latest $clock_median]
+  }
+  estimate_parasitics -placement
+}
+puts "CTS $delayed_leaves clkbuf_4 ahead of early leaves"
+
+set gated_bias 0.11
+set groups [clock_sink_arrivals $block]
+foreach port {pix_clk hclk} {
+  if {![dict exists $groups "$port gated"] || ![dict exists $groups "$port free"]} { continue }
+  set free [dict get $groups "$port free"]
+  set gated [lmap arrival [dict get $groups "$port gated"] { expr {$arrival + $gated_bias} }]
+  set free_min [tcl::mathfunc::min {*}$free]
+  set free_max [tcl::mathfunc::max {*}$free]
+  set gated_min [tcl::mathfunc::min {*}$gated]
+  set gated_max [tcl::mathfunc::max {*}$gated]
+  set chain [delay_chain $block $port]
+  set best_count 0
+  set best_skew [expr {max($free_max, $gated_max) - min($free_min, $gated_min)}]
+  set best_latest [expr {max($free_max, $gated_max)}]
+  set shift 0.0
+  set count 0
+  puts [format "CTS %s: free flops and SRAM pins %.3f to %.3f ns, gated flops %.3f to %.3f ns with %.2f ns added, %d stages in the gates' delay chain" \
+    $port $free_min $free_max [expr {$gated_min - $gated_bias}] [expr {$gated_max - $gated_bias}] $gated_bias [llength $chain]]
+  foreach stage $chain {
+    set delay [expr {[late_arrival [$stage getName]/X] - [late_arrival [$stage getName]/A]}]
+    set shift [expr {$shift + $delay}]
+    incr count
+    set skew [expr {max($free_max, $gated_max - $shift) - min($free_min, $gated_min - $shift)}]
+    puts [format "CTS %s: without %d chain stages the gated flops come %.3f ns earlier, predicted skew %.3f ns" $port $count $shift $skew]
+    # within 0.02 ns of skew, the lower insertion wins
+    set latest [expr {max($free_max, $gated_max - $shift)}]
+    if {$skew < $best_skew - 0.02 || ($skew < $best_skew + 0.02 && $latest < $best_latest)} {
+      set best_skew $skew
+      set best_count $count
+      set best_latest $latest
+    }
+  }
+  foreach stage [lrange $chain 0 [expr {$best_count - 1}]] {
+    set input [[$stage findITerm A] getNet]
+    set output [[$stage findITerm X] getNet]
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $input
+      }
+    }
+    puts "CTS [$stage getName] taken out of the $port gates' delay chain"
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+  }
+}
+
+estimate_parasitics -placement
+source flow/flc_func.sdc
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose

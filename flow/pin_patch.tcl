@@ -60,13 +60,30 @@ proc patch_thin_pin_overlaps {block report} {
   set pattern {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
   # A detailed route run again in the same session reports the markers of
   # the runs before it as well (R29's route stage, after each antenna round:
-  # 158, 317 and 473 markers, 439 of them NS Metal), so each is taken once,
-  # over every pass of the session.
-  if {![info exists ::pin_patch_seen]} { set ::pin_patch_seen [dict create] }
-  foreach {all type srcs x0 y0 x1 y1 layer} [regexp -all -inline $pattern $text] {
+  # 158, 317 and 473 markers, 439 of them NS Metal). The latest run's
+  # markers are what the report holds beyond the session's previous report,
+  # counted marker by marker. A list of every place ever patched, as before,
+  # skipped the places that a touch-up route had made thin again: in R30's
+  # ECO the first touch-up report held the 87 markers of the route before it
+  # and 87 of its own, 74 of them at places patched before, and the checker
+  # afresh found 86 NS Metal markers on the final database.
+  if {![info exists ::pin_patch_previous]} { set ::pin_patch_previous [dict create] }
+  set counts [dict create]
+  set markers [regexp -all -inline $pattern $text]
+  foreach {all type srcs x0 y0 x1 y1 layer} $markers {
+    dict incr counts "$type|$srcs|$x0 $y0 $x1 $y1|$layer"
+  }
+  set latest [dict create]
+  dict for {key count} $counts {
+    set before [expr {[dict exists $::pin_patch_previous $key] ? [dict get $::pin_patch_previous $key] : 0}]
+    if {$count > $before} { dict set latest $key 1 }
+  }
+  set ::pin_patch_previous $counts
+  foreach {all type srcs x0 y0 x1 y1 layer} $markers {
     if {$type ne "NS Metal" || $layer ne "met4"} continue
-    if {[dict exists $::pin_patch_seen "$srcs $x0 $y0 $x1 $y1"]} continue
-    dict set ::pin_patch_seen "$srcs $x0 $y0 $x1 $y1" 1
+    set key "$type|$srcs|$x0 $y0 $x1 $y1|$layer"
+    if {![dict exists $latest $key]} continue
+    dict unset latest $key
     # The report escapes brackets in net names as the database does
     if {![regexp {^net:(\S+)} $srcs -> netname]} { incr missed; continue }
     set net [$block findNet $netname]
