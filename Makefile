@@ -225,6 +225,11 @@ check-clocks: $(B)/final.odb
 # ss parasitics (CROSSING_STAGE=final). A report, not a check.
 CROSSING_STAGE ?= cts
 .PHONY: crossing-slack
+.PHONY: sram-pin-slew
+sram-pin-slew: $(B)/final.odb
+	SLEW_DB=$(B)/final.odb SLEW_SPEF_SS=$(B)/final_ss_100C_1v60.spef \
+	  $(OPENROAD) scripts/sram_pin_slew.tcl 2>&1 | tee $(B)/sram_pin_slew.log | grep -E '^SRAM_SLEW|ERROR|Error'
+
 crossing-slack: $(B)/$(CROSSING_STAGE).odb
 	CROSSING_DB=$(B)/$(CROSSING_STAGE).odb \
 	  $(if $(filter final,$(CROSSING_STAGE)),CROSSING_SPEF_SS=$(B)/final_ss_100C_1v60.spef) \

@@ -9,7 +9,7 @@ INPUTS_eco := $(B)/route.odb $(B)/eco.settings $(B)/route_ss.spef $(B)/route_ff.
 # route from its saved database and is left out.
 SETTINGS_route := ROUTE_ALLOW_OVERFLOW ROUTE_ITERATIONS ROUTE_DIRTY
 SETTINGS_eco := ECO_ROUTE_ITERATIONS ECO_CONGESTION_ITERATIONS ECO_REPAIR_ROUNDS ECO_MOVE_LIMIT ECO_TOUCHUP_ROUNDS ECO_TOUCHUP_ITERATIONS
-INPUTS_finish := $(B)/eco.odb flow/finish.tcl flow/pin_patch.tcl flow/def2gds.py flow/setup.tcl flow/flc_func.sdc
+INPUTS_finish := $(B)/eco.odb flow/finish.tcl flow/pin_patch.tcl flow/ring_stacks.tcl flow/ring_keepout.py flow/def2gds.py flow/setup.tcl flow/flc_func.sdc
 INPUTS_views := $(B)/final.odb flow/views.tcl flow/flc_func.sdc
 
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95

@@ -36,6 +36,58 @@ proc report_figures {label} {
   puts "ECO $label: [dict get $counts slew] slew and [dict get $counts capacitance] capacitance violators"
 }
 
+# DRIVERS OVER THE LIMITS
+# repair_design judges a net by its own estimate, so a routed net that only
+# its SPEF puts over the slew or capacitance limit stays as it is: 111 slew
+# violators at ss came through every round of R30's ECO (scan-enable branches
+# and nets loaded with antenna diodes, up to 2.58 ns). The driver of each such
+# net takes the size of its own family with at least twice its drive, or the
+# largest there is.
+proc upsize_electrical_drivers {report} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set handle [open $report]
+  set pins [list]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  close $handle
+  set drivers [dict create]
+  foreach pin $pins {
+    set sta_pin [get_pins -quiet $pin]
+    if {![llength $sta_pin]} { continue }
+    set net [get_nets -quiet -of_objects $sta_pin]
+    if {![llength $net]} { continue }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set upsized 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { continue }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+?)_(\d+)$} $master -> family size]} { continue }
+    if {[regexp {conb|diode|sdlclkp|df} $family]} { continue }
+    set sizes [list]
+    foreach lib [$db getLibs] {
+      foreach candidate [$lib getMasters] {
+        if {[regexp "^${family}_(\\d+)\$" [$candidate getName] -> other] && $other > $size} { lappend sizes $other }
+      }
+    }
+    if {![llength $sizes]} { continue }
+    set sizes [lsort -integer $sizes]
+    set target [lindex $sizes end]
+    foreach other $sizes {
+      if {$other >= 2 * $size} { set target $other; break }
+    }
+    $inst swapMaster [$db findMaster ${family}_$target]
+    incr upsized
+  }
+  puts "ECO [llength $pins] pins over a limit, [dict size $drivers] drivers, $upsized upsized"
+  return $upsized
+}
+
 proc net_pins {net} {
   set pins [list]
   foreach iterm [$net getITerms] {
@@ -137,11 +189,17 @@ if {!$resume} {
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set dbu [[$block getTech] getDbUnitsPerMicron]
   for {set round 1} {$round <= $rounds} {incr round} {
-    repair_design
+    # With no margin, 185 routed pins stayed over the limits on R30's final
+    # database after the upsizing below; at 20% there were 43.
+    repair_design -slew_margin 20 -cap_margin 20
     step_done "repair_design round $round"
     report_figures "repair_design round $round"
+    upsize_electrical_drivers $build/eco_electrical_repair_design_round_$round.rpt
+    report_figures "upsized round $round"
 
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    # R30's ECO repaired to +0.053 ns at ss on estimates and routed to
+    # -0.206 ns, so the margin takes most of that loss.
+    repair_timing -setup -setup_margin 0.2 -repair_tns 100
     step_done "repair_setup round $round"
     report_figures "repair_timing -setup round $round"
 
@@ -337,8 +395,44 @@ set route_args [list \
 if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
   lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
 }
+# the session's first detailed route: its report holds its own markers only
+set ::pin_patch_previous [dict create]
 route_with_retries eco_route $route_args
 step_done detailed_route
+
+if {![llength [info procs patch_thin_pin_overlaps]]} { source flow/pin_patch.tcl }
+
+# ANTENNA ROUNDS
+# The reroute of the repaired nets breaks antenna rules again: R30's ECO
+# left 47 nets over the ratio, most of them the raw RAM's read data, whose
+# long met3 runs end at a buffer. Diodes go in as in the route stage, with
+# the fill out and the other cells locked, and a bounded route follows.
+set antenna_fill {
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+  sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set violations [check_antennas]
+  puts "ECO antenna round $round: $violations nets over the ratio"
+  if {!$violations} break
+  remove_fillers
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set diodes [llength [lsearch -all -exact [lmap inst [$block getInsts] {[$inst getMaster] getName}] sky130_fd_sc_hd__diode_2]]
+  set locked [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
+  foreach inst $locked { $inst setPlacementStatus LOCKED }
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  filler_placement $antenna_fill
+  global_connect
+  set added [expr {[llength [lsearch -all -exact [lmap inst [$block getInsts] {[$inst getMaster] getName}] sky130_fd_sc_hd__diode_2]] - $diodes}]
+  puts "ECO antenna round $round: $added diodes added"
+  if {!$added} break
+  note_route_report $build/eco_drc.rpt
+  route_with_retries eco_antenna$round [list -output_drc $build/eco_drc.rpt -droute_end_iter 8 -verbose 1]
+  step_done "antenna round $round"
+}
 
 # PIN EDGE PATCHES AND TOUCH-UP ROUTES
 # The router's "NS Metal" markers at the turned phasor RAMs' met4 pins are

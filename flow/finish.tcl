@@ -15,12 +15,8 @@ set markers [llength [regexp -all -inline {violation type:} [read $handle]]]
 close $handle
 puts "FINISH $markers router markers on the ECO's database"
 
-# The ECO's last patch pass reads a route report that repeats the markers of
-# the routes before it in that session, and passes over places it patched
-# before, so an access that a touch-up route made again at the same place
-# stays thin (R30: 81 NS Metal markers at the RAMs' edges by the checker
-# afresh). Every such marker of the fresh report is patched here, and the
-# checker runs again (on R30's final database, 119 markers fell to 47).
+# Thin accesses that the checker finds afresh are patched here as well, and
+# the checker runs again (on R30's final database, 119 markers fell to 47).
 source flow/pin_patch.tcl
 lassign [patch_thin_pin_overlaps $block $build/final_drc_unpatched.rpt] patched unpatched
 puts "FINISH $patched pin edge patches from the checker's report, $unpatched NS Metal markers on met4 left unpatched"
@@ -29,6 +25,16 @@ set handle [open $build/final_drc.rpt]
 set markers [llength [regexp -all -inline {violation type:} [read $handle]]]
 close $handle
 puts "FINISH $markers router markers on the final database"
+
+# PHASOR RAM RING STACKS
+set macro_gds $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+exec klayout -zz -rd gds_file=$macro_gds -rd cell=sky130_sram_1kbyte_1rw1r_32x256_8 \
+  -rd out_file=$build/ring_keepout.txt -r [file dirname [info script]]/ring_keepout.py >@ stdout 2>@ stderr
+source flow/ring_stacks.tcl
+puts "FINISH [drop_ring_stacks $block $build/ring_keepout.txt] via boxes of the phasor RAMs' ring stacks removed over the RAMs' own met4"
+foreach net {vccd1 vssd1} {
+  check_power_grid -net $net
+}
 
 # DATABASE, DEF AND NETLIST
 # extract_parasitics drops the router's patches, so all layout views are

@@ -43,6 +43,24 @@ proc net_layer_boxes {net layer} {
   return $boxes
 }
 
+# Each marker of a router report, counted
+proc marker_counts {markers} {
+  set counts [dict create]
+  foreach {all type srcs x0 y0 x1 y1 layer} $markers {
+    dict incr counts "$type|$srcs|$x0 $y0 $x1 $y1|$layer"
+  }
+  return $counts
+}
+
+# The markers of a report that a later route of the session will repeat,
+# so that the patch pass after it takes only that route's own
+proc note_route_report {report} {
+  set pattern {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+  set handle [open $report]
+  set ::pin_patch_previous [marker_counts [regexp -all -inline $pattern [read $handle]]]
+  close $handle
+}
+
 # Reads the router's report and patches every "NS Metal" marker on met4 that
 # lies on a macro pin's boundary at the macro's west or east edge. Returns
 # the number patched and the number of such markers left unpatched.
@@ -68,11 +86,8 @@ proc patch_thin_pin_overlaps {block report} {
   # and 87 of its own, 74 of them at places patched before, and the checker
   # afresh found 86 NS Metal markers on the final database.
   if {![info exists ::pin_patch_previous]} { set ::pin_patch_previous [dict create] }
-  set counts [dict create]
   set markers [regexp -all -inline $pattern $text]
-  foreach {all type srcs x0 y0 x1 y1 layer} $markers {
-    dict incr counts "$type|$srcs|$x0 $y0 $x1 $y1|$layer"
-  }
+  set counts [marker_counts $markers]
   set latest [dict create]
   dict for {key count} $counts {
     set before [expr {[dict exists $::pin_patch_previous $key] ? [dict get $::pin_patch_previous $key] : 0}]
