@@ -419,10 +419,14 @@ for {set round 1} {$round <= 2} {incr round} {
   remove_fillers
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   set diodes [llength [lsearch -all -exact [lmap inst [$block getInsts] {[$inst getMaster] getName}] sky130_fd_sc_hd__diode_2]]
+  # the SRAM pin drivers' dont_touch nets take no diode (ODB-0373)
+  set held [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+  foreach net $held { $net setSpecial }
   set locked [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
   foreach inst $locked { $inst setPlacementStatus LOCKED }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
   foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach net $held { $net clearSpecial }
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   filler_placement $antenna_fill
   global_connect
