@@ -400,44 +400,6 @@ set ::pin_patch_previous [dict create]
 route_with_retries eco_route $route_args
 step_done detailed_route
 
-if {![llength [info procs patch_thin_pin_overlaps]]} { source flow/pin_patch.tcl }
-
-# ANTENNA ROUNDS
-# The reroute of the repaired nets breaks antenna rules again: R30's ECO
-# left 47 nets over the ratio, most of them the raw RAM's read data, whose
-# long met3 runs end at a buffer. Diodes go in as in the route stage, with
-# the fill out and the other cells locked, and a bounded route follows.
-set antenna_fill {
-  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
-  sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
-}
-for {set round 1} {$round <= 2} {incr round} {
-  set violations [check_antennas]
-  puts "ECO antenna round $round: $violations nets over the ratio"
-  if {!$violations} break
-  remove_fillers
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  set diodes [llength [lsearch -all -exact [lmap inst [$block getInsts] {[$inst getMaster] getName}] sky130_fd_sc_hd__diode_2]]
-  # the SRAM pin drivers' dont_touch nets take no diode (ODB-0373)
-  set held [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
-  foreach net $held { $net setSpecial }
-  set locked [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
-  foreach inst $locked { $inst setPlacementStatus LOCKED }
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  foreach net $held { $net clearSpecial }
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-  filler_placement $antenna_fill
-  global_connect
-  set added [expr {[llength [lsearch -all -exact [lmap inst [$block getInsts] {[$inst getMaster] getName}] sky130_fd_sc_hd__diode_2]] - $diodes}]
-  puts "ECO antenna round $round: $added diodes added"
-  if {!$added} break
-  note_route_report $build/eco_drc.rpt
-  route_with_retries eco_antenna$round [list -output_drc $build/eco_drc.rpt -droute_end_iter 8 -verbose 1]
-  step_done "antenna round $round"
-}
-
 # PIN EDGE PATCHES AND TOUCH-UP ROUTES
 # The router's "NS Metal" markers at the turned phasor RAMs' met4 pins are
 # mended by patches on the routed wires (flow/pin_patch.tcl says why). In

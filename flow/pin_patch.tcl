@@ -52,15 +52,6 @@ proc marker_counts {markers} {
   return $counts
 }
 
-# The markers of a report that a later route of the session will repeat,
-# so that the patch pass after it takes only that route's own
-proc note_route_report {report} {
-  set pattern {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
-  set handle [open $report]
-  set ::pin_patch_previous [marker_counts [regexp -all -inline $pattern [read $handle]]]
-  close $handle
-}
-
 # Reads the router's report and patches every "NS Metal" marker on met4 that
 # lies on a macro pin's boundary at the macro's west or east edge. Returns
 # the number patched and the number of such markers left unpatched.
