@@ -328,9 +328,12 @@ stands in ``signoff/pending`` with its figure.
        predriver standing beside its register, far from the drive-16
        inverter (0.909 ns into it). Since d93553d an inverter of drive 4 is
        fixed beside each drive-16 inverter; R26 places 126 of the 146
-       pairs within 10 um of their pins (farthest 15.9 um). The routed
-       figure has not been measured since.
-     - miss in R16; open until a routed run measures it
+       pairs within 10 um of their pins (farthest 15.9 um). On R30's final
+       database at ss (``make sram-pin-slew``, 72bc0c7) the 166 address and
+       mask pins have a median of 0.079 ns. Three are over 0.1 ns, all on
+       the smoothed RAM's ``addr0`` (worst 0.348 ns at ``addr0[4]``).
+     - miss: 0.04 ns is not met by any sky130hd driver at ss, and the pins
+       stand under the SDC's limit in ``[[timing.macro_pin]]``
    * - DR-15
      - The half-cycle capture paths, read from the R13 routed database with
        its extracted ss parasitics, have 4.51 ns of slack from the line

@@ -109,7 +109,7 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make check-clocks` | skew and insertion of each clock and the hold-buffer share on the final database, with two broken copies that must fail |
 | `make four-state` | a four-state Icarus run of the synthesized netlist in which no control output may be unknown after reset, and its bad-input case |
 | `make pin-access-probe` | the router's access to the turned phasor RAMs' met4 pins on a cut-down copy of `route_global.odb`: route, patch (`flow/pin_patch.tcl`) as the ECO stage does, and the router's checker afresh; prints the marker counts (about two minutes) |
-| `make drc-bins`, `make crossing-slack` | reports, not checks: the router's markers by type, layer and 100 um square, and the worst setup slack of the paths across a macro row (`CROSSING_STAGE=cts` at global route, `final` on extracted parasitics) |
+| `make drc-bins`, `make crossing-slack`, `make sram-pin-slew` | reports, not checks: the router's markers by type, layer and 100 um square, the worst setup slack of the paths across a macro row (`CROSSING_STAGE=cts` at global route, `final` on extracted parasitics), and the transition at the SRAM address and mask pins on the final database at ss (DR-03) |
 | `ROUTE_ALLOW_OVERFLOW=1` | lets routing go on to detailed routing with global-route overflow or a setup miss; R16, R17 and the fallback route of R23 used it |
 | `ROUTE_ITERATIONS=N`, `ECO_ROUTE_ITERATIONS=N` | bound the detailed-route rounds of routing and of the ECO round; unset, the router runs to its own end |
 | `ECO_REPAIR_ROUNDS=N`, `ECO_MOVE_LIMIT=UM` | the ECO stage repairs and legalizes in up to N rounds (default 3), ending early when legalization moved no free cell farther than UM (default 20); moved cells' nets are estimated again before the next round |
