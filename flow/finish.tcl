@@ -15,16 +15,10 @@ set markers [llength [regexp -all -inline {violation type:} [read $handle]]]
 close $handle
 puts "FINISH $markers router markers on the ECO's database"
 
-# Thin accesses that the checker finds afresh are patched here as well, and
-# the checker runs again (on R30's final database, 119 markers fell to 47).
+# Thin accesses that the checker finds afresh are patched here as well
 source flow/pin_patch.tcl
 lassign [patch_thin_pin_overlaps $block $build/final_drc_unpatched.rpt] patched unpatched
 puts "FINISH $patched pin edge patches from the checker's report, $unpatched NS Metal markers on met4 left unpatched"
-drt::check_drc -output_file $build/final_drc.rpt
-set handle [open $build/final_drc.rpt]
-set markers [llength [regexp -all -inline {violation type:} [read $handle]]]
-close $handle
-puts "FINISH $markers router markers on the final database"
 
 # PHASOR RAM RING STACKS
 set macro_gds $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
@@ -41,6 +35,19 @@ foreach net {vccd1 vssd1} {
 # written before it.
 write_db $build/final.odb
 write_def $build/final.def
+
+# The checker keeps the shapes it read first, so a second run in this session
+# misses the patches (R30's database: 119 markers again here, 47 in a session
+# of its own). It checks the written database in a session of its own.
+file delete -force $build/final_drc.rpt
+set check_script [open $build/final_check.tcl w]
+puts $check_script "read_db $build/final.odb\ndrt::check_drc -output_file $build/final_drc.rpt"
+close $check_script
+exec openroad -no_init -exit -threads $::env(NUM_THREADS) $build/final_check.tcl > $build/final_check.log 2>@ stderr
+set handle [open $build/final_drc.rpt]
+set markers [llength [regexp -all -inline {violation type:} [read $handle]]]
+close $handle
+puts "FINISH $markers router markers on the final database"
 
 set physical_only [list]
 foreach lib [[ord::get_db] getLibs] {
