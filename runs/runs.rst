@@ -278,6 +278,24 @@ each run follows the table.
      - 0 after the tree, 0 after repair
      - route stage as R29; ECO route 3,415 to 87 in 16 rounds; 119 by the checker afresh (no short), 47 after patching from that report (experiment); sign-off 84 router violations, 170 DRC, LVS 163 of 165
      - 36,708 cells synthesized; 284,427 um2 placed; ECO moves at most 206 um (431 in R29); 47 antenna nets
+   * - R31 clock balance, scan input buffers, ECO upsizing and ring stacks (record R31)
+     - 8ba0a2b (to placement), 9f623e9 (tree), ECO files of 8cd8514, finishing of 240f82e
+     - whole sign-off of rev A (SIGNOFF OPEN, see record), then rev B
+     - -0.262 after antennas (global route); -0.187 extracted after the route stage; +0.118 extracted after the ECO (func, ss)
+     - -0.577 after the route stage; 0.000 after the ECO
+     - +0.050 (ff)
+     - 0 after the tree, 0 after repair
+     - 154 after the first detailed route, 597 after the antenna rounds; ECO route 1,383 to 104 in 16 rounds; 46 by the checker afresh; sign-off 16 router violations (met4 spacing)
+     - 36,708 cells synthesized; 281,805 um2 of cells; 118 slew, 43 capacitance pins and 50 antenna nets at sign-off
+   * - R30 ECO and finishing trials on R30's databases (record R31)
+     - 72bc0c7 to 8cd8514 in a scratch build folder
+     - ECO (antenna rounds crashed), finishing, sign-off lvs, routing, drc, grid, ir
+     - +0.354 after the ECO's repair on estimates (not routed to the end)
+     - n/a
+     - +0.053 (ff, estimates)
+     - n/a
+     - finishing on R30's ECO database: LVS every item, 10 ``m4.2``, 12 router violations, 47 by the checker afresh
+     - 70 ring via boxes removed; 34 slew pins left after the ECO's repair
    * - R30 rev B timing ECO on R30's database (record R30)
      - as R30
      - ECO route, 23 rounds (session ended)
@@ -306,11 +324,11 @@ each run follows the table.
      - n/a
      - sdc 19 of 23, then 23 of 23
    * - CI on clean clones with an empty HOME
-     - b75d83f, d006d60, 3434d8c, ed5cc26, 1725b20, 4900229, c23faf9, 38adf8b, 8c92ba7, 051a364, 808b504, d4663ce, 0973129
+     - b75d83f, d006d60, 3434d8c, ed5cc26, 1725b20, 4900229, c23faf9, 38adf8b, 8c92ba7, 051a364, 808b504, d4663ce, 0973129, 8cd8514
      - placement
      - 0.000 placed (worst 0.80, then 0.17 twice)
      - 0.00
      - n/a
      - n/a
      - n/a
-     - all passed; 648 s at d006d60, 662 s at 3434d8c, 655 s at ed5cc26, 800 s at 1725b20 (beside a sign-off run), 618 s at 4900229, about 14 minutes at c23faf9 (beside a routing run); about 23, 24, 16 and 18 minutes at 38adf8b, 8c92ba7, 051a364 and 808b504 (beside routing runs); 24 min 21 s at d4663ce on three cores beside R30's route, 20 min 28 s at 0973129 beside rev B's ECO route; 475930f failed the early exceptions check (four shift-mode exceptions matched no path), mended in dcf77c6
+     - all passed; 648 s at d006d60, 662 s at 3434d8c, 655 s at ed5cc26, 800 s at 1725b20 (beside a sign-off run), 618 s at 4900229, about 14 minutes at c23faf9 (beside a routing run); about 23, 24, 16 and 18 minutes at 38adf8b, 8c92ba7, 051a364 and 808b504 (beside routing runs); 24 min 21 s at d4663ce on three cores beside R30's route, 20 min 28 s at 0973129 beside rev B's ECO route, 21 min 3 s at 8cd8514 on three cores beside R31's route; 475930f failed the early exceptions check (four shift-mode exceptions matched no path), mended in dcf77c6

@@ -12,31 +12,30 @@ sky130hd with eight OpenRAM macros and about 36,700 cells.
 
 <img src="doc/flc_layout.png" alt="layout" width="480">
 
-The picture is the final database of run R30 (`scripts/layout_picture.py
---wires` on its `final.def`, commit bd07d2c): macros in grey, signal wires on
+The picture is the final database of run R31 (`scripts/layout_picture.py
+--wires` on its `final.def`, commit 8cd8514): macros in grey, signal wires on
 met1 to met4 in light colours (met3 orange, met4 lilac).
 
-**Status: not signed off.** The last whole `make signoff` is run R30, a
-rebuild from a clean build folder on the node-store netlist (record R30). Its
-sign-off is SIGNOFF OPEN with 21 groups passed, gate-level simulation among
-them, and seven open: routing (84 router violations, 81 of them thin met4
-accesses at the phasor RAMs' edge pins), DRC (170), LVS (163 of 165 items),
-setup (-0.206 ns at ss on 4 endpoints), clock-pin slew at tt, electrical
-slew and capacitance, and 47 antenna nets. Each stands in `signoff/pending`
-with its figure. The ECO stage now repairs and legalizes in rounds with the
-gap-window blockages lifted, which took setup after the ECO from R29's
--1.957 ns to -0.206 ns. Two fixes found in R30 came after its stages ran and
-are not yet in a signed-off run: the finish stage patches the thin accesses
-from the checker's fresh report (119 markers to 47 in an experiment on R30's
-database), and neighbouring tied RAM pins share one tie net. Rev B's ECO
-started from R30's database in the same `make signoff`, and its route had
-not ended when the session landed (record R30). No release has been made.
+**Status: not signed off.** The last whole `make signoff` is run R31, from a
+clean build folder (record R31). Its sign-off reads SIGNOFF FAIL with 22
+groups passed, LVS among them (170 of 170 items, since the ring via stacks
+that shorted the supplies to the phasor RAMs' pins are gone). Setup and
+hold meet in every mode and corner (+0.133 ns setup, +0.050 ns hold), and
+the slack group fails only on its pending row, which is removed here.
+Still open: routing (16 met4 spacing markers at the pin patches), DRC (15
+m4.2 and one npc.2), clock-pin slew at tt (17 of 3,281 pins, worst 380.72 ps), electrical
+slew and capacitance (118 and 43 pins at ss) and 50 antenna nets. Each
+stands in `signoff/pending` with its figure. The own clock check still reads
+pix_clk skew 0.746 ns and insertion 3.593 ns at ss against 0.7 and 3.5 ns.
+Rev B's ECO started from R31's final database in the same `make signoff`
+and had not ended when the session landed, so rev B has no routed result
+yet. No release has been made.
 
 Met on the current design: the bench, coverage and mutants (30 of 30), the
 early sign-off and the floorplan, crossing, four-state and scan checks of CI
-(d4663ce), gate-level simulation of both netlists, equivalence, IR drop and
-power (R30), the band bars after placement and after the tree, and zero
-global-route overflow.
+(8cd8514), setup and hold after routing, gate-level simulation of both
+netlists, equivalence, IR drop and power (R31), the band bars after
+placement and after the tree, and zero global-route overflow.
 
 ## Targets and results
 
@@ -52,21 +51,21 @@ run (records in `runs/`) and the commit that made them.
 | bench against the model | bit for bit | 16 of 16 items pass (CI at 8c92ba7) | same RTL |
 | coverage (lines, branches) | 90% | 99.9%, 99.0% (CI at 8c92ba7) | same RTL |
 | mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 control (signoff mutants after 88508e4; CI at d4663ce) | same RTL |
-| cells (HARMONICS = 1) | nearest 37,000 | 36,708 cells synthesized; 284,427 um2 of cells in the final database (R30, d2242cc) | R22 trial: 200 cells added (f899ab6) |
+| cells (HARMONICS = 1) | nearest 37,000 | 36,708 cells synthesized; 281,805 um2 of cells in the final database (R31, 8cd8514) | R22 trial: 200 cells added (f899ab6) |
 | die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.08 um; 39.76% with the node-store netlist (R28, e87ce72) | frozen |
 | band density, north / middle / south | middle at most 65% placed, 68% after the tree | 35.1 / 62.3 / 27.8% placed; middle 66.9% after the tree and repair (R28, e87ce72) | frozen |
-| global route overflow | 0 | 0 after the tree and after repair (R28, e87ce72) | R22 trial: ECO route on R16 (f899ab6) |
-| setup at ss ahead of detailed routing | nearly met | +0.021 ns after antenna repair (R28, e87ce72) | not run |
-| detailed route | no violations | 158 markers after the first detailed route (R29, 455c3ca; R30, d2242cc); after the ECO, 119 by the router's checker afresh and 84 router violations by sign-off, no short (R30, d2242cc); 47 after patching from the checker's report (experiment on R30's database, 0cf7790) | R22 trial: 16,821 (f899ab6) |
-| setup after routing, func, ss | WNS and TNS 0 | -0.206 ns, TNS -0.605 ns after the ECO (R30, d2242cc); -1.957 ns in R29 | +0.054 ns after repair, before its route (R30 rev B, d2242cc; not routed); -6.684 ns routed (R22 trial, f899ab6) |
-| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.052 ns (R30, d2242cc) | +0.043 ns after repair, before its route (R30 rev B, d2242cc); +0.047 ns routed (R22 trial, f899ab6) |
-| max transition, data / clock | 1.5 / 1.0 ns data, 0.5 ns clock | 173 data pins over at ss, worst 2.58 ns at antenna diodes; clock pins 15 of 3,281 over 150 ps at tt, worst 420.73 ps (R30, d2242cc) | 1,461 pins over (R22 trial, f899ab6) |
-| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.798 / 3.624 ns at ss, hclk 0.397 / 2.161 ns (R30, d2242cc, routed, own check) | 0.922 / 3.896 ns (R22 trial, f899ab6) |
-| hold buffers | under 6% / 8% | 0.23% of cell area (R30, d2242cc, own check) | 0.38% (R22 trial, f899ab6) |
-| static IR drop | 2% per rail | 0.047% worst rail, 0.85 mV (R30, d2242cc) | same grid (R22 trial, f899ab6) |
-| DRC, LVS, antennas | clean | 170 DRC, LVS 163 of 165 items (2 supply shorts), 47 antenna nets (R30, d2242cc) | 10,103, 397, 193 (R22 trial, f899ab6) |
+| global route overflow | 0 | 0 after the tree and after repair (R31, 9f623e9) | R22 trial: ECO route on R16 (f899ab6) |
+| setup at ss ahead of detailed routing | nearly met | -0.262 ns after antenna repair (R31, 9f623e9); +0.021 ns in R28 | not run |
+| detailed route | no violations | 154 markers after the first detailed route, 597 after the antenna rounds; after the ECO 46 by the router's checker afresh, none NS Metal, and 16 met4 spacing violations by sign-off at the smoothed RAM's pin patches (R31, 8cd8514) | R22 trial: 16,821 (f899ab6) |
+| setup after routing, func, ss | WNS and TNS 0 | +0.118 ns, TNS 0 after the ECO; sign-off +0.133 ns, met in every mode and corner (R31, 8cd8514) | +0.054 ns after repair, before its route (R30 rev B, d2242cc; not routed); -6.684 ns routed (R22 trial, f899ab6) |
+| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.050 ns (R31, 8cd8514) | +0.043 ns after repair, before its route (R30 rev B, d2242cc); +0.047 ns routed (R22 trial, f899ab6) |
+| max transition, data / clock | 1.5 / 1.0 ns data, 0.5 ns clock | 118 data pins over at ss, worst 2.949 ns; clock pins 17 of 3,281 over 150 ps at tt, worst 380.72 ps (R31, 8cd8514) | 1,461 pins over (R22 trial, f899ab6) |
+| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.746 / 3.593 ns at ss, hclk 0.655 / 2.322 ns (R31, 9f623e9 tree, routed, own check); R30 0.798 / 3.624 ns | 0.922 / 3.896 ns (R22 trial, f899ab6) |
+| hold buffers | under 6% / 8% | 0.25% of cell area (R31, 8cd8514, own check) | 0.38% (R22 trial, f899ab6) |
+| static IR drop | 2% per rail | 0.12% worst rail (R31, 8cd8514) | same grid (R22 trial, f899ab6) |
+| DRC, LVS, antennas | clean | 16 DRC (15 m4.2, 1 npc.2), LVS 170 of 170 items, 50 antenna nets (R31, 240f82e finishing) | 10,103, 397, 193 (R22 trial, f899ab6) |
 | scan chains | 8, flush through every chain | 8 chains pass on the placed netlist (925 edges, CI at 8c92ba7) | frozen logic |
-| power at tt, workload | estimate | 74.90 mW (R30, d2242cc) | not run |
+| power at tt, workload | estimate | 72.42 mW (R31, 8cd8514) | not run |
 
 Rev A meets the function targets (pixel rate, latency, bench, coverage,
 mutants), the cell count, the outline, the band bars, global-route
