@@ -280,7 +280,7 @@ each run follows the table.
      - 36,708 cells synthesized; 284,427 um2 placed; ECO moves at most 206 um (431 in R29); 47 antenna nets
    * - R31 clock balance, scan input buffers, ECO upsizing and ring stacks (record R31)
      - 8ba0a2b (to placement), 9f623e9 (tree), ECO files of 8cd8514, finishing of 240f82e
-     - whole sign-off of rev A (SIGNOFF OPEN, see record), then rev B
+     - whole sign-off of rev A (SIGNOFF FAIL, 22 groups passed; slack failed only on its stale pending row), then rev B (not ended)
      - -0.262 after antennas (global route); -0.187 extracted after the route stage; +0.118 extracted after the ECO (func, ss)
      - -0.577 after the route stage; 0.000 after the ECO
      - +0.050 (ff)

@@ -69,9 +69,9 @@ run (records in `runs/`) and the commit that made them.
 
 Rev A meets the function targets (pixel rate, latency, bench, coverage,
 mutants), the cell count, the outline, the band bars, global-route
-overflow, hold, the hold-buffer share, IR drop and the scan chains. It
-misses the detailed route, setup, transition, clock skew and insertion, DRC,
-LVS and antennas. Every rev B figure is open, since rev B has not yet been
+overflow, setup, hold, the hold-buffer share, LVS, IR drop and the scan
+chains. It misses the detailed route, transition, clock skew and insertion,
+DRC and antennas. Every rev B figure is open, since rev B has not yet been
 routed from a converged rev A database.
 
 ## RTL freeze
