@@ -324,11 +324,11 @@ each run follows the table.
      - n/a
      - sdc 19 of 23, then 23 of 23
    * - CI on clean clones with an empty HOME
-     - b75d83f, d006d60, 3434d8c, ed5cc26, 1725b20, 4900229, c23faf9, 38adf8b, 8c92ba7, 051a364, 808b504, d4663ce, 0973129, 8cd8514
+     - b75d83f, d006d60, 3434d8c, ed5cc26, 1725b20, 4900229, c23faf9, 38adf8b, 8c92ba7, 051a364, 808b504, d4663ce, 0973129, 8cd8514, c6a4f98
      - placement
      - 0.000 placed (worst 0.80, then 0.17 twice)
      - 0.00
      - n/a
      - n/a
      - n/a
-     - all passed; 648 s at d006d60, 662 s at 3434d8c, 655 s at ed5cc26, 800 s at 1725b20 (beside a sign-off run), 618 s at 4900229, about 14 minutes at c23faf9 (beside a routing run); about 23, 24, 16 and 18 minutes at 38adf8b, 8c92ba7, 051a364 and 808b504 (beside routing runs); 24 min 21 s at d4663ce on three cores beside R30's route, 20 min 28 s at 0973129 beside rev B's ECO route, 21 min 3 s at 8cd8514 on three cores beside R31's route; 475930f failed the early exceptions check (four shift-mode exceptions matched no path), mended in dcf77c6
+     - all passed; 648 s at d006d60, 662 s at 3434d8c, 655 s at ed5cc26, 800 s at 1725b20 (beside a sign-off run), 618 s at 4900229, about 14 minutes at c23faf9 (beside a routing run); about 23, 24, 16 and 18 minutes at 38adf8b, 8c92ba7, 051a364 and 808b504 (beside routing runs); 24 min 21 s at d4663ce on three cores beside R30's route, 20 min 28 s at 0973129 beside rev B's ECO route, 21 min 3 s at 8cd8514 on three cores beside R31's route, 21 min 29 s at c6a4f98 beside rev B's ECO; 475930f failed the early exceptions check (four shift-mode exceptions matched no path), mended in dcf77c6
