@@ -58,6 +58,13 @@ the skew that the estimate predicts falls. On R31's placement:
 The gated flops gained 0.11 ns more than the others from the tree's
 estimate to R30's final parasitics, and the balance adds that to them.
 
+The cluster size was chosen from two trials of the tree step alone on R30's
+placement: 30 flops in 100 um gave 123 leaves and 24 in 80 um gave 159, both
+one level less than the default, with the latest estimated sink at 3.232
+and 3.184 ns against 3.278 ns. Neither trial balanced the gated branches,
+so both read more skew than the default (0.970 and 0.920 ns) until the
+balance steps above were added.
+
 Phasor RAM ring stacks
 ----------------------
 
