@@ -134,6 +134,16 @@ if {!$resume} {
   step_done repair_design
   report_figures "repair_design"
 
+  # Nets over a limit by their SPEF that repair_design left as they are:
+  # their far loads get a buffer of their own, as in rev A's ECO
+  # (flow/split_loads.tcl). The clock tree is held, so only data nets.
+  source flow/split_loads.tcl
+  set split_nets [split_loads_report_nets $build/revb_electrical_repair_design.rpt]
+  set split_buffers [split_far_loads $split_nets sky130_fd_sc_hd__buf_8 revb_split 150 150]
+  puts "REVB $split_buffers buffers for far loads on [llength $split_nets] nets over a limit"
+  step_done split_far_loads
+  report_figures "split"
+
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
   step_done repair_setup
   report_figures "repair_timing -setup"
@@ -222,7 +232,10 @@ if {!$resume} {
   step_done read
 }
 
-# DETAILED ROUTE
+# DETAILED ROUTE, PIN EDGE PATCHES AND TOUCH-UP ROUTES
+# As in rev A's ECO (flow/eco_route.tcl). R31's rev B route with the router
+# alone stayed near 400 markers from its 10th to its 29th round.
+source flow/eco_route.tcl
 set route_args [list \
   -output_drc $build/eco_drc.rpt \
   -output_maze $build/eco_maze.log \
@@ -230,52 +243,19 @@ set route_args [list \
 if {[info exists ::env(REVB_ROUTE_ITERATIONS)] && $::env(REVB_ROUTE_ITERATIONS) ne ""} {
   lappend route_args -droute_end_iter $::env(REVB_ROUTE_ITERATIONS)
 }
-
-# The router can stop with DRT-1231, a pin with no access point, on a cell
-# beside the new ones (rev A's ECO round, run R16). The wires of every net on
-# that cell are then removed and the route runs again, up to five times.
-set attempt 0
-while 1 {
-  incr attempt
-  set attempt_log $build/eco_route_attempt$attempt.log
-  utl::teeFileBegin $attempt_log
-  set failed [catch {detailed_route {*}$route_args} message]
-  utl::teeFileEnd
-  if {!$failed} break
-  set handle [open $attempt_log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-  close $handle
-  if {![llength $pins] || $attempt >= 5} {
-    error "revb: detailed route failed on attempt $attempt: $message"
-  }
-  set cleared 0
-  foreach {match pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} { error "revb: DRT-1231 names $pin, which is not in the design" }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire eq "NULL" || $wire eq ""} continue
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  puts "REVB route attempt $attempt stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins, wires of $cleared nets removed"
-}
-step_done detailed_route
+set drc_report [eco_route_and_patch REVB eco $build/eco_drc.rpt $route_args]
 
 # CHECKS
 check_antennas -report_file $build/eco_antennas.rpt
 set markers 0
-if {[file exists $build/eco_drc.rpt]} {
-  set report [open $build/eco_drc.rpt]
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
   foreach line [split [read $report] "\n"] {
     if {[string match "violation type:*" [string trim $line]]} { incr markers }
   }
   close $report
 }
-puts "REVB $markers DRC markers after detailed route"
+puts "REVB $markers DRC markers in the last route's report ([file tail $drc_report]), before its patches"
 report_design_area
 
 # extract_parasitics drops the router's patches, so the database is written

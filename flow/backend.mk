@@ -1,7 +1,7 @@
 # STAGE INPUTS AFTER PLACEMENT
 INPUTS_cts := $(B)/place.odb flow/cts.tcl flow/setup.tcl flow/flc_func.sdc
 INPUTS_route := $(B)/cts.odb $(B)/route.settings flow/route.tcl flow/droute.tcl flow/routing.tcl flow/setup.tcl flow/flc_func.sdc
-INPUTS_eco := $(B)/route.odb $(B)/eco.settings $(B)/route_ss.spef $(B)/route_ff.spef flow/eco.tcl flow/pin_patch.tcl flow/routing.tcl flow/setup.tcl flow/flc_func.sdc
+INPUTS_eco := $(B)/route.odb $(B)/eco.settings $(B)/route_ss.spef $(B)/route_ff.spef flow/eco.tcl flow/eco_route.tcl flow/split_loads.tcl flow/pin_patch.tcl flow/routing.tcl flow/setup.tcl flow/flc_func.sdc
 
 # Settings from the environment that change a stage's result. Each stage's
 # file is rewritten only when they change, and its hash enters the stamp, so

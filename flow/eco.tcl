@@ -184,6 +184,21 @@ if {!$resume} {
   }
   puts "ECO $lifted placement blockages lifted, [llength [$block getBlockages]] kept"
 
+  # FAR CLOCK LOADS
+  # flow/split_loads.tcl says why: dummy loads far from their leaf driver
+  # are put beside it, and a leaf's flops over 300 um from its driver get a
+  # clkbuf_8 beside them. The estimates of these clock nets read far below
+  # the routed figures (0.08 ns slew at ss for the hclk leaf that routed at
+  # 0.84 ns), so the extracted timing after the route is what judges them.
+  source flow/split_loads.tcl
+  set free_cells [dict create]
+  foreach inst [place_far_dummy_loads 100] {
+    dict set free_cells [$inst getName] 1
+  }
+  set clock_nets [split_loads_far_clock_nets 300]
+  set clock_buffers [split_far_loads $clock_nets sky130_fd_sc_hd__clkbuf_8 eco_clock_split 300 250]
+  puts "ECO far clock loads: [dict size $free_cells] dummy loads moved beside their driver ([join [dict keys $free_cells] {, }]), $clock_buffers clock buffers on [llength $clock_nets] leaf nets ([join [lmap net $clock_nets {$net getName}] {, }])"
+
   set rounds [expr {[info exists ::env(ECO_REPAIR_ROUNDS)] ? $::env(ECO_REPAIR_ROUNDS) : 3}]
   set move_limit [expr {[info exists ::env(ECO_MOVE_LIMIT)] ? $::env(ECO_MOVE_LIMIT) : 20}]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -196,6 +211,12 @@ if {!$resume} {
     report_figures "repair_design round $round"
     upsize_electrical_drivers $build/eco_electrical_repair_design_round_$round.rpt
     report_figures "upsized round $round"
+    # Nets over a limit by their SPEF that repair_design left as they are:
+    # their far loads get a buffer of their own (flow/split_loads.tcl)
+    set split_nets [split_loads_report_nets $build/eco_electrical_upsized_round_$round.rpt]
+    set split_buffers [split_far_loads $split_nets sky130_fd_sc_hd__buf_8 eco_split 150 150]
+    puts "ECO round $round: $split_buffers buffers for far loads on [llength $split_nets] nets over a limit"
+    report_figures "split round $round"
 
     # R30's ECO repaired to +0.053 ns at ss on estimates and routed to
     # -0.206 ns, so the margin takes most of that loss.
@@ -218,6 +239,8 @@ if {!$resume} {
         incr added
       } elseif {[dict get $old_masters $name] ne [[$inst getMaster] getName]} {
         incr resized
+      } elseif {[dict exists $free_cells $name]} {
+        # moved dummy loads are legalised where they now stand
       } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -349,45 +372,9 @@ if {!$resume} {
   step_done read
 }
 
-# DETAILED ROUTE
-# On the routed database the router can stop with DRT-1231, a pin with no
-# access point, on a cell that the repair did not touch (run R16, a reset pin
-# beside new cells). The wires of every net on that cell are then removed and
-# the route is run again, up to five times. The router's messages of each
-# attempt are copied to a file of their own to find the pins.
-proc route_with_retries {tag route_args} {
-  global build block
-  set attempt 0
-  while 1 {
-    incr attempt
-    set attempt_log $build/${tag}_attempt$attempt.log
-    utl::teeFileBegin $attempt_log
-    set failed [catch {detailed_route {*}$route_args} message]
-    utl::teeFileEnd
-    if {!$failed} return
-    set handle [open $attempt_log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-    close $handle
-    if {![llength $pins] || $attempt >= 5} {
-      error "eco: detailed route $tag failed on attempt $attempt: $message"
-    }
-    set cleared 0
-    foreach {match pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} { error "eco: DRT-1231 names $pin, which is not in the design" }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL" || $wire eq ""} continue
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
-    }
-    puts "ECO route $tag attempt $attempt stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins, wires of $cleared nets removed"
-  }
-}
-
+# DETAILED ROUTE, PIN EDGE PATCHES AND TOUCH-UP ROUTES
+# flow/eco_route.tcl says how; rev B's ECO routes the same way.
+source flow/eco_route.tcl
 set route_args [list \
   -output_drc $build/eco_drc.rpt \
   -output_maze $build/eco_maze.log \
@@ -395,40 +382,7 @@ set route_args [list \
 if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
   lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
 }
-# the session's first detailed route: its report holds its own markers only
-set ::pin_patch_previous [dict create]
-route_with_retries eco_route $route_args
-step_done detailed_route
-
-# PIN EDGE PATCHES AND TOUCH-UP ROUTES
-# The router's "NS Metal" markers at the turned phasor RAMs' met4 pins are
-# mended by patches on the routed wires (flow/pin_patch.tcl says why). In
-# R29's ECO the route gave the rerouted pin nets the same edge access again
-# (146 markers), and the patches drawn after it had no route after them:
-# the router's checker afresh found 20 spacing markers between those patches
-# and the wires of the neighbouring pins. So a pass that patches also
-# removes the wires that come too near its patches, and a short route
-# (ECO_TOUCHUP_ITERATIONS rounds, default 8) takes them round; its markers
-# are patched in turn. After ECO_TOUCHUP_ROUNDS such routes (default 2) the
-# last pass only patches. The reports below are the router's, from before
-# the patches; the finishing stage checks the patched database afresh.
-if {![llength [info procs patch_thin_pin_overlaps]]} { source flow/pin_patch.tcl }
-set touchups [expr {[info exists ::env(ECO_TOUCHUP_ROUNDS)] ? $::env(ECO_TOUCHUP_ROUNDS) : 2}]
-set touchup_iterations [expr {[info exists ::env(ECO_TOUCHUP_ITERATIONS)] ? $::env(ECO_TOUCHUP_ITERATIONS) : 8}]
-set drc_report $build/eco_drc.rpt
-for {set touchup 1} {1} {incr touchup} {
-  set ::pin_patches {}
-  lassign [patch_thin_pin_overlaps $block $drc_report] patched unpatched
-  puts "ECO pass $touchup: $patched pin edge patches, $unpatched NS Metal markers on met4 left unpatched"
-  step_done "pin_patches pass $touchup"
-  if {$touchup > $touchups} break
-  set cleared [clear_patch_neighbours $block]
-  puts "ECO pass $touchup: wires of $cleared nets near the patches removed"
-  if {!$cleared} break
-  set drc_report $build/eco_touchup${touchup}_drc.rpt
-  route_with_retries eco_touchup$touchup [list -output_drc $drc_report -droute_end_iter $touchup_iterations -verbose 1]
-  step_done "touchup route $touchup"
-}
+set drc_report [eco_route_and_patch ECO eco $build/eco_drc.rpt $route_args]
 
 # CHECKS
 check_antennas -report_file $build/eco_antennas.rpt

@@ -1,0 +1,214 @@
+# FAR LOADS ON THEIR OWN BUFFER
+# repair_design plans its buffers on a Steiner tree of the pins, which runs
+# straight across the macros, and judges the result by that estimate. A
+# routed net that goes round the line RAMs can be several times longer, so
+# the SPEF puts it over the limits where the estimate does not, and
+# repair_design then leaves it as it is. On R31's final database:
+#   u_gain.band[0]: an sdfxtp_4 at x 124 um with loads at x 426, 473 and a
+#     buffer at x 886 um, 468 fF and 2.95 ns at the far pins (ss);
+#   net76, the scan-enable branch from its input buffer (clkbuf_16 at the
+#     south-east edge), 45 loads, 1.9 ns;
+#   clknet_4_8__leaf_hclk and clknet_4_9__leaf_hclk, hclk leaves along the
+#     south edge with flops 160 to 375 um from their driver, and
+#     clknet_leaf_144_pix_clk_regs with flops 450 to 560 um away: 17 clock
+#     pins over 150 ps at tt, up to 381 ps.
+# For such a net the loads farther than NEAR um (Manhattan) from the driver
+# are grouped, each group within RADIUS um of its farthest member, and each
+# group gets a buffer of MASTER at its centre (at the pin, for an input
+# port) that drives it on a net of its own. The driver keeps its near loads and the new buffers' inputs. The new
+# cells are placed where the group is and are legalised with the ECO's other
+# new cells. Returns the number of buffers added.
+
+proc split_loads_pin_xy {object} {
+  if {[string match "*dbBTerm*" $object]} {
+    set box [[lindex [$object getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [$object getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$object getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc split_far_loads {nets master_name prefix near_um radius_um} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} { error "split_far_loads: no master $master_name" }
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set near [expr {$near_um * $dbu}]
+  set radius [expr {$radius_um * $dbu}]
+  set core [$block getCoreArea]
+  if {![info exists ::split_loads_count]} { set ::split_loads_count 0 }
+  set added 0
+  set touched [list]
+  foreach net $nets {
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    # the driver: an output pin, or an input port
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { set driver $bterm }
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [split_loads_pin_xy $driver] dx dy
+    set far [list]
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+      lassign [split_loads_pin_xy $iterm] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance > $near} { lappend far [list $distance $x $y $iterm] }
+    }
+    if {![llength $far]} continue
+    # groups: the farthest load left seeds a group of every load within the
+    # radius of it
+    set far [lsort -real -decreasing -index 0 $far]
+    while {[llength $far]} {
+      lassign [lindex $far 0] distance sx sy
+      set group [list]
+      set rest [list]
+      foreach load $far {
+        lassign $load distance x y iterm
+        if {abs($x - $sx) + abs($y - $sy) <= $radius} { lappend group $load } else { lappend rest $load }
+      }
+      set far $rest
+      set cx 0
+      set cy 0
+      foreach load $group {
+        set cx [expr {$cx + [lindex $load 1]}]
+        set cy [expr {$cy + [lindex $load 2]}]
+      }
+      set cx [expr {round($cx / double([llength $group]))}]
+      set cy [expr {round($cy / double([llength $group]))}]
+      # an input port's far loads take their buffer at the pin, so that
+      # the long wire is the buffer's and not the port's (R31: test_mode's
+      # input buffer stood far from its pin, and the port net carried 11
+      # antenna diodes at 1.68 ns)
+      if {[string match "*dbBTerm*" $driver]} {
+        set cx $dx
+        set cy $dy
+      }
+      set cx [expr {min(max($cx, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set cy [expr {min(max($cy, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      incr ::split_loads_count
+      set name ${prefix}_$::split_loads_count
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block ${name}_net]
+      if {[$net getSigType] eq "CLOCK"} { $branch setSigType CLOCK }
+      foreach load $group {
+        set iterm [lindex $load 3]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      lappend touched $branch
+      incr added
+    }
+    lappend touched $net
+  }
+  # the changed nets are estimated from the new places, and every delay is
+  # computed again
+  foreach net $touched {
+    set sta_net [get_nets -quiet [$net getName]]
+    if {[llength $sta_net] != 1} { error "split_far_loads: net [$net getName] not found in the timing graph" }
+    est::estimate_parasitic_net $sta_net
+  }
+  sta::delays_invalid
+  return $added
+}
+
+# The nets of the pins that a report_check_types -violators report lists,
+# clock nets left out
+proc split_loads_report_nets {report} {
+  set handle [open $report]
+  set nets [dict create]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} continue
+    set sta_pin [get_pins -quiet $pin]
+    if {![llength $sta_pin]} continue
+    set net [get_nets -quiet -of_objects $sta_pin]
+    if {![llength $net]} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
+    dict set nets [$db_net getName] $db_net
+  }
+  close $handle
+  return [dict values $nets]
+}
+
+# Leaf clock nets (every load a flop, latch or clock gate, or one of the
+# tree builder's dummy loads, named clkload*; no clock buffer or inverter and
+# no macro) with a sink farther than NEAR um from their driver. The tree's
+# upper nets, between its buffers, are long by design, and the SRAM clock
+# buffers stand where the tree's balance put them.
+proc split_loads_far_clock_nets {near_um} {
+  set block [ord::get_db_block]
+  set near [expr {$near_um * [[$block getTech] getDbUnitsPerMicron]}]
+  set nets [list]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match clkload* [$load getName]]} continue
+      if {[[$load getMaster] isBlock] || [regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf|dlygate|dlymetal)} [[$load getMaster] getName]]} { set leaf 0 }
+    }
+    if {!$leaf} continue
+    lassign [split_loads_pin_xy $driver] dx dy
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+      lassign [split_loads_pin_xy $iterm] x y
+      if {abs($x - $dx) + abs($y - $dy) > $near} { lappend nets $net; break }
+    }
+  }
+  return $nets
+}
+
+# The tree builder's dummy loads (clkload*) balance a leaf's load. One that
+# legalisation left far from its leaf adds a long wire instead: R31's two
+# hclk leaves along the south edge each drove a clkinv_2 595 um away, in the
+# middle band, which made their clock pins the slowest of the design (381 ps
+# at tt). Each dummy farther than FAR um from its driver is placed beside the
+# driver for legalisation. Returns the cells moved.
+proc place_far_dummy_loads {far_um} {
+  set block [ord::get_db_block]
+  set far [expr {$far_um * [[$block getTech] getDbUnitsPerMicron]}]
+  set moved [list]
+  foreach inst [$block getInsts] {
+    if {![string match clkload* [$inst getName]]} continue
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input $iterm }
+    }
+    if {$input eq ""} continue
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [split_loads_pin_xy $input] x y
+    lassign [split_loads_pin_xy $driver] dx dy
+    if {abs($x - $dx) + abs($y - $dy) <= $far} continue
+    lassign [[$driver getInst] getLocation] lx ly
+    $inst setLocation $lx $ly
+    $inst setPlacementStatus PLACED
+    lappend moved $inst
+  }
+  return $moved
+}
