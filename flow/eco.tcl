@@ -313,6 +313,8 @@ if {!$resume} {
       set cell [get_cells -quiet $name]
       if {![llength $cell]} { incr unfound; continue }
       foreach net [get_nets -quiet -of_objects [get_pins -of_objects $cell]] {
+        # an unconnected pin (a dummy clock load's output) gives NULL
+        if {$net in {NULL ""}} continue
         dict set nets [get_full_name $net] $net
       }
     }
