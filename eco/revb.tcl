@@ -130,7 +130,9 @@ if {!$resume} {
   # (RSZ-3006 otherwise). Their own nets to the pins stay held.
   set sram_drivers [get_cells sram_pin_driver_*]
   unset_dont_touch $sram_drivers
-  repair_design
+  # The margins are rev A's ECO's: with none, 185 routed pins stayed over
+  # the limits on R30's final database, and at 20% 43
+  repair_design -slew_margin 20 -cap_margin 20
   step_done repair_design
   report_figures "repair_design"
 
@@ -138,9 +140,10 @@ if {!$resume} {
   # their far loads get a buffer of their own, as in rev A's ECO
   # (flow/split_loads.tcl). The clock tree is held, so only data nets.
   source flow/split_loads.tcl
-  set split_nets [split_loads_report_nets $build/revb_electrical_repair_design.rpt]
+  lassign [split_loads_macro_driven [split_loads_report_nets $build/revb_electrical_repair_design.rpt]] macro_nets split_nets
+  set macro_buffers [buffer_macro_outputs $macro_nets sky130_fd_sc_hd__buf_4 revb_macro_out]
   set split_buffers [split_far_loads $split_nets sky130_fd_sc_hd__buf_8 revb_split 150 150]
-  puts "REVB $split_buffers buffers for far loads on [llength $split_nets] nets over a limit"
+  puts "REVB $macro_buffers buffers at macro outputs, $split_buffers buffers for far loads on [llength $split_nets] other nets over a limit"
   step_done split_far_loads
   report_figures "split"
 

@@ -213,9 +213,10 @@ if {!$resume} {
     report_figures "upsized round $round"
     # Nets over a limit by their SPEF that repair_design left as they are:
     # their far loads get a buffer of their own (flow/split_loads.tcl)
-    set split_nets [split_loads_report_nets $build/eco_electrical_upsized_round_$round.rpt]
+    lassign [split_loads_macro_driven [split_loads_report_nets $build/eco_electrical_upsized_round_$round.rpt]] macro_nets split_nets
+    set macro_buffers [buffer_macro_outputs $macro_nets sky130_fd_sc_hd__buf_4 eco_macro_out]
     set split_buffers [split_far_loads $split_nets sky130_fd_sc_hd__buf_8 eco_split 150 150]
-    puts "ECO round $round: $split_buffers buffers for far loads on [llength $split_nets] nets over a limit"
+    puts "ECO round $round: $macro_buffers buffers at macro outputs, $split_buffers buffers for far loads on [llength $split_nets] other nets over a limit"
     report_figures "split round $round"
 
     # R30's ECO repaired to +0.053 ns at ss on estimates and routed to

@@ -212,3 +212,65 @@ proc place_far_dummy_loads {far_um} {
   }
   return $moved
 }
+
+# MACRO OUTPUTS OVER THEIR CAPACITANCE LIMIT
+# The SRAMs' data outputs allow 27.56 fF, and a read data net to loads that
+# stand near the macro still came to 43.3 fF at tt in R31 (the smoothed RAM's
+# dout0 pins), so splitting far loads does not help there. Each such net gets
+# a buffer of MASTER at the macro pin, which takes every load; the pin then
+# drives the buffer's input and a short wire. Returns the buffers added.
+proc buffer_macro_outputs {nets master_name prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "buffer_macro_outputs: no master $master_name" }
+  set core [$block getCoreArea]
+  if {![info exists ::split_loads_count]} { set ::split_loads_count 0 }
+  set added 0
+  set touched [list]
+  foreach net $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [split_loads_pin_xy $driver] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    incr ::split_loads_count
+    set name ${prefix}_$::split_loads_count
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    lappend touched $net $branch
+    incr added
+  }
+  foreach net $touched {
+    set sta_net [get_nets -quiet [$net getName]]
+    if {[llength $sta_net] != 1} { error "buffer_macro_outputs: net [$net getName] not found in the timing graph" }
+    est::estimate_parasitic_net $sta_net
+  }
+  sta::delays_invalid
+  return $added
+}
+
+# The nets of a violators report that a macro output drives, and the others
+proc split_loads_macro_driven {nets} {
+  set driven [list]
+  set others [list]
+  foreach net $nets {
+    set macro 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} { set macro 1 }
+    }
+    if {$macro} { lappend driven $net } else { lappend others $net }
+  }
+  return [list $driven $others]
+}
