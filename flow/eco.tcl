@@ -20,7 +20,7 @@ proc report_figures {label} {
 
   # sta::max_fanout_violation_count crashes in this build, so the violators
   # are counted from the report instead.
-  set file $::build/eco_electrical_[string map {" " _ - ""} $label].rpt
+  set file $::build/${::stage}_electrical_[string map {" " _ - ""} $label].rpt
   report_check_types -max_slew -max_capacitance -violators > $file
   set report [open $file]
   set counts [dict create slew 0 capacitance 0]
@@ -97,11 +97,27 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# PASSES
+# The first pass (ECO_STAGE=eco) starts from the routed database and the
+# route stage's SPEF, and writes eco.odb with its own SPEF. A second pass
+# (ECO_STAGE=eco2) runs the same repair on that database and its extracted
+# SPEF, for the nets that the first pass's estimates judged met and its
+# extraction did not (R32: 78 slew and 40 capacitance pins, and setup
+# -0.106 ns at ss, after a first pass that ended at 0 slew violators and
+# +0.237 ns on its estimates). Every file and new cell name carries the
+# stage's name.
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+switch -- $stage {
+  eco { set source route }
+  eco2 { set source eco }
+  default { error "eco: unknown ECO_STAGE $stage" }
+}
+
 # A restart from the database written ahead of detailed routing
 set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)}]
 
 if {!$resume} {
-  read_stage $build/route.odb
+  read_stage $build/$source.odb
   set block [ord::get_db_block]
   set_dont_use $dont_use
 
@@ -112,7 +128,7 @@ if {!$resume} {
   set ::clock_tree_built 1
   source flow/flc_func.sdc
   foreach corner {ss ff} {
-    read_spef -corner $corner $build/route_$corner.spef
+    read_spef -corner $corner $build/${source}_$corner.spef
   }
   step_done read
   report_figures "routed"
@@ -124,10 +140,14 @@ if {!$resume} {
   # (the pin-access probe on R28's global route: 20 markers left after
   # patching alone, 9 after patch, route and patch, and none at the RAMs
   # once those wires are removed as well).
+  # The second pass starts from patched wires, so it patches only after its
+  # own route.
   source flow/pin_patch.tcl
-  lassign [patch_thin_pin_overlaps $block $build/route_drc.rpt] patched unpatched
-  set cleared [clear_patch_neighbours $block]
-  puts "ECO $patched pin edge patches ahead of the route, $unpatched NS Metal markers on met4 left unpatched, wires of $cleared nets near them removed"
+  if {$stage eq "eco"} {
+    lassign [patch_thin_pin_overlaps $block $build/route_drc.rpt] patched unpatched
+    set cleared [clear_patch_neighbours $block]
+    puts "ECO $patched pin edge patches ahead of the route, $unpatched NS Metal markers on met4 left unpatched, wires of $cleared nets near them removed"
+  }
 
   # CELLS AND NETS BEFORE REPAIR
   set old_masters [dict create]
@@ -196,7 +216,7 @@ if {!$resume} {
     dict set free_cells [$inst getName] 1
   }
   set clock_nets [split_loads_far_clock_nets 300]
-  set clock_buffers [split_far_loads $clock_nets sky130_fd_sc_hd__clkbuf_8 eco_clock_split 300 250]
+  set clock_buffers [split_far_loads $clock_nets sky130_fd_sc_hd__clkbuf_8 ${stage}_clock_split 300 250]
   puts "ECO far clock loads: [dict size $free_cells] dummy loads moved beside their driver ([join [dict keys $free_cells] {, }]), $clock_buffers clock buffers on [llength $clock_nets] leaf nets ([join [lmap net $clock_nets {$net getName}] {, }])"
 
   set rounds [expr {[info exists ::env(ECO_REPAIR_ROUNDS)] ? $::env(ECO_REPAIR_ROUNDS) : 3}]
@@ -209,13 +229,13 @@ if {!$resume} {
     repair_design -slew_margin 20 -cap_margin 20
     step_done "repair_design round $round"
     report_figures "repair_design round $round"
-    upsize_electrical_drivers $build/eco_electrical_repair_design_round_$round.rpt
+    upsize_electrical_drivers $build/${stage}_electrical_repair_design_round_$round.rpt
     report_figures "upsized round $round"
     # Nets over a limit by their SPEF that repair_design left as they are:
     # their far loads get a buffer of their own (flow/split_loads.tcl)
-    lassign [split_loads_macro_driven [split_loads_report_nets $build/eco_electrical_upsized_round_$round.rpt]] macro_nets split_nets
-    set macro_buffers [buffer_macro_outputs $macro_nets sky130_fd_sc_hd__buf_4 eco_macro_out]
-    set split_buffers [split_far_loads $split_nets sky130_fd_sc_hd__buf_8 eco_split 150 150]
+    lassign [split_loads_macro_driven [split_loads_report_nets $build/${stage}_electrical_upsized_round_$round.rpt]] macro_nets split_nets
+    set macro_buffers [buffer_macro_outputs $macro_nets sky130_fd_sc_hd__buf_4 ${stage}_macro_out]
+    set split_buffers [split_far_loads $split_nets sky130_fd_sc_hd__buf_8 ${stage}_split 150 150]
     puts "ECO round $round: $macro_buffers buffers at macro outputs, $split_buffers buffers for far loads on [llength $split_nets] other nets over a limit"
     report_figures "split round $round"
 
@@ -349,7 +369,7 @@ if {!$resume} {
   puts "ECO wires removed from $changed changed nets"
 
   global_route -end_incremental -congestion_iterations $iterations -allow_congestion \
-    -congestion_report_file $build/eco_congestion.rpt
+    -congestion_report_file $build/${stage}_congestion.rpt
   step_done end_incremental
 
   # FILL
@@ -363,10 +383,10 @@ if {!$resume} {
   check_placement
   step_done fill
 
-  write_db $build/eco_global.odb
+  write_db $build/${stage}_global.odb
   step_done write_global
 } else {
-  read_stage $build/eco_global.odb
+  read_stage $build/${stage}_global.odb
   set block [ord::get_db_block]
   set_dont_use $dont_use
   set ::flow_scan_en_free 1
@@ -379,16 +399,16 @@ if {!$resume} {
 # flow/eco_route.tcl says how; rev B's ECO routes the same way.
 source flow/eco_route.tcl
 set route_args [list \
-  -output_drc $build/eco_drc.rpt \
-  -output_maze $build/eco_maze.log \
+  -output_drc $build/${stage}_drc.rpt \
+  -output_maze $build/${stage}_maze.log \
   -verbose 1]
 if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
   lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
 }
-set drc_report [eco_route_and_patch ECO eco $build/eco_drc.rpt $route_args]
+set drc_report [eco_route_and_patch ECO $stage $build/${stage}_drc.rpt $route_args]
 
 # CHECKS
-check_antennas -report_file $build/eco_antennas.rpt
+check_antennas -report_file $build/${stage}_antennas.rpt
 set markers 0
 if {[file exists $drc_report]} {
   set report [open $drc_report]
@@ -402,7 +422,7 @@ report_design_area
 
 # extract_parasitics drops the router's patches, so the database is written
 # before it.
-write_db $build/eco.odb
+write_db $build/$stage.odb
 step_done checks
 
 # EXTRACTED TIMING
@@ -414,10 +434,10 @@ foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
 define_process_corner -ext_model_index 0 X
 foreach {corner rules} {ss max ff min} {
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-  write_spef $build/eco_$corner.spef
+  write_spef $build/${stage}_$corner.spef
 }
 foreach corner {ss ff} {
-  read_spef -corner $corner $build/eco_$corner.spef
+  read_spef -corner $corner $build/${stage}_$corner.spef
 }
 step_done extraction
 

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_stage $build/eco.odb
+read_stage $build/eco2.odb
 set block [ord::get_db_block]
 set design [$block getName]
 
