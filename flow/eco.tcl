@@ -206,8 +206,9 @@ if {!$resume} {
 
   # FAR CLOCK LOADS
   # flow/split_loads.tcl says why: dummy loads far from their leaf driver
-  # are put beside it, and a leaf's flops over 300 um from its driver get a
-  # clkbuf_8 beside them. The estimates of these clock nets read far below
+  # are put beside it, and a leaf's flops over 300 um from its driver move
+  # to the leaf of the same root whose driver is within 150 um of them. The
+  # estimates of these clock nets read far below
   # the routed figures (0.08 ns slew at ss for the hclk leaf that routed at
   # 0.84 ns), so the extracted timing after the route is what judges them.
   source flow/split_loads.tcl
@@ -215,9 +216,8 @@ if {!$resume} {
   foreach inst [place_far_dummy_loads 100] {
     dict set free_cells [$inst getName] 1
   }
-  set clock_nets [split_loads_far_clock_nets 300]
-  set clock_buffers [split_far_loads $clock_nets sky130_fd_sc_hd__clkbuf_8 ${stage}_clock_split 300 250]
-  puts "ECO far clock loads: [dict size $free_cells] dummy loads moved beside their driver ([join [dict keys $free_cells] {, }]), $clock_buffers clock buffers on [llength $clock_nets] leaf nets ([join [lmap net $clock_nets {$net getName}] {, }])"
+  set sinks_moved [move_far_sinks_to_near_leaf 300 150]
+  puts "ECO far clock loads: [dict size $free_cells] dummy loads moved beside their driver ([join [dict keys $free_cells] {, }]), $sinks_moved flops moved to a nearer leaf of their root"
 
   set rounds [expr {[info exists ::env(ECO_REPAIR_ROUNDS)] ? $::env(ECO_REPAIR_ROUNDS) : 3}]
   set move_limit [expr {[info exists ::env(ECO_MOVE_LIMIT)] ? $::env(ECO_MOVE_LIMIT) : 20}]

@@ -9,10 +9,11 @@
 #   net76, the scan-enable branch from its input buffer (clkbuf_16 at the
 #     south-east edge), 45 loads, 1.9 ns;
 #   clknet_4_8__leaf_hclk and clknet_4_9__leaf_hclk, hclk leaves along the
-#     south edge with flops 160 to 375 um from their driver, and
+#     south edge, each with a dummy load 595 um away, and
 #     clknet_leaf_144_pix_clk_regs with flops 450 to 560 um away: 17 clock
-#     pins over 150 ps at tt, up to 381 ps.
-# For such a net the loads farther than NEAR um (Manhattan) from the driver
+#     pins over 150 ps at tt, up to 381 ps. Clock nets are mended by the
+#     last two procedures below, not by a split.
+# For such a data net the loads farther than NEAR um (Manhattan) from the driver
 # are grouped, each group within RADIUS um of its farthest member, and each
 # group gets a buffer of MASTER at its centre (at the pin, for an input
 # port) that drives it on a net of its own. The driver keeps its near loads and the new buffers' inputs. The new
@@ -146,40 +147,6 @@ proc split_loads_report_nets {report} {
   return [dict values $nets]
 }
 
-# Leaf clock nets (every load a flop, latch or clock gate, or one of the
-# tree builder's dummy loads, named clkload*; no clock buffer or inverter and
-# no macro) with a sink farther than NEAR um from their driver. The tree's
-# upper nets, between its buffers, are long by design, and the SRAM clock
-# buffers stand where the tree's balance put them.
-proc split_loads_far_clock_nets {near_um} {
-  set block [ord::get_db_block]
-  set near [expr {$near_um * [[$block getTech] getDbUnitsPerMicron]}]
-  set nets [list]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} continue
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      if {[string match clkload* [$load getName]]} continue
-      if {[[$load getMaster] isBlock] || [regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf|dlygate|dlymetal)} [[$load getMaster] getName]]} { set leaf 0 }
-    }
-    if {!$leaf} continue
-    lassign [split_loads_pin_xy $driver] dx dy
-    foreach iterm [$net getITerms] {
-      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
-      lassign [split_loads_pin_xy $iterm] x y
-      if {abs($x - $dx) + abs($y - $dy) > $near} { lappend nets $net; break }
-    }
-  }
-  return $nets
-}
-
 # The tree builder's dummy loads (clkload*) balance a leaf's load. One that
 # legalisation left far from its leaf adds a long wire instead: R31's two
 # hclk leaves along the south edge each drove a clkinv_2 595 um away, in the
@@ -273,4 +240,100 @@ proc split_loads_macro_driven {nets} {
     if {$macro} { lappend driven $net } else { lappend others $net }
   }
   return [list $driven $others]
+}
+
+# FAR CLOCK SINKS ONTO A NEARER LEAF
+# A clkbuf_8 beside a leaf's far flops (R32) fixed their pin slew but added
+# its own delay to the long wire's: sm_word[29] and [30], 450 to 560 um from
+# their leaf driver, came to 3.72 ns at ss, the latest sinks of pix_clk
+# (insertion 3.729 ns, skew 0.877 ns). Two leaves of the same root stood 49
+# and 109 um from them, with their drivers' outputs at 3.03 and 3.04 ns
+# (R31's final database). So a flop farther than FAR um from its leaf driver
+# moves to the leaf of the same root whose driver is nearest, if that driver
+# is within NEAR um of it; so does an antenna diode that far out, which
+# would otherwise keep the long wire. The root is the first cell above the leaf that is
+# not a buffer or inverter (a clock gate, or the port), with the number of
+# inverters on the way. Returns the flops moved.
+proc clock_leaf_root {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return [list [$net getName] $inversions] }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf|dlygate)} $master]} {
+      return [list [[$driver getInst] getName] $inversions]
+    }
+    if {[regexp {inv} $master]} { incr inversions }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input $iterm }
+    }
+    if {$input eq ""} { return [list [[$driver getInst] getName] $inversions] }
+    set net [$input getNet]
+  }
+  error "clock_leaf_root: no root within 32 levels above [$net getName]"
+}
+
+proc move_far_sinks_to_near_leaf {far_um near_um} {
+  set block [ord::get_db_block]
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set far [expr {$far_um * $dbu}]
+  set near [expr {$near_um * $dbu}]
+  # leaf nets with their driver's place and root
+  set leaves [list]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver ""
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+      set load [$iterm getInst]
+      if {[string match clkload* [$load getName]]} continue
+      if {[[$load getMaster] isBlock] || [regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf|dlygate|dlymetal)} [[$load getMaster] getName]]} { set leaf 0 }
+    }
+    if {!$leaf || $driver eq ""} continue
+    lassign [split_loads_pin_xy $driver] dx dy
+    lappend leaves [list $net $dx $dy [clock_leaf_root $net]]
+  }
+  set moved [list]
+  foreach entry $leaves {
+    lassign $entry net dx dy root
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sink [$iterm getInst]
+      # antenna diodes move too: one left behind keeps the long wire
+      if {[string match clkload* [$sink getName]]} continue
+      lassign [split_loads_pin_xy $iterm] x y
+      if {abs($x - $dx) + abs($y - $dy) <= $far} continue
+      set best ""
+      set best_distance $near
+      foreach other $leaves {
+        lassign $other other_net ox oy other_root
+        if {$other_net eq $net || $other_root ne $root} continue
+        set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$distance <= $best_distance} { set best $other_net; set best_distance $distance }
+      }
+      if {$best eq ""} continue
+      lappend moved [list $iterm $net $best [expr {$best_distance / double($dbu)}]]
+    }
+  }
+  set touched [dict create]
+  foreach move $moved {
+    lassign $move iterm from to distance
+    $iterm disconnect
+    $iterm connect $to
+    dict set touched [$from getName] $from
+    dict set touched [$to getName] $to
+    puts [format "clock sink %s moved from %s to %s, %.1f um from its driver" [[$iterm getInst] getName] [$from getName] [$to getName] $distance]
+  }
+  dict for {name net} $touched {
+    set sta_net [get_nets -quiet $name]
+    if {[llength $sta_net] != 1} { error "move_far_sinks_to_near_leaf: net $name not found in the timing graph" }
+    est::estimate_parasitic_net $sta_net
+  }
+  sta::delays_invalid
+  return [llength $moved]
 }
