@@ -3,6 +3,13 @@ SHELL := /bin/bash
 
 TOP ?= flc
 NUM_THREADS ?= 8
+# Detailed-route rounds of the route stage, each ECO pass and rev B's ECO, as
+# runs R31 to R33 used them; the router's own end is 64 rounds, and rev B's
+# route in R31 stood near 400 markers from its 10th to its 29th round
+ROUTE_ITERATIONS ?= 24
+ECO_ROUTE_ITERATIONS ?= 16
+REVB_ROUTE_ITERATIONS ?= 16
+export ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS REVB_ROUTE_ITERATIONS
 BUILD_DIR ?= build/$(TOP)
 export TOP NUM_THREADS BUILD_DIR
 export TMPDIR ?= /tmp

@@ -99,7 +99,7 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make model` | the reference model's own checks and the full-size 1080p60 run (many minutes) |
 | `make cases` | regenerates the vector cases in `tests/cases` from the model |
 | `make place`, `make groute` | flow stages; each writes `build/flc/<stage>.odb` and reruns only when its inputs' content changes |
-| `make cts route eco finish views` | later stages: clock tree, routing, the ECO round on extracted parasitics, GDS and the ss and ff timing views in `build/flc` |
+| `make cts route eco eco2 finish views` | later stages: clock tree, routing, two ECO passes (the first on the route stage's extracted parasitics, the second on the first pass's), GDS and the ss and ff timing views in `build/flc` |
 | `make signoff` | every stage to GDS, the views, the own checks (floorplan, bands after the tree, crossings, four-state, clock tree, scan shift through the final netlist, router markers by area) and the whole sign-off run into `build/signoff/full`, then rev B: its ECO, its own checks and its sign-off into `build/signoff/revb`; every check runs whatever the one before it found, and `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make handoff` | the hand-off views of rev A and rev B from their routed databases into `build/handoff/<rev>/`: GDS, LEF, netlist, SPEF and Liberty at ss, tt and ff (one OpenROAD session per corner), and the SDC of each mode; see the integration notes |
 | `make revb` | the rev B timing ECO (`eco/revb.tcl`) on a copy of `build/flc/final.odb` in `build/flc_revb/`, with its GDS, DEF, netlist and SPEF |
@@ -110,8 +110,8 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make pin-access-probe` | the router's access to the turned phasor RAMs' met4 pins on a cut-down copy of `route_global.odb`: route, patch (`flow/pin_patch.tcl`) as the ECO stage does, and the router's checker afresh; prints the marker counts (about two minutes) |
 | `make drc-bins`, `make crossing-slack`, `make sram-pin-slew` | reports, not checks: the router's markers by type, layer and 100 um square, the worst setup slack of the paths across a macro row (`CROSSING_STAGE=cts` at global route, `final` on extracted parasitics), and the transition at the SRAM address and mask pins on the final database at ss (DR-03) |
 | `ROUTE_ALLOW_OVERFLOW=1` | lets routing go on to detailed routing with global-route overflow or a setup miss; R16, R17 and the fallback route of R23 used it |
-| `ROUTE_ITERATIONS=N`, `ECO_ROUTE_ITERATIONS=N` | bound the detailed-route rounds of routing and of the ECO round; unset, the router runs to its own end |
-| `ECO_REPAIR_ROUNDS=N`, `ECO_MOVE_LIMIT=UM` | the ECO stage repairs and legalizes in up to N rounds (default 3), ending early when legalization moved no free cell farther than UM (default 20); moved cells' nets are estimated again before the next round |
+| `ROUTE_ITERATIONS=N`, `ECO_ROUTE_ITERATIONS=N`, `REVB_ROUTE_ITERATIONS=N` | bound the detailed-route rounds of routing (default 24), of each ECO pass (16) and of rev B's ECO (16) |
+| `ECO_REPAIR_ROUNDS=N`, `ECO_MOVE_LIMIT=UM` | each ECO pass repairs and legalizes in up to N rounds (default 3), ending early when legalization moved no free cell farther than UM (default 20); moved cells' nets are estimated again before the next round |
 | `ECO_TOUCHUP_ROUNDS=N`, `ECO_TOUCHUP_ITERATIONS=N` | after the ECO route, up to N passes (default 2) of pin edge patches each followed by a short detailed route of N rounds (default 8); the last pass only patches |
 
 `build/` may be a link to a cache folder; it is never committed. The routing
