@@ -42,17 +42,18 @@ Pins
 ----
 
 Every signal pin is a 0.3 x 1.0 um shape that touches the die edge. The
-positions are the lower left corners of the pin shapes in the R16 database.
-Pins are frozen for rev B.
+positions are the lower left corners of the pin shapes in R32's final DEF
+(the floorplan script places them, and no later stage moves them). Pins are
+frozen for rev B.
 
 =====  =====  =====  ======================  ==================================  =======================================
 edge   pins   layer  order                   first pin                           last pin
 =====  =====  =====  ======================  ==================================  =======================================
-west   29     met3   north to south, 2.72    ``pix_clk`` at y = 635.31 um        ``pix_in_data[0]`` at y = 559.15 um
+west   29     met3   north to south, 2.72    ``pix_clk`` at y = 638.03 um        ``pix_in_data[0]`` at y = 561.87 um
                      um pitch
-east   27     met3   north to south, 2.72    ``pix_out_valid`` at y = 638.03 um  ``pix_out_data[0]`` at y = 567.31 um
+east   27     met3   north to south, 2.72    ``pix_out_valid`` at y = 633.95 um  ``pix_out_data[0]`` at y = 563.23 um
                      um pitch
-south  107    met2   west to east, 13.34     ``hclk`` at x = 449.50 um           ``scan_out[0]`` at x = 1,863.54 um
+south  107    met2   west to east, 13.34     ``hclk`` at x = 449.04 um           ``scan_out[0]`` at x = 1,863.08 um
                      um pitch
 north  0
 =====  =====  =====  ======================  ==================================  =======================================
@@ -189,22 +190,23 @@ Every flop is a scan flop on one of eight chains, stitched by placement. Chain
 ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
 
 =====  ================  =================  ===========  ==========
-chain  input             output             clock        flops, R16
+chain  input             output             clock        flops
 =====  ================  =================  ===========  ==========
-0      ``scan_in[0]``    ``scan_out[0]``    ``pix_clk``  643
-1      ``scan_in[1]``    ``scan_out[1]``    ``pix_clk``  643
-2      ``scan_in[2]``    ``scan_out[2]``    ``pix_clk``  642
-3      ``scan_in[3]``    ``scan_out[3]``    ``pix_clk``  642
-4      ``scan_in[4]``    ``scan_out[4]``    ``pix_clk``  642
-5      ``scan_in[5]``    ``scan_out[5]``    ``pix_clk``  642
-6      ``scan_in[6]``    ``scan_out[6]``    ``pix_clk``  642
+0      ``scan_in[0]``    ``scan_out[0]``    ``pix_clk``  446
+1      ``scan_in[1]``    ``scan_out[1]``    ``pix_clk``  446
+2      ``scan_in[2]``    ``scan_out[2]``    ``pix_clk``  446
+3      ``scan_in[3]``    ``scan_out[3]``    ``pix_clk``  445
+4      ``scan_in[4]``    ``scan_out[4]``    ``pix_clk``  445
+5      ``scan_in[5]``    ``scan_out[5]``    ``pix_clk``  445
+6      ``scan_in[6]``    ``scan_out[6]``    ``pix_clk``  445
 7      ``scan_in[7]``    ``scan_out[7]``    ``hclk``     163
 =====  ================  =================  ===========  ==========
 
-The R16 database holds 4,659 flops, and the stitcher writes the order to
-``scan_chains.txt`` beside the database. The gain node store moves into the
-smoothed phasor RAM after R16 (specification, Node store), which removes 1,536
-flops, so these lengths will change with the next run.
+The design holds 3,281 flops (3,118 on ``pix_clk`` and 163 on ``hclk``),
+and the stitcher writes the order to ``scan_chains.txt`` beside the
+database. The lengths are those that ``scripts/scan_shift_check.py`` read
+at ``scan_out`` on the final netlists of R31 and R32; rev B adds no flop, so
+its chains are the same.
 
 Shift runs as follows:
 
@@ -213,8 +215,8 @@ Shift runs as follows:
   high.
 - Hold ``hresetn`` and ``pix_rst_n`` at 1 (released).
 - Set ``scan_en`` to 1 and run both clocks at 25 MHz, in phase.
-- Shift 643 cycles to load or unload every chain, since the longest chains have
-  643 flops. The shorter chains take padding bits at the start of each load.
+- Shift 446 cycles to load or unload every chain, since the longest chains have
+  446 flops. The shorter chains take padding bits at the start of each load.
 - Drive ``scan_in`` and sample ``scan_out`` within the 4 ns budgets above.
 
 The SRAMs stay live during shift. Their select, address and data pins are

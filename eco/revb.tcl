@@ -130,9 +130,12 @@ if {!$resume} {
   # (RSZ-3006 otherwise). Their own nets to the pins stay held.
   set sram_drivers [get_cells sram_pin_driver_*]
   unset_dont_touch $sram_drivers
-  # The margins are rev A's ECO's: with none, 185 routed pins stayed over
-  # the limits on R30's final database, and at 20% 43
-  repair_design -slew_margin 20 -cap_margin 20
+  # No margin: at rev A's 20% (a trial on R32's final database) repair
+  # resized 832 cells and 2,297 nets lost their wires, and after 8 rounds the
+  # route held 2,511 markers (2,013 shorts, many into the macros and the
+  # supply straps); without one R32's rev B resized 296 and its route held
+  # 937 at the same round
+  repair_design
   step_done repair_design
   report_figures "repair_design"
 
