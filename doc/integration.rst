@@ -9,13 +9,11 @@ AHB-Lite slave, the interrupt and the scan ports sit on the south edge. The nort
 edge has no pins. What each port does is specified in the interface document
 and the behaviour in the specification.
 
-The block is not signed off. The last whole sign-off is run R16, the routed
-database of ``make signoff`` at commit a6deffd, and the figures below are
-R16's unless another run is named. Since then the gain node store has moved
-into the smoothed phasor RAM (run R19), which changes the cell count, the
-flop count and the scan chains but no port, pin or clock. Runs R23 to R28
-took that netlist through global route at zero overflow and into detailed
-routing; none has yet reached the views. Open misses are listed at the end.
+The block is not signed off. The figures below are those of run R33, rev A's
+routed database at commit 18f18e5 (R31's route with two ECO passes after
+it), and of its views from ``make handoff``, unless another run is named.
+Rev A meets setup, hold, LVS, IR drop and the clock checks of sign-off in
+R33; the open misses are listed at the end.
 
 Two revisions are delivered with the same footprint. Engineering samples use
 rev A. Rev B is a timing ECO on rev A's routed database for the qualification
@@ -96,16 +94,15 @@ ports                                                      dir  edge        cloc
 =========================================================  ===  ==========  =======================  ===========
 
 The hand-off SDC refers each budget to the clock pin of one register near the
-mean arrival, chosen at ss: ``u_gain.band[16]_reg/CLK`` for ``pix_clk`` and
-``cfg_regs[26]_reg/CLK`` for ``hclk`` in the R16 database. At the parent these
-names need the block's instance path. In R16, the registers on port paths lie
-within 0.295 ns (``pix_clk``) and 0.087 ns (``hclk``) of the mean at ss,
-against sign-off limits of 0.5 and 0.6 ns, and the worst output setup slack at
-ss was +0.218 ns (``hrdata[1]``).
+mean arrival, chosen at ss: ``u_demod.level[15]_reg/CLK`` for ``pix_clk`` and
+``cfg_regs[0]_reg/CLK`` for ``hclk`` in R33's hand-off SDC. At the parent these
+names need the block's instance path. In R33 the registers on port paths lie
+within 0.325 ns (``pix_clk``) and 0.352 ns (``hclk``) of the mean at ss,
+against sign-off limits of 0.5 and 0.6 ns.
 
-Some inputs are heavy. In the ss view of R16 the input capacitance reaches
-0.337 pF (``scan_in[5]``), 0.296 pF (``pix_rst_n``) and 0.227 pF
-(``test_mode``), so their drivers at the parent must be sized for that.
+One input is heavy: in R33's ss view ``pix_rst_n`` presents 0.140 pF, and the
+next are ``test_mode`` (0.028 pF) and ``hwdata[5]`` (0.025 pF). The parent's
+driver of ``pix_rst_n`` must be sized for that.
 
 Clocks
 ------
@@ -113,8 +110,8 @@ Clocks
 =============  ==========  =================  ==============  ======================================  ===========================
 clock          port        ``func``           ``shift``       relation                                insertion at ss, min / max
 =============  ==========  =================  ==============  ======================================  ===========================
-``pix_clk``    west        13.333 ns, 75 MHz  40 ns, 25 MHz   asynchronous to ``hclk`` in ``func``    2.833 / 3.675 ns
-``hclk``       south       20.0 ns, 50 MHz    40 ns, 25 MHz   asynchronous to ``pix_clk`` in          1.795 / 1.929 ns
+``pix_clk``    west        13.333 ns, 75 MHz  40 ns, 25 MHz   asynchronous to ``hclk`` in ``func``    2.709 / 3.478 ns
+``hclk``       south       20.0 ns, 50 MHz    40 ns, 25 MHz   asynchronous to ``pix_clk`` in          1.575 / 2.033 ns
                                                               ``func``
 =============  ==========  =================  ==============  ======================================  ===========================
 
@@ -130,12 +127,14 @@ clocks of the same period and phase. Setup uncertainty is 3% of each period
 (0.40, 0.60 and 1.20 ns). Hold uncertainty is 40 ps in rev A and 60 ps in
 rev B.
 
-The insertion figures are the minimum and maximum clock tree paths of R16's
-Liberty views. At tt they are 1.611 / 2.024 ns (``pix_clk``) and 1.038 / 1.130
-ns (``hclk``), and at ff 1.038 / 1.298 ns and 0.682 / 0.748 ns. A parent that
-balances its own registers against the block must take them from the views of
-the revision it builds, since the tree misses its own targets in R16 (see Open
-misses).
+The insertion figures are the minimum and maximum clock tree paths of R33's
+Liberty views. At tt they are 1.517 / 1.990 ns (``pix_clk``) and 0.912 / 1.188
+ns (``hclk``), and at ff 0.997 / 1.285 ns and 0.603 / 0.774 ns. The project's
+own clock check, which also counts the SRAM clock pins, reads ``pix_clk``
+from 2.850 to 3.620 ns at ss on R33's final parasitics (skew 0.769 ns,
+against the specification's 0.7 ns skew and 3.5 ns insertion; see Open
+misses). A parent that balances its own registers against the block must
+take the figures from the views of the revision it builds.
 
 Resets
 ------
@@ -177,10 +176,10 @@ two supplies.
 
 The block's share of the IR-drop budget is 2% static on each rail, measured
 from the strap ends. The parent's own drop up to the strap ends adds to it, so
-the chip budget must leave 2% of each rail to the block. R16 measured 0.047% on
-``vccd1`` and 0.155% on ``vssd1`` (2.8 mV), static, fed at the met5 pin
-shapes, at 74.22 mW on the testbench's sustained workload at tt. That is about
-41 mA from 1.8 V. Both figures are estimates, because 49.89 mW of the power is
+the chip budget must leave 2% of each rail to the block. R33 measured 0.105% on
+``vccd1`` and 0.116% on ``vssd1`` (2.1 mV), static, fed at the met5 pin
+shapes, at 72.40 mW on the testbench's sustained workload at tt. That is about
+40 mA from 1.8 V. Both figures are estimates, because 51.33 mW of the power is
 in the SRAMs (see below).
 
 Scan
@@ -205,7 +204,7 @@ chain  input             output             clock        flops
 The design holds 3,281 flops (3,118 on ``pix_clk`` and 163 on ``hclk``),
 and the stitcher writes the order to ``scan_chains.txt`` beside the
 database. The lengths are those that ``scripts/scan_shift_check.py`` read
-at ``scan_out`` on the final netlists of R31 and R32; rev B adds no flop, so
+at ``scan_out`` on the final netlists of R31, R32 and R33; rev B adds no flop, so
 its chains are the same.
 
 Shift runs as follows:
@@ -227,7 +226,7 @@ turns its own collision check off for the shift of its minimum-reset run for
 this reason.
 
 Only ``func`` and ``shift`` are constrained and signed off. Capture with
-``scan_en`` at 0 and ``test_mode`` at 1 was not timed. In R16 a shift
+``scan_en`` at 0 and ``test_mode`` at 1 was not timed. In R33 a shift
 simulation of the final netlist passed through all eight chains
 (``scripts/scan_shift_check.py``).
 
@@ -240,7 +239,7 @@ that rests on that view is an estimate:
 - the SRAM arcs in all three Liberty views of the block, including the half-cycle
   line-buffer reads, which use the typical view with a 10% cell-delay derate at
   ss and ff,
-- the block's power (74.22 mW at tt in R16, 49.89 mW of it in the macros),
+- the block's power (72.40 mW at tt in R33, 51.33 mW of it in the macros),
 - the IR-drop analysis, which counts 4 mW for each 1024x8 macro and 3 mW for
   each 256x32 macro, and the IR figures above.
 
@@ -317,39 +316,41 @@ li1 to met4, and checks that each Liberty view has exactly the abstract's
 signal pins. A copy with two west pins swapped and a copy without obstructions
 must fail that check on every run.
 
-On the R16 database, rev A's views took 1.5 minutes at four threads. The check
-read 29 pins on the west edge, 27 on the east edge, 107 on the south edge and
-none on the north edge, each in the interface's order. Rev B's rules have so far
-run only on a copy of the R16 database with rev A's configuration.
+On R33's database, rev A's views took about 7 minutes at four threads. The
+check read 29 pins on the west edge, 27 on the east edge, 107 on the south
+edge and none on the north edge, each in the interface's order, 21
+``vccd1`` and 22 ``vssd1`` straps reaching both ends, and 163 pins in each
+Liberty view, none differing from the abstract; both broken copies failed as
+they must.
 
 Open misses
 -----------
 
-These are the open items of ``signoff/pending``.
+These are the open items of ``signoff/pending`` and of the own checks, for
+rev A (R33). Sign-off of R33 read SIGNOFF FAIL with 23 groups passed
+(setup, hold, LVS with 170 of 170 items, IR drop, power, the clock checks
+among them); its clock group failed only on a pending row that nothing
+failed under any more, which is removed.
 
 ===============  =====================================================================================
 item             figure
 ===============  =====================================================================================
-setup            R16: WNS -2.803 ns at ss in ``func`` on an unconverged route; R28 (node-store
-                 netlist): +0.021 ns at ss ahead of detailed routing, at zero overflow
-routing          R16: 7,779 router violations; R23, R26, R28 and R29 fall to a floor of 157 to 168
-                 markers, mostly NS Metal on met4 at the phasor RAMs' side pins, where the router's
-                 access point lies on the pin's edge; the ECO stage patches them (R29: 84 markers
-                 by the router's checker afresh on the final database)
-DRC, LVS         R16: 2,338 DRC violations, 200 shorts, ``vccd1`` in 75 pieces; not yet run on the
-                 node-store netlist
-antennas         R16: 181 nets; not yet run on the node-store netlist
-slew and load    R16: 367 pins over the 1.5 ns slew limit at ss and 93 over their capacitance limit;
-                 R29: 111 and 11 left after the ECO's repair (scan-enable branches, nets loaded with
-                 antenna diodes), as timed inside the ECO stage
-SRAM pin slew    R16: the 136 SRAM address and mask pins reach 0.248 ns at ss against the 31 ps
-                 planned; the predriver fix since then is not yet measured routed
-clock tree       R16: ``pix_clk`` skew 0.842 ns and insertion 3.818 ns at ss routed; R21's tree on the
-                 node-store netlist reads 0.610 and 3.295 ns on placement parasitics
-rev B            trial on R16's database only (R22)
+slew and load    32 pins over the 1.5 ns slew limit at ss (1.51 to 1.60 ns, a scan-enable branch and
+                 nets loaded with antenna diodes) and 31 over capacitance: the phasor RAMs' read data
+                 pins, up to 71.0 fF at ss against 27.56 fF. Those pins face the west core edge, so each
+                 read data wire goes round its macro.
+antennas         57 nets, 32 of them phasor RAM read data nets; the ECO cannot repair antennas
+                 (``repair_antennas`` crashes on the ECO's database)
+routing          7 met4 spacing markers at the phasor RAMs' west pins
+DRC              12 ``m4.2`` at the same pins and at the raw RAM's tied ``addr1`` pins, 1 ``npc.2``
+clock tree       own check: ``pix_clk`` skew 0.769 ns and insertion 3.620 ns at ss, against 0.7 and
+                 3.5 ns; the latest sinks are two line RAMs' clock pins
+SRAM pin slew    the SRAM address and mask pins are held to the SDC's limit; the plan's 31 ps is met
+                 by no sky130hd cell (design review DR-03)
+rev B            REVB_OPEN
 ===============  =====================================================================================
 
-The GDS, LEF and views of R16 serve floorplanning and early timing at the
-parent, with the pins, outline, supplies and clocks that stand today. They
-are not fit for tape-out, and their cell, flop and scan figures predate the
-node store's move.
+The GDS, LEF and views of R33 serve floorplanning, timing and integration
+trials at the parent with the pins, outline, supplies and clocks that stand.
+They are not signed off and not fit for tape-out until the misses above are
+closed.

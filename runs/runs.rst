@@ -287,6 +287,33 @@ each run follows the table.
      - 0 after the tree, 0 after repair
      - 154 after the first detailed route, 597 after the antenna rounds; ECO route 1,383 to 104 in 16 rounds; 46 by the checker afresh; sign-off 16 router violations (met4 spacing)
      - 36,708 cells synthesized; 281,805 um2 of cells; 118 slew, 43 capacitance pins and 50 antenna nets at sign-off
+   * - R32 far loads on their own buffer, far clock flops buffered (record R32-R33)
+     - 67ae08a, from R31's routed database
+     - one ECO pass, finishing, whole sign-off of rev A (SIGNOFF FAIL, 22 groups passed); rev B stopped in its route
+     - +0.237 after the ECO's repair on estimates; -0.106 extracted after the ECO (func, ss, one endpoint)
+     - -0.106 after the ECO
+     - +0.050 (ff)
+     - n/a (R31's route)
+     - ECO route to 106; 46 by the checker afresh; sign-off 16 router violations, 15 ``m4.2``, 1 ``npc.2``, LVS 170 of 170
+     - 78 slew and 40 capacitance pins, 49 antenna nets; clock pins 0 over 150 ps at tt; hclk port skew 0.6214 ns; own check pix_clk 0.877 / 3.729 ns
+   * - R33 two ECO passes, SRAM output buffers, far clock flops onto a nearer leaf (record R32-R33)
+     - 18f18e5, from R31's routed database
+     - two ECO passes, finishing, whole sign-off of rev A (SIGNOFF FAIL, 23 groups passed; clocks failed only on its stale pending row), views, then rev B
+     - +0.096 extracted after the first pass; +0.162 after the second (func, ss)
+     - 0.000
+     - +0.050 (ff)
+     - n/a (R31's route)
+     - first pass 6,391 to 106 in 16 rounds, second pass 149 in its last report; 37 by the checker afresh; sign-off 7 router violations, 12 ``m4.2``, 1 ``npc.2``, LVS 170 of 170
+     - 282,789 um2 of cells; 32 slew, 31 capacitance pins and 57 antenna nets at sign-off; clock pins 0 over; own check pix_clk 0.769 / 3.620 ns
+   * - R32 and R33 trials (record R32-R33)
+     - 4fb0e6c, bf5e65a
+     - second ECO pass on R32's ECO database (stopped in its route); antenna repair after a full global route on R31's ECO database (crashed); rev B with 20% repair margins on R32's final database (8 rounds)
+     - +0.216 after the second pass's repair on estimates
+     - n/a
+     - n/a
+     - n/a
+     - rev B with margins: 2,511 markers after 8 rounds (2,013 shorts), against 937 without margins at the same round
+     - rev B with margins: 832 cells resized, 2,297 nets rerouted
    * - R30 ECO and finishing trials on R30's databases (record R31)
      - 72bc0c7 to 8cd8514 in a scratch build folder
      - ECO (antenna rounds crashed), finishing, sign-off lvs, routing, drc, grid, ir

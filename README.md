@@ -12,30 +12,29 @@ sky130hd with eight OpenRAM macros and about 36,700 cells.
 
 <img src="doc/flc_layout.png" alt="layout" width="480">
 
-The picture is the final database of run R31 (`scripts/layout_picture.py
---wires` on its `final.def`, commit 8cd8514): macros in grey, signal wires on
+The picture is rev A's final database of run R33 (`scripts/layout_picture.py
+--wires` on its `final.def`, commit 18f18e5): macros in grey, signal wires on
 met1 to met4 in light colours (met3 orange, met4 lilac).
 
-**Status: not signed off.** The last whole `make signoff` is run R31, from a
-clean build folder (record R31). Its sign-off reads SIGNOFF FAIL with 22
-groups passed, LVS among them (170 of 170 items, since the ring via stacks
-that shorted the supplies to the phasor RAMs' pins are gone). Setup and
-hold meet in every mode and corner (+0.133 ns setup, +0.050 ns hold), and
-the slack group fails only on its pending row, which is removed here.
-Still open: routing (16 met4 spacing markers at the pin patches), DRC (15
-m4.2 and one npc.2), clock-pin slew at tt (17 of 3,281 pins, worst 380.72 ps), electrical
-slew and capacitance (118 and 43 pins at ss) and 50 antenna nets. Each
-stands in `signoff/pending` with its figure. The own clock check still reads
-pix_clk skew 0.746 ns and insertion 3.593 ns at ss against 0.7 and 3.5 ns.
-Rev B's ECO started from R31's final database in the same `make signoff`
-and had not ended when the session landed, so rev B has no routed result
-yet. No release has been made.
+**Status: not signed off; release 1.0 not declared.** Rev A's last sign-off
+is run R33 (record R32-R33 in `runs/`): R31's routed database, unchanged
+stages up to the route, then two ECO passes, finishing and the whole
+sign-off at 18f18e5. It reads SIGNOFF FAIL with 23 groups passed: setup
+(+0.162 ns) and hold (+0.050 ns) in every mode and corner, LVS (170 of 170
+items), IR drop, power, and every clock item of sign-off (the clock group
+failed only on its stale pending row, now removed). Still open, each with its
+row in `signoff/pending`: 32 slew and 31 capacitance pins (the phasor RAMs'
+read data pins, whose wires go round their macros), 57 antenna nets, 7
+router spacing markers and 13 DRC violations at the phasor RAMs' west pins
+(one `npc.2`). The own clock check reads pix_clk skew 0.769 ns and insertion
+3.620 ns at ss against 0.7 and 3.5 ns. REVB_STATUS
 
-Met on the current design: the bench, coverage and mutants (30 of 30), the
-early sign-off and the floorplan, crossing, four-state and scan checks of CI
-(8cd8514), setup and hold after routing, gate-level simulation of both
-netlists, equivalence, IR drop and power (R31), the band bars after
-placement and after the tree, and zero global-route overflow.
+Met on the current design: the bench, coverage and mutants, the early
+sign-off and the floorplan, crossing, four-state and scan checks of CI
+(f380e64), setup, hold, LVS, IR drop, power, clock-pin slew and port skew
+after routing (R33), gate-level simulation of both netlists and
+equivalence (R33), the band bars after placement and after the tree, and
+zero global-route overflow.
 
 ## Targets and results
 
@@ -46,33 +45,34 @@ run (records in `runs/`) and the commit that made them.
 
 | target | limit (rev A / rev B) | rev A measured | rev B measured |
 |---|---|---|---|
-| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s (bench, CI at 8c92ba7) | same RTL |
+| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s (sign-off bench, R33, 18f18e5) | same RTL |
 | latency | 2 lines + 16 cycles | 2 lines + 9 cycles (bench, CI at 8c92ba7) | same RTL |
-| bench against the model | bit for bit | 16 of 16 items pass (CI at 8c92ba7) | same RTL |
-| coverage (lines, branches) | 90% | 99.9%, 99.0% (CI at 8c92ba7) | same RTL |
-| mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 control (signoff mutants after 88508e4; CI at d4663ce) | same RTL |
-| cells (HARMONICS = 1) | nearest 37,000 | 36,708 cells synthesized; 281,805 um2 of cells in the final database (R31, 8cd8514) | R22 trial: 200 cells added (f899ab6) |
-| die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.08 um; 39.76% with the node-store netlist (R28, e87ce72) | frozen |
-| band density, north / middle / south | middle at most 65% placed, 68% after the tree | 35.1 / 62.3 / 27.8% placed; middle 66.9% after the tree and repair (R28, e87ce72) | frozen |
-| global route overflow | 0 | 0 after the tree and after repair (R31, 9f623e9) | R22 trial: ECO route on R16 (f899ab6) |
-| setup at ss ahead of detailed routing | nearly met | -0.262 ns after antenna repair (R31, 9f623e9); +0.021 ns in R28 | not run |
-| detailed route | no violations | 154 markers after the first detailed route, 597 after the antenna rounds; after the ECO 46 by the router's checker afresh, none NS Metal, and 16 met4 spacing violations by sign-off at the smoothed RAM's pin patches (R31, 8cd8514) | R22 trial: 16,821 (f899ab6) |
-| setup after routing, func, ss | WNS and TNS 0 | +0.118 ns, TNS 0 after the ECO; sign-off +0.133 ns, met in every mode and corner (R31, 8cd8514) | +0.054 ns after repair, before its route (R30 rev B, d2242cc; not routed); -6.684 ns routed (R22 trial, f899ab6) |
-| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.050 ns (R31, 8cd8514) | +0.043 ns after repair, before its route (R30 rev B, d2242cc); +0.047 ns routed (R22 trial, f899ab6) |
-| max transition, data / clock | 1.5 / 1.0 ns data, 0.5 ns clock | 118 data pins over at ss, worst 2.949 ns; clock pins 17 of 3,281 over 150 ps at tt, worst 380.72 ps (R31, 8cd8514) | 1,461 pins over (R22 trial, f899ab6) |
-| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.746 / 3.593 ns at ss, hclk 0.655 / 2.322 ns (R31, 9f623e9 tree, routed, own check); R30 0.798 / 3.624 ns | 0.922 / 3.896 ns (R22 trial, f899ab6) |
-| hold buffers | under 6% / 8% | 0.25% of cell area (R31, 8cd8514, own check) | 0.38% (R22 trial, f899ab6) |
-| static IR drop | 2% per rail | 0.12% worst rail (R31, 8cd8514) | same grid (R22 trial, f899ab6) |
-| DRC, LVS, antennas | clean | 16 DRC (15 m4.2, 1 npc.2), LVS 170 of 170 items, 50 antenna nets (R31, 240f82e finishing) | 10,103, 397, 193 (R22 trial, f899ab6) |
-| scan chains | 8, flush through every chain | 8 chains pass on the placed netlist (925 edges, CI at 8c92ba7) | frozen logic |
-| power at tt, workload | estimate | 72.42 mW (R31, 8cd8514) | not run |
+| bench against the model | bit for bit | 16 of 16 items pass (R33, 18f18e5) | same RTL |
+| coverage (lines, branches) | 90% | 99.9%, 99.0% (R33, 18f18e5) | same RTL |
+| mutants caught | 26 of 30, 14 of 20 control | 100% of both sets (R33, 18f18e5) | same RTL |
+| cells (HARMONICS = 1) | nearest 37,000 | 36,708 cells synthesized; 40,883 placed cells, 282,789 um2 in the final database (R33, 18f18e5) | REVB_CELLS |
+| die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.075 um; 39.76% with the node-store netlist (R28, e87ce72) | frozen |
+| band density, north / middle / south | middle at most 65% placed, 68% after the tree | 35.0 / 62.2 / 29.1% placed (R31, 8ba0a2b); middle 66.9% after the tree and repair in R28 (e87ce72) | frozen |
+| global route overflow | 0 | 0 after the tree and after repair (R31, 9f623e9) | REVB_GR |
+| setup after routing, func, ss | WNS and TNS 0 | +0.162 ns, TNS 0; met in every mode and corner (sign-off, R33, 18f18e5) | REVB_SETUP |
+| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.050 ns (R33, 18f18e5) | REVB_HOLD |
+| detailed route | no violations | 7 met4 spacing markers by sign-off, 37 by the router's checker afresh (R33, 18f18e5) | REVB_ROUTE |
+| max transition and load, data | 1.5 / 1.0 ns | 32 pins over 1.5 ns at ss (worst 1.601 ns), 31 over capacitance (R33, 18f18e5) | REVB_SLEW |
+| clock pins at tt | 150 ps | 0 of 3,281 over (R33, 18f18e5) | REVB_CLKSLEW |
+| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.769 / 3.620 ns, hclk 0.458 / 2.158 ns at ss (own check, R33, 18f18e5) | REVB_SKEW |
+| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.325 ns, hclk 0.352 ns at ss (R33, 18f18e5) | REVB_PORTSKEW |
+| hold buffers | under 6% / 8% | 0.25% of cell area (own check, R33, 18f18e5) | REVB_HOLDBUF |
+| static IR drop | 2% per rail | 0.105% vccd1, 0.116% vssd1 (R33, 18f18e5) | REVB_IR |
+| DRC, LVS, antennas | clean | 13 DRC (12 m4.2, 1 npc.2), LVS 170 of 170 items, 57 antenna nets (R33, 18f18e5) | REVB_DRC |
+| scan chains | 8, flush through every chain | 8 chains of 446, 446, 446, 445, 445, 445, 445 and 163 flops pass on the final netlist (R33, 18f18e5) | REVB_SCAN |
+| power at tt, workload | estimate | 72.40 mW, 51.33 mW of it in the SRAMs (R33, 18f18e5) | REVB_POWER |
 
 Rev A meets the function targets (pixel rate, latency, bench, coverage,
 mutants), the cell count, the outline, the band bars, global-route
-overflow, setup, hold, the hold-buffer share, LVS, IR drop and the scan
-chains. It misses the detailed route, transition, clock skew and insertion,
-DRC and antennas. Every rev B figure is open, since rev B has not yet been
-routed from a converged rev A database.
+overflow, setup, hold, clock-pin slew, port skew, the hold-buffer share,
+LVS, IR drop and the scan chains. It misses the detailed route, data
+transition and load, clock skew and insertion (own check), DRC and
+antennas. REVB_SUMMARY
 
 ## RTL freeze
 
