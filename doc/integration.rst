@@ -347,7 +347,7 @@ clock tree       own check: ``pix_clk`` skew 0.769 ns and insertion 3.620 ns at 
                  3.5 ns; the latest sinks are two line RAMs' clock pins
 SRAM pin slew    the SRAM address and mask pins are held to the SDC's limit; the plan's 31 ps is met
                  by no sky130hd cell (design review DR-03)
-rev B            REVB_OPEN
+rev B            not routed to the end yet (R33 rev B under way)
 ===============  =====================================================================================
 
 The GDS, LEF and views of R33 serve floorplanning, timing and integration

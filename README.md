@@ -27,7 +27,7 @@ row in `signoff/pending`: 32 slew and 31 capacitance pins (the phasor RAMs'
 read data pins, whose wires go round their macros), 57 antenna nets, 7
 router spacing markers and 13 DRC violations at the phasor RAMs' west pins
 (one `npc.2`). The own clock check reads pix_clk skew 0.769 ns and insertion
-3.620 ns at ss against 0.7 and 3.5 ns. REVB_STATUS
+3.620 ns at ss against 0.7 and 3.5 ns. Rev B's ECO on R33's final database was in its detailed route when this status was written; no rev B result is signed off, and its column below holds the figures of earlier trials.
 
 Met on the current design: the bench, coverage and mutants, the early
 sign-off and the floorplan, crossing, four-state and scan checks of CI
@@ -50,29 +50,29 @@ run (records in `runs/`) and the commit that made them.
 | bench against the model | bit for bit | 16 of 16 items pass (R33, 18f18e5) | same RTL |
 | coverage (lines, branches) | 90% | 99.9%, 99.0% (R33, 18f18e5) | same RTL |
 | mutants caught | 26 of 30, 14 of 20 control | 100% of both sets (R33, 18f18e5) | same RTL |
-| cells (HARMONICS = 1) | nearest 37,000 | 36,708 cells synthesized; 40,883 placed cells, 282,789 um2 in the final database (R33, 18f18e5) | REVB_CELLS |
+| cells (HARMONICS = 1) | nearest 37,000 | 36,708 cells synthesized; 40,883 placed cells, 282,789 um2 in the final database (R33, 18f18e5) | R22 trial: 200 cells added (f899ab6) |
 | die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.075 um; 39.76% with the node-store netlist (R28, e87ce72) | frozen |
 | band density, north / middle / south | middle at most 65% placed, 68% after the tree | 35.0 / 62.2 / 29.1% placed (R31, 8ba0a2b); middle 66.9% after the tree and repair in R28 (e87ce72) | frozen |
-| global route overflow | 0 | 0 after the tree and after repair (R31, 9f623e9) | REVB_GR |
-| setup after routing, func, ss | WNS and TNS 0 | +0.162 ns, TNS 0; met in every mode and corner (sign-off, R33, 18f18e5) | REVB_SETUP |
-| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.050 ns (R33, 18f18e5) | REVB_HOLD |
-| detailed route | no violations | 7 met4 spacing markers by sign-off, 37 by the router's checker afresh (R33, 18f18e5) | REVB_ROUTE |
-| max transition and load, data | 1.5 / 1.0 ns | 32 pins over 1.5 ns at ss (worst 1.601 ns), 31 over capacitance (R33, 18f18e5) | REVB_SLEW |
-| clock pins at tt | 150 ps | 0 of 3,281 over (R33, 18f18e5) | REVB_CLKSLEW |
-| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.769 / 3.620 ns, hclk 0.458 / 2.158 ns at ss (own check, R33, 18f18e5) | REVB_SKEW |
-| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.325 ns, hclk 0.352 ns at ss (R33, 18f18e5) | REVB_PORTSKEW |
-| hold buffers | under 6% / 8% | 0.25% of cell area (own check, R33, 18f18e5) | REVB_HOLDBUF |
-| static IR drop | 2% per rail | 0.105% vccd1, 0.116% vssd1 (R33, 18f18e5) | REVB_IR |
-| DRC, LVS, antennas | clean | 13 DRC (12 m4.2, 1 npc.2), LVS 170 of 170 items, 57 antenna nets (R33, 18f18e5) | REVB_DRC |
-| scan chains | 8, flush through every chain | 8 chains of 446, 446, 446, 445, 445, 445, 445 and 163 flops pass on the final netlist (R33, 18f18e5) | REVB_SCAN |
-| power at tt, workload | estimate | 72.40 mW, 51.33 mW of it in the SRAMs (R33, 18f18e5) | REVB_POWER |
+| global route overflow | 0 | 0 after the tree and after repair (R31, 9f623e9) | R22 trial: ECO route on R16 (f899ab6) |
+| setup after routing, func, ss | WNS and TNS 0 | +0.162 ns, TNS 0; met in every mode and corner (sign-off, R33, 18f18e5) | +0.054 ns after repair, before its route (R30 rev B, d2242cc); -6.684 ns routed (R22 trial, f899ab6) |
+| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.050 ns (R33, 18f18e5) | +0.043 ns after repair, before its route (R30 rev B, d2242cc) |
+| detailed route | no violations | 7 met4 spacing markers by sign-off, 37 by the router's checker afresh (R33, 18f18e5) | R32 rev B stopped at 1,034 markers after 20 rounds (67ae08a) |
+| max transition and load, data | 1.5 / 1.0 ns | 32 pins over 1.5 ns at ss (worst 1.601 ns), 31 over capacitance (R33, 18f18e5) | 1,461 pins over (R22 trial, f899ab6) |
+| clock pins at tt | 150 ps | 0 of 3,281 over (R33, 18f18e5) | frozen tree |
+| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.769 / 3.620 ns, hclk 0.458 / 2.158 ns at ss (own check, R33, 18f18e5) | frozen tree |
+| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.325 ns, hclk 0.352 ns at ss (R33, 18f18e5) | frozen tree |
+| hold buffers | under 6% / 8% | 0.25% of cell area (own check, R33, 18f18e5) | +0.043 ns after repair, before its route (R30 rev B, d2242cc)BUF |
+| static IR drop | 2% per rail | 0.105% vccd1, 0.116% vssd1 (R33, 18f18e5) | same grid (R22 trial, f899ab6) |
+| DRC, LVS, antennas | clean | 13 DRC (12 m4.2, 1 npc.2), LVS 170 of 170 items, 57 antenna nets (R33, 18f18e5) | 10,103, 397, 193 (R22 trial, f899ab6) |
+| scan chains | 8, flush through every chain | 8 chains of 446, 446, 446, 445, 445, 445, 445 and 163 flops pass on the final netlist (R33, 18f18e5) | no flop added (R22 trial) |
+| power at tt, workload | estimate | 72.40 mW, 51.33 mW of it in the SRAMs (R33, 18f18e5) | not run |
 
 Rev A meets the function targets (pixel rate, latency, bench, coverage,
 mutants), the cell count, the outline, the band bars, global-route
 overflow, setup, hold, clock-pin slew, port skew, the hold-buffer share,
 LVS, IR drop and the scan chains. It misses the detailed route, data
 transition and load, clock skew and insertion (own check), DRC and
-antennas. REVB_SUMMARY
+antennas. Every rev B figure is open, since rev B has not been routed to the end from a converged rev A database.
 
 ## RTL freeze
 
@@ -110,7 +110,7 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make pin-access-probe` | the router's access to the turned phasor RAMs' met4 pins on a cut-down copy of `route_global.odb`: route, patch (`flow/pin_patch.tcl`) as the ECO stage does, and the router's checker afresh; prints the marker counts (about two minutes) |
 | `make drc-bins`, `make crossing-slack`, `make sram-pin-slew` | reports, not checks: the router's markers by type, layer and 100 um square, the worst setup slack of the paths across a macro row (`CROSSING_STAGE=cts` at global route, `final` on extracted parasitics), and the transition at the SRAM address and mask pins on the final database at ss (DR-03) |
 | `ROUTE_ALLOW_OVERFLOW=1` | lets routing go on to detailed routing with global-route overflow or a setup miss; R16, R17 and the fallback route of R23 used it |
-| `ROUTE_ITERATIONS=N`, `ECO_ROUTE_ITERATIONS=N`, `REVB_ROUTE_ITERATIONS=N` | bound the detailed-route rounds of routing (default 24), of each ECO pass (16) and of rev B's ECO (16) |
+| `ROUTE_ITERATIONS=N`, `ECO_ROUTE_ITERATIONS=N`, `R32 rev B stopped at 1,034 markers after 20 rounds (67ae08a)_ITERATIONS=N` | bound the detailed-route rounds of routing (default 24), of each ECO pass (16) and of rev B's ECO (16) |
 | `ECO_REPAIR_ROUNDS=N`, `ECO_MOVE_LIMIT=UM` | each ECO pass repairs and legalizes in up to N rounds (default 3), ending early when legalization moved no free cell farther than UM (default 20); moved cells' nets are estimated again before the next round |
 | `ECO_TOUCHUP_ROUNDS=N`, `ECO_TOUCHUP_ITERATIONS=N` | after the ECO route, up to N passes (default 2) of pin edge patches each followed by a short detailed route of N rounds (default 8); the last pass only patches |
 
