@@ -164,3 +164,22 @@ Reading R33
   clock buffers that the tree's balance placed 170 to 530 um from the pin
   or from their upstream buffer; the earliest are south-band flops of
   ``u_line_b_b0``.
+
+Rev B's route and the macros
+----------------------------
+
+R33's rev B ECO (f380e64, without margins) resized 269 cells, added 133 and
+took the wires off 925 nets. Its detailed route went from 9,970 markers to
+834 in 16 rounds (648 shorts, 513 of them naming a macro and 116 a supply
+net; 114 metal spacing, 64 NS Metal). The global route guides that it
+wrote (``eco_global.odb``) run some rerouted nets straight through the
+macros: ``net3725`` has a met2 guide from y 0 to 483 um at x 649 to 656 um,
+across ``u_line_b_b0``, and met1 guides along the die's south edge below the
+core; ``net3744`` has a met1 guide at y 766 to 773 um across the raw RAM. The
+same incremental global route on R33's final database in a session of its
+own (``global_route -start_incremental``, that one net's wire removed,
+``-end_incremental``) gave ``net3725`` guides that go round the smoothed RAM
+through the middle band, as it did on the second ECO pass's database. So the
+final database is not the cause; something in rev B's session between the
+two calls is, and it was not found in this session. The rev A ECO passes,
+which run the same calls, route clean of such shorts.
