@@ -262,9 +262,11 @@ max transition, clock nets   0.5 ns   0.5 ns
 hold buffers, of cell area   < 6%     < 8%
 ===========================  =======  =======
 
-Every other target, including the port budgets, is the same for both. At the
-time of writing rev B's routed database has not been built, so none of its
-views exists yet.
+Every other target, including the port budgets, is the same for both. R33's
+rev B views built from its routed database, and their check passed as rev
+A's did. Its Liberty views give ``pix_clk`` 2.710 / 3.484 ns and ``hclk``
+1.582 / 2.040 ns at ss, within 7 ps of rev A's. Rev B's layout is not fit for
+use: its route did not converge (see Open misses).
 
 Building the views
 ------------------
@@ -347,7 +349,9 @@ clock tree       own check: ``pix_clk`` skew 0.769 ns and insertion 3.620 ns at 
                  3.5 ns; the latest sinks are two line RAMs' clock pins
 SRAM pin slew    the SRAM address and mask pins are held to the SDC's limit; the plan's 31 ps is met
                  by no sky130hd cell (design review DR-03)
-rev B            not routed to the end yet (R33 rev B under way)
+rev B            R33 rev B: setup +0.173 ns, hold +0.056 ns at 60 ps; its route did not converge
+                 (804 router violations, wires through the macros), so routing, DRC, LVS, antennas
+                 and 450 slew pins over 1.0 ns are open
 ===============  =====================================================================================
 
 The GDS, LEF and views of R33 serve floorplanning, timing and integration

@@ -183,3 +183,37 @@ through the middle band, as it did on the second ECO pass's database. So the
 final database is not the cause; something in rev B's session between the
 two calls is, and it was not found in this session. The rev A ECO passes,
 which run the same calls, route clean of such shorts.
+
+R33 rev B results
+-----------------
+
+Rev B's finishing stopped on the first try (ORD-0007: ``flow/finish.tcl``
+now reads ``eco2.odb``); c7e9d81 copies rev B's ``eco.odb`` to that name,
+and ``make signoff-revb NUM_THREADS=12 ROUTE_ITERATIONS=24
+ECO_ROUTE_ITERATIONS=16 REVB_ROUTE_ITERATIONS=16 SIGNOFF_FLAGS=--record``
+ran finishing, the own checks and sign-off in the same clone.
+
+- ECO, extracted: setup +0.173 ns at ss, hold +0.257 ns at ss and +0.056 ns
+  at ff with 60 ps uncertainty, 450 slew and 32 capacitance violators
+  against the 1.0 ns rule. Finishing: 861 router markers afresh.
+- Own checks (``check_eco``): 133 cells added, 269 resized, none removed,
+  176 moved (0.43% of rev A's), no flop added, 69 hold buffers (0.25% of
+  285,611 um2), macros and grid as rev A; every broken copy failed as it
+  must. ``check_clocks``: pix_clk 0.774 / 3.626 ns, hclk 0.459 / 2.167 ns at
+  ss (fails as rev A's does).
+- Sign-off: SIGNOFF FAIL, 22 groups passed (equiv, frozen, bench, gatesim,
+  ir, power, macros, grid, crossings among them). Slack and clocks fail only
+  on their R22 pending rows, removed here. Open: routing 804 (688 shorts),
+  DRC 599, LVS 168 of 171 (wires into the macros' inner met1, one short),
+  antenna 93, electrical 450 slew and 32 capacitance pins.
+- ``make handoff`` built rev B's views in a few minutes at three threads;
+  the check passed and both broken copies failed as they must.
+
+Release bars
+------------
+
+``signoff run signoff/flc.toml --release`` on R33's rev A (clone files of
+f380e64, pending list of 18f18e5): SIGNOFF FAIL, 24 groups passed; routing,
+antenna, DRC and electrical fail, and clocks fails on its stale pending row.
+The release bars were not run on rev B: its normal sign-off already fails
+on routing, DRC and LVS. Release 1.0 is not declared.

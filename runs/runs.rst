@@ -305,6 +305,15 @@ each run follows the table.
      - n/a (R31's route)
      - first pass 6,391 to 106 in 16 rounds, second pass 149 in its last report; 37 by the checker afresh; sign-off 7 router violations, 12 ``m4.2``, 1 ``npc.2``, LVS 170 of 170
      - 282,789 um2 of cells; 32 slew, 31 capacitance pins and 57 antenna nets at sign-off; clock pins 0 over; own check pix_clk 0.769 / 3.620 ns
+   * - R33 rev B timing ECO on R33's final database (record R32-R33)
+     - f380e64, finishing c7e9d81
+     - ECO, finishing, own checks, whole sign-off of rev B (SIGNOFF FAIL, 22 groups passed), views
+     - +0.173 extracted (func, ss)
+     - 0.000
+     - +0.056 (ff, 60 ps uncertainty)
+     - n/a
+     - ECO route 9,970 to 834 in 16 rounds (648 shorts, most into the macros); sign-off 804 router violations, 599 DRC, LVS 168 of 171
+     - 133 cells added, 269 resized, 176 moved (0.43%); 450 slew, 32 capacitance pins, 93 antenna nets
    * - R32 and R33 trials (record R32-R33)
      - 4fb0e6c, bf5e65a
      - second ECO pass on R32's ECO database (stopped in its route); antenna repair after a full global route on R31's ECO database (crashed); rev B with 20% repair margins on R32's final database (8 rounds)
