@@ -181,7 +181,7 @@ own (``global_route -start_incremental``, that one net's wire removed,
 ``-end_incremental``) gave ``net3725`` guides that go round the smoothed RAM
 through the middle band, as it did on the second ECO pass's database. So the
 final database is not the cause; something in rev B's session between the
-two calls is, and it was not found in this session. The rev A ECO passes,
+two calls is, and it was not found. The rev A ECO passes,
 which run the same calls, route clean of such shorts.
 
 R33 rev B results

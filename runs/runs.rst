@@ -316,7 +316,7 @@ each run follows the table.
      - 133 cells added, 269 resized, 176 moved (0.43%); 450 slew, 32 capacitance pins, 93 antenna nets
    * - R32 and R33 trials (record R32-R33)
      - 4fb0e6c, bf5e65a
-     - second ECO pass on R32's ECO database (stopped in its route); antenna repair after a full global route on R31's ECO database (crashed); rev B with 20% repair margins on R32's final database (8 rounds)
+     - second ECO pass on R32's ECO database (stopped in its route); antenna repair after a full global route on R31's ECO database (crashed); rev B with 20% repair margins on R32's final database (8 rounds); rev B at c594fbc on R31's final database (stopped at its third route round, 3,437 markers, to free the cores)
      - +0.216 after the second pass's repair on estimates
      - n/a
      - n/a
@@ -367,4 +367,4 @@ each run follows the table.
      - n/a
      - n/a
      - n/a
-     - all passed; 648 s at d006d60, 662 s at 3434d8c, 655 s at ed5cc26, 800 s at 1725b20 (beside a sign-off run), 618 s at 4900229, about 14 minutes at c23faf9 (beside a routing run); about 23, 24, 16 and 18 minutes at 38adf8b, 8c92ba7, 051a364 and 808b504 (beside routing runs); 24 min 21 s at d4663ce on three cores beside R30's route, 20 min 28 s at 0973129 beside rev B's ECO route, 21 min 3 s at 8cd8514 on three cores beside R31's route, 21 min 29 s at c6a4f98 beside rev B's ECO; 475930f failed the early exceptions check (four shift-mode exceptions matched no path), mended in dcf77c6
+     - all passed; 648 s at d006d60, 662 s at 3434d8c, 655 s at ed5cc26, 800 s at 1725b20 (beside a sign-off run), 618 s at 4900229, about 14 minutes at c23faf9 (beside a routing run); about 23, 24, 16 and 18 minutes at 38adf8b, 8c92ba7, 051a364 and 808b504 (beside routing runs); 24 min 21 s at d4663ce on three cores beside R30's route, 20 min 28 s at 0973129 beside rev B's ECO route, 21 min 3 s at 8cd8514 on three cores beside R31's route, 21 min 29 s at c6a4f98 beside rev B's ECO; 35 min 17 s at 18f18e5 on one core, 20 min 3 s at f380e64 and 22 min 5 s at 3e06546 on four cores, 19 min 22 s at 97430f7 on fourteen cores; 475930f failed the early exceptions check (four shift-mode exceptions matched no path), mended in dcf77c6
