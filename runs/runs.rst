@@ -316,7 +316,7 @@ each run follows the table.
      - 133 cells added, 269 resized, 176 moved (0.43%); 450 slew, 32 capacitance pins, 93 antenna nets
    * - R32 and R33 trials (record R32-R33)
      - 4fb0e6c, bf5e65a
-     - second ECO pass on R32's ECO database (stopped in its route); antenna repair after a full global route on R31's ECO database (crashed); rev B with 20% repair margins on R32's final database (8 rounds); rev B at c594fbc on R31's final database (stopped at its third route round, 3,437 markers, to free the cores)
+     - second ECO pass on R32's ECO database (stopped in its route); antenna repair after a full global route on R31's ECO database (crashed); rev B with 20% repair margins on R32's final database (8 rounds); rev B at c594fbc on R31's final database (stopped after its third route round, 3,840 markers, to free the cores)
      - +0.216 after the second pass's repair on estimates
      - n/a
      - n/a
