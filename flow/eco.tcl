@@ -219,6 +219,17 @@ if {!$resume} {
   set sinks_moved [move_far_sinks_to_near_leaf 300 150]
   puts "ECO far clock loads: [dict size $free_cells] dummy loads moved beside their driver ([join [dict keys $free_cells] {, }]), $sinks_moved flops moved to a nearer leaf of their root"
 
+  # SRAM OUTPUTS OVER THEIR LIMIT BY THE SPEF
+  # Buffered at the pin ahead of the repair, which would otherwise put its
+  # own buffer on the net where its estimate says (flow/split_loads.tcl).
+  set macro_nets [lindex [split_loads_macro_driven [split_loads_report_nets $build/${stage}_electrical_routed.rpt]] 0]
+  set macro_buffers [buffer_macro_outputs $macro_nets sky130_fd_sc_hd__buf_4 ${stage}_macro_out]
+  foreach name $::macro_outputs_moved { dict set free_cells $name 1 }
+  puts "ECO SRAM outputs over a limit by the SPEF: [llength $macro_nets] nets, $macro_buffers buffers added or moved to the pin"
+
+  # The limit that the SDC sets on data nets (flow/flc_func.sdc)
+  set slew_limit 1.5
+
   set rounds [expr {[info exists ::env(ECO_REPAIR_ROUNDS)] ? $::env(ECO_REPAIR_ROUNDS) : 3}]
   set move_limit [expr {[info exists ::env(ECO_MOVE_LIMIT)] ? $::env(ECO_MOVE_LIMIT) : 20}]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -235,9 +246,35 @@ if {!$resume} {
     # their far loads get a buffer of their own (flow/split_loads.tcl)
     lassign [split_loads_macro_driven [split_loads_report_nets $build/${stage}_electrical_upsized_round_$round.rpt]] macro_nets split_nets
     set macro_buffers [buffer_macro_outputs $macro_nets sky130_fd_sc_hd__buf_4 ${stage}_macro_out]
+    foreach name $::macro_outputs_moved { dict set free_cells $name 1 }
     set split_buffers [split_far_loads $split_nets sky130_fd_sc_hd__buf_8 ${stage}_split 150 150]
     puts "ECO round $round: $macro_buffers buffers at macro outputs, $split_buffers buffers for far loads on [llength $split_nets] other nets over a limit"
     report_figures "split round $round"
+
+    # NETS OF THIS PASS NEAR THE SLEW LIMIT
+    # Nets that this pass made or changed are timed on estimates, and the
+    # estimates of long nets read low: after R33's second pass, whose repair
+    # had left every estimate at or under 1.2 ns (its 20% margin), 32 pins
+    # routed at 1.51 to 1.60 ns, on nets of its own repair buffers (net5131,
+    # a scan-enable branch from wire5132 at the east edge along 950 um of the
+    # band's south rows, and net4890 from wire4891 to a group of loads 900 um
+    # west). So the far loads of each such net whose estimate exceeds two
+    # thirds of the limit get a buffer of their own, as above. Nets that keep
+    # their pins keep their extracted figures and are left out.
+    set_max_transition [expr {$slew_limit * 2.0 / 3.0}] [current_design]
+    set tight_report $build/${stage}_electrical_tight_round_$round.rpt
+    report_check_types -max_slew -violators > $tight_report
+    set_max_transition $slew_limit [current_design]
+    set tight_nets [list]
+    foreach net [split_loads_report_nets $tight_report] {
+      set name [$net getName]
+      if {[dict exists $old_pins $name] && [dict get $old_pins $name] eq [net_pins $net]} continue
+      if {[$net isDoNotTouch]} continue
+      lappend tight_nets $net
+    }
+    set tight_buffers [split_far_loads $tight_nets sky130_fd_sc_hd__buf_8 ${stage}_split 150 150]
+    puts "ECO round $round: $tight_buffers buffers for far loads on [llength $tight_nets] nets of this pass over two thirds of the slew limit"
+    report_figures "near-limit split round $round"
 
     # R30's ECO repaired to +0.053 ns at ss on estimates and routed to
     # -0.206 ns, so the margin takes most of that loss.

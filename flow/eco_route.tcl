@@ -43,6 +43,145 @@ proc route_with_retries {label tag route_args} {
   }
 }
 
+# ANTENNA DIODES AFTER THE ECO ROUTE
+# repair_antennas crashes on the ECO's database (signal 11 in
+# GlobalRouter::mergeSegments, R31 and R33), so the ECO routed its changed
+# nets without antenna repair, and R33's sign-off read 57 nets over a ratio,
+# 50 of them at standard-cell inputs (ratios 401 to 2,840 against 400). A
+# diode_2 joined to the gate's net beside the gate raises the allowed ratio
+# to about 2,770 (the technology LEF's diffusion table at its 0.43 um2), so
+# each standard-cell input that check_antennas lists gets one, placed beside
+# its cell. The net loses its wire and is routed again with the diode, and
+# the check runs again, for up to ECO_ANTENNA_ROUNDS rounds (default 2).
+# Macro inputs are left out: their pins stand in the blocked gaps, where no
+# row is near.
+
+# The standard-cell input pins over a ratio in a check_antennas report, as a
+# list of {net instance terminal}
+proc antenna_violating_pins {report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set pins [list]
+  set seen [dict create]
+  set net ""
+  set pin ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net]} { set pin ""; continue }
+    if {[regexp {^\s+Pin:\s+(\S+) \((\S+)\)} $line -> pin master]} { continue }
+    if {[string match "*(VIOLATED)*" $line] && $pin ne "" && ![dict exists $seen $pin]} {
+      dict set seen $pin 1
+      set slash [string last / $pin]
+      lappend pins [list $net [string range $pin 0 [expr {$slash - 1}]] [string range $pin [expr {$slash + 1}] end]]
+    }
+  }
+  return $pins
+}
+
+proc antenna_find_inst {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+  return $inst
+}
+
+# One round: diodes beside the listed pins, legalised with every other cell
+# locked, the nets' wires removed, an incremental global route and a short
+# detailed route. Returns the number of diodes added.
+proc add_antenna_diodes {label tag round pins} {
+  global build
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set diode [$db findMaster sky130_fd_sc_hd__diode_2]
+  if {$diode eq "NULL"} { error "[string tolower $label]: no diode_2 master" }
+  global_route -start_incremental -allow_congestion
+  remove_fillers
+  set nets [dict create]
+  set added [list]
+  set skipped 0
+  foreach entry $pins {
+    lassign $entry net_name inst_name term
+    set inst [antenna_find_inst $block $inst_name]
+    if {$inst eq "NULL"} { error "[string tolower $label]: antenna report names $inst_name/$term, which is not in the design" }
+    if {[[$inst getMaster] isBlock]} { incr skipped; continue }
+    set iterm [$inst findITerm $term]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "[string tolower $label]: no net on $inst_name/$term" }
+    set net [$iterm getNet]
+    set name ${tag}_antenna_[incr ::antenna_diode_count]
+    set cell [odb::dbInst_create $block $diode $name]
+    lassign [$inst getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm DIODE] connect $net
+    lappend added $cell
+    dict set nets [$net getName] $net
+  }
+  puts "$label antenna round $round: [llength $added] diodes beside standard-cell inputs on [dict size $nets] nets, $skipped macro pins left"
+  if {![llength $added]} {
+    global_route -end_incremental -allow_congestion
+    return 0
+  }
+  set locked [list]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement -max_displacement [list $::legal_reach $::legal_reach]
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set farthest 0.0
+  foreach cell $added {
+    set net [[$cell findITerm DIODE] getNet]
+    set far 0.0
+    lassign [$cell getLocation] x y
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $cell || ![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] ix iy
+      set far [expr {max($far, (abs($x - $ix) + abs($y - $iy)) / double($dbu))}]
+    }
+    set farthest [expr {max($farthest, $far)}]
+  }
+  filler_placement {
+    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+    sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+  }
+  global_connect
+  check_placement
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -allow_congestion
+  puts [format "%s antenna round %d: diodes legalised, the farthest %.1f um from a cell on its net" $label $round $farthest]
+  set iterations [expr {[info exists ::env(ECO_TOUCHUP_ITERATIONS)] ? $::env(ECO_TOUCHUP_ITERATIONS) : 8}]
+  route_with_retries $label ${tag}_antenna$round [list -output_drc $build/${tag}_antenna${round}_drc.rpt -droute_end_iter $iterations -verbose 1]
+  return [llength $added]
+}
+
+# Checks and diodes in rounds; returns the last route's report, or the one
+# given if no round routed
+proc repair_antenna_pins {label tag drc_report} {
+  global build
+  set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 2}]
+  if {![info exists ::antenna_diode_count]} { set ::antenna_diode_count 0 }
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set report $build/${tag}_antenna${round}_check.rpt
+    check_antennas -report_file $report
+    set pins [antenna_violating_pins $report]
+    puts "$label antenna round $round: [llength $pins] gate pins over a ratio"
+    if {![llength $pins]} break
+    if {[add_antenna_diodes $label $tag $round $pins]} {
+      set drc_report $build/${tag}_antenna${round}_drc.rpt
+    }
+    step_done "antenna round $round"
+  }
+  return $drc_report
+}
+
 # The router's "NS Metal" markers at the turned phasor RAMs' met4 pins are
 # mended by patches on the routed wires (flow/pin_patch.tcl says why). In
 # R29's ECO the route gave the rerouted pin nets the same edge access again
@@ -61,6 +200,7 @@ proc eco_route_and_patch {label tag drc_report route_args} {
   set ::pin_patch_previous [dict create]
   route_with_retries $label ${tag}_route $route_args
   step_done detailed_route
+  set drc_report [repair_antenna_pins $label $tag $drc_report]
 
   set touchups [expr {[info exists ::env(ECO_TOUCHUP_ROUNDS)] ? $::env(ECO_TOUCHUP_ROUNDS) : 2}]
   set touchup_iterations [expr {[info exists ::env(ECO_TOUCHUP_ITERATIONS)] ? $::env(ECO_TOUCHUP_ITERATIONS) : 8}]

@@ -185,16 +185,31 @@ proc place_far_dummy_loads {far_um} {
 # stand near the macro still came to 43.3 fF at tt in R31 (the smoothed RAM's
 # dout0 pins), so splitting far loads does not help there. Each such net gets
 # a buffer of MASTER at the macro pin, which takes every load; the pin then
-# drives the buffer's input and a short wire. Returns the buffers added.
+# drives the buffer's input and a short wire. Returns the buffers added or
+# moved.
+# In R33 the second pass's repair_design had already put a clkbuf_2 on most
+# of these nets (wire5182 on the smoothed RAM's dout0[13]), and legalisation
+# had moved it up to 263 um from the pin, to the corner below the macro: 71 fF
+# at the pin. So a net whose one load (antenna diodes aside) is a buffer keeps
+# that buffer, which moves to the pin; the net's diodes, which guard that
+# buffer's input, move with it. The net
+# is then set dont_touch, so that later repair rounds leave the pin's buffer
+# as it stands. The cells moved are listed in ::macro_outputs_moved, for the
+# caller to free for legalisation. The phasor RAMs' read data pins stand in
+# the blocked west gap, whose nearest rows are the pin windows, up to 150 um
+# along the gap; legalisation takes the buffer to the nearest free site.
 proc buffer_macro_outputs {nets master_name prefix} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} { error "buffer_macro_outputs: no master $master_name" }
   set core [$block getCoreArea]
   if {![info exists ::split_loads_count]} { set ::split_loads_count 0 }
+  set ::macro_outputs_moved [list]
   set added 0
+  set moved 0
   set touched [list]
   foreach net $nets {
+    if {[$net isDoNotTouch]} continue
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} { set driver $iterm }
@@ -203,29 +218,55 @@ proc buffer_macro_outputs {nets master_name prefix} {
     lassign [split_loads_pin_xy $driver] x y
     set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    incr ::split_loads_count
-    set name ${prefix}_$::split_loads_count
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block ${name}_net]
+    set loads [list]
+    set diodes [list]
     foreach iterm [$net getITerms] {
       if {$iterm eq $driver} continue
-      $iterm disconnect
-      $iterm connect $branch
+      if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+        lappend diodes [$iterm getInst]
+      } else {
+        lappend loads $iterm
+      }
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    lappend touched $net $branch
-    incr added
+    if {[llength $loads] == 1 && [regexp {__(clkbuf|buf)_\d+$} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      foreach inst [concat [list [[lindex $loads 0] getInst]] $diodes] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend ::macro_outputs_moved [$inst getName]
+        foreach iterm [$inst getITerms] {
+          set other [$iterm getNet]
+          if {$other ne "NULL" && [$other getSigType] ni {POWER GROUND}} { lappend touched $other }
+        }
+      }
+      incr moved
+    } else {
+      incr ::split_loads_count
+      set name ${prefix}_$::split_loads_count
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block ${name}_net]
+      foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      # the diodes stay beside the gates that they guard, on the branch
+      lappend touched $net $branch
+      incr added
+    }
+    $net setDoNotTouch 1
   }
-  foreach net $touched {
+  foreach net [lsort -unique $touched] {
     set sta_net [get_nets -quiet [$net getName]]
     if {[llength $sta_net] != 1} { error "buffer_macro_outputs: net [$net getName] not found in the timing graph" }
     est::estimate_parasitic_net $sta_net
   }
   sta::delays_invalid
-  return $added
+  puts "buffer_macro_outputs: $added buffers added, $moved moved to their pin, [llength $::macro_outputs_moved] cells freed"
+  return [expr {$added + $moved}]
 }
 
 # The nets of a violators report that a macro output drives, and the others
