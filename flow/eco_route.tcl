@@ -97,6 +97,7 @@ proc add_antenna_diodes {label tag round pins} {
   remove_fillers
   set nets [dict create]
   set added [list]
+  set guarded [dict create]
   set skipped 0
   foreach entry $pins {
     lassign $entry net_name inst_name term
@@ -113,6 +114,7 @@ proc add_antenna_diodes {label tag round pins} {
     $cell setPlacementStatus PLACED
     [$cell findITerm DIODE] connect $net
     lappend added $cell
+    dict set guarded $cell $inst
     dict set nets [$net getName] $net
   }
   puts "$label antenna round $round: [llength $added] diodes beside standard-cell inputs on [dict size $nets] nets, $skipped macro pins left"
@@ -134,15 +136,9 @@ proc add_antenna_diodes {label tag round pins} {
   set dbu [[$block getTech] getDbUnitsPerMicron]
   set farthest 0.0
   foreach cell $added {
-    set net [[$cell findITerm DIODE] getNet]
-    set far 0.0
     lassign [$cell getLocation] x y
-    foreach iterm [$net getITerms] {
-      if {[$iterm getInst] eq $cell || ![$iterm isInputSignal]} continue
-      lassign [[$iterm getInst] getLocation] ix iy
-      set far [expr {max($far, (abs($x - $ix) + abs($y - $iy)) / double($dbu))}]
-    }
-    set farthest [expr {max($farthest, $far)}]
+    lassign [[dict get $guarded $cell] getLocation] ix iy
+    set farthest [expr {max($farthest, (abs($x - $ix) + abs($y - $iy)) / double($dbu))}]
   }
   filler_placement {
     sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
@@ -156,7 +152,7 @@ proc add_antenna_diodes {label tag round pins} {
     if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
   }
   global_route -end_incremental -allow_congestion
-  puts [format "%s antenna round %d: diodes legalised, the farthest %.1f um from a cell on its net" $label $round $farthest]
+  puts [format "%s antenna round %d: diodes legalised, the farthest %.1f um from the cell that it guards" $label $round $farthest]
   set iterations [expr {[info exists ::env(ECO_TOUCHUP_ITERATIONS)] ? $::env(ECO_TOUCHUP_ITERATIONS) : 8}]
   route_with_retries $label ${tag}_antenna$round [list -output_drc $build/${tag}_antenna${round}_drc.rpt -droute_end_iter $iterations -verbose 1]
   return [llength $added]

@@ -230,8 +230,9 @@ proc buffer_macro_outputs {nets master_name prefix} {
     }
     if {[llength $loads] == 1 && [regexp {__(clkbuf|buf)_\d+$} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       foreach inst [concat [list [[lindex $loads 0] getInst]] $diodes] {
-        $inst setLocation $x $y
+        # the route stage's diodes stand FIRM, which forbids a move
         $inst setPlacementStatus PLACED
+        $inst setLocation $x $y
         lappend ::macro_outputs_moved [$inst getName]
         foreach iterm [$inst getITerms] {
           set other [$iterm getNet]
