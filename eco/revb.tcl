@@ -120,10 +120,9 @@ if {!$resume} {
   remove_fillers
 
   # Changed nets are estimated from placement and the others keep rev A's
-  # SPEF, as in the rev A ECO round
+  # SPEF, as in the rev A ECO round. The global route comes after the
+  # repair, for the whole design (GLOBAL ROUTE below says why).
   est::set_parasitics_src placement
-  global_route -start_incremental -congestion_iterations 5 -allow_congestion
-  step_done start_incremental
 
   # The SRAM pin drivers are freed for the repair, as in routing, because
   # under the 1.0 ns limit repair_design must buffer the nets into them
@@ -187,6 +186,19 @@ if {!$resume} {
   }
   set removed [expr {[dict size $old_masters] - ([llength [$block getInsts]] - $added)}]
   puts "REVB $added cells added, $resized resized, $removed removed, [llength $locked] locked"
+  # The gap blockages only steer the placer, and rev A's ECO lifts them for
+  # its legalisation. Kept, they sent R33's rev B split buffer revb_split_21
+  # from its loads at (608, 490) um to the phasor RAM's west pin window at
+  # (31, 409) um. The strip across the core above slot A stays.
+  set core [$block getCoreArea]
+  set lifted 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= [$core xMin] && [$box xMax] >= [$core xMax]} continue
+    odb::dbBlockage_destroy $blockage
+    incr lifted
+  }
+  puts "REVB $lifted placement blockages lifted, [llength [$block getBlockages]] kept"
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement -max_displacement {600 600}
   foreach inst $locked {
@@ -209,9 +221,22 @@ if {!$resume} {
   }
   puts "REVB wires removed from $changed changed nets"
 
-  global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+  # GLOBAL ROUTE
+  # R33's rev B routed its changed nets by an incremental global route (five
+  # congestion rounds at its start and end, as rev A's ECO does), and 27 of
+  # them got guides deep inside a macro (net72, the pixel start-of-frame
+  # input, from (42, 632) to (1000, 662) um by way of met1 across the raw RAM
+  # at y 814 um). Its detailed route then held 688 shorts, most into the
+  # macros. Probes on R33's rev A database with rev B's repair: the same
+  # incremental route left 18 such nets; 100 rounds at start and end, 3 of
+  # them beyond rev A's own 2 at the macros' edges; a full global route of
+  # 50 rounds after the repair, none beyond those 2 (record R34). So rev B
+  # routes globally in full, with the route stage's 100 rounds. Nets that
+  # kept their wires keep them; the detailed route takes the new guides for
+  # the rest.
+  global_route -congestion_iterations 100 -allow_congestion \
     -congestion_report_file $build/revb_congestion.rpt
-  step_done end_incremental
+  step_done global_route
 
   # FILL
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
