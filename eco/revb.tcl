@@ -186,19 +186,6 @@ if {!$resume} {
   }
   set removed [expr {[dict size $old_masters] - ([llength [$block getInsts]] - $added)}]
   puts "REVB $added cells added, $resized resized, $removed removed, [llength $locked] locked"
-  # The gap blockages only steer the placer, and rev A's ECO lifts them for
-  # its legalisation. Kept, they sent R33's rev B split buffer revb_split_21
-  # from its loads at (608, 490) um to the phasor RAM's west pin window at
-  # (31, 409) um. The strip across the core above slot A stays.
-  set core [$block getCoreArea]
-  set lifted 0
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box xMin] <= [$core xMin] && [$box xMax] >= [$core xMax]} continue
-    odb::dbBlockage_destroy $blockage
-    incr lifted
-  }
-  puts "REVB $lifted placement blockages lifted, [llength [$block getBlockages]] kept"
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement -max_displacement {600 600}
   foreach inst $locked {
