@@ -112,7 +112,13 @@ proc add_antenna_diodes {label tag round pins} {
     lassign [$inst getLocation] x y
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
+    # an SRAM read data net is dont_touch (flow/split_loads.tcl), which
+    # forbids a new connection (ODB-0373 in R34's first pass); its hold is
+    # for the repair, and it comes back after the diode joins
+    set held [$net isDoNotTouch]
+    if {$held} { $net setDoNotTouch 0 }
     [$cell findITerm DIODE] connect $net
+    if {$held} { $net setDoNotTouch 1 }
     lappend added $cell
     dict set guarded $cell $inst
     dict set nets [$net getName] $net
