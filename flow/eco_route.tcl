@@ -4,6 +4,48 @@
 
 if {![llength [info procs patch_thin_pin_overlaps]]} { source flow/pin_patch.tcl }
 
+# GUIDES INSIDE THE MACROS
+# A global route guide that lies well inside a macro on met1 to met3 (which
+# the SRAMs obstruct) leads the detailed router into shorts: R33's rev B held
+# 688, most of them there. Nets whose guides reach more than 14 um (two
+# route cells) inside a macro are counted and the first few named. Rev A's
+# ECO databases of R33 had 2 such nets, both at a macro's edge, and R33's
+# rev B 27. A report, not a check.
+proc report_guide_crossings {label {inset_um 14}} {
+  set block [ord::get_db_block]
+  set inset [expr {round($inset_um * [[$block getTech] getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set b [$inst getBBox]
+    lappend boxes [list [$inst getName] [expr {[$b xMin] + $inset}] [expr {[$b yMin] + $inset}] \
+      [expr {[$b xMax] - $inset}] [expr {[$b yMax] - $inset}]]
+  }
+  set crossing 0
+  set named {}
+  foreach net [$block getNets] {
+    set hit ""
+    foreach guide [$net getGuides] {
+      set layer [[$guide getLayer] getName]
+      if {$layer ni {met1 met2 met3}} continue
+      set b [$guide getBox]
+      foreach macro $boxes {
+        lassign $macro name x0 y0 x1 y1
+        if {[$b xMin] < $x1 && [$b xMax] > $x0 && [$b yMin] < $y1 && [$b yMax] > $y0} {
+          set hit "$name on $layer"
+          break
+        }
+      }
+      if {$hit ne ""} break
+    }
+    if {$hit eq ""} continue
+    incr crossing
+    if {[llength $named] < 5} { lappend named "[$net getName] ($hit)" }
+  }
+  puts "$label $crossing nets with a global route guide more than $inset_um um inside a macro on met1 to met3[expr {$crossing ? ": [join $named {, }]" : ""}]"
+  return $crossing
+}
+
 # On the routed database the router can stop with DRT-1231, a pin with no
 # access point, on a cell that the repair did not touch (run R16, a reset pin
 # beside new cells). The wires of every net on that cell are then removed and
@@ -200,6 +242,7 @@ proc eco_route_and_patch {label tag drc_report route_args} {
   set block [ord::get_db_block]
   # the session's first detailed route: its report holds its own markers only
   set ::pin_patch_previous [dict create]
+  report_guide_crossings $label
   route_with_retries $label ${tag}_route $route_args
   step_done detailed_route
   set drc_report [repair_antenna_pins $label $tag $drc_report]
