@@ -586,7 +586,17 @@ outer side to one width inside the pin, one width tall, with the wires that
 a patch comes too near removed ahead of its detailed route and routed again.
 The gaps are placement blockages except for windows beside each group of side
 pins, which hold the pin drivers, and once those are placed the windows are
-blocked around them. The worst cut through a macro
+blocked around them. The phasor RAMs' read data pins get soft windows: rows
+under a soft blockage, which global placement leaves empty and the repair's
+buffers may take, so that each read data pin can drive a buffer beside it.
+Without them the nearest rows lay up to 150 um along the gap from a pin,
+and 31 pins were signed off over their 27.56 fF limit in R33 (up to 71 fF);
+the ECO of R34, with a buffer moved to each such pin's nearest free site,
+still estimated 22 over it. With the soft windows (judged at placement and
+at global route on the placement, record R34) the gaps hold 33,826 um2 of
+rows against 18,747, global placement put no cell in the windows, and
+global route kept zero overflow and the same worst gap cut (46.3%). The
+worst cut through a macro
 row may use at most 70% of the gaps' vertical tracks at global route.
 
 Global route counts tracks per layer, but part of each layer is taken by

@@ -375,36 +375,51 @@ if {$facing_errors} {
 
 # Windows: the y span of each group of side pins (pins closer than 20 um form
 # one group), widened by 10 um, on the side of the macro that has them. The
-# phasor RAM data pins get none, because gap 0 is their routing channel, and
-# unconnected pins need none.
+# phasor RAM write data pins get none, because gap 0 is their routing
+# channel, and unconnected pins need none.
+# The read data pins get soft windows: rows under a soft blockage, which the
+# global placer leaves empty and the repair's buffers may take. Without them
+# the nearest rows lay up to 150 um along the gap from a read data pin, and
+# each pin drove that wire: R33 signed off 31 of these pins over their
+# 27.56 fF limit (up to 71 fF), and R34's ECO, with a buffer moved to each
+# pin's nearest free site, still estimated 22 over it.
 set windows {}
+set soft_windows {}
 foreach name [array names macro] {
   set inst $macro($name)
   set box [$inst getBBox]
   foreach side {west east} {
-    set spans {}
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
-      if {[regexp {^d(in|out)[01]\[} [[$iterm getMTerm] getName]]} continue
-      set pin [$iterm getBBox]
-      if {$side eq "west" && [$pin xMin] - [$box xMin] > [dbu 1.0]} continue
-      if {$side eq "east" && [$box xMax] - [$pin xMax] > [dbu 1.0]} continue
-      lappend spans [list [um [$pin yMin]] [um [$pin yMax]]]
-    }
-    set groups {}
-    foreach span [lsort -real -index 0 $spans] {
-      lassign $span low high
-      if {[llength $groups] && $low - [lindex $groups end 1] < 20.0} {
-        lset groups end 1 [expr {max($high, [lindex $groups end 1])}]
-      } else {
-        lappend groups [list $low $high]
+    foreach kind {hard soft} {
+      set spans {}
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+        set pin_name [[$iterm getMTerm] getName]
+        if {$kind eq "hard" && [regexp {^d(in|out)[01]\[} $pin_name]} continue
+        if {$kind eq "soft" && ![regexp {^dout[01]\[} $pin_name]} continue
+        set pin [$iterm getBBox]
+        if {$side eq "west" && [$pin xMin] - [$box xMin] > [dbu 1.0]} continue
+        if {$side eq "east" && [$box xMax] - [$pin xMax] > [dbu 1.0]} continue
+        lappend spans [list [um [$pin yMin]] [um [$pin yMax]]]
       }
-    }
-    foreach group $groups {
-      lassign $group low high
-      set x [um [expr {$side eq "west" ? [$box xMin] : [$box xMax]}]]
-      lappend windows [list $x [expr {$low - 10.0}] [expr {$high + 10.0}]]
-      puts [format "FLOORPLAN window %-13s %s side, y %.1f to %.1f" $name $side [expr {$low - 10}] [expr {$high + 10}]]
+      set groups {}
+      foreach span [lsort -real -index 0 $spans] {
+        lassign $span low high
+        if {[llength $groups] && $low - [lindex $groups end 1] < 20.0} {
+          lset groups end 1 [expr {max($high, [lindex $groups end 1])}]
+        } else {
+          lappend groups [list $low $high]
+        }
+      }
+      foreach group $groups {
+        lassign $group low high
+        set x [um [expr {$side eq "west" ? [$box xMin] : [$box xMax]}]]
+        if {$kind eq "hard"} {
+          lappend windows [list $x [expr {$low - 10.0}] [expr {$high + 10.0}]]
+        } else {
+          lappend soft_windows [list $x [expr {$low - 10.0}] [expr {$high + 10.0}]]
+        }
+        puts [format "FLOORPLAN %s window %-13s %s side, y %.1f to %.1f" $kind $name $side [expr {$low - 10}] [expr {$high + 10}]]
+      }
     }
   }
 }
@@ -436,12 +451,22 @@ foreach gap {0 1 2 3 4} {
       set y1 [expr {min($y1, [um [[$inst getBBox] yMax]])}]
     }
     set open {}
-    foreach window $windows {
+    foreach window [concat $windows $soft_windows] {
       lassign $window x low high
       if {abs($x - $x0) >= 0.01 && abs($x - $x1) >= 0.01} continue
       if {min($high, $y1) > max($low, $y0)} {
         lappend open [list [expr {max($low, $y0)}] [expr {min($high, $y1)}]]
       }
+    }
+    # the soft windows keep their rows under a soft blockage
+    foreach window $soft_windows {
+      lassign $window x low high
+      if {abs($x - $x0) >= 0.01 && abs($x - $x1) >= 0.01} continue
+      set low [expr {max($low, $y0)}]
+      set high [expr {min($high, $y1)}]
+      if {$high <= $low} continue
+      set soft [odb::dbBlockage_create $block [dbu $x0] [dbu $low] [dbu $x1] [dbu $high]]
+      $soft setSoft
     }
     set y $y0
     foreach span [concat [lsort -real -index 0 $open] [list [list $y1 $y1]]] {

@@ -55,7 +55,10 @@ foreach inst [$block getInsts] {
     lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+# A soft blockage (the phasor RAMs' read data windows) keeps only the global
+# placer out, and these cells are placed by hand
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
   set box [$blockage getBBox]
   lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
