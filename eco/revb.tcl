@@ -179,6 +179,9 @@ if {!$resume} {
       incr added
     } elseif {[dict get $old_masters $name] ne [[$inst getMaster] getName]} {
       incr resized
+    } elseif {[lsearch -exact $::macro_outputs_moved $name] >= 0} {
+      # a buffer moved to its SRAM output pin, with its diodes, is
+      # legalised where it now stands
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
