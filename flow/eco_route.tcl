@@ -135,11 +135,7 @@ proc add_antenna_diodes {label tag round pins} {
   set db [ord::get_db]
   set diode [$db findMaster sky130_fd_sc_hd__diode_2]
   if {$diode eq "NULL"} { error "[string tolower $label]: no diode_2 master" }
-  global_route -start_incremental -allow_congestion
-  remove_fillers
-  set nets [dict create]
-  set added [list]
-  set guarded [dict create]
+  set targets [list]
   set skipped 0
   foreach entry $pins {
     lassign $entry net_name inst_name term
@@ -148,7 +144,23 @@ proc add_antenna_diodes {label tag round pins} {
     if {[[$inst getMaster] isBlock]} { incr skipped; continue }
     set iterm [$inst findITerm $term]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "[string tolower $label]: no net on $inst_name/$term" }
-    set net [$iterm getNet]
+    lappend targets [list $inst [$iterm getNet]]
+  }
+  # Nothing to add leaves the database as it is. R34's second pass removed
+  # the fill ahead of a round that found only macro pins, returned without
+  # filling again, and its final GDS had no fill: 2,176 hvtp.1 and 13,338
+  # nwell.2a markers, and vccd1 in 2,230 pieces at LVS.
+  if {![llength $targets]} {
+    puts "$label antenna round $round: no standard-cell input, $skipped macro pins left"
+    return 0
+  }
+  global_route -start_incremental -allow_congestion
+  remove_fillers
+  set nets [dict create]
+  set added [list]
+  set guarded [dict create]
+  foreach target $targets {
+    lassign $target inst net
     set name ${tag}_antenna_[incr ::antenna_diode_count]
     set cell [odb::dbInst_create $block $diode $name]
     lassign [$inst getLocation] x y
@@ -166,10 +178,6 @@ proc add_antenna_diodes {label tag round pins} {
     dict set nets [$net getName] $net
   }
   puts "$label antenna round $round: [llength $added] diodes beside standard-cell inputs on [dict size $nets] nets, $skipped macro pins left"
-  if {![llength $added]} {
-    global_route -end_incremental -allow_congestion
-    return 0
-  }
   set locked [list]
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
@@ -262,5 +270,13 @@ proc eco_route_and_patch {label tag drc_report route_args} {
     route_with_retries $label ${tag}_touchup$touchup [list -output_drc $drc_report -droute_end_iter $touchup_iterations -verbose 1]
     step_done "touchup route $touchup"
   }
+  # The rows must come out filled: fill and decap carry the wells and taps
+  # between the cells (R34, above)
+  set fill 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller] || [regexp {__(fill|decap)_} [[$inst getMaster] getName]]} { incr fill }
+  }
+  puts "$label $fill fill and decap cells in the routed database"
+  if {!$fill} { error "[string tolower $label]: the routed database holds no fill" }
   return $drc_report
 }
