@@ -11,7 +11,7 @@ INPUTS_revb_finish := $(R)/eco.odb eco/revb_finish.tcl flow/finish.tcl flow/pin_
 
 # REVB_RESUME only restarts the detailed route from eco_global.odb and is
 # left out of the stamp
-SETTINGS_revb_eco := REVB_ROUTE_ITERATIONS ECO_TOUCHUP_ROUNDS ECO_TOUCHUP_ITERATIONS
+SETTINGS_revb_eco := REVB_ROUTE_ITERATIONS ECO_TOUCHUP_ROUNDS ECO_TOUCHUP_ITERATIONS ECO_ANTENNA_ROUNDS
 
 .PHONY: revb check-revb signoff-revb
 

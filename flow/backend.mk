@@ -9,7 +9,7 @@ INPUTS_eco2 := $(B)/eco.odb $(B)/eco2.settings $(B)/eco_ss.spef $(B)/eco_ff.spef
 # a changed setting runs the stage again. ECO_RESUME only restarts the ECO
 # route from its saved database and is left out.
 SETTINGS_route := ROUTE_ALLOW_OVERFLOW ROUTE_ITERATIONS ROUTE_DIRTY
-SETTINGS_eco := ECO_ROUTE_ITERATIONS ECO_CONGESTION_ITERATIONS ECO_REPAIR_ROUNDS ECO_MOVE_LIMIT ECO_TOUCHUP_ROUNDS ECO_TOUCHUP_ITERATIONS
+SETTINGS_eco := ECO_ROUTE_ITERATIONS ECO_CONGESTION_ITERATIONS ECO_REPAIR_ROUNDS ECO_MOVE_LIMIT ECO_TOUCHUP_ROUNDS ECO_TOUCHUP_ITERATIONS ECO_ANTENNA_ROUNDS
 SETTINGS_eco2 := $(SETTINGS_eco)
 INPUTS_finish := $(B)/eco2.odb flow/finish.tcl flow/pin_patch.tcl flow/ring_stacks.tcl flow/ring_keepout.py flow/def2gds.py flow/setup.tcl flow/flc_func.sdc
 INPUTS_views := $(B)/final.odb flow/views.tcl flow/flc_func.sdc
