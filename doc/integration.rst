@@ -266,7 +266,10 @@ Every other target, including the port budgets, is the same for both. R33's
 rev B views built from its routed database, and their check passed as rev
 A's did. Its Liberty views give ``pix_clk`` 2.710 / 3.484 ns and ``hclk``
 1.582 / 2.040 ns at ss, within 7 ps of rev A's. Rev B's layout is not fit for
-use: its route did not converge (see Open misses).
+use: R33's route did not converge, and the later trial on R33's final
+database (record R34) routed but missed setup by 2.303 ns at ss, because
+its global route left some changed nets long detours (see Open misses). No
+views were built from that trial.
 
 Building the views
 ------------------
@@ -329,29 +332,30 @@ Open misses
 -----------
 
 These are the open items of ``signoff/pending`` and of the own checks, for
-rev A (R33). Sign-off of R33 read SIGNOFF FAIL with 23 groups passed
-(setup, hold, LVS with 170 of 170 items, IR drop, power, the clock checks
-among them); its clock group failed only on a pending row that nothing
-failed under any more, which is removed.
+rev A as run R34 left it (R33's routed database with two new ECO passes).
+Sign-off of R34 read SIGNOFF OPEN with 24 groups passed and none failed:
+setup (+0.190 ns), hold (+0.052 ns), LVS with 170 of 170 items, IR drop
+(0.105% and 0.116%), power and every clock item pass. The views and the
+figures above are still R33's; R34's views were not built.
 
 ===============  =====================================================================================
 item             figure
 ===============  =====================================================================================
-slew and load    32 pins over the 1.5 ns slew limit at ss (1.51 to 1.60 ns, a scan-enable branch and
-                 nets loaded with antenna diodes) and 31 over capacitance: the phasor RAMs' read data
-                 pins, up to 71.0 fF at ss against 27.56 fF. Those pins face the west core edge, so each
-                 read data wire goes round its macro.
-antennas         57 nets, 32 of them phasor RAM read data nets; the ECO cannot repair antennas
-                 (``repair_antennas`` crashes on the ECO's database)
-routing          7 met4 spacing markers at the phasor RAMs' west pins
-DRC              12 ``m4.2`` at the same pins and at the raw RAM's tied ``addr1`` pins, 1 ``npc.2``
-clock tree       own check: ``pix_clk`` skew 0.769 ns and insertion 3.620 ns at ss, against 0.7 and
-                 3.5 ns; the latest sinks are two line RAMs' clock pins
+load             42 phasor RAM read data pins over capacitance at ss, worst 57.11 fF against
+                 27.56 fF: the nearest rows lie up to 150 um along the blocked gap from a pin. The
+                 floorplan at HEAD keeps rows under a soft blockage at those pins, not yet routed.
+slew             6 pins at 1.53 to 1.54 ns at ss against 1.5 ns, on one scan-enable branch
+antennas         2 nets, both SRAM inputs in the blocked gaps (the smoothed RAM's ``addr0[5]`` and
+                 ``din0[18]``)
+routing          6 met4 spacing markers at the phasor RAMs' west pins
+DRC              11 ``m4.2`` at the same pins, 1 ``npc.2`` between two abutting cells
+clock tree       own check: ``pix_clk`` skew 0.804 ns and insertion 3.638 ns at ss, against 0.7 and
+                 3.5 ns; the latest sinks are two line RAMs' clock pins, and flops arrive at 3.529 ns
 SRAM pin slew    the SRAM address and mask pins are held to the SDC's limit; the plan's 31 ps is met
                  by no sky130hd cell (design review DR-03)
-rev B            R33 rev B: setup +0.173 ns, hold +0.056 ns at 60 ps; its route did not converge
-                 (804 router violations, wires through the macros), so routing, DRC, LVS, antennas
-                 and 450 slew pins over 1.0 ns are open
+rev B            R34's trial on R33's final database: hold +0.051 ns at 60 ps, LVS 170 of 171, 13
+                 DRC, 3 antenna nets, but setup -2.303 ns at ss and 955 slew pins over 1.0 ns from
+                 long detours of its changed nets (R33's rev B: setup +0.173 ns, route not converged)
 ===============  =====================================================================================
 
 The GDS, LEF and views of R33 serve floorplanning, timing and integration

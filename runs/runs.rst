@@ -314,6 +314,33 @@ each run follows the table.
      - n/a
      - ECO route 9,970 to 834 in 16 rounds (648 shorts, most into the macros); sign-off 804 router violations, 599 DRC, LVS 168 of 171
      - 133 cells added, 269 resized, 176 moved (0.43%); 450 slew, 32 capacitance pins, 93 antenna nets
+   * - R34 antenna diodes in the ECO, SRAM output buffers moved to their pins and held (record R34)
+     - pass 1 12e77f1 (repair) and 494311a (route on), pass 2 and after 4394fe5 (branch r34), from R33's routed database
+     - two ECO passes, finishing, own checks, whole sign-off of rev A (SIGNOFF OPEN, 24 groups passed, none failed); a first pass 2 at 494311a left no fill (LVS failed, not recorded)
+     - +0.050 extracted after the first pass; +0.201 after the second; +0.190 at sign-off (func, ss)
+     - 0.000
+     - +0.052 (ff)
+     - n/a (R33's route)
+     - first pass 103 in its route's report; 35 by the checker afresh; sign-off 6 router violations, 11 ``m4.2``, 1 ``npc.2``, LVS 170 of 170
+     - 281,421 um2 of cells; 6 slew, 42 capacitance pins (worst 57.11 fF) and 2 antenna nets at sign-off; own check pix_clk 0.804 / 3.638 ns
+   * - R34 rev B trial on R33's final database, one full global route after the repair (record R34)
+     - b76e139
+     - ECO, finishing, own checks, whole sign-off of rev B (SIGNOFF FAIL, 23 groups passed; slack failed)
+     - -2.303 extracted and at sign-off (func, ss)
+     - -6.09
+     - +0.051 (ff, 60 ps uncertainty)
+     - 2 nets with guides inside a macro (R33's rev B: 27)
+     - ECO route to 80 in 16 rounds; 52 by the checker afresh; sign-off 12 met4 spacing and 1 short, 13 DRC, LVS 170 of 171
+     - 256 cells added, 269 resized, 184 moved (0.45%); 955 slew (detours, worst 5.345 ns), 69 capacitance pins, 3 antenna nets
+   * - R34 probes and trials (record R34)
+     - 59c7bc9 to b76e139, scratch build folders
+     - antenna diodes on R33's ECO database; rev B's global route in 15 variants and 4 detour counts; floorplan with soft windows to global route on the placement
+     - n/a
+     - n/a
+     - n/a
+     - soft windows: 0 on the placement, worst gap cut 46.3%
+     - antenna probe: 63 gate pins to 4 nets after one round
+     - soft windows: gaps 33,826 um2 of rows (18,747), no cell placed in them
    * - R32 and R33 trials (record R32-R33)
      - 4fb0e6c, bf5e65a
      - second ECO pass on R32's ECO database (stopped in its route); antenna repair after a full global route on R31's ECO database (crashed); rev B with 20% repair margins on R32's final database (8 rounds); rev B at c594fbc on R31's final database (stopped after its third route round, 3,840 markers, to free the cores)
@@ -367,4 +394,4 @@ each run follows the table.
      - n/a
      - n/a
      - n/a
-     - all passed; 648 s at d006d60, 662 s at 3434d8c, 655 s at ed5cc26, 800 s at 1725b20 (beside a sign-off run), 618 s at 4900229, about 14 minutes at c23faf9 (beside a routing run); about 23, 24, 16 and 18 minutes at 38adf8b, 8c92ba7, 051a364 and 808b504 (beside routing runs); 24 min 21 s at d4663ce on three cores beside R30's route, 20 min 28 s at 0973129 beside rev B's ECO route, 21 min 3 s at 8cd8514 on three cores beside R31's route, 21 min 29 s at c6a4f98 beside rev B's ECO; 35 min 17 s at 18f18e5 on one core, 20 min 3 s at f380e64 and 22 min 5 s at 3e06546 on four cores, 19 min 22 s at 97430f7 on fourteen cores; 475930f failed the early exceptions check (four shift-mode exceptions matched no path), mended in dcf77c6
+     - all passed; 648 s at d006d60, 662 s at 3434d8c, 655 s at ed5cc26, 800 s at 1725b20 (beside a sign-off run), 618 s at 4900229, about 14 minutes at c23faf9 (beside a routing run); about 23, 24, 16 and 18 minutes at 38adf8b, 8c92ba7, 051a364 and 808b504 (beside routing runs); 24 min 21 s at d4663ce on three cores beside R30's route, 20 min 28 s at 0973129 beside rev B's ECO route, 21 min 3 s at 8cd8514 on three cores beside R31's route, 21 min 29 s at c6a4f98 beside rev B's ECO; 35 min 17 s at 18f18e5 on one core, 20 min 3 s at f380e64 and 22 min 5 s at 3e06546 on four cores, 19 min 22 s at 97430f7 on fourteen cores; 22 min 6 s at b76e139 on two cores beside R34, 17 min 58 s at fc7bd1c on six cores; 475930f failed the early exceptions check (four shift-mode exceptions matched no path), mended in dcf77c6

@@ -1,29 +1,29 @@
 name,figure,value
 flc,bench_pixel_rate_mps,150
-flc,cell_area_um2,282789
+flc,cell_area_um2,281421
 flc,core_area_um2,2.17526e+06
 flc,die_area_um2,2.29661e+06
 flc,excepted_endpoints,360
 flc,exceptions,33
-flc,hold_slack_ns,0.050226
+flc,hold_slack_ns,0.051645
 flc,max_delays_ns,25
 flc,period_ns,13.333
-flc,power_mw,72.3951
-flc,setup_slack_ns,0.162029
+flc,power_mw,72.3131
+flc,setup_slack_ns,0.189628
 flc,synth_cells,36708
 flc,timed_endpoints,14497
-flc,wire_length_um,1.50776e+06
+flc,wire_length_um,1.48263e+06
 flc_revb,bench_pixel_rate_mps,150
-flc_revb,cell_area_um2,285611
+flc_revb,cell_area_um2,285869
 flc_revb,core_area_um2,2.17526e+06
 flc_revb,die_area_um2,2.29661e+06
 flc_revb,excepted_endpoints,360
 flc_revb,exceptions,33
-flc_revb,hold_slack_ns,0.056052
+flc_revb,hold_slack_ns,0.050865
 flc_revb,max_delays_ns,25
 flc_revb,period_ns,13.333
-flc_revb,power_mw,72.4718
-flc_revb,setup_slack_ns,0.172969
+flc_revb,power_mw,72.6671
+flc_revb,setup_slack_ns,-2.30294
 flc_revb,synth_cells,38569
 flc_revb,timed_endpoints,14497
-flc_revb,wire_length_um,1.54454e+06
+flc_revb,wire_length_um,1.62181e+06

@@ -12,28 +12,37 @@ sky130hd with eight OpenRAM macros and about 36,700 cells.
 
 <img src="doc/flc_layout.png" alt="layout" width="480">
 
-The picture is rev A's final database of run R33 (`scripts/layout_picture.py
---wires` on its `final.def`, commit 18f18e5): macros in grey, signal wires on
-met1 to met4 in light colours (met3 orange, met4 lilac).
+The picture is rev A's final database of run R34 (`scripts/layout_picture.py
+--wires` on its `final.def`, commit 4394fe5 on branch `r34`): macros in grey,
+signal wires on met1 to met4 in light colours (met3 orange, met4 lilac).
 
 **Status: not signed off; release 1.0 not declared.** Rev A's last sign-off
-is run R33 (record R32-R33 in `runs/`): R31's routed database, unchanged
-stages up to the route, then two ECO passes, finishing and the whole
-sign-off at 18f18e5. It reads SIGNOFF FAIL with 23 groups passed: setup
-(+0.162 ns) and hold (+0.050 ns) in every mode and corner, LVS (170 of 170
-items), IR drop, power, and every clock item of sign-off (the clock group
-failed only on its stale pending row, now removed). Still open, each with its
-row in `signoff/pending`: 32 slew and 31 capacitance pins (the phasor RAMs'
-read data pins, whose wires go round their macros), 57 antenna nets, 7
-router spacing markers and 13 DRC violations at the phasor RAMs' west pins
-(one `npc.2`). The own clock check reads pix_clk skew 0.769 ns and insertion
-3.620 ns at ss against 0.7 and 3.5 ns. Rev B, the ECO on R33's final database (f380e64, finishing c7e9d81), reads SIGNOFF FAIL with 22 groups passed: setup +0.173 ns and hold +0.056 ns at 60 ps, equivalence to rev A's netlist, the frozen items, IR and power pass, and slack and clocks fail only on stale pending rows, removed here. Its route did not converge (804 router violations, most of them wires through the macros), so routing, DRC (599), LVS (168 of 171), antennas (93) and slew (450 pins over 1.0 ns) are open. Neither revision is signed off.
+is run R34 (record in `runs/`): R33's routed database, unchanged stages up
+to the route, then two ECO passes with antenna diodes, finishing and the
+whole sign-off (first pass at 494311a, second pass and after at 4394fe5,
+which changes only `flow/eco_route.tcl` against it). It reads **SIGNOFF OPEN
+with 24 groups passed and none failed**: setup (+0.190 ns) and hold (+0.052
+ns) in every mode and corner, LVS (170 of 170 items), IR drop, power and
+every clock item pass. Open, each under its row in `signoff/pending`: 42
+capacitance pins (the phasor RAMs' read data pins, worst 57.11 fF against
+27.56 fF; the nearest rows lie up to 150 um along the blocked gap from a
+pin) and 6 slew pins (1.53 to 1.54 ns on one scan-enable branch), 2 antenna
+nets (both SRAM inputs), 6 router spacing markers and 12 DRC violations at
+the phasor RAMs' west pins (one `npc.2`). The own clock check reads pix_clk
+skew 0.804 ns and insertion 3.638 ns at ss against 0.7 and 3.5 ns. The
+floorplan at HEAD adds soft windows of rows at the read data pins (f3501a1),
+judged at placement and at global route on the placement but not yet routed,
+so HEAD's `make signoff` would not reproduce R34. Rev B's last full trial
+(R34 record, b76e139, on R33's final database) routed to 6 router
+violations and 13 DRC, LVS 170 of 171 items and 3 antenna nets, but missed
+setup by 2.303 ns at ss: its global route of the changed nets left some of
+them long detours. Neither revision is signed off.
 
 Met on the current design: the bench, coverage and mutants, the early
 sign-off and the floorplan, crossing, four-state and scan checks of CI
-(f380e64), setup, hold, LVS, IR drop, power, clock-pin slew and port skew
-after routing (R33), gate-level simulation of both netlists and
-equivalence (R33), the band bars after placement and after the tree, and
+(fc7bd1c), setup, hold, LVS, IR drop, power, clock-pin slew and port skew
+after routing (R34), gate-level simulation of both netlists and
+equivalence (R34), the band bars after placement and after the tree, and
 zero global-route overflow.
 
 ## Targets and results
@@ -45,34 +54,36 @@ run (records in `runs/`) and the commit that made them.
 
 | target | limit (rev A / rev B) | rev A measured | rev B measured |
 |---|---|---|---|
-| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s (sign-off bench, R33, 18f18e5) | same RTL |
+| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s (sign-off bench, R34, 4394fe5) | same RTL |
 | latency | 2 lines + 16 cycles | 2 lines + 9 cycles (bench, CI at 8c92ba7) | same RTL |
-| bench against the model | bit for bit | 16 of 16 items pass (R33, 18f18e5) | same RTL |
-| coverage (lines, branches) | 90% | 99.9%, 99.0% (R33, 18f18e5) | same RTL |
-| mutants caught | 26 of 30, 14 of 20 control | 100% of both sets (R33, 18f18e5) | same RTL |
-| cells (HARMONICS = 1) | nearest 37,000 | 36,708 cells synthesized; 40,883 placed cells, 282,789 um2 in the final database (R33, 18f18e5) | 133 cells added, 269 resized, 176 moved (0.43%), no flop added (R33 rev B, own check) |
+| bench against the model | bit for bit | 16 of 16 items pass (R34, 4394fe5) | same RTL |
+| coverage (lines, branches) | 90% | 99.9%, 99.0% (R33, 18f18e5); the coverage group passes in R34 | same RTL |
+| mutants caught | 26 of 30, 14 of 20 control | 100% of both sets (R33, 18f18e5); the mutants group passes in R34 | same RTL |
+| cells (HARMONICS = 1) | nearest 37,000 | 36,708 cells synthesized; 281,421 um2 of cells in the final database (R34, 4394fe5) | 256 cells added, 269 resized, 184 moved (0.45%), no flop added (R34 rev B trial, own check) |
 | die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.075 um; 39.76% with the node-store netlist (R28, e87ce72) | frozen |
 | band density, north / middle / south | middle at most 65% placed, 68% after the tree | 35.0 / 62.2 / 29.1% placed (R31, 8ba0a2b); middle 66.9% after the tree and repair in R28 (e87ce72) | frozen |
-| global route overflow | 0 | 0 after the tree and after repair (R31, 9f623e9) | incremental; some of its guides cross the macros (R33 rev B) |
-| setup after routing, func, ss | WNS and TNS 0 | +0.162 ns, TNS 0; met in every mode and corner (sign-off, R33, 18f18e5) | +0.173 ns, TNS 0, every mode and corner (sign-off, R33 rev B, f380e64) |
-| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.050 ns (R33, 18f18e5) | +0.056 ns at 60 ps uncertainty (R33 rev B, f380e64) |
-| detailed route | no violations | 7 met4 spacing markers by sign-off, 37 by the router's checker afresh (R33, 18f18e5) | 804 router violations by sign-off, 861 by the checker afresh (R33 rev B, f380e64) |
-| max transition and load, data | 1.5 / 1.0 ns | 32 pins over 1.5 ns at ss (worst 1.601 ns), 31 over capacitance (R33, 18f18e5) | 450 pins over 1.0 ns at ss (worst 1.626 ns), 32 over capacitance (R33 rev B, f380e64) |
-| clock pins at tt | 150 ps | 0 of 3,281 over (R33, 18f18e5) | frozen tree, as rev A (R33 rev B) |
-| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.769 / 3.620 ns, hclk 0.458 / 2.158 ns at ss (own check, R33, 18f18e5) | pix_clk 0.774 / 3.626 ns, hclk 0.459 / 2.167 ns at ss (own check, R33 rev B) |
-| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.325 ns, hclk 0.352 ns at ss (R33, 18f18e5) | frozen tree, as rev A; sign-off's clock items pass (R33 rev B) |
-| hold buffers | under 6% / 8% | 0.25% of cell area (own check, R33, 18f18e5) | 0.25% of cell area, 69 buffers (own check, R33 rev B) |
-| static IR drop | 2% per rail | 0.105% vccd1, 0.116% vssd1 (R33, 18f18e5) | 0.116% worst rail (R33 rev B) |
-| DRC, LVS, antennas | clean | 13 DRC (12 m4.2, 1 npc.2), LVS 170 of 170 items, 57 antenna nets (R33, 18f18e5) | 599 DRC, LVS 168 of 171 items, 93 antenna nets (R33 rev B, f380e64) |
-| scan chains | 8, flush through every chain | 8 chains of 446, 446, 446, 445, 445, 445, 445 and 163 flops pass on the final netlist (R33, 18f18e5) | no flop added (own check, R33 rev B) |
-| power at tt, workload | estimate | 72.40 mW, 51.33 mW of it in the SRAMs (R33, 18f18e5) | 72.47 mW (R33 rev B) |
+| global route overflow | 0 | 0 after the tree and after repair (R31, 9f623e9) | full global route of the changed nets: 2 nets with guides inside a macro (R33's incremental route: 27), but long detours (R34 rev B trial) |
+| setup after routing, func, ss | WNS and TNS 0 | +0.190 ns, TNS 0; met in every mode and corner (sign-off, R34, 4394fe5) | -2.303 ns, TNS -6.09 ns on 10 endpoints (sign-off, R34 rev B trial, b76e139); R33's rev B +0.173 ns |
+| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.052 ns (R34, 4394fe5) | +0.051 ns at 60 ps uncertainty (R34 rev B trial, b76e139) |
+| detailed route | no violations | 6 met4 spacing markers by sign-off, 35 by the router's checker afresh (R34, 4394fe5) | 12 met4 spacing markers and 1 short by sign-off, 52 by the checker afresh (R34 rev B trial, b76e139) |
+| max transition and load, data | 1.5 / 1.0 ns | 6 pins over 1.5 ns at ss (worst 1.537 ns), 42 over capacitance (worst 57.11 fF) (R34, 4394fe5) | 955 pins over 1.0 ns at ss (worst 5.345 ns), 69 over capacitance (R34 rev B trial, b76e139) |
+| clock pins at tt | 150 ps | 0 of 3,281 over, worst 133.98 ps (R34, 4394fe5) | frozen tree; the clocks group passes (R34 rev B trial) |
+| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.804 / 3.638 ns, hclk 0.454 / 2.169 ns at ss (own check, R34, 4394fe5) | pix_clk 0.833 / 3.685 ns at ss (own check, R34 rev B trial) |
+| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.319 ns, hclk 0.348 ns at ss (R34, 4394fe5) | frozen tree, as rev A; sign-off's clock items pass (R34 rev B trial) |
+| hold buffers | under 6% / 8% | 0.25% of cell area, 68 buffers (own check, R34, 4394fe5) | 0.25% of cell area, 69 buffers (own check, R34 rev B trial) |
+| static IR drop | 2% per rail | 0.105% vccd1, 0.116% vssd1 (R34, 4394fe5) | the ir group passes (R34 rev B trial) |
+| DRC, LVS, antennas | clean | 12 DRC (11 m4.2, 1 npc.2), LVS 170 of 170 items, 2 antenna nets at SRAM inputs (R34, 4394fe5) | 13 DRC, LVS 170 of 171 items (one short), 3 antenna nets (R34 rev B trial, b76e139) |
+| scan chains | 8, flush through every chain | 8 chains of 446, 446, 446, 445, 445, 445, 445 and 163 flops pass on the final netlist (R34, 4394fe5) | no flop added (own check, R34 rev B trial) |
+| power at tt, workload | estimate | 72.31 mW (R34, 4394fe5); 51.33 mW of R33's 72.40 mW in the SRAMs | 72.67 mW (R34 rev B trial) |
 
 Rev A meets the function targets (pixel rate, latency, bench, coverage,
 mutants), the cell count, the outline, the band bars, global-route
 overflow, setup, hold, clock-pin slew, port skew, the hold-buffer share,
 LVS, IR drop and the scan chains. It misses the detailed route, data
 transition and load, clock skew and insertion (own check), DRC and
-antennas. Rev B meets setup, hold at 60 ps, the frozen items, the move and hold-buffer shares and equivalence, and misses routing, DRC, LVS, antennas and slew, all from its unconverged route.
+antennas. Rev B's trial meets hold at 60 ps, the frozen items, the move and
+hold-buffer shares and equivalence, and misses setup, transition and load,
+routing, DRC, LVS and antennas.
 
 ## RTL freeze
 
@@ -113,6 +124,7 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `ROUTE_ITERATIONS=N`, `ECO_ROUTE_ITERATIONS=N`, `REVB_ROUTE_ITERATIONS=N` | bound the detailed-route rounds of routing (default 24), of each ECO pass (16) and of rev B's ECO (16) |
 | `ECO_REPAIR_ROUNDS=N`, `ECO_MOVE_LIMIT=UM` | each ECO pass repairs and legalizes in up to N rounds (default 3), ending early when legalization moved no free cell farther than UM (default 20); moved cells' nets are estimated again before the next round |
 | `ECO_TOUCHUP_ROUNDS=N`, `ECO_TOUCHUP_ITERATIONS=N` | after the ECO route, up to N passes (default 2) of pin edge patches each followed by a short detailed route of N rounds (default 8); the last pass only patches |
+| `ECO_ANTENNA_ROUNDS=N` | after each ECO route (rev A's passes and rev B), up to N rounds (default 2) of `check_antennas`, a `diode_2` beside each standard-cell input over a ratio, and a short route of those nets; the nets whose global-route guides lie inside a macro are counted ahead of each ECO route (`scripts/guide_crossings.tcl` counts them on any database) |
 
 `build/` may be a link to a cache folder; it is never committed. The routing
 and ECO variables enter their stage's stamp, so changing one runs that stage
