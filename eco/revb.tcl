@@ -223,7 +223,9 @@ if {!$resume} {
   # 50 rounds after the repair, none beyond those 2 (record R34). So rev B
   # routes globally in full, with the route stage's 100 rounds. Nets that
   # kept their wires keep them; the detailed route takes the new guides for
-  # the rest.
+  # the rest. The R34 trial with it routed to 80 violations, but some changed
+  # nets got long detours (net60 by way of the top edge, 5.12 ns) and setup
+  # missed by 2.303 ns at ss: the route of rev B's changed nets is still open.
   global_route -congestion_iterations 100 -allow_congestion \
     -congestion_report_file $build/revb_congestion.rpt
   step_done global_route

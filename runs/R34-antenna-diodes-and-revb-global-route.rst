@@ -174,9 +174,10 @@ all 76 input-port nets rerouted, resized               2
 =====================================================  =========
 
 So the cause is the incremental route's state after a repair of this size
-(about 900 changed nets), not the database, the held clock, the blockages or
-the legalisation: the guides depend on the congestion rounds at the start of
-the incremental route, and a full route after the repair has none beyond
+(about 900 changed nets), not the database, the held clock or the blockages;
+the legalisation adds to it (9 without it, 18 with it). The guides depend on
+the congestion rounds at the start of the incremental route, and a full
+route after the repair has none beyond
 rev A's own. Rev B now routes globally in full with the route stage's 100
 rounds (4c28a91). With it, the R33-based trial below counted 2 such nets
 ahead of its detailed route.
