@@ -20,27 +20,28 @@ signal wires on met1 to met4 in light colours (met3 orange, met4 lilac).
 is run R34 (record in `runs/`): R33's routed database, unchanged stages up
 to the route, then two ECO passes with antenna diodes, finishing and the
 whole sign-off (first pass at 494311a, second pass and after at 4394fe5,
-which changes only `flow/eco_route.tcl` against it). It reads **SIGNOFF OPEN
+which changes only `flow/eco_route.tcl` against it and adds
+`scripts/guide_crossings.tcl`). It reads **SIGNOFF OPEN
 with 24 groups passed and none failed**: setup (+0.190 ns) and hold (+0.052
 ns) in every mode and corner, LVS (170 of 170 items), IR drop, power and
 every clock item pass. Open, each under its row in `signoff/pending`: 42
 capacitance pins (the phasor RAMs' read data pins, worst 57.11 fF against
 27.56 fF; the nearest rows lie up to 150 um along the blocked gap from a
 pin) and 6 slew pins (1.53 to 1.54 ns on one scan-enable branch), 2 antenna
-nets (both SRAM inputs), 6 router spacing markers and 12 DRC violations at
-the phasor RAMs' west pins (one `npc.2`). The own clock check reads pix_clk
+nets (both SRAM inputs), 6 router spacing markers at the phasor RAMs' west
+pins and 12 DRC violations (11 `m4.2` at those pins, one `npc.2`). The own clock check reads pix_clk
 skew 0.804 ns and insertion 3.638 ns at ss against 0.7 and 3.5 ns. The
 floorplan at HEAD adds soft windows of rows at the read data pins (f3501a1),
 judged at placement and at global route on the placement but not yet routed,
 so HEAD's `make signoff` would not reproduce R34. Rev B's last full trial
-(R34 record, b76e139, on R33's final database) routed to 6 router
-violations and 13 DRC, LVS 170 of 171 items and 3 antenna nets, but missed
-setup by 2.303 ns at ss: its global route of the changed nets left some of
+(R34 record, b76e139, on R33's final database) routed with 12 met4
+spacing markers and one short at sign-off, 13 DRC, LVS 170 of 171 items and
+3 antenna nets, but missed setup by 2.303 ns at ss: its global route of the changed nets left some of
 them long detours. Neither revision is signed off.
 
 Met on the current design: the bench, coverage and mutants, the early
 sign-off and the floorplan, crossing, four-state and scan checks of CI
-(fc7bd1c), setup, hold, LVS, IR drop, power, clock-pin slew and port skew
+(76e8521), setup, hold, LVS, IR drop, power, clock-pin slew and port skew
 after routing (R34), gate-level simulation of both netlists and
 equivalence (R34), the band bars after placement and after the tree, and
 zero global-route overflow.
