@@ -13,9 +13,10 @@ threads. Runs are named by the commit of their clone.
 What R33 left, read from its databases and sign-off reports
 ----------------------------------------------------------
 
-- Antennas (57 nets). 50 of the 63 gate pins over a ratio were standard-cell
-  inputs (ratios 401 to 2,840 against 400, on met1 to met4), on nets that the
-  ECO had routed again: its passes run no antenna repair, because
+- Antennas (57 nets). 60 of the 63 gate pins over a ratio were standard-cell
+  inputs (ratios 402 to 2,840 against 400 on met1 to met4, and up to 4,115
+  against about 3,000 where a diode was already on the net), on nets that
+  the ECO had routed again: its passes run no antenna repair, because
   ``repair_antennas`` crashes on the ECO's database (signal 11 in
   ``GlobalRouter::mergeSegments``, R31 and R33). Three were SRAM inputs
   (``addr0[5]`` of the smoothed RAM at 6,501 on met3, two ``din0`` pins at
@@ -27,23 +28,24 @@ What R33 left, read from its databases and sign-off reports
   y 293.5 um, which read 71.0 fF. The gap beside these pins has rows only in
   the windows of the other pins (y 89 to 112 and 404 to 448 um beside the
   smoothed RAM), up to 150 um from a read data pin.
-- Slew (32 pins, 1.51 to 1.60 ns at ss). All are on nets that the second pass
-  itself made: ``net5131``, a scan-enable branch from ``wire5132`` (a
-  ``buf_16`` at the east edge, 1877.7, 133.3 um) to 25 loads along 950 um of
-  the band's south rows, and ``net4890`` from ``wire4891`` at (1036.8,
-  19.0) um to 33 loads and diodes 900 um west. The pass's repair had left
-  every estimate at or under 1.2 ns (its 20% margin).
+- Slew (32 pins, 1.51 to 1.60 ns at ss), on three nets that repair buffers
+  drive: ``net5131``, a scan-enable branch from ``wire5132`` (a ``buf_16``
+  at the east edge, 1877.7, 133.3 um) to 27 loads along 950 um of the band's
+  south rows, ``net4890`` from ``wire4891`` at (1036.8, 19.0) um to 34 loads
+  and diodes 900 um west, and ``net4417`` from ``wire4417`` to two far-load
+  buffers. The second pass's last estimate had read 0 slew violators (its
+  repair has a 20% margin).
 - DRC ``npc.2`` (1). At (683.18, 553.26) um, between ``_54166_``
   (``o21ai_0``) and ``_64188_`` (``and2_0``), which abut in a row of the
-  placement stage. Their npc shapes run to the shared edge in both cells, so the
-  marker is not a plain spacing at the shared edge; the cause was not found.
+  placement stage. Their npc shapes reach the shared edge in both cells, so
+  the marker is not a plain spacing across it; the cause was not found.
 - Clocks (own check). pix_clk insertion 3.620 ns at ss: the two latest sinks
   are SRAM clock pins (3.620, 3.605 ns), but the flops behind them already
   arrive at 3.542 ns, over the 3.5 ns limit, so moving the SRAM clock
   buffers alone cannot meet it. It needs the tree built again.
 
-Changes (commits 59c7bc9, 12e77f1, 494311a, d864a45)
-----------------------------------------------------
+Changes (commits 59c7bc9, 12e77f1, 494311a, d864a45, eab45be)
+-------------------------------------------------------------
 
 - Antenna diodes after the ECO route (``flow/eco_route.tcl``,
   ``repair_antenna_pins``). ``check_antennas`` runs on the routed ECO
@@ -84,8 +86,12 @@ The first start stopped in the pass's repair with ODB-0359: the route
 stage's diodes stand FIRM, and ``buffer_macro_outputs`` moved one (fixed in
 12e77f1). The second stopped after its main route (26 min) with ODB-0373: a
 diode may not join a dont_touch net (fixed in 494311a: the hold is lifted
-while the diode joins). The pass was resumed from its ``eco_global.odb``
-(``ECO_RESUME=1``), with the repair as 12e77f1 made it.
+while the diode joins). A third start took a commit that also carried the
+floorplan change below and began to build the floorplan again; it was
+stopped within a minute, the commit was split, and the floorplan, grid and
+placement files were copied back from R33's folder (their stamps then matched
+again). The pass was resumed from its ``eco_global.odb`` (``ECO_RESUME=1``),
+with the repair as 12e77f1 made it.
 
 - Pass 1 (repair at 12e77f1, route and after at 494311a): the SPEF put 65
   SRAM output nets over a limit; 61 lone buffers moved to their pins and 4
