@@ -383,6 +383,21 @@ if {$facing_errors} {
 # each pin drove that wire: R33 signed off 31 of these pins over their
 # 27.56 fF limit (up to 71 fF), and R34's ECO, with a buffer moved to each
 # pin's nearest free site, still estimated 22 over it.
+# Spans of pins (low high) merged into groups wherever the next pin starts
+# less than 20 um after the group ends
+proc pin_groups {spans} {
+  set groups {}
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span low high
+    if {[llength $groups] && $low - [lindex $groups end 1] < 20.0} {
+      lset groups end 1 [expr {max($high, [lindex $groups end 1])}]
+    } else {
+      lappend groups [list $low $high]
+    }
+  }
+  return $groups
+}
+
 set windows {}
 set soft_windows {}
 foreach name [array names macro] {
@@ -401,16 +416,7 @@ foreach name [array names macro] {
         if {$side eq "east" && [$box xMax] - [$pin xMax] > [dbu 1.0]} continue
         lappend spans [list [um [$pin yMin]] [um [$pin yMax]]]
       }
-      set groups {}
-      foreach span [lsort -real -index 0 $spans] {
-        lassign $span low high
-        if {[llength $groups] && $low - [lindex $groups end 1] < 20.0} {
-          lset groups end 1 [expr {max($high, [lindex $groups end 1])}]
-        } else {
-          lappend groups [list $low $high]
-        }
-      }
-      foreach group $groups {
+      foreach group [pin_groups $spans] {
         lassign $group low high
         set x [um [expr {$side eq "west" ? [$box xMin] : [$box xMax]}]]
         if {$kind eq "hard"} {
@@ -494,15 +500,7 @@ proc outer_pin_spans {inst edge} {
     if {$edge eq "south" && [$pin yMin] - [$box yMin] > [dbu 1.0]} continue
     lappend spans [list [um [$pin xMin]] [um [$pin xMax]]]
   }
-  set groups {}
-  foreach span [lsort -real -index 0 $spans] {
-    lassign $span low high
-    if {[llength $groups] && $low - [lindex $groups end 1] < 20.0} {
-      lset groups end 1 [expr {max($high, [lindex $groups end 1])}]
-    } else {
-      lappend groups [list $low $high]
-    }
-  }
+  set groups [pin_groups $spans]
   # Rows this close to the core edge reach a met5 strap only through the met4
   # pair of a gap, so each span runs on to the nearer gap
   global gap_starts gap_ends
