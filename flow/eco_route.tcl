@@ -117,6 +117,10 @@ proc antenna_violating_pins {report} {
       lappend pins [list $net [string range $pin 0 [expr {$slash - 1}]] [string range $pin [expr {$slash + 1}] end]]
     }
   }
+  # a report that marks violations but yields no pin was not read
+  if {[regexp {\(VIOLATED\)} $text] && ![llength $pins]} {
+    error "eco: $report marks violations, but no pin of them was read"
+  }
   return $pins
 }
 
