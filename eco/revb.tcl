@@ -45,6 +45,45 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# The changed nets whose guides run more than twice their half-perimeter plus
+# 200 um, the measure of the probes in record R35. A report, not a check.
+proc report_changed_detours {names} {
+  set block [ord::get_db_block]
+  set detours 0
+  set worst ""
+  set worst_extra 0.0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { continue }
+    set xs [list]
+    set ys [list]
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} { lappend xs $x; lappend ys $y }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} { continue }
+    set hpwl [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    set length 0.0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] eq "li1"} { continue }
+      set box [$guide getBox]
+      set length [expr {$length + max([$box dx], [$box dy]) / 1000.0 - 6.9}]
+    }
+    if {$length > 2 * $hpwl + 200} { incr detours }
+    if {$length - $hpwl > $worst_extra} {
+      set worst_extra [expr {$length - $hpwl}]
+      set worst "$name, [format %.0f $hpwl] um half-perimeter, [format %.0f $length] um of guides"
+    }
+  }
+  puts "REVB $detours of [llength $names] changed nets with guides over twice their half-perimeter plus 200 um; the longest beyond it: $worst"
+}
+
 # Rev B's margins are read over rev A's constraints, with scan_en free so
 # that hold repair also sees the shift paths into the scan flops
 proc read_constraints {} {
@@ -200,6 +239,7 @@ if {!$resume} {
   # STALE WIRES
   # Nets whose pins changed lose their wires and are routed again
   set changed 0
+  set changed_names [list]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
     set wire [$net getWire]
@@ -207,27 +247,35 @@ if {!$resume} {
     set name [$net getName]
     if {[dict exists $old_pins $name] && [dict get $old_pins $name] eq [net_pins $net]} { continue }
     odb::dbWire_destroy $wire
+    lappend changed_names $name
     incr changed
   }
   puts "REVB wires removed from $changed changed nets"
 
   # GLOBAL ROUTE
-  # R33's rev B routed its changed nets by an incremental global route (five
-  # congestion rounds at its start and end, as rev A's ECO does), and 27 of
-  # them got guides deep inside a macro (net72, the pixel start-of-frame
-  # input, from (42, 632) to (1000, 662) um by way of met1 across the raw RAM
-  # at y 814 um). Its detailed route then held 688 shorts, most into the
-  # macros. Probes on R33's rev A database with rev B's repair: the same
-  # incremental route left 18 such nets; 100 rounds at start and end, 3 of
-  # them beyond rev A's own 2 at the macros' edges; a full global route of
-  # 50 rounds after the repair, none beyond those 2 (record R34). So rev B
-  # routes globally in full, with the route stage's 100 rounds. Nets that
-  # kept their wires keep them; the detailed route takes the new guides for
-  # the rest. The R34 trial with it routed to 80 violations, but some changed
-  # nets got long detours (net60 by way of the top edge, 5.12 ns) and setup
-  # missed by 2.303 ns at ss: the route of rev B's changed nets is still open.
-  global_route -congestion_iterations 100 -allow_congestion \
-    -congestion_report_file $build/revb_congestion.rpt
+  # R33's rev B routed its changed nets by an incremental global route, and 27
+  # of them got guides deep inside a macro (net72, the pixel start-of-frame
+  # input, by way of met1 across the raw RAM); its detailed route then held
+  # 688 shorts, most into the macros. A full global route on the routed
+  # database (R34's trial) kept them out of the macros, but the router counts
+  # the kept wires against its capacity, and some changed nets went round
+  # (net60 by way of the top edge, 5.12 ns; setup missed by 2.303 ns at ss).
+  # So the guides come from a copy on which every signal net but the clock
+  # tree's has lost its wires (eco/revb_guides.tcl, a process of its own);
+  # here the nets that rev B left alone keep their wires, and the detailed
+  # route takes the new guides for the changed nets.
+  write_db $build/revb_repaired.odb
+  set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 1}]
+  set guide_log $build/revb_guides.log
+  file delete -force $build/revb.guide
+  if {[catch {exec openroad -exit -no_init -threads $threads eco/revb_guides.tcl >& $guide_log} message]} {
+    error "revb: the global route of the copy failed ($message); see $guide_log"
+  }
+  if {![file exists $build/revb.guide]} {
+    error "revb: the global route of the copy wrote no guides; see $guide_log"
+  }
+  read_guides $build/revb.guide
+  report_changed_detours $changed_names
   step_done global_route
 
   # FILL
