@@ -117,6 +117,18 @@ if {!$dirty} {
       }
     }
   }
+  # The nets into the SRAM pin inverters are held as well. Those inverters
+  # stand in the gap windows, whose free sites stay blocked until the ECO, and
+  # a diode beside one of them cannot be legalized either (DPL-0036 in R35's
+  # first route). The ECO's own antenna rounds take these nets.
+  set pin_inputs [list]
+  foreach inst [$block getInsts] {
+    if {![regexp {^sram_pin_(driver|predriver)_\d+$} [$inst getName]]} continue
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend pin_inputs $net
+  }
   set held [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
   foreach net $held { $net setSpecial }
   # Legalizing the diodes moved logic of the north band across the upper
@@ -127,6 +139,7 @@ if {!$dirty} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
   foreach inst $locked { $inst setPlacementStatus PLACED }
   foreach net $held { $net clearSpecial }
+  foreach net $pin_inputs { $net setDoNotTouch 0 }
   check_antennas
 
   estimate_parasitics -global_routing
