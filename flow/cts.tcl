@@ -471,8 +471,8 @@ foreach corner {ss ff} {
 # 3.435 ns against 3.181 ns for the other flops, latest 3.624 ns against the
 # specification's 3.5 ns), and they gained 0.11 ns more than the others from
 # the tree's estimate to the final parasitics. Stages of the delay chain at
-# the head of the gates' tree come out while the skew that the estimate
-# predicts, with those 0.11 ns added to the gated flops, shrinks, or stays
+# the head of the gates' tree come out while the skew on the estimate,
+# with those 0.11 ns added to the gated flops, shrinks, or stays
 # within 0.02 ns while the latest arrival falls. Arrivals
 # are the late rising arrivals at ss without the SDC's derates, as
 # scripts/check_clocks.py measures them.
@@ -555,40 +555,118 @@ proc delay_chain {block port} {
   return [list]
 }
 
-# SRAM CLOCK BALANCE
-# Beside a leaf driver, a macro's clock buffer clocks it one leaf stage ahead
-# of the flops: the SRAM pins were the earliest sinks at ss in R30 (2.828 ns
-# against a median of 3.181 ns). Each buffer moves onto the leaf net itself
-# where that brings its pin nearer the free flops' median arrival.
-unset_timing_derate
-estimate_parasitics -placement
-set groups [clock_sink_arrivals $block]
-set median [lindex [lsort -real [dict get $groups "pix_clk free"]] [expr {[llength [dict get $groups "pix_clk free"]] / 2}]]
-set moved_sram 0
-foreach entry $sram_buffers {
-  lassign $entry buffer leaf pin
-  set arrival [late_arrival $pin]
-  set leaf_driver [[$leaf getFirstOutput] getInst]
-  set stage [expr {[late_arrival [$leaf_driver getName]/X] - [late_arrival [$leaf_driver getName]/A]}]
-  if {$arrival eq "" || abs($arrival + $stage - $median) >= abs($arrival - $median)} { continue }
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect $leaf
-  incr moved_sram
-  puts [format "CTS %s: buffer moved onto leaf %s, %.3f ns + %.3f ns against a median of %.3f ns" $pin [$leaf getName] $arrival $stage $median]
+# HEAVY STAGES
+# The tree builder's upper stages each drive a wide region, and the heaviest
+# set the latest sinks: in the R35 tree the root took 0.54 ns and
+# clkbuf_4_1_0, with 16 loads from the middle band to the north band, 0.68 ns
+# and 0.57 ns of slew. A pix_clk buffer above the leaves whose stage takes
+# more than 0.42 ns at ss gets a second clkbuf_16 beside it on the same input,
+# and its loads are cut in two. The cut separates loads on either side of a
+# macro row where there are any, and otherwise falls at the widest spacing in
+# the middle half of the loads along their longer extent. The new buffer
+# stands beside the old one, so the net above only gains a pin. A second pass
+# takes the stages that are still slow.
+proc split_stage {block inst suffix} {
+  set dbu [$block getDbUnitsPerMicron]
+  set output [[$inst findITerm X] getNet]
+  set loads [list]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+    }
+  }
+  set count [llength $loads]
+
+  # a macro row between the loads
+  set by_y [lsort -integer -index 2 $loads]
+  set widest 0
+  for {set index 1} {$index < $count} {incr index} {
+    set spacing [expr {[lindex $by_y $index 2] - [lindex $by_y [expr {$index - 1}] 2]}]
+    if {$spacing > $widest} {
+      set widest $spacing
+      set cut $index
+    }
+  }
+
+  # otherwise the widest spacing near the middle
+  if {$widest > 200 * $dbu} {
+    set loads $by_y
+  } else {
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set cut [expr {$count / 2}]
+    set widest -1
+    for {set index [expr {max(1, $count / 4)}]} {$index <= (3 * $count) / 4 && $index < $count} {incr index} {
+      set spacing [expr {[lindex $loads $index $axis] - [lindex $loads [expr {$index - 1}] $axis]}]
+      if {$spacing > $widest} {
+        set widest $spacing
+        set cut $index
+      }
+    }
+  }
+
+  set master [$inst getMaster]
+  set buffer [odb::dbInst_create $block $master [$inst getName]_split$suffix]
+  lassign [$inst getLocation] x y
+  $buffer setLocation [expr {$x + [$master getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block [$output getName]_split$suffix]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  [$buffer findITerm X] connect $net
+  foreach load [lrange $loads $cut end] {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $net
+  }
+  return [list $cut [expr {$count - $cut}]]
 }
-puts "CTS $moved_sram SRAM clock buffers moved onto their leaf"
+
+set heavy_stage 0.42
+set split_stages 0
+foreach pass {1 2} {
+  unset_timing_derate
+  estimate_parasitics -placement
+  set heavy [list]
+  foreach inst [$block getInsts] {
+    if {![regexp {__clkbuf_16$} [[$inst getMaster] getName]] || [regexp {_port_buffer} [$inst getName]]} { continue }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [clock_root_port $output] ne "pix_clk" || [llength [leaf_flops $output]] > 0} { continue }
+    set loads [lmap iterm [$output getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+    if {[llength $loads] < 4} { continue }
+    set input_arrival [late_arrival [$inst getName]/A]
+    set output_arrival [late_arrival [$inst getName]/X]
+    if {$input_arrival eq "" || $output_arrival eq ""} { continue }
+    set delay [expr {$output_arrival - $input_arrival}]
+    if {$delay > $heavy_stage} {
+      lappend heavy [list $inst $delay]
+    }
+  }
+  foreach entry $heavy {
+    lassign $entry inst delay
+    lassign [split_stage $block $inst $pass] kept moved
+    incr split_stages
+    puts [format "CTS pass %d: %s split, %.3f ns stage, %d and %d loads" $pass [$inst getName] $delay $kept $moved]
+  }
+}
+puts "CTS $split_stages heavy pix_clk stages split"
 
 # EARLY LEAVES
-# A register leaf whose latest flop comes more than 0.3 ns ahead of its
+# A register leaf whose latest flop comes more than 0.15 ns ahead of its
 # clock's free flops' median gets a clkbuf_4 ahead of its driver, where the
 # stage that this adds brings the leaf nearer the median: the south band's
 # leaves behind the gap buffers were up to 0.9 ns early on the shallower tree.
 # A second pass, on the arrivals after the first, may add one more.
+unset_timing_derate
 set early_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
 set early_stage 0.3
+set early_limit 0.15
 set delayed_leaves 0
 foreach pass {1 2} {
+  set inserted [list]
   set medians [dict create]
   dict for {key arrivals} [clock_sink_arrivals $block] {
     lassign $key port kind
@@ -607,7 +685,7 @@ foreach pass {1 2} {
       if {$arrival eq ""} { continue } else { set arrival } }]
     if {[llength $arrivals] == 0} { continue }
     set latest [tcl::mathfunc::max {*}$arrivals]
-    if {$latest >= $clock_median - $early_stage || abs($latest + $early_stage - $clock_median) >= abs($latest - $clock_median)} { continue }
+    if {$latest >= $clock_median - $early_limit || abs($latest + $early_stage - $clock_median) >= abs($latest - $clock_median)} { continue }
     set driver [[$net getFirstOutput] getInst]
     set input [$driver findITerm A]
     set feed [$input getNet]
@@ -622,56 +700,141 @@ foreach pass {1 2} {
     $input disconnect
     $input connect $delayed
     incr delayed_leaves
+    lappend inserted [list $net $input $feed $buffer $delayed $latest $clock_median]
     puts [format "CTS pass %d: %s gets a clkbuf_4 ahead of %s, latest flop %.3f ns against a median of %.3f ns" $pass [$net getName] [$driver getName] $latest $clock_median]
   }
   estimate_parasitics -placement
+
+  # A leaf driver at the end of a long wire gets slower input slew from the
+  # new stage than it had, so a stage can add twice its own delay (north band
+  # leaves, 0.55 ns). Each stage stays only where its leaf came nearer the
+  # median by 0.05 ns or more.
+  set undone 0
+  foreach entry $inserted {
+    lassign $entry net input feed buffer delayed before clock_median
+    set after [tcl::mathfunc::max {*}[lmap iterm [leaf_flops $net] {
+      set arrival [late_arrival [[$iterm getInst] getName]/CLK]
+      if {$arrival eq ""} { continue } else { set arrival } }]]
+    if {abs($after - $clock_median) <= abs($before - $clock_median) - 0.05} { continue }
+    $input disconnect
+    $input connect $feed
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delayed
+    incr delayed_leaves -1
+    incr undone
+    puts [format "CTS pass %d: delay stage ahead of %s taken out again, latest flop %.3f ns with it" $pass [$net getName] $after]
+  }
+  if {$undone > 0} {
+    estimate_parasitics -placement
+  }
 }
 puts "CTS $delayed_leaves clkbuf_4 ahead of early leaves"
 
+# SRAM CLOCK BALANCE
+# Beside a leaf driver, a macro's clock buffer clocks it one leaf stage ahead
+# of the flops: the SRAM pins were the earliest sinks at ss in R30 (2.828 ns
+# against a median of 3.181 ns). Each buffer moves onto the net, from its feed
+# down to the leaf, that brings its pin nearest the free flops' median
+# arrival: the leaf itself or a delay stage ahead of it. This comes after the
+# early leaves, whose delay stages leave the feed as it was, so the buffer's
+# choice sees the leaf as it stays.
+estimate_parasitics -placement
+set groups [clock_sink_arrivals $block]
+set median [lindex [lsort -real [dict get $groups "pix_clk free"]] [expr {[llength [dict get $groups "pix_clk free"]] / 2}]]
+set moved_sram 0
+foreach entry $sram_buffers {
+  lassign $entry buffer leaf pin
+  set arrival [late_arrival $pin]
+  if {$arrival eq ""} { continue }
+  set input [$buffer findITerm A]
+  set feed [$input getNet]
+  set feed_arrival [late_arrival [[[$feed getFirstOutput] getInst] getName]/X]
+  set best $feed
+  set best_arrival $arrival
+  set net $leaf
+  for {set depth 0} {$depth < 6 && $net ne $feed} {incr depth} {
+    set driver [[$net getFirstOutput] getInst]
+    set predicted [expr {$arrival + [late_arrival [$driver getName]/X] - $feed_arrival}]
+    if {abs($predicted - $median) < abs($best_arrival - $median)} {
+      set best $net
+      set best_arrival $predicted
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$best eq $feed} { continue }
+  $input disconnect
+  $input connect $best
+  incr moved_sram
+  puts [format "CTS %s: buffer moved onto %s, %.3f ns expected from %.3f ns against a median of %.3f ns" $pin [$best getName] $best_arrival $arrival $median]
+}
+puts "CTS $moved_sram SRAM clock buffers moved down to their leaf"
+
+# Removing a chain stage moves the gated flops by less than the stage's own
+# delay, because the stage ahead of it then drives the longer wire (R35 tree:
+# 0.25 ns against 0.41 ns). Stages come out one at a time, each judged on
+# the arrivals measured without it, and the first that does not pay is put
+# back.
 set gated_bias 0.11
+proc gated_spread {block port bias} {
+  set groups [clock_sink_arrivals $block]
+  set free [dict get $groups "$port free"]
+  set gated [lmap arrival [dict get $groups "$port gated"] { expr {$arrival + $bias} }]
+  set low [expr {min([tcl::mathfunc::min {*}$free], [tcl::mathfunc::min {*}$gated])}]
+  set high [expr {max([tcl::mathfunc::max {*}$free], [tcl::mathfunc::max {*}$gated])}]
+  return [list [expr {$high - $low}] $high \
+    [tcl::mathfunc::min {*}$free] [tcl::mathfunc::max {*}$free] \
+    [expr {[tcl::mathfunc::min {*}$gated] - $bias}] [expr {[tcl::mathfunc::max {*}$gated] - $bias}]]
+}
+
 set groups [clock_sink_arrivals $block]
 foreach port {pix_clk hclk} {
   if {![dict exists $groups "$port gated"] || ![dict exists $groups "$port free"]} { continue }
-  set free [dict get $groups "$port free"]
-  set gated [lmap arrival [dict get $groups "$port gated"] { expr {$arrival + $gated_bias} }]
-  set free_min [tcl::mathfunc::min {*}$free]
-  set free_max [tcl::mathfunc::max {*}$free]
-  set gated_min [tcl::mathfunc::min {*}$gated]
-  set gated_max [tcl::mathfunc::max {*}$gated]
+  lassign [gated_spread $block $port $gated_bias] best_skew best_latest free_min free_max gated_min gated_max
   set chain [delay_chain $block $port]
-  set best_count 0
-  set best_skew [expr {max($free_max, $gated_max) - min($free_min, $gated_min)}]
-  set best_latest [expr {max($free_max, $gated_max)}]
-  set shift 0.0
-  set count 0
   puts [format "CTS %s: free flops and SRAM pins %.3f to %.3f ns, gated flops %.3f to %.3f ns with %.2f ns added, %d stages in the gates' delay chain" \
-    $port $free_min $free_max [expr {$gated_min - $gated_bias}] [expr {$gated_max - $gated_bias}] $gated_bias [llength $chain]]
+    $port $free_min $free_max $gated_min $gated_max $gated_bias [llength $chain]]
+  set count 0
   foreach stage $chain {
-    set delay [expr {[late_arrival [$stage getName]/X] - [late_arrival [$stage getName]/A]}]
-    set shift [expr {$shift + $delay}]
-    incr count
-    set skew [expr {max($free_max, $gated_max - $shift) - min($free_min, $gated_min - $shift)}]
-    puts [format "CTS %s: without %d chain stages the gated flops come %.3f ns earlier, predicted skew %.3f ns" $port $count $shift $skew]
-    # within 0.02 ns of skew, the lower insertion wins
-    set latest [expr {max($free_max, $gated_max - $shift)}]
-    if {$skew < $best_skew - 0.02 || ($skew < $best_skew + 0.02 && $latest < $best_latest)} {
-      set best_skew $skew
-      set best_count $count
-      set best_latest $latest
-    }
-  }
-  foreach stage [lrange $chain 0 [expr {$best_count - 1}]] {
+    set name [$stage getName]
+    set master [$stage getMaster]
+    lassign [$stage getLocation] x y
     set input [[$stage findITerm A] getNet]
     set output [[$stage findITerm X] getNet]
-    foreach load [$output getITerms] {
-      if {[$load isInputSignal]} {
-        $load disconnect
-        $load connect $input
-      }
+    set output_name [$output getName]
+    set loads [lmap load [$output getITerms] { if {[$load isInputSignal]} { set load } else { continue } }]
+    foreach load $loads {
+      $load disconnect
+      $load connect $input
     }
-    puts "CTS [$stage getName] taken out of the $port gates' delay chain"
     odb::dbInst_destroy $stage
     odb::dbNet_destroy $output
+    incr count
+    estimate_parasitics -placement
+    lassign [gated_spread $block $port $gated_bias] skew latest free_min free_max gated_min gated_max
+    puts [format "CTS %s: without %d chain stages the gated flops measure %.3f to %.3f ns, skew %.3f ns with %.2f ns added" \
+      $port $count $gated_min $gated_max $skew $gated_bias]
+    # within 0.02 ns of skew, the lower insertion wins
+    if {$skew < $best_skew - 0.02 || ($skew < $best_skew + 0.02 && $latest < $best_latest)} {
+      set best_skew $skew
+      set best_latest $latest
+      puts "CTS $name taken out of the $port gates' delay chain"
+      continue
+    }
+
+    # put the stage back
+    set stage [odb::dbInst_create $block $master $name]
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $output_name]
+    $output setSigType CLOCK
+    [$stage findITerm A] connect $input
+    [$stage findITerm X] connect $output
+    foreach load $loads {
+      $load disconnect
+      $load connect $output
+    }
+    estimate_parasitics -placement
+    break
   }
 }
 
