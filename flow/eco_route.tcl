@@ -165,7 +165,10 @@ proc add_antenna_diodes {label tag round pins} {
   set guarded [dict create]
   foreach target $targets {
     lassign $target inst net
+    # rev B starts from rev A's final database, whose diodes carry the same
+    # tag (a clash left dbInst_create with NULL in R35's rev B trial)
     set name ${tag}_antenna_[incr ::antenna_diode_count]
+    while {[$block findInst $name] ne "NULL"} { set name ${tag}_antenna_[incr ::antenna_diode_count] }
     set cell [odb::dbInst_create $block $diode $name]
     lassign [$inst getLocation] x y
     $cell setLocation $x $y
