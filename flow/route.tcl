@@ -117,18 +117,7 @@ if {!$dirty} {
       }
     }
   }
-  # The nets into the SRAM pin inverters are held as well. Those inverters
-  # stand in the gap windows, whose free sites stay blocked until the ECO, and
-  # a diode beside one of them cannot be legalized either (DPL-0036 in R35's
-  # first route). The ECO's own antenna rounds take these nets.
-  set pin_inputs [list]
-  foreach inst [$block getInsts] {
-    if {![regexp {^sram_pin_(driver|predriver)_\d+$} [$inst getName]]} continue
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL" || [$net isDoNotTouch]} continue
-    $net setDoNotTouch 1
-    lappend pin_inputs $net
-  }
+  set pin_inputs [hold_sram_pin_inputs $block]
   set held [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
   foreach net $held { $net setSpecial }
   # Legalizing the diodes moved logic of the north band across the upper
