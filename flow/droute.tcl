@@ -1,7 +1,6 @@
 # A run from the global-route database, when detailed routing alone changes
 if {![info exists block]} {
   source flow/setup.tcl
-  source flow/routing.tcl
   read_stage $build/route_global.odb
   set block [ord::get_db_block]
   set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
@@ -39,7 +38,6 @@ for {set round 1} {!$dirty && !$allow_overflow && $round <= 3 && [check_antennas
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   set masters [lmap inst [$block getInsts] {[$inst getMaster] getName}]
   set diodes [llength [lsearch -all -exact $masters sky130_fd_sc_hd__diode_2]]
-  set pin_inputs [hold_sram_pin_inputs $block]
   set held [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
   foreach net $held { $net setSpecial }
   set locked [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
@@ -47,7 +45,6 @@ for {set round 1} {!$dirty && !$allow_overflow && $round <= 3 && [check_antennas
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
   foreach inst $locked { $inst setPlacementStatus PLACED }
   foreach net $held { $net clearSpecial }
-  foreach net $pin_inputs { $net setDoNotTouch 0 }
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   filler_placement $fill_masters
   global_connect

@@ -11,21 +11,3 @@ proc set_routing_resources {} {
   set_global_routing_layer_adjustment met3 0.05
   set_global_routing_layer_adjustment met4 0.0
 }
-
-# SRAM PIN INVERTER INPUTS
-# Those inverters stand in the gap windows, whose free sites stay blocked
-# until the ECO, so a diode beside one cannot be legalized (DPL-0036 in R35's
-# route, once at global route and once after the detailed route). Their input
-# nets are held while the diodes go in, and the ECO's antenna rounds take
-# them. Returns the nets that it held, for the caller to free.
-proc hold_sram_pin_inputs {block} {
-  set held [list]
-  foreach inst [$block getInsts] {
-    if {![regexp {^sram_pin_(driver|predriver)_\d+$} [$inst getName]]} continue
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL" || [$net isDoNotTouch]} continue
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-  return $held
-}
