@@ -7,11 +7,13 @@ REVB_SDC := eco/flc_revb_func.sdc eco/flc_revb_shift.sdc
 
 INPUTS_revb_start := $(B)/final.odb $(B)/final.v $(foreach corner,$(REVB_CORNERS),$(B)/final_$(corner).spef)
 INPUTS_revb_eco := $(R)/start.odb $(R)/eco.settings eco/revb.tcl eco/revb_guides.tcl flow/eco_route.tcl flow/split_loads.tcl flow/pin_patch.tcl flow/routing.tcl flow/setup.tcl flow/flc_func.sdc $(REVB_SDC)
-INPUTS_revb_finish := $(R)/eco.odb eco/revb_finish.tcl flow/finish.tcl flow/pin_patch.tcl flow/ring_stacks.tcl flow/ring_keepout.py flow/def2gds.py flow/setup.tcl flow/flc_func.sdc $(REVB_SDC)
+INPUTS_revb_eco2 := $(R)/eco.odb $(R)/eco2.settings eco/revb.tcl eco/revb_guides.tcl flow/eco_route.tcl flow/split_loads.tcl flow/pin_patch.tcl flow/routing.tcl flow/setup.tcl flow/flc_func.sdc $(REVB_SDC)
+INPUTS_revb_finish := $(R)/eco2.odb eco/revb_finish.tcl flow/finish.tcl flow/pin_patch.tcl flow/ring_stacks.tcl flow/ring_keepout.py flow/def2gds.py flow/setup.tcl flow/flc_func.sdc $(REVB_SDC)
 
-# REVB_RESUME only restarts the detailed route from eco_global.odb and is
-# left out of the stamp
+# REVB_RESUME only restarts a pass's detailed route from its global-route
+# database (eco_global.odb, eco2_global.odb) and is left out of the stamp
 SETTINGS_revb_eco := REVB_ROUTE_ITERATIONS ECO_TOUCHUP_ROUNDS ECO_TOUCHUP_ITERATIONS ECO_ANTENNA_ROUNDS
+SETTINGS_revb_eco2 := $(SETTINGS_revb_eco)
 
 .PHONY: revb check-revb signoff-revb
 
@@ -29,7 +31,8 @@ $(R)/%.settings: FORCE
 
 $(R)/start.sha: $(B)/final.odb
 $(R)/eco.sha: $(R)/start.odb $(R)/eco.settings
-$(R)/finish.sha: $(R)/eco.odb
+$(R)/eco2.sha: $(R)/eco.odb $(R)/eco2.settings
+$(R)/finish.sha: $(R)/eco2.odb
 
 # STAGES
 $(R)/start.odb: $(R)/start.sha
@@ -43,6 +46,12 @@ $(R)/start.odb: $(R)/start.sha
 $(R)/eco.odb: $(R)/eco.sha
 	BUILD_DIR=$(R) $(OPENROAD) eco/revb.tcl 2>&1 | tee $(R)/eco.log | (grep -E '^REVB|ERROR|Error' || true)
 	@! grep -E 'STA-[0-9]+\].*not found' $(R)/eco.log
+
+# The second pass repairs again on eco.odb and its extracted SPEF
+# (eco/revb.tcl, PASSES) and writes eco2.odb with its own SPEF
+$(R)/eco2.odb: $(R)/eco2.sha
+	BUILD_DIR=$(R) REVB_STAGE=eco2 $(OPENROAD) eco/revb.tcl 2>&1 | tee $(R)/eco2.log | (grep -E '^REVB|ERROR|Error' || true)
+	@! grep -E 'STA-[0-9]+\].*not found' $(R)/eco2.log
 
 # Rev A's finishing script writes final.def, final.v, final.gds, the LEF and
 # one SPEF per corner beside final.odb, and final.sdc is then rewritten with

@@ -20,7 +20,7 @@ proc report_figures {label} {
 
   # sta::max_fanout_violation_count crashes in this build, so the violators
   # are counted from the report instead.
-  set file $::build/revb_electrical_[string map {" " _ - ""} $label].rpt
+  set file $::build/${::prefix}_electrical_[string map {" " _ - ""} $label].rpt
   report_check_types -max_slew -max_capacitance -violators > $file
   set report [open $file]
   set counts [dict create slew 0 capacitance 0]
@@ -93,11 +93,32 @@ proc read_constraints {} {
   source eco/flc_revb_func.sdc
 }
 
+# PASSES
+# Rev B runs in two passes, as rev A's ECO does. The first (REVB_STAGE=eco)
+# starts from rev A's final database and its SPEF. The second (eco2) repairs
+# again on the first pass's database and its extracted SPEF: the first
+# pass's repair judges the nets that it changes on placement estimates, and
+# after one pass R35's trial had 444 pins over the 1.0 ns slew limit.
+set stage [expr {[info exists ::env(REVB_STAGE)] ? $::env(REVB_STAGE) : "eco"}]
+switch -- $stage {
+  eco {
+    set source start
+    set spef_files {ss start_ss_100C_1v60.spef ff start_ff_n40C_1v95.spef}
+    set prefix revb
+  }
+  eco2 {
+    set source eco
+    set spef_files {ss eco_ss.spef ff eco_ff.spef}
+    set prefix revb2
+  }
+  default { error "revb: unknown REVB_STAGE $stage" }
+}
+
 # A restart from the database written ahead of detailed routing
 set resume [expr {[info exists ::env(REVB_RESUME)] && $::env(REVB_RESUME)}]
 
 if {!$resume} {
-  read_stage $build/start.odb
+  read_stage $build/$source.odb
   set block [ord::get_db_block]
   set_dont_use $dont_use
 
@@ -105,7 +126,7 @@ if {!$resume} {
   # The SDC is read ahead of the SPEF, because a port load set after
   # read_spef is timed wrongly until the SPEF is read again.
   read_constraints
-  foreach {corner file} {ss start_ss_100C_1v60.spef ff start_ff_n40C_1v95.spef} {
+  foreach {corner file} $spef_files {
     read_spef -corner $corner $build/$file
   }
   step_done read
@@ -181,9 +202,9 @@ if {!$resume} {
   # their far loads get a buffer of their own, as in rev A's ECO
   # (flow/split_loads.tcl). The clock tree is held, so only data nets.
   source flow/split_loads.tcl
-  lassign [split_loads_macro_driven [split_loads_report_nets $build/revb_electrical_repair_design.rpt]] macro_nets split_nets
-  set macro_buffers [buffer_macro_outputs $macro_nets sky130_fd_sc_hd__buf_4 revb_macro_out]
-  set split_buffers [split_far_loads $split_nets sky130_fd_sc_hd__buf_8 revb_split 150 150]
+  lassign [split_loads_macro_driven [split_loads_report_nets $build/${prefix}_electrical_repair_design.rpt]] macro_nets split_nets
+  set macro_buffers [buffer_macro_outputs $macro_nets sky130_fd_sc_hd__buf_4 ${prefix}_macro_out]
+  set split_buffers [split_far_loads $split_nets sky130_fd_sc_hd__buf_8 ${prefix}_split 150 150]
   puts "REVB $macro_buffers buffers at macro outputs, $split_buffers buffers for far loads on [llength $split_nets] other nets over a limit"
   step_done split_far_loads
   report_figures "split"
@@ -264,17 +285,18 @@ if {!$resume} {
   # tree's has lost its wires (eco/revb_guides.tcl, a process of its own);
   # here the nets that rev B left alone keep their wires, and the detailed
   # route takes the new guides for the changed nets.
-  write_db $build/revb_repaired.odb
+  write_db $build/${prefix}_repaired.odb
   set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 1}]
-  set guide_log $build/revb_guides.log
-  file delete -force $build/revb.guide
+  set guide_log $build/${prefix}_guides.log
+  file delete -force $build/$prefix.guide
+  set ::env(REVB_PREFIX) $prefix
   if {[catch {exec openroad -exit -no_init -threads $threads eco/revb_guides.tcl >& $guide_log} message]} {
     error "revb: the global route of the copy failed ($message); see $guide_log"
   }
-  if {![file exists $build/revb.guide]} {
+  if {![file exists $build/$prefix.guide]} {
     error "revb: the global route of the copy wrote no guides; see $guide_log"
   }
-  read_guides $build/revb.guide
+  read_guides $build/$prefix.guide
   report_changed_detours $changed_names
   step_done global_route
 
@@ -293,10 +315,10 @@ if {!$resume} {
   foreach net $held_nets { $net setDoNotTouch 0 }
   foreach inst $held_insts { $inst setDoNotTouch 0 }
 
-  write_db $build/eco_global.odb
+  write_db $build/${stage}_global.odb
   step_done write_global
 } else {
-  read_stage $build/eco_global.odb
+  read_stage $build/${stage}_global.odb
   set block [ord::get_db_block]
   set_dont_use $dont_use
   read_constraints
@@ -308,16 +330,16 @@ if {!$resume} {
 # alone stayed near 400 markers from its 10th to its 29th round.
 source flow/eco_route.tcl
 set route_args [list \
-  -output_drc $build/eco_drc.rpt \
-  -output_maze $build/eco_maze.log \
+  -output_drc $build/${stage}_drc.rpt \
+  -output_maze $build/${stage}_maze.log \
   -verbose 1]
 if {[info exists ::env(REVB_ROUTE_ITERATIONS)] && $::env(REVB_ROUTE_ITERATIONS) ne ""} {
   lappend route_args -droute_end_iter $::env(REVB_ROUTE_ITERATIONS)
 }
-set drc_report [eco_route_and_patch REVB eco $build/eco_drc.rpt $route_args]
+set drc_report [eco_route_and_patch REVB $stage $build/${stage}_drc.rpt $route_args]
 
 # CHECKS
-check_antennas -report_file $build/eco_antennas.rpt
+check_antennas -report_file $build/${stage}_antennas.rpt
 set markers 0
 if {[file exists $drc_report]} {
   set report [open $drc_report]
@@ -331,7 +353,7 @@ report_design_area
 
 # extract_parasitics drops the router's patches, so the database is written
 # before it.
-write_db $build/eco.odb
+write_db $build/$stage.odb
 step_done checks
 
 # EXTRACTED TIMING
@@ -343,10 +365,10 @@ foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
 define_process_corner -ext_model_index 0 X
 foreach {corner rules} {ss max ff min} {
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-  write_spef $build/eco_$corner.spef
+  write_spef $build/${stage}_$corner.spef
 }
 foreach corner {ss ff} {
-  read_spef -corner $corner $build/eco_$corner.spef
+  read_spef -corner $corner $build/${stage}_$corner.spef
 }
 step_done extraction
 

@@ -1,7 +1,4 @@
-# flow/finish.tcl reads the database of rev A's last ECO pass, eco2.odb.
-# Rev B's ECO is one pass and writes eco.odb, so a copy under that name is
-# what finishing reads (R33's rev B stopped here with ORD-0007 without it).
-file copy -force $::env(BUILD_DIR)/eco.odb $::env(BUILD_DIR)/eco2.odb
+# flow/finish.tcl reads eco2.odb, the last pass of either revision
 source flow/finish.tcl
 
 # REV B CONSTRAINTS
