@@ -266,10 +266,10 @@ Every other target, including the port budgets, is the same for both. R33's
 rev B views built from its routed database, and their check passed as rev
 A's did. Its Liberty views give ``pix_clk`` 2.710 / 3.484 ns and ``hclk``
 1.582 / 2.040 ns at ss, within 7 ps of rev A's. Rev B's layout is not fit for
-use: R33's route did not converge, and the later trial on R33's final
-database (record R34) routed but missed setup by 2.303 ns at ss, because
-its global route left some changed nets long detours (see Open misses). No
-views were built from that trial.
+use yet. The best trial (record R35, on R34's final database) meets setup
+(+0.058 ns at ss) and hold at 60 ps, but holds 444 data pins over the 1.0 ns
+slew limit, a three-net short and 6 antenna nets at SRAM inputs (see Open
+misses). No views were built from it.
 
 Building the views
 ------------------
@@ -350,12 +350,15 @@ antennas         2 nets, both SRAM inputs in the blocked gaps (the smoothed RAM'
 routing          6 met4 spacing markers at the phasor RAMs' west pins
 DRC              11 ``m4.2`` at the same pins, 1 ``npc.2`` between two abutting cells
 clock tree       own check: ``pix_clk`` skew 0.804 ns and insertion 3.638 ns at ss, against 0.7 and
-                 3.5 ns; the latest sinks are two line RAMs' clock pins, and flops arrive at 3.529 ns
+                 3.5 ns; the latest sinks are two line RAMs' clock pins, and flops arrive at 3.529 ns.
+                 The tree at HEAD splits its slow stages (2.428 to 2.770 ns at the tree stage, against
+                 2.651 to 3.202 ns), not yet routed
 SRAM pin slew    the SRAM address and mask pins are held to the SDC's limit; the plan's 31 ps is met
                  by no sky130hd cell (design review DR-03)
-rev B            R34's trial on R33's final database: hold +0.051 ns at 60 ps, LVS 170 of 171, 13
-                 DRC, 3 antenna nets, but setup -2.303 ns at ss and 955 slew pins over 1.0 ns from
-                 long detours of its changed nets (R33's rev B: setup +0.173 ns, route not converged)
+rev B            R35's trial on R34's final database: setup +0.058 ns and hold +0.058 ns at 60 ps
+                 pass, but 444 slew pins over 1.0 ns (worst 4.074 ns on a scan-enable branch), 46
+                 capacitance pins, 7 met4 spacing markers and a three-net short on met1 (LVS 171 of
+                 172), 6 antenna nets at SRAM inputs and 8 DRC; rev B repairs once, on estimates
 ===============  =====================================================================================
 
 The GDS, LEF and views of R33 serve floorplanning, timing and integration

@@ -341,6 +341,33 @@ each run follows the table.
      - soft windows: 0 on the placement, worst gap cut 46.3%
      - antenna probe: 63 gate pins to 4 nets after one round
      - soft windows: gaps 33,826 um2 of rows (18,747), no cell placed in them
+   * - R35 full run from the soft-window placement (record R35)
+     - 7b6505f, 2357d0b, 43d41c0 (stopped with DPL-0036 in the antenna repair); 9636516 with the new tree, running at landing
+     - route stage: second start to its first detailed route (stopped after it); fourth start in its first detailed route
+     - -0.017 after the global-route repair and antennas (second start); +0.043 with the new tree (fourth)
+     - 0.00 at the same points
+     - n/a
+     - 0 at global route (both)
+     - second start: 154 after its first detailed route of 24 rounds
+     - middle band 66.2% after the tree and repair (fourth start; north 48.8%, south 40.5%)
+   * - R35 rev B trial on R34's final database, guides from a copy without signal wires (record R35)
+     - d64c3e0 (stopped in its first antenna round), 17bf917 (resumed from its global-route database)
+     - ECO, finishing, own checks, whole sign-off of rev B (SIGNOFF FAIL, 23 groups passed; slack failed on its stale pending row only)
+     - +0.058 extracted (func, ss); slack passes but for its stale pending row
+     - 0.00
+     - +0.058 (ff, 60 ps uncertainty)
+     - 8 of 900 changed nets over the detour bar (R34's trial: 82 on the same repair), none inside a macro
+     - ECO route to 45 in 16 rounds; 44 by the checker afresh; sign-off 7 met4 spacing and 3 met1 shorts, LVS 171 of 172, DRC 8 (7 ``m4.2``, 1 ``npc.2``)
+     - 144 cells added, 270 resized, 173 moved (0.43%); 444 slew (worst 4.074 ns), 46 capacitance pins, 6 antenna nets
+   * - R35 probes and trials (record R35)
+     - 7b6505f to 779ce30, scratch build folders
+     - rev B's global route in four variants on R34's final database; pix_clk tree in 15 trials at the tree stage; global route on the old and new trees
+     - tree stage: +0.150 (old tree), +0.412 and +0.122 (new)
+     - n/a
+     - +0.048 (old), +0.054 (new) at ff, tree stage
+     - copy without signal wires: 9 of 900 changed nets over the detour bar, routed database 82
+     - n/a
+     - pix_clk sinks at the tree stage 2.651 to 3.202 ns (old), 2.428 to 2.770 ns (new); latest after global route 3.43 and 3.10 ns
    * - R32 and R33 trials (record R32-R33)
      - 4fb0e6c, bf5e65a
      - second ECO pass on R32's ECO database (stopped in its route); antenna repair after a full global route on R31's ECO database (crashed); rev B with 20% repair margins on R32's final database (8 rounds); rev B at c594fbc on R31's final database (stopped after its third route round, 3,840 markers, to free the cores)

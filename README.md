@@ -30,14 +30,20 @@ capacitance pins (the phasor RAMs' read data pins, worst 57.11 fF against
 pin) and 6 slew pins (1.53 to 1.54 ns on one scan-enable branch), 2 antenna
 nets (both SRAM inputs), 6 router spacing markers at the phasor RAMs' west
 pins and 12 DRC violations (11 `m4.2` at those pins, one `npc.2`). The own clock check reads pix_clk
-skew 0.804 ns and insertion 3.638 ns at ss against 0.7 and 3.5 ns. The
-floorplan at HEAD adds soft windows of rows at the read data pins (f3501a1),
-judged at placement and at global route on the placement but not yet routed,
-so HEAD's `make signoff` would not reproduce R34. Rev B's last full trial
-(R34 record, b76e139, on R33's final database) routed with 12 met4
-spacing markers and one short at sign-off, 13 DRC, LVS 170 of 171 items and
-3 antenna nets, but missed setup by 2.303 ns at ss: its global route of the changed nets left some of
-them long detours. Neither revision is signed off.
+skew 0.804 ns and insertion 3.638 ns at ss against 0.7 and 3.5 ns.
+
+HEAD differs from R34 in three places that no routed run has yet carried to
+sign-off: soft windows of rows at the read data pins (f3501a1), a clock tree
+that splits its slow pix_clk stages (779ce30; at the tree stage pix_clk
+sinks 2.428 to 2.770 ns against 2.651 to 3.202 ns), and the route stage's
+antenna repair with the gap blockages lifted (9636516). Run R35 carries all
+three and was in its route stage when this landed, so HEAD's `make signoff`
+would not reproduce R34. Rev B's best trial is R35's, on R34's final
+database with guides from a copy without signal wires (17bf917): it meets
+setup (+0.058 ns at ss) and hold at 60 ps, but misses transition and load
+(444 slew pins over 1.0 ns, 46 capacitance pins), routing and LVS (one
+three-net short), antennas (6 SRAM inputs) and DRC (8). Neither revision is
+signed off.
 
 Met on the current design: the bench, coverage and mutants, the early
 sign-off and the floorplan, crossing, four-state and scan checks of CI
@@ -60,31 +66,31 @@ run (records in `runs/`) and the commit that made them.
 | bench against the model | bit for bit | 16 of 16 items pass (R34, 4394fe5) | same RTL |
 | coverage (lines, branches) | 90% | 99.9%, 99.0% (R33, 18f18e5); the coverage group passes in R34 | same RTL |
 | mutants caught | 26 of 30, 14 of 20 control | 100% of both sets (R33, 18f18e5); the mutants group passes in R34 | same RTL |
-| cells (HARMONICS = 1) | nearest 37,000 | 36,708 cells synthesized; 281,421 um2 of cells in the final database (R34, 4394fe5) | 256 cells added, 269 resized, 184 moved (0.45%), no flop added (R34 rev B trial, own check) |
+| cells (HARMONICS = 1) | nearest 37,000 | 36,708 cells synthesized; 281,421 um2 of cells in the final database (R34, 4394fe5) | 144 cells added, 270 resized, 173 moved (0.43%), no flop added (own check, R35 rev B trial, 17bf917) |
 | die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.075 um; 39.76% with the node-store netlist (R28, e87ce72) | frozen |
 | band density, north / middle / south | middle at most 65% placed, 68% after the tree | 35.0 / 62.2 / 29.1% placed (R31, 8ba0a2b); middle 66.9% after the tree and repair in R28 (e87ce72) | frozen |
-| global route overflow | 0 | 0 after the tree and after repair (R31, 9f623e9) | full global route of the changed nets: 2 nets with guides inside a macro (R33's incremental route: 27), but long detours (R34 rev B trial) |
-| setup after routing, func, ss | WNS and TNS 0 | +0.190 ns, TNS 0; met in every mode and corner (sign-off, R34, 4394fe5) | -2.303 ns, TNS -6.09 ns on 10 endpoints (sign-off, R34 rev B trial, b76e139); R33's rev B +0.173 ns |
-| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.052 ns (R34, 4394fe5) | +0.051 ns at 60 ps uncertainty (R34 rev B trial, b76e139) |
-| detailed route | no violations | 6 met4 spacing markers by sign-off, 35 by the router's checker afresh (R34, 4394fe5) | 12 met4 spacing markers and 1 short by sign-off, 52 by the checker afresh (R34 rev B trial, b76e139) |
-| max transition and load, data | 1.5 / 1.0 ns | 6 pins over 1.5 ns at ss (worst 1.537 ns), 42 over capacitance (worst 57.11 fF) (R34, 4394fe5) | 955 pins over 1.0 ns at ss (worst 5.345 ns), 69 over capacitance (R34 rev B trial, b76e139) |
-| clock pins at tt | 150 ps | 0 of 3,281 over, worst 133.98 ps (R34, 4394fe5) | frozen tree; the clocks group passes (R34 rev B trial) |
-| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.804 / 3.638 ns, hclk 0.454 / 2.169 ns at ss (own check, R34, 4394fe5) | pix_clk 0.833 / 3.685 ns at ss (own check, R34 rev B trial) |
-| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.319 ns, hclk 0.348 ns at ss (R34, 4394fe5) | frozen tree, as rev A; sign-off's clock items pass (R34 rev B trial) |
-| hold buffers | under 6% / 8% | 0.25% of cell area, 68 buffers (own check, R34, 4394fe5) | 0.25% of cell area, 69 buffers (own check, R34 rev B trial) |
-| static IR drop | 2% per rail | 0.105% vccd1, 0.116% vssd1 (R34, 4394fe5) | the ir group passes (R34 rev B trial) |
-| DRC, LVS, antennas | clean | 12 DRC (11 m4.2, 1 npc.2), LVS 170 of 170 items, 2 antenna nets at SRAM inputs (R34, 4394fe5) | 13 DRC, LVS 170 of 171 items (one short), 3 antenna nets (R34 rev B trial, b76e139) |
-| scan chains | 8, flush through every chain | 8 chains of 446, 446, 446, 445, 445, 445, 445 and 163 flops pass on the final netlist (R34, 4394fe5) | no flop added (own check, R34 rev B trial) |
-| power at tt, workload | estimate | 72.31 mW (R34, 4394fe5); 51.33 mW of R33's 72.40 mW in the SRAMs | 72.67 mW (R34 rev B trial) |
+| global route overflow | 0 | 0 after the tree and after repair (R31, 9f623e9) | guides from a global route of a copy without signal wires: none inside a macro, 8 of 900 changed nets over twice their half-perimeter plus 200 um, against 82 on the routed database (R35 rev B trial, 17bf917) |
+| setup after routing, func, ss | WNS and TNS 0 | +0.190 ns, TNS 0; met in every mode and corner (sign-off, R34, 4394fe5) | +0.058 ns, TNS 0, extracted; the slack group passes every item but its stale pending row, since removed (sign-off, R35 rev B trial, 17bf917); R34's trial -2.303 ns |
+| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.052 ns (R34, 4394fe5) | +0.058 ns at 60 ps uncertainty, extracted (R35 rev B trial, 17bf917) |
+| detailed route | no violations | 6 met4 spacing markers by sign-off, 35 by the router's checker afresh (R34, 4394fe5) | 7 met4 spacing markers and 3 met1 shorts by sign-off, 44 by the checker afresh (R35 rev B trial, 17bf917) |
+| max transition and load, data | 1.5 / 1.0 ns | 6 pins over 1.5 ns at ss (worst 1.537 ns), 42 over capacitance (worst 57.11 fF) (R34, 4394fe5) | 444 pins over 1.0 ns at ss (median 1.04 ns, worst 4.074 ns), 46 over capacitance (sign-off, R35 rev B trial, 17bf917) |
+| clock pins at tt | 150 ps | 0 of 3,281 over, worst 133.98 ps (R34, 4394fe5) | frozen tree; the clocks group passes (R35 rev B trial, 17bf917) |
+| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.804 / 3.638 ns, hclk 0.454 / 2.169 ns at ss (own check, R34, 4394fe5) | pix_clk 0.802 / 3.653 ns at ss, rev A's frozen tree (own check, R35 rev B trial, 17bf917) |
+| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.319 ns, hclk 0.348 ns at ss (R34, 4394fe5) | frozen tree, as rev A; sign-off's clock items pass (R35 rev B trial, 17bf917) |
+| hold buffers | under 6% / 8% | 0.25% of cell area, 68 buffers (own check, R34, 4394fe5) | 0.25% of cell area, 69 buffers (own check, R35 rev B trial, 17bf917) |
+| static IR drop | 2% per rail | 0.105% vccd1, 0.116% vssd1 (R34, 4394fe5) | the ir group passes (R35 rev B trial, 17bf917) |
+| DRC, LVS, antennas | clean | 12 DRC (11 m4.2, 1 npc.2), LVS 170 of 170 items, 2 antenna nets at SRAM inputs (R34, 4394fe5) | 8 DRC (7 m4.2, 1 npc.2), LVS 171 of 172 items (one short), 6 antenna nets at SRAM inputs (R35 rev B trial, 17bf917) |
+| scan chains | 8, flush through every chain | 8 chains of 446, 446, 446, 445, 445, 445, 445 and 163 flops pass on the final netlist (R34, 4394fe5) | no flop added (own check, R35 rev B trial, 17bf917) |
+| power at tt, workload | estimate | 72.31 mW (R34, 4394fe5); 51.33 mW of R33's 72.40 mW in the SRAMs | 72.39 mW (R35 rev B trial, 17bf917) |
 
 Rev A meets the function targets (pixel rate, latency, bench, coverage,
 mutants), the cell count, the outline, the band bars, global-route
 overflow, setup, hold, clock-pin slew, port skew, the hold-buffer share,
 LVS, IR drop and the scan chains. It misses the detailed route, data
 transition and load, clock skew and insertion (own check), DRC and
-antennas. Rev B's trial meets hold at 60 ps, the frozen items, the move and
-hold-buffer shares and equivalence, and misses setup, transition and load,
-routing, DRC, LVS and antennas.
+antennas. Rev B's best trial (R35) meets setup, hold at 60 ps, the frozen
+items, the move and hold-buffer shares and equivalence, and misses
+transition and load, routing, DRC, LVS and antennas.
 
 ## RTL freeze
 
@@ -114,7 +120,7 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make cts route eco eco2 finish views` | later stages: clock tree, routing, two ECO passes (the first on the route stage's extracted parasitics, the second on the first pass's), GDS and the ss and ff timing views in `build/flc` |
 | `make signoff` | every stage to GDS, the views, the own checks (floorplan, bands after the tree, crossings, four-state, clock tree, scan shift through the final netlist, router markers by area) and the whole sign-off run into `build/signoff/full`, then rev B: its ECO, its own checks and its sign-off into `build/signoff/revb`; every check runs whatever the one before it found, and `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make handoff` | the hand-off views of rev A and rev B from their routed databases into `build/handoff/<rev>/`: GDS, LEF, netlist, SPEF and Liberty at ss, tt and ff (one OpenROAD session per corner), and the SDC of each mode; see the integration notes |
-| `make revb` | the rev B timing ECO (`eco/revb.tcl`) on a copy of `build/flc/final.odb` in `build/flc_revb/`, with its GDS, DEF, netlist and SPEF |
+| `make revb` | the rev B timing ECO (`eco/revb.tcl`, two passes: the second repairs again on the first's extracted SPEF) on a copy of `build/flc/final.odb` in `build/flc_revb/`, with its GDS, DEF, netlist and SPEF |
 | `make check-revb`, `make signoff-revb` | rev B's own checks against rev A's database (cells moved, flops added, hold-buffer share, macros, supply grid, each with a broken copy that must fail) and its whole sign-off |
 | `make check-floorplan`, `make check-bands` | outline, utilization, macros, keep-outs, pin sides, layers, bands and scan chains on the placed database, and the middle band after the tree and repair (at most 68%) |
 | `make check-clocks` | skew and insertion of each clock and the hold-buffer share on the final database, with two broken copies that must fail |
