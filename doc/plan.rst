@@ -685,6 +685,17 @@ own clkbuf_8 beside the driver of the nearest register leaf, on the same net,
 so that the macro is clocked at the depth of the flops that feed it, and the
 unused ``clk1`` of ``u_raw_ram`` is tied low.
 
+After the tree builder, each ``pix_clk`` buffer above the leaves whose stage
+takes more than 0.42 ns at ss gets a second clkbuf_16 beside it on the same
+input, and its loads are cut in two, across a macro row where they span one.
+The heaviest stages (the root at the end of its 930 um trunk, and a
+fourth-level buffer with 17 loads across the upper macro row) had set the
+latest sinks. Early leaves get a clkbuf_4 only where that brings them nearer
+the median, and the gates' delay chain loses stages one at a time on
+measured arrivals. On R35's placement this puts ``pix_clk`` at 2.428 to
+2.770 ns at the tree, against 2.651 to 3.202 ns before (record R35); the
+routed figures are not yet measured.
+
 At the tree (run R21, estimated parasitics, ss, no derates) ``pix_clk``
 reaches 3,133 sinks between 2.686 and 3.295 ns, a skew of 0.610 ns, and
 ``hclk`` 163 sinks between 1.585 and 1.788 ns. The targets are 0.7 ns of skew
