@@ -107,8 +107,10 @@ repeated the route exactly (13,308 violations at its first round in both).
   row is removed. Equivalence, frozen items, hold, IR, power, clocks,
   gate-level simulation and the rest pass. Open: electrical, 444 slew pins
   over 1.0 ns at ss (median 1.04 ns, worst 4.074 ns at
-  ``u_line_delay.u_line_b_b1.din0[2]_reg/SCE`` on a scan-enable branch; the
-  cause was not traced) and 46 capacitance pins; routing, 7 met4 spacing
+  ``u_line_delay.u_line_b_b1.din0[2]_reg/SCE`` on ``net4556``, a scan-enable
+  branch from ``wire4556``, a ``buf_16`` at (892.4, 486.9) um with 17 pins,
+  which is the changed net with the longest guides, 4,682 um against a
+  half-perimeter of 1,517 um) and 46 capacitance pins; routing, 7 met4 spacing
   markers at the phasor RAMs' west pins and 3 met1 shorts of ``sm_word[17]``
   at (310.7, 643.8) um; LVS 171 of 172 items, that short; antennas, 6 nets,
   all at SRAM inputs; DRC 8 (7 ``m4.2`` at the same west pins and the ``npc.2`` that rev A
@@ -217,6 +219,6 @@ Not run or not checked
 - No routed figure of the new clock tree, of the soft windows or of the
   lifted blockages exists yet. The risk of the south band behind
   ``south_gap2_buffer`` (above) is unresolved.
-- The cause of rev B's worst slew (4.074 ns on a scan-enable branch) was not
-  traced.
+- Why ``net4556`` keeps a long detour on the copy without wires was not
+  traced; its guides were not drawn.
 - The count of changed nets over the detour bar is a report, not a check.
