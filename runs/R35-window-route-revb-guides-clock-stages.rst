@@ -193,12 +193,17 @@ through::
 Both global routes of the stage ended with 0 overflow (2,013,978 um and
 2,002,952 um of wire). On the database written ahead of the detailed route,
 ``check_floorplan --after-tree`` reads the bands at 48.8, 66.2 and 40.5%
-(north, middle, south), within the 68% bar. DR1_LINE The run was still in
-the route stage when this record landed. Its route, the ECO passes and the
-sign-off, and so the questions that R35 was started for (do the read data
-buffers stand at their pins, does the gap route, what do the tree's sinks
-read after routing), remain open for the next session, which can resume
-from the stage databases if the build folder survives.
+(north, middle, south), within the 68% bar. The first detailed route ended
+at 156 violations after 24 rounds (the second start's, on the old tree, at
+154). ``check_antennas`` then found 142 nets, and the first antenna round
+after the detailed route put its diodes in with no placement failure (where
+the second start had stopped) and began the next whole detailed route.
+
+The run was still in the route stage when this record landed. Its route,
+the ECO passes and the sign-off, and so the questions that R35 was started
+for (do the read data buffers stand at their pins, does the gap route, what
+do the tree's sinks read after routing), remain open for the next session,
+which can resume from the stage databases if the build folder survives.
 
 Rev B, second pass
 ------------------
