@@ -343,12 +343,12 @@ each run follows the table.
      - soft windows: gaps 33,826 um2 of rows (18,747), no cell placed in them
    * - R35 full run from the soft-window placement (record R35)
      - 7b6505f, 2357d0b, 43d41c0 (stopped with DPL-0036 in the antenna repair); 9636516 with the new tree, running at landing
-     - route stage: second start to its first detailed route (stopped after it); fourth start in its first detailed route
+     - route stage: second start to its first detailed route (stopped after it); fourth start past its first detailed route into the antenna rounds at landing
      - -0.017 after the global-route repair and antennas (second start); +0.043 with the new tree (fourth)
      - 0.00 at the same points
      - n/a
      - 0 at global route (both)
-     - second start: 154 after its first detailed route of 24 rounds
+     - first detailed route of 24 rounds: 154 (second start), 156 (fourth)
      - middle band 66.2% after the tree and repair (fourth start; north 48.8%, south 40.5%)
    * - R35 rev B trial on R34's final database, guides from a copy without signal wires (record R35)
      - d64c3e0 (stopped in its first antenna round), 17bf917 (resumed from its global-route database)
