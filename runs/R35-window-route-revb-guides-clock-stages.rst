@@ -211,12 +211,16 @@ Rev B, second pass
 Rev B now runs two passes, as rev A's ECO does (8692ddc): the second repairs
 again on the first pass's database and its extracted SPEF and writes
 ``eco2.odb``, which finishing reads. It was started on the trial's first
-pass above (``make -o build/flc/final.odb -o build/flc_revb/eco.odb revb``)
-just before this record landed; its repair read 444 slew pins on the first
-pass's SPEF and 115 after ``repair_design``, and 0 after the far-load
-buffers (33 on 25 nets). Its route, finishing and sign-off are not in this
-record. The pass's first figures carry the label "rev A", which in the
-second pass means the first pass's database.
+pass above (``make -o build/flc/final.odb -o build/flc_revb/eco.odb revb``).
+Its repair read 444 slew pins on the first pass's SPEF, 115 after
+``repair_design`` and 0 on estimates after far-load buffers (33 on 25 nets), with 41
+cells added and 38 resized in all. 141 nets lost their wires, 6 of them over
+the detour bar (the longest ``net3895``, 903 um half-perimeter, 2,746 um of
+guides) and none inside a macro. Its detailed route ended at 23 violations,
+and its first antenna round put 12 diodes on 9 nets. It was in its antenna
+rounds when this record landed, so its extracted figures, finishing and
+sign-off are not here. The pass's first figures carry the label "rev A",
+which in the second pass means the first pass's database.
 
 Not run or not checked
 ----------------------
