@@ -188,20 +188,10 @@ if {!$resume} {
   # its nets' estimates stale, and the next round's repair starts from the
   # legalized places. Rounds end when no free cell moved more than
   # ECO_MOVE_LIMIT um (default 20), or after ECO_REPAIR_ROUNDS (default 3).
-  # The gap windows and the outer rows past the phasor RAMs are blocked to
-  # keep the placer's logic off the macros' edges. That sent R29's repair
-  # buffers on RAM pin nets to the nearest open row, hundreds of um away, so
-  # those blockages are lifted for the ECO's legalization. The strip across
-  # the whole core above slot A stays, because its routing cell has no
-  # vertical capacity.
-  set core [$block getCoreArea]
-  set lifted 0
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box xMin] <= [$core xMin] && [$box xMax] >= [$core xMax]} continue
-    odb::dbBlockage_destroy $blockage
-    incr lifted
-  }
+  # The gap blockages sent R29's repair buffers on RAM pin nets to the
+  # nearest open row, hundreds of um away, so they are lifted for the ECO's
+  # legalization (flow/routing.tcl)
+  set lifted [lift_gap_blockages $block]
   puts "ECO $lifted placement blockages lifted, [llength [$block getBlockages]] kept"
 
   # FAR CLOCK LOADS

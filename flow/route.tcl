@@ -118,21 +118,12 @@ if {!$dirty} {
     }
   }
 
-  # The gap windows and the outer rows past the phasor RAMs are blocked to
-  # keep the placer's logic off the macros' edges, and a diode for a gate in
-  # or beside them finds no free site (DPL-0036 three times in R35, on the
-  # input of an SRAM pin inverter in a window, twice, and on south_gap0_clock
-  # at a delay stage under the smoothed RAM). These blockages are lifted here
-  # for the rest of the stage, as the ECO lifts them. The strip across the
-  # whole core above slot A stays.
-  set core [$block getCoreArea]
-  set lifted 0
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box xMin] <= [$core xMin] && [$box xMax] >= [$core xMax]} continue
-    odb::dbBlockage_destroy $blockage
-    incr lifted
-  }
+  # A diode for a gate in or beside the blocked gap rows finds no free site
+  # (DPL-0036 three times in R35: on the input of an SRAM pin inverter in a
+  # window, twice, and on south_gap0_clock at a delay stage under the
+  # smoothed RAM). The gap blockages are lifted for the rest of the stage, as
+  # the ECO lifts them.
+  set lifted [lift_gap_blockages $block]
   puts "ROUTE $lifted placement blockages lifted for the antenna diodes"
   set held [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
   foreach net $held { $net setSpecial }

@@ -11,3 +11,21 @@ proc set_routing_resources {} {
   set_global_routing_layer_adjustment met3 0.05
   set_global_routing_layer_adjustment met4 0.0
 }
+
+# GAP BLOCKAGES
+# The gap windows and the outer rows past the phasor RAMs are blocked to keep
+# the placer's logic off the macros' edges. Cells placed after that (repair
+# buffers, antenna diodes) need those rows, so the blockages are lifted. The
+# strip across the whole core above slot A stays, because its routing cell
+# has no vertical capacity. Returns the number lifted.
+proc lift_gap_blockages {block} {
+  set core [$block getCoreArea]
+  set lifted 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= [$core xMin] && [$box xMax] >= [$core xMax]} continue
+    odb::dbBlockage_destroy $blockage
+    incr lifted
+  }
+  return $lifted
+}
