@@ -231,3 +231,7 @@ Not run or not checked
 - Why ``net4556`` keeps a long detour on the copy without wires was not
   traced; its guides were not drawn.
 - The count of changed nets over the detour bar is a report, not a check.
+- The guard on the copy's global route was seen to stop on a bad input
+  once: ``eco/revb_guides.tcl`` run with a prefix whose database does not
+  exist exits 1 (ORD-0007) and writes no guide file, which ``eco/revb.tcl``
+  turns into an error. The whole two-pass rev B has not run to its end.

@@ -359,6 +359,15 @@ each run follows the table.
      - 8 of 900 changed nets over the detour bar (R34's trial: 82 on the same repair), none inside a macro
      - ECO route to 45 in 16 rounds; 44 by the checker afresh; sign-off 7 met4 spacing and 3 met1 shorts, LVS 171 of 172, DRC 8 (7 ``m4.2``, 1 ``npc.2``)
      - 144 cells added, 270 resized, 173 moved (0.43%); 444 slew (worst 4.074 ns), 46 capacitance pins, 6 antenna nets
+   * - R35 rev B second pass on the trial's first pass (record R35)
+     - 8692ddc
+     - second ECO pass to its first antenna round at landing (ended with the session)
+     - n/a (not extracted)
+     - n/a
+     - n/a
+     - 6 of 141 changed nets over the detour bar, none inside a macro
+     - ECO route to 23
+     - 41 cells added, 38 resized; 444 slew pins on the first pass's SPEF, 115 after repair_design, 0 on estimates after 33 far-load buffers
    * - R35 probes and trials (record R35)
      - 7b6505f to 779ce30, scratch build folders
      - rev B's global route in four variants on R34's final database; pix_clk tree in 15 trials at the tree stage; global route on the old and new trees
