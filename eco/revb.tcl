@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/routing.tcl
+source flow/parasitics.tcl
 
 set dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 set step_start [clock milliseconds]
@@ -114,6 +115,9 @@ switch -- $stage {
   default { error "revb: unknown REVB_STAGE $stage" }
 }
 
+set spef_paths {}
+foreach {corner file} $spef_files { lappend spef_paths $corner $build/$file }
+
 # A restart from the database written ahead of detailed routing
 set resume [expr {[info exists ::env(REVB_RESUME)] && $::env(REVB_RESUME)}]
 
@@ -123,12 +127,8 @@ if {!$resume} {
   set_dont_use $dont_use
 
   # CONSTRAINTS AND PARASITICS
-  # The SDC is read ahead of the SPEF, because a port load set after
-  # read_spef is timed wrongly until the SPEF is read again.
-  read_constraints
-  foreach {corner file} $spef_files {
-    read_spef -corner $corner $build/$file
-  }
+  # On the source's SPEF, as sign-off reads them (flow/parasitics.tcl)
+  read_constraints_on_spef read_constraints $spef_paths
   step_done read
   report_figures "rev A"
 
@@ -321,7 +321,9 @@ if {!$resume} {
   read_stage $build/${stage}_global.odb
   set block [ord::get_db_block]
   set_dont_use $dont_use
-  read_constraints
+  # The source's SPEF carries no parasitics for this pass's new nets, but
+  # it gives the clock arrivals that the constraints are measured on.
+  read_constraints_on_spef read_constraints $spef_paths
   step_done read
 }
 

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/routing.tcl
+source flow/parasitics.tcl
 
 set dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 set step_start [clock milliseconds]
@@ -122,14 +123,11 @@ if {!$resume} {
   set_dont_use $dont_use
 
   # CONSTRAINTS AND PARASITICS
-  # The SDC is read ahead of the SPEF, because a port load set after
-  # read_spef is timed wrongly until the SPEF is read again.
+  # On the source's SPEF, as sign-off reads them (flow/parasitics.tcl)
   set ::flow_scan_en_free 1
   set ::clock_tree_built 1
-  source flow/flc_func.sdc
-  foreach corner {ss ff} {
-    read_spef -corner $corner $build/${source}_$corner.spef
-  }
+  read_constraints_on_spef {source flow/flc_func.sdc} \
+    [list ss $build/${source}_ss.spef ff $build/${source}_ff.spef]
   step_done read
   report_figures "routed"
 
@@ -418,7 +416,10 @@ if {!$resume} {
   set_dont_use $dont_use
   set ::flow_scan_en_free 1
   set ::clock_tree_built 1
-  source flow/flc_func.sdc
+  # The source's SPEF carries no parasitics for this pass's new nets, but
+  # it gives the clock arrivals that the constraints are measured on.
+  read_constraints_on_spef {source flow/flc_func.sdc} \
+    [list ss $build/${source}_ss.spef ff $build/${source}_ff.spef]
   step_done read
 }
 

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/parasitics.tcl
 read_stage $build/eco2.odb
 set block [ord::get_db_block]
 set design [$block getName]
@@ -116,16 +117,14 @@ foreach {scene corner rules} {ss ss_100C_1v60 max ff ff_n40C_1v95 min} {
   write_spef $build/final_$corner.spef
 }
 # CONSTRAINTS AS USED
-# Read ahead of the parasitics, because a port load set after read_spef is
-# timed wrongly until the SPEF is read again
+# Read on the extracted parasitics, as sign-off reads them, so that the
+# written SDC names the reference pins that sign-off takes
+# (flow/parasitics.tcl)
 set ::flow_scan_en_free 1
 set ::clock_tree_built 1
-source flow/flc_func.sdc
+read_constraints_on_spef {source flow/flc_func.sdc} \
+  [list ss $build/final_ss_100C_1v60.spef ff $build/final_ff_n40C_1v95.spef]
 write_sdc $build/final.sdc
-
-foreach {scene corner} {ss ss_100C_1v60 ff ff_n40C_1v95} {
-  read_spef -corner $scene $build/final_$corner.spef
-}
 
 # REPORTS
 foreach corner {ss ff} {

@@ -38,14 +38,14 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(TOP)_$(corner).spef): 
 
 # One session per corner, with the views script of the flow
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(TOP)_$(corner).lib): \
-  $(HANDOFF_DIR)/$(1)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(1)/$(TOP)_%.spef $(2)/final.odb flow/views.tcl flow/mode_sdc.py $(3)
+  $(HANDOFF_DIR)/$(1)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(1)/$(TOP)_%.spef $(2)/final.odb flow/views.tcl flow/parasitics.tcl flow/mode_sdc.py $(3)
 	sdc="$$$$($$(PYTHON) flow/mode_sdc.py $(3) func)"; \
 	BUILD_DIR=$(2) VIEW_CORNER=$$* VIEW_DIR=$$(@D) VIEW_SPEF=$$< VIEW_SDC="$$$$sdc" \
 	  $$(OPENROAD) flow/views.tcl > $$(@D)/work/lib_$$*.log 2>&1 || (tail -20 $$(@D)/work/lib_$$*.log; false)
 	@! grep -E 'STA-[0-9]+\].*not found' $$(@D)/work/lib_$$*.log
 
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(TOP)_$(mode).sdc): \
-  $(HANDOFF_DIR)/$(1)/$(TOP)_%.sdc: $(2)/final.odb flow/handoff_sdc.tcl flow/mode_sdc.py $(3)
+  $(HANDOFF_DIR)/$(1)/$(TOP)_%.sdc: $(2)/final.odb $(2)/final_ss_100C_1v60.spef flow/handoff_sdc.tcl flow/parasitics.tcl flow/mode_sdc.py $(3)
 	@mkdir -p $$(@D)/work
 	sdc="$$$$($$(PYTHON) flow/mode_sdc.py $(3) $$*)"; \
 	HANDOFF_SOURCE=$(2) HANDOFF_OUT=$$(@D) HANDOFF_MODE=$$* HANDOFF_SDC="$$$$sdc" \

@@ -14,9 +14,14 @@ set design [[ord::get_db_block] getName]
 # CONSTRAINTS AS SIGNED OFF
 # The mode's SDC files with the tree built, written out with every reference
 # resolved, so that they read without the sign-off tool's sdc.tcl
+# on the extracted parasitics at this corner, as sign-off reads them
+# (flow/parasitics.tcl)
+source flow/parasitics.tcl
 set ::clock_tree_built 1
-foreach sdc $::env(HANDOFF_SDC) {
-  source $sdc
-}
+read_constraints_on_spef {
+  foreach sdc $::env(HANDOFF_SDC) {
+    source $sdc
+  }
+} [list "" $::env(HANDOFF_SOURCE)/final_ss_100C_1v60.spef]
 write_sdc $::env(HANDOFF_OUT)/${design}_$mode.sdc
 puts "HANDOFF $::env(HANDOFF_OUT)/${design}_$mode.sdc written"

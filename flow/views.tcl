@@ -21,14 +21,18 @@ set design [[ord::get_db_block] getName]
 # SDC's set_driving_cell is skipped for the views.
 rename set_driving_cell set_driving_cell_in_sdc
 proc set_driving_cell {args} {}
+# The SDC is read on this corner's extracted parasitics, as sign-off reads
+# it (flow/parasitics.tcl).
+source flow/parasitics.tcl
 set ::clock_tree_built 1
-foreach sdc $::env(VIEW_SDC) {
-  source $sdc
-}
+read_constraints_on_spef {
+  foreach sdc $::env(VIEW_SDC) {
+    source $sdc
+  }
+} [list "" $::env(VIEW_SPEF)]
 rename set_driving_cell {}
 rename set_driving_cell_in_sdc set_driving_cell
 write_sdc $::env(VIEW_DIR)/${design}_$corner.sdc
-read_spef $::env(VIEW_SPEF)
 
 # TIMING MODEL
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEW_DIR)/${design}_$corner.lib
