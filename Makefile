@@ -218,7 +218,7 @@ CLOCK_SPEF = $(if $(and $(wildcard $(B)/final_ss_100C_1v60.spef),$(wildcard $(B)
 .PHONY: check-clocks
 check-clocks: $(B)/final.odb
 	$(PYTHON) scripts/check_clocks.py $(B)/final.odb $(CLOCK_SPEF)
-	for target in skew hold; do \
+	for target in skew slew hold; do \
 	  status=0; \
 	  $(PYTHON) scripts/check_clocks.py $(B)/final.odb --perturb $$target --work $(B)/check_clocks \
 	    > $(B)/check_clocks_$$target.log 2>&1 || status=$$?; \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a flc database with its clock tree to the tree and hold-buffer budgets."""
+"""Hold a flc database with its clock tree to the tree, clock-net transition and hold-buffer budgets."""
 
 import argparse
 import math
@@ -20,13 +20,21 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # TARGETS
 SKEW_NS = 0.7
 INSERTION_NS = 3.5
+# The specification's max transition on clock nets, in both revisions. The
+# SDC sets it with set_max_transition -clock_path, but with the clocks
+# propagated the timer did not apply it: on R35's routed database
+# report_check_types judged the input of the hclk leaf clkbuf_4_8__f_hclk,
+# at 1.10 ns at ss, against the data limit of 1.5 ns. So it is measured here.
+CLOCK_SLEW_NS = 0.5
 HOLD_SHARE = 0.06
 CLOCKS = ("pix_clk", "hclk")
 CORNERS = ("ss", "ff")
 LISTED = 5
+SLEW_LISTED = 12
 HOLD_NAME = re.compile(r"^hold\d+$")
 
 # BAD INPUTS
+SLOW_CELL = "sky130_fd_sc_hd__clkbuf_1"
 DELAY_CELL = "sky130_fd_sc_hd__clkdlybuf4s50_1"
 DELAY_STAGES = 6
 HOLD_CELL = "sky130_fd_sc_hd__dlygate4sd3_1"
@@ -58,6 +66,47 @@ proc check_clock_sinks {} {
     }
   }
   return $sinks
+}
+
+# Every pin on the nets of the clock trees, from each clock port through
+# buffers, inverters, delay cells and clock gates (from their CLK pin), as
+# one line each: name and the worst transition in ns over the corners,
+# rise and fall. A pin without a transition is listed with "none".
+proc check_clock_net_slews {ports} {
+  set block [ord::get_db_block]
+  set queue [list]
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "no net at clock port $port" }
+    lappend queue [$bterm getNet]
+  }
+  set seen [dict create]
+  set lines [list]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} { continue }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} { error "no timing pin $name" }
+      set slew [get_property $pin slew_max]
+      lappend lines "[get_full_name $pin] [expr {[string is double -strict $slew] ? $slew : {none}}]"
+      if {![$iterm isInputSignal]} { continue }
+      set master [[$inst getMaster] getName]
+      if {[regexp {__s?dlclkp_} $master]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} { continue }
+      } elseif {![regexp {__(buf|clkbuf|clkdlybuf|dlygate|dlymetal|inv|clkinv)} $master]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      }
+    }
+  }
+  return [join $lines "\n"]
 }
 
 # One line per pin: name, then scene, clock, min or max, arrival in seconds
@@ -225,6 +274,28 @@ class Checker:
         sinks = self.sinks.get((clock, corner), {})
         return sorted((early, name) for name, (early, _) in sinks.items() if math.isfinite(early))[:count]
 
+    # CLOCK-NET TRANSITION
+    def check_slew(self):
+        text = self.session.run(f"check_clock_net_slews {{{' '.join(CLOCKS)}}}")
+        pins = []
+        for line in text.splitlines():
+            fields = line.split()
+            if len(fields) != 2:
+                raise RuntimeError(f"unparsed clock pin line: {line!r}")
+            if fields[1] == "none":
+                self.fail("slew", f"{plain(fields[0])} has no transition")
+                continue
+            pins.append((float(fields[1]), plain(fields[0])))
+        if not pins:
+            self.fail("slew", "no pin found on the clock nets")
+            return
+        pins.sort(reverse=True)
+        over = [pin for pin in pins if pin[0] > CLOCK_SLEW_NS]
+        self.slews = (len(pins), over, pins[:SLEW_LISTED])
+        if over:
+            self.fail("slew", f"{len(over)} of {len(pins)} clock-net pins over {CLOCK_SLEW_NS} ns, "
+                      f"worst {over[0][0]:.3f} ns at {over[0][1]}")
+
     # HOLD BUFFERS
     def check_hold(self):
         cell_area = hold_area = 0
@@ -252,11 +323,12 @@ class Checker:
         try:
             self.load()
         except Exception as error:  # without a timing session no item can be judged
-            for check in ("skew", "insertion", "hold"):
+            for check in ("skew", "insertion", "slew", "hold"):
                 self.fail(check, f"could not run: {error}")
                 print(f"FAIL {check}")
             return self.failures
-        for check, items in ((self.check_trees, ("skew", "insertion")), (self.check_hold, ("hold",))):
+        for check, items in ((self.check_trees, ("skew", "insertion")), (self.check_slew, ("slew",)),
+                             (self.check_hold, ("hold",))):
             before = len(self.failures)
             try:
                 check()
@@ -291,6 +363,12 @@ class Checker:
                 print(f"  {latency:7.3f}  {name}")
         if self.unclocked:
             print(f"{len(self.unclocked)} clock pins carry no clock: {', '.join(self.unclocked[:5])}")
+        if hasattr(self, "slews"):
+            count, over, worst = self.slews
+            print(f"clock-net transition: {count} pins, {len(over)} over {CLOCK_SLEW_NS} ns "
+                  f"(worst over corners, rise and fall, with the SDC's derates); worst pins:")
+            for slew, name in worst:
+                print(f"  {slew:7.3f}  {name}")
         if hasattr(self, "hold"):
             count, hold_area, cell_area, share = self.hold
             print(f"hold buffers {count}, {hold_area:.1f} um2, {100 * share:.2f}% of "
@@ -344,6 +422,14 @@ def perturb(block, kind):
             cell.findITerm("X").connect(net)
         clock_pin.connect(net)
         return plain(flop.getName()) + "/CLK"
+    if kind == "slew":
+        # the pix_clk port buffer, which drives the top of the tree, becomes
+        # the smallest clock buffer
+        port = block.findBTerm("pix_clk")
+        driver = next(iterm.getInst() for iterm in port.getNet().getITerms() if iterm.isInputSignal())
+        master = db.findMaster(SLOW_CELL)
+        driver.swapMaster(master)
+        return f"{plain(driver.getName())} as {SLOW_CELL}"
     if kind == "hold":
         # unconnected cells named as hold repair names its buffers
         master = db.findMaster(HOLD_CELL)
@@ -371,7 +457,7 @@ def main():
     parser.add_argument("odb", help="database after clock tree synthesis (cts.odb or final.odb)")
     parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE",
                         help="parasitics for one corner, given for ss and ff or for neither")
-    parser.add_argument("--perturb", choices=("skew", "hold"),
+    parser.add_argument("--perturb", choices=("skew", "slew", "hold"),
                         help="break one target in a copy of the database and check that")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "check_clocks"),
                         help="folder for the perturbed copy and its SRAM views")
