@@ -207,6 +207,13 @@ if {!$resume} {
   set sinks_moved [move_far_sinks_to_near_leaf 300 150]
   puts "ECO far clock loads: [dict size $free_cells] dummy loads moved beside their driver ([join [dict keys $free_cells] {, }]), $sinks_moved flops moved to a nearer leaf of their root"
 
+  # SLOW CLOCK NETS
+  # A clkbuf_16 half way along each clock net with a load over 0.45 ns on
+  # the SPEF, 10% inside the specification's 0.5 ns (flow/split_loads.tcl)
+  set repeaters [repeat_slow_clock_nets {pix_clk hclk} 0.45 300 sky130_fd_sc_hd__clkbuf_16 ${stage}_clock_repeater]
+  foreach inst $repeaters { dict set free_cells [$inst getName] 1 }
+  puts "ECO slow clock nets: [llength $repeaters] buffers half way"
+
   # SRAM OUTPUTS OVER THEIR LIMIT BY THE SPEF
   # Buffered at the pin ahead of the repair, which would otherwise put its
   # own buffer on the net where its estimate says (flow/split_loads.tcl).

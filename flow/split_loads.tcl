@@ -379,3 +379,167 @@ proc move_far_sinks_to_near_leaf {far_um near_um} {
   sta::delays_invalid
   return [llength $moved]
 }
+
+# SLOW CLOCK NETS
+# The SDC's 0.5 ns transition limit on clock nets is not applied by the
+# timer to propagated clocks, so repair_design never sees a clock net over
+# it (scripts/check_clocks.py measures it). On R35's routed database two
+# kinds of clock net were over it at ss, both long wires through a gap of
+# the lower macro row: clknet_2_2_0_hclk, from the middle band to the two
+# hclk leaves that the tree stage moved to their flops at the south edge
+# (1.10 ns at the leaves), and south_gap2_clock, from the top of gap 2 to
+# two delay stages at the south edge (0.63 ns). A wire's own transition
+# grows with the square of its length, so a buffer at the far loads would
+# leave it as it is: each such net gets a buffer of MASTER half way along,
+# which takes the loads farther than FAR um from the driver (and the
+# antenna diodes among them). Where a macro row stands between the driver
+# and those loads, the buffer goes into the gap of that row that the route
+# takes, at the row's mid-height; otherwise at the midpoint. The nets are
+# judged on the SPEF as read: LIMIT is in ns, and nets with no load over it
+# are left as they are. Returns the new buffers.
+proc clock_tree_nets {ports} {
+  set block [ord::get_db_block]
+  set queue [list]
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "clock_tree_nets: no net at clock port $port" }
+    lappend queue [$bterm getNet]
+  }
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} { continue }
+    dict set seen [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__s?dlclkp_} $master]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} { continue }
+      } elseif {![regexp {__(buf|clkbuf|clkdlybuf|dlygate|dlymetal|inv|clkinv)} $master]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      }
+    }
+  }
+  return [dict values $seen]
+}
+
+proc repeat_slow_clock_nets {ports limit far_um master_name prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set far [expr {$far_um * $dbu}]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "repeat_slow_clock_nets: no master $master_name" }
+  set macros [list]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+  }
+  set added [list]
+  set index 0
+  foreach net [clock_tree_nets $ports] {
+    set driver ""
+    set loads [list]
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+      if {![$iterm isInputSignal]} { continue }
+      lappend loads $iterm
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "NULL"} { error "repeat_slow_clock_nets: no timing pin for a load of [$net getName]" }
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+    }
+    if {$driver eq "" || $worst <= $limit} { continue }
+    lassign [split_loads_pin_xy $driver] dx dy
+    set far_loads [list]
+    set sx 0
+    set sy 0
+    set counted 0
+    foreach iterm $loads {
+      lassign [split_loads_pin_xy $iterm] x y
+      if {abs($x - $dx) + abs($y - $dy) <= $far} { continue }
+      lappend far_loads $iterm
+      if {[string match "*__diode*" [[[$iterm getInst] getMaster] getName]]} { continue }
+      incr sx $x
+      incr sy $y
+      incr counted
+    }
+    if {$counted == 0} {
+      puts [format "clock net %s: %.3f ns at a load, none farther than %d um from its driver, left as it is" [$net getName] $worst $far_um]
+      continue
+    }
+    set cx [expr {$sx / $counted}]
+    set cy [expr {$sy / $counted}]
+
+    # a macro row between the driver and the far loads
+    set low [expr {min($dy, $cy)}]
+    set high [expr {max($dy, $cy)}]
+    # the macros whose middle lies between them, of the row nearest half way
+    set crossed [list]
+    foreach box $macros {
+      set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$middle > $low && $middle < $high} {
+        lappend crossed [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] $middle]
+      }
+    }
+    set row [list]
+    if {[llength $crossed]} {
+      set half [expr {($low + $high) / 2}]
+      set nearest [lindex [lsort -integer -index 0 [lmap box $crossed { list [expr {abs([lindex $box 4] - $half)}] [lindex $box 4] }]] 0 1]
+      foreach box $crossed {
+        if {abs([lindex $box 4] - $nearest) < 100 * $dbu} { lappend row $box }
+      }
+    }
+    if {[llength $row]} {
+      set row [lsort -integer -index 0 $row]
+      set row_low [tcl::mathfunc::min {*}[lmap box $row { lindex $box 2 }]]
+      set row_high [tcl::mathfunc::max {*}[lmap box $row { lindex $box 3 }]]
+      set best ""
+      foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+        if {[lindex $right 0] <= [lindex $left 1]} { continue }
+        set gx [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
+        set cost [expr {abs($dx - $gx) + abs($gx - $cx)}]
+        if {$best eq "" || $cost < [lindex $best 1]} { set best [list $gx $cost] }
+      }
+      if {$best eq ""} {
+        set x [expr {($dx + $cx) / 2}]
+      } else {
+        set x [lindex $best 0]
+      }
+      set y [expr {($row_low + $row_high) / 2}]
+      set where "in the gap at x [format %.1f [expr {$x / double($dbu)}]] um"
+    } else {
+      set x [expr {($dx + $cx) / 2}]
+      set y [expr {($dy + $cy) / 2}]
+      set where "half way"
+    }
+
+    set name ${prefix}_$index
+    incr index
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach iterm $far_loads {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    lappend added $buffer
+    puts [format "clock net %s: %.3f ns at a load; %s %s takes %d of its %d loads" \
+      [$net getName] $worst $name $where [llength $far_loads] [llength $loads]]
+    foreach changed [list [$net getName] [$branch getName]] {
+      set sta_net [get_nets -quiet $changed]
+      if {[llength $sta_net] != 1} { error "repeat_slow_clock_nets: net $changed not found in the timing graph" }
+      est::estimate_parasitic_net $sta_net
+    }
+  }
+  sta::delays_invalid
+  return $added
+}
