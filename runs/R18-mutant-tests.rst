@@ -5,8 +5,8 @@ R04 left two survivors in control logic: ``test_mode`` stuck at 1 in
 ``flc_reset_sync`` and ``start_frame`` stuck at 1 on the green-phase setting
 in ``flc_pixel_in``. No run changed ``test_mode`` while timing a reset
 release, and no run committed a new green phase while a frame was in
-progress, so neither fault reached a port. We added one bench run and one
-vector case. The RTL was not changed.
+progress, so neither fault reached a port. One bench run and one
+vector case were added. The RTL was not changed.
 
 Tests
 -----

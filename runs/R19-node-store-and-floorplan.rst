@@ -4,7 +4,7 @@ R19 node store, band crossings and floorplan trial
 Run R16's route did not converge, and its middle band stood at 73.9% after
 placement. On met1 to met4 in this kit a final 68% has routed clean and 74%
 has not (sign-off tool's closing notes, "sky130hd at size"), so the cell area
-in the middle band had to fall. We measured the synthesized area by unit
+in the middle band had to fall. The synthesized area was measured by unit
 (``synth_units.rpt``, hierarchy kept for the count) before deciding what to
 move.
 

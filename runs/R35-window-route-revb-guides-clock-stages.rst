@@ -54,7 +54,7 @@ Rev B: guides from a copy without signal wires
 
 R34's rev B trial lost setup to detours: a full global route on the routed
 database counts the wires kept on unchanged nets against its capacity, and
-changed nets that find no room go round. We probed this on R34's final
+changed nets that find no room go round. It was probed on R34's final
 database with rev B's repair (900 changed nets), each probe one global route
 after it, counting the nets whose guides run more than twice their
 half-perimeter plus 200 um:

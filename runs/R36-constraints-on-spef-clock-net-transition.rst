@@ -1,0 +1,151 @@
+R36: constraints read on extracted parasitics, clock-net transition, clock repeaters in the ECO
+==============================================================================================
+
+This session took R35's route stage, which ended after the last record, on
+through the ECO in two runs from the same routed database: R35 itself at
+1aabecc, and R36 at d991fd0, which adds buffers on the slow clock nets that
+a new own check found. Beside them, rev B's second pass on R35's trial was
+signed off by hand. Runs are named by the commit of their clone; both
+reused R35's stage databases up to ``route.odb`` (``make -o
+build/flc/route.odb signoff``), whose route stage ran at 9636516. Its one
+later change, the blockage lift as a procedure (ed02a8a), moved code and
+not behaviour.
+
+R35's route stage at its end
+----------------------------
+
+The fourth start's route stage wrote ``route.odb`` after three antenna
+rounds. Its last detailed route stopped at 597 markers, 577 of them NS Metal
+on met4 at the SRAM pin edges, 14 met4 and 4 met3 spacing and 2 met3 shorts
+at the smoothed RAM's pin driver nets; R34's route stage ended at the same
+count, and the ECO's pin edge patches are made for these. On the route
+stage's own extraction: setup +0.003 ns at ss, hold -0.018 ns at ff, 460 slew
+and 124 capacitance pins.
+
+The ECO's constraints
+---------------------
+
+The ECO that R35's make began as the last session ended (and that ended
+with it) read setup -1.042 ns at ss on the routed database, where the route
+stage had read +0.003 ns on the same SPEF. The path was
+``hresetn`` into ``u_hrst_pix.stages[1]_reg``: the SDC refers the AHB
+inputs to the hclk register nearest the mean clock arrival
+(``at_mean_arrival`` of the sign-off's ``sdc.tcl``), which is measured when
+the SDC is read, and the ECO read the SDC ahead of the SPEF. With pin loads
+alone it took ``cfg_regs[11]_reg``, whose leaf stands at the south edge and
+reads 3.17 ns at ss on the SPEF, against a mean near 2.1 ns. A probe that read
+the SPEF, then the SDC, then the SPEF again took ``u_cdc_config.held[49]_reg``
+and read +0.003 ns, as the route stage did. Sign-off extracts first and reads
+the SDC on those parasitics.
+
+So the ECO, rev B, finishing (and the ``final.sdc`` that it writes), the
+hand-off SDC and the timing views now read the constraints on the SPEF of
+their source, through one procedure (``flow/parasitics.tcl``, 1aabecc).
+R35's ECO ran again with it and read +0.003 ns at ss on its routed
+database. The port budgets themselves did not change.
+
+Clock-net transition
+--------------------
+
+The specification limits clock nets to 0.5 ns of transition in both
+revisions. The SDC sets it (``set_max_transition 0.5 -clock_path``), but on
+R35's routed database ``report_check_types`` judged the input of the hclk
+leaf ``clkbuf_4_8__f_hclk``, at 1.10 ns at ss, against the 1.5 ns data limit.
+So neither the ECO's repair nor the electrical check had seen the clock nets,
+and the README's targets table had no figure for them. ``check_clocks`` now
+measures every pin of the clock nets, from each port through buffers,
+inverters and gates, and fails over 0.5 ns (17a88fb); a copy with the
+pix_clk port buffer as a clkbuf_1 fails it (exit 1, 4.225 ns at
+``clkbuf_0_pix_clk_regs/A`` on placement estimates).
+
+=================================================  ==========  ===========  ===================================================
+database                                           pins        over 0.5 ns  worst
+=================================================  ==========  ===========  ===================================================
+R34 final (rev A's last sign-off), final SPEF      4,098       46           0.807 ns, a pix_clk delay stage's input
+R35 route stage, route SPEF                        4,257       27           1.102 ns, ``clkbuf_4_8__f_hclk/A``
+=================================================  ==========  ===========  ===================================================
+
+On R34 the 46 were upper pix_clk stages driving wide regions (0.52 to
+0.66 ns) and three delay stages (up to 0.807 ns). R35's tree splits those
+stages, and what is left are two nets through gaps of the lower macro row:
+``clknet_2_2_0_hclk`` (below) and ``south_gap2_clock``, from the top of gap 2
+to two delay stages at the south edge, 0.63 ns at the delay stages and the
+20 antenna diodes on the net.
+
+On the same route-stage database ``check_clocks`` read pix_clk at
+2.594 to 3.177 ns at ss (skew 0.583 ns, insertion 3.177 ns), inside the
+specification's 0.7 and 3.5 ns for the first time; R34's final read 0.804
+and 3.638 ns. hclk read 1.846 to 3.030 ns, a skew of 1.184 ns (R34: 0.454 ns).
+
+The hclk leaves at the south edge
+---------------------------------
+
+Sixteen hclk flops (``u_ahb_regs.data_*`` and ``cfg_regs[*]``) stand at the
+south edge near the AHB pins. The tree stage moves a leaf driver more than
+100 um from its flops to their median, which put ``clkbuf_4_8__f_hclk`` and
+``clkbuf_4_10__f_hclk`` at the south edge, 763 and 659 um from where the
+tree builder had them, while their driver ``clkbuf_2_2_0_hclk`` stayed in
+the middle band. Routed, that net loads 0.55 pF, takes 1.21 ns at ss and
+reaches the two leaves at 1.10 ns of transition. R34 had the same two
+leaves at the south edge, 240 um apart under a driver at x 904 um; R35's are
+525 um apart under a driver at x 1131 um.
+
+A change at the tree stage was tried first, on R35's placement in a scratch
+build: the south band's gap buffers (a clkbuf_16 at the top of the nearest
+gap, fed beside a buffer two levels up) also for leaf drivers moved into the
+south band, fed one level lower where two levels up is the hclk port buffer
+at the south edge. Judged on a global route of the tree (the route stage's
+resources, parasitics from the guides, no derates): hclk skew 0.841 ns
+against 0.866 ns for R35's own tree, and the hclk trunk, now with the two gap
+buffers' feeds beside ``clkbuf_0_hclk``, grew from 0.184 to 0.552 pF of wire.
+The same global-route estimate read R35's two leaf nets at 0.71 to 0.77 ns,
+where the routed database reads 0.33 ns, so it cannot judge these long nets
+either way; with no gain shown the change was not landed.
+
+Clock repeaters in the ECO
+--------------------------
+
+The ECO now measures the clock nets on the SPEF that it reads and gives
+each net with a load over 0.45 ns (10% inside the limit) a clkbuf_16 half
+way along, taking the loads more than 300 um from the driver and the
+antenna diodes among them; where a macro row lies between, the buffer goes
+into the gap that the route takes, at the row's mid-height (d991fd0). On
+R35's routed database it found four nets: both clock trunks (0.499 ns for
+pix_clk, 0.466 ns for hclk), ``clknet_2_2_0_hclk`` (1.102 ns, a buffer in gap 1
+for the two south leaves) and ``south_gap2_clock`` (0.631 ns, a buffer in
+gap 2). R36 runs the ECO with it from R35's routed database.
+
+Rev B's second pass, signed off
+-------------------------------
+
+Rev B's second pass (8692ddc) on R35's trial, which was in its antenna rounds
+at the last landing, finished (88 minutes on five threads). Checked and
+signed off by hand at 1aabecc (``check_eco``, ``check_clocks``,
+``signoff run signoff/flc_revb.toml -j 4 --record``):
+
+- ``check_eco``: 200 added, 304 resized, 195 moved (0.48% of rev A's cells), no
+  flop changed, hold buffers 0.25%, every broken copy fails.
+- ``check_clocks``: rev A's frozen tree, pix_clk 0.782 / 3.630 ns at ss.
+- Sign-off: SIGNOFF FAIL, 23 groups passed. LVS 172 of 172: the first pass's
+  three-net met1 short is gone, and the pending row that named it failed as
+  stale and is removed. Setup -0.0045 ns at ss on one endpoint
+  (``u_demod.job_slot[2]_reg`` to ``u_demod.g_lane[0].partial_high[17]_reg``),
+  where the first pass read +0.058 ns; hold +0.060 ns at ff. Open: 65 slew pins
+  over 1.0 ns at ss (444 after the first pass; worst 1.52 ns at the input of
+  the second pass's own far-load buffer ``revb2_split_4``) and 45 capacitance
+  pins (rev A's phasor RAM read data pins); 7 met4 spacing markers; 8
+  antenna nets at SRAM inputs; DRC 7 m4.2 and the npc.2.
+
+Not run or not checked
+----------------------
+
+- The R35 and R36 ECO runs were under way when this record was first
+  written; their figures follow below when they exist.
+- The clock repeaters are judged on the SPEF of their pass only. Whether they
+  land in the gaps without pushing other cells, and what they do to hold,
+  shows only in the ECO's own figures and the extraction after its route.
+- ``check_clocks``'s transition item reads the worst of both corners, rise and
+  fall, with the SDC's derates; it was not compared with a sign-off figure,
+  since sign-off has none for clock nets.
+- Whether the timer ignores a clock-path transition limit for every propagated
+  clock, or only in this setup, was not traced in its source.
