@@ -6,8 +6,8 @@ REVB_CORNERS := ss_100C_1v60 ff_n40C_1v95
 REVB_SDC := eco/flc_revb_func.sdc eco/flc_revb_shift.sdc
 
 INPUTS_revb_start := $(B)/final.odb $(B)/final.v $(foreach corner,$(REVB_CORNERS),$(B)/final_$(corner).spef)
-INPUTS_revb_eco := $(R)/start.odb $(R)/eco.settings eco/revb.tcl eco/revb_guides.tcl flow/eco_route.tcl flow/split_loads.tcl flow/pin_patch.tcl flow/routing.tcl flow/parasitics.tcl flow/setup.tcl flow/flc_func.sdc $(REVB_SDC)
-INPUTS_revb_eco2 := $(R)/eco.odb $(R)/eco2.settings eco/revb.tcl eco/revb_guides.tcl flow/eco_route.tcl flow/split_loads.tcl flow/pin_patch.tcl flow/routing.tcl flow/parasitics.tcl flow/setup.tcl flow/flc_func.sdc $(REVB_SDC)
+INPUTS_revb_eco := $(R)/start.odb $(R)/eco.settings eco/revb.tcl flow/copy_guides.tcl flow/eco_route.tcl flow/split_loads.tcl flow/pin_patch.tcl flow/routing.tcl flow/parasitics.tcl flow/setup.tcl flow/flc_func.sdc $(REVB_SDC)
+INPUTS_revb_eco2 := $(R)/eco.odb $(R)/eco2.settings eco/revb.tcl flow/copy_guides.tcl flow/eco_route.tcl flow/split_loads.tcl flow/pin_patch.tcl flow/routing.tcl flow/parasitics.tcl flow/setup.tcl flow/flc_func.sdc $(REVB_SDC)
 INPUTS_revb_finish := $(R)/eco2.odb eco/revb_finish.tcl flow/finish.tcl flow/parasitics.tcl flow/pin_patch.tcl flow/ring_stacks.tcl flow/ring_keepout.py flow/def2gds.py flow/setup.tcl flow/flc_func.sdc $(REVB_SDC)
 
 # REVB_RESUME only restarts a pass's detailed route from its global-route

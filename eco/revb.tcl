@@ -282,21 +282,10 @@ if {!$resume} {
   # the kept wires against its capacity, and some changed nets went round
   # (net60 by way of the top edge, 5.12 ns; setup missed by 2.303 ns at ss).
   # So the guides come from a copy on which every signal net but the clock
-  # tree's has lost its wires (eco/revb_guides.tcl, a process of its own);
+  # tree's has lost its wires (flow/copy_guides.tcl, a process of its own);
   # here the nets that rev B left alone keep their wires, and the detailed
   # route takes the new guides for the changed nets.
-  write_db $build/${prefix}_repaired.odb
-  set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 1}]
-  set guide_log $build/${prefix}_guides.log
-  file delete -force $build/$prefix.guide
-  set ::env(REVB_PREFIX) $prefix
-  if {[catch {exec openroad -exit -no_init -threads $threads eco/revb_guides.tcl >& $guide_log} message]} {
-    error "revb: the global route of the copy failed ($message); see $guide_log"
-  }
-  if {![file exists $build/$prefix.guide]} {
-    error "revb: the global route of the copy wrote no guides; see $guide_log"
-  }
-  read_guides $build/$prefix.guide
+  guides_from_copy $build $prefix revb
   report_changed_detours $changed_names
   step_done global_route
 

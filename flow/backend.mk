@@ -1,15 +1,15 @@
 # STAGE INPUTS AFTER PLACEMENT
 INPUTS_cts := $(B)/place.odb flow/cts.tcl flow/setup.tcl flow/flc_func.sdc
 INPUTS_route := $(B)/cts.odb $(B)/route.settings flow/route.tcl flow/droute.tcl flow/routing.tcl flow/setup.tcl flow/flc_func.sdc
-INPUTS_eco := $(B)/route.odb $(B)/eco.settings $(B)/route_ss.spef $(B)/route_ff.spef flow/eco.tcl flow/eco_route.tcl flow/split_loads.tcl flow/pin_patch.tcl flow/routing.tcl flow/parasitics.tcl flow/setup.tcl flow/flc_func.sdc
-INPUTS_eco2 := $(B)/eco.odb $(B)/eco2.settings $(B)/eco_ss.spef $(B)/eco_ff.spef flow/eco.tcl flow/eco_route.tcl flow/split_loads.tcl flow/pin_patch.tcl flow/routing.tcl flow/parasitics.tcl flow/setup.tcl flow/flc_func.sdc
+INPUTS_eco := $(B)/route.odb $(B)/eco.settings $(B)/route_ss.spef $(B)/route_ff.spef flow/eco.tcl flow/eco_route.tcl flow/split_loads.tcl flow/pin_patch.tcl flow/routing.tcl flow/copy_guides.tcl flow/parasitics.tcl flow/setup.tcl flow/flc_func.sdc
+INPUTS_eco2 := $(B)/eco.odb $(B)/eco2.settings $(B)/eco_ss.spef $(B)/eco_ff.spef flow/eco.tcl flow/eco_route.tcl flow/split_loads.tcl flow/pin_patch.tcl flow/routing.tcl flow/copy_guides.tcl flow/parasitics.tcl flow/setup.tcl flow/flc_func.sdc
 
 # Settings from the environment that change a stage's result. Each stage's
 # file is rewritten only when they change, and its hash enters the stamp, so
 # a changed setting runs the stage again. ECO_RESUME only restarts the ECO
 # route from its saved database and is left out.
 SETTINGS_route := ROUTE_ALLOW_OVERFLOW ROUTE_ITERATIONS ROUTE_DIRTY
-SETTINGS_eco := ECO_ROUTE_ITERATIONS ECO_CONGESTION_ITERATIONS ECO_REPAIR_ROUNDS ECO_MOVE_LIMIT ECO_TOUCHUP_ROUNDS ECO_TOUCHUP_ITERATIONS ECO_ANTENNA_ROUNDS
+SETTINGS_eco := ECO_ROUTE_ITERATIONS ECO_REPAIR_ROUNDS ECO_MOVE_LIMIT ECO_TOUCHUP_ROUNDS ECO_TOUCHUP_ITERATIONS ECO_ANTENNA_ROUNDS
 SETTINGS_eco2 := $(SETTINGS_eco)
 INPUTS_finish := $(B)/eco2.odb flow/finish.tcl flow/pin_patch.tcl flow/ring_stacks.tcl flow/ring_keepout.py flow/def2gds.py flow/parasitics.tcl flow/setup.tcl flow/flc_func.sdc
 INPUTS_views := $(B)/final.odb flow/views.tcl flow/flc_func.sdc flow/parasitics.tcl

@@ -170,9 +170,6 @@ if {!$resume} {
   # buffer tree from them stops repair_design with RSZ-0074. Without any
   # source the changed nets are timed with no wire at all (EST-0027).
   est::set_parasitics_src placement
-  set iterations [expr {[info exists ::env(ECO_CONGESTION_ITERATIONS)] ? $::env(ECO_CONGESTION_ITERATIONS) : 5}]
-  global_route -start_incremental -congestion_iterations $iterations -allow_congestion
-  step_done start_incremental
 
   # REPAIR AND LEGALIZATION, IN ROUNDS
   # Repair places its buffers along a net's route, over the macros and in
@@ -400,9 +397,13 @@ if {!$resume} {
   }
   puts "ECO wires removed from $changed changed nets"
 
-  global_route -end_incremental -congestion_iterations $iterations -allow_congestion \
-    -congestion_report_file $build/${stage}_congestion.rpt
-  step_done end_incremental
+  # GLOBAL ROUTE
+  # An incremental global route on the routed database gave R35's ECO 15
+  # nets with guides deep inside a macro (and R34's 2), and sign-off read
+  # 147 shorts on six of its nets, 111 into the macros. The guides come from
+  # a copy without signal wires, as rev B's do (flow/copy_guides.tcl).
+  guides_from_copy $build $stage ECO
+  step_done global_route
 
   # FILL
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0

@@ -29,3 +29,24 @@ proc lift_gap_blockages {block} {
   }
   return $lifted
 }
+
+# GUIDES FROM A COPY WITHOUT SIGNAL WIRES
+# Writes the repaired database as PREFIX_repaired.odb, routes a copy of it
+# globally in a process of its own (flow/copy_guides.tcl says why) and reads
+# the guides, PREFIX.guide, back onto this database. LABEL starts the error
+# messages.
+proc guides_from_copy {build prefix label} {
+  write_db $build/${prefix}_repaired.odb
+  set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 1}]
+  set log $build/${prefix}_guides.log
+  file delete -force $build/$prefix.guide
+  set ::env(COPY_GUIDES_DB) $build/${prefix}_repaired.odb
+  set ::env(COPY_GUIDES_OUT) $build/$prefix.guide
+  if {[catch {exec openroad -exit -no_init -threads $threads flow/copy_guides.tcl >& $log} message]} {
+    error "$label: the global route of the copy failed ($message); see $log"
+  }
+  if {![file exists $build/$prefix.guide]} {
+    error "$label: the global route of the copy wrote no guides; see $log"
+  }
+  read_guides $build/$prefix.guide
+}
