@@ -136,11 +136,70 @@ signed off by hand at 1aabecc (``check_eco``, ``check_clocks``,
   pins (rev A's phasor RAM read data pins); 7 met4 spacing markers; 8
   antenna nets at SRAM inputs; DRC 7 m4.2 and the npc.2.
 
+R35's ECO and sign-off
+----------------------
+
+R35's ECO ran at 1aabecc from its routed database, with ten threads: the
+first pass in 49 minutes, the second in 40, then finishing, the views, the
+own checks and the whole sign-off by hand (its make was stopped when the
+check of the bands after the tree asked for the route stage again: a
+sub-make does not inherit ``-o``, and the route stage's inputs differ from
+9636516 by the blockage lift's move into a procedure; the clone's Makefile
+then got an empty rule for ``route.odb``, not committed).
+
+- First pass: 1,014 markers in its last touch-up report, setup -0.816 ns at
+  ss on one endpoint (``u_freq_tracker.x[20]_reg``), 61 slew and 10
+  capacitance pins. Second pass: 713 markers, setup +0.184 ns, hold
+  +0.075 ns, 0 slew and 1 capacitance pin. Both passes' incremental global
+  routes left guides deep inside a macro on 15 and 17 nets (R34's second
+  pass: 2).
+- Own checks: floorplan (bands 34.8 / 62.3 / 28.0% placed), bands after the
+  tree, crossings, four-state and scan shift (chains 446 x3, 445 x4, 163)
+  pass. ``check_clocks`` (the new version, run on R35's final database):
+  pix_clk 2.613 to 3.206 ns at ss, skew 0.594 ns and insertion 3.206 ns,
+  both met; hclk 1.852 to 2.878 ns, skew 1.027 ns, failed; 30 of 4,257
+  clock-net pins over 0.5 ns (worst 1.052 ns at ``clkbuf_4_8__f_hclk/A``);
+  hold buffers 0.17%.
+- Sign-off (``signoff run signoff/flc.toml -j 6 --record``): SIGNOFF FAIL,
+  22 groups passed. Setup and hold pass in every mode and corner (42 of 42
+  items). The soft windows took the phasor RAMs' read data pins off the
+  capacitance list: 1 pin is left (``u_line_a_b0`` ``dout1[6]``, 28.62 fF
+  against 27.56 fF), against 42 in R34, and no slew pin. Failed: clocks
+  (hclk port skew 0.829 ns against 0.6 ns, 16 of 100 port registers, the
+  south-edge flops; 6 clock pins at 160 ps at tt, ``u_ahb_regs.irq_status``)
+  and LVS (103 wires touching the line RAMs' and the raw RAM's inner met1,
+  and one short). Open: routing, 147 shorts on six nets, 111 of them into
+  the macros (``net3590``, ``net3751``, ``write_data[0][109]`` at
+  ``u_line_b_b1``, ``ram_csb`` and ``raw_dout[31]`` at the raw RAM,
+  ``net4574`` at ``u_line_b_b0``), and 33 spacing markers; DRC 108
+  ``m1.2``, 5 ``m2.2``, 5 ``m3.2`` at the same places and 12 ``m4.2`` at the
+  phasor RAMs' west pins, no ``npc.2``; antennas 2 nets at the smoothed
+  RAM's ``addr0[3]`` and ``addr0[4]``.
+
+So the shorts and the LVS faults come from the ECO's global route: the
+nets whose guides run inside a macro are the ones that short. Rev B had
+met this in R33 (27 nets, 688 shorts) and routes its changed nets on guides
+from a copy without signal wires. Rev A's ECO now does the same
+(f71acd5, ``flow/copy_guides.tcl`` shared by both).
+
+R36 and R37
+-----------
+
+R36 (d991fd0, eight threads) ran the ECO with the clock repeaters from
+R35's routed database. Its first pass placed the four buffers, and its
+incremental global route put 17 nets' guides inside a macro; its last
+touch-up report held 1,988 markers, 1,336 of them shorts, and setup read
+-0.680 ns at ss after extraction. On such a route the clock figures say
+nothing about the repeaters, so R36 was stopped there.
+
+R37 (f71acd5, ten threads) runs the ECO again from R35's routed database
+with the repeaters, the guides from a copy without signal wires, the npc
+fill in the GDS and the constraints on the SPEF; its figures follow when
+it ends.
+
 Not run or not checked
 ----------------------
 
-- The R35 and R36 ECO runs were under way when this record was first
-  written; their figures follow below when they exist.
 - The clock repeaters are judged on the SPEF of their pass only. Whether they
   land in the gaps without pushing other cells, and what they do to hold,
   shows only in the ECO's own figures and the extraction after its route.
@@ -149,3 +208,10 @@ Not run or not checked
   since sign-off has none for clock nets.
 - Whether the timer ignores a clock-path transition limit for every propagated
   clock, or only in this setup, was not traced in its source.
+- Rev B was not run on R35's final database: two passes take about three
+  hours, more than the session had left beside R37.
+- The ``m4.2`` markers at the phasor RAMs' west pins were read on R34's
+  layout at (49.46, 951.27) um: a via3 landing of one net and the pin edge
+  patch of the next pin's net, 0.145 um apart in x and 0.255 um in y, 0.293 um
+  corner to corner against 0.3 um, a spacing that the router's own checker
+  does not flag. No fix was tried.

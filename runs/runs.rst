@@ -341,15 +341,24 @@ each run follows the table.
      - soft windows: 0 on the placement, worst gap cut 46.3%
      - antenna probe: 63 gate pins to 4 nets after one round
      - soft windows: gaps 33,826 um2 of rows (18,747), no cell placed in them
-   * - R35 full run from the soft-window placement (record R35)
-     - 7b6505f, 2357d0b, 43d41c0 (stopped with DPL-0036 in the antenna repair); 9636516 with the new tree, running at landing
-     - route stage: second start to its first detailed route (stopped after it); fourth start past its first detailed route into the antenna rounds at landing
-     - -0.017 after the global-route repair and antennas (second start); +0.043 with the new tree (fourth)
-     - 0.00 at the same points
-     - n/a
-     - 0 at global route (both)
-     - first detailed route of 24 rounds: 154 (second start), 156 (fourth)
-     - middle band 66.2% after the tree and repair (fourth start; north 48.8%, south 40.5%)
+   * - R35 full run from the soft-window placement (records R35, R36)
+     - 7b6505f, 2357d0b, 43d41c0 (stopped with DPL-0036 in the antenna repair); 9636516 with the new tree to the routed database; ECO passes, finishing, own checks and sign-off at 1aabecc (constraints read on the SPEF), reusing that database
+     - whole sign-off: SIGNOFF FAIL, 22 groups passed; failed lvs (103 wires on macros' inner met1, 1 short) and clocks (hclk port skew 0.829 ns, 6 clock pins at 160 ps at tt); open routing, antenna (2), drc, electrical (1 capacitance pin)
+     - +0.003 routed (route stage); -0.816 after the first ECO pass, +0.184 after the second and in sign-off (the slack group passes all 42 items)
+     - 0.00 after the second pass
+     - -0.018 routed (ff); +0.075 after the ECO
+     - 0 at global route; the ECO's incremental global routes put 15 and 17 nets' guides inside a macro
+     - route stage 597 (as R34's); ECO 1,014 and 713 in the touch-up reports; sign-off 147 shorts on six nets (111 into macros) and 33 spacing; DRC 108 ``m1.2``, 5 ``m2.2``, 5 ``m3.2``, 12 ``m4.2``, no ``npc.2``
+     - 281,769 um2 of cells; pix_clk 0.594 / 3.206 ns at ss (met); hclk skew 1.027 ns; 30 clock-net pins over 0.5 ns (own check); 0 phasor RAM read data pins over capacitance (R34: 42)
+   * - R36 ECO with clock repeaters on R35's routed database (record R36)
+     - d991fd0
+     - first ECO pass to its extraction, then stopped for R37
+     - -0.680 after the first pass
+     - -1.438
+     - +0.071 (ff)
+     - 17 nets' guides inside a macro (incremental global route)
+     - 1,988 in the last touch-up report, 1,336 of them shorts
+     - 4 clock repeaters (both trunks, the hclk south branch, ``south_gap2_clock``)
    * - R35 rev B trial on R34's final database, guides from a copy without signal wires (record R35)
      - d64c3e0 (stopped in its first antenna round), 17bf917 (resumed from its global-route database)
      - ECO, finishing, own checks, whole sign-off of rev B (SIGNOFF FAIL, 23 groups passed; slack failed on its stale pending row only)
@@ -359,15 +368,15 @@ each run follows the table.
      - 8 of 900 changed nets over the detour bar (R34's trial: 82 on the same repair), none inside a macro
      - ECO route to 45 in 16 rounds; 44 by the checker afresh; sign-off 7 met4 spacing and 3 met1 shorts, LVS 171 of 172, DRC 8 (7 ``m4.2``, 1 ``npc.2``)
      - 144 cells added, 270 resized, 173 moved (0.43%); 444 slew (worst 4.074 ns), 46 capacitance pins, 6 antenna nets
-   * - R35 rev B second pass on the trial's first pass (record R35)
-     - 8692ddc
-     - second ECO pass to its first antenna round at landing (ended with the session)
-     - n/a (not extracted)
-     - n/a
-     - n/a
+   * - R35 rev B second pass on the trial's first pass (records R35, R36)
+     - 8692ddc; own checks and sign-off by hand at 1aabecc
+     - second ECO pass, finishing (88 min on five threads), own checks, whole sign-off of rev B: SIGNOFF FAIL, 23 groups passed; failed slack and lvs (its stale pending row: LVS reads 172 of 172); open routing, antenna, drc, electrical
+     - -0.0045 extracted (func, ss), one endpoint
+     - -0.0045
+     - +0.060 (ff, 60 ps uncertainty)
      - 6 of 141 changed nets over the detour bar, none inside a macro
-     - ECO route to 23
-     - 41 cells added, 38 resized; 444 slew pins on the first pass's SPEF, 115 after repair_design, 0 on estimates after 33 far-load buffers
+     - ECO route to 23; sign-off 7 met4 spacing markers, no short; DRC 8 (7 ``m4.2``, 1 ``npc.2``)
+     - 200 added, 304 resized, 195 moved (0.48%); 65 slew (worst 1.52 ns), 45 capacitance pins, 8 antenna nets
    * - R35 probes and trials (record R35)
      - 7b6505f to 779ce30, scratch build folders
      - rev B's global route in four variants on R34's final database; pix_clk tree in 15 trials at the tree stage; global route on the old and new trees
