@@ -140,7 +140,7 @@ R35's ECO and sign-off
 ----------------------
 
 R35's ECO ran at 1aabecc from its routed database, with ten threads: the
-first pass in 49 minutes, the second in 40, then finishing, the views, the
+first pass in 49 minutes, the second in 38, then finishing, the views, the
 own checks and the whole sign-off by hand (its make was stopped when the
 check of the bands after the tree asked for the route stage again: a
 sub-make does not inherit ``-o``, and the route stage's inputs differ from
