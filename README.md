@@ -74,6 +74,7 @@ run (records in `runs/`) and the commit that made them.
 | hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.052 ns (R34, 4394fe5) | +0.058 ns at 60 ps uncertainty, extracted (R35 rev B trial, 17bf917) |
 | detailed route | no violations | 6 met4 spacing markers by sign-off, 35 by the router's checker afresh (R34, 4394fe5) | 7 met4 spacing markers and 3 met1 shorts by sign-off, 44 by the checker afresh (R35 rev B trial, 17bf917) |
 | max transition and load, data | 1.5 / 1.0 ns | 6 pins over 1.5 ns at ss (worst 1.537 ns), 42 over capacitance (worst 57.11 fF) (R34, 4394fe5) | 444 pins over 1.0 ns at ss (median 1.04 ns, worst 4.074 ns), 46 over capacitance (sign-off, R35 rev B trial, 17bf917) |
+| max transition, clock nets | 0.5 ns | 46 of 4,098 clock-net pins over at ss, worst 0.807 ns (own check at 17a88fb on R34's final database; the timer applied only the 1.5 ns data limit to them); R35: 30 of 4,257, worst 1.052 ns at the hclk leaves of the south edge | frozen tree, as rev A |
 | clock pins at tt | 150 ps | 0 of 3,281 over, worst 133.98 ps (R34, 4394fe5) | frozen tree; the clocks group passes (R35 rev B trial, 17bf917) |
 | clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.804 / 3.638 ns, hclk 0.454 / 2.169 ns at ss (own check, R34, 4394fe5) | pix_clk 0.802 / 3.653 ns at ss, rev A's frozen tree (own check, R35 rev B trial, 17bf917) |
 | port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.319 ns, hclk 0.348 ns at ss (R34, 4394fe5) | frozen tree, as rev A; sign-off's clock items pass (R35 rev B trial, 17bf917) |
@@ -123,7 +124,7 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make revb` | the rev B timing ECO (`eco/revb.tcl`, two passes: the second repairs again on the first's extracted SPEF) on a copy of `build/flc/final.odb` in `build/flc_revb/`, with its GDS, DEF, netlist and SPEF |
 | `make check-revb`, `make signoff-revb` | rev B's own checks against rev A's database (cells moved, flops added, hold-buffer share, macros, supply grid, each with a broken copy that must fail) and its whole sign-off |
 | `make check-floorplan`, `make check-bands` | outline, utilization, macros, keep-outs, pin sides, layers, bands and scan chains on the placed database, and the middle band after the tree and repair (at most 68%) |
-| `make check-clocks` | skew and insertion of each clock and the hold-buffer share on the final database, with two broken copies that must fail |
+| `make check-clocks` | skew and insertion of each clock, the transition on every clock-net pin (0.5 ns) and the hold-buffer share on the final database, with three broken copies that must fail |
 | `make four-state` | a four-state Icarus run of the synthesized netlist in which no control output may be unknown after reset, and its bad-input case |
 | `make pin-access-probe` | the router's access to the turned phasor RAMs' met4 pins on a cut-down copy of `route_global.odb`: route, patch (`flow/pin_patch.tcl`) as the ECO stage does, and the router's checker afresh; prints the marker counts (about two minutes) |
 | `make drc-bins`, `make crossing-slack`, `make sram-pin-slew` | reports, not checks: the router's markers by type, layer and 100 um square, the worst setup slack of the paths across a macro row (`CROSSING_STAGE=cts` at global route, `final` on extracted parasitics), and the transition at the SRAM address and mask pins on the final database at ss (DR-03) |
@@ -144,7 +145,10 @@ The `signoff` command is the sign-off, and only SIGNOFF PASS signs the design
 off. Until then every miss stands in `signoff/pending` with its figure, and
 the project's own scripts cover what `signoff` does not measure (utilization,
 bands, skew and insertion, hold-buffer share, pin order, scan chains and the
-four-state run). `signoff/flc.limits.toml` and `signoff/flc_revb.limits.toml`
+four-state run). One item stands open against the command itself (a
+`tool:` row in `signoff/pending`): its electrical group held the clock-net
+pins to the 1.5 ns data limit and not to the SDC's 0.5 ns clock-path limit,
+so `make check-clocks` measures the clock nets' transition in its place. `signoff/flc.limits.toml` and `signoff/flc_revb.limits.toml`
 are the locked limits and are never edited here.
 
 ## Layout of the repository
