@@ -12,45 +12,52 @@ sky130hd with eight OpenRAM macros and about 36,700 cells.
 
 <img src="doc/flc_layout.png" alt="layout" width="480">
 
-The picture is rev A's final database of run R34 (`scripts/layout_picture.py
---wires` on its `final.def`, commit 4394fe5 on branch `r34`): macros in grey,
-signal wires on met1 to met4 in light colours (met3 orange, met4 lilac).
+The picture is rev A's final database of run R37 (`scripts/layout_picture.py
+--wires` on its `final.def`, commit f71acd5): macros in grey, signal wires on
+met1 to met4 in light colours (met3 orange, met4 lilac).
 
-**Status: not signed off; release 1.0 not declared.** Rev A's last sign-off
-is run R34 (record in `runs/`): R33's routed database, unchanged stages up
-to the route, then two ECO passes with antenna diodes, finishing and the
-whole sign-off (first pass at 494311a, second pass and after at 4394fe5,
-which changes only `flow/eco_route.tcl` against it and adds
-`scripts/guide_crossings.tcl`). It reads **SIGNOFF OPEN
-with 24 groups passed and none failed**: setup (+0.190 ns) and hold (+0.052
-ns) in every mode and corner, LVS (170 of 170 items), IR drop, power and
-every clock item pass. Open, each under its row in `signoff/pending`: 42
-capacitance pins (the phasor RAMs' read data pins, worst 57.11 fF against
-27.56 fF; the nearest rows lie up to 150 um along the blocked gap from a
-pin) and 6 slew pins (1.53 to 1.54 ns on one scan-enable branch), 2 antenna
-nets (both SRAM inputs), 6 router spacing markers at the phasor RAMs' west
-pins and 12 DRC violations (11 `m4.2` at those pins, one `npc.2`). The own clock check reads pix_clk
-skew 0.804 ns and insertion 3.638 ns at ss against 0.7 and 3.5 ns.
+**Status: not signed off; release 1.0 not declared.** The newest rev A run is
+R37 (record R36 in `runs/`): R35's routed database (soft windows at the
+read data pins, the pix_clk tree that splits its slow stages, the route
+stage's blockage lift; route stage at 9636516), then the ECO at f71acd5 with
+the constraints read on extracted parasitics, a clock buffer half way along
+each slow clock net and the guides from a copy without signal wires, then
+finishing and the whole sign-off. It reads **SIGNOFF FAIL with 22 groups
+passed**. Failed: slack, on one recovery path (`hresetn` into the
+`u_hrst_pix` synchronizer, -0.292 ns at ss; every setup and hold item
+passes), and clocks, on 6 clock pins over 150 ps at tt (worst
+`u_ahb_regs.irq_enable[0]_reg` at 155.67 ps; the port skew items pass).
+Open, each under its row in `signoff/pending`: 29 slew pins at ss, the worst
+(3.83 ns) on `net4129`, a scan-enable branch across the lower macro row
+whose guides ran inside a line RAM in R35, and one capacitance pin, 6 antenna nets, 6 router spacing markers and 5 DRC
+(`m4.2`) at the phasor RAMs' west pins. LVS passes with 167 of 167 items. The
+own clock check passes for the first time: pix_clk skew 0.501 ns and
+insertion 3.372 ns, hclk 0.686 and 2.719 ns, no clock-net pin over 0.5 ns.
+The soft windows took the phasor RAMs' 42 read data pins (R34) off the
+capacitance list.
 
-HEAD differs from R34 in three places that no routed run has yet carried to
-sign-off: soft windows of rows at the read data pins (f3501a1), a clock tree
-that splits its slow pix_clk stages (779ce30; at the tree stage pix_clk
-sinks 2.428 to 2.770 ns against 2.651 to 3.202 ns), and the route stage's
-antenna repair with the gap blockages lifted (9636516). Run R35 carries all
-three and was in its route stage when this landed, so HEAD's `make signoff`
-would not reproduce R34. Rev B's best trial is R35's, on R34's final
-database with guides from a copy without signal wires (17bf917): it meets
-setup (+0.058 ns at ss) and hold at 60 ps, but misses transition and load
-(444 slew pins over 1.0 ns, 46 capacitance pins), routing and LVS (one
-three-net short), antennas (6 SRAM inputs) and DRC (8). Neither revision is
-signed off.
+Run R34 (R33's routed database with two ECO passes, 4394fe5) remains the
+last rev A run with no failed group: SIGNOFF OPEN with 24 groups passed, but
+with 42 capacitance pins, 6 slew pins, 2 antenna nets, 6 spacing markers and
+12 DRC open and the own clock check failing (pix_clk 0.804 / 3.638 ns). HEAD
+adds to R37 only records, pending rows and this text; its route stage's
+scripts differ from 9636516 by a procedure that moved (ed02a8a), so HEAD's
+`make signoff` reruns the route stage and would not reproduce R37's routed
+database exactly.
+
+Rev B's best run is its second pass on R34's final database (record R36,
+8692ddc, signed off by hand at 1aabecc): SIGNOFF FAIL with 23 groups
+passed; hold at 60 ps and LVS pass, setup misses by 0.0045 ns on one
+endpoint, and 65 slew pins over 1.0 ns, 45 capacitance pins, 8 antenna nets,
+7 spacing markers and 8 DRC are open. Rev B has not yet run on R37's final
+database. Neither revision is signed off.
 
 Met on the current design: the bench, coverage and mutants, the early
-sign-off and the floorplan, crossing, four-state and scan checks of CI
-(76e8521), setup, hold, LVS, IR drop, power, clock-pin slew and port skew
-after routing (R34), gate-level simulation of both netlists and
-equivalence (R34), the band bars after placement and after the tree, and
-zero global-route overflow.
+sign-off and the floorplan, crossing, four-state and scan checks of CI,
+setup and hold (every item but the one recovery path), LVS, IR drop, power,
+port skew and the own clock check after routing (R37), gate-level
+simulation of both netlists and equivalence (R37), the band bars after
+placement and after the tree, and zero global-route overflow.
 
 ## Targets and results
 
@@ -61,28 +68,28 @@ run (records in `runs/`) and the commit that made them.
 
 | target | limit (rev A / rev B) | rev A measured | rev B measured |
 |---|---|---|---|
-| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s (sign-off bench, R34, 4394fe5) | same RTL |
+| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s (sign-off bench, R37, f71acd5) | same RTL |
 | latency | 2 lines + 16 cycles | 2 lines + 9 cycles (bench, CI at 8c92ba7) | same RTL |
-| bench against the model | bit for bit | 16 of 16 items pass (R34, 4394fe5) | same RTL |
-| coverage (lines, branches) | 90% | 99.9%, 99.0% (R33, 18f18e5); the coverage group passes in R34 | same RTL |
-| mutants caught | 26 of 30, 14 of 20 control | 100% of both sets (R33, 18f18e5); the mutants group passes in R34 | same RTL |
-| cells (HARMONICS = 1) | nearest 37,000 | 36,708 cells synthesized; 281,421 um2 of cells in the final database (R34, 4394fe5) | 144 cells added, 270 resized, 173 moved (0.43%), no flop added (own check, R35 rev B trial, 17bf917) |
+| bench against the model | bit for bit | 16 of 16 items pass (R37, f71acd5) | same RTL |
+| coverage (lines, branches) | 90% | 99.9%, 99.0% (R33, 18f18e5); the coverage group passes in R37 | same RTL |
+| mutants caught | 26 of 30, 14 of 20 control | 100% of both sets (R33, 18f18e5); the mutants group passes in R37 | same RTL |
+| cells (HARMONICS = 1) | nearest 37,000 | 36,708 cells synthesized; 281,888 um2 of cells in the final database (R37, f71acd5) | 200 cells added, 304 resized, 195 moved (0.48%), no flop added (own check, R35 rev B second pass, 8692ddc, on R34) |
 | die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.075 um; 39.76% with the node-store netlist (R28, e87ce72) | frozen |
-| band density, north / middle / south | middle at most 65% placed, 68% after the tree | 35.0 / 62.2 / 29.1% placed (R31, 8ba0a2b); middle 66.9% after the tree and repair in R28 (e87ce72) | frozen |
-| global route overflow | 0 | 0 after the tree and after repair (R31, 9f623e9) | guides from a global route of a copy without signal wires: none inside a macro, 8 of 900 changed nets over twice their half-perimeter plus 200 um, against 82 on the routed database (R35 rev B trial, 17bf917) |
-| setup after routing, func, ss | WNS and TNS 0 | +0.190 ns, TNS 0; met in every mode and corner (sign-off, R34, 4394fe5) | +0.058 ns, TNS 0, extracted; the slack group passes every item but its stale pending row, since removed (sign-off, R35 rev B trial, 17bf917); R34's trial -2.303 ns |
-| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.052 ns (R34, 4394fe5) | +0.058 ns at 60 ps uncertainty, extracted (R35 rev B trial, 17bf917) |
-| detailed route | no violations | 6 met4 spacing markers by sign-off, 35 by the router's checker afresh (R34, 4394fe5) | 7 met4 spacing markers and 3 met1 shorts by sign-off, 44 by the checker afresh (R35 rev B trial, 17bf917) |
-| max transition and load, data | 1.5 / 1.0 ns | 6 pins over 1.5 ns at ss (worst 1.537 ns), 42 over capacitance (worst 57.11 fF) (R34, 4394fe5) | 444 pins over 1.0 ns at ss (median 1.04 ns, worst 4.074 ns), 46 over capacitance (sign-off, R35 rev B trial, 17bf917) |
-| max transition, clock nets | 0.5 ns | 46 of 4,098 clock-net pins over at ss, worst 0.807 ns (own check at 17a88fb on R34's final database; the timer applied only the 1.5 ns data limit to them); R35: 30 of 4,257, worst 1.052 ns at the hclk leaves of the south edge | frozen tree, as rev A |
-| clock pins at tt | 150 ps | 0 of 3,281 over, worst 133.98 ps (R34, 4394fe5) | frozen tree; the clocks group passes (R35 rev B trial, 17bf917) |
-| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.804 / 3.638 ns, hclk 0.454 / 2.169 ns at ss (own check, R34, 4394fe5) | pix_clk 0.802 / 3.653 ns at ss, rev A's frozen tree (own check, R35 rev B trial, 17bf917) |
-| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.319 ns, hclk 0.348 ns at ss (R34, 4394fe5) | frozen tree, as rev A; sign-off's clock items pass (R35 rev B trial, 17bf917) |
-| hold buffers | under 6% / 8% | 0.25% of cell area, 68 buffers (own check, R34, 4394fe5) | 0.25% of cell area, 69 buffers (own check, R35 rev B trial, 17bf917) |
-| static IR drop | 2% per rail | 0.105% vccd1, 0.116% vssd1 (R34, 4394fe5) | the ir group passes (R35 rev B trial, 17bf917) |
-| DRC, LVS, antennas | clean | 12 DRC (11 m4.2, 1 npc.2), LVS 170 of 170 items, 2 antenna nets at SRAM inputs (R34, 4394fe5) | 8 DRC (7 m4.2, 1 npc.2), LVS 171 of 172 items (one short), 6 antenna nets at SRAM inputs (R35 rev B trial, 17bf917) |
-| scan chains | 8, flush through every chain | 8 chains of 446, 446, 446, 445, 445, 445, 445 and 163 flops pass on the final netlist (R34, 4394fe5) | no flop added (own check, R35 rev B trial, 17bf917) |
-| power at tt, workload | estimate | 72.31 mW (R34, 4394fe5); 51.33 mW of R33's 72.40 mW in the SRAMs | 72.39 mW (R35 rev B trial, 17bf917) |
+| band density, north / middle / south | middle at most 65% placed, 68% after the tree | 34.8 / 62.3 / 28.0% placed; middle 66.2% after the tree and repair (R35's placement and route stage, 9636516; check passes in R37) | frozen |
+| global route overflow | 0 | 0 after the tree and after repair (R35, 9636516); the ECO's guides from a copy without signal wires put no net inside a macro (R37, f71acd5) | guides from a copy without signal wires: 6 of 141 changed nets over twice their half-perimeter plus 200 um, none inside a macro (R35 rev B second pass, 8692ddc) |
+| setup after routing, func, ss | WNS and TNS 0 | every setup item met; one recovery path, `hresetn` into `u_hrst_pix`, at -0.292 ns (2 endpoints, -0.583 ns) (sign-off, R37, f71acd5); R34: +0.190 ns | -0.0045 ns on 1 of 6,864 endpoints (sign-off, R35 rev B second pass, 8692ddc); the first pass +0.058 ns |
+| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.074 ns (R37, f71acd5) | +0.060 ns at 60 ps uncertainty (R35 rev B second pass, 8692ddc) |
+| detailed route | no violations | 6 met4 spacing markers at the phasor RAMs' west pins by sign-off, 42 router markers on the final database (R37, f71acd5); R35 147 shorts from in-macro guides | 7 met4 spacing markers, no short (R35 rev B second pass, 8692ddc) |
+| max transition and load, data | 1.5 / 1.0 ns | 29 pins over 1.5 ns at ss (worst 3.834 ns on the scan-enable branch net4129), 1 over capacitance (437.7 fF against 341.5 fF) (R37, f71acd5); R34: 6 and 42 | 65 pins over 1.0 ns at ss (worst 1.52 ns), 45 over capacitance, rev A's phasor RAM read data pins of R34 (R35 rev B second pass, 8692ddc) |
+| max transition, clock nets | 0.5 ns | 0 of 4,267 clock-net pins over at ss, worst 0.435 ns (own check, R37, f71acd5); R35 30 of 4,257 (1.052 ns), R34 46 of 4,098 (0.807 ns); sign-off's electrical group held these pins to the 1.5 ns data limit (a `tool:` row) | frozen tree, R34's 46 pins (own check at 17a88fb) |
+| clock pins at tt | 150 ps | 6 of 3,281 over, worst 155.67 ps at `u_ahb_regs.irq_enable[0]_reg` (R37, f71acd5); R34 0 (133.98 ps) | 0 of 3,281 over, worst 144.17 ps (R35 rev B second pass, 8692ddc) |
+| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.501 / 3.372 ns, hclk 0.686 / 2.719 ns at ss (own check, R37, f71acd5); R34 pix_clk 0.804 / 3.638 ns | R34's frozen tree: pix_clk 0.782 / 3.630 ns at ss (own check, R35 rev B second pass, 8692ddc) |
+| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.185 ns, hclk 0.587 ns at ss (R37, f71acd5); R35 hclk 0.829 ns | pix_clk 0.307 ns, hclk 0.347 ns at ss (R35 rev B second pass, 8692ddc) |
+| hold buffers | under 6% / 8% | 0.17% of cell area, 47 buffers (own check, R37, f71acd5) | 0.25% of cell area, 69 buffers (own check, R35 rev B second pass, 8692ddc) |
+| static IR drop | 2% per rail | 0.104% vccd1, 0.116% vssd1 (R37, f71acd5) | 0.105% vccd1, 0.116% vssd1 (R35 rev B second pass, 8692ddc) |
+| DRC, LVS, antennas | clean | 5 DRC (`m4.2` at the phasor RAMs' west pins; the GDS now fills npc gaps, none needed here), LVS 167 of 167 items, 6 antenna nets, all at SRAM inputs (two address, three data, one clock) (R37, f71acd5) | 8 DRC (7 m4.2, 1 npc.2), LVS 172 of 172 items, 8 antenna nets at SRAM inputs (R35 rev B second pass, 8692ddc) |
+| scan chains | 8, flush through every chain | 8 chains of 446, 446, 446, 445, 445, 445, 445 and 163 flops pass on the final netlist (R37, f71acd5) | no flop added (own check, R35 rev B second pass, 8692ddc) |
+| power at tt, workload | estimate | 73.44 mW (R37, f71acd5); 51.33 mW of R33's 72.40 mW in the SRAMs | 72.39 mW (R35 rev B second pass, 8692ddc) |
 
 Rev A meets the function targets (pixel rate, latency, bench, coverage,
 mutants), the cell count, the outline, the band bars, global-route
