@@ -192,10 +192,60 @@ touch-up report held 1,988 markers, 1,336 of them shorts, and setup read
 -0.680 ns at ss after extraction. On such a route the clock figures say
 nothing about the repeaters, so R36 was stopped there.
 
-R37 (f71acd5, ten threads) runs the ECO again from R35's routed database
-with the repeaters, the guides from a copy without signal wires, the npc
-fill in the GDS and the constraints on the SPEF; its figures follow when
-it ends.
+R37 (f71acd5, ten threads) ran the ECO again from R35's routed database
+with the clock repeaters, the guides from a copy without signal wires, the
+npc fill in the GDS and the constraints on the SPEF, then finishing, the
+views, the own checks and the whole sign-off through ``make signoff`` (the
+clone's Makefile held the empty rule for ``route.odb``).
+
+- ECO: the four clock repeaters as in R36; no net's guides inside a macro in
+  either pass (R35: 15 and 17). First pass: detailed route 88 violations
+  (R35's 259), 442 markers in the last touch-up report, 423 of them NS Metal
+  that the patches take, no short; setup -0.146 ns at ss, 87 slew and 15
+  capacitance pins. Second pass: 64 markers, setup -0.292 ns at ss (its
+  repair had read +0.239 ns on estimates), hold +0.077 ns, 29 slew and 1
+  capacitance pin. Finishing read 42 router markers on the final database;
+  the npc fill found nothing to fill.
+- Own checks: floorplan, bands after the tree, crossings, four-state and
+  scan shift pass. ``check_clocks`` passes for the first time on a routed
+  rev A database: pix_clk 2.871 to 3.372 ns at ss (skew 0.501 ns,
+  insertion 3.372 ns), hclk 2.033 to 2.719 ns (0.686 / 2.719 ns), no
+  clock-net pin over 0.5 ns (worst 0.435 ns, a delay stage and its antenna
+  diodes), hold buffers 0.17%; its three broken copies fail.
+- Sign-off (``--record``): SIGNOFF FAIL, 22 groups passed. LVS 167 of 167
+  and every setup and hold item pass; the port skew items pass (hclk
+  0.587 ns against 0.6 ns at ss, R35 0.829 ns). Failed: slack, on one
+  recovery path, and clocks, on 6 clock pins over 150 ps at tt (worst
+  ``u_ahb_regs.irq_enable[0]_reg`` at 155.67 ps; R34 had none). Open:
+  routing, 6 met4 spacing markers at the phasor RAMs' west pins (no short);
+  DRC, 5 ``m4.2`` there; antennas, 6 nets at SRAM inputs (the smoothed
+  RAM's ``addr0[3]`` and ``addr0[4]``, three data inputs of the phasor
+  RAMs, the clock input net of ``u_line_a_b2``'s ``clk0``); electrical, 29
+  slew pins at ss, the worst 3.834 ns on ``net4129`` (a scan-enable branch
+  from a buf_12 in the middle band to 24 loads as far as the south edge,
+  1,212 um half-perimeter; R35's guides had run it inside ``u_line_b_b1``),
+  and one capacitance pin (``u_line_delay.write_data[0][105]_reg/Q``,
+  437.7 fF against 341.5 fF). Power 73.44 mW at tt.
+
+The recovery path, from sign-off's report at ss::
+
+  hclk_port_buffer4496/X      0.3664
+  eco_clock_repeater_1/X      0.7716   (the trunk repeater)
+  clkbuf_0_hclk/X             1.3615
+  cfg_regs[3]_reg/CLK         2.2425   (the reference register, mean hclk arrival)
+  input external delay       13.2425
+  hold4497/X (dlygate4sd3_1) 14.5440
+  input12/X (clkbuf_16)      14.9910   14 loads, 346.7 fF
+  u_hrst_pix.stages[1]_reg/RESET_B   15.4176, slew 0.917 ns, 0.427 ns on the wire
+  required (max_delay 15 + recovery)  15.1254   slack -0.2922
+
+On R35's routed database the same port's buffer was a buf_8 that drove 13
+loads and 286 fF and reached ``u_hrst_pix`` with 0.09 ns on the wire. In R37
+an ECO pass resized it to a clkbuf_16 (which pass was not read), so the net
+lost its wires and was routed again on guides from the copy, longer; and the
+hclk mean arrival moved from 2.049 ns (R35's sign-off) to 2.133 ns with the
+trunk repeater. The second pass's repair read +0.239 ns here on estimates;
+only the extraction after its route saw the cost, with no pass after it.
 
 Not run or not checked
 ----------------------

@@ -359,6 +359,15 @@ each run follows the table.
      - 17 nets' guides inside a macro (incremental global route)
      - 1,988 in the last touch-up report, 1,336 of them shorts
      - 4 clock repeaters (both trunks, the hclk south branch, ``south_gap2_clock``)
+   * - R37 ECO with clock repeaters and guides from a copy without signal wires, on R35's routed database (record R36)
+     - f71acd5 (route stage of R35 at 9636516)
+     - two ECO passes, finishing, views, own checks, whole sign-off: SIGNOFF FAIL, 22 groups passed; failed slack (one recovery path) and clocks (6 clock pins at tt, worst 155.67 ps); open routing, antenna (6), drc (5), electrical (29 slew, 1 capacitance)
+     - -0.146 after the first pass; -0.292 after the second and in sign-off, on the recovery of ``hresetn`` into ``u_hrst_pix``; every setup item met
+     - -0.583 (recovery, 2 endpoints)
+     - +0.074 (ff)
+     - no net's guides inside a macro in either pass
+     - ECO route 88 in the first pass; 442 and 64 in the touch-up reports; 42 router markers on the final database; sign-off 6 met4 spacing, no short; DRC 5 ``m4.2``; LVS 167 of 167
+     - 281,888 um2 of cells; own clock check passes (pix_clk 0.501 / 3.372 ns, hclk 0.686 / 2.719 ns, clock nets worst 0.435 ns); hold buffers 0.17%
    * - R35 rev B trial on R34's final database, guides from a copy without signal wires (record R35)
      - d64c3e0 (stopped in its first antenna round), 17bf917 (resumed from its global-route database)
      - ECO, finishing, own checks, whole sign-off of rev B (SIGNOFF FAIL, 23 groups passed; slack failed on its stale pending row only)
