@@ -341,7 +341,7 @@ each run follows the table.
      - soft windows: 0 on the placement, worst gap cut 46.3%
      - antenna probe: 63 gate pins to 4 nets after one round
      - soft windows: gaps 33,826 um2 of rows (18,747), no cell placed in them
-   * - R35 full run from the soft-window placement (records R35, R36)
+   * - R35 full run from the soft-window placement (records R35, R36-R37)
      - 7b6505f, 2357d0b, 43d41c0 (stopped with DPL-0036 in the antenna repair); 9636516 with the new tree to the routed database; ECO passes, finishing, own checks and sign-off at 1aabecc (constraints read on the SPEF), reusing that database
      - whole sign-off: SIGNOFF FAIL, 22 groups passed; failed lvs (103 wires on macros' inner met1, 1 short) and clocks (hclk port skew 0.829 ns, 6 clock pins at 160 ps at tt); open routing, antenna (2), drc, electrical (1 capacitance pin)
      - +0.003 routed (route stage); -0.816 after the first ECO pass, +0.184 after the second and in sign-off (the slack group passes all 42 items)
@@ -350,7 +350,7 @@ each run follows the table.
      - 0 at global route; the ECO's incremental global routes put 15 and 17 nets' guides inside a macro
      - route stage 597 (as R34's); ECO 1,014 and 713 in the touch-up reports; sign-off 147 shorts on six nets (111 into macros) and 33 spacing; DRC 108 ``m1.2``, 5 ``m2.2``, 5 ``m3.2``, 12 ``m4.2``, no ``npc.2``
      - 281,769 um2 of cells; pix_clk 0.594 / 3.206 ns at ss (met); hclk skew 1.027 ns; 30 clock-net pins over 0.5 ns (own check); 0 phasor RAM read data pins over capacitance (R34: 42)
-   * - R36 ECO with clock repeaters on R35's routed database (record R36)
+   * - R36 ECO with clock repeaters on R35's routed database (record R36-R37)
      - d991fd0
      - first ECO pass to its extraction, then stopped for R37
      - -0.680 after the first pass
@@ -359,7 +359,7 @@ each run follows the table.
      - 17 nets' guides inside a macro (incremental global route)
      - 1,988 in the last touch-up report, 1,336 of them shorts
      - 4 clock repeaters (both trunks, the hclk south branch, ``south_gap2_clock``)
-   * - R37 ECO with clock repeaters and guides from a copy without signal wires, on R35's routed database (record R36)
+   * - R37 ECO with clock repeaters and guides from a copy without signal wires, on R35's routed database (record R36-R37)
      - f71acd5 (route stage of R35 at 9636516)
      - two ECO passes, finishing, views, own checks, whole sign-off: SIGNOFF FAIL, 22 groups passed; failed slack (one recovery path) and clocks (6 clock pins at tt, worst 155.67 ps); open routing, antenna (6), drc (5), electrical (29 slew, 1 capacitance)
      - -0.146 after the first pass; -0.292 after the second and in sign-off, on the recovery of ``hresetn`` into ``u_hrst_pix``; every setup item met
@@ -377,7 +377,7 @@ each run follows the table.
      - 8 of 900 changed nets over the detour bar (R34's trial: 82 on the same repair), none inside a macro
      - ECO route to 45 in 16 rounds; 44 by the checker afresh; sign-off 7 met4 spacing and 3 met1 shorts, LVS 171 of 172, DRC 8 (7 ``m4.2``, 1 ``npc.2``)
      - 144 cells added, 270 resized, 173 moved (0.43%); 444 slew (worst 4.074 ns), 46 capacitance pins, 6 antenna nets
-   * - R35 rev B second pass on the trial's first pass (records R35, R36)
+   * - R35 rev B second pass on the trial's first pass (records R35, R36-R37)
      - 8692ddc; own checks and sign-off by hand at 1aabecc
      - second ECO pass, finishing (88 min on five threads), own checks, whole sign-off of rev B: SIGNOFF FAIL, 23 groups passed; failed slack and lvs (its stale pending row: LVS reads 172 of 172); open routing, antenna, drc, electrical
      - -0.0045 extracted (func, ss), one endpoint

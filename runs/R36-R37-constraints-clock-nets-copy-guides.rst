@@ -1,15 +1,15 @@
-R36: constraints read on extracted parasitics, clock-net transition, clock repeaters in the ECO
-==============================================================================================
+R36 to R37: constraints on extracted parasitics, clock-net transition, clock repeaters and copy guides in the ECO
+=================================================================================================================
 
 This session took R35's route stage, which ended after the last record, on
-through the ECO in two runs from the same routed database: R35 itself at
-1aabecc, and R36 at d991fd0, which adds buffers on the slow clock nets that
-a new own check found. Beside them, rev B's second pass on R35's trial was
-signed off by hand. Runs are named by the commit of their clone; both
-reused R35's stage databases up to ``route.odb`` (``make -o
-build/flc/route.odb signoff``), whose route stage ran at 9636516. Its one
-later change, the blockage lift as a procedure (ed02a8a), moved code and
-not behaviour.
+through the ECO in three runs from the same routed database: R35 itself at
+1aabecc; R36 at d991fd0, which adds buffers on the slow clock nets that a
+new own check found, stopped after its first pass; and R37 at f71acd5,
+which also takes the ECO's guides from a copy without signal wires. Beside
+them, rev B's second pass on R35's trial was signed off by hand. Runs are
+named by the commit of their clone; all three reused R35's stage databases
+up to ``route.odb``, whose route stage ran at 9636516. Its one later change,
+the blockage lift as a procedure (ed02a8a), moved code and not behaviour.
 
 R35's route stage at its end
 ----------------------------

@@ -17,7 +17,7 @@ The picture is rev A's final database of run R37 (`scripts/layout_picture.py
 met1 to met4 in light colours (met3 orange, met4 lilac).
 
 **Status: not signed off; release 1.0 not declared.** The newest rev A run is
-R37 (record R36 in `runs/`): R35's routed database (soft windows at the
+R37 (record R36-R37 in `runs/`): R35's routed database (soft windows at the
 read data pins, the pix_clk tree that splits its slow stages, the route
 stage's blockage lift; route stage at 9636516), then the ECO at f71acd5 with
 the constraints read on extracted parasitics, a clock buffer half way along
@@ -45,7 +45,7 @@ scripts differ from 9636516 by a procedure that moved (ed02a8a), so HEAD's
 `make signoff` reruns the route stage and would not reproduce R37's routed
 database exactly.
 
-Rev B's best run is its second pass on R34's final database (record R36,
+Rev B's best run is its second pass on R34's final database (record R36-R37,
 8692ddc, signed off by hand at 1aabecc): SIGNOFF FAIL with 23 groups
 passed; hold at 60 ps and LVS pass, setup misses by 0.0045 ns on one
 endpoint, and 65 slew pins over 1.0 ns, 45 capacitance pins, 8 antenna nets,
