@@ -9,11 +9,12 @@ AHB-Lite slave, the interrupt and the scan ports sit on the south edge. The nort
 edge has no pins. What each port does is specified in the interface document
 and the behaviour in the specification.
 
-The block is not signed off. The figures below are those of run R33, rev A's
-routed database at commit 18f18e5 (R31's route with two ECO passes after
+The block is not signed off. The figures below are those of run R37, rev A's
+routed database at commit f71acd5 (R35's route with two ECO passes after
 it), and of its views from ``make handoff``, unless another run is named.
-Rev A meets setup, hold, LVS, IR drop and the clock checks of sign-off in
-R33; the open misses are listed at the end.
+Rev A meets setup, hold, LVS, IR drop, port skew and the project's clock
+check in R37, and misses one recovery path and six clock pins at tt; the
+open misses are listed at the end.
 
 Two revisions are delivered with the same footprint. Engineering samples use
 rev A. Rev B is a timing ECO on rev A's routed database for the qualification
@@ -94,15 +95,20 @@ ports                                                      dir  edge        cloc
 =========================================================  ===  ==========  =======================  ===========
 
 The hand-off SDC refers each budget to the clock pin of one register near the
-mean arrival, chosen at ss: ``u_demod.level[15]_reg/CLK`` for ``pix_clk`` and
-``cfg_regs[0]_reg/CLK`` for ``hclk`` in R33's hand-off SDC. At the parent these
-names need the block's instance path. In R33 the registers on port paths lie
-within 0.325 ns (``pix_clk``) and 0.352 ns (``hclk``) of the mean at ss,
-against sign-off limits of 0.5 and 0.6 ns.
+mean arrival, chosen at ss on the extracted parasitics, as sign-off chooses
+it: ``u_line_delay.write_data[0][7]_reg/CLK`` for ``pix_clk`` and
+``cfg_regs[3]_reg/CLK`` for ``hclk`` in R37's hand-off SDC. (Before 1aabecc
+the flow read the SDC ahead of the parasitics and could name a register
+far from the mean; R33's views named ``u_demod.level[15]_reg`` and
+``cfg_regs[0]_reg``.) At the parent these names need the block's instance
+path. In R37 the registers on port paths lie within 0.185 ns (``pix_clk``)
+and 0.587 ns (``hclk``) of the mean at ss, against sign-off limits of 0.5
+and 0.6 ns; the ``hclk`` figure comes from the AHB registers at the south
+edge.
 
-One input is heavy: in R33's ss view ``pix_rst_n`` presents 0.140 pF, and the
-next are ``test_mode`` (0.028 pF) and ``hwdata[5]`` (0.025 pF). The parent's
-driver of ``pix_rst_n`` must be sized for that.
+One input is heavy: in R37's ss view ``pix_rst_n`` presents 0.154 pF (R33:
+0.140 pF, with ``test_mode`` at 0.028 pF and ``hwdata[5]`` at 0.025 pF next).
+The parent's driver of ``pix_rst_n`` must be sized for that.
 
 Clocks
 ------
@@ -110,8 +116,8 @@ Clocks
 =============  ==========  =================  ==============  ======================================  ===========================
 clock          port        ``func``           ``shift``       relation                                insertion at ss, min / max
 =============  ==========  =================  ==============  ======================================  ===========================
-``pix_clk``    west        13.333 ns, 75 MHz  40 ns, 25 MHz   asynchronous to ``hclk`` in ``func``    2.709 / 3.478 ns
-``hclk``       south       20.0 ns, 50 MHz    40 ns, 25 MHz   asynchronous to ``pix_clk`` in          1.575 / 2.033 ns
+``pix_clk``    west        13.333 ns, 75 MHz  40 ns, 25 MHz   asynchronous to ``hclk`` in ``func``    2.738 / 3.238 ns
+``hclk``       south       20.0 ns, 50 MHz    40 ns, 25 MHz   asynchronous to ``pix_clk`` in          1.909 / 2.595 ns
                                                               ``func``
 =============  ==========  =================  ==============  ======================================  ===========================
 
@@ -127,14 +133,15 @@ clocks of the same period and phase. Setup uncertainty is 3% of each period
 (0.40, 0.60 and 1.20 ns). Hold uncertainty is 40 ps in rev A and 60 ps in
 rev B.
 
-The insertion figures are the minimum and maximum clock tree paths of R33's
-Liberty views. At tt they are 1.517 / 1.990 ns (``pix_clk``) and 0.912 / 1.188
-ns (``hclk``), and at ff 0.997 / 1.285 ns and 0.603 / 0.774 ns. The project's
-own clock check, which also counts the SRAM clock pins, reads ``pix_clk``
-from 2.850 to 3.620 ns at ss on R33's final parasitics (skew 0.769 ns,
-against the specification's 0.7 ns skew and 3.5 ns insertion; see Open
-misses). A parent that balances its own registers against the block must
-take the figures from the views of the revision it builds.
+The insertion figures are the minimum and maximum clock tree paths of R37's
+Liberty views. At tt they are 1.536 / 1.857 ns (``pix_clk``) and 1.086 / 1.494
+ns (``hclk``), and at ff 1.014 / 1.217 ns and 0.721 / 0.991 ns. The project's
+own clock check, which also counts the SRAM clock pins and leaves the SDC's
+derates out, reads ``pix_clk`` from 2.871 to 3.372 ns and ``hclk`` from
+2.033 to 2.719 ns at ss on R37's final parasitics (skew 0.501 and 0.686 ns,
+against the specification's 0.7 ns skew and 3.5 ns insertion), and no
+clock-net pin over 0.5 ns. A parent that balances its own registers against
+the block must take the figures from the views of the revision it builds.
 
 Resets
 ------
@@ -176,11 +183,11 @@ two supplies.
 
 The block's share of the IR-drop budget is 2% static on each rail, measured
 from the strap ends. The parent's own drop up to the strap ends adds to it, so
-the chip budget must leave 2% of each rail to the block. R33 measured 0.105% on
-``vccd1`` and 0.116% on ``vssd1`` (2.1 mV), static, fed at the met5 pin
-shapes, at 72.40 mW on the testbench's sustained workload at tt. That is about
-40 mA from 1.8 V. Both figures are estimates, because 51.33 mW of the power is
-in the SRAMs (see below).
+the chip budget must leave 2% of each rail to the block. R37 measured 0.104% on
+``vccd1`` and 0.116% on ``vssd1`` (2.09 mV), static, fed at the met5 pin
+shapes, at 73.44 mW on the testbench's sustained workload at tt. That is about
+41 mA from 1.8 V. Both figures are estimates, because most of the power is in
+the SRAMs (51.33 mW of R33's 72.40 mW; see below).
 
 Scan
 ----
@@ -204,7 +211,7 @@ chain  input             output             clock        flops
 The design holds 3,281 flops (3,118 on ``pix_clk`` and 163 on ``hclk``),
 and the stitcher writes the order to ``scan_chains.txt`` beside the
 database. The lengths are those that ``scripts/scan_shift_check.py`` read
-at ``scan_out`` on the final netlists of R31, R32 and R33; rev B adds no flop, so
+at ``scan_out`` on the final netlists of R31 to R33 and R37; rev B adds no flop, so
 its chains are the same.
 
 Shift runs as follows:
@@ -239,7 +246,7 @@ that rests on that view is an estimate:
 - the SRAM arcs in all three Liberty views of the block, including the half-cycle
   line-buffer reads, which use the typical view with a 10% cell-delay derate at
   ss and ff,
-- the block's power (72.40 mW at tt in R33, 51.33 mW of it in the macros),
+- the block's power (73.44 mW at tt in R37; 51.33 mW of R33's 72.40 mW in the macros),
 - the IR-drop analysis, which counts 4 mW for each 1024x8 macro and 3 mW for
   each 256x32 macro, and the IR figures above.
 
@@ -266,10 +273,12 @@ Every other target, including the port budgets, is the same for both. R33's
 rev B views built from its routed database, and their check passed as rev
 A's did. Its Liberty views give ``pix_clk`` 2.710 / 3.484 ns and ``hclk``
 1.582 / 2.040 ns at ss, within 7 ps of rev A's. Rev B's layout is not fit for
-use yet. The best trial (record R35, on R34's final database) meets setup
-(+0.058 ns at ss) and hold at 60 ps, but holds 444 data pins over the 1.0 ns
-slew limit, a three-net short and 6 antenna nets at SRAM inputs (see Open
-misses). No views were built from it.
+use yet. Its best run is the second pass on R34's final database (record
+R36-R37): hold at 60 ps and LVS pass, but setup misses by 0.0045 ns on one
+endpoint and 65 data pins over the 1.0 ns slew limit, 45 capacitance pins,
+8 antenna nets at SRAM inputs, 7 spacing markers and 8 DRC remain (see Open
+misses). Rev B has not run on R37's final database, and no rev B views were
+built after R33's.
 
 Building the views
 ------------------
@@ -321,7 +330,8 @@ li1 to met4, and checks that each Liberty view has exactly the abstract's
 signal pins. A copy with two west pins swapped and a copy without obstructions
 must fail that check on every run.
 
-On R33's database, rev A's views took about 7 minutes at four threads. The
+On R37's database, rev A's views took about 4 minutes at four threads (R33's
+about 7). The
 check read 29 pins on the west edge, 27 on the east edge, 107 on the south
 edge and none on the north edge, each in the interface's order, 21
 ``vccd1`` and 22 ``vssd1`` straps reaching both ends, and 163 pins in each
@@ -332,36 +342,39 @@ Open misses
 -----------
 
 These are the open items of ``signoff/pending`` and of the own checks, for
-rev A as run R34 left it (R33's routed database with two new ECO passes).
-Sign-off of R34 read SIGNOFF OPEN with 24 groups passed and none failed:
-setup (+0.190 ns), hold (+0.052 ns), LVS with 170 of 170 items, IR drop
-(0.105% and 0.116%), power and every clock item pass. The views and the
-figures above are still R33's; R34's views were not built.
+rev A as run R37 left it (R35's route with two ECO passes at f71acd5).
+Sign-off of R37 read SIGNOFF FAIL with 22 groups passed: every setup and
+hold item, LVS with 167 of 167 items, IR drop (0.104% and 0.116%), power,
+port skew and the project's clock check pass. The views above are R37's.
+Run R34 (R33's route, 4394fe5) was the last with no failed group (SIGNOFF
+OPEN, 24 passed), with more open items.
 
 ===============  =====================================================================================
 item             figure
 ===============  =====================================================================================
-load             42 phasor RAM read data pins over capacitance at ss, worst 57.11 fF against
-                 27.56 fF: the nearest rows lie up to 150 um along the blocked gap from a pin. The
-                 floorplan at HEAD keeps rows under a soft blockage at those pins, not yet routed.
-slew             6 pins at 1.53 to 1.54 ns at ss against 1.5 ns, on one scan-enable branch
-antennas         2 nets, both SRAM inputs in the blocked gaps (the smoothed RAM's ``addr0[5]`` and
-                 ``din0[18]``)
+recovery         ``hresetn`` into the ``u_hrst_pix`` synchronizer, -0.292 ns at ss (max_delay 15 ns
+                 from the port): the port buffer's net to it was routed again by the ECO, longer
+clock pins       6 of 3,281 clock pins over 150 ps at tt, worst ``u_ahb_regs.irq_enable[0]_reg`` at
+                 155.67 ps (R34: none)
+slew             29 pins over 1.5 ns at ss, the worst 3.834 ns on the scan-enable branch ``net4129``
+                 across the lower macro row, routed again by the ECO's second pass
+load             1 pin over capacitance, ``u_line_delay.write_data[0][105]_reg/Q`` at 437.7 fF against
+                 341.5 fF; the phasor RAMs' 42 read data pins of R34 are met
+antennas         6 nets, all SRAM inputs in the blocked gaps (the smoothed RAM's ``addr0[3]`` and
+                 ``addr0[4]``, three data inputs of the phasor RAMs, ``u_line_a_b2``'s ``clk0`` net)
 routing          6 met4 spacing markers at the phasor RAMs' west pins
-DRC              11 ``m4.2`` at the same pins, 1 ``npc.2`` between two abutting cells
-clock tree       own check: ``pix_clk`` skew 0.804 ns and insertion 3.638 ns at ss, against 0.7 and
-                 3.5 ns; the latest sinks are two line RAMs' clock pins, and flops arrive at 3.529 ns.
-                 The tree at HEAD splits its slow stages (2.428 to 2.770 ns at the tree stage, against
-                 2.651 to 3.202 ns), not yet routed
+DRC              5 ``m4.2`` at the same pins
+clock-net slew   sign-off held clock-net pins to the 1.5 ns data limit (a ``tool:`` row); the project's
+                 check reads none over 0.5 ns in R37
 SRAM pin slew    the SRAM address and mask pins are held to the SDC's limit; the plan's 31 ps is met
                  by no sky130hd cell (design review DR-03)
-rev B            R35's trial on R34's final database: setup +0.058 ns and hold +0.058 ns at 60 ps
-                 pass, but 444 slew pins over 1.0 ns (worst 4.074 ns on a scan-enable branch), 46
-                 capacitance pins, 7 met4 spacing markers and a three-net short on met1 (LVS 171 of
-                 172), 6 antenna nets at SRAM inputs and 8 DRC; rev B repairs once, on estimates
+rev B            second pass on R34's final database: hold at 60 ps and LVS pass; setup -0.0045 ns
+                 on one endpoint, 65 slew pins over 1.0 ns, 45 capacitance pins (R34's phasor RAM
+                 read data pins), 8 antenna nets at SRAM inputs, 7 spacing markers, 8 DRC; R34's
+                 tree (pix_clk 0.782 / 3.630 ns at ss against 0.7 / 3.5 ns)
 ===============  =====================================================================================
 
-The GDS, LEF and views of R33 serve floorplanning, timing and integration
+The GDS, LEF and views of R37 serve floorplanning, timing and integration
 trials at the parent with the pins, outline, supplies and clocks that stand.
 They are not signed off and not fit for tape-out until the misses above are
 closed.
