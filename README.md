@@ -50,7 +50,10 @@ Rev B's best run is its second pass on R34's final database (record R36-R37,
 passed; hold at 60 ps and LVS pass, setup misses by 0.0045 ns on one
 endpoint, and 65 slew pins over 1.0 ns, 45 capacitance pins, 8 antenna nets,
 7 spacing markers and 8 DRC are open. Rev B has not yet run on R37's final
-database. Neither revision is signed off.
+database. Neither revision is signed off. Rev A's hand-off views were built
+from R37's database (`make handoff REVISIONS=reva`); rev B's last views are
+R33's. Release 1.0 is not declared: a clean `make signoff` takes longer than
+one working session and has not run since R31.
 
 Met on the current design: the bench, coverage and mutants, the early
 sign-off and the floorplan, crossing, four-state and scan checks of CI,
