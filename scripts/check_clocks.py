@@ -73,37 +73,16 @@ proc check_clock_sinks {} {
 # one line each: name and the worst transition in ns over the corners,
 # rise and fall. A pin without a transition is listed with "none".
 proc check_clock_net_slews {ports} {
-  set block [ord::get_db_block]
-  set queue [list]
-  foreach port $ports {
-    set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "no net at clock port $port" }
-    lappend queue [$bterm getNet]
-  }
-  set seen [dict create]
+  # the nets as the ECO's clock repeaters find them (flow/split_loads.tcl)
+  if {![llength [info procs clock_tree_nets]]} { source flow/split_loads.tcl }
   set lines [list]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getName]]} { continue }
-    dict set seen [$net getName] 1
+  foreach net [clock_tree_nets $ports] {
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set name [$inst getName]/[[$iterm getMTerm] getName]
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
       set pin [sta::find_pin $name]
       if {$pin eq "NULL"} { error "no timing pin $name" }
       set slew [get_property $pin slew_max]
       lappend lines "[get_full_name $pin] [expr {[string is double -strict $slew] ? $slew : {none}}]"
-      if {![$iterm isInputSignal]} { continue }
-      set master [[$inst getMaster] getName]
-      if {[regexp {__s?dlclkp_} $master]} {
-        if {[[$iterm getMTerm] getName] ne "CLK"} { continue }
-      } elseif {![regexp {__(buf|clkbuf|clkdlybuf|dlygate|dlymetal|inv|clkinv)} $master]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-      }
     }
   }
   return [join $lines "\n"]
