@@ -115,6 +115,19 @@ pix_clk, 0.466 ns for hclk), ``clknet_2_2_0_hclk`` (1.102 ns, a buffer in gap 1
 for the two south leaves) and ``south_gap2_clock`` (0.631 ns, a buffer in
 gap 2). R36 runs the ECO with it from R35's routed database.
 
+The npc fill in the GDS
+-----------------------
+
+R33, R34 and rev B's trials carried one ``npc.2`` at (683.18, 553.26) um,
+whose cause was not found. Read on R34's final GDS, it is a 0.16 um notch in
+the nitride poly cut where an ``o21ai_0`` abuts an ``and2_0``; it is the
+only npc spacing under 0.27 um among 238,971 npc shapes. The kit's rule asks
+for such gaps to be merged. ``flow/def2gds.py`` now closes the flattened npc
+by half the spacing and draws what that adds in the top cell (dea7dfc). On
+R34's GDS that is one shape of 0.0576 um2, and ``signoff run --only drc``
+on it read the 11 ``m4.2`` alone, with no ``npc.2`` and nothing new. R35
+had no such gap, and R37's finishing found nothing to fill.
+
 Rev B's second pass, signed off
 -------------------------------
 

@@ -368,6 +368,15 @@ each run follows the table.
      - no net's guides inside a macro in either pass
      - ECO route 88 in the first pass; 442 and 64 in the touch-up reports; 42 router markers on the final database; sign-off 6 met4 spacing, no short; DRC 5 ``m4.2``; LVS 167 of 167
      - 281,888 um2 of cells; own clock check passes (pix_clk 0.501 / 3.372 ns, hclk 0.686 / 2.719 ns, clock nets worst 0.435 ns); hold buffers 0.17%
+   * - R36-R37 probes and trials (record R36-R37)
+     - 1aabecc to dea7dfc, scratch build folders
+     - constraints read before and after the SPEF on R35's routed database; the tree stage with gap buffers for moved hclk leaves, judged on a global route; sign-off DRC (--only drc) on R34's GDS with the npc fill
+     - -1.042 with the SDC read ahead of the SPEF, +0.003 after it (ss, routed)
+     - n/a
+     - n/a
+     - tree trial: hclk skew 0.841 ns against 0.866 ns for R35's tree, at global route; not landed
+     - npc fill: 11 ``m4.2``, no ``npc.2`` (R34's own sign-off: 11 and 1)
+     - clock-net transition: R34's final 46 of 4,098 pins over 0.5 ns, R35's route 27 of 4,257
    * - R35 rev B trial on R34's final database, guides from a copy without signal wires (record R35)
      - d64c3e0 (stopped in its first antenna round), 17bf917 (resumed from its global-route database)
      - ECO, finishing, own checks, whole sign-off of rev B (SIGNOFF FAIL, 23 groups passed; slack failed on its stale pending row only)
