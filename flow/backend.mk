@@ -2,7 +2,9 @@
 INPUTS_cts := $(B)/place.odb flow/cts.tcl flow/setup.tcl flow/flc_func.sdc
 INPUTS_route := $(B)/cts.odb $(B)/route.settings flow/route.tcl flow/droute.tcl flow/routing.tcl flow/setup.tcl flow/flc_func.sdc
 INPUTS_eco := $(B)/route.odb $(B)/eco.settings $(B)/route_ss.spef $(B)/route_ff.spef flow/eco.tcl flow/eco_route.tcl flow/split_loads.tcl flow/pin_patch.tcl flow/routing.tcl flow/copy_guides.tcl flow/parasitics.tcl flow/setup.tcl flow/flc_func.sdc
-INPUTS_eco2 := $(B)/eco.odb $(B)/eco2.settings $(B)/eco_ss.spef $(B)/eco_ff.spef flow/eco.tcl flow/eco_route.tcl flow/split_loads.tcl flow/pin_patch.tcl flow/routing.tcl flow/copy_guides.tcl flow/parasitics.tcl flow/setup.tcl flow/flc_func.sdc
+ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/split_loads.tcl flow/pin_patch.tcl flow/routing.tcl flow/copy_guides.tcl flow/parasitics.tcl flow/setup.tcl flow/flc_func.sdc
+INPUTS_eco2 := $(B)/eco.odb $(B)/eco2.settings $(B)/eco_ss.spef $(B)/eco_ff.spef $(ECO_SCRIPTS)
+INPUTS_eco3 := $(B)/eco2.odb $(B)/eco3.settings $(B)/eco2_ss.spef $(B)/eco2_ff.spef $(ECO_SCRIPTS)
 
 # Settings from the environment that change a stage's result. Each stage's
 # file is rewritten only when they change, and its hash enters the stamp, so
@@ -11,17 +13,19 @@ INPUTS_eco2 := $(B)/eco.odb $(B)/eco2.settings $(B)/eco_ss.spef $(B)/eco_ff.spef
 SETTINGS_route := ROUTE_ALLOW_OVERFLOW ROUTE_ITERATIONS ROUTE_DIRTY
 SETTINGS_eco := ECO_ROUTE_ITERATIONS ECO_REPAIR_ROUNDS ECO_MOVE_LIMIT ECO_TOUCHUP_ROUNDS ECO_TOUCHUP_ITERATIONS ECO_ANTENNA_ROUNDS
 SETTINGS_eco2 := $(SETTINGS_eco)
-INPUTS_finish := $(B)/eco2.odb flow/finish.tcl flow/pin_patch.tcl flow/ring_stacks.tcl flow/ring_keepout.py flow/def2gds.py flow/parasitics.tcl flow/setup.tcl flow/flc_func.sdc
+SETTINGS_eco3 := $(SETTINGS_eco)
+INPUTS_finish := $(B)/eco3.odb flow/finish.tcl flow/pin_patch.tcl flow/ring_stacks.tcl flow/ring_keepout.py flow/def2gds.py flow/parasitics.tcl flow/setup.tcl flow/flc_func.sdc
 INPUTS_views := $(B)/final.odb flow/views.tcl flow/flc_func.sdc flow/parasitics.tcl
 
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
-.PHONY: cts route eco eco2 finish views
+.PHONY: cts route eco eco2 eco3 finish views
 
 cts: $(B)/cts.odb
 route: $(B)/route.odb
 eco: $(B)/eco.odb
 eco2: $(B)/eco2.odb
+eco3: $(B)/eco3.odb
 finish: $(B)/final.odb
 views: $(foreach corner,$(VIEW_CORNERS),$(B)/$(TOP)_$(corner).lib)
 
@@ -29,12 +33,13 @@ $(B)/cts.sha: $(B)/place.odb
 $(B)/route.sha: $(B)/cts.odb $(B)/route.settings
 $(B)/eco.sha: $(B)/route.odb $(B)/eco.settings
 $(B)/eco2.sha: $(B)/eco.odb $(B)/eco2.settings
+$(B)/eco3.sha: $(B)/eco2.odb $(B)/eco3.settings
 
 $(B)/%.settings: FORCE
 	@mkdir -p $(B)
 	@printf '%s\n' $(foreach name,$(SETTINGS_$*),'$(name)=$($(name))') > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: settings changed"; fi
-$(B)/finish.sha: $(B)/eco2.odb
+$(B)/finish.sha: $(B)/eco3.odb
 $(B)/views.sha: $(B)/final.odb
 
 # STAGES
@@ -62,10 +67,16 @@ $(B)/eco2.odb: $(B)/eco2.sha
 	ECO_STAGE=eco2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/eco2.log | (grep -E '^ECO|ERROR|Error' || true)
 	@! grep -E 'STA-[0-9]+\].*not found' $(B)/eco2.log
 
+# The third pass repeats it on eco2.odb and its SPEF (flow/eco.tcl, PASSES),
+# and writes eco3.odb, which the finishing stage reads
+$(B)/eco3.odb: $(B)/eco3.sha
+	ECO_STAGE=eco3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/eco3.log | (grep -E '^ECO|ERROR|Error' || true)
+	@! grep -E 'STA-[0-9]+\].*not found' $(B)/eco3.log
+
 # Writes final.def, final.v, final.gds, $(TOP).lef, final.sdc and one SPEF
 # per corner beside final.odb
 $(B)/final.odb: $(B)/finish.sha
-	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/finish.log | (grep -E '^FINISH|^def2gds|ERROR|Error' || true)
+	FINISH_FROM=eco3 $(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/finish.log | (grep -E '^FINISH|^def2gds|ERROR|Error' || true)
 	@! grep -E 'STA-[0-9]+\].*not found' $(B)/finish.log
 
 # One session per corner, so that no view mixes the corners

@@ -44,7 +44,15 @@ proc report_figures {label} {
 # and nets loaded with antenna diodes, up to 2.58 ns). The driver of each such
 # net takes the size of its own family with at least twice its drive, or the
 # largest there is.
-proc upsize_electrical_drivers {report} {
+# A net with a load farther than FAR um from its driver is left to the split
+# of far loads that follows: upsizing changes the net's pins, so the net
+# loses its SPEF for an estimate, which the split then takes as met, and its
+# wire is routed again. R37's second pass upsized place4129 (a scan-enable
+# branch from the middle band to 15 flops along the south edge, 2.06 ns at
+# its far pins on the first pass's SPEF) from clkbuf_8 to buf_12; its
+# estimate passed, and the net came back from the route with 4,278 um of
+# wire for 1,652 um at the route stage and 3.83 ns at ss.
+proc upsize_electrical_drivers {report {far_um 150}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set handle [open $report]
@@ -64,9 +72,22 @@ proc upsize_electrical_drivers {report} {
     }
   }
   set upsized 0
+  set long 0
+  set far [expr {$far_um * [$block getDbUnitsPerMicron]}]
   foreach name [dict keys $drivers] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { continue }
+    set spread 0
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      lassign [split_loads_pin_xy $output] dx dy
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [split_loads_pin_xy $load] x y
+        if {abs($x - $dx) + abs($y - $dy) > $far} { set spread 1 }
+      }
+    }
+    if {$spread} { incr long; continue }
     set master [[$inst getMaster] getName]
     if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+?)_(\d+)$} $master -> family size]} { continue }
     if {[regexp {conb|diode|sdlclkp|df} $family]} { continue }
@@ -85,7 +106,7 @@ proc upsize_electrical_drivers {report} {
     $inst swapMaster [$db findMaster ${family}_$target]
     incr upsized
   }
-  puts "ECO [llength $pins] pins over a limit, [dict size $drivers] drivers, $upsized upsized"
+  puts "ECO [llength $pins] pins over a limit, [dict size $drivers] drivers, $upsized upsized, $long with a load over $far_um um away left to the split"
   return $upsized
 }
 
@@ -105,12 +126,18 @@ proc net_pins {net} {
 # SPEF, for the nets that the first pass's estimates judged met and its
 # extraction did not (R32: 78 slew and 40 capacitance pins, and setup
 # -0.106 ns at ss, after a first pass that ended at 0 slew violators and
-# +0.237 ns on its estimates). Every file and new cell name carries the
-# stage's name.
+# +0.237 ns on its estimates). A third pass (ECO_STAGE=eco3) repeats it on
+# the second's database and SPEF: the nets that a pass changes are routed
+# again on guides that do not know the other nets' wires, and some come
+# back longer than their estimate (R37: 102 pins over a limit after the
+# first pass's route, 30 after the second's, with the recovery path into
+# u_hrst_pix at -0.292 ns and a scan-enable branch at 3.83 ns among them).
+# Every file and new cell name carries the stage's name.
 set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
 switch -- $stage {
   eco { set source route }
   eco2 { set source eco }
+  eco3 { set source eco2 }
   default { error "eco: unknown ECO_STAGE $stage" }
 }
 
@@ -202,7 +229,21 @@ if {!$resume} {
     dict set free_cells [$inst getName] 1
   }
   set sinks_moved [move_far_sinks_to_near_leaf 300 150]
-  puts "ECO far clock loads: [dict size $free_cells] dummy loads moved beside their driver ([join [dict keys $free_cells] {, }]), $sinks_moved flops moved to a nearer leaf of their root"
+  puts "ECO far clock loads: [dict size $free_cells] dummy loads and diodes moved beside their driver ([join [dict keys $free_cells] {, }]), $sinks_moved flops moved to a nearer leaf of their root"
+
+  # RESET SYNCHRONIZER INPUTS
+  # Off a delay cell that hold repair put ahead of the port's other loads
+  # (flow/split_loads.tcl); the pins are those of the SDC's set_max_delay
+  # from each reset port (flow/flc_func.sdc)
+  foreach {port patterns} {
+    hresetn {u_hrst_pix.stages*_reg/RESET_B}
+    pix_rst_n {u_pix_rst.stages*_reg/RESET_B u_prst_h.stages*_reg/RESET_B}
+  } {
+    set names [lmap pin [get_pins $patterns] {get_full_name $pin}]
+    foreach inst [isolate_delayed_port_pins $port $names sky130_fd_sc_hd__buf_12 ${stage}_reset] {
+      dict set free_cells [$inst getName] 1
+    }
+  }
 
   # SLOW CLOCK NETS
   # A clkbuf_16 half way along each clock net with a load over 0.45 ns on

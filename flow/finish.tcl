@@ -1,6 +1,8 @@
 source flow/setup.tcl
 source flow/parasitics.tcl
-read_stage $build/eco2.odb
+# the last ECO pass: eco3 for rev A (flow/backend.mk), eco2 for rev B
+set finish_from [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "eco2"}]
+read_stage $build/$finish_from.odb
 set block [ord::get_db_block]
 set design [$block getName]
 

@@ -152,10 +152,20 @@ proc split_loads_report_nets {report} {
 # hclk leaves along the south edge each drove a clkinv_2 595 um away, in the
 # middle band, which made their clock pins the slowest of the design (381 ps
 # at tt). Each dummy farther than FAR um from its driver is placed beside the
-# driver for legalisation. Returns the cells moved.
+# driver for legalisation, with the antenna diodes of its input net that
+# stand within 30 um of it: they guard the dummy's input, and one left behind
+# keeps the long wire. In R37's first pass clkload2 moved from x 1409 um to
+# its driver at x 1003 um and ANTENNA_1205 stayed, 419 um away, on a branch
+# of the leaf that carried six flops within 20 um of the driver; their clock
+# pins read 155.67 ps at tt at sign-off, the slowest of the design.
+# Diodes on a clock net farther than FAR um from its driver, with no other
+# load within 30 um, are moved beside the driver as well (R37's stray diode
+# from an earlier pass). Returns the cells moved.
 proc place_far_dummy_loads {far_um} {
   set block [ord::get_db_block]
-  set far [expr {$far_um * [[$block getTech] getDbUnitsPerMicron]}]
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set far [expr {$far_um * $dbu}]
+  set guard [expr {30 * $dbu}]
   set moved [list]
   foreach inst [$block getInsts] {
     if {![string match clkload* [$inst getName]]} continue
@@ -173,9 +183,54 @@ proc place_far_dummy_loads {far_um} {
     lassign [split_loads_pin_xy $driver] dx dy
     if {abs($x - $dx) + abs($y - $dy) <= $far} continue
     lassign [[$driver getInst] getLocation] lx ly
+    foreach iterm [[$input getNet] getITerms] {
+      set cell [$iterm getInst]
+      if {![string match "*__diode*" [[$cell getMaster] getName]]} continue
+      lassign [split_loads_pin_xy $iterm] ax ay
+      if {abs($ax - $x) + abs($ay - $y) > $guard} continue
+      $cell setLocation $lx $ly
+      $cell setPlacementStatus PLACED
+      lappend moved $cell
+    }
     $inst setLocation $lx $ly
     $inst setPlacementStatus PLACED
     lappend moved $inst
+  }
+  # stray diodes on clock nets
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver ""
+    set diodes [list]
+    set others [list]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+      if {![$iterm isInputSignal]} continue
+      if {[string match "*__diode*" [[[$iterm getInst] getMaster] getName]]} {
+        lappend diodes $iterm
+      } else {
+        lappend others [split_loads_pin_xy $iterm]
+      }
+    }
+    if {$driver eq "" || ![llength $diodes]} continue
+    lassign [split_loads_pin_xy $driver] dx dy
+    lassign [[$driver getInst] getLocation] lx ly
+    foreach iterm $diodes {
+      lassign [split_loads_pin_xy $iterm] x y
+      if {abs($x - $dx) + abs($y - $dy) <= $far} continue
+      set alone 1
+      foreach xy $others {
+        lassign $xy ox oy
+        if {abs($x - $ox) + abs($y - $oy) <= $guard} { set alone 0; break }
+      }
+      if {!$alone} continue
+      set cell [$iterm getInst]
+      if {[lsearch -exact $moved $cell] >= 0} continue
+      puts [format "clock net %s: diode %s %.1f um from its driver and 30 um from any other load, moved beside the driver" \
+        [$net getName] [$cell getName] [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]]
+      $cell setLocation $lx $ly
+      $cell setPlacementStatus PLACED
+      lappend moved $cell
+    }
   }
   return $moved
 }
@@ -542,4 +597,93 @@ proc repeat_slow_clock_nets {ports limit far_um master_name prefix} {
   }
   sta::delays_invalid
   return $added
+}
+
+# RESET SYNCHRONIZER INPUTS ON A BRANCH OF THEIR OWN
+# A reset port's synchronizer inputs are bounded by set_max_delay (15 ns
+# with the port's input delay, flow/flc_func.sdc) and have no hold check,
+# while the port's other loads keep recovery and removal at their flops. The
+# route stage's hold repair of those other loads put a delay cell at the
+# port, ahead of the buffer that drives every load: in R37 hold4497
+# (dlygate4sd3_1, 1.24 ns at ss) sat between hresetn and input12, whose net
+# ran 1 mm from the south edge to u_hrst_pix in the middle band, and
+# sign-off read -0.292 ns at ss into u_hrst_pix.stages[1]_reg/RESET_B once
+# the ECO had routed that net again (0.427 ns on the wire). Where a delay
+# cell stands between PORT and any of PINS (names of leaf pins), the pins
+# get a buffer of MASTER at the port pin, driven from the port's own net,
+# and leave the delayed branch; the delay cell stays for the loads that need
+# it. A port whose pins already hang on such a buffer, or reach the port
+# through buffers alone, is left as it is. Returns the new buffers.
+proc isolate_delayed_port_pins {port pins master_name prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "isolate_delayed_port_pins: no master $master_name" }
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "isolate_delayed_port_pins: no net at port $port" }
+  set port_net [$bterm getNet]
+  if {![llength $pins]} { error "isolate_delayed_port_pins: no pins named for $port" }
+  set delayed [list]
+  foreach name $pins {
+    set slash [string last / $name]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    # the database keeps the netlist's escaped brackets
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+    if {$inst eq "NULL"} { error "isolate_delayed_port_pins: no instance for $name" }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "isolate_delayed_port_pins: no net on $name" }
+    # back from the pin to the port through buffers
+    set net [$iterm getNet]
+    set through_delay 0
+    set reached 0
+    for {set depth 0} {$depth < 16} {incr depth} {
+      if {[$net getName] eq [$port_net getName]} { set reached 1; break }
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver $other }
+      }
+      if {$driver eq ""} break
+      set cell [$driver getInst]
+      set cell_master [[$cell getMaster] getName]
+      if {![regexp {__(buf_|clkbuf_|clkdlybuf|dlygate|dlymetal)} $cell_master]} break
+      if {[regexp {__(clkdlybuf|dlygate|dlymetal)} $cell_master]} { set through_delay 1 }
+      set input ""
+      foreach other [$cell getITerms] {
+        if {[$other isInputSignal] && [$other getNet] ne "NULL"} { set input $other }
+      }
+      if {$input eq ""} break
+      set net [$input getNet]
+    }
+    if {!$reached} { error "isolate_delayed_port_pins: $name does not reach $port through buffers" }
+    if {$through_delay} { lappend delayed $iterm }
+  }
+  if {![llength $delayed]} {
+    puts "reset port $port: no delay cell ahead of its [llength $pins] synchronizer pins, left as it is"
+    return [list]
+  }
+  lassign [split_loads_pin_xy $bterm] px py
+  set core [$block getCoreArea]
+  set px [expr {min(max($px, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set py [expr {min(max($py, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set name ${prefix}_$port
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $px $py
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $branch
+  set touched [dict create [$port_net getName] 1 [$branch getName] 1]
+  foreach iterm $delayed {
+    dict set touched [[$iterm getNet] getName] 1
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  puts "reset port $port: [llength $delayed] of [llength $pins] synchronizer pins behind a delay cell, now on $name at the port"
+  foreach changed [dict keys $touched] {
+    set sta_net [get_nets -quiet $changed]
+    if {[llength $sta_net] != 1} { error "isolate_delayed_port_pins: net $changed not found in the timing graph" }
+    est::estimate_parasitic_net $sta_net
+  }
+  sta::delays_invalid
+  return [list $buffer]
 }
