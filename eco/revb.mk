@@ -7,13 +7,16 @@ REVB_SDC := eco/flc_revb_func.sdc eco/flc_revb_shift.sdc
 
 INPUTS_revb_start := $(B)/final.odb $(B)/final.v $(foreach corner,$(REVB_CORNERS),$(B)/final_$(corner).spef)
 INPUTS_revb_eco := $(R)/start.odb $(R)/eco.settings eco/revb.tcl flow/copy_guides.tcl flow/eco_route.tcl flow/split_loads.tcl flow/pin_patch.tcl flow/routing.tcl flow/parasitics.tcl flow/setup.tcl flow/flc_func.sdc $(REVB_SDC)
-INPUTS_revb_eco2 := $(R)/eco.odb $(R)/eco2.settings eco/revb.tcl flow/copy_guides.tcl flow/eco_route.tcl flow/split_loads.tcl flow/pin_patch.tcl flow/routing.tcl flow/parasitics.tcl flow/setup.tcl flow/flc_func.sdc $(REVB_SDC)
-INPUTS_revb_finish := $(R)/eco2.odb eco/revb_finish.tcl flow/finish.tcl flow/parasitics.tcl flow/pin_patch.tcl flow/ring_stacks.tcl flow/ring_keepout.py flow/def2gds.py flow/setup.tcl flow/flc_func.sdc $(REVB_SDC)
+REVB_SCRIPTS := eco/revb.tcl flow/copy_guides.tcl flow/eco_route.tcl flow/split_loads.tcl flow/pin_patch.tcl flow/routing.tcl flow/parasitics.tcl flow/setup.tcl flow/flc_func.sdc $(REVB_SDC)
+INPUTS_revb_eco2 := $(R)/eco.odb $(R)/eco2.settings $(REVB_SCRIPTS)
+INPUTS_revb_eco3 := $(R)/eco2.odb $(R)/eco3.settings $(REVB_SCRIPTS)
+INPUTS_revb_finish := $(R)/eco3.odb eco/revb_finish.tcl flow/finish.tcl flow/parasitics.tcl flow/pin_patch.tcl flow/ring_stacks.tcl flow/ring_keepout.py flow/def2gds.py flow/setup.tcl flow/flc_func.sdc $(REVB_SDC)
 
 # REVB_RESUME only restarts a pass's detailed route from its global-route
 # database (eco_global.odb, eco2_global.odb) and is left out of the stamp
 SETTINGS_revb_eco := REVB_ROUTE_ITERATIONS ECO_TOUCHUP_ROUNDS ECO_TOUCHUP_ITERATIONS ECO_ANTENNA_ROUNDS
 SETTINGS_revb_eco2 := $(SETTINGS_revb_eco)
+SETTINGS_revb_eco3 := $(SETTINGS_revb_eco)
 
 .PHONY: revb check-revb signoff-revb
 
@@ -32,7 +35,8 @@ $(R)/%.settings: FORCE
 $(R)/start.sha: $(B)/final.odb
 $(R)/eco.sha: $(R)/start.odb $(R)/eco.settings
 $(R)/eco2.sha: $(R)/eco.odb $(R)/eco2.settings
-$(R)/finish.sha: $(R)/eco2.odb
+$(R)/eco3.sha: $(R)/eco2.odb $(R)/eco3.settings
+$(R)/finish.sha: $(R)/eco3.odb
 
 # STAGES
 $(R)/start.odb: $(R)/start.sha
@@ -53,11 +57,17 @@ $(R)/eco2.odb: $(R)/eco2.sha
 	BUILD_DIR=$(R) REVB_STAGE=eco2 $(OPENROAD) eco/revb.tcl 2>&1 | tee $(R)/eco2.log | (grep -E '^REVB|ERROR|Error' || true)
 	@! grep -E 'STA-[0-9]+\].*not found' $(R)/eco2.log
 
+# The third pass repairs again on eco2.odb and its SPEF and writes eco3.odb,
+# which rev B's finishing reads
+$(R)/eco3.odb: $(R)/eco3.sha
+	BUILD_DIR=$(R) REVB_STAGE=eco3 $(OPENROAD) eco/revb.tcl 2>&1 | tee $(R)/eco3.log | (grep -E '^REVB|ERROR|Error' || true)
+	@! grep -E 'STA-[0-9]+\].*not found' $(R)/eco3.log
+
 # Rev A's finishing script writes final.def, final.v, final.gds, the LEF and
 # one SPEF per corner beside final.odb, and final.sdc is then rewritten with
 # rev B's margins
 $(R)/final.odb: $(R)/finish.sha
-	BUILD_DIR=$(R) $(OPENROAD) eco/revb_finish.tcl 2>&1 | tee $(R)/finish.log | (grep -E '^FINISH|^REVB|^def2gds|ERROR|Error' || true)
+	BUILD_DIR=$(R) FINISH_FROM=eco3 $(OPENROAD) eco/revb_finish.tcl 2>&1 | tee $(R)/finish.log | (grep -E '^FINISH|^REVB|^def2gds|ERROR|Error' || true)
 	@! grep -E 'STA-[0-9]+\].*not found' $(R)/finish.log
 
 # OWN CHECKS

@@ -99,7 +99,10 @@ proc read_constraints {} {
 # starts from rev A's final database and its SPEF. The second (eco2) repairs
 # again on the first pass's database and its extracted SPEF: the first
 # pass's repair judges the nets that it changes on placement estimates, and
-# after one pass R35's trial had 444 pins over the 1.0 ns slew limit.
+# after one pass R35's trial had 444 pins over the 1.0 ns slew limit. A
+# third (eco3) repeats it on the second's: after R35's second pass 65 pins
+# were still over, most of them inputs of that pass's own far-load buffers,
+# whose nets it had judged on estimates (revb2_split_4/A at 1.52 ns).
 set stage [expr {[info exists ::env(REVB_STAGE)] ? $::env(REVB_STAGE) : "eco"}]
 switch -- $stage {
   eco {
@@ -111,6 +114,11 @@ switch -- $stage {
     set source eco
     set spef_files {ss eco_ss.spef ff eco_ff.spef}
     set prefix revb2
+  }
+  eco3 {
+    set source eco2
+    set spef_files {ss eco2_ss.spef ff eco2_ff.spef}
+    set prefix revb3
   }
   default { error "revb: unknown REVB_STAGE $stage" }
 }
@@ -208,6 +216,29 @@ if {!$resume} {
   puts "REVB $macro_buffers buffers at macro outputs, $split_buffers buffers for far loads on [llength $split_nets] other nets over a limit"
   step_done split_far_loads
   report_figures "split"
+
+  # NETS OF THIS PASS NEAR THE SLEW LIMIT
+  # As in rev A's ECO (flow/eco.tcl): the nets that this pass made or
+  # changed are timed on estimates, which read low for long nets, so the far
+  # loads of each such net whose estimate exceeds two thirds of the 1.0 ns
+  # limit get a buffer of their own. Nets that keep their pins keep their
+  # SPEF and are left out, as are held nets.
+  set slew_limit 1.0
+  set_max_transition [expr {$slew_limit * 2.0 / 3.0}] [current_design]
+  set tight_report $build/${prefix}_electrical_tight.rpt
+  report_check_types -max_slew -violators > $tight_report
+  set_max_transition $slew_limit [current_design]
+  set tight_nets [list]
+  foreach net [split_loads_report_nets $tight_report] {
+    set name [$net getName]
+    if {[dict exists $old_pins $name] && [dict get $old_pins $name] eq [net_pins $net]} continue
+    if {[$net isDoNotTouch]} continue
+    lappend tight_nets $net
+  }
+  set tight_buffers [split_far_loads $tight_nets sky130_fd_sc_hd__buf_8 ${prefix}_split 150 150]
+  puts "REVB $tight_buffers buffers for far loads on [llength $tight_nets] nets of this pass over two thirds of the slew limit"
+  step_done near_limit_split
+  report_figures "near-limit split"
 
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
   step_done repair_setup

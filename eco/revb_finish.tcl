@@ -1,4 +1,4 @@
-# flow/finish.tcl reads eco2.odb, the last pass of either revision
+# flow/finish.tcl reads the last pass that FINISH_FROM names (eco3, eco/revb.mk)
 source flow/finish.tcl
 
 # REV B CONSTRAINTS
