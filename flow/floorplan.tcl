@@ -225,6 +225,53 @@ set smooth_top [expr {$smooth_y + $phasor_width}]
 puts [format "FLOORPLAN u_smooth_ram lifted %.2f um, its top edge %.2f um below its route cell's upper boundary" \
   $smooth_lift [expr {6.9 - fmod($smooth_top + 6.9 * 1000, 6.9)}]]
 set raw_y [expr {$core_y0 + floor(($north_row_y + $line_height - $phasor_width - $core_y0) / $row_height + 1e-6) * $row_height}]
+
+# SIDE PINS ON THE MET3 TRACKS
+# The turned phasor RAMs' met4 side pins are 0.38 um tall at a 0.68 um
+# pitch. On the row grid their centres stand 0.15 um below a met3 track
+# (0.34 um offset, 0.68 um pitch), and the router reaches each pin with a
+# met4 wire on that track, which overhangs the pin by 0.11 um and comes
+# 0.19 um from the next pin: R37's router and sign-off read met4 spacing
+# markers there through every ECO route (dout0[24] beside din0[31] of
+# u_smooth_ram, 6 markers, with 5 m4.2 in the GDS). Each RAM therefore moves
+# off the row grid by the least shift that puts its side pins' centres on
+# the tracks: u_smooth_ram up, which keeps its top edge's route-cell rule
+# above, and u_raw_ram down, which keeps its top in line with slot A. The
+# pin access probe on R35's global route (scripts/pin_access_probe.tcl,
+# PROBE_SHIFT_Y=150) read 7 spacing and 130 NS Metal markers before the
+# patches as placed, none and 104 with the RAMs 0.15 um up, and no marker
+# after patching and a second route. The RAM's side pins are measured on a
+# trial placement; the shift is in nm, upward, below one pitch.
+proc side_pin_track_shift {inst orient y} {
+  global core_x0
+  $inst setOrient $orient
+  $inst setLocation [dbu $core_x0] [dbu $y]
+  return [side_pin_track_offset $inst]
+}
+proc side_pin_track_offset {inst} {
+  set box [$inst getBBox]
+  set offsets [dict create]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    if {[$pin xMin] != [$box xMin] && [$pin xMax] != [$box xMax]} continue
+    set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    dict set offsets [expr {($centre - [dbu 0.34]) % [dbu 0.68]}] 1
+  }
+  if {[dict size $offsets] != 1} {
+    error "floorplan: [$inst getName]'s side pins stand at [dict size $offsets] offsets from the met3 tracks ([dict keys $offsets] nm)"
+  }
+  return [expr {([dbu 0.68] - [lindex [dict keys $offsets] 0]) % [dbu 0.68]}]
+}
+set smooth_shift [side_pin_track_shift $macro(u_smooth_ram) R270 $smooth_y]
+set raw_shift [side_pin_track_shift $macro(u_raw_ram) MXR90 $raw_y]
+set smooth_y [expr {$smooth_y + $smooth_shift / 1000.0}]
+if {$raw_shift} { set raw_shift [expr {$raw_shift - [dbu 0.68]}] }
+set raw_y [expr {$raw_y + $raw_shift / 1000.0}]
+puts [format "FLOORPLAN phasor RAMs moved %.2f um (u_smooth_ram) and %.2f um (u_raw_ram) to put their side pins on the met3 tracks" \
+  [expr {$smooth_shift / 1000.0}] [expr {$raw_shift / 1000.0}]]
+set smooth_top [expr {$smooth_y + $phasor_width}]
+
 set opening_low [expr {$smooth_y + $phasor_width}]
 set opening_high $raw_y
 
@@ -773,7 +820,16 @@ foreach name $macro_names {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend errors "$name lies outside the core"
   }
-  if {abs(fmod($x - $core_x0 + 1e-6, $site_width)) > 1e-3 || abs(fmod($y - $core_y0 + 1e-6, $row_height)) > 1e-3} {
+  # the phasor RAMs stand off the row grid, with their side pins on the met3
+  # tracks (above)
+  set on_rows [expr {abs(fmod($y - $core_y0 + 1e-6, $row_height)) <= 1e-3}]
+  if {$name in {u_raw_ram u_smooth_ram}} {
+    if {[side_pin_track_offset $macro($name)] != 0} {
+      lappend errors "$name at $y has its side pins off the met3 tracks"
+    }
+    set on_rows 1
+  }
+  if {abs(fmod($x - $core_x0 + 1e-6, $site_width)) > 1e-3 || !$on_rows} {
     lappend errors "$name at $x $y is off the placement grid"
   }
   if {[$box xMin] % 5 || [$box yMin] % 5} {

@@ -182,6 +182,23 @@ class Checker:
         for key in ("u_raw_ram", "u_smooth_ram"):
             if placed[key].getBBox().xMin() % round(0.92 * self.dbu):
                 self.fail("macros", f"{key}'s side pins miss the met4 tracks")
+        # and their centres on the met3 tracks (0.34 um offset, 0.68 um
+        # pitch), so that the router's wire on a track stays within the pin
+        for key in ("u_raw_ram", "u_smooth_ram"):
+            box = placed[key].getBBox()
+            offsets = set()
+            for iterm in placed[key].getITerms():
+                net = iterm.getNet()
+                if net is None or net.getSigType() in ("POWER", "GROUND"):
+                    continue
+                pin = iterm.getBBox()
+                if pin.xMin() != box.xMin() and pin.xMax() != box.xMax():
+                    continue
+                offsets.add(((pin.yMin() + pin.yMax()) // 2 - round(0.34 * self.dbu)) % round(0.68 * self.dbu))
+            if not offsets:
+                self.fail("macros", f"{key} has no connected side pins")
+            elif offsets != {0}:
+                self.fail("macros", f"{key}'s side pins stand {sorted(offsets)} nm off the met3 tracks")
         # u_smooth_ram may stand up to four rows above slot B's bottom, so that
         # its top edge's met3 pins lie in a global route cell (6.9 um) that
         # reaches 1.5 um to one halo (2.72 um) above the edge

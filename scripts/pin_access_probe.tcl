@@ -62,6 +62,18 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && ![dict exists $keep_nets [$net getName]]} { odb::dbNet_destroy $net }
 }
+# PROBE_SHIFT_Y moves both RAMs up by that many nm after the cut, to judge
+# a floorplan that puts their edge pins' centres on the met3 tracks
+if {[info exists ::env(PROBE_SHIFT_Y)] && $::env(PROBE_SHIFT_Y) != 0} {
+  foreach name {u_demod.u_raw_ram.u_macro u_smoother.u_smooth_ram.u_macro} {
+    set macro [$block findInst $name]
+    lassign [$macro getLocation] x y
+    $macro setPlacementStatus PLACED
+    $macro setLocation $x [expr {$y + $::env(PROBE_SHIFT_Y)}]
+    $macro setPlacementStatus FIRM
+  }
+  puts "PROBE both RAMs moved up by $::env(PROBE_SHIFT_Y) nm"
+}
 set_routing_resources
 pin_access
 global_route -allow_congestion
