@@ -260,6 +260,13 @@ if {!$resume} {
   foreach name $::macro_outputs_moved { dict set free_cells $name 1 }
   puts "ECO SRAM outputs over a limit by the SPEF: [llength $macro_nets] nets, $macro_buffers buffers added or moved to the pin"
 
+  # LONG NETS OVER A LIMIT BY THE SPEF
+  # Repeaters half way, ahead of the repair, which would otherwise resize
+  # their drivers and judge them on estimates (flow/split_loads.tcl)
+  set long_nets [lindex [split_loads_macro_driven [split_loads_report_nets $build/${stage}_electrical_routed.rpt]] 1]
+  set long_repeaters [repeat_far_loads $long_nets sky130_fd_sc_hd__buf_8 ${stage}_repeat 400]
+  puts "ECO long nets over a limit by the SPEF: [llength $long_repeaters] repeaters on [llength $long_nets] nets over a limit"
+
   # The limit that the SDC sets on data nets (flow/flc_func.sdc)
   set slew_limit 1.5
 
@@ -280,8 +287,9 @@ if {!$resume} {
     lassign [split_loads_macro_driven [split_loads_report_nets $build/${stage}_electrical_upsized_round_$round.rpt]] macro_nets split_nets
     set macro_buffers [buffer_macro_outputs $macro_nets sky130_fd_sc_hd__buf_4 ${stage}_macro_out]
     foreach name $::macro_outputs_moved { dict set free_cells $name 1 }
+    set split_repeaters [llength [repeat_far_loads $split_nets sky130_fd_sc_hd__buf_8 ${stage}_repeat 400]]
     set split_buffers [split_far_loads $split_nets sky130_fd_sc_hd__buf_8 ${stage}_split 150 150]
-    puts "ECO round $round: $macro_buffers buffers at macro outputs, $split_buffers buffers for far loads on [llength $split_nets] other nets over a limit"
+    puts "ECO round $round: $macro_buffers buffers at macro outputs, $split_repeaters repeaters and $split_buffers buffers for far loads on [llength $split_nets] other nets over a limit"
     report_figures "split round $round"
 
     # NETS OF THIS PASS NEAR THE SLEW LIMIT

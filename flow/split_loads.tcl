@@ -483,6 +483,61 @@ proc clock_tree_nets {ports} {
   return [dict values $seen]
 }
 
+# The point half way between a driver at DX DY and loads about CX CY. Where
+# a macro row stands between them, the point goes into the gap of that row
+# that the route takes, at the row's mid-height; otherwise it is the
+# midpoint. MACROS lists the macros' boxes. A row whose mid-height lies
+# within MARGIN um of either end does not count, so that a buffer already in
+# the gap is not given another beside it. Returns x, y and a description.
+proc halfway_point {macros dx dy cx cy {margin_um 0}} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set margin [expr {$margin_um * $dbu}]
+
+  # a macro row between the driver and the far loads
+  set low [expr {min($dy, $cy)}]
+  set high [expr {max($dy, $cy)}]
+  # the macros whose middle lies between them, of the row nearest half way
+  set crossed [list]
+  foreach box $macros {
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$middle > $low + $margin && $middle < $high - $margin} {
+      lappend crossed [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] $middle]
+    }
+  }
+  set row [list]
+  if {[llength $crossed]} {
+    set half [expr {($low + $high) / 2}]
+    set nearest [lindex [lsort -integer -index 0 [lmap box $crossed { list [expr {abs([lindex $box 4] - $half)}] [lindex $box 4] }]] 0 1]
+    foreach box $crossed {
+      if {abs([lindex $box 4] - $nearest) < 100 * $dbu} { lappend row $box }
+    }
+  }
+  if {[llength $row]} {
+    set row [lsort -integer -index 0 $row]
+    set row_low [tcl::mathfunc::min {*}[lmap box $row { lindex $box 2 }]]
+    set row_high [tcl::mathfunc::max {*}[lmap box $row { lindex $box 3 }]]
+    set best ""
+    foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+      if {[lindex $right 0] <= [lindex $left 1]} { continue }
+      set gx [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
+      set cost [expr {abs($dx - $gx) + abs($gx - $cx)}]
+      if {$best eq "" || $cost < [lindex $best 1]} { set best [list $gx $cost] }
+    }
+    if {$best eq ""} {
+      set x [expr {($dx + $cx) / 2}]
+    } else {
+      set x [lindex $best 0]
+    }
+    set y [expr {($row_low + $row_high) / 2}]
+    set where "in the gap at x [format %.1f [expr {$x / double($dbu)}]] um"
+  } else {
+    set x [expr {($dx + $cx) / 2}]
+    set y [expr {($dy + $cy) / 2}]
+    set where "half way"
+  }
+  return [list $x $y $where]
+}
+
 proc repeat_slow_clock_nets {ports limit far_um master_name prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -529,49 +584,7 @@ proc repeat_slow_clock_nets {ports limit far_um master_name prefix} {
     }
     set cx [expr {$sx / $counted}]
     set cy [expr {$sy / $counted}]
-
-    # a macro row between the driver and the far loads
-    set low [expr {min($dy, $cy)}]
-    set high [expr {max($dy, $cy)}]
-    # the macros whose middle lies between them, of the row nearest half way
-    set crossed [list]
-    foreach box $macros {
-      set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {$middle > $low && $middle < $high} {
-        lappend crossed [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] $middle]
-      }
-    }
-    set row [list]
-    if {[llength $crossed]} {
-      set half [expr {($low + $high) / 2}]
-      set nearest [lindex [lsort -integer -index 0 [lmap box $crossed { list [expr {abs([lindex $box 4] - $half)}] [lindex $box 4] }]] 0 1]
-      foreach box $crossed {
-        if {abs([lindex $box 4] - $nearest) < 100 * $dbu} { lappend row $box }
-      }
-    }
-    if {[llength $row]} {
-      set row [lsort -integer -index 0 $row]
-      set row_low [tcl::mathfunc::min {*}[lmap box $row { lindex $box 2 }]]
-      set row_high [tcl::mathfunc::max {*}[lmap box $row { lindex $box 3 }]]
-      set best ""
-      foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
-        if {[lindex $right 0] <= [lindex $left 1]} { continue }
-        set gx [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
-        set cost [expr {abs($dx - $gx) + abs($gx - $cx)}]
-        if {$best eq "" || $cost < [lindex $best 1]} { set best [list $gx $cost] }
-      }
-      if {$best eq ""} {
-        set x [expr {($dx + $cx) / 2}]
-      } else {
-        set x [lindex $best 0]
-      }
-      set y [expr {($row_low + $row_high) / 2}]
-      set where "in the gap at x [format %.1f [expr {$x / double($dbu)}]] um"
-    } else {
-      set x [expr {($dx + $cx) / 2}]
-      set y [expr {($dy + $cy) / 2}]
-      set where "half way"
-    }
+    lassign [halfway_point $macros $dx $dy $cx $cy] x y where
 
     set name ${prefix}_$index
     incr index
@@ -686,4 +699,95 @@ proc isolate_delayed_port_pins {port pins master_name prefix} {
   }
   sta::delays_invalid
   return [list $buffer]
+}
+
+# LONG NETS OVER A LIMIT: REPEATERS HALF WAY
+# A data net that its SPEF puts over a limit and whose loads stand far from
+# its driver keeps its far pins however the driver is sized, and resizing
+# the driver replaces the net's SPEF by an estimate, which then passes. In
+# R39's second pass net3464 ran from place3464 (x 1388 um) to loads at x 531
+# and x 28 um in the middle band, 3.89 ns at ss on the route stage's SPEF and
+# 3.54 ns after the second pass: each pass's repair_design upsized the driver
+# (buf_4 to buf_6 to clkbuf_16) and the route ran the net again on met1 and
+# met2. Each such net gets a buffer of MASTER half way between its driver and
+# the centroid of its loads farther than FAR um (in the gap of a macro row
+# that stands between them, flow/split_loads.tcl halfway_point), which takes
+# those loads and the antenna diodes among them. The new net and the
+# driver's net are judged again the same way, so that no driver keeps a
+# load farther than FAR um. Nets whose far loads are diodes alone, clock
+# nets and held nets are left as they are. Returns the new buffers.
+proc repeat_far_loads {nets master_name prefix far_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set far [expr {$far_um * $dbu}]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "repeat_far_loads: no master $master_name" }
+  set core [$block getCoreArea]
+  set macros [list]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+  }
+  if {![info exists ::repeat_loads_count]} { set ::repeat_loads_count 0 }
+  set added [list]
+  set touched [dict create]
+  set queue $nets
+  set judged 0
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[incr judged] > 5000} { error "repeat_far_loads: still splitting after 5000 nets" }
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { set driver $bterm }
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [split_loads_pin_xy $driver] dx dy
+    set far_loads [list]
+    set sx 0
+    set sy 0
+    set counted 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+      lassign [split_loads_pin_xy $iterm] x y
+      if {abs($x - $dx) + abs($y - $dy) <= $far} continue
+      lappend far_loads $iterm
+      if {[string match "*__diode*" [[[$iterm getInst] getMaster] getName]]} continue
+      incr sx $x
+      incr sy $y
+      incr counted
+    }
+    if {!$counted} continue
+    lassign [halfway_point $macros $dx $dy [expr {$sx / $counted}] [expr {$sy / $counted}] 50] x y where
+    set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set name ${prefix}_[incr ::repeat_loads_count]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach iterm $far_loads {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    lappend added $buffer
+    dict set touched [$net getName] 1
+    dict set touched [$branch getName] 1
+    puts [format "long net %s: %s %s takes %d of its loads farther than %d um" [$net getName] $name $where [llength $far_loads] $far_um]
+    lappend queue $branch $net
+  }
+  foreach name [dict keys $touched] {
+    set sta_net [get_nets -quiet $name]
+    if {[llength $sta_net] != 1} { error "repeat_far_loads: net $name not found in the timing graph" }
+    est::estimate_parasitic_net $sta_net
+  }
+  sta::delays_invalid
+  return $added
 }
