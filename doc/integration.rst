@@ -9,12 +9,12 @@ AHB-Lite slave, the interrupt and the scan ports sit on the south edge. The nort
 edge has no pins. What each port does is specified in the interface document
 and the behaviour in the specification.
 
-The block is not signed off. The figures below are those of run R37, rev A's
-routed database at commit f71acd5 (R35's route with two ECO passes after
-it), and of its views from ``make handoff``, unless another run is named.
-Rev A meets setup, hold, LVS, IR drop, port skew and the project's clock
-check in R37, and misses one recovery path and six clock pins at tt; the
-open misses are listed at the end.
+The block is not signed off. The figures below are those of run R39, rev A's
+routed database at commit 950073e (R35's route with R37's first ECO pass
+and two more passes after it), and of its views from ``make handoff``,
+unless another run is named. Rev A meets every timing item, data and clock
+transition, LVS, IR drop, port skew and the project's clock check in R39;
+the open misses, listed at the end, are at the SRAM pins.
 
 Two revisions are delivered with the same footprint. Engineering samples use
 rev A. Rev B is a timing ECO on rev A's routed database for the qualification
@@ -96,17 +96,19 @@ ports                                                      dir  edge        cloc
 
 The hand-off SDC refers each budget to the clock pin of one register near the
 mean arrival, chosen at ss on the extracted parasitics, as sign-off chooses
-it: ``u_line_delay.write_data[0][7]_reg/CLK`` for ``pix_clk`` and
-``cfg_regs[3]_reg/CLK`` for ``hclk`` in R37's hand-off SDC. (Before 1aabecc
+it: ``u_demod.raw_dout[7]_reg/CLK`` for ``pix_clk`` and
+``u_ahb_regs.data_index[2]_reg/CLK`` for ``hclk`` in R39's hand-off SDC, the
+same as its sign-off took (R37's were ``u_line_delay.write_data[0][7]_reg``
+and ``cfg_regs[3]_reg``: the choice follows the routed tree). (Before 1aabecc
 the flow read the SDC ahead of the parasitics and could name a register
 far from the mean; R33's views named ``u_demod.level[15]_reg`` and
 ``cfg_regs[0]_reg``.) At the parent these names need the block's instance
-path. In R37 the registers on port paths lie within 0.185 ns (``pix_clk``)
-and 0.587 ns (``hclk``) of the mean at ss, against sign-off limits of 0.5
+path. In R39 the registers on port paths lie within 0.188 ns (``pix_clk``)
+and 0.592 ns (``hclk``) of the mean at ss, against sign-off limits of 0.5
 and 0.6 ns; the ``hclk`` figure comes from the AHB registers at the south
 edge.
 
-One input is heavy: in R37's ss view ``pix_rst_n`` presents 0.154 pF (R33:
+One input is heavy: in R39's ss view ``pix_rst_n`` presents 0.154 pF (R33:
 0.140 pF, with ``test_mode`` at 0.028 pF and ``hwdata[5]`` at 0.025 pF next).
 The parent's driver of ``pix_rst_n`` must be sized for that.
 
@@ -116,8 +118,8 @@ Clocks
 =============  ==========  =================  ==============  ======================================  ===========================
 clock          port        ``func``           ``shift``       relation                                insertion at ss, min / max
 =============  ==========  =================  ==============  ======================================  ===========================
-``pix_clk``    west        13.333 ns, 75 MHz  40 ns, 25 MHz   asynchronous to ``hclk`` in ``func``    2.738 / 3.238 ns
-``hclk``       south       20.0 ns, 50 MHz    40 ns, 25 MHz   asynchronous to ``pix_clk`` in          1.909 / 2.595 ns
+``pix_clk``    west        13.333 ns, 75 MHz  40 ns, 25 MHz   asynchronous to ``hclk`` in ``func``    2.661 / 3.234 ns
+``hclk``       south       20.0 ns, 50 MHz    40 ns, 25 MHz   asynchronous to ``pix_clk`` in          1.885 / 2.597 ns
                                                               ``func``
 =============  ==========  =================  ==============  ======================================  ===========================
 
@@ -133,12 +135,12 @@ clocks of the same period and phase. Setup uncertainty is 3% of each period
 (0.40, 0.60 and 1.20 ns). Hold uncertainty is 40 ps in rev A and 60 ps in
 rev B.
 
-The insertion figures are the minimum and maximum clock tree paths of R37's
-Liberty views. At tt they are 1.536 / 1.857 ns (``pix_clk``) and 1.086 / 1.494
-ns (``hclk``), and at ff 1.014 / 1.217 ns and 0.721 / 0.991 ns. The project's
+The insertion figures are the minimum and maximum clock tree paths of R39's
+Liberty views. At tt they are 1.535 / 1.855 ns (``pix_clk``) and 1.082 / 1.495
+ns (``hclk``), and at ff 1.013 / 1.216 ns and 0.721 / 0.992 ns. The project's
 own clock check, which also counts the SRAM clock pins and leaves the SDC's
-derates out, reads ``pix_clk`` from 2.871 to 3.372 ns and ``hclk`` from
-2.033 to 2.719 ns at ss on R37's final parasitics (skew 0.501 and 0.686 ns,
+derates out, reads ``pix_clk`` from 2.870 to 3.367 ns and ``hclk`` from
+2.034 to 2.722 ns at ss on R39's final parasitics (skew 0.498 and 0.688 ns,
 against the specification's 0.7 ns skew and 3.5 ns insertion), and no
 clock-net pin over 0.5 ns. A parent that balances its own registers against
 the block must take the figures from the views of the revision it builds.
@@ -183,9 +185,9 @@ two supplies.
 
 The block's share of the IR-drop budget is 2% static on each rail, measured
 from the strap ends. The parent's own drop up to the strap ends adds to it, so
-the chip budget must leave 2% of each rail to the block. R37 measured 0.104% on
+the chip budget must leave 2% of each rail to the block. R39 measured 0.104% on
 ``vccd1`` and 0.116% on ``vssd1`` (2.09 mV), static, fed at the met5 pin
-shapes, at 73.44 mW on the testbench's sustained workload at tt. That is about
+shapes, at 73.42 mW on the testbench's sustained workload at tt. That is about
 41 mA from 1.8 V. Both figures are estimates, because most of the power is in
 the SRAMs (51.33 mW of R33's 72.40 mW; see below).
 
@@ -211,7 +213,7 @@ chain  input             output             clock        flops
 The design holds 3,281 flops (3,118 on ``pix_clk`` and 163 on ``hclk``),
 and the stitcher writes the order to ``scan_chains.txt`` beside the
 database. The lengths are those that ``scripts/scan_shift_check.py`` read
-at ``scan_out`` on the final netlists of R31 to R33 and R37; rev B adds no flop, so
+at ``scan_out`` on the final netlists of R31 to R33, R37 and R39; rev B adds no flop, so
 its chains are the same.
 
 Shift runs as follows:
@@ -246,7 +248,7 @@ that rests on that view is an estimate:
 - the SRAM arcs in all three Liberty views of the block, including the half-cycle
   line-buffer reads, which use the typical view with a 10% cell-delay derate at
   ss and ff,
-- the block's power (73.44 mW at tt in R37; 51.33 mW of R33's 72.40 mW in the macros),
+- the block's power (73.42 mW at tt in R39; 51.33 mW of R33's 72.40 mW in the macros),
 - the IR-drop analysis, which counts 4 mW for each 1024x8 macro and 3 mW for
   each 256x32 macro, and the IR figures above.
 
@@ -277,7 +279,8 @@ use yet. Its best run is the second pass on R34's final database (record
 R36-R37): hold at 60 ps and LVS pass, but setup misses by 0.0045 ns on one
 endpoint and 65 data pins over the 1.0 ns slew limit, 45 capacitance pins,
 8 antenna nets at SRAM inputs, 7 spacing markers and 8 DRC remain (see Open
-misses). Rev B has not run on R37's final database, and no rev B views were
+misses). Rev B now runs three passes (806ce37); its run on R39's final
+database had not ended when these notes were written, and no rev B views were
 built after R33's.
 
 Building the views
@@ -330,8 +333,8 @@ li1 to met4, and checks that each Liberty view has exactly the abstract's
 signal pins. A copy with two west pins swapped and a copy without obstructions
 must fail that check on every run.
 
-On R37's database, rev A's views took about 4 minutes at four threads (R33's
-about 7). The
+On R39's database, rev A's views took 3 min 53 s at two threads (R37's about
+4 minutes at four, R33's about 7). The
 check read 29 pins on the west edge, 27 on the east edge, 107 on the south
 edge and none on the north edge, each in the interface's order, 21
 ``vccd1`` and 22 ``vssd1`` straps reaching both ends, and 163 pins in each
@@ -342,30 +345,27 @@ Open misses
 -----------
 
 These are the open items of ``signoff/pending`` and of the own checks, for
-rev A as run R37 left it (R35's route with two ECO passes at f71acd5).
-Sign-off of R37 read SIGNOFF FAIL with 22 groups passed: every setup and
-hold item, LVS with 167 of 167 items, IR drop (0.104% and 0.116%), power,
-port skew and the project's clock check pass. The views above are R37's.
-Run R34 (R33's route, 4394fe5) was the last with no failed group (SIGNOFF
-OPEN, 24 passed), with more open items.
+rev A as run R39 left it (R35's route with R37's first ECO pass and two
+more at 75e1f0e and 950073e). Sign-off of R39 passed every setup, hold,
+recovery and removal item, every clock item, data transition, LVS with 167
+of 167 items, IR drop (0.104% and 0.116%), power and port skew, and the
+project's clock check passes; it read SIGNOFF FAIL only on two pending rows
+under which nothing failed any more (removed since). The views above are
+R39's.
 
 ===============  =====================================================================================
 item             figure
 ===============  =====================================================================================
-recovery         ``hresetn`` into the ``u_hrst_pix`` synchronizer, -0.292 ns at ss (max_delay 15 ns
-                 from the port): the port buffer's net to it was routed again by the ECO, longer
-clock pins       6 of 3,281 clock pins over 150 ps at tt, worst ``u_ahb_regs.irq_enable[0]_reg`` at
-                 155.67 ps (R34: none)
-slew             29 pins over 1.5 ns at ss, the worst 3.834 ns on the scan-enable branch ``net4129``
-                 across the lower macro row, routed again by the ECO's second pass
-load             1 pin over capacitance, ``u_line_delay.write_data[0][105]_reg/Q`` at 437.7 fF against
-                 341.5 fF; the phasor RAMs' 42 read data pins of R34 are met
-antennas         6 nets, all SRAM inputs in the blocked gaps (the smoothed RAM's ``addr0[3]`` and
-                 ``addr0[4]``, three data inputs of the phasor RAMs, ``u_line_a_b2``'s ``clk0`` net)
-routing          6 met4 spacing markers at the phasor RAMs' west pins
+load             1 pin over capacitance, the smoothed RAM's read data output ``dout1[1]`` at 27.81 fF
+                 against 27.56 fF at ss
+antennas         7 nets, all SRAM inputs (the smoothed RAM's ``addr0[3]``, ``addr0[4]`` and ``addr0[7]``,
+                 three data inputs of the phasor RAMs, ``u_line_a_b2``'s ``clk0`` net)
+routing          6 met4 spacing markers at the phasor RAMs' west pins, whose centres stand 0.15 um off
+                 the met3 tracks in R35's floorplan; the floorplan now puts them on the tracks (967e3df),
+                 not yet routed in full
 DRC              5 ``m4.2`` at the same pins
-clock-net slew   sign-off held clock-net pins to the 1.5 ns data limit (a ``tool:`` row); the project's
-                 check reads none over 0.5 ns in R37
+clock-net slew   sign-off held clock-net pins to the 1.5 ns data limit (a ``tool:`` row, tried again
+                 at signoff 1.6d); the project's check reads none over 0.5 ns in R39
 SRAM pin slew    the SRAM address and mask pins are held to the SDC's limit; the plan's 31 ps is met
                  by no sky130hd cell (design review DR-03)
 rev B            second pass on R34's final database: hold at 60 ps and LVS pass; setup -0.0045 ns
@@ -374,7 +374,7 @@ rev B            second pass on R34's final database: hold at 60 ps and LVS pass
                  tree (pix_clk 0.782 / 3.630 ns at ss against 0.7 / 3.5 ns)
 ===============  =====================================================================================
 
-The GDS, LEF and views of R37 serve floorplanning, timing and integration
+The GDS, LEF and views of R39 serve floorplanning, timing and integration
 trials at the parent with the pins, outline, supplies and clocks that stand.
 They are not signed off and not fit for tape-out until the misses above are
 closed.

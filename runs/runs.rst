@@ -377,6 +377,42 @@ each run follows the table.
      - tree trial: hclk skew 0.841 ns against 0.866 ns for R35's tree, at global route; not landed
      - npc fill: 11 ``m4.2``, no ``npc.2`` (R34's own sign-off: 11 and 1)
      - clock-net transition: R34's final 46 of 4,098 pins over 0.5 ns, R35's route 27 of 4,257
+   * - R38 clean run from the last landing (record R38-R41)
+     - 1393f98
+     - synthesis to the tree, then 25 minutes of the route stage; stopped for the floorplan change
+     - +0.122 after the tree (ss)
+     - 0.00
+     - +0.054 after the tree (ff)
+     - n/a
+     - n/a
+     - 36,716 cells synthesized; bands after placement 34.8 / 62.3 / 28.0%; 31 hold buffers (0.11%)
+   * - R39 changed ECO on R37's first pass (record R38-R41)
+     - second pass 75e1f0e, third pass, finishing, own checks and sign-off 950073e (R35's route stage at 9636516, R37's first pass at f71acd5)
+     - whole sign-off: SIGNOFF FAIL, 22 groups passed; slack and clocks failed only on their stale pending rows (removed since); open routing (6), antenna (7), drc (5 ``m4.2``), electrical (1 capacitance pin)
+     - -0.085 at the start, +0.235 after the second pass, +0.241 after the third and in sign-off; recovery +0.472 (``u_hrst_pix`` off the delay cell)
+     - 0.00
+     - +0.072 (ff)
+     - no net's guides inside a macro
+     - 44 router markers on the final database; sign-off 6 met4 spacing at the phasor RAMs' west pins, no short; DRC 5 ``m4.2``; LVS 167 of 167
+     - 282,081 um2 of cells; 15 slew and 2 capacitance pins after the second pass, 0 and 0 after the third (ECO extraction); sign-off 0 slew pins, 1 SRAM output at 27.81 fF; clock pins at tt 130.11 ps; hclk port skew 0.592 ns; own clock check passes (pix_clk 0.498 / 3.367 ns, hclk 0.688 / 2.722 ns, hold buffers 0.17%); IR 0.104 / 0.116%, 73.42 mW
+   * - R41 clean run with the phasor RAMs' side pins on the met3 tracks (record R38-R41)
+     - 967e3df
+     - synthesis to the route stage (``make route``, eight threads); the ECO and sign-off follow in a later session
+     - +0.517 after the tree (ss), +0.054 after the route stage's global-route repair
+     - 0.00
+     - +0.054 after the tree (ff)
+     - 0 at global route
+     - route stage running at the landing: first detailed route 119 markers after 25 rounds (R35: 156), the antenna round's route at 267 after 18
+     - bands after placement 35.3 / 62.2 / 27.7%; 29 hold buffers (0.11%)
+   * - R38-R41 probes and trials (record R38-R41)
+     - 75e1f0e to 967e3df, scratch folders
+     - pin access probe with the phasor RAMs 0.15 um up; dry runs of the ECO's new procedures on R37's and R39's databases; sign-off's electrical group on R35's final database (--only electrical)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - probe: 7 markers as placed and 0 shifted, after patches and a second route
+     - electrical: no slew pin over on R35's final database, whose ``clkbuf_4_8__f_hclk/A`` stands at 1.052 ns (the 'tool:' row stays)
    * - R35 rev B trial on R34's final database, guides from a copy without signal wires (record R35)
      - d64c3e0 (stopped in its first antenna round), 17bf917 (resumed from its global-route database)
      - ECO, finishing, own checks, whole sign-off of rev B (SIGNOFF FAIL, 23 groups passed; slack failed on its stale pending row only)

@@ -12,55 +12,56 @@ sky130hd with eight OpenRAM macros and about 36,700 cells.
 
 <img src="doc/flc_layout.png" alt="layout" width="480">
 
-The picture is rev A's final database of run R37 (`scripts/layout_picture.py
---wires` on its `final.def`, commit f71acd5): macros in grey, signal wires on
+The picture is rev A's final database of run R39 (`scripts/layout_picture.py
+--wires` on its `final.def`, commit 950073e): macros in grey, signal wires on
 met1 to met4 in light colours (met3 orange, met4 lilac).
 
 **Status: not signed off; release 1.0 not declared.** The newest rev A run is
-R37 (record R36-R37 in `runs/`): R35's routed database (soft windows at the
-read data pins, the pix_clk tree that splits its slow stages, the route
-stage's blockage lift; route stage at 9636516), then the ECO at f71acd5 with
-the constraints read on extracted parasitics, a clock buffer half way along
-each slow clock net and the guides from a copy without signal wires, then
-finishing and the whole sign-off. It reads **SIGNOFF FAIL with 22 groups
-passed**. Failed: slack, on one recovery path (`hresetn` into the
-`u_hrst_pix` synchronizer, -0.292 ns at ss; every setup and hold item
-passes), and clocks, on 6 clock pins over 150 ps at tt (worst
-`u_ahb_regs.irq_enable[0]_reg` at 155.67 ps; the port skew items pass).
-Open, each under its row in `signoff/pending`: 29 slew pins at ss, the worst
-(3.83 ns) on `net4129`, a scan-enable branch across the lower macro row
-whose guides ran inside a line RAM in R35, and one capacitance pin, 6 antenna nets, 6 router spacing markers and 5 DRC
-(`m4.2`) at the phasor RAMs' west pins. LVS passes with 167 of 167 items. The
-own clock check passes for the first time: pix_clk skew 0.501 ns and
-insertion 3.372 ns, hclk 0.686 and 2.719 ns, no clock-net pin over 0.5 ns.
-The soft windows took the phasor RAMs' 42 read data pins (R34) off the
-capacitance list.
+R39 (record R38-R41 in `runs/`): R35's routed database (route stage at
+9636516) and R37's first ECO pass (f71acd5), then a second pass at 75e1f0e
+and a third at 950073e, with the reset synchronizer pins taken off the
+port's delay cell, long nets given repeaters half way instead of bigger
+drivers, and stray clock-net diodes moved to their drivers; then finishing,
+the own checks and the whole sign-off at 950073e. Every setup, hold,
+recovery and removal item passes (setup +0.241 ns at ss, hold +0.072 ns at
+ff), every clock item passes (clock pins at tt 130.11 ps at most, hclk port
+skew 0.592 ns against 0.6), no pin is over the slew limit, and LVS passes
+with 167 of 167 items. What stays open, each under its row in
+`signoff/pending`: one SRAM output at 27.81 fF against 27.56 fF, 7 antenna
+nets at SRAM inputs, and 6 router spacing markers and 5 DRC (`m4.2`) at the
+phasor RAMs' west pins. That run read SIGNOFF FAIL only because the rows of
+the two groups that now pass were still listed; they are removed, and no
+sign-off has run since on the updated list. The own clock check passes:
+pix_clk skew 0.498 ns and insertion 3.367 ns, hclk 0.688 and 2.722 ns, no
+clock-net pin over 0.5 ns.
 
-Run R34 (R33's routed database with two ECO passes, 4394fe5) remains the
-last rev A run with no failed group: SIGNOFF OPEN with 24 groups passed, but
-with 42 capacitance pins, 6 slew pins, 2 antenna nets, 6 spacing markers and
-12 DRC open and the own clock check failing (pix_clk 0.804 / 3.638 ns). HEAD
-adds to R37 only records, pending rows and this text; its route stage's
-scripts differ from 9636516 by a procedure that moved (ed02a8a), so HEAD's
-`make signoff` reruns the route stage and would not reproduce R37's routed
-database exactly.
+The phasor RAMs' spacing markers come from their side pins' centres
+standing 0.15 um off the met3 tracks, so that the router's wire on a track
+overhangs the pin. The floorplan now moves both RAMs onto the tracks
+(967e3df); the pin access probe then left no marker, against 7 as placed.
+That floorplan is routed in run R41, a clean run from 967e3df whose route
+stage was still running at this landing; its ECO, finishing and sign-off,
+and rev B on it, come next. HEAD's `make signoff` therefore does not
+reproduce R39, whose placement is R35's.
 
-Rev B's best run is its second pass on R34's final database (record R36-R37,
-8692ddc, signed off by hand at 1aabecc): SIGNOFF FAIL with 23 groups
-passed; hold at 60 ps and LVS pass, setup misses by 0.0045 ns on one
-endpoint, and 65 slew pins over 1.0 ns, 45 capacitance pins, 8 antenna nets,
-7 spacing markers and 8 DRC are open. Rev B has not yet run on R37's final
-database. Neither revision is signed off. Rev A's hand-off views were built
-from R37's database (`make handoff REVISIONS=reva`); rev B's last views are
-R33's. Release 1.0 is not declared: a clean `make signoff` takes longer than
-one working session and has not run since R31.
+Rev B's best run is still its second pass on R34's final database (record
+R36-R37, 8692ddc, signed off by hand at 1aabecc): SIGNOFF FAIL with 23
+groups passed; hold at 60 ps and LVS pass, setup misses by 0.0045 ns on one
+endpoint, and 65 slew pins over 1.0 ns, 45 capacitance pins, 8 antenna
+nets, 7 spacing markers and 8 DRC are open. Rev B now runs three passes with
+rev A's near-limit split (806ce37); its run on R39's final database had not
+ended at this landing. Neither revision is signed off. Rev A's hand-off
+views were last built from R37's database (`make handoff REVISIONS=reva`);
+rev B's last views are R33's. Release 1.0 is not declared: a clean `make
+signoff` takes longer than one working session and has not run since R31.
 
 Met on the current design: the bench, coverage and mutants, the early
 sign-off and the floorplan, crossing, four-state and scan checks of CI,
-setup and hold (every item but the one recovery path), LVS, IR drop, power,
-port skew and the own clock check after routing (R37), gate-level
-simulation of both netlists and equivalence (R37), the band bars after
-placement and after the tree, and zero global-route overflow.
+setup, hold, recovery and removal, clock-pin transition and port skew, data
+transition, LVS, IR drop, power and the own clock check after routing
+(R39), gate-level simulation of both netlists and equivalence (R39), the
+band bars after placement and after the tree, and zero global-route
+overflow.
 
 ## Targets and results
 
@@ -71,35 +72,36 @@ run (records in `runs/`) and the commit that made them.
 
 | target | limit (rev A / rev B) | rev A measured | rev B measured |
 |---|---|---|---|
-| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s (sign-off bench, R37, f71acd5) | same RTL |
+| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s (sign-off bench, R39, 950073e) | same RTL |
 | latency | 2 lines + 16 cycles | 2 lines + 9 cycles (bench, CI at 8c92ba7) | same RTL |
-| bench against the model | bit for bit | 16 of 16 items pass (R37, f71acd5) | same RTL |
-| coverage (lines, branches) | 90% | 99.9%, 99.0% (R33, 18f18e5); the coverage group passes in R37 | same RTL |
-| mutants caught | 26 of 30, 14 of 20 control | 100% of both sets (R33, 18f18e5); the mutants group passes in R37 | same RTL |
-| cells (HARMONICS = 1) | nearest 37,000 | 36,708 cells synthesized; 281,888 um2 of cells in the final database (R37, f71acd5) | 200 cells added, 304 resized, 195 moved (0.48%), no flop added (own check, R35 rev B second pass, 8692ddc, on R34) |
+| bench against the model | bit for bit | 16 of 16 items pass (R39, 950073e) | same RTL |
+| coverage (lines, branches) | 90% | 99.9%, 99.0% (R33, 18f18e5); the coverage group passes in R39 | same RTL |
+| mutants caught | 26 of 30, 14 of 20 control | 100% of both sets (R33, 18f18e5); the mutants group passes in R39 | same RTL |
+| cells (HARMONICS = 1) | nearest 37,000 | 36,708 cells synthesized; 282,081 um2 of cells in the final database (R39, 950073e) | 200 cells added, 304 resized, 195 moved (0.48%), no flop added (own check, R35 rev B second pass, 8692ddc, on R34) |
 | die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.075 um; 39.76% with the node-store netlist (R28, e87ce72) | frozen |
-| band density, north / middle / south | middle at most 65% placed, 68% after the tree | 34.8 / 62.3 / 28.0% placed; middle 66.2% after the tree and repair (R35's placement and route stage, 9636516; check passes in R37) | frozen |
-| global route overflow | 0 | 0 after the tree and after repair (R35, 9636516); the ECO's guides from a copy without signal wires put no net inside a macro (R37, f71acd5) | guides from a copy without signal wires: 6 of 141 changed nets over twice their half-perimeter plus 200 um, none inside a macro (R35 rev B second pass, 8692ddc) |
-| setup after routing, func, ss | WNS and TNS 0 | every setup item met; one recovery path, `hresetn` into `u_hrst_pix`, at -0.292 ns (2 endpoints, -0.583 ns) (sign-off, R37, f71acd5); R34: +0.190 ns | -0.0045 ns on 1 of 6,864 endpoints (sign-off, R35 rev B second pass, 8692ddc); the first pass +0.058 ns |
-| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.074 ns (R37, f71acd5) | +0.060 ns at 60 ps uncertainty (R35 rev B second pass, 8692ddc) |
-| detailed route | no violations | 6 met4 spacing markers at the phasor RAMs' west pins by sign-off, 42 router markers on the final database (R37, f71acd5); R35 147 shorts from in-macro guides | 7 met4 spacing markers, no short (R35 rev B second pass, 8692ddc) |
-| max transition and load, data | 1.5 / 1.0 ns | 29 pins over 1.5 ns at ss (worst 3.834 ns on the scan-enable branch net4129), 1 over capacitance (437.7 fF against 341.5 fF) (R37, f71acd5); R34: 6 and 42 | 65 pins over 1.0 ns at ss (worst 1.52 ns), 45 over capacitance, rev A's phasor RAM read data pins of R34 (R35 rev B second pass, 8692ddc) |
-| max transition, clock nets | 0.5 ns | 0 of 4,267 clock-net pins over at ss, worst 0.435 ns (own check, R37, f71acd5); R35 30 of 4,257 (1.052 ns), R34 46 of 4,098 (0.807 ns); sign-off's electrical group held these pins to the 1.5 ns data limit (a `tool:` row) | frozen tree, R34's 46 pins (own check at 17a88fb) |
-| clock pins at tt | 150 ps | 6 of 3,281 over, worst 155.67 ps at `u_ahb_regs.irq_enable[0]_reg` (R37, f71acd5); R34 0 (133.98 ps) | 0 of 3,281 over, worst 144.17 ps (R35 rev B second pass, 8692ddc) |
-| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.501 / 3.372 ns, hclk 0.686 / 2.719 ns at ss (own check, R37, f71acd5); R34 pix_clk 0.804 / 3.638 ns | R34's frozen tree: pix_clk 0.782 / 3.630 ns at ss (own check, R35 rev B second pass, 8692ddc) |
-| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.185 ns, hclk 0.587 ns at ss (R37, f71acd5); R35 hclk 0.829 ns | pix_clk 0.307 ns, hclk 0.347 ns at ss (R35 rev B second pass, 8692ddc) |
-| hold buffers | under 6% / 8% | 0.17% of cell area, 47 buffers (own check, R37, f71acd5) | 0.25% of cell area, 69 buffers (own check, R35 rev B second pass, 8692ddc) |
-| static IR drop | 2% per rail | 0.104% vccd1, 0.116% vssd1 (R37, f71acd5) | 0.105% vccd1, 0.116% vssd1 (R35 rev B second pass, 8692ddc) |
-| DRC, LVS, antennas | clean | 5 DRC (`m4.2` at the phasor RAMs' west pins; the GDS now fills npc gaps, none needed here), LVS 167 of 167 items, 6 antenna nets, all at SRAM inputs (two address, three data, one clock) (R37, f71acd5) | 8 DRC (7 m4.2, 1 npc.2), LVS 172 of 172 items, 8 antenna nets at SRAM inputs (R35 rev B second pass, 8692ddc) |
-| scan chains | 8, flush through every chain | 8 chains of 446, 446, 446, 445, 445, 445, 445 and 163 flops pass on the final netlist (R37, f71acd5) | no flop added (own check, R35 rev B second pass, 8692ddc) |
-| power at tt, workload | estimate | 73.44 mW (R37, f71acd5); 51.33 mW of R33's 72.40 mW in the SRAMs | 72.39 mW (R35 rev B second pass, 8692ddc) |
+| band density, north / middle / south | middle at most 65% placed, 68% after the tree | 34.8 / 62.3 / 28.0% placed; middle 66.2% after the tree and repair (R35's placement and route stage, 9636516; check passes in R39); R41's placement 35.3 / 62.2 / 27.7% (967e3df) | frozen |
+| global route overflow | 0 | 0 after the tree and after repair (R35, 9636516); the ECO's guides from a copy without signal wires put no net inside a macro (R39, 950073e); 0 after R41's tree (967e3df) | guides from a copy without signal wires: 6 of 141 changed nets over twice their half-perimeter plus 200 um, none inside a macro (R35 rev B second pass, 8692ddc) |
+| setup after routing, func, ss | WNS and TNS 0 | +0.241 ns, and every recovery and removal item met (recovery +0.472 ns) (sign-off, R39, 950073e); R37: -0.292 ns on the recovery of `hresetn` into `u_hrst_pix` | -0.0045 ns on 1 of 6,864 endpoints (sign-off, R35 rev B second pass, 8692ddc); the first pass +0.058 ns |
+| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.072 ns (R39, 950073e) | +0.060 ns at 60 ps uncertainty (R35 rev B second pass, 8692ddc) |
+| detailed route | no violations | 6 met4 spacing markers at the phasor RAMs' west pins by sign-off, 44 router markers on the final database (R39 on R35's route stage, 950073e); the floorplan that puts those pins on the tracks (967e3df) is not yet routed in full | 7 met4 spacing markers, no short (R35 rev B second pass, 8692ddc) |
+| max transition and load, data | 1.5 / 1.0 ns | 0 pins over 1.5 ns at any corner; 1 over capacitance, `u_smooth_ram` `dout1[1]` at 27.81 fF against 27.56 fF (R39, 950073e); R37: 29 slew pins up to 3.834 ns | 65 pins over 1.0 ns at ss (worst 1.52 ns), 45 over capacitance, rev A's phasor RAM read data pins of R34 (R35 rev B second pass, 8692ddc) |
+| max transition, clock nets | 0.5 ns | 0 of 4,267 clock-net pins over at ss, worst 0.434 ns (own check, R39, 950073e); R35 30 of 4,257 (1.052 ns); sign-off's electrical group held these pins to the 1.5 ns data limit (a `tool:` row, tried again at 1.6d) | frozen tree, R34's 46 pins (own check at 17a88fb) |
+| clock pins at tt | 150 ps | 0 of 3,281 over, worst 130.11 ps at `cfg_regs[13]_reg` (R39, 950073e); R37 6 over (155.67 ps) | 0 of 3,281 over, worst 144.17 ps (R35 rev B second pass, 8692ddc) |
+| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.498 / 3.367 ns, hclk 0.688 / 2.722 ns at ss (own check, R39, 950073e) | R34's frozen tree: pix_clk 0.782 / 3.630 ns at ss (own check, R35 rev B second pass, 8692ddc) |
+| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.188 ns, hclk 0.592 ns at ss (R39, 950073e) | pix_clk 0.307 ns, hclk 0.347 ns at ss (R35 rev B second pass, 8692ddc) |
+| hold buffers | under 6% / 8% | 0.17% of cell area, 47 buffers (own check, R39, 950073e) | 0.25% of cell area, 69 buffers (own check, R35 rev B second pass, 8692ddc) |
+| static IR drop | 2% per rail | 0.104% vccd1, 0.116% vssd1 (R39, 950073e) | 0.105% vccd1, 0.116% vssd1 (R35 rev B second pass, 8692ddc) |
+| DRC, LVS, antennas | clean | 5 DRC (`m4.2` at the phasor RAMs' west pins), LVS 167 of 167 items, 7 antenna nets, all at SRAM inputs (three address, three data, one clock) (R39, 950073e) | 8 DRC (7 m4.2, 1 npc.2), LVS 172 of 172 items, 8 antenna nets at SRAM inputs (R35 rev B second pass, 8692ddc) |
+| scan chains | 8, flush through every chain | 8 chains of 446, 446, 446, 445, 445, 445, 445 and 163 flops pass on the final netlist (R39, 950073e) | no flop added (own check, R35 rev B second pass, 8692ddc) |
+| power at tt, workload | estimate | 73.42 mW (R39, 950073e); 51.33 mW of R33's 72.40 mW in the SRAMs | 72.39 mW (R35 rev B second pass, 8692ddc) |
 
 Rev A meets the function targets (pixel rate, latency, bench, coverage,
 mutants), the cell count, the outline, the band bars, global-route
-overflow, setup, hold, clock-pin slew, port skew, the hold-buffer share,
-LVS, IR drop and the scan chains. It misses the detailed route, data
-transition and load, clock skew and insertion (own check), DRC and
-antennas. Rev B's best trial (R35) meets setup, hold at 60 ps, the frozen
+overflow, setup, hold, data and clock transition, clock-pin slew, port
+skew, clock skew and insertion (own check), the hold-buffer share, LVS, IR
+drop and the scan chains (R39). It misses the detailed route and DRC at
+the phasor RAMs' west pins, one SRAM output's load (0.9% over) and
+antennas at SRAM inputs. Rev B's best trial (R35) meets setup, hold at 60 ps, the frozen
 items, the move and hold-buffer shares and equivalence, and misses
 transition and load, routing, DRC, LVS and antennas.
 
@@ -128,10 +130,10 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make model` | the reference model's own checks and the full-size 1080p60 run (many minutes) |
 | `make cases` | regenerates the vector cases in `tests/cases` from the model |
 | `make place`, `make groute` | flow stages; each writes `build/flc/<stage>.odb` and reruns only when its inputs' content changes |
-| `make cts route eco eco2 finish views` | later stages: clock tree, routing, two ECO passes (the first on the route stage's extracted parasitics, the second on the first pass's), GDS and the ss and ff timing views in `build/flc` |
+| `make cts route eco eco2 eco3 finish views` | later stages: clock tree, routing, three ECO passes (the first on the route stage's extracted parasitics, each later one on the pass before's), GDS and the ss and ff timing views in `build/flc` |
 | `make signoff` | every stage to GDS, the views, the own checks (floorplan, bands after the tree, crossings, four-state, clock tree, scan shift through the final netlist, router markers by area) and the whole sign-off run into `build/signoff/full`, then rev B: its ECO, its own checks and its sign-off into `build/signoff/revb`; every check runs whatever the one before it found, and `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make handoff` | the hand-off views of rev A and rev B from their routed databases into `build/handoff/<rev>/`: GDS, LEF, netlist, SPEF and Liberty at ss, tt and ff (one OpenROAD session per corner), and the SDC of each mode; see the integration notes |
-| `make revb` | the rev B timing ECO (`eco/revb.tcl`, two passes: the second repairs again on the first's extracted SPEF) on a copy of `build/flc/final.odb` in `build/flc_revb/`, with its GDS, DEF, netlist and SPEF |
+| `make revb` | the rev B timing ECO (`eco/revb.tcl`, three passes: each later one repairs again on the pass before's extracted SPEF) on a copy of `build/flc/final.odb` in `build/flc_revb/`, with its GDS, DEF, netlist and SPEF |
 | `make check-revb`, `make signoff-revb` | rev B's own checks against rev A's database (cells moved, flops added, hold-buffer share, macros, supply grid, each with a broken copy that must fail) and its whole sign-off |
 | `make check-floorplan`, `make check-bands` | outline, utilization, macros, keep-outs, pin sides, layers, bands and scan chains on the placed database, and the middle band after the tree and repair (at most 68%) |
 | `make check-clocks` | skew and insertion of each clock, the transition on every clock-net pin (0.5 ns) and the hold-buffer share on the final database, with three broken copies that must fail |
