@@ -255,10 +255,16 @@ if {!$resume} {
   # SRAM OUTPUTS OVER THEIR LIMIT BY THE SPEF
   # Buffered at the pin ahead of the repair, which would otherwise put its
   # own buffer on the net where its estimate says (flow/split_loads.tcl).
+  # Those within 5% of the limit join them, since the violators report
+  # leaves out the smallest excesses (flow/split_loads.tcl).
   set macro_nets [lindex [split_loads_macro_driven [split_loads_report_nets $build/${stage}_electrical_routed.rpt]] 0]
-  set macro_buffers [buffer_macro_outputs $macro_nets sky130_fd_sc_hd__buf_4 ${stage}_macro_out]
+  set near_nets [list]
+  foreach net [macro_outputs_near_limit $build/views 0.95] {
+    if {[lsearch -exact $macro_nets $net] < 0} { lappend near_nets $net }
+  }
+  set macro_buffers [buffer_macro_outputs [concat $macro_nets $near_nets] sky130_fd_sc_hd__buf_4 ${stage}_macro_out]
   foreach name $::macro_outputs_moved { dict set free_cells $name 1 }
-  puts "ECO SRAM outputs over a limit by the SPEF: [llength $macro_nets] nets, $macro_buffers buffers added or moved to the pin"
+  puts "ECO SRAM outputs over a limit by the SPEF: [llength $macro_nets] nets, and [llength $near_nets] within 5% of it; $macro_buffers buffers added or moved to the pin"
 
   # LONG NETS OVER A LIMIT BY THE SPEF
   # Repeaters half way, ahead of the repair, which would otherwise resize

@@ -325,6 +325,45 @@ proc buffer_macro_outputs {nets master_name prefix} {
   return [expr {$added + $moved}]
 }
 
+# SRAM OUTPUTS NEAR THEIR LIMIT
+# The timer's violators report leaves out a pin that is over its limit by
+# less than the timer's comparison tolerance: on R39's third-pass database
+# u_smooth_ram dout1[1] stood at 27.81 fF against 27.56 fF at ss, which
+# report_check_types -verbose marks as violated and -violators does not
+# list, so the ECO counted no capacitance pin and sign-off failed it. The
+# nets of the macro outputs whose total capacitance on the parasitics as
+# read exceeds FRACTION of the SRAMs' output limit are returned, for the
+# buffer at the pin above. The limit is the smallest max_capacitance of the
+# Liberty copies in VIEWS (0.02756 pF); none there stops the ECO.
+proc macro_outputs_near_limit {views fraction} {
+  set limits [list]
+  foreach file [glob -nocomplain $views/*.lib] {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    foreach {all value} [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} $text] { lappend limits $value }
+  }
+  if {![llength $limits]} { error "macro_outputs_near_limit: no max_capacitance in the Liberty copies in $views" }
+  set limit [tcl::mathfunc::min {*}$limits]
+  set nets [list]
+  set pins [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == output"]
+  if {![llength $pins]} { error "macro_outputs_near_limit: no macro output pin found" }
+  foreach pin $pins {
+    set net [get_nets -quiet -of_objects $pin]
+    # an unconnected output gives NULL
+    if {![llength $net] || $net eq "NULL"} continue
+    sta::redirect_string_begin
+    report_net -digits 5 [get_full_name $net]
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+      error "macro_outputs_near_limit: no total capacitance read for [get_full_name $net]"
+    }
+    set cap [expr {$high ne "" ? max($low, $high) : $low}]
+    if {$cap > $fraction * $limit} { lappend nets [sta::sta_to_db_net $net] }
+  }
+  return $nets
+}
+
 # The nets of a violators report that a macro output drives, and the others
 proc split_loads_macro_driven {nets} {
   set driven [list]
