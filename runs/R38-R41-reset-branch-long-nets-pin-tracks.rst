@@ -214,8 +214,15 @@ the same netlist; after placement worst setup +0.900 ns, bands 35.3 / 62.2 /
 27.7% (``check_floorplan`` passes: 62.3% middle); after the tree setup
 +0.517 ns at ss, hold +0.283 ns at ss and +0.054 ns at ff, 29 hold buffers
 (0.11%); global route with no overflow, repaired to +0.054 ns at ss. Its
-first detailed route ended at 119 markers after 25 rounds (R35's at 156);
-the route stage was in its antenna rounds at this landing.
+first detailed route ended at 119 markers after 25 rounds (R35's at 156).
+The route stage ended after 2 h 44 min with 474 markers, every one NS Metal
+on met4 at the phasor RAMs' side pins, which the ECO's pin edge patches are
+made for; R35's ended at 597, among them 14 met4 and 4 met3 spacing markers
+and 2 met3 shorts. On its own extraction: setup +0.154 ns and hold +0.222 ns
+at ss, setup +2.584 ns and hold +0.065 ns at ff (R35: +0.003 ns and
+-0.018 ns). Its ``make signoff`` then began at 7ecd04c (the ECO's three
+passes, finishing, own checks and both sign-offs) and was running at this
+landing.
 
 Sign-off's clock-net transition, tried again
 --------------------------------------------

@@ -397,12 +397,12 @@ each run follows the table.
      - 282,081 um2 of cells; 15 slew and 2 capacitance pins after the second pass, 0 and 0 after the third (ECO extraction); sign-off 0 slew pins, 1 SRAM output at 27.81 fF; clock pins at tt 130.11 ps; hclk port skew 0.592 ns; own clock check passes (pix_clk 0.498 / 3.367 ns, hclk 0.688 / 2.722 ns, hold buffers 0.17%); IR 0.104 / 0.116%, 73.42 mW
    * - R41 clean run with the phasor RAMs' side pins on the met3 tracks (record R38-R41)
      - 967e3df
-     - synthesis to the route stage (``make route``, eight threads); the ECO and sign-off follow in a later session
-     - +0.517 after the tree (ss), +0.054 after the route stage's global-route repair
+     - synthesis to the routed database (``make route``, eight threads, 2 h 44 min for the route stage); ``make signoff`` from 7ecd04c running at the landing
+     - +0.517 after the tree, +0.054 after the route stage's global-route repair, +0.154 routed (ss)
      - 0.00
-     - +0.054 after the tree (ff)
+     - +0.065 routed (ff)
      - 0 at global route
-     - route stage running at the landing: first detailed route 119 markers after 25 rounds (R35: 156), the antenna round's route at 267 after 18
+     - route stage 474, all NS Metal on met4 at the phasor RAMs' side pins (R35: 597, with 14 met4 and 4 met3 spacing markers and 2 shorts)
      - bands after placement 35.3 / 62.2 / 27.7%; 29 hold buffers (0.11%)
    * - R38-R41 probes and trials (record R38-R41)
      - 75e1f0e to 967e3df, scratch folders

@@ -39,9 +39,12 @@ The phasor RAMs' spacing markers come from their side pins' centres
 standing 0.15 um off the met3 tracks, so that the router's wire on a track
 overhangs the pin. The floorplan now moves both RAMs onto the tracks
 (967e3df); the pin access probe then left no marker, against 7 as placed.
-That floorplan is routed in run R41, a clean run from 967e3df whose route
-stage was still running at this landing; its ECO, finishing and sign-off,
-and rev B on it, come next. HEAD's `make signoff` therefore does not
+That floorplan is routed in run R41, a clean run from 967e3df: its route
+stage ended with 474 router markers, every one NS Metal at those pins (the
+kind that the ECO's pin edge patches mend), and none of the spacing
+markers that R35's route stage had (14 on met4, 4 on met3), with setup
++0.154 ns at ss and hold +0.065 ns at ff. Its ECO, finishing and sign-off
+at 7ecd04c, and rev B on it, were running at this landing. HEAD's `make signoff` therefore does not
 reproduce R39, whose placement is R35's.
 
 Rev B's best run is still its second pass on R34's final database (record
