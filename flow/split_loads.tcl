@@ -748,17 +748,24 @@ proc isolate_delayed_port_pins {port pins master_name prefix} {
 # and x 28 um in the middle band, 3.89 ns at ss on the route stage's SPEF and
 # 3.54 ns after the second pass: each pass's repair_design upsized the driver
 # (buf_4 to buf_6 to clkbuf_16) and the route ran the net again on met1 and
-# met2. Each such net gets a buffer of MASTER half way between its driver and
-# the centroid of its loads farther than FAR um (in the gap of a macro row
-# that stands between them, flow/split_loads.tcl halfway_point), which takes
-# those loads and the antenna diodes among them. The new net and the
-# driver's net are judged again the same way, so that no driver keeps a
-# load farther than FAR um. Nets whose far loads are diodes alone, clock
-# nets and held nets are left as they are. Returns the new buffers.
-proc repeat_far_loads {nets master_name prefix far_um} {
+# met2. So the loads of such a net farther than FAR um from its driver are
+# grouped (the farthest left seeds a group of those within RADIUS um of it),
+# and each group gets a buffer of MASTER half way between the driver and the
+# group's centroid (in the gap of a macro row that stands between them,
+# halfway_point), which takes the group and the antenna diodes among it. A
+# half-way point within 20 um of the driver gives way to the centroid. The
+# new nets and the driver's net are judged again the same way, each net at
+# most 8 times, so that no driver keeps a load farther than FAR um. Groups of
+# diodes alone, clock nets and held nets are left as they are.
+# R41's first pass took all 24 far loads of a scan-enable branch onto one
+# buffer at the centroid of loads on both sides of the driver, whose own
+# loads then stood as far away, and stopped after 2,466 buffers; hence the
+# groups.
+proc repeat_far_loads {nets master_name prefix far_um {radius_um 150}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set far [expr {$far_um * $dbu}]
+  set radius [expr {$radius_um * $dbu}]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} { error "repeat_far_loads: no master $master_name" }
   set core [$block getCoreArea]
@@ -769,13 +776,14 @@ proc repeat_far_loads {nets master_name prefix far_um} {
   if {![info exists ::repeat_loads_count]} { set ::repeat_loads_count 0 }
   set added [list]
   set touched [dict create]
+  set judged [dict create]
   set queue $nets
-  set judged 0
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
-    if {[incr judged] > 5000} { error "repeat_far_loads: still splitting after 5000 nets" }
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
+    dict incr judged [$net getName]
+    if {[dict get $judged [$net getName]] > 8} continue
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm }
@@ -788,39 +796,66 @@ proc repeat_far_loads {nets master_name prefix far_um} {
     if {$driver eq ""} continue
     lassign [split_loads_pin_xy $driver] dx dy
     set far_loads [list]
-    set sx 0
-    set sy 0
-    set counted 0
     foreach iterm [$net getITerms] {
       if {$iterm eq $driver || ![$iterm isInputSignal]} continue
       lassign [split_loads_pin_xy $iterm] x y
-      if {abs($x - $dx) + abs($y - $dy) <= $far} continue
-      lappend far_loads $iterm
-      if {[string match "*__diode*" [[[$iterm getInst] getMaster] getName]]} continue
-      incr sx $x
-      incr sy $y
-      incr counted
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance > $far} { lappend far_loads [list $distance $x $y $iterm] }
     }
-    if {!$counted} continue
-    lassign [halfway_point $macros $dx $dy [expr {$sx / $counted}] [expr {$sy / $counted}] 50] x y where
-    set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    set name ${prefix}_[incr ::repeat_loads_count]
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block ${name}_net]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    foreach iterm $far_loads {
-      $iterm disconnect
-      $iterm connect $branch
+    set far_loads [lsort -real -decreasing -index 0 $far_loads]
+    set split 0
+    while {[llength $far_loads]} {
+      lassign [lindex $far_loads 0] distance sx sy
+      set group [list]
+      set rest [list]
+      foreach load $far_loads {
+        lassign $load distance x y iterm
+        if {abs($x - $sx) + abs($y - $sy) <= $radius} { lappend group $load } else { lappend rest $load }
+      }
+      set far_loads $rest
+      set cx 0
+      set cy 0
+      set counted 0
+      foreach load $group {
+        lassign $load distance x y iterm
+        if {[string match "*__diode*" [[[$iterm getInst] getMaster] getName]]} continue
+        incr cx $x
+        incr cy $y
+        incr counted
+      }
+      if {!$counted} continue
+      set cx [expr {$cx / $counted}]
+      set cy [expr {$cy / $counted}]
+      lassign [halfway_point $macros $dx $dy $cx $cy 50] x y where
+      if {abs($x - $dx) + abs($y - $dy) < 20 * $dbu} {
+        set x $cx
+        set y $cy
+        set where "at its loads"
+      }
+      set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      set name ${prefix}_[incr ::repeat_loads_count]
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      foreach load $group {
+        set iterm [lindex $load 3]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      lappend added $buffer
+      dict set touched [$branch getName] 1
+      puts [format "long net %s: %s %s takes %d of its loads farther than %d um" [$net getName] $name $where [llength $group] $far_um]
+      lappend queue $branch
+      incr split
     }
-    lappend added $buffer
-    dict set touched [$net getName] 1
-    dict set touched [$branch getName] 1
-    puts [format "long net %s: %s %s takes %d of its loads farther than %d um" [$net getName] $name $where [llength $far_loads] $far_um]
-    lappend queue $branch $net
+    if {$split} {
+      dict set touched [$net getName] 1
+      lappend queue $net
+    }
   }
   foreach name [dict keys $touched] {
     set sta_net [get_nets -quiet $name]
