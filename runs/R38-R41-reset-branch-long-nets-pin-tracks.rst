@@ -74,6 +74,24 @@ ECO changes
   estimate left one violator, an SRAM pin. The clock repeaters, run with a
   0.30 ns limit on the same database, still placed theirs in the gaps.
 - 806ce37 (rev B): a third pass and the near-limit split of rev A's ECO.
+- 7ecd04c: SRAM outputs within 5% of their 27.56 fF limit are buffered at
+  the pin as well. R39's ``u_smooth_ram`` ``dout1[1]`` read 27.81 fF at ss on
+  the ECO's own SPEF, and ``report_check_types -verbose`` marks it violated,
+  but ``-violators`` leaves it out (an excess of 0.25 fF, under the timer's
+  comparison tolerance), so the ECO counted no capacitance pin. On R39's
+  third-pass database the check names that one net (three at 80%), and a
+  views folder without a limit stops it.
+- 950091e: R41's first pass (below) stopped in the half-way repeaters:
+  a scan-enable branch with loads on both sides of its driver put its 24 far
+  loads on one buffer at their centroid, beside the driver, whose loads then
+  stood as far away, and the bound stopped it after 2,466 buffers. The far
+  loads are now grouped (the farthest left seeds a group of those within 150
+  um), each group gets its own buffer, a half-way point within 20 um of the
+  driver gives way to the group's centroid, and each net is judged at most
+  8 times. On R41's routed database that put 103 repeaters on 72 nets at
+  once, and the estimate took the pins over a limit from 659 to 211. R39's
+  third pass ran the first form (950073e), whose three nets had no loads on
+  both sides.
 
 R39: the changed ECO on R37's first pass
 ----------------------------------------
@@ -146,6 +164,11 @@ so the same run now reads open on the rest):
   RAMs' west pins below, and pins that the ECO's antenna rounds leave out.
 - LVS 167 of 167, IR drop 0.104 / 0.116%, power 73.42 mW, equivalence,
   gate-level simulation, bench, coverage and mutants pass.
+
+With the two rows removed from ``signoff/pending``, the whole sign-off ran
+again on a copy of the same database (``signoff run signoff/flc.toml -j 2``
+into a folder of its own, 47 min 53 s): **SIGNOFF OPEN, 25 groups passed**;
+open routing, antenna, drc and electrical, each under its row.
 
 Rev B then started on R39's final database with the three-pass rev B ECO
 (806ce37) in the same make. Its first pass put 837 changed nets through the
@@ -220,9 +243,10 @@ on met4 at the phasor RAMs' side pins, which the ECO's pin edge patches are
 made for; R35's ended at 597, among them 14 met4 and 4 met3 spacing markers
 and 2 met3 shorts. On its own extraction: setup +0.154 ns and hold +0.222 ns
 at ss, setup +2.584 ns and hold +0.065 ns at ff (R35: +0.003 ns and
--0.018 ns). Its ``make signoff`` then began at 7ecd04c (the ECO's three
-passes, finishing, own checks and both sign-offs) and was running at this
-landing.
+-0.018 ns). Its ``make signoff`` then began at 7ecd04c and stopped in the
+first ECO pass on the repeaters' bound (above); it began again at 950091e
+(the ECO's three passes, finishing, own checks and both sign-offs) and was
+running at this landing.
 
 Sign-off's clock-net transition, tried again
 --------------------------------------------

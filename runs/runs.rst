@@ -388,7 +388,7 @@ each run follows the table.
      - 36,716 cells synthesized; bands after placement 34.8 / 62.3 / 28.0%; 31 hold buffers (0.11%)
    * - R39 changed ECO on R37's first pass (record R38-R41)
      - second pass 75e1f0e, third pass, finishing, own checks and sign-off 950073e (R35's route stage at 9636516, R37's first pass at f71acd5)
-     - whole sign-off: SIGNOFF FAIL, 22 groups passed; slack and clocks failed only on their stale pending rows (removed since); open routing (6), antenna (7), drc (5 ``m4.2``), electrical (1 capacitance pin)
+     - whole sign-off: SIGNOFF FAIL, 22 groups passed; slack and clocks failed only on their stale pending rows; with those rows removed, SIGNOFF OPEN, 25 groups passed (a second run on a copy); open routing (6), antenna (7), drc (5 ``m4.2``), electrical (1 capacitance pin)
      - -0.085 at the start, +0.235 after the second pass, +0.241 after the third and in sign-off; recovery +0.472 (``u_hrst_pix`` off the delay cell)
      - 0.00
      - +0.072 (ff)
@@ -397,7 +397,7 @@ each run follows the table.
      - 282,081 um2 of cells; 15 slew and 2 capacitance pins after the second pass, 0 and 0 after the third (ECO extraction); sign-off 0 slew pins, 1 SRAM output at 27.81 fF; clock pins at tt 130.11 ps; hclk port skew 0.592 ns; own clock check passes (pix_clk 0.498 / 3.367 ns, hclk 0.688 / 2.722 ns, hold buffers 0.17%); IR 0.104 / 0.116%, 73.42 mW
    * - R41 clean run with the phasor RAMs' side pins on the met3 tracks (record R38-R41)
      - 967e3df
-     - synthesis to the routed database (``make route``, eight threads, 2 h 44 min for the route stage); ``make signoff`` from 7ecd04c running at the landing
+     - synthesis to the routed database (``make route``, eight threads, 2 h 44 min for the route stage); ``make signoff`` at 7ecd04c stopped in the first ECO pass (2,466 repeaters on one net, bound reached), again from 950091e running at the landing
      - +0.517 after the tree, +0.054 after the route stage's global-route repair, +0.154 routed (ss)
      - 0.00
      - +0.065 routed (ff)

@@ -30,8 +30,10 @@ with 167 of 167 items. What stays open, each under its row in
 `signoff/pending`: one SRAM output at 27.81 fF against 27.56 fF, 7 antenna
 nets at SRAM inputs, and 6 router spacing markers and 5 DRC (`m4.2`) at the
 phasor RAMs' west pins. That run read SIGNOFF FAIL only because the rows of
-the two groups that now pass were still listed; they are removed, and no
-sign-off has run since on the updated list. The own clock check passes:
+the two groups that now pass were still listed; with them removed, the whole
+sign-off of the same database (a copy, two threads, 48 minutes) reads
+**SIGNOFF OPEN with 25 groups passed**, open: routing, antenna, drc and
+electrical, the best rev A verdict so far (R34: OPEN with 24). The own clock check passes:
 pix_clk skew 0.498 ns and insertion 3.367 ns, hclk 0.688 and 2.722 ns, no
 clock-net pin over 0.5 ns.
 
@@ -44,8 +46,10 @@ stage ended with 474 router markers, every one NS Metal at those pins (the
 kind that the ECO's pin edge patches mend), and none of the spacing
 markers that R35's route stage had (14 on met4, 4 on met3), with setup
 +0.154 ns at ss and hold +0.065 ns at ff. Its ECO, finishing and sign-off
-at 7ecd04c, and rev B on it, were running at this landing. HEAD's `make signoff` therefore does not
-reproduce R39, whose placement is R35's.
+at 950091e, and rev B on it, were running at this landing (a first start at
+7ecd04c stopped in the ECO on a fault of the new repeaters, mended in
+950091e). HEAD's `make signoff` therefore does not reproduce R39, whose
+placement is R35's.
 
 Rev B's best run is still its second pass on R34's final database (record
 R36-R37, 8692ddc, signed off by hand at 1aabecc): SIGNOFF FAIL with 23
