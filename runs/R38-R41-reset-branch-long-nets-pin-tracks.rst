@@ -81,17 +81,19 @@ ECO changes
   comparison tolerance), so the ECO counted no capacitance pin. On R39's
   third-pass database the check names that one net (three at 80%), and a
   views folder without a limit stops it.
-- 950091e: R41's first pass (below) stopped in the half-way repeaters:
-  a scan-enable branch with loads on both sides of its driver put its 24 far
-  loads on one buffer at their centroid, beside the driver, whose loads then
-  stood as far away, and the bound stopped it after 2,466 buffers. The far
-  loads are now grouped (the farthest left seeds a group of those within 150
+- 950091e: R41's first pass (below) stopped in the half-way repeaters: the
+  log's last lines put the same 24 far loads on one new buffer after
+  another (``eco_repeat_2463_net`` to ``eco_repeat_2465``, ``2464_net`` to
+  ``2466``), each half way to the loads' centroid, and the bound stopped it
+  after 2,466 buffers; loads spread round their centroid stay as far from a
+  buffer placed there as they were from the driver. The far loads are now
+  grouped (the farthest left seeds a group of those within 150
   um), each group gets its own buffer, a half-way point within 20 um of the
   driver gives way to the group's centroid, and each net is judged at most
   8 times. On R41's routed database that put 103 repeaters on 72 nets at
   once, and the estimate took the pins over a limit from 659 to 211. R39's
-  third pass ran the first form (950073e), whose three nets had no loads on
-  both sides.
+  third pass ran the first form (950073e), which ended on its three long
+  nets after 11 repeaters.
 
 R39: the changed ECO on R37's first pass
 ----------------------------------------
