@@ -114,6 +114,14 @@ check-floorplan: $(B)/place.odb
 	  echo "check_floorplan fails on a broken $$target, as it must"; \
 	done
 
+# Reset-domain crossings: each reset with the clock of its own domain, the
+# synchronizers that take it into the other domain, and the one flop whose
+# crossing stands on its written reason.
+RESET_CROSSINGS := --reset hresetn:hclk --reset pix_rst_n:pix_clk
+RESET_CROSSING_SYNCHRONIZERS := --synchronizer u_hrst_clear_pix.first_stage_reg \
+  --synchronizer u_prst_clear_h.first_stage_reg \
+  --waive "u_cdc_status.resend_reg=its asynchronous set can load a mixed status word, which is never sent: the fabric half stays in reset (60 ns at least) until after the synchronous clear has dropped the request, and the flag stays set until a load after that clear"
+
 # Band crossings run register to register. The copy in which slot B's band
 # registers hand their loads to slot A's must fail (exit 1).
 check-crossings: $(B)/synth.odb
@@ -121,6 +129,12 @@ check-crossings: $(B)/synth.odb
 	status=0; $(PYTHON) scripts/check_crossings.py $(B)/synth.v --merge > $(B)/check_crossings_merged.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "check_crossings missed merged band registers (exit $$status)"; exit 1; fi; \
 	echo "check_crossings fails on merged band registers, as it must"
+	$(PYTHON) scripts/check_reset_crossings.py $(B)/synth.v $(RESET_CROSSINGS) $(RESET_CROSSING_SYNCHRONIZERS)
+	status=0; $(PYTHON) scripts/check_reset_crossings.py tests/cases/reset_crossing/mixed_capture.v $(RESET_CROSSINGS) \
+	  > $(B)/check_reset_crossings_case.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q 'crossing: ack_reg ' $(B)/check_reset_crossings_case.log; then \
+	  echo "check_reset_crossings missed the capture that hresetn clears asynchronously (exit $$status)"; exit 1; fi; \
+	echo "check_reset_crossings fails on a capture that hresetn clears asynchronously, as it must"
 
 # The copy whose irq register lost its reset must fail (exit 1)
 four-state: $(B)/synth.odb

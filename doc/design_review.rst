@@ -75,8 +75,13 @@ First review
      - ``hresetn`` inside the capture window loads a mix of old and reset bits.
      - serious
      - The held word has no reset and changes only while request and
-       acknowledge are low; settings are resent after either reset.
-     - ``test=handshake``: each reset in each cycle of a transfer; ``test=minreset``
+       acknowledge are low; settings are resent after either reset. Each
+       domain clears its handshake halves on the other domain's reset from a
+       copy asserted on its own clock edges, so capture never falls between
+       edges.
+     - ``test=handshake``: each reset in each cycle of a transfer; ``test=minreset``;
+       the reset-crossing check (``make check-crossings``), which fails on the
+       netlist whose halves the other reset clears asynchronously
    * - DR-10
      - After ``pix_rst_n`` a ``sof`` arrives before the resent configuration.
      - serious

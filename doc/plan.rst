@@ -52,7 +52,8 @@ What each reset does
   asserted. After the release the raw and smoothed phasor RAMs are cleared by a
   walk of 256 cycles. The fabric sees the pixel reset through its synchronizer,
   clears its half of both handshakes and its copies of the status (lock flag and
-  tracked frequency read 0, with no interrupt), and sends the configuration
+  tracked frequency read 0, with no interrupt) on the third or fourth ``hclk``
+  edge after the pin falls, and sends the configuration
   again once the reset has ended. The pixel domain drops every pixel and ignores
   every ``sof`` until it holds that configuration and the walk is done. AHB
   transfers during a pixel reset complete normally.
@@ -61,7 +62,8 @@ What each reset does
   Clears the fabric domain: registers to their reset values, interrupt low,
   both handshakes' fabric halves. ``hreadyout`` is 1 and ``hrdata`` 0 while it
   is asserted. The pixel domain sees it through its synchronizer, clears its
-  half of both handshakes and keeps running on the settings in use. After the
+  half of both handshakes on the third or fourth ``pix_clk`` edge after the pin
+  falls and keeps running on the settings in use. After the
   release the fabric sends its (reset value) configuration, which the pixel
   domain applies at the next accepted ``sof`` with a tracker restart, and the
   pixel domain sends its status again.
@@ -71,12 +73,15 @@ Both together
 
 Minimum length
   Each reset must stay low for at least 60 ns, which is three ``hclk`` cycles
-  and four ``pix_clk`` cycles in ``func``. Every flop that a reset clears is
-  cleared asynchronously, and each synchronized copy stays low until two edges
-  of its own clock after the pin rises, however short the pulse. The bound is
-  therefore the minimum reset pulse width of the flops (4.2 ns at ss with a
-  2.5 ns slew), and 60 ns leaves a wide margin for the pin's slew and the
-  tester. The bench applies each reset at exactly this length.
+  and four ``pix_clk`` cycles in ``func``. Every flop that a reset clears in
+  its own domain is cleared asynchronously, and each synchronized copy stays
+  low until two edges of its own clock after the pin rises, however short the
+  pulse. The other domain's handshake halves are cleared from a second
+  two-stage synchronizer on that copy, which asserts on a clock edge and needs
+  the copy low for one clock period to catch it. 60 ns covers that in both
+  domains with a wide margin for the pin's slew and the tester, and is far
+  above the minimum reset pulse width of the flops (4.2 ns at ss with a 2.5 ns
+  slew). The bench applies each reset at exactly this length.
 
 Stream
 ------
@@ -403,6 +408,10 @@ Both crossings are four-phase handshakes with data held by the sender. The held
 word has no reset and is loaded only while request and acknowledge are both low
 at the sender, so a reset on either side can never be captured as a mix of old
 and reset bits. Request and acknowledge cross through two-stage synchronizers.
+Each domain clears its halves on the other domain's reset synchronously, from a
+copy of that reset taken through two more stages on its own clock. Capture and
+``st_valid``, the load enables of the received words, therefore change only on
+clock edges, and a word is taken whole or not at all when a reset begins.
 
 Configuration (``hclk`` to ``pix_clk``)
   Setting ``CTRL.update`` commits the registers ``CTRL`` (bypass, green phase),

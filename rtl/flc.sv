@@ -41,6 +41,8 @@ module flc
   logic pix_rst_sync_n;
   logic hrst_in_pix_n;   // fabric reset seen in pix_clk
   logic prst_in_h_n;     // pixel reset seen in hclk
+  logic hrst_clear_pix_n;
+  logic prst_clear_h_n;
 
   flc_reset_sync u_pix_rst (
     .clk       (pix_clk),
@@ -61,6 +63,25 @@ module flc
     .rst_in_n  (pix_rst_n),
     .test_mode (test_mode),
     .rst_out_n (prst_in_h_n)
+  );
+
+  // Copies of the other domain's reset that assert on a clock edge. They clear
+  // the handshake halves, whose flops enable loads of registers that the other
+  // reset leaves alone, so that no such load enable falls between edges.
+  flc_sync u_hrst_clear_pix (
+    .clk     (pix_clk),
+    .rst_n   (pix_rst_sync_n),
+    .clear_n (1'b1),
+    .d       (hrst_in_pix_n),
+    .q       (hrst_clear_pix_n)
+  );
+
+  flc_sync u_prst_clear_h (
+    .clk     (hclk),
+    .rst_n   (hresetn),
+    .clear_n (1'b1),
+    .d       (prst_in_h_n),
+    .q       (prst_clear_h_n)
   );
 
   // FABRIC SIDE
@@ -109,6 +130,7 @@ module flc
     .hclk            (hclk),
     .hresetn         (hresetn),
     .prst_in_h_n     (prst_in_h_n),
+    .prst_clear_h_n  (prst_clear_h_n),
     .cfg_regs        (cfg_regs),
     .commit          (commit),
     .restart_req     (restart_req),
@@ -116,7 +138,7 @@ module flc
     .restart_pending (restart_pending),
     .pix_clk         (pix_clk),
     .pix_rst_sync_n  (pix_rst_sync_n),
-    .hrst_in_pix_n   (hrst_in_pix_n),
+    .hrst_clear_pix_n (hrst_clear_pix_n),
     .cfg_word        (cfg_word),
     .cfg_new         (cfg_new)
   );
@@ -125,13 +147,14 @@ module flc
     .pix_clk        (pix_clk),
     .pix_rst_sync_n (pix_rst_sync_n),
     .hrst_in_pix_n  (hrst_in_pix_n),
+    .hrst_clear_pix_n (hrst_clear_pix_n),
     .status_send    (status_send),
     .status_lock    (status_lock),
     .status_freq    (f_next),
     .stream_error   (stream_error),
     .hclk           (hclk),
     .hresetn        (hresetn),
-    .prst_in_h_n    (prst_in_h_n),
+    .prst_clear_h_n (prst_clear_h_n),
     .st_valid       (st_valid),
     .st_word        (st_word),
     .prst_active    (prst_active)
@@ -170,7 +193,7 @@ module flc
     .pix_in_data   (pix_in_data),
     .cfg_word      (cfg_word),
     .cfg_new       (cfg_new),
-    .hrst_in_pix_n (hrst_in_pix_n),
+    .hrst_in_pix_n (hrst_clear_pix_n),
     .walk_busy     (walk_busy),
     .st_valid      (st_valid_pix),
     .st_sof        (st_sof),

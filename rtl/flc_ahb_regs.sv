@@ -186,7 +186,7 @@ module flc_ahb_regs
   assign irq_status_next = (irq_status & ~(hwdata[2:0] & {3{write_irq_status}})) | irq_event;
   assign irq_enable_next = write_irq_enable ? hwdata[2:0] : irq_enable;
 
-  // st_valid never comes while the pixel domain is in reset, so clearing needs no interrupt gate
+  // Clearing is not a status event, so it raises no interrupt
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       lock <= 1'b0;

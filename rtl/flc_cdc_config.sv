@@ -6,6 +6,7 @@ module flc_cdc_config
   input  logic    hclk,
   input  logic    hresetn,
   input  logic    prst_in_h_n,      // pixel reset seen in hclk
+  input  logic    prst_clear_h_n,   // the same, asserted on hclk edges
   /* verilator lint_off UNUSEDSIGNAL */
   input  config_t cfg_regs,         // restart_toggle is not used
   /* verilator lint_on UNUSEDSIGNAL */
@@ -17,14 +18,13 @@ module flc_cdc_config
   // pixel side
   input  logic    pix_clk,
   input  logic    pix_rst_sync_n,
-  input  logic    hrst_in_pix_n,    // fabric reset seen in pix_clk
+  input  logic    hrst_clear_pix_n, // fabric reset seen in pix_clk, asserted on its edges
   output config_t cfg_word,
   output logic    cfg_new
 );
 
   // FABRIC HALF
 
-  logic    fabric_rst_n;
   logic    running;
   logic    send_pending;
   logic    restart_wanted;
@@ -33,15 +33,19 @@ module flc_cdc_config
   logic    load;
   config_t held;
 
-  assign fabric_rst_n = hresetn & prst_in_h_n;
-
   // Loads wait for a clock edge out of reset, so that restart_wanted, which only hresetn
   // clears, is not consumed while the pixel domain is in reset
   assign load = running & send_pending & !request & !ack_sync;
 
-  // Reset sets the pending flag, so a word goes out after either reset ends
-  always_ff @(posedge hclk or negedge fabric_rst_n) begin
-    if (!fabric_rst_n) begin
+  // Reset sets the pending flag, so a word goes out after either reset ends.
+  // The pixel reset clears this half on a clock edge, so that load never
+  // falls between edges and the held word is loaded whole or not at all.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      running <= 1'b0;
+      send_pending <= 1'b1;
+      request <= 1'b0;
+    end else if (!prst_clear_h_n) begin
       running <= 1'b0;
       send_pending <= 1'b1;
       request <= 1'b0;
@@ -69,29 +73,32 @@ module flc_cdc_config
     end
   end
 
-  assign update_busy = send_pending | request;
+  // The pixel reset shows at once, ahead of its clear two edges later
+  assign update_busy = send_pending | request | !prst_in_h_n;
   assign restart_pending = restart_wanted;
 
   // PIXEL HALF
 
-  logic pixel_rst_n;
   logic request_sync;
   logic ack;
   logic capture;
 
-  assign pixel_rst_n = pix_rst_sync_n & hrst_in_pix_n;
-
+  // The fabric reset clears this half on a pix_clk edge, so that capture, the
+  // load enable of cfg_word, never falls between edges and no word is mixed
   flc_sync u_request_sync (
-    .clk   (pix_clk),
-    .rst_n (pixel_rst_n),
-    .d     (request),
-    .q     (request_sync)
+    .clk     (pix_clk),
+    .rst_n   (pix_rst_sync_n),
+    .clear_n (hrst_clear_pix_n),
+    .d       (request),
+    .q       (request_sync)
   );
 
   assign capture = request_sync & !ack;
 
-  always_ff @(posedge pix_clk or negedge pixel_rst_n) begin
-    if (!pixel_rst_n) begin
+  always_ff @(posedge pix_clk or negedge pix_rst_sync_n) begin
+    if (!pix_rst_sync_n) begin
+      ack <= 1'b0;
+    end else if (!hrst_clear_pix_n) begin
       ack <= 1'b0;
     end else begin
       ack <= request_sync;
@@ -116,10 +123,11 @@ module flc_cdc_config
   // ACKNOWLEDGE BACK TO FABRIC
 
   flc_sync u_ack_sync (
-    .clk   (hclk),
-    .rst_n (fabric_rst_n),
-    .d     (ack),
-    .q     (ack_sync)
+    .clk     (hclk),
+    .rst_n   (hresetn),
+    .clear_n (prst_clear_h_n),
+    .d       (ack),
+    .q       (ack_sync)
   );
 
 endmodule

@@ -6,6 +6,7 @@ module flc_cdc_status
   input  logic        pix_clk,
   input  logic        pix_rst_sync_n,
   input  logic        hrst_in_pix_n,   // fabric reset seen in pix_clk
+  input  logic        hrst_clear_pix_n, // the same, asserted on pix_clk edges
   input  logic        status_send,
   input  logic        status_lock,
   input  logic [15:0] status_freq,
@@ -14,7 +15,7 @@ module flc_cdc_status
   // fabric side
   input  logic        hclk,
   input  logic        hresetn,
-  input  logic        prst_in_h_n,     // pixel reset seen in hclk
+  input  logic        prst_clear_h_n,  // pixel reset seen in hclk, asserted on its edges
   output logic        st_valid,
   output status_t     st_word,
   output logic        prst_active
@@ -22,7 +23,6 @@ module flc_cdc_status
 
   // PIXEL HALF
 
-  logic    pixel_rst_n;
   logic    running;
   logic    send_pending;
   logic    resend;
@@ -31,8 +31,6 @@ module flc_cdc_status
   logic    ack_sync;
   logic    load;
   status_t held;
-
-  assign pixel_rst_n = pix_rst_sync_n & hrst_in_pix_n;
 
   // Loads wait for a clock edge out of both resets, so that pending events survive a fabric reset
   assign load = running & (send_pending | resend) & !request & !ack_sync;
@@ -47,7 +45,10 @@ module flc_cdc_status
     end
   end
 
-  // Only the fabric reset owes the fabric a fresh status, so the pixel reset leaves this flag alone
+  // Only the fabric reset owes the fabric a fresh status, so the pixel reset
+  // leaves this flag alone. Its asynchronous set can load a mixed word, which
+  // is never sent: the fabric half is in reset until after the clear below
+  // has dropped the request, and the flag stays set until a load after it.
   always_ff @(posedge pix_clk or negedge hrst_in_pix_n) begin
     if (!hrst_in_pix_n) begin
       resend <= 1'b1;
@@ -56,8 +57,12 @@ module flc_cdc_status
     end
   end
 
-  always_ff @(posedge pix_clk or negedge pixel_rst_n) begin
-    if (!pixel_rst_n) begin
+  // The fabric reset clears this half on a pix_clk edge
+  always_ff @(posedge pix_clk or negedge pix_rst_sync_n) begin
+    if (!pix_rst_sync_n) begin
+      running <= 1'b0;
+      request <= 1'b0;
+    end else if (!hrst_clear_pix_n) begin
       running <= 1'b0;
       request <= 1'b0;
     end else begin
@@ -77,21 +82,23 @@ module flc_cdc_status
 
   // FABRIC HALF
 
-  logic fabric_rst_n;
   logic request_sync;
   logic ack;
 
-  assign fabric_rst_n = hresetn & prst_in_h_n;
-
+  // The pixel reset clears this half on an hclk edge, so that st_valid, the
+  // load enable of the status registers, never falls between edges
   flc_sync u_request_sync (
-    .clk   (hclk),
-    .rst_n (fabric_rst_n),
-    .d     (request),
-    .q     (request_sync)
+    .clk     (hclk),
+    .rst_n   (hresetn),
+    .clear_n (prst_clear_h_n),
+    .d       (request),
+    .q       (request_sync)
   );
 
-  always_ff @(posedge hclk or negedge fabric_rst_n) begin
-    if (!fabric_rst_n) begin
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      ack <= 1'b0;
+    end else if (!prst_clear_h_n) begin
       ack <= 1'b0;
     end else begin
       ack <= request_sync;
@@ -101,15 +108,16 @@ module flc_cdc_status
   // The register file captures the held word in the st_valid cycle
   assign st_valid = request_sync & !ack;
   assign st_word = held;
-  assign prst_active = !prst_in_h_n;
+  assign prst_active = !prst_clear_h_n;
 
   // ACKNOWLEDGE BACK TO PIXEL DOMAIN
 
   flc_sync u_ack_sync (
-    .clk   (pix_clk),
-    .rst_n (pixel_rst_n),
-    .d     (ack),
-    .q     (ack_sync)
+    .clk     (pix_clk),
+    .rst_n   (pix_rst_sync_n),
+    .clear_n (hrst_clear_pix_n),
+    .d       (ack),
+    .q       (ack_sync)
   );
 
 endmodule

@@ -4,6 +4,7 @@ module flc_sync #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clear_n,   // synchronous, clears both stages
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
@@ -12,6 +13,9 @@ module flc_sync #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      first_stage <= '0;
+      q <= '0;
+    end else if (!clear_n) begin
       first_stage <= '0;
       q <= '0;
     end else begin

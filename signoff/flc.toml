@@ -78,7 +78,8 @@ reason = "every access acts on a whole 32-bit register, so hsize and haddr[1:0] 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc_config.ack_reg", "u_cdc_config.request_reg", "u_cdc_status.ack_reg", "u_cdc_status.request_reg"]
-reason = "request and acknowledge of the two four-phase handshakes, each into a two-stage synchronizer"
+gated_by = ["u_hrst_clear_pix.q_reg", "u_prst_clear_h.q_reg"]
+reason = "request and acknowledge of the two four-phase handshakes, each into a two-stage synchronizer that the other domain's reset clears on a clock edge"
 
 [[crossing]]
 scheme = "reset"
