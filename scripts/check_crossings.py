@@ -2,6 +2,9 @@ import argparse
 import re
 import sys
 
+import gate_netlist
+from gate_netlist import OUTPUTS
+
 parser = argparse.ArgumentParser(
     description="Every net between the outer bands' registers and the middle band must run register to register.")
 parser.add_argument("netlist", help="the synthesized netlist (synth.v)")
@@ -13,18 +16,11 @@ parser.add_argument("--merge", action="store_true",
                     help="check a copy in which each slot B band register hands its loads to its slot A twin")
 arguments = parser.parse_args()
 
-OUTPUTS = {"X", "Y", "Q", "Q_N", "HI", "LO", "COUT", "SUM", "GCLK", "dout0", "dout1"}
 UNTRACED = {"CLK", "GATE", "GATE_N", "RESET_B", "SET_B", "SCD", "SCE", "clk0", "clk1"}
-TOKEN = re.compile(r"\\\S+(?:\s*\[\d+\])?|[A-Za-z_][\w$]*(?:\s*\[\d+\])?|\d+'[bh][0-9a-fA-FxXzZ]+")
 
 # NETLIST
-with open(arguments.netlist) as handle:
-    text = handle.read()
-cells = {}
-for kind, name, body in re.findall(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
-    pins = {pin: [re.sub(r"\s+", "", net) for net in TOKEN.findall(value) if "'" not in net]
-            for pin, value in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
-    cells[name.lstrip("\\")] = (kind, pins)
+_, cells, drivers, loads, _ = gate_netlist.read(arguments.netlist)
+driver = {net: name for net, (name, _) in drivers.items()}
 
 def is_register(name):
     return name in cells and any(pin in cells[name][1] for pin in ("CLK", "GATE", "GATE_N"))
@@ -35,16 +31,6 @@ def band(name):
     if re.search(arguments.south, name):
         return "south"
     return "middle"
-
-driver = {}
-loads = {}
-for name, (kind, pins) in cells.items():
-    for pin, nets in pins.items():
-        for net in nets:
-            if pin in OUTPUTS:
-                driver[net] = name
-            else:
-                loads.setdefault(net, []).append((name, pin))
 
 bands = {name: band(name) for name in cells if is_register(name)}
 groups = {side: [name for name, where in bands.items() if where == side] for side in ("north", "south")}

@@ -1,7 +1,9 @@
 import argparse
 import fnmatch
-import re
 import sys
+
+import gate_netlist
+from gate_netlist import OUTPUTS
 
 parser = argparse.ArgumentParser(
     description="No flop that another clock domain's reset clears or sets asynchronously may feed the "
@@ -15,10 +17,8 @@ parser.add_argument("--waive", action="append", default=[], metavar="PATTERN=REA
                     help="a source flop whose crossing is taken on the reason given, and printed as waived")
 arguments = parser.parse_args()
 
-OUTPUTS = {"X", "Y", "Q", "Q_N", "HI", "LO", "COUT", "SUM", "GCLK", "dout0", "dout1"}
 ASYNC = {"RESET_B", "SET_B"}
 UNTRACED = {"CLK", "SCD", "SCE", "clk0", "clk1"}
-TOKEN = re.compile(r"\\\S+(?:\s*\[\d+\])?|[A-Za-z_][\w$]*(?:\s*\[\d+\])?|\d+'[bh][0-9a-fA-FxXzZ]+")
 
 resets = []
 for item in arguments.reset:
@@ -39,33 +39,13 @@ for item in arguments.waive:
     waivers.append((pattern, reason))
 
 # NETLIST
-with open(arguments.netlist) as handle:
-    text = handle.read()
-if re.search(r"^\s*assign\s", text, re.M):
+ports, cells, driver, loads, has_assign = gate_netlist.read(arguments.netlist)
+if has_assign:
     print("check_reset_crossings: the netlist has assign statements, which this check does not read")
     sys.exit(2)
-ports = set(re.findall(r"^\s*(?:input|output|inout)\s+(?:\[[^]]*\]\s*)?(\w+)\s*;", text, re.M))
-cells = {}
-for kind, name, body in re.findall(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
-    pins = {pin: [re.sub(r"\s+", "", net) for net in TOKEN.findall(value) if "'" not in net]
-            for pin, value in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
-    cells[name.lstrip("\\")] = (kind, pins)
 if not cells:
     print("check_reset_crossings: no cell found in the netlist")
     sys.exit(2)
-
-def net_name(net):
-    return net.lstrip("\\")
-
-driver = {}
-loads = {}
-for name, (kind, pins) in cells.items():
-    for pin, nets in pins.items():
-        for net in nets:
-            if pin in OUTPUTS:
-                driver[net_name(net)] = (name, pin)
-            else:
-                loads.setdefault(net_name(net), []).append((name, pin))
 
 def is_register(name):
     pins = cells[name][1]
@@ -75,7 +55,7 @@ def is_storage(name):
     return is_register(name) or cells[name][0].startswith("sky130_sram") or "GATE" in cells[name][1]
 
 def output_nets(name):
-    return [net_name(net) for pin, nets in cells[name][1].items() if pin in OUTPUTS for net in nets]
+    return [net for pin, nets in cells[name][1].items() if pin in OUTPUTS for net in nets]
 
 # CLOCK DOMAINS
 def domain(name):
@@ -83,7 +63,7 @@ def domain(name):
     clock_pins = [pin for pin in ("CLK", "clk0", "clk1") if pin in pins]
     if not clock_pins:
         return None
-    net = net_name(pins[clock_pins[0]][0])
+    net = pins[clock_pins[0]][0]
     for _ in range(64):
         if net in ports:
             return net
@@ -94,7 +74,7 @@ def domain(name):
         follow = next((pin for pin in ("CLK", "A", "A0") if pin in source_pins), None)
         if follow is None:
             return None
-        net = net_name(source_pins[follow][0])
+        net = source_pins[follow][0]
     return None
 
 clocks = {name: domain(name) for name in cells if is_storage(name)}
@@ -109,48 +89,35 @@ for port, clock in resets:
 # ASYNCHRONOUS CONES
 # A net is in a reset's cone when the reset's assertion reaches it without a
 # clock edge: through gates, and through a flop from its reset or set pin.
-def reset_cone(port):
-    cone = {port}
-    work = [port]
-    while work:
-        net = work.pop()
-        for name, pin in loads.get(net, []):
-            if pin in UNTRACED:
-                continue
-            if is_storage(name) and pin not in ASYNC:
-                continue
-            for out in output_nets(name):
-                if out not in cone:
-                    cone.add(out)
-                    work.append(out)
-    return cone
-
-def asynchronous_pins(name):
-    return [net_name(net) for pin, nets in cells[name][1].items() if pin in ASYNC for net in nets]
-
-def forward(net):
+# Without the flops' reset pins the same walk gives the register pins that a
+# flop's output reaches through gates.
+def walk(nets, through_resets):
+    seen = set(nets)
+    work = list(nets)
     reached = set()
-    seen = {net}
-    work = [net]
     while work:
         current = work.pop()
         for name, pin in loads.get(current, []):
-            if pin in UNTRACED or pin in ASYNC:
+            if pin in UNTRACED:
                 continue
-            if is_storage(name):
-                reached.add((name, pin))
+            if is_storage(name) and not (through_resets and pin in ASYNC):
+                if pin not in ASYNC:
+                    reached.add((name, pin))
                 continue
             for out in output_nets(name):
                 if out not in seen:
                     seen.add(out)
                     work.append(out)
-    return reached
+    return seen, reached
+
+def reset_cone(port):
+    return walk([port], True)[0]
 
 def forward_all(nets):
-    reached = set()
-    for net in nets:
-        reached |= forward(net)
-    return reached
+    return walk(nets, False)[1]
+
+def asynchronous_pins(name):
+    return [net for pin, nets in cells[name][1].items() if pin in ASYNC for net in nets]
 
 def waiver(name):
     return next((reason for pattern, reason in waivers if fnmatch.fnmatchcase(name, pattern)), None)
