@@ -161,10 +161,10 @@ reset          active  assertion             release                            
 applied alone, in any order, or with the other. ``hresetn`` is not
 synchronized again inside the block, so the AHB slave leaves reset in the same
 ``hclk`` cycle as the bus and answers a transfer in the first cycle after the
-release. After ``pix_rst_n`` the phasor RAMs are cleared by a walk of 256
-``pix_clk`` cycles, and pixels are dropped until the pixel domain holds a
-configuration and the walk is done. The specification gives what each reset
-clears and how the other domain sees it.
+release. After ``pix_rst_n`` the phasor RAMs are cleared by a walk, and pixels
+are dropped until the pixel domain holds a configuration and the walk is done.
+The specification gives the length of the walk, what each reset clears and how
+the other domain sees it.
 
 In ``test_mode`` the reset synchronizers are bypassed and the tester drives
 both resets from the pins. In ``shift`` both are held released, and

@@ -35,7 +35,7 @@ port                   dir  width  clock      meaning
 ``hresp``              out  1      hclk       always 0 (OKAY)
 ``irq``                out  1      hclk       level interrupt
 ``scan_en``            in   1      both       scan shift enable
-``test_mode``          in   1      static     reset bypass and clock gate enable for test
+``test_mode``          in   1      static     reset synchronizer bypass for test
 ``scan_in``            in   8      both       chain inputs, bit 7 on ``hclk``
 ``scan_out``           out  8      both       chain outputs, bit 7 on ``hclk``
 =====================  ===  =====  =========  ===================================================
@@ -80,8 +80,8 @@ Registers
 ---------
 
 Offsets not listed read 0 and ignore writes, as do writes to read-only bits.
-The write limits act on the whole 32-bit value, so writing 128 to
-``ZONE_WIDTH`` gives 64 and an odd width loses bit 0.
+The write limits act on the whole 32-bit value, read as unsigned, so writing
+128 to ``ZONE_WIDTH`` gives 64 and an odd width loses bit 0.
 
 ======  ==============  =======  ======  =====================================================
 offset  register        bits     reset   meaning
@@ -96,8 +96,8 @@ offset  register        bits     reset   meaning
                                          limited to 32 .. 64
 0x08    ``INIT_FREQ``   15:0     5727    NCO word ``f 2^32 / 75 MHz`` loaded at a restart; a
                                          write is limited to 5154 .. 57266 (90 to 1,000 Hz)
-0x0C    ``LOOP_GAIN``   15:0     8       ``KP``, proportional gain
-                        31:16    6       ``KI``, integral gain
+0x0C    ``LOOP_GAIN``   15:0     8       ``KP``, proportional gain, unsigned
+                        31:16    6       ``KI``, integral gain, unsigned
 0x10    ``AVG_GAIN``    3:0      12      averaging shift ``A``
 0x14    ``STATUS``      0        0       ``LOCK``, read only
                         1        0       ``STREAM_ERROR``, sticky, write 1 to clear
@@ -116,10 +116,10 @@ The reset gains suit 1080p60 (about 1.25 million cycles a frame). The integral
 gain that removes a frequency error in one frame is about ``2^24 / N`` for
 frames of ``N`` cycles; half of it gives a well damped loop.
 
-``CTRL.UPDATE`` reads 1 after reset until the word that the fabric sends after
-its reset has been taken. ``TRACK_FREQ`` reads 0 until the first tracker run.
-After ``hresetn`` alone, the first status word sets lock gained if the pixel
-domain is locked.
+``CTRL.UPDATE`` reads 1 during a pixel reset, and after either reset until the
+word that the fabric sends after it has been taken. ``TRACK_FREQ`` reads 0
+until the first tracker run. After ``hresetn`` alone, the first status word sets
+lock gained if the pixel domain is locked.
 
 Software writes the settings and then sets ``CTRL.update`` (with
 ``CTRL.restart`` when the tracker should start again from ``INIT_FREQ``). When
@@ -158,9 +158,7 @@ Scan
 
 Scan shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 25
 MHz. ``scan_in[6:0]`` and ``scan_out[6:0]`` are the seven ``pix_clk`` chains and
-bit 7 the ``hclk`` chain. Every flop is on a chain. In the placed design of run
-R06 the ``pix_clk`` chains hold 640 flops each (one 639) and the ``hclk``
-chain 163; the stitcher writes the order to ``scan_chains.txt`` beside the
-database. In ``test_mode`` the reset
-synchronizers pass the pins straight through and every clock gate is enabled
-while ``scan_en`` is high.
+bit 7 the ``hclk`` chain. Every flop is on a chain, and the integration
+notes give the length of each chain in their Scan table. In ``test_mode`` the
+reset synchronizers pass the pins straight through and every clock gate is
+enabled while ``scan_en`` is high.

@@ -415,9 +415,13 @@ clock edges, and a word is taken whole or not at all when a reset begins.
 
 Configuration (``hclk`` to ``pix_clk``)
   Setting ``CTRL.update`` commits the registers ``CTRL`` (bypass, green phase),
-  ``ZONE_WIDTH``, ``INIT_FREQ``, ``LOOP_GAIN`` and ``AVG_GAIN`` as one word. If
-  a transfer is in flight the commit waits and then sends the registers as they
-  are. ``CTRL.restart`` requests a tracker restart: the next word sent flips the
+  ``ZONE_WIDTH``, ``INIT_FREQ``, ``LOOP_GAIN`` and ``AVG_GAIN`` as one word.
+  With no transfer in flight the word is loaded in the cycle after the commit's
+  data phase, so a write in any later data phase, ``CTRL.restart`` alone
+  included, belongs to the next word. If a transfer is in flight the commit
+  waits and then sends the registers as they are. A queued word is loaded when
+  the transfer in flight ends, at a cycle that depends on the clock phases.
+  ``CTRL.restart`` requests a tracker restart: the next word sent flips the
   restart toggle, once per word. The fabric also sends a word after its own
   reset and after a pixel reset ends.
 
@@ -470,9 +474,9 @@ wrappers             ``flc_sram_1024x8``, ``flc_sram_256x32``, ``flc_clock_gate`
                      (sky130_fd_sc_hd__sdlclkp), ``flc_sync``, ``flc_reset_sync``
 ===================  ====================================================================
 
-``HARMONICS`` in ``flc_pkg`` sizes the demodulator lanes and the reconstruction
-products (1 to 3). Each harmonic has its own mixer and its own product pair, so
-throughput does not depend on it.
+``HARMONICS`` in ``flc_pkg`` (1 in the delivered block) sizes the demodulator
+lanes and the reconstruction products (1 to 3). Each harmonic has its own mixer
+and its own product pair, so throughput does not depend on it.
 
 Memories
 ~~~~~~~~
