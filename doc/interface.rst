@@ -124,7 +124,8 @@ lock gained if the pixel domain is locked.
 Software writes the settings and then sets ``CTRL.update`` (with
 ``CTRL.restart`` when the tracker should start again from ``INIT_FREQ``). When
 ``CTRL.update`` reads 0 the word is in the pixel domain, and it takes effect at
-the next ``sof``.
+the next ``sof``. The specification gives the worst-case time of each transfer
+under Configuration and status transfer.
 
 Where requests meet
 -------------------

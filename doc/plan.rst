@@ -447,6 +447,40 @@ Status (``pix_clk`` to ``hclk``)
   The fabric updates ``STATUS.lock`` and ``TRACK_FREQ`` from the same word in
   the same cycle.
 
+Transfer times
+  The worst cases below are counted from the design, as ``pix_clk`` cycles
+  plus ``hclk`` cycles and in ns at 75 and 50 MHz. Every synchronizer is
+  counted with a full cycle of wait for the edge that catches its input, so
+  the figures hold for any phase of the two clocks. A commit counts from the
+  end of its data phase, and the worst commit with a transfer in flight is one
+  written in the load cycle of the word before. ``CTRL.UPDATE`` therefore
+  reads 1 in at most 6 data phases after the commit's, or 15. The status
+  registers (``STATUS``, ``TRACK_FREQ`` and ``IRQ_STATUS``) and ``irq`` are
+  written on one ``hclk`` edge, and a read in the next data phase sees them.
+
+  ==================================================  ==============================  =======  ====  =====
+  from                                                until                           pix_clk  hclk  ns
+  ==================================================  ==============================  =======  ====  =====
+  commit with no transfer in flight                   ``CTRL.UPDATE`` reads 0         3        4     120
+  commit with a transfer in flight                    ``CTRL.UPDATE`` reads 0         9        9     300
+  start of the decision cycle ``s(H-1) + T + 3``      end of the tracker run          45       0     600
+  end of the tracker run                              status registers written        2        3     86.7
+  edge that samples the input breaking a stream rule  status registers written        3        3     100
+  ``hresetn`` rising                                  status registers written        6        3     140
+  status word behind one in flight                    any status row above, later by  5        6     186.7
+  ==================================================  ==============================  =======  ====  =====
+
+  The tracker run starts once the demodulator has finished the frame's last
+  pair. Each zone takes a level job and a phasor job of 16 cycles, which
+  overlap only when the next zone's sum is already waiting, so zones of 17 to
+  31 pairs leave the demodulator behind. The run therefore starts at most 26
+  cycles after the decision, at ``W`` = 62 with ``T = P + 16`` and ``32 W =
+  2P`` (11 at ``W`` = 32 or 64). It ends 19 cycles later, on the edge that sets
+  the word and the lock flag (CORDIC, decision and the loop's three stages).
+  After a fabric reset the status half in the pixel domain waits for the reset
+  synchronizer and the clear synchronizer behind it, two stages each, before
+  it runs and loads the word.
+
 Units
 -----
 
