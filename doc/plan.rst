@@ -50,7 +50,10 @@ What each reset does
   Clears the pixel domain: stream state, line slots, tracker, NCO and node
   store (every node to unit gain). The pixel outputs are low while it is
   asserted. After the release the raw and smoothed phasor RAMs are cleared by a
-  walk of 256 cycles. The fabric sees the pixel reset through its synchronizer,
+  walk of 256 cycles, which ends on the 258th ``pix_clk`` edge after
+  ``pix_rst_n`` rises (the 256th in ``test_mode``, which bypasses the reset
+  synchronizer). From then on a ``sof`` is accepted once the configuration is
+  held, and one before it is ignored. The fabric sees the pixel reset through its synchronizer,
   clears its half of both handshakes and its copies of the status (lock flag and
   tracked frequency read 0, with no interrupt) on the third or fourth ``hclk``
   edge after the pin falls, and sends the configuration
@@ -454,7 +457,8 @@ Transfer times
   the figures hold for any phase of the two clocks. A commit counts from the
   end of its data phase, and the worst commit with a transfer in flight is one
   written in the load cycle of the word before. ``CTRL.UPDATE`` therefore
-  reads 1 in at most 6 data phases after the commit's, or 15. The status
+  reads 0 at the latest in the sixth data phase after the commit's, or in the
+  fifteenth with a transfer in flight. The status
   registers (``STATUS``, ``TRACK_FREQ`` and ``IRQ_STATUS``) and ``irq`` are
   written on one ``hclk`` edge, and a read in the next data phase sees them.
 
