@@ -51,8 +51,13 @@ First review
        overwrites the last row before it is read.
      - serious
      - Vertical blanking of at least two line periods; an early ``sof`` is a
-       stream error.
-     - ``test=errors``: size change at exactly ``3T``, and one at ``3T - 1``
+       stream error. The ``sof`` after an error is ignored until row ``H-1``
+       of a frame that ended normally has started.
+     - ``test=errors``: size change at exactly ``3T``, and one at ``3T - 1``;
+       after a frame-end error, ``sof`` while row ``H-1`` waits (rows of 521
+       and 791 pairs) and at its start ignored, one a cycle later accepted;
+       ``test=cases`` (``abort_walk``); line store assertion that no slot is
+       written while row ``H-1`` waits
    * - DR-06
      - Bypass written mid-frame switches while the old frame's last rows leave.
      - serious

@@ -106,9 +106,10 @@ Frames
 ~~~~~~
 
 An accepted ``sof`` starts a frame. A ``sof`` is accepted when the pixel domain
-holds a configuration, no walk is running, and it breaks no rule below. At an
-accepted ``sof`` the newest received configuration becomes the frame's settings,
-so a frame never mixes settings. Pixels outside accepted frames are dropped.
+holds a configuration, no walk is running, the previous frame's rows have all
+started, and it breaks no rule below. At an accepted ``sof`` the newest received
+configuration becomes the frame's settings, so a frame never mixes settings.
+Pixels outside accepted frames are dropped.
 
 The block checks the contract and sets the stream error on:
 
@@ -137,6 +138,14 @@ therefore finds the frame ended and is a frame-end error, while the frame's last
 two rows and its tracker run still happen. A ``sof`` that breaks a frame-end rule
 is not accepted itself. The line period counter has 12 bits, so a period above
 4,095 cycles breaks the period rule. A ``sof`` is taken as a ``sol`` too.
+
+In a legal stream the next ``sof`` comes at least ``3T`` after the last ``sol``,
+when row ``H-1`` has already started. The ``sof`` after an error is accepted
+without the frame-end rules and can come earlier. If row ``H-1`` of a frame that
+ended normally has not started by then, that ``sof`` is ignored with the rest of
+its frame, without an error of its own. A new frame therefore never writes over
+a row that is still to be read, and no row starts with the next frame's length
+or settings.
 
 Row-pair timing
 ~~~~~~~~~~~~~~~
@@ -310,9 +319,8 @@ read pins stay unconnected.
   row's zone 0 address on port 1 between rows, with its set taken from a
   register, and issues each fetch in the cycle in which it decides it, so
   that the pixel latency ``D`` and the output timing do not change. The held
-  set is 0 for a new frame's first row, but the rotation is kept until the old
-  frame's row ``H-1`` has started, which after a refused ``sof`` comes later
-  than the new frame's start.
+  set is 0 from a new frame's start on, because every row of the old frame has
+  started by then.
 - The two ports never touch one word in the same cycle. The gain writes
   zone ``z`` of a set more than ``W + 60`` cycles after the corrector has read
   that zone of the set that shares its word, and a new frame's first writes

@@ -294,6 +294,7 @@ class FlcModel:
         self.frames = []
         self.line_end = None             # first idle cycle after a line still to be judged
         self.line_first = False
+        self.last_row_start = None       # start of row H-1 of the frame that ended last
 
         self.acc_base = 0
         self.acc_cycle = 0
@@ -384,7 +385,7 @@ class FlcModel:
         self._advance(start)
 
         if self.state == "idle":
-            if sof:
+            if sof and (self.last_row_start is None or start > self.last_row_start):
                 self._accept_sof(start, data)
             return
 
@@ -519,8 +520,9 @@ class FlcModel:
         frame.end = "normal"
         frame.end_cycle = cycle
         last = self.rows
+        self.last_row_start = self.last_sol + 2 * self.period + 4
         self._emit_row(last - 2, self.last_sol + self.period + 4)
-        self._emit_row(last - 1, self.last_sol + 2 * self.period + 4)
+        self._emit_row(last - 1, self.last_row_start)
         self.state = "ended"
         if self.pairs_done == last // 2 and self.pair_sums is not None:
             self._tracker(cycle)

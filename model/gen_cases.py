@@ -267,11 +267,11 @@ def case_green_switch():
 
 def case_abort_walk():
     # W = 2P/32 at the least blanking, so that the gain is still on a pair when
-    # the next one starts. Each new frame has a restart, and its walk begins
-    # while the last node of the pair before waits for its write. The status is
-    # not read, because the sticky stream error stays set.
-    case = Case("abort_walk", "sof with restart 566 cycles after the last sol of a frame that ended, "
-                "after a refused sof, and after a line cut short in zone 31")
+    # the next one starts. Each new frame has a restart. After the line cut short
+    # its walk begins while the last node of the pair before waits for its write.
+    # The status is not read, because the sticky stream error stays set.
+    case = Case("abort_walk", "sof with restart 2T + 5 cycles after the last sol of a frame that ended, "
+                "after a refused sof and one at the start of row H-1, and after a line cut short in zone 31")
     base = dict(width=32, avg=3)
     case.read_status = False
     case.commit(0, init_freq=freq_word(900), restart=1, **base)
@@ -282,12 +282,14 @@ def case_abort_walk():
 
     case.frame(512, 6, [528], picture)
 
-    # the frame ends normally, a sof is refused, and the next cycle's sof starts a frame
+    # The frame ends normally and a sof is refused as too early. The sof in the
+    # cycle that row H-1 starts is refused as well, and the next cycle's starts a frame.
     info = case.frame(512, 4, [528], picture)
     case.commit(info["sols"][1], init_freq=freq_word(920), restart=1, **base)
     last = info["sols"][-1]
     case.lines.append((last + 565, case.lines[-1][1][:1], True))
-    case.next_sof = last + 566
+    case.lines.append((last + 2 * 528 + 4, case.lines[-1][1][:1], True))
+    case.next_sof = last + 2 * 528 + 5
     case.frame(512, 6, [528], picture)
 
     # row 3 ends after 500 pairs, inside zone 31, and a sof follows one idle cycle later

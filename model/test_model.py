@@ -411,6 +411,23 @@ def sof_after_error_skips_frame_end_rules():
     assert len(model.frames) == 2 and model.frames[1].end == "normal"
 
 
+@test
+def sof_waits_for_last_row():
+    # A sof after a frame-end error is refused until row H-1 has started.
+    for offset, accepted in ((4, False), (5, True)):
+        stream = Stream(20000)
+        sols = frame_lines(stream, 600, 2, period=600, values=lambda row, cycle: np.arange(512) + 1000 * row)
+        stream.line(sols[-1] + 600 + 3, 1)
+        frame_lines(stream, sols[-1] + 2 * 600 + offset, 2, period=600)
+        model = expect_error(stream, "frame end", cycle=sols[-1] + 603)
+        assert len(model.frames) == 1 + accepted, offset
+        rows = [(row.frame, row.row, row.start) for row in model.rows_out]
+        assert rows[:2] == [(0, 0, sols[-1] + 600 + 4), (0, 1, sols[-1] + 1200 + 4)]
+        assert np.array_equal(model.rows_out[1].pairs, np.arange(512) + 1000)
+        assert len(rows) == 2 + 2 * accepted
+
+
+
 # RESTART RULES
 
 @test

@@ -11,7 +11,7 @@ module flc_correct (
   input  logic        rd_bypass,
   input  logic [23:0] rd_data,    // three cycles behind rd_valid
   input  logic        frame_start,
-  input  logic        frame_end,
+  input  logic        frame_end,  // not used
 
   output logic        nr_en,
   output logic        nr_hold,    // zone 0 read held between rows
@@ -62,39 +62,21 @@ module flc_correct (
 
   // NEXT ROW SET
   // The zone 0 read of a row is on port 1 in the cycle before rd_sol, before the
-  // row is known, so its set comes from a register. It is the rotation, or 0
-  // once a frame has started. After a refused sof the last row of the old frame
-  // can still start after the new frame's start, so that row keeps the rotation.
+  // row is known, so its set comes from a register: the rotation, or 0 once a
+  // frame has started. No row of the frame before starts after that, not even
+  // row H-1, so a frame start wins over a row start in the same cycle.
   logic [1:0] held_set;
   logic [1:0] following_set;
-  logic       end_row;     // rd_sol next cycle starts row H-2
-  logic       last_due;    // row H-1 is still to start
-  logic       new_frame;   // a frame has started since the last row start
 
   assign following_set = rd_odd ? ((row_set == 2'd2) ? 2'd0 : row_set + 2'd1) : row_set;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+    if (!rst_n)
       held_set <= 2'd0;
-      end_row <= 1'b0;
-      last_due <= 1'b0;
-      new_frame <= 1'b0;
-    end else begin
-      end_row <= frame_end;
-
-      if (rd_sol)
-        last_due <= end_row;
-
-      if (frame_start)
-        new_frame <= 1'b1;
-      else if (rd_sol)
-        new_frame <= 1'b0;
-
-      if (rd_sol)
-        held_set <= (last_due & (new_frame | frame_start)) ? 2'd0 : following_set;
-      else if (frame_start & ~last_due)
-        held_set <= 2'd0;
-    end
+    else if (frame_start)
+      held_set <= 2'd0;
+    else if (rd_sol)
+      held_set <= following_set;
 
   // NODE FETCH
   // Row nodes are read in zone order, one zone ahead of the odd lane. Zone 0

@@ -148,7 +148,9 @@ module flc_line_delay (
 
   // ROW STARTS
   // Row r is read when row r+2 starts. Rows H-2 and H-1 start at the frame-end
-  // decision and one line period later.
+  // decision and one line period later. The pixel input accepts no sof until
+  // row H-1 has started, so the slot, row count, line length and settings are
+  // still those of row H-1's frame when it starts.
   logic        row_go;
   logic        go_odd;
   logic        go_first;
@@ -156,13 +158,6 @@ module flc_line_delay (
   logic        last_pending;
   logic [11:0] last_timer;
   logic        last_go;
-
-  // Row H-1 keeps its frame's slot and settings, because after a refused sof
-  // the next frame can start before row H-1 does.
-  logic        last_odd;
-  logic        last_slot;
-  logic [6:0]  last_width;
-  logic        last_bypass;
 
   assign last_go = last_pending & (last_timer == 12'd0);
 
@@ -191,25 +186,13 @@ module flc_line_delay (
         last_timer <= last_timer - 12'd1;
     end
 
-  always_ff @(posedge clk)
-    if (frame_end) begin
-      last_odd <= st_row[0];
-      last_slot <= slot;
-      last_width <= set_width;
-      last_bypass <= set_bypass;
-    end
-
-  logic       start_row;
-  logic       start_odd;
-  logic       start_first;
-  logic       start_slot;
-  logic [6:0] start_width;
-  logic       start_bypass;
+  logic start_row;
+  logic start_odd;
+  logic start_first;
+  logic start_slot;
 
   always_comb begin
     start_row = row_go | frame_end | last_go;
-    start_width = set_width;
-    start_bypass = set_bypass;
     if (row_go) begin
       start_odd = go_odd;
       start_first = go_first;
@@ -219,11 +202,9 @@ module flc_line_delay (
       start_first = st_row == 11'd1;
       start_slot = ~slot;
     end else begin
-      start_odd = last_odd;
+      start_odd = st_row[0];
       start_first = 1'b0;
-      start_slot = last_slot;
-      start_width = last_width;
-      start_bypass = last_bypass;
+      start_slot = slot;
     end
   end
 
@@ -255,8 +236,8 @@ module flc_line_delay (
         rd_csb_b <= ~start_slot;
         rd_slot <= start_slot;
         rd_odd <= start_odd;
-        rd_width <= start_width;
-        rd_bypass <= start_bypass;
+        rd_width <= set_width;
+        rd_bypass <= set_bypass;
         rd_left <= line_pairs[9:0] - 10'd1;
       end else if (rd_valid) begin
         if (rd_left == 10'd0) begin
@@ -276,18 +257,16 @@ module flc_line_delay (
   // WRITE AFTER READ
   // A slot's write of address c must come at least one cycle after the read of
   // c in the row that it overwrites. Both run one address a cycle, so the write
-  // must trail the read while both are on, and must not start while the read of
-  // row H-1 is still waiting.
+  // must trail the read while both are on, and no slot may be written while
+  // row H-1 waits.
   always_ff @(posedge clk)
     if (rst_n) begin
       assert (wr_csb_a | rd_csb_a | (wr_addr_a < rd_addr))
         else $error("slot A address %0d written before its read", wr_addr_a);
       assert (wr_csb_b | rd_csb_b | (wr_addr_b < rd_addr))
         else $error("slot B address %0d written before its read", wr_addr_b);
-      assert (wr_csb_a | ~last_pending | last_slot)
-        else $error("slot A written while row H-1 waits to be read");
-      assert (wr_csb_b | ~last_pending | ~last_slot)
-        else $error("slot B written while row H-1 waits to be read");
+      assert ((wr_csb_a & wr_csb_b) | ~last_pending)
+        else $error("line slot written while row H-1 waits to be read");
     end
 
   // LINE MACROS

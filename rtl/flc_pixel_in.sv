@@ -76,6 +76,7 @@ module flc_pixel_in
   logic [10:0]   row;
   logic [13:0]   since_sol;    // cycles since the last sol, saturating
   logic          end_armed;
+  logic          rows_due;     // a row of the ended frame has yet to start
 
   logic frame_mark;
   logic line_mark;
@@ -104,7 +105,7 @@ module flc_pixel_in
 
   assign word_restart = cfg_new & (first_word | (cfg_word.restart_toggle != last_toggle));
   assign restart_due = restart_pending | word_restart;
-  assign sof_allowed = (cfg_held | cfg_new) & ~walk_busy;
+  assign sof_allowed = (cfg_held | cfg_new) & ~walk_busy & ~rows_due;
 
   // CONTRACT CHECKS
   logic               [12:0] period_next;
@@ -113,6 +114,7 @@ module flc_pixel_in
   logic               [10:0] pairs_seen;
   logic                      first_line_end;
   logic                      line_full;
+  logic                      rows_started;
 
   assign period_next = {1'b0, line_period} + 13'd1;
   assign period_triple = {1'b0, line_period, 1'b0} + {2'b00, line_period};
@@ -120,6 +122,7 @@ module flc_pixel_in
   assign pairs_seen = {1'b0, col} + 11'd1;
   assign first_line_end = in_frame & in_line & first_line & ~in_valid;
   assign line_full = pairs_seen + 11'd1 == line_pairs;
+  assign rows_started = since_sol == {period_next + 13'd1, 1'b0};
 
   logic error_line_start;
   logic error_line_length;
@@ -175,6 +178,7 @@ module flc_pixel_in
       row <= 11'd0;
       since_sol <= 14'd0;
       end_armed <= 1'b0;
+      rows_due <= 1'b0;
       line_pairs <= 11'd0;
       line_period <= 12'd0;
     end else begin
@@ -189,7 +193,14 @@ module flc_pixel_in
 
       end_armed <= in_frame & ~in_valid & (row != 11'd0) & ({1'b0, since_sol} == {2'b00, period_next});
 
-      if (line_mark)
+      // No sof is accepted until row H-1 of an ended frame has started, 2T + 4
+      // after the frame's last sol, and since_sol counts from that sol till then.
+      if (frame_end)
+        rows_due <= 1'b1;
+      else if (rows_started)
+        rows_due <= 1'b0;
+
+      if (line_mark & ~rows_due)
         since_sol <= 14'd1;
       else if (~&since_sol)
         since_sol <= since_sol + 14'd1;

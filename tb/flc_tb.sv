@@ -737,6 +737,15 @@ module flc_tb;
     pix_in_data = 24'h0;
   endtask
 
+  // one line whose sol is presented at the given cycle, at least a cycle ahead
+  task automatic send_line_at(frame_t f, int row, bit sof, int pairs, longint cycle);
+    longint sol_cycle;
+    idle(1);
+    idle_until(cycle);
+    send_line(f, row, sof, pairs, sol_cycle);
+    if (sol_cycle != cycle) fail($sformatf("line sent at cycle %0d, planned for %0d", sol_cycle, cycle));
+  endtask
+
   // whole frame, then idle until 3T + extra_gap after the last sol
   task automatic drive_frame(frame_t f, int periods[$]);
     longint sol_at[$];
@@ -1980,6 +1989,87 @@ module flc_tb;
     send_frame(frame(FLAT, 512, 4, 600, 1'b0));
     expect_stream_error(1'b0, "frame after the stray sol");
     drain("stream errors");
+
+    s.bypass = 1'b1;
+    configure(s, 1'b0);
+    rows_of_ended_frame();
+    expect_latency(9, "stream errors");
+  endtask
+
+  task automatic expect_latency(int want, string what);
+    if (latency != want) fail($sformatf("%s: D is %0d cycles, expected %0d", what, latency, want));
+  endtask
+
+  // ROWS OF AN ENDED FRAME
+  // After a frame that ended normally, a sof that follows a frame-end error is
+  // refused until row H-1 has started at s(H-1) + 2T + 4. Bypass, W 32, cycles
+  // counted from the frame's sof.
+  task automatic rows_of_ended_frame();
+    frame_t ended;
+    frame_t refused;
+    frame_t stray;
+    longint base;
+    int     id;
+
+    // a 598-pair frame 3 cycles after an early sof, while row 1 of 521 pairs waits
+    ended = frame(NOISE, 521, 2, 634, 1'b0);
+    refused = frame(NOISE, 598, 2, 743, 1'b0);
+    refused.expect_out = 1'b0;
+    id = ++frame_count;
+    base = pix_cycle + 100;
+    send_line_at(ended, 0, 1'b1, 521, base);
+    send_line_at(ended, 1, 1'b0, 521, base + 634);
+    push_row(ended, id, 0, base + 1268, 1'b0, pix_resets);
+    push_row(ended, id, 1, base + 1902, 1'b0, pix_resets);
+    send_line_at(refused, 0, 1'b1, 1, base + 1271);
+    send_line_at(refused, 0, 1'b1, 598, base + 1274);
+    send_line_at(refused, 1, 1'b0, 598, base + 2017);
+    idle(3 * 743 + 100);
+    expect_stream_error(1'b1, "sof 3 cycles after an early sof");
+    send_frame(frame(NOISE, 512, 4, 600, 1'b0));
+    expect_stream_error(1'b0, "frame after the refused sof");
+
+    // a frame 2,531 cycles after a late sol, whose row 1 would overwrite the waiting row 1
+    ended = frame(NOISE, 791, 2, 4093, 1'b0);
+    stray = frame(NOISE, 791, 1, 4093, 1'b0);
+    stray.expect_out = 1'b0;
+    refused = frame(NOISE, 791, 2, 1075, 1'b0);
+    refused.expect_out = 1'b0;
+    id = ++frame_count;
+    base = pix_cycle + 100;
+    send_line_at(ended, 0, 1'b1, 791, base);
+    send_line_at(ended, 1, 1'b0, 791, base + 4093);
+    push_row(ended, id, 0, base + 8186, 1'b0, pix_resets);
+    push_row(ended, id, 1, base + 12279, 1'b0, pix_resets);
+    send_line_at(stray, 0, 1'b0, 791, base + 8189);
+    send_line_at(refused, 0, 1'b1, 791, base + 10720);
+    send_line_at(refused, 1, 1'b0, 791, base + 11795);
+    idle(3 * 1075 + 100);
+    expect_stream_error(1'b1, "sof after a sol at T + 3");
+    send_frame(frame(NOISE, 512, 4, 600, 1'b0));
+    expect_stream_error(1'b0, "frame after the late sol");
+
+    // a sof in the cycle that row H-1 starts is refused, one a cycle later accepted
+    for (int offset = 4; offset <= 5; offset++) begin
+      ended = frame(NOISE, 512, 2, 600, 1'b0);
+      stray = frame(NOISE, 512, 1, 600, 1'b0);
+      stray.expect_out = 1'b0;
+      refused = frame(NOISE, 512, 2, 600, 1'b0);
+      refused.expect_out = offset == 5;
+      id = ++frame_count;
+      base = pix_cycle + 100;
+      send_line_at(ended, 0, 1'b1, 512, base);
+      send_line_at(ended, 1, 1'b0, 512, base + 600);
+      push_row(ended, id, 0, base + 1200, 1'b0, pix_resets);
+      push_row(ended, id, 1, base + 1800, 1'b0, pix_resets);
+      send_line_at(stray, 0, 1'b0, 1, base + 1203);
+      idle_until(base + 1800 + offset);
+      send_frame(refused);
+      expect_stream_error(1'b1, $sformatf("sof at s(H-1) + 2T + %0d after a sol at T + 3", offset));
+    end
+    send_frame(frame(NOISE, 512, 4, 600, 1'b0));
+    drain("rows of an ended frame");
+    expect_stream_error(1'b0, "frame after the sof at s(H-1) + 2T + 5");
   endtask
 
   // RESTART RULES
