@@ -427,6 +427,20 @@ def sof_waits_for_last_row():
         assert len(rows) == 2 + 2 * accepted
 
 
+@test
+def frame_over_2048_lines():
+    stream = Stream(600 + 2052 * 528)
+    sols = frame_lines(stream, 600, 2050)
+    model = stream.run([(0, Settings(width=32, bypass=1, restart=1))])
+    assert not model.errors and model.frames[0].end == "normal"
+    starts = [row.start for row in model.rows_out]
+    assert [row.row for row in model.rows_out] == list(range(2050))
+    assert starts[:2048] == [cycle + 4 for cycle in sols[2:]]
+    assert starts[2048:] == [sols[-1] + 528 + 4, sols[-1] + 2 * 528 + 4]
+    flags = model.output_pairs() >> 25
+    assert flags[0] == 1 and not flags[1:].any()
+    assert len(model.runs) == 1
+
 
 # RESTART RULES
 

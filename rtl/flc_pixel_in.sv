@@ -176,6 +176,7 @@ module flc_pixel_in
       first_line <= 1'b0;
       col <= 10'd0;
       row <= 11'd0;
+      frame_pairs <= 10'd0;
       since_sol <= 14'd0;
       end_armed <= 1'b0;
       rows_due <= 1'b0;
@@ -227,16 +228,21 @@ module flc_pixel_in
       else if (next_pair)
         col <= col + 10'd1;
 
+      // The count stops at 2,046 and 2,047 and keeps the parity, because the row
+      // logic reads rows 0 to 2 as the start of a frame.
       if (start_frame)
         row <= 11'd0;
       else if (next_line)
-        row <= row + 11'd1;
+        row <= (&row) ? 11'd2046 : row + 11'd1;
+
+      if (start_frame)
+        frame_pairs <= 10'd0;
+      else if (next_line & ~row[0])
+        frame_pairs <= frame_pairs + 10'd1;
 
       if (next_line)
         line_period <= since_sol[11:0];
     end
-
-  assign frame_pairs = row[10:1] + {9'd0, row[0]};
 
   // CONFIGURATION STATE
   always_ff @(posedge clk or negedge rst_n)

@@ -1434,6 +1434,7 @@ module flc_tb;
   task automatic test_bypass();
     settings_t s;
     frame_t    f;
+    int        tall_rows[2] = '{2050, 2100};
 
     start_self(1200.0);
     s = reset_settings();
@@ -1478,6 +1479,16 @@ module flc_tb;
     send_frame(f);
     drain("bypass");
     expect_stream_error(1'b0, "bypass run");
+
+    // Frames of more than 2,048 lines, past the 11-bit row count. Each takes
+    // about 15 ms.
+    set_deadline(35000.0);
+    foreach (tall_rows[i]) begin
+      send_frame(frame(NOISE, 512, tall_rows[i], 528, 1'b0));
+      drain($sformatf("frame of %0d lines", tall_rows[i]));
+      expect_stream_error(1'b0, $sformatf("frame of %0d lines", tall_rows[i]));
+    end
+    expect_latency(9, "bypass run");
   endtask
 
   // RESETS IN TRAFFIC
