@@ -15,9 +15,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 
 # MODE PINS
-# Shifting: every scan flop takes its chain input
+# Shifting: every scan flop takes its chain input, and scan_en alone enables
+# every clock gate
 set_case_analysis 1 [get_ports scan_en]
-# Test mode bypasses the reset synchronizers and enables every clock gate while shifting
+# Test mode bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
 # The tester holds both resets released while it shifts. Timed as inputs,
 # hresetn reached the pixel flops through the bypass against the hclk budget
