@@ -34,6 +34,14 @@ proc split_loads_pin_xy {object} {
   return [list $x $y]
 }
 
+# The route stage's diodes stand FIRM, which forbids a move (ODB-0359 on
+# R42's first pass, for a stray clock-net diode), so a moved cell is made
+# PLACED first
+proc split_loads_move {inst x y} {
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+}
+
 proc split_far_loads {nets master_name prefix near_um radius_um} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -188,12 +196,10 @@ proc place_far_dummy_loads {far_um} {
       if {![string match "*__diode*" [[$cell getMaster] getName]]} continue
       lassign [split_loads_pin_xy $iterm] ax ay
       if {abs($ax - $x) + abs($ay - $y) > $guard} continue
-      $cell setLocation $lx $ly
-      $cell setPlacementStatus PLACED
+      split_loads_move $cell $lx $ly
       lappend moved $cell
     }
-    $inst setLocation $lx $ly
-    $inst setPlacementStatus PLACED
+    split_loads_move $inst $lx $ly
     lappend moved $inst
   }
   # stray diodes on clock nets
@@ -227,8 +233,7 @@ proc place_far_dummy_loads {far_um} {
       if {[lsearch -exact $moved $cell] >= 0} continue
       puts [format "clock net %s: diode %s %.1f um from its driver and 30 um from any other load, moved beside the driver" \
         [$net getName] [$cell getName] [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]]
-      $cell setLocation $lx $ly
-      $cell setPlacementStatus PLACED
+      split_loads_move $cell $lx $ly
       lappend moved $cell
     }
   }
@@ -285,9 +290,7 @@ proc buffer_macro_outputs {nets master_name prefix} {
     }
     if {[llength $loads] == 1 && [regexp {__(clkbuf|buf)_\d+$} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       foreach inst [concat [list [[lindex $loads 0] getInst]] $diodes] {
-        # the route stage's diodes stand FIRM, which forbids a move
-        $inst setPlacementStatus PLACED
-        $inst setLocation $x $y
+        split_loads_move $inst $x $y
         lappend ::macro_outputs_moved [$inst getName]
         foreach iterm [$inst getITerms] {
           set other [$iterm getNet]
