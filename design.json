@@ -60,7 +60,7 @@
       "+test=workload",
       "+test=cases +cases=flicker_1024,zones_1920,black_zones",
       "+test=cases +cases=track",
-      "+test=cases +cases=restart,dark,phase_step,green_switch,abort_walk",
+      "+test=cases +cases=restart,dark,phase_step,green_switch,abort_walk,held_set",
       "+test=regs",
       "+test=bypass",
       "+test=resets",

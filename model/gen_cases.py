@@ -322,8 +322,34 @@ def case_black_zones():
     return case
 
 
+def case_held_set():
+    # Row 4 of frame 1 is a single pair, and a sof follows in the next cycle,
+    # which ends the frame with an error. The sof in the cycle after starts
+    # frame 2 in the same cycle as row 2 of frame 1, the last row of that frame
+    # to start. Frame 2's row 0 must then take its zone 0 node from set 0.
+    case = Case("held_set", "frame start in the same cycle as the last row start of a frame ended "
+                "by an error, 12% flicker at 900 Hz, A 3")
+    case.read_status = False
+    case.commit(0, width=32, avg=3, init_freq=freq_word(900), restart=1)
+    scene = make_scene(23, 8, 1024, level=1500, gradient=0.05)
+
+    def picture(cycles):
+        return expose(scene[:len(cycles)], flicker(cycles, 0.12, 900, 0.6, 0.03, 1.4))
+
+    case.frame(512, 8, [528], picture)
+    info = case.frame(512, 8, [528], picture)
+    cut = info["sols"][4]
+    kept = [line for line in case.lines if line[0] < cut]
+    pair = case.lines[len(kept)][1][:1]
+    case.lines = kept + [(cut, pair, False), (cut + 1, pair, True)]
+    case.next_sof = cut + 2
+    case.frame(512, 8, [528], picture)
+    return case
+
+
 BUILDERS = [case_flicker_1024, case_zones_1920, case_track, case_restart, case_dark,
-            case_phase_step, case_workload, case_green_switch, case_abort_walk, case_black_zones]
+            case_phase_step, case_workload, case_green_switch, case_abort_walk, case_black_zones,
+            case_held_set]
 
 
 # CHECKS PER CASE
@@ -337,6 +363,11 @@ def check_case(case, model):
         if ends != ["normal", "normal", "normal", "error", "normal"] or rules != ["frame end", "line length"] \
                 or walks != [True, False, True, False, True]:
             problems.append(f"ends {ends}, errors {rules}, walks {walks}")
+    elif case.name == "held_set":
+        ends = [frame.end for frame in model.frames]
+        rules = [rule for _, rule in model.errors]
+        if ends != ["normal", "error", "normal"] or rules != ["line start"]:
+            problems.append(f"ends {ends}, errors {rules}")
     elif any(frame.end != "normal" for frame in model.frames):
         problems.append("a frame did not end normally")
     elif model.errors:
