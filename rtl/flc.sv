@@ -426,7 +426,6 @@ module flc
     .rd_bypass     (rd_bypass),
     .rd_data       (rd_data),
     .frame_start   (frame_start),
-    .frame_end     (frame_end),
     .nr_en         (nr_en),
     .nr_hold       (nr_hold),
     .nr_set        (nr_set),

@@ -11,7 +11,6 @@ module flc_correct (
   input  logic        rd_bypass,
   input  logic [23:0] rd_data,    // three cycles behind rd_valid
   input  logic        frame_start,
-  input  logic        frame_end,  // not used
 
   output logic        nr_en,
   output logic        nr_hold,    // zone 0 read held between rows
