@@ -124,6 +124,17 @@ register to register (run R19, merged at 4e14dd0, reviewed in the design
 review's third round). That took the design from 40,487 to 36,716 cells and
 from 277,285 to 228,310 um2, so the frozen outline now starts at 39.8%.
 
+Three more changes came after freeze, each with a failing test as its
+reason: a sof is no longer accepted while row H-1 of an ended frame has yet
+to start (after a refused sof that row came out with the next frame's line
+length, or was overwritten by its row 1), the row count stops at 2,046 and
+2,047 so that frames of more than 2,048 lines keep every row, and the
+handshake halves are cleared on the other domain's reset from a copy
+asserted on their own clock, so that the configuration capture can no
+longer load a mix of two words (the reset-crossing check of `make
+check-crossings`). Synthesis gives 36,652 cells with all three (R43,
+d146d80), against 36,716 before.
+
 ## Using it
 
 Tools come with the machine: `signoff` (the project's sign-off command, required),
