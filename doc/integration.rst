@@ -129,6 +129,12 @@ held data and two-stage synchronizers, and each reset enters the other domain
 through its own synchronizer. The constraints bound those paths with
 ``set_max_delay -ignore_clock_latency`` (10 ns for the handshakes, 15 ns into
 the reset synchronizers, including the port delay) and no hold check.
+Each domain clears its handshake halves on the other domain's reset
+synchronously, from two more stages on its own clock (``u_hrst_clear_pix``
+and ``u_prst_clear_h``), so a reset-domain crossing check of the parent finds
+one flop of a domain set asynchronously by the other domain's reset ahead of
+a load enable, the status handshake's resend flag, whose reason the
+specification gives under Configuration and status transfer.
 
 In ``shift`` both clocks come from the tester at 25 MHz and are timed as two
 clocks of the same period and phase. Setup uncertainty is 3% of each period

@@ -458,6 +458,15 @@ Status (``pix_clk`` to ``hclk``)
   The fabric updates ``STATUS.lock`` and ``TRACK_FREQ`` from the same word in
   the same cycle.
 
+  The flag that asks for the word after a fabric reset is the one flop that
+  the fabric reset sets asynchronously in the pixel domain, since only that
+  reset clears it to 1 and the pixel reset must leave it alone. Its set can
+  load the held word while some bits change. That word is never sent: the
+  fabric half is held in reset for the 60 ns of the reset's minimum length,
+  the synchronous clear drops the request within four ``pix_clk`` edges, and
+  the flag stays set until a load after the clear has ended, which loads the
+  word whole.
+
 Transfer times
   The worst cases below are counted from the design, as ``pix_clk`` cycles
   plus ``hclk`` cycles and in ns at 75 and 50 MHz. Every synchronizer is
