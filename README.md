@@ -12,9 +12,10 @@ sky130hd with eight OpenRAM macros and about 36,700 cells.
 
 <img src="doc/flc_layout.png" alt="layout" width="480">
 
-The picture is rev A's final database of run R39 (`scripts/layout_picture.py
---wires` on its `final.def`, commit 950073e): macros in grey, signal wires on
-met1 to met4 in light colours (met3 orange, met4 lilac).
+The picture is the routed database of run R43's route stage, the mended RTL
+of issue 25 (`scripts/layout_picture.py --wires` on its `route.def`, commit
+995c23e): macros in grey, signal wires on met1 to met4 in light colours
+(met3 orange, met4 lilac).
 
 **Status: not signed off; release 1.0 not declared.** The newest rev A run is
 R39 (record R38-R41 in `runs/`): R35's routed database (route stage at
