@@ -7,15 +7,41 @@ set ::flow_scan_en_free 1
 estimate_parasitics -placement
 source flow/flc_func.sdc
 
+# Each flop's clock gate, or its port where none, for the check at the end
+proc flop_gates {block} {
+  set gates [dict create]
+  foreach inst [$block getInsts] {
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || [$clk getNet] eq "NULL" || ![regexp {__s?e?df} [[$inst getMaster] getName]]} { continue }
+    set net [$clk getNet]
+    set root ""
+    for {set depth 0} {$depth < 40 && $root eq ""} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        set root [$net getName]
+      } elseif {[regexp {__sdlclkp_} [[[$driver getInst] getMaster] getName]]} {
+        set root [[$driver getInst] getName]
+      } else {
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { set root [[$driver getInst] getName] } else { set net [$input getNet] }
+      }
+    }
+    dict set gates [$inst getName] $root
+  }
+  return $gates
+}
+set gates_before [flop_gates $block]
+
 puts "CTS placed: setup WNS [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
 
 # The clock net at the far end of a chain of buffers, or nothing where the
-# chain passes a clock gate.
-proc leaf_root {net} {
+# chain passes a clock gate. With gates set, the clock gate is the root.
+proc leaf_root {net {gates 0}} {
   for {set depth 0} {$depth < 40} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return [$net getName] }
     set master [[$driver getInst] getMaster]
+    if {$gates && [regexp {__sdlclkp_} [$master getName]]} { return [[$driver getInst] getName] }
     if {![regexp {__(clk)?buf_} [$master getName]]} { return "" }
     set net [[[$driver getInst] findITerm A] getNet]
     if {$net eq "NULL"} { return "" }
@@ -311,12 +337,16 @@ foreach net [$block getNets] {
     }
   }
   if {[llength $flops] == 0} { continue }
+  # Every leaf below one clock gate has that gate as its root: R42's and
+  # R43's trees moved 38 and 15 first_sum flops onto other zones' gates,
+  # which sign-off's equivalence check of R43 found, while every gated leaf
+  # read the same empty root.
   if {$inner} {
     foreach iterm $flops {
-      lappend strays [list $iterm [leaf_root $net]]
+      lappend strays [list $iterm [leaf_root $net 1]]
     }
   } else {
-    lappend leaves [list $net [leaf_root $net] $points]
+    lappend leaves [list $net [leaf_root $net 1] $points]
   }
 }
 
@@ -876,5 +906,19 @@ foreach corner {ss ff} {
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 report_design_area
+
+# GATED FLOPS
+# The tree may move a flop between leaves of one clock gate, never to another
+# gate: that changes the design's function.
+set regated [list]
+dict for {name gate} [flop_gates $block] {
+  if {[dict exists $gates_before $name] && [dict get $gates_before $name] ne $gate} {
+    lappend regated "$name ([dict get $gates_before $name] to $gate)"
+  }
+}
+if {[llength $regated]} {
+  error "cts: [llength $regated] flops on another clock gate or port than before the tree: [join [lrange $regated 0 4] {, }]"
+}
+puts "CTS every flop keeps its clock gate or port"
 
 write_db $build/cts.odb
