@@ -206,21 +206,21 @@ Every flop is a scan flop on one of eight chains, stitched by placement. Chain
 =====  ================  =================  ===========  ==========
 chain  input             output             clock        flops
 =====  ================  =================  ===========  ==========
-0      ``scan_in[0]``    ``scan_out[0]``    ``pix_clk``  446
-1      ``scan_in[1]``    ``scan_out[1]``    ``pix_clk``  446
-2      ``scan_in[2]``    ``scan_out[2]``    ``pix_clk``  446
+0      ``scan_in[0]``    ``scan_out[0]``    ``pix_clk``  445
+1      ``scan_in[1]``    ``scan_out[1]``    ``pix_clk``  445
+2      ``scan_in[2]``    ``scan_out[2]``    ``pix_clk``  445
 3      ``scan_in[3]``    ``scan_out[3]``    ``pix_clk``  445
 4      ``scan_in[4]``    ``scan_out[4]``    ``pix_clk``  445
 5      ``scan_in[5]``    ``scan_out[5]``    ``pix_clk``  445
 6      ``scan_in[6]``    ``scan_out[6]``    ``pix_clk``  445
-7      ``scan_in[7]``    ``scan_out[7]``    ``hclk``     163
+7      ``scan_in[7]``    ``scan_out[7]``    ``hclk``     165
 =====  ================  =================  ===========  ==========
 
-The design holds 3,281 flops (3,118 on ``pix_clk`` and 163 on ``hclk``),
+The design holds 3,280 flops (3,115 on ``pix_clk`` and 165 on ``hclk``),
 and the stitcher writes the order to ``scan_chains.txt`` beside the
 database. The lengths are those that ``scripts/scan_shift_check.py`` read
-at ``scan_out`` on the final netlists of R31 to R33, R37 and R39; rev B adds no flop, so
-its chains are the same.
+at ``scan_out`` on the final netlist of R43's second ECO pass, the RTL of
+issue 25; rev B adds no flop, so its chains are the same.
 
 Shift runs as follows:
 

@@ -17,59 +17,36 @@ of issue 25 (`scripts/layout_picture.py --wires` on its `route.def`, commit
 995c23e): macros in grey, signal wires on met1 to met4 in light colours
 (met3 orange, met4 lilac).
 
-**Status: not signed off; release 1.0 not declared.** The newest rev A run is
-R39 (record R38-R41 in `runs/`): R35's routed database (route stage at
-9636516) and R37's first ECO pass (f71acd5), then a second pass at 75e1f0e
-and a third at 950073e, with the reset synchronizer pins taken off the
-port's delay cell, long nets given repeaters half way instead of bigger
-drivers, and stray clock-net diodes moved to their drivers; then finishing,
-the own checks and the whole sign-off at 950073e. Every setup, hold,
-recovery and removal item passes (setup +0.241 ns at ss, hold +0.072 ns at
-ff), every clock item passes (clock pins at tt 130.11 ps at most, hclk port
-skew 0.592 ns against 0.6), no pin is over the slew limit, and LVS passes
-with 167 of 167 items. What stays open, each under its row in
-`signoff/pending`: one SRAM output at 27.81 fF against 27.56 fF, 7 antenna
-nets at SRAM inputs, and 6 router spacing markers and 5 DRC (`m4.2`) at the
-phasor RAMs' west pins. That run read SIGNOFF FAIL only because the rows of
-the two groups that now pass were still listed; with them removed, the whole
-sign-off of the same database (a copy, two threads, 48 minutes) reads
-**SIGNOFF OPEN with 25 groups passed**, open: routing, antenna, drc and
-electrical, the best rev A verdict so far (R34: OPEN with 24). The own clock check passes:
-pix_clk skew 0.498 ns and insertion 3.367 ns, hclk 0.688 and 2.722 ns, no
-clock-net pin over 0.5 ns.
-
-The phasor RAMs' spacing markers come from their side pins' centres
-standing 0.15 um off the met3 tracks, so that the router's wire on a track
-overhangs the pin. The floorplan now moves both RAMs onto the tracks
-(967e3df); the pin access probe then left no marker, against 7 as placed.
-That floorplan is routed in run R41, a clean run from 967e3df: its route
-stage ended with 474 router markers, every one NS Metal at those pins (the
-kind that the ECO's pin edge patches mend), and none of the spacing
-markers that R35's route stage had (14 on met4, 4 on met3), with setup
-+0.154 ns at ss and hold +0.065 ns at ff. Its ECO, finishing and sign-off
-at 950091e, and rev B on it, were running at this landing (a first start at
-7ecd04c stopped in the ECO on a fault of the new repeaters, mended in
-950091e). HEAD's `make signoff` therefore does not reproduce R39, whose
-placement is R35's.
-
-Rev B's best run is still its second pass on R34's final database (record
-R36-R37, 8692ddc, signed off by hand at 1aabecc): SIGNOFF FAIL with 23
-groups passed; hold at 60 ps and LVS pass, setup misses by 0.0045 ns on one
-endpoint, and 65 slew pins over 1.0 ns, 45 capacitance pins, 8 antenna
-nets, 7 spacing markers and 8 DRC are open. Rev B now runs three passes with
-rev A's near-limit split (806ce37); its run on R39's final database had not
-ended at this landing. Neither revision is signed off. Rev A's hand-off
-views were last built from R37's database (`make handoff REVISIONS=reva`);
-rev B's last views are R33's. Release 1.0 is not declared: a clean `make
-signoff` takes longer than one working session and has not run since R31.
+**Status: not signed off; release 1.0 not declared.** The RTL now carries
+the three mends of issue 25 (see RTL freeze below), each with a test that
+failed before it, and the own reset-crossing check in CI. The mended design
+was laid out afresh in run R43 (record R42-R43 in `runs/`, RTL of d146d80,
+ECO of 995c23e): the route stage ended with 475 router markers, all of the
+kind that the ECO's pin edge patches mend, and none at the phasor RAMs'
+side pins now that those pins sit on the met3 tracks. Its second ECO pass
+was finished and signed off in full: **SIGNOFF FAIL with 16 groups
+passed**. Five failures share one cause: the tree stage had moved 15 zone
+statistics flops onto other zones' clock gates, so equivalence, RTL
+comparison, gate-level simulation, power and IR drop fail. The tree stage is
+mended (d82a1de, which also stops the stage when any flop changes its gate)
+and was checked on R43's placed database, but is not yet laid out. The
+other misses, each under its row in `signoff/pending`: setup -0.743 ns at
+ss on AHB input paths whose nets the ECO routed again through the gap
+beside the `hclk` port at two to three times their length, `hclk` port skew
+1.04 ns against 0.6 and 9 clock pins at 152.97 ps at tt, 24 slew pins and 1
+capacitance pin, one met1 short (routing and LVS), and 3 antenna nets at
+SRAM inputs. DRC has no marker. R43's third pass was running at this
+landing. Rev B has not run on the mended RTL; its figures below are from R35
+on the RTL before issue 25. Neither revision is signed off, and the hand-off
+views were last built from R37's database.
 
 Met on the current design: the bench, coverage and mutants, the early
-sign-off and the floorplan, crossing, four-state and scan checks of CI,
-setup, hold, recovery and removal, clock-pin transition and port skew, data
-transition, LVS, IR drop, power and the own clock check after routing
-(R39), gate-level simulation of both netlists and equivalence (R39), the
-band bars after placement and after the tree, and zero global-route
-overflow.
+sign-off and the floorplan, band and reset crossing, four-state and scan
+checks of CI (CI passed at 0d64e21 and 8b33e90), and in R43's sign-off the
+crossings, corners, constraints, exceptions, structure, placement, macros,
+grid and DRC groups, the band bars after placement and after the tree, and
+zero global-route overflow. R39, on the RTL before issue 25, had read
+SIGNOFF OPEN with 25 groups passed.
 
 ## Targets and results
 
@@ -80,38 +57,36 @@ run (records in `runs/`) and the commit that made them.
 
 | target | limit (rev A / rev B) | rev A measured | rev B measured |
 |---|---|---|---|
-| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s (sign-off bench, R39, 950073e) | same RTL |
-| latency | 2 lines + 16 cycles | 2 lines + 9 cycles (bench, CI at 8c92ba7) | same RTL |
-| bench against the model | bit for bit | 16 of 16 items pass (R39, 950073e) | same RTL |
-| coverage (lines, branches) | 90% | 99.9%, 99.0% (R33, 18f18e5); the coverage group passes in R39 | same RTL |
-| mutants caught | 26 of 30, 14 of 20 control | 100% of both sets (R33, 18f18e5); the mutants group passes in R39 | same RTL |
-| cells (HARMONICS = 1) | nearest 37,000 | 36,708 cells synthesized; 282,081 um2 of cells in the final database (R39, 950073e) | 200 cells added, 304 resized, 195 moved (0.48%), no flop added (own check, R35 rev B second pass, 8692ddc, on R34) |
+| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s (sign-off bench, R43 second pass, 995c23e) | same RTL |
+| latency | 2 lines + 16 cycles | 2 lines + 9 cycles (bench, exactly 9 checked in `test=bypass` and `test=errors` since issue 25) | same RTL |
+| bench against the model | bit for bit | 16 of 16 items pass (sign-off, R43 second pass, 995c23e); every run of its final netlist fails, the tree stage's fault (`flc:gatesim`) | same RTL |
+| coverage (lines, branches) | 90% | 99.9%, 99.0% (1129 of 1130 lines, 569 of 575 branches, on the mended RTL); the coverage group passes in R43 | same RTL |
+| mutants caught | 26 of 30, 14 of 20 control | 30 of 30 and 19 of 20 control (on the mended RTL); the mutants group passes in R43 | same RTL |
+| cells (HARMONICS = 1) | nearest 37,000 | 36,644 standard cells and 8 macros synthesized; 283,846 um2 of cells in the final database (R43 second pass, 995c23e) | 200 cells added, 304 resized, 195 moved (0.48%), no flop added (own check, R35 rev B second pass, 8692ddc, on R34) |
 | die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.075 um; 39.76% with the node-store netlist (R28, e87ce72) | frozen |
-| band density, north / middle / south | middle at most 65% placed, 68% after the tree | 34.8 / 62.3 / 28.0% placed; middle 66.2% after the tree and repair (R35's placement and route stage, 9636516; check passes in R39); R41's placement 35.3 / 62.2 / 27.7% (967e3df) | frozen |
-| global route overflow | 0 | 0 after the tree and after repair (R35, 9636516); the ECO's guides from a copy without signal wires put no net inside a macro (R39, 950073e); 0 after R41's tree (967e3df) | guides from a copy without signal wires: 6 of 141 changed nets over twice their half-perimeter plus 200 um, none inside a macro (R35 rev B second pass, 8692ddc) |
-| setup after routing, func, ss | WNS and TNS 0 | +0.241 ns, and every recovery and removal item met (recovery +0.472 ns) (sign-off, R39, 950073e); R37: -0.292 ns on the recovery of `hresetn` into `u_hrst_pix` | -0.0045 ns on 1 of 6,864 endpoints (sign-off, R35 rev B second pass, 8692ddc); the first pass +0.058 ns |
-| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.072 ns (R39, 950073e) | +0.060 ns at 60 ps uncertainty (R35 rev B second pass, 8692ddc) |
-| detailed route | no violations | 6 met4 spacing markers at the phasor RAMs' west pins by sign-off, 44 router markers on the final database (R39 on R35's route stage, 950073e); the floorplan that puts those pins on the tracks (967e3df) is not yet routed in full | 7 met4 spacing markers, no short (R35 rev B second pass, 8692ddc) |
-| max transition and load, data | 1.5 / 1.0 ns | 0 pins over 1.5 ns at any corner; 1 over capacitance, `u_smooth_ram` `dout1[1]` at 27.81 fF against 27.56 fF (R39, 950073e); R37: 29 slew pins up to 3.834 ns | 65 pins over 1.0 ns at ss (worst 1.52 ns), 45 over capacitance, rev A's phasor RAM read data pins of R34 (R35 rev B second pass, 8692ddc) |
-| max transition, clock nets | 0.5 ns | 0 of 4,267 clock-net pins over at ss, worst 0.434 ns (own check, R39, 950073e); R35 30 of 4,257 (1.052 ns); sign-off's electrical group held these pins to the 1.5 ns data limit (a `tool:` row, tried again at 1.6d) | frozen tree, R34's 46 pins (own check at 17a88fb) |
-| clock pins at tt | 150 ps | 0 of 3,281 over, worst 130.11 ps at `cfg_regs[13]_reg` (R39, 950073e); R37 6 over (155.67 ps) | 0 of 3,281 over, worst 144.17 ps (R35 rev B second pass, 8692ddc) |
-| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.498 / 3.367 ns, hclk 0.688 / 2.722 ns at ss (own check, R39, 950073e) | R34's frozen tree: pix_clk 0.782 / 3.630 ns at ss (own check, R35 rev B second pass, 8692ddc) |
-| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.188 ns, hclk 0.592 ns at ss (R39, 950073e) | pix_clk 0.307 ns, hclk 0.347 ns at ss (R35 rev B second pass, 8692ddc) |
-| hold buffers | under 6% / 8% | 0.17% of cell area, 47 buffers (own check, R39, 950073e) | 0.25% of cell area, 69 buffers (own check, R35 rev B second pass, 8692ddc) |
-| static IR drop | 2% per rail | 0.104% vccd1, 0.116% vssd1 (R39, 950073e) | 0.105% vccd1, 0.116% vssd1 (R35 rev B second pass, 8692ddc) |
-| DRC, LVS, antennas | clean | 5 DRC (`m4.2` at the phasor RAMs' west pins), LVS 167 of 167 items, 7 antenna nets, all at SRAM inputs (three address, three data, one clock) (R39, 950073e) | 8 DRC (7 m4.2, 1 npc.2), LVS 172 of 172 items, 8 antenna nets at SRAM inputs (R35 rev B second pass, 8692ddc) |
-| scan chains | 8, flush through every chain | 8 chains of 446, 446, 446, 445, 445, 445, 445 and 163 flops pass on the final netlist (R39, 950073e) | no flop added (own check, R35 rev B second pass, 8692ddc) |
-| power at tt, workload | estimate | 73.42 mW (R39, 950073e); 51.33 mW of R33's 72.40 mW in the SRAMs | 72.39 mW (R35 rev B second pass, 8692ddc) |
+| band density, north / middle / south | middle at most 65% placed, 68% after the tree | 34.8 / 62.0 / 28.4% placed (R43, d146d80); the band check after the tree and repair passes in R43 | frozen |
+| global route overflow | 0 | 0 after the tree and after repair (R43, d146d80); no ECO guide inside a macro in R43's first and second passes | guides from a copy without signal wires: 6 of 141 changed nets over twice their half-perimeter plus 200 um, none inside a macro (R35 rev B second pass, 8692ddc) |
+| setup after routing, func, ss | WNS and TNS 0 | -0.743 ns on 5 of 6,864 endpoints, AHB input paths into `cfg_regs` (sign-off, R43 second pass, 995c23e); R39 before issue 25: +0.241 ns | -0.0045 ns on 1 of 6,864 endpoints (sign-off, R35 rev B second pass, 8692ddc); the first pass +0.058 ns |
+| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.078 ns (sign-off, R43 second pass, 995c23e) | +0.060 ns at 60 ps uncertainty (R35 rev B second pass, 8692ddc) |
+| detailed route | no violations | 1 met1 short by sign-off, 57 router markers on the final database, none at the phasor RAMs' side pins (R43 second pass, 995c23e) | 7 met4 spacing markers, no short (R35 rev B second pass, 8692ddc) |
+| max transition and load, data | 1.5 / 1.0 ns | 24 pins over 1.5 ns at ss (worst 6.068 ns) and 1 over capacitance (R43 second pass, 995c23e); R39 before issue 25: 0 and 1 | 65 pins over 1.0 ns at ss (worst 1.52 ns), 45 over capacitance, rev A's phasor RAM read data pins of R34 (R35 rev B second pass, 8692ddc) |
+| max transition, clock nets | 0.5 ns | 6 of 4,312 clock-net pins over at ss, worst 0.522 ns (own check, R43 second pass, 995c23e); sign-off's electrical group holds these pins to the 1.5 ns data limit (a `tool:` row) | frozen tree, R34's 46 pins (own check at 17a88fb) |
+| clock pins at tt | 150 ps | 9 of 3,280 over, worst 152.97 ps at `u_ahb_regs.data_index[3]_reg` (R43 second pass, 995c23e) | 0 of 3,281 over, worst 144.17 ps (R35 rev B second pass, 8692ddc) |
+| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.550 / 3.311 ns, hclk 1.231 / 2.913 ns at ss (own check, R43 second pass, 995c23e) | R34's frozen tree: pix_clk 0.782 / 3.630 ns at ss (own check, R35 rev B second pass, 8692ddc) |
+| port registers from the mean arrival | 0.5 / 0.6 ns | hclk 1.0385 ns at ss, 17 of 103 over (sign-off, R43 second pass, 995c23e); pix_clk within its limit | pix_clk 0.307 ns, hclk 0.347 ns at ss (R35 rev B second pass, 8692ddc) |
+| hold buffers | under 6% / 8% | 0.18% of cell area, 51 buffers (own check, R43 second pass, 995c23e) | 0.25% of cell area, 69 buffers (own check, R35 rev B second pass, 8692ddc) |
+| static IR drop | 2% per rail | not measured in R43 (its workload run fails on the final netlist); R39 before issue 25: 0.104% vccd1, 0.116% vssd1 | 0.105% vccd1, 0.116% vssd1 (R35 rev B second pass, 8692ddc) |
+| DRC, LVS, antennas | clean | no DRC marker, LVS 171 of 172 items (the short), 3 antenna nets at SRAM inputs (R43 second pass, 995c23e) | 8 DRC (7 m4.2, 1 npc.2), LVS 172 of 172 items, 8 antenna nets at SRAM inputs (R35 rev B second pass, 8692ddc) |
+| scan chains | 8, flush through every chain | 8 chains of 445 flops on `pix_clk` and 165 on `hclk` pass on the final netlist (R43 second pass, 995c23e) | no flop added (own check, R35 rev B second pass, 8692ddc) |
+| power at tt, workload | estimate | not measured in R43, as for IR drop; R39 before issue 25: 73.42 mW | 72.39 mW (R35 rev B second pass, 8692ddc) |
 
-Rev A meets the function targets (pixel rate, latency, bench, coverage,
-mutants), the cell count, the outline, the band bars, global-route
-overflow, setup, hold, data and clock transition, clock-pin slew, port
-skew, clock skew and insertion (own check), the hold-buffer share, LVS, IR
-drop and the scan chains (R39). It misses the detailed route and DRC at
-the phasor RAMs' west pins, one SRAM output's load (0.9% over) and
-antennas at SRAM inputs. Rev B's best trial (R35) meets setup, hold at 60 ps, the frozen
-items, the move and hold-buffer shares and equivalence, and misses
-transition and load, routing, DRC, LVS and antennas.
+Rev A of the mended RTL (R43's second pass) meets the function targets,
+the cell count, the outline, the band bars, global-route overflow, hold,
+pix_clk skew, insertion and port skew, the hold-buffer share, DRC and the
+scan chains. It misses setup, data transition and load, clock-pin slew,
+hclk skew and port skew, one short, 3 antenna nets, and, through the tree
+stage's fault, equivalence and every run of its final netlist. Rev B has not
+run on the mended RTL; its column is R35's, on the RTL before issue 25.
 
 ## RTL freeze
 
@@ -144,7 +119,7 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the function checks (lock, design, bench, coverage, mutants), the flow through placement, the early sign-off run on the placed database, the floorplan and scan check, the crossing check, the four-state run and the scan shift simulation through all eight chains, each with its bad-input cases |
+| `make ci` | the test command: the function checks (lock, design, bench, coverage, mutants), the flow through placement, the early sign-off run on the placed database, the floorplan and scan check, the band and reset crossing checks, the four-state run and the scan shift simulation through all eight chains, each with its bad-input cases |
 | `make bench` | the bench on RTL through signoff |
 | `make model` | the reference model's own checks and the full-size 1080p60 run (many minutes) |
 | `make cases` | regenerates the vector cases in `tests/cases` from the model |
