@@ -48,6 +48,12 @@ grid and DRC groups, the band bars after placement and after the tree, and
 zero global-route overflow. R39, on the RTL before issue 25, had read
 SIGNOFF OPEN with 25 groups passed.
 
+Not met outside sign-off: `make model` exits 1, as it did before issue 25.
+Its full-size run (`model/demo.py`) uses A = 10 by default, and its 90 Hz,
+100 Hz and "none, then 100 Hz" sequences do not lock at that gain, which is
+the plan's reason for the reset value of 12. The model's own checks
+(`model/test_model.py`) pass.
+
 ## Targets and results
 
 Rev A is the routed design at the specification's rev A margins; rev B is
