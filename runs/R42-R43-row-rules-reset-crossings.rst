@@ -155,8 +155,17 @@ and hold +0.069 ns at ff on its extraction. Its passes read:
      - -0.743 (TNS -3.160)
      - +0.078
      - 24 / 1
+   * - third pass
+     - -4.668 (TNS -359.501)
+     - +0.078
+     - 4 / 1
 
-Both misses are on ``hclk`` paths from the AHB data inputs at the south edge
+The third pass's figure is that of the ECO's constraints, which leave
+``scan_en`` free so that hold repair sees the shift paths: its worst path
+runs from ``scan_en`` through ``place3957``, whose net to the pass's own
+repeater ``eco3_repeat_3`` came to 0.936 pF, into the ``SCE`` pins of the
+input registers. Sign-off holds ``scan_en`` at 0 in ``func`` and times it
+at 25 MHz in ``shift``, and read +0.084 ns (below). The first two misses are on ``hclk`` paths from the AHB data inputs at the south edge
 to ``cfg_regs`` in the middle band, through the gap between the lower
 macros, whose nets each pass changed and routed again:
 
@@ -223,6 +232,32 @@ sign-off (``signoff run signoff/flc.toml -j 6 --record``, 13 minutes):
   ``pix_clk`` chain, 165 on ``hclk``) pass; the clock check fails on
   ``hclk`` skew and on 6 clock-net pins over 0.5 ns (worst 0.522 ns).
 
+Sign-off of R43's third pass
+----------------------------
+
+``make signoff``'s own order on R43's clone after the third pass
+(finishing, views, own checks and ``signoff run signoff/flc.toml -j 12
+--record``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL flc (not signed off): 17 passed; failed: gatesim, equiv, rtl, power, ir, drc, lvs, clocks; open: routing, antenna, electrical
+
+- slack passes: setup +0.084 ns at ss, hold +0.078 ns at ff.
+- equiv, rtl, gatesim, power and ir fail on the same 15 flops as above.
+- clocks: ``hclk`` port skew 1.0416 ns, 9 clock pins at 152.71 ps at tt; the
+  own check reads ``hclk`` skew 1.234 ns and 6 clock-net pins over 0.5 ns
+  (0.521 ns).
+- electrical: 4 slew pins at ss (``eco3_repeat_3/A`` 9.375 ns,
+  ``place3951/A`` 2.468 ns), none over capacitance.
+- routing and lvs: two met1 shorts by the AHB inputs,
+  ``eco2_repeat_20_net`` with ``eco3_repeat_6_net`` at (929.89, 45.05) um and
+  ``eco2_repeat_37_net`` with ``net16`` at (943.69, 65.45) um, between nets
+  of the second and third passes. The third pass had counted 6 nets whose
+  global-route guides lay over the lower line RAMs on met2.
+- drc: no marker (the stale pending row only); antenna: the same 3 nets.
+- 58 router markers on the final database; 283,977 um2 of cells.
+
 Not done
 --------
 
@@ -231,4 +266,3 @@ Not done
   stage alone would have outrun this session.
 - The ECO's routes of changed AHB input nets through the gap beside the
   ``hclk`` port, and the ``hclk`` skew, are read above but not mended.
-- R43's third pass was running at this landing.

@@ -496,13 +496,13 @@ each run follows the table.
      - the tree moved 38 gated first_sum flops onto other clock gates (found after R43)
    * - R43 mended RTL of issue 25, clean clone (record R42-R43)
      - d146d80 to the routed database, ECO at 995c23e; finishing and sign-off of the second pass in a copy
-     - synthesis to the routed database (seven threads, 1 h 54 min), three ECO passes (fourteen, then eight threads); sign-off of the second pass: SIGNOFF FAIL, 16 groups passed; failed gatesim, equiv, rtl, power, ir (15 first_sum flops on other clock gates since the tree stage), drc (a stale pending row only), lvs (1 short), slack, clocks; open routing (1 short), antenna (3), electrical
-     - -0.224 routed, -4.136 after the first pass, -0.743 after the second and in sign-off
-     - -0.338 routed, -3.160 after the second pass
-     - +0.069 routed, +0.078 after the second pass and in sign-off (ff)
+     - synthesis to the routed database (seven threads, 1 h 54 min), three ECO passes (fourteen, then eight threads), finishing, own checks and sign-off: SIGNOFF FAIL, 17 groups passed; failed gatesim, equiv, rtl, power, ir (15 first_sum flops on other clock gates since the tree stage), drc (a stale pending row only), lvs (2 shorts), clocks; open routing (2 shorts), antenna (3), electrical (4 slew pins); the second pass signed off in a copy: SIGNOFF FAIL, 16 groups passed, slack failing too
+     - -0.224 routed, -4.136 after the first pass, -0.743 after the second (also in its sign-off), +0.084 in the third pass's sign-off (the ECO's own -4.668 counts scan_en paths)
+     - -0.338 routed, -3.160 after the second pass, 0.00 in the third's sign-off
+     - +0.069 routed, +0.078 after the second and third passes and in sign-off (ff)
      - 0 at global route
-     - route stage 475 (all NS Metal at the phasor RAMs' side pins); 57 on the final database; sign-off 1 met1 short, no DRC marker, LVS 171 of 172
-     - 36,652 cells synthesized (3,280 flops); 283,846 um2 of cells; hclk skew 1.231 ns at ss (own check); 8 scan chains (445 x 7, 165) pass; hold buffers 0.18%
+     - route stage 475 (all NS Metal at the phasor RAMs' side pins); 58 on the final database; sign-off 2 met1 shorts, no DRC marker, LVS 171 of 172
+     - 36,652 cells synthesized (3,280 flops); 283,977 um2 of cells; hclk skew 1.234 ns at ss (own check); 8 scan chains (445 x 7, 165) pass; hold buffers 0.18%
    * - R43 tree stage probe (record R42-R43)
      - d82a1de on R43's placed database, scratch folder
      - the tree stage alone, mended and, with the new check, as before
@@ -520,4 +520,4 @@ each run follows the table.
      - n/a
      - n/a
      - n/a
-     - all passed; 648 s at d006d60, 662 s at 3434d8c, 655 s at ed5cc26, 800 s at 1725b20 (beside a sign-off run), 618 s at 4900229, about 14 minutes at c23faf9 (beside a routing run); about 23, 24, 16 and 18 minutes at 38adf8b, 8c92ba7, 051a364 and 808b504 (beside routing runs); 24 min 21 s at d4663ce on three cores beside R30's route, 20 min 28 s at 0973129 beside rev B's ECO route, 21 min 3 s at 8cd8514 on three cores beside R31's route, 21 min 29 s at c6a4f98 beside rev B's ECO; 35 min 17 s at 18f18e5 on one core, 20 min 3 s at f380e64 and 22 min 5 s at 3e06546 on four cores, 19 min 22 s at 97430f7 on fourteen cores; 22 min 6 s at b76e139 on two cores beside R34, 17 min 58 s at fc7bd1c on six cores, 16 min 40 s at 76e8521 on fourteen cores; 16 min 52 s at a2ffbb4 beside R35's route and rev B's second pass; 12 min 38 s at 326f5b3 beside R37's ECO, 14 min 39 s at 8526cb0 beside rev B's ECO on R37; 30 min 57 s at 967e3df and 30 min 34 s at 14aec25 with NUM_THREADS=1 beside R39, R41 and rev B on R39; 20 min 55 s at 0d64e21 and 18 min 42 s at 8b33e90 with NUM_THREADS=1 beside R42 and R43; 475930f failed the early exceptions check (four shift-mode exceptions matched no path), mended in dcf77c6
+     - all passed; 648 s at d006d60, 662 s at 3434d8c, 655 s at ed5cc26, 800 s at 1725b20 (beside a sign-off run), 618 s at 4900229, about 14 minutes at c23faf9 (beside a routing run); about 23, 24, 16 and 18 minutes at 38adf8b, 8c92ba7, 051a364 and 808b504 (beside routing runs); 24 min 21 s at d4663ce on three cores beside R30's route, 20 min 28 s at 0973129 beside rev B's ECO route, 21 min 3 s at 8cd8514 on three cores beside R31's route, 21 min 29 s at c6a4f98 beside rev B's ECO; 35 min 17 s at 18f18e5 on one core, 20 min 3 s at f380e64 and 22 min 5 s at 3e06546 on four cores, 19 min 22 s at 97430f7 on fourteen cores; 22 min 6 s at b76e139 on two cores beside R34, 17 min 58 s at fc7bd1c on six cores, 16 min 40 s at 76e8521 on fourteen cores; 16 min 52 s at a2ffbb4 beside R35's route and rev B's second pass; 12 min 38 s at 326f5b3 beside R37's ECO, 14 min 39 s at 8526cb0 beside rev B's ECO on R37; 30 min 57 s at 967e3df and 30 min 34 s at 14aec25 with NUM_THREADS=1 beside R39, R41 and rev B on R39; 20 min 55 s at 0d64e21 and 18 min 42 s at 8b33e90 with NUM_THREADS=1 beside R42 and R43, and at 970f66c (see the record R42-R43); 475930f failed the early exceptions check (four shift-mode exceptions matched no path), mended in dcf77c6

@@ -23,28 +23,29 @@ failed before it, and the own reset-crossing check in CI. The mended design
 was laid out afresh in run R43 (record R42-R43 in `runs/`, RTL of d146d80,
 ECO of 995c23e): the route stage ended with 475 router markers, all of the
 kind that the ECO's pin edge patches mend, and none at the phasor RAMs'
-side pins now that those pins sit on the met3 tracks. Its second ECO pass
-was finished and signed off in full: **SIGNOFF FAIL with 16 groups
-passed**. Five failures share one cause: the tree stage had moved 15 zone
+side pins now that those pins sit on the met3 tracks. After its three ECO
+passes, finishing, the own checks and the whole sign-off read **SIGNOFF
+FAIL with 17 groups passed** (setup +0.084 ns at ss, hold +0.078 ns at ff;
+the second pass, signed off in a copy, had read 16 with setup -0.743 ns).
+Five failures share one cause: the tree stage had moved 15 zone
 statistics flops onto other zones' clock gates, so equivalence, RTL
 comparison, gate-level simulation, power and IR drop fail. The tree stage is
 mended (d82a1de, which also stops the stage when any flop changes its gate)
 and was checked on R43's placed database, but is not yet laid out. The
-other misses, each under its row in `signoff/pending`: setup -0.743 ns at
-ss on AHB input paths whose nets the ECO routed again through the gap
-beside the `hclk` port at two to three times their length, `hclk` port skew
-1.04 ns against 0.6 and 9 clock pins at 152.97 ps at tt, 24 slew pins and 1
-capacitance pin, one met1 short (routing and LVS), and 3 antenna nets at
-SRAM inputs. DRC has no marker. R43's third pass was running at this
-landing. Rev B has not run on the mended RTL; its figures below are from R35
+other misses, each under its row in `signoff/pending`: `hclk` port skew
+1.04 ns against 0.6 and 9 clock pins at 152.71 ps at tt, 4 slew pins (a
+scan-enable branch at 9.4 ns), two met1 shorts near the AHB inputs
+(routing and LVS), and 3 antenna nets at SRAM inputs. Each ECO pass routed
+some changed nets there again at two to three times their length, which
+the next pass repaired in part. DRC has no marker. Rev B has not run on the mended RTL; its figures below are from R35
 on the RTL before issue 25. Neither revision is signed off, and the hand-off
 views were last built from R37's database.
 
 Met on the current design: the bench, coverage and mutants, the early
 sign-off and the floorplan, band and reset crossing, four-state and scan
-checks of CI (CI passed at 0d64e21 and 8b33e90), and in R43's sign-off the
-crossings, corners, constraints, exceptions, structure, placement, macros,
-grid and DRC groups, the band bars after placement and after the tree, and
+checks of CI (CI passed at 0d64e21, 8b33e90 and 970f66c), and in R43's
+sign-off setup and hold, the crossings, corners, constraints, exceptions,
+structure, placement, macros, grid and DRC groups, the band bars after placement and after the tree, and
 zero global-route overflow. R39, on the RTL before issue 25, had read
 SIGNOFF OPEN with 25 groups passed.
 
@@ -63,34 +64,34 @@ run (records in `runs/`) and the commit that made them.
 
 | target | limit (rev A / rev B) | rev A measured | rev B measured |
 |---|---|---|---|
-| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s (sign-off bench, R43 second pass, 995c23e) | same RTL |
+| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s (sign-off bench, R43 third pass, 995c23e) | same RTL |
 | latency | 2 lines + 16 cycles | 2 lines + 9 cycles (bench, exactly 9 checked in `test=bypass` and `test=errors` since issue 25) | same RTL |
-| bench against the model | bit for bit | 16 of 16 items pass (sign-off, R43 second pass, 995c23e); every run of its final netlist fails, the tree stage's fault (`flc:gatesim`) | same RTL |
+| bench against the model | bit for bit | 16 of 16 items pass (sign-off, R43 third pass, 995c23e); every run of its final netlist fails, the tree stage's fault (`flc:gatesim`) | same RTL |
 | coverage (lines, branches) | 90% | 99.9%, 99.0% (1129 of 1130 lines, 569 of 575 branches, on the mended RTL); the coverage group passes in R43 | same RTL |
 | mutants caught | 26 of 30, 14 of 20 control | 30 of 30 and 19 of 20 control (on the mended RTL); the mutants group passes in R43 | same RTL |
-| cells (HARMONICS = 1) | nearest 37,000 | 36,644 standard cells and 8 macros synthesized; 283,846 um2 of cells in the final database (R43 second pass, 995c23e) | 200 cells added, 304 resized, 195 moved (0.48%), no flop added (own check, R35 rev B second pass, 8692ddc, on R34) |
+| cells (HARMONICS = 1) | nearest 37,000 | 36,644 standard cells and 8 macros synthesized; 283,977 um2 of cells in the final database (R43 third pass, 995c23e) | 200 cells added, 304 resized, 195 moved (0.48%), no flop added (own check, R35 rev B second pass, 8692ddc, on R34) |
 | die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.075 um; 39.76% with the node-store netlist (R28, e87ce72) | frozen |
 | band density, north / middle / south | middle at most 65% placed, 68% after the tree | 34.8 / 62.0 / 28.4% placed (R43, d146d80); the band check after the tree and repair passes in R43 | frozen |
-| global route overflow | 0 | 0 after the tree and after repair (R43, d146d80); no ECO guide inside a macro in R43's first and second passes | guides from a copy without signal wires: 6 of 141 changed nets over twice their half-perimeter plus 200 um, none inside a macro (R35 rev B second pass, 8692ddc) |
-| setup after routing, func, ss | WNS and TNS 0 | -0.743 ns on 5 of 6,864 endpoints, AHB input paths into `cfg_regs` (sign-off, R43 second pass, 995c23e); R39 before issue 25: +0.241 ns | -0.0045 ns on 1 of 6,864 endpoints (sign-off, R35 rev B second pass, 8692ddc); the first pass +0.058 ns |
-| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.078 ns (sign-off, R43 second pass, 995c23e) | +0.060 ns at 60 ps uncertainty (R35 rev B second pass, 8692ddc) |
-| detailed route | no violations | 1 met1 short by sign-off, 57 router markers on the final database, none at the phasor RAMs' side pins (R43 second pass, 995c23e) | 7 met4 spacing markers, no short (R35 rev B second pass, 8692ddc) |
-| max transition and load, data | 1.5 / 1.0 ns | 24 pins over 1.5 ns at ss (worst 6.068 ns) and 1 over capacitance (R43 second pass, 995c23e); R39 before issue 25: 0 and 1 | 65 pins over 1.0 ns at ss (worst 1.52 ns), 45 over capacitance, rev A's phasor RAM read data pins of R34 (R35 rev B second pass, 8692ddc) |
-| max transition, clock nets | 0.5 ns | 6 of 4,312 clock-net pins over at ss, worst 0.522 ns (own check, R43 second pass, 995c23e); sign-off's electrical group holds these pins to the 1.5 ns data limit (a `tool:` row) | frozen tree, R34's 46 pins (own check at 17a88fb) |
-| clock pins at tt | 150 ps | 9 of 3,280 over, worst 152.97 ps at `u_ahb_regs.data_index[3]_reg` (R43 second pass, 995c23e) | 0 of 3,281 over, worst 144.17 ps (R35 rev B second pass, 8692ddc) |
-| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.550 / 3.311 ns, hclk 1.231 / 2.913 ns at ss (own check, R43 second pass, 995c23e) | R34's frozen tree: pix_clk 0.782 / 3.630 ns at ss (own check, R35 rev B second pass, 8692ddc) |
-| port registers from the mean arrival | 0.5 / 0.6 ns | hclk 1.0385 ns at ss, 17 of 103 over (sign-off, R43 second pass, 995c23e); pix_clk within its limit | pix_clk 0.307 ns, hclk 0.347 ns at ss (R35 rev B second pass, 8692ddc) |
-| hold buffers | under 6% / 8% | 0.18% of cell area, 51 buffers (own check, R43 second pass, 995c23e) | 0.25% of cell area, 69 buffers (own check, R35 rev B second pass, 8692ddc) |
+| global route overflow | 0 | 0 after the tree and after repair (R43, d146d80); no ECO guide inside a macro in R43's first and second passes, 6 nets' guides over the lower line RAMs on met2 in the third | guides from a copy without signal wires: 6 of 141 changed nets over twice their half-perimeter plus 200 um, none inside a macro (R35 rev B second pass, 8692ddc) |
+| setup after routing, func, ss | WNS and TNS 0 | +0.084 ns (sign-off, R43 third pass, 995c23e); the second pass -0.743 ns on AHB input paths into `cfg_regs` | -0.0045 ns on 1 of 6,864 endpoints (sign-off, R35 rev B second pass, 8692ddc); the first pass +0.058 ns |
+| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.078 ns (sign-off, R43 third pass, 995c23e) | +0.060 ns at 60 ps uncertainty (R35 rev B second pass, 8692ddc) |
+| detailed route | no violations | 2 met1 shorts by sign-off, 58 router markers on the final database, none at the phasor RAMs' side pins (R43 third pass, 995c23e) | 7 met4 spacing markers, no short (R35 rev B second pass, 8692ddc) |
+| max transition and load, data | 1.5 / 1.0 ns | 4 pins over 1.5 ns at ss (worst 9.375 ns, a scan-enable branch), none over capacitance (R43 third pass, 995c23e); the second pass 24 and 1 | 65 pins over 1.0 ns at ss (worst 1.52 ns), 45 over capacitance, rev A's phasor RAM read data pins of R34 (R35 rev B second pass, 8692ddc) |
+| max transition, clock nets | 0.5 ns | 6 of 4,312 clock-net pins over at ss, worst 0.521 ns (own check, R43 third pass, 995c23e); sign-off's electrical group holds these pins to the 1.5 ns data limit (a `tool:` row) | frozen tree, R34's 46 pins (own check at 17a88fb) |
+| clock pins at tt | 150 ps | 9 of 3,280 over, worst 152.71 ps at `u_ahb_regs.data_index[3]_reg` (R43 third pass, 995c23e) | 0 of 3,281 over, worst 144.17 ps (R35 rev B second pass, 8692ddc) |
+| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.557 / 3.316 ns, hclk 1.234 / 2.915 ns at ss (own check, R43 third pass, 995c23e) | R34's frozen tree: pix_clk 0.782 / 3.630 ns at ss (own check, R35 rev B second pass, 8692ddc) |
+| port registers from the mean arrival | 0.5 / 0.6 ns | hclk 1.0416 ns at ss, 17 of 103 over (sign-off, R43 third pass, 995c23e); pix_clk within its limit | pix_clk 0.307 ns, hclk 0.347 ns at ss (R35 rev B second pass, 8692ddc) |
+| hold buffers | under 6% / 8% | 0.18% of cell area, 51 buffers (own check, R43 third pass, 995c23e) | 0.25% of cell area, 69 buffers (own check, R35 rev B second pass, 8692ddc) |
 | static IR drop | 2% per rail | not measured in R43 (its workload run fails on the final netlist); R39 before issue 25: 0.104% vccd1, 0.116% vssd1 | 0.105% vccd1, 0.116% vssd1 (R35 rev B second pass, 8692ddc) |
-| DRC, LVS, antennas | clean | no DRC marker, LVS 171 of 172 items (the short), 3 antenna nets at SRAM inputs (R43 second pass, 995c23e) | 8 DRC (7 m4.2, 1 npc.2), LVS 172 of 172 items, 8 antenna nets at SRAM inputs (R35 rev B second pass, 8692ddc) |
-| scan chains | 8, flush through every chain | 8 chains of 445 flops on `pix_clk` and 165 on `hclk` pass on the final netlist (R43 second pass, 995c23e) | no flop added (own check, R35 rev B second pass, 8692ddc) |
+| DRC, LVS, antennas | clean | no DRC marker, LVS 171 of 172 items (the shorts), 3 antenna nets at SRAM inputs (R43 third pass, 995c23e) | 8 DRC (7 m4.2, 1 npc.2), LVS 172 of 172 items, 8 antenna nets at SRAM inputs (R35 rev B second pass, 8692ddc) |
+| scan chains | 8, flush through every chain | 8 chains of 445 flops on `pix_clk` and 165 on `hclk` pass on the final netlist (R43 third pass, 995c23e) | no flop added (own check, R35 rev B second pass, 8692ddc) |
 | power at tt, workload | estimate | not measured in R43, as for IR drop; R39 before issue 25: 73.42 mW | 72.39 mW (R35 rev B second pass, 8692ddc) |
 
-Rev A of the mended RTL (R43's second pass) meets the function targets,
-the cell count, the outline, the band bars, global-route overflow, hold,
-pix_clk skew, insertion and port skew, the hold-buffer share, DRC and the
-scan chains. It misses setup, data transition and load, clock-pin slew,
-hclk skew and port skew, one short, 3 antenna nets, and, through the tree
+Rev A of the mended RTL (R43's third pass) meets the function targets,
+the cell count, the outline, the band bars, global-route overflow, setup,
+hold, pix_clk skew, insertion and port skew, the hold-buffer share, DRC and
+the scan chains. It misses data transition on 4 pins, clock-pin slew, hclk
+skew and port skew, two shorts, 3 antenna nets, and, through the tree
 stage's fault, equivalence and every run of its final netlist. Rev B has not
 run on the mended RTL; its column is R35's, on the RTL before issue 25.
 
