@@ -2015,23 +2015,28 @@ module flc_tb;
   // After a frame that ended normally, a sof that follows a frame-end error is
   // refused until row H-1 has started at s(H-1) + 2T + 4. Bypass, W 32, cycles
   // counted from the frame's sof.
-  task automatic rows_of_ended_frame();
+  // two lines from base, whose rows are due at base + 2T and base + 3T
+  task automatic two_line_frame(int pairs, int period, output longint base);
     frame_t ended;
+    int     id;
+    ended = frame(NOISE, pairs, 2, period, 1'b0);
+    id = ++frame_count;
+    base = pix_cycle + 100;
+    send_line_at(ended, 0, 1'b1, pairs, base);
+    send_line_at(ended, 1, 1'b0, pairs, base + period);
+    push_row(ended, id, 0, base + 2 * period, 1'b0, pix_resets);
+    push_row(ended, id, 1, base + 3 * period, 1'b0, pix_resets);
+  endtask
+
+  task automatic rows_of_ended_frame();
     frame_t refused;
     frame_t stray;
     longint base;
-    int     id;
 
     // a 598-pair frame 3 cycles after an early sof, while row 1 of 521 pairs waits
-    ended = frame(NOISE, 521, 2, 634, 1'b0);
     refused = frame(NOISE, 598, 2, 743, 1'b0);
     refused.expect_out = 1'b0;
-    id = ++frame_count;
-    base = pix_cycle + 100;
-    send_line_at(ended, 0, 1'b1, 521, base);
-    send_line_at(ended, 1, 1'b0, 521, base + 634);
-    push_row(ended, id, 0, base + 1268, 1'b0, pix_resets);
-    push_row(ended, id, 1, base + 1902, 1'b0, pix_resets);
+    two_line_frame(521, 634, base);
     send_line_at(refused, 0, 1'b1, 1, base + 1271);
     send_line_at(refused, 0, 1'b1, 598, base + 1274);
     send_line_at(refused, 1, 1'b0, 598, base + 2017);
@@ -2041,17 +2046,11 @@ module flc_tb;
     expect_stream_error(1'b0, "frame after the refused sof");
 
     // a frame 2,531 cycles after a late sol, whose row 1 would overwrite the waiting row 1
-    ended = frame(NOISE, 791, 2, 4093, 1'b0);
     stray = frame(NOISE, 791, 1, 4093, 1'b0);
     stray.expect_out = 1'b0;
     refused = frame(NOISE, 791, 2, 1075, 1'b0);
     refused.expect_out = 1'b0;
-    id = ++frame_count;
-    base = pix_cycle + 100;
-    send_line_at(ended, 0, 1'b1, 791, base);
-    send_line_at(ended, 1, 1'b0, 791, base + 4093);
-    push_row(ended, id, 0, base + 8186, 1'b0, pix_resets);
-    push_row(ended, id, 1, base + 12279, 1'b0, pix_resets);
+    two_line_frame(791, 4093, base);
     send_line_at(stray, 0, 1'b0, 791, base + 8189);
     send_line_at(refused, 0, 1'b1, 791, base + 10720);
     send_line_at(refused, 1, 1'b0, 791, base + 11795);
@@ -2062,17 +2061,11 @@ module flc_tb;
 
     // a sof in the cycle that row H-1 starts is refused, one a cycle later accepted
     for (int offset = 4; offset <= 5; offset++) begin
-      ended = frame(NOISE, 512, 2, 600, 1'b0);
       stray = frame(NOISE, 512, 1, 600, 1'b0);
       stray.expect_out = 1'b0;
       refused = frame(NOISE, 512, 2, 600, 1'b0);
       refused.expect_out = offset == 5;
-      id = ++frame_count;
-      base = pix_cycle + 100;
-      send_line_at(ended, 0, 1'b1, 512, base);
-      send_line_at(ended, 1, 1'b0, 512, base + 600);
-      push_row(ended, id, 0, base + 1200, 1'b0, pix_resets);
-      push_row(ended, id, 1, base + 1800, 1'b0, pix_resets);
+      two_line_frame(512, 600, base);
       send_line_at(stray, 0, 1'b0, 1, base + 1203);
       idle_until(base + 1800 + offset);
       send_frame(refused);
