@@ -43,7 +43,7 @@ views were last built from R37's database.
 
 Met on the current design: the bench, coverage and mutants, the early
 sign-off and the floorplan, band and reset crossing, four-state and scan
-checks of CI (CI passed at 0d64e21, 8b33e90 and 970f66c), and in R43's
+checks of CI (CI passed at 0d64e21, 8b33e90, 970f66c and d7e4a44), and in R43's
 sign-off setup and hold, the crossings, corners, constraints, exceptions,
 structure, placement, macros, grid and DRC groups, the band bars after placement and after the tree, and
 zero global-route overflow. R39, on the RTL before issue 25, had read
