@@ -219,8 +219,9 @@ chain  input             output             clock        flops
 The design holds 3,280 flops (3,115 on ``pix_clk`` and 165 on ``hclk``),
 and the stitcher writes the order to ``scan_chains.txt`` beside the
 database. The lengths are those that ``scripts/scan_shift_check.py`` read
-at ``scan_out`` on the final netlist of R43's second ECO pass, the RTL of
-issue 25; rev B adds no flop, so its chains are the same.
+at ``scan_out`` on the final netlists of R43's second and third ECO passes,
+the RTL with the row and reset mends; rev B adds no flop, so its chains are
+the same.
 
 Shift runs as follows:
 

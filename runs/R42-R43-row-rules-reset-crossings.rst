@@ -56,7 +56,7 @@ with that one test.
      - reset-crossing check in ``make check-crossings``
      - 16 sources cross into registers that their reset leaves alone
 
-The issue's case of 2,050 lines also said that rows 2,048 and 2,049 left one
+The reported case of 2,050 lines also said that rows 2,048 and 2,049 left one
 cycle late. The bench at 1c8dc88 saw them leave on time; the two missing
 rows and the false sof were seen.
 

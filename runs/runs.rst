@@ -494,7 +494,7 @@ each run follows the table.
      - 0 at global route
      - route stage 476 router markers
      - the tree moved 38 gated first_sum flops onto other clock gates (found after R43)
-   * - R43 mended RTL of issue 25, clean clone (record R42-R43)
+   * - R43 mended RTL (row rules and reset crossings), clean clone (record R42-R43)
      - d146d80 to the routed database, ECO at 995c23e; finishing and sign-off of the second pass in a copy
      - synthesis to the routed database (seven threads, 1 h 54 min), three ECO passes (fourteen, then eight threads), finishing, own checks and sign-off: SIGNOFF FAIL, 17 groups passed; failed gatesim, equiv, rtl, power, ir (15 first_sum flops on other clock gates since the tree stage), drc (a stale pending row only), lvs (2 shorts), clocks; open routing (2 shorts), antenna (3), electrical (4 slew pins); the second pass signed off in a copy: SIGNOFF FAIL, 16 groups passed, slack failing too
      - -0.224 routed, -4.136 after the first pass, -0.743 after the second (also in its sign-off), +0.084 in the third pass's sign-off (the ECO's own -4.668 counts scan_en paths)

@@ -12,13 +12,13 @@ sky130hd with eight OpenRAM macros and about 36,700 cells.
 
 <img src="doc/flc_layout.png" alt="layout" width="480">
 
-The picture is the routed database of run R43's route stage, the mended RTL
-of issue 25 (`scripts/layout_picture.py --wires` on its `route.def`, commit
-995c23e): macros in grey, signal wires on met1 to met4 in light colours
-(met3 orange, met4 lilac).
+The picture is rev A's final database of run R43 after its third ECO pass,
+the RTL with the row and reset mends (`scripts/layout_picture.py --wires` on
+its `final.def`, commit 995c23e): macros in grey, signal wires on met1 to
+met4 in light colours (met3 orange, met4 lilac).
 
 **Status: not signed off; release 1.0 not declared.** The RTL now carries
-the three mends of issue 25 (see RTL freeze below), each with a test that
+the three mends of the row rules and reset crossings (see RTL freeze below), each with a test that
 failed before it, and the own reset-crossing check in CI. The mended design
 was laid out afresh in run R43 (record R42-R43 in `runs/`, RTL of d146d80,
 ECO of 995c23e): the route stage ended with 475 router markers, all of the
@@ -38,7 +38,7 @@ scan-enable branch at 9.4 ns), two met1 shorts near the AHB inputs
 (routing and LVS), and 3 antenna nets at SRAM inputs. Each ECO pass routed
 some changed nets there again at two to three times their length, which
 the next pass repaired in part. DRC has no marker. Rev B has not run on the mended RTL; its figures below are from R35
-on the RTL before issue 25. Neither revision is signed off, and the hand-off
+on the RTL before the row and reset mends. Neither revision is signed off, and the hand-off
 views were last built from R37's database.
 
 Met on the current design: the bench, coverage and mutants, the early
@@ -46,10 +46,10 @@ sign-off and the floorplan, band and reset crossing, four-state and scan
 checks of CI (CI passed at 0d64e21, 8b33e90, 970f66c and d7e4a44), and in R43's
 sign-off setup and hold, the crossings, corners, constraints, exceptions,
 structure, placement, macros, grid and DRC groups, the band bars after placement and after the tree, and
-zero global-route overflow. R39, on the RTL before issue 25, had read
+zero global-route overflow. R39, on the RTL before the row and reset mends, had read
 SIGNOFF OPEN with 25 groups passed.
 
-Not met outside sign-off: `make model` exits 1, as it did before issue 25.
+Not met outside sign-off: `make model` exits 1, as it did before the row and reset mends.
 Its full-size run (`model/demo.py`) uses A = 10 by default, and its 90 Hz,
 100 Hz and "none, then 100 Hz" sequences do not lock at that gain, which is
 the plan's reason for the reset value of 12. The model's own checks
@@ -65,10 +65,10 @@ run (records in `runs/`) and the commit that made them.
 | target | limit (rev A / rev B) | rev A measured | rev B measured |
 |---|---|---|---|
 | pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s (sign-off bench, R43 third pass, 995c23e) | same RTL |
-| latency | 2 lines + 16 cycles | 2 lines + 9 cycles (bench, exactly 9 checked in `test=bypass` and `test=errors` since issue 25) | same RTL |
+| latency | 2 lines + 16 cycles | 2 lines + 9 cycles, checked exactly in `test=bypass` and `test=errors` (bench, CI at d7e4a44) | same RTL |
 | bench against the model | bit for bit | 16 of 16 items pass (sign-off, R43 third pass, 995c23e); every run of its final netlist fails, the tree stage's fault (`flc:gatesim`) | same RTL |
-| coverage (lines, branches) | 90% | 99.9%, 99.0% (1129 of 1130 lines, 569 of 575 branches, on the mended RTL); the coverage group passes in R43 | same RTL |
-| mutants caught | 26 of 30, 14 of 20 control | 30 of 30 and 19 of 20 control (on the mended RTL); the mutants group passes in R43 | same RTL |
+| coverage (lines, branches) | 90% | 99.9%, 99.0% (1129 of 1130 lines, 569 of 575 branches, `make function` at 69b2955); the coverage group passes in R43 (995c23e) | same RTL |
+| mutants caught | 26 of 30, 14 of 20 control | 30 of 30 and 19 of 20 control (`make function` at 69b2955); the mutants group passes in R43 (995c23e) | same RTL |
 | cells (HARMONICS = 1) | nearest 37,000 | 36,644 standard cells and 8 macros synthesized; 283,977 um2 of cells in the final database (R43 third pass, 995c23e) | 200 cells added, 304 resized, 195 moved (0.48%), no flop added (own check, R35 rev B second pass, 8692ddc, on R34) |
 | die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.075 um; 39.76% with the node-store netlist (R28, e87ce72) | frozen |
 | band density, north / middle / south | middle at most 65% placed, 68% after the tree | 34.8 / 62.0 / 28.4% placed (R43, d146d80); the band check after the tree and repair passes in R43 | frozen |
@@ -82,10 +82,10 @@ run (records in `runs/`) and the commit that made them.
 | clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.557 / 3.316 ns, hclk 1.234 / 2.915 ns at ss (own check, R43 third pass, 995c23e) | R34's frozen tree: pix_clk 0.782 / 3.630 ns at ss (own check, R35 rev B second pass, 8692ddc) |
 | port registers from the mean arrival | 0.5 / 0.6 ns | hclk 1.0416 ns at ss, 17 of 103 over (sign-off, R43 third pass, 995c23e); pix_clk within its limit | pix_clk 0.307 ns, hclk 0.347 ns at ss (R35 rev B second pass, 8692ddc) |
 | hold buffers | under 6% / 8% | 0.18% of cell area, 51 buffers (own check, R43 third pass, 995c23e) | 0.25% of cell area, 69 buffers (own check, R35 rev B second pass, 8692ddc) |
-| static IR drop | 2% per rail | not measured in R43 (its workload run fails on the final netlist); R39 before issue 25: 0.104% vccd1, 0.116% vssd1 | 0.105% vccd1, 0.116% vssd1 (R35 rev B second pass, 8692ddc) |
+| static IR drop | 2% per rail | not measured in R43 (its workload run fails on the final netlist); R39 before the row and reset mends: 0.104% vccd1, 0.116% vssd1 | 0.105% vccd1, 0.116% vssd1 (R35 rev B second pass, 8692ddc) |
 | DRC, LVS, antennas | clean | no DRC marker, LVS 171 of 172 items (the shorts), 3 antenna nets at SRAM inputs (R43 third pass, 995c23e) | 8 DRC (7 m4.2, 1 npc.2), LVS 172 of 172 items, 8 antenna nets at SRAM inputs (R35 rev B second pass, 8692ddc) |
 | scan chains | 8, flush through every chain | 8 chains of 445 flops on `pix_clk` and 165 on `hclk` pass on the final netlist (R43 third pass, 995c23e) | no flop added (own check, R35 rev B second pass, 8692ddc) |
-| power at tt, workload | estimate | not measured in R43, as for IR drop; R39 before issue 25: 73.42 mW | 72.39 mW (R35 rev B second pass, 8692ddc) |
+| power at tt, workload | estimate | not measured in R43, as for IR drop; R39 before the row and reset mends: 73.42 mW | 72.39 mW (R35 rev B second pass, 8692ddc) |
 
 Rev A of the mended RTL (R43's third pass) meets the function targets,
 the cell count, the outline, the band bars, global-route overflow, setup,
@@ -93,7 +93,7 @@ hold, pix_clk skew, insertion and port skew, the hold-buffer share, DRC and
 the scan chains. It misses data transition on 4 pins, clock-pin slew, hclk
 skew and port skew, two shorts, 3 antenna nets, and, through the tree
 stage's fault, equivalence and every run of its final netlist. Rev B has not
-run on the mended RTL; its column is R35's, on the RTL before issue 25.
+run on the mended RTL; its column is R35's, on the RTL before the row and reset mends.
 
 ## RTL freeze
 
