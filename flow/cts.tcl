@@ -436,6 +436,7 @@ foreach leaf $leaves {
   }
 }
 set moved_drivers 0
+set moved_leaves [list]
 foreach leaf $leaves {
   lassign $leaf net
   set flops [leaf_flops $net]
@@ -448,9 +449,63 @@ foreach leaf $leaves {
   $driver setLocation [expr {$median_x - [[$driver getMaster] getWidth] / 2}] $median_y
   $driver setPlacementStatus PLACED
   incr moved_drivers
+  # the tree builder's dummy loads on the leaf go with their driver
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match clkload* [$load getName]]} { continue }
+    $load setLocation [expr {$median_x + [[$driver getMaster] getWidth]}] $median_y
+    $load setPlacementStatus PLACED
+  }
   puts "CTS [$driver getName] moved [format %.0f [expr {$distance / double($dbu)}]] um to the median of its [llength $flops] flops"
+  lappend moved_leaves $net
 }
 puts "CTS $moved_sinks far flops moved to a nearer leaf, $moved_drivers leaf drivers moved to their flops"
+
+# MOVED SOUTH BAND LEAVES
+# A leaf driver that the move above takes into the south band is still fed
+# from the middle band, over a wire across the lower macro row that the
+# south band branches above never saw. In R43, clkbuf_4_8__f_hclk moved
+# 789 um and clkbuf_4_9__f_hclk 535 um to the AHB registers along the south
+# edge, and their feed from clkbuf_2_2_0_hclk reached them at 0.77 ns of
+# slew on the route stage's SPEF: the hclk registers there were the latest
+# by 1.0 ns at ss (cfg_regs[10] at 2.664 ns, the earliest 1.661 ns), and the
+# ECO's clock repeaters on those nets added to it. Each such leaf is now fed
+# from a clkbuf_16 at the upper end of the gap nearest it, driven from the
+# net one level above its old feed, so the leaf starts a level earlier and
+# its long wire has a driver of its own; the balance passes below judge it
+# with the rest.
+set late_leaves [dict create]
+foreach net $moved_leaves {
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  if {$y >= $row_top} { continue }
+  set feed [[$driver findITerm A] getNet]
+  set feed_driver [$feed getFirstOutput]
+  if {$feed_driver eq "NULL" || ![regexp {__clkbuf_} [[[$feed_driver getInst] getMaster] getName]]} { continue }
+  if {[lindex [$feed_driver getAvgXY] 2] < $row_top} { continue }
+  set source [[[$feed_driver getInst] findITerm A] getNet]
+  set distances [lmap center $gap_centers { expr {abs($center - $x)} }]
+  set gap [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+  dict lappend late_leaves [list $gap [$source getName]] [$driver findITerm A]
+}
+dict for {key members} $late_leaves {
+  lassign $key gap source
+  set center [lindex $gap_centers $gap]
+  set name south_gap${gap}_[regsub -all {[^A-Za-z0-9_]} $source ""]_buffer
+  set buffer [odb::dbInst_create $block $gap_master $name]
+  set y [expr {[$core yMin] + (($row_top - [$core yMin]) / $row_height + 1) * $row_height}]
+  $buffer setLocation [expr {$center - [$gap_master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block ${name}_clock]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $source]
+  [$buffer findITerm X] connect $branch
+  foreach load $members {
+    $load disconnect
+    $load connect $branch
+  }
+  puts "CTS $name at x [format %.1f [expr {$center / double($dbu)}]] um drives [llength $members] moved south band leaves from $source"
+}
 
 # SRAM CLOCK BUFFERS
 # Each SRAM clock pin gets a clkbuf_8 of its own beside the driver of the
