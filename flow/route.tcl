@@ -44,12 +44,18 @@ puts "ROUTE global route: setup WNS at ss [format %.3f $setup_wns] ns"
 # the macros by up to 443 um, which cost 6 ns, and the second round mends it.
 # The SRAM pin drivers are freed for the repair because repair_design must
 # buffer the long nets into them (RSZ-3006 otherwise).
+# Repaired to the limits themselves on these estimates, R43's routed
+# database held 549 pins over the slew limit and 139 over capacitance on its
+# SPEF (up to 3.23 ns at ss), and the ECO's first pass put 140 repeaters and
+# 66 SRAM output buffers on them, 135 of which legalization then moved more
+# than 20 um. Both rounds now repair with the 20% margins of the ECO, whose
+# repair left 43 routed pins over where none left 185 (R30).
 if {!$dirty} {
   set sram_drivers [get_cells sram_pin_driver_*]
   unset_dont_touch $sram_drivers
   foreach round {1 2} {
     global_route -start_incremental -allow_congestion -congestion_iterations 5
-    if {$round == 1} { repair_design }
+    repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
     detailed_placement -max_displacement [list $legal_reach $legal_reach]
