@@ -95,8 +95,13 @@ proc route_with_retries {label tag route_args} {
 # each standard-cell input that check_antennas lists gets one, placed beside
 # its cell. The net loses its wire and is routed again with the diode, and
 # the check runs again, for up to ECO_ANTENNA_ROUNDS rounds (default 2).
-# Macro inputs are left out: their pins stand in the blocked gaps, where no
-# row is near.
+# A macro input gets its diode at the pin, legalised to the nearest free
+# site: R43's third pass left three SRAM inputs over a ratio (u_smooth_ram
+# addr0[5] at 7,889 against 400 on met3, a met3 piece reached from met4
+# only), because its rounds left macro pins out. The ECO lifts the gap
+# blockages, so rows lie near most pins; a diode that legalization puts more
+# than 25 um from its pin guards too little of the wire,
+# and it is taken out again and the pin counted as left.
 
 # The standard-cell input pins over a ratio in a check_antennas report, as a
 # list of {net instance terminal}
@@ -145,10 +150,16 @@ proc add_antenna_diodes {label tag round pins} {
     lassign $entry net_name inst_name term
     set inst [antenna_find_inst $block $inst_name]
     if {$inst eq "NULL"} { error "[string tolower $label]: antenna report names $inst_name/$term, which is not in the design" }
-    if {[[$inst getMaster] isBlock]} { incr skipped; continue }
     set iterm [$inst findITerm $term]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "[string tolower $label]: no net on $inst_name/$term" }
-    lappend targets [list $inst [$iterm getNet]]
+    if {[[$inst getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { incr skipped; continue }
+      lappend targets [list $inst [$iterm getNet] [list $x $y]]
+    } else {
+      lassign [$inst getLocation] x y
+      lappend targets [list $inst [$iterm getNet] [list $x $y]]
+    }
   }
   # Nothing to add leaves the database as it is. R34's second pass removed
   # the fill ahead of a round that found only macro pins, returned without
@@ -164,13 +175,13 @@ proc add_antenna_diodes {label tag round pins} {
   set added [list]
   set guarded [dict create]
   foreach target $targets {
-    lassign $target inst net
+    lassign $target inst net point
     # rev B starts from rev A's final database, whose diodes carry the same
     # tag (a clash left dbInst_create with NULL in R35's rev B trial)
     set name ${tag}_antenna_[incr ::antenna_diode_count]
     while {[$block findInst $name] ne "NULL"} { set name ${tag}_antenna_[incr ::antenna_diode_count] }
     set cell [odb::dbInst_create $block $diode $name]
-    lassign [$inst getLocation] x y
+    lassign $point x y
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     # an SRAM read data net is dont_touch (flow/split_loads.tcl), which
@@ -181,10 +192,11 @@ proc add_antenna_diodes {label tag round pins} {
     [$cell findITerm DIODE] connect $net
     if {$held} { $net setDoNotTouch 1 }
     lappend added $cell
-    dict set guarded $cell $inst
+    dict set guarded $cell [list $inst $point]
     dict set nets [$net getName] $net
   }
-  puts "$label antenna round $round: [llength $added] diodes beside standard-cell inputs on [dict size $nets] nets, $skipped macro pins left"
+  set at_macros [llength [lmap cell $added { expr {[[[lindex [dict get $guarded $cell] 0] getMaster] isBlock] ? $cell : [continue]} }]]
+  puts "$label antenna round $round: [expr {[llength $added] - $at_macros}] diodes beside standard-cell inputs and $at_macros at macro pins on [dict size $nets] nets, $skipped macro pins left"
   set locked [list]
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
@@ -198,10 +210,26 @@ proc add_antenna_diodes {label tag round pins} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
   set dbu [[$block getTech] getDbUnitsPerMicron]
   set farthest 0.0
+  set dropped 0
   foreach cell $added {
     lassign [$cell getLocation] x y
-    lassign [[dict get $guarded $cell] getLocation] ix iy
-    set farthest [expr {max($farthest, (abs($x - $ix) + abs($y - $iy)) / double($dbu))}]
+    lassign [dict get $guarded $cell] inst point
+    lassign $point ix iy
+    set distance [expr {(abs($x - $ix) + abs($y - $iy)) / double($dbu)}]
+    if {[[$inst getMaster] isBlock] && $distance > 25} {
+      set net [[$cell findITerm DIODE] getNet]
+      set held [$net isDoNotTouch]
+      if {$held} { $net setDoNotTouch 0 }
+      [$cell findITerm DIODE] disconnect
+      if {$held} { $net setDoNotTouch 1 }
+      odb::dbInst_destroy $cell
+      incr dropped
+      continue
+    }
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  if {$dropped} {
+    puts "$label antenna round $round: $dropped diodes at macro pins taken out again, legalised more than 25 um from their pins"
   }
   filler_placement {
     sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
