@@ -741,7 +741,10 @@ tree on the port net alone, with the clock gates as leaves. The register tree
 spreads along the middle band, which holds nearly every flop, and reaches the
 outer bands through the gaps: each gap gets a clkbuf_16 at its upper end for
 the south band's leaves, fed over a net of its own from two levels higher, so
-that the long wire stays off the shared nets. The first stage below each port
+that the long wire stays off the shared nets. A leaf driver that the tree
+stage later moves to its flops in the south band (the two ``hclk`` leaves of
+the AHB registers along the south edge) gets such a gap buffer too, driven
+from the net one level above its old feed. The first stage below each port
 buffer drives one buffer only, which takes about 0.35 ns off every sink.
 
 Gated branches are balanced against free ones by construction: each clock
