@@ -512,6 +512,33 @@ each run follows the table.
      - n/a
      - n/a
      - mended: every flop keeps its clock gate; as before: stops on 15 flops on another gate
+   * - R43 probes of the ECO (record R44-R45)
+     - 411bca9's guide mend and macro-pin diodes on R43's databases, scratch folders
+     - R43's second pass routed again from ``eco2_global.odb`` with detoured guides mended (the first version, boxes up to 31 cells, stopped after 25 minutes in the router's 14th round at 94 markers); antenna round on R43's third-pass database; a reroute of the shorts' nets, not kept
+     - -0.358 after the second pass (R43 as run: -0.743)
+     - -0.358
+     - +0.078 (ff)
+     - n/a
+     - 86 router markers before the patches (R43: 24); shorts reroute: 2, then 1, then 2 shorts
+     - 0 / 0 slew and capacitance pins (R43: 24 / 1); 3 SRAM inputs given diodes within 12.6 um, none left over a ratio
+   * - R44 tree mend alone, clean clone (record R44-R45)
+     - 7109738 to the routed database, ECO at 411bca9 (cherry-picked)
+     - synthesis to the routed database (seven threads beside R45, route stage 1 h 40 min); first ECO pass stopped in its antenna round so that R45 had the cores
+     - +0.074 after the repair rounds, -0.272 routed (ss, extracted)
+     - -0.903 routed
+     - +0.043 routed (ff)
+     - 0 at global route
+     - route stage 476 router markers
+     - hclk skew 0.761 ns at ss on the route stage's SPEF (R43: 1.003); 598 slew and 135 capacitance pins over on that SPEF
+   * - R45 tree mend and repair margins at global route, clean clone (record R44-R45)
+     - fb5a136 to the routed database, ECO at 411bca9
+     - synthesis to the routed database (seven threads beside R44, route stage 2 h 22 min), three ECO passes (fourteen threads, 51 min), finishing, own checks and sign-off: SIGNOFF FAIL, 18 groups passed, the eight failed groups failing only on stale pending rows; open rtl (36 u_correct.prod registers unmatched) and clocks (10 hclk pins at 156.98 ps at tt)
+     - -0.112 routed, -0.092 after the first pass, +0.124 after the second, +0.007 after the third and in sign-off
+     - -0.729 routed, 0.00 after the second pass and in sign-off
+     - +0.058 routed, +0.059 after each pass and in sign-off (ff)
+     - 0 at global route
+     - route stage 481 router markers; 49 on the final database (37 met spacing, 12 NS Metal); sign-off: no routing violation, no DRC marker, LVS with no open or short, no antenna net
+     - 36,644 cells synthesized (3,280 flops); 283,417 um2 of cells; 123 slew and 76 capacitance pins over on the route stage's SPEF, 0 / 0 after the second pass; hclk skew 0.544 ns, pix_clk 0.551 ns at ss (own check); 12 clock-net pins over 0.5 ns (own check); 8 scan chains (445 x 7, 165) pass; hold buffers 0.13%; 73.48 mW; IR 0.160%
    * - CI on clean clones with an empty HOME
      - b75d83f, d006d60, 3434d8c, ed5cc26, 1725b20, 4900229, c23faf9, 38adf8b, 8c92ba7, 051a364, 808b504, d4663ce, 0973129, 8cd8514, c6a4f98
      - placement

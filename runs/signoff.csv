@@ -1,17 +1,18 @@
 name,figure,value
 flc,bench_pixel_rate_mps,150
-flc,cell_area_um2,283977
+flc,cell_area_um2,283417
 flc,core_area_um2,2.17526e+06
 flc,die_area_um2,2.29661e+06
 flc,excepted_endpoints,360
 flc,exceptions,33
-flc,hold_slack_ns,0.078217
+flc,hold_slack_ns,0.058668
 flc,max_delays_ns,25
 flc,period_ns,13.333
-flc,setup_slack_ns,0.084489
+flc,power_mw,73.477
+flc,setup_slack_ns,0.007326
 flc,synth_cells,36644
 flc,timed_endpoints,14506
-flc,wire_length_um,1.48596e+06
+flc,wire_length_um,1.46363e+06
 flc_revb,bench_pixel_rate_mps,150
 flc_revb,cell_area_um2,284982
 flc_revb,core_area_um2,2.17526e+06

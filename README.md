@@ -12,42 +12,44 @@ sky130hd with eight OpenRAM macros and about 36,700 cells.
 
 <img src="doc/flc_layout.png" alt="layout" width="480">
 
-The picture is rev A's final database of run R43 after its third ECO pass,
-the RTL with the row and reset mends (`scripts/layout_picture.py --wires` on
-its `final.def`, commit 995c23e): macros in grey, signal wires on met1 to
-met4 in light colours (met3 orange, met4 lilac).
+The picture is rev A's final database of run R45 after its third ECO pass
+(`scripts/layout_picture.py --wires` on its `final.def`, commit 411bca9):
+macros in grey, signal wires on met1 to met4 in light colours (met3 orange,
+met4 lilac).
 
-**Status: not signed off; release 1.0 not declared.** The RTL now carries
-the three mends of the row rules and reset crossings (see RTL freeze below), each with a test that
-failed before it, and the own reset-crossing check in CI. The mended design
-was laid out afresh in run R43 (record R42-R43 in `runs/`, RTL of d146d80,
-ECO of 995c23e): the route stage ended with 475 router markers, all of the
-kind that the ECO's pin edge patches mend, and none at the phasor RAMs'
-side pins now that those pins sit on the met3 tracks. After its three ECO
-passes, finishing, the own checks and the whole sign-off read **SIGNOFF
-FAIL with 17 groups passed** (setup +0.084 ns at ss, hold +0.078 ns at ff;
-the second pass, signed off in a copy, had read 16 with setup -0.743 ns).
-Five failures share one cause: the tree stage had moved 15 zone
-statistics flops onto other zones' clock gates, so equivalence, RTL
-comparison, gate-level simulation, power and IR drop fail. The tree stage is
-mended (d82a1de, which also stops the stage when any flop changes its gate)
-and was checked on R43's placed database, but is not yet laid out. The
-other misses, each under its row in `signoff/pending`: `hclk` port skew
-1.04 ns against 0.6 and 9 clock pins at 152.71 ps at tt, 4 slew pins (a
-scan-enable branch at 9.4 ns), two met1 shorts near the AHB inputs
-(routing and LVS), and 3 antenna nets at SRAM inputs. Each ECO pass routed
-some changed nets there again at two to three times their length, which
-the next pass repaired in part. DRC has no marker. Rev B has not run on the mended RTL; its figures below are from R35
-on the RTL before the row and reset mends. Neither revision is signed off, and the hand-off
-views were last built from R37's database.
+**Status: rev A not signed off (SIGNOFF OPEN); release 1.0 not declared.**
+The RTL carries the three mends of the row rules and reset crossings (see
+RTL freeze below), each with a test that failed before it. Run R45 (record
+R44-R45 in `runs/`, a clean clone at 411bca9) laid it out again with the
+tree stage that keeps every flop on its clock gate and feeds the hclk leaves
+of the south edge from a gap buffer, repair margins at global route, and an
+ECO that gives detoured nets guides round their pins and puts diodes at SRAM
+inputs. After three ECO passes, finishing, the own checks and the whole
+sign-off, every group passed except two: **setup +0.007 ns at ss, hold
++0.059 ns at ff**, no pin over a slew or capacitance limit, no short, DRC,
+LVS and antennas clean, equivalence and every gate-level run pass, power
+73.48 mW and IR drop 0.160%. Open, each under its row in `signoff/pending`:
+10 `hclk` clock pins at 156.98 ps at tt against 150 ps (one leaf driver for
+ten flops along 516 um of the south edge), and the RTL comparison, which
+names 36 `u_correct.prod` registers as unmatched while the final netlist
+equals the synthesized one. The first sign-off in `make signoff` read
+SIGNOFF FAIL with 18 groups passed, the eight others failing only on
+pending rows under which nothing failed any more; with those rows removed
+the whole sign-off ran again (see the record). The own clock check still
+reads 12 clock-net pins at up to 0.542 ns against 0.5 ns, at four clock
+gates' outputs. Rev B on R45's database is the next run; its column below
+is R35's, on the RTL before the row and reset mends, and the hand-off views
+were last built from R37's database.
 
 Met on the current design: the bench, coverage and mutants, the early
 sign-off and the floorplan, band and reset crossing, four-state and scan
-checks of CI (CI passed at 0d64e21, 8b33e90, 970f66c and d7e4a44), and in R43's
-sign-off setup and hold, the crossings, corners, constraints, exceptions,
-structure, placement, macros, grid and DRC groups, the band bars after placement and after the tree, and
-zero global-route overflow. R39, on the RTL before the row and reset mends, had read
-SIGNOFF OPEN with 25 groups passed.
+checks of CI (CI passed at 0d64e21, 8b33e90, 970f66c and d7e4a44), and in
+R45's sign-off every group but the RTL comparison and the clocks group's two
+tt slew items; among the own checks after R45's ECO, the floorplan, the band
+bars after the tree (north 45.9%, middle 66.4%, south 42.0%), both crossing
+checks, four-state, the scan shift through the final netlist and the clock
+skew, insertion and hold-buffer items. R39, on the RTL before the row and
+reset mends, had read SIGNOFF OPEN with 25 groups passed.
 
 Not met outside sign-off: `make model` exits 1, as it did before the row and reset mends.
 Its full-size run (`model/demo.py`) uses A = 10 by default, and its 90 Hz,
@@ -64,36 +66,34 @@ run (records in `runs/`) and the commit that made them.
 
 | target | limit (rev A / rev B) | rev A measured | rev B measured |
 |---|---|---|---|
-| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s (sign-off bench, R43 third pass, 995c23e) | same RTL |
+| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s (sign-off bench, R45 third pass, 411bca9) | same RTL |
 | latency | 2 lines + 16 cycles | 2 lines + 9 cycles, checked exactly in `test=bypass` and `test=errors` (bench, CI at d7e4a44) | same RTL |
-| bench against the model | bit for bit | 16 of 16 items pass (sign-off, R43 third pass, 995c23e); every run of its final netlist fails, the tree stage's fault (`flc:gatesim`) | same RTL |
-| coverage (lines, branches) | 90% | 99.9%, 99.0% (1129 of 1130 lines, 569 of 575 branches, `make function` at 69b2955); the coverage group passes in R43 (995c23e) | same RTL |
-| mutants caught | 26 of 30, 14 of 20 control | 30 of 30 and 19 of 20 control (`make function` at 69b2955); the mutants group passes in R43 (995c23e) | same RTL |
-| cells (HARMONICS = 1) | nearest 37,000 | 36,644 standard cells and 8 macros synthesized; 283,977 um2 of cells in the final database (R43 third pass, 995c23e) | 200 cells added, 304 resized, 195 moved (0.48%), no flop added (own check, R35 rev B second pass, 8692ddc, on R34) |
+| bench against the model | bit for bit | 16 of 16 items pass, and every gate-level run of the final netlist passes (sign-off, R45 third pass, 411bca9) | same RTL |
+| coverage (lines, branches) | 90% | 99.9%, 99.0% (1129 of 1130 lines, 569 of 575 branches, `make function` at 69b2955); the coverage group passes in R45 (411bca9) | same RTL |
+| mutants caught | 26 of 30, 14 of 20 control | 30 of 30 and 19 of 20 control (`make function` at 69b2955); the mutants group passes in R45 (411bca9) | same RTL |
+| cells (HARMONICS = 1) | nearest 37,000 | 36,644 standard cells and 8 macros synthesized; 283,417 um2 of cells in the final database (R45 third pass, 411bca9) | 200 cells added, 304 resized, 195 moved (0.48%), no flop added (own check, R35 rev B second pass, 8692ddc, on R34) |
 | die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.075 um; 39.76% with the node-store netlist (R28, e87ce72) | frozen |
-| band density, north / middle / south | middle at most 65% placed, 68% after the tree | 34.8 / 62.0 / 28.4% placed (R43, d146d80); the band check after the tree and repair passes in R43 | frozen |
-| global route overflow | 0 | 0 after the tree and after repair (R43, d146d80); no ECO guide inside a macro in R43's first and second passes, 6 nets' guides over the lower line RAMs on met2 in the third | guides from a copy without signal wires: 6 of 141 changed nets over twice their half-perimeter plus 200 um, none inside a macro (R35 rev B second pass, 8692ddc) |
-| setup after routing, func, ss | WNS and TNS 0 | +0.084 ns (sign-off, R43 third pass, 995c23e); the second pass -0.743 ns on AHB input paths into `cfg_regs` | -0.0045 ns on 1 of 6,864 endpoints (sign-off, R35 rev B second pass, 8692ddc); the first pass +0.058 ns |
-| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.078 ns (sign-off, R43 third pass, 995c23e) | +0.060 ns at 60 ps uncertainty (R35 rev B second pass, 8692ddc) |
-| detailed route | no violations | 2 met1 shorts by sign-off, 58 router markers on the final database, none at the phasor RAMs' side pins (R43 third pass, 995c23e) | 7 met4 spacing markers, no short (R35 rev B second pass, 8692ddc) |
-| max transition and load, data | 1.5 / 1.0 ns | 4 pins over 1.5 ns at ss (worst 9.375 ns, a scan-enable branch), none over capacitance (R43 third pass, 995c23e); the second pass 24 and 1 | 65 pins over 1.0 ns at ss (worst 1.52 ns), 45 over capacitance, rev A's phasor RAM read data pins of R34 (R35 rev B second pass, 8692ddc) |
-| max transition, clock nets | 0.5 ns | 6 of 4,312 clock-net pins over at ss, worst 0.521 ns (own check, R43 third pass, 995c23e); sign-off's electrical group holds these pins to the 1.5 ns data limit (a `tool:` row) | frozen tree, R34's 46 pins (own check at 17a88fb) |
-| clock pins at tt | 150 ps | 9 of 3,280 over, worst 152.71 ps at `u_ahb_regs.data_index[3]_reg` (R43 third pass, 995c23e) | 0 of 3,281 over, worst 144.17 ps (R35 rev B second pass, 8692ddc) |
-| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.557 / 3.316 ns, hclk 1.234 / 2.915 ns at ss (own check, R43 third pass, 995c23e) | R34's frozen tree: pix_clk 0.782 / 3.630 ns at ss (own check, R35 rev B second pass, 8692ddc) |
-| port registers from the mean arrival | 0.5 / 0.6 ns | hclk 1.0416 ns at ss, 17 of 103 over (sign-off, R43 third pass, 995c23e); pix_clk within its limit | pix_clk 0.307 ns, hclk 0.347 ns at ss (R35 rev B second pass, 8692ddc) |
-| hold buffers | under 6% / 8% | 0.18% of cell area, 51 buffers (own check, R43 third pass, 995c23e) | 0.25% of cell area, 69 buffers (own check, R35 rev B second pass, 8692ddc) |
-| static IR drop | 2% per rail | not measured in R43 (its workload run fails on the final netlist); R39 before the row and reset mends: 0.104% vccd1, 0.116% vssd1 | 0.105% vccd1, 0.116% vssd1 (R35 rev B second pass, 8692ddc) |
-| DRC, LVS, antennas | clean | no DRC marker, LVS 171 of 172 items (the shorts), 3 antenna nets at SRAM inputs (R43 third pass, 995c23e) | 8 DRC (7 m4.2, 1 npc.2), LVS 172 of 172 items, 8 antenna nets at SRAM inputs (R35 rev B second pass, 8692ddc) |
-| scan chains | 8, flush through every chain | 8 chains of 445 flops on `pix_clk` and 165 on `hclk` pass on the final netlist (R43 third pass, 995c23e) | no flop added (own check, R35 rev B second pass, 8692ddc) |
-| power at tt, workload | estimate | not measured in R43, as for IR drop; R39 before the row and reset mends: 73.42 mW | 72.39 mW (R35 rev B second pass, 8692ddc) |
+| band density, north / middle / south | middle at most 65% placed, 68% after the tree | 34.8 / 62.0 / 28.4% placed (R45, 411bca9); the band check after the tree and repair passes in R45 | frozen |
+| global route overflow | 0 | 0 after the tree and after repair (R45, 411bca9); no ECO guide inside a macro in any of R45's passes, and 9, 1 and 0 changed nets given guides round their pins in place of the copy's detours | guides from a copy without signal wires: 6 of 141 changed nets over twice their half-perimeter plus 200 um, none inside a macro (R35 rev B second pass, 8692ddc) |
+| setup after routing, func, ss | WNS and TNS 0 | +0.007 ns (sign-off, R45 third pass, 411bca9); the second pass's own extraction +0.124 ns | -0.0045 ns on 1 of 6,864 endpoints (sign-off, R35 rev B second pass, 8692ddc); the first pass +0.058 ns |
+| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.059 ns (sign-off, R45 third pass, 411bca9) | +0.060 ns at 60 ps uncertainty (R35 rev B second pass, 8692ddc) |
+| detailed route | no violations | no short or spacing violation by sign-off; the router's own checker lists 49 markers on the final database, 37 met spacing and 12 NS Metal (R45 third pass, 411bca9) | 7 met4 spacing markers, no short (R35 rev B second pass, 8692ddc) |
+| max transition and load, data | 1.5 / 1.0 ns | no pin over either limit at any corner (sign-off, R45 third pass, 411bca9) | 65 pins over 1.0 ns at ss (worst 1.52 ns), 45 over capacitance, rev A's phasor RAM read data pins of R34 (R35 rev B second pass, 8692ddc) |
+| max transition, clock nets | 0.5 ns | 12 of 4,311 clock-net pins over at ss, worst 0.542 ns at the outputs of four clock gates (own check, R45 third pass, 411bca9); sign-off's electrical group holds these pins to the 1.5 ns data limit (a `tool:` row) | frozen tree, R34's 46 pins (own check at 17a88fb) |
+| clock pins at tt | 150 ps | 10 of 3,280 over, worst 156.98 ps at `u_ahb_regs.data_index[2]_reg`, all on one hclk leaf (R45 third pass, 411bca9) | 0 of 3,281 over, worst 144.17 ps (R35 rev B second pass, 8692ddc) |
+| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.551 / 3.345 ns, hclk 0.544 / 2.335 ns at ss (own check, R45 third pass, 411bca9) | R34's frozen tree: pix_clk 0.782 / 3.630 ns at ss (own check, R35 rev B second pass, 8692ddc) |
+| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.285 ns, hclk 0.427 ns at ss (sign-off, R45 third pass, 411bca9) | pix_clk 0.307 ns, hclk 0.347 ns at ss (R35 rev B second pass, 8692ddc) |
+| hold buffers | under 6% / 8% | 0.13% of cell area, 37 buffers (own check, R45 third pass, 411bca9) | 0.25% of cell area, 69 buffers (own check, R35 rev B second pass, 8692ddc) |
+| static IR drop | 2% per rail | 0.160% vccd1, 0.072% vssd1 (sign-off, R45 third pass, 411bca9) | 0.105% vccd1, 0.116% vssd1 (R35 rev B second pass, 8692ddc) |
+| DRC, LVS, antennas | clean | no DRC marker, no open or short at LVS, no antenna net (sign-off, R45 third pass, 411bca9) | 8 DRC (7 m4.2, 1 npc.2), LVS 172 of 172 items, 8 antenna nets at SRAM inputs (R35 rev B second pass, 8692ddc) |
+| scan chains | 8, flush through every chain | 8 chains of 445 flops on `pix_clk` and 165 on `hclk` pass on the final netlist (R45 third pass, 411bca9) | no flop added (own check, R35 rev B second pass, 8692ddc) |
+| power at tt, workload | estimate | 73.48 mW (sign-off, R45 third pass, 411bca9) | 72.39 mW (R35 rev B second pass, 8692ddc) |
 
-Rev A of the mended RTL (R43's third pass) meets the function targets,
-the cell count, the outline, the band bars, global-route overflow, setup,
-hold, pix_clk skew, insertion and port skew, the hold-buffer share, DRC and
-the scan chains. It misses data transition on 4 pins, clock-pin slew, hclk
-skew and port skew, two shorts, 3 antenna nets, and, through the tree
-stage's fault, equivalence and every run of its final netlist. Rev B has not
-run on the mended RTL; its column is R35's, on the RTL before the row and reset mends.
+Rev A of the mended RTL (R45's third pass) meets every target above but
+clock-pin slew at tt (10 pins on one hclk leaf) and clock-net transition
+(12 pins at four clock gates' outputs, own check); sign-off's RTL
+comparison stays open beside them. Rev B has not run on the mended RTL;
+its column is R35's, on the RTL before the row and reset mends.
 
 ## RTL freeze
 
