@@ -9,12 +9,14 @@ AHB-Lite slave, the interrupt and the scan ports sit on the south edge. The nort
 edge has no pins. What each port does is specified in the interface document
 and the behaviour in the specification.
 
-The block is not signed off. The figures below are those of run R39, rev A's
-routed database at commit 950073e (R35's route with R37's first ECO pass
-and two more passes after it), and of its views from ``make handoff``,
-unless another run is named. Rev A meets every timing item, data and clock
-transition, LVS, IR drop, port skew and the project's clock check in R39;
-the open misses, listed at the end, are at the SRAM pins.
+The block is not signed off. The figures below are those of run R45, rev A's
+routed database at commit 411bca9 (the RTL with the row and reset mends,
+laid out from synthesis), and of its views from ``make handoff``, unless
+another run is named. Rev A meets every timing item, data transition and
+load, LVS, DRC, antennas, IR drop and port skew in R45; the open misses,
+listed at the end, are the clock-pin slew of one ``hclk`` leaf, the
+clock-net transition at four clock gates and the sign-off's RTL
+comparison.
 
 Two revisions are delivered with the same footprint. Engineering samples use
 rev A. Rev B is a timing ECO on rev A's routed database for the qualification
@@ -96,21 +98,22 @@ ports                                                      dir  edge        cloc
 
 The hand-off SDC refers each budget to the clock pin of one register near the
 mean arrival, chosen at ss on the extracted parasitics, as sign-off chooses
-it: ``u_demod.raw_dout[7]_reg/CLK`` for ``pix_clk`` and
-``u_ahb_regs.data_index[2]_reg/CLK`` for ``hclk`` in R39's hand-off SDC, the
-same as its sign-off took (R37's were ``u_line_delay.write_data[0][7]_reg``
-and ``cfg_regs[3]_reg``: the choice follows the routed tree). (Before 1aabecc
+it: ``u_smoother.previous[53]_reg/CLK`` for ``pix_clk`` and
+``cfg_regs[30]_reg/CLK`` for ``hclk`` in R45's hand-off SDC (R39's were
+``u_demod.raw_dout[7]_reg`` and ``u_ahb_regs.data_index[2]_reg``: the choice
+follows the routed tree). (Before 1aabecc
 the flow read the SDC ahead of the parasitics and could name a register
 far from the mean; R33's views named ``u_demod.level[15]_reg`` and
 ``cfg_regs[0]_reg``.) At the parent these names need the block's instance
-path. In R39 the registers on port paths lie within 0.188 ns (``pix_clk``)
-and 0.592 ns (``hclk``) of the mean at ss, against sign-off limits of 0.5
+path. In R45 the registers on port paths lie within 0.285 ns (``pix_clk``)
+and 0.427 ns (``hclk``) of the mean at ss, against sign-off limits of 0.5
 and 0.6 ns; the ``hclk`` figure comes from the AHB registers at the south
 edge.
 
-One input is heavy: in R39's ss view ``pix_rst_n`` presents 0.154 pF (R33:
-0.140 pF, with ``test_mode`` at 0.028 pF and ``hwdata[5]`` at 0.025 pF next).
-The parent's driver of ``pix_rst_n`` must be sized for that.
+One input is heavy: in R45's ss view ``pix_in_valid`` presents 0.238 pF,
+with ``test_mode`` at 0.079 pF and ``pix_in_data[0]`` at 0.035 pF next
+(``pix_rst_n`` 0.027 pF; in R39 ``pix_rst_n`` was the heaviest at 0.154 pF).
+The parent's driver of ``pix_in_valid`` must be sized for that.
 
 Clocks
 ------
@@ -118,8 +121,8 @@ Clocks
 =============  ==========  =================  ==============  ======================================  ===========================
 clock          port        ``func``           ``shift``       relation                                insertion at ss, min / max
 =============  ==========  =================  ==============  ======================================  ===========================
-``pix_clk``    west        13.333 ns, 75 MHz  40 ns, 25 MHz   asynchronous to ``hclk`` in ``func``    2.661 / 3.234 ns
-``hclk``       south       20.0 ns, 50 MHz    40 ns, 25 MHz   asynchronous to ``pix_clk`` in          1.885 / 2.597 ns
+``pix_clk``    west        13.333 ns, 75 MHz  40 ns, 25 MHz   asynchronous to ``hclk`` in ``func``    2.661 / 3.213 ns
+``hclk``       south       20.0 ns, 50 MHz    40 ns, 25 MHz   asynchronous to ``pix_clk`` in          1.665 / 2.210 ns
                                                               ``func``
 =============  ==========  =================  ==============  ======================================  ===========================
 
@@ -141,14 +144,15 @@ clocks of the same period and phase. Setup uncertainty is 3% of each period
 (0.40, 0.60 and 1.20 ns). Hold uncertainty is 40 ps in rev A and 60 ps in
 rev B.
 
-The insertion figures are the minimum and maximum clock tree paths of R39's
-Liberty views. At tt they are 1.535 / 1.855 ns (``pix_clk``) and 1.082 / 1.495
-ns (``hclk``), and at ff 1.013 / 1.216 ns and 0.721 / 0.992 ns. The project's
+The insertion figures are the minimum and maximum clock tree paths of R45's
+Liberty views. At tt they are 1.514 / 1.789 ns (``pix_clk``) and 0.950 / 1.271
+ns (``hclk``), and at ff 0.999 / 1.183 ns and 0.625 / 0.840 ns. The project's
 own clock check, which also counts the SRAM clock pins and leaves the SDC's
-derates out, reads ``pix_clk`` from 2.870 to 3.367 ns and ``hclk`` from
-2.034 to 2.722 ns at ss on R39's final parasitics (skew 0.498 and 0.688 ns,
-against the specification's 0.7 ns skew and 3.5 ns insertion), and no
-clock-net pin over 0.5 ns. A parent that balances its own registers against
+derates out, reads ``pix_clk`` from 2.794 to 3.345 ns and ``hclk`` from
+1.791 to 2.335 ns at ss on R45's final parasitics (skew 0.551 and 0.544 ns,
+against the specification's 0.7 ns skew and 3.5 ns insertion), and 12 of
+4,311 clock-net pins over 0.5 ns, the worst 0.542 ns, at the outputs of four
+clock gates. A parent that balances its own registers against
 the block must take the figures from the views of the revision it builds.
 
 Resets
@@ -191,10 +195,10 @@ two supplies.
 
 The block's share of the IR-drop budget is 2% static on each rail, measured
 from the strap ends. The parent's own drop up to the strap ends adds to it, so
-the chip budget must leave 2% of each rail to the block. R39 measured 0.104% on
-``vccd1`` and 0.116% on ``vssd1`` (2.09 mV), static, fed at the met5 pin
-shapes, at 73.42 mW on the testbench's sustained workload at tt. That is about
-41 mA from 1.8 V. Both figures are estimates, because most of the power is in
+the chip budget must leave 2% of each rail to the block. R45 measured 0.160% on
+``vccd1`` (2.89 mV) and 0.072% on ``vssd1`` (1.29 mV), static, fed at the met5
+pin shapes, at 73.48 mW on the testbench's sustained workload at tt. That is
+about 41 mA from 1.8 V. Both figures are estimates, because most of the power is in
 the SRAMs (51.33 mW of R33's 72.40 mW; see below).
 
 Scan
@@ -219,9 +223,8 @@ chain  input             output             clock        flops
 The design holds 3,280 flops (3,115 on ``pix_clk`` and 165 on ``hclk``),
 and the stitcher writes the order to ``scan_chains.txt`` beside the
 database. The lengths are those that ``scripts/scan_shift_check.py`` read
-at ``scan_out`` on the final netlists of R43's second and third ECO passes,
-the RTL with the row and reset mends; rev B adds no flop, so its chains are
-the same.
+at ``scan_out`` on the final netlist of R45, the RTL with the row and
+reset mends; rev B adds no flop, so its chains are the same.
 
 Shift runs as follows:
 
@@ -255,7 +258,7 @@ that rests on that view is an estimate:
 - the SRAM arcs in all three Liberty views of the block, including the half-cycle
   line-buffer reads, which use the typical view with a 10% cell-delay derate at
   ss and ff,
-- the block's power (73.42 mW at tt in R39; 51.33 mW of R33's 72.40 mW in the macros),
+- the block's power (73.48 mW at tt in R45, 51.31 mW of it in the macros),
 - the IR-drop analysis, which counts 4 mW for each 1024x8 macro and 3 mW for
   each 256x32 macro, and the IR figures above.
 
@@ -340,8 +343,8 @@ li1 to met4, and checks that each Liberty view has exactly the abstract's
 signal pins. A copy with two west pins swapped and a copy without obstructions
 must fail that check on every run.
 
-On R39's database, rev A's views took 3 min 53 s at two threads (R37's about
-4 minutes at four, R33's about 7). The
+On R45's database, rev A's views took 2 min 1 s at one thread (R39's
+3 min 53 s at two). The
 check read 29 pins on the west edge, 27 on the east edge, 107 on the south
 edge and none on the north edge, each in the interface's order, 21
 ``vccd1`` and 22 ``vssd1`` straps reaching both ends, and 163 pins in each
@@ -352,36 +355,32 @@ Open misses
 -----------
 
 These are the open items of ``signoff/pending`` and of the own checks, for
-rev A as run R39 left it (R35's route with R37's first ECO pass and two
-more at 75e1f0e and 950073e). Sign-off of R39 passed every setup, hold,
-recovery and removal item, every clock item, data transition, LVS with 167
-of 167 items, IR drop (0.104% and 0.116%), power and port skew, and the
-project's clock check passes; it read SIGNOFF FAIL only on two pending rows
-under which nothing failed any more (removed since). The views above are
-R39's.
+rev A as run R45 left it (411bca9). Sign-off of R45 passed every setup, hold,
+recovery and removal item, port skew, data transition and load, routing,
+DRC, LVS with no open or short, antennas, equivalence with the synthesized
+netlist, every gate-level run, IR drop and power. The views above are
+R45's.
 
 ===============  =====================================================================================
 item             figure
 ===============  =====================================================================================
-load             1 pin over capacitance, the smoothed RAM's read data output ``dout1[1]`` at 27.81 fF
-                 against 27.56 fF at ss
-antennas         7 nets, all SRAM inputs (the smoothed RAM's ``addr0[3]``, ``addr0[4]`` and ``addr0[7]``,
-                 three data inputs of the phasor RAMs, ``u_line_a_b2``'s ``clk0`` net)
-routing          6 met4 spacing markers at the phasor RAMs' west pins, whose centres stand 0.15 um off
-                 the met3 tracks in R35's floorplan; the floorplan now puts them on the tracks (967e3df),
-                 not yet routed in full
-DRC              5 ``m4.2`` at the same pins
-clock-net slew   sign-off held clock-net pins to the 1.5 ns data limit (a ``tool:`` row, tried again
-                 at signoff 1.6d); the project's check reads none over 0.5 ns in R39
+clock pins, tt   10 of 3,280 over 150 ps, the worst 156.98 ps at ``u_ahb_regs.data_index[2]_reg``, all
+                 on ``clknet_4_8__leaf_hclk``, one clkbuf_16 for ten flops along 516 um of the south
+                 edge
+clock-net slew   12 of 4,311 clock-net pins over 0.5 ns by the project's check, the worst 0.542 ns at
+                 the outputs of four clock gates driving their branch buffers; sign-off holds these
+                 pins to the 1.5 ns data limit (a ``tool:`` row, tried again on R45)
+RTL comparison   36 ``u_correct.prod`` registers named as unmatched against the RTL; the final netlist
+                 equals the synthesized one and every gate-level run passes
 SRAM pin slew    the SRAM address and mask pins are held to the SDC's limit; the plan's 31 ps is met
                  by no sky130hd cell (design review DR-03)
-rev B            second pass on R34's final database: hold at 60 ps and LVS pass; setup -0.0045 ns
-                 on one endpoint, 65 slew pins over 1.0 ns, 45 capacitance pins (R34's phasor RAM
-                 read data pins), 8 antenna nets at SRAM inputs, 7 spacing markers, 8 DRC; R34's
-                 tree (pix_clk 0.782 / 3.630 ns at ss against 0.7 / 3.5 ns)
+rev B            not yet run on R45; its last run, the second pass on R34's final database, on the
+                 RTL before the row and reset mends: hold at 60 ps and LVS pass; setup -0.0045 ns on
+                 one endpoint, 65 slew pins over 1.0 ns, 45 capacitance pins, 8 antenna nets at SRAM
+                 inputs, 7 spacing markers, 8 DRC; R34's tree (pix_clk 0.782 / 3.630 ns at ss)
 ===============  =====================================================================================
 
-The GDS, LEF and views of R39 serve floorplanning, timing and integration
+The GDS, LEF and views of R45 serve floorplanning, timing and integration
 trials at the parent with the pins, outline, supplies and clocks that stand.
 They are not signed off and not fit for tape-out until the misses above are
 closed.

@@ -238,4 +238,12 @@ their mean at ss (R43: 1.0416 ns against 0.6). Open:
   equivalence of the final netlist with the synthesized one and every
   gate-level run pass. R43's sign-off showed the same registers behind its
   15 first_sum flops; R39's, on the RTL before the row and reset mends,
-  passed. The cause is not found.
+  passed. Read in the RTL, not proven: ``rho`` has no reset; each row start
+  loads it with ``rd_width + 2l + 1``, where ZONE_WIDTH is always written
+  even, and each step adds 4 or keeps the low two bits of ``rho_step -
+  2W``, so ``rho[l][1:0]`` hold one value through a row, which synthesis
+  derives without a flop; ``prod``'s next state reads them through
+  ``rho_wrap``, and a comparison that takes each register's state as free
+  would see it differ. A reset on ``rho``, or ``rho_wrap`` taken from
+  ``rd_width`` and the lane, would be the RTL mends to weigh; neither is
+  made.
