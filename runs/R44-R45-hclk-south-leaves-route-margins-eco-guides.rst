@@ -217,8 +217,9 @@ The whole sign-off in ``make signoff`` (``--record``):
 
    SIGNOFF FAIL flc (not signed off): 18 passed; failed: gatesim, equiv, routing, antenna, power, ir, lvs, electrical; open: rtl, clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Each of the eight failed groups failed only on its pending row, under which
-nothing failed any more: equivalence with the synthesized netlist, every
+The make's sign-off ran in the clone, where no lock lies beside it, so it
+compared no locked limit. Each of the eight failed groups failed only on its
+pending row, under which nothing failed any more: equivalence with the synthesized netlist, every
 gate-level run, routing with no violation, no antenna net, power 73.48 mW,
 IR drop 0.160% (vccd1) and 0.072% (vssd1), LVS with no open or short, and
 no pin over a slew or capacitance limit at any corner. Setup +0.0073 ns at
@@ -247,3 +248,22 @@ their mean at ss (R43: 1.0416 ns against 0.6). Open:
   would see it differ. A reset on ``rho``, or ``rho_wrap`` taken from
   ``rd_width`` and the lane, would be the RTL mends to weigh; neither is
   made.
+
+With those eight rows removed (f1fd457), the whole sign-off ran again on the
+same database from the working tree, whose locked limits it compared
+(``signoff run signoff/flc.toml -j 3`` into a folder of its own, 21 min
+beside rev B's first pass):
+
+.. code-block:: text
+
+   SIGNOFF OPEN flc (not signed off): 28 passed; open: rtl, clocks; not applicable: frozen, rebuilt, levels, faults
+
+The lock group passed its 2 items and the record group its 16 against
+``runs/signoff.csv``.
+
+R45's hand-off views (``make handoff REVISIONS=reva``, one thread, 2 min 1
+s) passed their check: 29 west, 27 east and 107 south pins in the
+interface's order, 21 ``vccd1`` and 22 ``vssd1`` straps reaching both
+ends, 163 pins in each Liberty view, none differing from the abstract, and
+both broken abstracts failed as they must. The ss view puts 0.238 pF on
+``pix_in_valid``, the heaviest input (``test_mode`` 0.079 pF next).

@@ -17,7 +17,7 @@ The picture is rev A's final database of run R45 after its third ECO pass
 macros in grey, signal wires on met1 to met4 in light colours (met3 orange,
 met4 lilac).
 
-**Status: rev A not signed off (SIGNOFF OPEN); release 1.0 not declared.**
+**Status: rev A not signed off (SIGNOFF OPEN, R45); release 1.0 not declared.**
 The RTL carries the three mends of the row rules and reset crossings (see
 RTL freeze below), each with a test that failed before it. Run R45 (record
 R44-R45 in `runs/`, a clean clone at 411bca9) laid it out again with the
@@ -35,7 +35,8 @@ names 36 `u_correct.prod` registers as unmatched while the final netlist
 equals the synthesized one. The first sign-off in `make signoff` read
 SIGNOFF FAIL with 18 groups passed, the eight others failing only on
 pending rows under which nothing failed any more; with those rows removed
-the whole sign-off ran again (see the record). The own clock check still
+the whole sign-off ran again on the same database, against the locked
+limits: **SIGNOFF OPEN, 28 groups passed, open `rtl` and `clocks`**. The own clock check still
 reads 12 clock-net pins at up to 0.542 ns against 0.5 ns, at four clock
 gates' outputs. Rev B on R45's database is the next run; its column below
 is R35's, on the RTL before the row and reset mends, and the hand-off views
