@@ -532,7 +532,7 @@ each run follows the table.
      - hclk skew 0.761 ns at ss on the route stage's SPEF (R43: 1.003); 598 slew and 135 capacitance pins over on that SPEF
    * - R45 tree mend and repair margins at global route, clean clone (record R44-R45)
      - fb5a136 to the routed database, ECO at 411bca9
-     - synthesis to the routed database (seven threads beside R44, route stage 2 h 22 min), three ECO passes (fourteen threads, 51 min), finishing, own checks and sign-off: SIGNOFF FAIL, 18 groups passed, the eight failed groups failing only on stale pending rows; open rtl (36 u_correct.prod registers unmatched) and clocks (10 hclk pins at 156.98 ps at tt)
+     - synthesis to the routed database (seven threads beside R44, route stage 2 h 22 min), three ECO passes (fourteen threads, 51 min), finishing, own checks and sign-off: SIGNOFF FAIL, 18 groups passed, the eight failed groups failing only on stale pending rows; with them removed, sign-off again against the locked limits: SIGNOFF OPEN, 28 groups passed, open rtl (36 u_correct.prod registers unmatched) and clocks (10 hclk pins at 156.98 ps at tt); hand-off views built and checked
      - -0.112 routed, -0.092 after the first pass, +0.124 after the second, +0.007 after the third and in sign-off
      - -0.729 routed, 0.00 after the second pass and in sign-off
      - +0.058 routed, +0.059 after each pass and in sign-off (ff)
