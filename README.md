@@ -44,7 +44,7 @@ were last built from R37's database.
 
 Met on the current design: the bench, coverage and mutants, the early
 sign-off and the floorplan, band and reset crossing, four-state and scan
-checks of CI (CI passed at 0d64e21, 8b33e90, 970f66c and d7e4a44), and in
+checks of CI (CI passed at 0d64e21, 8b33e90, 970f66c, d7e4a44 and f1fd457), and in
 R45's sign-off every group but the RTL comparison and the clocks group's two
 tt slew items; among the own checks after R45's ECO, the floorplan, the band
 bars after the tree (north 45.9%, middle 66.4%, south 42.0%), both crossing
@@ -116,8 +116,9 @@ length, or was overwritten by its row 1), the row count stops at 2,046 and
 handshake halves are cleared on the other domain's reset from a copy
 asserted on their own clock, so that the configuration capture can no
 longer load a mix of two words (the reset-crossing check of `make
-check-crossings`). Synthesis gives 36,652 cells with all three (R43,
-d146d80), against 36,716 before.
+check-crossings`). Synthesis gives 36,652 cells with all three by its own
+count (R43 at d146d80 and R45 at fb5a136; sign-off counts 36,644 standard
+cells), against 36,716 before.
 
 ## Using it
 
