@@ -267,3 +267,57 @@ interface's order, 21 ``vccd1`` and 22 ``vssd1`` straps reaching both
 ends, 163 pins in each Liberty view, none differing from the abstract, and
 both broken abstracts failed as they must. The ss view puts 0.238 pF on
 ``pix_in_valid``, the heaviest input (``test_mode`` 0.079 pF next).
+
+Rev B on R45's final database
+-----------------------------
+
+``make signoff`` went on to rev B from R45's final database (fourteen
+threads), with the same ECO route as rev A's, the detoured-guide mend and
+the macro-pin diodes included. Its passes read, on their own extraction
+(rev B's limits: 1.0 ns data slew, 60 ps hold uncertainty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rev B on R45
+     - cells added / resized, changed nets
+     - guides mended / kept
+     - setup at ss (ns)
+     - hold at ff (ns)
+     - slew / capacitance pins
+     - router markers before the patches
+   * - R45's final database
+     - n/a
+     - n/a
+     - +0.007
+     - +0.039
+     - 2,947 / 0
+     - n/a
+   * - first pass (41.7 min)
+     - 109 / 232, 710
+     - 18 / 18
+     - -0.051
+     - +0.045
+     - 295 / 1
+     - 60
+   * - second pass (20.7 min)
+     - 22 / 28, 98
+     - 2 / 11
+     - +0.156
+     - +0.045
+     - 82 / 0
+     - 19
+   * - third pass (10.1 min)
+     - 10 / 7, 25
+     - 1 / 5
+     - +0.165
+     - +0.045
+     - 29 / 0
+     - 6
+
+No guide lay more than 14 um inside a macro in any pass. Rev B's own count
+of changed nets whose guides exceed twice their half-perimeter plus 200 um
+(28, 7 and 3) sums the guide boxes' lengths, and the mended nets' strips
+over a whole box inflate that sum (``scan_in_buffered_5``: 101,485 um of
+strips for a 1,297 um half-perimeter); it is no longer a measure of detour
+for those nets.
