@@ -199,7 +199,7 @@ the chip budget must leave 2% of each rail to the block. R45 measured 0.160% on
 ``vccd1`` (2.89 mV) and 0.072% on ``vssd1`` (1.29 mV), static, fed at the met5
 pin shapes, at 73.48 mW on the testbench's sustained workload at tt. That is
 about 41 mA from 1.8 V. Both figures are estimates, because most of the power is in
-the SRAMs (51.33 mW of R33's 72.40 mW; see below).
+the SRAMs (51.31 mW of R45's 73.48 mW; see below).
 
 Scan
 ----
@@ -281,17 +281,15 @@ max transition, clock nets   0.5 ns   0.5 ns
 hold buffers, of cell area   < 6%     < 8%
 ===========================  =======  =======
 
-Every other target, including the port budgets, is the same for both. R33's
-rev B views built from its routed database, and their check passed as rev
-A's did. Its Liberty views give ``pix_clk`` 2.710 / 3.484 ns and ``hclk``
-1.582 / 2.040 ns at ss, within 7 ps of rev A's. Rev B's layout is not fit for
-use yet. Its best run is the second pass on R34's final database (record
-R36-R37): hold at 60 ps and LVS pass, but setup misses by 0.0045 ns on one
-endpoint and 65 data pins over the 1.0 ns slew limit, 45 capacitance pins,
-8 antenna nets at SRAM inputs, 7 spacing markers and 8 DRC remain (see Open
-misses). Rev B now runs three passes (806ce37); its run on R39's final
-database had not ended when these notes were written, and no rev B views were
-built after R33's.
+Every other target, including the port budgets, is the same for both. Rev
+B's last run started from R45's final database (record R44-R45): setup
++0.165 ns at ss, hold +0.045 ns at ff with 60 ps, 182 cells added, 263
+resized and 152 moved (0.37%), no flop added, skew and insertion within
+their limits (``pix_clk`` 0.563 / 3.358 ns, ``hclk`` 0.526 / 2.318 ns at ss
+by the project's check), LVS, DRC and antennas clean; 29 data pins stay over
+the 1.0 ns slew limit (worst 1.258 ns), and rev A's clock-pin slew on one
+``hclk`` leaf stays (154.64 ps at tt). Rev B's views were last built from
+R33's database, and not from this run.
 
 Building the views
 ------------------
@@ -374,10 +372,9 @@ RTL comparison   36 ``u_correct.prod`` registers named as unmatched against the 
                  equals the synthesized one and every gate-level run passes
 SRAM pin slew    the SRAM address and mask pins are held to the SDC's limit; the plan's 31 ps is met
                  by no sky130hd cell (design review DR-03)
-rev B            not yet run on R45; its last run, the second pass on R34's final database, on the
-                 RTL before the row and reset mends: hold at 60 ps and LVS pass; setup -0.0045 ns on
-                 one endpoint, 65 slew pins over 1.0 ns, 45 capacitance pins, 8 antenna nets at SRAM
-                 inputs, 7 spacing markers, 8 DRC; R34's tree (pix_clk 0.782 / 3.630 ns at ss)
+rev B            on R45's final database: 29 data pins over the 1.0 ns slew limit at ss (worst 1.258 ns,
+                 the input of a far-load buffer of its third pass), and rev A's clock-pin slew, clock-net
+                 transition and RTL comparison items
 ===============  =====================================================================================
 
 The GDS, LEF and views of R45 serve floorplanning, timing and integration

@@ -321,3 +321,24 @@ of changed nets whose guides exceed twice their half-perimeter plus 200 um
 over a whole box inflate that sum (``scan_in_buffered_5``: 101,485 um of
 strips for a 1,297 um half-perimeter); it is no longer a measure of detour
 for those nets.
+
+Rev B's finishing and own checks passed the move, flop, hold-buffer, macro
+and grid items (182 cells added, 263 resized, 0 removed, 152 moved, 0.37%
+of rev A's; 38 hold buffers, 0.13%) with each broken copy failing, and the
+clock check passed skew and insertion (``pix_clk`` 0.563 / 3.358 ns, ``hclk``
+0.526 / 2.318 ns at ss; R35's rev B kept R34's tree at 0.782 / 3.630 ns) and
+failed transition (12 of 4,311 clock-net pins, worst 0.544 ns, at the same
+clock gate). The sign-off in ``make signoff``, in the clone:
+
+.. code-block:: text
+
+   SIGNOFF FAIL flc_revb (not signed off): 22 passed; failed: rtl, routing, antenna, drc, slack, clocks; open: electrical; not applicable: lock, rebuilt, levels, faults, record
+
+Routing, antenna, DRC and slack failed only on pending rows of R35's rev B
+under which nothing failed any more: setup +0.1647 ns at ss and hold
++0.0448 ns at ff with 60 ps, no routing violation, no DRC marker, LVS 173
+of 173 items, no antenna net, power 73.53 mW, IR drop 0.160% / 0.072%.
+Failing or open on the design: 29 pins over the 1.0 ns slew limit at ss
+(worst ``revb3_split_1/A`` 1.258 ns, the input net of a far-load buffer of
+the third pass), 10 clock pins at up to 154.64 ps at tt (rev A's leaf), and
+the RTL comparison's 36 registers, as in rev A.

@@ -38,9 +38,11 @@ pending rows under which nothing failed any more; with those rows removed
 the whole sign-off ran again on the same database, against the locked
 limits: **SIGNOFF OPEN, 28 groups passed, open `rtl` and `clocks`**. The own clock check still
 reads 12 clock-net pins at up to 0.542 ns against 0.5 ns, at four clock
-gates' outputs. Rev B on R45's database is the next run; its column below
-is R35's, on the RTL before the row and reset mends, and the hand-off views
-were last built from R37's database.
+gates' outputs. Rev B ran on R45's final database in the same make: setup
++0.165 ns, hold +0.045 ns at 60 ps, LVS, DRC and antennas clean, 29 data
+pins over its 1.0 ns slew limit, and the same clock-pin slew and RTL
+comparison as rev A (REVB_VERDICT). Rev A's hand-off views are built
+from R45 (`make handoff REVISIONS=reva`); rev B's views were not built.
 
 Met on the current design: the bench, coverage and mutants, the early
 sign-off and the floorplan, band and reset crossing, four-state and scan
@@ -72,29 +74,31 @@ run (records in `runs/`) and the commit that made them.
 | bench against the model | bit for bit | 16 of 16 items pass, and every gate-level run of the final netlist passes (sign-off, R45 third pass, 411bca9) | same RTL |
 | coverage (lines, branches) | 90% | 99.9%, 99.0% (1129 of 1130 lines, 569 of 575 branches, `make function` at 69b2955); the coverage group passes in R45 (411bca9) | same RTL |
 | mutants caught | 26 of 30, 14 of 20 control | 30 of 30 and 19 of 20 control (`make function` at 69b2955); the mutants group passes in R45 (411bca9) | same RTL |
-| cells (HARMONICS = 1) | nearest 37,000 | 36,644 standard cells and 8 macros synthesized; 283,417 um2 of cells in the final database (R45 third pass, 411bca9) | 200 cells added, 304 resized, 195 moved (0.48%), no flop added (own check, R35 rev B second pass, 8692ddc, on R34) |
+| cells (HARMONICS = 1) | nearest 37,000 | 36,644 standard cells and 8 macros synthesized; 283,417 um2 of cells in the final database (R45 third pass, 411bca9) | 182 cells added, 263 resized, 152 moved (0.37%), no flop added (own check, rev B on R45, 411bca9) |
 | die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.075 um; 39.76% with the node-store netlist (R28, e87ce72) | frozen |
 | band density, north / middle / south | middle at most 65% placed, 68% after the tree | 34.8 / 62.0 / 28.4% placed (R45, 411bca9); the band check after the tree and repair passes in R45 | frozen |
-| global route overflow | 0 | 0 after the tree and after repair (R45, 411bca9); no ECO guide inside a macro in any of R45's passes, and 9, 1 and 0 changed nets given guides round their pins in place of the copy's detours | guides from a copy without signal wires: 6 of 141 changed nets over twice their half-perimeter plus 200 um, none inside a macro (R35 rev B second pass, 8692ddc) |
-| setup after routing, func, ss | WNS and TNS 0 | +0.007 ns (sign-off, R45 third pass, 411bca9); the second pass's own extraction +0.124 ns | -0.0045 ns on 1 of 6,864 endpoints (sign-off, R35 rev B second pass, 8692ddc); the first pass +0.058 ns |
-| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.059 ns (sign-off, R45 third pass, 411bca9) | +0.060 ns at 60 ps uncertainty (R35 rev B second pass, 8692ddc) |
-| detailed route | no violations | no short or spacing violation by sign-off; the router's own checker lists 49 markers on the final database, 37 met spacing and 12 NS Metal (R45 third pass, 411bca9) | 7 met4 spacing markers, no short (R35 rev B second pass, 8692ddc) |
-| max transition and load, data | 1.5 / 1.0 ns | no pin over either limit at any corner (sign-off, R45 third pass, 411bca9) | 65 pins over 1.0 ns at ss (worst 1.52 ns), 45 over capacitance, rev A's phasor RAM read data pins of R34 (R35 rev B second pass, 8692ddc) |
-| max transition, clock nets | 0.5 ns | 12 of 4,311 clock-net pins over at ss, worst 0.542 ns at the outputs of four clock gates (own check, R45 third pass, 411bca9); sign-off's electrical group holds these pins to the 1.5 ns data limit (a `tool:` row) | frozen tree, R34's 46 pins (own check at 17a88fb) |
-| clock pins at tt | 150 ps | 10 of 3,280 over, worst 156.98 ps at `u_ahb_regs.data_index[2]_reg`, all on one hclk leaf (R45 third pass, 411bca9) | 0 of 3,281 over, worst 144.17 ps (R35 rev B second pass, 8692ddc) |
-| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.551 / 3.345 ns, hclk 0.544 / 2.335 ns at ss (own check, R45 third pass, 411bca9) | R34's frozen tree: pix_clk 0.782 / 3.630 ns at ss (own check, R35 rev B second pass, 8692ddc) |
-| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.285 ns, hclk 0.427 ns at ss (sign-off, R45 third pass, 411bca9) | pix_clk 0.307 ns, hclk 0.347 ns at ss (R35 rev B second pass, 8692ddc) |
-| hold buffers | under 6% / 8% | 0.13% of cell area, 37 buffers (own check, R45 third pass, 411bca9) | 0.25% of cell area, 69 buffers (own check, R35 rev B second pass, 8692ddc) |
-| static IR drop | 2% per rail | 0.160% vccd1, 0.072% vssd1 (sign-off, R45 third pass, 411bca9) | 0.105% vccd1, 0.116% vssd1 (R35 rev B second pass, 8692ddc) |
-| DRC, LVS, antennas | clean | no DRC marker, no open or short at LVS, no antenna net (sign-off, R45 third pass, 411bca9) | 8 DRC (7 m4.2, 1 npc.2), LVS 172 of 172 items, 8 antenna nets at SRAM inputs (R35 rev B second pass, 8692ddc) |
-| scan chains | 8, flush through every chain | 8 chains of 445 flops on `pix_clk` and 165 on `hclk` pass on the final netlist (R45 third pass, 411bca9) | no flop added (own check, R35 rev B second pass, 8692ddc) |
-| power at tt, workload | estimate | 73.48 mW (sign-off, R45 third pass, 411bca9) | 72.39 mW (R35 rev B second pass, 8692ddc) |
+| global route overflow | 0 | 0 after the tree and after repair (R45, 411bca9); no ECO guide inside a macro in any of R45's passes, and 9, 1 and 0 changed nets given guides round their pins in place of the copy's detours | guides from a copy without signal wires, 18, 2 and 1 detoured nets given guides round their pins, no guide inside a macro (rev B on R45, 411bca9) |
+| setup after routing, func, ss | WNS and TNS 0 | +0.007 ns (sign-off, R45 third pass, 411bca9); the second pass's own extraction +0.124 ns | +0.165 ns (sign-off, rev B on R45, 411bca9) |
+| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.059 ns (sign-off, R45 third pass, 411bca9) | +0.045 ns at 60 ps uncertainty (sign-off, rev B on R45, 411bca9) |
+| detailed route | no violations | no short or spacing violation by sign-off; the router's own checker lists 49 markers on the final database, 37 met spacing and 12 NS Metal (R45 third pass, 411bca9) | no short or spacing violation by sign-off (rev B on R45, 411bca9) |
+| max transition and load, data | 1.5 / 1.0 ns | no pin over either limit at any corner (sign-off, R45 third pass, 411bca9) | 29 pins over 1.0 ns at ss (worst 1.258 ns, the input of a far-load buffer of the third pass), none over capacitance (sign-off, rev B on R45, 411bca9) |
+| max transition, clock nets | 0.5 ns | 12 of 4,311 clock-net pins over at ss, worst 0.542 ns at the outputs of four clock gates (own check, R45 third pass, 411bca9); sign-off's electrical group holds these pins to the 1.5 ns data limit (a `tool:` row) | R45's tree kept: 12 of 4,311 pins over, worst 0.544 ns (own check, rev B on R45, 411bca9) |
+| clock pins at tt | 150 ps | 10 of 3,280 over, worst 156.98 ps at `u_ahb_regs.data_index[2]_reg`, all on one hclk leaf (R45 third pass, 411bca9) | 10 of 3,280 over, worst 154.64 ps at `u_ahb_regs.data_index[2]_reg` (rev B on R45, 411bca9) |
+| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.551 / 3.345 ns, hclk 0.544 / 2.335 ns at ss (own check, R45 third pass, 411bca9) | pix_clk 0.563 / 3.358 ns, hclk 0.526 / 2.318 ns at ss (own check, rev B on R45, 411bca9) |
+| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.285 ns, hclk 0.427 ns at ss (sign-off, R45 third pass, 411bca9) | pix_clk 0.295 ns, hclk 0.410 ns at ss (sign-off, rev B on R45, 411bca9) |
+| hold buffers | under 6% / 8% | 0.13% of cell area, 37 buffers (own check, R45 third pass, 411bca9) | 0.13% of cell area, 38 buffers (own check, rev B on R45, 411bca9) |
+| static IR drop | 2% per rail | 0.160% vccd1, 0.072% vssd1 (sign-off, R45 third pass, 411bca9) | 0.160% vccd1, 0.072% vssd1 (sign-off, rev B on R45, 411bca9) |
+| DRC, LVS, antennas | clean | no DRC marker, no open or short at LVS, no antenna net (sign-off, R45 third pass, 411bca9) | no DRC marker, LVS 173 of 173 items, no antenna net (sign-off, rev B on R45, 411bca9) |
+| scan chains | 8, flush through every chain | 8 chains of 445 flops on `pix_clk` and 165 on `hclk` pass on the final netlist (R45 third pass, 411bca9) | no flop added (own check, rev B on R45, 411bca9) |
+| power at tt, workload | estimate | 73.48 mW (sign-off, R45 third pass, 411bca9) | 73.53 mW (sign-off, rev B on R45, 411bca9) |
 
 Rev A of the mended RTL (R45's third pass) meets every target above but
 clock-pin slew at tt (10 pins on one hclk leaf) and clock-net transition
 (12 pins at four clock gates' outputs, own check); sign-off's RTL
-comparison stays open beside them. Rev B has not run on the mended RTL;
-its column is R35's, on the RTL before the row and reset mends.
+comparison stays open beside them. Rev B on R45's database meets setup,
+hold at 60 ps, the move and flop limits, skew, insertion, port skew, DRC,
+LVS and antennas, and misses data transition on 29 pins against its 1.0 ns,
+the same clock-pin and clock-net slew as rev A, and the RTL comparison.
 
 ## RTL freeze
 
