@@ -342,3 +342,13 @@ Failing or open on the design: 29 pins over the 1.0 ns slew limit at ss
 (worst ``revb3_split_1/A`` 1.258 ns, the input net of a far-load buffer of
 the third pass), 10 clock pins at up to 154.64 ps at tt (rev A's leaf), and
 the RTL comparison's 36 registers, as in rev A.
+
+With those four rows removed (df6bad0), rev B's whole sign-off ran
+again on the same database from the working tree, against the locked limits
+(``signoff run signoff/flc_revb.toml -j 12`` into a folder of its own,
+10 min 28 s):
+
+.. code-block:: text
+
+   SIGNOFF OPEN flc_revb (not signed off): 28 passed; open: rtl, clocks, electrical; not applicable: rebuilt, levels, faults
+

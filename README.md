@@ -41,12 +41,14 @@ reads 12 clock-net pins at up to 0.542 ns against 0.5 ns, at four clock
 gates' outputs. Rev B ran on R45's final database in the same make: setup
 +0.165 ns, hold +0.045 ns at 60 ps, LVS, DRC and antennas clean, 29 data
 pins over its 1.0 ns slew limit, and the same clock-pin slew and RTL
-comparison as rev A (REVB_VERDICT). Rev A's hand-off views are built
+comparison as rev A; with the stale rows of R35's rev B removed, its
+sign-off against the locked limits read **SIGNOFF OPEN, 28 groups passed,
+open `rtl`, `clocks` and `electrical`**. Rev A's hand-off views are built
 from R45 (`make handoff REVISIONS=reva`); rev B's views were not built.
 
 Met on the current design: the bench, coverage and mutants, the early
 sign-off and the floorplan, band and reset crossing, four-state and scan
-checks of CI (CI passed at 0d64e21, 8b33e90, 970f66c, d7e4a44 and f1fd457), and in
+checks of CI (CI passed at 0d64e21, 8b33e90, 970f66c, d7e4a44, f1fd457 and 00473da), and in
 R45's sign-off every group but the RTL comparison and the clocks group's two
 tt slew items; among the own checks after R45's ECO, the floorplan, the band
 bars after the tree (north 45.9%, middle 66.4%, south 42.0%), both crossing
