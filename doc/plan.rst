@@ -505,29 +505,29 @@ Transfer times
 Units
 -----
 
-===================  ====================================================================
-module               job
-===================  ====================================================================
-``flc``              top level, ports, wiring
-``flc_pkg``          ``HARMONICS`` and shared constants
-``flc_pixel_in``     input registers, line and frame counters, row parity, line period,
-                     contract checks, frame settings
-``flc_line_delay``   six 1024x8 macros in two slots, addresses, half-cycle read capture,
-                     output line timing and the end-of-frame rows
-``flc_zone_stats``   green sums of each zone over the pair, first-row sums in flops
-``flc_nco``          phase accumulator, row phase of each pair, sine and cosine of each
-                     harmonic, held per pair
-``flc_demod``        level, normalized mean, one lane per harmonic, raw phasor RAM, walk
-``flc_smoother``     [1 2 1]/4 across zones, smoothed phasor RAM with the node store
-``flc_gain``         banding at the row phase, gain node, pending node write
-``flc_correct``      two lanes: interpolation, multiply, round, clip
-``flc_freq_tracker`` CORDIC, phase drift, PI loop on the NCO word, lock flag
-``flc_ahb_regs``     AHB-Lite slave, registers, interrupt
-``flc_cdc_config``   configuration handshake
-``flc_cdc_status``   status handshake
-wrappers             ``flc_sram_1024x8``, ``flc_sram_256x32``, ``flc_clock_gate``
-                     (sky130_fd_sc_hd__sdlclkp), ``flc_sync``, ``flc_reset_sync``
-===================  ====================================================================
+====================  ====================================================================
+module                job
+====================  ====================================================================
+``flc``               top level, ports, wiring
+``flc_pkg``           ``HARMONICS`` and shared constants
+``flc_pixel_in``      input registers, line and frame counters, row parity, line period,
+                      contract checks, frame settings
+``flc_line_delay``    six 1024x8 macros in two slots, addresses, half-cycle read capture,
+                      output line timing and the end-of-frame rows
+``flc_zone_stats``    green sums of each zone over the pair, first-row sums in flops
+``flc_nco``           phase accumulator, row phase of each pair, sine and cosine of each
+                      harmonic, held per pair
+``flc_demod``         level, normalized mean, one lane per harmonic, raw phasor RAM, walk
+``flc_smoother``      [1 2 1]/4 across zones, smoothed phasor RAM with the node store
+``flc_gain``          banding at the row phase, gain node, pending node write
+``flc_correct``       two lanes: interpolation, multiply, round, clip
+``flc_freq_tracker``  CORDIC, phase drift, PI loop on the NCO word, lock flag
+``flc_ahb_regs``      AHB-Lite slave, registers, interrupt
+``flc_cdc_config``    configuration handshake
+``flc_cdc_status``    status handshake
+wrappers              ``flc_sram_1024x8``, ``flc_sram_256x32``, ``flc_clock_gate``
+                      (sky130_fd_sc_hd__sdlclkp), ``flc_sync``, ``flc_reset_sync``
+====================  ====================================================================
 
 ``HARMONICS`` in ``flc_pkg`` (1 in the delivered block) sizes the demodulator
 lanes and the reconstruction products (1 to 3). Each harmonic has its own mixer
@@ -536,15 +536,15 @@ and its own product pair, so throughput does not depend on it.
 Memories
 ~~~~~~~~
 
-===================  ================================  ==============================
-instance             macro                             use
-===================  ================================  ==============================
-``u_line_a_b0..b2``  sky130_sram_1kbyte_1rw1r_8x1024_8  slot A, bytes 0 to 2 of the pair
-``u_line_b_b0..b2``  sky130_sram_1kbyte_1rw1r_8x1024_8  slot B
-``u_raw_ram``        sky130_sram_1kbyte_1rw1r_32x256_8  raw phasors and levels, port 0
-``u_smooth_ram``     sky130_sram_1kbyte_1rw1r_32x256_8  smoothed phasors and gain nodes,
-                                                        port 0; node reads, port 1
-===================  ================================  ==============================
+===================  =================================  ==============================
+instance             macro                              use
+===================  =================================  ==============================
+``u_line_a_b0..b2``  sky130_sram_1kbyte_1rw1r_8x1024_8   slot A, bytes 0 to 2 of the pair
+``u_line_b_b0..b2``  sky130_sram_1kbyte_1rw1r_8x1024_8   slot B
+``u_raw_ram``        sky130_sram_1kbyte_1rw1r_32x256_8   raw phasors and levels, port 0
+``u_smooth_ram``     sky130_sram_1kbyte_1rw1r_32x256_8   smoothed phasors and gain nodes,
+                                                         port 0; node reads, port 1
+===================  =================================  ==============================
 
 Port 0 of a line macro writes and port 1 reads. The OpenRAM read data appears
 after the falling edge, so it is captured by the next rising edge in a flop
