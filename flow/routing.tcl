@@ -204,26 +204,18 @@ proc mend_detoured_guides {label {detour_um 150}} {
       lassign $entry layer direction
       if {$direction eq "HORIZONTAL"} {
         for {set row $r0} {$row <= $r1} {incr row} {
-          set start ""
-          for {set column $c0} {$column <= $c1 + 1} {incr column} {
-            set free [expr {$column <= $c1 && (![info exists blocked($column,$row)] || [dict exists $open_cells $column,$row])}]
-            if {$free && $start eq ""} { set start $column }
-            if {!$free && $start ne ""} {
-              odb::dbGuide_create $net $layer $layer [odb::new_Rect [lindex $xs $start] [lindex $ys $row] [lindex $xs $column] [lindex $ys [expr {$row + 1}]]] 0
-              set start ""
-            }
+          foreach run [mend_free_runs $c0 $c1 [lmap column [mend_range $c0 $c1] {
+                expr {![info exists blocked($column,$row)] || [dict exists $open_cells $column,$row]} }]] {
+            lassign $run start end
+            odb::dbGuide_create $net $layer $layer [odb::new_Rect [lindex $xs $start] [lindex $ys $row] [lindex $xs $end] [lindex $ys [expr {$row + 1}]]] 0
           }
         }
       } else {
         for {set column $c0} {$column <= $c1} {incr column} {
-          set start ""
-          for {set row $r0} {$row <= $r1 + 1} {incr row} {
-            set free [expr {$row <= $r1 && (![info exists blocked($column,$row)] || [dict exists $open_cells $column,$row])}]
-            if {$free && $start eq ""} { set start $row }
-            if {!$free && $start ne ""} {
-              odb::dbGuide_create $net $layer $layer [odb::new_Rect [lindex $xs $column] [lindex $ys $start] [lindex $xs [expr {$column + 1}]] [lindex $ys $row]] 0
-              set start ""
-            }
+          foreach run [mend_free_runs $r0 $r1 [lmap row [mend_range $r0 $r1] {
+                expr {![info exists blocked($column,$row)] || [dict exists $open_cells $column,$row]} }]] {
+            lassign $run start end
+            odb::dbGuide_create $net $layer $layer [odb::new_Rect [lindex $xs $column] [lindex $ys $start] [lindex $xs [expr {$column + 1}]] [lindex $ys $end]] 0
           }
         }
       }
@@ -239,6 +231,30 @@ proc mend_detoured_guides {label {detour_um 150}} {
   puts "$label [llength $mended] nets with guides more than $detour_um um beyond their pins' box given guides over a box round their pins[expr {[llength $mended] ? ": [join [lrange $mended 0 9] {, }]" : ""}]"
   puts "$label [llength $kept] such nets keep their guides, their pins joined in no narrower box[expr {[llength $kept] ? ": [join [lrange $kept 0 9] {, }]" : ""}]"
   return [llength $mended]
+}
+
+# The indices FIRST to LAST
+proc mend_range {first last} {
+  set indices [list]
+  for {set index $first} {$index <= $last} {incr index} { lappend indices $index }
+  return $indices
+}
+
+# The runs of free cells along one row or column from FIRST to LAST, given
+# a flag per cell, as {start end} with END one past the run's last cell
+proc mend_free_runs {first last flags} {
+  set runs [list]
+  set start ""
+  set index $first
+  foreach free [concat $flags 0] {
+    if {$free && $start eq ""} { set start $index }
+    if {!$free && $start ne ""} {
+      lappend runs [list $start $index]
+      set start ""
+    }
+    incr index
+  }
+  return $runs
 }
 
 # The index of the routing cell that holds coordinate V, on a sorted list of
