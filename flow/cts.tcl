@@ -49,6 +49,22 @@ proc leaf_root {net {gates 0}} {
   return ""
 }
 
+# The index after the widest spacing along AXIS in the middle half of a
+# list of {item x y} sorted on that axis, or the middle where all are equal
+proc middle_gap_cut {sorted axis} {
+  set count [llength $sorted]
+  set cut [expr {$count / 2}]
+  set widest -1
+  for {set index [expr {max(1, $count / 4)}]} {$index <= (3 * $count) / 4 && $index < $count} {incr index} {
+    set spacing [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$spacing > $widest} {
+      set widest $spacing
+      set cut $index
+    }
+  }
+  return $cut
+}
+
 # SRAM CLOCK PINS
 # The tree builder gives macro clock pins a shallow tree of their own, which
 # clocks the SRAMs well ahead of the flops that feed them. Take the pins off
@@ -537,15 +553,7 @@ foreach leaf $leaves {
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis [lmap iterm $flops { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]]
   set count [llength $sorted]
-  set cut [expr {$count / 2}]
-  set widest -1
-  for {set index [expr {max(1, $count / 4)}]} {$index <= (3 * $count) / 4 && $index < $count} {incr index} {
-    set spacing [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
-    if {$spacing > $widest} {
-      set widest $spacing
-      set cut $index
-    }
-  }
+  set cut [middle_gap_cut $sorted $axis]
   set driver [[$net getFirstOutput] getInst]
   set master [$driver getMaster]
   set buffer [odb::dbInst_create $block $master [$driver getName]_half]
@@ -743,15 +751,7 @@ proc split_stage {block inst suffix} {
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set axis [expr {$width >= $height ? 1 : 2}]
     set loads [lsort -integer -index $axis $loads]
-    set cut [expr {$count / 2}]
-    set widest -1
-    for {set index [expr {max(1, $count / 4)}]} {$index <= (3 * $count) / 4 && $index < $count} {incr index} {
-      set spacing [expr {[lindex $loads $index $axis] - [lindex $loads [expr {$index - 1}] $axis]}]
-      if {$spacing > $widest} {
-        set widest $spacing
-        set cut $index
-      }
-    }
+    set cut [middle_gap_cut $loads $axis]
   }
 
   set master [$inst getMaster]
