@@ -222,9 +222,10 @@ chain  input             output             clock        flops
 
 The design holds 3,280 flops (3,115 on ``pix_clk`` and 165 on ``hclk``),
 and the stitcher writes the order to ``scan_chains.txt`` beside the
-database. The lengths are those that ``scripts/scan_shift_check.py`` read
-at ``scan_out`` on the final netlist of R45, the RTL with the row and
-reset mends; rev B adds no flop, so its chains are the same.
+database. The lengths in the table are those that the scan shift check
+(``scripts/scan_shift_check.py``, a shift simulation of random bits through
+all eight chains) read at ``scan_out`` on the final netlist of R45, and it
+passed there; rev B adds no flop, so its chains are the same.
 
 Shift runs as follows:
 
@@ -233,8 +234,9 @@ Shift runs as follows:
   high.
 - Hold ``hresetn`` and ``pix_rst_n`` at 1 (released).
 - Set ``scan_en`` to 1 and run both clocks at 25 MHz, in phase.
-- Shift 446 cycles to load or unload every chain, since the longest chains have
-  446 flops. The shorter chains take padding bits at the start of each load.
+- Shift as many cycles as the longest chain in the table holds, to load or
+  unload every chain. The shorter chain takes padding bits at the start of
+  each load.
 - Drive ``scan_in`` and sample ``scan_out`` within the 4 ns budgets above.
 
 The SRAMs stay live during shift. Their select, address and data pins are
@@ -245,9 +247,7 @@ turns its own collision check off for the shift of its minimum-reset run for
 this reason.
 
 Only ``func`` and ``shift`` are constrained and signed off. Capture with
-``scan_en`` at 0 and ``test_mode`` at 1 was not timed. In R33 a shift
-simulation of the final netlist passed through all eight chains
-(``scripts/scan_shift_check.py``).
+``scan_en`` at 0 and ``test_mode`` at 1 was not timed.
 
 SRAM figures are estimates
 --------------------------
