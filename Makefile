@@ -25,7 +25,7 @@ SCAN := $(wildcard flow/scan_replace.tcl flow/scan_stitch.tcl)
 # A stage runs again when the content of these files changes. Each list is
 # hashed into a stamp that is only rewritten when the hash differs, so dates
 # alone never trigger a rerun.
-INPUTS_synth := $(RTL) flow/synth.tcl flow/link.tcl flow/setup.tcl
+INPUTS_synth := $(RTL) flow/synth.tcl flow/dfxtp_map.v flow/link.tcl flow/setup.tcl
 INPUTS_floorplan := $(B)/synth.odb $(B)/synth_units.rpt flow/floorplan.tcl flow/setup.tcl
 INPUTS_pdn := $(B)/floorplan.odb $(B)/bands.tcl flow/pdn.tcl flow/setup.tcl
 INPUTS_place := $(B)/pdn.odb $(B)/bands.tcl flow/place.tcl flow/setup.tcl $(SDC) $(SCAN)

@@ -60,6 +60,24 @@ design -load coarse
 
 # FLAT MAPPING
 flatten
+
+# The corrector's lane positions rho have no reset, and bit 0 is loaded with 1
+# at every row start and kept by every step, so opt_dff would fold that flop
+# into the constant: the RTL's register would have no partner, and sign-off's
+# register comparison (rtl) would find the partial products behind it unequal
+# (R45: 36 registers). Their flops are mapped to the library's dfxtp first,
+# which opt_dff leaves alone, under the names that the rename below gives the
+# rest.
+memory_map
+set rho_flops {w:u_correct.rho* %ci1 t:$dff %i}
+select -assert-count 2 {*}$rho_flops
+techmap -map +/techmap.v {*}$rho_flops
+splitnets w:u_correct.rho*
+set rho_bits {w:u_correct.rho* %ci1 t:$_DFF_P_ %i}
+select -assert-count 14 {*}$rho_bits
+yosys rename -wire -suffix _reg {*}$rho_bits
+techmap -map flow/dfxtp_map.v {*}$rho_bits
+
 opt -full
 synth -top $top -run fine:check -noabc
 opt_clean -purge
