@@ -213,7 +213,15 @@ if {!$resume} {
   lassign [split_loads_macro_driven [split_loads_report_nets $build/${prefix}_electrical_repair_design.rpt]] macro_nets split_nets
   set macro_buffers [buffer_macro_outputs $macro_nets sky130_fd_sc_hd__buf_4 ${prefix}_macro_out]
   set split_buffers [split_far_loads $split_nets sky130_fd_sc_hd__buf_8 ${prefix}_split 150 150]
-  puts "REVB $macro_buffers buffers at macro outputs, $split_buffers buffers for far loads on [llength $split_nets] other nets over a limit"
+  # A split buffer stands at its loads, so a driver whose far loads form one
+  # group still drives the whole wire: R45's third pass put revb3_split_1 at
+  # its loads 325 um from their xor2_4 driver, and that wire routed at
+  # 1.258 ns at ss, the worst of rev B's 29 pins over 1.0 ns. So each such
+  # net then gets repeaters half way to its loads farther than 250 um, as rev
+  # A's ECO does at 400 um for its 1.5 ns limit (flow/split_loads.tcl,
+  # repeat_far_loads).
+  set split_repeaters [llength [repeat_far_loads $split_nets sky130_fd_sc_hd__buf_8 ${prefix}_repeat 250]]
+  puts "REVB $macro_buffers buffers at macro outputs, $split_buffers buffers for far loads and $split_repeaters repeaters on [llength $split_nets] other nets over a limit"
   step_done split_far_loads
   report_figures "split"
 
@@ -236,7 +244,8 @@ if {!$resume} {
     lappend tight_nets $net
   }
   set tight_buffers [split_far_loads $tight_nets sky130_fd_sc_hd__buf_8 ${prefix}_split 150 150]
-  puts "REVB $tight_buffers buffers for far loads on [llength $tight_nets] nets of this pass over two thirds of the slew limit"
+  set tight_repeaters [llength [repeat_far_loads $tight_nets sky130_fd_sc_hd__buf_8 ${prefix}_repeat 250]]
+  puts "REVB $tight_buffers buffers for far loads and $tight_repeaters repeaters on [llength $tight_nets] nets of this pass over two thirds of the slew limit"
   step_done near_limit_split
   report_figures "near-limit split"
 
