@@ -49,10 +49,8 @@ $(B)/cts.odb: $(B)/cts.sha
 
 # Routing stops before detailed route on global overflow or on a setup miss
 # of more than 0.7 ns, keeping route_global.odb or route_failed.odb
-# (flow/route.tcl, two processes: repair, then the route that decides overflow)
 $(B)/route.odb: $(B)/route.sha
-	ROUTE_PART=repair $(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/route.log | (grep -E '^ROUTE|ERROR|Error' || true)
-	ROUTE_PART=route $(OPENROAD) flow/route.tcl 2>&1 | tee -a $(B)/route.log | (grep -E '^ROUTE|ERROR|Error' || true)
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/route.log | (grep -E '^ROUTE|ERROR|Error' || true)
 	@! grep -E 'STA-[0-9]+\].*not found' $(B)/route.log
 
 # Repairs slew, capacitance, setup and hold on the routed database, routes the

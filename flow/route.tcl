@@ -1,18 +1,6 @@
 source flow/setup.tcl
 source flow/routing.tcl
-
-# TWO PROCESSES
-# The stage runs in two processes (flow/backend.mk): ROUTE_PART=repair routes
-# the tree's database, repairs it between incremental global routes and
-# writes route_repaired.odb; ROUTE_PART=route reads that database and routes
-# it afresh, which decides overflow, and takes it to the end. On R46's
-# repaired database the fresh route in the repairing process ended with 32
-# overflow (two routing cells on the smoothed RAM's upper edge, GRT-0116),
-# while the same route of the same database in a new process, with or
-# without pin_access ahead of it, ended with none.
-set part [expr {[info exists ::env(ROUTE_PART)] ? $::env(ROUTE_PART) : "repair"}]
-if {$part ni {repair route}} { error "route: unknown ROUTE_PART $part" }
-read_stage $build/[expr {$part eq "repair" ? "cts" : "route_repaired"}].odb
+read_stage $build/cts.odb
 set block [ord::get_db_block]
 
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
@@ -40,60 +28,49 @@ set allow_overflow [expr {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $::env(RO
 # The first route may overflow on every pass. The repaired netlist is routed
 # again below, and that route decides overflow.
 pin_access
-if {$part eq "repair"} {
-  global_route -congestion_iterations 100 -allow_congestion \
-    -congestion_report_file $build/route_congestion.rpt -verbose
+global_route -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file $build/route_congestion.rpt -verbose
 
-  estimate_parasitics -global_routing
-  set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
-  puts "ROUTE global route: setup WNS at ss [format %.3f $setup_wns] ns"
+estimate_parasitics -global_routing
+set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+puts "ROUTE global route: setup WNS at ss [format %.3f $setup_wns] ns"
 
-  # REPAIR AT GLOBAL ROUTE
-  # The resizer reroutes each net it changes. A bare -start_incremental resets
-  # the router to 50 congestion rounds with -allow_congestion off, and with
-  # overflow present the first pass of repair_design then had not ended after
-  # 45 minutes. With five rounds and congestion allowed, both rounds took
-  # 7 minutes on the R13 tree. Legalization moved some of the new buffers off
-  # the macros by up to 443 um, which cost 6 ns, and the second round mends it.
-  # The SRAM pin drivers are freed for the repair because repair_design must
-  # buffer the long nets into them (RSZ-3006 otherwise).
-  # Repaired to the limits themselves on these estimates, R43's routed
-  # database held 549 pins over the slew limit and 139 over capacitance on its
-  # SPEF (up to 3.23 ns at ss), and the ECO's first pass put 140 repeaters and
-  # 66 SRAM output buffers on them, 135 of which legalization then moved more
-  # than 20 um. Both rounds now repair with the 20% margins of the ECO, whose
-  # repair left 43 routed pins over where none left 185 (R30).
-  if {!$dirty} {
-    set sram_drivers [get_cells sram_pin_driver_*]
-    unset_dont_touch $sram_drivers
-    foreach round {1 2} {
-      global_route -start_incremental -allow_congestion -congestion_iterations 5
-      repair_design -slew_margin 20 -cap_margin 20
-      repair_timing -setup -setup_margin 0.05 -repair_tns 100
-      repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-      detailed_placement -max_displacement [list $legal_reach $legal_reach]
-      global_route -end_incremental -allow_congestion -congestion_iterations 5
-      estimate_parasitics -global_routing
-      set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
-      puts "ROUTE repair round $round: setup WNS at ss [format %.3f $setup_wns] ns"
-    }
-    set_dont_touch $sram_drivers
-    foreach cell $sram_drivers {
-      if {[get_property $cell ref_name] ne "sky130_fd_sc_hd__inv_16"} {
-        error "route: repair resized the SRAM pin driver [get_full_name $cell]"
-      }
+# REPAIR AT GLOBAL ROUTE
+# The resizer reroutes each net it changes. A bare -start_incremental resets
+# the router to 50 congestion rounds with -allow_congestion off, and with
+# overflow present the first pass of repair_design then had not ended after
+# 45 minutes. With five rounds and congestion allowed, both rounds took
+# 7 minutes on the R13 tree. Legalization moved some of the new buffers off
+# the macros by up to 443 um, which cost 6 ns, and the second round mends it.
+# The SRAM pin drivers are freed for the repair because repair_design must
+# buffer the long nets into them (RSZ-3006 otherwise).
+# Repaired to the limits themselves on these estimates, R43's routed
+# database held 549 pins over the slew limit and 139 over capacitance on its
+# SPEF (up to 3.23 ns at ss), and the ECO's first pass put 140 repeaters and
+# 66 SRAM output buffers on them, 135 of which legalization then moved more
+# than 20 um. Both rounds now repair with the 20% margins of the ECO, whose
+# repair left 43 routed pins over where none left 185 (R30).
+if {!$dirty} {
+  set sram_drivers [get_cells sram_pin_driver_*]
+  unset_dont_touch $sram_drivers
+  foreach round {1 2} {
+    global_route -start_incremental -allow_congestion -congestion_iterations 5
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+    detailed_placement -max_displacement [list $legal_reach $legal_reach]
+    global_route -end_incremental -allow_congestion -congestion_iterations 5
+    estimate_parasitics -global_routing
+    set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+    puts "ROUTE repair round $round: setup WNS at ss [format %.3f $setup_wns] ns"
+  }
+  set_dont_touch $sram_drivers
+  foreach cell $sram_drivers {
+    if {[get_property $cell ref_name] ne "sky130_fd_sc_hd__inv_16"} {
+      error "route: repair resized the SRAM pin driver [get_full_name $cell]"
     }
   }
-  write_db $build/route_repaired.odb
-  exit
-}
 
-# THE ROUTE THAT DECIDES OVERFLOW (ROUTE_PART=route)
-if {$dirty} {
-  global_route -congestion_iterations 100 -allow_congestion \
-    -congestion_report_file $build/route_congestion.rpt -verbose
-} else {
-  set sram_drivers [get_cells sram_pin_driver_*]
   set route_args [list -congestion_iterations 100 -congestion_report_file $build/route_congestion_repair.rpt -verbose]
   if {$allow_overflow} { lappend route_args -allow_congestion }
   if {[catch {global_route {*}$route_args} message]} {
