@@ -90,11 +90,15 @@ report_tns -max -digits 3
 # overflow again, since congestion is not allowed there.
 if {!$dirty} {
   unset_dont_touch $sram_drivers
-  global_route -start_incremental -congestion_iterations 30
+  # With ROUTE_ALLOW_OVERFLOW this round keeps the overflow that the route
+  # above was allowed, instead of stopping on it
+  set round_args [list -congestion_iterations 30]
+  if {$allow_overflow} { lappend round_args -allow_congestion }
+  global_route -start_incremental {*}$round_args
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
   detailed_placement -max_displacement [list $legal_reach $legal_reach]
-  if {[catch {global_route -end_incremental -congestion_iterations 30} message]} {
+  if {[catch {global_route -end_incremental {*}$round_args} message]} {
     write_db $build/route_failed.odb
     error "route: the last repair round left overflow ($message)"
   }
