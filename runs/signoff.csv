@@ -1,18 +1,18 @@
 name,figure,value
 flc,bench_pixel_rate_mps,150
-flc,cell_area_um2,283417
+flc,cell_area_um2,282264
 flc,core_area_um2,2.17526e+06
 flc,die_area_um2,2.29661e+06
 flc,excepted_endpoints,360
 flc,exceptions,33
-flc,hold_slack_ns,0.058668
+flc,hold_slack_ns,0.089337
 flc,max_delays_ns,25
 flc,period_ns,13.333
-flc,power_mw,73.477
-flc,setup_slack_ns,0.007326
-flc,synth_cells,36644
-flc,timed_endpoints,14506
-flc,wire_length_um,1.46363e+06
+flc,power_mw,73.5091
+flc,setup_slack_ns,0.289422
+flc,synth_cells,36707
+flc,timed_endpoints,14514
+flc,wire_length_um,1.44803e+06
 flc_revb,bench_pixel_rate_mps,150
 flc_revb,cell_area_um2,286521
 flc_revb,core_area_um2,2.17526e+06
