@@ -9,14 +9,13 @@ AHB-Lite slave, the interrupt and the scan ports sit on the south edge. The nort
 edge has no pins. What each port does is specified in the interface document
 and the behaviour in the specification.
 
-The block is not signed off. The figures below are those of run R45, rev A's
-routed database at commit 411bca9 (the RTL with the row and reset mends,
-laid out from synthesis), and of its views from ``make handoff``, unless
-another run is named. Rev A meets every timing item, data transition and
-load, LVS, DRC, antennas, IR drop and port skew in R45; the open misses,
-listed at the end, are the clock-pin slew of one ``hclk`` leaf, the
-clock-net transition at four clock gates and the sign-off's RTL
-comparison.
+The block is not signed off. The figures below are those of run R46, rev A's
+routed database at commit 1aefa95 (the RTL with the row and reset mends,
+laid out from synthesis at 733715b), and of its views from ``make
+handoff``, unless another run is named. Rev A meets every timing item, data
+transition and load, the clock pins' slew, LVS, DRC, antennas, IR drop, the
+RTL comparison and the ``pix_clk`` port skew in R46; the open miss, listed
+at the end, is the ``hclk`` skew of three AHB configuration registers.
 
 Two revisions are delivered with the same footprint. Engineering samples use
 rev A. Rev B is a timing ECO on rev A's routed database for the qualification
@@ -98,22 +97,25 @@ ports                                                      dir  edge        cloc
 
 The hand-off SDC refers each budget to the clock pin of one register near the
 mean arrival, chosen at ss on the extracted parasitics, as sign-off chooses
-it: ``u_smoother.previous[53]_reg/CLK`` for ``pix_clk`` and
-``cfg_regs[30]_reg/CLK`` for ``hclk`` in R45's hand-off SDC (R39's were
+it: ``u_smoother.ram_din[13]_reg/CLK`` for ``pix_clk`` and
+``cfg_regs[13]_reg/CLK`` for ``hclk`` in R46's hand-off SDC (R39's were
 ``u_demod.raw_dout[7]_reg`` and ``u_ahb_regs.data_index[2]_reg``: the choice
 follows the routed tree). (Before 1aabecc
 the flow read the SDC ahead of the parasitics and could name a register
 far from the mean; R33's views named ``u_demod.level[15]_reg`` and
 ``cfg_regs[0]_reg``.) At the parent these names need the block's instance
-path. In R45 the registers on port paths lie within 0.285 ns (``pix_clk``)
-and 0.427 ns (``hclk``) of the mean at ss, against sign-off limits of 0.5
-and 0.6 ns; the ``hclk`` figure comes from the AHB registers at the south
-edge.
+path. In R46 the registers on port paths lie within 0.161 ns (``pix_clk``)
+and 0.839 ns (``hclk``) of the mean at ss, against sign-off limits of 0.5
+and 0.6 ns; the ``hclk`` figure, over its limit, comes from three
+configuration registers at the south edge (``cfg_regs[10]``, ``[14]`` and
+``[15]``, 2.751 ns against a mean of 1.913 ns), and the next is within the
+limit.
 
-One input is heavy: in R45's ss view ``pix_in_valid`` presents 0.238 pF,
-with ``test_mode`` at 0.079 pF and ``pix_in_data[0]`` at 0.035 pF next
-(``pix_rst_n`` 0.027 pF; in R39 ``pix_rst_n`` was the heaviest at 0.154 pF).
-The parent's driver of ``pix_in_valid`` must be sized for that.
+The heaviest input in R46's ss view is ``pix_in_data[12]`` at 0.096 pF, with
+``test_mode`` at 0.062 pF and ``hsel`` at 0.030 pF next (``pix_rst_n``
+0.025 pF, ``pix_in_valid`` 0.010 pF; in R45 ``pix_in_valid`` was the
+heaviest at 0.238 pF). The input loads follow the layout, so the parent's
+drivers must be sized from the views of the revision it builds.
 
 Clocks
 ------
@@ -121,8 +123,8 @@ Clocks
 =============  ==========  =================  ==============  ======================================  ===========================
 clock          port        ``func``           ``shift``       relation                                insertion at ss, min / max
 =============  ==========  =================  ==============  ======================================  ===========================
-``pix_clk``    west        13.333 ns, 75 MHz  40 ns, 25 MHz   asynchronous to ``hclk`` in ``func``    2.661 / 3.213 ns
-``hclk``       south       20.0 ns, 50 MHz    40 ns, 25 MHz   asynchronous to ``pix_clk`` in          1.665 / 2.210 ns
+``pix_clk``    west        13.333 ns, 75 MHz  40 ns, 25 MHz   asynchronous to ``hclk`` in ``func``    2.325 / 2.737 ns
+``hclk``       south       20.0 ns, 50 MHz    40 ns, 25 MHz   asynchronous to ``pix_clk`` in          1.640 / 2.624 ns
                                                               ``func``
 =============  ==========  =================  ==============  ======================================  ===========================
 
@@ -144,15 +146,15 @@ clocks of the same period and phase. Setup uncertainty is 3% of each period
 (0.40, 0.60 and 1.20 ns). Hold uncertainty is 40 ps in rev A and 60 ps in
 rev B.
 
-The insertion figures are the minimum and maximum clock tree paths of R45's
-Liberty views. At tt they are 1.514 / 1.789 ns (``pix_clk``) and 0.950 / 1.271
-ns (``hclk``), and at ff 0.999 / 1.183 ns and 0.625 / 0.840 ns. The project's
-own clock check, which also counts the SRAM clock pins and leaves the SDC's
-derates out, reads ``pix_clk`` from 2.794 to 3.345 ns and ``hclk`` from
-1.791 to 2.335 ns at ss on R45's final parasitics (skew 0.551 and 0.544 ns,
-against the specification's 0.7 ns skew and 3.5 ns insertion), and 12 of
-4,311 clock-net pins over 0.5 ns, the worst 0.542 ns, at the outputs of four
-clock gates. A parent that balances its own registers against
+The insertion figures are the minimum and maximum clock tree paths (rising
+edge) of R46's Liberty views. At tt they are 1.327 / 1.553 ns (``pix_clk``)
+and 0.939 / 1.504 ns (``hclk``), and at ff 0.870 / 1.018 ns and 0.613 /
+0.981 ns. The project's own clock check, which also counts the SRAM clock
+pins and leaves the SDC's derates out, reads ``pix_clk`` from 2.459 to
+2.870 ns and ``hclk`` from 1.768 to 2.751 ns at ss on R46's final
+parasitics (skew 0.412 and 0.984 ns, against the specification's 0.7 ns
+skew and 3.5 ns insertion: ``hclk`` is over, by the three registers named
+above), and no clock-net pin over 0.5 ns (the worst 0.428 ns). A parent that balances its own registers against
 the block must take the figures from the views of the revision it builds.
 
 Resets
@@ -195,11 +197,11 @@ two supplies.
 
 The block's share of the IR-drop budget is 2% static on each rail, measured
 from the strap ends. The parent's own drop up to the strap ends adds to it, so
-the chip budget must leave 2% of each rail to the block. R45 measured 0.160% on
+the chip budget must leave 2% of each rail to the block. R46 measured 0.160% on
 ``vccd1`` (2.89 mV) and 0.072% on ``vssd1`` (1.29 mV), static, fed at the met5
-pin shapes, at 73.48 mW on the testbench's sustained workload at tt. That is
+pin shapes, at 73.51 mW on the testbench's sustained workload at tt. That is
 about 41 mA from 1.8 V. Both figures are estimates, because most of the power is in
-the SRAMs (51.31 mW of R45's 73.48 mW; see below).
+the SRAMs (51.32 mW of R46's 73.51 mW; see below).
 
 Scan
 ----
@@ -210,8 +212,8 @@ Every flop is a scan flop on one of eight chains, stitched by placement. Chain
 =====  ================  =================  ===========  ==========
 chain  input             output             clock        flops
 =====  ================  =================  ===========  ==========
-0      ``scan_in[0]``    ``scan_out[0]``    ``pix_clk``  445
-1      ``scan_in[1]``    ``scan_out[1]``    ``pix_clk``  445
+0      ``scan_in[0]``    ``scan_out[0]``    ``pix_clk``  446
+1      ``scan_in[1]``    ``scan_out[1]``    ``pix_clk``  446
 2      ``scan_in[2]``    ``scan_out[2]``    ``pix_clk``  445
 3      ``scan_in[3]``    ``scan_out[3]``    ``pix_clk``  445
 4      ``scan_in[4]``    ``scan_out[4]``    ``pix_clk``  445
@@ -220,11 +222,11 @@ chain  input             output             clock        flops
 7      ``scan_in[7]``    ``scan_out[7]``    ``hclk``     165
 =====  ================  =================  ===========  ==========
 
-The design holds 3,280 flops (3,115 on ``pix_clk`` and 165 on ``hclk``),
+The design holds 3,282 flops (3,117 on ``pix_clk`` and 165 on ``hclk``),
 and the stitcher writes the order to ``scan_chains.txt`` beside the
 database. The lengths in the table are those that the scan shift check
 (``scripts/scan_shift_check.py``, a shift simulation of random bits through
-all eight chains) read at ``scan_out`` on the final netlist of R45, and it
+all eight chains) read at ``scan_out`` on the final netlist of R46, and it
 passed there; rev B adds no flop, so its chains are the same.
 
 Shift runs as follows:
@@ -258,7 +260,7 @@ that rests on that view is an estimate:
 - the SRAM arcs in all three Liberty views of the block, including the half-cycle
   line-buffer reads, which use the typical view with a 10% cell-delay derate at
   ss and ff,
-- the block's power (73.48 mW at tt in R45, 51.31 mW of it in the macros),
+- the block's power (73.51 mW at tt in R46, 51.32 mW of it in the macros),
 - the IR-drop analysis, which counts 4 mW for each 1024x8 macro and 3 mW for
   each 256x32 macro, and the IR figures above.
 
@@ -341,7 +343,7 @@ li1 to met4, and checks that each Liberty view has exactly the abstract's
 signal pins. A copy with two west pins swapped and a copy without obstructions
 must fail that check on every run.
 
-On R45's database, rev A's views took 2 min 1 s at one thread (R39's
+On R46's database, rev A's views took 2 min 10 s at one thread (R39's
 3 min 53 s at two). The
 check read 29 pins on the west edge, 27 on the east edge, 107 on the south
 edge and none on the north edge, each in the interface's order, 21
@@ -353,23 +355,22 @@ Open misses
 -----------
 
 These are the open items of ``signoff/pending`` and of the own checks, for
-rev A as run R45 left it (411bca9). Sign-off of R45 passed every setup, hold,
-recovery and removal item, port skew, data transition and load, routing,
-DRC, LVS with no open or short, antennas, equivalence with the synthesized
-netlist, every gate-level run, IR drop and power. The views above are
-R45's.
+rev A as run R46 left it (1aefa95). Sign-off of R46 passed every setup, hold,
+recovery and removal item, the ``pix_clk`` port skew, the clock pins' slew,
+data transition and load, routing, DRC, LVS with no open or short,
+antennas, the RTL comparison, equivalence with the synthesized netlist,
+every gate-level run, IR drop and power. The views above are R46's.
 
 ===============  =====================================================================================
 item             figure
 ===============  =====================================================================================
-clock pins, tt   10 of 3,280 over 150 ps, the worst 156.98 ps at ``u_ahb_regs.data_index[2]_reg``, all
-                 on ``clknet_4_8__leaf_hclk``, one clkbuf_16 for ten flops along 516 um of the south
-                 edge
-clock-net slew   12 of 4,311 clock-net pins over 0.5 ns by the project's check, the worst 0.542 ns at
-                 the outputs of four clock gates driving their branch buffers; sign-off holds these
-                 pins to the 1.5 ns data limit (a ``tool:`` row, tried again on R45)
-RTL comparison   36 ``u_correct.prod`` registers named as unmatched against the RTL; the final netlist
-                 equals the synthesized one and every gate-level run passes
+hclk skew        sign-off's ``hclk`` port skew 0.839 ns at ss against 0.6 ns, and the project's
+                 ``hclk`` skew 0.984 ns against 0.7 ns: ``cfg_regs[10]``, ``[14]`` and ``[15]`` on
+                 ``clkbuf_4_8__f_hclk``, which the tree stage's wide-leaf cut moved to them on the south
+                 edge, about 1,170 um from its feed in the middle band and with no gap buffer between;
+                 the ECO put two slow-clock-net repeaters in series on that feed
+clock-net slew   no clock-net pin over 0.5 ns by the project's check (worst 0.428 ns); sign-off holds
+                 these pins to the 1.5 ns data limit (a ``tool:`` row, tried again on R46)
 SRAM pin slew    the SRAM address and mask pins are held to the SDC's limit; the plan's 31 ps is met
                  by no sky130hd cell (design review DR-03)
 rev B            on R45's final database: 29 data pins over the 1.0 ns slew limit at ss (worst 1.258 ns,
@@ -377,7 +378,7 @@ rev B            on R45's final database: 29 data pins over the 1.0 ns slew limi
                  transition and RTL comparison items
 ===============  =====================================================================================
 
-The GDS, LEF and views of R45 serve floorplanning, timing and integration
+The GDS, LEF and views of R46 serve floorplanning, timing and integration
 trials at the parent with the pins, outline, supplies and clocks that stand.
 They are not signed off and not fit for tape-out until the misses above are
 closed.

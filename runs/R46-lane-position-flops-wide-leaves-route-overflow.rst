@@ -130,7 +130,7 @@ read, on their own extraction:
      - +0.290
      - +0.089
      - 74 / 4
-     - 2,980 after its touch-up round
+     - 2,980 in its touch-up route's report
    * - second pass (10 min)
      - 55
      - +0.289
@@ -148,3 +148,67 @@ The first pass's antenna rounds put 37 diodes at SRAM inputs and 93 beside
 standard-cell inputs (121 gate pins over a ratio, then 9, then none); one
 diode was legalised 102.1 um from the cell that it guards. No pass had a
 guide more than 14 um inside a macro.
+
+The first pass's route stopped once on DRT-1231 (no access point for
+``pix_out_data[10]_reg/RESET_B``); the ECO took the wires of six nets off
+and routed again, as it does for that error.
+
+Own checks and sign-off of rev A
+--------------------------------
+
+In the same make: the floorplan check, the band check after the tree and
+repair (north 45.4%, middle 66.4%, south 45.2%), both crossing checks,
+four-state and the scan shift through the final netlist (chains of 446,
+446, 445, 445, 445, 445, 445 and 165 flops) passed, and each failed on its
+broken input as it must. The own clock check (``make check-clocks``) read:
+
+.. code-block:: text
+
+   pix_clk  ss       3132   2.459   2.870    0.412              0.412
+   hclk     ss        165   1.768   2.751    0.984              0.984
+   clock-net transition: 4273 pins, 0 over 0.5 ns
+   hold buffers 36, 360.3 um2, 0.13% of 282264 um2 standard-cell area
+   check_clocks: FAIL skew: hclk at ss: skew 0.984 ns, limit 0.7 ns
+
+The sign-off in ``make signoff`` (in the clone, so with no lock beside it)
+read SIGNOFF FAIL, 26 groups passed, failed rtl, open clocks: rtl failed only
+on its pending row, under which nothing failed any more. With that row
+removed and the clocks row rewritten, the whole sign-off ran again on the
+same database from the working tree against the locked limits (four
+threads, beside rev B): **SIGNOFF OPEN flc, 28 groups passed, open clocks**.
+
+- rtl: 3,294 of 3,295 registers' next states proved equal to the RTL, the
+  last (``u_correct.ratio_triple[20]``) resting on 64 random runs of 20,000
+  cycles with no difference. R45 failed with 36 registers.
+- clocks: the tt clock-pin slew items pass, 125.84 ps at worst against 150
+  (R45: 10 pins over, 156.98 ps); the ``hclk`` port skew at ss fails, 0.839 ns
+  against 0.6 (``cfg_regs[10]``, ``[14]`` and ``[15]`` at 2.751 ns against a
+  mean of 1.913 ns; R45: 0.427 ns). ``pix_clk`` reads 0.161 ns.
+- setup +0.289 ns at ss, hold +0.089 ns at ff, no slew, capacitance or
+  fanout pin over at any corner, no routing violation, no DRC marker, LVS
+  with no open or short, no antenna net, equivalence and 24 gate-level
+  runs pass, power 73.51 mW (51.32 mW in the macros), IR drop 0.160% and
+  0.072%.
+
+The hclk miss has its cause in the tree stage. The wide-leaf cut (8623d0a)
+split ``clknet_4_8__leaf_hclk`` (nine flops over 1,185 um) and stood each
+driver at the median of its half: ``clkbuf_4_8__f_hclk`` went to its three
+flops on the south edge, at (454, 19) um, and ``clkbuf_4_8__f_hclk_half`` to
+(1127, 495) um in the middle band, both fed from ``clkbuf_2_2_0_hclk`` at
+(1092, 547) um. The south-edge driver got no gap buffer, which the far-sink
+move gives a leaf it takes into the south band (7109738), and its feed
+crossed the lower macro row; the ECO's slow-clock-net rule then put a
+clkbuf_16 half way on it in each of the first two passes, in series
+(``eco_clock_repeater_1`` at (454, 272) um, ``eco2_clock_repeater_0`` at
+(786, 481) um), 0.87 ns of stages at ss that no other ``hclk`` flop has. The
+mend belongs in the cut: a half whose driver lands in the south band is
+fed like the far-sink move's leaves. It was not made or laid out in this
+session.
+
+Hand-off views
+--------------
+
+``make handoff REVISIONS=reva`` on R46's database (one thread, 2 min 10 s)
+passed its check (29, 27, 107 and 0 pins on the west, east, south and north
+edges in the interface's order, 21 and 22 straps reaching both ends, 163
+pins in each Liberty view) and both broken abstracts failed as they must.

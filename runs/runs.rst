@@ -548,6 +548,15 @@ each run follows the table.
      - 0 at global route; 18, 2 and 1 detoured nets given guides round their pins
      - no routing violation or DRC marker; LVS 173 of 173; no antenna net
      - 182 cells added, 263 resized, 152 moved (0.37%), no flop added; 29 pins over 1.0 ns at ss (worst 1.258 ns); 10 clock pins at up to 154.64 ps at tt; pix_clk 0.563 / 3.358 ns, hclk 0.526 / 2.318 ns at ss (own check); 73.53 mW
+   * - R46 lane-position flops kept, wide hclk leaves cut, route allowed its overflow, clean clone (record R46)
+     - 733715b to the tree, 1aefa95 from the route stage on
+     - synthesis to the tree (fourteen threads); route stage stopped twice at the route after repair (32 overflow, GRT-0116; at 733715b and at 242983f, reverted), then ran with ROUTE_ALLOW_OVERFLOW=1 (43 min); three ECO passes (54 min), finishing, own checks and sign-off: SIGNOFF FAIL, 26 groups passed, rtl failing only on its stale row; with that row removed, against the locked limits: SIGNOFF OPEN, 28 groups passed, open clocks
+     - -0.339 routed, +0.290 after the first pass, +0.289 after the second, the third and in sign-off
+     - -0.858 routed, 0.00 after the first pass and in sign-off
+     - +0.018 routed, +0.089 after each pass and in sign-off (ff)
+     - 0 at the first global route; 32 at the route after repair, taken to detailed routing
+     - route stage 121 router markers (all NS Metal on met4), no short; 47 on the final database (42 spacing, 5 NS Metal, li1); sign-off: no routing violation, no DRC marker, LVS with no open or short, no antenna net
+     - 36,707 cells synthesized (3,282 flops); 282,264 um2 of cells; 96 slew and 70 capacitance pins over on the route stage's SPEF, 0 / 0 after the third pass; RTL comparison passes; clock pins at tt 125.84 ps at worst; hclk port skew 0.839 ns (3 of 103 over), own hclk skew 0.984 ns, pix_clk 0.412 ns at ss; no clock-net pin over 0.5 ns; 73.51 mW
    * - CI on clean clones with an empty HOME
      - b75d83f, d006d60, 3434d8c, ed5cc26, 1725b20, 4900229, c23faf9, 38adf8b, 8c92ba7, 051a364, 808b504, d4663ce, 0973129, 8cd8514, c6a4f98
      - placement
@@ -556,4 +565,4 @@ each run follows the table.
      - n/a
      - n/a
      - n/a
-     - all passed; 648 s at d006d60, 662 s at 3434d8c, 655 s at ed5cc26, 800 s at 1725b20 (beside a sign-off run), 618 s at 4900229, about 14 minutes at c23faf9 (beside a routing run); about 23, 24, 16 and 18 minutes at 38adf8b, 8c92ba7, 051a364 and 808b504 (beside routing runs); 24 min 21 s at d4663ce on three cores beside R30's route, 20 min 28 s at 0973129 beside rev B's ECO route, 21 min 3 s at 8cd8514 on three cores beside R31's route, 21 min 29 s at c6a4f98 beside rev B's ECO; 35 min 17 s at 18f18e5 on one core, 20 min 3 s at f380e64 and 22 min 5 s at 3e06546 on four cores, 19 min 22 s at 97430f7 on fourteen cores; 22 min 6 s at b76e139 on two cores beside R34, 17 min 58 s at fc7bd1c on six cores, 16 min 40 s at 76e8521 on fourteen cores; 16 min 52 s at a2ffbb4 beside R35's route and rev B's second pass; 12 min 38 s at 326f5b3 beside R37's ECO, 14 min 39 s at 8526cb0 beside rev B's ECO on R37; 30 min 57 s at 967e3df and 30 min 34 s at 14aec25 with NUM_THREADS=1 beside R39, R41 and rev B on R39; 20 min 55 s at 0d64e21 and 18 min 42 s at 8b33e90 with NUM_THREADS=1 beside R42 and R43, 19 min 47 s at 970f66c and 18 min 25 s at d7e4a44; 18 min 44 s at f1fd457 with NUM_THREADS=1 beside rev B's ECO on R45 and R45's second sign-off, 18 min 54 s at 00473da beside rev B's last pass and sign-off, 11 min 35 s at 559f046 with NUM_THREADS=4; 475930f failed the early exceptions check (four shift-mode exceptions matched no path), mended in dcf77c6
+     - all passed; 648 s at d006d60, 662 s at 3434d8c, 655 s at ed5cc26, 800 s at 1725b20 (beside a sign-off run), 618 s at 4900229, about 14 minutes at c23faf9 (beside a routing run); about 23, 24, 16 and 18 minutes at 38adf8b, 8c92ba7, 051a364 and 808b504 (beside routing runs); 24 min 21 s at d4663ce on three cores beside R30's route, 20 min 28 s at 0973129 beside rev B's ECO route, 21 min 3 s at 8cd8514 on three cores beside R31's route, 21 min 29 s at c6a4f98 beside rev B's ECO; 35 min 17 s at 18f18e5 on one core, 20 min 3 s at f380e64 and 22 min 5 s at 3e06546 on four cores, 19 min 22 s at 97430f7 on fourteen cores; 22 min 6 s at b76e139 on two cores beside R34, 17 min 58 s at fc7bd1c on six cores, 16 min 40 s at 76e8521 on fourteen cores; 16 min 52 s at a2ffbb4 beside R35's route and rev B's second pass; 12 min 38 s at 326f5b3 beside R37's ECO, 14 min 39 s at 8526cb0 beside rev B's ECO on R37; 30 min 57 s at 967e3df and 30 min 34 s at 14aec25 with NUM_THREADS=1 beside R39, R41 and rev B on R39; 20 min 55 s at 0d64e21 and 18 min 42 s at 8b33e90 with NUM_THREADS=1 beside R42 and R43, 19 min 47 s at 970f66c and 18 min 25 s at d7e4a44; 18 min 44 s at f1fd457 with NUM_THREADS=1 beside rev B's ECO on R45 and R45's second sign-off, 18 min 54 s at 00473da beside rev B's last pass and sign-off, 11 min 35 s at 559f046 with NUM_THREADS=4, 13 min 29 s at d1f785c with NUM_THREADS=2; 475930f failed the early exceptions check (four shift-mode exceptions matched no path), mended in dcf77c6

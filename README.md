@@ -34,9 +34,10 @@ no short, DRC, LVS and antennas clean, the RTL comparison, equivalence and
 every gate-level run pass, power 73.51 mW and IR drop 0.160%; the tt
 clock-pin slew that R45 missed passes (125.84 ps at worst). Open, under its
 row in `signoff/pending`: the hclk port skew, 0.839 ns at ss against 0.6 ns,
-from three flops (`cfg_regs[10]`, `[14]`, `[15]`) that the wide-leaf cut left
-on a far leaf driver, whose feed then got two of the ECO's slow-clock-net
-repeaters in series; the own clock check reads the same as an hclk skew of
+from three flops (`cfg_regs[10]`, `[14]`, `[15]`) whose leaf driver the
+wide-leaf cut moved to them on the south edge, fed from the middle band
+with no gap buffer between, so that the ECO put two slow-clock-net
+repeaters in series on the feed; the own clock check reads the same as an hclk skew of
 0.984 ns against 0.7 ns. Rev B ran on R45's final database in the previous
 layout (setup +0.165 ns, hold +0.045 ns at 60 ps, 29 data pins over its 1.0
 ns slew limit; SIGNOFF OPEN, 28 groups passed, open `rtl`, `clocks` and
