@@ -451,6 +451,66 @@ foreach leaf $leaves {
     puts "CTS [[$iterm getInst] getName]/CLK moved from [$net getName] to [$best getName]: [format %.0f [expr {$own / double($dbu)}]] um from its leaf's median, [format %.0f [expr {$best_distance / double($dbu)}]] um from the nearest flop of the new leaf"
   }
 }
+# WIDE LEAVES
+# A register leaf whose flops spread over more than 300 um (the half
+# perimeter of their box) after the flop moves above is cut in two, and a
+# second clkbuf_16 on the same input takes one half; the driver move below
+# then stands each driver at the median of its own flops, and the rule for
+# moved south band leaves feeds a driver that it takes into the south band
+# from a gap buffer. In R46 the cut came after those two and stood the
+# drivers at their medians itself: clkbuf_4_8__f_hclk went to three AHB
+# registers on the south edge, still fed from clkbuf_2_2_0_hclk in the
+# middle band, and the ECO put two clock repeaters in series on that feed,
+# so those registers were the latest hclk sinks by 0.56 ns at ss (hclk skew
+# 0.984 ns, port skew 0.839 ns). R45's clknet_4_8__leaf_hclk, one clkbuf_16 for ten
+# AHB registers along 516 um of the south edge (x 422 to 938 um), left them
+# at 156.98 ps of clock-pin slew at tt against 150 ps in sign-off (0.237 to
+# 0.241 ns at ss). The cut falls at the widest spacing in the middle half of
+# the flops along the longer side of their box. Both halves keep the leaf's
+# feed, so every flop keeps its root, and the dummy loads stay with the
+# first driver. Leaves behind a clock gate are left out (R45's own check: 12
+# clock-net pins over 0.5 ns, all at clock gates' outputs).
+set wide_leaves 0
+foreach leaf $leaves {
+  lassign $leaf net root
+  set flops [leaf_flops $net]
+  if {[llength $flops] < 4} { continue }
+  set xs [lmap iterm $flops { lindex [$iterm getAvgXY] 1 }]
+  set ys [lmap iterm $flops { lindex [$iterm getAvgXY] 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= 300 * $dbu} { continue }
+  # a clock gate's branch is left as it is: its gate would drive one more
+  # buffer, and the gates' outputs are the slowest clock-net pins already
+  set feed_driver [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  set feed_driver [$feed_driver getFirstOutput]
+  if {$feed_driver ne "NULL" && [regexp {__sdlclkp_} [[[$feed_driver getInst] getMaster] getName]]} { continue }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis [lmap iterm $flops { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]]
+  set count [llength $sorted]
+  set cut [middle_gap_cut $sorted $axis]
+  set driver [[$net getFirstOutput] getInst]
+  set master [$driver getMaster]
+  set buffer [odb::dbInst_create $block $master [$driver getName]_half]
+  set half [odb::dbNet_create $block [$net getName]_half]
+  $half setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm X] connect $half
+  foreach entry [lrange $sorted $cut end] {
+    [lindex $entry 0] disconnect
+    [lindex $entry 0] connect $half
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  $buffer setLocation $driver_x $driver_y
+  $buffer setPlacementStatus PLACED
+  set points [list [list $driver_x $driver_y]]
+  foreach entry [lrange $sorted $cut end] { lappend points [lrange $entry 1 2] }
+  lappend leaves [list $half $root $points]
+  incr wide_leaves
+  puts "CTS [$net getName] over [format %.0f [expr {($width + $height) / double($dbu)}]] um cut in two: $cut flops stay on [$driver getName], [expr {$count - $cut}] go to [$buffer getName]"
+}
+puts "CTS $wide_leaves wide leaves cut in two"
+
 set moved_drivers 0
 set moved_leaves [list]
 foreach leaf $leaves {
@@ -523,57 +583,6 @@ dict for {key members} $late_leaves {
   puts "CTS $name at x [format %.1f [expr {$center / double($dbu)}]] um drives [llength $members] moved south band leaves from $source"
 }
 
-# WIDE LEAVES
-# A register leaf whose flops spread over more than 300 um (the half
-# perimeter of their box) after the moves above is cut in two, and a second
-# clkbuf_16 on the same input takes one half; each driver stands at the
-# median of its own flops. R45's clknet_4_8__leaf_hclk, one clkbuf_16 for ten
-# AHB registers along 516 um of the south edge (x 422 to 938 um), left them
-# at 156.98 ps of clock-pin slew at tt against 150 ps in sign-off (0.237 to
-# 0.241 ns at ss). The cut falls at the widest spacing in the middle half of
-# the flops along the longer side of their box. Both halves keep the leaf's
-# feed, so every flop keeps its root, and the dummy loads stay with the
-# first driver. Leaves behind a clock gate are left out (R45's own check: 12
-# clock-net pins over 0.5 ns, all at clock gates' outputs).
-set wide_leaves 0
-foreach leaf $leaves {
-  lassign $leaf net
-  set flops [leaf_flops $net]
-  if {[llength $flops] < 4} { continue }
-  set xs [lmap iterm $flops { lindex [$iterm getAvgXY] 1 }]
-  set ys [lmap iterm $flops { lindex [$iterm getAvgXY] 2 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= 300 * $dbu} { continue }
-  # a clock gate's branch is left as it is: its gate would drive one more
-  # buffer, and the gates' outputs are the slowest clock-net pins already
-  set feed_driver [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-  set feed_driver [$feed_driver getFirstOutput]
-  if {$feed_driver ne "NULL" && [regexp {__sdlclkp_} [[[$feed_driver getInst] getMaster] getName]]} { continue }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $axis [lmap iterm $flops { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]]
-  set count [llength $sorted]
-  set cut [middle_gap_cut $sorted $axis]
-  set driver [[$net getFirstOutput] getInst]
-  set master [$driver getMaster]
-  set buffer [odb::dbInst_create $block $master [$driver getName]_half]
-  set half [odb::dbNet_create $block [$net getName]_half]
-  $half setSigType CLOCK
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-  [$buffer findITerm X] connect $half
-  foreach entry [lrange $sorted $cut end] {
-    [lindex $entry 0] disconnect
-    [lindex $entry 0] connect $half
-  }
-  foreach {inst part} [list $driver [lrange $sorted 0 [expr {$cut - 1}]] $buffer [lrange $sorted $cut end]] {
-    lassign [flop_median [lmap entry $part { lindex $entry 0 }]] median_x median_y
-    $inst setLocation [expr {$median_x - [$master getWidth] / 2}] $median_y
-    $inst setPlacementStatus PLACED
-  }
-  incr wide_leaves
-  puts "CTS [$net getName] over [format %.0f [expr {($width + $height) / double($dbu)}]] um cut in two: $cut flops stay on [$driver getName], [expr {$count - $cut}] go to [$buffer getName]"
-}
-puts "CTS $wide_leaves wide leaves cut in two"
 
 # SRAM CLOCK BUFFERS
 # Each SRAM clock pin gets a clkbuf_8 of its own beside the driver of the
