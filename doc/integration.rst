@@ -284,14 +284,14 @@ hold buffers, of cell area   < 6%     < 8%
 ===========================  =======  =======
 
 Every other target, including the port budgets, is the same for both. Rev
-B's last run started from R45's final database (record R44-R45): setup
-+0.165 ns at ss, hold +0.045 ns at ff with 60 ps, 182 cells added, 263
-resized and 152 moved (0.37%), no flop added, skew and insertion within
-their limits (``pix_clk`` 0.563 / 3.358 ns, ``hclk`` 0.526 / 2.318 ns at ss
-by the project's check), LVS, DRC and antennas clean; 29 data pins stay over
-the 1.0 ns slew limit (worst 1.258 ns), and rev A's clock-pin slew on one
-``hclk`` leaf stays (154.64 ps at tt). Rev B's views were last built from
-R33's database, and not from this run.
+B's last run started from R46's final database (record R46): setup +0.044
+ns at ss, hold +0.063 ns at ff with 60 ps, 312 cells added, 267 resized, 1
+removed and 150 moved (0.37%), no flop added, insertion within its limit
+and rev A's ``hclk`` skew (0.969 ns at ss by the project's check, port skew
+0.826 ns), no DRC marker and no antenna net; 10 data pins stay over the
+1.0 ns slew limit (worst 1.508 ns), and the route left 7 shorts at the
+south end of gap 1, which LVS reads as 4. Rev B's views were last built
+from R33's database, and not from this run.
 
 Building the views
 ------------------
@@ -373,9 +373,9 @@ clock-net slew   no clock-net pin over 0.5 ns by the project's check (worst 0.42
                  these pins to the 1.5 ns data limit (a ``tool:`` row, tried again on R46)
 SRAM pin slew    the SRAM address and mask pins are held to the SDC's limit; the plan's 31 ps is met
                  by no sky130hd cell (design review DR-03)
-rev B            on R45's final database: 29 data pins over the 1.0 ns slew limit at ss (worst 1.258 ns,
-                 the input of a far-load buffer of its third pass), and rev A's clock-pin slew, clock-net
-                 transition and RTL comparison items
+rev B            on R46's final database: 7 routing shorts at the south end of gap 1 (4 LVS shorts), 10
+                 data pins over the 1.0 ns slew limit at ss (worst 1.508 ns, the loads of an input port
+                 buffer's net 470 um north of it), and rev A's ``hclk`` skew
 ===============  =====================================================================================
 
 The GDS, LEF and views of R46 serve floorplanning, timing and integration

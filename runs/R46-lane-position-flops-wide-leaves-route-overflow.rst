@@ -202,8 +202,22 @@ clkbuf_16 half way on it in each of the first two passes, in series
 (``eco_clock_repeater_1`` at (454, 272) um, ``eco2_clock_repeater_0`` at
 (786, 481) um), 0.87 ns of stages at ss that no other ``hclk`` flop has. The
 mend belongs in the cut: a half whose driver lands in the south band is
-fed like the far-sink move's leaves. It was not made or laid out in this
-session.
+fed like the far-sink move's leaves. 52a08f3 moves the cut ahead of the
+driver move, so that move stands each half's driver at its flops' median
+and the south band rule feeds a driver that it takes there from a gap
+buffer. On R46's placed database, by the tree stage alone and the own clock
+check on placement estimates (``scripts/check_clocks.py`` on each
+``cts.odb``):
+
+.. code-block:: text
+
+   R46's tree:   hclk  ss  165  1.693  2.278  0.585   (latest cfg_regs[10], [15], [14])
+   with 52a08f3: hclk  ss  165  1.869  2.078  0.209   (latest cfg_regs[6], [12], [11])
+   pix_clk ss 0.367 ns in both; worst clock-net pin 0.480 ns (clkbuf_4_8__f_hclk/A) -> 0.451 ns
+
+The tree stage's log shows ``clkbuf_4_8__f_hclk moved 1159 um to the median
+of its 3 flops`` and ``south_gap0_clknet_0_hclk_buffer ... drives 1 moved
+south band leaves``. It is not laid out.
 
 Hand-off views
 --------------
@@ -212,3 +226,75 @@ Hand-off views
 passed its check (29, 27, 107 and 0 pins on the west, east, south and north
 edges in the interface's order, 21 and 22 straps reaching both ends, 163
 pins in each Liberty view) and both broken abstracts failed as they must.
+
+Rev B on R46
+------------
+
+Rev B ran on R46's final database in the same make (1aefa95, with d1f785c:
+the nets that a pass splits also get repeaters half way to loads farther
+than 250 um). Three passes on fourteen threads took 38, 25 and 25 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rev B on R46
+     - far-load buffers / repeaters
+     - changed nets
+     - setup at ss (ns)
+     - hold at ff (ns)
+     - slew / capacitance pins
+   * - first pass
+     - 69 / 92
+     - 702
+     - -0.027 (TNS -0.069)
+     - +0.062
+     - 214 / 7
+   * - second pass
+     - 30 / 61
+     - 96
+     - -0.218 (TNS -3.945)
+     - +0.063
+     - 132 / 0
+   * - third pass
+     - 11 / 20
+     - 33
+     - +0.044
+     - +0.063
+     - 10 / 0
+
+R45's rev B, without the repeaters, read 295, 82 and 29 slew pins after
+its passes and ended at +0.165 ns. The repeaters took the count lower at
+every pass, but the second pass lost setup (its repeaters and reroutes
+judged on estimates), which the third repaired to +0.044 ns. Of the ten
+pins left, six are the loads of ``net44``, the buffer of an input port on
+the south edge (``input44``, a buf_12 at x 1066 um) driving loads 470 um
+north in the middle band, at 1.51 ns; the rest are the inputs of two split
+buffers of the third pass (1.16 and 1.08 ns).
+
+The own checks: ``check_eco`` passed (346 cells added, 267 resized, 1
+removed, 150 moved, 0.37% of rev A's; no flop added; hold buffers 36,
+0.13%), clock-net transition passed (no pin over 0.5 ns), and the clock
+check failed on the hclk skew of rev A's tree (0.969 ns against 0.7;
+pix_clk 0.427 ns).
+
+Rev B's sign-off was stopped in the make (its clone has no lock) and run
+from the working tree against the locked limits, with the rev B rows
+rewritten and the RTL row removed (fourteen threads): **SIGNOFF FAIL
+flc_revb, 26 groups passed, failed routing and lvs, open clocks and
+electrical**.
+
+- routing: 7 shorts, all at the south end of gap 1 (x 926 to 943 um, y 27
+  to 89 um): on met1 between ``net18`` and ``revb2_repeat_39_net`` and
+  ``revb3_repeat_12_net``, between those two repeater nets, and between
+  ``net4582`` and ``revb2_repeat_37_net``; on met2 ``net4579`` to
+  ``vssd1``; on met3 ``eco2_repeat_15_net`` to ``net4579`` and
+  ``eco_repeat_5_net`` to ``net45``. LVS reads them as 4 shorts, one with
+  ``vssd1``. Five of the seven touch the nets of rev B's own repeaters,
+  which d1f785c added; R45's rev B, without them, had none. The same
+  corner held R43's two leftover shorts. Not mended.
+- electrical: 10 pins over 1.0 ns at ss (6 at tt, 1.033 ns), the worst
+  1.508 ns.
+- clocks: the hclk port skew of rev A's tree, 0.826 ns at ss.
+- setup +0.044 ns, hold +0.063 ns at ff with 60 ps, frozen items, RTL
+  comparison, equivalence, gate-level runs, DRC, antennas, IR drop and
+  power (73.63 mW) pass.

@@ -557,6 +557,15 @@ each run follows the table.
      - 0 at the first global route; 32 at the route after repair, taken to detailed routing
      - route stage 121 router markers (all NS Metal on met4), no short; 47 on the final database (42 spacing, 5 NS Metal, li1); sign-off: no routing violation, no DRC marker, LVS with no open or short, no antenna net
      - 36,707 cells synthesized (3,282 flops); 282,264 um2 of cells; 96 slew and 70 capacitance pins over on the route stage's SPEF, 0 / 0 after the third pass; RTL comparison passes; clock pins at tt 125.84 ps at worst; hclk port skew 0.839 ns (3 of 103 over), own hclk skew 0.984 ns, pix_clk 0.412 ns at ss; no clock-net pin over 0.5 ns; 73.51 mW
+   * - Rev B on R46's final database (record R46)
+     - 1aefa95, in R46's make signoff
+     - three rev B passes (fourteen threads, 88 min), finishing, own checks; sign-off from the working tree against the locked limits: SIGNOFF FAIL, 26 groups passed, failed routing and lvs (7 shorts at the south end of gap 1), open clocks and electrical
+     - -0.027 after the first pass, -0.218 after the second, +0.044 after the third and in sign-off
+     - -3.945 after the second pass, 0.00 after the third
+     - +0.063 at 60 ps (ff)
+     - guides from a copy without signal wires; no guide inside a macro
+     - 7 shorts (4 met1, 1 met2 to vssd1, 2 met3), 4 LVS shorts; no DRC marker; no antenna net
+     - 312 cells added, 267 resized, 1 removed, 150 moved (0.37%), no flop added; 214, 132 and 10 slew pins over 1.0 ns after the passes (worst 1.508 ns); hclk port skew 0.826 ns; 73.63 mW
    * - CI on clean clones with an empty HOME
      - b75d83f, d006d60, 3434d8c, ed5cc26, 1725b20, 4900229, c23faf9, 38adf8b, 8c92ba7, 051a364, 808b504, d4663ce, 0973129, 8cd8514, c6a4f98
      - placement

@@ -38,10 +38,15 @@ from three flops (`cfg_regs[10]`, `[14]`, `[15]`) whose leaf driver the
 wide-leaf cut moved to them on the south edge, fed from the middle band
 with no gap buffer between, so that the ECO put two slow-clock-net
 repeaters in series on the feed; the own clock check reads the same as an hclk skew of
-0.984 ns against 0.7 ns. Rev B ran on R45's final database in the previous
-layout (setup +0.165 ns, hold +0.045 ns at 60 ps, 29 data pins over its 1.0
-ns slew limit; SIGNOFF OPEN, 28 groups passed, open `rtl`, `clocks` and
-`electrical`); on R46 it is running. Rev A's hand-off views are built from
+0.984 ns against 0.7 ns. A mend of the cut (52a08f3: the halves are fed like
+the far-sink move's leaves; hclk skew on R46's placement estimates 0.585 to
+0.209 ns) is committed and not laid out. Rev B ran on R46's final database in the same make (three passes, with
+repeaters half way to far loads, d1f785c): setup +0.044 ns, hold +0.063 ns at
+60 ps, 10 data pins over its 1.0 ns slew limit (R45's rev B: 29), the same
+hclk port skew as rev A, and 7 routing shorts at the south end of gap 1, 5
+of them on its own repeaters' nets, which LVS reads as 4 shorts; its
+sign-off against the locked limits read **SIGNOFF FAIL, 26 groups passed,
+failed `routing` and `lvs`, open `clocks` and `electrical`**. Rev A's hand-off views are built from
 R46 (`make handoff REVISIONS=reva`).
 
 Met on the current design: the bench, coverage and mutants, the early
@@ -76,32 +81,32 @@ run (records in `runs/`) and the commit that made them.
 | bench against the model | bit for bit | 16 of 16 items pass, and every gate-level run of the final netlist passes (sign-off, R46 third pass, 1aefa95) | same RTL |
 | coverage (lines, branches) | 90% | 99.9%, 99.0% (1129 of 1130 lines, 569 of 575 branches, `make function` at 69b2955); the coverage group passes in R46 (99.9% and 99.0%, 1aefa95) | same RTL |
 | mutants caught | 26 of 30, 14 of 20 control | 30 of 30 and 19 of 20 control (`make function` at 69b2955); the mutants group passes in R46 (1aefa95) | same RTL |
-| cells (HARMONICS = 1) | nearest 37,000 | 36,707 standard cells and 8 macros synthesized (3,282 flops); 282,264 um2 of cells in the final database (R46 third pass, 1aefa95) | 182 cells added, 263 resized, 152 moved (0.37%), no flop added (own check, rev B on R45, 411bca9) |
+| cells (HARMONICS = 1) | nearest 37,000 | 36,707 standard cells and 8 macros synthesized (3,282 flops); 282,264 um2 of cells in the final database (R46 third pass, 1aefa95) | 312 cells added, 267 resized, 1 removed, 150 moved by sign-off's figures; the own check counts 346 added and 150 moved (0.37% of rev A's), no flop added (rev B on R46, 1aefa95) |
 | die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.075 um; 39.76% with the node-store netlist (R28, e87ce72) | frozen |
 | band density, north / middle / south | middle at most 65% placed, 68% after the tree | 34.8 / 62.1 / 28.5% placed (R46, 733715b); the band check after the tree and repair passes in R46 (45.4 / 66.4 / 45.2%) | frozen |
-| global route overflow | 0 | 0 after the tree; 32 at the route after repair (two routing cells on the smoothed RAM's upper edge), taken to detailed routing under `ROUTE_ALLOW_OVERFLOW=1`, which ended with no short (R46, 1aefa95); no ECO guide inside a macro in any of R46's passes, and 9, 1 and 0 changed nets given guides round their pins in place of the copy's detours | guides from a copy without signal wires, 18, 2 and 1 detoured nets given guides round their pins, no guide inside a macro (rev B on R45, 411bca9) |
-| setup after routing, func, ss | WNS and TNS 0 | +0.289 ns (sign-off, R46 third pass, 1aefa95); the first pass's own extraction +0.290 ns | +0.165 ns (sign-off, rev B on R45, 411bca9) |
-| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.089 ns (sign-off, R46 third pass, 1aefa95) | +0.045 ns at 60 ps uncertainty (sign-off, rev B on R45, 411bca9) |
-| detailed route | no violations | no short or spacing violation by sign-off; the router's own checker lists 47 markers on the final database, 42 spacing and 5 NS Metal, all on li1 (R46 third pass, 1aefa95) | no short or spacing violation by sign-off (rev B on R45, 411bca9) |
-| max transition and load, data | 1.5 / 1.0 ns | no pin over either limit at any corner (sign-off, R46 third pass, 1aefa95) | 29 pins over 1.0 ns at ss (worst 1.258 ns, the input of a far-load buffer of the third pass), none over capacitance (sign-off, rev B on R45, 411bca9) |
-| max transition, clock nets | 0.5 ns | no pin over: 4,273 clock-net pins, worst 0.428 ns at ss (own check, R46 third pass, 1aefa95); sign-off's electrical group holds these pins to the 1.5 ns data limit (a `tool:` row) | R45's tree kept: 12 of 4,311 pins over, worst 0.544 ns (own check, rev B on R45, 411bca9) |
-| clock pins at tt | 150 ps | 0 of 3,282 over, worst 125.84 ps at `u_zone_stats.first_sum[69]_reg` (sign-off, R46 third pass, 1aefa95) | 10 of 3,280 over, worst 154.64 ps at `u_ahb_regs.data_index[2]_reg` (rev B on R45, 411bca9) |
-| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.412 / 2.870 ns; hclk 0.984 / 2.751 ns at ss, skew over (own check, R46 third pass, 1aefa95) | pix_clk 0.563 / 3.358 ns, hclk 0.526 / 2.318 ns at ss (own check, rev B on R45, 411bca9) |
-| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.161 ns; hclk 0.839 ns at ss, 3 of 103 port registers over (sign-off, R46 third pass, 1aefa95) | pix_clk 0.295 ns, hclk 0.410 ns at ss (sign-off, rev B on R45, 411bca9) |
-| hold buffers | under 6% / 8% | 0.13% of cell area, 36 buffers (own check, R46 third pass, 1aefa95) | 0.13% of cell area, 38 buffers (own check, rev B on R45, 411bca9) |
-| static IR drop | 2% per rail | 0.160% vccd1, 0.072% vssd1 (sign-off, R46 third pass, 1aefa95) | 0.160% vccd1, 0.072% vssd1 (sign-off, rev B on R45, 411bca9) |
-| DRC, LVS, antennas | clean | no DRC marker, no open or short at LVS, no antenna net (sign-off, R46 third pass, 1aefa95) | no DRC marker, LVS 173 of 173 items, no antenna net (sign-off, rev B on R45, 411bca9) |
-| scan chains | 8, flush through every chain | 8 chains of 446, 446, 445, 445, 445, 445 and 445 flops on `pix_clk` and 165 on `hclk` pass on the final netlist (R46 third pass, 1aefa95) | no flop added (own check, rev B on R45, 411bca9) |
-| power at tt, workload | estimate | 73.51 mW (sign-off, R46 third pass, 1aefa95) | 73.53 mW (sign-off, rev B on R45, 411bca9) |
+| global route overflow | 0 | 0 after the tree; 32 at the route after repair (two routing cells on the smoothed RAM's upper edge), taken to detailed routing under `ROUTE_ALLOW_OVERFLOW=1`, which ended with no short (R46, 1aefa95); no ECO guide inside a macro in any of R46's passes, and 9, 1 and 0 changed nets given guides round their pins in place of the copy's detours | guides from a copy without signal wires, no guide inside a macro; 7 shorts left by the route at the south end of gap 1 (x 926 to 943 um), 5 of them on rev B's own repeaters' nets (rev B on R46, 1aefa95) |
+| setup after routing, func, ss | WNS and TNS 0 | +0.289 ns (sign-off, R46 third pass, 1aefa95); the first pass's own extraction +0.290 ns | +0.044 ns (sign-off, rev B on R46, 1aefa95) |
+| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.089 ns (sign-off, R46 third pass, 1aefa95) | +0.063 ns at 60 ps uncertainty (sign-off, rev B on R46, 1aefa95) |
+| detailed route | no violations | no short or spacing violation by sign-off; the router's own checker lists 47 markers on the final database, 42 spacing and 5 NS Metal, all on li1 (R46 third pass, 1aefa95) | 7 shorts (4 on met1, 1 on met2 with vssd1, 2 on met3) and 4 LVS shorts from them (sign-off, rev B on R46, 1aefa95) |
+| max transition and load, data | 1.5 / 1.0 ns | no pin over either limit at any corner (sign-off, R46 third pass, 1aefa95) | 10 pins over 1.0 ns at ss (worst 1.508 ns, the loads of an input port buffer's net 470 um north of it) and 6 at tt (1.033 ns), none over capacitance (sign-off, rev B on R46, 1aefa95) |
+| max transition, clock nets | 0.5 ns | no pin over: 4,273 clock-net pins, worst 0.428 ns at ss (own check, R46 third pass, 1aefa95); sign-off's electrical group holds these pins to the 1.5 ns data limit (a `tool:` row) | R46's tree kept: no pin over (own check, rev B on R46, 1aefa95) |
+| clock pins at tt | 150 ps | 0 of 3,282 over, worst 125.84 ps at `u_zone_stats.first_sum[69]_reg` (sign-off, R46 third pass, 1aefa95) | 0 of 3,282 over, worst 125.63 ps (sign-off, rev B on R46, 1aefa95) |
+| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.412 / 2.870 ns; hclk 0.984 / 2.751 ns at ss, skew over (own check, R46 third pass, 1aefa95) | pix_clk 0.427 / 2.875 ns; hclk 0.969 / 2.743 ns at ss, skew over (own check, rev B on R46, 1aefa95) |
+| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.161 ns; hclk 0.839 ns at ss, 3 of 103 port registers over (sign-off, R46 third pass, 1aefa95) | pix_clk 0.178 ns; hclk 0.826 ns at ss, 3 of 103 over (sign-off, rev B on R46, 1aefa95) |
+| hold buffers | under 6% / 8% | 0.13% of cell area, 36 buffers (own check, R46 third pass, 1aefa95) | 0.13% of cell area, 36 buffers (own check, rev B on R46, 1aefa95) |
+| static IR drop | 2% per rail | 0.160% vccd1, 0.072% vssd1 (sign-off, R46 third pass, 1aefa95) | 0.160% vccd1, 0.072% vssd1 (sign-off, rev B on R46, 1aefa95) |
+| DRC, LVS, antennas | clean | no DRC marker, no open or short at LVS, no antenna net (sign-off, R46 third pass, 1aefa95) | no DRC marker, no antenna net; LVS 163 of 164 items, 4 shorts (sign-off, rev B on R46, 1aefa95) |
+| scan chains | 8, flush through every chain | 8 chains of 446, 446, 445, 445, 445, 445 and 445 flops on `pix_clk` and 165 on `hclk` pass on the final netlist (R46 third pass, 1aefa95) | no flop added (own check, rev B on R46, 1aefa95) |
+| power at tt, workload | estimate | 73.51 mW (sign-off, R46 third pass, 1aefa95) | 73.63 mW (sign-off, rev B on R46, 1aefa95) |
 
 Rev A of the mended RTL (R46's third pass) meets every target above but
 the hclk skew, by the own check (0.984 ns against 0.7 ns) and by sign-off's
 port skew (0.839 ns against 0.6 ns), and global route overflow (32 at the
-route after repair, which detailed routing then cleared). Rev B on R45's
-database met setup, hold at 60 ps, the move and flop limits, skew,
-insertion, port skew, DRC, LVS and antennas, and missed data transition on
-29 pins against its 1.0 ns, the clock-pin and clock-net slew of R45's tree,
-and the RTL comparison.
+route after repair, which detailed routing then cleared). Rev B on R46's
+database meets setup, hold at 60 ps, the move and flop limits, insertion,
+the clock pins' slew, DRC, antennas and the RTL comparison, and misses data
+transition on 10 pins against its 1.0 ns, rev A's hclk skew, and routing and
+LVS (7 shorts at the south end of gap 1).
 
 ## RTL freeze
 
