@@ -65,6 +65,22 @@ proc middle_gap_cut {sorted axis} {
   return $cut
 }
 
+# A twin of DRIVER, a clock buffer named NAME on the same input, drives a new
+# clock net NET_NAME and takes from it the pins of the entries of LOADS from
+# index CUT on (each entry's first element). Returns the twin.
+proc twin_clock_driver {block driver name net_name loads cut} {
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm X] connect $net
+  foreach entry [lrange $loads $cut end] {
+    [lindex $entry 0] disconnect
+    [lindex $entry 0] connect $net
+  }
+  return $buffer
+}
+
 # SRAM CLOCK PINS
 # The tree builder gives macro clock pins a shallow tree of their own, which
 # clocks the SRAMs well ahead of the flops that feed them. Take the pins off
@@ -490,16 +506,8 @@ foreach leaf $leaves {
   set count [llength $sorted]
   set cut [middle_gap_cut $sorted $axis]
   set driver [[$net getFirstOutput] getInst]
-  set master [$driver getMaster]
-  set buffer [odb::dbInst_create $block $master [$driver getName]_half]
-  set half [odb::dbNet_create $block [$net getName]_half]
-  $half setSigType CLOCK
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-  [$buffer findITerm X] connect $half
-  foreach entry [lrange $sorted $cut end] {
-    [lindex $entry 0] disconnect
-    [lindex $entry 0] connect $half
-  }
+  set buffer [twin_clock_driver $block $driver [$driver getName]_half [$net getName]_half $sorted $cut]
+  set half [[$buffer findITerm X] getNet]
   lassign [$driver getLocation] driver_x driver_y
   $buffer setLocation $driver_x $driver_y
   $buffer setPlacementStatus PLACED
@@ -763,19 +771,10 @@ proc split_stage {block inst suffix} {
     set cut [middle_gap_cut $loads $axis]
   }
 
-  set master [$inst getMaster]
-  set buffer [odb::dbInst_create $block $master [$inst getName]_split$suffix]
+  set buffer [twin_clock_driver $block $inst [$inst getName]_split$suffix [$output getName]_split$suffix $loads $cut]
   lassign [$inst getLocation] x y
-  $buffer setLocation [expr {$x + [$master getWidth]}] $y
+  $buffer setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block [$output getName]_split$suffix]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
-  [$buffer findITerm X] connect $net
-  foreach load [lrange $loads $cut end] {
-    [lindex $load 0] disconnect
-    [lindex $load 0] connect $net
-  }
   return [list $cut [expr {$count - $cut}]]
 }
 
