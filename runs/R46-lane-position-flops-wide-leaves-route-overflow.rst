@@ -291,7 +291,9 @@ electrical**.
   ``eco_repeat_5_net`` to ``net45``. LVS reads them as 4 shorts, one with
   ``vssd1``. Five of the seven touch the nets of rev B's own repeaters,
   which d1f785c added; R45's rev B, without them, had none. The same
-  corner held R43's two leftover shorts. Not mended.
+  corner held R43's two leftover shorts. Not mended; rows for the routing
+  and LVS shorts were written to the pending list after this sign-off, so
+  it ran without them.
 - electrical: 10 pins over 1.0 ns at ss (6 at tt, 1.033 ns), the worst
   1.508 ns.
 - clocks: the hclk port skew of rev A's tree, 0.826 ns at ss.

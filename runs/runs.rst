@@ -566,6 +566,15 @@ each run follows the table.
      - guides from a copy without signal wires; no guide inside a macro
      - 7 shorts (4 met1, 1 met2 to vssd1, 2 met3), 4 LVS shorts; no DRC marker; no antenna net
      - 312 cells added, 267 resized, 1 removed, 150 moved (0.37%), no flop added; 214, 132 and 10 slew pins over 1.0 ns after the passes (worst 1.508 ns); hclk port skew 0.826 ns; 73.63 mW
+   * - R46 probes (record R46)
+     - 17ae27f to 52a08f3, on R45's and R46's databases
+     - sign-off rtl alone on R45's final database with u_correct.rho listed as retimed (failed: no random-cycle change behind it, not kept); synthesis trials of a keep attribute (rho[l][0] still folded) and of the early dfxtp mapping (kept, 733715b); tree stage on R45's placed database with the branch buffers pulled to their gates (not kept) and on R46's placed database with the cut ahead of the driver move (52a08f3) and with twin_clock_driver (tree identical); global routes of R46's repaired database in a process of their own (0 overflow without the SDC, and with it on two threads); rev B's first repair on R45's final database with the repeaters, stopped before routing
+     - n/a
+     - n/a
+     - n/a
+     - 32 in the stage, 0 in the probes
+     - n/a
+     - hclk skew on R46's placement estimates 0.585 -> 0.209 ns with 52a08f3; worst gate output on R45's estimates 0.317 -> 0.306 ns with the pull
    * - CI on clean clones with an empty HOME
      - b75d83f, d006d60, 3434d8c, ed5cc26, 1725b20, 4900229, c23faf9, 38adf8b, 8c92ba7, 051a364, 808b504, d4663ce, 0973129, 8cd8514, c6a4f98
      - placement

@@ -46,7 +46,7 @@ repeaters half way to far loads, d1f785c): setup +0.044 ns, hold +0.063 ns at
 hclk port skew as rev A, and 7 routing shorts at the south end of gap 1, 5
 of them on its own repeaters' nets, which LVS reads as 4 shorts; its
 sign-off against the locked limits read **SIGNOFF FAIL, 26 groups passed,
-failed `routing` and `lvs`, open `clocks` and `electrical`**. Rev A's hand-off views are built from
+failed `routing` and `lvs`, open `clocks` and `electrical`**. Its shorts have rows in `signoff/pending`, written after that sign-off. Rev A's hand-off views are built from
 R46 (`make handoff REVISIONS=reva`).
 
 Met on the current design: the bench, coverage and mutants, the early
