@@ -52,7 +52,7 @@ R46 (`make handoff REVISIONS=reva`).
 Met on the current design: the bench, coverage and mutants, the early
 sign-off and the floorplan, band and reset crossing, four-state and scan
 checks of CI (CI passed at 0d64e21, 8b33e90, 970f66c, d7e4a44, f1fd457,
-00473da, d1f785c, 52a08f3 and 0897998), and in R46's sign-off every group but the clocks
+00473da, d1f785c, 52a08f3, 0897998 and a72d277), and in R46's sign-off every group but the clocks
 group's hclk port skew; among the own checks after R46's ECO, the floorplan,
 the band bars after the tree (north 45.4%, middle 66.4%, south 45.2%), both
 crossing checks, four-state, the scan shift through the final netlist, the
