@@ -114,7 +114,7 @@ Frames
 ~~~~~~
 
 An accepted ``sof`` starts a frame. A ``sof`` is accepted when the pixel domain
-holds a configuration, no walk is running, the previous frame's rows have all
+holds a configuration, no walk is waiting or running, the previous frame's rows have all
 started, and it breaks no rule below. At an accepted ``sof`` the newest received
 configuration becomes the frame's settings, so a frame never mixes settings.
 Pixels outside accepted frames are dropped.
@@ -190,6 +190,27 @@ the output, so every node of pair ``n`` is written before output row ``2n``
 needs it. With the least blanking the last zones of pair ``n`` are processed
 after row ``2n+2`` has started, so the NCO holds pair ``n``'s sines, cosines and
 node set until pair ``n``'s zone 31 node is written.
+
+After a stream error the frame's last pair can still be in the estimation when
+the next ``sof`` is accepted. The NCO keeps that pair (the held pair of the old
+frame) until its zone 31 node is written, or for 255 cycles after the frame
+start when its zones never all come (an error inside its second row); 255
+cycles exceed the latency from a zone event to its node. A pair that has
+started but is not yet held at that ``sof`` (the pair that the error cut short)
+is dropped: nothing is taken into the held pair in the frame start's cycle, and
+the new frame's pair 0 replaces it. The new frame's pair ``n`` thus always runs
+with its own row phase and writes set ``n mod 3``.
+
+A clear walk (for a restart or a new zone width) that an accepted ``sof`` asks
+for begins in the first cycle in which the NCO holds no pair of the old frame,
+at the latest 256 cycles after the frame start, and the ``sof`` of any frame
+is ignored while it waits. The old frame's zone events and smoother sequences
+thus finish and write their nodes before the walk clears the phasors, so the
+output row in progress at the error is corrected with all 32 nodes of its pair.
+The walk then ends at most 513 cycles after the frame start, before the new
+frame's first zone event (zone 0 of row 1, at least ``T`` of 528 cycles after
+the frame start). Bench assertions check that a walk begins with no zone job
+in flight and that no zone event arrives during a walk.
 
 Arithmetic
 ----------
@@ -314,10 +335,11 @@ read pins stay unconnected.
 - Walks: a walk after a pixel reset writes 16384 into every node half. A walk
   for a restart (``CTRL.restart``) or a change of ``ZONE_WIDTH`` leaves the node
   words deselected (``csb0`` high in those cycles), because neither cleared the
-  node store before this change. A pending node is written in those free
-  cycles, so it waits at most 8 cycles during a walk, and the divider and the
-  pending register run on through it. Nodes therefore keep exactly the values
-  of the flop store.
+  node store before this change. It begins only once the NCO holds no pair of
+  the old frame (Row-pair timing), so the old frame's nodes are written before
+  it. A pending node is written in the walk's free cycles, so it waits at most
+  8 cycles during a walk, and the divider and the pending register run on
+  through it. Nodes therefore keep exactly the values of the flop store.
 - Read: through port 1 (read only) by the corrector, one node a cycle. The
   read data arrives after the falling edge and is captured at the next rising
   edge by 15 flops in a gap 1 window beside the ``dout1`` pins, after a
@@ -440,7 +462,8 @@ Configuration (``hclk`` to ``pix_clk``)
   flag when a word's toggle differs from the previous received word's, and for
   the first word after either domain's reset, whatever its toggle. The next
   accepted ``sof`` applies the newest word, and a pending restart with it (NCO
-  and tracker from ``INIT_FREQ``, clear walk). A restart request written in the
+  and tracker from ``INIT_FREQ``, clear walk, which begins as Row-pair timing
+  says). A restart request written in the
   cycle a word is loaded goes with the next word, and one written without a
   commit waits for the next commit. A change of zone width also runs
   the clear walk, because the levels are sums over ``W`` pixels. A word captured

@@ -347,6 +347,91 @@ def case_held_set():
     return case
 
 
+# A STREAM ERROR INSIDE A FRAME, THEN A SOF SOON AFTER IT
+# Rows 0 to 3 of P = 512 at T = 528 (the least blanking), row 4 cut after 20
+# pairs by a pair with sol (a line-start error at s(4) + 20), and a sof d
+# cycles after that pair. Output row 2, in progress at the error, reads pair
+# 1's nodes while pair 1's last zones are still being estimated. Each d has a
+# frame of its own before it with the same settings, so the zone levels are
+# filled. kind "restart": CTRL.restart is committed in the cut frame, so the
+# sof runs a clear walk; "width": ZONE_WIDTH 36 instead, with lines of 600
+# pairs (T 616) in the new frame, and ZONE_WIDTH 32 again before the next d;
+# "plain": no change, so no walk.
+
+ERROR_SOF_KINDS = ("restart", "width", "plain")
+
+
+def error_sof_delays(kind, harmonics, sweep):
+    if sweep:
+        return list(range(1, 73))
+    if kind == "plain":
+        middle = 33 if harmonics < 3 else 45
+        return [middle - 1, middle, middle + 1]
+    return [1, 33]
+
+
+def case_error_sof(kind, delays):
+    case = Case(f"error_sof_{kind}", f"a line-start error at s(4) + 20 and a sof d cycles later, "
+                f"d {delays[0]} to {delays[-1]} ({len(delays)} values), {kind}, 12% flicker at 900 Hz, A 3")
+    case.read_status = False
+    base = dict(avg=3, init_freq=freq_word(900))
+    case.commit(0, width=32, restart=1, **base)
+    narrow = make_scene(24, 5, 1024, level=1500, gradient=0.05)
+    wide = make_scene(25, 4, 1200, level=1500, gradient=0.05)
+
+    def picture(scene):
+        return lambda cycles: expose(scene[:len(cycles)], flicker(cycles, 0.12, 900, 0.6, 0.03, 1.4))
+
+    case.kind = kind
+    case.delays = delays
+    case.frame(512, 4, [528], picture(narrow))
+    for d in delays:
+        info = case.frame(512, 5, [528], picture(narrow))
+        if kind == "restart":
+            case.commit(info["sols"][1], width=32, restart=1, **base)
+        elif kind == "width":
+            case.commit(info["sols"][1], width=36, **base)
+        cycle, pairs, first = case.lines[-1]
+        case.lines[-1] = (cycle, pairs[:20], first)
+        case.lines.append((cycle + 20, pairs[20:21], False))
+        case.next_sof = cycle + 20 + d
+        pairs_new, period_new, scene_new = (600, 616, wide) if kind == "width" else (512, 528, narrow)
+        case.frame(pairs_new, 4, [period_new], picture(scene_new))
+        after = case.frame(pairs_new, 4, [period_new], picture(scene_new))
+        if kind == "width":
+            case.commit(after["sols"][1], width=32, **base)
+            case.frame(512, 4, [528], picture(narrow))
+    return case
+
+
+def case_error_sof_kept():
+    # Rows of P = 653 at T = 677 with ZONE_WIDTH 40. Row 5 of the second frame
+    # has 655 pairs (a line-length error at s(5) + 653), ZONE_WIDTH 58 is
+    # committed during that frame, and a sof comes 32 cycles after the error:
+    # the walk for the new width begins while the smoother's last sequence of
+    # pair 2 is running and a node is pending.
+    case = Case("error_sof_kept", "a line-length error in row 5 of ZONE_WIDTH 40, then a sof 32 cycles later "
+                "with ZONE_WIDTH 58, 12% flicker at 900 Hz, A 3")
+    case.read_status = False
+    base = dict(avg=3, init_freq=freq_word(900))
+    case.commit(0, width=40, restart=1, **base)
+    narrow = make_scene(26, 6, 1306, level=1500, gradient=0.05)
+    wide = make_scene(27, 4, 1920, level=1500, gradient=0.05)
+
+    def picture(scene):
+        return lambda cycles: expose(scene[:len(cycles)], flicker(cycles, 0.12, 900, 0.6, 0.03, 1.4))
+
+    case.frame(653, 6, [677], picture(narrow))
+    info = case.frame(653, 6, [677], picture(narrow))
+    case.commit(info["sols"][1], width=58, **base)
+    cycle, pairs, first = case.lines[-1]
+    case.lines[-1] = (cycle, np.concatenate([pairs, pairs[-2:]]), first)
+    case.next_sof = cycle + 653 + 32
+    case.frame(960, 4, [980], picture(wide))
+    case.frame(960, 4, [980], picture(wide))
+    return case
+
+
 BUILDERS = [case_flicker_1024, case_zones_1920, case_track, case_restart, case_dark,
             case_phase_step, case_workload, case_green_switch, case_abort_walk, case_black_zones,
             case_held_set]
@@ -356,7 +441,26 @@ BUILDERS = [case_flicker_1024, case_zones_1920, case_track, case_restart, case_d
 
 def check_case(case, model):
     problems = []
-    if case.name == "abort_walk":
+    if case.name.startswith("error_sof_") and case.name != "error_sof_kept":
+        ends = [frame.end for frame in model.frames]
+        rules = [rule for _, rule in model.errors]
+        cut = [index for index, end in enumerate(ends) if end == "error"]
+        walks = [model.frames[index + 1].walk for index in cut if index + 1 < len(model.frames)]
+        if rules != ["line start"] * len(case.delays) or len(cut) != len(case.delays) \
+                or walks != [case.kind != "plain"] * len(case.delays):
+            problems.append(f"errors {rules}, frames cut {cut}, walks after them {walks}")
+        starts = [frame.sof - model.frames[index - 1].sof for index, frame in enumerate(model.frames)
+                  if index in [i + 1 for i in cut]]
+        if starts != [4 * 528 + 20 + d for d in case.delays]:
+            problems.append(f"new frames start {starts} cycles after the cut frames' sof")
+    elif case.name == "error_sof_kept":
+        ends = [frame.end for frame in model.frames]
+        rules = [rule for _, rule in model.errors]
+        walks = [frame.walk for frame in model.frames]
+        if ends != ["normal", "error", "normal", "normal"] or rules != ["line length"] \
+                or walks != [True, False, True, False]:
+            problems.append(f"ends {ends}, errors {rules}, walks {walks}")
+    elif case.name == "abort_walk":
         ends = [frame.end for frame in model.frames]
         rules = [rule for _, rule in model.errors]
         walks = [frame.walk for frame in model.frames]
@@ -486,13 +590,23 @@ def main():
     parser = argparse.ArgumentParser(description="Write the vector cases from the reference model.")
     parser.add_argument("cases", nargs="*", help="case names (default all)")
     parser.add_argument("--out", type=Path, default=CASES)
+    parser.add_argument("--harmonics", type=int, choices=(1, 2, 3),
+                        help="model this many harmonics instead of rtl/flc_pkg.sv's")
+    parser.add_argument("--sweep", action="store_true",
+                        help="the error_sof cases with every d from 1 to 72 (written outside tests/cases)")
     args = parser.parse_args()
 
-    harmonics = read_harmonics()
-    print(f"HARMONICS {harmonics} from rtl/flc_pkg.sv")
+    if args.harmonics is None:
+        harmonics = read_harmonics()
+        print(f"HARMONICS {harmonics} from rtl/flc_pkg.sv")
+    else:
+        harmonics = args.harmonics
+        print(f"HARMONICS {harmonics} from --harmonics")
+    builders = BUILDERS + [lambda kind=kind: case_error_sof(kind, error_sof_delays(kind, harmonics, args.sweep))
+                           for kind in ERROR_SOF_KINDS] + [case_error_sof_kept]
     total = 0
     failed = False
-    for builder in BUILDERS:
+    for builder in builders:
         case = builder()
         if args.cases and case.name not in args.cases:
             continue

@@ -183,6 +183,11 @@ module flc
   logic [9:0]  frame_pairs;
   logic        frame_abort;
   logic        walk_busy;
+  logic        walk_waiting;
+  logic        walk_due;
+
+  // A sof is refused while a walk waits for the old frame's pair or runs
+  assign walk_due = walk_busy | walk_waiting;
 
   flc_pixel_in u_pixel_in (
     .clk           (pix_clk),
@@ -194,7 +199,7 @@ module flc
     .cfg_word      (cfg_word),
     .cfg_new       (cfg_new),
     .hrst_in_pix_n (hrst_clear_pix_n),
-    .walk_busy     (walk_busy),
+    .walk_due      (walk_due),
     .st_valid      (st_valid_pix),
     .st_sof        (st_sof),
     .st_sol        (st_sol),
@@ -245,6 +250,7 @@ module flc
   logic        [1:0]  nco_set;
   logic        [15:0] nco_word;
   logic               pair_done;
+  logic               pair_draining;
 
   flc_nco u_nco (
     .clk           (pix_clk),
@@ -255,6 +261,7 @@ module flc
     .f_next        (f_next),
     .pair_start    (pair_start),
     .pair_done     (pair_done),
+    .pair_draining (pair_draining),
     .nco_sin       (nco_sin),
     .nco_cos       (nco_cos),
     .nco_set       (nco_set),
@@ -284,6 +291,8 @@ module flc
     .set_avg     (set_avg),
     .frame_start (frame_start),
     .walk_start  (walk_start),
+    .pair_draining (pair_draining),
+    .walk_waiting (walk_waiting),
     .walk_busy   (walk_busy),
     .walk_addr   (walk_addr),
     .rz_valid    (rz_valid),

@@ -13,6 +13,8 @@ module flc_demod
   input  logic [3:0]         set_avg,
   input  logic               frame_start,
   input  logic               walk_start,
+  input  logic               pair_draining,
+  output logic               walk_waiting,
   output logic               walk_busy,
   output logic [7:0]         walk_addr,
   output logic               rz_valid,
@@ -36,20 +38,29 @@ module flc_demod
   logic [31:0] raw_dout;
 
   // CLEAR WALK
+  // A walk asked for at a frame start begins once the NCO holds no pair of the
+  // old frame, so that the zones of that pair still in the pipeline (after a
+  // stream error) are finished and their nodes written first.
   logic walk_last;
+  logic walk_begin;
 
   assign walk_last = walk_addr == 8'd255;
+  assign walk_begin = (walk_start || walk_waiting) && !pair_draining;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      walk_waiting <= 1'b0;
       walk_busy <= 1'b1;
       walk_addr <= '0;
-    end else if (walk_start) begin
-      walk_busy <= 1'b1;
-      walk_addr <= '0;
-    end else if (walk_busy) begin
-      walk_busy <= !walk_last;
-      walk_addr <= walk_addr + 8'd1;
+    end else begin
+      walk_waiting <= (walk_start || walk_waiting) && pair_draining;
+      if (walk_begin) begin
+        walk_busy <= 1'b1;
+        walk_addr <= '0;
+      end else if (walk_busy) begin
+        walk_busy <= !walk_last;
+        walk_addr <= walk_addr + 8'd1;
+      end
     end
   end
 
@@ -85,7 +96,7 @@ module flc_demod
       job_slot <= '0;
       job_level <= 1'b0;
       job_phasor <= 1'b0;
-    end else if (walk_start || walk_busy) begin
+    end else if (walk_begin || walk_busy) begin
       event_pending <= 1'b0;
       job_active <= 1'b0;
       job_level <= 1'b0;
@@ -367,5 +378,13 @@ module flc_demod
       ps_sq <= (rz_zone == 5'd0 ? 37'sd0 : ps_sq) + 37'(rz_q[0]);
     end
   end
+
+  // A walk clears the job state, so it must find none of the old frame's work
+  // when it begins, and no zone event may arrive while it runs.
+  idle_at_walk : assert property (@(posedge clk) disable iff (!rst_n)
+                                  !(walk_begin && (event_pending || job_active || zev_valid)))
+    else $error("walk begins with a zone job of the old frame in flight");
+  no_event_in_walk : assert property (@(posedge clk) disable iff (!rst_n) !(walk_busy && zev_valid))
+    else $error("zone %0d event arrives during a walk", zev_zone);
 
 endmodule

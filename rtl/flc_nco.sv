@@ -10,6 +10,7 @@ module flc_nco
   input  logic [15:0]        f_next,
   input  logic               pair_start,
   input  logic               pair_done,
+  output logic               pair_draining,
   output logic signed [15:0] nco_sin [HARMONICS],
   output logic signed [15:0] nco_cos [HARMONICS],
   output logic [1:0]         nco_set,
@@ -124,7 +125,15 @@ module flc_nco
   logic       lookup_busy;
 
   assign release_pair = held && (pair_done || (stale && drain_count == 8'd0));
-  assign take = pending_valid && !lookup_busy && (!held || release_pair);
+
+  // A pair still pending at a frame start belongs to the old frame (a pair that
+  // an error cut short) and is dropped: nothing is taken in the frame start's
+  // cycle, in which pair_start loads the new frame's pair 0 over it.
+  assign take = pending_valid && !lookup_busy && (!held || release_pair) && !frame_start;
+
+  // The held pair of the old frame has not been released yet. A clear walk
+  // waits for it, so that the last zones of that pair write their nodes.
+  assign pair_draining = (stale || (frame_start && held)) && !release_pair;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

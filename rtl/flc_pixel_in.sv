@@ -13,7 +13,7 @@ module flc_pixel_in
   input  config_t     cfg_word,
   input  logic        cfg_new,
   input  logic        hrst_in_pix_n,
-  input  logic        walk_busy,
+  input  logic        walk_due,       // a clear walk waits or runs
 
   output logic        st_valid,
   output logic        st_sof,
@@ -105,7 +105,7 @@ module flc_pixel_in
 
   assign word_restart = cfg_new & (first_word | (cfg_word.restart_toggle != last_toggle));
   assign restart_due = restart_pending | word_restart;
-  assign sof_allowed = (cfg_held | cfg_new) & ~walk_busy & ~rows_due;
+  assign sof_allowed = (cfg_held | cfg_new) & ~walk_due & ~rows_due;
 
   // CONTRACT CHECKS
   logic               [12:0] period_next;

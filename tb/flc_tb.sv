@@ -833,7 +833,8 @@ module flc_tb;
   endfunction
 
   function automatic bit load_case(string name);
-    string  folder = {"tests/cases/", name, "/"};
+    string  case_dir = "tests/cases";
+    string  folder;
     string  lines[$];
     string  key;
     longint value;
@@ -847,6 +848,8 @@ module flc_tb;
     longint sols[$];
     int     rows = 0;
 
+    void'($value$plusargs("case_dir=%s", case_dir));
+    folder = {case_dir, "/", name, "/"};
     vector_stream.delete();
     vector_expect.delete();
     vector_settings.delete();
