@@ -33,7 +33,7 @@ INPUTS_groute := $(B)/place.odb $(B)/bands.tcl flow/groute.tcl flow/routing.tcl 
 
 STAGES := synth floorplan pdn place groute
 
-.PHONY: all ci clean $(STAGES) FORCE model cases bench function early check-floorplan check-crossings check-scan picture four-state
+.PHONY: all ci clean $(STAGES) FORCE model cases bench function error-sof early check-floorplan check-crossings check-scan picture four-state
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -98,6 +98,18 @@ bench:
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# A stream error inside a frame and a sof 1 to 72 cycles after it, against
+# the model, at HARMONICS 1 and 3 (the bench group runs a few delays of each)
+.PHONY: error-sof
+error-sof:
+	status=0; \
+	for harmonics in 1 3; do \
+	  NUM_THREADS=2 PYTHON=$(PYTHON) scripts/error_sof_bench.sh $$harmonics build/error_sof/h$$harmonics --sweep \
+	    > build/error_sof_h$$harmonics.txt 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat build/error_sof_h1.txt build/error_sof_h3.txt; exit $$status
 
 # PLACED DESIGN
 early: $(B)/place.odb
@@ -171,7 +183,7 @@ picture: $(B)/$(PICTURE_STAGE).odb
 # Function checks beside the flow through placement. Each stage stops on its own
 # checks: unconstrained endpoints, unmatched SDC names, illegal macros and
 # floating supplies.
-ci: function early check-floorplan check-crossings four-state check-scan
+ci: function error-sof early check-floorplan check-crossings four-state check-scan
 
 # BANDS AFTER THE TREE AND REPAIR
 # The middle band at most 68% on the database written ahead of detailed
