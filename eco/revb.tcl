@@ -219,8 +219,10 @@ if {!$resume} {
   # 1.258 ns at ss, the worst of rev B's 29 pins over 1.0 ns. So each such
   # net then gets repeaters half way to its loads farther than 250 um, as rev
   # A's ECO does at 400 um for its 1.5 ns limit (flow/split_loads.tcl,
-  # repeat_far_loads).
-  set split_repeaters [llength [repeat_far_loads $split_nets sky130_fd_sc_hd__buf_8 ${prefix}_repeat 250]]
+  # repeat_far_loads). Never in a macro row's gap: on R46 the three passes
+  # stood 83 of their 173 repeaters in the gaps (gap 1 is 19 um wide), and
+  # the route left 7 shorts at gap 1's south end, 5 on repeater nets.
+  set split_repeaters [llength [repeat_far_loads $split_nets sky130_fd_sc_hd__buf_8 ${prefix}_repeat 250 150 0]]
   puts "REVB $macro_buffers buffers at macro outputs, $split_buffers buffers for far loads and $split_repeaters repeaters on [llength $split_nets] other nets over a limit"
   step_done split_far_loads
   report_figures "split"
@@ -244,7 +246,7 @@ if {!$resume} {
     lappend tight_nets $net
   }
   set tight_buffers [split_far_loads $tight_nets sky130_fd_sc_hd__buf_8 ${prefix}_split 150 150]
-  set tight_repeaters [llength [repeat_far_loads $tight_nets sky130_fd_sc_hd__buf_8 ${prefix}_repeat 250]]
+  set tight_repeaters [llength [repeat_far_loads $tight_nets sky130_fd_sc_hd__buf_8 ${prefix}_repeat 250 150 0]]
   puts "REVB $tight_buffers buffers for far loads and $tight_repeaters repeaters on [llength $tight_nets] nets of this pass over two thirds of the slew limit"
   step_done near_limit_split
   report_figures "near-limit split"

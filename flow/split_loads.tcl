@@ -760,11 +760,13 @@ proc isolate_delayed_port_pins {port pins master_name prefix} {
 # new nets and the driver's net are judged again the same way, each net at
 # most 8 times, so that no driver keeps a load farther than FAR um. Groups of
 # diodes alone, clock nets and held nets are left as they are.
+# With INTO_GAPS 0 a group whose half-way point lies in a gap keeps its
+# driver.
 # R41's first pass took all 24 far loads of a scan-enable branch onto one
 # buffer at the centroid of loads on both sides of the driver, whose own
 # loads then stood as far away, and stopped after 2,466 buffers; hence the
 # groups.
-proc repeat_far_loads {nets master_name prefix far_um {radius_um 150}} {
+proc repeat_far_loads {nets master_name prefix far_um {radius_um 150} {into_gaps 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set far [expr {$far_um * $dbu}]
@@ -830,6 +832,11 @@ proc repeat_far_loads {nets master_name prefix far_um {radius_um 150}} {
       set cx [expr {$cx / $counted}]
       set cy [expr {$cy / $counted}]
       lassign [halfway_point $macros $dx $dy $cx $cy 50] x y where
+      if {!$into_gaps && [string match "in the gap*" $where]} {
+        puts [format "long net %s: %d loads farther than %d um left on the net, its half-way point in a gap" \
+          [$net getName] [llength $group] $far_um]
+        continue
+      }
       if {abs($x - $dx) + abs($y - $dy) < 20 * $dbu} {
         set x $cx
         set y $cy
