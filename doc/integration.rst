@@ -237,8 +237,8 @@ Shift runs as follows:
 - Hold ``hresetn`` and ``pix_rst_n`` at 1 (released).
 - Set ``scan_en`` to 1 and run both clocks at 25 MHz, in phase.
 - Shift as many cycles as the longest chain in the table holds, to load or
-  unload every chain. The shorter chain takes padding bits at the start of
-  each load.
+  unload every chain. Each chain shorter than the longest takes padding bits
+  at the start of each load.
 - Drive ``scan_in`` and sample ``scan_out`` within the 4 ns budgets above.
 
 The SRAMs stay live during shift. Their select, address and data pins are
