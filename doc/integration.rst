@@ -9,13 +9,15 @@ AHB-Lite slave, the interrupt and the scan ports sit on the south edge. The nort
 edge has no pins. What each port does is specified in the interface document
 and the behaviour in the specification.
 
-The block is not signed off. The figures below are those of run R46, rev A's
-routed database at commit 1aefa95 (the RTL with the row and reset mends,
-laid out from synthesis at 733715b), and of its views from ``make
-handoff``, unless another run is named. Rev A meets every timing item, data
-transition and load, the clock pins' slew, LVS, DRC, antennas, IR drop, the
-RTL comparison and the ``pix_clk`` port skew in R46; the open miss, listed
-at the end, is the ``hclk`` skew of three AHB configuration registers.
+The block is not signed off. The current layout is run R47, rev A's routed
+database of the current RTL at commit f80bdae; its sign-off passes every
+group but the ``hclk`` port skew (0.916 ns at ss against 0.6 ns, 16 of 103
+port registers, the AHB configuration registers on the south-edge ``hclk``
+leaves). The scan table below is R47's. The other figures below are those
+of run R46, the earlier layout (commit 1aefa95, the RTL before the two
+stream-error mends), and of its views from ``make handoff``, unless another
+run is named: the hand-off views have not been rebuilt from R47, and rev B
+has not been run on it.
 
 Two revisions are delivered with the same footprint. Engineering samples use
 rev A. Rev B is a timing ECO on rev A's routed database for the qualification
@@ -214,7 +216,7 @@ chain  input             output             clock        flops
 =====  ================  =================  ===========  ==========
 0      ``scan_in[0]``    ``scan_out[0]``    ``pix_clk``  446
 1      ``scan_in[1]``    ``scan_out[1]``    ``pix_clk``  446
-2      ``scan_in[2]``    ``scan_out[2]``    ``pix_clk``  445
+2      ``scan_in[2]``    ``scan_out[2]``    ``pix_clk``  446
 3      ``scan_in[3]``    ``scan_out[3]``    ``pix_clk``  445
 4      ``scan_in[4]``    ``scan_out[4]``    ``pix_clk``  445
 5      ``scan_in[5]``    ``scan_out[5]``    ``pix_clk``  445
@@ -222,11 +224,11 @@ chain  input             output             clock        flops
 7      ``scan_in[7]``    ``scan_out[7]``    ``hclk``     165
 =====  ================  =================  ===========  ==========
 
-The design holds 3,282 flops (3,117 on ``pix_clk`` and 165 on ``hclk``),
+The design holds 3,283 flops (3,118 on ``pix_clk`` and 165 on ``hclk``),
 and the stitcher writes the order to ``scan_chains.txt`` beside the
 database. The lengths in the table are those that the scan shift check
 (``scripts/scan_shift_check.py``, a shift simulation of random bits through
-all eight chains) read at ``scan_out`` on the final netlist of R46, and it
+all eight chains) read at ``scan_out`` on the final netlist of R47, and it
 passed there; rev B adds no flop, so its chains are the same.
 
 Shift runs as follows:

@@ -12,60 +12,49 @@ sky130hd with eight OpenRAM macros and about 36,700 cells.
 
 <img src="doc/flc_layout.png" alt="layout" width="480">
 
-The picture is rev A's final database of run R46 after its third ECO pass
-(`scripts/layout_picture.py --wires` on its `final.def`, commit 1aefa95):
+The picture is rev A's final database of run R47 after its third ECO pass
+(`scripts/layout_picture.py --wires` on its `final.def`, commit f80bdae):
 macros in grey, signal wires on met1 to met4 in light colours (met3 orange,
 met4 lilac).
 
-**Status: rev A not signed off (SIGNOFF OPEN, R46); release 1.0 not declared.**
-The RTL carries the three mends of the row rules and reset crossings (see
-RTL freeze below), each with a test that failed before it. Run R46 (record
-R46 in `runs/`, a clean clone, synthesis to the tree at 733715b, routing
-onwards at 1aefa95) laid it out again with synthesis keeping the
-corrector's lane-position flops, which sign-off's RTL comparison needs, and
-the tree stage that cuts hclk leaves wider than 300 um in two. Its route
-that decides overflow ended with 32 (two routing cells on the smoothed
-RAM's upper edge) and went on to detailed routing under
-`ROUTE_ALLOW_OVERFLOW=1`, against this flow's rule of none. After three ECO
-passes, finishing, the own checks and the whole sign-off against the locked
-limits: **SIGNOFF OPEN, 28 groups passed, open `clocks`**. **Setup +0.289
-ns at ss, hold +0.089 ns at ff**, no pin over a slew or capacitance limit,
-no short, DRC, LVS and antennas clean, the RTL comparison, equivalence and
-every gate-level run pass, power 73.51 mW and IR drop 0.160%; the tt
-clock-pin slew that R45 missed passes (125.84 ps at worst). Open, under its
-row in `signoff/pending`: the hclk port skew, 0.839 ns at ss against 0.6 ns,
-from three flops (`cfg_regs[10]`, `[14]`, `[15]`) whose leaf driver the
-wide-leaf cut moved to them on the south edge, fed from the middle band
-with no gap buffer between, so that the ECO put two slow-clock-net
-repeaters in series on the feed; the own clock check reads the same as an hclk skew of
-0.984 ns against 0.7 ns. A mend of the cut (52a08f3: the halves are fed like
-the far-sink move's leaves; hclk skew on R46's placement estimates 0.585 to
-0.209 ns) is committed and not laid out. Rev B ran on R46's final database in the same make (three passes, with
-repeaters half way to far loads, d1f785c): setup +0.044 ns, hold +0.063 ns at
-60 ps, 10 data pins over its 1.0 ns slew limit (R45's rev B: 29), the same
-hclk port skew as rev A, and 7 routing shorts at the south end of gap 1, 5
-of them on its own repeaters' nets, which LVS reads as 4 shorts; its
-sign-off against the locked limits read **SIGNOFF FAIL, 26 groups passed,
-failed `routing` and `lvs`, open `clocks` and `electrical`**. Its shorts have rows in `signoff/pending`, written after that sign-off. Rev A's hand-off views are built from
-R46 (`make handoff REVISIONS=reva`).
+**Status: rev A not signed off (SIGNOFF OPEN, R47); rev B not run on R47;
+release 1.0 not declared.** Run R47 (record R47 in `runs/`, a clean clone at
+f80bdae, `make signoff NUM_THREADS=12 SIGNOFF_FLAGS=--record`, route stage
+without `ROUTE_ALLOW_OVERFLOW`) laid out the current RTL from synthesis.
+Rev A's sign-off against the locked limits reads **SIGNOFF OPEN, 28 groups
+passed, open `clocks`**: **setup +0.409 ns at ss, hold +0.051 ns at ff**, no
+pin over a slew or capacitance limit, no routing violation, DRC, LVS and
+antennas clean, the RTL comparison, equivalence and all 24 gate-level runs
+pass, 73.35 mW, IR drop 0.16% (vccd1) and 0.07% (vssd1). Open, under its row
+in `signoff/pending`: the hclk port skew, 0.916 ns at ss against 0.6 ns
+(16 of 103 port registers over), from the configuration registers on the
+hclk leaves that the tree stage moved to the south edge and fed down the
+macro-row gaps, with two ECO clock repeaters on that feed; the own clock
+check reads an hclk skew of 1.124 ns against 0.7 ns. Rev B (the ECO at the
+qualification margins) has not been run on R47's final database; the
+`flc_revb` rows in `signoff/pending` give rev B's figures on R46's, the
+earlier layout. The hand-off views in the integration notes are R46's and
+have not been rebuilt from R47.
 
-Met on the current design: the bench, coverage and mutants, the early
-sign-off and the floorplan, band and reset crossing, four-state and scan
-checks of CI (CI passed at 0d64e21, 8b33e90, 970f66c, d7e4a44, f1fd457,
-00473da, d1f785c, 52a08f3, 0897998 and a72d277), and in R46's sign-off every group but the clocks
-group's hclk port skew; among the own checks after R46's ECO, the floorplan,
-the band bars after the tree (north 45.4%, middle 66.4%, south 45.2%), both
+Met on the current design: the bench, coverage and mutants, the stream-error
+sweep (`make error-sof`), the early sign-off and the floorplan, band, reset
+crossing, four-state and scan checks of CI (CI passed at f80bdae on a clean
+clone with an empty HOME), and in R47's sign-off every group but the clocks
+group's hclk port skew; among the own checks on R47, the floorplan, the
+band bars after the tree (north 46.9%, middle 66.0%, south 43.6%), both
 crossing checks, four-state, the scan shift through the final netlist, the
-clock-net transition (no pin over 0.5 ns, worst 0.428 ns), clock insertion
-and the hold-buffer share; the own clock skew fails for hclk (0.984 ns). R39,
-on the RTL before the row and reset mends, had read SIGNOFF OPEN with 25
-groups passed.
+clock-net transition (no pin over 0.5 ns, worst 0.427 ns), clock insertion
+and the hold-buffer share; the own clock skew fails for hclk (1.124 ns).
 
-Not met outside sign-off: `make model` exits 1, as it did before the row and reset mends.
-Its full-size run (`model/demo.py`) uses A = 10 by default, and its 90 Hz,
-100 Hz and "none, then 100 Hz" sequences do not lock at that gain, which is
-the plan's reason for the reset value of 12. The model's own checks
-(`model/test_model.py`) pass.
+Not met outside sign-off: `make model` exits 1. Its full-size run
+(`model/demo.py`) uses A = 10 by default, and its 90 Hz, 100 Hz and "none,
+then 100 Hz" sequences do not lock at that gain, which is the plan's reason
+for the reset value of 12. The model's own checks (`model/test_model.py`)
+pass. One mutant survives the mutants group, which passes: `u_gain.finish`
+stuck at 1 as the load condition of `u_gain.node_data`; by reading of
+`rtl/flc_gain.sv` its value differs only if a node stays pending past the
+next zone's division start, which the bench never shows; no test kills it,
+and no proof was run.
 
 ## Targets and results
 
@@ -76,37 +65,34 @@ run (records in `runs/`) and the commit that made them.
 
 | target | limit (rev A / rev B) | rev A measured | rev B measured |
 |---|---|---|---|
-| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s (sign-off bench, R46 third pass, 1aefa95) | same RTL |
+| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s (sign-off bench, R47 third pass, f80bdae) | same RTL |
 | latency | 2 lines + 16 cycles | 2 lines + 9 cycles, checked exactly in `test=bypass` and `test=errors` (bench, CI at d7e4a44) | same RTL |
-| bench against the model | bit for bit | 16 of 16 items pass, and every gate-level run of the final netlist passes (sign-off, R46 third pass, 1aefa95) | same RTL |
-| coverage (lines, branches) | 90% | 99.9%, 99.0% (1129 of 1130 lines, 569 of 575 branches, `make function` at 69b2955); the coverage group passes in R46 (99.9% and 99.0%, 1aefa95) | same RTL |
-| mutants caught | 26 of 30, 14 of 20 control | 30 of 30 and 19 of 20 control (`make function` at 69b2955); the mutants group passes in R46 (1aefa95) | same RTL |
-| cells (HARMONICS = 1) | nearest 37,000 | 36,707 standard cells and 8 macros synthesized (3,282 flops); 282,264 um2 of cells in the final database (R46 third pass, 1aefa95) | 312 cells added, 267 resized, 1 removed, 150 moved by sign-off's figures; the own check counts 346 added and 150 moved (0.37% of rev A's), no flop added (rev B on R46, 1aefa95) |
+| bench against the model | bit for bit | 16 of 16 items pass, and all 24 gate-level runs of the final netlist pass (sign-off, R47 third pass, f80bdae); `make error-sof` passes its eight runs (CI at f80bdae) | same RTL |
+| coverage (lines, branches) | 90% | 99.9%, 99.0% (1129 of 1130 lines, 569 of 575 branches, `make function` at 69b2955); the coverage group passes in R47 (f80bdae) | same RTL |
+| mutants caught | 26 of 30, 14 of 20 control | 30 of 30 and 19 of 20 control (`make function` at 69b2955); the mutants group passes in R47 (f80bdae), one control survivor (`u_gain.finish` stuck at 1 in `node_data`'s load) | same RTL |
+| cells (HARMONICS = 1) | nearest 37,000 | 36,336 standard cells and 8 macros synthesized (3,283 flops); 281,167 um2 of cells in the final database (R47 third pass, f80bdae) | on R46, the earlier layout: 312 cells added, 267 resized, 1 removed, 150 moved by sign-off's figures; the own check counts 346 added and 150 moved (0.37% of rev A's), no flop added (1aefa95) |
 | die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.075 um; 39.76% with the node-store netlist (R28, e87ce72) | frozen |
-| band density, north / middle / south | middle at most 65% placed, 68% after the tree | 34.8 / 62.1 / 28.5% placed (R46, 733715b); the band check after the tree and repair passes in R46 (45.4 / 66.4 / 45.2%) | frozen |
-| global route overflow | 0 | 0 after the tree; 32 at the route after repair (two routing cells on the smoothed RAM's upper edge), taken to detailed routing under `ROUTE_ALLOW_OVERFLOW=1`, which ended with no short (R46, 1aefa95); no ECO guide inside a macro in any of R46's passes, and 9, 1 and 0 changed nets given guides round their pins in place of the copy's detours | guides from a copy without signal wires, no guide inside a macro; 7 shorts left by the route at the south end of gap 1 (x 926 to 943 um), 5 of them on rev B's own repeaters' nets (rev B on R46, 1aefa95) |
-| setup after routing, func, ss | WNS and TNS 0 | +0.289 ns (sign-off, R46 third pass, 1aefa95); the first pass's own extraction +0.290 ns | +0.044 ns (sign-off, rev B on R46, 1aefa95) |
-| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.089 ns (sign-off, R46 third pass, 1aefa95) | +0.063 ns at 60 ps uncertainty (sign-off, rev B on R46, 1aefa95) |
-| detailed route | no violations | no short or spacing violation by sign-off; the router's own checker lists 47 markers on the final database, 42 spacing and 5 NS Metal, all on li1 (R46 third pass, 1aefa95) | 7 shorts (4 on met1, 1 on met2 with vssd1, 2 on met3) and 4 LVS shorts from them (sign-off, rev B on R46, 1aefa95) |
-| max transition and load, data | 1.5 / 1.0 ns | no pin over either limit at any corner (sign-off, R46 third pass, 1aefa95) | 10 pins over 1.0 ns at ss (worst 1.508 ns, the loads of an input port buffer's net 470 um north of it) and 6 at tt (1.033 ns), none over capacitance (sign-off, rev B on R46, 1aefa95) |
-| max transition, clock nets | 0.5 ns | no pin over: 4,273 clock-net pins, worst 0.428 ns at ss (own check, R46 third pass, 1aefa95); sign-off's electrical group holds these pins to the 1.5 ns data limit (a `tool:` row) | R46's tree kept: no pin over (own check, rev B on R46, 1aefa95) |
-| clock pins at tt | 150 ps | 0 of 3,282 over, worst 125.84 ps at `u_zone_stats.first_sum[69]_reg` (sign-off, R46 third pass, 1aefa95) | 0 of 3,282 over, worst 125.63 ps (sign-off, rev B on R46, 1aefa95) |
-| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.412 / 2.870 ns; hclk 0.984 / 2.751 ns at ss, skew over (own check, R46 third pass, 1aefa95) | pix_clk 0.427 / 2.875 ns; hclk 0.969 / 2.743 ns at ss, skew over (own check, rev B on R46, 1aefa95) |
-| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.161 ns; hclk 0.839 ns at ss, 3 of 103 port registers over (sign-off, R46 third pass, 1aefa95) | pix_clk 0.178 ns; hclk 0.826 ns at ss, 3 of 103 over (sign-off, rev B on R46, 1aefa95) |
-| hold buffers | under 6% / 8% | 0.13% of cell area, 36 buffers (own check, R46 third pass, 1aefa95) | 0.13% of cell area, 36 buffers (own check, rev B on R46, 1aefa95) |
-| static IR drop | 2% per rail | 0.160% vccd1, 0.072% vssd1 (sign-off, R46 third pass, 1aefa95) | 0.160% vccd1, 0.072% vssd1 (sign-off, rev B on R46, 1aefa95) |
-| DRC, LVS, antennas | clean | no DRC marker, no open or short at LVS, no antenna net (sign-off, R46 third pass, 1aefa95) | no DRC marker, no antenna net; LVS 163 of 164 items, 4 shorts (sign-off, rev B on R46, 1aefa95) |
-| scan chains | 8, flush through every chain | 8 chains of 446, 446, 445, 445, 445, 445 and 445 flops on `pix_clk` and 165 on `hclk` pass on the final netlist (R46 third pass, 1aefa95) | no flop added (own check, rev B on R46, 1aefa95) |
-| power at tt, workload | estimate | 73.51 mW (sign-off, R46 third pass, 1aefa95) | 73.63 mW (sign-off, rev B on R46, 1aefa95) |
+| band density, north / middle / south | middle at most 65% placed, 68% after the tree | 34.8 / 61.9 / 29.1% placed; 46.9 / 66.0 / 43.6% after the tree and repair (own checks, R47, f80bdae) | frozen |
+| global route overflow | 0 | 0 after the tree and 0 at the route after repair (R47, f80bdae, without `ROUTE_ALLOW_OVERFLOW`) | on R46, the earlier layout: guides from a copy without signal wires, no guide inside a macro; 7 shorts at the south end of gap 1, 5 of them on rev B's own repeaters' nets (1aefa95) |
+| setup after routing, func, ss | WNS and TNS 0 | +0.409 ns (sign-off, R47 third pass, f80bdae); the third pass's own extraction +0.409 ns | on R46, the earlier layout: +0.044 ns (sign-off, 1aefa95) |
+| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.051 ns (sign-off, R47 third pass, f80bdae) | on R46, the earlier layout: +0.063 ns at 60 ps uncertainty (sign-off, 1aefa95) |
+| detailed route | no violations | no routing violation by sign-off; the router's own checker lists 36 markers on the final database, 31 spacing and 5 NS Metal, all on li1 (R47 third pass, f80bdae) | on R46, the earlier layout: 7 shorts and 4 LVS shorts from them (sign-off, 1aefa95) |
+| max transition and load, data | 1.5 / 1.0 ns | no pin over either limit at any corner (sign-off, R47 third pass, f80bdae) | on R46, the earlier layout: 10 pins over 1.0 ns at ss (worst 1.508 ns) and 6 at tt (sign-off, 1aefa95) |
+| max transition, clock nets | 0.5 ns | no pin over: 4,205 clock-net pins, worst 0.427 ns (own check, R47 third pass, f80bdae); sign-off's electrical group holds these pins to the 1.5 ns data limit (a `tool:` row) | on R46, the earlier layout: no pin over (own check, 1aefa95) |
+| clock pins at tt | 150 ps | the clocks group's tt clock-pin items pass (sign-off, R47 third pass, f80bdae) | on R46, the earlier layout: 0 of 3,282 over, worst 125.63 ps (1aefa95) |
+| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.531 / 3.377 ns; hclk 1.124 / 2.733 ns at ss, skew over (own check, R47 third pass, f80bdae) | on R46, the earlier layout: hclk skew 0.969 ns, over (own check, 1aefa95) |
+| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk within its limit; hclk 0.916 ns at ss, 16 of 103 port registers over (sign-off, R47 third pass, f80bdae) | on R46, the earlier layout: hclk 0.826 ns at ss, 3 of 103 over (1aefa95) |
+| hold buffers | under 6% / 8% | 0.18% of cell area, 48 buffers (own check, R47 third pass, f80bdae) | on R46, the earlier layout: 0.13% (1aefa95) |
+| static IR drop | 2% per rail | 0.16% vccd1, 0.07% vssd1 (sign-off, R47 third pass, f80bdae) | on R46, the earlier layout: 0.160% and 0.072% (1aefa95) |
+| DRC, LVS, antennas | clean | no DRC marker, LVS 161 of 161 items, no antenna net (sign-off, R47 third pass, f80bdae) | on R46, the earlier layout: LVS 4 shorts (1aefa95) |
+| scan chains | 8, flush through every chain | 8 chains of 446, 446, 446, 445, 445, 445 and 445 flops on `pix_clk` and 165 on `hclk` pass on the final netlist (R47 third pass, f80bdae) | on R46, the earlier layout: no flop added (1aefa95) |
+| power at tt, workload | estimate | 73.35 mW (sign-off, R47 third pass, f80bdae) | on R46, the earlier layout: 73.63 mW (1aefa95) |
 
-Rev A of the mended RTL (R46's third pass) meets every target above but
-the hclk skew, by the own check (0.984 ns against 0.7 ns) and by sign-off's
-port skew (0.839 ns against 0.6 ns), and global route overflow (32 at the
-route after repair, which detailed routing then cleared). Rev B on R46's
-database meets setup, hold at 60 ps, the move and flop limits, insertion,
-the clock pins' slew, DRC, antennas and the RTL comparison, and misses data
-transition on 10 pins against its 1.0 ns, rev A's hclk skew, and routing and
-LVS (7 shorts at the south end of gap 1).
+Rev A of the current RTL (R47's third pass) meets every target above but
+the hclk skew, by the own check (1.124 ns against 0.7 ns) and by sign-off's
+port skew (0.916 ns against 0.6 ns). Rev B has not been run on R47; its
+column gives rev B on R46, the earlier layout, which missed routing, LVS,
+data transition and the hclk skew.
 
 ## RTL freeze
 
@@ -128,9 +114,14 @@ length, or was overwritten by its row 1), the row count stops at 2,046 and
 handshake halves are cleared on the other domain's reset from a copy
 asserted on their own clock, so that the configuration capture can no
 longer load a mix of two words (the reset-crossing check of `make
-check-crossings`). Synthesis gives 36,715 cells with all three by its own
-count, with the lane-position flops kept (R46 at 733715b; sign-off counts
-36,707 standard cells), against 36,716 before.
+check-crossings`). Two more followed a stream error inside a frame and a
+`sof` soon after it, each with a failing test (`make error-sof`): a clear
+walk asked for at that `sof` begins only once the NCO holds no pair of the
+old frame, so the old frame's last nodes are written before it, and nothing
+is taken into the NCO's held pair in a frame start's cycle, so the new
+frame's pair `n` writes set `n mod 3` with its own row phase. Synthesis
+gives 36,344 cells by its own count (36,336 standard cells and 8 macros,
+3,283 flops; R47 at f80bdae).
 
 ## Using it
 
@@ -140,8 +131,9 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the function checks (lock, design, bench, coverage, mutants), the flow through placement, the early sign-off run on the placed database, the floorplan and scan check, the band and reset crossing checks, the four-state run and the scan shift simulation through all eight chains, each with its bad-input cases |
+| `make ci` | the test command: the function checks (lock, design, bench, coverage, mutants), the stream-error sweep (`make error-sof`), the flow through placement, the early sign-off run on the placed database, the floorplan and scan check, the band and reset crossing checks, the four-state run and the scan shift simulation through all eight chains, each with its bad-input cases |
 | `make bench` | the bench on RTL through signoff |
+| `make error-sof` | the four stream-error cases (a `sof` soon after an error inside a frame, with and without a clear walk) with every delay `d` from 1 to 72 at HARMONICS 1 and 3, assertions on, each output pair against the model (`scripts/error_sof_bench.sh`; `RTL_DIR` points it at other RTL) |
 | `make model` | the reference model's own checks and the full-size 1080p60 run (many minutes) |
 | `make cases` | regenerates the vector cases in `tests/cases` from the model |
 | `make place`, `make groute` | flow stages; each writes `build/flc/<stage>.odb` and reruns only when its inputs' content changes |
@@ -163,8 +155,8 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 
 `build/` may be a link to a cache folder; it is never committed. The routing
 and ECO variables enter their stage's stamp, so changing one runs that stage
-again. `make ci` took about 23 minutes on a clean clone with an empty HOME at
-38adf8b, beside a routing run on ten threads.
+again. `make ci` took 32 min 43 s on a clean clone with an empty HOME at
+f80bdae, with `NUM_THREADS=3` beside a routing run on twelve threads.
 
 ## Sign-off
 
