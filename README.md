@@ -38,8 +38,8 @@ have not been rebuilt from R47.
 
 Met on the current design: the bench, coverage and mutants, the stream-error
 sweep (`make error-sof`), the early sign-off and the floorplan, band, reset
-crossing, four-state and scan checks of CI (CI passed at f80bdae on a clean
-clone with an empty HOME), and in R47's sign-off every group but the clocks
+crossing, four-state and scan checks of CI (CI passed at f80bdae and
+8c334d7 on clean clones with an empty HOME), and in R47's sign-off every group but the clocks
 group's hclk port skew; among the own checks on R47, the floorplan, the
 band bars after the tree (north 46.9%, middle 66.0%, south 43.6%), both
 crossing checks, four-state, the scan shift through the final netlist, the
@@ -155,8 +155,8 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 
 `build/` may be a link to a cache folder; it is never committed. The routing
 and ECO variables enter their stage's stamp, so changing one runs that stage
-again. `make ci` took 32 min 43 s on a clean clone with an empty HOME at
-f80bdae, with `NUM_THREADS=3` beside a routing run on twelve threads.
+again. `make ci` took 25 min 56 s on a clean clone with an empty HOME at
+8c334d7 with `NUM_THREADS=8`.
 
 ## Sign-off
 
