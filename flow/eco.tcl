@@ -245,6 +245,23 @@ if {!$resume} {
     }
   }
 
+  # SOUTH-BAND LEAVES OF HCLK FROM ITS PORT
+  # Fed from the port buffer's trunk along the south band through three
+  # buffers, in place of the feeds down the gaps from the root in the middle
+  # band (flow/split_loads.tcl says why). Probe on R47's route database,
+  # with estimates for the changed nets and the route stage's SPEF for the
+  # rest, late arrivals at ss: with one buffer the south flops came at
+  # 0.857-0.907 ns and the middle band's at 1.109-1.290 (skew 0.515 ns),
+  # with two at 1.062-1.113 (0.329), with three at 1.268-1.318 (0.315).
+  # Estimates read the routed clock nets low (the middle band's flops at
+  # 2.023-2.209 ns on the SPEF), and the trunk up gap 0, which only the
+  # middle band's flops follow, is routed again in this pass, so the south
+  # side takes three.
+  # Later passes find the leaves fed from the band and change nothing.
+  foreach inst [feed_south_leaves_from_port hclk sky130_fd_sc_hd__clkbuf_16 3 ${stage}_south_feed] {
+    dict set free_cells [$inst getName] 1
+  }
+
   # SLOW CLOCK NETS
   # A clkbuf_16 half way along each clock net with a load over 0.45 ns on
   # the SPEF, 10% inside the specification's 0.5 ns (flow/split_loads.tcl)

@@ -875,3 +875,158 @@ proc repeat_far_loads {nets master_name prefix far_um {radius_um 150} {into_gaps
   sta::delays_invalid
   return $added
 }
+
+# SOUTH-BAND LEAVES FED FROM THE PORT
+# The clock port of hclk lies on the south edge, in the band under the lower
+# macro row, and its buffer's trunk climbs a gap to the tree's root in the
+# middle band. The tree stage feeds the leaf drivers that it moves down to
+# the south band's flops from that root, through a buffer at the top of a
+# gap, so their clock climbs the gap and comes down it again. On R47's route
+# the gaps' feeds came back from the router 3 times as long as the drop (a
+# single-load net from the top of gap 1 to the south edge, 457 um apart:
+# 0.290 pF and 1,368 ohm on the route stage's SPEF, 0.601 ns of slew at its
+# load), the ECO put a repeater in series on three of them, and the south
+# leaves' flops came 1.124 ns after the earliest hclk flop at ss on the
+# final database (sign-off's hclk port skew 0.916 ns against 0.6).
+# Here each leaf driver of PORT's tree that stands in the south band and is
+# fed from outside it is fed instead from the port buffer's trunk through
+# STAGES buffers of MASTER along the band: the first beside the port buffer,
+# so that the trunk only gains a near pin, and the others at the leaves'
+# centre. A feed
+# net that is left with no load but diodes goes, with its diodes and its
+# driver, when that driver has no other load. Returns the new buffers.
+proc feed_south_leaves_from_port {port master_name stages prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "feed_south_leaves_from_port: no master $master_name" }
+  set band_top ""
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set y [[$inst getBBox] yMin]
+    if {$band_top eq "" || $y < $band_top} { set band_top $y }
+  }
+  if {$band_top eq ""} { error "feed_south_leaves_from_port: no macro, so no south band" }
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "feed_south_leaves_from_port: no net at port $port" }
+  set port_buffer ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[regexp {__clkbuf_} [[[$iterm getInst] getMaster] getName]]} { set port_buffer [$iterm getInst] }
+  }
+  if {$port_buffer eq ""} { error "feed_south_leaves_from_port: no clock buffer at port $port" }
+  if {[[$port_buffer getBBox] yMax] > $band_top} {
+    puts "feed_south_leaves_from_port: the buffer of $port stands above the south band, nothing done"
+    return {}
+  }
+  set trunk ""
+  foreach iterm [$port_buffer getITerms] {
+    if {[$iterm isOutputSignal]} { set trunk [$iterm getNet] }
+  }
+  if {$trunk eq "" || $trunk eq "NULL"} { error "feed_south_leaves_from_port: the buffer of $port drives nothing" }
+  set leaves [list]
+  foreach net [clock_tree_nets [list $port]] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [[$driver getBBox] yMax] <= $band_top} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} continue
+      if {[[$inst getBBox] yMax] > $band_top} continue
+      lappend leaves $iterm
+    }
+  }
+  if {![llength $leaves]} {
+    puts "feed_south_leaves_from_port: no leaf of $port in the south band is fed from outside it"
+    return {}
+  }
+  set sx 0
+  set sy 0
+  foreach iterm $leaves {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  set cx [expr {$sx / [llength $leaves]}]
+  set cy [expr {$sy / [llength $leaves]}]
+  set feeds [dict create]
+  foreach iterm $leaves {
+    set net [$iterm getNet]
+    dict set feeds [$net getName] $net
+    $iterm disconnect
+  }
+  set added [list]
+  set input $trunk
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name ${prefix}_$stage
+    set buffer [odb::dbInst_create $block $master $name]
+    if {$stage == 0 && $stages > 1} {
+      lassign [$port_buffer getLocation] px py
+      $buffer setLocation [expr {$px + [[$port_buffer getMaster] getWidth]}] $py
+    } else {
+      $buffer setLocation [expr {$cx + ($stage - 1) * [$master getWidth]}] $cy
+    }
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    lappend added $buffer
+    set input $output
+  }
+  foreach iterm $leaves {
+    $iterm connect $input
+    puts [format "south leaf %s of %s at (%.1f, %.1f) um: fed from %s through %d buffers, the last at (%.1f, %.1f) um" \
+      [[$iterm getInst] getName] $port {*}[lmap v [[$iterm getInst] getLocation] {expr {$v / 1000.0}}] \
+      [$trunk getName] $stages [expr {$cx / 1000.0}] [expr {$cy / 1000.0}]]
+  }
+  set changed [list [$trunk getName]]
+  foreach buffer $added {
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} { lappend changed [[$iterm getNet] getName] }
+    }
+  }
+  set removed 0
+  dict for {name net} $feeds {
+    set driver ""
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+      if {![string match "*__diode*" [[[$iterm getInst] getMaster] getName]]} { incr others }
+    }
+    if {$others} { lappend changed $name; continue }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match "*__diode*" [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+    }
+    set upstream ""
+    if {$driver ne ""} {
+      set outputs 0
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} { incr outputs }
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set upstream [[$iterm getNet] getName] }
+      }
+      if {$outputs} {
+        set driver ""
+        lappend changed $name
+      }
+    }
+    if {$driver ne ""} {
+      puts "feed net $name: no load left, its driver [$driver getName] and its diodes removed"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      if {$upstream ne ""} { lappend changed $upstream }
+    }
+  }
+  foreach name [lsort -unique $changed] {
+    set sta_net [get_nets -quiet $name]
+    if {[llength $sta_net] != 1} continue
+    est::estimate_parasitic_net $sta_net
+  }
+  sta::delays_invalid
+  puts "feed_south_leaves_from_port: [llength $leaves] leaves of $port fed from its trunk through [llength $added] buffers, $removed feed nets removed"
+  return $added
+}
