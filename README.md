@@ -12,39 +12,36 @@ sky130hd with eight OpenRAM macros and about 36,700 cells.
 
 <img src="doc/flc_layout.png" alt="layout" width="480">
 
-The picture is rev A's final database of run R47 after its third ECO pass
-(`scripts/layout_picture.py --wires` on its `final.def`, commit f80bdae):
+The picture is rev A's final database of run R48 after its third ECO pass
+(`scripts/layout_picture.py --wires` on its `final.def`, commit 0e5c50d):
 macros in grey, signal wires on met1 to met4 in light colours (met3 orange,
 met4 lilac).
 
-**Status: rev A not signed off (SIGNOFF OPEN, R47); rev B not run on R47;
-release 1.0 not declared.** Run R47 (record R47 in `runs/`, a clean clone at
-f80bdae, `make signoff NUM_THREADS=12 SIGNOFF_FLAGS=--record`, route stage
-without `ROUTE_ALLOW_OVERFLOW`) laid out the current RTL from synthesis.
-Rev A's sign-off against the locked limits reads **SIGNOFF OPEN, 28 groups
-passed, open `clocks`**: **setup +0.409 ns at ss, hold +0.051 ns at ff**, no
-pin over a slew or capacitance limit, no routing violation, DRC, LVS and
-antennas clean, the RTL comparison, equivalence and all 24 gate-level runs
-pass, 73.35 mW, IR drop 0.16% (vccd1) and 0.07% (vssd1). Open, under its row
-in `signoff/pending`: the hclk port skew, 0.916 ns at ss against 0.6 ns
-(16 of 103 port registers over), from the configuration registers on the
-hclk leaves that the tree stage moved to the south edge and fed down the
-macro-row gaps, with two ECO clock repeaters on that feed; the own clock
-check reads an hclk skew of 1.124 ns against 0.7 ns. Rev B (the ECO at the
-qualification margins) has not been run on R47's final database; the
-`flc_revb` rows in `signoff/pending` give rev B's figures on R46's, the
-earlier layout. The hand-off views in the integration notes are R46's and
-have not been rebuilt from R47.
+**Status: rev A signed off (SIGNOFF PASS, R48); rev B not yet signed off on
+R48; release 1.0 not declared.** Run R48 (record R48 in `runs/`) is R47's
+layout of the current RTL (a clean clone at f80bdae, synthesis through the
+route stage without `ROUTE_ALLOW_OVERFLOW`) with the ECO passes and
+finishing run again at 0e5c50d, whose ECO feeds hclk's south-band leaves
+from the port buffer along the band instead of down the macro-row gaps.
+Rev A's sign-off against the locked limits reads **SIGNOFF PASS, 29 groups
+passed**: **setup +0.420 ns at ss, hold +0.085 ns at ff**, hclk port skew
+0.385 ns at ss against 0.6 ns, no pin over a slew, capacitance or fanout
+limit, no routing violation, DRC, LVS and antennas clean, the RTL
+comparison, equivalence and all 24 gate-level runs pass, 73.26 mW, IR drop
+0.16% (vccd1) and 0.07% (vssd1). Rev B (the ECO at the qualification
+margins) is being run on R48's final database; until its sign-off the
+`flc_revb` rows in `signoff/pending` give rev B's figures on R46's, an
+earlier layout.
 
 Met on the current design: the bench, coverage and mutants, the stream-error
 sweep (`make error-sof`), the early sign-off and the floorplan, band, reset
 crossing, four-state and scan checks of CI (CI passed at f80bdae and
-8c334d7 on clean clones with an empty HOME), and in R47's sign-off every group but the clocks
-group's hclk port skew; among the own checks on R47, the floorplan, the
-band bars after the tree (north 46.9%, middle 66.0%, south 43.6%), both
-crossing checks, four-state, the scan shift through the final netlist, the
-clock-net transition (no pin over 0.5 ns, worst 0.427 ns), clock insertion
-and the hold-buffer share; the own clock skew fails for hclk (1.124 ns).
+8c334d7 on clean clones with an empty HOME), rev A's whole sign-off (R48),
+and among the own checks on R48, the floorplan, the band bars after the
+tree (north 46.9%, middle 66.0%, south 43.6%), both crossing checks,
+four-state, the scan shift through the final netlist, the clock skew and
+insertion (hclk 0.542 ns, pix_clk 0.518 ns at ss), the clock-net
+transition (no pin over 0.5 ns, worst 0.392 ns) and the hold-buffer share.
 
 Not met outside sign-off: `make model` exits 1. Its full-size run
 (`model/demo.py`) uses A = 10 by default, and its 90 Hz, 100 Hz and "none,
@@ -65,34 +62,33 @@ run (records in `runs/`) and the commit that made them.
 
 | target | limit (rev A / rev B) | rev A measured | rev B measured |
 |---|---|---|---|
-| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s (sign-off bench, R47 third pass, f80bdae) | same RTL |
+| pixel rate | at least 150 Mpixel/s | 150.0 Mpixel/s (sign-off bench, R48 third pass, 0e5c50d) | same RTL |
 | latency | 2 lines + 16 cycles | 2 lines + 9 cycles, checked exactly in `test=bypass` and `test=errors` (bench, CI at d7e4a44) | same RTL |
-| bench against the model | bit for bit | 16 of 16 items pass, and all 24 gate-level runs of the final netlist pass (sign-off, R47 third pass, f80bdae); `make error-sof` passes its eight runs (CI at f80bdae) | same RTL |
-| coverage (lines, branches) | 90% | 99.9%, 99.0% (1129 of 1130 lines, 569 of 575 branches, `make function` at 69b2955); the coverage group passes in R47 (f80bdae) | same RTL |
-| mutants caught | 26 of 30, 14 of 20 control | 30 of 30 and 19 of 20 control (`make function` at 69b2955); the mutants group passes in R47 (f80bdae), one control survivor (`u_gain.finish` stuck at 1 in `node_data`'s load) | same RTL |
-| cells (HARMONICS = 1) | nearest 37,000 | 36,336 standard cells and 8 macros synthesized (3,283 flops); 281,167 um2 of cells in the final database (R47 third pass, f80bdae) | on R46, the earlier layout: 312 cells added, 267 resized, 1 removed, 150 moved by sign-off's figures; the own check counts 346 added and 150 moved (0.37% of rev A's), no flop added (1aefa95) |
+| bench against the model | bit for bit | 16 of 16 items pass, and all 24 gate-level runs of the final netlist pass (sign-off, R48 third pass, 0e5c50d); `make error-sof` passes its eight runs (CI at f80bdae) | same RTL |
+| coverage (lines, branches) | 90% | 99.9%, 99.0% (1129 of 1130 lines, 569 of 575 branches, `make function` at 69b2955); the coverage group passes in R48 (0e5c50d) | same RTL |
+| mutants caught | 26 of 30, 14 of 20 control | 30 of 30 and 19 of 20 control (`make function` at 69b2955); the mutants group passes in R48 (0e5c50d), one control survivor (`u_gain.finish` stuck at 1 in `node_data`'s load) | same RTL |
+| cells (HARMONICS = 1) | nearest 37,000 | 36,336 standard cells and 8 macros synthesized (3,283 flops); 280,946 um2 of cells in the final database (R48 third pass, 0e5c50d) | on R46, the earlier layout: 312 cells added, 267 resized, 1 removed, 150 moved by sign-off's figures; the own check counts 346 added and 150 moved (0.37% of rev A's), no flop added (1aefa95) |
 | die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.075 um; 39.76% with the node-store netlist (R28, e87ce72) | frozen |
-| band density, north / middle / south | middle at most 65% placed, 68% after the tree | 34.8 / 61.9 / 29.1% placed; 46.9 / 66.0 / 43.6% after the tree and repair (own checks, R47, f80bdae) | frozen |
+| band density, north / middle / south | middle at most 65% placed, 68% after the tree | 34.8 / 61.9 / 29.1% placed; 46.9 / 66.0 / 43.6% after the tree and repair (own checks on R48, whose tree and route stage are R47's, f80bdae) | frozen |
 | global route overflow | 0 | 0 after the tree and 0 at the route after repair (R47, f80bdae, without `ROUTE_ALLOW_OVERFLOW`) | on R46, the earlier layout: guides from a copy without signal wires, no guide inside a macro; 7 shorts at the south end of gap 1, 5 of them on rev B's own repeaters' nets (1aefa95) |
-| setup after routing, func, ss | WNS and TNS 0 | +0.409 ns (sign-off, R47 third pass, f80bdae); the third pass's own extraction +0.409 ns | on R46, the earlier layout: +0.044 ns (sign-off, 1aefa95) |
-| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.051 ns (sign-off, R47 third pass, f80bdae) | on R46, the earlier layout: +0.063 ns at 60 ps uncertainty (sign-off, 1aefa95) |
-| detailed route | no violations | no routing violation by sign-off; the router's own checker lists 36 markers on the final database, 31 spacing and 5 NS Metal, all on li1 (R47 third pass, f80bdae) | on R46, the earlier layout: 7 shorts and 4 LVS shorts from them (sign-off, 1aefa95) |
-| max transition and load, data | 1.5 / 1.0 ns | no pin over either limit at any corner (sign-off, R47 third pass, f80bdae) | on R46, the earlier layout: 10 pins over 1.0 ns at ss (worst 1.508 ns) and 6 at tt (sign-off, 1aefa95) |
-| max transition, clock nets | 0.5 ns | no pin over: 4,205 clock-net pins, worst 0.427 ns (own check, R47 third pass, f80bdae); sign-off's electrical group holds these pins to the 1.5 ns data limit (a `tool:` row) | on R46, the earlier layout: no pin over (own check, 1aefa95) |
-| clock pins at tt | 150 ps | the clocks group's tt clock-pin items pass (sign-off, R47 third pass, f80bdae) | on R46, the earlier layout: 0 of 3,282 over, worst 125.63 ps (1aefa95) |
-| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.531 / 3.377 ns; hclk 1.124 / 2.733 ns at ss, skew over (own check, R47 third pass, f80bdae) | on R46, the earlier layout: hclk skew 0.969 ns, over (own check, 1aefa95) |
-| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk within its limit; hclk 0.916 ns at ss, 16 of 103 port registers over (sign-off, R47 third pass, f80bdae) | on R46, the earlier layout: hclk 0.826 ns at ss, 3 of 103 over (1aefa95) |
-| hold buffers | under 6% / 8% | 0.18% of cell area, 48 buffers (own check, R47 third pass, f80bdae) | on R46, the earlier layout: 0.13% (1aefa95) |
-| static IR drop | 2% per rail | 0.16% vccd1, 0.07% vssd1 (sign-off, R47 third pass, f80bdae) | on R46, the earlier layout: 0.160% and 0.072% (1aefa95) |
-| DRC, LVS, antennas | clean | no DRC marker, LVS 161 of 161 items, no antenna net (sign-off, R47 third pass, f80bdae) | on R46, the earlier layout: LVS 4 shorts (1aefa95) |
-| scan chains | 8, flush through every chain | 8 chains of 446, 446, 446, 445, 445, 445 and 445 flops on `pix_clk` and 165 on `hclk` pass on the final netlist (R47 third pass, f80bdae) | on R46, the earlier layout: no flop added (1aefa95) |
-| power at tt, workload | estimate | 73.35 mW (sign-off, R47 third pass, f80bdae) | on R46, the earlier layout: 73.63 mW (1aefa95) |
+| setup after routing, func, ss | WNS and TNS 0 | +0.420 ns (sign-off, R48 third pass, 0e5c50d); the third pass's own extraction +0.420 ns | on R46, the earlier layout: +0.044 ns (sign-off, 1aefa95) |
+| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.085 ns (sign-off, R48 third pass, 0e5c50d) | on R46, the earlier layout: +0.063 ns at 60 ps uncertainty (sign-off, 1aefa95) |
+| detailed route | no violations | no routing violation by sign-off; the router's own checker lists 34 markers on the final database, 29 spacing and 5 NS Metal, all on li1 (R48 third pass, 0e5c50d) | on R46, the earlier layout: 7 shorts and 4 LVS shorts from them (sign-off, 1aefa95) |
+| max transition and load, data | 1.5 / 1.0 ns | no pin over either limit at any corner (sign-off, R48 third pass, 0e5c50d) | on R46, the earlier layout: 10 pins over 1.0 ns at ss (worst 1.508 ns) and 6 at tt (sign-off, 1aefa95) |
+| max transition, clock nets | 0.5 ns | no pin over: 4,199 clock-net pins, worst 0.392 ns (own check, R48 third pass, 0e5c50d); sign-off's electrical group holds these pins to the 1.5 ns data limit (a `tool:` row) | on R46, the earlier layout: no pin over (own check, 1aefa95) |
+| clock pins at tt | 150 ps | 0 of 3,283 over, worst 130.07 ps (sign-off, R48 third pass, 0e5c50d) | on R46, the earlier layout: 0 of 3,282 over, worst 125.63 ps (1aefa95) |
+| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.518 / 3.305 ns; hclk 0.542 / 2.102 ns at ss (own check, R48 third pass, 0e5c50d) | on R46, the earlier layout: hclk skew 0.969 ns, over (own check, 1aefa95) |
+| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.178 ns, hclk 0.385 ns at ss, no port register over (sign-off, R48 third pass, 0e5c50d) | on R46, the earlier layout: hclk 0.826 ns at ss, 3 of 103 over (1aefa95) |
+| hold buffers | under 6% / 8% | 0.16% of cell area, 40 buffers (own check, R48 third pass, 0e5c50d) | on R46, the earlier layout: 0.13% (1aefa95) |
+| static IR drop | 2% per rail | 0.16% vccd1, 0.07% vssd1 (sign-off, R48 third pass, 0e5c50d) | on R46, the earlier layout: 0.160% and 0.072% (1aefa95) |
+| DRC, LVS, antennas | clean | no DRC marker, LVS 161 of 161 items, no antenna net (sign-off, R48 third pass, 0e5c50d) | on R46, the earlier layout: LVS 4 shorts (1aefa95) |
+| scan chains | 8, flush through every chain | 8 chains of 446, 446, 446, 445, 445, 445 and 445 flops on `pix_clk` and 165 on `hclk` pass on the final netlist (R48 third pass, 0e5c50d) | on R46, the earlier layout: no flop added (1aefa95) |
+| power at tt, workload | estimate | 73.26 mW (sign-off, R48 third pass, 0e5c50d) | on R46, the earlier layout: 73.63 mW (1aefa95) |
 
-Rev A of the current RTL (R47's third pass) meets every target above but
-the hclk skew, by the own check (1.124 ns against 0.7 ns) and by sign-off's
-port skew (0.916 ns against 0.6 ns). Rev B has not been run on R47; its
-column gives rev B on R46, the earlier layout, which missed routing, LVS,
-data transition and the hclk skew.
+Rev A of the current RTL (R48's third pass) meets every target above. Rev
+B has not yet been signed off on R48; its column gives rev B on R46, an
+earlier layout, which missed routing, LVS, data transition and the hclk
+skew.
 
 ## RTL freeze
 
