@@ -9,15 +9,11 @@ AHB-Lite slave, the interrupt and the scan ports sit on the south edge. The nort
 edge has no pins. What each port does is specified in the interface document
 and the behaviour in the specification.
 
-The block is not signed off. The current layout is run R47, rev A's routed
-database of the current RTL at commit f80bdae; its sign-off passes every
-group but the ``hclk`` port skew (0.916 ns at ss against 0.6 ns, 16 of 103
-port registers, the AHB configuration registers on the south-edge ``hclk``
-leaves). The scan table below is R47's. The other figures below are those
-of run R46, the earlier layout (commit 1aefa95, the RTL before the two
-stream-error mends), and of its views from ``make handoff``, unless another
-run is named: the hand-off views have not been rebuilt from R47, and rev B
-has not been run on it.
+Rev A is signed off: run R48, rev A's routed database of the current RTL
+(the layout of commit f80bdae with the ECO of commit 0e5c50d), passes every
+sign-off group (SIGNOFF PASS). The figures below are R48's and those of its
+views from ``make handoff``, unless another run is named. Rev B has not yet
+been signed off on R48 (see Rev A and rev B below).
 
 Two revisions are delivered with the same footprint. Engineering samples use
 rev A. Rev B is a timing ECO on rev A's routed database for the qualification
@@ -99,25 +95,21 @@ ports                                                      dir  edge        cloc
 
 The hand-off SDC refers each budget to the clock pin of one register near the
 mean arrival, chosen at ss on the extracted parasitics, as sign-off chooses
-it: ``u_smoother.ram_din[13]_reg/CLK`` for ``pix_clk`` and
-``cfg_regs[13]_reg/CLK`` for ``hclk`` in R46's hand-off SDC (R39's were
-``u_demod.raw_dout[7]_reg`` and ``u_ahb_regs.data_index[2]_reg``: the choice
-follows the routed tree). (Before 1aabecc
-the flow read the SDC ahead of the parasitics and could name a register
-far from the mean; R33's views named ``u_demod.level[15]_reg`` and
-``cfg_regs[0]_reg``.) At the parent these names need the block's instance
-path. In R46 the registers on port paths lie within 0.161 ns (``pix_clk``)
-and 0.839 ns (``hclk``) of the mean at ss, against sign-off limits of 0.5
-and 0.6 ns; the ``hclk`` figure, over its limit, comes from three
-configuration registers at the south edge (``cfg_regs[10]``, ``[14]`` and
-``[15]``, 2.751 ns against a mean of 1.913 ns), and the next is within the
-limit.
+it: ``u_line_delay.write_data[0][18]_reg/CLK`` for ``pix_clk`` and
+``u_cdc_config.held[47]_reg/CLK`` for ``hclk`` in R48's hand-off SDC (R46's
+were ``u_smoother.ram_din[13]_reg`` and ``cfg_regs[13]_reg``: the choice
+follows the routed tree). At the parent these names need the block's
+instance path. In R48 the registers on port paths lie within 0.178 ns
+(``pix_clk``) and 0.385 ns (``hclk``) of the mean at ss, against sign-off
+limits of 0.5 and 0.6 ns; the farthest ``hclk`` register is
+``cfg_regs[0]_reg`` on the south edge, 2.102 ns against a mean of 1.717 ns.
 
-The heaviest input in R46's ss view is ``pix_in_data[12]`` at 0.096 pF, with
-``test_mode`` at 0.062 pF and ``hsel`` at 0.030 pF next (``pix_rst_n``
-0.025 pF, ``pix_in_valid`` 0.010 pF; in R45 ``pix_in_valid`` was the
-heaviest at 0.238 pF). The input loads follow the layout, so the parent's
-drivers must be sized from the views of the revision it builds.
+The heaviest input in R48's ss view is ``pix_in_data[20]`` at 0.139 pF, with
+``test_mode`` at 0.129 pF and ``pix_in_data[22]`` at 0.128 pF next
+(``pix_rst_n`` 0.027 pF, ``hsel`` 0.015 pF, ``pix_in_valid`` 0.008 pF; in
+R46 ``pix_in_data[12]`` was the heaviest at 0.096 pF). The input loads
+follow the layout, so the parent's drivers must be sized from the views of
+the revision it builds.
 
 Clocks
 ------
@@ -125,8 +117,8 @@ Clocks
 =============  ==========  =================  ==============  ======================================  ===========================
 clock          port        ``func``           ``shift``       relation                                insertion at ss, min / max
 =============  ==========  =================  ==============  ======================================  ===========================
-``pix_clk``    west        13.333 ns, 75 MHz  40 ns, 25 MHz   asynchronous to ``hclk`` in ``func``    2.325 / 2.737 ns
-``hclk``       south       20.0 ns, 50 MHz    40 ns, 25 MHz   asynchronous to ``pix_clk`` in          1.640 / 2.624 ns
+``pix_clk``    west        13.333 ns, 75 MHz  40 ns, 25 MHz   asynchronous to ``hclk`` in ``func``    2.655 / 3.173 ns
+``hclk``       south       20.0 ns, 50 MHz    40 ns, 25 MHz   asynchronous to ``pix_clk`` in          1.435 / 1.978 ns
                                                               ``func``
 =============  ==========  =================  ==============  ======================================  ===========================
 
@@ -149,15 +141,17 @@ clocks of the same period and phase. Setup uncertainty is 3% of each period
 rev B.
 
 The insertion figures are the minimum and maximum clock tree paths (rising
-edge) of R46's Liberty views. At tt they are 1.327 / 1.553 ns (``pix_clk``)
-and 0.939 / 1.504 ns (``hclk``), and at ff 0.870 / 1.018 ns and 0.613 /
-0.981 ns. The project's own clock check, which also counts the SRAM clock
-pins and leaves the SDC's derates out, reads ``pix_clk`` from 2.459 to
-2.870 ns and ``hclk`` from 1.768 to 2.751 ns at ss on R46's final
-parasitics (skew 0.412 and 0.984 ns, against the specification's 0.7 ns
-skew and 3.5 ns insertion: ``hclk`` is over, by the three registers named
-above), and no clock-net pin over 0.5 ns (the worst 0.428 ns). A parent that balances its own registers against
-the block must take the figures from the views of the revision it builds.
+edge) of R48's Liberty views. At tt they are 1.485 / 1.824 ns (``pix_clk``)
+and 0.821 / 1.137 ns (``hclk``), and at ff 0.985 / 1.198 ns and 0.545 /
+0.746 ns. The project's own clock check, which also counts the SRAM clock
+pins and leaves the SDC's derates out, reads ``pix_clk`` from 2.787 to
+3.305 ns and ``hclk`` from 1.560 to 2.102 ns at ss on R48's final
+parasitics (skew 0.518 and 0.542 ns, against the specification's 0.7 ns
+skew and 3.5 ns insertion), and no clock-net pin over 0.5 ns (the worst
+0.392 ns). The ``hclk`` flops on the south edge, the AHB configuration
+registers among them, are fed from the port's buffer along the south edge
+and come last. A parent that balances its own registers against the block
+must take the figures from the views of the revision it builds.
 
 Resets
 ------
@@ -199,11 +193,11 @@ two supplies.
 
 The block's share of the IR-drop budget is 2% static on each rail, measured
 from the strap ends. The parent's own drop up to the strap ends adds to it, so
-the chip budget must leave 2% of each rail to the block. R46 measured 0.160% on
+the chip budget must leave 2% of each rail to the block. R48 measured 0.160% on
 ``vccd1`` (2.89 mV) and 0.072% on ``vssd1`` (1.29 mV), static, fed at the met5
-pin shapes, at 73.51 mW on the testbench's sustained workload at tt. That is
+pin shapes, at 73.26 mW on the testbench's sustained workload at tt. That is
 about 41 mA from 1.8 V. Both figures are estimates, because most of the power is in
-the SRAMs (51.32 mW of R46's 73.51 mW; see below).
+the SRAMs (51.31 mW of R48's 73.26 mW; see below).
 
 Scan
 ----
@@ -228,7 +222,7 @@ The design holds 3,283 flops (3,118 on ``pix_clk`` and 165 on ``hclk``),
 and the stitcher writes the order to ``scan_chains.txt`` beside the
 database. The lengths in the table are those that the scan shift check
 (``scripts/scan_shift_check.py``, a shift simulation of random bits through
-all eight chains) read at ``scan_out`` on the final netlist of R47, and it
+all eight chains) read at ``scan_out`` on the final netlist of R48, and it
 passed there; rev B adds no flop, so its chains are the same.
 
 Shift runs as follows:
@@ -262,7 +256,7 @@ that rests on that view is an estimate:
 - the SRAM arcs in all three Liberty views of the block, including the half-cycle
   line-buffer reads, which use the typical view with a 10% cell-delay derate at
   ss and ff,
-- the block's power (73.51 mW at tt in R46, 51.32 mW of it in the macros),
+- the block's power (73.26 mW at tt in R48, 51.31 mW of it in the macros),
 - the IR-drop analysis, which counts 4 mW for each 1024x8 macro and 3 mW for
   each 256x32 macro, and the IR figures above.
 
@@ -345,8 +339,8 @@ li1 to met4, and checks that each Liberty view has exactly the abstract's
 signal pins. A copy with two west pins swapped and a copy without obstructions
 must fail that check on every run.
 
-On R46's database, rev A's views took 2 min 10 s at one thread (R39's
-3 min 53 s at two). The
+On R48's database, rev A's views took 4 min at one thread, beside rev B's
+ECO (R46's 2 min 10 s). The
 check read 29 pins on the west edge, 27 on the east edge, 107 on the south
 edge and none on the north edge, each in the interface's order, 21
 ``vccd1`` and 22 ``vssd1`` straps reaching both ends, and 163 pins in each

@@ -584,6 +584,15 @@ each run follows the table.
      - 0 at the first global route and at the route after repair (ROUTE_ALLOW_OVERFLOW not set)
      - route stage 479 router markers (476 NS Metal, 2 spacing, 1 short); 36 on the final database (31 spacing, 5 NS Metal, li1); sign-off: no routing violation, DRC 3 of 3, LVS 161 of 161, no antenna net
      - 36,336 standard cells synthesized (3,283 flops); 281,167 um2 of cells; 0 slew and capacitance pins after the second pass; RTL comparison and 24 gate-level runs pass; hclk port skew 0.916 ns (16 of 103 over), own hclk skew 1.124 ns, pix_clk 0.531 ns at ss; no clock-net pin over 0.5 ns (worst 0.427 ns); hold buffers 0.18%; 73.35 mW; IR 0.16% / 0.07%
+   * - R48 hclk south-band leaves fed from the port, ECO on R47's route database (record R48)
+     - 0e5c50d
+     - R47's stages to the route (f80bdae), then three ECO passes and finish in a clean clone (eight threads, 90 min); own checks and sign-off from the working tree against the locked limits: SIGNOFF PASS, 29 groups; rev B on R48 below
+     - +0.144 routed (R47), +0.426 after the first pass, +0.420 after the second, the third and in sign-off
+     - 0.00 routed and after each pass
+     - +0.083 routed (R47), +0.086 after each pass, +0.085 in sign-off (ff)
+     - 0 (R47's route stage)
+     - 108 markers after the first pass's route, 0 after the second's and third's; 34 on the final database (29 spacing, 5 NS Metal, li1); sign-off: no routing violation, DRC 3 of 3, LVS 161 of 161, no antenna net
+     - 280,946 um2 of cells; 0 slew and capacitance pins after the second pass; RTL comparison and 24 gate-level runs pass; hclk port skew 0.385 ns, pix_clk 0.178 ns; own skew hclk 0.542 ns, pix_clk 0.518 ns at ss; no clock-net pin over 0.5 ns (worst 0.392 ns); hold buffers 0.16%; 73.26 mW; IR 0.16% / 0.07%
    * - error-sof sweeps (record R47)
      - eecfe81 (RTL before the mends) and b7b23e0 to f80bdae
      - make error-sof: the four stream-error cases with d from 1 to 72 at HARMONICS 1 and 3, assertions on
