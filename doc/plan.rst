@@ -769,6 +769,12 @@ stage later moves to its flops in the south band (the two ``hclk`` leaves of
 the AHB registers along the south edge) gets such a gap buffer too, driven
 from the net one level above its old feed. The first stage below each port
 buffer drives one buffer only, which takes about 0.35 ns off every sink.
+On the routed database the ECO's first pass feeds the ``hclk`` leaves in the
+south band from the port buffer's own net instead, along the band, through
+three clkbuf_16 (the first beside the port buffer, two at the leaves'
+centre), and removes the gap buffers that fed them: routed, those feeds
+came back about three times as long as the drop, and the south band's
+``hclk`` flops came 1.1 ns after the earliest (record R48).
 
 Gated branches are balanced against free ones by construction: each clock
 gate stands at the centroid of its flops with a clkbuf_16 behind it, so the
