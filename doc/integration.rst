@@ -12,8 +12,9 @@ and the behaviour in the specification.
 Rev A is signed off: run R48, rev A's routed database of the current RTL
 (the layout of commit f80bdae with the ECO of commit 0e5c50d), passes every
 sign-off group (SIGNOFF PASS). The figures below are R48's and those of its
-views from ``make handoff``, unless another run is named. Rev B has not yet
-been signed off on R48 (see Rev A and rev B below).
+views from ``make handoff``, unless another run is named. Rev B is not
+signed off: on R48 it misses setup and the data transition at ss (see Rev A
+and rev B, and Open misses, below).
 
 Two revisions are delivered with the same footprint. Engineering samples use
 rev A. Rev B is a timing ECO on rev A's routed database for the qualification
@@ -280,14 +281,14 @@ hold buffers, of cell area   < 6%     < 8%
 ===========================  =======  =======
 
 Every other target, including the port budgets, is the same for both. Rev
-B's last run started from R46's final database (record R46): setup +0.044
-ns at ss, hold +0.063 ns at ff with 60 ps, 312 cells added, 267 resized, 1
-removed and 150 moved (0.37%), no flop added, insertion within its limit
-and rev A's ``hclk`` skew (0.969 ns at ss by the project's check, port skew
-0.826 ns), no DRC marker and no antenna net; 10 data pins stay over the
-1.0 ns slew limit (worst 1.508 ns), and the route left 7 shorts at the
-south end of gap 1, which LVS reads as 4. Rev B's views were last built
-from R33's database, and not from this run.
+B's last run started from R48's final database (record R48): setup -0.217
+ns at ss (36 endpoints), hold +0.058 ns at ff with 60 ps, 191 cells added,
+224 resized, none removed and 122 moved (0.30%), no flop added, rev A's
+tree with ``hclk`` port skew 0.379 ns, no routing violation, LVS with no
+open or short, no DRC marker and no antenna net; 27 data pins stay over the
+1.0 ns slew limit at ss (worst 1.125 ns). Both misses lie on one path
+through six split buffers in series, and rev B is not signed off. Rev B's
+views were built from this run (``make handoff REVISIONS=revb``).
 
 Building the views
 ------------------
@@ -350,31 +351,23 @@ they must.
 Open misses
 -----------
 
-These are the open items of ``signoff/pending`` and of the own checks, for
-rev A as run R46 left it (1aefa95). Sign-off of R46 passed every setup, hold,
-recovery and removal item, the ``pix_clk`` port skew, the clock pins' slew,
-data transition and load, routing, DRC, LVS with no open or short,
-antennas, the RTL comparison, equivalence with the synthesized netlist,
-every gate-level run, IR drop and power. The views above are R46's.
+These are the open items of ``signoff/pending`` and of the own checks, as
+run R48 left them (0e5c50d). Rev A's sign-off passes every group (SIGNOFF
+PASS). The views above are R48's.
 
 ===============  =====================================================================================
 item             figure
 ===============  =====================================================================================
-hclk skew        sign-off's ``hclk`` port skew 0.839 ns at ss against 0.6 ns, and the project's
-                 ``hclk`` skew 0.984 ns against 0.7 ns: ``cfg_regs[10]``, ``[14]`` and ``[15]`` on
-                 ``clkbuf_4_8__f_hclk``, which the tree stage's wide-leaf cut moved to them on the south
-                 edge, about 1,170 um from its feed in the middle band and with no gap buffer between;
-                 the ECO put two slow-clock-net repeaters in series on that feed
-clock-net slew   no clock-net pin over 0.5 ns by the project's check (worst 0.428 ns); sign-off holds
-                 these pins to the 1.5 ns data limit (a ``tool:`` row, tried again on R46)
+clock-net slew   no clock-net pin over 0.5 ns by the project's check (worst 0.392 ns); sign-off holds
+                 these pins to the 1.5 ns data limit (a ``tool:`` row, tried again on R48)
 SRAM pin slew    the SRAM address and mask pins are held to the SDC's limit; the plan's 31 ps is met
                  by no sky130hd cell (design review DR-03)
-rev B            on R46's final database: 7 routing shorts at the south end of gap 1 (4 LVS shorts), 10
-                 data pins over the 1.0 ns slew limit at ss (worst 1.508 ns, the loads of an input port
-                 buffer's net 470 um north of it), and rev A's ``hclk`` skew
+rev B            on R48's final database: setup -0.217 ns at ss (36 endpoints, ``st_sol_reg`` to
+                 ``u_zone_stats.first_sum`` registers) and 27 data pins over the 1.0 ns slew limit at ss
+                 (worst 1.125 ns), both on the output of ``_37372_`` (nor4_4) and the six split buffers
+                 that rev B's three passes put in series behind it
 ===============  =====================================================================================
 
-The GDS, LEF and views of R46 serve floorplanning, timing and integration
-trials at the parent with the pins, outline, supplies and clocks that stand.
-They are not signed off and not fit for tape-out until the misses above are
-closed.
+Rev A's GDS, LEF and views of R48 are signed off and serve floorplanning,
+timing and integration at the parent. Rev B's are not fit for tape-out
+until the misses above are closed.

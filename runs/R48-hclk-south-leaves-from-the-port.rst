@@ -190,9 +190,83 @@ both broken abstracts failed as they must.
 Rev B
 -----
 
-Rev B's ECO on R48's final database was started with ``make revb
-NUM_THREADS=7`` in the clone beside rev A's sign-off; its figures follow
-when it ends.
+``make revb NUM_THREADS=7`` in the clone (03:23 to 05:48), then ``make
+signoff-revb NUM_THREADS=11 SIGNOFF_FLAGS=--record`` from the working tree
+against the locked limits. This is the first layout of d367f1f (no rev B
+repeater in a macro row's gap).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rev B on R48
+     - setup at ss (ns)
+     - hold at ff, 60 ps (ns)
+     - slew / capacitance pins (1.0 ns)
+     - markers in the last route's report
+   * - first pass
+     - +0.136
+     - +0.061
+     - 161 / 2
+     - 71
+   * - second pass
+     - -0.052
+     - +0.060
+     - 35 / 0
+     - 2
+   * - third pass
+     - -0.217
+     - +0.061
+     - 27 / 0
+     - 4
+
+The third pass's own steps on estimates: after its split of far loads
+-0.019 ns, after the split of this pass's nets near the slew limit -0.218
+ns, after setup repair +0.366 ns; its route of 14 changed nets came back at
+-0.217 ns. The worst path (sign-off's setup report, func, ss) runs from
+``st_sol_reg`` through ``_37372_`` (nor4_4, 1.125 ns of slew at its output)
+and six split buffers in series, two from each pass (``revb_split_32``,
+``revb_split_43``, ``revb2_split_5``, ``revb2_split_14``,
+``revb3_split_3``, ``revb3_split_9``, 1.23 ns together), to
+``u_zone_stats.first_sum[389]_reg``: each pass split the far loads of the
+net that the pass before had split, on the same path.
+
+Own checks (``make check-revb``): ``check_eco`` passes (226 cells added,
+224 resized, none removed, 122 moved, 0.30% of rev A's; no flop added; hold
+buffers 40, 0.15%), each broken copy failing as it must; the clock check
+passes (pix_clk 0.516 ns, hclk 0.539 ns of skew at ss; 4,199 clock-net
+pins, worst 0.390 ns).
+
+Sign-off: the first run read SIGNOFF FAIL flc_revb, 25 passed, failing
+slack (setup -0.21654 ns, 36 of 6,870 endpoints, 5.202 ns in all) and the
+routing, lvs and clocks groups only on their pending rows from R46's rev B,
+under which nothing failed; electrical was open under its row with R46's
+figures. Those three rows were removed, the electrical row was written with
+R48's figures and a row added for the setup miss, and the sign-off was run
+again (below). Routing reads no short and no violation (R46's rev B, before
+d367f1f, had 7 shorts at the south end of gap 1), LVS no open or
+short, DRC and antennas clean, hclk port skew 0.3793 ns, tt clock pins
+131.46 ps at worst, 73.32 mW; the frozen group finds no change to logic,
+tree, ports, pins, outline or met5.
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed, 131 s
+   OPEN  slack        41 of 42 items passed, 138 s
+   PASS  clocks       16 of 16 items passed, 193 s
+   PASS  frozen       8 of 8 items passed, 200 s
+   PASS  routing      6 of 6 items passed, 458 s
+   PASS  lvs          162 of 162 items passed, 1008 s
+   PASS  drc          3 of 3 items passed, 1176 s
+   figures: ... power_mw=73.317 period_ns=13.333 setup_slack_ns=-0.21654 hold_slack_ns=0.058421 ...
+   SIGNOFF OPEN flc_revb (not signed off): 28 passed; open: slack, electrical; not applicable: rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds this run's rev B figures.
+
+Rev B's hand-off views (``make handoff REVISIONS=revb NUM_THREADS=1``,
+three minutes, beside the second sign-off): the check read the same pins,
+straps and obstructions as rev A's, 163 pins in each Liberty view, none
+differing from the abstract, and both broken abstracts failed as they
+must.
 
 Weaknesses and what is still open
 ---------------------------------
@@ -203,6 +277,10 @@ Weaknesses and what is still open
 - The mend is an ECO step, written for hclk alone: the tree stage still
   builds the gap feeds, and the first ECO pass replaces them. pix_clk's
   south leaves keep their gap feeds (pix_clk skew 0.518 ns at ss).
+- Rev B misses setup at ss and the data transition at ss on one path: its
+  passes stack split buffers on the nets that the pass before split, and
+  each pass routes on estimates that its route does not keep (the third
+  pass: +0.366 ns on estimates, -0.217 ns routed). Not mended.
 - The route stage's antenna rounds still rerun the whole detailed route
   (R47: three hours for the stage); R48 did not rerun it.
 - The mutants group's control survivor ``u_gain.finish`` stuck at 1 stays,

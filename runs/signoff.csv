@@ -14,16 +14,16 @@ flc,synth_cells,36336
 flc,timed_endpoints,14519
 flc,wire_length_um,1.40299e+06
 flc_revb,bench_pixel_rate_mps,150
-flc_revb,cell_area_um2,288006
+flc_revb,cell_area_um2,284952
 flc_revb,core_area_um2,2.17526e+06
 flc_revb,die_area_um2,2.29661e+06
 flc_revb,excepted_endpoints,360
 flc_revb,exceptions,33
-flc_revb,hold_slack_ns,0.062764
+flc_revb,hold_slack_ns,0.058421
 flc_revb,max_delays_ns,25
 flc_revb,period_ns,13.333
-flc_revb,power_mw,73.6327
-flc_revb,setup_slack_ns,0.044061
-flc_revb,synth_cells,38503
-flc_revb,timed_endpoints,14514
-flc_revb,wire_length_um,1.45704e+06
+flc_revb,power_mw,73.3173
+flc_revb,setup_slack_ns,-0.216543
+flc_revb,synth_cells,38046
+flc_revb,timed_endpoints,14519
+flc_revb,wire_length_um,1.40905e+06

@@ -17,26 +17,29 @@ The picture is rev A's final database of run R48 after its third ECO pass
 macros in grey, signal wires on met1 to met4 in light colours (met3 orange,
 met4 lilac).
 
-**Status: rev A signed off (SIGNOFF PASS, R48); rev B not yet signed off on
-R48; release 1.0 not declared.** Run R48 (record R48 in `runs/`) is R47's
-layout of the current RTL (a clean clone at f80bdae, synthesis through the
-route stage without `ROUTE_ALLOW_OVERFLOW`) with the ECO passes and
-finishing run again at 0e5c50d, whose ECO feeds hclk's south-band leaves
-from the port buffer along the band instead of down the macro-row gaps.
-Rev A's sign-off against the locked limits reads **SIGNOFF PASS, 29 groups
-passed**: **setup +0.420 ns at ss, hold +0.085 ns at ff**, hclk port skew
-0.385 ns at ss against 0.6 ns, no pin over a slew, capacitance or fanout
-limit, no routing violation, DRC, LVS and antennas clean, the RTL
-comparison, equivalence and all 24 gate-level runs pass, 73.26 mW, IR drop
-0.16% (vccd1) and 0.07% (vssd1). Rev B (the ECO at the qualification
-margins) is being run on R48's final database; until its sign-off the
-`flc_revb` rows in `signoff/pending` give rev B's figures on R46's, an
-earlier layout.
+**Status: rev A signed off (SIGNOFF PASS, R48); rev B not signed off
+(SIGNOFF OPEN on R48, 28 groups passed, open slack and electrical); release
+1.0 not declared.** Run R48 (record R48 in `runs/`) is R47's layout of the current
+RTL (a clean clone at f80bdae, synthesis through the route stage without
+`ROUTE_ALLOW_OVERFLOW`) with the ECO passes and finishing run again at
+0e5c50d, whose ECO feeds hclk's south-band leaves from the port buffer
+along the band instead of down the macro-row gaps. Rev A's sign-off against
+the locked limits reads **SIGNOFF PASS, 29 groups passed**: **setup +0.420
+ns at ss, hold +0.085 ns at ff**, hclk port skew 0.385 ns at ss against 0.6
+ns, no pin over a slew, capacitance or fanout limit, no routing violation,
+DRC, LVS and antennas clean, the RTL comparison, equivalence and all 24
+gate-level runs pass, 73.26 mW, IR drop 0.16% (vccd1) and 0.07% (vssd1).
+Rev B (the ECO at the qualification margins, on R48's final database)
+misses two items, each under its row in `signoff/pending`: setup -0.217 ns
+at ss (36 endpoints, behind a chain of six split buffers that rev B's three
+passes put in series) and 27 data pins over its 1.0 ns slew limit at ss
+(worst 1.125 ns, on that chain); its routing, LVS, DRC, antennas, hold
+(+0.058 ns at ff with 60 ps), clocks and frozen items pass.
 
 Met on the current design: the bench, coverage and mutants, the stream-error
 sweep (`make error-sof`), the early sign-off and the floorplan, band, reset
-crossing, four-state and scan checks of CI (CI passed at f80bdae and
-8c334d7 on clean clones with an empty HOME), rev A's whole sign-off (R48),
+crossing, four-state and scan checks of CI (CI passed at 63b1c2b and
+69986c8 on clean clones with an empty HOME), rev A's whole sign-off (R48),
 and among the own checks on R48, the floorplan, the band bars after the
 tree (north 46.9%, middle 66.0%, south 43.6%), both crossing checks,
 four-state, the scan shift through the final netlist, the clock skew and
@@ -67,28 +70,27 @@ run (records in `runs/`) and the commit that made them.
 | bench against the model | bit for bit | 16 of 16 items pass, and all 24 gate-level runs of the final netlist pass (sign-off, R48 third pass, 0e5c50d); `make error-sof` passes its eight runs (CI at f80bdae) | same RTL |
 | coverage (lines, branches) | 90% | 99.9%, 99.0% (1129 of 1130 lines, 569 of 575 branches, `make function` at 69b2955); the coverage group passes in R48 (0e5c50d) | same RTL |
 | mutants caught | 26 of 30, 14 of 20 control | 30 of 30 and 19 of 20 control (`make function` at 69b2955); the mutants group passes in R48 (0e5c50d), one control survivor (`u_gain.finish` stuck at 1 in `node_data`'s load) | same RTL |
-| cells (HARMONICS = 1) | nearest 37,000 | 36,336 standard cells and 8 macros synthesized (3,283 flops); 280,946 um2 of cells in the final database (R48 third pass, 0e5c50d) | on R46, the earlier layout: 312 cells added, 267 resized, 1 removed, 150 moved by sign-off's figures; the own check counts 346 added and 150 moved (0.37% of rev A's), no flop added (1aefa95) |
+| cells (HARMONICS = 1) | nearest 37,000 | 36,336 standard cells and 8 macros synthesized (3,283 flops); 280,946 um2 of cells in the final database (R48 third pass, 0e5c50d) | 191 cells added, 224 resized, none removed, 122 moved by sign-off's figures; the own check counts 226 added and 122 moved (0.30% of rev A's), no flop added (rev B on R48, 0e5c50d) |
 | die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.075 um; 39.76% with the node-store netlist (R28, e87ce72) | frozen |
 | band density, north / middle / south | middle at most 65% placed, 68% after the tree | 34.8 / 61.9 / 29.1% placed; 46.9 / 66.0 / 43.6% after the tree and repair (own checks on R48, whose tree and route stage are R47's, f80bdae) | frozen |
-| global route overflow | 0 | 0 after the tree and 0 at the route after repair (R47, f80bdae, without `ROUTE_ALLOW_OVERFLOW`) | on R46, the earlier layout: guides from a copy without signal wires, no guide inside a macro; 7 shorts at the south end of gap 1, 5 of them on rev B's own repeaters' nets (1aefa95) |
-| setup after routing, func, ss | WNS and TNS 0 | +0.420 ns (sign-off, R48 third pass, 0e5c50d); the third pass's own extraction +0.420 ns | on R46, the earlier layout: +0.044 ns (sign-off, 1aefa95) |
-| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.085 ns (sign-off, R48 third pass, 0e5c50d) | on R46, the earlier layout: +0.063 ns at 60 ps uncertainty (sign-off, 1aefa95) |
-| detailed route | no violations | no routing violation by sign-off; the router's own checker lists 34 markers on the final database, 29 spacing and 5 NS Metal, all on li1 (R48 third pass, 0e5c50d) | on R46, the earlier layout: 7 shorts and 4 LVS shorts from them (sign-off, 1aefa95) |
-| max transition and load, data | 1.5 / 1.0 ns | no pin over either limit at any corner (sign-off, R48 third pass, 0e5c50d) | on R46, the earlier layout: 10 pins over 1.0 ns at ss (worst 1.508 ns) and 6 at tt (sign-off, 1aefa95) |
-| max transition, clock nets | 0.5 ns | no pin over: 4,199 clock-net pins, worst 0.392 ns (own check, R48 third pass, 0e5c50d); sign-off's electrical group holds these pins to the 1.5 ns data limit (a `tool:` row) | on R46, the earlier layout: no pin over (own check, 1aefa95) |
-| clock pins at tt | 150 ps | 0 of 3,283 over, worst 130.07 ps (sign-off, R48 third pass, 0e5c50d) | on R46, the earlier layout: 0 of 3,282 over, worst 125.63 ps (1aefa95) |
-| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.518 / 3.305 ns; hclk 0.542 / 2.102 ns at ss (own check, R48 third pass, 0e5c50d) | on R46, the earlier layout: hclk skew 0.969 ns, over (own check, 1aefa95) |
-| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.178 ns, hclk 0.385 ns at ss, no port register over (sign-off, R48 third pass, 0e5c50d) | on R46, the earlier layout: hclk 0.826 ns at ss, 3 of 103 over (1aefa95) |
-| hold buffers | under 6% / 8% | 0.16% of cell area, 40 buffers (own check, R48 third pass, 0e5c50d) | on R46, the earlier layout: 0.13% (1aefa95) |
-| static IR drop | 2% per rail | 0.16% vccd1, 0.07% vssd1 (sign-off, R48 third pass, 0e5c50d) | on R46, the earlier layout: 0.160% and 0.072% (1aefa95) |
-| DRC, LVS, antennas | clean | no DRC marker, LVS 161 of 161 items, no antenna net (sign-off, R48 third pass, 0e5c50d) | on R46, the earlier layout: LVS 4 shorts (1aefa95) |
-| scan chains | 8, flush through every chain | 8 chains of 446, 446, 446, 445, 445, 445 and 445 flops on `pix_clk` and 165 on `hclk` pass on the final netlist (R48 third pass, 0e5c50d) | on R46, the earlier layout: no flop added (1aefa95) |
-| power at tt, workload | estimate | 73.26 mW (sign-off, R48 third pass, 0e5c50d) | on R46, the earlier layout: 73.63 mW (1aefa95) |
+| global route overflow | 0 | 0 after the tree and 0 at the route after repair (R47, f80bdae, without `ROUTE_ALLOW_OVERFLOW`) | guides from a copy without signal wires, no guide inside a macro; no repeater half way to far loads in a macro row's gap (d367f1f), and no short (rev B on R48, 0e5c50d) |
+| setup after routing, func, ss | WNS and TNS 0 | +0.420 ns (sign-off, R48 third pass, 0e5c50d); the third pass's own extraction +0.420 ns | -0.217 ns, 36 endpoints, missed (sign-off, rev B on R48, 0e5c50d); the passes read -0.052 ns after the second and -0.217 ns after the third |
+| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.085 ns (sign-off, R48 third pass, 0e5c50d) | +0.058 ns at 60 ps uncertainty (sign-off, rev B on R48, 0e5c50d) |
+| detailed route | no violations | no routing violation by sign-off; the router's own checker lists 34 markers on the final database, 29 spacing and 5 NS Metal, all on li1 (R48 third pass, 0e5c50d) | no routing violation (sign-off, rev B on R48, 0e5c50d) |
+| max transition and load, data | 1.5 / 1.0 ns | no pin over either limit at any corner (sign-off, R48 third pass, 0e5c50d) | 27 pins over 1.0 ns at ss, worst 1.125 ns, missed; none at tt, no pin over capacitance (sign-off, rev B on R48, 0e5c50d) |
+| max transition, clock nets | 0.5 ns | no pin over: 4,199 clock-net pins, worst 0.392 ns (own check, R48 third pass, 0e5c50d); sign-off's electrical group holds these pins to the 1.5 ns data limit (a `tool:` row) | no pin over, worst 0.390 ns (own check, rev B on R48, 0e5c50d) |
+| clock pins at tt | 150 ps | 0 of 3,283 over, worst 130.07 ps (sign-off, R48 third pass, 0e5c50d) | 0 of 3,283 over, worst 131.46 ps (sign-off, rev B on R48, 0e5c50d) |
+| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.518 / 3.305 ns; hclk 0.542 / 2.102 ns at ss (own check, R48 third pass, 0e5c50d) | pix_clk 0.516 / 3.307 ns; hclk 0.539 / 2.095 ns at ss (own check, rev B on R48, 0e5c50d) |
+| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.178 ns, hclk 0.385 ns at ss, no port register over (sign-off, R48 third pass, 0e5c50d) | hclk 0.379 ns at ss, no port register over (sign-off, rev B on R48, 0e5c50d) |
+| hold buffers | under 6% / 8% | 0.16% of cell area, 40 buffers (own check, R48 third pass, 0e5c50d) | 0.15% of cell area, 40 buffers, none added (own check, rev B on R48, 0e5c50d) |
+| static IR drop | 2% per rail | 0.16% vccd1, 0.07% vssd1 (sign-off, R48 third pass, 0e5c50d) | 0.16% vccd1, 0.07% vssd1 (sign-off, rev B on R48, 0e5c50d) |
+| DRC, LVS, antennas | clean | no DRC marker, LVS 161 of 161 items, no antenna net (sign-off, R48 third pass, 0e5c50d) | no DRC marker, LVS 162 of 162 items, no antenna net (sign-off, rev B on R48, 0e5c50d) |
+| scan chains | 8, flush through every chain | 8 chains of 446, 446, 446, 445, 445, 445 and 445 flops on `pix_clk` and 165 on `hclk` pass on the final netlist (R48 third pass, 0e5c50d) | no flop added, so R48's chains (rev B on R48, 0e5c50d) |
+| power at tt, workload | estimate | 73.26 mW (sign-off, R48 third pass, 0e5c50d) | 73.32 mW (sign-off, rev B on R48, 0e5c50d) |
 
 Rev A of the current RTL (R48's third pass) meets every target above. Rev
-B has not yet been signed off on R48; its column gives rev B on R46, an
-earlier layout, which missed routing, LVS, data transition and the hclk
-skew.
+B on R48 meets all but setup at ss and the data transition at ss, both on
+one path through six split buffers in series (record R48).
 
 ## RTL freeze
 
@@ -151,8 +153,8 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 
 `build/` may be a link to a cache folder; it is never committed. The routing
 and ECO variables enter their stage's stamp, so changing one runs that stage
-again. `make ci` took 25 min 56 s on a clean clone with an empty HOME at
-8c334d7 with `NUM_THREADS=8`.
+again. `make ci` took 32 min 9 s at 63b1c2b and 31 min 31 s at 69986c8
+on clean clones with an empty HOME, with `NUM_THREADS=4` beside rev B's ECO.
 
 ## Sign-off
 
