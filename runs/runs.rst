@@ -584,6 +584,24 @@ each run follows the table.
      - 0 at the first global route and at the route after repair (ROUTE_ALLOW_OVERFLOW not set)
      - route stage 479 router markers (476 NS Metal, 2 spacing, 1 short); 36 on the final database (31 spacing, 5 NS Metal, li1); sign-off: no routing violation, DRC 3 of 3, LVS 161 of 161, no antenna net
      - 36,336 standard cells synthesized (3,283 flops); 281,167 um2 of cells; 0 slew and capacitance pins after the second pass; RTL comparison and 24 gate-level runs pass; hclk port skew 0.916 ns (16 of 103 over), own hclk skew 1.124 ns, pix_clk 0.531 ns at ss; no clock-net pin over 0.5 ns (worst 0.427 ns); hold buffers 0.18%; 73.35 mW; IR 0.16% / 0.07%
+   * - rev B on R47's final database, stopped (record R48)
+     - f80bdae
+     - rev B's first two passes in R47's clone (six threads, 01:27 to 03:19), stopped in its third pass once R48's rev A had closed; no sign-off
+     - +0.144 after the first pass, -0.194 after the second
+     - -4.411 after the second pass
+     - +0.049 and +0.047 after the passes (ff, 60 ps)
+     - n/a
+     - 40 and 6 markers in the passes' last route reports
+     - 239 and 59 slew pins over 1.0 ns after the passes; superseded by rev B on R48
+   * - south-feed probe on R47's route database (record R48)
+     - 0e5c50d
+     - the ECO's south-band feed applied to R47's route database with one, two and three buffers, timed on the route stage's SPEF and estimates for the changed nets; nothing written
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - hclk skew at ss 0.871 ns as routed, 0.515 / 0.329 / 0.315 ns with one / two / three buffers; three chosen for R48
    * - R48 hclk south-band leaves fed from the port, ECO on R47's route database (record R48)
      - 0e5c50d
      - R47's stages to the route (f80bdae), then three ECO passes and finish in a clean clone (eight threads, 90 min); own checks and sign-off from the working tree against the locked limits: SIGNOFF PASS, 29 groups; rev B on R48 below
@@ -619,4 +637,4 @@ each run follows the table.
      - n/a
      - n/a
      - n/a
-     - all passed; 648 s at d006d60, 662 s at 3434d8c, 655 s at ed5cc26, 800 s at 1725b20 (beside a sign-off run), 618 s at 4900229, about 14 minutes at c23faf9 (beside a routing run); about 23, 24, 16 and 18 minutes at 38adf8b, 8c92ba7, 051a364 and 808b504 (beside routing runs); 24 min 21 s at d4663ce on three cores beside R30's route, 20 min 28 s at 0973129 beside rev B's ECO route, 21 min 3 s at 8cd8514 on three cores beside R31's route, 21 min 29 s at c6a4f98 beside rev B's ECO; 35 min 17 s at 18f18e5 on one core, 20 min 3 s at f380e64 and 22 min 5 s at 3e06546 on four cores, 19 min 22 s at 97430f7 on fourteen cores; 22 min 6 s at b76e139 on two cores beside R34, 17 min 58 s at fc7bd1c on six cores, 16 min 40 s at 76e8521 on fourteen cores; 16 min 52 s at a2ffbb4 beside R35's route and rev B's second pass; 12 min 38 s at 326f5b3 beside R37's ECO, 14 min 39 s at 8526cb0 beside rev B's ECO on R37; 30 min 57 s at 967e3df and 30 min 34 s at 14aec25 with NUM_THREADS=1 beside R39, R41 and rev B on R39; 20 min 55 s at 0d64e21 and 18 min 42 s at 8b33e90 with NUM_THREADS=1 beside R42 and R43, 19 min 47 s at 970f66c and 18 min 25 s at d7e4a44; 18 min 44 s at f1fd457 with NUM_THREADS=1 beside rev B's ECO on R45 and R45's second sign-off, 18 min 54 s at 00473da beside rev B's last pass and sign-off, 11 min 35 s at 559f046 with NUM_THREADS=4, 13 min 29 s at d1f785c and 15 min 7 s at 52a08f3 with NUM_THREADS=2 (the second beside rev B's sign-off), 11 min 47 s at 0897998 and 10 min 45 s at a72d277 with NUM_THREADS=4; 32 min 43 s at f80bdae with NUM_THREADS=3 beside R47's route (error-sof included), 25 min 56 s at 8c334d7 with NUM_THREADS=8; 32 min 9 s at 63b1c2b and 31 min 31 s at 69986c8 with NUM_THREADS=4 beside rev B's ECO on R48; 475930f failed the early exceptions check (four shift-mode exceptions matched no path), mended in dcf77c6
+     - all passed; 648 s at d006d60, 662 s at 3434d8c, 655 s at ed5cc26, 800 s at 1725b20 (beside a sign-off run), 618 s at 4900229, about 14 minutes at c23faf9 (beside a routing run); about 23, 24, 16 and 18 minutes at 38adf8b, 8c92ba7, 051a364 and 808b504 (beside routing runs); 24 min 21 s at d4663ce on three cores beside R30's route, 20 min 28 s at 0973129 beside rev B's ECO route, 21 min 3 s at 8cd8514 on three cores beside R31's route, 21 min 29 s at c6a4f98 beside rev B's ECO; 35 min 17 s at 18f18e5 on one core, 20 min 3 s at f380e64 and 22 min 5 s at 3e06546 on four cores, 19 min 22 s at 97430f7 on fourteen cores; 22 min 6 s at b76e139 on two cores beside R34, 17 min 58 s at fc7bd1c on six cores, 16 min 40 s at 76e8521 on fourteen cores; 16 min 52 s at a2ffbb4 beside R35's route and rev B's second pass; 12 min 38 s at 326f5b3 beside R37's ECO, 14 min 39 s at 8526cb0 beside rev B's ECO on R37; 30 min 57 s at 967e3df and 30 min 34 s at 14aec25 with NUM_THREADS=1 beside R39, R41 and rev B on R39; 20 min 55 s at 0d64e21 and 18 min 42 s at 8b33e90 with NUM_THREADS=1 beside R42 and R43, 19 min 47 s at 970f66c and 18 min 25 s at d7e4a44; 18 min 44 s at f1fd457 with NUM_THREADS=1 beside rev B's ECO on R45 and R45's second sign-off, 18 min 54 s at 00473da beside rev B's last pass and sign-off, 11 min 35 s at 559f046 with NUM_THREADS=4, 13 min 29 s at d1f785c and 15 min 7 s at 52a08f3 with NUM_THREADS=2 (the second beside rev B's sign-off), 11 min 47 s at 0897998 and 10 min 45 s at a72d277 with NUM_THREADS=4; 32 min 43 s at f80bdae with NUM_THREADS=3 beside R47's route (error-sof included), 25 min 56 s at 8c334d7 with NUM_THREADS=8; 32 min 9 s at 63b1c2b and 31 min 31 s at 69986c8 with NUM_THREADS=4 beside rev B's ECO on R48; 25 min 35 s at 7216a3e with NUM_THREADS=12; 475930f failed the early exceptions check (four shift-mode exceptions matched no path), mended in dcf77c6

@@ -38,8 +38,8 @@ passes put in series) and 27 data pins over its 1.0 ns slew limit at ss
 
 Met on the current design: the bench, coverage and mutants, the stream-error
 sweep (`make error-sof`), the early sign-off and the floorplan, band, reset
-crossing, four-state and scan checks of CI (CI passed at 63b1c2b and
-69986c8 on clean clones with an empty HOME), rev A's whole sign-off (R48),
+crossing, four-state and scan checks of CI (CI passed at 63b1c2b, 69986c8
+and 7216a3e on clean clones with an empty HOME), rev A's whole sign-off (R48),
 and among the own checks on R48, the floorplan, the band bars after the
 tree (north 46.9%, middle 66.0%, south 43.6%), both crossing checks,
 four-state, the scan shift through the final netlist, the clock skew and
@@ -153,8 +153,9 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 
 `build/` may be a link to a cache folder; it is never committed. The routing
 and ECO variables enter their stage's stamp, so changing one runs that stage
-again. `make ci` took 32 min 9 s at 63b1c2b and 31 min 31 s at 69986c8
-on clean clones with an empty HOME, with `NUM_THREADS=4` beside rev B's ECO.
+again. `make ci` took 25 min 35 s at 7216a3e on a clean clone with an
+empty HOME with `NUM_THREADS=12` (32 min 9 s at 63b1c2b with four threads
+beside rev B's ECO).
 
 ## Sign-off
 
