@@ -60,7 +60,7 @@
       "+test=workload",
       "+test=cases +cases=flicker_1024,zones_1920,black_zones",
       "+test=cases +cases=track,error_sof_restart,error_sof_width,error_sof_plain,error_sof_kept",
-      "+test=cases +cases=restart,dark,phase_step,green_switch,abort_walk,held_set",
+      "+test=cases +cases=restart,dark,phase_step,green_switch,abort_walk,held_set,early_sof",
       "+test=regs",
       "+test=bypass",
       "+test=resets",

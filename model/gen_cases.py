@@ -347,6 +347,31 @@ def case_held_set():
     return case
 
 
+def case_early_sof():
+    # Frames 1 to 4 end normally and are each followed by a refused sof at
+    # T + 40 and an accepted one at 2T + 5, as early as row H-1 allows. The
+    # tracker run must then finish within T + 2 cycles of the frame end, where
+    # a legal stream would give it 2T - 3. KP is large, so every run moves the
+    # word of the frames after it far enough to change their gains. The status
+    # is not read, because the sticky stream error stays set.
+    case = Case("early_sof", "sof 2T + 5 after the last sol of frames 1 to 4, each after a refused sof at T + 40, "
+                "15% flicker at 1,000 Hz, INIT_FREQ 950 Hz, KP 2,090")
+    case.read_status = False
+    case.commit(0, width=32, avg=2, kp=2090, ki=90, init_freq=freq_word(950), restart=1)
+    scene = make_scene(28, 4, 1024, level=1500, gradient=0.05)
+
+    def picture(cycles):
+        return expose(scene, flicker(cycles, 0.15, 1000, 0.6, 0.03, 1.4))
+
+    for index in range(7):
+        info = case.frame(512, 4, [528], picture)
+        if 1 <= index <= 4:
+            last = info["sols"][-1]
+            case.lines.append((last + 528 + 40, case.lines[-1][1][:1], True))
+            case.next_sof = last + 2 * 528 + 5
+    return case
+
+
 # A STREAM ERROR INSIDE A FRAME, THEN A SOF SOON AFTER IT
 # Rows 0 to 3 of P = 512 at T = 528 (the least blanking), row 4 cut after 20
 # pairs by a pair with sol (a line-start error at s(4) + 20), and a sof d
@@ -434,7 +459,7 @@ def case_error_sof_kept():
 
 BUILDERS = [case_flicker_1024, case_zones_1920, case_track, case_restart, case_dark,
             case_phase_step, case_workload, case_green_switch, case_abort_walk, case_black_zones,
-            case_held_set]
+            case_held_set, case_early_sof]
 
 
 # CHECKS PER CASE
@@ -472,6 +497,16 @@ def check_case(case, model):
         rules = [rule for _, rule in model.errors]
         if ends != ["normal", "error", "normal"] or rules != ["line start"]:
             problems.append(f"ends {ends}, errors {rules}")
+    elif case.name == "early_sof":
+        ends = [frame.end for frame in model.frames]
+        rules = [rule for _, rule in model.errors]
+        runs = [run.frame for run in model.runs]
+        gaps = [model.frames[index + 1].sof - model.frames[index].end_cycle for index in range(1, 5)]
+        moved = [model.frames[index + 1].nco_word != model.frames[index].nco_word for index in range(2, 5)]
+        if ends != ["normal"] * 7 or rules != ["frame end"] * 4 or runs != list(range(7)) \
+                or gaps != [530] * 4 or not all(moved):
+            problems.append(f"ends {ends}, errors {rules}, runs {runs}, frame end to next sof {gaps}, "
+                            f"words moved {moved}")
     elif any(frame.end != "normal" for frame in model.frames):
         problems.append("a frame did not end normally")
     elif model.errors:
