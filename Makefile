@@ -204,6 +204,21 @@ check-bands: $(B)/route.odb
 drc-bins:
 	$(PYTHON) scripts/drc_bins.py $(B)/route_drc.rpt | tee $(B)/route_drc_bins.txt
 
+# THE KIT'S DECK WHERE THE MACROS MEET THE BLOCK
+# Sign-off's drc group takes the kit's SRAMs as black boxes, so the kit's
+# deck runs here on windows cut 10 um around each macro from the streamed
+# layout, with the macros' own layout, pin shapes counted as metal. A copy of
+# the first window with a via3 0.1 um beside one of the RAM's own must fail
+# (exit 1).
+GDS_DRC_GDS ?= $(B)/final.gds
+.PHONY: gds-drc
+gds-drc:
+	$(PYTHON) scripts/gds_drc.py $(GDS_DRC_GDS) --top $(TOP) --work $(dir $(GDS_DRC_GDS))gds_drc --threads $(NUM_THREADS)
+	status=0; $(PYTHON) scripts/gds_drc.py $(GDS_DRC_GDS) --top $(TOP) --work $(dir $(GDS_DRC_GDS))gds_drc_broken \
+	  --threads $(NUM_THREADS) --windows 1 --inject > $(dir $(GDS_DRC_GDS))gds_drc_broken.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "gds_drc passed an injected via3 (exit $$status)"; exit 1; fi; \
+	echo "gds_drc fails on an injected via3, as it must"
+
 # The router's pin access to the turned phasor RAMs on a cut-down copy of the
 # global-route database: route; patch, route and patch as the ECO stage does;
 # the checker afresh on the result (about five minutes). Prints the marker
@@ -226,7 +241,7 @@ pin-access-probe: $(B)/route_global.odb
 SIGNOFF_FLAGS ?=
 signoff: finish views
 	status=0; \
-	for target in check-floorplan check-bands check-crossings four-state check-clocks drc-bins; do $(MAKE) $$target || status=1; done; \
+	for target in check-floorplan check-bands check-crossings four-state check-clocks drc-bins gds-drc; do $(MAKE) $$target || status=1; done; \
 	$(MAKE) check-scan SCAN_NETLIST=$(B)/final.v || status=1; \
 	signoff run signoff/flc.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) signoff-revb || status=1; \

@@ -17,11 +17,17 @@ own = {
     "vccd1": [(473.28, 4.76, 475.02, 392.74), (4.76, 4.76, 6.5, 392.74)],
 }
 spacing = 0.3
+cut_spacing = 0.2
 
 layout = db.Layout()
 layout.read(gds_file)
 top = layout.cell(cell)
 met4 = db.Region(top.begin_shapes_rec(layout.find_layer(71, 20))).merged()
+
+# A stack's via3 beside the RAM's own via3 breaks via3.1 and via3.2 even on
+# the same net, where the ring meets its met4 columns at the corners, so the
+# cuts keep out whatever their net.
+via3 = db.Region(top.begin_shapes_rec(layout.find_layer(70, 44))).merged()
 
 with open(out_file, "w") as out:
     for name, (low, high) in bands.items():
@@ -29,12 +35,12 @@ with open(out_file, "w") as out:
         same = db.Region()
         for box in own[name.split("_")[0]]:
             same.insert(db.DBox(*box).to_itype(layout.dbu))
-        spans = sorted((shape.bbox().left * layout.dbu, shape.bbox().right * layout.dbu)
-                       for shape in ((met4 - same) & band).each() if not shape.is_empty())
+        spans = sorted([(shape.bbox().left * layout.dbu - spacing, shape.bbox().right * layout.dbu + spacing)
+                        for shape in ((met4 - same) & band).each() if not shape.is_empty()]
+                       + [(shape.bbox().left * layout.dbu - cut_spacing, shape.bbox().right * layout.dbu + cut_spacing)
+                          for shape in (via3 & band).each() if not shape.is_empty()])
         merged = []
         for left, right in spans:
-            left -= spacing
-            right += spacing
             if merged and left <= merged[-1][1]:
                 merged[-1][1] = max(merged[-1][1], right)
             else:
