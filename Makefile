@@ -183,7 +183,7 @@ picture: $(B)/$(PICTURE_STAGE).odb
 # Function checks beside the flow through placement. Each stage stops on its own
 # checks: unconstrained endpoints, unmatched SDC names, illegal macros and
 # floating supplies.
-ci: function error-sof early check-floorplan check-crossings four-state check-scan
+ci: function error-sof early check-floorplan check-crossings four-state check-scan antenna-case
 
 # BANDS AFTER THE TREE AND REPAIR
 # The middle band at most 68% on the database written ahead of detailed
@@ -219,6 +219,27 @@ gds-drc:
 	if [ $$status -ne 1 ]; then echo "gds_drc passed an injected via3 (exit $$status)"; exit 1; fi; \
 	echo "gds_drc fails on an injected via3, as it must"
 
+# ANTENNA RATIOS ON THE STREAMED LAYOUT
+# check_antennas sees a macro only through its LEF and counts a driver or
+# diode that only a higher metal joins. This takes each metal's partial side
+# area ratio on the streamed layout, macros' metal and gates included, against
+# the technology LEF's limits. The case in tests/cases/gds_antenna must give
+# its bare inverter and not the one with a diode.
+GDS_ANTENNA_DB ?= $(B)/final.odb
+.PHONY: gds-antenna antenna-case
+gds-antenna:
+	PROBE_DB=$(GDS_ANTENNA_DB) PROBE_OUT=$(dir $(GDS_ANTENNA_DB))antenna_probes.txt openroad -python -exit scripts/antenna_probes.py
+	$(PYTHON) scripts/gds_antenna.py $(basename $(GDS_ANTENNA_DB)).gds --top $(TOP) --probes $(dir $(GDS_ANTENNA_DB))antenna_probes.txt \
+	  --work $(dir $(GDS_ANTENNA_DB))gds_antenna --threads $(NUM_THREADS)
+
+antenna-case:
+	$(PYTHON) tests/cases/gds_antenna/make_case.py build/antenna_case
+	status=0; $(PYTHON) scripts/gds_antenna.py build/antenna_case/antenna_case.gds --top antenna_case \
+	  --probes build/antenna_case/probes.txt --work build/antenna_case/work --threads 2 | tee build/antenna_case/result.txt || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q 'bare_inverter/A (net bare_input): [0-9]* on met3, against 400 ' build/antenna_case/result.txt \
+	  || grep -q guarded build/antenna_case/result.txt; then echo "gds_antenna misjudged its case (exit $$status)"; exit 1; fi; \
+	echo "gds_antenna gives the bare inverter on met3 and passes the one with a diode, as it must"
+
 # The router's pin access to the turned phasor RAMs on a cut-down copy of the
 # global-route database: route; patch, route and patch as the ECO stage does;
 # the checker afresh on the result (about five minutes). Prints the marker
@@ -241,7 +262,7 @@ pin-access-probe: $(B)/route_global.odb
 SIGNOFF_FLAGS ?=
 signoff: finish views
 	status=0; \
-	for target in check-floorplan check-bands check-crossings four-state check-clocks drc-bins gds-drc; do $(MAKE) $$target || status=1; done; \
+	for target in check-floorplan check-bands check-crossings four-state check-clocks drc-bins gds-drc gds-antenna; do $(MAKE) $$target || status=1; done; \
 	$(MAKE) check-scan SCAN_NETLIST=$(B)/final.v || status=1; \
 	signoff run signoff/flc.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) signoff-revb || status=1; \
