@@ -744,11 +744,21 @@ inverter sees a short, fast input. The other SRAM inputs keep the Liberty's
 0.5 ns. The SRAM LEFs carry no antenna figures, so the flow reads run-time
 copies that give every input pin a gate area of 0.06 um2, the value that the
 sign-off tool's closing notes give for these macros, and antenna repair then
-sees the nets into them.
+sees the nets into them. ``check_antennas`` still counts a driver or diode
+that only a higher metal joins, and sees nothing inside a macro, so a last
+stage after the ECO passes streams the layout and takes each metal's partial
+side-area ratio on it (``scripts/gds_antenna.py``, by the technology LEF's
+tables). A net over its limit gets a diode beside its gates where two diodes
+are enough, and otherwise a buffer beside each cell input of the piece, so
+that the long metal ends on the buffer's larger gate. Clock nets and macro
+pins get diodes only.
 
 The power grid uses met1 followpins, met4 straps in the bands and met5 straps
 across the core, which cross the macros and meet their rings (met4 on the line
-macros, met3 segments on the turned phasor RAMs). The supply pins are the met5
+macros, met3 segments on the turned phasor RAMs). The via stacks onto those
+met3 segments keep 0.3 um from the RAM's met4 of other nets and 0.2 um from
+every via3 of the RAM, both read from its GDS, since the LEF hides that metal
+under one obstruction. The supply pins are the met5
 straps, fed by the parent at their west and east ends. Signals stay on met1 to
 met4. The ``pix_clk`` tree starts at the west pin and serves about 4,600 flops
 and the 15 used SRAM clock pins; ``hclk`` serves the AHB slave and the fabric

@@ -10,13 +10,15 @@ INPUTS_revb_eco := $(R)/start.odb $(R)/eco.settings eco/revb.tcl flow/copy_guide
 REVB_SCRIPTS := eco/revb.tcl flow/copy_guides.tcl flow/eco_route.tcl flow/split_loads.tcl flow/pin_patch.tcl flow/routing.tcl flow/parasitics.tcl flow/setup.tcl flow/flc_func.sdc $(REVB_SDC)
 INPUTS_revb_eco2 := $(R)/eco.odb $(R)/eco2.settings $(REVB_SCRIPTS)
 INPUTS_revb_eco3 := $(R)/eco2.odb $(R)/eco3.settings $(REVB_SCRIPTS)
-INPUTS_revb_finish := $(R)/eco3.odb eco/revb_finish.tcl flow/finish.tcl flow/parasitics.tcl flow/pin_patch.tcl flow/ring_stacks.tcl flow/ring_keepout.py flow/def2gds.py flow/setup.tcl flow/flc_func.sdc $(REVB_SDC)
+INPUTS_revb_antenna := $(R)/eco3.odb $(R)/antenna.settings $(R)/eco3_ss.spef $(R)/eco3_ff.spef $(ANTENNA_SCRIPTS) $(REVB_SCRIPTS)
+INPUTS_revb_finish := $(R)/antenna.odb flow/stream.tcl eco/revb_finish.tcl flow/finish.tcl flow/parasitics.tcl flow/pin_patch.tcl flow/ring_stacks.tcl flow/ring_keepout.py flow/def2gds.py flow/setup.tcl flow/flc_func.sdc $(REVB_SDC)
 
 # REVB_RESUME only restarts a pass's detailed route from its global-route
 # database (eco_global.odb, eco2_global.odb) and is left out of the stamp
 SETTINGS_revb_eco := REVB_ROUTE_ITERATIONS ECO_TOUCHUP_ROUNDS ECO_TOUCHUP_ITERATIONS ECO_ANTENNA_ROUNDS
 SETTINGS_revb_eco2 := $(SETTINGS_revb_eco)
 SETTINGS_revb_eco3 := $(SETTINGS_revb_eco)
+SETTINGS_revb_antenna := ANTENNA_ROUNDS REVB_ROUTE_ITERATIONS ECO_TOUCHUP_ROUNDS ECO_TOUCHUP_ITERATIONS ECO_ANTENNA_ROUNDS
 
 .PHONY: revb check-revb signoff-revb
 
@@ -36,7 +38,8 @@ $(R)/start.sha: $(B)/final.odb
 $(R)/eco.sha: $(R)/start.odb $(R)/eco.settings
 $(R)/eco2.sha: $(R)/eco.odb $(R)/eco2.settings
 $(R)/eco3.sha: $(R)/eco2.odb $(R)/eco3.settings
-$(R)/finish.sha: $(R)/eco3.odb
+$(R)/antenna.sha: $(R)/eco3.odb $(R)/antenna.settings
+$(R)/finish.sha: $(R)/antenna.odb
 
 # STAGES
 $(R)/start.odb: $(R)/start.sha
@@ -63,11 +66,18 @@ $(R)/eco3.odb: $(R)/eco3.sha
 	BUILD_DIR=$(R) REVB_STAGE=eco3 $(OPENROAD) eco/revb.tcl 2>&1 | tee $(R)/eco3.log | (grep -E '^REVB|ERROR|Error' || true)
 	@! grep -E 'STA-[0-9]+\].*not found' $(R)/eco3.log
 
+# The antenna stage of rev A (flow/backend.mk) on the third pass, under rev
+# B's constraints
+$(R)/antenna.odb: $(R)/antenna.sha
+	BUILD_DIR=$(R) ANTENNA_SDC="flow/flc_func.sdc eco/flc_revb_func.sdc" ECO_ROUTE_ITERATIONS=$(REVB_ROUTE_ITERATIONS) \
+	  $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(R)/antenna.log | (grep -E '^ANTENNA|^gds_antenna|ERROR|Error' || true)
+	@! grep -E 'STA-[0-9]+\].*not found' $(R)/antenna.log
+
 # Rev A's finishing script writes final.def, final.v, final.gds, the LEF and
 # one SPEF per corner beside final.odb, and final.sdc is then rewritten with
 # rev B's margins
 $(R)/final.odb: $(R)/finish.sha
-	BUILD_DIR=$(R) FINISH_FROM=eco3 $(OPENROAD) eco/revb_finish.tcl 2>&1 | tee $(R)/finish.log | (grep -E '^FINISH|^REVB|^def2gds|ERROR|Error' || true)
+	BUILD_DIR=$(R) FINISH_FROM=antenna $(OPENROAD) eco/revb_finish.tcl 2>&1 | tee $(R)/finish.log | (grep -E '^FINISH|^REVB|^def2gds|ERROR|Error' || true)
 	@! grep -E 'STA-[0-9]+\].*not found' $(R)/finish.log
 
 # OWN CHECKS
@@ -95,5 +105,7 @@ check-revb: $(R)/final.odb
 signoff-revb: revb
 	status=0; \
 	$(MAKE) check-revb || status=1; \
+	$(MAKE) gds-drc GDS_DRC_GDS=$(R)/final.gds || status=1; \
+	$(MAKE) gds-antenna GDS_ANTENNA_DB=$(R)/final.odb || status=1; \
 	signoff run signoff/flc_revb.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/revb || status=1; \
 	exit $$status

@@ -1,4 +1,4 @@
-# flow/finish.tcl reads the last pass that FINISH_FROM names (eco3, eco/revb.mk)
+# flow/finish.tcl reads the stage that FINISH_FROM names (antenna, eco/revb.mk)
 source flow/finish.tcl
 
 # REV B CONSTRAINTS

@@ -14,18 +14,22 @@ SETTINGS_route := ROUTE_ALLOW_OVERFLOW ROUTE_ITERATIONS ROUTE_DIRTY
 SETTINGS_eco := ECO_ROUTE_ITERATIONS ECO_REPAIR_ROUNDS ECO_MOVE_LIMIT ECO_TOUCHUP_ROUNDS ECO_TOUCHUP_ITERATIONS ECO_ANTENNA_ROUNDS
 SETTINGS_eco2 := $(SETTINGS_eco)
 SETTINGS_eco3 := $(SETTINGS_eco)
-INPUTS_finish := $(B)/eco3.odb flow/finish.tcl flow/pin_patch.tcl flow/ring_stacks.tcl flow/ring_keepout.py flow/def2gds.py flow/parasitics.tcl flow/setup.tcl flow/flc_func.sdc
+ANTENNA_SCRIPTS := flow/antenna.tcl flow/stream.tcl flow/def2gds.py scripts/antenna_probes.py scripts/gds_antenna.py scripts/gds_antenna.drc
+INPUTS_antenna := $(B)/eco3.odb $(B)/antenna.settings $(B)/eco3_ss.spef $(B)/eco3_ff.spef $(ANTENNA_SCRIPTS) $(ECO_SCRIPTS)
+SETTINGS_antenna := ANTENNA_ROUNDS ECO_ROUTE_ITERATIONS ECO_TOUCHUP_ROUNDS ECO_TOUCHUP_ITERATIONS ECO_ANTENNA_ROUNDS
+INPUTS_finish := $(B)/antenna.odb flow/stream.tcl flow/finish.tcl flow/pin_patch.tcl flow/ring_stacks.tcl flow/ring_keepout.py flow/def2gds.py flow/parasitics.tcl flow/setup.tcl flow/flc_func.sdc
 INPUTS_views := $(B)/final.odb flow/views.tcl flow/flc_func.sdc flow/parasitics.tcl
 
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
-.PHONY: cts route eco eco2 eco3 finish views
+.PHONY: cts route eco eco2 eco3 antenna finish views
 
 cts: $(B)/cts.odb
 route: $(B)/route.odb
 eco: $(B)/eco.odb
 eco2: $(B)/eco2.odb
 eco3: $(B)/eco3.odb
+antenna: $(B)/antenna.odb
 finish: $(B)/final.odb
 views: $(foreach corner,$(VIEW_CORNERS),$(B)/$(TOP)_$(corner).lib)
 
@@ -39,7 +43,8 @@ $(B)/%.settings: FORCE
 	@mkdir -p $(B)
 	@printf '%s\n' $(foreach name,$(SETTINGS_$*),'$(name)=$($(name))') > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: settings changed"; fi
-$(B)/finish.sha: $(B)/eco3.odb
+$(B)/antenna.sha: $(B)/eco3.odb $(B)/antenna.settings
+$(B)/finish.sha: $(B)/antenna.odb
 $(B)/views.sha: $(B)/final.odb
 
 # STAGES
@@ -73,10 +78,18 @@ $(B)/eco3.odb: $(B)/eco3.sha
 	ECO_STAGE=eco3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/eco3.log | (grep -E '^ECO|ERROR|Error' || true)
 	@! grep -E 'STA-[0-9]+\].*not found' $(B)/eco3.log
 
+# Antenna ratios on the streamed layout, as scripts/gds_antenna.py takes them:
+# the nets over a limit get diodes or buffers at their inputs and are routed
+# again, for up to ANTENNA_ROUNDS rounds (default 2), and the check runs once
+# more on the result
+$(B)/antenna.odb: $(B)/antenna.sha
+	$(OPENROAD) flow/antenna.tcl 2>&1 | tee $(B)/antenna.log | (grep -E '^ANTENNA|^gds_antenna|ERROR|Error' || true)
+	@! grep -E 'STA-[0-9]+\].*not found' $(B)/antenna.log
+
 # Writes final.def, final.v, final.gds, $(TOP).lef, final.sdc and one SPEF
 # per corner beside final.odb
 $(B)/final.odb: $(B)/finish.sha
-	FINISH_FROM=eco3 $(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/finish.log | (grep -E '^FINISH|^def2gds|ERROR|Error' || true)
+	FINISH_FROM=antenna $(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/finish.log | (grep -E '^FINISH|^def2gds|ERROR|Error' || true)
 	@! grep -E 'STA-[0-9]+\].*not found' $(B)/finish.log
 
 # One session per corner, so that no view mixes the corners

@@ -78,12 +78,25 @@ def main():
     # NAMES
     # A marker is a probe of a net over the limit: the net is named by its
     # probes, each of which sits on one input pin
-    where = {(round(x, 3), round(y, 3)): probe for probe in probes for _, _, x, y, *_ in [probe]}
+    # The deck reads the probes back snapped to the layout's grid, so each
+    # marker takes the probe nearest to it, within a probe's width
+    where = defaultdict(list)
+    for probe in probes:
+        where[(round(probe[2] * 100), round(probe[3] * 100))].append(probe)
+
+    def nearest(x, y):
+        key = (round(x * 100), round(y * 100))
+        candidates = [probe for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+                      for probe in where.get((key[0] + dx, key[1] + dy), [])]
+        candidates = [probe for probe in candidates
+                      if abs(probe[2] - x) <= 2 * PROBE_HALF and abs(probe[3] - y) <= 2 * PROBE_HALF]
+        return min(candidates, key=lambda probe: abs(probe[2] - x) + abs(probe[3] - y)) if candidates else None
+
     worst = {}
     pins = defaultdict(list)
     for line in lines[:-1]:
         layer, x, y, ratio, limit, gate, diffusion = line.split()
-        probe = where.get((round(float(x), 3), round(float(y), 3)))
+        probe = nearest(float(x), float(y))
         if probe is None:
             fail(f"gds_antenna: a marker at ({x}, {y}) matches no probe")
         kind, _, _, _, inst, pin, net = probe
