@@ -620,6 +620,15 @@ each run follows the table.
      - guides from a copy without signal wires, none inside a macro
      - 71, 2 and 4 markers in the passes' last route reports; sign-off: no routing violation, no short, LVS with no open or short, DRC clean, no antenna net
      - 191 cells added, 224 resized, 122 moved (0.30%), no flop added; 27 pins over the 1.0 ns slew limit at ss (worst 1.125 ns), none at tt; hclk port skew 0.379 ns; own skew hclk 0.539 ns, pix_clk 0.516 ns; hold buffers 0.15%; 73.32 mW
+   * - R49 R48's layout rebuilt, ring stacks clear of the RAMs' via3, antenna stage (record R49)
+     - e051a97 to the third ECO pass, 51f4a17 finishing, ef100c3 antenna stage and finishing
+     - clean clone, make finish (twelve threads, 17:22 to 22:03), then the antenna stage and finishing by hand in the same folder; sign-off from the working tree against the locked limits: SIGNOFF PASS flc, 29 groups
+     - +0.143 routed, +0.426 / +0.420 / +0.420 after the passes (as R48), +0.437 after the antenna stage and in sign-off
+     - 0.00
+     - +0.086 after the passes, +0.097 after the antenna stage and in sign-off (ff)
+     - 0
+     - 119 markers after the route stage's first detailed route (as R47); 34 on the final database; sign-off: no routing violation, DRC 3 of 3, LVS 161 of 161, no antenna net; make gds-drc 0 markers in 8 macro windows
+     - gds-antenna: 39 nets over before the antenna stage, 0 after (39 buffers, 2 diodes); own clock check pass (hclk 0.509, pix_clk 0.512 ns at ss, 4,199 clock-net pins, none over 0.5 ns, hold buffers 0.16%); scan shift on the final netlist passes; 73.28 mW
    * - error-sof sweeps (record R47)
      - eecfe81 (RTL before the mends) and b7b23e0 to f80bdae
      - make error-sof: the four stream-error cases with d from 1 to 72 at HARMONICS 1 and 3, assertions on

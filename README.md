@@ -17,24 +17,25 @@ The picture is rev A's final database of run R48 after its third ECO pass
 macros in grey, signal wires on met1 to met4 in light colours (met3 orange,
 met4 lilac).
 
-**Status: rev A signed off (SIGNOFF PASS, R48); rev B not signed off
-(SIGNOFF OPEN on R48, 28 groups passed, open slack and electrical); release
-1.0 not declared.** Run R48 (record R48 in `runs/`) is R47's layout of the current
-RTL (a clean clone at f80bdae, synthesis through the route stage without
-`ROUTE_ALLOW_OVERFLOW`) with the ECO passes and finishing run again at
-0e5c50d, whose ECO feeds hclk's south-band leaves from the port buffer
-along the band instead of down the macro-row gaps. Rev A's sign-off against
-the locked limits reads **SIGNOFF PASS, 29 groups passed**: **setup +0.420
-ns at ss, hold +0.085 ns at ff**, hclk port skew 0.385 ns at ss against 0.6
-ns, no pin over a slew, capacitance or fanout limit, no routing violation,
-DRC, LVS and antennas clean, the RTL comparison, equivalence and all 24
-gate-level runs pass, 73.26 mW, IR drop 0.16% (vccd1) and 0.07% (vssd1).
-Rev B (the ECO at the qualification margins, on R48's final database)
-misses two items, each under its row in `signoff/pending`: setup -0.217 ns
-at ss (36 endpoints, behind a chain of six split buffers that rev B's three
-passes put in series) and 27 data pins over its 1.0 ns slew limit at ss
-(worst 1.125 ns, on that chain); its routing, LVS, DRC, antennas, hold
-(+0.058 ns at ff with 60 ps), clocks and frozen items pass.
+**Status: rev A rebuilt as R49 and signed off again (see below); rev B not
+signed off (SIGNOFF OPEN on R48, 28 groups passed, open slack and
+electrical; not run on R49); release 1.0 not declared.** Rev A's sign-off
+on R49 against the locked limits reads **SIGNOFF PASS, 29 groups passed**:
+setup +0.437 ns at ss, hold +0.097 ns at ff, DRC 3 of 3, LVS 161 of 161, no
+antenna net, 24 gate-level runs, 73.28 mW, IR drop 0.16%. Run R49 (record R49
+in `runs/`) is a clean clone at e051a97 that reproduced R48 figure for figure
+through the third ECO pass, with the ring stacks kept clear of the phasor
+RAMs' own via3 (51f4a17) and the antenna stage after the ECO passes
+(ef100c3): setup +0.437 ns at ss and hold +0.097 ns at ff on the stage's
+extraction, 39 buffers and 2 diodes added, and no net over the technology
+LEF's partial side-area ratios on the streamed layout, macros' metal and
+gates included (`make gds-antenna`; 39 nets over before the stage, worst
+12,038 on met3 against 4,869). The kit's deck on windows around the eight
+macros reads no marker (`make gds-drc`). Sign-off's drc group takes the
+kit's SRAMs as black boxes and its antenna group runs `check_antennas`, which
+saw neither fault on R48; both stand as `tool:` rows in `signoff/pending`
+with these two own checks in their place. Rev B's figures in the table are
+R48's.
 
 Met on the current design: the bench, coverage and mutants, the stream-error
 sweep (`make error-sof`), the early sign-off and the floorplan, band, reset
@@ -74,7 +75,7 @@ run (records in `runs/`) and the commit that made them.
 | die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.075 um; 39.76% with the node-store netlist (R28, e87ce72) | frozen |
 | band density, north / middle / south | middle at most 65% placed, 68% after the tree | 34.8 / 61.9 / 29.1% placed; 46.9 / 66.0 / 43.6% after the tree and repair (own checks on R48, whose tree and route stage are R47's, f80bdae) | frozen |
 | global route overflow | 0 | 0 after the tree and 0 at the route after repair (R47, f80bdae, without `ROUTE_ALLOW_OVERFLOW`) | guides from a copy without signal wires, no guide inside a macro; no repeater half way to far loads in a macro row's gap (d367f1f), and no short (rev B on R48, 0e5c50d) |
-| setup after routing, func, ss | WNS and TNS 0 | +0.420 ns (sign-off, R48 third pass, 0e5c50d); the third pass's own extraction +0.420 ns | -0.217 ns, 36 endpoints, missed (sign-off, rev B on R48, 0e5c50d); the passes read -0.052 ns after the second and -0.217 ns after the third |
+| setup after routing, func, ss | WNS and TNS 0 | +0.437 ns (sign-off, R49 after the antenna stage, ef100c3); +0.420 ns after the third ECO pass, as in R48 | -0.217 ns, 36 endpoints, missed (sign-off, rev B on R48, 0e5c50d); the passes read -0.052 ns after the second and -0.217 ns after the third |
 | hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.085 ns (sign-off, R48 third pass, 0e5c50d) | +0.058 ns at 60 ps uncertainty (sign-off, rev B on R48, 0e5c50d) |
 | detailed route | no violations | no routing violation by sign-off; the router's own checker lists 34 markers on the final database, 29 spacing and 5 NS Metal, all on li1 (R48 third pass, 0e5c50d) | no routing violation (sign-off, rev B on R48, 0e5c50d) |
 | max transition and load, data | 1.5 / 1.0 ns | no pin over either limit at any corner (sign-off, R48 third pass, 0e5c50d) | 27 pins over 1.0 ns at ss, worst 1.125 ns, missed; none at tt, no pin over capacitance (sign-off, rev B on R48, 0e5c50d) |
@@ -84,7 +85,7 @@ run (records in `runs/`) and the commit that made them.
 | port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.178 ns, hclk 0.385 ns at ss, no port register over (sign-off, R48 third pass, 0e5c50d) | hclk 0.379 ns at ss, no port register over (sign-off, rev B on R48, 0e5c50d) |
 | hold buffers | under 6% / 8% | 0.16% of cell area, 40 buffers (own check, R48 third pass, 0e5c50d) | 0.15% of cell area, 40 buffers, none added (own check, rev B on R48, 0e5c50d) |
 | static IR drop | 2% per rail | 0.16% vccd1, 0.07% vssd1 (sign-off, R48 third pass, 0e5c50d) | 0.16% vccd1, 0.07% vssd1 (sign-off, rev B on R48, 0e5c50d) |
-| DRC, LVS, antennas | clean | no DRC marker, LVS 161 of 161 items, no antenna net (sign-off, R48 third pass, 0e5c50d) | no DRC marker, LVS 162 of 162 items, no antenna net (sign-off, rev B on R48, 0e5c50d) |
+| DRC, LVS, antennas | clean | no DRC marker, LVS 161 of 161 items, no antenna net (sign-off, R49, ef100c3); the kit's deck on the eight macro windows reads no marker (`make gds-drc`) and no net is over a partial ratio on the streamed layout (`make gds-antenna`, 87,198 input pins; 39 nets over before the antenna stage) | no DRC marker, LVS 162 of 162 items, no antenna net (sign-off, rev B on R48, 0e5c50d); `gds-drc` and `gds-antenna` not run on rev B |
 | scan chains | 8, flush through every chain | 8 chains of 446, 446, 446, 445, 445, 445 and 445 flops on `pix_clk` and 165 on `hclk` pass on the final netlist (R48 third pass, 0e5c50d) | no flop added, so R48's chains (rev B on R48, 0e5c50d) |
 | power at tt, workload | estimate | 73.26 mW (sign-off, R48 third pass, 0e5c50d) | 73.32 mW (sign-off, rev B on R48, 0e5c50d) |
 
@@ -144,6 +145,9 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make check-clocks` | skew and insertion of each clock, the transition on every clock-net pin (0.5 ns) and the hold-buffer share on the final database, with three broken copies that must fail |
 | `make four-state` | a four-state Icarus run of the synthesized netlist in which no control output may be unknown after reset, and its bad-input case |
 | `make pin-access-probe` | the router's access to the turned phasor RAMs' met4 pins on a cut-down copy of `route_global.odb`: route, patch (`flow/pin_patch.tcl`) as the ECO stage does, and the router's checker afresh; prints the marker counts (about two minutes) |
+| `make gds-drc` | the kit's `sky130A_mr.drc` on windows 10 um around each macro of `final.gds`, with the macros' own layout and pin and fill shapes as metal, and a copy with an injected via3 that must fail (`GDS_DRC_GDS` picks another GDS) |
+| `make gds-antenna`, `make antenna-case` | each metal's partial side-area ratio on the streamed layout against the technology LEF's tables, a driver or diode counting only from the metal that joins it (`scripts/gds_antenna.py`); the case (in CI) must list its bare inverter and pass the one with a diode |
+| `make antenna`, `ANTENNA_ROUNDS=N` | the stage between the third ECO pass and finishing: nets over a ratio by `scripts/gds_antenna.py` get diodes, or a buffer beside each input, and are routed again, for up to N rounds (default 2) |
 | `make drc-bins`, `make crossing-slack`, `make sram-pin-slew` | reports, not checks: the router's markers by type, layer and 100 um square, the worst setup slack of the paths across a macro row (`CROSSING_STAGE=cts` at global route, `final` on extracted parasitics), and the transition at the SRAM address and mask pins on the final database at ss (DR-03) |
 | `ROUTE_ALLOW_OVERFLOW=1` | lets the route stage go on to detailed routing with global-route overflow or a setup miss, keeping every repair (its last repair round keeps the overflow too); each run's record says whether it was set |
 | `ROUTE_ITERATIONS=N`, `ECO_ROUTE_ITERATIONS=N`, `REVB_ROUTE_ITERATIONS=N` | bound the detailed-route rounds of routing (default 24), of each ECO pass (16) and of rev B's ECO (16) |
@@ -163,10 +167,15 @@ The `signoff` command is the sign-off, and only SIGNOFF PASS signs the design
 off. Until then every miss stands in `signoff/pending` with its figure, and
 the project's own scripts cover what `signoff` does not measure (utilization,
 bands, skew and insertion, hold-buffer share, pin order, scan chains and the
-four-state run). One item stands open against the command itself (a
+four-state run). Three items stand open against the command itself; the first (a
 `tool:` row in `signoff/pending`): its electrical group held the clock-net
 pins to the 1.5 ns data limit and not to the SDC's 0.5 ns clock-path limit,
-so `make check-clocks` measures the clock nets' transition in its place. `signoff/flc.limits.toml` and `signoff/flc_revb.limits.toml`
+so `make check-clocks` measures the clock nets' transition in its place.
+Two more `tool:` rows stand for faults that sign-off did not see on R48: its
+drc group takes the kit's SRAMs as black boxes (`make gds-drc` stands in) and
+its antenna group's `check_antennas` counts a driver or diode that only a
+higher metal joins and sees a macro only through its LEF (`make gds-antenna`
+stands in). `signoff/flc.limits.toml` and `signoff/flc_revb.limits.toml`
 are the locked limits and are never edited here.
 
 ## Layout of the repository
