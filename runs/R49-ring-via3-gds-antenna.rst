@@ -85,3 +85,26 @@ Weaknesses
   ``antenna.odb`` missing). A clean checkout is not affected. Not mended.
 - Rev B was not run on R49 (about 2.5 h with its own antenna stage); rev B's
   rows in ``signoff/pending`` are R48's.
+
+Sign-off
+--------
+
+From the working tree against the locked limits (``signoff run
+signoff/flc.toml -j 8 --record``, 22 minutes):
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 89 s
+   PASS  slack        42 of 42 items passed, 345 s
+   PASS  lvs          161 of 161 items passed, 1254 s
+   PASS  drc          3 of 3 items passed, 1317 s
+   SIGNOFF PASS flc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.437 ns at ss, hold +0.097 ns at ff, 73.28 mW, IR drop 0.16%.
+Own checks on the final database: ``make gds-drc`` 0 markers in 8 windows
+(the injected copy fails), ``make gds-antenna`` 0 nets of 87,198 probed
+inputs, clock check PASS (hclk 0.509 ns, pix_clk 0.512 ns skew at ss), scan
+shift through the final netlist PASS. The mutant of the tracker's pair count
+is caught by the new vector case ``early_sof`` (6,341 of 14,336 output pairs
+differ on the mutated RTL); CI passed at 6226673 (35 min 16 s, three threads
+beside the route stage).
