@@ -12,8 +12,8 @@ sky130hd with eight OpenRAM macros and about 36,700 cells.
 
 <img src="doc/flc_layout.png" alt="layout" width="480">
 
-The picture is rev A's final database of run R48 after its third ECO pass
-(`scripts/layout_picture.py --wires` on its `final.def`, commit 0e5c50d):
+The picture is rev A's final database of run R49 after its antenna stage
+(`scripts/layout_picture.py --wires` on its `final.def`, commit ef100c3):
 macros in grey, signal wires on met1 to met4 in light colours (met3 orange,
 met4 lilac).
 
