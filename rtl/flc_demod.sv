@@ -65,14 +65,27 @@ module flc_demod
   end
 
   // ZONE EVENTS
+  // The frame settings change at a frame start, while the old frame's last pair
+  // can still be in the jobs after a stream error. A zone event in a frame
+  // start's cycle was summed in the old frame and takes the settings of the
+  // cycle before; a later one belongs to the new frame. Each zone keeps its
+  // event's A and W through its level and phasor jobs.
   logic        event_pending;
   logic [4:0]  event_zone;
   logic [17:0] event_sum;
+  logic [3:0]  event_avg;
+  logic [6:0]  event_width;
+  logic [3:0]  prior_avg;
+  logic [6:0]  prior_width;
 
   always_ff @(posedge clk) begin
+    prior_avg <= set_avg;
+    prior_width <= set_width;
     if (zev_valid) begin
       event_zone <= zev_zone;
       event_sum <= zev_sum;
+      event_avg <= frame_start ? prior_avg : set_avg;
+      event_width <= frame_start ? prior_width : set_width;
     end
   end
 
@@ -123,6 +136,8 @@ module flc_demod
   // LEVEL STAGE
   logic [4:0]         level_zone;
   logic [17:0]        level_sum;
+  logic [3:0]         level_avg;
+  logic [6:0]         level_width;
   logic [25:0]        level;
   logic signed [26:0] level_error;
   logic               level_empty;
@@ -135,19 +150,21 @@ module flc_demod
 
   assign stored_level = raw_dout[25:0];
   assign stored_error = signed'({1'b0, level_sum, 8'd0}) - signed'({1'b0, stored_level});
-  assign level_step = level_error >>> (level_empty ? 4'd0 : set_avg);
+  assign level_step = level_error >>> (level_empty ? 4'd0 : level_avg);
   assign level_next = 26'(signed'({1'b0, level}) + level_step);
 
   always_ff @(posedge clk) begin
     if (job_start && event_pending) begin
       level_zone <= event_zone;
       level_sum <= event_sum;
+      level_avg <= event_avg;
+      level_width <= event_width;
     end
     if (job_level && job_slot == 4'd2) begin
       level <= stored_level;
       level_error <= stored_error;
       level_empty <= raw_dout[31];
-      level_dark <= stored_level < {7'd0, set_width, 12'd0};
+      level_dark <= stored_level < {7'd0, level_width, 12'd0};
     end
   end
 
@@ -184,6 +201,7 @@ module flc_demod
 
   // PHASOR STAGE SETUP
   logic [4:0]         phasor_zone;
+  logic [3:0]         phasor_avg;
   logic               phasor_keep;
   logic signed [15:0] phasor_error;
   logic [14:0]        error_magnitude;
@@ -197,8 +215,10 @@ module flc_demod
   end
 
   always_ff @(posedge clk) begin
-    if (job_start && owe_phasor)
+    if (job_start && owe_phasor) begin
       phasor_zone <= level_zone;
+      phasor_avg <= level_avg;
+    end
     if (job_phasor && job_slot == 4'd2)
       phasor_error <= level_error[26] ? -signed'({1'b0, error_magnitude}) : signed'({1'b0, error_magnitude});
   end
@@ -258,7 +278,7 @@ module flc_demod
     // shift and add of the recursive average do not fit one cycle after the RAM read.
     always_ff @(posedge clk) begin
       if (load_i || load_q)
-        step <= phasor_keep ? 32'sd0 : 32'(difference >>> set_avg);
+        step <= phasor_keep ? 32'sd0 : 32'(difference >>> phasor_avg);
       if (load_i)
         rz_i[k] <= signed'(raw_dout);
       else if (add_i)
@@ -350,8 +370,9 @@ module flc_demod
   assign rz_zone = phasor_zone;
 
   // PAIR SUMS FOR THE TRACKER
-  // A pair whose zone 31 came before a frame start belongs to an aborted frame, so its
-  // sums are not offered to the tracker of the new frame.
+  // A zone 31 that comes in a frame start's cycle, or after it and before the new
+  // frame's first zone event, belongs to the old frame's last pair, so its sums are
+  // not offered to the tracker of the new frame.
   logic pair_stale;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -365,7 +386,7 @@ module flc_demod
       else if (zev_valid && zev_zone == 5'd0)
         pair_stale <= 1'b0;
 
-      ps_valid <= rz_valid && rz_zone == 5'd31 && !pair_stale;
+      ps_valid <= rz_valid && rz_zone == 5'd31 && !pair_stale && !frame_start;
 
       if (rz_valid)
         ps_count <= (rz_zone == 5'd0 ? 6'd0 : ps_count) + {5'd0, !rz_unit};
