@@ -1,4 +1,5 @@
-# Variables from klayout -rd: input, top_cell, report, thr
+# Variables from klayout -rd: input, top_cell, report, thr, margin (the share
+# of each limit above which a ratio is listed)
 source($input, $top_cell)
 deep
 threads(($thr || "4").to_i)
@@ -61,7 +62,7 @@ File.open($report, "w") do |out|
       result = evaluate_nets(probe, { "g" => gate, "m" => metal, "d" => source_drain },
         "put('ratio', area(g) > 0 ? perimeter(m) * #{thickness} / area(g) : 0); put('limit', #{limit}); " +
         "put('gate', area(g)); put('diffusion', area(d))")
-      over = result.selected_if("value('ratio') > value('limit')")
+      over = result.selected_if("value('ratio') > #{$margin.to_f} * value('limit')")
       over.data.each do |polygon|
         box = polygon.bbox
         properties = polygon.properties

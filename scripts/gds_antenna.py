@@ -17,6 +17,11 @@ DECK = Path(__file__).with_name("gds_antenna.drc")
 PROBE_LAYER = 250
 PROBE_HALF = 0.005
 
+# This measure reads up to 2% below the ratios that the customer's layout
+# report gave for the same nets (record R49), so a ratio is listed from 98% of
+# its limit on
+MARGIN = 0.98
+
 
 def parse_args():
     parser = argparse.ArgumentParser(
@@ -27,6 +32,8 @@ def parse_args():
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--list", type=int, default=12, help="nets printed, the worst first")
+    parser.add_argument("--margin", type=float, default=MARGIN,
+                        help="share of each limit above which a ratio is listed (default %(default)s)")
     return parser.parse_args()
 
 
@@ -68,10 +75,12 @@ def main():
     report.unlink(missing_ok=True)
     log = args.work / "deck.log"
     command = ["klayout", "-b", "-r", str(DECK), "-rd", f"input={probed}", "-rd", f"top_cell={args.top}",
-               "-rd", f"report={report}", "-rd", f"thr={args.threads}"]
+               "-rd", f"report={report}", "-rd", f"thr={args.threads}", "-rd", f"margin={args.margin}"]
     with open(log, "w") as handle:
         status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode
     lines = report.read_text().splitlines() if report.exists() else []
+    if not 0 < args.margin <= 1:
+        fail(f"gds_antenna: margin {args.margin} is not a share of the limit")
     if status != 0 or not lines or lines[-1] != "done":
         fail(f"gds_antenna: the deck did not finish (exit {status}), see {log}")
 
@@ -107,7 +116,8 @@ def main():
             worst[key] = entry
 
     nets = sorted({net for net, _ in worst})
-    print(f"gds_antenna: {len(probes)} input pins probed, {len(nets)} nets over the limit on some metal")
+    print(f"gds_antenna: {len(probes)} input pins probed, {len(nets)} nets over {args.margin:.0%} of the limit "
+          f"on some metal")
     ranked = sorted(worst.items(), key=lambda item: -item[1][0] / item[1][1])
     shown = set()
     for (net, layer), (ratio, limit, gate, diffusion) in ranked:
@@ -115,6 +125,7 @@ def main():
             continue
         shown.add(net)
         print(f"  {sorted(pins[(net, layer)])[0]} (net {net}): {ratio:.0f} on {layer}, against {limit:.0f}"
+              f" ({ratio / limit:.1%})"
               f"  (gate {gate:.3f} um2, diffusion {diffusion:.3f} um2, {len(pins[(net, layer)])} pins)")
     with open(args.work / "antenna_nets.txt", "w") as out:
         for (net, layer), (ratio, limit, gate, diffusion) in ranked:
