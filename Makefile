@@ -99,8 +99,9 @@ bench:
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# A stream error inside a frame and a sof 1 to 72 cycles after it, against
-# the model, at HARMONICS 1 and 3 (the bench group runs a few delays of each)
+# A stream error inside a frame and a sof 1 to 72 cycles after it, and the
+# cases error_avg and error_track, against the model, at HARMONICS 1 and 3
+# (the bench group runs a few delays of the first and both cases at HARMONICS 1)
 .PHONY: error-sof
 error-sof:
 	status=0; \

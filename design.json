@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=cases +cases=flicker_1024,zones_1920,black_zones",
-      "+test=cases +cases=track,error_sof_restart,error_sof_width,error_sof_plain,error_sof_kept",
+      "+test=cases +cases=track,error_sof_restart,error_sof_width,error_sof_plain,error_sof_kept,error_avg,error_track",
       "+test=cases +cases=restart,dark,phase_step,green_switch,abort_walk,held_set,early_sof",
       "+test=regs",
       "+test=bypass",

@@ -66,6 +66,7 @@ class Case:
         self.note = note
         self.next_sof = FIRST_SOF
         self.read_status = True
+        self.read_errors = False
         self.trace = False
         self.lines = []
         self.settings = []
@@ -457,9 +458,98 @@ def case_error_sof_kept():
     return case
 
 
+# A STREAM ERROR AT THE END OF A FRAME, WHILE ITS LAST PAIR IS STILL IN THE
+# ESTIMATION, AND A SOF 1 TO 7 CYCLES AFTER IT, WITHOUT A WALK
+# Rows of P = 512 at T = 528. Each cut frame has rows 0 to 3 whole, then either
+# a pair with sol 0 to 15 cycles after row 3's last pair (a blanking error) or
+# row 4 cut 1 to 10 pairs in by a pair with sol (a line-start error). Pair 1's
+# last zones are then estimated after the new frame's start.
+
+ERROR_END_PLACES = (("blanking", 0, 1), ("blanking", 7, 4), ("blanking", 15, 7),
+                    ("line", 1, 1), ("line", 6, 4), ("line", 10, 7))
+
+# The tracker case: the old pair's zone 31 leaves the phasor stage in the new
+# frame's start cycle when k + d = 10 (HARMONICS 1) or 14 (HARMONICS 3) for
+# a line-start error k pairs into row 4 and a sof d cycles later, as read in
+# a run of the bench with the zone 31 and frame start cycles printed.
+ERROR_TRACK_PLACES = (("line", 6, 4), ("line", 3, 7), ("line", 7, 7), ("line", 10, 4))
+
+
+def cut_frame(case, pairs, period, picture, place, offset, delay):
+    """Rows 0 to 3 whole, then the error of the place and a sof delay cycles after it."""
+    if place == "blanking":
+        info = case.frame(pairs, 4, [period], picture)
+        error = info["sols"][3] + pairs + offset
+    else:
+        info = case.frame(pairs, 5, [period], picture)
+        cycle, data, first = case.lines[-1]
+        case.lines[-1] = (cycle, data[:offset], first)
+        error = cycle + offset
+    case.lines.append((error, case.lines[-2][1][:1], False))
+    case.next_sof = error + delay
+    return info
+
+
+def case_error_avg():
+    # AVG_GAIN is committed during row 0 of each cut frame and differs from the
+    # cut frame's own, so zones of pair 1 stepped after the sof with the new
+    # frame's A leave levels and phasors that the next frames carry.
+    case = Case("error_avg", "a blanking or line-start error after row 3, a sof 1 to 7 cycles later, "
+                "AVG_GAIN changed in each cut frame, 12% flicker at 900 Hz")
+    case.read_status = False
+    base = dict(width=32, kp=8, ki=6, init_freq=5727)
+    case.commit(0, avg=3, restart=1, **base)
+    scene = make_scene(29, 5, 1024, level=1500, gradient=0.05)
+
+    def picture(cycles):
+        return expose(scene[:len(cycles)], flicker(cycles, 0.12, 900, 0.6, 0.03, 1.4))
+
+    case.frame(512, 4, [528], picture)
+    gains = [2, 3, 1, 4, 2, 3]
+    for (place, offset, delay), avg in zip(ERROR_END_PLACES, gains):
+        info = cut_frame(case, 512, 528, picture, place, offset, delay)
+        case.commit(info["sols"][0] + 100, avg=avg, **base)
+        case.frame(512, 4, [528], picture)
+    case.frame(512, 4, [528], picture)
+    case.places = ERROR_END_PLACES
+    return case
+
+
+def case_error_track():
+    # 15% flicker at 600 Hz and INIT_FREQ 590 Hz, with legal frames 15,625
+    # cycles (0.125 flicker periods) apart, so that every tracker run finds a
+    # phasor present and steers once the loop is valid. Zone 31 holds a moving
+    # texture that changes each frame, so its phasor leaves the angle of the
+    # others and a pair's sums without it give another angle. After each cut
+    # frame the new frame's run must take only the new frame's two pairs;
+    # TRACK_FREQ is read after every run.
+    frame_cycles = 15625
+    integral = round((1 << 24) / 37500 / 2)
+    case = Case("error_track", "a line-start error in row 4 and a sof soon after it, 15% flicker at 600 Hz, "
+                f"moving texture in zone 31, INIT_FREQ 590 Hz, KP {integral // 2}, KI {integral}")
+    case.read_errors = True
+    case.commit(0, width=32, avg=3, kp=integral // 2, ki=integral, init_freq=freq_word(590), restart=1)
+    scene = make_scene(30, 5, 1024, level=1500, gradient=0.05)
+
+    def picture(cycles):
+        moving = scene[:len(cycles)].copy()
+        rng = np.random.default_rng(int(cycles[0]))
+        moving[:, 992:] *= rng.uniform(0.6, 1.4, (len(cycles), 1))
+        return expose(moving, flicker(cycles, 0.15, 600, 0.6))
+
+    for _ in range(3):
+        case.frame(512, 4, [528], picture, spacing=frame_cycles)
+    for place, offset, delay in ERROR_TRACK_PLACES:
+        cut_frame(case, 512, 528, picture, place, offset, delay)
+        case.frame(512, 4, [528], picture, spacing=frame_cycles)
+        case.frame(512, 4, [528], picture, spacing=frame_cycles)
+    case.places = ERROR_TRACK_PLACES
+    return case
+
+
 BUILDERS = [case_flicker_1024, case_zones_1920, case_track, case_restart, case_dark,
             case_phase_step, case_workload, case_green_switch, case_abort_walk, case_black_zones,
-            case_held_set, case_early_sof]
+            case_held_set, case_early_sof, case_error_avg, case_error_track]
 
 
 # CHECKS PER CASE
@@ -478,6 +568,25 @@ def check_case(case, model):
                   if index in [i + 1 for i in cut]]
         if starts != [4 * 528 + 20 + d for d in case.delays]:
             problems.append(f"new frames start {starts} cycles after the cut frames' sof")
+    elif case.name in ("error_avg", "error_track"):
+        ends = [frame.end for frame in model.frames]
+        rules = [rule for _, rule in model.errors]
+        cut = [index for index, end in enumerate(ends) if end == "error"]
+        expected = ["blanking" if place == "blanking" else "line start" for place, _, _ in case.places]
+        walks = [model.frames[index + 1].walk for index in cut if index + 1 < len(model.frames)]
+        delays = [model.frames[index + 1].sof - model.frames[index].end_cycle for index in cut]
+        if rules != expected or walks != [False] * len(expected) \
+                or delays != [delay for _, _, delay in case.places]:
+            problems.append(f"errors {rules}, walks after them {walks}, sof delays {delays}")
+        if case.name == "error_avg":
+            gains = [(model.frames[index].settings.avg, model.frames[index + 1].settings.avg) for index in cut]
+            if any(old == new for old, new in gains):
+                problems.append(f"AVG_GAIN not changed at a cut: {gains}")
+        else:
+            steered = [run.frame for run in model.runs if run.err is not None and run.present]
+            normal = [index for index, end in enumerate(ends) if end == "normal"]
+            if steered != normal[2:]:
+                problems.append(f"runs that steer {steered}, frames ended normally {normal}")
     elif case.name == "error_sof_kept":
         ends = [frame.end for frame in model.frames]
         rules = [rule for _, rule in model.errors]
@@ -569,14 +678,31 @@ def write_table(path, rows):
 
 
 def status_reads(model, case, length):
+    """One read after each tracker status, at the next sof. With read_errors, a
+    fourth column says whether a stream error came since the read before, and
+    the bench then expects the sticky error flag and its interrupt and clears
+    both; without it, a stream error in the case is refused."""
     sofs = [frame["sols"][0] for frame in case.frames]
+    errors = [status.cycle for status in model.statuses if status.error]
+    if errors and not case.read_errors:
+        raise SystemExit(f"{case.name}: status read in a case with stream errors")
     reads = []
+    previous = 0
     for status in model.statuses:
+        if status.error:
+            continue
         later = [cycle for cycle in sofs if cycle > status.cycle]
         cycle = later[0] if later else length - 200
         if cycle < status.cycle + 100:
             raise SystemExit(f"{case.name}: status read too close to the run at {status.cycle}")
-        reads.append((cycle, status.lock, status.freq))
+        if any(cycle - 100 <= error < cycle + 100 for error in errors):
+            raise SystemExit(f"{case.name}: status read at {cycle} too close to a stream error")
+        if case.read_errors:
+            error = int(any(previous <= error < cycle for error in errors))
+            reads.append((cycle, status.lock, status.freq, error))
+        else:
+            reads.append((cycle, status.lock, status.freq))
+        previous = cycle
     return reads
 
 

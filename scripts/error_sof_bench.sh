@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
-# The bench's error_sof cases (a stream error inside a frame and a sof 1 to 72
-# cycles after it) at a chosen HARMONICS, on the RTL of this tree or of RTL_DIR.
+# The bench's cases of a stream error inside a frame and a sof soon after it
+# (error_sof_*: 1 to 72 cycles after it; error_avg and error_track: after row
+# 3, while the frame's last pair is still in the estimation) at a chosen
+# HARMONICS, on the RTL of this tree or of RTL_DIR; CASES names a subset.
 # Usage: scripts/error_sof_bench.sh HARMONICS WORK [--sweep]
 # Writes the cases with the reference model, builds the bench with a copy of
 # flc_pkg.sv at that HARMONICS, runs it with assertions on, and exits 0 only
@@ -16,7 +18,7 @@ threads=${NUM_THREADS:-4}
 
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
-cases="error_sof_restart error_sof_width error_sof_plain error_sof_kept"
+cases=${CASES:-"error_sof_restart error_sof_width error_sof_plain error_sof_kept error_avg error_track"}
 $python model/gen_cases.py --harmonics "$harmonics" $sweep --out "$work/cases" $cases > "$work/cases.log"
 grep -q "FAILED" "$work/cases.log" && { cat "$work/cases.log"; exit 1; }
 

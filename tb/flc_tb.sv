@@ -441,6 +441,7 @@ module flc_tb;
     longint cycle;
     bit     lock;
     int     freq;
+    bit     error;   // a stream error came since the read before
   } status_line_t;
 
   logic [26:0]   vector_stream[$];
@@ -918,8 +919,12 @@ module flc_tb;
     foreach (lines[i]) begin
       status_line_t s;
       int lock;
-      if ($sscanf(lines[i], "%d %d %d", s.cycle, lock, s.freq) == 3) begin
+      int error;
+      error = 0;
+      if ($sscanf(lines[i], "%d %d %d %d", s.cycle, lock, s.freq, error) == 4 ||
+          $sscanf(lines[i], "%d %d %d", s.cycle, lock, s.freq) == 3) begin
         s.lock = lock[0];
+        s.error = error[0];
         vector_status.push_back(s);
       end
     end
@@ -1006,14 +1011,17 @@ module flc_tb;
     logic [31:0] got[$];
     logic [31:0] unused[$];
     ahb_run('{rd(REG_STATUS), rd(REG_TRACK_FREQ), rd(REG_IRQ_STATUS)}, got);
-    if (got[0][0] !== s.lock || got[0][1] !== 1'b0 || got[1] !== s.freq)
-      fail($sformatf("status line %0d (stream cycle %0d): STATUS 0x%0h TRACK_FREQ %0d, expected LOCK %b, no error, TRACK_FREQ %0d",
-                     index, s.cycle, got[0], got[1], s.lock, s.freq));
+    if (got[0][0] !== s.lock || got[0][1] !== s.error || got[1] !== s.freq)
+      fail($sformatf("status line %0d (stream cycle %0d): STATUS 0x%0h TRACK_FREQ %0d, expected LOCK %b, ERROR %b, TRACK_FREQ %0d",
+                     index, s.cycle, got[0], got[1], s.lock, s.error, s.freq));
     if (s.lock && !vector_last_lock && !got[2][0])
       fail($sformatf("status line %0d: lock was gained without the lock-gained interrupt (IRQ_STATUS 0x%0h)", index, got[2]));
     if (!s.lock && vector_last_lock && !got[2][1])
       fail($sformatf("status line %0d: lock was lost without the lock-lost interrupt (IRQ_STATUS 0x%0h)", index, got[2]));
-    if (got[2][2]) fail($sformatf("status line %0d: stream error interrupt in a clean stream", index));
+    if (got[2][2] !== s.error)
+      fail($sformatf("status line %0d: stream error interrupt %b, expected %b (IRQ_STATUS 0x%0h)", index, got[2][2],
+                     s.error, got[2]));
+    if (s.error) ahb_run('{wr(REG_STATUS, 32'h2)}, unused);
     vector_last_lock = s.lock;
     @(negedge hclk);
     if (irq !== (got[2][2:0] != 3'b0)) fail($sformatf("status line %0d: irq is %b with IRQ_STATUS 0x%0h", index, irq, got[2]));
