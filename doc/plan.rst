@@ -201,6 +201,14 @@ is dropped: nothing is taken into the held pair in the frame start's cycle, and
 the new frame's pair 0 replaces it. The new frame's pair ``n`` thus always runs
 with its own row phase and writes set ``n mod 3``.
 
+The old pair's zones that are still in the demodulator keep the settings of the
+old frame: each zone event takes ``A`` and ``W`` of the frame whose pixels it
+summed (an event in the frame start's cycle is the old frame's, a later one the
+new frame's), and its level and phasor steps use them. A zone 31 of the old pair
+that leaves the demodulator in the frame start's cycle, or after it and before
+the new frame's first zone event, is not counted as a pair of the new frame, so
+the new frame's tracker run takes only the new frame's pairs.
+
 A clear walk (for a restart or a new zone width) that an accepted ``sof`` asks
 for begins in the first cycle in which the NCO holds no pair of the old frame,
 at the latest 256 cycles after the frame start, and the ``sof`` of any frame
