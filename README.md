@@ -118,9 +118,14 @@ check-crossings`). Two more followed a stream error inside a frame and a
 walk asked for at that `sof` begins only once the NCO holds no pair of the
 old frame, so the old frame's last nodes are written before it, and nothing
 is taken into the NCO's held pair in a frame start's cycle, so the new
-frame's pair `n` writes set `n mod 3` with its own row phase. Synthesis
-gives 36,344 cells by its own count (36,336 standard cells and 8 macros,
-3,283 flops; R47 at f80bdae).
+frame's pair `n` writes set `n mod 3` with its own row phase. Two more
+followed the same kind of error while the frame's last pair is still in the
+demodulator, each with a failing test (cases `error_avg` and `error_track`):
+each zone's level and phasor steps use `A` and `W` of the frame that summed
+it, not the new frame's, and a zone 31 of the old pair that leaves the
+demodulator in the frame start's cycle is not counted as a pair of the new
+frame. Synthesis gives 36,855 cells by its own count (36,847 standard cells
+and 8 macros, 3,317 flops; R50 at f25f347).
 
 ## Using it
 
@@ -132,7 +137,7 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: the function checks (lock, design, bench, coverage, mutants), the stream-error sweep (`make error-sof`), the flow through placement, the early sign-off run on the placed database, the floorplan and scan check, the band and reset crossing checks, the four-state run and the scan shift simulation through all eight chains, each with its bad-input cases |
 | `make bench` | the bench on RTL through signoff |
-| `make error-sof` | the four stream-error cases (a `sof` soon after an error inside a frame, with and without a clear walk) with every delay `d` from 1 to 72 at HARMONICS 1 and 3, assertions on, each output pair against the model (`scripts/error_sof_bench.sh`; `RTL_DIR` points it at other RTL) |
+| `make error-sof` | the six stream-error cases (a `sof` soon after an error inside a frame, with and without a clear walk; the four `error_sof_*` with every delay `d` from 1 to 72, and `error_avg` and `error_track`, an error after row 3 while the frame's last pair is in the demodulator) at HARMONICS 1 and 3, assertions on, each output pair and status read against the model (`scripts/error_sof_bench.sh`; `RTL_DIR` points it at other RTL, `CASES` names a subset) |
 | `make model` | the reference model's own checks and the full-size 1080p60 run (many minutes) |
 | `make cases` | regenerates the vector cases in `tests/cases` from the model |
 | `make place`, `make groute` | flow stages; each writes `build/flc/<stage>.odb` and reruns only when its inputs' content changes |
