@@ -94,6 +94,68 @@ proc read_constraints {} {
   source eco/flc_revb_func.sdc
 }
 
+# BUFFERS AT DRIVERS OF SPLIT BUFFERS
+# A split buffer stands at its far loads, so the wire from the driver to it
+# stays long. On R48's rev B each pass split again the far loads of a net
+# that a split before it had made, and one nor4_4 output (1.125 ns of slew
+# at ss) came to drive six split buffers in series, two from each pass
+# (1.23 ns together, setup -0.217 ns). A net over a limit whose loads include
+# a split buffer is therefore not split again: a buffer goes beside its
+# driver and takes all the loads, so that the long wire is driven strongly
+# and no stage is added at its far end. Returns the nets that were not
+# buffered so, for the split.
+proc buffer_split_drivers {nets master_name prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "buffer_split_drivers: no master $master_name" }
+  set core [$block getCoreArea]
+  if {![info exists ::split_loads_count]} { set ::split_loads_count 0 }
+  set rest [list]
+  set touched [list]
+  set added 0
+  foreach net $nets {
+    set driver ""
+    set split 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[regexp {^revb[23]?_split_\d+$} [[$iterm getInst] getName]]} {
+        set split 1
+      }
+    }
+    if {!$split || $driver eq "" || [$net isDoNotTouch]} {
+      lappend rest $net
+      continue
+    }
+    lassign [split_loads_pin_xy $driver] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    incr ::split_loads_count
+    set name ${prefix}_$::split_loads_count
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    lappend touched $net $branch
+    incr added
+  }
+  foreach net $touched {
+    set sta_net [get_nets -quiet [$net getName]]
+    if {[llength $sta_net] != 1} { error "buffer_split_drivers: net [$net getName] not found in the timing graph" }
+    est::estimate_parasitic_net $sta_net
+  }
+  sta::delays_invalid
+  puts "REVB $added buffers beside drivers of split buffers"
+  return $rest
+}
+
 # PASSES
 # Rev B runs in two passes, as rev A's ECO does. The first (REVB_STAGE=eco)
 # starts from rev A's final database and its SPEF. The second (eco2) repairs
@@ -212,6 +274,7 @@ if {!$resume} {
   source flow/split_loads.tcl
   lassign [split_loads_macro_driven [split_loads_report_nets $build/${prefix}_electrical_repair_design.rpt]] macro_nets split_nets
   set macro_buffers [buffer_macro_outputs $macro_nets sky130_fd_sc_hd__buf_4 ${prefix}_macro_out]
+  set split_nets [buffer_split_drivers $split_nets sky130_fd_sc_hd__buf_8 ${prefix}_drive]
   set split_buffers [split_far_loads $split_nets sky130_fd_sc_hd__buf_8 ${prefix}_split 150 150]
   # A split buffer stands at its loads, so a driver whose far loads form one
   # group still drives the whole wire: R45's third pass put revb3_split_1 at
@@ -245,6 +308,7 @@ if {!$resume} {
     if {[$net isDoNotTouch]} continue
     lappend tight_nets $net
   }
+  set tight_nets [buffer_split_drivers $tight_nets sky130_fd_sc_hd__buf_8 ${prefix}_drive]
   set tight_buffers [split_far_loads $tight_nets sky130_fd_sc_hd__buf_8 ${prefix}_split 150 150]
   set tight_repeaters [llength [repeat_far_loads $tight_nets sky130_fd_sc_hd__buf_8 ${prefix}_repeat 250 150 0]]
   puts "REVB $tight_buffers buffers for far loads and $tight_repeaters repeaters on [llength $tight_nets] nets of this pass over two thirds of the slew limit"
