@@ -17,28 +17,36 @@ The picture is rev A's final database of run R49 after its antenna stage
 macros in grey, signal wires on met1 to met4 in light colours (met3 orange,
 met4 lilac).
 
-**Status: rev A rebuilt as R49 and signed off again (see below); rev B not
-signed off (SIGNOFF OPEN on R48, 28 groups passed, open slack and
-electrical; not run on R49); release 1.0 not declared.** Rev A's sign-off
-on R49 against the locked limits reads **SIGNOFF PASS, 29 groups passed**:
-setup +0.437 ns at ss, hold +0.097 ns at ff, DRC 3 of 3, LVS 161 of 161, no
-antenna net, 24 gate-level runs, 73.28 mW, IR drop 0.16%. Run R49 (record R49
-in `runs/`) is a clean clone at e051a97 that reproduced R48 figure for figure
-through the third ECO pass, with the ring stacks kept clear of the phasor
-RAMs' own via3 (51f4a17) and the antenna stage after the ECO passes
-(ef100c3): setup +0.437 ns at ss and hold +0.097 ns at ff on the stage's
-extraction, 39 buffers and 2 diodes added, and no net over the technology
-LEF's partial side-area ratios on the streamed layout, macros' metal and
-gates included (`make gds-antenna`; 39 nets over before the stage, worst
-12,038 on met3 against 4,869). The kit's deck on windows around the eight
-macros reads no marker (`make gds-drc`). Sign-off's drc group takes the
-kit's SRAMs as black boxes and its antenna group runs `check_antennas`, which
-saw neither fault on R48; both stand as `tool:` rows in `signoff/pending`
-with these two own checks in their place. Rev B's figures in the table are
-R48's.
+**Status: the current RTL (bc401ef, the demodulator's mends for a stream
+error while a frame's last pair is still being estimated) is not signed off:
+its layout, run R50, reached the end of routing and was stopped in its first
+ECO pass (routed setup -0.264 ns at ss before the ECO, 500 router markers;
+record R50). Rev A of the RTL before it (d6a80d9) was signed off as R49
+(see below); rev B is not signed off (SIGNOFF OPEN on R48, 28 groups
+passed, open slack and electrical); release 1.0 not declared.** Rev A's
+sign-off on R49 against the locked limits reads **SIGNOFF PASS, 29 groups
+passed**: setup +0.437 ns at ss, hold +0.097 ns at ff, DRC 3 of 3, LVS 161
+of 161, no antenna net, 24 gate-level runs, 73.28 mW, IR drop 0.16%. Run R49
+(record R49 in `runs/`) is a clean clone at e051a97 that reproduced R48
+figure for figure through the third ECO pass, with the ring stacks kept clear
+of the phasor RAMs' own via3 (51f4a17) and the antenna stage after the ECO
+passes (ef100c3): 39 buffers and 2 diodes added, and no net over the
+technology LEF's partial side-area ratios on the streamed layout, macros'
+metal and gates included (`make gds-antenna`; 39 nets over before the stage,
+worst 12,038 on met3 against 4,869). Since f25f347 that check lists every
+ratio above 98% of its limit, since it reads up to 2% below the customer's
+report; by that margin R49's final layout has 3 nets listed (worst net68 at
+99.8% of its limit), none over 100%. The kit's deck on windows around the
+eight macros reads no marker on R49 (`make gds-drc`). Sign-off's drc group
+takes the kit's SRAMs as black boxes and its antenna group runs
+`check_antennas`, which saw neither fault on R48; both stand as `tool:` rows
+in `signoff/pending` with these two own checks in their place. The figures
+in the table below are of the RTL before bc401ef, R49's and R48's, and Rev
+B's are R48's; a trial of rev B's driver buffers (fece648) on R49 read
++0.393 and +0.468 ns setup after two of its three passes (record R50).
 
 Met on the current design: the bench, coverage and mutants, the stream-error
-sweep (`make error-sof`), the early sign-off and the floorplan, band, reset
+sweep (`make error-sof`, 12 runs with the cases `error_avg` and `error_track`; CI at a12bd4b), the early sign-off and the floorplan, band, reset
 crossing, four-state and scan checks of CI (CI passed at 63b1c2b, 69986c8
 and 7216a3e on clean clones with an empty HOME), rev A's whole sign-off (R48),
 and among the own checks on R48, the floorplan, the band bars after the
@@ -71,7 +79,7 @@ run (records in `runs/`) and the commit that made them.
 | bench against the model | bit for bit | 16 of 16 items pass, and all 24 gate-level runs of the final netlist pass (sign-off, R48 third pass, 0e5c50d); `make error-sof` passes its eight runs (CI at f80bdae) | same RTL |
 | coverage (lines, branches) | 90% | 99.9%, 99.0% (1129 of 1130 lines, 569 of 575 branches, `make function` at 69b2955); the coverage group passes in R48 (0e5c50d) | same RTL |
 | mutants caught | 26 of 30, 14 of 20 control | 30 of 30 and 19 of 20 control (`make function` at 69b2955); the mutants group passes in R48 (0e5c50d), one control survivor (`u_gain.finish` stuck at 1 in `node_data`'s load) | same RTL |
-| cells (HARMONICS = 1) | nearest 37,000 | 36,336 standard cells and 8 macros synthesized (3,283 flops); 280,946 um2 of cells in the final database (R48 third pass, 0e5c50d) | 191 cells added, 224 resized, none removed, 122 moved by sign-off's figures; the own check counts 226 added and 122 moved (0.30% of rev A's), no flop added (rev B on R48, 0e5c50d) |
+| cells (HARMONICS = 1) | nearest 37,000 | current RTL: 36,847 standard cells and 8 macros synthesized (3,317 flops; R50, f25f347); before bc401ef 36,336 standard cells and 8 macros (3,283 flops); 280,946 um2 of cells in the final database (R48 third pass, 0e5c50d) | 191 cells added, 224 resized, none removed, 122 moved by sign-off's figures; the own check counts 226 added and 122 moved (0.30% of rev A's), no flop added (rev B on R48, 0e5c50d) |
 | die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.075 um; 39.76% with the node-store netlist (R28, e87ce72) | frozen |
 | band density, north / middle / south | middle at most 65% placed, 68% after the tree | 34.8 / 61.9 / 29.1% placed; 46.9 / 66.0 / 43.6% after the tree and repair (own checks on R48, whose tree and route stage are R47's, f80bdae) | frozen |
 | global route overflow | 0 | 0 after the tree and 0 at the route after repair (R47, f80bdae, without `ROUTE_ALLOW_OVERFLOW`) | guides from a copy without signal wires, no guide inside a macro; no repeater half way to far loads in a macro row's gap (d367f1f), and no short (rev B on R48, 0e5c50d) |
@@ -89,7 +97,8 @@ run (records in `runs/`) and the commit that made them.
 | scan chains | 8, flush through every chain | 8 chains of 446, 446, 446, 445, 445, 445 and 445 flops on `pix_clk` and 165 on `hclk` pass on the final netlist (R48 third pass, 0e5c50d) | no flop added, so R48's chains (rev B on R48, 0e5c50d) |
 | power at tt, workload | estimate | 73.26 mW (sign-off, R48 third pass, 0e5c50d) | 73.32 mW (sign-off, rev B on R48, 0e5c50d) |
 
-Rev A of the current RTL (R48's third pass) meets every target above. Rev
+Rev A of the RTL before bc401ef (R48's third pass and R49) meets every target
+above; the current RTL's layout (R50) is unfinished and judged against none. Rev
 B on R48 meets all but setup at ss and the data transition at ss, both on
 one path through six split buffers in series (record R48).
 
