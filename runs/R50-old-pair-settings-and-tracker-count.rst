@@ -78,19 +78,44 @@ Clean clone at f25f347, ``make finish NUM_THREADS=12`` from 02:59.
   diodes (R49: +0.125 / +0.143); 500 markers after detailed routing (R49:
   479); extracted setup -0.264 ns, TNS -1.519 ns at ss, hold +0.074 ns at ff
   (R49: +0.144 / +0.083).
-- The first ECO pass was running when the session's time ran out and the
-  run was stopped; the ECO passes, the antenna stage, finishing and sign-off
-  of this RTL remain. The route stage's database (``route.odb``) and the
-  stages before it are kept in the run's folder; make restarts from the ECO
-  pass.
+- ECO passes (06:55 to 08:13), extracted at ss and ff:
+
+  ======  ==========================  ============  =====================
+  pass    setup at ss                 hold at ff    slew / cap violators
+  ======  ==========================  ============  =====================
+  eco     -0.122 ns (TNS -0.122 ns)   +0.082 ns     10 / 2
+  eco2    -0.107 ns (TNS -0.115 ns)   +0.082 ns     0 / 0
+  eco3    -0.088 ns (TNS -0.088 ns)   +0.083 ns     0 / 0
+  ======  ==========================  ============  =====================
+
+  R49 read +0.426 / +0.420 / +0.420 ns. Setup is missed by 88 ps after the
+  third pass. The worst endpoint was not read in this session; the pass's
+  setup-skew report names u_zone_stats.zone[2]_reg to the clock gate of
+  u_zone_stats.g_first[7] (1.353 ns of setup skew with the gate's clock pin
+  at 2.126 ns) and cfg_regs[10]_reg to u_cdc_config.held[10]_reg (1.618 ns).
+- The antenna stage had started when the session's time ran out and the run
+  was stopped; the antenna stage, finishing and sign-off of this RTL remain.
+  ``eco3.odb`` and the stages before it are kept in the run's folder; make
+  restarts from the antenna stage.
 
 Rev B trial on R49
 ------------------
 
 eco/revb.tcl (fece648) puts a buffer beside the driver of a net over a limit
 whose loads include a split buffer, instead of splitting it again. Tried on
-R49's final database (three threads, the commands of eco/revb.mk by hand):
-pass 1 put 3 such buffers, extracted setup +0.393 ns at ss, hold +0.075 ns at
-ff, 201 slew violators; pass 2 put 1, +0.468 ns, +0.074 ns, 45 slew
-violators (R48's rev B: -0.052 ns and 35 after its second pass). The third
-pass was stopped unfinished.
+R49's final database (three threads, the commands of eco/revb.mk by hand),
+extracted:
+
+======  ============================  ============  =====================
+pass    setup at ss                   hold at ff    slew / cap violators
+======  ============================  ============  =====================
+revb    +0.393 ns (3 driver buffers)  +0.075 ns     201 / 0
+revb2   +0.468 ns (1)                 +0.074 ns     45 / 0
+revb3   -0.180 ns (0), TNS -0.180 ns  +0.073 ns     11 / 1
+======  ============================  ============  =====================
+
+R48's rev B read +0.136 / -0.052 / -0.217 ns and 161 / 35 / 27. The mend
+took away the stacked split buffers and gave the first two passes margin, but
+the third pass again lost setup (+0.468 to -0.180 ns) while it took the slew
+violators from 45 to 11; its path was not read. The trial's antenna stage had
+started and was stopped with the session; nothing of it is signed off.

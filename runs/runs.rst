@@ -631,22 +631,22 @@ each run follows the table.
      - gds-antenna: 39 nets over before the antenna stage, 0 after (39 buffers, 2 diodes); own clock check pass (hclk 0.509, pix_clk 0.512 ns at ss, 4,199 clock-net pins, none over 0.5 ns, hold buffers 0.16%); scan shift on the final netlist passes; 73.28 mW
    * - R50 the old pair's settings and the tracker's pair count (record R50)
      - f25f347
-     - clean clone, make finish (twelve threads, from 02:59); stopped in the first ECO pass at the session's end
-     - +0.009 on estimates before detailed routing, -0.264 routed and extracted (TNS -1.519)
-     - -1.519 routed
-     - +0.074 routed (ff)
+     - clean clone, make finish (twelve threads, from 02:59); stopped in the antenna stage at the session's end
+     - +0.009 on estimates before detailed routing, -0.264 routed and extracted; -0.122 / -0.107 / -0.088 after the ECO passes
+     - -1.519 routed, -0.088 after the third pass
+     - +0.074 routed, +0.082 / +0.082 / +0.083 after the passes (ff)
      - 0
      - 500 markers after the route stage's detailed route
-     - 36,847 standard cells and 8 macros, 3,317 flops; ECO passes, antenna stage, finishing and sign-off not run
+     - 36,847 standard cells and 8 macros, 3,317 flops; 0 slew and capacitance violators after the second and third passes; antenna stage, finishing and sign-off not run
    * - rev B trial on R49 (record R50)
      - fece648's eco/revb.tcl on R49's final database
-     - two of rev B's three passes by hand (three threads); the third stopped unfinished
-     - +0.393 after the first pass, +0.468 after the second (extracted, ss)
-     - 0.00
-     - +0.075, +0.074 (ff, 60 ps)
+     - rev B's three passes by hand (three threads); its antenna stage stopped unfinished
+     - +0.393 / +0.468 / -0.180 after the passes (extracted, ss)
+     - -0.180 after the third
+     - +0.075, +0.074, +0.073 (ff, 60 ps)
      - n/a
      - 60 and 15 markers in the passes' last route reports
-     - 3 and 1 buffers beside drivers of split buffers; 201 and 45 slew violators after the passes; not finished, not signed off
+     - 3, 1 and 0 buffers beside drivers of split buffers; 201, 45 and 11 slew violators after the passes; not finished, not signed off
    * - error_avg and error_track (record R50)
      - d6a80d9 (RTL before bc401ef) and bc401ef to a12bd4b
      - scripts/error_sof_bench.sh at HARMONICS 1 and 3

@@ -19,9 +19,9 @@ met4 lilac).
 
 **Status: the current RTL (bc401ef, the demodulator's mends for a stream
 error while a frame's last pair is still being estimated) is not signed off:
-its layout, run R50, reached the end of routing and was stopped in its first
-ECO pass (routed setup -0.264 ns at ss before the ECO, 500 router markers;
-record R50). Rev A of the RTL before it (d6a80d9) was signed off as R49
+its layout, run R50, went through the three ECO passes and was stopped in its
+antenna stage: setup -0.088 ns at ss after the third pass (one endpoint,
+missed), hold +0.083 ns at ff, no slew or capacitance violator (record R50). Rev A of the RTL before it (d6a80d9) was signed off as R49
 (see below); rev B is not signed off (SIGNOFF OPEN on R48, 28 groups
 passed, open slack and electrical); release 1.0 not declared.** Rev A's
 sign-off on R49 against the locked limits reads **SIGNOFF PASS, 29 groups
@@ -43,7 +43,7 @@ takes the kit's SRAMs as black boxes and its antenna group runs
 in `signoff/pending` with these two own checks in their place. The figures
 in the table below are of the RTL before bc401ef, R49's and R48's, and Rev
 B's are R48's; a trial of rev B's driver buffers (fece648) on R49 read
-+0.393 and +0.468 ns setup after two of its three passes (record R50).
++0.393, +0.468 and -0.180 ns setup after its three passes (record R50).
 
 Met on the current design: the bench, coverage and mutants, the stream-error
 sweep (`make error-sof`, 12 runs with the cases `error_avg` and `error_track`; CI at a12bd4b), the early sign-off and the floorplan, band, reset
@@ -98,7 +98,8 @@ run (records in `runs/`) and the commit that made them.
 | power at tt, workload | estimate | 73.26 mW (sign-off, R48 third pass, 0e5c50d) | 73.32 mW (sign-off, rev B on R48, 0e5c50d) |
 
 Rev A of the RTL before bc401ef (R48's third pass and R49) meets every target
-above; the current RTL's layout (R50) is unfinished and judged against none. Rev
+above; the current RTL's layout (R50) is unfinished: its setup after the third ECO
+pass (-0.088 ns) misses, and nothing after that pass has run. Rev
 B on R48 meets all but setup at ss and the data transition at ss, both on
 one path through six split buffers in series (record R48).
 
