@@ -341,8 +341,20 @@ if {!$resume} {
     report_figures "near-limit split round $round"
 
     # R30's ECO repaired to +0.053 ns at ss on estimates and routed to
-    # -0.206 ns, so the margin takes most of that loss.
-    repair_timing -setup -setup_margin 0.2 -repair_tns 100
+    # -0.206 ns, so the repair keeps a margin. A net whose pins a move
+    # changes loses its extracted parasitics for a placement estimate, which
+    # reads low on routed nets: in R51's first pass, two pin swaps, two
+    # buffers and three upsizes took the extracted -0.088 ns to +0.297 ns
+    # on estimates, and the pass's extraction read -0.122 ns at
+    # u_demod.remainder[2]_reg, whose path kept every cell and lost 0.22 ns
+    # on the one net that a pin swap had given back to the router
+    # (_63987_/Y, 0.041 to 0.048 pF on a nand3_1). The second pass gained
+    # 0.344 ns on estimates from one upsize and one pin swap, and R50's
+    # second pass read -0.107 ns after its route. So pin swaps, which change
+    # no cell and gain only the estimate, are left out, and the margin
+    # (0.5 ns) exceeds the largest loss read between a pass's estimates and
+    # its extraction (0.42 ns).
+    repair_timing -setup -setup_margin 0.5 -repair_tns 100 -skip_pin_swap
     step_done "repair_setup round $round"
     report_figures "repair_timing -setup round $round"
 
