@@ -93,13 +93,13 @@ run (records in `runs/`) and the commit that made them.
 | port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.178 ns, hclk 0.385 ns at ss, no port register over (sign-off, R48 third pass, 0e5c50d) | hclk 0.379 ns at ss, no port register over (sign-off, rev B on R48, 0e5c50d) |
 | hold buffers | under 6% / 8% | 0.16% of cell area, 40 buffers (own check, R48 third pass, 0e5c50d) | 0.15% of cell area, 40 buffers, none added (own check, rev B on R48, 0e5c50d) |
 | static IR drop | 2% per rail | 0.16% vccd1, 0.07% vssd1 (sign-off, R48 third pass, 0e5c50d) | 0.16% vccd1, 0.07% vssd1 (sign-off, rev B on R48, 0e5c50d) |
-| DRC, LVS, antennas | clean | no DRC marker, LVS 161 of 161 items, no antenna net (sign-off, R49, ef100c3); the kit's deck on the eight macro windows reads no marker (`make gds-drc`) and no net is over a partial ratio on the streamed layout (`make gds-antenna`, 87,198 input pins; 39 nets over before the antenna stage) | no DRC marker, LVS 162 of 162 items, no antenna net (sign-off, rev B on R48, 0e5c50d); `gds-drc` and `gds-antenna` not run on rev B |
+| DRC, LVS, antennas | clean | no DRC marker, LVS 161 of 161 items, no antenna net by `check_antennas` (sign-off, R49, ef100c3); the kit's deck on the eight macro windows reads no marker (`make gds-drc`, R49); `make gds-antenna` fails on R49's final GDS at its 98% margin (f25f347): 3 nets listed, net68 at 99.8%, net4940 at 99.1% and net4847 at 98.6% of their partial ratio, none over 100% (39 nets over 100% before R49's antenna stage), so no rev A layout passes it, missed | no DRC marker, LVS 162 of 162 items, no antenna net (sign-off, rev B on R48, 0e5c50d); `gds-drc` and `gds-antenna` not run on rev B |
 | scan chains | 8, flush through every chain | 8 chains of 446, 446, 446, 445, 445, 445 and 445 flops on `pix_clk` and 165 on `hclk` pass on the final netlist (R48 third pass, 0e5c50d) | no flop added, so R48's chains (rev B on R48, 0e5c50d) |
 | power at tt, workload | estimate | 73.26 mW (sign-off, R48 third pass, 0e5c50d) | 73.32 mW (sign-off, rev B on R48, 0e5c50d) |
 
 Rev A of the RTL before bc401ef (R48's third pass and R49) meets every target
-above; the current RTL's layout (R50) is unfinished: its setup after the third ECO
-pass (-0.088 ns) misses, and nothing after that pass has run. Rev
+above but the antenna check at its 98% margin, which R49's final GDS fails
+with 3 nets; the current RTL has no finished layout (see the status above). Rev
 B on R48 meets all but setup at ss and the data transition at ss, both on
 one path through six split buffers in series (record R48).
 
