@@ -930,6 +930,13 @@ proc feed_south_leaves_from_port {port master_name stages prefix} {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     if {$driver eq "" || [[$driver getBBox] yMax] <= $band_top} continue
+    # A feed of an earlier pass is not a leaf's net from outside the band,
+    # though legalization may have put its first buffer in the row above
+    # (R51: eco_south_feed_0 at y 29.92 um, on the band's top; the second
+    # and third passes each took the first pass's feed as a leaf and fed it
+    # through three more buffers, and hclk's south flops came 0.896 ns
+    # after its earliest at ss on the final database)
+    if {[string match *_south_feed_* [$driver getName]]} continue
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
