@@ -638,6 +638,15 @@ each run follows the table.
      - 0
      - 500 markers after the route stage's detailed route
      - 36,847 standard cells and 8 macros, 3,317 flops; 0 slew and capacitance violators after the second and third passes; antenna stage, finishing and sign-off not run
+   * - R51 rev A of the current RTL, the ECO's estimates (record R51)
+     - bb79501 to the route stage, f797592 for the ECO passes and after
+     - finished and signed off: SIGNOFF FAIL, 28 groups passed, clocks failed (hclk port skew 0.756 ns)
+     - -0.264 routed and extracted; -0.145 / +0.222 / +0.251 after the ECO passes; +0.258 final
+     - -1.519 routed; 0 final
+     - +0.086 final (ff)
+     - 0
+     - 42 router markers on the final database; no DRC marker by sign-off
+     - 36,847 standard cells and 8 macros; make gds-antenna 46 nets at or over 98% before the antenna stage, none after; hclk skew 0.896 ns (own check, missed; mend 7ab2a88 not laid out)
    * - rev B trial on R49 (record R50)
      - fece648's eco/revb.tcl on R49's final database
      - rev B's three passes by hand (three threads); its antenna stage stopped unfinished

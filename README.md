@@ -12,48 +12,49 @@ sky130hd with eight OpenRAM macros and about 36,700 cells.
 
 <img src="doc/flc_layout.png" alt="layout" width="480">
 
-The picture is rev A's final database of run R49 after its antenna stage
-(`scripts/layout_picture.py --wires` on its `final.def`, commit ef100c3):
-macros in grey, signal wires on met1 to met4 in light colours (met3 orange,
-met4 lilac).
+The picture is rev A's final database of run R51 (`scripts/layout_picture.py
+--wires` on its `final.def`, commit f797592): macros in grey, signal wires
+on met1 to met4 in light colours (met3 orange, met4 lilac).
 
 **Status: the current RTL (bc401ef, the demodulator's mends for a stream
-error while a frame's last pair is still being estimated) is not signed off:
-its layout, run R50, went through the three ECO passes and was stopped in its
-antenna stage: setup -0.088 ns at ss after the third pass (one endpoint,
-missed), hold +0.083 ns at ff, no slew or capacitance violator (record R50). Rev A of the RTL before it (d6a80d9) was signed off as R49
-(see below); rev B is not signed off (SIGNOFF OPEN on R48, 28 groups
-passed, open slack and electrical); release 1.0 not declared.** Rev A's
-sign-off on R49 against the locked limits reads **SIGNOFF PASS, 29 groups
-passed**: setup +0.437 ns at ss, hold +0.097 ns at ff, DRC 3 of 3, LVS 161
-of 161, no antenna net, 24 gate-level runs, 73.28 mW, IR drop 0.16%. Run R49
-(record R49 in `runs/`) is a clean clone at e051a97 that reproduced R48
-figure for figure through the third ECO pass, with the ring stacks kept clear
-of the phasor RAMs' own via3 (51f4a17) and the antenna stage after the ECO
-passes (ef100c3): 39 buffers and 2 diodes added, and no net over the
-technology LEF's partial side-area ratios on the streamed layout, macros'
-metal and gates included (`make gds-antenna`; 39 nets over before the stage,
-worst 12,038 on met3 against 4,869). Since f25f347 that check lists every
-ratio above 98% of its limit, since it reads up to 2% below the customer's
-report; by that margin R49's final layout has 3 nets listed (worst net68 at
-99.8% of its limit), none over 100%. The kit's deck on windows around the
-eight macros reads no marker on R49 (`make gds-drc`). Sign-off's drc group
-takes the kit's SRAMs as black boxes and its antenna group runs
-`check_antennas`, which saw neither fault on R48; both stand as `tool:` rows
-in `signoff/pending` with these two own checks in their place. The figures
-in the table below are of the RTL before bc401ef, R49's and R48's, and Rev
-B's are R48's; a trial of rev B's driver buffers (fece648) on R49 read
-+0.393, +0.468 and -0.180 ns setup after its three passes (record R50).
+error while a frame's last pair is still being estimated) is not signed
+off. Its layout, run R51 (f797592), was finished and read SIGNOFF FAIL
+against the locked limits, 28 groups passed and one failed: clocks, the
+port-register skew of hclk at ss (0.756 ns against 0.6 ns); the own clock
+check reads hclk skew 0.896 ns against 0.7 ns. The cause is read and its
+mend committed (7ab2a88), but it is not laid out (record R51, and the
+`flc:clocks` row in `signoff/pending`). Rev B is not laid out on the
+current RTL; its sign-off stands as SIGNOFF OPEN on R48, of the RTL before
+bc401ef. Release 1.0 is not declared.** On R51 everything else passes:
+setup +0.258 ns at ss, hold +0.086 ns at ff, no slew or capacitance pin
+over, routing, DRC 3 of 3, LVS 165 of 165, antennas, RTL comparison,
+equivalence, coverage, mutants and 24 gate-level runs, 73.94 mW, IR drop.
+Its antenna stage took the nets that `make gds-antenna` lists at its 98%
+margin from 46 (worst 261.7% of the met3 ratio) to none, and the kit's deck
+reads no marker in the eight macro windows (`make gds-drc`). Sign-off's
+drc group takes the kit's SRAMs as black boxes and its antenna group runs
+`check_antennas`, which does not see the ratios of the streamed layout;
+both stand as `tool:` rows in `signoff/pending` with these two own checks
+in their place.
+
+The last layout that was signed off is R49, of the RTL before bc401ef
+(d6a80d9), whose stages ran at e051a97, 51f4a17 and ef100c3: SIGNOFF PASS
+then, but its final GDS fails `make gds-antenna` at the 98% margin (3 nets,
+98.6 to 99.8% of a ratio, none over 100%), so no signed-off layout passes
+every own check. Its databases, and R48's, are no longer at hand; their
+figures come from their records.
 
 Met on the current design: the bench, coverage and mutants, the stream-error
-sweep (`make error-sof`, 12 runs with the cases `error_avg` and `error_track`; CI at a12bd4b), the early sign-off and the floorplan, band, reset
-crossing, four-state and scan checks of CI (CI passed at 63b1c2b, 69986c8
-and 7216a3e on clean clones with an empty HOME), rev A's whole sign-off (R48),
-and among the own checks on R48, the floorplan, the band bars after the
-tree (north 46.9%, middle 66.0%, south 43.6%), both crossing checks,
-four-state, the scan shift through the final netlist, the clock skew and
-insertion (hclk 0.542 ns, pix_clk 0.518 ns at ss), the clock-net
-transition (no pin over 0.5 ns, worst 0.392 ns) and the hold-buffer share.
+sweep (`make error-sof`, 12 runs with the cases `error_avg` and
+`error_track`), the early sign-off and the floorplan, band, reset crossing,
+four-state and scan checks of CI (CI passed at e5eb4ab on a clean clone with
+an empty HOME), and on R51's final database every sign-off group but clocks,
+and among the own checks the floorplan, the band bars after the tree (north
+52.5%, middle 67.1%, south 40.8%), both crossing checks, four-state, the
+scan shift through the final netlist, pix_clk's skew and insertion (0.513 /
+3.349 ns at ss), hclk's insertion (2.633 ns), the clock-net transition (no
+pin over 0.5 ns, worst 0.437 ns), the hold-buffer share, `make gds-drc` and
+`make gds-antenna`. Not met: hclk's skew (above).
 
 Not met outside sign-off: `make model` exits 1. Its full-size run
 (`model/demo.py`) uses A = 10 by default, and its 90 Hz, 100 Hz and "none,
@@ -70,7 +71,9 @@ and no proof was run.
 Rev A is the routed design at the specification's rev A margins; rev B is
 the timing ECO on rev A's routed database at the qualification margins (hold
 uncertainty 60 ps, data slew 1.0 ns, hold buffers under 8%). Figures name the
-run (records in `runs/`) and the commit that made them.
+run (records in `runs/`) and the commit that made them: the rev A column is
+R51's, of the current RTL, where R51 read it, and otherwise of the RTL
+before bc401ef (R48, R49); the rev B column is R48's.
 
 | target | limit (rev A / rev B) | rev A measured | rev B measured |
 |---|---|---|---|
@@ -81,21 +84,21 @@ run (records in `runs/`) and the commit that made them.
 | mutants caught | 26 of 30, 14 of 20 control | 30 of 30 and 19 of 20 control (`make function` at 69b2955); the mutants group passes in R48 (0e5c50d), one control survivor (`u_gain.finish` stuck at 1 in `node_data`'s load) | same RTL |
 | cells (HARMONICS = 1) | nearest 37,000 | current RTL: 36,847 standard cells and 8 macros synthesized (3,317 flops; R50, f25f347); before bc401ef 36,336 standard cells and 8 macros (3,283 flops); 280,946 um2 of cells in the final database (R48 third pass, 0e5c50d) | 191 cells added, 224 resized, none removed, 122 moved by sign-off's figures; the own check counts 226 added and 122 moved (0.30% of rev A's), no flop added (rev B on R48, 0e5c50d) |
 | die and starting utilization | 1.6:1 at 48%, frozen | 1916.92 x 1198.075 um; 39.76% with the node-store netlist (R28, e87ce72) | frozen |
-| band density, north / middle / south | middle at most 65% placed, 68% after the tree | 34.8 / 61.9 / 29.1% placed; 46.9 / 66.0 / 43.6% after the tree and repair (own checks on R48, whose tree and route stage are R47's, f80bdae) | frozen |
+| band density, north / middle / south | middle at most 65% placed, 68% after the tree | 35.4 / 62.5 / 27.2% placed; 52.5 / 67.1 / 40.8% after the tree and repair (own checks on R51, f797592) | frozen |
 | global route overflow | 0 | 0 after the tree and 0 at the route after repair (R47, f80bdae, without `ROUTE_ALLOW_OVERFLOW`) | guides from a copy without signal wires, no guide inside a macro; no repeater half way to far loads in a macro row's gap (d367f1f), and no short (rev B on R48, 0e5c50d) |
-| setup after routing, func, ss | WNS and TNS 0 | +0.437 ns (sign-off, R49 after the antenna stage, ef100c3); +0.420 ns after the third ECO pass, as in R48 | -0.217 ns, 36 endpoints, missed (sign-off, rev B on R48, 0e5c50d); the passes read -0.052 ns after the second and -0.217 ns after the third |
-| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.085 ns (sign-off, R48 third pass, 0e5c50d) | +0.058 ns at 60 ps uncertainty (sign-off, rev B on R48, 0e5c50d) |
-| detailed route | no violations | no routing violation by sign-off; the router's own checker lists 34 markers on the final database, 29 spacing and 5 NS Metal, all on li1 (R48 third pass, 0e5c50d) | no routing violation (sign-off, rev B on R48, 0e5c50d) |
-| max transition and load, data | 1.5 / 1.0 ns | no pin over either limit at any corner (sign-off, R48 third pass, 0e5c50d) | 27 pins over 1.0 ns at ss, worst 1.125 ns, missed; none at tt, no pin over capacitance (sign-off, rev B on R48, 0e5c50d) |
-| max transition, clock nets | 0.5 ns | no pin over: 4,199 clock-net pins, worst 0.392 ns (own check, R48 third pass, 0e5c50d); sign-off's electrical group holds these pins to the 1.5 ns data limit (a `tool:` row) | no pin over, worst 0.390 ns (own check, rev B on R48, 0e5c50d) |
-| clock pins at tt | 150 ps | 0 of 3,283 over, worst 130.07 ps (sign-off, R48 third pass, 0e5c50d) | 0 of 3,283 over, worst 131.46 ps (sign-off, rev B on R48, 0e5c50d) |
-| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.518 / 3.305 ns; hclk 0.542 / 2.102 ns at ss (own check, R48 third pass, 0e5c50d) | pix_clk 0.516 / 3.307 ns; hclk 0.539 / 2.095 ns at ss (own check, rev B on R48, 0e5c50d) |
-| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.178 ns, hclk 0.385 ns at ss, no port register over (sign-off, R48 third pass, 0e5c50d) | hclk 0.379 ns at ss, no port register over (sign-off, rev B on R48, 0e5c50d) |
-| hold buffers | under 6% / 8% | 0.16% of cell area, 40 buffers (own check, R48 third pass, 0e5c50d) | 0.15% of cell area, 40 buffers, none added (own check, rev B on R48, 0e5c50d) |
-| static IR drop | 2% per rail | 0.16% vccd1, 0.07% vssd1 (sign-off, R48 third pass, 0e5c50d) | 0.16% vccd1, 0.07% vssd1 (sign-off, rev B on R48, 0e5c50d) |
-| DRC, LVS, antennas | clean | no DRC marker, LVS 161 of 161 items, no antenna net by `check_antennas` (sign-off, R49, ef100c3); the kit's deck on the eight macro windows reads no marker (`make gds-drc`, R49); `make gds-antenna` fails on R49's final GDS at its 98% margin (f25f347): 3 nets listed, net68 at 99.8%, net4940 at 99.1% and net4847 at 98.6% of their partial ratio, none over 100% (39 nets over 100% before R49's antenna stage), so no rev A layout passes it, missed | no DRC marker, LVS 162 of 162 items, no antenna net (sign-off, rev B on R48, 0e5c50d); `gds-drc` and `gds-antenna` not run on rev B |
-| scan chains | 8, flush through every chain | 8 chains of 446, 446, 446, 445, 445, 445 and 445 flops on `pix_clk` and 165 on `hclk` pass on the final netlist (R48 third pass, 0e5c50d) | no flop added, so R48's chains (rev B on R48, 0e5c50d) |
-| power at tt, workload | estimate | 73.26 mW (sign-off, R48 third pass, 0e5c50d) | 73.32 mW (sign-off, rev B on R48, 0e5c50d) |
+| setup after routing, func, ss | WNS and TNS 0 | +0.258 ns (sign-off, R51, f797592, current RTL); the ECO passes read -0.145 / +0.222 / +0.251 ns. Of the RTL before bc401ef: +0.437 ns (sign-off, R49, ef100c3) | -0.217 ns, 36 endpoints, missed (sign-off, rev B on R48, 0e5c50d); the passes read -0.052 ns after the second and -0.217 ns after the third |
+| hold after routing at ff | 0 (40 / 60 ps uncertainty) | +0.086 ns (sign-off, R51, f797592); +0.085 ns (R48, 0e5c50d) | +0.058 ns at 60 ps uncertainty (sign-off, rev B on R48, 0e5c50d) |
+| detailed route | no violations | no routing violation by sign-off; the router's own checker lists 42 markers on the final database (R51, f797592) | no routing violation (sign-off, rev B on R48, 0e5c50d) |
+| max transition and load, data | 1.5 / 1.0 ns | no pin over either limit at any corner (sign-off, R51, f797592) | 27 pins over 1.0 ns at ss, worst 1.125 ns, missed; none at tt, no pin over capacitance (sign-off, rev B on R48, 0e5c50d) |
+| max transition, clock nets | 0.5 ns | no pin over: 4,315 clock-net pins, worst 0.437 ns (own check, R51, f797592); sign-off's electrical group holds these pins to the 1.5 ns data limit (a `tool:` row) | no pin over, worst 0.390 ns (own check, rev B on R48, 0e5c50d) |
+| clock pins at tt | 150 ps | 0 of 3,317 over, worst 145.32 ps (sign-off, R51, f797592) | 0 of 3,283 over, worst 131.46 ps (sign-off, rev B on R48, 0e5c50d) |
+| clock skew / insertion per domain | 0.7 / 3.5 ns | pix_clk 0.513 / 3.349 ns; hclk 0.896 / 2.633 ns at ss, hclk's skew missed (own check, R51, f797592; 0.232 ns after its first ECO pass, record R51) | pix_clk 0.516 / 3.307 ns; hclk 0.539 / 2.095 ns at ss (own check, rev B on R48, 0e5c50d) |
+| port registers from the mean arrival | 0.5 / 0.6 ns | pix_clk 0.188 ns at ss, no port register over; hclk 0.756 ns at ss, 14 of 103 port registers over, missed (sign-off, R51, f797592) | hclk 0.379 ns at ss, no port register over (sign-off, rev B on R48, 0e5c50d) |
+| hold buffers | under 6% / 8% | 0.13% of cell area, 37 buffers (own check, R51, f797592) | 0.15% of cell area, 40 buffers, none added (own check, rev B on R48, 0e5c50d) |
+| static IR drop | 2% per rail | 0.16% (sign-off, R51, f797592) | 0.16% vccd1, 0.07% vssd1 (sign-off, rev B on R48, 0e5c50d) |
+| DRC, LVS, antennas | clean | no DRC marker, LVS 165 of 165 items, no antenna net by `check_antennas` (sign-off, R51, f797592); the kit's deck on the eight macro windows reads no marker (`make gds-drc`), and `make gds-antenna` lists no net at or over 98% of a partial ratio, 88,435 input pins (46 nets before R51's antenna stage, worst 261.7%). R49's final GDS, of the RTL before bc401ef, fails `make gds-antenna` at that margin: 3 nets from 98.6 to 99.8% | no DRC marker, LVS 162 of 162 items, no antenna net (sign-off, rev B on R48, 0e5c50d); `gds-drc` and `gds-antenna` not run on rev B |
+| scan chains | 8, flush through every chain | 8 chains of 451, 451, 450, 450, 450, 450 and 450 flops on `pix_clk` and 165 on `hclk` pass on the final netlist (R51, f797592) | no flop added, so R48's chains (rev B on R48, 0e5c50d) |
+| power at tt, workload | estimate | 73.94 mW (sign-off, R51, f797592) | 73.32 mW (sign-off, rev B on R48, 0e5c50d) |
 
 Rev A of the RTL before bc401ef (R48's third pass and R49) meets every target
 above but the antenna check at its 98% margin, which R49's final GDS fails
