@@ -343,9 +343,9 @@ if {!$resume} {
     # R30's ECO repaired to +0.053 ns at ss on estimates and routed to
     # -0.206 ns, so the repair keeps a margin. A net whose pins a move
     # changes loses its extracted parasitics for a placement estimate, which
-    # reads low on routed nets: in R51's first pass, two pin swaps, two
-    # buffers and three upsizes took the extracted -0.088 ns to +0.297 ns
-    # on estimates, and the pass's extraction read -0.122 ns at
+    # reads low on routed nets: in R51's first pass (flow of bb79501), two
+    # pin swaps, two buffers and three upsizes took -0.088 ns (after
+    # repair_design) to +0.297 ns on estimates, and the pass's extraction read -0.122 ns at
     # u_demod.remainder[2]_reg, whose path kept every cell and lost 0.22 ns
     # on the one net that a pin swap had given back to the router
     # (_63987_/Y, 0.041 to 0.048 pF on a nand3_1). The second pass gained

@@ -682,4 +682,4 @@ each run follows the table.
      - n/a
      - n/a
      - n/a
-     - all passed; 648 s at d006d60, 662 s at 3434d8c, 655 s at ed5cc26, 800 s at 1725b20 (beside a sign-off run), 618 s at 4900229, about 14 minutes at c23faf9 (beside a routing run); about 23, 24, 16 and 18 minutes at 38adf8b, 8c92ba7, 051a364 and 808b504 (beside routing runs); 24 min 21 s at d4663ce on three cores beside R30's route, 20 min 28 s at 0973129 beside rev B's ECO route, 21 min 3 s at 8cd8514 on three cores beside R31's route, 21 min 29 s at c6a4f98 beside rev B's ECO; 35 min 17 s at 18f18e5 on one core, 20 min 3 s at f380e64 and 22 min 5 s at 3e06546 on four cores, 19 min 22 s at 97430f7 on fourteen cores; 22 min 6 s at b76e139 on two cores beside R34, 17 min 58 s at fc7bd1c on six cores, 16 min 40 s at 76e8521 on fourteen cores; 16 min 52 s at a2ffbb4 beside R35's route and rev B's second pass; 12 min 38 s at 326f5b3 beside R37's ECO, 14 min 39 s at 8526cb0 beside rev B's ECO on R37; 30 min 57 s at 967e3df and 30 min 34 s at 14aec25 with NUM_THREADS=1 beside R39, R41 and rev B on R39; 20 min 55 s at 0d64e21 and 18 min 42 s at 8b33e90 with NUM_THREADS=1 beside R42 and R43, 19 min 47 s at 970f66c and 18 min 25 s at d7e4a44; 18 min 44 s at f1fd457 with NUM_THREADS=1 beside rev B's ECO on R45 and R45's second sign-off, 18 min 54 s at 00473da beside rev B's last pass and sign-off, 11 min 35 s at 559f046 with NUM_THREADS=4, 13 min 29 s at d1f785c and 15 min 7 s at 52a08f3 with NUM_THREADS=2 (the second beside rev B's sign-off), 11 min 47 s at 0897998 and 10 min 45 s at a72d277 with NUM_THREADS=4; 32 min 43 s at f80bdae with NUM_THREADS=3 beside R47's route (error-sof included), 25 min 56 s at 8c334d7 with NUM_THREADS=8; 32 min 9 s at 63b1c2b and 31 min 31 s at 69986c8 with NUM_THREADS=4 beside rev B's ECO on R48; 25 min 35 s at 7216a3e with NUM_THREADS=12; 475930f failed the early exceptions check (four shift-mode exceptions matched no path), mended in dcf77c6; 35 min 16 s at 6226673 (three threads beside R49's route stage) and 24 min 23 s at 20ebd92 (twelve threads), both with the early_sof case and make antenna-case; 32 min 21 s at a12bd4b (three threads beside R50's route stage, error-sof with error_avg and error_track)
+     - all passed; 648 s at d006d60, 662 s at 3434d8c, 655 s at ed5cc26, 800 s at 1725b20 (beside a sign-off run), 618 s at 4900229, about 14 minutes at c23faf9 (beside a routing run); about 23, 24, 16 and 18 minutes at 38adf8b, 8c92ba7, 051a364 and 808b504 (beside routing runs); 24 min 21 s at d4663ce on three cores beside R30's route, 20 min 28 s at 0973129 beside rev B's ECO route, 21 min 3 s at 8cd8514 on three cores beside R31's route, 21 min 29 s at c6a4f98 beside rev B's ECO; 35 min 17 s at 18f18e5 on one core, 20 min 3 s at f380e64 and 22 min 5 s at 3e06546 on four cores, 19 min 22 s at 97430f7 on fourteen cores; 22 min 6 s at b76e139 on two cores beside R34, 17 min 58 s at fc7bd1c on six cores, 16 min 40 s at 76e8521 on fourteen cores; 16 min 52 s at a2ffbb4 beside R35's route and rev B's second pass; 12 min 38 s at 326f5b3 beside R37's ECO, 14 min 39 s at 8526cb0 beside rev B's ECO on R37; 30 min 57 s at 967e3df and 30 min 34 s at 14aec25 with NUM_THREADS=1 beside R39, R41 and rev B on R39; 20 min 55 s at 0d64e21 and 18 min 42 s at 8b33e90 with NUM_THREADS=1 beside R42 and R43, 19 min 47 s at 970f66c and 18 min 25 s at d7e4a44; 18 min 44 s at f1fd457 with NUM_THREADS=1 beside rev B's ECO on R45 and R45's second sign-off, 18 min 54 s at 00473da beside rev B's last pass and sign-off, 11 min 35 s at 559f046 with NUM_THREADS=4, 13 min 29 s at d1f785c and 15 min 7 s at 52a08f3 with NUM_THREADS=2 (the second beside rev B's sign-off), 11 min 47 s at 0897998 and 10 min 45 s at a72d277 with NUM_THREADS=4; 32 min 43 s at f80bdae with NUM_THREADS=3 beside R47's route (error-sof included), 25 min 56 s at 8c334d7 with NUM_THREADS=8; 32 min 9 s at 63b1c2b and 31 min 31 s at 69986c8 with NUM_THREADS=4 beside rev B's ECO on R48; 25 min 35 s at 7216a3e with NUM_THREADS=12; 475930f failed the early exceptions check (four shift-mode exceptions matched no path), mended in dcf77c6; 35 min 16 s at 6226673 (three threads beside R49's route stage) and 24 min 23 s at 20ebd92 (twelve threads), both with the early_sof case and make antenna-case; 32 min 21 s at a12bd4b (three threads beside R50's route stage, error-sof with error_avg and error_track); 20 min 58 s at e5eb4ab (three threads beside R51's ECO passes)

@@ -100,9 +100,11 @@ before bc401ef (R48, R49); the rev B column is R48's.
 | scan chains | 8, flush through every chain | 8 chains of 451, 451, 450, 450, 450, 450 and 450 flops on `pix_clk` and 165 on `hclk` pass on the final netlist (R51, f797592) | no flop added, so R48's chains (rev B on R48, 0e5c50d) |
 | power at tt, workload | estimate | 73.94 mW (sign-off, R51, f797592) | 73.32 mW (sign-off, rev B on R48, 0e5c50d) |
 
-Rev A of the RTL before bc401ef (R48's third pass and R49) meets every target
-above but the antenna check at its 98% margin, which R49's final GDS fails
-with 3 nets; the current RTL has no finished layout (see the status above). Rev
+Rev A of the current RTL (R51) meets every target above but hclk's skew
+(0.896 ns) and its port-register skew (0.756 ns), whose mend (7ab2a88) is
+not laid out. Rev A of the RTL before bc401ef (R48's third pass and R49)
+met every target but the antenna check at its 98% margin, which R49's final
+GDS fails with 3 nets. Rev
 B on R48 meets all but setup at ss and the data transition at ss, both on
 one path through six split buffers in series (record R48).
 
